@@ -1,0 +1,806 @@
+Specification
+=============
+
+The estimator returns the fractional CABAC bit cost of every block of every intra candidate of a
+macroblock, and then commits the context states and neighbor flags of the modes that the partner has
+chosen. The partner sends, for each macroblock, the quantized coefficients of all 26 candidates
+followed by a chosen-modes record. Sixteen lanes each take one candidate at a time, binarize it in
+standard coding order and add up the cost of every bin from the context states that the candidate
+starts from. The commit unit then codes the chosen blocks once more from the same start state, which
+gives the start state and the neighbor flags of the next macroblock. The block costs of a macroblock
+go back to the partner in one result record, and a copy of it with a digest of the committed state
+goes to the trace.
+
+Costs are estimates only. No arithmetic coder runs, so a bin costs the information content of its
+value under the current probability state, read from a table. The coding rules (binarization, context
+selection and state update) are those of ITU-T H.264, clause 9.3, for frame-coded intra macroblocks
+with ChromaArrayType 1 (4:2:0) or 2 (4:2:2). The probability tables are loaded from a table file, so
+the hardware sees only states, transitions and costs.
+
+Everything in this document is implemented bit-exactly by the Python model in ``model/``, which is
+the reference for every cost, state, flag, digest and record. Record formats, the link protocol,
+registers and the table loader are given in the interface reference.
+
+Candidates and blocks
+---------------------
+
+A candidate is one prediction mode applied to every block of its partition. Candidates are numbered
+0 to 25.
+
+==========  ===========  ========================================  ========  ============
+Candidate   Type         Mode                                      Blocks    Coefficients
+==========  ===========  ========================================  ========  ============
+0 to 8      Intra 4x4    Intra4x4PredMode = candidate              16        256
+9 to 17     Intra 8x8    Intra8x8PredMode = candidate - 9          4         256
+18 to 21    Intra 16x16  Intra16x16PredMode = candidate - 18       17        256
+22 to 25    Chroma       intra_chroma_pred_mode = candidate - 22   10 or 18  128 or 256
+==========  ===========  ========================================  ========  ============
+
+The blocks of a candidate are sent and coded in this order, with the coefficients of a block in scan
+order:
+
+===========  =========================================================  ============  ============
+Type         Blocks in coding order                                     ctxBlockCat   Coefficients
+===========  =========================================================  ============  ============
+Intra 4x4    luma4x4BlkIdx 0 to 15                                      2             16 each
+Intra 8x8    luma8x8BlkIdx 0 to 3                                       5             64 each
+Intra 16x16  luma DC, then AC blocks luma4x4BlkIdx 0 to 15              0, then 1     16, 15 each
+Chroma       Cb DC, Cr DC, Cb AC 0 to 3 (or 7), Cr AC 0 to 3 (or 7)     3, then 4     4 or 8, 15
+===========  =========================================================  ============  ============
+
+Luma 4x4 blocks use the frame zig-zag scan and 8x8 blocks the 8x8 frame zig-zag scan. An AC block
+holds scan positions 1 to 15 of its 4x4 block. The chroma DC block has 4 coefficients in raster order
+(c0 to c3) for 4:2:0 and 8 coefficients in the standard's 4:2:2 chroma DC scan order. The chroma AC
+blocks of one component are numbered in raster order in a grid two blocks wide and two (4:2:0) or
+four (4:2:2) blocks tall. The estimator never reorders coefficients, so the scan order is the
+partner's concern.
+
+A macroblock has 9 x 256 + 9 x 256 + 4 x 256 + 4 x 128 = 6,144 coefficients in 4:2:0 and 6,656 in
+4:2:2. It has 9 x 16 + 9 x 4 + 4 x 17 + 4 x 10 = 288 block costs in 4:2:0 and 320 in 4:2:2, returned
+in candidate order and, within a candidate, in coding order.
+
+Context numbering
+-----------------
+
+The estimator uses 237 contexts, numbered densely. The commit broadcast, the state digest and the
+table file use the dense number. This document gives the standard ctxIdx.
+
+==========  ==============  ==============================================
+Dense       ctxIdx          Syntax elements
+==========  ==============  ==============================================
+0 to 3      73 to 76        coded_block_pattern prefix (luma)
+4 to 11     77 to 84        coded_block_pattern suffix (chroma)
+12 to 31    85 to 104       coded_block_flag, ctxBlockCat 0 to 4
+32 to 92    105 to 165      significant_coeff_flag, ctxBlockCat 0 to 4
+93 to 153   166 to 226      last_significant_coeff_flag, ctxBlockCat 0 to 4
+154 to 202  227 to 275      coeff_abs_level_minus1, ctxBlockCat 0 to 4
+203 to 217  402 to 416      significant_coeff_flag, ctxBlockCat 5
+218 to 226  417 to 425      last_significant_coeff_flag, ctxBlockCat 5
+227 to 236  426 to 435      coeff_abs_level_minus1, ctxBlockCat 5
+==========  ==============  ==============================================
+
+Dense = ctxIdx - 73 for ctxIdx 73 to 275, and ctxIdx - 402 + 203 for ctxIdx 402 to 435.
+
+Context selection
+-----------------
+
+Every bin below, except the Exp-Golomb suffix and the sign, is coded with a context. The offsets per
+ctxBlockCat are those of ITU-T H.264, Table 9-40, for frame-coded macroblocks.
+
+============================  ===========  =====  =====  =====  =====  =====
+Syntax element                Base ctxIdx  Cat 0  Cat 1  Cat 2  Cat 3  Cat 4
+============================  ===========  =====  =====  =====  =====  =====
+coded_block_flag              85           0      4      8      12     16
+significant_coeff_flag        105          0      15     29     44     47
+last_significant_coeff_flag   166          0      15     29     44     47
+coeff_abs_level_minus1        227          0      10     20     30     39
+============================  ===========  =====  =====  =====  =====  =====
+
+ctxBlockCat 5 has its own ranges: significant_coeff_flag from 402, last_significant_coeff_flag from
+417 and coeff_abs_level_minus1 from 426.
+
+coded_block_pattern prefix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prefix is four fixed-length bins, one per 8x8 quadrant b8 = 0 to 3 in that order, each equal to
+bit b8 of CodedBlockPatternLuma (ITU-T H.264, clause 9.3.3.1.1.4):
+
+    ctxIdx = 73 + condTermFlagA + 2 x condTermFlagB
+
+condTermFlagN is 1 when the quadrant N is available and its CodedBlockPatternLuma bit is 0, and 0
+otherwise, so an unavailable neighbor macroblock gives 0. For an internal neighbor the bin already
+coded for that quadrant is used.
+
+======  ===========================  ===========================
+b8      Quadrant A                   Quadrant B
+======  ===========================  ===========================
+0       left macroblock, bit 1       top macroblock, bit 2
+1       internal, bin 0              top macroblock, bit 3
+2       left macroblock, bit 3       internal, bin 0
+3       internal, bin 2              internal, bin 1
+======  ===========================  ===========================
+
+coded_block_pattern suffix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The suffix is CodedBlockPatternChroma, truncated unary with cMax 2 (0 as "0", 1 as "10", 2 as
+"11"). Bin 1 is coded only when bin 0 is 1.
+
+======  ======================================  ====================================================
+Bin     ctxIdx                                  condTermFlagN = 1 when neighbor N is available and
+======  ======================================  ====================================================
+0       77 + condTermFlagA + 2 x condTermFlagB  its CodedBlockPatternChroma is not 0
+1       81 + condTermFlagA + 2 x condTermFlagB  its CodedBlockPatternChroma is 2
+======  ======================================  ====================================================
+
+An unavailable neighbor gives 0.
+
+coded_block_flag
+~~~~~~~~~~~~~~~~
+
+    ctxIdx = 85 + {0, 4, 8, 12, 16}[ctxBlockCat] + condTermFlagA + 2 x condTermFlagB
+
+The flag is 1 when the block has a nonzero coefficient. For a neighbor macroblock that is not
+available, condTermFlagN is 1, because the current macroblock is intra (ITU-T H.264, clause
+9.3.3.1.1.9). For an available neighbor it is the coded_block_flag of the neighboring block
+transBlockN. Every macroblock here is intra and its CBP follows from its coefficients, so that flag
+reduces to the rules below.
+
+===========  ==========================================================================================
+ctxBlockCat  condTermFlagN for an available neighbor
+===========  ==========================================================================================
+0            1 when the neighbor macroblock is Intra 16x16 and its DC block is nonzero, else 0
+1, 2         1 when the neighbor 4x4 block is nonzero; in an Intra 8x8 macroblock, when the 8x8 block
+             that contains it is nonzero; in an Intra 16x16 macroblock, when its AC block is nonzero
+3            1 when the neighbor macroblock's DC block of the same component is nonzero
+4            1 when the neighbor chroma AC block of the same component is nonzero
+===========  ==========================================================================================
+
+A block in a quadrant whose CBP bit is 0 has no nonzero coefficient, so the rule "nonzero" also gives
+0 where the standard finds transBlockN not available. The same holds for the AC blocks of an Intra
+16x16 macroblock with CodedBlockPatternLuma 0 and for chroma blocks that CodedBlockPatternChroma
+excludes.
+
+ctxBlockCat 5 has no coded_block_flag when ChromaArrayType is not 3. The 8x8 block is coded when its
+CBP bit is 1 and its flag is inferred to be 1 (ITU-T H.264, clause 7.4.5.3.3), which is why an Intra
+8x8 neighbor contributes "8x8 block nonzero" above.
+
+Significance map
+~~~~~~~~~~~~~~~~
+
+For each scan position levelListIdx from 0 to maxNumCoeff - 2, significant_coeff_flag is coded, and
+for a significant coefficient last_significant_coeff_flag follows it. The map ends at the last
+nonzero coefficient. When the map reaches levelListIdx = maxNumCoeff - 1 that coefficient is
+inferred significant and no bin is coded for it (ITU-T H.264, clause 9.3.3.1.3).
+
+===============  ==========================================  ==========================================
+ctxBlockCat      significant_coeff_flag ctxIdx               last_significant_coeff_flag ctxIdx
+===============  ==========================================  ==========================================
+0, 1, 2, 4       105 + offset + levelListIdx                 166 + offset + levelListIdx
+3                105 + 44 + Min(levelListIdx / NumC8x8, 2)   166 + 44 + Min(levelListIdx / NumC8x8, 2)
+5                402 + sig8x8[levelListIdx]                  417 + last8x8[levelListIdx]
+===============  ==========================================  ==========================================
+
+NumC8x8 is 1 for 4:2:0 and 2 for 4:2:2, and the division is an integer division. The ctxBlockCat 5
+increments are the frame-coded columns of ITU-T H.264, Table 9-43, for levelListIdx 0 to 62:
+
+======  ================================================================
+Index   sig8x8[index], last8x8[index]
+======  ================================================================
+0-15    sig 0 1 2 3 4 5 5 4 4 3 3 4 4 4 5 5
+        last 0 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1
+16-31   sig 4 4 4 4 3 3 6 7 7 7 8 9 10 9 8 7
+        last 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2
+32-47   sig 7 6 11 12 13 11 6 7 8 9 14 10 9 8 6 11
+        last 3 3 3 3 3 3 3 3 4 4 4 4 4 4 4 4
+48-62   sig 12 13 11 6 9 14 10 9 11 12 13 11 14 10 12
+        last 5 5 5 5 6 6 6 6 7 7 7 7 8 8 8
+======  ================================================================
+
+Levels and signs
+~~~~~~~~~~~~~~~~
+
+The nonzero coefficients of a block are coded in reverse scan order. Each codes
+coeff_abs_level_minus1 and then coeff_sign_flag. coeff_abs_level_minus1 is binarized as UEG0 with
+signedValFlag 0 and uCoff 14: a truncated unary prefix of Min(value, 14) with cMax 14, and for a value
+of 14 or more a k = 0 Exp-Golomb suffix of value - 14 in bypass bins.
+
+=========================  ====================================================================
+Prefix bin                 ctxIdxInc
+=========================  ====================================================================
+0                          0 if numDecodAbsLevelGt1 != 0, else Min(4, 1 + numDecodAbsLevelEq1)
+1 to 13                    5 + Min(4 - (ctxBlockCat == 3 ? 1 : 0), numDecodAbsLevelGt1)
+=========================  ====================================================================
+
+ctxIdx is 227 + {0, 10, 20, 30, 39}[ctxBlockCat] + ctxIdxInc, or 426 + ctxIdxInc for ctxBlockCat 5.
+The two counters start at 0 for every block and count the levels already coded in that block with
+absolute value 1 and above 1. The suffix of v = coeff_abs_level_minus1 - 14 is
+2 x floor(log2(v + 1)) + 1 bypass bins. The sign is one bypass bin. Coefficients are 16-bit two's
+complement, so an absolute value reaches 32,768 and a suffix at most 29 bins.
+
+Order of bins
+~~~~~~~~~~~~~
+
+A candidate codes its CBP bins first and then its blocks in coding order. Within a block it codes
+coded_block_flag, then the significance map with each last flag after its significance flag, then
+the levels. CBP, coded_block_flag, map and level contexts are disjoint sets, so the states come out
+the same for any interleaving of the sets as long as each set is coded in this order. The lane uses
+this to run its significance and level engines concurrently.
+
+Neighbors inside the macroblock
+-------------------------------
+
+Neighbor blocks follow ITU-T H.264, clauses 6.4.11.4 (luma 4x4 blocks) and 6.4.11.1 with 6.4.11.5
+(chroma). A neighbor inside the current macroblock is a block of the same candidate (or, in the
+commit, of the chosen blocks). A neighbor outside it is an edge position of the left macroblock A or
+the top macroblock B, read from that macroblock's stored flags.
+
+The table gives A and B for each luma4x4BlkIdx. "A row r" is row r of the left macroblock's right
+column and "B col c" is column c of the top macroblock's bottom row. The same table serves the AC
+blocks of Intra 16x16.
+
+=======  =============  ========  ========  =======  =============  ========  ========
+blkIdx   Column, row    A         B         blkIdx   Column, row    A         B
+=======  =============  ========  ========  =======  =============  ========  ========
+0        0, 0           A row 0   B col 0   8        0, 2           A row 2   2
+1        1, 0           0         B col 1   9        1, 2           8         3
+2        0, 1           A row 1   0         10       0, 3           A row 3   8
+3        1, 1           2         1         11       1, 3           10        9
+4        2, 0           1         B col 2   12       2, 2           9         6
+5        3, 0           4         B col 3   13       3, 2           12        7
+6        2, 1           3         4         14       2, 3           11        12
+7        3, 1           6         5         15       3, 3           14        13
+=======  =============  ========  ========  =======  =============  ========  ========
+
+Chroma AC blocks of each component use the component's own grid:
+
+=======  ============  ========  ========  ============  ========  ========
+Block    4:2:0 column  A         B         4:2:2 column  A         B
+         and row                           and row
+=======  ============  ========  ========  ============  ========  ========
+0        0, 0          A row 0   B col 0   0, 0          A row 0   B col 0
+1        1, 0          0         B col 1   1, 0          0         B col 1
+2        0, 1          A row 1   0         0, 1          A row 1   0
+3        1, 1          2         1         1, 1          2         1
+4                                          0, 2          A row 2   2
+5                                          1, 2          4         3
+6                                          0, 3          A row 3   4
+7                                          1, 3          6         5
+=======  ============  ========  ========  ============  ========  ========
+
+The luma DC and chroma DC blocks have only external neighbors: the DC flags of macroblocks A and B.
+
+Each macroblock stores the flags of its right column and bottom row for its neighbors. For luma these
+are blocks 5, 7, 13 and 15 (rows 0 to 3) and blocks 10, 11, 14 and 15 (columns 0 to 3). For chroma
+they are blocks 1 and 3 (4:2:0) or 1, 3, 5 and 7 (4:2:2) for the right column, and blocks 2 and 3
+(4:2:0) or 6 and 7 (4:2:2) for the bottom row.
+
+CBP and coded_block_flag per candidate
+--------------------------------------
+
+Each candidate is costed as if it were the whole macroblock's choice for its component. Bins that
+belong to no block are added to a fixed block of the candidate.
+
+===========  ===============================================================  ===========================
+Type         Coded bins                                                       CBP bin cost added to
+===========  ===============================================================  ===========================
+Intra 4x4    4 CBP prefix bins; for each block in a quadrant with CBP bit 1,  bin b8 to block 4 x b8
+             coded_block_flag (cat 2) and, if nonzero, map and levels
+Intra 8x8    4 CBP prefix bins; for each block with CBP bit 1, map and        bin b8 to block b8
+             levels (cat 5, no coded_block_flag)
+Intra 16x16  DC: coded_block_flag (cat 0) and, if nonzero, map and levels;    no CBP bins
+             if any AC coefficient is nonzero, every AC block codes
+             coded_block_flag (cat 1) and, if nonzero, map and levels
+Chroma       CBP suffix bins; if CodedBlockPatternChroma is not 0, both DC    both bins to the Cb DC block
+             blocks code coded_block_flag (cat 3) and, if nonzero, map and
+             levels; if it is 2, every AC block does the same (cat 4)
+===========  ===============================================================  ===========================
+
+CBP luma bit b8 is 1 when any coefficient of quadrant b8 is nonzero. CodedBlockPatternChroma is 2
+when any chroma AC coefficient is nonzero, 1 when only DC coefficients are nonzero, and 0 otherwise.
+For Intra 16x16, CodedBlockPatternLuma is 15 when any AC coefficient is nonzero and 0 otherwise. It
+is carried in mb_type, which is not costed, so the candidate has no CBP bins. A chroma candidate
+always codes its suffix bins, as a macroblock that is not Intra 16x16 would. A block that is not coded
+costs 0 unless a CBP bin is added to it.
+
+The dispatcher computes a coded-block mask while it writes a candidate into the macroblock buffer and
+hands it to the lane with the candidate. Bit i is 1 when block i (in coding order) has a nonzero
+coefficient. The mask has 18 bits, which covers the 4:2:2 chroma candidate.
+
+State update and cost arithmetic
+--------------------------------
+
+A context state is 7 bits, {valMPS, pStateIdx}, with valMPS in bit 6 and pStateIdx (sigma, 0 to 62)
+in bits [5:0]. A context-coded bin with value b at state (valMPS, sigma) costs and updates as
+follows:
+
+=================  ====================  =====================================================
+Case               Cost (1/256 bit)      Next state
+=================  ====================  =====================================================
+b = valMPS         cost_mps[sigma]       (valMPS, next_mps[sigma])
+b != valMPS        cost_lps[sigma]       (valMPS xor (sigma == 0), next_lps[sigma])
+=================  ====================  =====================================================
+
+A bypass bin costs 256. The tables have 64 entries, indexed by sigma. Entry 63 is never addressed by a
+valid state.
+
+The cost of a block is the sum of the costs of its bins, including the CBP bins added to it, in an
+accumulator of 24 bits in units of 1/256 bit. The largest possible block (64 coefficients of
+magnitude 32,768 at the most expensive states) stays below 2^24, so the accumulator cannot
+overflow. The block cost returned is
+
+    cost = Min(accumulator >> 4, 65535)
+
+in units of 1/16 bit, rounded down and saturated to 16 bits. The saturation flag of a macroblock is
+set when any of its block costs saturated, that is when any accumulator reached 2^20.
+
+Generated test tables
+~~~~~~~~~~~~~~~~~~~~~
+
+The architects own the production table file. Tests use a set generated from the standard's
+probability-state model, with p(sigma) = 0.5 x alpha^sigma and alpha = (0.01875 / 0.5)^(1/63), for
+sigma 0 to 63:
+
+=============  ==============================================================================
+Entry          Value
+=============  ==============================================================================
+next_mps       Min(sigma + 1, 62)
+next_lps       round(ln(p' / 0.5) / ln(alpha)) with p' = alpha x p + (1 - alpha), clamped to 0..62
+cost_mps       round(-log2(1 - p) x 256)
+cost_lps       round(-log2(p) x 256)
+=============  ==============================================================================
+
+Rounding is half up, computed in 64-bit floating point. next_mps[63] and next_lps[63] copy entry 62.
+The costs of entry 63 follow the formula (cost_lps[63] = 1469). With these tables next_lps[62] = 38,
+cost_mps[0] = cost_lps[0] = 256, cost_mps[62] = 7 and cost_lps[62] = 1449.
+
+The initialization states come from (m, n) per dense context in the standard's way:
+
+    preCtxState = Clip3(1, 126, ((m x SliceQP) >> 4) + n)
+
+with an arithmetic shift. A preCtxState up to 63 gives sigma = 63 - preCtxState and valMPS = 0, and a
+larger one gives sigma = preCtxState - 64 and valMPS = 1. The test set draws m uniformly from -40 to
+40 and n from 0 to 127 for dense contexts 0 to 236 in turn, m before n, from Python's
+``random.Random(2026)``. These are synthetic values, because the standard's (m, n) belong to the
+production table file.
+
+Table file
+----------
+
+The table file is text. Lines starting with ``#`` are comments and every other line holds one 32-bit
+word as 8 hex digits.
+
+===============  ========  =====================================================================
+Words            Count     Content
+===============  ========  =====================================================================
+0                1         magic 0x47435442 ("GCTB")
+1                1         version 0x00000001
+2                1         number of data words, 12,452
+3 to 66          64        transition, sigma 0 to 63: [13:8] next_mps, [5:0] next_lps
+67 to 130        64        cost, sigma 0 to 63: [27:16] cost_lps, [11:0] cost_mps
+131 to 12,454    12,324    initialization, 52 QPs x 237 dense contexts, QP major: [6:0] state
+12,455           1         CRC-32 of the 12,452 data words
+===============  ========  =====================================================================
+
+Bits not listed are 0. The CRC-32 is that of IEEE 802.3 (as computed by zlib) over the data words,
+each as 4 bytes with the most significant byte first. The host writes the words after the header
+through the USB bridge, and the loader checks the count and the CRC before it sets table_valid. The
+model's reader raises an error on a wrong magic, version, count, CRC or a nonzero unused bit.
+
+The generated test set is ``tests/cases/tables.hex``, written by ``python -m model.tablegen
+tests/cases/tables.hex``. Its CRC word is 0xe0008f65.
+
+Slices and availability
+-----------------------
+
+The frame is 80 x 45 macroblocks (width_mbs and height_mbs are parameters), and a macroblock address
+is row x width + column, 12 bits. Every candidate and chosen-modes header carries first_in_slice and
+slice_qp. The estimator keeps S, the address of the first macroblock of the current slice. A slice
+is a run of consecutive addresses, and the first macroblock of a frame is always first in its slice.
+
+=========  =================================================
+Neighbor   Available when
+=========  =================================================
+A (left)   column != 0 and address - 1 >= S
+B (top)    address - width >= S
+=========  =================================================
+
+These two rules also cover slices that start in the middle of a row. An unavailable neighbor takes
+the default of each syntax element, listed here once:
+
+==============================  ==================================
+Syntax element                  condTermFlagN, neighbor unavailable
+==============================  ==================================
+coded_block_flag, cat 0 to 4    1
+coded_block_pattern prefix      0
+coded_block_pattern suffix      0
+==============================  ==================================
+
+Flags left over from an earlier macroblock must never be used for an unavailable neighbor. At a row
+start the left registers still hold the previous row's last macroblock, and in a slice's first row
+the line store holds the previous slice's flags.
+
+Worked examples
+~~~~~~~~~~~~~~~
+
+The examples use an 80-wide frame. "Left" and "top" give the flags of the neighbor macroblock.
+
+**Macroblock 0.** Neither neighbor is available. An Intra 4x4 candidate with a nonzero coefficient in
+every block codes CBP prefix bins at ctxIdx 73, 73, 73, 73 (quadrant 0 has both terms 0, and
+quadrants 1 to 3 see internal quadrants whose bins are 1). Block 0 codes coded_block_flag at
+85 + 8 + 1 + 2 = 96, and so does every other block, because internal neighbors are nonzero. An Intra
+16x16 candidate codes its DC flag at 85 + 0 + 1 + 2 = 88 and AC block 0 at 92. A chroma candidate
+with CodedBlockPatternChroma 2 codes its suffix at 77 and 81, the Cb DC flag at 100 and Cb AC block 0
+at 104. A model that cleared the flags instead of applying the defaults would give 93 for the luma
+flag and 76 for the first CBP bin.
+
+**Row start, macroblock 80, slice starting at 0.** The left neighbor is unavailable (column 0) and
+the top neighbor, macroblock 0, is available. Take a top macroblock with cbp_luma 0100 (binary,
+quadrant 2 only), luma_bottom 0110 (columns 1 and 2 nonzero) and luma_dc 1. For an Intra 4x4
+candidate with every block nonzero, the CBP bins use 73 (b8 0: A default 0, B quadrant 2 has its bit
+set) and 75 (b8 1: A internal 0, B quadrant 3 bit is 0, so 1). Block 0 codes its flag at
+85 + 8 + 1 + 0 = 94 (A default 1, B column 0 is 0), block 1 at 96 (B column 1 is 1), block 4 at 96
+and block 5 at 94 (B column 3 is 0). An Intra 16x16 candidate codes its DC flag at 88 (A default 1,
+B luma_dc 1) and AC block 0 at 90.
+
+**First row of a slice, macroblock 165, slice starting at 160.** The left neighbor 164 is available
+and the top neighbor 85 lies before S, so it is unavailable. The CBP bins of quadrants 0 and 1 have
+condTermFlagB = 0, and coded_block_flag of blocks 0, 1, 4 and 5 has condTermFlagB = 1, whatever the
+line store holds at column 5.
+
+**Slice starting mid-row, at address 410.** Macroblock 410 (row 5, column 10) has neither neighbor,
+because 409 and 330 lie before S, so its contexts are those of macroblock 0. Macroblocks 411 to 479
+have a left neighbor and no top neighbor. Macroblock 480 (row 6, column 0) has no left neighbor
+(column 0) and no top neighbor (400 < 410). Macroblocks 481 to 489 have a left neighbor, but their top
+neighbors 401 to 409 belong to the previous slice and are unavailable. Macroblock 490 is the first of
+row 6 with a top neighbor (410).
+
+Take macroblock 481 with left macroblock 480 holding cbp_luma 0010 (quadrant 1 only), luma_right 0001
+(row 0 only), cb_dc 1, cr_dc 0, cb_right 01 and cbp_chroma 2. An Intra 4x4 candidate with every block
+nonzero codes its CBP bins at 73, 73, 74, 73 (b8 2 sees left quadrant 3 with bit 0). Block 0 codes
+its flag at 96 (A row 0 is 1, B default 1), block 2 at 95 (A row 1 is 0, B internal block 0 is 1), and
+blocks 8 and 10 at 95. A chroma candidate codes its suffix at 78 and 82, Cb DC at 100, Cr DC at 99,
+Cb AC block 0 at 104 and Cb AC block 2 at 103.
+
+Generations and broadcast
+-------------------------
+
+G(n) is the state from which every candidate of macroblock n and the commit of n start:
+
+* G(n) = Init(slice_qp), the initialization states of the slice QP, when n is first in its slice
+* G(n) = S(n - 1), the state after the commit of macroblock n - 1, otherwise
+
+The commit of n codes the chosen blocks from G(n) and produces S(n) and the stored flags of n. The
+neighbor terms of n are the availability of A and B and their stored flags, packed into the
+neighbor-term word below. Candidates of n start from G(n) and the neighbor terms of n, and never from
+anything newer. Costs therefore never depend on the order in which lanes run candidates.
+
+The commit unit broadcasts G(n + 1) together with the neighbor terms of n + 1 to every lane. The
+broadcast needs the address, first_in_slice and slice_qp of n + 1, which any header of n + 1 gives.
+When n + 1 is first in its slice, neither G(n + 1) nor its neighbor terms depend on the commit of n,
+because both neighbors lie before S.
+
+Each lane holds two generation copies, selected by the generation bit, the macroblock serial number
+mod 2. The rules are:
+
+* the broadcast of G(n + 1) overwrites the copy that held G(n - 1), so it waits until every
+  candidate of n - 1 has started or has been dropped
+* the commit unit never overwrites a generation that has not yet been broadcast
+* a candidate of n starts only when G(n) is in the lane's copy for the generation bit of n
+
+Commit
+------
+
+The chosen-modes record carries six 16-bit values v0 to v5:
+
+=======  ==================================================================================
+Value    Content
+=======  ==================================================================================
+v0       [1:0] partition (0 Intra 4x4, 1 Intra 8x8, 2 Intra 16x16), [3:2] chroma mode,
+         [7:4] Intra 16x16 mode (0 to 3, else 0), [15:8] 0
+v1 - v4  4-bit luma modes, block k in v(1 + k / 4) bits [4(k mod 4) + 3 : 4(k mod 4)]; Intra 4x4
+         uses blocks 0 to 15 (modes 0 to 8), Intra 8x8 blocks 0 to 3, Intra 16x16 none (0)
+v5       0
+=======  ==================================================================================
+
+The commit codes, from G(n):
+
+* Intra 4x4: block k of candidate mode[k], for k = 0 to 15
+* Intra 8x8: block k of candidate 9 + mode[k], for k = 0 to 3
+* Intra 16x16: the DC and AC blocks of candidate 18 + v0[7:4]
+* chroma: every block of candidate 22 + v0[3:2]
+
+The chosen blocks are coded exactly as a candidate would code them, with the CBP bins computed from
+the chosen blocks and internal neighbors taken from the chosen blocks, so the committed path can mix
+blocks of several candidates. For Intra 16x16 no CBP bins are coded at all (contexts 73 to 84 keep
+their states), and the chroma blocks are coded according to the chosen chroma candidate's
+CodedBlockPatternChroma. The commit produces no costs.
+
+Commit n starts when all of these hold:
+
+* G(n) is available in the commit unit
+* the chosen-modes record of n is present
+* the arrival mask shows every candidate named by the chosen-modes record completely written
+
+It does not wait for the other candidates. A macroblock is complete when its arrival mask shows all
+26 candidates and its chosen-modes record.
+
+Stored flags
+~~~~~~~~~~~~
+
+The commit leaves these flags for macroblock n. The commit unit keeps them in the left registers and
+in a line store of one entry per column (80 entries). Each flag is the coded_block_flag that a later
+neighbor reads, following the rules of the coded_block_flag section.
+
+=============  ========  ==========================================================================
+Field          Bits      Meaning
+=============  ========  ==========================================================================
+luma_right     [3:0]     right-column luma positions, bit r = row r
+luma_bottom    [7:4]     bottom-row luma positions, bit c = column c
+cb_right       [11:8]    Cb AC right column, bit r = row r (4:2:0 uses [9:8])
+cr_right       [15:12]   Cr AC right column, bit r = row r (4:2:0 uses [13:12])
+cb_bottom      [17:16]   Cb AC bottom row, bit c = column c
+cr_bottom      [19:18]   Cr AC bottom row, bit c = column c
+luma_dc        [20]      Intra 16x16 with a nonzero DC block
+cb_dc, cr_dc   [22:21]   chroma DC block nonzero (cb_dc in [21])
+cbp_luma       [27:24]   CodedBlockPatternLuma (Intra 16x16: 0 or 15)
+cbp_chroma     [29:28]   CodedBlockPatternChroma
+=============  ========  ==========================================================================
+
+The bits give the packed layout used in the digest record. Bits [23] and [31:30] are 0. The layout
+has room for the 4:2:2 fields, so it is the same in both chroma formats.
+
+Neighbor-term word
+~~~~~~~~~~~~~~~~~~
+
+The broadcast carries the neighbor terms of macroblock n + 1 in one 48-bit word, [23:0] for A and
+[47:24] for B:
+
+=========  ==========================================================================================
+Bits       Field (within each half)
+=========  ==========================================================================================
+[0]        available
+[4:1]      luma edge flags: A lists the left macroblock's luma_right (row 0 in bit 1), B the top
+           macroblock's luma_bottom (column 0 in bit 1)
+[5]        luma_dc
+[6], [7]   cb_dc, cr_dc
+[11:8]     Cb edge AC flags, cb_right for A, cb_bottom for B (4:2:0 uses [9:8])
+[15:12]    Cr edge AC flags, cr_right for A, cr_bottom for B (4:2:0 uses [13:12])
+[19:16]    cbp_luma, the full 4-bit value
+[21:20]    cbp_chroma
+[23:22]    0
+=========  ==========================================================================================
+
+A half whose neighbor is unavailable is all zero, and the lane applies the defaults. The lane reads
+quadrants 1 and 3 of cbp_luma for A, and quadrants 2 and 3 for B.
+
+Digest
+------
+
+For every committed macroblock the trace carries a digest of S(n): the CRC-32 (IEEE 802.3, as zlib
+computes it) of the 237 states in dense order, each as one byte {0, valMPS, sigma}. The digest
+record also carries the stored flags in the packed layout above and the chosen modes. Its word
+layout is given in the interface reference. The state digest lets a capture be compared with the
+model one macroblock at a time, without reading the states out.
+
+Macroblock loop
+---------------
+
+The partner sends the chosen-modes record of macroblock n after its candidates and does not wait for
+their costs. A partner that chose the modes of n from the costs of n would close a serial loop of at
+least 1,109 core clocks per macroblock:
+
+==============================================  ===========
+Step                                            Core clocks
+==============================================  ===========
+the 26 candidates on 16 lanes                   512
+the result record on the return link            320
+the commit of n                                 230
+the broadcast of G(n + 1)                       47
+total                                           1,109
+==============================================  ===========
+
+The budget is 50 MHz / 72,000 = 694.4 clocks per macroblock, and 50 MHz / 1,109 = 45,086
+macroblocks/s is 12.5 frames/s, against the 20 frames/s required. The loop is therefore broken at the
+partner, and the only loop left in the estimator is the commit chain. Commit n needs G(n), which
+needs commit n - 1. It takes about 280 clocks for 256 scan positions and at least 47 for the
+broadcast, so the chain is budgeted at about 330 clocks per macroblock, less than half of 694.4.
+
+Rates
+-----
+
+=================================  =============  =============  ======================================
+Quantity                           4:2:0          4:2:2          Derivation
+=================================  =============  =============  ======================================
+Macroblocks per second             72,000         72,000         80 x 45 x 20 frames/s
+Core clocks per macroblock         694.4          694.4          50 MHz / 72,000
+Coefficients per macroblock        6,144          6,656          candidate table
+Coefficient payload                7.08 Gb/s      7.67 Gb/s      16 bits each
+Payload against 11.52 Gb/s raw     61.4 %         66.6 %         7.08 / 11.52 and 7.67 / 11.52
+Forward words per macroblock       2,120          2,292          below
+Forward link load with framing     63.6 %         68.8 %         against 3,333.3 words per macroblock
+Lane load                          0.553          0.599          coefficients per lane per clock
+Return words per macroblock        98             109            header, payload, trailer
+Return link load                   47.0 %         52.3 %         against 208.3 words per macroblock
+Return payload                     41.5 MB/s      46.1 MB/s      576 and 640 bytes per macroblock
+Trace                              45.8 MB/s      50.5 MB/s      636 and 702 bytes per macroblock
+64 MiB of trace lasts              1.47 s         1.33 s         67,108,864 bytes / trace rate
+=================================  =============  =============  ======================================
+
+The forward link has 24 pairs at 480 Mb/s (11.52 Gb/s). Each side delivers one 48-bit word per
+120 MHz clock, so both sides carry 240 million words per second, 3,333.3 per macroblock. A candidate
+of 256 coefficients takes 86 payload words (the last one holds a single value) and one of 128 takes
+43. Every record adds a header and a trailer word, and the chosen-modes record is 4 words.
+
+* 4:2:0: 22 x 86 + 4 x 43 + 26 x 2 + 4 = 1,892 + 172 + 52 + 4 = 2,120 words, 63.6 %
+* 4:2:2: 26 x 86 + 26 x 2 + 4 = 2,236 + 52 + 4 = 2,292 words, 68.8 %
+
+The external figure for the 4:2:2 release is a link load of 67 %, the coefficient payload alone
+(7.67 / 11.52 = 66.6 %). Framing adds 2.2 points, so the 4:2:2 forward link runs at 68.8 %. The
+frame-start records (3 words per side per frame) add under 0.01 %, and a forward link control record
+every 2 µs adds 2 words per 480, 0.4 %.
+
+The lanes must code 6,144 / 16 = 384 coefficients (4:2:0) or 416 (4:2:2) per macroblock in 694.4
+clocks, 0.553 or 0.599 per clock. The lane sustains at least 0.9 per clock on 25 % occupancy
+candidates, so it runs at about 60 % of its capacity.
+
+The return link has three pairs at 240 Mb/s, 90 MB/s, one 48-bit word per 8 tx clocks, which is
+15 million words per second or 208.3 per macroblock. A result record is a header, 96 payload words
+(288 costs) and a trailer, 98 words, in 4:2:0, and 109 words (107 payload words) in 4:2:2. Link
+control records, 2 words at least every 2 µs, add at most 6.7 points, so the return link runs at or
+below 53.7 % and 59.0 %.
+
+A trace unit is the result record as framed (98 or 109 words of 6 bytes) and a 48-byte digest record,
+636 bytes (4:2:0) or 702 bytes (4:2:2) per macroblock.
+
+Link behaviour and resets
+-------------------------
+
+This chapter is completed with the link protocol.
+
+Verification
+------------
+
+Model
+~~~~~
+
+The model is the package ``model`` (Python 3.11, plain integers). It is bit-exact for every cost,
+state, stored flag, neighbor-term word, digest and record.
+
+=================  ==========================================================================
+Module             Content
+=================  ==========================================================================
+``tables``         ``Tables``, ``generate(seed)``, ``write_table_file``, ``read_table_file``
+``tablegen``       ``python -m model.tablegen OUT`` writes the generated table file
+``contexts``       dense numbering and the ctxIdx of every bin
+``cabac``          ``ContextStates``, ``CostCoder`` (cost and update per bin), ``TracingCoder``
+``residual``       ``block_bins`` (bins of a block) and ``code_block`` (its cost)
+``candidate``      block layout, ``candidate_costs``, ``candidate_accumulators``,
+                   ``candidate_trace`` (every context-coded bin of a candidate)
+``commit``         ``ChosenModes`` and ``commit``
+``neighbors``      ``StoredFlags``, ``NeighborTerms``, ``availability``, the left register and line
+                   store
+``frame``          ``Estimator``, which runs macroblocks and frames with G(n), neighbor terms and
+                   commit; ``FrameSource``, ``Macroblock``, ``MacroblockResult``
+``records``        CRC-16, CRC-32 of states, packers and parsers of every forward and return
+                   record, result, digest and trace bytes
+``link``           transaction-level model of the link outcome
+``stimulus``       synthetic frames and their expected results
+``casefile``       reader and writer of the case files
+=================  ==========================================================================
+
+Commands, from the repository root:
+
+* ``python -m model.tablegen tests/cases/tables.hex`` writes the table file
+* ``python -m model.stimulus --out tests/cases`` writes the default case set and its expected results
+* ``python -m model.stimulus --out DIR --name NAME --width 80 --height 45 --slices
+  0:26:0.25,410:30:all`` writes one case; each slice is first address, slice QP and occupancy (a
+  fraction, or ``all`` for every coefficient nonzero with levels of 2 or more)
+* ``python -m pytest tests/model`` runs the unit tests of the model
+
+A 6 x 3 frame runs in under a second.
+
+Case files
+~~~~~~~~~~
+
+The default set in ``tests/cases`` is small, so CI can run it:
+
+==========================  ======  ==========================================================================
+Case                        Chroma  Content
+==========================  ======  ==========================================================================
+``frame_6x3_two_slices``    4:2:0   6 x 3 macroblocks; slice at 0, QP 26, 25 % occupancy; slice at 9
+                                    (mid-row), QP 34, every coefficient nonzero with levels of 2 or more
+``frame_3x2_sparse``        4:2:0   3 x 2; slice at 0, QP 0, 0.3 % occupancy; slice at 4 (mid-row), QP 51,
+                                    2 %; covers CBP luma 0, CBP chroma 0 and 1 and quadrants with bit 0
+``frame_3x2_chroma422``     4:2:2   3 x 2; slice at 0, QP 30; slice at 1 (mid-row), QP 22; 25 % occupancy
+==========================  ======  ==========================================================================
+
+Occupancy is the probability that a coefficient is nonzero. Nonzero values at 25 % are mostly small,
+with about 1 % between 15 and 3,000 (Exp-Golomb suffixes) and 0.1 % at 32,767 or -32,768. Chosen
+modes are random. Every file starts with comment lines that name the generator and the command.
+
+A frame file (``NAME.frame``) is text. ``#`` starts a comment and tokens are separated by blanks. All
+numbers are hex without a prefix, and coefficients are 16-bit two's complement (``fffe`` is -2).
+
+================================================  ==========================================================
+Line                                              Content
+================================================  ==========================================================
+``frame F width W height H chroma C``             frame number, size in macroblocks, C = ``420`` or ``422``
+``mb A serial S first X qp Q``                    a macroblock: address, serial, first_in_slice, slice_qp
+``modes V0 V1 V2 V3 V4 V5``                       the chosen-modes values, 4 digits each
+``cand N C0 C1 ...``                              candidate N, its 128 or 256 coefficients in sending order
+``end``                                           end of the macroblock
+================================================  ==========================================================
+
+A macroblock block has its ``mb`` line, one ``modes`` line, 26 ``cand`` lines (0 to 25 in order) and
+``end``. The expected file (``NAME.expected``) has one block per macroblock in the same order:
+
+================================================  ==========================================================
+Line                                              Content
+================================================  ==========================================================
+``mb A serial S saturated X``                     address, serial, saturation flag
+``costs ...``                                     the 288 or 320 block costs, 4 digits each, result order
+``neighbors W``                                   the neighbor-term word of the macroblock, 12 digits
+``flags F``                                       its stored flags, packed, 8 digits
+``digest D``                                      CRC-32 of S(n), 8 digits
+``states ...``                                    S(n), 237 states in dense order, 2 digits each
+``record ...``                                    the 8 digest record words (drop count 0), 12 digits each
+``end``                                           end of the macroblock
+================================================  ==========================================================
+
+The expected results use ``tests/cases/tables.hex``. The result record of a macroblock follows from
+its costs and header fields with the record packers, so it is not repeated.
+
+Link model
+~~~~~~~~~~
+
+``model.link.simulate(frames, events, config, seed, error_rate)`` runs the partner, both forward
+sides, the dispatcher and the return link in steps of one 120 MHz word clock and returns which
+macroblocks complete, which are dropped, which the partner skipped, and which result records the
+partner receives, in order. It is deterministic for a given seed. The partner has a go-back-N sender
+with a replay buffer per side, a 64-record window, a replay timer and a 1667-clock pace (72,000
+macroblocks/s), begins no macroblock while it sees stop, and sends a frame-start record on both
+sides with each frame's first macroblock. Each receiver accepts only the expected sequence number,
+sends one NAK until the expected record arrives intact, returns cumulative ACKs and NAKs records
+beyond the slot window. The dispatcher has four slots, raises stop while three or four are in use
+and holds at frame-start markers until both sides show one.
+
+=====================  ============================================================================
+Event                  Effect
+=====================  ============================================================================
+``crc_error``          the k-th sequenced record sent on a side arrives corrupt
+``return_crc_error``   the k-th result record sent arrives corrupt
+``lost_control``       the k-th link control record of a direction is lost
+``lost_nak``           the control record carrying the k-th NAK of a direction is lost
+``stall``              the core starts no macroblock for a time, so slots fill and stop rises
+``stop``               stop is held high for a time
+``reload``             the partner reloads: its clocks stop, the loss is seen after 1 µs
+``core_reset``         core reset for a time
+``tx_reset``           tx reset for a time
+=====================  ============================================================================
+
+The model applies these outcome rules at a restart (reload, core reset or tx reset):
+
+* every incomplete macroblock is dropped; after a core reset every macroblock not yet committed is
+  dropped as well
+* complete macroblocks are still committed after a reload or a tx reset, and they are traced, but
+  their results are discarded and counted, as are all unacknowledged results
+* the partner abandons its frame, and its remaining macroblocks are reported as skipped; it resumes
+  with the next frame, whose results all reach it
+
+With CRC errors, lost control records, stalls and forced stop alone, every macroblock completes and
+the partner receives every result exactly once and in order. At 1,440 clocks per macroblock (25 %
+frames) stop never rises, and at 1,843 (all-nonzero frames, 768 core clocks) it rises but nothing is
+lost. A partner that ignores stop (``LinkConfig.obey_stop``) is held back by the slot window NAKs
+and loses nothing either.
+
+Coverage
+~~~~~~~~
+
+The unit tests in ``tests/model`` check the model against rules written independently from this
+document: table generation and the table file (including a wrong CRC, magic and count), the ctxIdx
+of every syntax element, hand-worked contexts at macroblock 0, at a row start, in the first row of a
+slice and in a slice that starts mid-row, cost attribution per candidate type, the commit with mixed
+modes, stored flags and neighbor terms, and the record formats and CRCs. The
+top-level testbench reads the case files, drives the records through the partner model and compares
+every block cost, result record and trace unit with the expected file.
