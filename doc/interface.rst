@@ -513,8 +513,8 @@ restart record from the partner with the next epoch, a frame-start serial break,
 ``CONTROL.link_restart``. A cause that arrives before the restart is confirmed joins it. The 2-bit
 epoch is kept in the tx domain. It increments at every restart and is 0 after a tx reset.
 
-1. The estimator increments the epoch and drops macroblocks as given in the specification, "Link behaviour and resets"
-   of the specification. Each receiver that is not training goes to state 1, and a receiver that is
+1. The estimator increments the epoch and drops macroblocks as given in the chapter "Link behaviour
+   and resets" of the specification. Each receiver that is not training goes to state 1, and a receiver that is
    training goes to state 1 when it finishes. The return link discards every unacknowledged result,
    sends a restart record with the new epoch, and then a restart record and a link control record at
    each control interval. It fills with training blocks until the restart is confirmed.
