@@ -1,5 +1,4 @@
 import math
-import random
 import types
 
 import model.cabac
@@ -187,7 +186,7 @@ class RefNeighbors:
 
 
 def _cbp_luma_bins(coder, nb, bits, costs, first_block):
-    # quadrant neighbors: (left source, top source); int = internal quadrant, str = external quadrant
+    # sources per quadrant: an internal quadrant, or the neighbor macroblock and its quadrant
     sources = {0: (('left', 1), ('top', 2)), 1: (0, ('top', 3)), 2: (('left', 3), 0), 3: (2, 1)}
     for q in range(4):
         terms = []
@@ -216,7 +215,7 @@ def _luma_cbf_terms(nb, nonzero_at, k):
     return a, b
 
 
-def ref_luma(coder, nb, partition, blocks, costs=None, code_cbp=True):
+def ref_luma(coder, nb, partition, blocks, costs=None):
     """codes luma blocks of one partition (0 4x4, 1 8x8, 2 16x16)"""
     nonzero = [1 if any(block) else 0 for block in blocks]
     if partition == 0:
@@ -371,7 +370,7 @@ def random_states(rng):
 
 
 def spread_states():
-    """distinct neighbouring contexts get distinct states, so a wrong ctxIdx shows up in the cost"""
+    """distinct neighboring contexts get distinct states, so a wrong ctxIdx shows up in the cost"""
     return [state((d // 7) % 2, (d * 29 + 11) % 63) for d in range(DENSE_COUNT)]
 
 

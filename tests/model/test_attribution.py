@@ -34,7 +34,7 @@ def test_intra_16x16_ac_only(tables, formula):
     accumulators = model_accumulators(tables, start, RefNeighbors(), 21, coeffs)
     assert accumulators == ref_candidate(formula, start, RefNeighbors(), 21, coeffs)[0]
 
-    # DC codes only its coded_block_flag, ctxIdx 88 with both neighbours unavailable
+    # DC codes only its coded_block_flag, ctxIdx 88 with both neighbors unavailable
     assert accumulators[0] == hand_costs(formula, start, [(0, 88, 0)], 17)[0][0]
     assert all(value > 0 for value in accumulators)
 

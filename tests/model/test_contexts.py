@@ -1,5 +1,3 @@
-import pytest
-
 from model.contexts import (cbf_ctx, cbp_chroma_ctx, cbp_luma_ctx, ctxidx, dense, last_ctx, level_ctx,
                             sig_ctx)
 from reference import LAST8X8, SIG8X8

@@ -4,9 +4,9 @@ import random
 import pytest
 
 import model.residual
-from reference import (RefCoder, RefNeighbors, block_count, coder_states, formula_tables, model_accumulators,
-                       model_coder, model_costs, random_candidate, random_flags, random_states, ref_block,
-                       ref_candidate, saturate, uniform_states)
+from reference import (RefCoder, RefNeighbors, block_count, coder_states, model_accumulators, model_coder,
+                       model_costs, random_candidate, random_flags, random_states, ref_candidate, saturate,
+                       uniform_states)
 
 UNIFORM = uniform_states(0, 20)
 
@@ -80,7 +80,7 @@ def test_bin_updates_state(tables):
     states = coder_states(coder)
     assert states[27] == 14
     assert states[203] == 21
-    assert states[:27] + states[28:203] + states[204:] == UNIFORM[:236 - 1]
+    assert states[:27] + states[28:203] + states[204:] == UNIFORM[:235]
 
 
 def test_lps_at_zero_flips_mps(tables):

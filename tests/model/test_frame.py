@@ -6,8 +6,7 @@ import pytest
 
 import model.commit
 import model.frame
-from reference import (RefNeighbors, formula_tables, model_chosen, random_macroblock, ref_candidate, ref_commit,
-                       saturate, states_list)
+from reference import RefNeighbors, model_chosen, random_macroblock, ref_candidate, ref_commit, saturate, states_list
 
 
 def chosen_tuple(rng, partition=None):
@@ -83,7 +82,7 @@ def test_slice_boundary_generation(tables, formula, chroma422):
     assert [availability for *_, availability in expected] == [
         (False, False), (True, False), (False, False), (False, False), (True, False), (True, True)]
 
-    # macroblock 2 must not start from S(1) with macroblock 1 as its left neighbour
+    # macroblock 2 must not start from S(1) with macroblock 1 as its left neighbor
     chained = list(macroblocks)
     chained[2] = (2, False, 26) + macroblocks[2][3:]
     wrong = reference_frame(tables, formula, 3, chained, chroma422)

@@ -26,7 +26,9 @@ def test_forward_crc_error_is_repaired(side, index):
     assert outcome.completed == ALL
     assert outcome.received == ALL
     assert outcome.dropped == [] and outcome.skipped == []
-    assert outcome.naks >= 1 and outcome.replays >= 1
+
+    # one NAK per error, none repeated while the replay is on its way
+    assert outcome.naks == 1 and outcome.replays >= 1
     assert outcome.restarts == 0
 
 
@@ -34,6 +36,7 @@ def test_return_crc_error_is_repaired():
     outcome = run([link.LinkEvent('return_crc_error', index=3)])
     assert outcome.completed == ALL
     assert outcome.received == ALL
+    assert outcome.naks == 1 and outcome.replays >= 1
     assert outcome.restarts == 0
 
 
@@ -43,6 +46,8 @@ def test_two_errors_on_both_sides():
                    link.LinkEvent('crc_error', side=link.LEFT, index=30)])
     assert outcome.completed == ALL
     assert outcome.received == ALL
+    assert outcome.naks == 3
+    assert outcome.restarts == 0
 
 
 @pytest.mark.parametrize('tick', [2000, 12000])

@@ -92,7 +92,7 @@ def test_row_start(tables, formula):
                 (0, 94, 1), (0, 134, 1), (0, 195, 1), (0, 248, 0), (0, 'bypass', 1),
                 (1, 96, 1), (1, 134, 0), (1, 135, 1), (1, 196, 1), (1, 248, 0), (1, 'bypass', 1),
                 (2, 96, 0), (3, 95, 0)]
-    # a left neighbour taken as available with cleared flags
+    # a left neighbor taken as available with cleared flags
     stale = [(0, 76, 1), (4, 75, 0), (8, 74, 0), (12, 76, 0),
              (0, 93, 1), (0, 134, 1), (0, 195, 1), (0, 248, 0), (0, 'bypass', 1),
              (1, 96, 1), (1, 134, 0), (1, 135, 1), (1, 196, 1), (1, 248, 0), (1, 'bypass', 1),
@@ -106,7 +106,7 @@ def test_first_row_of_slice(tables, formula):
     sequence = [(0, 74, 0), (4, 74, 0), (8, 75, 1), (12, 75, 0),
                 (8, 94, 1), (8, 134, 0), (8, 135, 1), (8, 196, 1), (8, 248, 1), (8, 252, 0), (8, 'bypass', 1),
                 (9, 94, 0), (10, 95, 0), (11, 93, 0)]
-    # a top neighbour taken as available with cleared flags
+    # a top neighbor taken as available with cleared flags
     stale = [(0, 76, 0), (4, 76, 0), (8, 75, 1), (12, 75, 0),
              (8, 94, 1), (8, 134, 0), (8, 135, 1), (8, 196, 1), (8, 248, 1), (8, 252, 0), (8, 'bypass', 1),
              (9, 94, 0), (10, 95, 0), (11, 93, 0)]

@@ -1,5 +1,4 @@
 import copy
-import math
 import zlib
 
 import numpy
