@@ -1,0 +1,349 @@
+Pin and bank plan
+=================
+
+The estimator is built on an LFE5U-85F, speed grade 7, in the CABGA554 package. The board splits the
+banks by supply: the left and right sides (banks 2, 3, 6 and 7) run at 2.5 V and carry the partner
+link, and the top and bottom (banks 0, 1 and 4) run at 3.3 V and carry the SDRAM, the USB bridge and
+the board clock. Package pins, banks, pair positions and dedicated clock functions are taken from the
+Trellis database of the device (``iodb.json``, package CABGA554). Every port has its pin and I/O
+standard in ``constraints/galliard.lpf``, and ``scripts/check_pins.py`` checks that file against the
+top-level ports, the package and this document.
+
+Each LVDS pair is one port of ``galliard_top`` and is located on its true pin. The complement pin is
+implied by ``IO_TYPE=LVDS`` and is listed after the slash in the tables below.
+
+Banks
+-----
+
+Used pins count both pins of every pair. Bank 8 holds the configuration pins and carries no port.
+
+====  ======  =====  ====  ====  =====  ==========================================================
+Bank  Side    VCCIO  Pins  Used  Spare  Contents
+====  ======  =====  ====  ====  =====  ==========================================================
+0     top     3.3 V  32    31    1      SDRAM data 0 to 15, DQM 0 and 1, address
+1     top     3.3 V  40    29    11     SDRAM data 16 to 31, DQM 2 and 3, control and clock,
+                                        board clock, board reset, USB clock
+2     right   2.5 V  32    10    22     return link: three data pairs, clock pair, stop pair
+3     right   2.5 V  48    26    22     right receiver: clock pair and twelve data pairs
+4     bottom  3.3 V  14    14    0      USB bridge data and control
+6     left    2.5 V  48    26    22     left receiver: clock pair and twelve data pairs
+7     left    2.5 V  32    0     32     spare
+8     bottom         13    0     13     configuration
+====  ======  =====  ====  ====  =====  ==========================================================
+
+The SDRAM needs 57 pins (32 data, 13 address, 2 bank, 4 DQM, and CS#, RAS#, CAS#, WE#, CKE and
+CLK), and together with the board clock, the board reset and the USB clock the top uses 60 of its 72
+pins. The USB bridge needs 14 pins (8 data, and RXF#, TXE#, RD#, WR#, OE# and SIWU#), one more
+than the 13 given in the architecture, and they fill bank 4 exactly.
+
+Device rules
+------------
+
+The following properties of the device fixed the choice of pins.
+
+* True LVDS output drivers exist only on the A pin of each group in banks 2, 3, 6 and 7. A C pin
+  accepts only emulated LVDS (``LVDS25E``), and a true LVDS output placed there is refused when the
+  bitstream is packed. The five return pairs are therefore on A pins of bank 2.
+* On-chip 100 ohm differential termination (``DIFFRESISTOR=100``) exists on the A and C pins of banks
+  2, 3, 6 and 7 and nowhere on the top or bottom. Every LVDS input uses it, so the board must not fit
+  a second termination resistor. The return link outputs are terminated at the partner's receiver.
+* An edge clock serves one bank. Each forwarded clock enters on a PCLK pair with a dedicated route to
+  its bank's ECLKSYNC (PCLKT6_0 for bank 6, PCLKT3_0 for bank 3), and the twelve data pairs of a
+  side sit in the same bank. The 4:1 input gearboxes (IDDRX2F) exist only on the left and right
+  sides.
+* The 25 MHz oscillator enters on URC_GPLL1T_IN (A24), the dedicated input of the upper right PLL,
+  which is next to the return link bank. The bridge clock enters on PCLKT1_0 (D13).
+* The ``BANK`` statements of the LPF record the plan for the checker. nextpnr ignores them and sets
+  a bank's VCCIO only from its outputs, so the bitstream carries no VCCIO setting for banks 3 and 6,
+  which hold inputs only. The board supplies 2.5 V to both.
+
+Spare capacity is kept where it is useful: the second PCLK pair of banks 3 and 6 (PCLKT3_1 and
+PCLKT6_1), the lower PLL inputs of both sides (W2/W3 in bank 6, W25/W24 in bank 3) and all of bank 7.
+
+Ports
+-----
+
+Board
+~~~~~
+
+=============  ====  ====  ========  =========  ======  ===========
+Port           Pins  Bank  Standard  Direction  Domain  Termination
+=============  ====  ====  ========  =========  ======  ===========
+board_clock    A24   1     LVCMOS33  input      board   none
+board_reset_n  B21   1     LVCMOS33  input      async   pull-up
+=============  ====  ====  ========  =========  ======  ===========
+
+Left receiver
+~~~~~~~~~~~~~
+
+==================  =====  ====  ========  =========  =======  ===============
+Port                Pins   Bank  Standard  Direction  Domain   Termination
+==================  =====  ====  ========  =========  =======  ===============
+link_left_clock     H2/H1  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[0]   K2/J1  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[1]   K3/L3  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[2]   L2/M1  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[3]   K1/L1  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[4]   N1/N2  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[5]   N3/M3  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[6]   P4/P5  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[7]   P6/N4  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[8]   R4/T5  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[9]   R6/T4  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[10]  V4/U5  6     LVDS      input      rx_left  100 ohm on-chip
+link_left_data[11]  U6/U4  6     LVDS      input      rx_left  100 ohm on-chip
+==================  =====  ====  ========  =========  =======  ===============
+
+Right receiver
+~~~~~~~~~~~~~~
+
+===================  =======  ====  ========  =========  ========  ===============
+Port                 Pins     Bank  Standard  Direction  Domain    Termination
+===================  =======  ====  ========  =========  ========  ===============
+link_right_clock     H25/H26  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[0]   K25/J26  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[1]   K24/L24  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[2]   L25/M26  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[3]   K26/L26  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[4]   N26/N25  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[5]   N24/M24  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[6]   P23/P22  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[7]   P21/N23  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[8]   R23/T22  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[9]   R21/T23  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[10]  V23/U22  3     LVDS      input      rx_right  100 ohm on-chip
+link_right_data[11]  U21/U23  3     LVDS      input      rx_right  100 ohm on-chip
+===================  =======  ====  ========  =========  ========  ===============
+
+Return link
+~~~~~~~~~~~
+
+==============  =======  ====  ========  =========  ======  ===========
+Port            Pins     Bank  Standard  Direction  Domain  Termination
+==============  =======  ====  ========  =========  ======  ===========
+return_data[0]  D23/D24  2     LVDS      output     tx      at receiver
+return_data[1]  D25/E26  2     LVDS      output     tx      at receiver
+return_clock    F25/F26  2     LVDS      output     tx_90   at receiver
+return_data[2]  F22/F23  2     LVDS      output     tx      at receiver
+return_stop     J21/K21  2     LVDS      output     tx      at receiver
+==============  =======  ====  ========  =========  ======  ===========
+
+SDRAM
+~~~~~
+
+SDRAM outputs use ``DRIVE=8 SLEWRATE=FAST``. The data pins have no pull.
+
+============  ====  ====  ========  =========  ======  ===========
+Port          Pins  Bank  Standard  Direction  Domain  Termination
+============  ====  ====  ========  =========  ======  ===========
+sdram_dq[0]   A2    0     LVCMOS33  inout      sdram   none
+sdram_dq[1]   A3    0     LVCMOS33  inout      sdram   none
+sdram_dq[2]   B4    0     LVCMOS33  inout      sdram   none
+sdram_dq[3]   A4    0     LVCMOS33  inout      sdram   none
+sdram_dq[4]   D5    0     LVCMOS33  inout      sdram   none
+sdram_dq[5]   C5    0     LVCMOS33  inout      sdram   none
+sdram_dq[6]   E6    0     LVCMOS33  inout      sdram   none
+sdram_dq[7]   D6    0     LVCMOS33  inout      sdram   none
+sdram_dq[8]   B6    0     LVCMOS33  inout      sdram   none
+sdram_dq[9]   A5    0     LVCMOS33  inout      sdram   none
+sdram_dq[10]  A6    0     LVCMOS33  inout      sdram   none
+sdram_dq[11]  A8    0     LVCMOS33  inout      sdram   none
+sdram_dq[12]  A9    0     LVCMOS33  inout      sdram   none
+sdram_dq[13]  B8    0     LVCMOS33  inout      sdram   none
+sdram_dq[14]  C8    0     LVCMOS33  inout      sdram   none
+sdram_dq[15]  E8    0     LVCMOS33  inout      sdram   none
+sdram_dqm[0]  C6    0     LVCMOS33  output     sdram   none
+sdram_dqm[1]  D8    0     LVCMOS33  output     sdram   none
+sdram_a[0]    D9    0     LVCMOS33  output     sdram   none
+sdram_a[1]    C9    0     LVCMOS33  output     sdram   none
+sdram_a[2]    E10   0     LVCMOS33  output     sdram   none
+sdram_a[3]    D10   0     LVCMOS33  output     sdram   none
+sdram_a[4]    C10   0     LVCMOS33  output     sdram   none
+sdram_a[5]    B10   0     LVCMOS33  output     sdram   none
+sdram_a[6]    A10   0     LVCMOS33  output     sdram   none
+sdram_a[7]    A11   0     LVCMOS33  output     sdram   none
+sdram_a[8]    C11   0     LVCMOS33  output     sdram   none
+sdram_a[9]    B11   0     LVCMOS33  output     sdram   none
+sdram_a[10]   E11   0     LVCMOS33  output     sdram   none
+sdram_a[11]   D11   0     LVCMOS33  output     sdram   none
+sdram_a[12]   A13   0     LVCMOS33  output     sdram   none
+sdram_clk     C13   1     LVCMOS33  output     sdram   none
+sdram_cke     C14   1     LVCMOS33  output     sdram   none
+sdram_cs_n    B13   1     LVCMOS33  output     sdram   none
+sdram_ras_n   B14   1     LVCMOS33  output     sdram   none
+sdram_cas_n   A14   1     LVCMOS33  output     sdram   none
+sdram_we_n    A15   1     LVCMOS33  output     sdram   none
+sdram_ba[0]   D16   1     LVCMOS33  output     sdram   none
+sdram_ba[1]   E16   1     LVCMOS33  output     sdram   none
+sdram_dq[16]  B16   1     LVCMOS33  inout      sdram   none
+sdram_dq[17]  C16   1     LVCMOS33  inout      sdram   none
+sdram_dq[18]  A16   1     LVCMOS33  inout      sdram   none
+sdram_dq[19]  A17   1     LVCMOS33  inout      sdram   none
+sdram_dq[20]  B17   1     LVCMOS33  inout      sdram   none
+sdram_dq[21]  C17   1     LVCMOS33  inout      sdram   none
+sdram_dq[22]  D17   1     LVCMOS33  inout      sdram   none
+sdram_dq[23]  E17   1     LVCMOS33  inout      sdram   none
+sdram_dq[24]  D18   1     LVCMOS33  inout      sdram   none
+sdram_dq[25]  E19   1     LVCMOS33  inout      sdram   none
+sdram_dq[26]  D19   1     LVCMOS33  inout      sdram   none
+sdram_dq[27]  C19   1     LVCMOS33  inout      sdram   none
+sdram_dq[28]  B19   1     LVCMOS33  inout      sdram   none
+sdram_dq[29]  A18   1     LVCMOS33  inout      sdram   none
+sdram_dq[30]  A19   1     LVCMOS33  inout      sdram   none
+sdram_dq[31]  A21   1     LVCMOS33  inout      sdram   none
+sdram_dqm[2]  C18   1     LVCMOS33  output     sdram   none
+sdram_dqm[3]  A22   1     LVCMOS33  output     sdram   none
+============  ====  ====  ========  =========  ======  ===========
+
+USB bridge
+~~~~~~~~~~
+
+The bridge outputs use ``DRIVE=8 SLEWRATE=FAST``. The data pins and the two status inputs are pulled
+up, so an idle bus and an unfitted bridge read as high.
+
+===========  ====  ====  ========  =========  ======  ===========
+Port         Pins  Bank  Standard  Direction  Domain  Termination
+===========  ====  ====  ========  =========  ======  ===========
+usb_clkout   D13   1     LVCMOS33  input      usb     none
+usb_data[0]  AA22  4     LVCMOS33  inout      usb     none
+usb_data[1]  AA23  4     LVCMOS33  inout      usb     none
+usb_data[2]  AB24  4     LVCMOS33  inout      usb     none
+usb_data[3]  AA24  4     LVCMOS33  inout      usb     none
+usb_data[4]  AB25  4     LVCMOS33  inout      usb     none
+usb_data[5]  AA25  4     LVCMOS33  inout      usb     none
+usb_data[6]  AE25  4     LVCMOS33  inout      usb     none
+usb_data[7]  AD25  4     LVCMOS33  inout      usb     none
+usb_rxf_n    AF25  4     LVCMOS33  input      usb     pull-up
+usb_txe_n    AE26  4     LVCMOS33  input      usb     pull-up
+usb_rd_n     AD26  4     LVCMOS33  output     usb     none
+usb_wr_n     AC26  4     LVCMOS33  output     usb     none
+usb_oe_n     AB26  4     LVCMOS33  output     usb     none
+usb_siwu_n   AA26  4     LVCMOS33  output     usb     none
+===========  ====  ====  ========  =========  ======  ===========
+
+Clocks
+------
+
+The PLL divides the 25 MHz reference by 5 and multiplies by 24 through the tx output, which gives a
+5 MHz comparison frequency and a 600 MHz VCO. Each frequency below is constrained in the LPF under the
+listed net or port.
+
+===========  =============  ================================================  ======================
+Domain       Frequency      Source                                            Constrained net
+===========  =============  ================================================  ======================
+board        25 MHz         oscillator on A24                                 ``board_clock``
+core         50 MHz         PLL CLKOS2, VCO / 12                              ``core_clock``
+sdram        100 MHz        PLL CLKOS, VCO / 6                                ``sdram_clock``
+tx           120 MHz        PLL CLKOP, VCO / 5, also the PLL feedback         ``tx_clock``
+tx_90        120 MHz, 90°   PLL CLKOS3, VCO / 5, 1.25 VCO periods after tx    ``tx_90_clock``
+rx_left      240 MHz edge   ``link_left_clock`` through ECLKSYNCB, bank 6     ``link_left_clock``
+rx_left      120 MHz        CLKDIVF, edge clock / 2                           ``rx_left_clock``
+rx_right     240 MHz edge   ``link_right_clock`` through ECLKSYNCB, bank 3    ``link_right_clock``
+rx_right     120 MHz        CLKDIVF, edge clock / 2                           ``rx_right_clock``
+usb          60 MHz         bridge clock on D13                               ``usb_clkout``
+===========  =============  ================================================  ======================
+
+Every domain has its own reset synchronizer, asserted asynchronously and released on its own clock.
+The core, sdram, tx and tx_90 resets are held while the board reset is asserted or the PLL is not
+locked, the usb reset follows the board reset alone, and each receiver reset is held until its side
+has been started.
+
+Receiver front end
+------------------
+
+Each side has an ECLKSYNCB that drives the bank's edge clock, a CLKDIVF that divides it to the
+120 MHz side clock, and one input delay and 4:1 gearbox per data pair. The side is started from the
+core domain after the core reset ends:
+
+==========  ====================================================================
+Core clock  Step
+==========  ====================================================================
+0           divider and gearboxes in reset, edge clock stopped
+2           divider and gearboxes leave reset while the edge clock is stopped
+4           edge clock released, the divided clock starts in a known phase
+7           side reset released through its synchronizer
+==========  ====================================================================
+
+Every side clock delivers one 48 bit word, in which pair p fills bits 4p+3 to 4p with the earliest
+bit in bit 4p+3. This is the order of the gearbox wrapper and holds until the pin-level bit order of
+the link is fixed in the interface document. Word alignment is left to the receiver logic, so the
+gearbox word-align inputs are tied low.
+
+The input delay has 128 taps and starts at tap 0. It is controlled per pair from the side domain:
+
+===================  =========  ==============================================================
+Signal               Direction  Meaning
+===================  =========  ==============================================================
+``delay_load``       in         high returns the delay to tap 0
+``delay_move``       in         every rising edge moves the delay by one tap
+``delay_direction``  in         0 adds delay, 1 removes delay
+``delay_limit``      out        high when the delay is at the end it is moving towards
+===================  =========  ==============================================================
+
+Until the receivers are built, the shell holds ``delay_load`` with the side reset, registers each
+side's word (``rx_left_word``, ``rx_right_word``) so that the gearbox outputs are placed and timed,
+holds ``return_stop`` high, drives the return data low with the forwarded clock running, and leaves the
+SDRAM deselected with CKE low and both data buses released.
+
+Output timing
+-------------
+
+Return data leave through ODDRX1F on the tx clock, ``data_rise`` first. The return clock leaves
+through ODDRX1F on the tx_90 clock, high then low, so each clock edge falls in the middle of a
+240 Mb/s bit. The SDRAM clock leaves through ODDRX1F on the sdram clock inverted, so the SDRAM
+samples half a cycle after the controller launches.
+
+Wrappers
+--------
+
+The RTL instantiates these cells and nothing device specific. ``rtl/wrap`` holds the behavioral
+models for simulation and ``rtl/wrap/ecp5`` the ECP5 implementations, with identical module names,
+parameters and ports. The two sets must never be compiled together.
+
+==========================  ===============================  =====================================
+Module                      ECP5 implementation              Behavioral model
+==========================  ===============================  =====================================
+``ram_single_port``         DP16KD tiles, write mode NORMAL  read data hold during a write
+``ram_simple_dual_port``    DP16KD tiles, 36 bit mode up to  a read of the row being written
+                            512 rows                         returns X
+``ram_true_dual_port``      DP16KD tiles, two clocks         two independent ports
+``ram_dual_clock``          DP16KD tiles, 36 bit mode up to  separate write and read clocks
+                            512 rows
+``clock_pll``               EHXPLLL                          edges from the lock instant in
+                                                             eighths of a VCO period
+``clock_divider``           CLKDIVF, divide by 2             toggle flop
+``clock_gate``              falling edge flop and DCCA       same
+``edge_clock_sync``         ECLKSYNCB                        stop taken at the falling edge
+``lvds_receive_gearbox``    DELAYF and IDDRX2F               transport delay of
+                                                             ``TAP_PICOSECONDS`` per tap and a
+                                                             double data rate shift register
+``ddr_output``              ODDRX1F                          two registers and an output mux
+``forwarded_clock_output``  ODDRX1F                          ``ddr_output`` with constant data
+``bidirectional_buffer``    BB                               tri-state assignment
+``reset_synchronizer``      FD1S3BX chain, ``STAGES`` deep   flop chain, set at start
+==========================  ===============================  =====================================
+
+Memories take ``WIDTH`` and ``ADDRESS_WIDTH`` (``1 << ADDRESS_WIDTH`` rows). Read data are registered
+and change only on an enabled read. Block tiles are 18 bits wide up to 1,024 rows and 9, 4, 2 and 1
+bits wide up to 2,048, 4,096, 8,192 and 16,384 rows. Deeper memories stack 16,384 row tiles. A
+512 by 144 FIFO takes 4 blocks and a 2,048 by 16 bank takes 2.
+
+The behavioral PLL raises ``locked`` after ``LOCK_CYCLES`` reference cycles. The 25 ps tap of the
+behavioral delay is an assumed figure, as is the ECP5 gearbox bit order (Q0 earliest), which must be
+confirmed on the first link training.
+
+Checks and build
+----------------
+
+The pin check and the shell build run from the repository root::
+
+    python3 scripts/check_pins.py --doc doc/pins.rst
+    BUILD_DIR=build/top TMPDIR=/tmp yosys -c scripts/synth_top.tcl
+
+The check fails if a port has no pin or I/O standard, if two ports share a pin (a pair claims both of
+its pins), if a pin is not in the package, if a bank mixes VCCIO levels or contradicts its ``BANK``
+statement, if a true LVDS output is not on an A pin of banks 2, 3, 6 or 7, if on-chip termination is
+set where it does not exist, or if a row of this document disagrees with the LPF. The flow script
+synthesizes ``galliard_top`` with the ECP5 wrappers, runs the check on the netlist (which also checks
+that every ``FREQUENCY NET`` exists), then places and routes with nextpnr on seed 1 and packs the
+bitstream.

@@ -1,0 +1,35 @@
+module ram_dual_clock #(
+    parameter WIDTH = 16,
+    parameter ADDRESS_WIDTH = 10
+) (
+    input                      write_clock,
+    input                      write_enable,
+    input  [ADDRESS_WIDTH-1:0] write_address,
+    input  [WIDTH-1:0]         write_data,
+
+    input                      read_clock,
+    input                      read_enable,
+    input  [ADDRESS_WIDTH-1:0] read_address,
+    output [WIDTH-1:0]         read_data
+);
+
+  ecp5_ram_array #(
+      .WIDTH(WIDTH),
+      .ADDRESS_WIDTH(ADDRESS_WIDTH),
+      .SIMPLE(1)
+  ) array (
+      .clock_a(write_clock),
+      .enable_a(write_enable),
+      .write_a(write_enable),
+      .address_a(write_address),
+      .write_data_a(write_data),
+      .read_data_a(),
+      .clock_b(read_clock),
+      .enable_b(read_enable),
+      .write_b(1'b0),
+      .address_b(read_address),
+      .write_data_b({WIDTH{1'b0}}),
+      .read_data_b(read_data)
+  );
+
+endmodule
