@@ -2,9 +2,9 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-CI_CHECKS = test-model test-lane
+CI_CHECKS = test-model test-lane check-pins synth
 
-.PHONY: ci test-model test-lane model cases
+.PHONY: ci test-model test-lane check-pins synth model cases
 
 ci:
 	$(PYTHON) scripts/run_checks.py --logs $(BUILD)/ci $(CI_CHECKS)
@@ -14,6 +14,13 @@ test-model:
 
 test-lane:
 	$(MAKE) -C tb/lane all
+
+check-pins:
+	$(PYTHON) scripts/check_pins.py --doc doc/pins.rst
+
+# synthesis, place and route and packing of the whole design
+synth:
+	BUILD_DIR=$(BUILD)/top yosys -q -c scripts/synth_top.tcl
 
 # generated inputs
 cases:
