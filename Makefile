@@ -19,8 +19,11 @@ check-pins:
 	$(PYTHON) scripts/check_pins.py --doc doc/pins.rst
 
 # synthesis, place and route and packing of the whole design
+TIMED_CLOCKS = core_clock,sdram_clock,tx_clock,tx_90_clock,rx_left_clock,rx_right_clock
+
 synth:
 	BUILD_DIR=$(BUILD)/top yosys -q -c scripts/synth_top.tcl
+	$(PYTHON) scripts/check_timing.py --report $(BUILD)/top/nextpnr_report.json --require $(TIMED_CLOCKS)
 
 # generated inputs
 cases:
