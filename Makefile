@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 
 CI_CHECKS = test-model test-lane check-pins synth
 
-.PHONY: ci test-model test-lane check-pins synth model cases
+.PHONY: ci test-model test-lane check-pins check-constraints synth mutants model cases
 
 ci:
 	$(PYTHON) scripts/run_checks.py --logs $(BUILD)/ci $(CI_CHECKS)
@@ -15,6 +15,9 @@ test-model:
 test-lane:
 	$(MAKE) -C tb/lane all
 
+check-constraints: check-pins
+	$(PYTHON) scripts/check_timing.py
+
 check-pins:
 	$(PYTHON) scripts/check_pins.py --doc doc/pins.rst
 
@@ -24,6 +27,10 @@ TIMED_CLOCKS = core_clock,sdram_clock,tx_clock,tx_90_clock,rx_left_clock,rx_righ
 synth:
 	BUILD_DIR=$(BUILD)/top yosys -q -c scripts/synth_top.tcl
 	$(PYTHON) scripts/check_timing.py --report $(BUILD)/top/nextpnr_report.json --require $(TIMED_CLOCKS)
+
+# planted faults must each be caught
+mutants:
+	$(PYTHON) scripts/mutants.py run --logs $(BUILD)/mutants
 
 # generated inputs
 cases:

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Planted faults: draw them into tests/mutants.tsv, and check that every one is caught.
+
+draw  picks lines at random (fixed seed) from the design and its constraints and an operator from
+      the fixed list below, and appends rows to the table. Rows are never rewritten by a draw.
+run   copies the tree once per row, plants the fault on the line whose text the row records (the
+      nearest one to the recorded line number, so the fault follows a line that moved), runs the
+      row's check and fails unless the check fails.
+"""
+import argparse
+import csv
+import pathlib
+import random
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+TABLE = ROOT / 'tests' / 'mutants.tsv'
+FIELDS = ['id', 'file', 'line', 'operator', 'text', 'status', 'note']
+
+# check per part of the tree
+CHECKS = {
+    'rtl/lane/': ['make', '-C', 'tb/lane', 'test', 'throughput'],
+    'constraints/': ['make', 'check-constraints'],
+}
+
+
+def sized_constant_bump(line):
+    match = re.search(r"(\d+)'d(\d+)", line)
+    if not match:
+        return None
+    width, value = int(match.group(1)), int(match.group(2))
+    bumped = (value + 1) % (1 << width)
+    return line[:match.start()] + f"{width}'d{bumped}" + line[match.end():]
+
+
+def replace_first(old, new):
+    def operator(line):
+        code = line.split('//')[0]
+        position = code.find(old)
+        if position < 0:
+            return None
+        return line[:position] + new + line[position + len(old):]
+    return operator
+
+
+def frequency_halve(line):
+    match = re.search(r'(FREQUENCY\s+(?:PORT|NET)\s+"\w+"\s+)(\d+(?:\.\d+)?)(\s*MHZ)', line, re.I)
+    if not match:
+        return None
+    value = float(match.group(2)) / 2
+    return line[:match.start(2)] + f'{value:g}' + line[match.end(2):]
+
+
+VERILOG_OPERATORS = {
+    'equal-to-not-equal': replace_first(' == ', ' != '),
+    'not-equal-to-equal': replace_first(' != ', ' == '),
+    'and-to-or': replace_first(' && ', ' || '),
+    'or-to-and': replace_first(' || ', ' && '),
+    'plus-to-minus': replace_first(' + ', ' - '),
+    'minus-to-plus': replace_first(' - ', ' + '),
+    'constant-bump': sized_constant_bump,
+}
+
+CONSTRAINT_OPERATORS = {
+    'frequency-halve': frequency_halve,
+    'lvds-to-lvcmos25': replace_first('IO_TYPE=LVDS', 'IO_TYPE=LVCMOS25'),
+    'lvcmos33-to-lvcmos25': replace_first('IO_TYPE=LVCMOS33', 'IO_TYPE=LVCMOS25'),
+}
+
+
+def operators_for(path):
+    return CONSTRAINT_OPERATORS if path.endswith('.lpf') else VERILOG_OPERATORS
+
+
+def check_for(path):
+    for prefix, command in CHECKS.items():
+        if path.startswith(prefix):
+            return command
+    raise SystemExit(f'mutants: no check covers {path}')
+
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    with open(TABLE) as handle:
+        rows = [row for row in csv.DictReader(
+            (line for line in handle if not line.startswith('#')), delimiter='\t')]
+    for row in rows:
+        if set(row) != set(FIELDS):
+            raise SystemExit(f'mutants: row {row.get("id")} has fields {sorted(row)}')
+    return rows
+
+
+def write_table(rows):
+    header = ('# planted faults; drawn by scripts/mutants.py draw, checked by scripts/mutants.py run\n'
+              '# status: active (must be caught), equivalent (shown equivalent, stays listed)\n')
+    with open(TABLE, 'w', newline='') as handle:
+        handle.write(header)
+        writer = csv.DictWriter(handle, FIELDS, delimiter='\t', lineterminator='\n')
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def candidates(path):
+    lines = (ROOT / path).read_text().splitlines()
+    found = []
+    for number, line in enumerate(lines, 1):
+        stripped = line.strip()
+        if not stripped or stripped.startswith(('//', '#')):
+            continue
+        for name, operator in operators_for(path).items():
+            if operator(line) is not None:
+                found.append((path, number, name, stripped))
+    return found
+
+
+def draw(args):
+    rows = read_table()
+    taken = {(row['file'], row['text'], row['operator']) for row in rows}
+    generator = random.Random(args.seed)
+    next_id = 1 + max((int(row['id']) for row in rows), default=0)
+    for pattern, count in ((args.design, args.count), (args.constraints, 1)):
+        files = sorted(str(path.relative_to(ROOT)) for path in ROOT.glob(pattern))
+        pool = [entry for path in files for entry in candidates(path)
+                if (entry[0], entry[3], entry[2]) not in taken]
+        for path, number, name, text in generator.sample(pool, count):
+            rows.append(dict(id=next_id, file=path, line=number, operator=name, text=text,
+                             status='active', note=''))
+            next_id += 1
+    write_table(rows)
+    print(f'mutants: {len(rows)} rows in {TABLE.relative_to(ROOT)}')
+
+
+def plant(tree, row):
+    target = tree / row['file']
+    lines = target.read_text().splitlines(keepends=True)
+    matches = [index for index, line in enumerate(lines) if line.strip() == row['text']]
+    if not matches:
+        raise RuntimeError(f'line "{row["text"]}" is no longer in {row["file"]}; '
+                           'update the row to follow it')
+    index = min(matches, key=lambda position: abs(position + 1 - int(row['line'])))
+    mutated = operators_for(row['file'])[row['operator']](lines[index])
+    if mutated is None or mutated == lines[index]:
+        raise RuntimeError(f'operator {row["operator"]} does not apply to line {index + 1}')
+    lines[index] = mutated
+    target.write_text(''.join(lines))
+    return index + 1
+
+
+def copy_tree(destination):
+    listed = subprocess.run(['git', 'ls-files', '-co', '--exclude-standard'], cwd=ROOT,
+                            capture_output=True, text=True, check=True).stdout.split('\n')
+    for name in filter(None, listed):
+        source = ROOT / name
+        if source.is_file() and not name.startswith('build/'):
+            (destination / name).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(source, destination / name)
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        raise SystemExit('mutants: the table is empty')
+    survived, caught, errors = [], [], []
+    for row in rows:
+        if row['status'] == 'equivalent':
+            print(f'mutant {row["id"]:>3}: listed as equivalent ({row["note"]})')
+            continue
+        if args.only and row['id'] not in args.only.split(','):
+            continue
+        with tempfile.TemporaryDirectory(prefix='mutant-') as scratch:
+            tree = pathlib.Path(scratch)
+            copy_tree(tree)
+            try:
+                line = plant(tree, row)
+            except RuntimeError as error:
+                errors.append(row['id'])
+                print(f'mutant {row["id"]:>3}: ERROR {error}')
+                continue
+            command = check_for(row['file'])
+            log = pathlib.Path(args.logs) / f'mutant-{row["id"]}.log'
+            log.parent.mkdir(parents=True, exist_ok=True)
+            with open(log, 'w') as handle:
+                result = subprocess.run(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+                                        timeout=args.timeout)
+            where = f'{row["file"]}:{line} {row["operator"]}'
+            if result.returncode == 0:
+                survived.append(row['id'])
+                print(f'mutant {row["id"]:>3}: SURVIVED {where} ({" ".join(command)})')
+            else:
+                caught.append(row['id'])
+                print(f'mutant {row["id"]:>3}: caught {where}')
+    print(f'{len(caught)} passed, {len(survived) + len(errors)} failed')
+    return 1 if survived or errors else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest='command', required=True)
+    drawing = commands.add_parser('draw')
+    drawing.add_argument('--seed', type=int, required=True)
+    drawing.add_argument('--count', type=int, default=3)
+    drawing.add_argument('--design', default='rtl/lane/*.v')
+    drawing.add_argument('--constraints', default='constraints/*.lpf')
+    running = commands.add_parser('run')
+    running.add_argument('--logs', default='build/mutants')
+    running.add_argument('--only', default='')
+    running.add_argument('--timeout', type=int, default=1200)
+    args = parser.parse_args()
+    return draw(args) if args.command == 'draw' else run(args)
+
+
+if __name__ == '__main__':
+    sys.exit(main())
