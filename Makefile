@@ -2,7 +2,7 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-CI_CHECKS = test-model test-lane check-pins synth
+CI_CHECKS = test-model test-lane check-pins synth mutants
 
 .PHONY: ci test-model test-lane check-pins check-constraints synth mutants model cases
 

@@ -3,9 +3,10 @@
 
 draw  picks lines at random (fixed seed) from the design and its constraints and an operator from
       the fixed list below, and appends rows to the table. Rows are never rewritten by a draw.
-run   copies the tree once per row, plants the fault on the line whose text the row records (the
-      nearest one to the recorded line number, so the fault follows a line that moved), runs the
-      row's check and fails unless the check fails.
+run   runs each check once on a clean copy of the tree, which must pass, then copies the tree once
+      per row, plants the fault on the line whose text the row records (the nearest one to the
+      recorded line number, so the fault follows a line that moved), runs the row's check and
+      fails unless the check fails.
 """
 import argparse
 import csv
@@ -161,11 +162,22 @@ def copy_tree(destination):
             shutil.copy2(source, destination / name)
 
 
+def baseline(command, log, timeout):
+    with tempfile.TemporaryDirectory(prefix='baseline-') as scratch:
+        tree = pathlib.Path(scratch)
+        copy_tree(tree)
+        with open(log, 'w') as handle:
+            result = subprocess.run(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout)
+    return result.returncode == 0
+
+
 def run(args):
     rows = read_table()
     if not rows:
         raise SystemExit('mutants: the table is empty')
     survived, caught, errors = [], [], []
+    baselines = {}
     for row in rows:
         if row['status'] == 'equivalent':
             print(f'mutant {row["id"]:>3}: listed as equivalent ({row["note"]})')
@@ -184,16 +196,29 @@ def run(args):
             command = check_for(row['file'])
             log = pathlib.Path(args.logs) / f'mutant-{row["id"]}.log'
             log.parent.mkdir(parents=True, exist_ok=True)
+            if tuple(command) not in baselines:
+                baselines[tuple(command)] = baseline(command, log.with_suffix('.baseline.log'),
+                                                     args.timeout)
+            if not baselines[tuple(command)]:
+                errors.append(row['id'])
+                print(f'mutant {row["id"]:>3}: ERROR the check fails without the fault: {" ".join(command)}')
+                continue
             with open(log, 'w') as handle:
-                result = subprocess.run(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
-                                        timeout=args.timeout)
+                try:
+                    returncode = subprocess.run(command, cwd=tree, stdout=handle,
+                                                stderr=subprocess.STDOUT,
+                                                timeout=args.timeout).returncode
+                except subprocess.TimeoutExpired:
+                    handle.write(f'\nmutants: time-out after {args.timeout} s\n')
+                    returncode = 'time-out'
             where = f'{row["file"]}:{line} {row["operator"]}'
-            if result.returncode == 0:
+            if returncode == 0:
                 survived.append(row['id'])
                 print(f'mutant {row["id"]:>3}: SURVIVED {where} ({" ".join(command)})')
             else:
                 caught.append(row['id'])
-                print(f'mutant {row["id"]:>3}: caught {where}')
+                how = ' by a time-out' if returncode == 'time-out' else ''
+                print(f'mutant {row["id"]:>3}: caught{how} {where}')
     print(f'{len(caught)} passed, {len(survived) + len(errors)} failed')
     return 1 if survived or errors else 0
 
@@ -209,7 +234,7 @@ def main():
     running = commands.add_parser('run')
     running.add_argument('--logs', default='build/mutants')
     running.add_argument('--only', default='')
-    running.add_argument('--timeout', type=int, default=1200)
+    running.add_argument('--timeout', type=int, default=600)
     args = parser.parse_args()
     return draw(args) if args.command == 'draw' else run(args)
 

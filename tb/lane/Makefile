@@ -21,6 +21,7 @@ $(VECTORS)/functional.txt: gen_vectors.py $(wildcard $(ROOT)/model/*.py)
 vectors: $(VECTORS)/functional.txt
 
 $(SIM)/Vlane: $(RTL) lane_tb.cpp lint.vlt
+	mkdir -p $(SIM)
 	verilator --cc --exe --build -j 4 -O2 -DASSERTIONS -Wall lint.vlt \
 	  --top-module lane -Mdir $(SIM) -o Vlane $(RTL) lane_tb.cpp
 
@@ -42,6 +43,7 @@ interlock: $(SIM)/Vlane vectors
 COVERAGE := $(BUILD)/coverage
 
 $(COVERAGE)/Vlane: $(RTL) lane_tb.cpp lint.vlt
+	mkdir -p $(COVERAGE)
 	verilator --cc --exe --build -j 4 -O2 -DASSERTIONS -Wall --coverage lint.vlt \
 	  --top-module lane -Mdir $(COVERAGE) -o Vlane $(RTL) lane_tb.cpp
 

@@ -136,6 +136,7 @@ int main(int argc, char **argv) {
   const char *coverage_path = "coverage.dat";
   long reset_every = 0;
   long timeout = 20000;
+  long unexpected_results = 0;
   for (int index = 3; index < argc; index++) {
     if (!std::strcmp(argv[index], "--seed") && index + 1 < argc)
       seed = std::strtoul(argv[++index], nullptr, 0);
@@ -297,8 +298,14 @@ int main(int argc, char **argv) {
       progress = true;
       last_result = clock_count;
       if (expected.empty()) {
-        std::printf("unexpected result: block %d tag %03x\n", lane->cost_block, lane->cost_tag);
+        if (unexpected_results++ < 20)
+          std::printf("unexpected result: block %d tag %03x\n", lane->cost_block, lane->cost_tag);
         failures.push_back(1);
+        if (unexpected_results > 1000) {
+          std::printf("stopped after %ld unexpected results\n", unexpected_results);
+          timed_out = true;
+          break;
+        }
       } else {
         Expected want = expected.front();
         expected.pop_front();
