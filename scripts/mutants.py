@@ -10,10 +10,12 @@ run   runs each check once on a clean copy of the tree, which must pass, then co
 """
 import argparse
 import csv
+import os
 import pathlib
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -162,14 +164,25 @@ def copy_tree(destination):
             shutil.copy2(source, destination / name)
 
 
+def run_check(command, tree, handle, timeout):
+    # the check runs in its own process group so that a time-out ends the simulator too
+    process = subprocess.Popen(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+                               start_new_session=True)
+    try:
+        return process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        handle.write(f'\nmutants: time-out after {timeout} s\n')
+        return 'time-out'
+
+
 def baseline(command, log, timeout):
     with tempfile.TemporaryDirectory(prefix='baseline-') as scratch:
         tree = pathlib.Path(scratch)
         copy_tree(tree)
         with open(log, 'w') as handle:
-            result = subprocess.run(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
-    return result.returncode == 0
+            return run_check(command, tree, handle, timeout) == 0
 
 
 def run(args):
@@ -204,13 +217,7 @@ def run(args):
                 print(f'mutant {row["id"]:>3}: ERROR the check fails without the fault: {" ".join(command)}')
                 continue
             with open(log, 'w') as handle:
-                try:
-                    returncode = subprocess.run(command, cwd=tree, stdout=handle,
-                                                stderr=subprocess.STDOUT,
-                                                timeout=args.timeout).returncode
-                except subprocess.TimeoutExpired:
-                    handle.write(f'\nmutants: time-out after {args.timeout} s\n')
-                    returncode = 'time-out'
+                returncode = run_check(command, tree, handle, args.timeout)
             where = f'{row["file"]}:{line} {row["operator"]}'
             if returncode == 0:
                 survived.append(row['id'])
