@@ -1,0 +1,216 @@
+"""Writes the commit unit testbench vectors from the Python model.
+
+python3 tb/commit/gen_vectors.py OUT_FOLDER
+
+OUT_FOLDER/transitions.hex     64 table_write data words {next_mps, next_lps, cost_mps, cost_lps}
+OUT_FOLDER/init.hex            12,324 initialization states, QP major
+OUT_FOLDER/CASE/stimulus.txt   macroblocks in serial order with their buffer slot rows
+OUT_FOLDER/CASE/expected.txt   per committed macroblock: broadcast of G(n), S(n), stored flags, digest
+
+Cases: small (tests/cases/frame_6x3_two_slices.frame twice, width 6), sparse
+(tests/cases/frame_3x2_sparse.frame, width 3) and wide (generated, width 80: a frame of three rows
+with slices at a row start, mid-row and all-nonzero, two partial frames cut by restarts, one in the
+middle of a slice and one at a slice start, and the frames that resume after them).
+"""
+
+import argparse
+import os
+import sys
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, ROOT)
+
+from model.candidate import NUM_CANDIDATES  # noqa: E402
+from model.casefile import read_frame  # noqa: E402
+from model.frame import Estimator, Macroblock  # noqa: E402
+from model.stimulus import make_frame  # noqa: E402
+from model.tables import generate  # noqa: E402
+
+BEATS = 40
+SLOT_ROWS = 512
+
+# stimulus record kinds
+COMMITTED = 0
+DROPPED = 1
+RESTART = 2
+END = 3
+
+
+def candidate_offset(cand):
+    return 16 * cand if cand < 22 else 352 + 8 * (cand - 22)
+
+
+def slot_rows(mb):
+    """The 384 rows of a macroblock slot, 16 coefficients each, bank b in bits [16b+15:16b]."""
+    rows = []
+    for cand in range(NUM_CANDIDATES):
+        coeffs = mb.candidates[cand]
+        if len(coeffs) != (128 if cand >= 22 else 256):
+            raise ValueError("4:2:0 candidates expected")
+        for row in range(len(coeffs) // 16):
+            word = 0
+            for bank in range(16):
+                word |= (coeffs[16 * row + bank] & 0xFFFF) << (16 * bank)
+            rows.append(word)
+    return rows
+
+
+def broadcast_beats(states, terms):
+    beats = []
+    for beat in range(BEATS):
+        word = 0
+        for field in range(6):
+            index = 6 * beat + field
+            if index < len(states.values):
+                word |= states[index] << (8 * field)
+        beats.append(word)
+    beats.append(terms.pack())
+    return beats
+
+
+def header(kind, serial, address=0, first=0, qp=0, frame=0, dense=0):
+    return f"{kind} {serial:02x} {address:03x} {int(first)} {qp:02x} {frame:04x} {dense}"
+
+
+def all_nonzero(mb):
+    """1 when every coefficient of every candidate is nonzero (the all-nonzero test frames)."""
+    return int(all(all(values) for values in mb.candidates))
+
+
+class Case:
+    def __init__(self, tables, width, height):
+        self.estimator = Estimator(tables, width, height)
+        self.stimulus = []
+        self.expected = []
+        self.counts = {"committed": 0, "dropped": 0, "restarts": 0}
+
+    def commit(self, mb, frame):
+        self.estimator.frame_number = frame
+        result = self.estimator.macroblock(mb)
+        self.stimulus.append(header(COMMITTED, mb.serial, mb.address, mb.first_in_slice,
+                                    mb.slice_qp, frame, all_nonzero(mb)))
+        self._payload(mb)
+        self.expected.append(f"{mb.serial:02x}")
+        self.expected += [f"{word:012x}" for word in broadcast_beats(result.start_states,
+                                                                     result.neighbors)]
+        self.expected += [f"{value:02x}" for value in result.states_after.values]
+        self.expected.append(f"{result.stored_flags.pack():08x}")
+        self.expected += [f"{word:012x}" for word in result.digest_words(0)]
+        self.counts["committed"] += 1
+
+    def drop(self, mb, frame):
+        self.stimulus.append(header(DROPPED, mb.serial, mb.address, mb.first_in_slice,
+                                    mb.slice_qp, frame))
+        self._payload(mb)
+        self.counts["dropped"] += 1
+
+    def restart(self, serial):
+        self.stimulus.append(header(RESTART, serial))
+        self.counts["restarts"] += 1
+
+    def _payload(self, mb):
+        values = mb.chosen.values()
+        self.stimulus.append("".join(f"{value:04x}" for value in values))
+        self.stimulus += [f"{row:064x}" for row in slot_rows(mb)]
+
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        self.stimulus.append(header(END, 0))
+        with open(os.path.join(folder, "stimulus.txt"), "w") as handle:
+            handle.write("\n".join(self.stimulus) + "\n")
+        with open(os.path.join(folder, "expected.txt"), "w") as handle:
+            handle.write("\n".join(self.expected) + "\n")
+        return self.counts
+
+
+def renumber(macroblocks, first_serial):
+    return [Macroblock(mb.address, mb.first_in_slice, mb.slice_qp, mb.candidates, mb.chosen,
+                       (first_serial + index) & 0xFF)
+            for index, mb in enumerate(macroblocks)]
+
+
+def small_case(tables):
+    source = read_frame(os.path.join(ROOT, "tests", "cases", "frame_6x3_two_slices.frame"))
+    case = Case(tables, source.width, source.height)
+    count = len(source.macroblocks)
+    for frame in range(2):
+        for mb in renumber(source.macroblocks, frame * count):
+            case.commit(mb, frame)
+    return case, source.width
+
+
+def sparse_case(tables):
+    source = read_frame(os.path.join(ROOT, "tests", "cases", "frame_3x2_sparse.frame"))
+    case = Case(tables, source.width, source.height)
+    for mb in source.macroblocks:
+        case.commit(mb, source.frame_number)
+    return case, source.width
+
+
+def wide_case(tables):
+    width, height = 80, 3
+    case = Case(tables, width, height)
+
+    # row start at 0, mid-row at 130, row start at 160, all nonzero from 230
+    frame = make_frame(width, height, [(0, 26, 0.25), (130, 34, 0.25), (160, 20, 0.02),
+                                       (230, 45, "all")], seed=11, frame_number=0)
+    for mb in frame.macroblocks:
+        case.commit(mb, 0)
+
+    # a restart drops macroblocks 25 to 27 of the next frame (serials wrap past 255)
+    frame = make_frame(width, height, [(0, 30, 0.25)], seed=12, frame_number=1,
+                       first_serial=240)
+    for mb in frame.macroblocks[:25]:
+        case.commit(mb, 1)
+    for mb in frame.macroblocks[25:28]:
+        case.drop(mb, 1)
+    case.restart(frame.macroblocks[25].serial)
+
+    # the partner resumes with a new frame and a later serial
+    frame = make_frame(width, height, [(0, 28, 0.25)], seed=13, frame_number=2, first_serial=20)
+    for mb in frame.macroblocks[:90]:
+        case.commit(mb, 2)
+
+    # a restart whose first dropped macroblock starts a slice, so that it lands in the
+    # initialization of its generation
+    frame = make_frame(width, height, [(0, 24, 0.25), (30, 40, 0.25)], seed=14, frame_number=3,
+                       first_serial=110)
+    for mb in frame.macroblocks[:30]:
+        case.commit(mb, 3)
+    for mb in frame.macroblocks[30:32]:
+        case.drop(mb, 3)
+    case.restart(frame.macroblocks[30].serial)
+    frame = make_frame(width, height, [(0, 32, 0.25)], seed=15, frame_number=4, first_serial=150)
+    for mb in frame.macroblocks[:20]:
+        case.commit(mb, 4)
+    return case, width
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("out")
+    args = parser.parse_args()
+
+    tables = generate()
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "transitions.hex"), "w") as handle:
+        for sigma in range(64):
+            word = (tables.next_mps[sigma] << 30 | tables.next_lps[sigma] << 24
+                    | tables.cost_mps[sigma] << 12 | tables.cost_lps[sigma])
+            handle.write(f"{word:09x}\n")
+    with open(os.path.join(args.out, "init.hex"), "w") as handle:
+        for qp in range(52):
+            for value in tables.init[qp]:
+                handle.write(f"{value:02x}\n")
+
+    for name, build in (("small", small_case), ("sparse", sparse_case), ("wide", wide_case)):
+        case, width = build(tables)
+        counts = case.write(os.path.join(args.out, name))
+        with open(os.path.join(args.out, name, "width.txt"), "w") as handle:
+            handle.write(f"{width}\n")
+        print(f"{name}: width {width}, {counts['committed']} committed, "
+              f"{counts['dropped']} dropped, {counts['restarts']} restarts")
+
+
+if __name__ == "__main__":
+    main()
