@@ -2,15 +2,18 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-CI_CHECKS = test-model test-lane test-host check-pins synth mutants
+CI_CHECKS = test-model test-lane test-host test-commit check-pins synth mutants
 
-.PHONY: ci test-model test-lane test-host check-pins check-constraints synth mutants model cases
+.PHONY: ci test-model test-lane test-host test-commit test-commit check-pins check-constraints synth mutants model cases
 
 ci:
 	$(PYTHON) scripts/run_checks.py --logs $(BUILD)/ci $(CI_CHECKS)
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
+
+test-commit:
+	$(MAKE) -C tb/commit test assertions
 
 test-host:
 	$(MAKE) -C tb/host
