@@ -5,6 +5,7 @@ VECTORS := $(BUILD)/vectors
 SEED ?= 1
 RTL_DIR ?= $(ROOT)/rtl/commit
 SHELL := /bin/bash
+$(shell mkdir -p $(BUILD))
 
 LANE := $(addprefix $(ROOT)/rtl/lane/,lane_scan.v lane_significance.v lane_level.v lane_flags.v \
           lane_layout.v lane_fifo.v)
