@@ -26,6 +26,8 @@ Info: Max frequency for clock 'clock': 78.56 MHz (PASS at 50.00 MHz)
 ```
 
 The routed figure is 12 % below the lane alone and 57 % above the core clock. The worst path stays
-inside one lane (the significance engine's flag planning carry chain), not on the shared buses. The
+inside one lane, not on the shared buses. It runs 12.73 ns from the significance engine's flag
+planning carry chain through the scan hand-over and the input FIFO to the level descriptor FIFO push,
+and 9.96 ns of it is routing, because the lane was spread over 36 columns. The
 static placer routed about a third faster than its own estimate. Only seed 1 was run, and no hold
 analysis was made.
