@@ -1,0 +1,550 @@
+`timescale 1ps / 1ps
+
+module result_packer #(
+    parameter LANES = 16,
+    parameter CHROMA422 = 0
+) (
+    input                 clock,
+    input                 reset_n,
+
+    input  [LANES-1:0]    cost_valid,
+    output [LANES-1:0]    cost_ready,
+    input  [LANES*5-1:0]  cost_block,
+    input  [LANES*16-1:0] cost_value,
+    input  [LANES-1:0]    cost_saturated,
+    input  [LANES*10-1:0] cost_tag,
+    input  [LANES-1:0]    cost_last,
+
+    input                 dispatch_valid,
+    input  [3:0]          dispatch_lane,
+    input  [1:0]          dispatch_slot,
+    input  [4:0]          dispatch_candidate,
+
+    input                 open_valid,
+    input  [1:0]          open_slot,
+    input  [7:0]          open_serial,
+    input  [11:0]         open_address,
+
+    input                 drop_valid,
+    input  [1:0]          drop_slot,
+
+    output reg            release_valid,
+    output reg [1:0]      release_slot,
+
+    input  [1:0]          link_epoch,
+    input                 link_restart_active,
+    output [1:0]          epoch,
+    output                restart_confirmed,
+    output reg            restart_notice,
+
+    input                 fifo_flush,
+    input  [9:0]          fifo_level,
+    output reg            fifo_write,
+    output reg [50:0]     fifo_data,
+
+    output reg            trace_valid,
+    output reg [47:0]     trace_data,
+    output reg            trace_last,
+
+    output                busy,
+    output reg            result_completed,
+    output reg            result_discarded
+);
+
+  localparam COSTS = CHROMA422 ? 320 : 288;
+  localparam PAYLOAD_WORDS = (COSTS + 2) / 3;
+  localparam FIFO_RECORD_WORDS = PAYLOAD_WORDS + 1;
+  localparam [9:0] FIFO_LIMIT = 10'd512 - FIFO_RECORD_WORDS;
+  localparam [8:0] LAST_COST = COSTS - 1;
+
+  // value number of block 0 of a candidate
+  function [8:0] candidate_offset;
+    input [4:0] candidate;
+    begin
+      case (candidate)
+        5'd0:    candidate_offset = 9'd0;
+        5'd1:    candidate_offset = 9'd16;
+        5'd2:    candidate_offset = 9'd32;
+        5'd3:    candidate_offset = 9'd48;
+        5'd4:    candidate_offset = 9'd64;
+        5'd5:    candidate_offset = 9'd80;
+        5'd6:    candidate_offset = 9'd96;
+        5'd7:    candidate_offset = 9'd112;
+        5'd8:    candidate_offset = 9'd128;
+        5'd9:    candidate_offset = 9'd144;
+        5'd10:   candidate_offset = 9'd148;
+        5'd11:   candidate_offset = 9'd152;
+        5'd12:   candidate_offset = 9'd156;
+        5'd13:   candidate_offset = 9'd160;
+        5'd14:   candidate_offset = 9'd164;
+        5'd15:   candidate_offset = 9'd168;
+        5'd16:   candidate_offset = 9'd172;
+        5'd17:   candidate_offset = 9'd176;
+        5'd18:   candidate_offset = 9'd180;
+        5'd19:   candidate_offset = 9'd197;
+        5'd20:   candidate_offset = 9'd214;
+        5'd21:   candidate_offset = 9'd231;
+        5'd22:   candidate_offset = 9'd248;
+        5'd23:   candidate_offset = CHROMA422 ? 9'd266 : 9'd258;
+        5'd24:   candidate_offset = CHROMA422 ? 9'd284 : 9'd268;
+        default: candidate_offset = CHROMA422 ? 9'd302 : 9'd278;
+      endcase
+    end
+  endfunction
+
+  // link state from the tx domain
+  // Epoch and restart level change together and rarely, so a value is taken
+  // only after two equal samples, which hides a crossing caught mid-change.
+  wire [2:0] link_synchronized;
+  reg  [2:0] link_previous, link_accepted;
+  reg        flush_previous;
+  wire       flush_seen;
+
+  // the flush is asserted asynchronously, so decisions use a synchronized copy
+  link_synchronizer #(
+      .RESET_VALUE(1'b1)
+  ) flush_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in(fifo_flush),
+      .data_out(flush_seen)
+  );
+
+  link_synchronizer #(
+      .WIDTH(3),
+      .RESET_VALUE(3'b100)
+  ) link_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in({link_restart_active, link_epoch}),
+      .data_out(link_synchronized)
+  );
+
+  // A restart that the partner confirms at once can be over before two equal
+  // samples are seen here, so a new epoch alone counts as a restart.
+  wire link_change = link_synchronized == link_previous && link_synchronized != link_accepted;
+  wire link_restarted = link_change && (link_synchronized[1:0] != link_accepted[1:0] ||
+                                        link_synchronized[2] && !link_accepted[2]);
+  wire notice = link_restarted || (flush_seen && !flush_previous);
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      link_previous <= 3'b100;
+      link_accepted <= 3'b100;
+      flush_previous <= 1'b1;
+      restart_notice <= 1'b0;
+    end else begin
+      link_previous <= link_synchronized;
+      if (link_change)
+        link_accepted <= link_synchronized;
+      flush_previous <= flush_seen;
+      restart_notice <= notice;
+    end
+  end
+
+  assign epoch = link_accepted[1:0];
+  assign restart_confirmed = !link_accepted[2];
+
+  // lane arbitration, round robin
+  reg              accepting;
+  reg  [LANES-1:0] priority_mask;
+  wire [LANES-1:0] request = accepting ? cost_valid : {LANES{1'b0}};
+  wire [LANES-1:0] masked_request = request & priority_mask;
+  wire [LANES-1:0] eligible = |masked_request ? masked_request : request;
+  wire [LANES-1:0] grant = eligible & (~eligible + 1'b1);
+
+  assign cost_ready = grant;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      accepting <= 1'b0;
+      priority_mask <= {LANES{1'b1}};
+    end else begin
+      accepting <= 1'b1;
+      if (|grant)
+        priority_mask <= ~((grant << 1) - 1'b1);
+    end
+  end
+
+  // candidate queues, one per lane
+  // A lane holds at most two candidates, so two entries cover it. Each entry
+  // keeps the candidate and the generation of its slot, which counts the
+  // openings of the slot. A cost is live only while its slot is open in the
+  // same generation, so the costs that a dropped candidate still produces
+  // are taken and discarded.
+  reg  [3:0]         slot_open;
+  reg  [7:0]         slot_generation;
+  wire [LANES*7-1:0] head_bus;
+
+  // a slot opened in this clock already has its new generation
+  wire [1:0] dispatch_generation = slot_generation[dispatch_slot*2 +: 2] +
+                                   {1'b0, open_valid && open_slot == dispatch_slot};
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : queues
+      reg [6:0] entry_zero, entry_one;
+      reg       write_index, read_index;
+      reg [1:0] count;
+
+      wire push = dispatch_valid && dispatch_lane == lane;
+      wire pop = grant[lane] && cost_last[lane];
+
+      always @(posedge clock) begin
+        if (push && !write_index)
+          entry_zero <= {dispatch_candidate, dispatch_generation};
+        if (push && write_index)
+          entry_one <= {dispatch_candidate, dispatch_generation};
+      end
+
+      always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          write_index <= 1'b0;
+          read_index <= 1'b0;
+          count <= 2'd0;
+        end else begin
+          if (push)
+            write_index <= !write_index;
+          if (pop)
+            read_index <= !read_index;
+          count <= count + {1'b0, push} - {1'b0, pop};
+        end
+      end
+
+`ifdef ASSERTIONS
+      always @(posedge clock) begin
+        if (reset_n && push && count == 2'd2 && !pop)
+          $display("ERROR: result_packer: candidate queue of lane %0d overflows", lane);
+        if (reset_n && grant[lane] && count == 2'd0)
+          $display("ERROR: result_packer: cost from lane %0d without a dispatched candidate", lane);
+      end
+`endif
+
+      assign head_bus[lane*7 +: 7] = read_index ? entry_one : entry_zero;
+    end
+  endgenerate
+
+  // granted cost
+  reg [4:0]  selected_block;
+  reg [6:0]  selected_head;
+  reg [15:0] selected_value;
+  reg [1:0]  selected_slot;
+  reg        selected_saturated, selected_last;
+  integer    index;
+
+  always @* begin
+    selected_block = 5'd0;
+    selected_head = 7'd0;
+    selected_value = 16'd0;
+    selected_slot = 2'd0;
+    selected_saturated = 1'b0;
+    selected_last = 1'b0;
+    for (index = 0; index < LANES; index = index + 1) begin
+      if (grant[index]) begin
+        selected_block = selected_block | cost_block[index*5 +: 5];
+        selected_head = selected_head | head_bus[index*7 +: 7];
+        selected_value = selected_value | cost_value[index*16 +: 16];
+        selected_slot = selected_slot | cost_tag[index*10+8 +: 2];
+        selected_saturated = selected_saturated | cost_saturated[index];
+        selected_last = selected_last | cost_last[index];
+      end
+    end
+  end
+
+  wire selected_live = slot_open[selected_slot] &&
+                       slot_generation[selected_slot*2 +: 2] == selected_head[1:0];
+
+  // cost pipeline: capture, address, write
+  reg        capture_valid, capture_saturated, capture_last;
+  reg [4:0]  capture_block, capture_candidate;
+  reg [15:0] capture_value;
+  reg [1:0]  capture_slot;
+
+  reg        store_valid, store_saturated, store_last;
+  reg [10:0] store_address;
+  reg [15:0] store_value;
+  reg [1:0]  store_slot;
+
+  wire capture_killed = drop_valid && drop_slot == capture_slot;
+  wire store_write = store_valid && !(drop_valid && drop_slot == store_slot);
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      capture_valid <= 1'b0;
+      store_valid <= 1'b0;
+    end else begin
+      capture_valid <= |grant && selected_live && !(drop_valid && drop_slot == selected_slot);
+      store_valid <= capture_valid && !capture_killed;
+    end
+  end
+
+  always @(posedge clock) begin
+    capture_block <= selected_block;
+    capture_candidate <= selected_head[6:2];
+    capture_value <= selected_value;
+    capture_slot <= selected_slot;
+    capture_saturated <= selected_saturated;
+    capture_last <= selected_last;
+
+    store_address <= {capture_slot, candidate_offset(capture_candidate) + {4'd0, capture_block}};
+    store_value <= capture_value;
+    store_slot <= capture_slot;
+    store_saturated <= capture_saturated;
+    store_last <= capture_last;
+  end
+
+  // result buffer, 512 rows per slot
+  reg        reading;
+  reg [1:0]  emit_slot;
+  reg [8:0]  cost_index;
+  wire [15:0] read_value;
+
+  ram_simple_dual_port #(
+      .WIDTH(16),
+      .ADDRESS_WIDTH(11)
+  ) result_buffer (
+      .clock(clock),
+      .write_enable(store_write),
+      .write_address(store_address),
+      .write_data(store_value),
+      .read_enable(reading),
+      .read_address({emit_slot, cost_index}),
+      .read_data(read_value)
+  );
+
+  // macroblock order
+  // Slots are opened in serial order. A dropped slot leaves a dead entry,
+  // which is skipped when it reaches the head.
+  reg [1:0] order_slot [0:7];
+  reg [7:0] order_dead;
+  reg [2:0] order_read, order_write;
+  reg [3:0] order_count;
+
+  wire [1:0] head_slot = order_slot[order_read];
+  wire       head_dead = order_dead[order_read];
+  wire       order_waiting = order_count != 4'd0;
+
+  // slot state
+  // Each candidate ends with exactly one last cost, so a count of finished
+  // candidates tells when the macroblock is complete.
+  reg [3:0]  slot_no_send, slot_saturated;
+  reg [4:0]  slot_done [0:3];
+  reg [7:0]  slot_serial [0:3];
+  reg [11:0] slot_address [0:3];
+
+  reg  emitting, emit_to_fifo, emit_dropped, emit_no_send;
+  reg  [1:0] emit_tag;
+  reg  finishing;
+
+  wire head_complete = slot_open[head_slot] && slot_done[head_slot] == 5'd26;
+  wire send_ready = !flush_seen && fifo_level <= FIFO_LIMIT;
+  wire start = !emitting && order_waiting && !head_dead && head_complete &&
+               (slot_no_send[head_slot] || send_ready);
+  wire pop_order = order_waiting && !emitting && (head_dead || start);
+
+  integer entry, slot;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (entry = 0; entry < 8; entry = entry + 1)
+        order_slot[entry] <= 2'd0;
+      order_dead <= 8'd0;
+      order_read <= 3'd0;
+      order_write <= 3'd0;
+      order_count <= 4'd0;
+    end else begin
+      if (open_valid) begin
+        order_slot[order_write] <= open_slot;
+        order_dead[order_write] <= 1'b0;
+        order_write <= order_write + 3'd1;
+      end
+      // an entry written in this clock already counts for a drop
+      for (entry = 0; entry < 8; entry = entry + 1)
+        if (drop_valid && ((open_valid && order_write == entry[2:0]) ? open_slot : order_slot[entry]) == drop_slot)
+          order_dead[entry] <= 1'b1;
+      if (pop_order)
+        order_read <= order_read + 3'd1;
+      order_count <= order_count + {3'd0, open_valid} - {3'd0, pop_order};
+    end
+  end
+
+`ifdef ASSERTIONS
+  always @(posedge clock)
+    if (reset_n && open_valid && order_count == 4'd8 && !pop_order)
+      $display("ERROR: result_packer: macroblock order queue overflows");
+`endif
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_open <= 4'd0;
+      slot_generation <= 8'd0;
+      slot_no_send <= 4'd0;
+      slot_saturated <= 4'd0;
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        slot_done[slot] <= 5'd0;
+        slot_serial[slot] <= 8'd0;
+        slot_address[slot] <= 12'd0;
+      end
+    end else begin
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (open_valid && open_slot == slot[1:0]) begin
+          slot_open[slot] <= 1'b1;
+          slot_generation[slot*2 +: 2] <= slot_generation[slot*2 +: 2] + 2'd1;
+          slot_no_send[slot] <= notice;
+          slot_saturated[slot] <= 1'b0;
+          slot_done[slot] <= 5'd0;
+          slot_serial[slot] <= open_serial;
+          slot_address[slot] <= open_address;
+        end else begin
+          if (store_write && store_slot == slot[1:0]) begin
+            if (store_saturated)
+              slot_saturated[slot] <= 1'b1;
+            if (store_last)
+              slot_done[slot] <= slot_done[slot] + 5'd1;
+          end
+          if (notice && slot_open[slot])
+            slot_no_send[slot] <= 1'b1;
+          if (finishing && emit_slot == slot[1:0])
+            slot_open[slot] <= 1'b0;
+        end
+        if (drop_valid && drop_slot == slot[1:0]) begin
+          slot_open[slot] <= 1'b0;
+          slot_done[slot] <= 5'd0;
+        end
+      end
+    end
+  end
+
+  // emission
+  // Costs are read one per clock and packed three to a word, so a record
+  // leaves at one word per three clocks. A record is started for the result
+  // fifo only when the whole record fits, so it never waits halfway.
+  reg        fetch_valid, fetch_last;
+  reg [1:0]  read_position, fetch_position;
+  reg [31:0] partial;
+  reg [15:0] crc;
+  wire [15:0] crc_next;
+
+  link_crc crc_step (
+      .crc_in(crc),
+      .word(trace_data),
+      .crc_out(crc_next)
+  );
+
+  wire [47:0] header = {4'h1, 8'd0, slot_serial[head_slot], slot_address[head_slot],
+                        slot_saturated[head_slot], 15'd0};
+
+  reg [47:0] payload_word;
+  wire       payload_ready = fetch_valid && (fetch_position == 2'd2 || fetch_last);
+
+  always @* begin
+    case (fetch_position)
+      2'd0:    payload_word = {read_value, 32'd0};
+      2'd1:    payload_word = {partial[31:16], read_value, 16'd0};
+      default: payload_word = {partial, read_value};
+    endcase
+  end
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      emitting <= 1'b0;
+      emit_slot <= 2'd0;
+      emit_to_fifo <= 1'b0;
+      emit_dropped <= 1'b0;
+      emit_no_send <= 1'b0;
+      emit_tag <= 2'd0;
+      reading <= 1'b0;
+      cost_index <= 9'd0;
+      read_position <= 2'd0;
+      fetch_valid <= 1'b0;
+      fetch_last <= 1'b0;
+      fetch_position <= 2'd0;
+      partial <= 32'd0;
+      finishing <= 1'b0;
+      crc <= 16'hffff;
+      trace_valid <= 1'b0;
+      trace_data <= 48'd0;
+      trace_last <= 1'b0;
+      fifo_write <= 1'b0;
+      fifo_data <= 51'd0;
+      release_valid <= 1'b0;
+      release_slot <= 2'd0;
+      result_completed <= 1'b0;
+      result_discarded <= 1'b0;
+    end else begin
+      trace_valid <= 1'b0;
+      trace_last <= 1'b0;
+      fifo_write <= 1'b0;
+      finishing <= 1'b0;
+      release_valid <= 1'b0;
+      result_completed <= 1'b0;
+      result_discarded <= 1'b0;
+
+      if (trace_valid && !trace_last)
+        crc <= crc_next;
+
+      if (flush_seen)
+        emit_to_fifo <= 1'b0;
+      if (emitting && drop_valid && drop_slot == emit_slot)
+        emit_dropped <= 1'b1;
+
+      // header
+      if (start) begin
+        emitting <= 1'b1;
+        emit_slot <= head_slot;
+        emit_to_fifo <= !slot_no_send[head_slot];
+        emit_no_send <= slot_no_send[head_slot];
+        emit_dropped <= 1'b0;
+        emit_tag <= link_accepted[1:0];
+        crc <= 16'hffff;
+        trace_valid <= 1'b1;
+        trace_data <= header;
+        fifo_write <= !slot_no_send[head_slot];
+        fifo_data <= {1'b1, link_accepted[1:0], header};
+        reading <= 1'b1;
+        cost_index <= 9'd0;
+        read_position <= 2'd0;
+      end
+
+      // payload
+      if (reading) begin
+        cost_index <= cost_index + 9'd1;
+        read_position <= read_position == 2'd2 ? 2'd0 : read_position + 2'd1;
+        if (cost_index == LAST_COST)
+          reading <= 1'b0;
+      end
+      fetch_valid <= reading;
+      fetch_last <= reading && cost_index == LAST_COST;
+      fetch_position <= read_position;
+
+      if (fetch_valid && fetch_position == 2'd0)
+        partial[31:16] <= read_value;
+      if (fetch_valid && fetch_position == 2'd1)
+        partial[15:0] <= read_value;
+
+      if (payload_ready) begin
+        trace_valid <= 1'b1;
+        trace_data <= payload_word;
+        fifo_write <= emit_to_fifo && !flush_seen;
+        fifo_data <= {1'b0, emit_tag, payload_word};
+      end
+
+      // trailer
+      if (fetch_valid && fetch_last)
+        finishing <= 1'b1;
+      if (finishing) begin
+        emitting <= 1'b0;
+        trace_valid <= 1'b1;
+        trace_last <= 1'b1;
+        trace_data <= {4'he, 28'd0, crc_next};
+        release_valid <= !emit_dropped && !(drop_valid && drop_slot == emit_slot);
+        release_slot <= emit_slot;
+        result_completed <= 1'b1;
+        result_discarded <= emit_no_send;
+      end
+    end
+  end
+
+  assign busy = |slot_open || emitting;
+
+endmodule

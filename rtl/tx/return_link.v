@@ -1,0 +1,987 @@
+`timescale 1ps / 1ps
+
+module return_link #(
+    parameter CHROMA422 = 0,
+    parameter CLOCKS_PER_MICROSECOND = 120
+) (
+    input             clock,
+    input             reset_n,
+
+    input             fifo_flush,
+    input             fifo_valid,
+    output            fifo_ready,
+    input      [50:0] fifo_data,
+    input      [9:0]  fifo_level,
+
+    input             left_status_flush,
+    input      [19:0] left_status,
+    input             left_status_update,
+    input             left_partner_flush,
+    input      [22:0] left_partner,
+    input             left_partner_update,
+    input             right_status_flush,
+    input      [19:0] right_status,
+    input             right_status_update,
+    input             right_partner_flush,
+    input      [22:0] right_partner,
+    input             right_partner_update,
+
+    input             restart_request,
+    input             stop_request,
+    input      [7:0]  control_interval,
+    input      [15:0] replay_timeout,
+
+    output     [2:0]  return_data,
+    output reg        return_stop,
+    output reg [1:0]  epoch,
+    output reg        restart_active,
+
+    output reg [3:0]  records_sent_gray,
+    output reg [3:0]  records_resent_gray,
+    output reg [3:0]  naks_received_gray,
+    output reg [3:0]  timer_expiries_gray,
+    output reg [3:0]  results_discarded_gray,
+    output reg [3:0]  control_records_gray,
+    output reg [3:0]  restarts_gray,
+    output reg [9:0]  replay_write_gray,
+    output reg [9:0]  replay_free_gray,
+    output reg [7:0]  replay_records_in_gray,
+    output reg [7:0]  replay_records_out_gray
+);
+
+  localparam COSTS = CHROMA422 ? 320 : 288;
+  localparam PAYLOAD_WORDS = (COSTS + 2) / 3;
+  localparam [6:0] FIFO_RECORD_WORDS = PAYLOAD_WORDS[6:0] + 7'd1;
+  localparam [6:0] RECORD_WORDS = PAYLOAD_WORDS[6:0] + 7'd2;
+  localparam [9:0] BUFFER_LIMIT = 10'd512 - {3'd0, RECORD_WORDS};
+  localparam [7:0] PRESCALE_LAST = CLOCKS_PER_MICROSECOND - 1;
+
+  localparam [47:0] IDLE_WORD = 48'h0a5a5a5a5a5a;
+  localparam [47:0] TRAINING_A = 48'hffffff000000;
+  localparam [47:0] TRAINING_B = 48'hfff000000000;
+
+  function [9:0] gray10;
+    input [9:0] value;
+    gray10 = value ^ (value >> 1);
+  endfunction
+
+  function [7:0] gray8;
+    input [7:0] value;
+    gray8 = value ^ (value >> 1);
+  endfunction
+
+  function [3:0] gray4;
+    input [3:0] value;
+    gray4 = value ^ (value >> 1);
+  endfunction
+
+  // flushes of the crossings: a core or receiver reset restarts the link
+  // The flushes are asserted asynchronously, so only synchronized copies
+  // steer the logic here.
+  reg  [4:0] flush_previous;
+  wire [4:0] flushes;
+  wire       core_flush = flushes[4];
+  wire       left_status_cleared = flushes[3];
+  wire       left_partner_cleared = flushes[2];
+  wire       right_status_cleared = flushes[1];
+  wire       right_partner_cleared = flushes[0];
+  wire       flush_rise = |(flushes & ~flush_previous);
+
+  link_synchronizer #(
+      .WIDTH(5),
+      .RESET_VALUE(5'b11111)
+  ) flush_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in({fifo_flush, left_status_flush, left_partner_flush, right_status_flush,
+                right_partner_flush}),
+      .data_out(flushes)
+  );
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      flush_previous <= 5'b11111;
+    else
+      flush_previous <= flushes;
+  end
+
+  // core inputs
+  wire request_synchronized, stop_synchronized;
+  wire [23:0] settings_synchronized;
+  reg  [23:0] settings_previous;
+  reg  [7:0]  interval_setting;
+  reg  [15:0] timeout_setting;
+  reg         request_previous;
+
+  link_synchronizer request_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in(restart_request),
+      .data_out(request_synchronized)
+  );
+
+  link_synchronizer #(
+      .RESET_VALUE(1'b1)
+  ) stop_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in(stop_request),
+      .data_out(stop_synchronized)
+  );
+
+  // settings are quasi-static and taken after two equal samples
+  link_synchronizer #(
+      .WIDTH(24),
+      .RESET_VALUE({8'd2, 16'd64})
+  ) settings_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in({control_interval, replay_timeout}),
+      .data_out(settings_synchronized)
+  );
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      settings_previous <= {8'd2, 16'd64};
+      interval_setting <= 8'd2;
+      timeout_setting <= 16'd64;
+      request_previous <= 1'b0;
+      return_stop <= 1'b1;
+    end else begin
+      settings_previous <= settings_synchronized;
+      if (settings_synchronized == settings_previous)
+        {interval_setting, timeout_setting} <= settings_synchronized;
+      request_previous <= request_synchronized;
+      return_stop <= stop_synchronized || core_flush;
+    end
+  end
+
+  // microsecond tick
+  reg [7:0] prescaler;
+  reg       microsecond;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      prescaler <= 8'd0;
+      microsecond <= 1'b0;
+    end else begin
+      microsecond <= prescaler == PRESCALE_LAST;
+      prescaler <= prescaler == PRESCALE_LAST ? 8'd0 : prescaler + 8'd1;
+    end
+  end
+
+  // partner link control and restart records
+  // Each side presents its latest control record and latest restart record
+  // with a toggle per event. An update is taken in steps (capture, offsets,
+  // compares, decisions, apply), and the apply step falls in clock 5 or 6
+  // of a word, away from clock 1 where a record start moves the send
+  // position, so the sequence arithmetic is spread over registers. The
+  // first update after a flush only takes the toggles, because they may
+  // describe records from before the reset.
+  reg  [2:0] phase;
+  reg  left_partner_pending, right_partner_pending;
+  reg  [1:0] seen_control, seen_nak, seen_restart, partner_primed;
+
+  reg        capture_valid, capture_current, capture_nak, capture_confirm, capture_request;
+  reg  [7:0] capture_ack, capture_nak_sequence;
+  reg        offsets_valid, offsets_current, offsets_nak;
+  reg  [7:0] ack_offset, nak_offset, sent_span, send_offset, ack_next, offsets_nak_sequence;
+  reg        compare_valid, compare_current, compare_nak, ack_below, nak_below, nak_above, send_upto;
+  reg  [7:0] compare_ack_next, compare_nak_sequence;
+  reg        decision_valid, decision_nak, ack_good, nak_good, send_to_ack;
+  reg  [7:0] decision_ack_next, decision_nak_sequence;
+
+  wire        pipeline_idle = !capture_valid && !offsets_valid && !compare_valid && !decision_valid;
+  wire        process_left = pipeline_idle && left_partner_pending;
+  wire        process_right = pipeline_idle && !left_partner_pending && right_partner_pending;
+  wire        processing = process_left || process_right;
+  wire        side = !left_partner_pending;
+  wire [22:0] partner = side ? right_partner : left_partner;
+
+  wire        primed = partner_primed[side];
+  wire        control_event = primed && partner[14] != seen_control[side];
+  wire        nak_event = primed && partner[11] != seen_nak[side];
+  wire        restart_event = primed && partner[2] != seen_restart[side];
+  wire        control_current = partner[13:12] == epoch;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      left_partner_pending <= 1'b0;
+      right_partner_pending <= 1'b0;
+      seen_control <= 2'b00;
+      seen_nak <= 2'b00;
+      seen_restart <= 2'b00;
+      partner_primed <= 2'b00;
+      capture_valid <= 1'b0;
+      capture_current <= 1'b0;
+      capture_nak <= 1'b0;
+      capture_confirm <= 1'b0;
+      capture_request <= 1'b0;
+      capture_ack <= 8'd0;
+      capture_nak_sequence <= 8'd0;
+    end else begin
+      capture_confirm <= 1'b0;
+      capture_request <= 1'b0;
+      if (processing) begin
+        partner_primed[side] <= 1'b1;
+        seen_control[side] <= partner[14];
+        seen_nak[side] <= partner[11];
+        seen_restart[side] <= partner[2];
+        capture_valid <= 1'b1;
+        capture_current <= control_current;
+        capture_nak <= nak_event;
+        capture_ack <= partner[22:15];
+        capture_nak_sequence <= partner[10:3];
+        capture_confirm <= (control_event || nak_event) && control_current ||
+                           restart_event && partner[1:0] == epoch;
+        capture_request <= restart_event && partner[1:0] == epoch + 2'd1;
+      end else if (capture_valid && (phase == 3'd2 || phase == 3'd3)) begin
+        capture_valid <= 1'b0;
+      end
+
+      if (left_partner_cleared) begin
+        left_partner_pending <= 1'b0;
+        partner_primed[0] <= 1'b0;
+        seen_control[0] <= 1'b0;
+        seen_nak[0] <= 1'b0;
+        seen_restart[0] <= 1'b0;
+      end else if (left_partner_update)
+        left_partner_pending <= 1'b1;
+      else if (process_left)
+        left_partner_pending <= 1'b0;
+
+      if (right_partner_cleared) begin
+        right_partner_pending <= 1'b0;
+        partner_primed[1] <= 1'b0;
+        seen_control[1] <= 1'b0;
+        seen_nak[1] <= 1'b0;
+        seen_restart[1] <= 1'b0;
+      end else if (right_partner_update)
+        right_partner_pending <= 1'b1;
+      else if (process_right)
+        right_partner_pending <= 1'b0;
+    end
+  end
+
+  // restart
+  // The epoch lives here. A cause that arrives before the partner has
+  // confirmed the restart joins it and leaves the epoch alone.
+  reg  discard_request;
+  wire restart_cause = request_synchronized != request_previous || flush_rise || capture_request;
+  wire restart_begin = restart_cause && !restart_active;
+  wire discard_apply;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      epoch <= 2'd0;
+      restart_active <= 1'b1;
+      discard_request <= 1'b1;
+    end else begin
+      if (restart_begin)
+        epoch <= epoch + 2'd1;
+      if (restart_cause)
+        restart_active <= 1'b1;
+      else if (capture_confirm)
+        restart_active <= 1'b0;
+      if (restart_cause)
+        discard_request <= 1'b1;
+      else if (discard_apply)
+        discard_request <= 1'b0;
+    end
+  end
+
+  // One clock late either way, which at most lets one more old record start
+  // before the discard that follows.
+  reg link_running;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      link_running <= 1'b0;
+    else
+      link_running <= !restart_active && !discard_request && !restart_cause;
+  end
+
+  // sequence state
+  // Records in the replay buffer run from oldest to next. Those below
+  // sent_limit have been sent at least once, and send is the next to go.
+  // Offsets are taken from oldest, so every window test is one compare.
+  reg  [7:0] next_sequence, oldest_sequence, send_sequence, sent_limit;
+  reg  [7:0] outstanding;
+
+  wire offsets_take = capture_valid && (phase == 3'd2 || phase == 3'd3);
+  wire ack_apply = decision_valid && ack_good && link_running;
+  wire nak_received = decision_valid && decision_nak && link_running;
+  wire nak_apply = decision_valid && nak_good && link_running;
+  wire ack_inside = compare_current && ack_below;
+  wire nak_inside = compare_current && compare_nak && nak_below && (!ack_inside || nak_above);
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      offsets_valid <= 1'b0;
+      offsets_current <= 1'b0;
+      offsets_nak <= 1'b0;
+      ack_offset <= 8'd0;
+      nak_offset <= 8'd0;
+      sent_span <= 8'd0;
+      send_offset <= 8'd0;
+      ack_next <= 8'd0;
+      offsets_nak_sequence <= 8'd0;
+      compare_valid <= 1'b0;
+      compare_current <= 1'b0;
+      compare_nak <= 1'b0;
+      ack_below <= 1'b0;
+      nak_below <= 1'b0;
+      nak_above <= 1'b0;
+      send_upto <= 1'b0;
+      compare_ack_next <= 8'd0;
+      compare_nak_sequence <= 8'd0;
+      decision_valid <= 1'b0;
+      decision_nak <= 1'b0;
+      ack_good <= 1'b0;
+      nak_good <= 1'b0;
+      send_to_ack <= 1'b0;
+      decision_ack_next <= 8'd0;
+      decision_nak_sequence <= 8'd0;
+    end else begin
+      offsets_valid <= offsets_take;
+      compare_valid <= offsets_valid;
+      decision_valid <= compare_valid;
+      if (offsets_valid) begin
+        compare_current <= offsets_current;
+        compare_nak <= offsets_nak;
+        ack_below <= ack_offset < sent_span;
+        nak_below <= nak_offset < sent_span;
+        nak_above <= nak_offset > ack_offset;
+        send_upto <= send_offset <= ack_offset;
+        compare_ack_next <= ack_next;
+        compare_nak_sequence <= offsets_nak_sequence;
+      end
+      if (compare_valid) begin
+        decision_nak <= compare_current && compare_nak;
+        ack_good <= ack_inside;
+        nak_good <= nak_inside;
+        send_to_ack <= ack_inside && !nak_inside && send_upto;
+        decision_ack_next <= compare_ack_next;
+        decision_nak_sequence <= compare_nak_sequence;
+      end
+      if (offsets_take) begin
+        offsets_current <= capture_current;
+        offsets_nak <= capture_nak;
+        ack_offset <= capture_ack - oldest_sequence;
+        nak_offset <= capture_nak_sequence - oldest_sequence;
+        sent_span <= sent_limit - oldest_sequence;
+        send_offset <= send_sequence - oldest_sequence;
+        ack_next <= capture_ack + 8'd1;
+        offsets_nak_sequence <= capture_nak_sequence;
+      end
+    end
+  end
+
+  // replay timer
+  // An expiry is held until clock 7 of the word, where no other step moves
+  // the send position.
+  reg  [15:0] timer_count;
+  reg         timer_due, expiry_pending;
+  wire        unacknowledged = sent_limit != oldest_sequence;
+  wire        timer_expired = expiry_pending && phase == 3'd7 && link_running;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      timer_count <= 16'd0;
+      timer_due <= 1'b0;
+      expiry_pending <= 1'b0;
+    end else begin
+      timer_due <= timer_count + 16'd1 >= timeout_setting;
+      if (!link_running || !unacknowledged || ack_apply || timer_expired) begin
+        timer_count <= 16'd0;
+        timer_due <= 1'b0;
+        expiry_pending <= 1'b0;
+      end else if (microsecond) begin
+        timer_count <= timer_count + 16'd1;
+        if (timer_due)
+          expiry_pending <= 1'b1;
+      end
+    end
+  end
+
+  // loader: result fifo to replay buffer
+  // A record is taken only when it is whole in the fifo and fits whole in
+  // the buffer, so the copy never waits. The header gets its sequence
+  // number and the trailer its crc on the way. A record of another epoch
+  // is read out and discarded. The room tests are registered and keep one
+  // word of margin for that. A core reset empties the fifo under a copy, so
+  // the copy is abandoned and its words are taken back. The occupancy
+  // registers are in reset then and never see the write pointer step back.
+  localparam [1:0] LOAD_IDLE = 2'd0;
+  localparam [1:0] LOAD_COPY = 2'd1;
+  localparam [1:0] LOAD_TRAILER = 2'd2;
+  localparam [1:0] LOAD_DISCARD = 2'd3;
+
+  reg  [1:0]  load_state;
+  reg  [6:0]  load_remaining;
+  reg         load_valid;
+  reg  [47:0] load_word;
+  reg  [15:0] load_crc;
+  reg  [9:0]  write_pointer, free_pointer;
+  reg  [9:0]  record_start [0:7];
+  reg         record_present, buffer_room, window_room;
+  reg         head_valid, head_header, load_first;
+  reg  [1:0]  head_tag;
+  wire [15:0] load_crc_next;
+
+  // The fifo head comes straight from a block RAM output, so its flags are
+  // looked at one clock later from registers. A head that stays in place is
+  // the same word then.
+  wire load_idle = load_state == LOAD_IDLE;
+  wire stray_word = load_idle && head_valid && !head_header;
+  wire load_start = load_idle && record_present && head_valid && head_header &&
+                    head_tag == epoch && link_running && buffer_room && window_room;
+  wire discard_start = load_idle && record_present && head_valid && head_header && head_tag != epoch;
+  wire load_take = fifo_valid && (load_state == LOAD_COPY || load_state == LOAD_DISCARD);
+  wire trailer_write = load_state == LOAD_TRAILER && !load_valid;
+  wire load_done = trailer_write;
+  wire [47:0] load_data = load_first ? {load_word[47:44], next_sequence, load_word[35:0]} : load_word;
+
+  assign fifo_ready = load_take || stray_word;
+  assign discard_apply = discard_request && load_state != LOAD_COPY && load_state != LOAD_TRAILER &&
+                         phase == 3'd3;
+
+  link_crc load_crc_step (
+      .crc_in(load_crc),
+      .word(load_data),
+      .crc_out(load_crc_next)
+  );
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      load_state <= LOAD_IDLE;
+      load_remaining <= 7'd0;
+      load_valid <= 1'b0;
+      load_word <= 48'd0;
+      load_crc <= 16'hffff;
+      write_pointer <= 10'd0;
+      record_present <= 1'b0;
+      buffer_room <= 1'b0;
+      window_room <= 1'b0;
+      outstanding <= 8'd0;
+      head_valid <= 1'b0;
+      head_header <= 1'b0;
+      head_tag <= 2'd0;
+      load_first <= 1'b0;
+    end else begin
+      head_valid <= fifo_valid && !fifo_ready;
+      head_header <= fifo_data[50];
+      head_tag <= fifo_data[49:48];
+
+      record_present <= fifo_level >= {3'd0, FIFO_RECORD_WORDS};
+      buffer_room <= write_pointer - free_pointer < BUFFER_LIMIT;
+      outstanding <= next_sequence - oldest_sequence;
+      window_room <= outstanding < 8'd6;
+
+      load_valid <= load_state == LOAD_COPY && fifo_valid;
+      if (load_take) begin
+        load_remaining <= load_remaining - 7'd1;
+        load_first <= load_remaining == FIFO_RECORD_WORDS;
+        load_word <= fifo_data[47:0];
+      end
+
+      if (load_valid || trailer_write)
+        write_pointer <= write_pointer + 10'd1;
+      if (load_valid)
+        load_crc <= load_crc_next;
+
+      if (core_flush && load_state != LOAD_IDLE) begin
+        load_state <= LOAD_IDLE;
+        load_valid <= 1'b0;
+        if (load_state != LOAD_DISCARD)
+          write_pointer <= record_start[next_sequence[2:0]];
+      end else case (load_state)
+        LOAD_IDLE:
+          if (load_start) begin
+            load_state <= LOAD_COPY;
+            load_remaining <= FIFO_RECORD_WORDS;
+            load_crc <= 16'hffff;
+            record_start[next_sequence[2:0]] <= write_pointer;
+            record_present <= 1'b0;
+            buffer_room <= 1'b0;
+            window_room <= 1'b0;
+          end else if (discard_start) begin
+            load_state <= LOAD_DISCARD;
+            load_remaining <= FIFO_RECORD_WORDS;
+            record_present <= 1'b0;
+          end
+        LOAD_COPY:
+          if (load_take && load_remaining == 7'd1)
+            load_state <= LOAD_TRAILER;
+        LOAD_TRAILER:
+          if (trailer_write)
+            load_state <= LOAD_IDLE;
+        default:
+          if (load_take && load_remaining == 7'd1)
+            load_state <= LOAD_IDLE;
+      endcase
+    end
+  end
+
+  // replay buffer
+  wire        buffer_read;
+  reg  [8:0]  read_address;
+  wire [47:0] buffer_data;
+
+  ram_simple_dual_port #(
+      .WIDTH(48),
+      .ADDRESS_WIDTH(9)
+  ) replay_buffer (
+      .clock(clock),
+      .write_enable(load_valid || trailer_write),
+      .write_address(write_pointer[8:0]),
+      .write_data(load_valid ? load_data : {4'he, 28'd0, load_crc}),
+      .read_enable(buffer_read),
+      .read_address(read_address),
+      .read_data(buffer_data)
+  );
+
+  // freeing
+  // Acknowledged and discarded words are freed one per clock, so the free
+  // pointer moves like a fifo read pointer and its Gray copy can cross into
+  // the core for the occupancy registers. The record on the wire is kept
+  // until it has been read, even if it was acknowledged meanwhile.
+  reg        wire_active;
+  reg  [9:0] wire_start;
+  reg  [6:0] walk_index;
+  reg  [7:0] records_out;
+
+  // The limits are registered. They only ever move forward (a record goes
+  // on the wire at or after the oldest one), so limits a clock or two old
+  // are safe.
+  reg  [9:0] normal_limit, free_limit;
+  wire [9:0] normal_distance = normal_limit - free_pointer;
+  wire [9:0] wire_distance = wire_start - free_pointer;
+  wire       walk = free_limit != free_pointer;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      free_limit <= 10'd0;
+    else
+      free_limit <= wire_active && wire_distance < normal_distance ? wire_start : normal_limit;
+  end
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      normal_limit <= 10'd0;
+    else if (next_sequence != oldest_sequence || load_state == LOAD_COPY || load_state == LOAD_TRAILER)
+      normal_limit <= record_start[oldest_sequence[2:0]];
+    else
+      normal_limit <= write_pointer;
+  end
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      free_pointer <= 10'd0;
+      walk_index <= 7'd0;
+      records_out <= 8'd0;
+    end else if (walk) begin
+      free_pointer <= free_pointer + 10'd1;
+      walk_index <= walk_index == RECORD_WORDS - 7'd1 ? 7'd0 : walk_index + 7'd1;
+      if (walk_index == RECORD_WORDS - 7'd1)
+        records_out <= records_out + 8'd1;
+    end
+  end
+
+  // word sequencer
+  // The next word is chosen in clock 0 of the word on the wire, the choice
+  // is carried out in clock 1, the replay buffer is read in clock 2, and the
+  // word is ready in clock 4, well before the serializer takes it in clock 7.
+  localparam [1:0] KIND_NONE = 2'd0;
+  localparam [1:0] KIND_RESULT = 2'd1;
+  localparam [1:0] KIND_SHORT = 2'd2;
+
+  localparam [2:0] SOURCE_IDLE = 3'd0;
+  localparam [2:0] SOURCE_TRAINING_A = 3'd1;
+  localparam [2:0] SOURCE_TRAINING_B = 3'd2;
+  localparam [2:0] SOURCE_BUFFER = 3'd3;
+  localparam [2:0] SOURCE_HEADER = 3'd4;
+  localparam [2:0] SOURCE_TRAILER = 3'd5;
+
+  reg  [47:0] shift, next_word, buffer_word;
+  reg  [2:0]  word_source;
+  reg  [1:0]  record_kind;
+  reg  [6:0]  record_remaining;
+  reg  [3:0]  training_index;
+  reg  [47:0] short_header;
+  reg  [15:0] wire_crc;
+  reg         wire_short_header;
+  reg  [7:0]  interval_count;
+  reg         restart_due, control_due, resend_idle;
+  reg  [1:0]  nak_report, seen_status_nak, seen_status_duplicate, status_primed;
+  wire [15:0] wire_crc_next;
+
+  localparam [2:0] CHOICE_IDLE = 3'd0;
+  localparam [2:0] CHOICE_RECORD_WORD = 3'd1;
+  localparam [2:0] CHOICE_TRAILER = 3'd2;
+  localparam [2:0] CHOICE_TRAINING_A = 3'd3;
+  localparam [2:0] CHOICE_RESTART = 3'd4;
+  localparam [2:0] CHOICE_CONTROL = 3'd5;
+  localparam [2:0] CHOICE_TRAINING_B = 3'd6;
+  localparam [2:0] CHOICE_RESULT = 3'd7;
+
+  reg  [2:0] choice;
+  reg        choice_idle_first, result_available, first_sending;
+
+  wire act = phase == 3'd1;
+
+  wire start_restart = act && choice == CHOICE_RESTART;
+  wire start_control = act && choice == CHOICE_CONTROL;
+  wire start_result = act && choice == CHOICE_RESULT && result_available;
+  reg  interval_due;
+  wire interval_reached = microsecond && interval_due;
+
+  wire left_nak_raised = left_status_update && status_primed[0] && left_status[11] != seen_status_nak[0];
+  wire right_nak_raised = right_status_update && status_primed[1] &&
+                          right_status[11] != seen_status_nak[1];
+  wire duplicate_seen = left_status_update && status_primed[0] &&
+                        left_status[2] != seen_status_duplicate[0] ||
+                        right_status_update && status_primed[1] &&
+                        right_status[2] != seen_status_duplicate[1];
+
+  wire [47:0] control_header = {4'h4, left_status[19:12], nak_report[0], left_status[10:3],
+                                right_status[19:12], nak_report[1], right_status[10:3], epoch,
+                                left_status[1:0], right_status[1:0], 4'd0};
+  wire [47:0] restart_header = {4'h5, 17'd0, epoch, 25'd0};
+
+  assign buffer_read = phase == 3'd2 && word_source == SOURCE_BUFFER;
+
+  // The crc of a link control or restart record is taken six bits a clock
+  // from the header on the wire and goes into its trailer as the serializer
+  // loads it.
+  link_crc #(
+      .WIDTH(6)
+  ) wire_crc_step (
+      .crc_in(wire_crc),
+      .word(shift[47:42]),
+      .crc_out(wire_crc_next)
+  );
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      phase <= 3'd0;
+      shift <= 48'd0;
+      next_word <= IDLE_WORD;
+      word_source <= SOURCE_IDLE;
+      record_kind <= KIND_NONE;
+      record_remaining <= 7'd0;
+      read_address <= 9'd0;
+      training_index <= 4'd0;
+      short_header <= 48'd0;
+      wire_crc <= 16'hffff;
+      wire_short_header <= 1'b0;
+      interval_count <= 8'd0;
+      restart_due <= 1'b1;
+      control_due <= 1'b0;
+      resend_idle <= 1'b0;
+      nak_report <= 2'b00;
+      seen_status_nak <= 2'b00;
+      seen_status_duplicate <= 2'b00;
+      status_primed <= 2'b00;
+      wire_active <= 1'b0;
+      wire_start <= 10'd0;
+      buffer_word <= 48'd0;
+      choice <= CHOICE_IDLE;
+      choice_idle_first <= 1'b0;
+      interval_due <= 1'b0;
+      result_available <= 1'b0;
+      first_sending <= 1'b0;
+    end else begin
+      phase <= phase + 3'd1;
+      if (phase == 3'd7)
+        shift <= {next_word[47:16], next_word[15:0] | (word_source == SOURCE_TRAILER ? wire_crc_next : 16'd0)};
+      else
+        shift <= {shift[41:0], 6'd0};
+      if (phase == 3'd7) begin
+        wire_short_header <= word_source == SOURCE_HEADER;
+        wire_crc <= 16'hffff;
+      end else if (wire_short_header)
+        wire_crc <= wire_crc_next;
+
+      // word choice
+      // Between records a due link control record goes first, then the idle
+      // word before a resend, then a result.
+      // nothing moves the sequence numbers between clocks 7 and 2
+      result_available <= link_running && send_sequence != next_sequence;
+      first_sending <= send_sequence == sent_limit;
+
+      if (phase == 3'd0) begin
+        choice_idle_first <= 1'b0;
+        if (record_kind == KIND_RESULT)
+          choice <= CHOICE_RECORD_WORD;
+        else if (record_kind == KIND_SHORT)
+          choice <= CHOICE_TRAILER;
+        else if (restart_active && training_index != 4'd0)
+          choice <= CHOICE_TRAINING_A;
+        else if (restart_active && restart_due)
+          choice <= CHOICE_RESTART;
+        else if (control_due)
+          choice <= CHOICE_CONTROL;
+        else if (restart_active)
+          choice <= CHOICE_TRAINING_B;
+        else if (resend_idle) begin
+          choice <= CHOICE_IDLE;
+          choice_idle_first <= 1'b1;
+        end else if (result_available)
+          choice <= CHOICE_RESULT;
+        else
+          choice <= CHOICE_IDLE;
+      end
+
+      if (act) begin
+        case (choice)
+          CHOICE_RECORD_WORD: begin
+            word_source <= SOURCE_BUFFER;
+            read_address <= read_address + 9'd1;
+            record_remaining <= record_remaining - 7'd1;
+            if (record_remaining == 7'd1)
+              record_kind <= KIND_NONE;
+          end
+          CHOICE_TRAILER: begin
+            word_source <= SOURCE_TRAILER;
+            record_kind <= KIND_NONE;
+          end
+          CHOICE_TRAINING_A: begin
+            word_source <= SOURCE_TRAINING_A;
+            training_index <= training_index + 4'd1;
+          end
+          CHOICE_RESTART: begin
+            word_source <= SOURCE_HEADER;
+            short_header <= restart_header;
+            record_kind <= KIND_SHORT;
+          end
+          CHOICE_CONTROL: begin
+            word_source <= SOURCE_HEADER;
+            short_header <= control_header;
+            record_kind <= KIND_SHORT;
+          end
+          CHOICE_TRAINING_B: begin
+            word_source <= SOURCE_TRAINING_B;
+            training_index <= 4'd1;
+          end
+          CHOICE_RESULT:
+            if (result_available) begin
+              word_source <= SOURCE_BUFFER;
+              read_address <= record_start[send_sequence[2:0]][8:0];
+              record_kind <= KIND_RESULT;
+              record_remaining <= RECORD_WORDS - 7'd1;
+              wire_active <= 1'b1;
+              wire_start <= record_start[send_sequence[2:0]];
+            end else
+              word_source <= SOURCE_IDLE;
+          default:
+            word_source <= SOURCE_IDLE;
+        endcase
+      end
+      if (!restart_active)
+        training_index <= 4'd0;
+
+      // the last word of a record has been read by now
+      if (phase == 3'd5 && record_kind != KIND_RESULT)
+        wire_active <= 1'b0;
+
+      // block RAM output straight into a register, then the choice
+      buffer_word <= buffer_data;
+      if (phase == 3'd4) begin
+        case (word_source)
+          SOURCE_TRAINING_A: next_word <= TRAINING_A;
+          SOURCE_TRAINING_B: next_word <= TRAINING_B;
+          SOURCE_BUFFER:     next_word <= buffer_word;
+          SOURCE_HEADER:     next_word <= short_header;
+          SOURCE_TRAILER:    next_word <= {4'he, 44'd0};
+          default:           next_word <= IDLE_WORD;
+        endcase
+      end
+
+      // record due flags
+      if (act && choice_idle_first)
+        resend_idle <= 1'b0;
+      if (nak_apply || timer_expired)
+        resend_idle <= 1'b1;
+      if (!link_running)
+        resend_idle <= 1'b0;
+
+      interval_due <= interval_count + 8'd1 >= interval_setting;
+      if (microsecond)
+        interval_count <= interval_reached ? 8'd0 : interval_count + 8'd1;
+      if (start_control || interval_reached) begin
+        interval_count <= 8'd0;
+        interval_due <= 1'b0;
+      end
+
+      if (start_restart)
+        restart_due <= 1'b0;
+      if (interval_reached && restart_active || restart_cause)
+        restart_due <= 1'b1;
+      if (capture_confirm && !restart_cause)
+        restart_due <= 1'b0;
+
+      if (start_control)
+        control_due <= 1'b0;
+      if (interval_reached || left_nak_raised || right_nak_raised || duplicate_seen)
+        control_due <= 1'b1;
+
+      // forward side status
+      // A NAK is reported in exactly one control record.
+      if (start_control)
+        nak_report <= 2'b00;
+      if (left_nak_raised)
+        nak_report[0] <= 1'b1;
+      if (right_nak_raised)
+        nak_report[1] <= 1'b1;
+      if (left_status_update) begin
+        status_primed[0] <= 1'b1;
+        seen_status_nak[0] <= left_status[11];
+        seen_status_duplicate[0] <= left_status[2];
+      end
+      if (right_status_update) begin
+        status_primed[1] <= 1'b1;
+        seen_status_nak[1] <= right_status[11];
+        seen_status_duplicate[1] <= right_status[2];
+      end
+      if (left_status_cleared) begin
+        status_primed[0] <= 1'b0;
+        nak_report[0] <= 1'b0;
+        seen_status_nak[0] <= 1'b0;
+        seen_status_duplicate[0] <= 1'b0;
+      end
+      if (right_status_cleared) begin
+        status_primed[1] <= 1'b0;
+        nak_report[1] <= 1'b0;
+        seen_status_nak[1] <= 1'b0;
+        seen_status_duplicate[1] <= 1'b0;
+      end
+    end
+  end
+
+  // A record starts in clock 1, a discard falls in clock 3, an
+  // acknowledgement or NAK applies in clock 5 or 6 and a timer expiry in
+  // clock 7, so the selects below never overlap.
+  wire sequence_clear = discard_apply;
+  wire select_start = start_result;
+  wire select_nak = nak_apply;
+  wire select_ack = decision_valid && send_to_ack && link_running;
+  wire select_timer = timer_expired;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      next_sequence <= 8'd0;
+      oldest_sequence <= 8'd0;
+      send_sequence <= 8'd0;
+      sent_limit <= 8'd0;
+    end else begin
+      if (sequence_clear)
+        next_sequence <= 8'd0;
+      else if (load_done)
+        next_sequence <= next_sequence + 8'd1;
+
+      if (sequence_clear)
+        oldest_sequence <= 8'd0;
+      else if (ack_apply)
+        oldest_sequence <= decision_ack_next;
+
+      if (sequence_clear)
+        sent_limit <= 8'd0;
+      else if (select_start && first_sending)
+        sent_limit <= sent_limit + 8'd1;
+
+      if (sequence_clear || select_start || select_nak || select_ack || select_timer)
+        send_sequence <= {8{select_start}} & (send_sequence + 8'd1) |
+                         {8{select_nak}} & decision_nak_sequence |
+                         {8{select_ack}} & decision_ack_next |
+                         {8{select_timer}} & oldest_sequence;
+    end
+  end
+
+  // serializer, pair p takes bits 45+p and 42+p of the top six
+  genvar pair;
+  generate
+    for (pair = 0; pair < 3; pair = pair + 1) begin : pairs
+      ddr_output data_output (
+          .clock(clock),
+          .reset(!reset_n),
+          .data_rise(shift[45+pair]),
+          .data_fall(shift[42+pair]),
+          .pad(return_data[pair])
+      );
+    end
+  endgenerate
+
+  // event counts for the register block, Gray coded
+  reg [3:0] sent_count, resent_count, nak_count, expiry_count, discarded_count;
+  reg [3:0] control_count, restart_count, buffer_discards;
+  reg       fifo_discard;
+  reg [7:0] records_in;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sent_count <= 4'd0;
+      resent_count <= 4'd0;
+      nak_count <= 4'd0;
+      expiry_count <= 4'd0;
+      discarded_count <= 4'd0;
+      control_count <= 4'd0;
+      restart_count <= 4'd0;
+      buffer_discards <= 4'd0;
+      fifo_discard <= 1'b0;
+      records_in <= 8'd0;
+      records_sent_gray <= 4'd0;
+      records_resent_gray <= 4'd0;
+      naks_received_gray <= 4'd0;
+      timer_expiries_gray <= 4'd0;
+      results_discarded_gray <= 4'd0;
+      control_records_gray <= 4'd0;
+      restarts_gray <= 4'd0;
+      replay_write_gray <= 10'd0;
+      replay_free_gray <= 10'd0;
+      replay_records_in_gray <= 8'd0;
+      replay_records_out_gray <= 8'd0;
+    end else begin
+      if (start_result && first_sending)
+        sent_count <= sent_count + 4'd1;
+      if (start_result && !first_sending)
+        resent_count <= resent_count + 4'd1;
+      if (nak_received)
+        nak_count <= nak_count + 4'd1;
+      if (timer_expired)
+        expiry_count <= expiry_count + 4'd1;
+      if (start_control)
+        control_count <= control_count + 4'd1;
+      if (restart_begin)
+        restart_count <= restart_count + 4'd1;
+      if (load_done)
+        records_in <= records_in + 8'd1;
+
+      // The records of the replay buffer are discarded together and are
+      // counted one per clock afterwards, and a fifo record in between.
+      if (discard_apply)
+        buffer_discards <= next_sequence[3:0] - oldest_sequence[3:0];
+      else if (buffer_discards != 4'd0)
+        buffer_discards <= buffer_discards - 4'd1;
+      if (discard_start)
+        fifo_discard <= 1'b1;
+      else if (buffer_discards == 4'd0)
+        fifo_discard <= 1'b0;
+      if (buffer_discards != 4'd0 || fifo_discard)
+        discarded_count <= discarded_count + 4'd1;
+
+      records_sent_gray <= gray4(sent_count);
+      records_resent_gray <= gray4(resent_count);
+      naks_received_gray <= gray4(nak_count);
+      timer_expiries_gray <= gray4(expiry_count);
+      results_discarded_gray <= gray4(discarded_count);
+      control_records_gray <= gray4(control_count);
+      restarts_gray <= gray4(restart_count);
+      replay_write_gray <= gray10(write_pointer);
+      replay_free_gray <= gray10(free_pointer);
+      replay_records_in_gray <= gray8(records_in);
+      replay_records_out_gray <= gray8(records_out);
+    end
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+#!/bin/sh
+# return path unit testbench: lint, model vectors, Icarus at 4:2:0 and 4:2:2, checks
+cd "$(dirname "$0")/../.." || exit 1
+build=${BUILD:-build/tx}
+vectors=$build/vectors
+mkdir -p "$build" "$vectors"
+
+rtl="rtl/tx/link_crc.v rtl/tx/link_synchronizer.v rtl/tx/link_snapshot.v rtl/tx/result_fifo.v
+     rtl/tx/result_packer.v rtl/tx/return_link.v rtl/tx/return_path.v"
+wrappers="rtl/wrap/ram_simple_dual_port.v rtl/wrap/ram_dual_clock.v rtl/wrap/reset_synchronizer.v
+          rtl/wrap/ddr_output.v"
+passed=0
+failed=0
+
+step() {
+  if "$@" > "$build/step.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "FAIL: $*"
+    tail -n 20 "$build/step.log"
+  fi
+}
+
+step verilator --lint-only -Wall tb/tx/lint.vlt $rtl $wrappers --top-module return_path
+
+step python3 tb/tx/gen_vectors.py "$vectors" set420 tests/cases/frame_6x3_two_slices.frame \
+  tests/cases/frame_3x2_sparse.frame tests/cases/frame_6x3_two_slices.frame:heavy
+step python3 tb/tx/gen_vectors.py "$vectors" set422 tests/cases/frame_3x2_chroma422.frame \
+  tests/cases/frame_3x2_chroma422.frame:heavy
+
+# name, chroma 4:2:2, macroblocks opened, full scenario
+for run in "set420 0 90 1" "set422 1 30 0"; do
+  set -- $run
+  name=$1
+  rm -f "$build/$name.log"
+  count=$(grep -c '^mb' "$vectors/$name.expected" 2>/dev/null || echo 0)
+  step iverilog -g2005 -Wall -DASSERTIONS -P return_path_tb.CHROMA422="$2" -o "$build/$name.vvp" \
+    -s return_path_tb tb/tx/return_path_tb.v $rtl $wrappers
+  step vvp -n "$build/$name.vvp" +log="$build/$name.log" +costs="$vectors/$name.costs" \
+    +headers="$vectors/$name.headers" +layout="$vectors/$name.layout" +vectors="$count" \
+    +instances="$3" +full="$4"
+  python3 tb/tx/check.py "$build/$name.log" "$vectors/$name.expected" > "$build/$name.check" 2>&1
+  grep -v "passed, .* failed$" "$build/$name.check"
+  result=$(tail -n 1 "$build/$name.check")
+  case $result in
+    *" passed, "*" failed")
+      passed=$((passed + ${result%% passed*}))
+      failed=$((failed + $(echo "$result" | sed 's/.* passed, \([0-9]*\) failed/\1/')))
+      ;;
+    *)
+      failed=$((failed + 1))
+      echo "FAIL: $name checker did not finish"
+      ;;
+  esac
+  echo "$name: $result"
+done
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
