@@ -1,0 +1,486 @@
+Verification
+============
+
+The top-level testbench drives the pins of ``galliard_top`` and nothing else. A partner model trains
+and feeds both forward link sides and receives the return link, a host model plays the USB bridge
+chip and the host program behind it, and the SDRAM model of the trace unit testbench holds the
+capture. Every result record, register value and trace byte that comes back is compared with the
+Python model's expected output for the case. The testbench is written from the interface reference
+alone and does not look inside the design, with one exception: a bound checker on every ``lane``
+instance (below).
+
+The testbench is in ``tb/top``. It runs in Verilator with ``--timing``, and in Icarus Verilog for
+the four-state run. Verilator is the normal simulator because the full design has 16 lanes.
+
+Structure
+---------
+
+=========================  ==========================================================================
+File                       Content
+=========================  ==========================================================================
+``top_tb.v``               clocks, board reset, the design, the models, the test program, the end
+                           checks, the four-state and stop monitors and the verdict
+``partner.v``              partner model: two forward senders, return link receiver, result checker
+``forward_serializer.v``   one forward side at the pins: forwarded clock, 12 pairs, skew, drift
+``return_deserializer.v``  return link sampling, word alignment and clock-loss detection
+``usb_host.v``             245 synchronous FIFO bridge chip and the host's command tasks
+``lane_checks.v``          checker bound to every ``lane`` (Verilator only)
+``mock_estimator.v``       behavioral stand-in with the ports of ``galliard_top`` (self-test only)
+``cases.py``               the cases, their sets, events and expectations
+``prepare.py``             writes the inputs and expected outputs of each case from the model
+``run_cases.py``           runs cases, one line per case, and the line "N passed, M failed"
+``Makefile``               build and run targets
+=========================  ==========================================================================
+
+Inputs and expected outputs
+---------------------------
+
+``prepare.py`` reads a case file from ``tests/cases`` with ``model.casefile`` (or generates a frame
+with ``model.stimulus.make_frame``), repeats it as the case asks, runs ``model.frame.Estimator`` on
+every frame and writes one folder per case to ``build/toptb/cases``. Nothing is written to the
+repository.
+
+=====================  ===================================================================================
+File                   Content
+=====================  ===================================================================================
+``records.hex``        the 26 candidates, the chosen modes and the frame-start record of every
+                       macroblock, each as its header with sequence 0 and its payload, without trailer
+``sides.txt``          the side of each of the 27 records of a macroblock
+``macroblocks.txt``    frame index, frame number, serial, address, first_in_slice, slice QP and
+                       last-in-frame of each macroblock
+``expected.hex``       result record of each macroblock with sequence 0, header and payload
+``trace.hex``          trace unit of each macroblock, result record with sequence 0 and digest record
+``tables.hex``         the words of ``tests/cases/tables.hex`` without comments
+``skews.txt``          static skew of each of the 24 forward pairs in ps
+``events.txt``         the injected events
+``plusargs.txt``       the case settings, passed to the simulator as plusargs
+=====================  ===================================================================================
+
+A repeated frame keeps its content. Its frame number increases by one per copy and the serials
+continue, so every copy starts a slice at address 0 and has the same costs. ``prepare.py`` checks
+that ``tests/cases/tables.hex`` is the generated test set before it writes anything.
+
+Partner model
+-------------
+
+Each forward side drives its forwarded clock at 240 MHz and 12 pairs at 480 Mb/s in the bit order of
+the interface reference. The bit period of a side is shortened or lengthened by its drift
+(``left_ppm``, ``right_ppm``). Each pair has a static skew from ``skews.txt``, drawn from 0 to
+``skew_ui`` bit periods, and changes to a random level at its skew and to the true bit
+``window_ps`` later, so a receiver that samples near a transition sees noise. Skew and window are
+rounded to a grid of ``phase_steps`` points per bit period (4 by default), which keeps the number of
+simulator time steps low.
+
+The sender of each side follows the partner rules of the interface reference:
+
+* training blocks from its own reset until the first return link control record, and while the
+  latest one shows the side in state 0, ending at a block boundary
+* at a record boundary, a due link control record first, then a due restart record, then a resend
+  after one idle word, then a new record, else an idle word
+* a window of 64 unacknowledged records, go-back-N resends on a NAK of an unacknowledged number, a
+  64 µs replay timer that restarts when the acknowledgement advances
+* a link control record at least every 2 µs on whichever side reaches a record boundary first, and
+  at once when the return receiver raises a NAK or sees a duplicate
+* sequenced records on a side only while it shows state 2 or 3
+* restart records on a side that shows state 1, every 2 µs
+* adoption of the epoch of any return control or restart record that differs from its own, or of
+  the next one after the return clock was absent for 1 µs, which abandons the current frame and
+  restarts every sequence number at 0
+
+A macroblock is begun once a control record of the current epoch has arrived, while stop is low
+(unless ``obey_stop`` is 0), at most every ``pace_ns``, and when fewer than 14 records wait to be
+sent on one of the sides, so a side that stalls or retrains lets the other run ahead. A begun
+macroblock puts its 26 candidates and its chosen-modes record on the sides given by ``sides.txt``,
+and the first macroblock of a frame is preceded by a frame-start record on both sides. A
+chosen-modes record is sent only after every candidate of its macroblock has been sent once, unless
+the case sets ``chosen_waits`` to 0.
+
+The return receiver samples the three pairs on both edges of ``return_clock``, finds the word
+boundary at the start of a training word, and checks every record: trailer and CRC, sequence number
+(in order, duplicate or gap), and for a result record its header and all 288 costs against
+``expected.hex``. Results must arrive in macroblock order with no gap within an epoch. It also
+checks that no word other than idle, training or a header stands where a header is expected, that
+control records are at most 10.3 µs apart (2 µs interval, one 4:2:2 result record of 7.3 µs and
+1 µs of margin), and that reserved fields are zero.
+
+Host model
+----------
+
+``usb_host.v`` drives ``usb_clkout`` at 60 MHz (``usb_ppm`` drift), presents bytes 3 ns after a
+rising edge and takes the byte protocol of the interface reference. It leaves ``usb_rxf_n`` high for
+up to 23 clocks after every 512 bytes and ``usb_txe_n`` high for 1 to 6 clocks at random, so the
+bridge must pause in both directions. It reports a byte read while ``usb_oe_n`` is high, a byte
+written while ``usb_oe_n`` is low, a write without an idle clock after reading, an unknown bit in a
+written byte and a ``usb_siwu_n`` pulse longer than one clock. An answer that does not come within
+200 µs of the last byte moved fails the case.
+
+The test program brings the estimator up as the interface reference describes: it waits 20 µs after
+reset, reads ``ID`` and ``CAPABILITY``, writes ``FRAME_WIDTH``, loads the table file (magic and
+version checked, ``TABLE_ADDRESS`` 0, ``TABLE_LENGTH``, the data words as one burst, then
+``TABLE_CRC``, ``TABLE_STATUS`` and the CRC word as a second burst), checks ``TABLE_STATUS`` and
+``TABLE_WORDS``, waits for ``STATUS`` SDRAM ready, clears ``FLAGS`` and sets run and trace_enable.
+
+After the last result it reads the trace: it waits until ``TRACE_POINTER`` stops moving, reads the
+ring up to it with trace-read commands of 8,192 bytes and compares each 636-byte unit with
+``trace.hex``. Units must appear in macroblock order, each exactly as expected (the digest's drop
+count excepted in cases with an SDRAM reset), and every macroblock whose result reached the partner
+must have its unit. It then reads ``FLAGS``, the counters and every FIFO occupancy register
+(``0x0100`` to ``0x0108``, ``0x010B``, ``0x0110`` to ``0x011F``), which must show an empty FIFO and
+a largest occupancy within the depth.
+
+SDRAM
+-----
+
+The SDRAM pins go to ``sdram_model`` of ``tb/trace/sdram_model.v`` with its default timing. Every
+command and timing violation that it reports fails the case.
+
+Checks that fail a case
+-----------------------
+
+* a result record with a wrong header or cost, a CRC or trailer error on the return link, a word
+  that is not a header where one is expected, a result out of order or for no waiting macroblock
+* a macroblock that was never sent or has no result at the end, unless a restart dropped it
+* a number of link restarts seen by the partner other than the number of causes in the case (one
+  per reload, partner restart, link restart, core, tx, rx or board reset, or serial break)
+* a register answer with a status other than the expected one, a wrong register value, a wrong
+  counter (table below), a nonempty FIFO at the end
+* a trace unit that differs from the model, a missing unit, units out of order
+* a USB protocol error, a missing answer, bytes that answer no command, fewer ``usb_siwu_n``
+  pulses than answered commands
+* an SDRAM model report, except those within 60 µs of an SDRAM reset or 300 µs of a board reset,
+  because such a reset breaks the refresh interval by design
+* ``return_stop`` low more than 2 µs after run was cleared or while run is 0
+* an unknown level on a control output (four-state run)
+* a ``$stop`` from a design assertion or from ``lane_checks.v``, or no verdict at all
+* the case time limit (``limit_us``, 2,500 µs plus 60 µs per macroblock, plus 1,500 µs with a
+  restart) or the wall-clock limit of ``run_cases.py``
+
+In cases without a restart the end checks also require:
+
+=======================================  ==================================================
+Register                                 Expected
+=======================================  ==================================================
+``FLAGS`` [1:0], [2], [4:3], [10:9]      partner loss and link restart only where the case
+                                         has them, no drop, no discard, no trace drop
+``0x0201``, ``0x0211`` CRC errors        exactly the records the partner corrupted per side
+``0x0202``, ``0x0212`` framing errors    0, or at least 1 on a side with reserved words
+``0x0205``, ``0x0215`` NAKs sent         at least 1 on a side with a corrupted record
+``0x0220`` result records sent           the number of macroblocks
+``0x0221`` records resent                at least 1 with a corrupted result
+``0x0222`` NAKs received                 the NAKs the partner sent
+``0x0223`` timer expiries                at least 1 while ACKs are dropped
+``0x0226`` link restarts                 unchanged since run was set
+``0x0228`` stop rises                    0 in ``rate_25``
+``0x0230``, ``0x0231``                   all macroblocks completed, none dropped
+``0x0238``, ``0x0239``                   one trace unit per macroblock, none dropped
+=======================================  ==================================================
+
+Lane checker
+~~~~~~~~~~~~
+
+``lane_checks.v`` binds ``lane_generation_check`` to every instance of ``lane``. It stops the
+simulation when a candidate starts (``start_valid`` and ``start_ready``) with a generation bit
+other than bit 0 of its serial in ``start_tag``. The build defines ``ASSERTIONS``, so the lane's own
+check that no broadcast writes a generation in use is active too. Together they are the top-level
+assertion of review finding 7.
+
+Events
+------
+
+An event is a tuple in ``cases.py`` and a line of five numbers in ``events.txt``. Macroblock numbers
+count every macroblock of the run from 0. Record numbers are 0 to 25 for candidates, 26 for the
+chosen modes, 27 and 28 for the left and right frame-start records.
+
+======================================  ============================================================
+Event                                   Effect
+======================================  ============================================================
+``corrupt``, macroblock, record         the first sending of the record carries a CRC error
+``garbage``, side, macroblock, count    when the macroblock is begun the side sends count words of
+                                        reserved type 0x6, each followed by an idle word
+``stall``, side, macroblock, ns         when the macroblock is begun the side sends idle words
+``return_corrupt``, k                   the k-th result record received is taken as corrupt
+``lose_nak``, k                         the k-th return control record that carries a NAK is lost
+``drop_control``, macroblock, ns        no forward control record is sent for that time
+``run_pause``, macroblock, ns           the host clears run, waits and sets it again
+``reload``, macroblock, record, ns      before the first sending of the record the partner stops
+                                        both clocks, then starts from its own reset
+``partner_restart``, macroblock         the partner restarts with the next epoch, clocks running
+``link_restart``, macroblock            the host writes ``CONTROL.link_restart``
+``domain_reset``, macroblock, mask      the host writes ``DOMAIN_RESET``
+``board_reset``, macroblock             ``board_reset_n`` is low for 2 µs
+======================================  ============================================================
+
+For a core or USB reset the host sends the ``DOMAIN_RESET`` write followed by 64 no-operation bytes,
+so a byte is offered through the reset and in the first clock after it, then waits 20 µs, drops what
+arrived and carries on. After a core or board reset it loads the tables and sets run again.
+
+Cases
+-----
+
+The sets are ``smoke`` (1 case), ``short`` for CI (3 cases) and ``full`` for a release (30 cases).
+Frames are 4:2:0 unless named otherwise. The review column names the finding of the design review
+that the case covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 58 10
+
+   * - Case
+     - Sets
+     - Content and what it checks
+     - Review
+   * - ``smoke``
+     - all
+     - ``frame_3x2_sparse``, first macroblock only: bring-up, table load through the bridge, one
+       result, its trace unit, counters
+     -
+   * - ``link_up``
+     - short
+     - no host traffic: both sides train with skew and drift, the restart handshake completes, both
+       sides report state 2, stop stays high
+     -
+   * - ``short_errors``
+     - short
+     - ``frame_3x2_sparse``, 6 macroblocks: one CRC error (macroblock 2, candidate 5), a 20 µs
+       stall on the right, one corrupted result record
+     -
+   * - ``frame_6x3``
+     - full
+     - ``frame_6x3_two_slices`` twice: several rows, a slice starting mid-row, an all-nonzero slice
+       that may raise stop
+     - 6, 7, 10
+   * - ``rate_25``
+     - full
+     - generated 20 x 4 frame at 25 %, partner paced at 72,000 macroblocks/s: stop never rises
+     - 1
+   * - ``skew_drift``
+     - full
+     - skew up to 9 bit periods (deskew by words), +300 and -300 ppm, 500 ps window
+     -
+   * - ``crc_errors``
+     - full
+     - CRC errors on both frame-start records, candidates, chosen modes, a later frame start, an a
+       reserved word (framing error)
+     - d
+   * - ``replay_named_candidate``
+     - full
+     - chosen modes on the left while the chroma candidate they name is resent on the right
+     - 8
+   * - ``replay_slice_start``
+     - full
+     - records of the first macroblock of the mid-row slice corrupted on both sides
+     - 11
+   * - ``lost_nak``
+     - full
+     - a CRC error whose NAK is lost, recovered by the partner's replay timer
+     -
+   * - ``lost_ack``
+     - full
+     - forward control records dropped for 40 µs with ``REPLAY_TIMEOUT`` 8 µs: return resends
+       arrive as duplicates
+     -
+   * - ``return_errors``
+     - full
+     - four corrupted result records, go-back-N on the return link
+     -
+   * - ``retrain_right``
+     - full
+     - six reserved words force the right side to retrain while the left runs ahead
+     - 2
+   * - ``stall_right``
+     - full
+     - the right side idles for 100 µs while the left runs ahead and fills every slot
+     - 2
+   * - ``ignore_stop``
+     - full
+     - a partner that ignores stop on the all-nonzero frame is held back by the slot window
+     - 2
+   * - ``stop_pause``
+     - full
+     - run cleared for 30 µs in mid-frame
+     -
+   * - ``reload``
+     - full
+     - partner reload between the last candidate and the chosen modes on the other side; loss flag,
+       ready within 1 ms of clock return, next frame complete
+     - 4
+   * - ``reload_mid_frame``
+     - full
+     - partner reload for 30 µs in mid-candidate
+     -
+   * - ``partner_restart``
+     - full
+     - partner restart with the next epoch
+     -
+   * - ``link_restart``
+     - full
+     - ``CONTROL.link_restart`` in mid-frame
+     -
+   * - ``marker_after_restart``
+     - full
+     - link restart, then the next left frame-start record corrupted
+     - 9
+   * - ``serial_break``
+     - full
+     - a frame start whose serial jumps by 40 restarts the link
+     -
+   * - ``reset_core``
+     - full
+     - core reset in mid-traffic, tables reloaded
+     - 3, 5
+   * - ``reset_tx``
+     - full
+     - tx reset in mid-traffic
+     - 3, 5
+   * - ``reset_sdram``
+     - full
+     - SDRAM reset: capture restarts, results unaffected
+     - 3
+   * - ``reset_usb``
+     - full
+     - USB reset: the links are not affected
+     - 3
+   * - ``reset_rx_left``
+     - full
+     - rx_left reset: that side retrains, link restart
+     - 3
+   * - ``reset_rx_right``
+     - full
+     - rx_right reset
+     - 3
+   * - ``board_reset``
+     - full
+     - ``board_reset_n`` in mid-traffic
+     -
+   * - ``registers``
+     - full
+     - reset values, ``CAPABILITY``, unlisted address, read-only write, unknown command, ``FLAGS``
+       W1C, range checks, run without a table, a wrong table CRC, a wrong length, loader and width
+       writes refused while running, ``counter_clear``, a trace read beyond 2^26 bytes
+     -
+   * - ``chroma422``
+     - none
+     - ``frame_3x2_chroma422``, which waits for the 4:2: release and fails at ``CAPABILITY`` [16]
+       before
+     - 2
+
+Cases with a restart accept that the frame in which it happens ends early: every macroblock is
+either received, or dropped and skipped by the restart, and the frames after it are complete.
+
+Commands
+--------
+
+From the repository root:
+
+* ``make -C tb/top smoke``, ``short`` or ``full`` builds the Verilator model of ``galliard_top``
+  with the testbench, prepares the inputs and runs the set
+* ``make -C tb/top fourstate`` runs ``smoke`` in Icarus Verilog
+* ``make -C tb/top selftest`` runs the testbench against ``mock_estimator.v``, then each planted fault
+* ``python3 tb/top/run_cases.py --simulator build/toptb/verilator/Vtop_tb --cases build/toptb/cases
+  --logs build/toptb/logs/one reload`` runs one case, and ``--plusarg +name=value`` overrides a
+  setting
+
+Logs are in ``build/toptb/logs``. Units are found by module name in ``rtl/wrap``, ``rtl/rx``,
+``rtl/dispatch``, ``rtl/lane``, ``rtl/commit``, ``rtl/tx``, ``rtl/trace`` and ``rtl/host``, so the
+build follows ``galliard_top`` as units are instantiated in it. A verdict line per case names the
+stage reached and the first fatal reason, and a status line gives the return link state, so a run
+against a partly built design shows how far each case gets.
+
+Four-state run
+--------------
+
+``make -C tb/top fourstate`` runs ``smoke`` in Icarus Verilog with skew and window off (to cut
+the event count). From 5 µs after ``board_reset_n`` rises, an X or Z on any of these outputs fails
+the case:
+
+* at every edge of ``board_clock``, ``usb_clkout`` and ``sdram_clk``: ``return_clock``,
+  ``return_data``, ``return_stop``, ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
+  ``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm``, ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``,
+  ``usb_siwu_n``
+* ``sdram_ba`` and ``sdram_a`` at a rising ``sdram_clk`` with ``sdram_cs_n`` low
+* ``usb_data`` in a byte that the bridge takes, and ``sdram_dq`` in a write burst (SDRAM model)
+
+The board reset is a pulse from 1 ns to 2 µs. A reset held from time 0 only is not seen as an edge by
+the PLL and reset synchronizer models in Icarus, and the PLL model never locks.
+
+Self-test
+---------
+
+``mock_estimator.v`` has the ports of ``galliard_top``. It trains on the partner's training words
+(sampling each pair at the eye centre that the case settings give), runs the receiver states, the
+restart handshake, sequence numbers, NAKs, the slot window, stop, frame-start markers, the return
+link with its replay buffer and timer, the byte protocol, the register map subset, the table loader
+with its CRC-32, and a trace ring. It checks every accepted record against ``records.hex`` and
+answers with the results and trace units of ``expected.hex`` and ``trace.hex``. It has no domain
+resets, no retraining and no serial-break detection.
+
+``make -C tb/top selftest`` runs 22 cases against it, which must pass, then each planted fault,
+which must fail its case:
+
+=====  ===========================================================  ============  ======================
+Fault  Planted in the stand-in                                      Case          Caught by
+=====  ===========================================================  ============  ======================
+1      one cost of macroblock 1 flipped, CRC recomputed             short_errors  result comparison
+2      CRC of the result record of macroblock 1 wrong               short_errors  return CRC check
+3      result of macroblock 2 never sent                            short_errors  result order, missing
+                                                                                  result
+4      ``usb_siwu_n`` driven X (Icarus)                             smoke         four-state monitor
+5      one trace byte of macroblock 0 wrong                         smoke         trace comparison
+6      ``return_stop`` low while run is 0                           smoke         stop monitor
+7      table reported valid despite a wrong CRC                     registers     table loader checks
+=====  ===========================================================  ============  ======================
+
+Status
+------
+
+Against the shell top level (PLL, resets and receiver front ends, no units), every case fails, as
+expected. Cases that use the host stop at identification after 222 µs with no answer from the USB
+bridge, and ``link_up`` reaches its time limit without a return link control record. The SDRAM
+model also reports ``sdram_cke`` held low by the shell. The four-state run of ``smoke`` sees no
+unknown control output in its 222 µs. The Verilator build takes about a minute and the full set
+against the shell about as long again.
+
+=============================================  ================================================
+Cases                                          Wait for
+=============================================  ================================================
+``link_up``                                    receivers, return link
+``registers``                                  USB bridge, register block, table loader
+every other case                               every unit: receivers, dispatcher, lanes,
+                                               commit, result packer and return link, SDRAM
+                                               controller and trace capture, USB bridge,
+                                               register block and table loader
+``reset_*``, ``board_reset``, ``reload*``      also the reset controller's ``DOMAIN_RESET``
+                                               pulses and the clock-loss detectors
+=============================================  ================================================
+
+Against the stand-in, the 22 self-test cases pass and each of the 7 planted faults fails its case.
+The stand-in has no domain resets, retraining or serial-break detection, so ``reset_core``,
+``reset_tx``, ``reset_sdram``, ``reset_rx_left``, ``reset_rx_right``, ``board_reset``,
+``retrain_right`` and ``serial_break`` have only been run against the shell (``reset_usb`` passes
+against the stand-in because the host side of that case does not depend on the reset). On the
+stand-in a case takes 6 to 27 s in Verilator, the whole self-test about 10 minutes, of which the
+Icarus run of fault 4 takes 2 to 3 minutes.
+
+Reading of the interface reference
+----------------------------------
+
+Where the interface reference leaves a choice, the testbench takes this reading:
+
+* ``TABLE_CRC`` is checked after the data words and before the CRC word, where it must be the
+  bitwise inverse of the CRC word, because whether the CRC word enters the running register is not
+  stated.
+* A write answered with status 0x02 (read-only register, unknown address, value out of range) is
+  not a refused write and does not count in ``0x0240``. Only status 0x01 counts.
+* Partner-loss flags may be set during power-up, before the forwarded clocks reach the receivers,
+  so the host clears ``FLAGS`` just before it sets run and the end checks see the run alone.
+* The partner sends the chosen-modes record of a macroblock after every candidate of that
+  macroblock has been sent once, whatever the sides (except in ``retrain_right`` and
+  ``stall_right``, where the left side must be free to run ahead).
+* The ACK and NAK fields of the control record that makes the partner adopt an epoch are not
+  applied, since adoption empties the replay buffers.
+* After a restart of its own (restart records with epoch e + 1), the partner ignores return records
+  of epoch e until one with e + 1 arrives. Records of epoch e can still be on their way, and adopting
+  one of them, as the handshake's rule read literally asks, would abandon another frame.
+* A case without a restart expects the CRC error counter of a side to equal the records corrupted
+  on it, including a corrupted frame-start record received in state 2.
+* ``STATUS.active`` must be 0 within 20 µs of clearing run once the last result has arrived.

@@ -1,0 +1,246 @@
+SETS = ("smoke", "short", "full")
+
+LEFT = 0
+RIGHT = 1
+
+# domain reset bits of DOMAIN_RESET
+CORE = 0x01
+TX = 0x02
+SDRAM = 0x04
+USB = 0x08
+RX_LEFT = 0x10
+RX_RIGHT = 0x20
+
+# events and case fields are listed in doc/verification.rst
+CASES = {
+    # tables through the bridge, one macroblock, its result and its trace unit
+    "smoke": dict(
+        sets=("smoke", "short", "full"),
+        frame="frame_3x2_sparse", macroblocks=1,
+    ),
+
+    # both sides train and the restart handshake completes; no host traffic
+    "link_up": dict(
+        sets=("short", "full"),
+        frame="frame_3x2_sparse", macroblocks=1, host=False, traffic=False,
+        limit_us=1000,
+    ),
+
+    # a few macroblocks with one CRC error and one stall
+    "short_errors": dict(
+        sets=("short", "full"),
+        frame="frame_3x2_sparse",
+        events=[("corrupt", 2, 5), ("stall", RIGHT, 3, 20000), ("return_corrupt", 1)],
+    ),
+
+    # several rows, two slices (the second mid-row and all-nonzero), two frames
+    "frame_6x3": dict(
+        sets=("full",),
+        frame="frame_6x3_two_slices", frames=2,
+    ),
+
+    # 25 % frames at the stated rate never raise stop
+    "rate_25": dict(
+        sets=("full",),
+        generate=dict(width=20, height=4, seed=7, slices=[(0, 26, 0.25), (50, 30, 0.25)]),
+        pace_ns=13889, expect_no_stop=True,
+    ),
+
+    # wide pair skew (deskew by words) and large drift on both sides
+    "skew_drift": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", skew_ui=9.0, left_ppm=300, right_ppm=-300, window_ps=500,
+    ),
+
+    # CRC errors on every record kind, both sides, and a framing error
+    "crc_errors": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=2,
+        events=[("corrupt", 0, 27), ("corrupt", 0, 28), ("corrupt", 1, 0), ("corrupt", 1, 26),
+                ("corrupt", 2, 24), ("corrupt", 2, 25), ("corrupt", 7, 13), ("garbage", LEFT, 4, 1),
+                ("corrupt", 6, 27)],
+    ),
+
+    # chosen modes on one side while the chroma candidate that it names is resent on the other
+    "replay_named_candidate": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse",
+        named_replay=2,
+    ),
+
+    # a resent record at the first macroblock of the mid-row slice
+    "replay_slice_start": dict(
+        sets=("full",),
+        frame="frame_6x3_two_slices",
+        events=[("corrupt", 9, 0), ("corrupt", 9, 26)], force_sides=[(9, 0, LEFT), (9, 26, RIGHT)],
+    ),
+
+    # the NAK of a CRC error is lost on the return link, the partner's replay timer recovers
+    "lost_nak": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse",
+        events=[("corrupt", 1, 3), ("lose_nak", 0)],
+    ),
+
+    # the partner's ACKs are lost for a while, the return replay timer resends
+    "lost_ack": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", replay_timeout_us=8,
+        events=[("drop_control", 2, 40000)],
+    ),
+
+    # result records corrupted on the return link
+    "return_errors": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=2,
+        events=[("return_corrupt", 0), ("return_corrupt", 3), ("return_corrupt", 4),
+                ("return_corrupt", 10)],
+    ),
+
+    # one side retrains while the other runs ahead
+    "retrain_right": dict(
+        sets=("full",),
+        frame="frame_6x3_two_slices", chosen_waits=False,
+        events=[("garbage", RIGHT, 3, 6)],
+    ),
+
+    # one side stalls for long enough that the other fills every slot
+    "stall_right": dict(
+        sets=("full",),
+        frame="frame_6x3_two_slices", chosen_waits=False,
+        events=[("stall", RIGHT, 3, 100000)],
+    ),
+
+    # a partner that ignores stop is held back by the slot window
+    "ignore_stop": dict(
+        sets=("full",),
+        frame="frame_6x3_two_slices", obey_stop=False,
+    ),
+
+    # run cleared and set again in mid-frame raises stop, nothing is lost
+    "stop_pause": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse",
+        events=[("run_pause", 2, 30000)],
+    ),
+
+    # partner reload between the last candidate and the chosen modes on the other side
+    "reload": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3, chosen_opposite=True,
+        events=[("reload", 8, 26, 5000)], expect_restart=True, expect_loss=True,
+    ),
+
+    # partner reload in mid-candidate traffic, with a longer outage
+    "reload_mid_frame": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("reload", 3, 10, 30000)], expect_restart=True, expect_loss=True,
+    ),
+
+    # the partner restarts without stopping its clocks
+    "partner_restart": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("partner_restart", 8)], expect_restart=True,
+    ),
+
+    # the host requests a link restart
+    "link_restart": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("link_restart", 2)], expect_restart=True,
+    ),
+
+    # link restart, then the next frame-start marker is corrupted on one side only
+    "marker_after_restart": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("link_restart", 2), ("corrupt", 6, 27)], expect_restart=True,
+    ),
+
+    # a frame start whose serial does not follow the previous frame restarts the link
+    "serial_break": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3, serial_gap=(1, 40), expect_restart=True,
+    ),
+
+    # each clock domain reset alone, in mid-traffic
+    "reset_core": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("domain_reset", 2, CORE)], expect_restart=True, core_reset=True,
+    ),
+    "reset_tx": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("domain_reset", 2, TX)], expect_restart=True,
+    ),
+    "reset_sdram": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=2,
+        events=[("domain_reset", 3, SDRAM)], trace_restart=True,
+    ),
+    "reset_usb": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=2,
+        events=[("domain_reset", 3, USB)],
+    ),
+    "reset_rx_left": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("domain_reset", 2, RX_LEFT)], expect_restart=True,
+    ),
+    "reset_rx_right": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("domain_reset", 2, RX_RIGHT)], expect_restart=True,
+    ),
+
+    # board reset pin in mid-traffic
+    "board_reset": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("board_reset", 2)], expect_restart=True, core_reset=True, trace_restart=True,
+    ),
+
+    # register map, table loader refusals and the USB byte protocol
+    "registers": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", macroblocks=1, traffic=False, register_checks=True,
+        limit_us=6000,
+    ),
+
+    # 4:2:2 frames wait for the 4:2:2 release; on the first release the case fails at CAPABILITY
+    "chroma422": dict(
+        sets=(),
+        frame="frame_3x2_chroma422",
+    ),
+}
+
+DEFAULTS = dict(
+    frame=None, generate=None, macroblocks=None, frames=1, seed=1,
+    split=0.5, force_sides=(), named_replay=None, chosen_opposite=False, serial_gap=None,
+    host=True, traffic=True, register_checks=False,
+    left_ppm=50, right_ppm=-80, skew_ui=1.6, window_ps=300, usb_ppm=100,
+    obey_stop=True, chosen_waits=True, pace_ns=0, replay_timeout_us=None,
+    events=(), expect_restart=False, expect_loss=False, expect_no_stop=False,
+    core_reset=False, trace_restart=False, limit_us=None,
+)
+
+
+def case(name):
+    if name not in CASES:
+        raise KeyError(f"unknown case {name}")
+    settings = dict(DEFAULTS)
+    settings.update(CASES[name])
+    settings["name"] = name
+    return settings
+
+
+def names(set_name):
+    if set_name in CASES:
+        return [set_name]
+    if set_name not in SETS:
+        raise KeyError(f"unknown case or set {set_name}")
+    return [name for name, entry in CASES.items() if set_name in entry.get("sets", ())]

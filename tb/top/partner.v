@@ -1,0 +1,1021 @@
+`timescale 1ps / 1ps
+
+module partner (
+    output        left_clock,
+    output [11:0] left_data,
+    output        right_clock,
+    output [11:0] right_data,
+    input         return_clock,
+    input  [2:0]  return_data,
+    input         return_stop
+);
+
+  localparam MAX_MACROBLOCKS = 512;
+  localparam RECORD_WORDS = 1 << 20;
+  localparam EXPECTED_WORDS = 1 << 16;
+  localparam QUEUE = 4096;
+  localparam BUFFER = 128;
+  localparam MAX_EVENTS = 64;
+  localparam ERROR_PRINTS = 40;
+
+  localparam [47:0] IDLE = 48'h0A5A5A5A5A5A;
+  localparam [47:0] TRAINING_A = 48'hFFFFFF000000;
+  localparam [47:0] TRAINING_B = 48'hFFF000000000;
+
+  localparam CHOSEN = 26;
+  localparam LEFT_MARKER = 27;
+  localparam RIGHT_MARKER = 28;
+
+  localparam real MICROSECOND = 1.0e6;
+  localparam real CONTROL_INTERVAL = 2.0e6;
+  localparam real RESTART_INTERVAL = 2.0e6;
+  localparam real REPLAY_TIMEOUT = 64.0e6;
+  localparam real CONTROL_GAP_LIMIT = 10.3e6;
+
+  // event kinds of events.txt
+  localparam EVENT_CORRUPT = 1;
+  localparam EVENT_GARBAGE = 2;
+  localparam EVENT_STALL = 3;
+  localparam EVENT_RETURN_CORRUPT = 4;
+  localparam EVENT_LOSE_NAK = 5;
+  localparam EVENT_DROP_CONTROL = 6;
+  localparam EVENT_RELOAD = 8;
+  localparam EVENT_PARTNER_RESTART = 9;
+
+  // macroblock status
+  localparam NOT_BEGUN = 0;
+  localparam BEGUN = 1;
+  localparam RECEIVED = 2;
+  localparam SKIPPED = 3;
+  localparam LOST = 4;
+
+  // case data
+  integer macroblock_count;
+  integer chroma422;
+  integer obey_stop;
+  integer pace;
+  integer traffic;
+  integer chosen_waits;
+  integer result_words;
+  integer stride;
+
+  reg [47:0] record_memory [0:RECORD_WORDS-1];
+  reg [47:0] expected_memory [0:EXPECTED_WORDS-1];
+  integer    mb_frame [0:MAX_MACROBLOCKS-1];
+  integer    mb_frame_number [0:MAX_MACROBLOCKS-1];
+  integer    mb_serial [0:MAX_MACROBLOCKS-1];
+  integer    mb_address [0:MAX_MACROBLOCKS-1];
+  integer    mb_last [0:MAX_MACROBLOCKS-1];
+  reg [26:0] mb_sides [0:MAX_MACROBLOCKS-1];
+  reg [28:0] mb_sent [0:MAX_MACROBLOCKS-1];
+  integer    mb_status [0:MAX_MACROBLOCKS-1];
+
+  integer event_count;
+  integer event_kind [0:MAX_EVENTS-1];
+  integer event_a [0:MAX_EVENTS-1];
+  integer event_b [0:MAX_EVENTS-1];
+  integer event_c [0:MAX_EVENTS-1];
+  integer event_d [0:MAX_EVENTS-1];
+
+  // status read by the test program
+  integer errors;
+  integer results_received;
+  integer adoptions;
+  integer restarts_after_run;
+  integer stop_rises;
+  integer next_mb;
+  integer forward_naks;
+  integer forward_resends;
+  integer timer_expiries;
+  integer return_naks_sent;
+  integer return_duplicates;
+  integer corruptions_sent [0:1];
+  integer control_records;
+  reg     run_started;
+  reg     link_ready;
+  real    link_ready_time;
+  real    clock_return_time;
+  real    ready_after_return;
+  reg     done;
+
+  integer index, handle, status, value, side_index;
+  reg [8*512-1:0] path;
+
+  // rx-side word supply
+  reg         left_running, right_running;
+  reg  [47:0] left_word, right_word;
+  wire        left_request, right_request;
+
+  forward_serializer #(.SIDE(0)) left_serializer (
+      .running(left_running),
+      .word(left_word),
+      .request(left_request),
+      .clock_pin(left_clock),
+      .data_pins(left_data)
+  );
+
+  forward_serializer #(.SIDE(1)) right_serializer (
+      .running(right_running),
+      .word(right_word),
+      .request(right_request),
+      .clock_pin(right_clock),
+      .data_pins(right_data)
+  );
+
+  wire        return_present, return_aligned, return_strobe, return_lost;
+  wire [47:0] return_word;
+
+  return_deserializer deserializer (
+      .clock_pin(return_clock),
+      .data_pins(return_data),
+      .present(return_present),
+      .aligned(return_aligned),
+      .word(return_word),
+      .strobe(return_strobe),
+      .lost(return_lost)
+  );
+
+  // record layout in records.hex
+  function integer record_offset;
+    input integer record;
+    begin
+      if (record < 22 || (chroma422 && record < 26))
+        record_offset = 87 * record;
+      else if (record < 26)
+        record_offset = 1914 + 44 * (record - 22);
+      else if (record == CHOSEN)
+        record_offset = chroma422 ? 2262 : 2090;
+      else
+        record_offset = chroma422 ? 2265 : 2093;
+    end
+  endfunction
+
+  function integer record_length;
+    input integer record;
+    begin
+      if (record < 22 || (chroma422 && record < 26))
+        record_length = 87;
+      else if (record < 26)
+        record_length = 44;
+      else if (record == CHOSEN)
+        record_length = 3;
+      else
+        record_length = 2;
+    end
+  endfunction
+
+  function [15:0] crc_step;
+    input [15:0] crc;
+    input [47:0] word;
+    integer bit_position;
+    reg [15:0] value;
+    begin
+      value = crc;
+      for (bit_position = 47; bit_position >= 0; bit_position = bit_position - 1)
+        value = (value[15] ^ word[bit_position]) ? {value[14:0], 1'b0} ^ 16'h1021
+                                                 : {value[14:0], 1'b0};
+      crc_step = value;
+    end
+  endfunction
+
+  // loading
+  initial begin
+    errors = 0;
+    results_received = 0;
+    adoptions = 0;
+    restarts_after_run = 0;
+    stop_rises = 0;
+    forward_naks = 0;
+    forward_resends = 0;
+    timer_expiries = 0;
+    return_naks_sent = 0;
+    return_duplicates = 0;
+    corruptions_sent[0] = 0;
+    corruptions_sent[1] = 0;
+    control_records = 0;
+    run_started = 1'b0;
+    link_ready = 1'b0;
+    link_ready_time = 0.0;
+    clock_return_time = -1.0;
+    ready_after_return = -1.0;
+    done = 1'b0;
+    next_mb = 0;
+    macroblock_count = 0;
+    chroma422 = 0;
+    obey_stop = 1;
+    pace = 0;
+    traffic = 1;
+    chosen_waits = 1;
+    event_count = 0;
+
+    status = $value$plusargs("macroblock_count=%d", macroblock_count);
+    status = $value$plusargs("chroma422=%d", chroma422);
+    status = $value$plusargs("obey_stop=%d", obey_stop);
+    status = $value$plusargs("pace_ns=%d", pace);
+    status = $value$plusargs("traffic=%d", traffic);
+    status = $value$plusargs("chosen_waits=%d", chosen_waits);
+    result_words = chroma422 ? 109 : 98;
+    stride = chroma422 ? 2267 : 2095;
+
+    if ($value$plusargs("records=%s", path))
+      $readmemh(path, record_memory, 0, macroblock_count * stride - 1);
+    if ($value$plusargs("expected=%s", path))
+      $readmemh(path, expected_memory, 0, macroblock_count * (result_words - 1) - 1);
+    if ($value$plusargs("macroblocks=%s", path)) begin
+      handle = $fopen(path, "r");
+      for (index = 0; index < macroblock_count; index = index + 1) begin
+        status = $fscanf(handle, "%d %d %d %d %d %d %d\n", mb_frame[index],
+                         mb_frame_number[index], mb_serial[index], mb_address[index], value,
+                         value, mb_last[index]);
+        mb_status[index] = NOT_BEGUN;
+        mb_sent[index] = 29'd0;
+      end
+      $fclose(handle);
+    end
+    if ($value$plusargs("sides=%s", path)) begin
+      handle = $fopen(path, "r");
+      for (index = 0; index < macroblock_count; index = index + 1)
+        status = $fscanf(handle, "%b\n", mb_sides[index]);
+      $fclose(handle);
+    end
+    if ($value$plusargs("events=%s", path)) begin
+      handle = $fopen(path, "r");
+      value = 1;
+      while (value != 0 && event_count < MAX_EVENTS) begin
+        status = $fscanf(handle, "%d %d %d %d %d\n", value, event_a[event_count],
+                         event_b[event_count], event_c[event_count], event_d[event_count]);
+        if (status != 5)
+          value = 0;
+        if (value != 0) begin
+          event_kind[event_count] = value;
+          event_count = event_count + 1;
+        end
+      end
+      $fclose(handle);
+    end
+
+    partner_reset;
+    left_running = 1'b1;
+    right_running = 1'b1;
+  end
+
+  // partner state
+  reg         epoch_valid;
+  reg  [1:0]  epoch;
+  reg         awaiting_epoch;
+  reg         control_seen;
+  reg         side_known;
+  reg  [1:0]  side_state [0:1];
+  reg         resume;
+  reg         requested;
+  integer     epoch_first_mb;
+  integer     expected_result_mb;
+
+  // per side sender, arrays indexed side * size + entry
+  reg         training [0:1];
+  integer     train_word [0:1];
+  integer     queue_mb [0:2*QUEUE-1];
+  integer     queue_record [0:2*QUEUE-1];
+  integer     queue_head [0:1];
+  integer     queue_tail [0:1];
+  integer     log_mb [0:511];
+  integer     log_record [0:511];
+  reg  [7:0]  next_seq [0:1];
+  integer     unacked [0:1];
+  reg         resend_pending [0:1];
+  reg         resend_idle_done [0:1];
+  reg  [7:0]  resend_seq [0:1];
+  real        last_progress [0:1];
+  real        stall_until [0:1];
+  integer     garbage_left [0:1];
+  reg         garbage_idle [0:1];
+  reg         restart_force [0:1];
+  real        restart_last [0:1];
+  reg  [47:0] tx_buffer [0:2*BUFFER-1];
+  integer     tx_length [0:1];
+  integer     tx_position [0:1];
+
+  // forward control records
+  real        control_last;
+  reg         control_due;
+  reg         control_nak;
+  reg  [7:0]  control_nak_seq;
+  real        drop_control_until;
+
+  // return receiver
+  reg  [7:0]  expected_return;
+  reg         return_nak_armed;
+  integer     results_seen;
+  integer     nak_controls_seen;
+  real        last_control_time;
+  reg         return_in_record;
+  integer     return_length;
+  integer     return_count;
+  reg  [47:0] return_words [0:BUFFER-1];
+
+  real        last_begin;
+  real        reload_duration;
+  reg         reload_request;
+  reg         reloading;
+
+  initial reloading = 1'b0;
+
+  function [7:0] oldest_seq;
+    input integer side;
+    begin
+      oldest_seq = next_seq[side] - unacked[side];
+    end
+  endfunction
+
+  task clear_sender;
+    input integer side;
+    begin
+      queue_head[side] = 0;
+      queue_tail[side] = 0;
+      next_seq[side] = 8'd0;
+      unacked[side] = 0;
+      resend_pending[side] = 1'b0;
+      resend_idle_done[side] = 1'b0;
+      restart_force[side] = 1'b0;
+      restart_last[side] = -1.0e12;
+      last_progress[side] = $realtime;
+    end
+  endtask
+
+  // begun macroblocks without a result are lost; the rest of a begun frame is skipped
+  task abandon_frame;
+    integer mb;
+    begin
+      for (mb = 0; mb < next_mb; mb = mb + 1)
+        if (mb_status[mb] == BEGUN)
+          mb_status[mb] = LOST;
+      if (next_mb > 0 && next_mb < macroblock_count && !mb_last[next_mb - 1]) begin
+        while (next_mb < macroblock_count && mb_frame[next_mb] == mb_frame[next_mb - 1]) begin
+          mb_status[next_mb] = SKIPPED;
+          next_mb = next_mb + 1;
+        end
+      end
+      resume = 1'b1;
+      epoch_first_mb = next_mb;
+      expected_result_mb = next_mb;
+    end
+  endtask
+
+  task partner_reset;
+    integer side;
+    begin
+      epoch_valid = 1'b0;
+      epoch = 2'd0;
+      awaiting_epoch = 1'b1;
+      requested = 1'b0;
+      control_seen = 1'b0;
+      side_known = 1'b0;
+      side_state[0] = 2'd0;
+      side_state[1] = 2'd0;
+      link_ready = 1'b0;
+      for (side = 0; side < 2; side = side + 1) begin
+        clear_sender(side);
+        training[side] = 1'b1;
+        train_word[side] = 0;
+        stall_until[side] = 0.0;
+        garbage_left[side] = 0;
+        garbage_idle[side] = 1'b0;
+        tx_length[side] = 0;
+        tx_position[side] = 0;
+      end
+      control_last = $realtime;
+      control_due = 1'b0;
+      control_nak = 1'b0;
+      drop_control_until = 0.0;
+      expected_return = 8'd0;
+      return_nak_armed = 1'b1;
+      return_in_record = 1'b0;
+      last_control_time = -1.0;
+      last_begin = -1.0e12;
+      reload_request = 1'b0;
+      abandon_frame;
+      left_word = TRAINING_B;
+      right_word = TRAINING_B;
+      train_word[0] = 1;
+      train_word[1] = 1;
+    end
+  endtask
+
+  task adopt;
+    input [1:0] new_epoch;
+    integer side;
+    begin
+      adoptions = adoptions + 1;
+      if (run_started)
+        restarts_after_run = restarts_after_run + 1;
+      $display("toptb: %0.3f us: partner takes epoch %0d", $realtime / MICROSECOND, new_epoch);
+      epoch = new_epoch;
+      epoch_valid = 1'b1;
+      awaiting_epoch = 1'b0;
+      side_known = 1'b0;
+      link_ready = 1'b0;
+      for (side = 0; side < 2; side = side + 1)
+        clear_sender(side);
+      expected_return = 8'd0;
+      return_nak_armed = 1'b1;
+      control_nak = 1'b0;
+      abandon_frame;
+    end
+  endtask
+
+  // frame records of a side
+  task queue_push;
+    input integer side;
+    input integer mb;
+    input integer record;
+    begin
+      queue_mb[side * QUEUE + queue_tail[side] % QUEUE] = mb;
+      queue_record[side * QUEUE + queue_tail[side] % QUEUE] = record;
+      queue_tail[side] = queue_tail[side] + 1;
+    end
+  endtask
+
+  function integer event_match;
+    input integer kind;
+    input integer a;
+    input integer b;
+    integer entry;
+    begin
+      event_match = -1;
+      for (entry = 0; entry < event_count; entry = entry + 1)
+        if (event_kind[entry] == kind && event_a[entry] == a && (b < 0 || event_b[entry] == b))
+          event_match = entry;
+    end
+  endfunction
+
+  task begin_macroblock;
+    integer record, side, entry;
+    begin
+      if (resume || next_mb == 0 || mb_frame[next_mb] != mb_frame[next_mb - 1]) begin
+        queue_push(0, next_mb, LEFT_MARKER);
+        queue_push(1, next_mb, RIGHT_MARKER);
+      end
+      resume = 1'b0;
+      for (record = 0; record <= CHOSEN; record = record + 1)
+        queue_push(mb_sides[next_mb][record], next_mb, record);
+      mb_status[next_mb] = BEGUN;
+      last_begin = $realtime;
+
+      for (entry = 0; entry < event_count; entry = entry + 1) begin
+        if (event_kind[entry] == EVENT_GARBAGE && event_b[entry] == next_mb)
+          garbage_left[event_a[entry]] = event_c[entry];
+        if (event_kind[entry] == EVENT_STALL && event_b[entry] == next_mb)
+          stall_until[event_a[entry]] = $realtime + event_c[entry] * 1000.0;
+        if (event_kind[entry] == EVENT_DROP_CONTROL && event_a[entry] == next_mb)
+          drop_control_until = $realtime + event_b[entry] * 1000.0;
+      end
+      next_mb = next_mb + 1;
+
+      if (event_match(EVENT_PARTNER_RESTART, next_mb - 1, -1) >= 0) begin
+        $display("toptb: %0.3f us: partner restarts with epoch %0d", $realtime / MICROSECOND,
+                 epoch + 2'd1);
+        adopt(epoch + 2'd1);
+        requested = 1'b1;
+        restart_force[0] = 1'b1;
+        restart_force[1] = 1'b1;
+      end
+    end
+  endtask
+
+  // macroblock pacing and stop
+  reg stop_seen;
+
+  initial stop_seen = 1'b1;
+
+  always @(return_stop) begin
+    if (return_stop === 1'b1 && !stop_seen && run_started)
+      stop_rises = stop_rises + 1;
+    stop_seen = (return_stop !== 1'b0);
+  end
+
+  always begin
+    #50000;
+    if (traffic && epoch_valid && !awaiting_epoch && side_known && next_mb < macroblock_count &&
+        (!obey_stop || !stop_seen) && $realtime - last_begin >= pace * 1000.0 &&
+        (queue_tail[0] - queue_head[0] < 14 || queue_tail[1] - queue_head[1] < 14))
+      begin_macroblock;
+    check_done;
+  end
+
+  task check_done;
+    integer mb;
+    reg pending;
+    begin
+      pending = (next_mb < macroblock_count);
+      for (mb = 0; mb < next_mb; mb = mb + 1)
+        if (mb_status[mb] == BEGUN)
+          pending = 1'b1;
+      done = traffic && !pending;
+    end
+  endtask
+
+  // forward records
+  task load_record;
+    input integer side;
+    input integer mb;
+    input integer record;
+    input [7:0] seq;
+    input corrupt;
+    integer base, length, position;
+    reg [15:0] crc;
+    reg [47:0] value;
+    begin
+      base = mb * stride + record_offset(record);
+      length = record_length(record);
+      crc = 16'hFFFF;
+      for (position = 0; position < length; position = position + 1) begin
+        value = record_memory[base + position];
+        if (position == 0)
+          value[43:36] = seq;
+        tx_buffer[side * BUFFER + position] = value;
+        crc = crc_step(crc, value);
+      end
+      tx_buffer[side * BUFFER + length] = {4'hE, 28'd0, crc};
+      if (corrupt)
+        tx_buffer[side * BUFFER + 1] = tx_buffer[side * BUFFER + 1] ^ 48'h0001_0000_0000;
+      tx_length[side] = length + 1;
+      tx_position[side] = 0;
+    end
+  endtask
+
+  task load_short_record;
+    input integer side;
+    input [47:0] header;
+    begin
+      tx_buffer[side * BUFFER] = header;
+      tx_buffer[side * BUFFER + 1] = {4'hE, 28'd0, crc_step(16'hFFFF, header)};
+      tx_length[side] = 2;
+      tx_position[side] = 0;
+    end
+  endtask
+
+  function wants_training;
+    input integer side;
+    begin
+      wants_training = !control_seen || side_state[side] == 2'd0;
+    end
+  endfunction
+
+  // a chosen-modes record follows every candidate of its macroblock
+  function may_send;
+    input integer side;
+    integer mb, record;
+    begin
+      mb = queue_mb[side * QUEUE + queue_head[side] % QUEUE];
+      record = queue_record[side * QUEUE + queue_head[side] % QUEUE];
+      may_send = record != CHOSEN || !chosen_waits || (&mb_sent[mb][25:0]);
+    end
+  endfunction
+
+  task start_record;
+    input integer side;
+    output started;
+    integer mb, record, entry, slot;
+    reg [7:0] seq;
+    reg corrupt;
+    begin
+      started = 1'b0;
+
+      // replay timer
+      if (unacked[side] > 0 && $realtime - last_progress[side] >= REPLAY_TIMEOUT) begin
+        timer_expiries = timer_expiries + 1;
+        resend_pending[side] = 1'b1;
+        resend_idle_done[side] = 1'b0;
+        resend_seq[side] = oldest_seq(side);
+        last_progress[side] = $realtime;
+      end
+
+      // link control
+      if (!started && epoch_valid && !awaiting_epoch &&
+          (control_due || $realtime - control_last >= CONTROL_INTERVAL)) begin
+        control_last = $realtime;
+        control_due = 1'b0;
+        if ($realtime < drop_control_until) begin
+          control_nak = 1'b0;
+        end else begin
+          load_short_record(side, {4'h4, expected_return - 8'd1, control_nak, control_nak_seq,
+                                   epoch, 25'd0});
+          control_nak = 1'b0;
+          started = 1'b1;
+        end
+      end
+
+      // restart handshake
+      if (!started && epoch_valid && !awaiting_epoch &&
+          (restart_force[side] || (side_known && side_state[side] == 2'd1 &&
+                                   $realtime - restart_last[side] >= RESTART_INTERVAL))) begin
+        restart_force[side] = 1'b0;
+        restart_last[side] = $realtime;
+        load_short_record(side, {4'h5, 17'd0, epoch, 25'd0});
+        started = 1'b1;
+      end
+
+      // resend from a NAK or the timer, after one idle word
+      if (!started && resend_pending[side]) begin
+        if (((resend_seq[side] - oldest_seq(side)) & 8'hFF) >= unacked[side])
+          resend_seq[side] = oldest_seq(side);
+        if (unacked[side] == 0) begin
+          resend_pending[side] = 1'b0;
+        end else if (!resend_idle_done[side]) begin
+          resend_idle_done[side] = 1'b1;
+        end else begin
+          slot = side * 256 + resend_seq[side];
+          load_record(side, log_mb[slot], log_record[slot], resend_seq[side], 1'b0);
+          forward_resends = forward_resends + 1;
+          resend_seq[side] = resend_seq[side] + 8'd1;
+          if (resend_seq[side] == next_seq[side])
+            resend_pending[side] = 1'b0;
+          started = 1'b1;
+        end
+      end
+
+      // new record
+      if (!started && !resend_pending[side] && epoch_valid && !awaiting_epoch && side_known &&
+          side_state[side] >= 2'd2 && unacked[side] < 64 &&
+          queue_head[side] != queue_tail[side] && may_send(side)) begin
+        mb = queue_mb[side * QUEUE + queue_head[side] % QUEUE];
+        record = queue_record[side * QUEUE + queue_head[side] % QUEUE];
+        entry = event_match(EVENT_RELOAD, mb, record);
+        if (entry >= 0 && !mb_sent[mb][record]) begin
+          mb_sent[mb][record] = 1'b1;
+          reload_duration = event_c[entry] * 1000.0;
+          reload_request = 1'b1;
+        end else begin
+          queue_head[side] = queue_head[side] + 1;
+          seq = next_seq[side];
+          corrupt = !mb_sent[mb][record] && event_match(EVENT_CORRUPT, mb, record) >= 0;
+          if (corrupt)
+            corruptions_sent[side] = corruptions_sent[side] + 1;
+          mb_sent[mb][record] = 1'b1;
+          log_mb[side * 256 + seq] = mb;
+          log_record[side * 256 + seq] = record;
+          if (unacked[side] == 0)
+            last_progress[side] = $realtime;
+          unacked[side] = unacked[side] + 1;
+          next_seq[side] = seq + 8'd1;
+          load_record(side, mb, record, seq, corrupt);
+          started = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task next_word;
+    input integer side;
+    output [47:0] word;
+    reg started;
+    begin
+      if (tx_position[side] < tx_length[side]) begin
+        word = tx_buffer[side * BUFFER + tx_position[side]];
+        tx_position[side] = tx_position[side] + 1;
+      end else if (training[side]) begin
+        word = train_word[side] == 0 ? TRAINING_B : TRAINING_A;
+        train_word[side] = (train_word[side] + 1) % 16;
+        if (train_word[side] == 0 && !wants_training(side))
+          training[side] = 1'b0;
+      end else if (wants_training(side)) begin
+        training[side] = 1'b1;
+        word = TRAINING_B;
+        train_word[side] = 1;
+      end else if ($realtime < stall_until[side]) begin
+        word = IDLE;
+      end else if (garbage_left[side] > 0) begin
+        // a reserved type where a header is expected is a framing error
+        if (garbage_idle[side]) begin
+          word = IDLE;
+          garbage_left[side] = garbage_left[side] - 1;
+        end else begin
+          word = 48'h6000_0000_0000 | ($random & 48'hFFFF);
+        end
+        garbage_idle[side] = !garbage_idle[side];
+      end else begin
+        start_record(side, started);
+        if (started) begin
+          word = tx_buffer[side * BUFFER];
+          tx_position[side] = 1;
+        end else begin
+          word = IDLE;
+        end
+      end
+    end
+  endtask
+
+  always @(left_request) begin : left_supply
+    reg [47:0] word;
+    next_word(0, word);
+    left_word = word;
+  end
+
+  always @(right_request) begin : right_supply
+    reg [47:0] word;
+    next_word(1, word);
+    right_word = word;
+  end
+
+  // partner reload: both clocks stop, then training from the partner's own reset
+  always @(posedge reload_request) begin
+    $display("toptb: %0.3f us: partner reload, clocks stop for %0.1f us", $realtime / MICROSECOND,
+             reload_duration / MICROSECOND);
+    left_running = 1'b0;
+    right_running = 1'b0;
+    reloading = 1'b1;
+    #(reload_duration);
+    reloading = 1'b0;
+    partner_reset;
+    clock_return_time = $realtime;
+    ready_after_return = -1.0;
+    left_running = 1'b1;
+    right_running = 1'b1;
+  end
+
+  // return link records
+  task apply_acknowledge;
+    input integer side;
+    input [7:0] ack;
+    input nak;
+    input [7:0] nak_seq;
+    integer distance;
+    begin
+      if (unacked[side] > 0) begin
+        distance = (ack - oldest_seq(side)) & 8'hFF;
+        if (distance < unacked[side]) begin
+          unacked[side] = unacked[side] - distance - 1;
+          last_progress[side] = $realtime;
+        end
+      end
+      if (nak) begin
+        forward_naks = forward_naks + 1;
+        if (unacked[side] > 0 && ((nak_seq - oldest_seq(side)) & 8'hFF) < unacked[side]) begin
+          resend_pending[side] = 1'b1;
+          resend_idle_done[side] = 1'b0;
+          resend_seq[side] = nak_seq;
+        end
+      end
+    end
+  endtask
+
+  task raise_return_nak;
+    begin
+      if (return_nak_armed) begin
+        return_nak_armed = 1'b0;
+        control_due = 1'b1;
+        control_nak = 1'b1;
+        control_nak_seq = expected_return;
+        return_naks_sent = return_naks_sent + 1;
+      end
+    end
+  endtask
+
+  task check_result;
+    integer mb, position, mismatches, value_index;
+    reg [47:0] expected, received;
+    begin
+      mb = expected_result_mb;
+      // a later serial means results are missing; the result is compared with its own macroblock
+      if (mb < macroblock_count && mb_status[mb] == BEGUN &&
+          mb_serial[mb] != return_words[0][35:28]) begin
+        value_index = mb;
+        while (value_index < next_mb && (mb_status[value_index] != BEGUN ||
+               mb_serial[value_index] != return_words[0][35:28]))
+          value_index = value_index + 1;
+        if (value_index < next_mb) begin
+          if (errors < ERROR_PRINTS)
+            $display("toptb: ERROR %0.3f us: results of macroblocks %0d to %0d missing, serial %0d arrived",
+                     $realtime / MICROSECOND, mb, value_index - 1, return_words[0][35:28]);
+          errors = errors + 1;
+          mb = value_index;
+        end
+      end
+      if (mb >= macroblock_count || mb_status[mb] != BEGUN) begin
+        if (errors < ERROR_PRINTS)
+          $display("toptb: ERROR %0.3f us: result for serial %0d, address %0d, but no macroblock is waiting for one",
+                   $realtime / MICROSECOND, return_words[0][35:28], return_words[0][27:16]);
+        errors = errors + 1;
+      end else begin
+        expected = expected_memory[mb * (result_words - 1)];
+        received = return_words[0];
+        if (received[35:0] != expected[35:0] || received[47:44] != 4'h1) begin
+          if (errors < ERROR_PRINTS)
+            $display("toptb: ERROR %0.3f us: result header %012h, expected serial %0d address %0d saturated %0d (macroblock %0d)",
+                     $realtime / MICROSECOND, received, expected[35:28], expected[27:16],
+                     expected[15], mb);
+          errors = errors + 1;
+        end
+        mismatches = 0;
+        for (position = 1; position < result_words - 1; position = position + 1) begin
+          expected = expected_memory[mb * (result_words - 1) + position];
+          received = return_words[position];
+          if (received != expected) begin
+            for (value_index = 0; value_index < 3; value_index = value_index + 1)
+              if (received[47 - 16 * value_index -: 16] != expected[47 - 16 * value_index -: 16]) begin
+                if (mismatches < 4 && errors < ERROR_PRINTS)
+                  $display("toptb: ERROR %0.3f us: macroblock %0d (serial %0d) cost %0d is %04h, expected %04h",
+                           $realtime / MICROSECOND, mb, mb_serial[mb],
+                           3 * (position - 1) + value_index,
+                           received[47 - 16 * value_index -: 16],
+                           expected[47 - 16 * value_index -: 16]);
+                mismatches = mismatches + 1;
+              end
+          end
+        end
+        if (mismatches > 0) begin
+          if (errors < ERROR_PRINTS)
+            $display("toptb: ERROR macroblock %0d: %0d costs differ", mb, mismatches);
+          errors = errors + 1;
+        end
+        mb_status[mb] = RECEIVED;
+        results_received = results_received + 1;
+        expected_result_mb = mb + 1;
+        while (expected_result_mb < next_mb && mb_status[expected_result_mb] != BEGUN)
+          expected_result_mb = expected_result_mb + 1;
+      end
+    end
+  endtask
+
+  task handle_result;
+    reg [15:0] crc;
+    reg [7:0] seq;
+    reg injected;
+    integer position;
+    begin
+      crc = 16'hFFFF;
+      for (position = 0; position < return_length - 1; position = position + 1)
+        crc = crc_step(crc, return_words[position]);
+      injected = event_match(EVENT_RETURN_CORRUPT, results_seen, -1) >= 0;
+      results_seen = results_seen + 1;
+      seq = return_words[0][43:36];
+      if (return_words[return_length - 1] != {4'hE, 28'd0, crc}) begin
+        if (errors < ERROR_PRINTS)
+          $display("toptb: ERROR %0.3f us: result record sequence %0d has trailer %012h, CRC %04h",
+                   $realtime / MICROSECOND, seq, return_words[return_length - 1], crc);
+        errors = errors + 1;
+        raise_return_nak;
+      end else if (injected) begin
+        raise_return_nak;
+      end else if (seq == expected_return) begin
+        check_result;
+        expected_return = expected_return + 8'd1;
+        return_nak_armed = 1'b1;
+      end else if (((expected_return - seq) & 8'hFF) >= 1 && ((expected_return - seq) & 8'hFF) <= 64) begin
+        return_duplicates = return_duplicates + 1;
+        control_due = 1'b1;
+      end else begin
+        raise_return_nak;
+      end
+    end
+  endtask
+
+  task handle_control;
+    reg [47:0] header;
+    reg lost;
+    begin
+      header = return_words[0];
+      lost = 1'b0;
+      if (header[35] || header[18]) begin
+        nak_controls_seen = nak_controls_seen + 1;
+        lost = event_match(EVENT_LOSE_NAK, nak_controls_seen - 1, -1) >= 0;
+      end
+      if (lost)
+        $display("toptb: %0.3f us: partner loses a return control record carrying a NAK",
+                 $realtime / MICROSECOND);
+      else
+        accept_control(header);
+    end
+  endtask
+
+  task accept_control;
+    input [47:0] header;
+    begin
+      control_records = control_records + 1;
+      if (last_control_time >= 0.0 && $realtime - last_control_time > CONTROL_GAP_LIMIT) begin
+        if (errors < ERROR_PRINTS)
+          $display("toptb: ERROR %0.3f us: %0.2f us between return link control records",
+                   $realtime / MICROSECOND, ($realtime - last_control_time) / MICROSECOND);
+        errors = errors + 1;
+      end
+      last_control_time = $realtime;
+      if (header[3:0] != 4'd0) begin
+        if (errors < ERROR_PRINTS)
+          $display("toptb: ERROR return control record %012h has reserved bits set", header);
+        errors = errors + 1;
+      end
+      if (!stale_epoch(header[9:8])) begin
+        if (awaiting_epoch || !epoch_valid || header[9:8] != epoch)
+          adopt(header[9:8]);
+        control_seen = 1'b1;
+        side_known = 1'b1;
+        side_state[0] = header[7:6];
+        side_state[1] = header[5:4];
+        apply_acknowledge(0, header[43:36], header[35], header[34:27]);
+        apply_acknowledge(1, header[26:19], header[18], header[17:10]);
+        if (side_state[0] >= 2'd2 && side_state[1] >= 2'd2) begin
+          if (!link_ready) begin
+            link_ready_time = $realtime;
+            $display("toptb: %0.3f us: both sides ready, epoch %0d", $realtime / MICROSECOND, epoch);
+            if (clock_return_time >= 0.0 && ready_after_return < 0.0)
+              ready_after_return = $realtime - clock_return_time;
+          end
+          link_ready = 1'b1;
+        end else begin
+          link_ready = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  task handle_restart;
+    reg [47:0] header;
+    begin
+      header = return_words[0];
+      if (header[43:27] != 17'd0 || header[24:0] != 25'd0) begin
+        if (errors < ERROR_PRINTS)
+          $display("toptb: ERROR return restart record %012h has nonzero reserved fields", header);
+        errors = errors + 1;
+      end
+      if (!stale_epoch(header[26:25]) &&
+          (awaiting_epoch || !epoch_valid || header[26:25] != epoch))
+        adopt(header[26:25]);
+    end
+  endtask
+
+  // after a restart of its own the partner ignores records of the previous epoch that were
+  // on their way, until the estimator shows the new one
+  function stale_epoch;
+    input [1:0] record_epoch;
+    begin
+      if (requested && record_epoch == epoch)
+        requested = 1'b0;
+      stale_epoch = requested && !awaiting_epoch && record_epoch == epoch - 2'd1;
+    end
+  endfunction
+
+  task handle_record;
+    reg [15:0] crc;
+    begin
+      if (return_words[0][47:44] == 4'h1) begin
+        handle_result;
+      end else begin
+        crc = crc_step(16'hFFFF, return_words[0]);
+        if (return_words[1] != {4'hE, 28'd0, crc}) begin
+          if (errors < ERROR_PRINTS)
+            $display("toptb: ERROR %0.3f us: return record %012h %012h fails its CRC or trailer",
+                     $realtime / MICROSECOND, return_words[0], return_words[1]);
+          errors = errors + 1;
+        end else if (return_words[0][47:44] == 4'h4) begin
+          handle_control;
+        end else begin
+          handle_restart;
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    results_seen = 0;
+    nak_controls_seen = 0;
+  end
+
+  always @(return_strobe) begin
+    if (!return_aligned || reloading) begin
+      return_in_record = 1'b0;
+    end else if (return_in_record) begin
+      return_words[return_count] = return_word;
+      return_count = return_count + 1;
+      if (return_count == return_length) begin
+        return_in_record = 1'b0;
+        handle_record;
+      end
+    end else if (return_word == IDLE || return_word == TRAINING_A || return_word == TRAINING_B) begin
+      return_in_record = 1'b0;
+    end else if (return_word[47:44] == 4'h1 || return_word[47:44] == 4'h4 ||
+                 return_word[47:44] == 4'h5) begin
+      return_words[0] = return_word;
+      return_count = 1;
+      return_length = return_word[47:44] == 4'h1 ? result_words : 2;
+      return_in_record = 1'b1;
+    end else begin
+      if (errors < ERROR_PRINTS)
+        $display("toptb: ERROR %0.3f us: word %012h on the return link where a header is expected",
+                 $realtime / MICROSECOND, return_word);
+      errors = errors + 1;
+    end
+  end
+
+  always @(return_lost) if ($realtime > 0.0) begin
+    $display("toptb: %0.3f us: return clock lost", $realtime / MICROSECOND);
+    awaiting_epoch = 1'b1;
+    return_in_record = 1'b0;
+    last_control_time = -1.0;
+  end
+
+  always @(posedge return_aligned) begin
+    return_in_record = 1'b0;
+    last_control_time = -1.0;
+  end
+
+endmodule

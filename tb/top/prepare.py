@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+import argparse
+import dataclasses
+import os
+import random
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cases  # noqa: E402
+from model import records  # noqa: E402
+from model.candidate import NUM_CANDIDATES, candidate_length  # noqa: E402
+from model.casefile import read_frame  # noqa: E402
+from model.frame import Estimator, FrameSource  # noqa: E402
+from model.stimulus import make_frame  # noqa: E402
+from model.tables import DEFAULT_SEED, generate, read_table_file  # noqa: E402
+
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+TABLE_FILE = os.path.join(CASE_DIR, "tables.hex")
+
+UNIT_PICOSECONDS = 1e12 / 480e6
+
+CHOSEN = 26
+LEFT_MARKER = 27
+RIGHT_MARKER = 28
+
+EVENT_CODES = {
+    "corrupt": 1, "garbage": 2, "stall": 3, "return_corrupt": 4, "lose_nak": 5,
+    "drop_control": 6, "run_pause": 7, "reload": 8, "partner_restart": 9, "link_restart": 10,
+    "domain_reset": 11, "board_reset": 12,
+}
+
+
+def record_offsets(chroma422):
+    """Word offset of each record inside a macroblock's block of records.hex, and the stride."""
+    offsets = []
+    position = 0
+    for cand in range(NUM_CANDIDATES):
+        offsets.append(position)
+        position += 1 + records.payload_words(candidate_length(cand, chroma422))
+    offsets.append(position)
+    position += 3
+    offsets.append(position)
+    position += 2
+    return offsets, position
+
+
+def load_source(settings):
+    if settings["generate"]:
+        return make_frame(**settings["generate"])
+    return read_frame(os.path.join(CASE_DIR, settings["frame"] + ".frame"))
+
+
+def frame_plan(settings, source):
+    """The frames of the run: copies of the case frame with their frame numbers and serials."""
+    count = settings["macroblocks"] or len(source.macroblocks)
+    serial = source.macroblocks[0].serial or 0
+    plan = []
+    for index in range(settings["frames"]):
+        if settings["serial_gap"] and settings["serial_gap"][0] == index:
+            serial += settings["serial_gap"][1]
+        frame = FrameSource(source.width, source.height, chroma422=source.chroma422,
+                            frame_number=(source.frame_number + index) & 0xFFFF)
+        for mb in source.macroblocks[:count]:
+            frame.macroblocks.append(dataclasses.replace(mb, serial=serial & 0xFF))
+            serial += 1
+        plan.append(frame)
+    return plan
+
+
+def choose_sides(settings, plan):
+    rng = random.Random(settings["seed"] * 7919 + 17)
+    sides = []
+    for frame in plan:
+        for mb in frame.macroblocks:
+            sides.append([int(rng.random() >= settings["split"]) for _ in range(CHOSEN + 1)])
+    for mb_index, record, side in settings["force_sides"]:
+        sides[mb_index][record] = side
+    if settings["chosen_opposite"]:
+        for entry in sides:
+            entry[CHOSEN] = 1 - entry[NUM_CANDIDATES - 1]
+    return sides
+
+
+def named_replay(settings, plan, sides, events):
+    """Chosen modes on the left, the chroma candidate they name on the right and corrupted."""
+    mb_index = settings["named_replay"]
+    if mb_index is None:
+        return
+    mbs = [mb for frame in plan for mb in frame.macroblocks]
+    cand = mbs[mb_index].chosen.chroma_candidate()
+    sides[mb_index][cand] = cases.RIGHT
+    sides[mb_index][CHOSEN] = cases.LEFT
+    events.append(("corrupt", mb_index, cand))
+
+
+def write_words(path, words):
+    with open(path, "w") as handle:
+        handle.write("".join(f"{word & records.WORD_MASK:012x}\n" for word in words))
+
+
+def prepare(settings, out, tables):
+    os.makedirs(out, exist_ok=True)
+    source = load_source(settings)
+    chroma422 = source.chroma422
+    plan = frame_plan(settings, source)
+    sides = choose_sides(settings, plan)
+    events = list(settings["events"])
+    named_replay(settings, plan, sides, events)
+    offsets, stride = record_offsets(chroma422)
+
+    record_words = []
+    expected_words = []
+    trace_words = []
+    info_lines = []
+    for frame_index, frame in enumerate(plan):
+        estimator = Estimator(tables, frame.width, frame.height, chroma422)
+        results = estimator.frame(frame)
+        first = frame.macroblocks[0]
+        for position, (mb, result) in enumerate(zip(frame.macroblocks, results)):
+            block = []
+            for cand in range(NUM_CANDIDATES):
+                words = records.candidate_record(0, mb.serial, mb.address, cand, mb.first_in_slice,
+                                                 mb.slice_qp, mb.candidates[cand], chroma422)
+                block += words[:-1]
+            block += records.chosen_modes_record(0, mb.serial, mb.address, mb.first_in_slice,
+                                                 mb.slice_qp, mb.chosen)[:-1]
+            block += records.frame_start_record(0, first.serial, first.address,
+                                                first.first_in_slice, first.slice_qp,
+                                                frame.frame_number)[:-1]
+            assert len(block) == stride and len(block) == offsets[-1] + 2
+            record_words += block
+
+            result_words = result.result_words(0)
+            expected_words += result_words[:-1]
+            trace_words += records.trace_words(result, frame.frame_number, mb.chosen)
+
+            last = int(position == len(frame.macroblocks) - 1)
+            info_lines.append(f"{frame_index} {frame.frame_number} {mb.serial} {mb.address} "
+                              f"{int(mb.first_in_slice)} {mb.slice_qp} {last}")
+
+    write_words(os.path.join(out, "records.hex"), record_words)
+    write_words(os.path.join(out, "expected.hex"), expected_words)
+    write_words(os.path.join(out, "trace.hex"), trace_words)
+    with open(os.path.join(out, "macroblocks.txt"), "w") as handle:
+        handle.write("\n".join(info_lines) + "\n")
+    with open(os.path.join(out, "sides.txt"), "w") as handle:
+        for entry in sides:
+            handle.write("".join(str(side) for side in reversed(entry)) + "\n")
+
+    with open(os.path.join(out, "events.txt"), "w") as handle:
+        for event in events:
+            fields = [EVENT_CODES[event[0]]] + list(event[1:])
+            fields += [0] * (5 - len(fields))
+            handle.write(" ".join(str(value) for value in fields) + "\n")
+        handle.write("0 0 0 0 0\n")
+
+    rng = random.Random(settings["seed"] * 104729 + 3)
+    limit = settings["skew_ui"] * UNIT_PICOSECONDS
+    with open(os.path.join(out, "skews.txt"), "w") as handle:
+        for _ in range(24):
+            handle.write(f"{int(rng.uniform(0, limit))}\n")
+
+    table_words = []
+    with open(TABLE_FILE) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].strip()
+            if text:
+                table_words.append(int(text, 16))
+    with open(os.path.join(out, "tables.hex"), "w") as handle:
+        handle.write("".join(f"{word:08x}\n" for word in table_words))
+
+    # each of these causes exactly one link restart
+    restarts = sum(1 for event in events
+                   if event[0] in ("reload", "partner_restart", "link_restart", "board_reset")
+                   or (event[0] == "domain_reset" and event[2] & 0x33))
+    restarts += int(bool(settings["serial_gap"]))
+
+    macroblock_count = len(info_lines)
+    if bool(restarts) != bool(settings["expect_restart"]):
+        raise SystemExit(f"{settings['name']}: expect_restart does not match its events")
+    limit_us = settings["limit_us"] or (2500 + 60 * macroblock_count
+                                        + 1500 * bool(restarts or settings["core_reset"]))
+    arguments = {
+        "name": settings["name"],
+        "records": os.path.join(out, "records.hex"),
+        "expected": os.path.join(out, "expected.hex"),
+        "trace": os.path.join(out, "trace.hex"),
+        "macroblocks": os.path.join(out, "macroblocks.txt"),
+        "sides": os.path.join(out, "sides.txt"),
+        "events": os.path.join(out, "events.txt"),
+        "skews": os.path.join(out, "skews.txt"),
+        "tables": os.path.join(out, "tables.hex"),
+        "macroblock_count": macroblock_count,
+        "frame_count": len(plan),
+        "width": source.width,
+        "chroma422": int(chroma422),
+        "host": int(settings["host"]),
+        "traffic": int(settings["traffic"]),
+        "register_checks": int(settings["register_checks"]),
+        "left_ppm": settings["left_ppm"],
+        "right_ppm": settings["right_ppm"],
+        "usb_ppm": settings["usb_ppm"],
+        "window_ps": settings["window_ps"],
+        "obey_stop": int(settings["obey_stop"]),
+        "chosen_waits": int(settings["chosen_waits"]),
+        "pace_ns": settings["pace_ns"],
+        "replay_timeout_us": settings["replay_timeout_us"] or 0,
+        "expect_restart": restarts,
+        "expect_loss": int(settings["expect_loss"]),
+        "expect_no_stop": int(settings["expect_no_stop"]),
+        "core_reset": int(settings["core_reset"]),
+        "trace_restart": int(settings["trace_restart"]),
+        "seed": settings["seed"],
+        "limit_us": limit_us,
+    }
+    with open(os.path.join(out, "plusargs.txt"), "w") as handle:
+        handle.write("".join(f"+{key}={value}\n" for key, value in arguments.items()))
+    return macroblock_count
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the testbench inputs and expected outputs")
+    parser.add_argument("--out", required=True, help="folder that receives one folder per case")
+    parser.add_argument("names", nargs="+", help="cases or sets (smoke, short, full)")
+    args = parser.parse_args(argv)
+
+    tables = read_table_file(TABLE_FILE)
+    if tables != generate(DEFAULT_SEED):
+        raise SystemExit(f"{TABLE_FILE} differs from the generated test set")
+    selected = []
+    for name in args.names:
+        selected += [entry for entry in cases.names(name) if entry not in selected]
+    for name in selected:
+        count = prepare(cases.case(name), os.path.join(args.out, name), tables)
+        print(f"{name}: {count} macroblocks")
+
+
+if __name__ == "__main__":
+    main()
