@@ -2,9 +2,9 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-CI_CHECKS = test-model test-lane test-host test-commit test-tx check-pins synth mutants
+CI_CHECKS = test-model test-lane test-host test-commit test-tx test-trace check-pins synth mutants
 
-.PHONY: ci test-model test-lane test-host test-commit test-tx test-top test-tx test-commit check-pins check-constraints synth mutants model cases
+.PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-top test-tx test-commit check-pins check-constraints synth mutants model cases
 
 ci:
 	$(PYTHON) scripts/run_checks.py --logs $(BUILD)/ci $(CI_CHECKS)
@@ -14,6 +14,9 @@ test-model:
 
 test-commit:
 	$(MAKE) -C tb/commit test assertions
+
+test-trace:
+	tb/trace/run.sh
 
 test-tx:
 	tb/tx/run.sh

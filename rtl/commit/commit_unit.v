@@ -6,6 +6,7 @@ module commit_unit #(
 ) (
     input                     clock,
     input                     reset_n,
+    input      [6:0]          frame_width,
 
     input                     commit_valid,
     output                    commit_ready,
@@ -59,7 +60,7 @@ module commit_unit #(
     output                    busy
 );
 
-  localparam [7:0] WIDTH = WIDTH_MBS;
+  wire [7:0] width = {1'b0, frame_width};
   localparam [5:0] LAST_BEAT = 6'd39;
   localparam [5:0] NEIGHBOR_BEAT = 6'd40;
 
@@ -190,9 +191,9 @@ module commit_unit #(
   reg [7:0]  column;
 
   wire [8:0] divide_trial = {column, divide_bits[11]};
-  wire       divide_fits = divide_trial >= {1'b0, WIDTH};
-  wire [8:0] divide_rest = divide_fits ? divide_trial - {1'b0, WIDTH} : divide_trial;
-  wire [7:0] next_column = column == WIDTH - 8'd1 ? 8'd0 : column + 8'd1;
+  wire       divide_fits = divide_trial >= {1'b0, width};
+  wire [8:0] divide_rest = divide_fits ? divide_trial - {1'b0, width} : divide_trial;
+  wire [7:0] next_column = column == width - 8'd1 ? 8'd0 : column + 8'd1;
 
   // initialization table, two states a clock
   reg        init_reading;
@@ -315,7 +316,7 @@ module commit_unit #(
   wire [23:0] top_half;
 
   wire left_available = column != 8'd0 && address > slice_start;
-  wire top_available = {1'b0, address} >= {1'b0, slice_start} + {5'd0, WIDTH};
+  wire top_available = {1'b0, address} >= {1'b0, slice_start} + {5'd0, width};
 
   // engines
   wire        luma_done;

@@ -80,6 +80,7 @@ module commit_tb #(
   ) dut (
       .clock(clock),
       .reset_n(reset_n),
+      .frame_width(WIDTH_MBS[6:0]),
       .commit_valid(commit_valid),
       .commit_ready(commit_ready),
       .commit_slot(commit_slot),
