@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 
 CI_CHECKS = test-model test-lane test-host test-commit test-tx test-trace check-pins synth mutants
 
-.PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-top test-tx test-commit check-pins check-constraints synth mutants model cases
+.PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-top check-pins check-constraints synth mutants model cases
 
 ci:
 	$(PYTHON) scripts/run_checks.py --logs $(BUILD)/ci $(CI_CHECKS)
