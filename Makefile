@@ -7,7 +7,7 @@ CI_CHECKS = test-model test-lane test-host test-commit test-tx test-trace check-
 .PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-top check-pins check-constraints synth mutants model cases
 
 ci:
-	$(PYTHON) scripts/run_checks.py --logs $(BUILD)/ci $(CI_CHECKS)
+	$(PYTHON) scripts/run_checks.py --jobs 8 --logs $(BUILD)/ci $(CI_CHECKS)
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
