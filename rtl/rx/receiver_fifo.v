@@ -1,0 +1,239 @@
+`timescale 1ps / 1ps
+
+module receiver_fifo (
+    // write side, rx domain
+    input          write_clock,
+    input          write_reset_n,
+    input          data_write,
+    input  [143:0] data_entry,
+    input          commit,
+    input          rollback,
+    input  [44:0]  control_entry,
+    output reg     room_single,
+    output reg     room_short,
+    output reg     room_long,
+    output reg     control_full,
+
+    // read side, core domain
+    input          read_clock,
+    input          read_reset_n,
+    output         read_flush,
+    output         control_valid,
+    input          control_ready,
+    output [47:0]  control_header,
+    output [1:0]   control_epoch,
+    output         data_valid,
+    input          data_ready,
+    output [143:0] data_word,
+    output [9:0]   data_level,
+    output [6:0]   control_level
+);
+
+  function [9:0] gray10;
+    input [9:0] value;
+    gray10 = value ^ (value >> 1);
+  endfunction
+
+  function [6:0] gray7;
+    input [6:0] value;
+    gray7 = value ^ (value >> 1);
+  endfunction
+
+  function [9:0] binary10;
+    input [9:0] code;
+    integer bit_index;
+    begin
+      binary10[9] = code[9];
+      for (bit_index = 8; bit_index >= 0; bit_index = bit_index - 1)
+        binary10[bit_index] = binary10[bit_index+1] ^ code[bit_index];
+    end
+  endfunction
+
+  function [6:0] binary7;
+    input [6:0] code;
+    integer bit_index;
+    begin
+      binary7[6] = code[6];
+      for (bit_index = 5; bit_index >= 0; bit_index = bit_index - 1)
+        binary7[bit_index] = binary7[bit_index+1] ^ code[bit_index];
+    end
+  endfunction
+
+  // flush handshake
+  // A reset on either side clears both pointer sets and their synchronized
+  // copies. Each side leaves the flush two of its own clocks after both
+  // resets have ended, and its port stays idle until then.
+  wire flush_request = !write_reset_n || !read_reset_n;
+  wire write_flush;
+
+  reset_synchronizer write_bridge (
+      .clock(write_clock),
+      .reset_in(flush_request),
+      .reset_out(write_flush)
+  );
+
+  reset_synchronizer read_bridge (
+      .clock(read_clock),
+      .reset_in(flush_request),
+      .reset_out(read_flush)
+  );
+
+  // write side
+  // The data pointer advances speculatively through a record and goes back
+  // to the committed pointer on a rollback.
+  reg  [9:0] write_speculative, write_committed, committed_gray;
+  reg  [6:0] control_write, control_gray;
+  reg  [9:0] read_pointer;
+  reg  [6:0] control_read_pointer;
+  wire [9:0] read_gray_synchronized;
+  wire [6:0] control_read_gray_synchronized;
+  wire [9:0] speculative_next = write_speculative + {9'd0, data_write};
+
+  // The entry is written a clock after the commit, in the clock in which the
+  // Gray copy of the control pointer first shows it.
+  reg [44:0] control_memory [0:63];
+  reg [44:0] entry_held;
+  reg [5:0]  entry_address;
+  reg        entry_pending;
+
+  always @(posedge write_clock) begin
+    entry_held <= control_entry;
+    entry_address <= control_write[5:0];
+    if (entry_pending)
+      control_memory[entry_address] <= entry_held;
+  end
+
+  always @(posedge write_clock or posedge write_flush) begin
+    if (write_flush) begin
+      write_speculative <= 10'd0;
+      write_committed <= 10'd0;
+      committed_gray <= 10'd0;
+      control_write <= 7'd0;
+      control_gray <= 7'd0;
+      read_pointer <= 10'd0;
+      control_read_pointer <= 7'd0;
+      entry_pending <= 1'b0;
+    end else begin
+      entry_pending <= commit;
+      write_speculative <= rollback ? write_committed : speculative_next;
+      if (commit) begin
+        write_committed <= speculative_next;
+        control_write <= control_write + 7'd1;
+      end
+      committed_gray <= gray10(write_committed);
+      control_gray <= gray7(control_write);
+      read_pointer <= binary10(read_gray_synchronized);
+      control_read_pointer <= binary7(control_read_gray_synchronized);
+    end
+  end
+
+  // room for a record of 1, 15 or 29 entries
+  // The flags lag the pointers by a clock. They are read in the first payload
+  // clock of a record, at least two clocks after the last write of the record
+  // before, and the read pointer only advances, so they never show more room
+  // than there is.
+  wire [9:0] data_used = write_speculative - read_pointer;
+
+  always @(posedge write_clock or posedge write_flush) begin
+    if (write_flush) begin
+      room_single <= 1'b0;
+      room_short <= 1'b0;
+      room_long <= 1'b0;
+      control_full <= 1'b1;
+    end else begin
+      room_single <= data_used <= 10'd511;
+      room_short <= data_used <= 10'd497;
+      room_long <= data_used <= 10'd483;
+      control_full <= control_write - control_read_pointer == 7'd64;
+    end
+  end
+
+  // read side
+  reg  [9:0] data_read, data_read_gray, data_limit;
+  reg  [6:0] control_read, control_read_gray;
+  reg        counted, fetched;
+  wire [6:0] control_gray_synchronized;
+  wire [9:0] committed_gray_synchronized;
+  wire [6:0] control_written = binary7(control_gray_synchronized);
+  wire [9:0] data_committed = binary10(committed_gray_synchronized);
+
+  wire [44:0] head = control_memory[control_read[5:0]];
+  wire [9:0]  head_entries = head[41:40] != 2'd1 ? 10'd1 : head[44] ? 10'd15 : 10'd29;
+
+  assign control_valid = control_read != control_written;
+  assign control_header = {2'b00, head[41:0], 4'd0};
+  assign control_epoch = head[43:42];
+
+  // A record's data words are released when its control entry reaches the
+  // head, so data is never read ahead of the entry that describes it.
+  wire control_pop = control_valid && control_ready;
+  wire data_fetch = data_read != data_limit && (!fetched || data_ready);
+
+  always @(posedge read_clock or posedge read_flush) begin
+    if (read_flush) begin
+      control_read <= 7'd0;
+      control_read_gray <= 7'd0;
+      data_read <= 10'd0;
+      data_read_gray <= 10'd0;
+      data_limit <= 10'd0;
+      counted <= 1'b0;
+      fetched <= 1'b0;
+    end else begin
+      if (control_valid && !counted)
+        data_limit <= data_limit + head_entries;
+      if (control_pop) begin
+        control_read <= control_read + 7'd1;
+        counted <= 1'b0;
+      end else if (control_valid) begin
+        counted <= 1'b1;
+      end
+      control_read_gray <= gray7(control_pop ? control_read + 7'd1 : control_read);
+
+      if (data_fetch) begin
+        data_read <= data_read + 10'd1;
+        fetched <= 1'b1;
+      end else if (data_ready) begin
+        fetched <= 1'b0;
+      end
+      data_read_gray <= gray10(data_fetch ? data_read + 10'd1 : data_read);
+    end
+  end
+
+  assign data_valid = fetched;
+  assign data_level = data_committed - data_read + {9'd0, fetched};
+  assign control_level = control_written - control_read;
+
+  ram_dual_clock #(
+      .WIDTH(144),
+      .ADDRESS_WIDTH(9)
+  ) data_memory (
+      .write_clock(write_clock),
+      .write_enable(data_write),
+      .write_address(write_speculative[8:0]),
+      .write_data(data_entry),
+      .read_clock(read_clock),
+      .read_enable(data_fetch),
+      .read_address(data_read[8:0]),
+      .read_data(data_word)
+  );
+
+  // pointer crossings
+  receiver_synchronizer #(
+      .WIDTH(17)
+  ) write_crossing (
+      .clock(read_clock),
+      .reset_n(!read_flush),
+      .data_in({control_gray, committed_gray}),
+      .data_out({control_gray_synchronized, committed_gray_synchronized})
+  );
+
+  receiver_synchronizer #(
+      .WIDTH(17)
+  ) read_crossing (
+      .clock(write_clock),
+      .reset_n(!write_flush),
+      .data_in({control_read_gray, data_read_gray}),
+      .data_out({control_read_gray_synchronized, read_gray_synchronized})
+  );
+
+endmodule

@@ -1,0 +1,522 @@
+`timescale 1ps / 1ps
+
+module receiver_framer #(
+    parameter RX_CLOCKS_PER_MICROSECOND = 120
+) (
+    input              clock,
+    input              reset_n,
+
+    // training
+    input      [47:0]  word,
+    input              word_training,
+    input              trained,
+    input              training_done,
+    output reg         retrain,
+
+    // synchronized inputs
+    input              core_hold,
+    input      [1:0]   link_epoch,
+    input              link_restarted,
+    input      [7:0]   window_serial,
+    input              window_open,
+    input              chroma_422,
+    input      [23:0]  retrain_framing,
+    input      [23:0]  retrain_crc,
+    input      [15:0]  retrain_hunt,
+
+    // fifo write side
+    input              room_single,
+    input              room_short,
+    input              room_long,
+    input              control_full,
+    output             data_write,
+    output reg [143:0] data_entry,
+    output             commit,
+    output             rollback,
+    output     [44:0]  control_entry,
+
+    // side status for the return link
+    output reg [1:0]   state,
+    output reg [7:0]   ack_sequence,
+    output reg         nak_toggle,
+    output reg [7:0]   nak_sequence,
+    output reg         duplicate_toggle,
+    output reg [7:0]   partner_ack_sequence,
+    output reg         partner_control_toggle,
+    output reg [1:0]   partner_epoch,
+    output reg         partner_nak_toggle,
+    output reg [7:0]   partner_nak_sequence,
+    output reg         partner_restart_toggle,
+    output reg [1:0]   partner_restart_epoch,
+
+    output     [9:0]   events
+);
+
+  localparam [47:0] IDLE_WORD = 48'h0a5a5a5a5a5a;
+  localparam [6:0]  PRESCALE_LAST = RX_CLOCKS_PER_MICROSECOND - 1;
+
+  localparam [1:0] STATE_TRAINING = 2'd0;
+  localparam [1:0] STATE_ALIGNED = 2'd1;
+  localparam [1:0] STATE_READY = 2'd2;
+  localparam [1:0] STATE_RUNNING = 2'd3;
+
+  localparam [1:0] FRAME_HUNT = 2'd0;
+  localparam [1:0] FRAME_HEADER = 2'd1;
+  localparam [1:0] FRAME_PAYLOAD = 2'd2;
+  localparam [1:0] FRAME_TRAILER = 2'd3;
+
+  // word classification
+  // The crc is linear, so the part of the next crc that comes from the word
+  // is computed here, a clock ahead of the part that comes from the state,
+  // in three parts of 16 bits each.
+  reg  [47:0] current;
+  reg  [47:0] current_parts;
+  reg         current_valid, current_idle, current_training, current_trailer, current_junk;
+  reg         current_reserved;
+  wire [47:0] word_parts;
+  wire [15:0] current_crc = current_parts[47:32] ^ current_parts[31:16] ^ current_parts[15:0];
+
+  // reserved header fields, for whichever word turns out to be a header
+  reg reserved_clear;
+
+  always @(*) begin
+    case (word[47:44])
+      4'h1: reserved_clear = word[3:0] == 4'd0 && word[15:11] <= 5'd25;
+      4'h4: reserved_clear = word[24:0] == 25'd0;
+      4'h5: reserved_clear = word[43:27] == 17'd0 && word[24:0] == 25'd0;
+      default: reserved_clear = word[3:0] == 4'd0;
+    endcase
+  end
+
+  genvar part;
+  generate
+    for (part = 0; part < 3; part = part + 1) begin : word_crc
+      receiver_crc step (
+          .crc_in(16'h0000),
+          .word(word & (48'hffff << (16 * part))),
+          .crc_out(word_parts[16*part +: 16])
+      );
+    end
+  endgenerate
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      current <= 48'd0;
+      current_parts <= 48'd0;
+      current_valid <= 1'b0;
+      current_trailer <= 1'b0;
+      current_junk <= 1'b0;
+      current_reserved <= 1'b0;
+      current_idle <= 1'b0;
+      current_training <= 1'b0;
+    end else begin
+      current <= word;
+      current_parts <= word_parts;
+      current_valid <= trained;
+      current_trailer <= word[47:44] == 4'he && word[43:16] == 28'd0;
+      current_idle <= word == IDLE_WORD;
+      current_reserved <= reserved_clear;
+      current_junk <= word != IDLE_WORD && !word_training &&
+                      (word[47:44] == 4'h0 || word[47:44] > 4'h5);
+      current_training <= word_training;
+    end
+  end
+
+  reg  [1:0]  frame_step;
+  reg  [47:4] header;
+  reg  [7:0]  expected;
+  reg         record_match, record_behind, record_window, record_room, record_reserved, record_short;
+  reg         first_payload, entry_ready;
+  reg         judging;
+  reg  [6:0]  remaining;
+  reg  [1:0]  position;
+  reg  [15:0] crc;
+  reg  [1:0]  resume_state, side_epoch;
+  reg         nak_armed;
+
+  wire running = current_valid && state != STATE_TRAINING;
+  wire sequencing = state[1];
+
+  // header decode, on the word itself
+  wire [3:0] type_field = current[47:44];
+  wire [4:0] candidate = current[15:11];
+  wire       record_start = type_field >= 4'h1 && type_field <= 4'h5;
+  wire       short_payload = type_field == 4'h1 && candidate >= 5'd22 && !chroma_422;
+
+  reg [6:0] payload_words;
+
+  always @(*) begin
+    case (type_field)
+      4'h1: payload_words = short_payload ? 7'd43 : 7'd86;
+      4'h2: payload_words = 7'd2;
+      4'h3: payload_words = 7'd1;
+      default: payload_words = 7'd0;
+    endcase
+  end
+
+  // sequence, window and room checks, in the first payload clock
+  // They use the registered header, so the decision on the record before,
+  // taken in the clock after its trailer, is already in expected, state and
+  // the fifo pointers. Payload entries are written speculatively whenever
+  // the record has room, and only the decision commits them.
+  wire [3:0] record_type = header[47:44];
+  wire       sequenced_record = record_type >= 4'h1 && record_type <= 4'h3;
+  wire [7:0] distance = expected - header[43:36];
+  wire [7:0] window_distance = window_serial - header[35:28];
+  wire       window_checked = record_type == 4'h1 || record_type == 4'h2;
+  wire       in_window = !window_checked || window_open && window_distance < 8'd128;
+  wire       room = !control_full && (record_type != 4'h1 ? room_single :
+                                      record_short ? room_short : room_long);
+
+  // crc over the header and payload
+  wire [15:0] state_crc;
+  wire [15:0] crc_next = state_crc ^ current_crc;
+
+  // The state is 0xffff between records, so the header needs no other input.
+  receiver_crc state_crc_step (
+      .crc_in(crc),
+      .word(48'd0),
+      .crc_out(state_crc)
+  );
+
+  // trailer checks, then the decision a clock later
+  // The outcome is classed in the trailer clock as if the crc were good, and
+  // the crc match is registered beside it. The side state changes between
+  // the two clocks only through a reset, a link restart or training, which
+  // the decision clock checks again.
+  wire at_header = running && frame_step == FRAME_HEADER;
+  wire trailer_format = current_trailer;
+  wire crc_good = current[15:0] == crc;
+  wire trailer_hunt = !trailer_format || crc_good && !record_reserved;
+  wire trailer_sequence = trailer_format && record_reserved && sequenced_record && sequencing;
+  wire trailer_expected = trailer_sequence && record_match;
+  wire trailer_drop = trailer_expected && state == STATE_READY && record_type != 4'h3;
+  wire header_error = at_header && current_junk;
+
+  reg  judged_crc, judged_format, judged_reserved, judged_drop, judged_accept;
+  reg  judged_reject, judged_duplicate, judged_sequence_error, judged_control, judged_restart;
+  reg  judged_nak;
+
+  wire judged = judging && running;
+  wire decide = judged && judged_crc && !core_hold;
+  wire crc_error = judged && judged_format && !judged_crc;
+  wire framing_error = header_error ||
+                       judged && (!judged_format || judged_crc && !judged_reserved);
+  wire drop_ready = decide && judged_drop;
+  wire reject = decide && judged_reject;
+  wire window_reject = reject && !record_window;
+  wire full_reject = reject && record_window;
+  wire accept = decide && judged_accept;
+  wire duplicate = decide && judged_duplicate;
+  wire sequence_error = decide && judged_sequence_error;
+  wire control_record = decide && judged_control;
+  wire restart_record = decide && judged_restart;
+  wire restart_accept = restart_record && state == STATE_ALIGNED &&
+                        header[26:25] == link_epoch && !link_restarted;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      judged_crc <= 1'b0;
+      judged_format <= 1'b0;
+      judged_reserved <= 1'b0;
+      judged_drop <= 1'b0;
+      judged_accept <= 1'b0;
+      judged_reject <= 1'b0;
+      judged_duplicate <= 1'b0;
+      judged_sequence_error <= 1'b0;
+      judged_control <= 1'b0;
+      judged_restart <= 1'b0;
+      judged_nak <= 1'b0;
+    end else begin
+      judged_crc <= crc_good;
+      judged_format <= trailer_format;
+      judged_reserved <= record_reserved;
+      judged_drop <= trailer_drop;
+      judged_accept <= trailer_expected && !trailer_drop && record_window && record_room;
+      judged_reject <= trailer_expected && !trailer_drop && !(record_window && record_room);
+      judged_duplicate <= trailer_sequence && !record_match && record_behind;
+      judged_sequence_error <= trailer_sequence && !record_match && !record_behind;
+      judged_control <= trailer_format && record_reserved && record_type == 4'h4;
+      judged_restart <= trailer_format && record_reserved && record_type == 4'h5;
+      judged_nak <= sequencing && (!trailer_format || !crc_good || !record_reserved ||
+                                   trailer_sequence && !record_match && !record_behind);
+    end
+  end
+
+  // One nak until the expected record is accepted. A record rejected while a
+  // nak is pending gets none, and the partner's replay timer brings it back.
+  // A nak is sent a clock after it is decided and counts as pending from
+  // then on. The expected number cannot change in between, because decisions
+  // are two clocks apart.
+  reg  nak_sending;
+  wire resume_nak = training_done && resume_state[1] && !core_hold && !link_restarted;
+  wire nak_cause = sequencing && (judged && judged_nak && !core_hold || header_error || reject);
+  wire nak_now = nak_cause && nak_armed && !nak_sending || resume_nak;
+
+  // A record cut by training or a reset is rolled back as well.
+  assign commit = accept;
+  assign rollback = judging && !accept || !running && frame_step != FRAME_HEADER;
+  assign data_write = entry_ready && record_room;
+  assign control_entry = {record_short, side_epoch, header[45:44], header[43:4]};
+
+  // retrain thresholds
+  // Each error window is timed from the first error in it. The counts and
+  // timers have no reset, because they are set whenever their window is
+  // closed and the windows close at reset. The count compares are taken
+  // from the next count, so they match the count in each clock. The timers
+  // move only at microsecond ticks, so their compares may lag a clock.
+  reg  [6:0]  prescaler;
+  reg         microsecond;
+  reg         framing_open, crc_open;
+  reg  [7:0]  framing_count, crc_count;
+  reg  [15:0] framing_timer, crc_timer, hunt_timer;
+  reg         framing_at_limit, crc_at_limit, framing_single, crc_single, crc_enabled;
+  reg         framing_at_end, crc_at_end, hunt_at_end;
+
+  wire hunting = running && frame_step == FRAME_HUNT;
+
+  // errors are counted from the registered event pulses, a clock late
+  reg  [9:0] event_pulses;
+  wire framing_seen = event_pulses[2];
+  wire crc_seen = event_pulses[1];
+  wire framing_limit = framing_seen && (framing_open ? framing_at_limit : framing_single);
+  wire crc_limit = crc_seen && crc_enabled && (crc_open ? crc_at_limit : crc_single);
+  wire hunt_limit = hunting && microsecond && hunt_at_end;
+  reg  retrain_hit;
+  wire retrain_now = running && retrain_hit;
+  wire framing_expired = framing_open && microsecond && framing_at_end;
+  wire crc_expired = crc_open && microsecond && crc_at_end;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      prescaler <= 7'd0;
+      microsecond <= 1'b0;
+      retrain_hit <= 1'b0;
+      framing_open <= 1'b0;
+      crc_open <= 1'b0;
+    end else begin
+      microsecond <= prescaler == PRESCALE_LAST;
+      prescaler <= prescaler == PRESCALE_LAST ? 7'd0 : prescaler + 7'd1;
+      retrain_hit <= running && !retrain_now && (framing_limit || crc_limit || hunt_limit);
+      if (retrain_now || !running || framing_expired)
+        framing_open <= 1'b0;
+      else if (framing_seen)
+        framing_open <= 1'b1;
+      if (retrain_now || !running || crc_expired)
+        crc_open <= 1'b0;
+      else if (crc_seen)
+        crc_open <= 1'b1;
+    end
+  end
+
+  // the count is one more than the errors seen in the window
+  wire [7:0]  framing_count_next = !framing_open ? 8'd2 :
+                                   framing_seen ? framing_count + 8'd1 : framing_count;
+  wire [7:0]  crc_count_next = !crc_open ? 8'd2 : crc_seen ? crc_count + 8'd1 : crc_count;
+  wire [15:0] framing_timer_next = !framing_open ? 16'd1 :
+                                   microsecond ? framing_timer + 16'd1 : framing_timer;
+  wire [15:0] crc_timer_next = !crc_open ? 16'd1 : microsecond ? crc_timer + 16'd1 : crc_timer;
+  wire [15:0] hunt_timer_next = !hunting ? 16'd1 : microsecond ? hunt_timer + 16'd1 : hunt_timer;
+
+  always @(posedge clock) begin
+    framing_count <= framing_count_next;
+    crc_count <= crc_count_next;
+    framing_timer <= framing_timer_next;
+    crc_timer <= crc_timer_next;
+    hunt_timer <= hunt_timer_next;
+    framing_at_limit <= framing_count_next == retrain_framing[7:0];
+    crc_at_limit <= crc_count_next == retrain_crc[7:0];
+    framing_at_end <= framing_timer == retrain_framing[23:8];
+    crc_at_end <= crc_timer == retrain_crc[23:8];
+    hunt_at_end <= hunt_timer == retrain_hunt;
+    framing_single <= retrain_framing[7:0] <= 8'd1;
+    crc_single <= retrain_crc[7:0] == 8'd1;
+    crc_enabled <= retrain_crc[7:0] != 8'd0;
+  end
+
+  // framing
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_step <= FRAME_HEADER;
+      header <= 44'd0;
+      record_match <= 1'b0;
+      record_behind <= 1'b0;
+      record_window <= 1'b0;
+      record_room <= 1'b0;
+      record_reserved <= 1'b0;
+      record_short <= 1'b0;
+      first_payload <= 1'b0;
+      entry_ready <= 1'b0;
+      judging <= 1'b0;
+      remaining <= 7'd0;
+      position <= 2'd0;
+      crc <= 16'hffff;
+    end else begin
+      entry_ready <= 1'b0;
+      judging <= 1'b0;
+      first_payload <= 1'b0;
+
+      if (first_payload) begin
+        record_match <= distance == 8'd0;
+        record_behind <= distance != 8'd0 && distance <= 8'd64;
+        record_window <= in_window;
+        record_room <= room;
+      end
+
+      if (!running) begin
+        frame_step <= FRAME_HEADER;
+        record_room <= 1'b0;
+        crc <= 16'hffff;
+      end else begin
+        case (frame_step)
+          FRAME_HUNT: begin
+            crc <= 16'hffff;
+            if (current_idle || current_training)
+              frame_step <= FRAME_HEADER;
+          end
+
+          FRAME_HEADER:
+            if (record_start) begin
+              header <= current[47:4];
+              record_reserved <= current_reserved;
+              record_short <= short_payload;
+              record_room <= 1'b0;
+              first_payload <= payload_words != 7'd0;
+              remaining <= payload_words;
+              position <= 2'd0;
+              crc <= crc_next;
+              frame_step <= payload_words == 7'd0 ? FRAME_TRAILER : FRAME_PAYLOAD;
+            end else if (header_error) begin
+              frame_step <= FRAME_HUNT;
+            end
+
+          FRAME_PAYLOAD: begin
+            crc <= crc_next;
+            remaining <= remaining - 7'd1;
+            position <= position == 2'd2 ? 2'd0 : position + 2'd1;
+            entry_ready <= position == 2'd2 || remaining == 7'd1;
+            if (remaining == 7'd1)
+              frame_step <= FRAME_TRAILER;
+          end
+
+          default: begin
+            crc <= 16'hffff;
+            judging <= 1'b1;
+            frame_step <= trailer_hunt ? FRAME_HUNT : FRAME_HEADER;
+          end
+        endcase
+      end
+    end
+  end
+
+  // payload words gather three to an entry, the last one zero padded
+  wire gather = running && frame_step == FRAME_PAYLOAD;
+
+  always @(posedge clock) begin
+    if (gather && position == 2'd0)
+      data_entry[95:0] <= 96'd0;
+    else if (gather && position == 2'd1)
+      data_entry[95:48] <= current;
+    else if (gather)
+      data_entry[47:0] <= current;
+    if (gather && position == 2'd0)
+      data_entry[143:96] <= current;
+  end
+
+  // side state, sequence numbers, acknowledgement
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= STATE_TRAINING;
+      resume_state <= STATE_ALIGNED;
+      side_epoch <= 2'd0;
+      retrain <= 1'b0;
+      expected <= 8'd0;
+      ack_sequence <= 8'hff;
+      nak_armed <= 1'b1;
+      nak_sending <= 1'b0;
+      nak_toggle <= 1'b0;
+      nak_sequence <= 8'd0;
+      duplicate_toggle <= 1'b0;
+    end else begin
+      retrain <= retrain_now;
+
+      // A restart of the link or a core reset sends an aligned side back to
+      // state 1, and a side that is training there once it has trained.
+      if (retrain_now) begin
+        state <= STATE_TRAINING;
+        resume_state <= state;
+      end else if (training_done) begin
+        state <= core_hold || link_restarted ? STATE_ALIGNED : resume_state;
+      end else if (state != STATE_TRAINING && (core_hold || link_restarted)) begin
+        state <= STATE_ALIGNED;
+      end else if (restart_accept) begin
+        state <= STATE_READY;
+        side_epoch <= header[26:25];
+      end else if (accept && record_type == 4'h3) begin
+        state <= STATE_RUNNING;
+      end
+      if (state == STATE_TRAINING && (core_hold || link_restarted))
+        resume_state <= STATE_ALIGNED;
+
+      if (restart_accept) begin
+        expected <= 8'd0;
+        ack_sequence <= 8'hff;
+      end else if (accept || drop_ready) begin
+        expected <= expected + 8'd1;
+        ack_sequence <= expected;
+      end
+
+      nak_sending <= nak_now;
+      if (restart_accept) begin
+        nak_armed <= 1'b1;
+      end else if (nak_sending) begin
+        nak_armed <= 1'b0;
+        nak_toggle <= !nak_toggle;
+        nak_sequence <= expected;
+      end else if (accept || drop_ready) begin
+        nak_armed <= 1'b1;
+      end
+
+      if (duplicate)
+        duplicate_toggle <= !duplicate_toggle;
+    end
+  end
+
+  // partner records for the return link
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      partner_ack_sequence <= 8'd0;
+      partner_control_toggle <= 1'b0;
+      partner_epoch <= 2'd0;
+      partner_nak_toggle <= 1'b0;
+      partner_nak_sequence <= 8'd0;
+      partner_restart_toggle <= 1'b0;
+      partner_restart_epoch <= 2'd0;
+    end else begin
+      if (control_record) begin
+        partner_ack_sequence <= header[43:36];
+        partner_epoch <= header[26:25];
+        partner_control_toggle <= !partner_control_toggle;
+        if (header[35]) begin
+          partner_nak_sequence <= header[34:27];
+          partner_nak_toggle <= !partner_nak_toggle;
+        end
+      end
+      if (restart_record) begin
+        partner_restart_epoch <= header[26:25];
+        partner_restart_toggle <= !partner_restart_toggle;
+      end
+    end
+  end
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      event_pulses <= 10'd0;
+    else
+      event_pulses <= {full_reject, restart_accept, retrain_now, duplicate, nak_now, window_reject,
+                       sequence_error, framing_error, crc_error, accept || drop_ready};
+  end
+
+  assign events = event_pulses;
+
+endmodule

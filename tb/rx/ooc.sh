@@ -1,0 +1,28 @@
+#!/bin/sh
+# out-of-context synthesis, place and route of one receiver side
+set -e
+cd "$(dirname "$0")/../.."
+out=${OUT:-build/rx/ooc}
+mkdir -p "$out"
+
+TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
+  read_verilog rtl/wrap/ecp5/ram_dual_clock.v rtl/wrap/ecp5/reset_synchronizer.v
+  read_verilog rtl/wrap/ecp5/ecp5_ram_array.v rtl/wrap/ecp5/ecp5_block_ram.v
+  read_verilog rtl/rx/link_receiver.v rtl/rx/receiver_training.v rtl/rx/receiver_framer.v
+  read_verilog rtl/rx/receiver_fifo.v rtl/rx/receiver_crc.v rtl/rx/receiver_synchronizer.v
+  read_verilog rtl/rx/receiver_clock_monitor.v
+  synth_ecp5 -nowidelut -top link_receiver -json $out/link_receiver.json
+  tee -o $out/synth_stat.txt stat
+"
+
+# rx clock a third above 120 MHz, core a third above 50 MHz
+# a missed clock fails the script after the summary is shown
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+  --pre-pack tb/rx/ooc_clocks.py --seed "${SEED:-1}" \
+  --json "$out/link_receiver.json" --report "$out/report.json" --log "$out/nextpnr.log" \
+  > /dev/null 2>&1 || status=$?
+
+grep -E "Max frequency for clock|Total LUT4s|logic LUTs|carry LUTs|RAM LUTs|RAMW LUTs|Total DFFs|DP16KD:" \
+  "$out/nextpnr.log" | tail -n 11
+exit $status
