@@ -1,0 +1,326 @@
+`timescale 1ps / 1ps
+
+module dispatch_order (
+    input              clock,
+    input              reset_n,
+    input              run,
+
+    // link epoch and restart
+    input      [1:0]   link_epoch,
+    input              restart_notice,
+    output reg         restart_request,
+
+    // heads of the two sides
+    input              left_head_valid,
+    input              left_head_marker,
+    input      [47:0]  left_head_header,
+    input      [1:0]   left_head_epoch,
+    input      [15:0]  left_head_frame,
+    input              right_head_valid,
+    input              right_head_marker,
+    input      [47:0]  right_head_header,
+    input      [1:0]   right_head_epoch,
+    input      [15:0]  right_head_frame,
+    output reg [1:0]   head_accept,
+    output reg [1:0]   head_discard,
+
+    // accepted record, and the slot it claims
+    output reg         accept_valid,
+    output reg         accept_side,
+    output reg [1:0]   accept_slot,
+    output reg         claim_valid,
+    output reg [7:0]   claim_serial,
+    output reg [15:0]  claim_frame,
+    output reg         discard_event,
+
+    // slot state
+    input      [3:0]   live,
+    input      [3:0]   dropping,
+    input      [3:0]   complete,
+    input      [3:0]   modes_accepted,
+    input      [103:0] accepted_bus,
+    input      [31:0]  serial_bus,
+    input      [47:0]  address_bus,
+    input      [3:0]   first_bits,
+    input      [23:0]  qp_bus,
+    input              free_valid,
+    input      [1:0]   free_slot,
+
+    // restart drops and the anchor of a new epoch
+    output reg         drop_request,
+    output reg [3:0]   drop_slots,
+    output reg         anchor_valid,
+    output reg [7:0]   anchor_serial,
+
+    // slot window and stop
+    output reg [7:0]   base,
+    output reg [7:0]   window_serial_gray,
+    output reg         window_open,
+    output reg         stop,
+    output reg         stop_rise,
+    output     [2:0]   slots_in_use
+);
+
+  localparam IDLE = 2'd0, SELECTED = 2'd1, APPLY = 2'd2;
+
+  reg        anchored;
+  reg [15:0] frame;
+  reg [1:0]  skip;
+  reg        turn;
+  reg [1:0]  stage;
+  reg        restart_pending;
+  reg [2:0]  open_delay;
+  reg [7:0]  window_serial;
+  reg        newest_valid;
+  reg [7:0]  newest;
+
+  assign slots_in_use = {2'd0, live[0]} + {2'd0, live[1]} + {2'd0, live[2]} + {2'd0, live[3]};
+
+  // heads
+  wire left_current = left_head_epoch == link_epoch;
+  wire right_current = right_head_epoch == link_epoch;
+  wire left_old = left_head_valid && !left_current;
+  wire right_old = right_head_valid && !right_current;
+  wire left_marker = left_head_valid && left_current && left_head_marker;
+  wire right_marker = right_head_valid && right_current && right_head_marker;
+  wire left_record = left_head_valid && left_current && !left_head_marker;
+  wire right_record = right_head_valid && right_current && !right_head_marker;
+  wire markers = left_marker && right_marker && !skip[0] && !skip[1];
+
+  // A side that skips to its next marker discards its records and stops
+  // skipping when the marker reaches its head. Records of an older epoch go
+  // first, then markers, then the other records in turn.
+  wire left_drops = left_old || (skip[0] && left_record);
+  wire right_drops = right_old || (skip[1] && right_record);
+  wire pick_right = right_record && !skip[1] && (!(left_record && !skip[0]) || turn);
+  wire pick_left = left_record && !skip[0] && !pick_right;
+
+  // selected record
+  reg        side;
+  reg        selected_drop;
+  reg        selected_markers;
+  reg [47:0] header;
+  reg [15:0] other_frame;
+  reg [15:0] marker_frame;
+
+  wire [7:0] serial = header[35:28];
+  wire [1:0] slot = serial[1:0];
+  wire [4:0] candidate = header[15:11];
+  wire       modes = header[47:44] == 4'h2;
+  wire [7:0] distance = serial - base;
+
+  reg [25:0] slot_accepted;
+  reg [7:0]  slot_serial;
+  reg [11:0] slot_address;
+  reg [5:0]  slot_qp;
+  always @* begin
+    case (slot)
+      2'd0: begin
+        slot_accepted = accepted_bus[25:0];
+        slot_serial = serial_bus[7:0];
+        slot_address = address_bus[11:0];
+        slot_qp = qp_bus[5:0];
+      end
+      2'd1: begin
+        slot_accepted = accepted_bus[51:26];
+        slot_serial = serial_bus[15:8];
+        slot_address = address_bus[23:12];
+        slot_qp = qp_bus[11:6];
+      end
+      2'd2: begin
+        slot_accepted = accepted_bus[77:52];
+        slot_serial = serial_bus[23:16];
+        slot_address = address_bus[35:24];
+        slot_qp = qp_bus[17:12];
+      end
+      default: begin
+        slot_accepted = accepted_bus[103:78];
+        slot_serial = serial_bus[31:24];
+        slot_address = address_bus[47:36];
+        slot_qp = qp_bus[23:18];
+      end
+    endcase
+  end
+
+  // A record is taken when its serial has a slot, the slot holds that serial
+  // or is free, the record agrees with the first header of its macroblock and
+  // its arrival bit is clear. Every other record is discarded and counted.
+  wire agrees = slot_address == header[27:16] && first_bits[slot] == header[10] &&
+                slot_qp == header[9:4];
+  wire repeated = modes ? modes_accepted[slot] : slot_accepted[candidate];
+  wire takes = anchored && distance < 8'd4 && (modes || candidate < 5'd26) &&
+               (!live[slot] || (slot_serial == serial && !dropping[slot] && agrees && !repeated));
+
+  // markers: frame numbers compare modulo 2^16
+  wire [7:0] marker_serial = header[35:28];
+  wire       same_frame = marker_frame == other_frame;
+  wire       left_older = marker_frame - other_frame > 16'd32767;
+  wire       serial_break = anchored && newest_valid && marker_serial != newest + 8'd1;
+
+  // restart drops: a macroblock is kept only if it and every older one is complete
+  reg [3:0] drops;
+  reg       keeping;
+  integer   age;
+  always @* begin
+    keeping = 1'b1;
+    drops = 4'd0;
+    for (age = 0; age < 4; age = age + 1) begin
+      keeping = keeping && complete[base[1:0] + age[1:0]];
+      drops[base[1:0] + age[1:0]] = !keeping;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      anchored <= 1'b0;
+      frame <= 16'd0;
+      skip <= 2'b00;
+      turn <= 1'b0;
+      stage <= IDLE;
+      restart_pending <= 1'b0;
+      open_delay <= 3'd0;
+      window_serial <= 8'd3;
+      newest_valid <= 1'b0;
+      newest <= 8'd0;
+      side <= 1'b0;
+      selected_drop <= 1'b0;
+      selected_markers <= 1'b0;
+      header <= 48'd0;
+      other_frame <= 16'd0;
+      marker_frame <= 16'd0;
+      head_accept <= 2'b00;
+      head_discard <= 2'b00;
+      accept_valid <= 1'b0;
+      accept_side <= 1'b0;
+      accept_slot <= 2'd0;
+      claim_valid <= 1'b0;
+      claim_serial <= 8'd0;
+      claim_frame <= 16'd0;
+      discard_event <= 1'b0;
+      drop_request <= 1'b0;
+      drop_slots <= 4'd0;
+      anchor_valid <= 1'b0;
+      anchor_serial <= 8'd0;
+      base <= 8'd0;
+      window_serial_gray <= 8'd0;
+      window_open <= 1'b0;
+      stop <= 1'b0;
+      stop_rise <= 1'b0;
+      restart_request <= 1'b0;
+    end else begin
+      head_accept <= 2'b00;
+      head_discard <= 2'b00;
+      accept_valid <= 1'b0;
+      claim_valid <= 1'b0;
+      discard_event <= 1'b0;
+      drop_request <= 1'b0;
+      anchor_valid <= 1'b0;
+      restart_request <= 1'b0;
+
+      case (stage)
+        IDLE: begin
+          if (!restart_notice && !restart_pending) begin
+            if (left_drops || right_drops) begin
+              stage <= SELECTED;
+              side <= !left_drops;
+              selected_drop <= 1'b1;
+              selected_markers <= 1'b0;
+            end else if (skip[0] && left_marker) begin
+              skip[0] <= 1'b0;
+            end else if (skip[1] && right_marker) begin
+              skip[1] <= 1'b0;
+            end else if (markers) begin
+              stage <= SELECTED;
+              selected_drop <= 1'b0;
+              selected_markers <= 1'b1;
+              header <= left_head_header;
+              marker_frame <= left_head_frame;
+              other_frame <= right_head_frame;
+            end else if (pick_left || pick_right) begin
+              stage <= SELECTED;
+              side <= pick_right;
+              selected_drop <= 1'b0;
+              selected_markers <= 1'b0;
+              header <= pick_right ? right_head_header : left_head_header;
+              turn <= !pick_right;
+            end
+          end
+        end
+
+        SELECTED: begin
+          stage <= APPLY;
+          if (selected_drop) begin
+            head_discard <= side ? 2'b10 : 2'b01;
+            discard_event <= 1'b1;
+          end else if (selected_markers) begin
+            if (!same_frame) begin
+              // the side with the older frame discards up to its next marker
+              head_discard <= left_older ? 2'b01 : 2'b10;
+              skip <= left_older ? 2'b01 : 2'b10;
+              discard_event <= 1'b1;
+            end else if (serial_break) begin
+              restart_request <= 1'b1;
+            end else if (anchored || live == 4'd0) begin
+              head_accept <= 2'b11;
+              frame <= marker_frame;
+              if (!anchored) begin
+                anchored <= 1'b1;
+                base <= marker_serial;
+                window_serial <= marker_serial + 8'd3;
+                open_delay <= 3'd4;
+                anchor_valid <= 1'b1;
+                anchor_serial <= marker_serial;
+                newest_valid <= 1'b0;
+              end
+            end
+          end else if (takes) begin
+            head_accept <= side ? 2'b10 : 2'b01;
+            accept_valid <= 1'b1;
+            accept_side <= side;
+            accept_slot <= slot;
+            claim_valid <= !live[slot];
+            claim_serial <= serial;
+            claim_frame <= frame;
+            if (!live[slot] && (!newest_valid || serial - newest < 8'd128)) begin
+              newest_valid <= 1'b1;
+              newest <= serial;
+            end
+          end else begin
+            head_discard <= side ? 2'b10 : 2'b01;
+            discard_event <= 1'b1;
+          end
+        end
+
+        default: begin
+          stage <= IDLE;
+        end
+      endcase
+
+      // restart: the window closes at once, and the drops are taken from the
+      // state that the decision in flight leaves
+      if (restart_notice) begin
+        anchored <= 1'b0;
+        skip <= 2'b00;
+        restart_pending <= 1'b1;
+      end else if (restart_pending && stage == IDLE) begin
+        restart_pending <= 1'b0;
+        drop_request <= 1'b1;
+        drop_slots <= drops;
+      end
+
+      // base follows the oldest macroblock freed in order, W follows base one step a clock
+      if (free_valid && live[free_slot] && !dropping[free_slot] && serial_bus[{free_slot, 3'd0} +: 8] == base)
+        base <= base + 8'd1;
+      if (anchored && run && window_serial != base + 8'd3)
+        window_serial <= window_serial + 8'd1;
+
+      if (open_delay != 3'd0)
+        open_delay <= open_delay - 3'd1;
+      window_serial_gray <= window_serial ^ (window_serial >> 1);
+      window_open <= anchored && open_delay == 3'd0 && !restart_notice;
+      stop <= slots_in_use >= 3'd3;
+      stop_rise <= slots_in_use >= 3'd3 && !stop;
+    end
+  end
+
+endmodule

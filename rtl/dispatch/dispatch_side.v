@@ -1,0 +1,424 @@
+`timescale 1ps / 1ps
+
+module dispatch_side #(
+    parameter CHROMA422 = 0
+) (
+    input              clock,
+    input              reset_n,
+
+    // receiver fifos
+    input              control_valid,
+    output             control_ready,
+    input      [47:0]  control_header,
+    input      [1:0]   control_epoch,
+    input              data_valid,
+    output             data_ready,
+    input      [143:0] data_word,
+
+    // record at the head, waiting for a decision
+    output             head_valid,
+    output             head_marker,
+    output reg [47:0]  head_header,
+    output reg [1:0]   head_epoch,
+    output reg [15:0]  head_frame,
+    input              head_accept,
+    input              head_discard,
+
+    // rows of the accepted candidate
+    output             row_valid,
+    output     [10:0]  row_address,
+    output     [255:0] row_data,
+    input              row_taken,
+
+    // accepted record finished, held until taken
+    output reg         done_valid,
+    output reg         done_modes,
+    output reg [7:0]   done_serial,
+    output reg [4:0]   done_candidate,
+    output reg [17:0]  done_mask,
+    output reg [95:0]  done_payload,
+    input              done_taken,
+
+    // the accepted record still writes this slot
+    output             writing,
+    output     [1:0]   writing_slot
+);
+
+  // The header stage decides on the next record while the data stage still
+  // writes the rows of the previous one.
+  localparam IDLE = 3'd0, MARKER = 3'd1, HEAD = 3'd2, SKIP = 3'd3, WAIT = 3'd4;
+  localparam DATA_IDLE = 2'd0, DATA_READ = 2'd1, DATA_FINISH = 2'd2;
+
+  reg [2:0] state;
+  reg [1:0] data_state;
+  reg [4:0] words_left;
+  reg [4:0] data_words_left;
+
+  wire [3:0] header_type = control_header[47:44];
+  wire [4:0] header_candidate = control_header[15:11];
+  wire       header_chroma = header_candidate >= 5'd22;
+  wire [4:0] candidate_words = (header_chroma && !CHROMA422) ? 5'd15 : 5'd29;
+
+  assign control_ready = reset_n && state == IDLE;
+  assign head_valid = state == HEAD;
+  assign head_marker = head_header[47:44] == 4'h3;
+
+  // record of the data stage
+  reg        reading_modes;
+  reg [7:0]  serial;
+  reg [4:0]  candidate;
+  wire [1:0] slot = serial[1:0];
+  wire       short = candidate >= 5'd22 && !CHROMA422;
+
+  wire take_over = (state == WAIT || (state == HEAD && head_accept && !head_marker)) &&
+                   data_state == DATA_IDLE;
+
+  // stage 1 holds one data word
+  reg         stage_valid;
+  reg [143:0] stage_word;
+  reg [3:0]   stage_offset;
+  reg         stage_half;
+  reg [3:0]   stage_count;
+  reg         stage_last;
+  wire        stage_go;
+
+  // words of a marker or a discarded record follow those of the record before
+  wire stage_free = !stage_valid || stage_go;
+  wire header_words = (state == MARKER || state == SKIP) && data_state != DATA_READ;
+  assign data_ready = reset_n && (header_words || (data_state == DATA_READ && stage_free));
+
+  wire data_take = data_valid && data_ready;
+  wire header_take = data_valid && header_words;
+
+  // position of the next word in the record
+  reg [8:0] word_start;
+
+  wire [8:0] record_length = short ? 9'd128 : 9'd256;
+  wire [8:0] word_remaining = record_length - word_start;
+  wire [3:0] word_count = reading_modes ? 4'd9 : word_remaining < 9'd9 ? word_remaining[3:0] : 4'd9;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      words_left <= 5'd0;
+      head_header <= 48'd0;
+      head_epoch <= 2'd0;
+      head_frame <= 16'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (control_valid) begin
+            head_header <= control_header;
+            head_epoch <= control_epoch;
+            words_left <= header_type == 4'h1 ? candidate_words : 5'd1;
+            state <= header_type == 4'h3 ? MARKER :
+                     (header_type == 4'h1 || header_type == 4'h2) ? HEAD : SKIP;
+          end
+        end
+
+        MARKER: begin
+          if (header_take) begin
+            head_frame <= data_word[143:128];
+            state <= HEAD;
+          end
+        end
+
+        HEAD: begin
+          if (take_over)
+            state <= IDLE;
+          else if (head_accept && !head_marker)
+            state <= WAIT;
+          else if (head_discard && !head_marker)
+            state <= SKIP;
+          else if (head_accept || head_discard)
+            state <= IDLE;
+        end
+
+        SKIP: begin
+          if (header_take) begin
+            words_left <= words_left - 5'd1;
+            if (words_left == 5'd1)
+              state <= IDLE;
+          end
+        end
+
+        default: begin
+          if (take_over)
+            state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      data_state <= DATA_IDLE;
+      data_words_left <= 5'd0;
+      reading_modes <= 1'b0;
+      serial <= 8'd0;
+      candidate <= 5'd0;
+      word_start <= 9'd0;
+    end else begin
+      case (data_state)
+        DATA_IDLE: begin
+          if (take_over) begin
+            data_state <= DATA_READ;
+            data_words_left <= words_left;
+            reading_modes <= head_header[47:44] != 4'h1;
+            serial <= head_header[35:28];
+            candidate <= head_header[15:11];
+            word_start <= 9'd0;
+          end
+        end
+
+        DATA_READ: begin
+          if (data_take) begin
+            data_words_left <= data_words_left - 5'd1;
+            word_start <= word_start + 9'd9;
+            if (data_words_left == 5'd1)
+              data_state <= DATA_FINISH;
+          end
+        end
+
+        default: begin
+          if (done_valid && done_taken)
+            data_state <= DATA_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // stage 1 register
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+      stage_word <= 144'd0;
+      stage_offset <= 4'd0;
+      stage_half <= 1'b0;
+      stage_count <= 4'd0;
+      stage_last <= 1'b0;
+    end else if (stage_free) begin
+      stage_valid <= data_state == DATA_READ && data_valid;
+      stage_word <= data_word;
+      stage_offset <= word_start[3:0];
+      stage_half <= word_start[4];
+      stage_count <= word_count;
+      stage_last <= data_words_left == 5'd1;
+    end
+  end
+
+  // coefficients of the staged word, first in [143:128]
+  wire [15:0] coefficient [0:8];
+  wire [8:0]  valid_position;
+  wire [8:0]  nonzero;
+
+  genvar position;
+  generate
+    for (position = 0; position < 9; position = position + 1) begin : coefficients
+      assign coefficient[position] = stage_word[143-16*position -: 16];
+      assign valid_position[position] = position < stage_count;
+      assign nonzero[position] = valid_position[position] && |coefficient[position];
+    end
+  endgenerate
+
+  // rotation into bank order
+  // Coefficient k of the word belongs to bank (offset + k) mod 16.
+  wire [255:0] spread;
+  wire [15:0]  spread_valid;
+
+  generate
+    for (position = 0; position < 16; position = position + 1) begin : spread_positions
+      if (position < 9) begin : filled
+        assign spread[16*position +: 16] = coefficient[position];
+        assign spread_valid[position] = valid_position[position];
+      end else begin : empty
+        assign spread[16*position +: 16] = 16'd0;
+        assign spread_valid[position] = 1'b0;
+      end
+    end
+  endgenerate
+
+  function [255:0] shift_up;
+    input [255:0] value;
+    input integer step;
+    integer bank;
+    begin
+      for (bank = 0; bank < 16; bank = bank + 1)
+        shift_up[16*bank +: 16] = value[16*((bank + 16 - step) % 16) +: 16];
+    end
+  endfunction
+
+  function [15:0] shift_flags;
+    input [15:0] value;
+    input integer step;
+    integer bank;
+    begin
+      for (bank = 0; bank < 16; bank = bank + 1)
+        shift_flags[bank] = value[(bank + 16 - step) % 16];
+    end
+  endfunction
+
+  wire [255:0] by_one = stage_offset[0] ? shift_up(spread, 1) : spread;
+  wire [255:0] by_two = stage_offset[1] ? shift_up(by_one, 2) : by_one;
+  wire [255:0] by_four = stage_offset[2] ? shift_up(by_two, 4) : by_two;
+  wire [255:0] rotated = stage_offset[3] ? shift_up(by_four, 8) : by_four;
+  wire [15:0]  rotated_valid = shift_flags(spread_valid, {28'd0, stage_offset});
+
+  // two row halves, by row parity
+  reg [255:0] half_zero, half_one;
+  reg [1:0]   pending;
+  reg [4:0]   out_row;
+
+  wire [15:0] upper = 16'hffff << stage_offset;
+  wire [15:0] this_row = rotated_valid & upper;
+  wire [15:0] next_row = rotated_valid & ~upper;
+  wire        wraps = |next_row;
+  wire        completes = this_row[15];
+  wire        this_half = stage_half;
+
+  wire conflict = pending[this_half] || (wraps && pending[!this_half]);
+  wire stage_candidate = stage_valid && !reading_modes;
+  assign stage_go = stage_valid && (reading_modes || !conflict);
+
+  wire [15:0] write_zero = this_half ? next_row : this_row;
+  wire [15:0] write_one = this_half ? this_row : next_row;
+
+  integer bank;
+  always @(posedge clock) begin
+    if (stage_candidate && stage_go)
+      for (bank = 0; bank < 16; bank = bank + 1) begin
+        if (write_zero[bank])
+          half_zero[16*bank +: 16] <= rotated[16*bank +: 16];
+        if (write_one[bank])
+          half_one[16*bank +: 16] <= rotated[16*bank +: 16];
+      end
+  end
+
+  // row output
+  wire [10:0] base_row = {slot, 9'd0} + (candidate < 5'd22 ? {2'd0, candidate, 4'd0} :
+                         CHROMA422 ? {2'd0, candidate, 4'd0} :
+                         11'd352 + {3'd0, candidate - 5'd22, 3'd0});
+  wire [4:0]  rows_total = short ? 5'd8 : 5'd16;
+
+  assign row_valid = pending[out_row[0]];
+  assign row_address = base_row + {6'd0, out_row};
+  assign row_data = out_row[0] ? half_one : half_zero;
+
+  always @(posedge clock) begin
+    if (!reset_n || take_over) begin
+      pending <= 2'b00;
+      out_row <= 5'd0;
+    end else begin
+      if (row_valid && row_taken) begin
+        pending[out_row[0]] <= 1'b0;
+        out_row <= out_row + 5'd1;
+      end
+      if (stage_candidate && stage_go && completes)
+        pending[this_half] <= 1'b1;
+    end
+  end
+
+  // coded block mask
+  // Blocks are 16 (4x4), 64 (8x8), 16 then 15 (16x16), or 4 or 8 then 15
+  // (chroma DC then AC) coefficients long, so one word touches at most three.
+  reg [4:0] block;
+  reg [6:0] block_left;
+  reg [17:0] mask;
+
+  function [6:0] block_size;
+    input [4:0] cand;
+    input [4:0] index;
+    begin
+      if (cand < 5'd9)
+        block_size = 7'd16;
+      else if (cand < 5'd18)
+        block_size = 7'd64;
+      else if (cand < 5'd22)
+        block_size = index == 5'd0 ? 7'd16 : 7'd15;
+      else
+        block_size = index < 5'd2 ? (CHROMA422 ? 7'd8 : 7'd4) : 7'd15;
+    end
+  endfunction
+
+  wire [6:0] size_next = block_size(candidate, block + 5'd1);
+  wire [6:0] size_after = block_size(candidate, block + 5'd2);
+  wire [7:0] end_first = {1'b0, block_left};
+  wire [7:0] end_second = {1'b0, block_left} + {1'b0, size_next};
+
+  reg [2:0] touched;
+  integer   index;
+  always @* begin
+    touched = 3'b000;
+    for (index = 0; index < 9; index = index + 1)
+      if (nonzero[index]) begin
+        if (index < end_first)
+          touched[0] = 1'b1;
+        else if (index < end_second)
+          touched[1] = 1'b1;
+        else
+          touched[2] = 1'b1;
+      end
+  end
+
+  wire [7:0] used = {4'd0, stage_count};
+
+  always @(posedge clock) begin
+    if (!reset_n || take_over) begin
+      block <= 5'd0;
+      block_left <= block_size(head_header[15:11], 5'd0);
+      mask <= 18'd0;
+    end else if (stage_candidate && stage_go) begin
+      for (index = 0; index < 18; index = index + 1)
+        if ((touched[0] && index[4:0] == block) || (touched[1] && index[4:0] == block + 5'd1) ||
+            (touched[2] && index[4:0] == block + 5'd2))
+          mask[index] <= 1'b1;
+      if (used < end_first) begin
+        block_left <= block_left - {3'd0, stage_count};
+      end else if (used < end_second) begin
+        block <= block + 5'd1;
+        block_left <= end_second[6:0] - {3'd0, stage_count};
+      end else begin
+        block <= block + 5'd2;
+        block_left <= end_second[6:0] + size_after - {3'd0, stage_count};
+      end
+    end
+  end
+
+  // record end
+  reg staged_all;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      staged_all <= 1'b0;
+      done_valid <= 1'b0;
+      done_modes <= 1'b0;
+      done_serial <= 8'd0;
+      done_candidate <= 5'd0;
+      done_mask <= 18'd0;
+      done_payload <= 96'd0;
+    end else begin
+      if (take_over)
+        staged_all <= 1'b0;
+      else if (stage_go && stage_last)
+        staged_all <= 1'b1;
+
+      if (done_valid && done_taken)
+        done_valid <= 1'b0;
+      else if (data_state == DATA_FINISH && !done_valid && staged_all &&
+               (reading_modes || out_row == rows_total)) begin
+        done_valid <= 1'b1;
+        done_modes <= reading_modes;
+        done_serial <= serial;
+        done_candidate <= candidate;
+        done_mask <= mask;
+      end
+
+      if (stage_go && reading_modes)
+        done_payload <= stage_word[143:48];
+    end
+  end
+
+  assign writing = data_state != DATA_IDLE;
+  assign writing_slot = slot;
+
+endmodule

@@ -1,0 +1,983 @@
+`timescale 1ps / 1ps
+
+module dispatcher #(
+    parameter LANES = 16,
+    parameter CHROMA422 = 0
+) (
+    input                     clock,
+    input                     reset_n,
+    input                     run,
+
+    // left receiver
+    input                     left_control_valid,
+    output                    left_control_ready,
+    input      [47:0]         left_control_header,
+    input      [1:0]          left_control_epoch,
+    input                     left_data_valid,
+    output                    left_data_ready,
+    input      [143:0]        left_data_word,
+
+    // right receiver
+    input                     right_control_valid,
+    output                    right_control_ready,
+    input      [47:0]         right_control_header,
+    input      [1:0]          right_control_epoch,
+    input                     right_data_valid,
+    output                    right_data_ready,
+    input      [143:0]        right_data_word,
+
+    // slot window and stop
+    output     [7:0]          window_serial_gray,
+    output                    window_open,
+    output                    stop,
+
+    // link restart
+    input      [1:0]          link_epoch,
+    input                     restart_notice,
+    output                    restart_request,
+
+    // lanes
+    output     [LANES-1:0]    start_valid,
+    input      [LANES-1:0]    start_ready,
+    output     [5*LANES-1:0]  start_candidate,
+    output     [LANES-1:0]    start_generation,
+    output     [18*LANES-1:0] start_block_mask,
+    output     [10*LANES-1:0] start_tag,
+    output     [LANES-1:0]    coef_valid,
+    input      [LANES-1:0]    coef_ready,
+    output     [16*LANES-1:0] coef_data,
+    input      [5*LANES-1:0]  fifo_level,
+    input      [2*LANES-1:0]  generation_busy,
+
+    // result packer
+    output                    dispatch_valid,
+    output     [3:0]          dispatch_lane,
+    output     [1:0]          dispatch_slot,
+    output     [4:0]          dispatch_candidate,
+    output reg                open_valid,
+    output reg [1:0]          open_slot,
+    output reg [7:0]          open_serial,
+    output reg [11:0]         open_address,
+    output reg                drop_valid,
+    output reg [1:0]          drop_slot,
+    input                     release_valid,
+    input      [1:0]          release_slot,
+
+    // commit unit
+    output                    commit_valid,
+    input                     commit_ready,
+    output     [1:0]          commit_slot,
+    output     [7:0]          commit_serial,
+    output     [11:0]         commit_address,
+    output                    commit_first_in_slice,
+    output     [5:0]          commit_slice_qp,
+    output     [95:0]         commit_modes,
+    output     [15:0]         commit_frame,
+    input                     commit_done,
+    input      [7:0]          commit_done_serial,
+    input                     commit_read_valid,
+    output                    commit_read_ready,
+    input      [10:0]         commit_read_row,
+    output                    commit_read_data_valid,
+    output     [255:0]        commit_read_data,
+    output                    slice_valid,
+    input                     slice_ready,
+    output     [7:0]          slice_serial,
+    output                    slice_first,
+    output     [5:0]          slice_qp,
+    output     [11:0]         slice_address,
+    output reg                commit_restart_valid,
+    output reg [7:0]          commit_restart_serial,
+    output reg                generation_free,
+    output reg [7:0]          generation_free_serial,
+    input                     generation_ready,
+    input      [7:0]          generation_serial,
+
+    // status for the register block
+    output     [2:0]          slots_in_use,
+    output                    stop_rise,
+    output reg                macroblock_completed,
+    output reg                macroblock_dropped,
+    output reg                record_discarded,
+    output                    busy
+);
+
+  localparam [25:0] ALL_CANDIDATES = 26'h3ffffff;
+
+  // phase of the 16-clock rotation
+  reg [3:0] phase;
+
+  always @(posedge clock) begin
+    if (!reset_n)
+      phase <= 4'd0;
+    else
+      phase <= phase + 4'd1;
+  end
+
+  // sides
+  wire         side_head_valid [0:1];
+  wire         side_head_marker [0:1];
+  wire [47:0]  side_head_header [0:1];
+  wire [1:0]   side_head_epoch [0:1];
+  wire [15:0]  side_head_frame [0:1];
+  wire [1:0]   side_accept, side_discard;
+  wire         side_row_valid [0:1];
+  wire [10:0]  side_row_address [0:1];
+  wire [255:0] side_row_data [0:1];
+  wire [1:0]   side_row_taken;
+  wire         side_done_valid [0:1];
+  wire         side_done_modes [0:1];
+  wire [7:0]   side_done_serial [0:1];
+  wire [4:0]   side_done_candidate [0:1];
+  wire [17:0]  side_done_mask [0:1];
+  wire [95:0]  side_done_payload [0:1];
+  wire [1:0]   side_done_taken;
+  wire         side_writing [0:1];
+  wire [1:0]   side_writing_slot [0:1];
+
+  dispatch_side #(
+      .CHROMA422(CHROMA422)
+  ) left (
+      .clock(clock),
+      .reset_n(reset_n),
+      .control_valid(left_control_valid),
+      .control_ready(left_control_ready),
+      .control_header(left_control_header),
+      .control_epoch(left_control_epoch),
+      .data_valid(left_data_valid),
+      .data_ready(left_data_ready),
+      .data_word(left_data_word),
+      .head_valid(side_head_valid[0]),
+      .head_marker(side_head_marker[0]),
+      .head_header(side_head_header[0]),
+      .head_epoch(side_head_epoch[0]),
+      .head_frame(side_head_frame[0]),
+      .head_accept(side_accept[0]),
+      .head_discard(side_discard[0]),
+      .row_valid(side_row_valid[0]),
+      .row_address(side_row_address[0]),
+      .row_data(side_row_data[0]),
+      .row_taken(side_row_taken[0]),
+      .done_valid(side_done_valid[0]),
+      .done_modes(side_done_modes[0]),
+      .done_serial(side_done_serial[0]),
+      .done_candidate(side_done_candidate[0]),
+      .done_mask(side_done_mask[0]),
+      .done_payload(side_done_payload[0]),
+      .done_taken(side_done_taken[0]),
+      .writing(side_writing[0]),
+      .writing_slot(side_writing_slot[0])
+  );
+
+  dispatch_side #(
+      .CHROMA422(CHROMA422)
+  ) right (
+      .clock(clock),
+      .reset_n(reset_n),
+      .control_valid(right_control_valid),
+      .control_ready(right_control_ready),
+      .control_header(right_control_header),
+      .control_epoch(right_control_epoch),
+      .data_valid(right_data_valid),
+      .data_ready(right_data_ready),
+      .data_word(right_data_word),
+      .head_valid(side_head_valid[1]),
+      .head_marker(side_head_marker[1]),
+      .head_header(side_head_header[1]),
+      .head_epoch(side_head_epoch[1]),
+      .head_frame(side_head_frame[1]),
+      .head_accept(side_accept[1]),
+      .head_discard(side_discard[1]),
+      .row_valid(side_row_valid[1]),
+      .row_address(side_row_address[1]),
+      .row_data(side_row_data[1]),
+      .row_taken(side_row_taken[1]),
+      .done_valid(side_done_valid[1]),
+      .done_modes(side_done_modes[1]),
+      .done_serial(side_done_serial[1]),
+      .done_candidate(side_done_candidate[1]),
+      .done_mask(side_done_mask[1]),
+      .done_payload(side_done_payload[1]),
+      .done_taken(side_done_taken[1]),
+      .writing(side_writing[1]),
+      .writing_slot(side_writing_slot[1])
+  );
+
+  // port a time slots
+  // Clocks 0 and 8 of the rotation belong to the commit engines. A row write
+  // takes any other clock, and a commit clock that no read uses.
+  wire commit_clock = phase[2:0] == 3'd0;
+  wire commit_read = commit_read_valid && commit_read_ready;
+  reg  write_turn;
+
+  assign commit_read_ready = reset_n && commit_clock;
+
+  wire write_left = side_row_valid[0] && (!side_row_valid[1] || !write_turn);
+  wire write_any = (side_row_valid[0] || side_row_valid[1]) && !commit_read;
+
+  assign side_row_taken = {write_any && !write_left, write_any && write_left};
+
+  always @(posedge clock) begin
+    if (!reset_n)
+      write_turn <= 1'b0;
+    else if (write_any)
+      write_turn <= write_left;
+  end
+
+  // macroblock buffer
+  wire [10:0]  lane_row;
+  wire [255:0] lane_data;
+
+  dispatch_buffer buffer (
+      .clock(clock),
+      .phase(phase),
+      .write_enable(write_any),
+      .write_row(write_left ? side_row_address[0] : side_row_address[1]),
+      .write_data(write_left ? side_row_data[0] : side_row_data[1]),
+      .commit_read(commit_read),
+      .commit_read_row(commit_read_row),
+      .commit_read_data_valid(commit_read_data_valid),
+      .commit_read_data(commit_read_data),
+      .lane_row(lane_row),
+      .lane_data(lane_data)
+  );
+
+  // slot state
+  reg [3:0]  live;
+  reg [7:0]  slot_serial [0:3];
+  reg [11:0] slot_address [0:3];
+  reg [3:0]  slot_first;
+  reg [5:0]  slot_qp [0:3];
+  (* ram_style = "distributed" *)
+  reg [15:0] slot_frame [0:3];
+  reg [25:0] arrival [0:3];
+  reg [25:0] accepted [0:3];
+  reg [25:0] taken [0:3];
+  reg [25:0] named [0:3];
+  (* ram_style = "distributed" *)
+  reg [95:0] modes [0:3];
+  reg [3:0]  modes_accepted;
+  reg [3:0]  modes_valid;
+  reg [3:0]  announced;
+  reg [3:0]  commit_sent;
+  reg [3:0]  committed;
+  reg [3:0]  released;
+  reg [3:0]  dropping;
+
+  wire [3:0] complete;
+  wire [3:0] all_taken;
+  wire [3:0] names_present;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : slot_flags
+      assign complete[slot] = live[slot] && modes_valid[slot] && arrival[slot] == ALL_CANDIDATES;
+      assign all_taken[slot] = taken[slot] == ALL_CANDIDATES;
+      assign names_present[slot] = (named[slot] & ~arrival[slot]) == 26'd0;
+    end
+  endgenerate
+
+  // link order: head decisions, markers, window, stop and restart
+  wire       claim_valid;
+  wire [1:0] accept_slot;
+  wire [7:0] claim_serial;
+  wire [15:0] claim_frame;
+  wire       accept_valid;
+  wire       accept_side;
+  wire       drop_request;
+  wire [3:0] drop_slots;
+  wire       anchor_valid;
+  wire [7:0] anchor_serial;
+  wire [7:0] base;
+  wire       discard_event;
+  wire       free_valid;
+  wire [1:0] free_slot;
+
+  wire [103:0] accepted_bus = {accepted[3], accepted[2], accepted[1], accepted[0]};
+  wire [31:0]  serial_bus = {slot_serial[3], slot_serial[2], slot_serial[1], slot_serial[0]};
+  wire [47:0]  address_bus = {slot_address[3], slot_address[2], slot_address[1], slot_address[0]};
+  wire [23:0]  qp_bus = {slot_qp[3], slot_qp[2], slot_qp[1], slot_qp[0]};
+  wire [3:0]   writing_slots = ({4{side_writing[0]}} & (4'd1 << side_writing_slot[0])) |
+                               ({4{side_writing[1]}} & (4'd1 << side_writing_slot[1]));
+
+  dispatch_order order (
+      .clock(clock),
+      .reset_n(reset_n),
+      .run(run),
+      .link_epoch(link_epoch),
+      .restart_notice(restart_notice),
+      .restart_request(restart_request),
+      .left_head_valid(side_head_valid[0]),
+      .left_head_marker(side_head_marker[0]),
+      .left_head_header(side_head_header[0]),
+      .left_head_epoch(side_head_epoch[0]),
+      .left_head_frame(side_head_frame[0]),
+      .right_head_valid(side_head_valid[1]),
+      .right_head_marker(side_head_marker[1]),
+      .right_head_header(side_head_header[1]),
+      .right_head_epoch(side_head_epoch[1]),
+      .right_head_frame(side_head_frame[1]),
+      .head_accept(side_accept),
+      .head_discard(side_discard),
+      .accept_valid(accept_valid),
+      .accept_side(accept_side),
+      .accept_slot(accept_slot),
+      .claim_valid(claim_valid),
+      .claim_serial(claim_serial),
+      .claim_frame(claim_frame),
+      .discard_event(discard_event),
+      .live(live),
+      .dropping(dropping),
+      .complete(complete),
+      .modes_accepted(modes_accepted),
+      .accepted_bus(accepted_bus),
+      .serial_bus(serial_bus),
+      .address_bus(address_bus),
+      .first_bits(slot_first),
+      .qp_bus(qp_bus),
+      .free_valid(free_valid),
+      .free_slot(free_slot),
+      .drop_request(drop_request),
+      .drop_slots(drop_slots),
+      .anchor_valid(anchor_valid),
+      .anchor_serial(anchor_serial),
+      .base(base),
+      .window_serial_gray(window_serial_gray),
+      .window_open(window_open),
+      .stop(stop),
+      .stop_rise(stop_rise),
+      .slots_in_use(slots_in_use)
+  );
+
+  // record ends, one per clock
+  wire done_left = side_done_valid[0];
+  wire done_any = side_done_valid[0] || side_done_valid[1];
+  wire done_pick = done_left ? 1'b0 : 1'b1;
+  assign side_done_taken = {done_any && !done_left, done_left};
+
+  wire        done_modes = side_done_modes[done_pick];
+  wire [1:0]  done_slot = side_done_serial[done_pick][1:0];
+  wire [4:0]  done_candidate = side_done_candidate[done_pick];
+  wire [17:0] done_mask = side_done_mask[done_pick];
+  wire [95:0] done_payload = side_done_payload[done_pick];
+
+  // candidates named by a chosen-modes record
+  // Luma block k of v1 to v4 names candidate mode (4x4) or 9 + mode (8x8), and
+  // the 8x8 blocks are the first four of the 4x4 ones.
+  function [25:0] named_candidates;
+    input [95:0] payload;
+    reg   [8:0]  any_block, first_blocks;
+    reg   [3:0]  mode;
+    integer block, value;
+    begin
+      any_block = 9'd0;
+      first_blocks = 9'd0;
+      for (block = 0; block < 16; block = block + 1) begin
+        mode = payload[64 - 16*(block/4) + 4*(block%4) +: 4];
+        for (value = 0; value < 9; value = value + 1)
+          if (mode == value[3:0]) begin
+            any_block[value] = 1'b1;
+            if (block < 4)
+              first_blocks[value] = 1'b1;
+          end
+      end
+      named_candidates = 26'd0;
+      if (payload[81:80] == 2'd0)
+        named_candidates[8:0] = any_block;
+      if (payload[81:80] == 2'd1)
+        named_candidates[17:9] = first_blocks;
+      if (payload[81:80] == 2'd2)
+        named_candidates[21:18] = 4'd1 << payload[85:84];
+      named_candidates[25:22] = 4'd1 << payload[83:82];
+    end
+  endfunction
+
+  wire [25:0] done_named = named_candidates(done_payload);
+
+  // the oldest flagged slot, counting from the window base
+  function [2:0] oldest;
+    input [3:0] flags;
+    input [1:0] start;
+    integer age;
+    begin
+      oldest = 3'b000;
+      for (age = 3; age >= 0; age = age - 1)
+        if (flags[start + age[1:0]])
+          oldest = {1'b1, start + age[1:0]};
+    end
+  endfunction
+
+  function [4:0] lowest;
+    input [25:0] flags;
+    integer index;
+    begin
+      lowest = 5'd0;
+      for (index = 25; index >= 0; index = index - 1)
+        if (flags[index])
+          lowest = index[4:0];
+    end
+  endfunction
+
+  // block masks, one per candidate of each slot
+  (* ram_style = "distributed" *)
+  reg [17:0] mask_memory [0:127];
+
+  always @(posedge clock)
+    if (done_any && !done_modes)
+      mask_memory[{done_slot, done_candidate}] <= done_mask;
+
+  // next candidate to start
+  reg         generation_known;
+  reg  [7:0]  generation_latest;
+  reg         generation_previous;
+  reg  [7:0]  generation_previous_serial;
+
+  reg         offer_valid;
+  reg  [1:0]  offer_slot;
+  reg  [7:0]  offer_serial;
+  reg  [4:0]  offer_candidate;
+  wire        offer_taken;
+
+  wire [3:0]  slot_reading, slot_starting;
+  wire [1:0]  generation_loading;
+
+  // A pick takes two clocks: the oldest eligible slot and its ready candidates
+  // are registered first, then the lowest candidate goes to the offer. The
+  // next pick starts after the taken bit is set, so no candidate goes twice.
+  wire [25:0] ready_candidates [0:3];
+  reg  [3:0]  generation_ok;
+  wire [3:0]  eligible;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : slot_ready
+      assign ready_candidates[slot] = arrival[slot] & ~taken[slot];
+      assign eligible[slot] = live[slot] && !dropping[slot] && announced[slot] && generation_ok[slot] &&
+                              |ready_candidates[slot];
+
+      always @(posedge clock)
+        generation_ok[slot] <= generation_known && !(generation_latest - slot_serial[slot] > 8'd127);
+    end
+  endgenerate
+
+  wire [2:0]  oldest_eligible = oldest(eligible, base[1:0]);
+  reg         pick_phase;
+  reg         pick_valid;
+  reg  [1:0]  pick_slot;
+  reg  [25:0] pick_ready;
+  wire [4:0]  pick_candidate = lowest(pick_ready);
+  wire        offer_load = pick_phase && pick_valid && live[pick_slot] && !dropping[pick_slot] &&
+                           (!offer_valid || offer_taken);
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      pick_phase <= 1'b0;
+      pick_valid <= 1'b0;
+      pick_slot <= 2'd0;
+      pick_ready <= 26'd0;
+    end else begin
+      pick_phase <= !pick_phase;
+      if (!pick_phase) begin
+        pick_valid <= oldest_eligible[2];
+        pick_slot <= oldest_eligible[1:0];
+        pick_ready <= ready_candidates[oldest_eligible[1:0]];
+      end
+    end
+  end
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      offer_valid <= 1'b0;
+      offer_slot <= 2'd0;
+      offer_serial <= 8'd0;
+      offer_candidate <= 5'd0;
+    end else begin
+      if (offer_load) begin
+        offer_valid <= 1'b1;
+        offer_slot <= pick_slot;
+        offer_serial <= slot_serial[pick_slot];
+        offer_candidate <= pick_candidate;
+      end else if (offer_taken || (offer_valid && dropping[offer_slot])) begin
+        offer_valid <= 1'b0;
+      end
+    end
+  end
+
+  wire        offer_short = offer_candidate >= 5'd22 && !CHROMA422;
+  wire [7:0]  offer_base = {offer_slot, 6'd0} +
+                           ((offer_candidate < 5'd22 || CHROMA422) ? {2'd0, offer_candidate, 1'b0} :
+                            8'd44 + {3'd0, offer_candidate - 5'd22});
+
+  wire reader_busy;
+
+  dispatch_reader #(
+      .LANES(LANES)
+  ) reader (
+      .clock(clock),
+      .reset_n(reset_n),
+      .phase(phase),
+      .offer_valid(offer_valid && !dropping[offer_slot]),
+      .offer_taken(offer_taken),
+      .offer_slot(offer_slot),
+      .offer_serial(offer_serial),
+      .offer_candidate(offer_candidate),
+      .offer_mask(mask_memory[{offer_slot, offer_candidate}]),
+      .offer_base(offer_base),
+      .offer_short(offer_short),
+      .dispatch_valid(dispatch_valid),
+      .dispatch_lane(dispatch_lane),
+      .dispatch_slot(dispatch_slot),
+      .dispatch_candidate(dispatch_candidate),
+      .start_valid(start_valid),
+      .start_ready(start_ready),
+      .start_candidate(start_candidate),
+      .start_generation(start_generation),
+      .start_block_mask(start_block_mask),
+      .start_tag(start_tag),
+      .coef_valid(coef_valid),
+      .coef_data(coef_data),
+      .fifo_level(fifo_level),
+      .generation_busy(generation_busy),
+      .lane_row(lane_row),
+      .lane_data(lane_data),
+      .slot_reading(slot_reading),
+      .slot_starting(slot_starting),
+      .generation_loading(generation_loading),
+      .busy(reader_busy)
+  );
+
+  // generations announced by the commit unit
+  // A new announcement is a rise of generation_ready or a new serial. The
+  // record is cleared when the window is anchored again after a restart,
+  // because the serials of the new epoch need not follow the old ones.
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      generation_known <= 1'b0;
+      generation_latest <= 8'd0;
+      generation_previous <= 1'b0;
+      generation_previous_serial <= 8'd0;
+    end else begin
+      generation_previous <= generation_ready;
+      generation_previous_serial <= generation_serial;
+      if (anchor_valid)
+        generation_known <= 1'b0;
+      else if (generation_ready &&
+               (!generation_previous || generation_serial != generation_previous_serial)) begin
+        generation_known <= 1'b1;
+        generation_latest <= generation_serial;
+      end
+    end
+  end
+
+  // broadcast interlock
+  // free_pointer is the oldest serial whose candidates have not all started
+  // and finished loading. generation_free reports the serial before it.
+  reg  [7:0] free_pointer;
+  wire [1:0] free_pointer_slot = free_pointer[1:0];
+  wire       free_pointer_here = live[free_pointer_slot] &&
+                                 slot_serial[free_pointer_slot] == free_pointer;
+  wire       free_pointer_done = free_pointer_here &&
+                                 (all_taken[free_pointer_slot] || dropping[free_pointer_slot]) &&
+                                 !slot_starting[free_pointer_slot] &&
+                                 !(offer_valid && offer_slot == free_pointer_slot) &&
+                                 !generation_loading[free_pointer[0]];
+
+  // Serials are announced in order, so a serial without a slot stops every
+  // later broadcast too, and the pointer waiting there releases every copy
+  // in use. At an anchor generation_free falls, because the commit unit
+  // compares serials modulo 256 and a stale serial could release a new copy.
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      free_pointer <= 8'd0;
+      generation_free <= 1'b0;
+      generation_free_serial <= 8'd0;
+    end else if (anchor_valid) begin
+      free_pointer <= anchor_serial;
+      generation_free <= 1'b0;
+    end else if (free_pointer_done) begin
+      free_pointer <= free_pointer + 8'd1;
+      generation_free <= 1'b1;
+      generation_free_serial <= free_pointer;
+    end
+  end
+
+  // announcement to the packer and the commit unit, in serial order
+  // Requests to the commit unit leave from registers. A request is held back
+  // in the clock after its handshake and whenever its slot is being dropped.
+  reg  [7:0] announce_pointer;
+  wire [1:0] announce_slot = announce_pointer[1:0];
+  reg        slice_request;
+  reg  [1:0] slice_slot;
+  reg  [7:0] slice_number;
+  reg        slice_first_bit;
+  reg  [5:0] slice_qp_value;
+  reg  [11:0] slice_address_value;
+
+  wire announce_ready = live[announce_slot] && !dropping[announce_slot] && !announced[announce_slot] &&
+                        slot_serial[announce_slot] == announce_pointer;
+
+  assign slice_valid = slice_request && !dropping[slice_slot];
+  assign slice_serial = slice_number;
+  assign slice_first = slice_first_bit;
+  assign slice_qp = slice_qp_value;
+  assign slice_address = slice_address_value;
+
+  wire announce = slice_valid && slice_ready;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      slice_request <= 1'b0;
+      slice_slot <= 2'd0;
+      slice_number <= 8'd0;
+      slice_first_bit <= 1'b0;
+      slice_qp_value <= 6'd0;
+      slice_address_value <= 12'd0;
+    end else begin
+      slice_request <= announce_ready && !announce && !anchor_valid;
+      slice_slot <= announce_slot;
+      slice_number <= announce_pointer;
+      slice_first_bit <= slot_first[announce_slot];
+      slice_qp_value <= slot_qp[announce_slot];
+      slice_address_value <= slot_address[announce_slot];
+    end
+  end
+
+  // commit requests, in serial order
+  reg  [7:0] commit_pointer;
+  wire [1:0] commit_pointer_slot = commit_pointer[1:0];
+  reg        commit_request;
+  reg  [1:0] commit_request_slot;
+  reg  [7:0] commit_request_serial;
+  reg  [11:0] commit_request_address;
+  reg        commit_request_first;
+  reg  [5:0] commit_request_qp;
+  reg  [95:0] commit_request_modes;
+  reg  [15:0] commit_request_frame;
+
+  // commit n waits for the commit of n-1 to be done
+  reg        commit_outstanding;
+  reg  [7:0] commit_outstanding_serial;
+
+  wire commit_rule = !commit_outstanding &&
+                     live[commit_pointer_slot] && !dropping[commit_pointer_slot] &&
+                     slot_serial[commit_pointer_slot] == commit_pointer &&
+                     announced[commit_pointer_slot] && !commit_sent[commit_pointer_slot] &&
+                     modes_valid[commit_pointer_slot] && names_present[commit_pointer_slot];
+
+  assign commit_valid = commit_request && !dropping[commit_request_slot];
+  assign commit_slot = commit_request_slot;
+  assign commit_serial = commit_request_serial;
+  assign commit_address = commit_request_address;
+  assign commit_first_in_slice = commit_request_first;
+  assign commit_slice_qp = commit_request_qp;
+  assign commit_modes = commit_request_modes;
+  assign commit_frame = commit_request_frame;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      commit_request <= 1'b0;
+      commit_request_slot <= 2'd0;
+      commit_request_serial <= 8'd0;
+      commit_request_address <= 12'd0;
+      commit_request_first <= 1'b0;
+      commit_request_qp <= 6'd0;
+      commit_request_modes <= 96'd0;
+      commit_request_frame <= 16'd0;
+    end else begin
+      commit_request <= commit_rule && !(commit_valid && commit_ready) && !anchor_valid;
+      commit_request_slot <= commit_pointer_slot;
+      commit_request_serial <= commit_pointer;
+      commit_request_address <= slot_address[commit_pointer_slot];
+      commit_request_first <= slot_first[commit_pointer_slot];
+      commit_request_qp <= slot_qp[commit_pointer_slot];
+      commit_request_modes <= modes[commit_pointer_slot];
+      commit_request_frame <= slot_frame[commit_pointer_slot];
+    end
+  end
+
+  wire commit_accept = commit_valid && commit_ready;
+
+  // A dropped macroblock may never report its commit, so a drop of its slot
+  // also ends the wait.
+  wire [1:0] outstanding_slot = commit_outstanding_serial[1:0];
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      commit_outstanding <= 1'b0;
+      commit_outstanding_serial <= 8'd0;
+    end else if (commit_accept) begin
+      commit_outstanding <= 1'b1;
+      commit_outstanding_serial <= commit_request_serial;
+    end else if ((commit_done && commit_done_serial == commit_outstanding_serial) ||
+                 dropping[outstanding_slot] || !live[outstanding_slot]) begin
+      commit_outstanding <= 1'b0;
+    end
+  end
+
+  // slot release
+  // A kept macroblock is freed when its commit is done and the packer has
+  // sent its result. A dropped one is freed once no lane still reads it, no
+  // start of it waits and no side still writes it, because a started
+  // candidate must be fed to its end.
+  wire [3:0] freeable;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : slot_release
+      assign freeable[slot] = live[slot] &&
+                              (dropping[slot] ?
+                               !slot_reading[slot] && !writing_slots[slot] &&
+                               !(offer_valid && offer_slot == slot) &&
+                               !(free_pointer_here && free_pointer_slot == slot) :
+                               committed[slot] && released[slot]);
+    end
+  endgenerate
+
+  // the oldest freeable slot first, so the window base moves one at a time
+  // The choice is registered. The slot freed in a clock is left out of the
+  // next choice, and nothing else can make a freeable slot busy again.
+  reg  [3:0] freeable_seen;
+  wire [2:0] oldest_freeable = oldest(freeable_seen, base[1:0]);
+
+  assign free_valid = oldest_freeable[2];
+  assign free_slot = oldest_freeable[1:0];
+
+  always @(posedge clock) begin
+    if (!reset_n)
+      freeable_seen <= 4'd0;
+    else
+      freeable_seen <= freeable & ~({3'd0, free_valid} << free_slot);
+  end
+
+  // drops reported to the packer one at a time
+  reg [3:0] drop_report;
+
+  // slot registers
+  integer    reset_slot;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      live <= 4'd0;
+      slot_first <= 4'd0;
+      modes_accepted <= 4'd0;
+      modes_valid <= 4'd0;
+      announced <= 4'd0;
+      commit_sent <= 4'd0;
+      committed <= 4'd0;
+      released <= 4'd0;
+      dropping <= 4'd0;
+      drop_report <= 4'd0;
+      for (reset_slot = 0; reset_slot < 4; reset_slot = reset_slot + 1) begin
+        slot_serial[reset_slot] <= 8'd0;
+        slot_address[reset_slot] <= 12'd0;
+        slot_qp[reset_slot] <= 6'd0;
+        arrival[reset_slot] <= 26'd0;
+        accepted[reset_slot] <= 26'd0;
+        taken[reset_slot] <= 26'd0;
+        named[reset_slot] <= 26'd0;
+      end
+    end else begin
+      // first record of a serial claims its slot
+      if (claim_valid) begin
+        live[accept_slot] <= 1'b1;
+        slot_serial[accept_slot] <= claim_serial;
+        slot_address[accept_slot] <= side_head_header[accept_side][27:16];
+        slot_first[accept_slot] <= side_head_header[accept_side][10];
+        slot_qp[accept_slot] <= side_head_header[accept_side][9:4];
+        arrival[accept_slot] <= 26'd0;
+        accepted[accept_slot] <= 26'd0;
+        taken[accept_slot] <= 26'd0;
+        named[accept_slot] <= 26'd0;
+        modes_accepted[accept_slot] <= 1'b0;
+        modes_valid[accept_slot] <= 1'b0;
+        announced[accept_slot] <= 1'b0;
+        commit_sent[accept_slot] <= 1'b0;
+        committed[accept_slot] <= 1'b0;
+        released[accept_slot] <= 1'b0;
+        dropping[accept_slot] <= 1'b0;
+      end
+
+      // record accepted
+      if (accept_valid) begin
+        if (side_head_header[accept_side][47:44] == 4'h2)
+          modes_accepted[accept_slot] <= 1'b1;
+        else
+          accepted[accept_slot][side_head_header[accept_side][15:11]] <= 1'b1;
+      end
+
+      // record written
+      if (done_any) begin
+        if (done_modes) begin
+          modes_valid[done_slot] <= 1'b1;
+          named[done_slot] <= done_named;
+        end else begin
+          arrival[done_slot][done_candidate] <= 1'b1;
+        end
+      end
+
+      if (offer_load)
+        taken[pick_slot][pick_candidate] <= 1'b1;
+
+      if (announce)
+        announced[slice_slot] <= 1'b1;
+      if (commit_accept)
+        commit_sent[commit_request_slot] <= 1'b1;
+      if (commit_done && live[commit_done_serial[1:0]] &&
+          slot_serial[commit_done_serial[1:0]] == commit_done_serial)
+        committed[commit_done_serial[1:0]] <= 1'b1;
+      if (release_valid)
+        released[release_slot] <= 1'b1;
+
+      // restart drops
+      if (drop_request) begin
+        dropping <= dropping | (drop_slots & live);
+        drop_report <= drop_report | (drop_slots & live & announced);
+      end else if (drop_valid) begin
+        drop_report[drop_slot] <= 1'b0;
+      end
+
+      if (free_valid) begin
+        live[free_slot] <= 1'b0;
+        dropping[free_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clock) begin
+    if (claim_valid)
+      slot_frame[accept_slot] <= claim_frame;
+    if (done_any && done_modes)
+      modes[done_slot] <= done_payload;
+  end
+
+  // packer events
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      open_valid <= 1'b0;
+      open_slot <= 2'd0;
+      open_serial <= 8'd0;
+      open_address <= 12'd0;
+      drop_valid <= 1'b0;
+      drop_slot <= 2'd0;
+    end else begin
+      open_valid <= announce;
+      open_slot <= slice_slot;
+      open_serial <= slice_number;
+      open_address <= slice_address_value;
+      drop_valid <= !drop_request && |drop_report && !drop_valid;
+      drop_slot <= drop_report[0] ? 2'd0 : drop_report[1] ? 2'd1 : drop_report[2] ? 2'd2 : 2'd3;
+    end
+  end
+
+  // pointers
+  // Restart drops only the newest macroblocks, so the pointers wait on a
+  // dropped serial until the window is anchored at the first serial of the
+  // new epoch.
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      announce_pointer <= 8'd0;
+      commit_pointer <= 8'd0;
+    end else if (anchor_valid) begin
+      announce_pointer <= anchor_serial;
+      commit_pointer <= anchor_serial;
+    end else begin
+      if (announce)
+        announce_pointer <= announce_pointer + 8'd1;
+      if (commit_accept)
+        commit_pointer <= commit_pointer + 8'd1;
+    end
+  end
+
+  // commit unit restart: the oldest dropped serial and everything after it
+  // With nothing to drop it is the serial after the newest kept one, so the
+  // commit unit knows where the serials of the next epoch may jump.
+  wire [2:0] oldest_drop = oldest(drop_slots & live, base[1:0]);
+  wire [2:0] oldest_free = oldest(~live, base[1:0]);
+  wire [7:0] oldest_dropped = oldest_drop[2] ? slot_serial[oldest_drop[1:0]] :
+                              oldest_free[2] ? base + {6'd0, oldest_free[1:0] - base[1:0]} :
+                              base + 8'd4;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      commit_restart_valid <= 1'b0;
+      commit_restart_serial <= 8'd0;
+    end else begin
+      commit_restart_valid <= drop_request;
+      commit_restart_serial <= oldest_dropped;
+    end
+  end
+
+  // counters
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      macroblock_completed <= 1'b0;
+      macroblock_dropped <= 1'b0;
+      record_discarded <= 1'b0;
+    end else begin
+      macroblock_completed <= free_valid && !dropping[free_slot];
+      macroblock_dropped <= free_valid && dropping[free_slot];
+      record_discarded <= discard_event;
+    end
+  end
+
+  assign busy = |live || reader_busy || side_writing[0] || side_writing[1] || offer_valid;
+
+`ifdef ASSERTIONS
+  // rotation: a bank serves at most one lane in a clock, and it reads the row of that lane
+  wire [15:0]  probe_read;
+  wire [63:0]  probe_bank;
+  wire [175:0] probe_row;
+
+  genvar probe;
+  generate
+    for (probe = 0; probe < 16; probe = probe + 1) begin : rotation_probe
+      assign probe_read[probe] = reader.readers[probe].read;
+      assign probe_bank[4*probe +: 4] = reader.readers[probe].bank + probe;
+      assign probe_row[11*probe +: 11] = reader.lane_rows[11*probe +: 11];
+    end
+  endgenerate
+
+  /* verilator lint_off BLKSEQ */
+  reg [15:0] check_valid;
+  reg [10:0] check_row [0:15];
+  reg [15:0] claimed;
+  integer    check_lane, check_bank;
+
+  always @(posedge clock) begin
+    claimed = 16'd0;
+    for (check_bank = 0; check_bank < 16; check_bank = check_bank + 1)
+      if (reset_n && check_valid[check_bank] && buffer.bank_row[check_bank] != check_row[check_bank]) begin
+        $display("%m: bank %0d reads row %0d, its lane wants %0d", check_bank,
+                 buffer.bank_row[check_bank], check_row[check_bank]);
+        $stop;
+      end
+    for (check_lane = 0; check_lane < 16; check_lane = check_lane + 1)
+      if (reset_n && probe_read[check_lane]) begin
+        if (claimed[probe_bank[4*check_lane +: 4]]) begin
+          $display("%m: two lanes read bank %0d in one clock", probe_bank[4*check_lane +: 4]);
+          $stop;
+        end
+        if (probe_bank[4*check_lane +: 4] != phase + 4'd1 + check_lane[3:0]) begin
+          $display("%m: lane %0d reads bank %0d out of its turn", check_lane, probe_bank[4*check_lane +: 4]);
+          $stop;
+        end
+        claimed[probe_bank[4*check_lane +: 4]] = 1'b1;
+        check_row[probe_bank[4*check_lane +: 4]] <= probe_row[11*check_lane +: 11];
+      end
+    check_valid <= reset_n ? claimed : 16'd0;
+  end
+  /* verilator lint_on BLKSEQ */
+
+  always @(posedge clock) begin
+    if (reset_n) begin
+      if (|(coef_valid & ~coef_ready)) begin
+        $display("%m: coefficient sent to a full lane fifo, lanes %b", coef_valid & ~coef_ready);
+        $stop;
+      end
+      if (write_any && commit_read) begin
+        $display("%m: row write and commit read in one clock");
+        $stop;
+      end
+    end
+  end
+`endif
+
+endmodule

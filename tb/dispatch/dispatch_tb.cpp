@@ -1,0 +1,1100 @@
+#include <verilated.h>
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <fstream>
+#include <map>
+#include <random>
+#include <set>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#ifdef REAL_LANES
+#include "Vdispatch_lanes.h"
+typedef Vdispatch_lanes Top;
+#else
+#include "Vdispatcher.h"
+typedef Vdispatcher Top;
+#endif
+
+static const int LANES = 16;
+static const int CANDIDATES = 26;
+
+// 144-bit fifo word, word[0] holds bits 31:0
+typedef std::array<uint32_t, 5> Wide144;
+
+static Wide144 parse144(const std::string &text) {
+  Wide144 value{};
+  int bit = 0;
+  for (int i = (int)text.size() - 1; i >= 0; i--, bit += 4) {
+    char c = text[i];
+    uint32_t digit = (c >= '0' && c <= '9') ? c - '0' : (c | 0x20) - 'a' + 10;
+    value[bit / 32] |= digit << (bit % 32);
+  }
+  return value;
+}
+
+template <class W>
+static uint64_t field(const W &wide, int low, int width) {
+  uint64_t value = 0;
+  for (int i = 0; i < width; i++) {
+    int bit = low + i;
+    if ((wide[bit / 32] >> (bit % 32)) & 1) value |= uint64_t(1) << i;
+  }
+  return value;
+}
+
+template <class W>
+static void put(W &wide, int low, int width, uint64_t value) {
+  for (int i = 0; i < width; i++) {
+    int bit = low + i;
+    uint32_t mask = 1u << (bit % 32);
+    if ((value >> i) & 1)
+      wide[bit / 32] |= mask;
+    else
+      wide[bit / 32] &= ~mask;
+  }
+}
+
+// case data
+
+struct CandidateData {
+  uint32_t mask = 0;
+  std::vector<uint16_t> coefficients;
+  std::vector<Wide144> words;
+};
+
+struct MacroblockData {
+  int address = 0, first = 0, qp = 0;
+  Wide144 modes{};
+  uint32_t named = 0;
+  CandidateData candidates[CANDIDATES];
+  std::vector<std::pair<int, int>> reads;
+};
+
+struct CaseData {
+  std::string name;
+  bool chroma422 = false;
+  std::vector<MacroblockData> macroblocks;
+};
+
+static CaseData read_case(const std::string &path) {
+  CaseData data;
+  std::ifstream input(path);
+  if (!input) {
+    fprintf(stderr, "cannot open %s\n", path.c_str());
+    exit(2);
+  }
+  std::string line;
+  MacroblockData *mb = nullptr;
+  int cand = -1;
+  while (std::getline(input, line)) {
+    if (line.empty() || line[0] == '#') continue;
+    std::istringstream words(line);
+    std::string key;
+    words >> key;
+    if (key == "case") {
+      std::string word;
+      words >> data.name >> word >> word;
+      data.chroma422 = word == "422";
+    } else if (key == "mb") {
+      data.macroblocks.emplace_back();
+      mb = &data.macroblocks.back();
+      words >> std::hex >> mb->address >> mb->first >> mb->qp;
+    } else if (key == "modes") {
+      std::string word;
+      words >> word;
+      mb->modes = parse144(word);
+    } else if (key == "named") {
+      words >> std::hex >> mb->named;
+    } else if (key == "cand") {
+      int length;
+      words >> std::hex >> cand >> mb->candidates[cand].mask >> length;
+      for (int i = 0; i < length; i++) {
+        unsigned value;
+        words >> std::hex >> value;
+        mb->candidates[cand].coefficients.push_back(value);
+      }
+    } else if (key == "words") {
+      std::string word;
+      while (words >> word) mb->candidates[cand].words.push_back(parse144(word));
+    } else if (key == "reads") {
+      std::string pair;
+      while (words >> pair) {
+        size_t colon = pair.find(':');
+        mb->reads.push_back({(int)strtol(pair.substr(0, colon).c_str(), nullptr, 16),
+                             (int)strtol(pair.substr(colon + 1).c_str(), nullptr, 16)});
+      }
+    }
+  }
+  return data;
+}
+
+// options
+
+struct Options {
+  std::vector<std::string> cases;
+  int frames = 1;
+  unsigned seed = 1;
+  std::string split = "random";
+  int stall_side = -1, stall_start = 0, stall_length = 0;
+  int restart_frame = -1, restart_macroblock = 0;
+  int late_marker_side = -1, late_marker_cycles = 0;
+  bool stale_marker = false;
+  bool serial_break = false;
+  bool late_named = false;
+  bool run_ahead = false;
+  bool ignore_stop = false;
+  int serial_jump = 9;
+  double lane_rate = 0.8;
+  double lane_stall = 0.01;
+  int load_clocks = 112;
+  long max_cycles = 2000000;
+  bool measure = false;
+  bool no_stop = false;
+  bool pace = false;
+  bool chroma422 = false;
+  std::string name = "test";
+};
+
+static Options parse_options(int argc, char **argv) {
+  Options options;
+  for (int i = 1; i < argc; i++) {
+    std::string arg = argv[i];
+    auto next = [&]() -> std::string {
+      if (i + 1 >= argc) {
+        fprintf(stderr, "%s needs a value\n", arg.c_str());
+        exit(2);
+      }
+      return argv[++i];
+    };
+    if (arg == "--case") options.cases.push_back(next());
+    else if (arg == "--frames") options.frames = atoi(next().c_str());
+    else if (arg == "--seed") options.seed = atoi(next().c_str());
+    else if (arg == "--split") options.split = next();
+    else if (arg == "--stall") {
+      sscanf(next().c_str(), "%d:%d:%d", &options.stall_side, &options.stall_start,
+             &options.stall_length);
+    } else if (arg == "--restart") {
+      sscanf(next().c_str(), "%d:%d", &options.restart_frame, &options.restart_macroblock);
+    } else if (arg == "--late-marker") {
+      sscanf(next().c_str(), "%d:%d", &options.late_marker_side, &options.late_marker_cycles);
+    } else if (arg == "--stale-marker") options.stale_marker = true;
+    else if (arg == "--serial-break") options.serial_break = true;
+    else if (arg == "--late-named") options.late_named = true;
+    else if (arg == "--run-ahead") options.run_ahead = true;
+    else if (arg == "--ignore-stop") options.ignore_stop = true;
+    else if (arg == "--serial-jump") options.serial_jump = atoi(next().c_str());
+    else if (arg == "--lane-rate") options.lane_rate = atof(next().c_str());
+    else if (arg == "--lane-stall") options.lane_stall = atof(next().c_str());
+    else if (arg == "--load-clocks") options.load_clocks = atoi(next().c_str());
+    else if (arg == "--max-cycles") options.max_cycles = atol(next().c_str());
+    else if (arg == "--measure") options.measure = true;
+    else if (arg == "--no-stop") options.no_stop = true;
+    else if (arg == "--pace") options.pace = true;
+    else if (arg == "--name") options.name = next();
+    else {
+      fprintf(stderr, "unknown option %s\n", arg.c_str());
+      exit(2);
+    }
+  }
+  if (options.cases.empty()) {
+    fprintf(stderr, "no --case given\n");
+    exit(2);
+  }
+  return options;
+}
+
+// test state
+
+static long cycle = 0;
+static int errors = 0;
+
+#define FAIL(...)                                   \
+  do {                                              \
+    if (errors < 20) {                              \
+      fprintf(stderr, "cycle %ld: ", cycle);        \
+      fprintf(stderr, __VA_ARGS__);                 \
+      fprintf(stderr, "\n");                        \
+    }                                               \
+    errors++;                                       \
+  } while (0)
+
+enum RecordType { CANDIDATE = 1, MODES = 2, FRAME_START = 3 };
+
+struct Instance {
+  const MacroblockData *data = nullptr;
+  int serial = 0, frame = 0, epoch = 0;
+  int records_sent = 0;
+  bool abandoned = false;
+  bool popped[CANDIDATES + 1] = {};
+  long popped_at[CANDIDATES + 1] = {};
+  bool started[CANDIDATES] = {};
+  bool finished[CANDIDATES] = {};
+  int finished_count = 0;
+  bool announced = false, commit_started = false, committed = false;
+  bool released = false, dropped = false;
+  long complete_at = -1;
+};
+
+struct Record {
+  int type = 0;
+  int instance = -1;
+  int candidate = 0;
+  int epoch = 0;
+  int frame = 0;
+  int serial = 0, address = 0, first = 0, qp = 0;
+  bool garbage = false;
+  int link_words = 0;
+  std::vector<Wide144> words;
+  uint64_t header = 0;
+};
+
+static std::vector<Instance> instances;
+static std::vector<Record> records;
+
+static uint64_t header_word(int type, int serial, int address, int cand, int first, int qp) {
+  return uint64_t(type) << 44 | uint64_t(serial & 0xff) << 28 | uint64_t(address) << 16 |
+         uint64_t(cand) << 11 | uint64_t(first) << 10 | uint64_t(qp) << 4;
+}
+
+// behavioral receiver side: delivery into the fifos and their read ports
+
+struct Side {
+  std::deque<int> outbound;
+  std::deque<int> control;
+  std::deque<std::pair<int, Wide144>> data;
+  int data_count = 0;
+  double credit = 0;
+  long idle_until = 0;
+  int popped_records = 0;
+  std::set<int> released_records;
+  bool head_seen = false;
+};
+
+static Side sides[2];
+
+int main(int argc, char **argv) {
+  Verilated::commandArgs(argc, argv);
+  Options options = parse_options(argc, argv);
+  std::mt19937 random(options.seed);
+  auto chance = [&](double p) { return std::uniform_real_distribution<double>(0, 1)(random) < p; };
+
+  std::vector<CaseData> cases;
+  for (auto &path : options.cases) cases.push_back(read_case(path));
+  for (auto &c : cases) options.chroma422 = options.chroma422 || c.chroma422;
+
+  Top *top = new Top;
+
+  // partner: frames of the cases in turn, serials continuing
+  struct FramePlan {
+    const CaseData *data;
+    int number;
+  };
+  std::vector<FramePlan> plan;
+  for (int f = 0; f < options.frames; f++)
+    for (auto &c : cases) plan.push_back({&c, (int)plan.size() + 7});
+
+  int epoch = 0;
+  int next_serial = 0x40;
+  size_t plan_frame = 0;
+  size_t plan_mb = 0;
+  bool partner_done = false;
+  long partner_resume = 0;
+  int last_serial_sent = -1;
+  bool restart_requested = false;
+  bool restart_done = false;
+  bool restart_pending = false;
+  long restart_notice_at = -1;
+  int stop_seen_delay = 50;
+  std::deque<int> stop_history;
+
+  auto add_record = [&](int side, Record record) {
+    record.epoch = epoch;
+    records.push_back(record);
+    sides[side].outbound.push_back((int)records.size() - 1);
+  };
+
+  auto candidate_record = [&](int inst, int cand) {
+    Record r;
+    const MacroblockData *mb = instances[inst].data;
+    r.type = CANDIDATE;
+    r.instance = inst;
+    r.candidate = cand;
+    r.serial = instances[inst].serial;
+    r.address = mb->address;
+    r.first = mb->first;
+    r.qp = mb->qp;
+    r.words = mb->candidates[cand].words;
+    r.link_words = (int)(mb->candidates[cand].coefficients.size() + 2) / 3 + 2;
+    r.header = header_word(CANDIDATE, r.serial, r.address, cand, r.first, r.qp);
+    return r;
+  };
+
+  auto modes_record = [&](int inst) {
+    Record r;
+    const MacroblockData *mb = instances[inst].data;
+    r.type = MODES;
+    r.instance = inst;
+    r.serial = instances[inst].serial;
+    r.address = mb->address;
+    r.first = mb->first;
+    r.qp = mb->qp;
+    r.words.push_back(mb->modes);
+    r.link_words = 4;
+    r.header = header_word(MODES, r.serial, r.address, 0, r.first, r.qp);
+    return r;
+  };
+
+  auto marker_record = [&](int frame, int serial, const MacroblockData *mb) {
+    Record r;
+    r.type = FRAME_START;
+    r.frame = frame;
+    r.serial = serial;
+    r.address = mb->address;
+    r.first = mb->first;
+    r.qp = mb->qp;
+    Wide144 word{};
+    put(word, 128, 16, frame & 0xffff);
+    r.words.push_back(word);
+    r.link_words = 3;
+    r.header = header_word(FRAME_START, serial, mb->address, 0, mb->first, mb->qp);
+    return r;
+  };
+
+  // the partner begins one macroblock
+  auto begin_macroblock = [&]() {
+    const FramePlan &frame = plan[plan_frame];
+    const MacroblockData *mb = &frame.data->macroblocks[plan_mb];
+    if (plan_mb == 0) {
+      int marker_serial = next_serial;
+      if (options.serial_break && plan_frame == 1 && !restart_requested) marker_serial += 5;
+      if (options.stale_marker && plan_frame == 1) {
+        // the right side shows an older frame first, with records that must be discarded
+        Record stale = marker_record(frame.number - 1, marker_serial, mb);
+        add_record(1, stale);
+        Instance ghost;
+        ghost.data = mb;
+        ghost.serial = marker_serial;
+        ghost.frame = frame.number - 1;
+        ghost.epoch = epoch;
+        ghost.abandoned = true;
+        instances.push_back(ghost);
+        for (int cand = 0; cand < 3; cand++) {
+          Record junk = candidate_record((int)instances.size() - 1, cand);
+          junk.garbage = true;
+          for (auto &word : junk.words) word[0] ^= 0x5a5;
+          add_record(1, junk);
+        }
+      }
+      add_record(0, marker_record(frame.number, marker_serial, mb));
+      add_record(1, marker_record(frame.number, marker_serial, mb));
+      if (marker_serial != next_serial) next_serial = marker_serial;
+    }
+    Instance inst;
+    inst.data = mb;
+    inst.serial = next_serial & 0xff;
+    inst.frame = frame.number;
+    inst.epoch = epoch;
+    instances.push_back(inst);
+    int index = (int)instances.size() - 1;
+    last_serial_sent = next_serial;
+    next_serial++;
+
+    std::vector<int> order;
+    for (int cand = 0; cand < CANDIDATES; cand++) order.push_back(cand);
+    std::shuffle(order.begin(), order.end(), random);
+    int late_cand = -1;
+    if (options.late_named) {
+      for (int cand = 0; cand < CANDIDATES; cand++)
+        if ((mb->named >> cand) & 1) late_cand = cand;
+    }
+    for (int cand : order) {
+      int side;
+      if (options.split == "left") side = 0;
+      else if (options.split == "alternate") side = cand & 1;
+      else side = random() & 1;
+      if (options.late_named) side = cand == late_cand ? 1 : 0;
+      if (options.run_ahead) side = (cand % 5 == 0) ? 1 : 0;
+      add_record(side, candidate_record(index, cand));
+    }
+    int modes_side = options.late_named ? 0 : options.run_ahead ? 1 : (int)(random() & 1);
+    add_record(modes_side, modes_record(index));
+
+    plan_mb++;
+    if (plan_mb == frame.data->macroblocks.size()) {
+      plan_mb = 0;
+      plan_frame++;
+      if (plan_frame == plan.size()) partner_done = true;
+    }
+  };
+
+  // lane models
+  struct Started {
+    int instance, candidate, consumed;
+    long done_at;
+  };
+  struct LaneModel {
+    std::deque<Started> candidates;
+    std::deque<uint16_t> storage;
+    bool out_valid = false;
+    uint16_t out = 0;
+    int load_left = 0, load_generation = 0;
+    int expect_dispatch_candidate = -1, expect_dispatch_slot = -1;
+    bool stalled = false;
+  };
+  LaneModel lanes[LANES];
+  double lane_rate[LANES];
+  for (int l = 0; l < LANES; l++) lane_rate[l] = options.lane_rate + (1 - options.lane_rate) * (l % 4) / 4.0;
+
+  int serial_instance[256];
+  for (auto &entry : serial_instance) entry = -1;
+
+  // commit model
+  struct Slice {
+    int serial, first, qp, address;
+  };
+  std::deque<Slice> slices;
+  int generation_serial = 0;
+  bool generation_ready = false;
+  int copy_serial[2] = {-1, -1};
+  int broadcast_left = 0, broadcast_copy = 0, broadcast_serial = 0;
+  int last_committed = -1;
+  bool have_previous = false;
+  int last_committed_epoch = 0;
+  int commit_instance = -1, commit_read_index = 0, commit_returned = 0;
+  long commit_done_at = -1;
+  std::deque<std::pair<long, int>> commit_expect;  // return cycle, read index
+  bool generation_free_valid = false;
+  int generation_free_serial = 0;
+
+  // packer model
+  std::deque<int> open_order;
+  long release_at = -1;
+
+  // statistics
+  int completed = 0, dropped = 0, discards = 0, stop_rises = 0;
+  long stop_cycles = 0;
+  int restart_requests = 0;
+  bool window_gate[2] = {false, false};
+  std::deque<std::pair<int, bool>> window_delay;
+
+  // reset
+  top->reset_n = 0;
+  top->run = 1;
+  top->clock = 0;
+  top->link_epoch = 0;
+  top->restart_notice = 0;
+  top->eval();
+  for (int i = 0; i < 8; i++) {
+    top->clock = 1;
+    top->eval();
+    top->clock = 0;
+    top->eval();
+  }
+  top->reset_n = 1;
+
+  int window_serial = 0;
+  long last_progress = 0;
+
+  while (cycle < options.max_cycles) {
+    // partner begins macroblocks while it sees no stop
+    bool stop_seen = !stop_history.empty() && stop_history.front() && !options.ignore_stop;
+    bool room = sides[0].outbound.size() < 60 && sides[1].outbound.size() < 60;
+    if (!partner_done && cycle >= partner_resume && !stop_seen && room &&
+        !(options.pace && cycle % 694 != 0))
+      begin_macroblock();
+
+    // restart: the partner reloads in the middle of a frame
+    if (!restart_done && options.restart_frame >= 0 && (int)plan_frame == options.restart_frame &&
+        (int)plan_mb >= options.restart_macroblock) {
+      restart_pending = true;
+    }
+    if (restart_requested && !restart_done) restart_pending = true;
+    bool notice = false;
+    if (restart_pending && !restart_done) {
+      // wait until some candidate of an incomplete macroblock is on a lane
+      bool started_incomplete = false;
+      for (auto &inst : instances) {
+        if (inst.epoch != epoch || inst.abandoned) continue;
+        int started = 0, popped = 0;
+        for (int c = 0; c < CANDIDATES; c++) started += inst.started[c];
+        for (int c = 0; c <= CANDIDATES; c++) popped += inst.popped[c];
+        if (started && popped < CANDIDATES + 1) started_incomplete = true;
+      }
+      if (started_incomplete || restart_requested || cycle - last_progress > 20000) {
+        restart_done = true;
+        restart_pending = false;
+        notice = true;
+        restart_notice_at = cycle;
+        epoch = (epoch + 1) & 3;
+        // the partner abandons its frame and every record not yet in a fifo
+        for (int s = 0; s < 2; s++) {
+          for (int r : sides[s].outbound)
+            if (records[r].instance >= 0) instances[records[r].instance].abandoned = true;
+          sides[s].outbound.clear();
+        }
+        if (!partner_done && plan_mb != 0) {
+          plan_mb = 0;
+          plan_frame++;
+          if (plan_frame == plan.size()) partner_done = true;
+        }
+        next_serial += options.serial_jump;
+        partner_resume = cycle + 400;
+      }
+    }
+
+    // a late frame-start marker after a restart
+    if (options.late_marker_side >= 0 && restart_done && cycle == restart_notice_at + 400 + 1)
+      sides[options.late_marker_side].idle_until = cycle + options.late_marker_cycles;
+
+    // receivers: whole records into the fifos, window checked
+    for (int s = 0; s < 2; s++) {
+      Side &side = sides[s];
+      bool retraining = s == options.stall_side && cycle >= options.stall_start &&
+                        cycle < options.stall_start + options.stall_length;
+      side.credit = std::min(side.credit + 2.4, 200.0);
+      if (retraining || cycle < side.idle_until || side.outbound.empty()) continue;
+      Record &record = records[side.outbound.front()];
+      if (record.type != FRAME_START) {
+        int distance = (window_serial - record.serial) & 0xff;
+        if (!window_gate[s] || distance >= 128) {
+          // rejected and resent after the partner sees the NAK
+          side.idle_until = cycle + 60;
+          continue;
+        }
+      }
+      if (side.credit < record.link_words) continue;
+      if (side.control.size() >= 64 || side.data_count + record.words.size() > 512) continue;
+      side.credit -= record.link_words;
+      int index = side.outbound.front();
+      side.outbound.pop_front();
+      side.control.push_back(index);
+      for (auto &word : record.words) side.data.push_back({index, word});
+      side.data_count += (int)record.words.size();
+      if (record.instance >= 0 && !record.garbage) instances[record.instance].records_sent++;
+    }
+
+    // drive the fifo read ports
+    for (int s = 0; s < 2; s++) {
+      Side &side = sides[s];
+      bool control_valid = !side.control.empty();
+      uint64_t header = control_valid ? records[side.control.front()].header : 0;
+      int header_epoch = control_valid ? records[side.control.front()].epoch : 0;
+      bool data_valid = !side.data.empty() &&
+                        (side.released_records.count(side.data.front().first) ||
+                         (control_valid && side.control.front() == side.data.front().first &&
+                          side.head_seen)) &&
+                        !chance(0.05);
+      Wide144 word = data_valid ? side.data.front().second : Wide144{};
+      if (s == 0) {
+        top->left_control_valid = control_valid;
+        top->left_control_header = header;
+        top->left_control_epoch = header_epoch;
+        top->left_data_valid = data_valid;
+        for (int i = 0; i < 5; i++) top->left_data_word[i] = word[i];
+      } else {
+        top->right_control_valid = control_valid;
+        top->right_control_header = header;
+        top->right_control_epoch = header_epoch;
+        top->right_data_valid = data_valid;
+        for (int i = 0; i < 5; i++) top->right_data_word[i] = word[i];
+      }
+    }
+
+#ifndef REAL_LANES
+    // drive the lanes
+    {
+      uint32_t ready = 0, coef_ready = 0, busy = 0;
+      for (int l = 0; l < LANES; l++) {
+        LaneModel &lane = lanes[l];
+        if (lane.load_left == 0 && lane.candidates.size() < 2) ready |= 1u << l;
+        if (lane.storage.size() < 16) coef_ready |= 1u << l;
+        if (lane.load_left > 0) busy |= 1u << (2 * l + lane.load_generation);
+        put(top->fifo_level, 5 * l, 5, lane.storage.size() + lane.out_valid);
+      }
+      top->start_ready = ready;
+      top->coef_ready = coef_ready;
+      top->generation_busy = busy;
+    }
+#endif
+
+    // packer and commit inputs
+    top->release_valid = 0;
+    top->release_slot = 0;
+    if (release_at >= 0 && cycle >= release_at && !open_order.empty()) {
+      Instance &inst = instances[open_order.front()];
+      top->release_valid = 1;
+      top->release_slot = inst.serial & 3;
+    }
+    top->link_epoch = epoch;
+    top->restart_notice = notice;
+    top->generation_ready = generation_ready;
+    top->generation_serial = generation_serial;
+    top->commit_done = commit_done_at >= 0 && cycle == commit_done_at;
+    top->commit_done_serial = commit_instance >= 0 ? instances[commit_instance].serial : 0;
+    bool reading = commit_instance >= 0 && !instances[commit_instance].dropped &&
+                   commit_read_index < (int)instances[commit_instance].data->reads.size();
+    int read_row = 0;
+    if (reading) {
+      const Instance &inst = instances[commit_instance];
+      auto read = inst.data->reads[commit_read_index];
+      int cand = read.first;
+      int offset = cand < 22 || options.chroma422 ? 16 * cand : 352 + 8 * (cand - 22);
+      read_row = (inst.serial & 3) * 512 + offset + read.second;
+    }
+    top->commit_read_valid = reading;
+    top->commit_read_row = read_row;
+    top->slice_ready = slices.size() < 4;
+    top->commit_ready = 0;
+    top->clock = 0;
+    top->eval();
+    // the commit of n needs G(n), which has been broadcast when n is not newer than the latest
+    bool commit_can = commit_instance < 0 && generation_ready &&
+                      ((generation_serial - top->commit_serial) & 0xff) < 128 &&
+                      !(broadcast_left > 0 && broadcast_serial == top->commit_serial) &&
+                      (!have_previous || top->commit_serial == ((last_committed + 1) & 0xff) ||
+                       (serial_instance[top->commit_serial] >= 0 &&
+                        instances[serial_instance[top->commit_serial]].epoch != last_committed_epoch));
+    top->commit_ready = commit_can;
+    top->eval();
+
+    // sample
+    bool left_control_take = top->left_control_valid && top->left_control_ready;
+    bool right_control_take = top->right_control_valid && top->right_control_ready;
+    bool left_data_take = top->left_data_valid && top->left_data_ready;
+    bool right_data_take = top->right_data_valid && top->right_data_ready;
+    bool commit_take = top->commit_valid && top->commit_ready;
+    bool read_take = top->commit_read_valid && top->commit_read_ready;
+    bool slice_take = top->slice_valid && top->slice_ready;
+    bool read_data_valid = top->commit_read_data_valid;
+    std::array<uint32_t, 8> read_data;
+    for (int i = 0; i < 8; i++) read_data[i] = top->commit_read_data[i];
+
+    // commit start rule and fields
+    if (commit_take) {
+      int inst_index = serial_instance[top->commit_serial];
+      if (inst_index < 0) {
+        FAIL("commit of unknown serial %d", top->commit_serial);
+      } else {
+        Instance &inst = instances[inst_index];
+        if (!inst.popped[CANDIDATES]) FAIL("commit of serial %d before its chosen modes", inst.serial);
+        for (int c = 0; c < CANDIDATES; c++)
+          if (((inst.data->named >> c) & 1) && !inst.popped[c])
+            FAIL("commit of serial %d before named candidate %d", inst.serial, c);
+        if (top->commit_slot != (inst.serial & 3)) FAIL("commit slot %d", top->commit_slot);
+        if (top->commit_address != inst.data->address || top->commit_first_in_slice != inst.data->first ||
+            top->commit_slice_qp != inst.data->qp)
+          FAIL("commit fields of serial %d", inst.serial);
+        if (top->commit_frame != (inst.frame & 0xffff)) FAIL("commit frame of serial %d", inst.serial);
+        for (int i = 0; i < 3; i++)
+          if (top->commit_modes[i] != (uint32_t)field(inst.data->modes, 48 + 32 * i, 32))
+            FAIL("commit modes of serial %d", inst.serial);
+        if (inst.dropped) FAIL("commit of dropped serial %d", inst.serial);
+        inst.commit_started = true;
+        commit_instance = inst_index;
+        commit_read_index = 0;
+        commit_returned = 0;
+        commit_done_at = -1;
+      }
+    }
+    if (read_take) {
+      if ((cycle & 7) != 0) FAIL("commit read granted at phase %ld", cycle & 15);
+      commit_expect.push_back({cycle + 2, commit_read_index});
+      commit_read_index++;
+    }
+    if (!commit_expect.empty() && commit_expect.front().first == cycle) {
+      int index = commit_expect.front().second;
+      commit_expect.pop_front();
+      if (!read_data_valid) {
+        FAIL("commit read data missing");
+      } else if (commit_instance >= 0) {
+        const Instance &inst = instances[commit_instance];
+        auto read = inst.data->reads[index];
+        const CandidateData &cand = inst.data->candidates[read.first];
+        for (int k = 0; k < 16; k++)
+          if (field(read_data, 16 * k, 16) != cand.coefficients[16 * read.second + k]) {
+            FAIL("commit read of serial %d candidate %d row %d coefficient %d: %04x, expected %04x",
+                 inst.serial, read.first, read.second, k, (unsigned)field(read_data, 16 * k, 16),
+                 cand.coefficients[16 * read.second + k]);
+            break;
+          }
+        commit_returned++;
+        if (commit_returned == (int)inst.data->reads.size()) commit_done_at = cycle + 20;
+      }
+    } else if (read_data_valid) {
+      FAIL("unexpected commit read data");
+    }
+
+    // slices and opens
+    if (slice_take) {
+      int inst_index = serial_instance[top->slice_serial];
+      if (inst_index < 0) FAIL("slice of unknown serial %d", top->slice_serial);
+      else {
+        Instance &inst = instances[inst_index];
+        if (top->slice_first != inst.data->first || top->slice_qp != inst.data->qp ||
+            top->slice_address != inst.data->address)
+          FAIL("slice fields of serial %d", inst.serial);
+        if (!slices.empty() && ((slices.back().serial + 1) & 0xff) != top->slice_serial)
+          FAIL("slice of serial %d after %d", top->slice_serial, slices.back().serial);
+        slices.push_back({(int)top->slice_serial, (int)top->slice_first, (int)top->slice_qp,
+                          (int)top->slice_address});
+      }
+    }
+    if (top->open_valid) {
+      int inst_index = serial_instance[top->open_serial];
+      if (inst_index < 0 || top->open_slot != (top->open_serial & 3) ||
+          top->open_address != instances[inst_index].data->address)
+        FAIL("open of serial %d", top->open_serial);
+      else {
+        instances[inst_index].announced = true;
+        open_order.push_back(inst_index);
+      }
+    }
+    if (top->drop_valid) {
+      bool found = false;
+      for (auto it = open_order.begin(); it != open_order.end(); ++it)
+        if ((instances[*it].serial & 3) == top->drop_slot) {
+          instances[*it].dropped = true;
+          dropped++;
+          open_order.erase(it);
+          found = true;
+          break;
+        }
+      if (!found) FAIL("drop of slot %d that is not open", top->drop_slot);
+      if (!open_order.empty() && release_at >= 0) release_at = -1;
+    }
+    if (top->commit_restart_valid) {
+      int serial = top->commit_restart_serial;
+      while (!slices.empty() && ((slices.back().serial - serial) & 0xff) < 128) slices.pop_back();
+      if (commit_instance >= 0 && ((instances[commit_instance].serial - serial) & 0xff) < 128 &&
+          !instances[commit_instance].committed) {
+        commit_instance = -1;
+        commit_expect.clear();
+        commit_done_at = -1;
+      }
+    }
+    // a copy is released once generation_free covers its serial, as in the commit unit
+    generation_free_valid = top->generation_free;
+    generation_free_serial = top->generation_free_serial;
+    for (int copy = 0; copy < 2; copy++)
+      if (copy_serial[copy] >= 0 && generation_free_valid &&
+          ((generation_free_serial - copy_serial[copy]) & 0xff) < 128)
+        copy_serial[copy] = -1;
+
+    if (top->record_discarded) discards++;
+    if (top->stop_rise) stop_rises++;
+    if (top->stop) stop_cycles++;
+    if (top->restart_request) restart_requests++;
+    if (top->restart_request && options.serial_break && !restart_requested) restart_requested = true;
+
+#ifndef REAL_LANES
+    // lanes: starts, dispatch events, coefficient streams
+    uint32_t start_valid = top->start_valid, start_ready = top->start_ready;
+    uint32_t coef_valid = top->coef_valid;
+    if (top->dispatch_valid) {
+      LaneModel &lane = lanes[top->dispatch_lane];
+      lane.expect_dispatch_candidate = top->dispatch_candidate;
+      lane.expect_dispatch_slot = top->dispatch_slot;
+    }
+    for (int l = 0; l < LANES; l++) {
+      LaneModel &lane = lanes[l];
+      bool take = ((start_valid & start_ready) >> l) & 1;
+      int read = 0;
+      Started *current = nullptr;
+      for (auto &entry : lane.candidates)
+        if (!current && entry.done_at < 0) current = &entry;
+      if (lane.out_valid && current && lane.load_left == 0 && !lane.stalled && chance(lane_rate[l])) {
+        Started &head = *current;
+        if (head.consumed < 0) head.consumed = 0;
+        const Instance &inst = instances[head.instance];
+        const CandidateData &cand = inst.data->candidates[head.candidate];
+        if (head.consumed >= (int)cand.coefficients.size()) {
+          FAIL("lane %d: coefficient beyond candidate %d of serial %d", l, head.candidate, inst.serial);
+        } else if (lane.out != cand.coefficients[head.consumed]) {
+          FAIL("lane %d: serial %d candidate %d coefficient %d is %04x, expected %04x", l, inst.serial,
+               head.candidate, head.consumed, lane.out, cand.coefficients[head.consumed]);
+        }
+        head.consumed++;
+        read = 1;
+        if (head.consumed == (int)cand.coefficients.size()) head.done_at = cycle + 30;
+      }
+      if (chance(options.lane_stall)) lane.stalled = !lane.stalled;
+      bool full = lane.storage.size() == 16;
+      bool advance = !lane.storage.empty() && (!lane.out_valid || read);
+      if (read) lane.out_valid = false;
+      if (advance) {
+        lane.out = lane.storage.front();
+        lane.storage.pop_front();
+        lane.out_valid = true;
+      }
+      if ((coef_valid >> l) & 1) {
+        if (full) FAIL("lane %d: coefficient written into a full fifo", l);
+        else lane.storage.push_back((uint16_t)field(top->coef_data, 16 * l, 16));
+      }
+      if (!lane.candidates.empty() && lane.candidates.front().done_at >= 0 &&
+          cycle >= lane.candidates.front().done_at) {
+        Started done = lane.candidates.front();
+        lane.candidates.pop_front();
+        Instance &inst = instances[done.instance];
+        inst.finished[done.candidate] = true;
+        inst.finished_count++;
+      }
+      if (lane.load_left > 0) {
+        if (broadcast_left > 0 && broadcast_copy == lane.load_generation)
+          FAIL("lane %d loads generation copy %d while it is broadcast", l, lane.load_generation);
+        lane.load_left--;
+      }
+      if (take) {
+        int candidate = (int)field(top->start_candidate, 5 * l, 5);
+        int generation = (top->start_generation >> l) & 1;
+        uint32_t mask = (uint32_t)field(top->start_block_mask, 18 * l, 18);
+        int tag = (int)field(top->start_tag, 10 * l, 10);
+        int serial = tag & 0xff;
+        int inst_index = serial_instance[serial];
+        if (inst_index < 0) {
+          FAIL("lane %d: start of unknown serial %d", l, serial);
+          continue;
+        }
+        Instance &inst = instances[inst_index];
+        if ((tag >> 8) != (serial & 3)) FAIL("lane %d: tag %03x", l, tag);
+        if (generation != (serial & 1)) FAIL("lane %d: generation bit of serial %d", l, serial);
+        if (candidate >= CANDIDATES) {
+          FAIL("lane %d: candidate %d", l, candidate);
+          continue;
+        }
+        if (mask != inst.data->candidates[candidate].mask)
+          FAIL("lane %d: serial %d candidate %d mask %05x, expected %05x", l, serial, candidate, mask,
+               inst.data->candidates[candidate].mask);
+        if (inst.started[candidate]) FAIL("serial %d candidate %d started twice", serial, candidate);
+        if (!inst.popped[candidate]) FAIL("serial %d candidate %d started before it arrived", serial, candidate);
+        if (!generation_ready || ((generation_serial - serial) & 0xff) >= 128 ||
+            (broadcast_left > 0 && broadcast_serial == serial))
+          FAIL("serial %d candidate %d started before its generation", serial, candidate);
+        if (lane.expect_dispatch_candidate != candidate || lane.expect_dispatch_slot != (serial & 3))
+          FAIL("lane %d: start without its dispatch event", l);
+        lane.expect_dispatch_candidate = -1;
+        inst.started[candidate] = true;
+        lane.candidates.push_back({inst_index, candidate, -1, -1});
+        lane.load_left = options.load_clocks;
+        lane.load_generation = generation;
+      }
+    }
+#else
+    // real lanes: starts and last costs only, the lanes check nothing
+    uint32_t start_valid = top->start_valid, start_ready = top->start_ready;
+    for (int l = 0; l < LANES; l++)
+      if ((start_valid & start_ready) >> l & 1) {
+        int tag = (int)field(top->start_tag, 10 * l, 10);
+        int candidate = (int)field(top->start_candidate, 5 * l, 5);
+        int inst_index = serial_instance[tag & 0xff];
+        if (inst_index >= 0) {
+          instances[inst_index].started[candidate] = true;
+          lanes[l].candidates.push_back({inst_index, candidate, 0, -1});
+        }
+      }
+    uint32_t last = top->cost_last_taken;
+    for (int l = 0; l < LANES; l++)
+      if ((last >> l) & 1 && !lanes[l].candidates.empty()) {
+        Started done = lanes[l].candidates.front();
+        lanes[l].candidates.pop_front();
+        instances[done.instance].finished[done.candidate] = true;
+        instances[done.instance].finished_count++;
+      }
+#endif
+
+    // fifo pops
+    for (int s = 0; s < 2; s++) {
+      Side &side = sides[s];
+      bool control_take = s == 0 ? left_control_take : right_control_take;
+      bool data_take = s == 0 ? left_data_take : right_data_take;
+      side.head_seen = !side.control.empty() && !control_take;
+      if (control_take) {
+        int r = side.control.front();
+        side.control.pop_front();
+        side.released_records.insert(r);
+        if (records[r].words.empty()) side.released_records.erase(r);
+      }
+      if (data_take) {
+        int r = side.data.front().first;
+        side.data.pop_front();
+        side.data_count--;
+        if (side.data.empty() || side.data.front().first != r) {
+          side.released_records.erase(r);
+          Record &record = records[r];
+          if (record.instance >= 0 && record.type != FRAME_START && !record.garbage) {
+            Instance &inst = instances[record.instance];
+            int index = record.type == MODES ? CANDIDATES : record.candidate;
+            if (!inst.popped[index]) {
+              inst.popped[index] = true;
+              inst.popped_at[index] = cycle;
+            }
+          }
+          last_progress = cycle;
+        }
+      }
+    }
+
+    // packer: results leave in serial order once every candidate is finished
+    if (top->release_valid) {
+      Instance &inst = instances[open_order.front()];
+      inst.released = true;
+      open_order.pop_front();
+      release_at = -1;
+    }
+    if (release_at < 0 && !open_order.empty()) {
+      Instance &inst = instances[open_order.front()];
+      if (inst.finished_count == CANDIDATES && !inst.dropped) release_at = cycle + 5 + (random() % 40);
+    }
+
+    // commit done and generation broadcasts
+    if (commit_done_at >= 0 && cycle == commit_done_at && commit_instance >= 0) {
+      Instance &inst = instances[commit_instance];
+      inst.committed = true;
+      last_committed = inst.serial;
+      last_committed_epoch = inst.epoch;
+      have_previous = true;
+      commit_instance = -1;
+      commit_done_at = -1;
+    }
+    if (broadcast_left > 0) {
+      broadcast_left--;
+      if (broadcast_left == 0) {
+        generation_ready = true;
+        generation_serial = broadcast_serial;
+      }
+    } else if (!slices.empty()) {
+      Slice &head = slices.front();
+      bool start_state = head.first || (have_previous && last_committed == ((head.serial - 1) & 0xff) &&
+                                         commit_instance < 0);
+      int copy = head.serial & 1;
+      bool copy_free = copy_serial[copy] < 0;
+      if (start_state && copy_free) {
+        for (int l = 0; l < LANES; l++)
+          if (lanes[l].load_left > 0 && lanes[l].load_generation == copy)
+            FAIL("broadcast of serial %d into copy %d while lane %d loads it", head.serial, copy, l);
+        broadcast_left = 47;
+        broadcast_copy = copy;
+        copy_serial[copy] = head.serial;
+        broadcast_serial = head.serial;
+        slices.pop_front();
+      }
+    }
+
+    // clock edge
+    top->clock = 1;
+    top->eval();
+    top->clock = 0;
+    top->eval();
+    cycle++;
+
+    // window seen by the receivers a few clocks late
+    {
+      int gray = top->window_serial_gray;
+      int binary = gray;
+      for (int shift = 1; shift < 8; shift <<= 1) binary ^= binary >> shift;
+      window_delay.push_back({binary & 0xff, (bool)top->window_open});
+      if (window_delay.size() > 4) {
+        window_serial = window_delay.front().first;
+        window_gate[0] = window_gate[1] = window_delay.front().second;
+        window_delay.pop_front();
+      }
+      stop_history.push_back(top->stop);
+      if ((int)stop_history.size() > stop_seen_delay) stop_history.pop_front();
+    }
+
+    // the serial map follows the slots that the dispatcher claims
+    for (size_t i = 0; i < instances.size(); i++) {
+      Instance &inst = instances[i];
+      if (inst.records_sent > 0 && !inst.released && !inst.dropped) serial_instance[inst.serial] = (int)i;
+    }
+
+    // completion
+    bool all_done = partner_done && sides[0].outbound.empty() && sides[1].outbound.empty();
+    int open_instances = 0;
+    for (auto &inst : instances) {
+      if (inst.released && inst.committed && inst.complete_at < 0) {
+        inst.complete_at = cycle;
+        completed++;
+      }
+      if (!inst.abandoned && !(inst.released && inst.committed) && !inst.dropped) open_instances++;
+      bool claimed = inst.announced;
+      for (int c = 0; c < CANDIDATES; c++) claimed = claimed || inst.started[c];
+      if (inst.abandoned && claimed && !inst.dropped && !(inst.released && inst.committed)) open_instances++;
+    }
+    bool lanes_idle = true;
+    for (int l = 0; l < LANES; l++) lanes_idle = lanes_idle && lanes[l].candidates.empty();
+    if (all_done && open_instances == 0 && sides[0].control.empty() && sides[1].control.empty() &&
+        !top->busy && lanes_idle)
+      break;
+  }
+
+  // final checks
+  if (cycle >= options.max_cycles) FAIL("timeout");
+  for (auto &inst : instances) {
+    if (inst.records_sent == 0) continue;
+    bool done = inst.released && inst.committed;
+    int started = 0;
+    for (int c = 0; c < CANDIDATES; c++) started += inst.started[c];
+    if (done && inst.dropped) FAIL("serial %d both completed and dropped", inst.serial);
+    if (inst.dropped && !restart_done) FAIL("serial %d dropped without a restart", inst.serial);
+    if (!done && !inst.dropped) {
+      // only a macroblock whose records were all discarded as old-epoch records
+      if (!restart_done || inst.epoch == epoch || inst.announced || started)
+        FAIL("serial %d (frame %d) neither completed nor dropped", inst.serial, inst.frame);
+    }
+    if (done)
+      for (int c = 0; c < CANDIDATES; c++)
+        if (!inst.started[c] || !inst.finished[c]) FAIL("serial %d candidate %d not run", inst.serial, c);
+    // a started candidate is always fed to its end, dropped or not
+    for (int c = 0; c < CANDIDATES; c++)
+      if (inst.started[c] && !inst.finished[c])
+        FAIL("serial %d candidate %d started but not finished", inst.serial, c);
+    if (inst.dropped) {
+      bool early = true;
+      for (int c = 0; c <= CANDIDATES; c++)
+        early = early && inst.popped[c] && inst.popped_at[c] + 50 < restart_notice_at;
+      bool older_lost = false;
+      for (auto &other : instances) {
+        int distance = (inst.serial - other.serial) & 0xff;
+        if (other.epoch == inst.epoch && other.records_sent > 0 && distance >= 1 && distance <= 3 &&
+            !(other.released && other.committed))
+          older_lost = true;
+      }
+      if (early && !older_lost) FAIL("complete serial %d dropped", inst.serial);
+    }
+  }
+  if (options.stale_marker && discards < 4) FAIL("stale marker: %d discards", discards);
+  if (options.serial_break && restart_requests == 0) FAIL("serial break raised no restart request");
+  if (options.no_stop && stop_rises) FAIL("stop rose %d times", stop_rises);
+  if (options.run_ahead && stop_rises == 0 && stop_cycles == 0) FAIL("run ahead never filled the slots");
+
+  int started_dropped = 0;
+  for (auto &inst : instances)
+    if (inst.dropped)
+      for (int c = 0; c < CANDIDATES; c++) started_dropped += inst.started[c];
+
+  printf("%s: %ld clocks, %d macroblocks completed, %d dropped (%d of their candidates started), "
+         "%d discards, stop %d rises %ld clocks\n",
+         options.name.c_str(), cycle, completed, dropped, started_dropped, discards, stop_rises, stop_cycles);
+  if (options.measure && completed > 4) {
+    // steady state: between the completion of the second and the last macroblock
+    std::vector<long> times;
+    for (auto &inst : instances)
+      if (inst.complete_at >= 0) times.push_back(inst.complete_at);
+    std::sort(times.begin(), times.end());
+    double per = double(times.back() - times[1]) / double(times.size() - 2);
+    printf("%s: %.1f clocks per macroblock (budget 694.4)\n", options.name.c_str(), per);
+  }
+  if (options.restart_frame >= 0 && started_dropped == 0 && dropped > 0)
+    printf("%s: note: no candidate of a dropped macroblock had started\n", options.name.c_str());
+  printf("%s: %s\n", options.name.c_str(), errors ? "FAIL" : "PASS");
+  delete top;
+  return errors ? 1 : 0;
+}

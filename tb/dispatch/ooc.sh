@@ -1,0 +1,21 @@
+#!/bin/sh
+# out-of-context synthesis, place and route of the dispatcher
+set -e
+cd "$(dirname "$0")/../.."
+out=${OUT:-build/dispatch/ooc}
+mkdir -p "$out"
+
+TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
+  read_verilog rtl/wrap/ecp5/ram_true_dual_port.v rtl/wrap/ecp5/ecp5_ram_array.v rtl/wrap/ecp5/ecp5_block_ram.v
+  read_verilog rtl/dispatch/dispatcher.v rtl/dispatch/dispatch_side.v rtl/dispatch/dispatch_buffer.v
+  read_verilog rtl/dispatch/dispatch_reader.v rtl/dispatch/dispatch_order.v
+  synth_ecp5 -nowidelut -top dispatcher -json $out/dispatcher.json
+  tee -o $out/synth_stat.txt stat
+"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+  --freq "${FREQUENCY:-67}" --seed "${SEED:-1}" \
+  --json "$out/dispatcher.json" --report "$out/report.json" --log "$out/nextpnr.log"
+
+grep -E "Max frequency for clock|Total LUT4s|logic LUTs|carry LUTs|RAM LUTs|RAMW LUTs|Total DFFs|DP16KD:" \
+  "$out/nextpnr.log"

@@ -1,0 +1,82 @@
+#!/bin/sh
+# runs the dispatcher testbench; SIM and STIMULUS name the build folders (see Makefile)
+cd "$(dirname "$0")"
+SIM=${SIM:-../../build/dispatch/sim}
+STIMULUS=${STIMULUS:-../../build/dispatch/stimulus}
+MEASURE=${MEASURE:-../../build/dispatch/measure}
+unit=$SIM/unit/Vdispatcher
+lanes=$SIM/lanes/Vdispatch_lanes
+chroma=$SIM/chroma422/Vdispatcher
+sparse=$STIMULUS/frame_3x2_sparse.mbs
+slices=$STIMULUS/frame_6x3_two_slices.mbs
+
+passed=0
+failed=0
+
+check() {
+  name=$1
+  shift
+  if "$@" --name "$name" > "$SIM/$name.log" 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "FAILED: $name"
+  fi
+  tail -n 2 "$SIM/$name.log" | head -n 1
+}
+
+# ordinary traffic, records split at random over the two sides
+check sparse $unit --case $sparse --frames 3 --seed 1
+check slices_1 $unit --case $slices --frames 2 --seed 1
+check slices_2 $unit --case $slices --frames 2 --seed 2
+check mixed $unit --case $sparse --case $slices --frames 2 --seed 3
+check left_only $unit --case $slices --split left --seed 4
+check alternate $unit --case $slices --split alternate --seed 5
+
+# slow and stalling lanes, short loads
+check slow_lanes $unit --case $sparse --case $slices --frames 2 --seed 6 --lane-rate 0.3 --lane-stall 0.05
+check quick_loads $unit --case $slices --frames 2 --seed 7 --load-clocks 3 --lane-rate 1.0 --lane-stall 0
+
+# chosen modes ahead of a named candidate that the right side delivers late
+check late_named $unit --case $slices --frames 2 --seed 8 --late-named --stall 1:2000:4000
+
+# the right side retrains with the chosen modes on it while the left side runs ahead, and a
+# partner that ignores stop and runs beyond the four slots
+check run_ahead $unit --case $slices --frames 2 --seed 9 --run-ahead --stall 1:3000:8000
+check ignore_stop $unit --case $slices --frames 2 --seed 16 --ignore-stop
+
+# restart with started candidates of incomplete macroblocks, then markers, one side late
+check restart_late_left $unit --case $slices --frames 3 --seed 10 --restart 1:4 --late-marker 0:3000
+check restart_late_right $unit --case $slices --frames 3 --seed 11 --restart 1:9 --late-marker 1:5000
+check restart_slow $unit --case $slices --frames 3 --seed 12 --restart 1:2 --lane-rate 0.3
+check restart_boundary $unit --case $slices --frames 3 --seed 17 --restart 1:0
+check restart_jump $unit --case $slices --frames 3 --seed 12 --restart 1:5 --serial-jump 201
+
+# serials jump by more than half their range at the restart, and slow lanes with long loads keep
+# the first macroblock of the new epoch loading when its generation copy could be reused
+check restart_jump_slow $unit --case $slices --frames 3 --seed 10 --restart 1:5 --serial-jump 201 \
+  --lane-rate 0.15 --load-clocks 200
+
+# markers of different frames, and a frame start that breaks the serials
+check stale_marker $unit --case $slices --frames 2 --seed 13 --stale-marker
+check serial_break $unit --case $slices --frames 3 --seed 14 --serial-break
+
+# the 4:2:2 layout (CHROMA422 = 1) of the second release
+check chroma422 $chroma --case $STIMULUS/frame_3x2_chroma422.mbs --frames 3 --seed 15 --restart 1:3
+
+# sixteen real lanes: 25 % occupancy at the partner's pace raises no stop
+check real_lanes_paced $lanes --case $MEASURE/quarter_8x4.mbs --pace --no-stop
+check real_lanes_rate $lanes --case $MEASURE/quarter_8x4.mbs --measure
+check real_lanes_slices $lanes --case $slices --frames 2 --measure
+
+# no unknown control output after reset, in four-state simulation
+if vvp -n "$SIM/reset_check.vvp" > "$SIM/reset_check.log" 2>&1 && grep -q "reset_check: PASS" "$SIM/reset_check.log"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  echo "FAILED: reset_check"
+fi
+grep "reset_check:" "$SIM/reset_check.log"
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
