@@ -2,9 +2,9 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-CI_CHECKS = test-model test-lane test-host test-commit test-tx test-trace check-pins synth mutants
+CI_CHECKS = test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch check-pins synth mutants
 
-.PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-top check-pins check-constraints synth mutants model cases
+.PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-pins check-constraints synth mutants model cases
 
 ci:
 	$(PYTHON) scripts/run_checks.py --jobs 8 --logs $(BUILD)/ci $(CI_CHECKS)
@@ -17,6 +17,12 @@ test-commit:
 
 test-trace:
 	tb/trace/run.sh
+
+test-dispatch:
+	$(MAKE) -C tb/dispatch
+
+test-rx:
+	$(MAKE) -C tb/rx
 
 test-tx:
 	tb/tx/run.sh
