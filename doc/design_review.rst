@@ -145,3 +145,45 @@ Second review
        candidates wait until that generation has been broadcast.
      - Model unit test of the generation at a slice boundary. Testbench case with a replayed record
        at a slice start, not built yet.
+
+Model checking
+--------------
+
+The Murphi models of the link protocol and the receiver pipeline were run before the link RTL was
+written. Two counterexamples changed the design. The rules that fixed them, with the other rules
+that the models needed, are stated in the link chapters of the interface reference and the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - After a core reset the partner sends its restart record twice on the right side. The first
+       is accepted and the link control record that confirms it is lost. The second arrives
+       corrupted, so the side NAKs sequence 0 in the new epoch. The partner, still waiting for a
+       confirmation, gets a NAK that its handshake does not expect, and the side never resumes.
+     - medium
+     - A link control record of the new epoch that shows the side in state 2 or 3 confirms the
+       restart on that side, whether its NAK flag is set or not. Its ACK field is then 255 and a
+       NAK names sequence 0.
+     - Link model (restart, lost and corrupted records). Testbench case with the doubled restart
+       record, the lost confirmation and the corrupted second copy, not built yet.
+   * - 13
+     - A partner continues the interrupted frame after a core reset that came after both
+       frame-start records of the next frame and before its candidates. After the handshake its
+       candidate and chosen-modes records arrive before any frame-start record, so the receiver
+       acknowledges and discards them. The partner has nothing left to send, and the macroblock is
+       lost without a restart to account for it.
+     - high
+     - After the handshake the partner's first sequenced record on each side is the frame-start
+       record, at sequence 0, of a frame it has not begun, and it sends no record of the
+       interrupted frame. Records discarded before a frame-start record are acknowledged and
+       counted.
+     - Link model mutant of a partner that continues the frame. Testbench case with that partner,
+       not built yet.

@@ -169,7 +169,7 @@ LVDS pair is named once, and the plan gives both pins of the pair.
    * - core
      - 50 MHz
      - PLL from ``board_clock``
-     - dispatcher, lanes, commit, packer, registers, USB command parser
+     - dispatcher, lanes, commit, packer, registers, USB command parser, clock-loss detectors
    * - sdram
      - 100 MHz
      - same PLL
@@ -189,7 +189,7 @@ LVDS pair is named once, and the plan gives both pins of the pair.
    * - board
      - 25 MHz
      - ``board_clock``
-     - reset controller and clock-loss detectors
+     - stretching of the ``DOMAIN_RESET`` pulses
 
 Each domain has its own reset, asserted asynchronously and released synchronously by the reset
 controller. The controller holds every PLL domain in reset until the PLL locks, holds rx_left or
@@ -411,8 +411,13 @@ idle word before any record that it resends after a NAK or a timer expiry.
 Reception follows the readout practice of "The Readout Driver for the ATLAS Muon Endcap Trigger and
 its architecture and design language techniques" (section "Variable length data records in FIFOs").
 Each side writes records into a data FIFO (512 entries of 144 bits) and pushes a control entry with
-the record's type, length and epoch into a control FIFO (64 entries) only after the trailer has
-passed every check. A rejected record rolls the data write pointer back.
+the record's type, length and epoch into a control FIFO (64 entries). At the start of a record the
+receiver checks that the data FIFO has room for all entries of the record and the control FIFO for
+one, against read pointers synchronized from the core. A record without room writes nothing and is
+rejected at its trailer. Sequence number, slot window and CRC are judged together at the trailer.
+The control entry, the committed write pointer, the expected sequence number and the pending NAK
+then change together, before the next record is judged. A rejected record rolls the data write
+pointer back to the committed one, and so does a record cut by a framing error or by training.
 
 Sequence numbers, acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,7 +434,7 @@ is classified by its sequence number s:
    * - s = expected, within the slot window, FIFO room
      - accepted, expected advances by one
    * - s = expected, beyond the slot window or closed window (types 0x1 and 0x2 only)
-     - rejected, counted as a slot window NAK
+     - rejected, counted as a slot window rejection
    * - s = expected, no room in either FIFO for the whole record
      - rejected, counted as a FIFO-full rejection
    * - (expected - s) mod 256 from 1 to 64
@@ -438,26 +443,34 @@ is classified by its sequence number s:
    * - any other s
      - sequence error
 
-In state 2 a record that would be accepted is acknowledged and dropped unless it is a frame start,
-and the slot window is not checked. A rejected record, a sequence error, a CRC error and a framing
-error all roll back. The side then sends one NAK(expected), if its NAK is armed, and disarms it. The
-NAK is armed again when a record with the expected number arrives with good framing and CRC, so a
-resend that is rejected again for the slot window or a full FIFO is NAKed again. A NAK requests a
-link control record. Link control and restart records are checked for framing and CRC but carry no
+In state 2 a record that would be accepted is acknowledged, counted with the accepted records and
+dropped unless it is a frame start, and the slot window is not checked. A rejected record, a
+sequence error, a CRC error and a framing error all roll back. In state 2 or 3 the side then sends
+NAK(expected) if no NAK is pending, and from then on a NAK is pending. This holds for a corrupt
+record of any type, a restart record included. The NAK stops being pending when the expected record
+is accepted, or acknowledged and dropped in state 2, or when a restart record is accepted. A record
+that is rejected while a NAK is pending (beyond the window, no room, a gap or a CRC error) is
+dropped without a further NAK, and the partner's replay timer brings it back. A NAK requests a link
+control record. Link control and restart records are checked for framing and CRC but carry no
 sequence number.
 
 The return link control record carries, for each side, ACK = expected - 1 (cumulative) and the NAK
-flag with the NAK number. The NAK flag is set in one control record only. A control record is due
-``CONTROL_INTERVAL`` (2 µs) after the previous one and goes out at the next record boundary of the
-return link, and a NAK or duplicate makes one due at once.
+flag with the NAK number. For a side in state 0 or 1 these fields carry no information. Link control
+records in both directions carry the cumulative ACK. The NAK flag is set in exactly one link control
+record per NAK, the first one sent after the NAK is raised, and every other link control record,
+the periodic ones included, carries the ACK only. A control record is due ``CONTROL_INTERVAL``
+(2 µs) after the previous one and goes out at the next record boundary of the return link, and a
+NAK or duplicate makes one due at once.
 
 The partner's sender follows these rules, which the testbench partner model implements:
 
 * at most 64 unacknowledged records per side (the window, under half the sequence space)
 * on NAK(k) for an unacknowledged k, it finishes the current record, sends an idle word and resends
   from k
-* its replay timer (64 µs) restarts whenever the acknowledgement advances, and when it expires with
-  records unacknowledged the partner resends from the oldest of them, after an idle word
+* its replay timer (64 µs) restarts on a NAK and on an ACK that acknowledges new records, but not on
+  a repeated ACK such as a periodic link control record that acknowledges nothing new, and when it
+  expires with records unacknowledged the partner resends from the oldest of them, after an idle
+  word
 * an ACK outside the unacknowledged range and a NAK of an acknowledged or unsent number are ignored,
   and the ACK is applied before the NAK of the same control record
 * control records of another epoch are ignored
@@ -470,8 +483,13 @@ Slot window
 The dispatcher passes to both receivers the window serial W, the highest macroblock serial that has a
 slot, as an 8-bit Gray code, and a window-open level. The macroblock buffer has four slots, and
 serial n uses slot n mod 4, so W is the oldest serial not yet freed plus 3. W advances by at most one
-per core clock, so the Gray code changes one bit at a time. After a restart the window is closed, W
-may jump, and the window opens no earlier than 4 core clocks after the last change of W.
+per core clock, so the Gray code changes one bit at a time.
+
+After a restart the window is closed until the dispatcher has taken the frame-start records of both
+sides. It then opens with the serial number in their headers as the oldest slot, so W jumps to that
+serial plus 3, and the window opens no earlier than 4 core clocks after that change of W. A
+candidate or chosen-modes record that arrives earlier is rejected and NAKed like any record beyond
+the window.
 
 A candidate or chosen-modes record with serial s is within the window when the window is open and
 (W - s) mod 256 is below 128. Frame-start, link control and restart records are not checked against
@@ -483,10 +501,10 @@ Stop
 Stop (``return_stop``) is a level. It is high while three or four slots are in use and low while two or fewer are
 in use, where a slot is in use from the dispatcher's first write of a record of its serial until it is
 freed. It is also held high while ``CONTROL.run`` is 0, while the core is in reset and while tx is in
-reset. While stop is high the partner begins no new macroblock. It still sends the records of
-macroblocks it has begun, resends, link control and restart records, so stop can never hold back the
-record that would release it. A frame-start record belongs to the frame's first macroblock and is
-sent when that macroblock is begun. The free slot at which stop rises covers one macroblock begun
+reset. While stop is high the partner holds back only the first record of a new macroblock, which
+for the first macroblock of a frame is its frame-start records. Resends, records of macroblocks it
+has begun, link control and restart records are never held, so stop can never hold back the record
+that would release it. The free slot at which stop rises covers one macroblock begun
 within the partner's reaction time (assumed 1 µs). Following "The Readout Driver for the ATLAS Muon
 Endcap Trigger and its architecture and design language techniques" (section "ROD - required
 functions"), stop is raised as seldom as possible, and frames at 25 % occupancy must never raise
@@ -496,13 +514,17 @@ Frame-start markers
 ~~~~~~~~~~~~~~~~~~~
 
 The partner sends one frame-start record on each side ahead of every record of that frame on that
-side. Frame numbers are 16 bits and increase by one per frame. Serial numbers continue from frame to
-frame. The dispatcher holds each side at its marker until both sides show one. With equal frame
+side. On each side every record of a frame goes out before the next frame's frame-start record, and
+the candidates of a macroblock go out before its chosen-modes record. Resends keep this order. Frame
+numbers are 16 bits and increase by one per frame. Serial numbers continue from frame to frame.
+
+The dispatcher holds each side at its marker until both sides show one, and it takes a frame-start
+record only together with the other side's. Its frame context changes only there. With equal frame
 numbers it passes both markers. With different numbers it discards records on the side with the older
 frame (modular compare over 16 bits) up to that side's next marker. In normal running the markers
-are a frame barrier. After a restart the dispatcher takes the serial of the first macroblock from the
-markers and opens the slot window. In normal running a frame start whose serial is not one more than
-the last macroblock serial of the previous frame makes the estimator restart the link.
+are a frame barrier, and after a restart they anchor the slot window. In normal running a frame
+start whose serial is not one more than the last macroblock serial of the previous frame makes the
+estimator restart the link.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~
@@ -510,16 +532,23 @@ Restart handshake
 A restart brings both forward sides and the return link to sequence number 0 together. The estimator
 restarts on a reset of core, tx, rx_left or rx_right (the rx reset follows a partner reload), a
 restart record from the partner with the next epoch, a frame-start serial break, and a write of
-``CONTROL.link_restart``. A cause that arrives before the restart is confirmed joins it. The 2-bit
-epoch is kept in the tx domain. It increments at every restart and is 0 after a tx reset.
+``CONTROL.link_restart``.
+
+The 2-bit epoch is kept in the tx domain, in a register that only the board reset and a loss of PLL
+lock clear. It increments at every restart and is not cleared by a core or tx reset. Causes that
+arrive before the estimator has sent a restart record with the new epoch make one restart. A cause
+that arrives after that is a new restart with the next epoch, even if the handshake of the previous
+one has not ended, because the partner may already have adopted the previous epoch.
 
 1. The estimator increments the epoch and drops macroblocks as given in the chapter "Link behaviour
    and resets" of the specification. Each receiver that is not training goes to state 1, and a receiver that is
-   training goes to state 1 when it finishes. The return link discards every unacknowledged result,
-   sends a restart record with the new epoch, and then a restart record and a link control record at
-   each control interval. It fills with training blocks until the restart is confirmed.
+   training goes to state 1 when it finishes. The return link discards every unacknowledged result
+   and sends a restart record with the new epoch. It repeats the restart record, followed by a link
+   control record, at every control interval until the restart is confirmed, and fills the time
+   between them with training blocks.
 2. The partner adopts the epoch of any return restart or control record whose epoch differs from its
-   own, and after the return clock has been absent for 1 µs it adopts the epoch of the next one. To
+   own and ignores a restart record of its own epoch. After the return clock has been absent for
+   1 µs it adopts the epoch of the next one, whatever it is. To
    adopt an epoch it abandons its current frame, clears its replay buffers and sets its forward
    sequence numbers and its expected return sequence number to 0. Between losing the return clock
    and adopting the next epoch it sends no link control or restart record.
@@ -528,11 +557,14 @@ epoch is kept in the tx domain. It increments at every restart and is 0 after a 
    the new epoch.
 4. A side in state 1 that accepts a restart record of the current epoch goes to state 2 with
    expected sequence 0.
-5. The restart is confirmed when a link control or restart record of the current epoch is accepted
-   on either side. The return link then sends results from sequence 0 and fills with idle words.
-6. The partner sends sequenced records on a side only after that side shows state 2 or 3. It begins
-   with the frame-start record of its next frame. A side in state 2 goes to state 3 when it accepts a
-   frame-start record.
+5. The restart is confirmed when a restart record of the current epoch arrives on either side. The
+   return link then sends results from sequence 0 and fills with idle words.
+6. A return link control record of the new epoch that shows a side in state 2 or 3 confirms the
+   restart on that side to the partner, whether its NAK flag for that side is set or not. The side's
+   ACK field is then 255 and a NAK names sequence 0. The partner sends sequenced records on a side
+   only after that side is confirmed. Its first sequenced record on each side is the frame-start
+   record, at sequence number 0, of a frame it has not begun, and it sends no record of the
+   interrupted frame. A side in state 2 goes to state 3 when it accepts a frame-start record.
 
 A restart record from the partner is handled by its epoch field, with e the current epoch:
 
@@ -545,8 +577,8 @@ e + 2, e + 3   ignored                    ignored
 =============  =========================  =========================
 
 A partner that restarts without stopping its forwarded clock takes e + 1 as its epoch, does step 2,
-and sends restart records with e + 1, which the estimator takes as a request. Like any cause, a
-request that arrives before the current restart is confirmed joins it, and the partner then adopts
+and sends restart records with e + 1, which the estimator takes as a request. Like any other cause,
+a request joins a restart whose restart record has not yet been sent, and the partner then adopts
 the epoch that the estimator announces.
 
 Retraining
@@ -566,8 +598,8 @@ The side reports state 0 until training ends.
 Partner reload
 ~~~~~~~~~~~~~~
 
-Each receiver divides its system clock by 16 in a divider that the rx reset does not touch. When the
-board-domain detector sees no edge of the divided clock for 1 µs (25 board clocks), it sets the
+Each receiver divides its system clock by 16 in a divider that the rx reset does not touch. When a
+detector in the core domain sees no edge of the divided clock for 1 µs (50 core clocks), it sets the
 side's partner-loss flag and holds the side's rx domain in reset, which restarts the link. When edges
 have been seen in each of 10 consecutive 1 µs intervals, the rx reset is released and the side
 trains. The side is ready again well within the 1 ms allowed from clock return:
@@ -628,8 +660,10 @@ falling edge half           44 - 6k      43 - 6k      42 - 6k
 ==========================  ===========  ===========  ===========
 
 The forwarded clock is tx_90, so each of its edges falls in the middle of the bit launched on the
-matching tx edge. Between records the link sends idle words, or training blocks during a restart
-until it is confirmed. The partner finds the word boundary at the rising edge that begins TA and TB
+matching tx edge. Records follow one another without a gap. When nothing is due the link sends idle
+words, and one idle word goes before every resend. During a restart, until it is confirmed, training
+blocks fill every gap, and the restart and link control records go out between two blocks. The
+partner finds the word boundary at the rising edge that begins TA and TB
 (the words start with 24 and 12 ones after at least 24 zeros). Framing, CRC, sequence numbers, ACK,
 NAK and the window follow the forward link, with the partner as receiver. The stop pair is driven
 from a tx register with the level given under Stop, and changes only when that level changes.
@@ -691,22 +725,28 @@ The restart record has the forward layout.
 Replay buffer
 ~~~~~~~~~~~~~
 
-The replay buffer holds 512 words, so up to 5 records of 98 words or 4 of 109. A result record is
-taken from the result FIFO (512 words) only when it fits whole in the replay buffer and fewer than 64
-records are unacknowledged. A record leaves the buffer when it is acknowledged. On NAK(k) for an
-unacknowledged k the link finishes the current record, sends an idle word and resends from k. The
-replay timer (``REPLAY_TIMEOUT``, 64 µs) runs while any record is unacknowledged and restarts when
-the acknowledgement advances. On expiry the link resends from the oldest unacknowledged record after
-an idle word. At a record boundary a due link control record goes first, then a resend, then a new
-result. Records are never cut.
+Result records reach the return link through the result FIFO (512 words). Every word in it carries
+the epoch in which the packer wrote it, and a record of another epoch is read out and discarded. The
+replay buffer holds 512 words, so up to 5 records of 98 words or 4 of 109. A result record is taken
+from the result FIFO only when it is whole there and fits whole in the replay buffer, so at most 5
+records (4 in 4:2:2) are unacknowledged. This is the window of the return link. It covers 3,920 tx
+clocks (32.7 µs) of sending, or 29.1 µs in 4:2:2, against an acknowledgement that follows within
+one forward control interval (2 µs) and one forward record.
+
+A record leaves the buffer when it is acknowledged. On NAK(k) for an unacknowledged k the link
+finishes the current record, sends an idle word and resends from k. The replay timer
+(``REPLAY_TIMEOUT``, 64 µs) runs while any record is unacknowledged and restarts as the partner's
+timer does. On expiry the link resends from the oldest unacknowledged record after an idle word. At
+a record boundary a due link control record goes first, then a resend, then a new result. Records
+are never cut.
 
 Trace
 -----
 
-Trace capture writes one trace unit per macroblock, in serial order, for every macroblock that
-produces a result. A unit is the result record exactly as framed on the return link but with sequence
-number 0 (its CRC computed with that header), followed by a digest record of 8 words. A unit is 106
-words (636 bytes) in 4:2:0 and 117 words (702 bytes) in 4:2:2.
+Trace capture writes one trace unit per macroblock, in serial order, for every macroblock that is
+committed and produces a result. A unit is the result record exactly as framed on the return link
+but with sequence number 0 (its CRC computed with that header), followed by a digest record of 8
+words. A unit is 106 words (636 bytes) in 4:2:0 and 117 words (702 bytes) in 4:2:2.
 
 =======  ===========================================================================================
 Word     Digest record
@@ -735,10 +775,12 @@ stale ones.
 Trace tap
 ~~~~~~~~~
 
-The tap never stalls the core. When a unit is ready and ``CONTROL.trace_enable`` is 1, the whole unit
-is written into the trace FIFO (2,048 words of 48 bits) if it has room for all of it. Otherwise the
-unit is dropped, the dropped-units counter and the drop count of the next digest increment, and
-``FLAGS.trace_drop`` is set. Nothing is written or counted while trace is disabled. Capture therefore
+The tap never stalls the core. A result record and the digest record that follows it are kept or
+dropped together. When the first word of a result arrives and ``CONTROL.trace_enable`` is 1, the tap
+checks that the trace FIFO (2,048 words) has room for the whole unit. If it has, the unit is written
+whole. Otherwise the result and its digest are dropped, the dropped-units counter and the drop count
+of the next digest increment, and ``FLAGS.trace_drop`` is set. Nothing is written or counted while
+trace is disabled. Capture therefore
 changes nothing that the estimator computes or when it computes it. Results that the return link
 discards at a restart are still traced.
 
@@ -795,8 +837,10 @@ Status S   Meaning
 An unknown command byte is answered with ``FF`` and the byte itself and is otherwise dropped. A burst
 write is accepted or refused as a whole when its header arrives, and its data bytes are consumed in
 either case. The trace offset is taken modulo the ring size and the read wraps at the end of the
-ring. N may be up to 2^26. A larger N is answered with ``84 02``. Trace data comes from the read-back
-FIFO (2,048 words of 32 bits) and pauses rather than fills when the SDRAM falls behind. After a reset
+ring. N may be up to 2^26. A larger N is answered with ``84 02``. The bridge passes a read to the
+trace capture in pieces of at most 2^25 bytes, since the capture takes a 26-bit length, and the
+answer carries the bytes of all pieces in order. Trace data comes from the read-back FIFO (2,048
+words of 32 bits) and pauses rather than fills when the SDRAM falls behind. After a reset
 of core or usb the host waits 20 µs, discards any bytes that arrive and sends its commands again.
 
 Registers
@@ -998,7 +1042,8 @@ Trace registers
      - RW
      - 26
      - [4:0] ring size as log2 of bytes, 12 to 26. Refused while trace is enabled or the trace FIFO
-       is not empty.
+       is not empty. A new size restarts the ring at offset 0 with wrap count 0 and sets
+       ``FLAGS.trace_restarted``.
 
 FIFO occupancy
 ~~~~~~~~~~~~~~
@@ -1007,8 +1052,10 @@ As in "The Readout Driver for the ATLAS Muon Endcap Trigger and its architecture
 techniques" (section "Embedded FIFOs"), every FIFO occupancy is readable to one entry. Each register
 is RO with reset 0, [15:0] the occupancy and [31:16] the largest occupancy since the last counter
 clear. A FIFO with a core-side port is measured from its core-side pointer and the synchronized other
-pointer. The read-back FIFO and the replay buffer have no core-side port and are measured from Gray
-pointers synchronized into the core domain. A value can lag by 3 clocks of each side.
+pointer. The replay buffer has no core-side port and is measured from its Gray pointers synchronized
+into the core domain. The read-back FIFO is measured on its sdram side and its level reaches the
+core with the trace status, which is renewed every few sdram clocks. A value can lag by 3 clocks of
+each side.
 
 =========  ==============================  ===================================
 Address    FIFO                            Depth
@@ -1017,15 +1064,15 @@ Address    FIFO                            Depth
 0x0101     left control FIFO               64 entries
 0x0102     right data FIFO                 512 entries of 144 bits
 0x0103     right control FIFO              64 entries
-0x0104     result FIFO                     512 words of 48 bits
+0x0104     result FIFO                     512 words of 51 bits
 0x0105     replay buffer                   512 words of 48 bits
-0x0106     replay buffer records           64 records
-0x0107     trace FIFO                      2,048 words of 48 bits
+0x0106     replay buffer records           5 records, 4 in 4:2:2
+0x0107     trace FIFO                      2,048 words of 49 bits
 0x0108     read-back FIFO                  2,048 words of 32 bits
 0x0109     USB receive FIFO                2,048 bytes
-0x010A     USB transmit FIFO               2,048 entries
+0x010A     USB transmit FIFO               2,048 entries of 10 bits
 0x010B     macroblock slots in use         4 slots
-0x0110+l   input FIFO of lane l (0 to 15)  32 coefficients
+0x0110+l   input FIFO of lane l (0 to 15)  17 coefficients
 =========  ==============================  ===================================
 
 Counters
@@ -1039,11 +1086,11 @@ counters are readable as in "Optical Multiplexer Board 6U Prototype" (section 3.
 =========  =======================================================================================
 Address    Counter
 =========  =======================================================================================
-0x0200     left: sequenced records accepted
+0x0200     left: sequenced records accepted, and those acknowledged and dropped in state 2
 0x0201     left: CRC errors
 0x0202     left: framing errors
 0x0203     left: sequence errors
-0x0204     left: slot window NAKs (records rejected for the slot window)
+0x0204     left: records rejected for the slot window, NAKed or not
 0x0205     left: NAKs sent
 0x0206     left: duplicates
 0x0207     left: retrains
@@ -1083,8 +1130,11 @@ Contention and ordering
        USB answer has status 0x01. Register accesses are serialized by the command stream, so a
        burst cannot overlap a change of run, and a burst is decided as a whole.
    * - Host trace read during capture
-     - Capture and read-back share the SDRAM in alternating bursts of 8 words, after refresh. Each
-       32-bit SDRAM word is returned as it was before or after its write, never a mix. Bytes beyond
+     - Capture has priority. Refresh goes first, then a waiting capture burst, then a read-back
+       burst, each of 8 words. A burst is never cut, so capture waits at most for one read-back
+       burst (17 sdram clocks) and never drops a unit because of a read. Read-back takes the bursts
+       that capture leaves. Each 32-bit SDRAM word is returned as it was before or after its write,
+       never a mix. Bytes beyond
        ``TRACE_POINTER`` are stale, from the previous lap or from power-up. Capture never waits for
        the host and overwrites the oldest bytes when it laps. With P0 and P1 the absolute positions
        (wraps x ring size + offset) read before and after, a read of absolute bytes [a, a+N) is intact
@@ -1132,14 +1182,16 @@ Contention and ordering
      - Records are never cut. A control record waits at most for one result record, 784 tx clocks
        (6.5 µs) in 4:2:0 and 872 (7.3 µs) in 4:2:2, and then takes 16 tx clocks. The gap between
        control records is therefore at most ``CONTROL_INTERVAL`` plus 7.3 µs, well inside the
-       partner's 64 µs timer, and 64 records of window cover it.
+       partner's 64 µs timer.
    * - Two lanes free, or several candidates ready
      - The order is free. The lowest-numbered free lane takes the oldest ready candidate. Costs do not
        depend on the lane, and the packer orders results by serial.
    * - Frame-start markers of different frames
      - The side with the older frame discards to its next marker. The other side holds at its marker.
    * - Restart while a commit or broadcast waits on a dropped macroblock
-     - Dropping a macroblock frees its slot, cancels its partial result and releases every wait on it.
+     - Dropping a macroblock cancels its partial result and releases every wait on it. A lane cannot
+       abandon a candidate, so a candidate of it that a lane has started is fed to its end from the
+       slot and its costs are discarded. The slot is freed after the last such read.
    * - Run cleared with macroblocks in flight
      - Stop rises, no new slot is assigned, and the begun macroblocks finish. ``STATUS.active`` falls
        when the last result has entered the result FIFO.
@@ -1172,16 +1224,14 @@ port's own handshake (``usb_rd_n`` high, a receiver still training) or accepted 
    * - tx
      - ``return_clock`` and ``return_data`` are held low and ``return_stop`` is held high. Receivers go to state
        1. The result FIFO is flushed.
-     - Epoch 0, training fill, a restart record and then control records. Results are sent after the
-       restart is confirmed.
+     - The epoch is kept and incremented. Training fill, a restart record and then control records.
+       Results are sent after the restart is confirmed.
    * - sdram
-     - ``sdram_cs_n`` high (no command), ``sdram_cke`` high, ``sdram_clk`` running, ``sdram_dq``
-       released. Trace units are dropped. A trace read in progress sends its remaining bytes as 0x00
-       and ends with status 0x05.
-     - Precharge all, 8 auto refreshes, mode register (CAS latency 3, sequential bursts of 8), then
-       ``STATUS`` SDRAM ready. Capture restarts at offset 0 with ``TRACE_POINTER`` 0 and
-       ``FLAGS.trace_restarted`` set. SDRAM contents are kept because the refresh gap is far below
-       64 ms.
+     - The SDRAM controller finishes the burst in progress and keeps refreshing, and ``STATUS`` SDRAM
+       ready stays 1. No new capture or read-back burst is requested. Trace units are dropped. A
+       trace read in progress sends its remaining bytes as 0x00 and ends with status 0x05.
+     - Capture restarts at offset 0 with ``TRACE_POINTER`` 0 and ``FLAGS.trace_restarted`` set.
+       SDRAM contents are kept, so earlier capture stays readable until it is overwritten.
    * - usb
      - ``usb_rd_n``, ``usb_oe_n``, ``usb_wr_n`` and ``usb_siwu_n`` high, ``usb_data`` released. The
        estimator and the links are not affected.
@@ -1192,3 +1242,8 @@ port's own handshake (``usb_rd_n`` high, a receiver still training) or accepted 
      - That side's pairs are ignored and it reports state 0. The link restarts, and the other side
        goes to state 1 without retraining.
      - The side trains, then takes part in the restart handshake.
+
+The SDRAM controller has a reset of its own, which only the board reset and a loss of PLL lock
+assert. After it the controller holds ``sdram_cs_n`` high with ``sdram_cke`` high for 200 µs, then
+issues precharge all, 8 auto refreshes and the mode register (CAS latency 3, sequential bursts of 8)
+before ``STATUS`` SDRAM ready rises.

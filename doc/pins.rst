@@ -245,8 +245,248 @@ usb          60 MHz         bridge clock on D13                               ``
 
 Every domain has its own reset synchronizer, asserted asynchronously and released on its own clock.
 The core, sdram, tx and tx_90 resets are held while the board reset is asserted or the PLL is not
-locked, the usb reset follows the board reset alone, and each receiver reset is held until its side
-has been started.
+locked, and the usb reset while the board reset is asserted. Each of these, and each receiver reset,
+is also held for 4 µs by its ``DOMAIN_RESET`` bit (tx_90 by that of tx). A receiver reset is further
+held until its side has been started and while its partner-loss flag is set. The SDRAM controller
+has a second sdram reset of its own, which only the board reset and the PLL lock hold.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every signal that crosses between the domains above is listed below. rx stands for rx_left and
+rx_right, each of which has its own copy of the receiver rows. No signal crosses between tx and
+tx_90, which clocks only the forwarded return clock. The bound is on the routed delay of
+the crossing path. A Gray pointer or Gray count must reach the first synchronizer flop within one
+period of the faster of its two clocks, so that no bit of one value arrives after a later value has
+started. The held data of a toggle handshake must arrive within one period of the destination
+clock, because the request takes at least two. A bus that is taken after two equal samples must
+have all its bits arrive within one destination period, so that two samples cannot both catch a
+change. The control FIFO entry and the steps of the receiver start sequence must arrive within one
+core period. A quasi-static level needs nothing beyond its two flops. A reset synchronizer is
+asserted asynchronously, and its release is launched on the destination clock, so it is met by the
+recovery timing of that domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 24 22 20 18
+
+   * - From
+     - To
+     - Signal or bus
+     - Kind
+     - Module and file
+     - Bound
+   * - rx
+     - core
+     - receiver FIFO committed data pointer (10 bits) and control write pointer (7 bits)
+     - Gray pointers, two flops
+     - ``receiver_fifo``, rtl/rx/receiver_fifo.v
+     - 8.33 ns
+   * - core
+     - rx
+     - receiver FIFO data and control read pointers (10 and 7 bits)
+     - Gray pointers, two flops
+     - ``receiver_fifo``, rtl/rx/receiver_fifo.v
+     - 8.33 ns
+   * - rx
+     - core
+     - control FIFO entry (45 bits, LUT RAM read by the core)
+     - held data, written in the rx clock in which the control pointer moves
+     - ``receiver_fifo``, rtl/rx/receiver_fifo.v
+     - 20 ns
+   * - core
+     - rx
+     - slot window serial W (8 bits) and window open
+     - Gray code, two flops, open follows W by 4 core clocks
+     - ``link_receiver``, rtl/rx/link_receiver.v
+     - 8.33 ns
+   * - tx
+     - rx
+     - link epoch (2 bits) and restart level
+     - two flops, taken after two equal samples
+     - ``link_receiver``, rtl/rx/link_receiver.v
+     - 8.33 ns
+   * - core
+     - rx
+     - ``chroma_422`` and the retrain settings (65 bits)
+     - quasi-static, two flops, taken after two equal samples
+     - ``link_receiver``, rtl/rx/link_receiver.v
+     - none
+   * - core
+     - rx
+     - core reset, held as state 1
+     - reset synchronizer, then two flops
+     - ``link_receiver``, rtl/rx/link_receiver.v
+     - recovery in rx
+   * - rx
+     - core
+     - retrain and training-failure toggles
+     - toggles, two flops
+     - ``link_receiver``, rtl/rx/link_receiver.v
+     - none
+   * - rx
+     - core
+     - rx clock divided by 16
+     - two flops, edges counted by the clock-loss detector
+     - ``receiver_clock_monitor``, rtl/rx/receiver_clock_monitor.v
+     - none
+   * - rx
+     - core
+     - receiver event counts (11 of 4 bits)
+     - Gray counts, two flops
+     - ``register_block``, rtl/host/register_block.v
+     - 8.33 ns
+   * - rx
+     - core
+     - side state (2 bits) for ``STATUS``
+     - quasi-static status, two flops
+     - ``register_block``, rtl/host/register_block.v
+     - none
+   * - rx
+     - tx
+     - side status (20 bits) and latest partner records (23 bits)
+     - toggle handshake with held data
+     - ``link_snapshot``, rtl/tx/link_snapshot.v
+     - 8.33 ns
+   * - core
+     - rx
+     - side started, partner loss
+     - reset synchronizer of the rx reset
+     - ``galliard_top``, rtl/galliard_top.v
+     - recovery in rx
+   * - core
+     - rx
+     - divider reset and edge-clock stop of the start sequence
+     - quasi-static, steps two core clocks apart
+     - ``galliard_top``, rtl/galliard_top.v
+     - 20 ns
+   * - core
+     - tx
+     - result FIFO write pointer (10 bits), and the read pointer back
+     - Gray pointers, two flops
+     - ``result_fifo``, rtl/tx/result_fifo.v
+     - 8.33 ns
+   * - tx
+     - core
+     - link epoch (2 bits) and restart level
+     - two flops, taken after two equal samples
+     - ``result_packer``, rtl/tx/result_packer.v
+     - 20 ns
+   * - core
+     - tx
+     - link restart request
+     - toggle, two flops
+     - ``return_link``, rtl/tx/return_link.v
+     - none
+   * - core
+     - tx
+     - stop request (slots, or run 0)
+     - level, two flops
+     - ``return_link``, rtl/tx/return_link.v
+     - none
+   * - core
+     - tx
+     - ``CONTROL_INTERVAL`` and ``REPLAY_TIMEOUT`` (24 bits)
+     - quasi-static, two flops, taken after two equal samples
+     - ``return_link``, rtl/tx/return_link.v
+     - none
+   * - tx
+     - core
+     - replay buffer write and free pointers (10 bits each), records in and out (8 bits each),
+       six return link event counts (4 bits each)
+     - Gray pointers and counts, two flops
+     - ``return_status``, rtl/core/return_status.v
+     - 8.33 ns
+   * - tx
+     - core
+     - tx reset
+     - level, two flops
+     - ``return_status``, rtl/core/return_status.v
+     - none
+   * - tx
+     - core
+     - stop level for ``STATUS``
+     - level, two flops
+     - ``register_block``, rtl/host/register_block.v
+     - none
+   * - core
+     - sdram
+     - trace FIFO write pointer (12 bits), and the read pointer back
+     - Gray pointers, two flops
+     - ``trace_async_fifo``, rtl/trace/trace_async_fifo.v
+     - 10 ns
+   * - sdram
+     - usb
+     - read-back FIFO write pointer (12 bits), and the read pointer back
+     - Gray pointers, two flops
+     - ``trace_async_fifo``, rtl/trace/trace_async_fifo.v
+     - 10 ns
+   * - usb
+     - sdram
+     - read request, offset and length (52 bits)
+     - toggle handshake with held data
+     - ``trace_handshake``, rtl/trace/trace_handshake.v
+     - 10 ns
+   * - sdram
+     - core
+     - trace status: offset, wraps, read-back level, unit count, restart, ready (54 bits)
+     - toggle handshake with held data
+     - ``trace_handshake``, rtl/trace/trace_handshake.v
+     - 20 ns
+   * - core
+     - sdram
+     - ``TRACE_RING`` (5 bits)
+     - quasi-static, two flops
+     - ``trace_capture``, rtl/trace/trace_capture.v
+     - none
+   * - sdram
+     - core
+     - sdram domain reset
+     - level, two flops
+     - ``trace_capture``, rtl/trace/trace_capture.v
+     - none
+   * - usb
+     - core
+     - USB receive FIFO write pointer (12 bits), and the read pointer back
+     - Gray pointers, two flops
+     - ``host_async_fifo``, rtl/host/host_async_fifo.v
+     - 16.7 ns
+   * - core
+     - usb
+     - USB transmit FIFO write pointer (12 bits), and the read pointer back
+     - Gray pointers, two flops
+     - ``host_async_fifo``, rtl/host/host_async_fifo.v
+     - 16.7 ns
+   * - usb
+     - core
+     - trace read done
+     - toggle, two flops
+     - ``host_bridge``, rtl/host/host_bridge.v
+     - none
+   * - core
+     - board
+     - ``DOMAIN_RESET`` requests (6 toggles)
+     - toggles, two flops
+     - ``domain_reset_controller``, rtl/core/domain_reset_controller.v
+     - none
+   * - board
+     - every domain
+     - board reset, PLL lock, ``DOMAIN_RESET`` holds
+     - reset synchronizer per domain
+     - ``galliard_top``, rtl/galliard_top.v
+     - recovery in each domain
+   * - either side
+     - both sides
+     - flush of every crossing FIFO and handshake
+     - reset synchronizer on each side
+     - ``receiver_fifo``, ``result_fifo``, ``link_snapshot``, ``trace_async_fifo``,
+       ``trace_handshake``, ``host_bridge``
+     - recovery in each domain
+
+nextpnr applies no path exceptions, so a false path in the constraints would change nothing, and it
+reports the paths between two clocks without a constraint. The bounds are therefore checked from the
+cross-domain paths in the timing report of the routed design, not by constraints. That check has
+not been run yet.
 
 Receiver front end
 ------------------

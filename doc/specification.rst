@@ -481,10 +481,12 @@ When n + 1 is first in its slice, neither G(n + 1) nor its neighbor terms depend
 because both neighbors lie before S.
 
 Each lane holds two generation copies, selected by the generation bit, the macroblock serial number
-mod 2. The rules are:
+mod 2. At the start of a candidate the lane copies its start states and neighbor terms from the copy
+into its working store, which takes up to 112 clocks, and it has at most two candidates in flight.
+The rules are:
 
 * the broadcast of G(n + 1) overwrites the copy that held G(n - 1), so it waits until every
-  candidate of n - 1 has started or has been dropped
+  candidate of n - 1 has started and finished loading from that copy, or has been dropped
 * the commit unit never overwrites a generation that has not yet been broadcast
 * a candidate of n starts only when G(n) is in the lane's copy for the generation bit of n
 
@@ -516,11 +518,18 @@ blocks of several candidates. For Intra 16x16 no CBP bins are coded at all (cont
 their states), and the chroma blocks are coded according to the chosen chroma candidate's
 CodedBlockPatternChroma. The commit produces no costs.
 
-Commit n starts when all of these hold:
+The commit unit finds which chosen blocks are nonzero from their coefficients as it scans them. The
+CBP bin of a quadrant and the coded_block_flag of an Intra 16x16 AC block depend on blocks that come
+later, so the commit codes the significance maps and levels as the blocks arrive and all CBP and
+coded_block_flag bins after the last block. These contexts are disjoint from the map and level
+contexts, so S(n) is the same as in coding order (see Order of bins).
 
-* G(n) is available in the commit unit
+A candidate's bit in the arrival mask is set when its write into the macroblock buffer ends. Commit
+n starts when all of these hold:
+
+* commit n - 1 has finished, and G(n) is available in the commit unit
 * the chosen-modes record of n is present
-* the arrival mask shows every candidate named by the chosen-modes record completely written
+* the arrival mask shows every candidate named by the chosen-modes record
 
 It does not wait for the other candidates. A macroblock is complete when its arrival mask shows all
 26 candidates and its chosen-modes record.
@@ -603,8 +612,16 @@ total                                           1,109
 The budget is 50 MHz / 72,000 = 694.4 clocks per macroblock, and 50 MHz / 1,109 = 45,086
 macroblocks/s is 12.5 frames/s, against the 20 frames/s required. The loop is therefore broken at the
 partner, and the only loop left in the estimator is the commit chain. Commit n needs G(n), which
-needs commit n - 1. It takes about 280 clocks for 256 scan positions and at least 47 for the
-broadcast, so the chain is budgeted at about 330 clocks per macroblock, less than half of 694.4.
+needs commit n - 1. It was budgeted at about 280 clocks for 256 scan positions and at least 47 for
+the broadcast. On 25 % frames the commit unit takes 321 to 327 clocks from one commit to the next:
+it scans 256 positions at one per clock, finishes the last block's map, codes the CBP and
+coded_block_flag bins and copies the states into the generation store (42 clocks), and it reads and
+scans the next macroblock during that copy. The broadcast of G(n + 1) runs beside the next commit.
+The chain therefore uses less than half of 694.4 clocks.
+
+On all-nonzero frames with levels of 2 or more a commit takes up to about 1,282 clocks, because
+every coefficient codes a last bin and about 2.8 level bins through one context port. The lanes need
+more on such frames (next chapter), so they, and not the commit, set the pace.
 
 Rates
 -----
@@ -641,8 +658,11 @@ frame-start records (3 words per side per frame) add under 0.01 %, and a forward
 every 2 µs adds 2 words per 480, 0.4 %.
 
 The lanes must code 6,144 / 16 = 384 coefficients (4:2:0) or 416 (4:2:2) per macroblock in 694.4
-clocks, 0.553 or 0.599 per clock. The lane sustains at least 0.9 per clock on 25 % occupancy
-candidates, so it runs at about 60 % of its capacity.
+clocks, 0.553 or 0.599 per clock. The lane must sustain at least 0.9 per clock on 25 % occupancy
+candidates and sustains 0.99, so it runs at 56 % (4:2:0) or 61 % (4:2:2) of its capacity. On
+all-nonzero candidates it sustains 0.25 per clock, because its second context port carries a last
+bin and about 2.8 level bins per coefficient. Such a macroblock takes 384 / 0.252 = 1,524 clocks,
+so stop rises on all-nonzero frames, which the requirements allow.
 
 The return link has three pairs at 240 Mb/s, 90 MB/s, one 48-bit word per 8 tx clocks, which is
 15 million words per second or 208.3 per macroblock. A result record is a header, 96 payload words
@@ -652,6 +672,38 @@ below 53.7 % and 59.0 %.
 
 A trace unit is the result record as framed (98 or 109 words of 6 bytes) and a 48-byte digest record,
 636 bytes (4:2:0) or 702 bytes (4:2:2) per macroblock.
+
+Memories
+--------
+
+Block RAMs are 18 kbit tiles. Control FIFOs, lane input FIFOs and working contexts are LUT RAM and
+are not listed.
+
+=========================================  ========================  ==========
+Memory                                     Size                      Block RAMs
+=========================================  ========================  ==========
+receiver data FIFOs, left and right        2 x 512 x 144             8
+macroblock buffer, 4 slots of 512 rows     16 banks x 2,048 x 16     32
+lane generations, level buffer, costs      3 per lane x 16           48
+commit initialization table                52 x 237 x 7              7
+commit generation store                    4 x 64 x 48               2
+commit line store                          128 x 24                  1
+packer result buffer, 4 slots              2,048 x 16                2
+result FIFO                                512 x 51                  2
+replay buffer                              512 x 48                  2
+trace merge result buffer                  512 x 49                  2
+trace FIFO                                 2,048 x 49                6
+read-back FIFO                             2,048 x 32                4
+USB receive and transmit FIFOs             2,048 x 8, 2,048 x 10     3
+register counters, table staging                                     2
+total                                                                121
+=========================================  ========================  ==========
+
+The design uses 121 of the 208 block RAMs. The result packer and the return link take 6 rather than
+4, because the packer's result buffer for four slots of 288 costs needs 2,048 rows. The replay
+buffer holds 5 result records (4 in 4:2:2), which is the window of the return link (interface
+reference, Replay buffer). The trace FIFO holds more than 17 units, and a unit leaves at most about
+70 words in it while read-back runs. The read-back FIFO holds 200 µs of reading at 40 MB/s.
 
 Link behaviour and resets
 -------------------------
@@ -676,27 +728,29 @@ Forward link errors
      - Receiver
      - Outcome
    * - CRC error in a record
-     - Rolls the record back, sends NAK(expected) if its NAK is armed, counts a CRC error.
+     - Rolls the record back, sends NAK(expected) unless a NAK is pending, counts a CRC error.
      - The partner resends from the NAKed record. Records that follow are sequence errors and are
        dropped without another NAK until the resend arrives. Nothing is lost.
    * - Framing error
-     - Rolls back, NAKs if armed, counts, and hunts for an idle or training word.
+     - Rolls back, NAKs unless a NAK is pending, counts, and hunts for an idle or training word.
      - The idle word that the partner sends before its resend lets the receiver find the next header.
    * - Record lost whole
      - The next record is a sequence error and is NAKed.
      - As for a CRC error.
    * - NAK lost on the return link
-     - No further NAK, because the NAK stays disarmed until the expected record arrives intact.
+     - No further NAK, because the NAK stays pending until the expected record is accepted.
      - The partner's replay timer (64 µs) resends from the oldest unacknowledged record.
    * - ACK lost on the return link
      - The next control record carries the cumulative ACK.
      - If the partner's timer expires first, its resends arrive as duplicates. They are dropped and
        the ACK is repeated at once.
    * - Record beyond the slot window
-     - Rejects it and NAKs. A resend that is still beyond the window is NAKed again.
-     - The partner resends once a slot is freed. A partner that ignores stop loses nothing.
+     - Rejects it, and NAKs unless a NAK is pending. A resend that is still beyond the window is
+       rejected without a NAK.
+     - The partner's replay timer resends until a slot is freed. A partner that ignores stop loses
+       nothing.
    * - Receiver FIFO full
-     - Rejects the record and NAKs.
+     - Rejects the record, and NAKs unless a NAK is pending.
      - As for the slot window. This happens only while the dispatcher holds a side at a frame-start
        marker for long, for example while the other side retrains.
    * - Repeated framing or CRC errors, or a long hunt
@@ -721,7 +775,7 @@ Return link errors
    * - NAK or ACK lost on the forward link
      - The replay timer (``REPLAY_TIMEOUT``) resends from the oldest unacknowledged record.
      - The partner drops the duplicates and repeats its ACK.
-   * - Replay buffer full
+   * - Replay buffer full (5 records, 4 in 4:2:2)
      - Takes no new result from the result FIFO.
      - Results wait in the result FIFO and then in the packer. Slots stay in use and stop rises.
        Nothing is lost.
@@ -740,15 +794,17 @@ Restart
 
 A restart is caused by a reset of core, tx, rx_left or rx_right, by a partner reload (which holds
 that side's rx domain in reset), by a restart request from the partner, by a frame-start serial break
-or by ``CONTROL.link_restart``. It increments the epoch (a tx reset sets it to 0 instead), sets
-``FLAGS`` bit 2 and counts a link restart. At the restart:
+or by ``CONTROL.link_restart``. It increments the epoch, sets ``FLAGS`` bit 2 and counts a link
+restart. At the restart:
 
 * A macroblock is kept only if it and every older macroblock in the slots has its chosen-modes record
   and all 26 candidates. A kept macroblock finishes its costs and its commit and is traced, but its
   result is not sent.
-* Every other macroblock is dropped. Its slot is freed, its partial result cancelled, a commit of it
-  abandoned, and every wait on it (the commit chain and the generation broadcast interlock) released.
-  It is counted and flagged and leaves no trace unit.
+* Every other macroblock is dropped. Its partial result is cancelled, a commit of it abandoned, and
+  every wait on it (the commit chain and the generation broadcast interlock) released. It is counted
+  and flagged and leaves no trace unit. Its candidates that have not started never start. A lane
+  cannot abandon a candidate, so a started one is fed the rest of its coefficients from the slot and
+  its costs are discarded. The slot is freed after that.
 * Records of the old epoch still in the receiver FIFOs are discarded by the dispatcher and counted.
 * Results in the result FIFO and the replay buffer, and the results of kept macroblocks, are discarded
   and counted as unacknowledged results discarded. They remain in the trace.
@@ -772,11 +828,9 @@ Ordering cases
 ~~~~~~~~~~~~~~
 
 Chosen modes of n on one side while a candidate it names is resent on the other
-  The commit of n starts only when G(n) is present, the chosen-modes record of n has arrived and the
-  arrival mask shows every candidate that the record names completely written. It does not wait for
-  the other candidates. Until the resent candidate arrives, the other candidates of n are costed, the
-  commit of n waits and the candidates of n+1 wait for the commit. Nothing reads the slot rows of the
-  missing candidate, which still hold macroblock n-4.
+  The commit start rule (chapter Commit) holds the commit of n until the resent candidate has been
+  written. Meanwhile the other candidates of n are costed, and the candidates of n+1 wait for the
+  commit. Nothing reads the slot rows of the missing candidate, which still hold macroblock n-4.
 
 Frame-start marker corrupted on one side after a restart
   The partner sends a numbered frame-start record on both sides. Say the marker on the left fails its
@@ -824,7 +878,7 @@ each reset is given in the interface reference.
      - Registers and counters return to reset values and the tables become invalid. The host reloads
        the tables and sets run. A trace unit in progress is abandoned and a trace read is cut.
    * - tx
-     - Restart with epoch 0. The return clock stops, so the partner restarts too.
+     - Restart. The return clock stops, so the partner restarts too.
      - As for a restart, and the result FIFO is flushed.
      - Nothing. Capture continues.
    * - sdram
