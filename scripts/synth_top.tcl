@@ -6,9 +6,21 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 file mkdir $build
 
-# synthesis
+# sources: the ECP5 wrappers, never the behavioral ones
 read_verilog rtl/galliard_top.v
 read_verilog {*}[lsort [glob rtl/wrap/ecp5/*.v]]
+foreach unit {rx dispatch lane commit tx trace host core} {
+    read_verilog {*}[lsort [glob rtl/$unit/*.v]]
+}
+
+# resources per unit, from a hierarchical pass (UNIT_STATS=1), stopping after it
+if {[info exists ::env(UNIT_STATS)]} {
+    synth_ecp5 -top galliard_top -nowidelut -noflatten
+    tee -o $build/units.txt stat
+    return
+}
+
+# synthesis
 synth_ecp5 -top galliard_top -nowidelut -json $build/galliard_top.json
 tee -o $build/utilisation.txt stat
 
@@ -17,7 +29,8 @@ exec python3 scripts/check_pins.py --lpf constraints/galliard.lpf --json $build/
     --doc doc/pins.rst >@ stdout 2>@ stderr
 
 # place and route
-exec nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 \
+# router2, because router1 stops converging on the full design (no progress in 30 minutes)
+exec nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 --placer static --router router2 \
     --lpf constraints/galliard.lpf --json $build/galliard_top.json \
     --textcfg $build/galliard_top.config --report $build/nextpnr_report.json \
     --log $build/nextpnr.log >@ stdout 2>@ stderr
