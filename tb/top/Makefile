@@ -11,7 +11,7 @@ TB := top_tb.v partner.v forward_serializer.v return_deserializer.v usb_host.v \
 RTL_TOP := $(ROOT)/rtl/galliard_top.v
 
 # unit folders join the library as they appear; a module is found by its file name
-UNIT_DIRS := wrap rx dispatch lane commit tx trace host
+UNIT_DIRS := wrap rx dispatch lane commit tx trace host core
 LIBRARY_DIRS := $(foreach dir,$(UNIT_DIRS),$(wildcard $(ROOT)/rtl/$(dir)))
 RTL_FILES := $(foreach dir,$(LIBRARY_DIRS),$(wildcard $(dir)/*.v))
 

@@ -386,6 +386,7 @@ module partner (
       control_last = $realtime;
       control_due = 1'b0;
       control_nak = 1'b0;
+      control_nak_seq = 8'd0;
       drop_control_until = 0.0;
       expected_return = 8'd0;
       return_nak_armed = 1'b1;

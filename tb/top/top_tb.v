@@ -117,8 +117,13 @@ module top_tb;
       .usb_siwu_n(usb_siwu_n)
   );
 
+  // board round trip of the sdram read path (4 ns, inside the 3.3 to 8.6 ns that the controller's
+  // capture edge needs), all of it put on the clock trace
+  wire sdram_board_clock;
+  assign #4000 sdram_board_clock = sdram_clk;
+
   sdram_model memory (
-      .clock(sdram_clk),
+      .clock(sdram_board_clock),
       .cke(sdram_cke),
       .cs_n(sdram_cs_n),
       .ras_n(sdram_ras_n),
