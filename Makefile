@@ -2,9 +2,9 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-CI_CHECKS = test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch check-pins synth mutants
+CI_CHECKS = test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-constraints synth mutants
 
-.PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-pins check-constraints synth mutants model cases
+.PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-pins check-constraints synth full mutants model cases
 
 ci:
 	$(PYTHON) scripts/run_checks.py --jobs 8 --logs $(BUILD)/ci $(CI_CHECKS)
@@ -27,7 +27,7 @@ test-rx:
 test-tx:
 	tb/tx/run.sh
 
-# top-level testbench, not in ci until the core units are connected
+# top-level testbench on short frames
 test-top:
 	$(MAKE) -C tb/top short
 
@@ -43,12 +43,16 @@ check-constraints: check-pins
 check-pins:
 	$(PYTHON) scripts/check_pins.py --doc doc/pins.rst
 
-# synthesis, place and route and packing of the whole design
-TIMED_CLOCKS = core_clock,sdram_clock,tx_clock,tx_90_clock,rx_left_clock,rx_right_clock
-
+# whole design: synthesis, pin check and packing into the device in ci
 synth:
-	BUILD_DIR=$(BUILD)/top yosys -q -c scripts/synth_top.tcl
-	$(PYTHON) scripts/check_timing.py --report $(BUILD)/top/nextpnr_report.json --require $(TIMED_CLOCKS)
+	mkdir -p $(BUILD)/top
+	BUILD_DIR=$(BUILD)/top yosys -q -l $(BUILD)/top/yosys.log -c scripts/synth_top.tcl
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --pack-only --lpf constraints/galliard.lpf \
+	  --json $(BUILD)/top/galliard_top.json --log $(BUILD)/top/pack.log
+
+# full-size place and route on four seeds, timing and bitstream, outside ci
+full: synth
+	BUILD_DIR=$(BUILD)/top scripts/full_pnr.sh
 
 # planted faults must each be caught
 mutants:

@@ -27,13 +27,3 @@ tee -o $build/utilisation.txt stat
 # pin plan
 exec python3 scripts/check_pins.py --lpf constraints/galliard.lpf --json $build/galliard_top.json \
     --doc doc/pins.rst >@ stdout 2>@ stderr
-
-# place and route
-# router2, because router1 stops converging on the full design (no progress in 30 minutes)
-exec nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 --placer static --router router2 \
-    --lpf constraints/galliard.lpf --json $build/galliard_top.json \
-    --textcfg $build/galliard_top.config --report $build/nextpnr_report.json \
-    --log $build/nextpnr.log >@ stdout 2>@ stderr
-
-# bitstream
-exec ecppack --input $build/galliard_top.config --bit $build/galliard_top.bit >@ stdout 2>@ stderr

@@ -1,0 +1,45 @@
+#!/bin/bash
+# full-size place and route of the synthesized design on four seeds side by side
+set -uo pipefail
+cd "$(dirname "$0")/.."
+build=${BUILD_DIR:-build/top}
+seeds=${SEEDS:-"1 2 3 4"}
+committed=${COMMITTED_SEED:-1}
+clocks=${TIMED_CLOCKS:-core_clock,sdram_clock,tx_clock,tx_90_clock,rx_left_clock,rx_right_clock,usb_clkout}
+
+if [ ! -s "$build/galliard_top.json" ]; then
+    echo "full_pnr: no netlist in $build, run the synthesis first" >&2
+    exit 1
+fi
+
+# router2, because router1 stops converging on the full design
+for seed in $seeds; do
+    mkdir -p "$build/seed$seed"
+    ( /usr/bin/time -f "%e s elapsed, %M kB" -o "$build/seed$seed/time.txt" \
+        nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed "$seed" --placer static --router router2 \
+        --lpf constraints/galliard.lpf --json "$build/galliard_top.json" \
+        --textcfg "$build/seed$seed/galliard_top.config" --report "$build/seed$seed/report.json" \
+        --placed-svg "$build/seed$seed/placed.svg" --log "$build/seed$seed/nextpnr.log" \
+        > "$build/seed$seed/nextpnr.out" 2>&1
+      echo $? > "$build/seed$seed/status" ) &
+done
+wait
+
+met=0
+committed_met=0
+for seed in $seeds; do
+    echo "seed $seed: nextpnr exit $(cat "$build/seed$seed/status"), $(cat "$build/seed$seed/time.txt" | tail -1)"
+    if [ -s "$build/seed$seed/report.json" ] &&
+       python3 scripts/check_timing.py --report "$build/seed$seed/report.json" --require "$clocks"; then
+        met=$((met + 1))
+        [ "$seed" = "$committed" ] && committed_met=1
+    fi
+done
+
+# bitstream of the committed seed
+if [ -s "$build/seed$committed/galliard_top.config" ]; then
+    ecppack --input "$build/seed$committed/galliard_top.config" --bit "$build/galliard_top.bit"
+fi
+
+echo "full_pnr: $met of $(echo $seeds | wc -w) seeds meet every clock, committed seed $committed: $([ $committed_met = 1 ] && echo met || echo missed)"
+[ "$committed_met" = 1 ] && [ "$met" -ge 2 ]
