@@ -157,6 +157,12 @@ module dispatch_order (
   wire       left_older = marker_frame - other_frame > 16'd32767;
   wire       serial_break = anchored && newest_valid && marker_serial != newest + 8'd1;
 
+  // While run is 0 no serial gets a new slot, so W comes back to the newest
+  // claimed serial, or below base when none is claimed. Begun macroblocks
+  // still finish.
+  wire [7:0] window_target = run ? base + 8'd3 : newest_valid ? newest : base - 8'd1;
+  wire [7:0] window_step = window_target - window_serial;
+
   // restart drops: a macroblock is kept only if it and every older one is complete
   reg [3:0] drops;
   reg       keeping;
@@ -266,7 +272,7 @@ module dispatch_order (
               if (!anchored) begin
                 anchored <= 1'b1;
                 base <= marker_serial;
-                window_serial <= marker_serial + 8'd3;
+                window_serial <= run ? marker_serial + 8'd3 : marker_serial - 8'd1;
                 open_delay <= 3'd4;
                 anchor_valid <= 1'b1;
                 anchor_serial <= marker_serial;
@@ -308,11 +314,11 @@ module dispatch_order (
         drop_slots <= drops;
       end
 
-      // base follows the oldest macroblock freed in order, W follows base one step a clock
+      // base follows the oldest macroblock freed in order, W follows its target one step a clock
       if (free_valid && live[free_slot] && !dropping[free_slot] && serial_bus[{free_slot, 3'd0} +: 8] == base)
         base <= base + 8'd1;
-      if (anchored && run && window_serial != base + 8'd3)
-        window_serial <= window_serial + 8'd1;
+      if (anchored && window_step != 8'd0)
+        window_serial <= window_step < 8'd128 ? window_serial + 8'd1 : window_serial - 8'd1;
 
       if (open_delay != 3'd0)
         open_delay <= open_delay - 3'd1;

@@ -14,6 +14,7 @@ module dispatch_side #(
     input              data_valid,
     output             data_ready,
     input      [143:0] data_word,
+    input              flush,
 
     // record at the head, waiting for a decision
     output             head_valid,
@@ -49,6 +50,10 @@ module dispatch_side #(
   localparam IDLE = 3'd0, MARKER = 3'd1, HEAD = 3'd2, SKIP = 3'd3, WAIT = 3'd4;
   localparam DATA_IDLE = 2'd0, DATA_READ = 2'd1, DATA_FINISH = 2'd2;
 
+  // A receiver fifo flush abandons the record in progress and its rows. A
+  // finished record already held in done is kept.
+  wire clear = !reset_n || flush;
+
   reg [2:0] state;
   reg [1:0] data_state;
   reg [4:0] words_left;
@@ -59,7 +64,7 @@ module dispatch_side #(
   wire       header_chroma = header_candidate >= 5'd22;
   wire [4:0] candidate_words = (header_chroma && !CHROMA422) ? 5'd15 : 5'd29;
 
-  assign control_ready = reset_n && state == IDLE;
+  assign control_ready = !clear && state == IDLE;
   assign head_valid = state == HEAD;
   assign head_marker = head_header[47:44] == 4'h3;
 
@@ -85,7 +90,7 @@ module dispatch_side #(
   // words of a marker or a discarded record follow those of the record before
   wire stage_free = !stage_valid || stage_go;
   wire header_words = (state == MARKER || state == SKIP) && data_state != DATA_READ;
-  assign data_ready = reset_n && (header_words || (data_state == DATA_READ && stage_free));
+  assign data_ready = !clear && (header_words || (data_state == DATA_READ && stage_free));
 
   wire data_take = data_valid && data_ready;
   wire header_take = data_valid && header_words;
@@ -98,7 +103,7 @@ module dispatch_side #(
   wire [3:0] word_count = reading_modes ? 4'd9 : word_remaining < 9'd9 ? word_remaining[3:0] : 4'd9;
 
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (clear) begin
       state <= IDLE;
       words_left <= 5'd0;
       head_header <= 48'd0;
@@ -151,7 +156,7 @@ module dispatch_side #(
   end
 
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (clear) begin
       data_state <= DATA_IDLE;
       data_words_left <= 5'd0;
       reading_modes <= 1'b0;
@@ -190,7 +195,7 @@ module dispatch_side #(
 
   // stage 1 register
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (clear) begin
       stage_valid <= 1'b0;
       stage_word <= 144'd0;
       stage_offset <= 4'd0;
@@ -305,7 +310,7 @@ module dispatch_side #(
   assign row_data = out_row[0] ? half_one : half_zero;
 
   always @(posedge clock) begin
-    if (!reset_n || take_over) begin
+    if (clear || take_over) begin
       pending <= 2'b00;
       out_row <= 5'd0;
     end else begin
@@ -397,14 +402,14 @@ module dispatch_side #(
       done_mask <= 18'd0;
       done_payload <= 96'd0;
     end else begin
-      if (take_over)
+      if (take_over || flush)
         staged_all <= 1'b0;
       else if (stage_go && stage_last)
         staged_all <= 1'b1;
 
       if (done_valid && done_taken)
         done_valid <= 1'b0;
-      else if (data_state == DATA_FINISH && !done_valid && staged_all &&
+      else if (data_state == DATA_FINISH && !done_valid && staged_all && !flush &&
                (reading_modes || out_row == rows_total)) begin
         done_valid <= 1'b1;
         done_modes <= reading_modes;

@@ -16,6 +16,7 @@ module dispatcher #(
     input                     left_data_valid,
     output                    left_data_ready,
     input      [143:0]        left_data_word,
+    input                     left_flush,
 
     // right receiver
     input                     right_control_valid,
@@ -25,6 +26,7 @@ module dispatcher #(
     input                     right_data_valid,
     output                    right_data_ready,
     input      [143:0]        right_data_word,
+    input                     right_flush,
 
     // slot window and stop
     output     [7:0]          window_serial_gray,
@@ -147,6 +149,7 @@ module dispatcher #(
       .data_valid(left_data_valid),
       .data_ready(left_data_ready),
       .data_word(left_data_word),
+      .flush(left_flush),
       .head_valid(side_head_valid[0]),
       .head_marker(side_head_marker[0]),
       .head_header(side_head_header[0]),
@@ -181,6 +184,7 @@ module dispatcher #(
       .data_valid(right_data_valid),
       .data_ready(right_data_ready),
       .data_word(right_data_word),
+      .flush(right_flush),
       .head_valid(side_head_valid[1]),
       .head_marker(side_head_marker[1]),
       .head_header(side_head_header[1]),

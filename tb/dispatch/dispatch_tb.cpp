@@ -145,6 +145,8 @@ struct Options {
   std::string split = "random";
   int stall_side = -1, stall_start = 0, stall_length = 0;
   int restart_frame = -1, restart_macroblock = 0;
+  int flush_side = -1;
+  long run_off_start = -1, run_off_length = 0;
   int late_marker_side = -1, late_marker_cycles = 0;
   bool stale_marker = false;
   bool serial_break = false;
@@ -183,6 +185,10 @@ static Options parse_options(int argc, char **argv) {
              &options.stall_length);
     } else if (arg == "--restart") {
       sscanf(next().c_str(), "%d:%d", &options.restart_frame, &options.restart_macroblock);
+    } else if (arg == "--run-off") {
+      sscanf(next().c_str(), "%ld:%ld", &options.run_off_start, &options.run_off_length);
+    } else if (arg == "--flush") {
+      options.flush_side = atoi(next().c_str());
     } else if (arg == "--late-marker") {
       sscanf(next().c_str(), "%d:%d", &options.late_marker_side, &options.late_marker_cycles);
     } else if (arg == "--stale-marker") options.stale_marker = true;
@@ -276,6 +282,7 @@ struct Side {
   int popped_records = 0;
   std::set<int> released_records;
   bool head_seen = false;
+  int partial = -1;
 };
 
 static Side sides[2];
@@ -312,6 +319,7 @@ int main(int argc, char **argv) {
   bool restart_done = false;
   bool restart_pending = false;
   long restart_notice_at = -1;
+  long flush_at = -1;
   int stop_seen_delay = 50;
   std::deque<int> stop_history;
 
@@ -488,6 +496,8 @@ int main(int argc, char **argv) {
   // reset
   top->reset_n = 0;
   top->run = 1;
+  top->left_flush = 0;
+  top->right_flush = 0;
   top->clock = 0;
   top->link_epoch = 0;
   top->restart_notice = 0;
@@ -528,7 +538,22 @@ int main(int argc, char **argv) {
         for (int c = 0; c <= CANDIDATES; c++) popped += inst.popped[c];
         if (started && popped < CANDIDATES + 1) started_incomplete = true;
       }
-      if (started_incomplete || restart_requested || cycle - last_progress > 20000) {
+      // an rx reset flushes one fifo in mid-candidate well ahead of the notice
+      if (options.flush_side >= 0 && flush_at < 0 && started_incomplete) {
+        Side &side = sides[options.flush_side];
+        if (side.partial >= 0 && records[side.partial].type == CANDIDATE) {
+          flush_at = cycle;
+          side.control.clear();
+          side.data.clear();
+          side.data_count = 0;
+          side.released_records.clear();
+          side.head_seen = false;
+          side.partial = -1;
+        }
+      }
+      bool flushed = options.flush_side < 0 || (flush_at >= 0 && cycle >= flush_at + 40);
+      if (flushed && (started_incomplete || restart_requested || cycle - last_progress > 20000 ||
+                      options.flush_side >= 0)) {
         restart_done = true;
         restart_pending = false;
         notice = true;
@@ -560,7 +585,8 @@ int main(int argc, char **argv) {
       bool retraining = s == options.stall_side && cycle >= options.stall_start &&
                         cycle < options.stall_start + options.stall_length;
       side.credit = std::min(side.credit + 2.4, 200.0);
-      if (retraining || cycle < side.idle_until || side.outbound.empty()) continue;
+      bool held = s == options.flush_side && flush_at >= 0 && !restart_done;
+      if (retraining || held || cycle < side.idle_until || side.outbound.empty()) continue;
       Record &record = records[side.outbound.front()];
       if (record.type != FRAME_START) {
         int distance = (window_serial - record.serial) & 0xff;
@@ -578,6 +604,12 @@ int main(int argc, char **argv) {
       side.control.push_back(index);
       for (auto &word : record.words) side.data.push_back({index, word});
       side.data_count += (int)record.words.size();
+      // while run is 0 the window covers no serial that the partner has not begun
+      bool run_off = cycle >= options.run_off_start + 20 &&
+                     cycle < options.run_off_start + options.run_off_length;
+      if (record.instance >= 0 && !record.garbage && record.type != FRAME_START && run_off &&
+          instances[record.instance].records_sent == 0)
+        FAIL("serial %d begun while run is 0", record.serial);
       if (record.instance >= 0 && !record.garbage) instances[record.instance].records_sent++;
     }
 
@@ -635,6 +667,9 @@ int main(int argc, char **argv) {
     }
     top->link_epoch = epoch;
     top->restart_notice = notice;
+    top->run = !(cycle >= options.run_off_start && cycle < options.run_off_start + options.run_off_length);
+    top->left_flush = options.flush_side == 0 && flush_at >= 0 && cycle < flush_at + 8;
+    top->right_flush = options.flush_side == 1 && flush_at >= 0 && cycle < flush_at + 8;
     top->generation_ready = generation_ready;
     top->generation_serial = generation_serial;
     top->commit_done = commit_done_at >= 0 && cycle == commit_done_at;
@@ -925,7 +960,9 @@ int main(int argc, char **argv) {
         int r = side.data.front().first;
         side.data.pop_front();
         side.data_count--;
+        side.partial = r;
         if (side.data.empty() || side.data.front().first != r) {
+          side.partial = -1;
           side.released_records.erase(r);
           Record &record = records[r];
           if (record.instance >= 0 && record.type != FRAME_START && !record.garbage) {

@@ -45,11 +45,18 @@ check late_named $unit --case $slices --frames 2 --seed 8 --late-named --stall 1
 check run_ahead $unit --case $slices --frames 2 --seed 9 --run-ahead --stall 1:3000:8000
 check ignore_stop $unit --case $slices --frames 2 --seed 16 --ignore-stop
 
+# run is 0 before the tables are loaded and again in mid-frame, with a partner that ignores stop
+check run_late $unit --case $slices --frames 2 --seed 20 --ignore-stop --run-off 0:20000
+check run_pause $unit --case $slices --frames 2 --seed 21 --ignore-stop --run-off 15000:20000
+
 # restart with started candidates of incomplete macroblocks, then markers, one side late
 check restart_late_left $unit --case $slices --frames 3 --seed 10 --restart 1:4 --late-marker 0:3000
 check restart_late_right $unit --case $slices --frames 3 --seed 11 --restart 1:9 --late-marker 1:5000
 check restart_slow $unit --case $slices --frames 3 --seed 12 --restart 1:2 --lane-rate 0.3
 check restart_boundary $unit --case $slices --frames 3 --seed 17 --restart 1:0
+# an rx reset flushes one receiver fifo in mid-candidate ahead of the restart
+check flush_left $unit --case $slices --frames 3 --seed 18 --restart 1:4 --flush 0
+check flush_right $unit --case $slices --frames 3 --seed 19 --restart 1:7 --flush 1
 check restart_jump $unit --case $slices --frames 3 --seed 12 --restart 1:5 --serial-jump 201
 
 # serials jump by more than half their range at the restart, and slow lanes with long loads keep
