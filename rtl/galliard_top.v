@@ -88,7 +88,7 @@ module galliard_top (
   );
 
   // domain resets
-  wire core_reset, sdram_reset, sdram_power_on_reset, tx_reset, tx_90_reset, usb_reset;
+  wire core_reset, sdram_reset, sdram_power_on_reset, tx_reset, tx_power_reset, tx_90_reset, usb_reset;
   wire rx_left_reset, rx_right_reset;
   wire left_partner_loss, right_partner_loss;
 
@@ -116,6 +116,12 @@ module galliard_top (
       .reset_out(tx_reset)
   );
 
+  reset_synchronizer tx_power_reset_sync (
+      .clock(tx_clock),
+      .reset_in(pll_reset),
+      .reset_out(tx_power_reset)
+  );
+
   reset_synchronizer tx_90_reset_sync (
       .clock(tx_90_clock),
       .reset_in(pll_reset | domain_hold[1]),
@@ -130,6 +136,7 @@ module galliard_top (
 
   wire core_reset_n = ~core_reset;
   wire tx_reset_n = ~tx_reset;
+  wire tx_power_reset_n = ~tx_power_reset;
   wire rx_left_reset_n = ~rx_left_reset;
   wire rx_right_reset_n = ~rx_right_reset;
 
@@ -269,6 +276,7 @@ module galliard_top (
 
   // receivers
   wire         left_control_valid, left_control_ready, left_data_valid, left_data_ready;
+  wire         left_fifo_flush;
   wire [47:0]  left_control_header;
   wire [1:0]   left_control_epoch;
   wire [143:0] left_data_word;
@@ -284,6 +292,7 @@ module galliard_top (
   wire [43:0]  left_events;
 
   wire         right_control_valid, right_control_ready, right_data_valid, right_data_ready;
+  wire         right_fifo_flush;
   wire [47:0]  right_control_header;
   wire [1:0]   right_control_epoch;
   wire [143:0] right_data_word;
@@ -310,7 +319,7 @@ module galliard_top (
       .delay_direction(left_delay_direction),
       .core_clock(core_clock),
       .core_reset_n(core_reset_n),
-      .fifo_flush(),
+      .fifo_flush(left_fifo_flush),
       .control_valid(left_control_valid),
       .control_ready(left_control_ready),
       .control_header(left_control_header),
@@ -356,7 +365,7 @@ module galliard_top (
       .delay_direction(right_delay_direction),
       .core_clock(core_clock),
       .core_reset_n(core_reset_n),
-      .fifo_flush(),
+      .fifo_flush(right_fifo_flush),
       .control_valid(right_control_valid),
       .control_ready(right_control_ready),
       .control_header(right_control_header),
@@ -432,6 +441,7 @@ module galliard_top (
       .left_data_valid(left_data_valid),
       .left_data_ready(left_data_ready),
       .left_data_word(left_data_word),
+      .left_flush(left_fifo_flush),
       .right_control_valid(right_control_valid),
       .right_control_ready(right_control_ready),
       .right_control_header(right_control_header),
@@ -439,6 +449,7 @@ module galliard_top (
       .right_data_valid(right_data_valid),
       .right_data_ready(right_data_ready),
       .right_data_word(right_data_word),
+      .right_flush(right_fifo_flush),
       .window_serial_gray(window_serial_gray),
       .window_open(window_open),
       .stop(core_stop),
@@ -519,6 +530,7 @@ module galliard_top (
       .core_reset_n(core_reset_n),
       .tx_clock(tx_clock),
       .tx_reset_n(tx_reset_n),
+      .tx_power_reset_n(tx_power_reset_n),
       .rx_left_clock(rx_left_clock),
       .rx_left_reset_n(rx_left_reset_n),
       .rx_right_clock(rx_right_clock),

@@ -6,6 +6,7 @@ module return_link #(
 ) (
     input             clock,
     input             reset_n,
+    input             power_reset_n,
 
     input             fifo_flush,
     input             fifo_valid,
@@ -264,24 +265,42 @@ module return_link #(
   end
 
   // restart
-  // The epoch lives here. A cause that arrives before the partner has
-  // confirmed the restart joins it and leaves the epoch alone.
+  // A cause joins the restart in progress only until a record with its epoch
+  // has gone out, because the partner may adopt the epoch from that record.
+  // A tx reset is itself a restart, begun on its release.
   reg  discard_request;
-  wire restart_cause = request_synchronized != request_previous || flush_rise || capture_request;
-  wire restart_begin = restart_cause && !restart_active;
+  reg  released;
+  reg  epoch_sent;
+  reg  restart_began;
+  wire restart_cause = request_synchronized != request_previous || flush_rise || capture_request ||
+                       !released;
+  wire restart_begin = restart_cause && (!restart_active || epoch_sent);
   wire discard_apply;
+
+  // A record captured in the clock that moved the epoch was compared with
+  // the old one, so it confirms nothing.
+  wire confirm = capture_confirm && !restart_began;
+
+  // the epoch survives a tx reset
+  always @(posedge clock or negedge power_reset_n) begin
+    if (!power_reset_n)
+      epoch <= 2'd0;
+    else if (restart_begin && reset_n)
+      epoch <= epoch + 2'd1;
+  end
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      epoch <= 2'd0;
+      released <= 1'b0;
+      restart_began <= 1'b0;
       restart_active <= 1'b1;
       discard_request <= 1'b1;
     end else begin
-      if (restart_begin)
-        epoch <= epoch + 2'd1;
+      released <= 1'b1;
+      restart_began <= restart_begin;
       if (restart_cause)
         restart_active <= 1'b1;
-      else if (capture_confirm)
+      else if (confirm)
         restart_active <= 1'b0;
       if (restart_cause)
         discard_request <= 1'b1;
@@ -677,6 +696,7 @@ module return_link #(
       wire_short_header <= 1'b0;
       interval_count <= 8'd0;
       restart_due <= 1'b1;
+      epoch_sent <= 1'b1;
       control_due <= 1'b0;
       resend_idle <= 1'b0;
       nak_report <= 2'b00;
@@ -814,11 +834,16 @@ module return_link #(
         interval_due <= 1'b0;
       end
 
+      if (restart_begin)
+        epoch_sent <= 1'b0;
+      else if (start_restart || start_control)
+        epoch_sent <= 1'b1;
+
       if (start_restart)
         restart_due <= 1'b0;
       if (interval_reached && restart_active || restart_cause)
         restart_due <= 1'b1;
-      if (capture_confirm && !restart_cause)
+      if (confirm && !restart_cause)
         restart_due <= 1'b0;
 
       if (start_control)

@@ -9,6 +9,7 @@ module return_path #(
     input                 core_reset_n,
     input                 tx_clock,
     input                 tx_reset_n,
+    input                 tx_power_reset_n,
     input                 rx_left_clock,
     input                 rx_left_reset_n,
     input                 rx_right_clock,
@@ -237,6 +238,7 @@ module return_path #(
   ) link (
       .clock(tx_clock),
       .reset_n(tx_reset_n),
+      .power_reset_n(tx_power_reset_n),
       .fifo_flush(fifo_read_flush),
       .fifo_valid(fifo_read_valid),
       .fifo_ready(fifo_read_ready),

@@ -37,6 +37,7 @@ module return_path_tb;
 
   reg core_reset_n = 1'b0;
   reg tx_reset_n = 1'b0;
+  reg tx_power_reset_n = 1'b0;
   reg rx_left_reset_n = 1'b0;
   reg rx_right_reset_n = 1'b0;
 
@@ -114,6 +115,7 @@ module return_path_tb;
       .core_reset_n(core_reset_n),
       .tx_clock(tx_clock),
       .tx_reset_n(tx_reset_n),
+      .tx_power_reset_n(tx_power_reset_n),
       .rx_left_clock(rx_left_clock),
       .rx_left_reset_n(rx_left_reset_n),
       .rx_right_clock(rx_right_clock),
@@ -480,10 +482,13 @@ module return_path_tb;
 
   // tx reset: the first clock after it carries a partner control record and
   // a receiver status change
+  reg [1:0] epoch_expected;
+
   task tx_reset;
     begin
       @(posedge tx_clock);
       #1500;
+      epoch_expected = epoch + 2'd1;
       tx_reset_n = 1'b0;
       $fdisplay(log_file, "tx_reset %0d", $time / 1000);
       #4000000;
@@ -494,6 +499,9 @@ module return_path_tb;
       left_duplicate_toggle = !left_duplicate_toggle;
       left_ack_sequence = left_ack_sequence + 8'd3;
       $fdisplay(log_file, "tx_release %0d", $time / 1000);
+      #1000000;
+      if (epoch !== epoch_expected)
+        fail("epoch after a tx reset is not the next one");
     end
   endtask
 
@@ -644,6 +652,11 @@ module return_path_tb;
     end
   endtask
 
+  // join_armed holds back the partner's restart and control records for 2 us
+  // after the next adoption, so that a receiver reset falls before the
+  // confirmation
+  reg join_armed;
+
   task adopt;
     input [1:0] new_epoch;
     begin
@@ -653,7 +666,12 @@ module return_path_tb;
       clock_lost = 1'b0;
       restart_until = $time + 10000000;
       $fdisplay(log_file, "adopt %0d %0d", $time / 1000, new_epoch);
-      partner_restart;
+      if (join_armed) begin
+        join_armed = 1'b0;
+        last_restart = $time;
+        last_control = $time;
+      end else
+        partner_restart;
     end
   endtask
 
@@ -720,6 +738,8 @@ module return_path_tb;
             if (record[0][43:27] != 17'd0 || record[0][24:0] != 25'd0)
               fail("restart record has nonzero fields");
           end
+          if (record[0][47:44] == 4'h4 && !clock_lost && record_epoch != partner_epoch)
+            fail("a control record announced an epoch ahead of its restart record");
           if (clock_lost || record_epoch != partner_epoch)
             adopt(record_epoch);
         end
@@ -832,7 +852,7 @@ module return_path_tb;
     begin
       fork
         begin @(posedge core_clock); core_reset_n <= 1'b1; end
-        begin @(posedge tx_clock); tx_reset_n <= 1'b1; end
+        begin @(posedge tx_clock); tx_reset_n <= 1'b1; tx_power_reset_n <= 1'b1; end
         begin @(posedge rx_left_clock); rx_left_reset_n <= 1'b1; end
         begin @(posedge rx_right_clock); rx_right_reset_n <= 1'b1; end
       join
@@ -899,6 +919,7 @@ module return_path_tb;
     drop_valid = 1'b0;
     stop_request = 1'b1;
     restart_request = 1'b0;
+    join_armed = 1'b0;
     left_ack_sequence = 8'd0;
     right_ack_sequence = 8'd0;
     left_nak_toggle = 1'b0;
@@ -991,6 +1012,24 @@ module return_path_tb;
       rx_left_reset_n <= 1'b1;
       wait_instances(78);
       receiver_nak(0, 8'ha5);
+
+      // a receiver reset after the restart record has gone out takes the next epoch
+      wait_instances(84);
+      epoch_expected = epoch + 2'd2;
+      join_armed = 1'b1;
+      $fdisplay(log_file, "link_restart %0d", $time / 1000);
+      restart_request = !restart_request;
+      wait (!join_armed);
+      @(posedge rx_right_clock);
+      rx_right_reset_n = 1'b0;
+      right_bus_next = 23'd0;
+      $fdisplay(log_file, "rx_reset %0d", $time / 1000);
+      #3000000;
+      @(posedge rx_right_clock);
+      rx_right_reset_n <= 1'b1;
+      #2000000;
+      if (epoch !== epoch_expected)
+        fail("a receiver reset after the restart record joined the restart");
     end
 
     // drain: every slot free and the replay buffer empty for 40 us
