@@ -491,6 +491,10 @@ serial plus 3, and the window opens no earlier than 4 core clocks after that cha
 candidate or chosen-modes record that arrives earlier is rejected and NAKed like any record beyond
 the window.
 
+While ``CONTROL.run`` is 0, W moves one step per clock down to the newest serial that already has a
+slot (or to the oldest serial minus 1 when none has), so begun macroblocks finish and no new one
+opens. A record that a receiver accepted in the few clocks before W came down can still open a slot.
+
 A candidate or chosen-modes record with serial s is within the window when the window is open and
 (W - s) mod 256 is below 128. Frame-start, link control and restart records are not checked against
 the window. A record at the head of a receiver FIFO therefore always has a slot.
@@ -536,9 +540,10 @@ restart record from the partner with the next epoch, a frame-start serial break,
 
 The 2-bit epoch is kept in the tx domain, in a register that only the board reset and a loss of PLL
 lock clear. It increments at every restart and is not cleared by a core or tx reset. Causes that
-arrive before the estimator has sent a restart record with the new epoch make one restart. A cause
-that arrives after that is a new restart with the next epoch, even if the handshake of the previous
-one has not ended, because the partner may already have adopted the previous epoch.
+arrive before the estimator has sent a restart or link control record with the new epoch make one
+restart. A cause that arrives after that is a new restart with the next epoch, even if the handshake
+of the previous one has not ended, because the partner may already have adopted the previous epoch.
+A tx reset is itself a restart, so the epoch is 1 after power-on.
 
 1. The estimator increments the epoch and drops macroblocks as given in the chapter "Link behaviour
    and resets" of the specification. Each receiver that is not training goes to state 1, and a receiver that is
