@@ -37,10 +37,12 @@ $(CASES)/.%: $(MODEL_INPUTS)
 	touch $@
 
 $(VERILATOR_SIM): $(TB) $(RTL_TOP) $(RTL_FILES) lane_checks.v
+	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/verilator $(TB) lane_checks.v $(RTL_TOP) \
 	  $(addprefix -y ,$(LIBRARY_DIRS)) +libext+.v
 
 $(MOCK_SIM): $(TB) mock_estimator.v
+	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) -DMOCK_ESTIMATOR -Mdir $(BUILD)/mock $(TB) mock_estimator.v
 
 $(ICARUS_SIM): $(TB) $(RTL_TOP) $(RTL_FILES)
