@@ -61,7 +61,7 @@ def main():
             errors.append(f'{args.report}: no fmax section')
             report['fmax'] = {}
         for net, figures in report['fmax'].items():
-            name = net.replace('$glbnet$', '')
+            name = net.replace('$glbnet$', '').replace('$TRELLIS_IO_IN', '')
             timed[name] = figures
             achieved, constraint = figures['achieved'], figures['constraint']
             verdict = 'met' if achieved >= constraint else 'MISSED'
