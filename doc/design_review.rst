@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. Each
 finding below is a case worked through the plan that shows a fault. The plan was corrected for every
-finding, and each row names the test or run that covers it. A row whose test is not built yet says so,
-and the same case is listed in the known issues of the README until it runs.
+finding, and each row names the test or run that covers it. Every top-level case named here passed
+on commit 6cc83ad. A row whose test is not built yet says so, and the same case is listed in the
+known issues of the README until it runs.
 
 Severity is high where the fault loses or corrupts results without a report, and medium where it
 stalls the link or misses a rate but is visible to the host.
@@ -28,8 +29,8 @@ First review
      - high
      - The chosen-modes record follows the candidates without waiting for their costs. The
        specification records the arithmetic and keeps the external 20 frames/s.
-     - Full-length run at the stated rate with 25 % frames (72,000 macroblocks/s, no stop). Not
-       built yet.
+     - Top-level case ``rate_25`` (a 20 x 4 frame paced at 72,000 macroblocks/s, no stop). The
+       full-length run at the stated frame size is not run yet.
    * - 2
      - The chosen-modes record of n waits on the right side, which is retraining, while the left side
        fills all four slots with n+1 to n+3. A record of n+4 blocks the left FIFO head, and the single
@@ -39,8 +40,8 @@ First review
      - Receivers NAK a record beyond the slot window, so every record at a FIFO head has a slot. Stop
        forbids only the start of a new macroblock. Records of begun macroblocks, replays and control
        records always pass.
-     - Link model (two sides, window, stop). Testbench cases for one side retraining while the other
-       runs ahead and for a partner that ignores stop, not built yet.
+     - Link model (two sides, window, stop). Top-level cases ``retrain_right``, ``stall_right`` and
+       ``ignore_stop``.
    * - 3
      - A reset of rx_left alone drops the Gray pointers asynchronously. The core pops stale control
        entries or sees phantom entries, and after the clock returns the write side sees a full FIFO
@@ -48,8 +49,9 @@ First review
      - high
      - Every crossing FIFO has a flush handshake. A reset on either side resets both pointer sets and
        their synchronized copies, and both ports stay idle until both sides have left reset.
-     - Testbench resets of each domain alone in mid-traffic, with an access in the first cycle after
-       each reset ends. Not built yet.
+     - Top-level cases ``reset_core``, ``reset_tx``, ``reset_sdram``, ``reset_usb``,
+       ``reset_rx_left`` and ``reset_rx_right``, and the unit testbenches' reset cases, each with an
+       access in the first cycle after the reset ends.
    * - 4
      - A partner reload after the chosen-modes record of n arrived on one side but before its chroma
        candidate arrived on the other leaves n marked as having chosen modes. Its slot never frees and
@@ -58,8 +60,9 @@ First review
      - A macroblock is complete only when its arrival mask shows all 26 candidates and the
        chosen-modes record. At a loss every incomplete macroblock is dropped, its slot freed, its
        partial result cancelled and its broadcast interlock released.
-     - Link model (restart). Testbench reload between the last candidate and the chosen-modes record
-       on opposite sides, with resumption at the next frame within 1 ms. Not built yet.
+     - Link model (restart). Top-level cases ``reload`` (between the last candidate and the
+       chosen-modes record on opposite sides, ready within 1 ms of clock return) and
+       ``reload_mid_frame``.
    * - 5
      - A core reset alone for 2 µs. The receivers keep accepting and acknowledging records that
        nothing reads, the core re-reads stale entries, and the return link restarts at sequence 0
@@ -68,7 +71,7 @@ First review
      - A reset of the core or tx domain is a link restart in both directions. No record is accepted
        and no ACK is sent during it, the sequence numbers restart through the handshake, records are
        discarded until a frame start, and the loss is flagged.
-     - Link model (restart at either end). Testbench core and tx resets in mid-traffic, not built yet.
+     - Link model (restart at either end). Top-level cases ``reset_core`` and ``reset_tx``.
    * - 6
      - At the first macroblock of a slice, cleared neighbor flags give coded_block_flag ctxIdx 93
        instead of 96 and coded_block_pattern ctxIdx 76 instead of 73. At a row start the left
@@ -78,7 +81,7 @@ First review
        unavailable neighbor (1 for coded_block_flag, 0 for coded_block_pattern). Luma DC, Cb DC and
        Cr DC flags are kept in the left registers and the line store.
      - Model unit tests with hand-worked ctxIdx at macroblock 0, at a row start and in the first row
-       of a slice. Testbench frames of several rows and two slices, not built yet.
+       of a slice. Top-level case ``frame_6x3`` (several rows, two slices).
    * - 7
      - On all-nonzero frames with levels of 2 or more the lanes need about 768 clocks per macroblock
        and the commit runs ahead. A candidate of macroblock (9,5) starts from the context generation
@@ -88,7 +91,8 @@ First review
        copies, so contexts and flags retire together. The commit unit never overwrites a generation
        that has not been broadcast.
      - Lane testbench assertion that no broadcast writes the generation of a running candidate.
-       Top-level all-nonzero run with the same assertion, not built yet.
+       Top-level case ``frame_6x3`` (all-nonzero slice) with a checker on every lane that stops the
+       run when a candidate starts with the wrong generation.
 
 Second review
 -------------
@@ -110,8 +114,8 @@ Second review
      - high
      - The commit of n starts only when G(n) is present, the chosen-modes record is present and the
        arrival mask shows every candidate that the record names completely written.
-     - Link model scenario. Model and specification rule. Testbench case with the replayed candidate
-       on the opposite side, not built yet.
+     - Link model scenario. Dispatcher case ``late_named``. Top-level case
+       ``replay_named_candidate``.
    * - 9
      - After a restart the estimator discards records until a frame start. The frame start on the
        left is corrupted and replayed while valid candidates of macroblock 0 arrive in order on the
@@ -122,7 +126,8 @@ Second review
      - The partner sends a numbered frame-start record on both sides ahead of the frame's records.
        After a restart each side discards up to its own marker, and the dispatcher accepts data only
        when both sides show a marker of the same frame.
-     - Link model scenario (marker corrupted on one side). Testbench case, not built yet.
+     - Link model scenario (marker corrupted on one side). Receiver case with the corrupted and
+       replayed marker. Top-level case ``marker_after_restart``.
    * - 10
      - A slice that starts mid-row (address 410 in an 80-wide frame). Its left neighbor 409 and the
        top neighbors 400 to 409 of macroblocks 480 to 489 belong to the previous slice, but a rule
@@ -132,8 +137,8 @@ Second review
      - The estimator keeps the address of the slice's first macroblock. Left is available when the
        column is not 0 and the address minus 1 is not below it. Top is available when the address
        minus the frame width is not below it.
-     - Model unit tests of availability and costs at 410, 480 to 489 and 490. Testbench slice that
-       starts mid-row, not built yet.
+     - Model unit tests of availability and costs at 410, 480 to 489 and 490. Commit unit and
+       top-level case ``frame_6x3`` with a slice that starts mid-row.
    * - 11
      - No header field carries the slice start or the slice QP, so a separate control record would
        have to. Suppose it is replayed on the left while candidates of the slice's first macroblock
@@ -143,8 +148,8 @@ Second review
      - Every candidate and chosen-modes header carries first_in_slice and the 6-bit slice QP. The
        start state G(n) of a first macroblock is the initialization state of its slice QP, and its
        candidates wait until that generation has been broadcast.
-     - Model unit test of the generation at a slice boundary. Testbench case with a replayed record
-       at a slice start, not built yet.
+     - Model unit test of the generation at a slice boundary. Top-level case
+       ``replay_slice_start``.
 
 Model checking
 --------------

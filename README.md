@@ -42,7 +42,8 @@ The test command is
 
 It runs the model's unit tests, every unit testbench, the top-level testbench on short frames, the
 pin and clock-constraint checks, synthesis of the whole design with packing into the device, and the
-planted-fault checks, eight at a time, and ends with one line `N passed, M failed`. `.ci/run` installs
+planted-fault checks, eight at a time, and ends with one line `N passed, M failed`. From a clean
+checkout it takes about 14 minutes, most of it the synthesis. `.ci/run` installs
 pytest into a virtual environment and calls it. Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus
 Verilog come with the machine image (no package registry serves them); `.ci/run` fails at once if one
 is missing.
@@ -77,7 +78,7 @@ at full size is open.
 | Lane timed alone at 67 MHz | 86.7 to 89.2 MHz, three seeds | `runs/lane_ooc.md` |
 | Every other unit timed alone about a third above its clocks | met by every unit except tx (below) | `runs/*_ooc.md` |
 | 25 % frames at 72,000 macroblocks/s without stop (dispatcher with 16 real lanes) | 513.6 clocks per macroblock against 694.4, stop never raised | `runs/dispatch_ooc.md` |
-| Top-level testbench at full width against the model, with stalls, errors, resets and drift | `smoke` and `short` pass in CI; 12 further cases of the full set passed at commit 10a0311 | `tb/top`, `doc/verification.rst` |
+| Top-level testbench at full width against the model, with stalls, errors, resets, reloads and drift | all 30 cases of the full set pass on commit 6cc83ad; `short` runs in CI | `tb/top`, `doc/verification.rst` |
 | Four-state run: no unknown control output after reset | Icarus `smoke` passed at integration | `make -C tb/top fourstate` |
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
 | Whole design synthesizes and packs into the device | 121 of 208 block RAMs, no multipliers | `make synth` |
@@ -113,31 +114,28 @@ Each item is open until a run shows otherwise.
    because its level engine shares a context port with the last bins. All-nonzero frames run at
    about 1,050 clocks per macroblock and raise stop, which the requirements allow; the review
    assumed about 768.
-7. **Top-level cases not run on the final RTL.** The full set of 30 cases was last run at
-   integration (22 of 27 passed, the 5 failures since fixed and passing alone). The fixes of commits
-   07e4863 and 10a0311 were run on 12 cases, not on the whole set.
-8. **Dispatcher restart corner.** A restart that lands when a dropped macroblock has had its
+7. **Dispatcher restart corner.** A restart that lands when a dropped macroblock has had its
    generation broadcast but none of its candidates started, while an older candidate is still
    loading, frees the slot before the generation is released; no new macroblock then starts. It was
    reproduced in a modified unit testbench and is not fixed.
-9. **Release runs not built yet:** the full-length Verilator runs at 1280x720 and 20 frames/s, the
+8. **Release runs not built yet:** the full-length Verilator runs at 1280x720 and 20 frames/s, the
    captured second read back through the host, line coverage of the top-level testbench (the lane
    alone reaches 89 %), and the smoke test on the synthesized netlist.
-10. **The 4:2:2 release** is not built in RTL. The model, the tables and the case files support it.
-11. **Slot window while stopped.** A record accepted in the few clocks before the window closes at
+9. **The 4:2:2 release** is not built in RTL. The model, the tables and the case files support it.
+10. **Slot window while stopped.** A record accepted in the few clocks before the window closes at
     run = 0 can still open a slot.
-12. **Simulation limits.** Verilator's `--timing` loses pin changes inside the gearbox model's delay
+11. **Simulation limits.** Verilator's `--timing` loses pin changes inside the gearbox model's delay
     line, so delay sweeps are realistic in Verilator only up to about one bit period; Icarus is
     correct. The ECP5 input delay step (25 ps) and the IDDRX2F bit order are assumed, not measured.
-13. **SDRAM I/O timing** is a budget with assumed board and device figures (`doc/trace.rst`), not a
+12. **SDRAM I/O timing** is a budget with assumed board and device figures (`doc/trace.rst`), not a
     routed check.
-14. **USB bridge pins.** The bridge needs 14 pins (8 data, 6 control), not the 13 of the plan; bank 4
+13. **USB bridge pins.** The bridge needs 14 pins (8 data, 6 control), not the 13 of the plan; bank 4
     has exactly 14.
-15. **Counters** from other clock domains can lag their events by up to 6 core clocks, against the 4
+14. **Counters** from other clock domains can lag their events by up to 6 core clocks, against the 4
     that the interface reference states.
-16. **Link model reductions.** The link model runs at 3 macroblocks, 2 slots and one restart, and its
+15. **Link model reductions.** The link model runs at 3 macroblocks, 2 slots and one restart, and its
     liveness at a smaller size; it checks no timing (`doc/formal.rst`).
-17. **Synthesis.** ABC9's `&mfs` step asserts on the flattened design; Yosys uses the mapping that
+16. **Synthesis.** ABC9's `&mfs` step asserts on the flattened design; Yosys uses the mapping that
     ABC9 wrote before that step.
-18. **Review table.** The testbench cases for the model-checking rows 12 and 13 of
+17. **Review table.** The testbench cases for the model-checking rows 12 and 13 of
     `doc/design_review.rst` are not built yet.
