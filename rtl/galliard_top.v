@@ -137,8 +137,20 @@ module galliard_top (
   wire core_reset_n = ~core_reset;
   wire tx_reset_n = ~tx_reset;
   wire tx_power_reset_n = ~tx_power_reset;
-  wire rx_left_reset_n = ~rx_left_reset;
-  wire rx_right_reset_n = ~rx_right_reset;
+
+  // reset branches
+  // The core grouping splits its own reset per lane, so it takes the root.
+  wire [9:0] core_branch_reset;
+
+  reset_tree #(
+      .BRANCHES(10)
+  ) core_reset_branches (
+      .clock(core_clock),
+      .reset_in(core_reset),
+      .reset_out(core_branch_reset)
+  );
+
+  wire [9:0] core_branch_reset_n = ~core_branch_reset;
 
   // receiver start sequence
   // The divider leaves reset while the edge clock is stopped, and the edge
@@ -230,6 +242,27 @@ module galliard_top (
       .reset_out(rx_right_reset)
   );
 
+  wire [1:0] left_branch_reset, right_branch_reset;
+
+  reset_tree #(
+      .BRANCHES(2)
+  ) left_reset_branches (
+      .clock(rx_left_clock),
+      .reset_in(rx_left_reset),
+      .reset_out(left_branch_reset)
+  );
+
+  reset_tree #(
+      .BRANCHES(2)
+  ) right_reset_branches (
+      .clock(rx_right_clock),
+      .reset_in(rx_right_reset),
+      .reset_out(right_branch_reset)
+  );
+
+  wire [1:0] left_branch_reset_n = ~left_branch_reset;
+  wire [1:0] right_branch_reset_n = ~right_branch_reset;
+
   // gearboxes
   // pair p fills bits [4p+3:4p] of the side's word, earliest bit highest
   genvar pair;
@@ -312,13 +345,13 @@ module galliard_top (
 
   link_receiver left_receiver (
       .rx_clock(rx_left_clock),
-      .rx_reset_n(rx_left_reset_n),
+      .rx_reset_n(left_branch_reset_n[0]),
       .gearbox_data(left_gearbox_data),
       .delay_load(left_delay_load),
       .delay_move(left_delay_move),
       .delay_direction(left_delay_direction),
       .core_clock(core_clock),
-      .core_reset_n(core_reset_n),
+      .core_reset_n(core_branch_reset_n[0]),
       .fifo_flush(left_fifo_flush),
       .control_valid(left_control_valid),
       .control_ready(left_control_ready),
@@ -358,13 +391,13 @@ module galliard_top (
 
   link_receiver right_receiver (
       .rx_clock(rx_right_clock),
-      .rx_reset_n(rx_right_reset_n),
+      .rx_reset_n(right_branch_reset_n[0]),
       .gearbox_data(right_gearbox_data),
       .delay_load(right_delay_load),
       .delay_move(right_delay_move),
       .delay_direction(right_delay_direction),
       .core_clock(core_clock),
-      .core_reset_n(core_reset_n),
+      .core_reset_n(core_branch_reset_n[1]),
       .fifo_flush(right_fifo_flush),
       .control_valid(right_control_valid),
       .control_ready(right_control_ready),
@@ -499,8 +532,8 @@ module galliard_top (
   // host requests each flip it.
   reg restart_toggle, dispatch_restart_previous;
 
-  always @(posedge core_clock or posedge core_reset) begin
-    if (core_reset) begin
+  always @(posedge core_clock or posedge core_branch_reset[2]) begin
+    if (core_branch_reset[2]) begin
       restart_toggle <= 1'b0;
       dispatch_restart_previous <= 1'b0;
     end else begin
@@ -527,14 +560,14 @@ module galliard_top (
       .CLOCKS_PER_MICROSECOND(120)
   ) return_link_path (
       .core_clock(core_clock),
-      .core_reset_n(core_reset_n),
+      .core_reset_n(core_branch_reset_n[3]),
       .tx_clock(tx_clock),
       .tx_reset_n(tx_reset_n),
       .tx_power_reset_n(tx_power_reset_n),
       .rx_left_clock(rx_left_clock),
-      .rx_left_reset_n(rx_left_reset_n),
+      .rx_left_reset_n(left_branch_reset_n[1]),
       .rx_right_clock(rx_right_clock),
-      .rx_right_reset_n(rx_right_reset_n),
+      .rx_right_reset_n(right_branch_reset_n[1]),
       .cost_valid(cost_valid),
       .cost_ready(cost_ready),
       .cost_block(cost_block),
@@ -627,7 +660,7 @@ module galliard_top (
 
   return_status return_levels (
       .clock(core_clock),
-      .reset_n(core_reset_n),
+      .reset_n(core_branch_reset_n[4]),
       .tx_reset(tx_reset),
       .replay_write_gray(replay_write_gray),
       .replay_free_gray(replay_free_gray),
@@ -648,7 +681,7 @@ module galliard_top (
 
   trace_merge merge (
       .clock(core_clock),
-      .reset_n(core_reset_n),
+      .reset_n(core_branch_reset_n[5]),
       .result_valid(result_trace_valid),
       .result_data(result_trace_data),
       .result_last(result_trace_last),
@@ -672,7 +705,7 @@ module galliard_top (
 
   trace_capture capture (
       .core_clock(core_clock),
-      .core_reset(core_reset),
+      .core_reset(core_branch_reset[6]),
       .trace_enable(trace_enable),
       .chroma_422(chroma_422),
       .trace_ring(trace_ring),
@@ -763,7 +796,7 @@ module galliard_top (
       .readback_ready(readback_ready),
       .readback_byte(readback_byte),
       .core_clock(core_clock),
-      .core_reset_n(core_reset_n),
+      .core_reset_n(core_branch_reset_n[7]),
       .register_write(register_write),
       .register_read(register_read),
       .register_check(register_check),
@@ -800,7 +833,7 @@ module galliard_top (
       .LANES(LANES)
   ) registers (
       .clock(core_clock),
-      .reset_n(core_reset_n),
+      .reset_n(core_branch_reset_n[8]),
       .register_write(register_write),
       .register_read(register_read),
       .register_check(register_check),
@@ -870,7 +903,7 @@ module galliard_top (
       .COMMIT_ENGINES(2)
   ) loader (
       .clock(core_clock),
-      .reset_n(core_reset_n),
+      .reset_n(core_branch_reset_n[9]),
       .loader_write(loader_write),
       .loader_select(loader_select),
       .loader_write_data(loader_write_data),

@@ -80,26 +80,43 @@ module commit_engine #(
   assign read_request = busy && request_count != ROWS && rows_pending + rows_held < 2'd2;
   assign read_row = {slot, candidate_row};
 
-  // Row buffer. The scan takes the coefficient in the low bits of the shift
-  // register, and the next row waits in the spare register, so no row is
-  // ever selected by coefficient index.
+  // Row buffer. The low bits of the shift register feed a two-entry
+  // coefficient queue, and the next row waits in the spare register, so no
+  // row is ever selected by coefficient index.
   reg [255:0] row_shift;
   reg [255:0] row_spare;
   reg [3:0]   column;
 
-  wire        coefficient_valid = shift_full;
-  wire [15:0] coefficient_data = row_shift[15:0];
+  // The queue moves the scan's take off the enable of the 512 row bits. The
+  // shift decision uses only registered state, and a queue of two entries
+  // still passes one coefficient per clock.
+  reg [15:0]  queue_head;
+  reg [15:0]  queue_tail;
+  reg [1:0]   queue_count;
+
+  wire        coefficient_valid = queue_count != 2'd0;
+  wire [15:0] coefficient_data = queue_head;
   wire        coefficient_take;
-  wire        row_done = coefficient_take && column == 4'd15;
+  wire        coefficient_push = shift_full && queue_count != 2'd2;
+  wire        row_done = coefficient_push && column == 4'd15;
   wire        shift_load = spare_full && (!shift_full || row_done);
 
   always @(posedge clock) begin
     if (shift_load)
       row_shift <= row_spare;
-    else if (coefficient_take)
+    else if (coefficient_push)
       row_shift <= {16'd0, row_shift[255:16]};
     if (row_valid)
       row_spare <= row_data;
+  end
+
+  always @(posedge clock) begin
+    if (queue_count == 2'd0 || (queue_count == 2'd1 && coefficient_take))
+      queue_head <= row_shift[15:0];
+    else if (coefficient_take)
+      queue_head <= queue_tail;
+    if (queue_count == 2'd1)
+      queue_tail <= row_shift[15:0];
   end
 
   always @(posedge clock) begin
@@ -109,6 +126,7 @@ module commit_engine #(
       shift_full <= 1'b0;
       spare_full <= 1'b0;
       column <= 4'd0;
+      queue_count <= 2'd0;
     end else begin
       if (read_request && read_grant)
         request_count <= request_count + 5'd1;
@@ -121,8 +139,9 @@ module commit_engine #(
         spare_full <= 1'b1;
       else if (shift_load)
         spare_full <= 1'b0;
-      if (coefficient_take)
+      if (coefficient_push)
         column <= column + 4'd1;
+      queue_count <= queue_count + {1'b0, coefficient_push} - {1'b0, coefficient_take};
     end
   end
 

@@ -120,12 +120,23 @@ module estimator_core #(
   wire [6*LANES-1:0]  broadcast_beat;
   wire [48*LANES-1:0] broadcast_data;
 
+  // reset branches, one per lane and unit
+  wire [LANES+1:0] branch_reset;
+
+  reset_tree #(
+      .BRANCHES(LANES + 2)
+  ) reset_branches (
+      .clock(clock),
+      .reset_in(!reset_n),
+      .reset_out(branch_reset)
+  );
+
   dispatcher #(
       .LANES(LANES),
       .CHROMA422(CHROMA422)
   ) dispatch (
       .clock(clock),
-      .reset_n(reset_n),
+      .reset_n(!branch_reset[LANES]),
       .run(run),
       .left_control_valid(left_control_valid),
       .left_control_ready(left_control_ready),
@@ -213,7 +224,7 @@ module estimator_core #(
     for (index = 0; index < LANES; index = index + 1) begin : lanes
       lane unit (
           .clock(clock),
-          .reset_n(reset_n),
+          .reset_n(!branch_reset[index]),
           .start_valid(start_valid[index]),
           .start_ready(start_ready[index]),
           .start_candidate(start_candidate[5*index +: 5]),
@@ -251,7 +262,7 @@ module estimator_core #(
       .LANES(LANES)
   ) commit (
       .clock(clock),
-      .reset_n(reset_n),
+      .reset_n(!branch_reset[LANES+1]),
       .frame_width(frame_width),
       .commit_valid(commit_valid),
       .commit_ready(commit_ready),

@@ -55,6 +55,7 @@ module result_fifo #(
 
   reg [ADDRESS_WIDTH:0] write_pointer, write_gray;
   reg [ADDRESS_WIDTH:0] read_pointer, read_gray;
+  reg [ADDRESS_WIDTH:0] read_pointer_following, read_gray_following;
 
   // The synchronized pointers are converted to binary in a register stage
   // of their own, which adds a clock to each crossing and keeps the xor
@@ -93,12 +94,16 @@ module result_fifo #(
   );
 
   // read side, first word falls through
+  // The fill flag is the registered result of comparing the next read
+  // pointer with the next synchronized write pointer, both in Gray code, so
+  // the fetch, which enables the pointers and the block RAM, starts at a
+  // flip-flop. The pointer one ahead is kept in both codes for the compare.
   wire [ADDRESS_WIDTH:0] write_gray_synchronized;
   reg  [ADDRESS_WIDTH:0] write_pointer_synchronized;
+  reg                    memory_filled;
 
-  wire memory_empty = read_pointer == write_pointer_synchronized;
-  wire fetch = !read_flush && !memory_empty && (!read_valid || read_ready);
-  wire [ADDRESS_WIDTH:0] read_pointer_next = read_pointer + 1'b1;
+  wire fetch = !read_flush && memory_filled && (!read_valid || read_ready);
+  wire [ADDRESS_WIDTH:0] read_pointer_after = read_pointer_following + 1'b1;
 
   assign read_level = write_pointer_synchronized - read_pointer + {{ADDRESS_WIDTH{1'b0}}, read_valid};
 
@@ -106,13 +111,20 @@ module result_fifo #(
     if (read_flush) begin
       read_pointer <= {(ADDRESS_WIDTH+1){1'b0}};
       read_gray <= {(ADDRESS_WIDTH+1){1'b0}};
+      read_pointer_following <= {{ADDRESS_WIDTH{1'b0}}, 1'b1};
+      read_gray_following <= binary_to_gray({{ADDRESS_WIDTH{1'b0}}, 1'b1});
       read_valid <= 1'b0;
       write_pointer_synchronized <= {(ADDRESS_WIDTH+1){1'b0}};
+      memory_filled <= 1'b0;
     end else begin
       write_pointer_synchronized <= gray_to_binary(write_gray_synchronized);
+      memory_filled <= fetch ? read_gray_following != write_gray_synchronized :
+                               read_gray != write_gray_synchronized;
       if (fetch) begin
-        read_pointer <= read_pointer_next;
-        read_gray <= binary_to_gray(read_pointer_next);
+        read_pointer <= read_pointer_following;
+        read_gray <= read_gray_following;
+        read_pointer_following <= read_pointer_after;
+        read_gray_following <= binary_to_gray(read_pointer_after);
       end
       if (fetch)
         read_valid <= 1'b1;

@@ -17,7 +17,7 @@ module reset_synchronizer #(
     if (reset_in)
       chain <= {STAGES{1'b1}};
     else
-      chain <= {chain[STAGES-2:0], 1'b0};
+      chain <= chain << 1;
   end
 
   assign reset_out = chain[STAGES-1];
