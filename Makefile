@@ -39,6 +39,7 @@ test-lane:
 
 check-constraints: check-pins
 	$(PYTHON) scripts/check_timing.py
+	$(PYTHON) scripts/check_flow.py
 
 check-pins:
 	$(PYTHON) scripts/check_pins.py --doc doc/pins.rst

@@ -243,8 +243,13 @@ rx_right     120 MHz        CLKDIVF, edge clock / 2                           ``
 usb          60 MHz         bridge clock on D13                               ``usb_clkout``
 ===========  =============  ================================================  ======================
 
-Every domain has its own reset synchronizer, asserted asynchronously and released on its own clock.
-The core, sdram, tx and tx_90 resets are held while the board reset is asserted or the PLL is not
+Every domain has one reset synchronizer, asserted asynchronously and released on its own clock.
+Its output is the root of a one-level tree (``reset_tree``): every unit that the domain clocks, and
+every lane, has a flop of its own that follows the root one clock later, so the release is never a
+single net across the device and every unit of a domain still leaves reset on the same clock. The
+core grouping (``estimator_core``) splits the core root for the dispatcher, the commit unit and each
+lane, and the top level splits it for the other core units. Each receiver side has two branches,
+one for its receiver and one for its snapshot crossing in the return path. The core, sdram, tx and tx_90 resets are held while the board reset is asserted or the PLL is not
 locked, and the usb reset while the board reset is asserted. Each of these, and each receiver reset,
 is also held for 4 µs by its ``DOMAIN_RESET`` bit (tx_90 by that of tx). A receiver reset is further
 held until its side has been started and while its partner-loss flag is set. The SDRAM controller

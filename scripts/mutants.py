@@ -9,6 +9,7 @@ run   runs each check once on a clean copy of the tree, which must pass, then co
       fails unless the check fails.
 """
 import argparse
+import concurrent.futures
 import csv
 import os
 import pathlib
@@ -27,7 +28,18 @@ FIELDS = ['id', 'file', 'line', 'operator', 'text', 'status', 'note']
 # check per part of the tree
 CHECKS = {
     'rtl/lane/': ['make', '-C', 'tb/lane', 'test', 'throughput'],
+    'rtl/rx/': ['make', '-C', 'tb/rx'],
+    'rtl/dispatch/': ['make', '-C', 'tb/dispatch'],
+    'rtl/commit/': ['make', '-C', 'tb/commit', 'test'],
+    'rtl/tx/': ['tb/tx/run.sh'],
+    'rtl/trace/': ['tb/trace/run.sh'],
+    'rtl/host/': ['make', '-C', 'tb/host'],
+    'rtl/core/': ['make', '-C', 'tb/top', 'smoke'],
+    'rtl/wrap/': ['make', '-C', 'tb/top', 'smoke'],
+    'rtl/galliard_top.v': ['make', '-C', 'tb/top', 'smoke'],
     'constraints/': ['make', 'check-constraints'],
+    'scripts/': ['make', 'check-constraints'],
+    'Makefile': ['make', 'check-constraints'],
 }
 
 
@@ -75,8 +87,20 @@ CONSTRAINT_OPERATORS = {
 }
 
 
+FLOW_OPERATORS = {
+    'speed-grade-bump': replace_first('--speed 7', '--speed 8'),
+    'placer-default': replace_first('--placer static', '--placer heap'),
+    'wide-luts-on': replace_first(' -nowidelut', ''),
+    'behavioral-wrappers': replace_first('rtl/wrap/ecp5/*.v', 'rtl/wrap/*.v'),
+}
+
+
 def operators_for(path):
-    return CONSTRAINT_OPERATORS if path.endswith('.lpf') else VERILOG_OPERATORS
+    if path.endswith('.lpf'):
+        return CONSTRAINT_OPERATORS
+    if path.endswith(('.sh', '.tcl')) or path == 'Makefile':
+        return FLOW_OPERATORS
+    return VERILOG_OPERATORS
 
 
 def check_for(path):
@@ -126,7 +150,11 @@ def draw(args):
     taken = {(row['file'], row['text'], row['operator']) for row in rows}
     generator = random.Random(args.seed)
     next_id = 1 + max((int(row['id']) for row in rows), default=0)
-    for pattern, count in ((args.design, args.count), (args.constraints, 1)):
+    groups = [(args.design, args.count), (args.constraints, 1)]
+    if args.group:
+        groups = [(pattern, int(count)) for pattern, count in
+                  (group.rsplit('=', 1) for group in args.group)]
+    for pattern, count in groups:
         files = sorted(str(path.relative_to(ROOT)) for path in ROOT.glob(pattern))
         pool = [entry for path in files for entry in candidates(path)
                 if (entry[0], entry[3], entry[2]) not in taken]
@@ -185,49 +213,63 @@ def baseline(command, log, timeout):
             return run_check(command, tree, handle, timeout) == 0
 
 
+def run_row(row, args, baselines):
+    """Plant one row in its own copy of the tree and run its check; returns (verdict, message)."""
+    with tempfile.TemporaryDirectory(prefix='mutant-') as scratch:
+        tree = pathlib.Path(scratch)
+        copy_tree(tree)
+        try:
+            line = plant(tree, row)
+        except RuntimeError as error:
+            return 'error', f'ERROR {error}'
+        command = check_for(row['file'])
+        if not baselines[tuple(command)]:
+            return 'error', f'ERROR the check fails without the fault: {" ".join(command)}'
+        log = pathlib.Path(args.logs) / f'mutant-{row["id"]}.log'
+        with open(log, 'w') as handle:
+            returncode = run_check(command, tree, handle, args.timeout)
+        where = f'{row["file"]}:{line} {row["operator"]}'
+        if returncode == 0:
+            return 'survived', f'SURVIVED {where} ({" ".join(command)})'
+        how = ' by a time-out' if returncode == 'time-out' else ''
+        return 'caught', f'caught{how} {where}'
+
+
 def run(args):
     rows = read_table()
     if not rows:
         raise SystemExit('mutants: the table is empty')
-    survived, caught, errors = [], [], []
-    baselines = {}
+    selected = []
     for row in rows:
         if row['status'] == 'equivalent':
             print(f'mutant {row["id"]:>3}: listed as equivalent ({row["note"]})')
             continue
         if args.only and row['id'] not in args.only.split(','):
             continue
-        with tempfile.TemporaryDirectory(prefix='mutant-') as scratch:
-            tree = pathlib.Path(scratch)
-            copy_tree(tree)
-            try:
-                line = plant(tree, row)
-            except RuntimeError as error:
-                errors.append(row['id'])
-                print(f'mutant {row["id"]:>3}: ERROR {error}')
-                continue
-            command = check_for(row['file'])
-            log = pathlib.Path(args.logs) / f'mutant-{row["id"]}.log'
-            log.parent.mkdir(parents=True, exist_ok=True)
-            if tuple(command) not in baselines:
-                baselines[tuple(command)] = baseline(command, log.with_suffix('.baseline.log'),
-                                                     args.timeout)
-            if not baselines[tuple(command)]:
-                errors.append(row['id'])
-                print(f'mutant {row["id"]:>3}: ERROR the check fails without the fault: {" ".join(command)}')
-                continue
-            with open(log, 'w') as handle:
-                returncode = run_check(command, tree, handle, args.timeout)
-            where = f'{row["file"]}:{line} {row["operator"]}'
-            if returncode == 0:
-                survived.append(row['id'])
-                print(f'mutant {row["id"]:>3}: SURVIVED {where} ({" ".join(command)})')
-            else:
-                caught.append(row['id'])
-                how = ' by a time-out' if returncode == 'time-out' else ''
-                print(f'mutant {row["id"]:>3}: caught{how} {where}')
-    print(f'{len(caught)} passed, {len(survived) + len(errors)} failed')
-    return 1 if survived or errors else 0
+        selected.append(row)
+    pathlib.Path(args.logs).mkdir(parents=True, exist_ok=True)
+
+    # each check must pass on the clean tree before its faults count
+    commands = sorted({tuple(check_for(row['file'])) for row in selected})
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        results = pool.map(lambda command: baseline(
+            list(command), pathlib.Path(args.logs) / f'baseline-{"_".join(command).replace("/", "-")}.log',
+            args.timeout), commands)
+        baselines = dict(zip(commands, results))
+    for command, passed in baselines.items():
+        print(f'baseline: {"passed" if passed else "FAILED"} {" ".join(command)}')
+
+    verdicts = {'caught': [], 'survived': [], 'error': []}
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        futures = {pool.submit(run_row, row, args, baselines): row for row in selected}
+        for future in concurrent.futures.as_completed(futures):
+            row = futures[future]
+            verdict, message = future.result()
+            verdicts[verdict].append(row['id'])
+            print(f'mutant {row["id"]:>3}: {message}', flush=True)
+    failed = len(verdicts['survived']) + len(verdicts['error'])
+    print(f'{len(verdicts["caught"])} passed, {failed} failed')
+    return 1 if failed else 0
 
 
 def main():
@@ -238,10 +280,13 @@ def main():
     drawing.add_argument('--count', type=int, default=3)
     drawing.add_argument('--design', default='rtl/lane/*.v')
     drawing.add_argument('--constraints', default='constraints/*.lpf')
+    drawing.add_argument('--group', action='append', default=[],
+                         help='PATTERN=COUNT, repeated; replaces --design and --constraints')
     running = commands.add_parser('run')
     running.add_argument('--logs', default='build/mutants')
     running.add_argument('--only', default='')
-    running.add_argument('--timeout', type=int, default=600)
+    running.add_argument('--timeout', type=int, default=900)
+    running.add_argument('--jobs', type=int, default=6)
     args = parser.parse_args()
     return draw(args) if args.command == 'draw' else run(args)
 

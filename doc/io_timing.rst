@@ -1,0 +1,159 @@
+I/O timing budgets
+==================
+
+Every external interface of the estimator has a budget below. nextpnr times the paths inside the
+device but not the board, the partner or the bridge chip, so each budget combines the device's
+routed figures where the flow gives them with board and device figures that are assumed. Every
+assumed figure is marked (A). A figure from the routed design names the run that gave it.
+
+Forward link receivers
+----------------------
+
+Each side receives 12 LVDS pairs at 480 Mb/s with a forwarded 240 MHz clock that the partner aligns
+to the data edges. The unit interval is 2.083 ns. The receiver does not rely on a fixed clock-to-
+data relation: training moves each pair's input delay through its 128 steps, finds the longest run
+of good steps and sets the delay to its middle ("Interface reference", section "Training"). Static
+skew between pairs, and between the pairs and the clock, is therefore removed per pair, in whole
+bits by the gearbox slip and in whole words by the deskew, up to 3 words. What remains must fit in
+one unit interval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Term
+     - Value
+     - Note
+   * - unit interval
+     - 2.083 ns
+     - 480 Mb/s
+   * - input register setup plus hold at the gearbox (A)
+     - 0.40 ns
+     - sampling aperture of the input cell
+   * - partner transmit jitter, peak to peak (A)
+     - 0.30 ns
+     -
+   * - intersymbol interference on the board (A)
+     - 0.20 ns
+     -
+   * - delay step (A), rounding of the center
+     - 0.025 ns
+     - half a step each side
+   * - drift after training, voltage and temperature (A)
+     - 0.20 ns
+     - both directions together
+   * - margin
+     - 0.96 ns
+     - 0.48 ns each side of the sampling point
+
+The smallest eye that training accepts is 8 good steps, which is 0.2 ns with the assumed step. A
+pair whose eye closes below that fails training and counts a training failure. The delay range of
+128 steps is 3.2 ns with the assumed step, more than one unit interval plus the largest eye, so the
+middle of an eye is always within reach. Drift beyond the margin shows as CRC and framing errors, and
+repeated framing errors start a retraining without host action.
+
+The edge clock and the divided side clock come from the side's own PCLK pin through ECLKSYNCB and
+CLKDIVF, so the gearbox outputs are timed by nextpnr in the side domain (120 MHz). The rates of both
+sides are independent of the core clock, and every crossing into the core is listed in the "Pin and
+bank plan" (section "Clock crossings").
+
+Return link
+-----------
+
+The return link sends 3 data pairs at 240 Mb/s, double data rate on a forwarded 120 MHz clock, and
+a stop pair. Data leave through ODDRX1F cells on the tx clock and the clock through an ODDRX1F on the
+tx_90 clock, so each clock edge lies in the middle of a 4.167 ns bit, 2.083 ns after the data edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Term
+     - Value
+     - Note
+   * - half a bit, data edge to clock edge
+     - 2.083 ns
+     - 90 degrees of 120 MHz
+   * - output skew between the data and clock ODDRX1F paths (A)
+     - 0.30 ns
+     - same bank, true LVDS output pairs
+   * - PLL phase error between tx and tx_90 (A)
+     - 0.10 ns
+     -
+   * - board skew between clock and data pairs (A)
+     - 0.10 ns
+     -
+   * - partner receiver setup or hold (A)
+     - 0.50 ns
+     - each
+   * - margin
+     - 1.08 ns
+     - on setup and on hold alike
+
+The stop pair is a level on its own output. The partner samples it without a clock relation and
+acts on it within its reaction time, which the interface reference gives with the slot window. It
+needs no budget beyond that.
+
+SDRAM
+-----
+
+The SDRAM runs at 100 MHz from the sdram clock. The controller's command, address, mask and write
+data registers sit in the I/O cells, and the clock leaves through an ODDRX1F, inverted, so that the
+SDRAM samples half a period after a launch. The budget and its assumed figures are in "SDRAM
+controller and trace capture" ("Budget and plan"): 2.8 ns of output setup margin and 3.5 ns of
+output hold margin, and a read capture window that needs a round trip between 3.3 ns and 8.6 ns
+(assumed 5 ns). The round trip is not yet taken from a routed design.
+
+USB FIFO bridge
+---------------
+
+The bridge chip drives the 60 MHz clock (``usb_clkout``, a PCLK pin) and the bridge logic runs on
+it. The chip launches its outputs (data, RXF#, TXE#) after a rising clock edge and samples the
+estimator's outputs (data, RD#, WR#, OE#) at a rising clock edge, so both directions have one period
+of 16.67 ns less the clock insertion delay inside the device.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Term
+     - Value
+     - Note
+   * - period
+     - 16.67 ns
+     - 60 MHz
+   * - bridge chip clock to output, maximum (A)
+     - 7.2 ns
+     - into the estimator
+   * - board delay, each way (A)
+     - 0.3 ns
+     -
+   * - clock pad to input register, and input register setup (A)
+     - 3.0 ns
+     - inside the device
+   * - input margin
+     - 6.2 ns
+     -
+   * - clock pad to output pad, through the output register (A)
+     - 6.5 ns
+     - inside the device
+   * - bridge chip input setup (A)
+     - 7.5 ns
+     -
+   * - output margin
+     - 2.4 ns
+     -
+   * - bridge chip input hold (A)
+     - 0 ns
+     - met by the clock to output time
+
+The inputs and outputs of the bridge are registered in the usb domain next to their pins, which
+nextpnr times at 60 MHz inside the device (runs/full_size_1.md: 74.27 to 82.10 MHz on four seeds).
+The pad delays are not part of that figure, which is why they are assumed above.
+
+Board clock and reset
+---------------------
+
+The 25 MHz oscillator feeds the PLL input directly and the board reset is synchronized in every
+domain, so neither has a budget beyond the PLL's input jitter tolerance (A: met by a crystal
+oscillator) and the reset synchronizers.
