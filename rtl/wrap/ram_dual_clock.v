@@ -2,7 +2,8 @@
 
 module ram_dual_clock #(
     parameter WIDTH = 16,
-    parameter ADDRESS_WIDTH = 10
+    parameter ADDRESS_WIDTH = 10,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input                      write_clock,
     input                      write_enable,
@@ -12,10 +13,11 @@ module ram_dual_clock #(
     input                      read_clock,
     input                      read_enable,
     input  [ADDRESS_WIDTH-1:0] read_address,
-    output reg [WIDTH-1:0]     read_data
+    output [WIDTH-1:0]         read_data
 );
 
   reg [WIDTH-1:0] memory [0:(1 << ADDRESS_WIDTH)-1];
+  reg [WIDTH-1:0] read_latch;
 
   always @(posedge write_clock) begin
     if (write_enable)
@@ -24,7 +26,21 @@ module ram_dual_clock #(
 
   always @(posedge read_clock) begin
     if (read_enable)
-      read_data <= memory[read_address];
+      read_latch <= memory[read_address];
   end
+
+  // output register on the read clock, loaded every clock
+  generate
+    if (OUTPUT_REGISTER) begin : registered
+      reg [WIDTH-1:0] read_register;
+
+      always @(posedge read_clock)
+        read_register <= read_latch;
+
+      assign read_data = read_register;
+    end else begin : direct
+      assign read_data = read_latch;
+    end
+  endgenerate
 
 endmodule

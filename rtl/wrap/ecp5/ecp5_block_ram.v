@@ -1,6 +1,7 @@
 module ecp5_block_ram #(
     parameter WIDTH = 18,
-    parameter WRITEMODE = "NORMAL"
+    parameter WRITEMODE = "NORMAL",
+    parameter OUTPUT_REGISTER = 0
 ) (
     input         clock_a,
     input         enable_a,
@@ -44,11 +45,15 @@ module ecp5_block_ram #(
   assign read_data_a = {18'd0, data_out_a} & MASK;
   assign read_data_b = (WIDE ? {data_out_b, data_out_a} : {18'd0, data_out_b}) & MASK;
 
+  // Both output registers are set together, because at 36 bits the read
+  // word leaves on both data buses. They load every clock (OCE high).
+  localparam REGMODE = OUTPUT_REGISTER ? "OUTREG" : "NOREG";
+
   DP16KD #(
       .DATA_WIDTH_A(WIDTH),
       .DATA_WIDTH_B(WIDTH),
-      .REGMODE_A("NOREG"),
-      .REGMODE_B("NOREG"),
+      .REGMODE_A(REGMODE),
+      .REGMODE_B(REGMODE),
       .RESETMODE("SYNC"),
       .ASYNC_RESET_RELEASE("SYNC"),
       .CSDECODE_A("0b000"),

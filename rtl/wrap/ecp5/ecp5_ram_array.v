@@ -1,7 +1,8 @@
 module ecp5_ram_array #(
     parameter WIDTH = 16,
     parameter ADDRESS_WIDTH = 10,
-    parameter SIMPLE = 0
+    parameter SIMPLE = 0,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input                      clock_a,
     input                      enable_a,
@@ -59,8 +60,22 @@ module ecp5_ram_array #(
         if (enable_b && !write_b)
           read_row_b <= row_b;
 
-      assign read_data_a = row_data_a[read_row_a*SPAN +: WIDTH];
-      assign read_data_b = row_data_b[read_row_b*SPAN +: WIDTH];
+      // the select follows the data through the output register
+      if (OUTPUT_REGISTER) begin : registered
+        reg [ROW_BITS-1:0] output_row_a, output_row_b;
+
+        always @(posedge clock_a)
+          output_row_a <= read_row_a;
+
+        always @(posedge clock_b)
+          output_row_b <= read_row_b;
+
+        assign read_data_a = row_data_a[output_row_a*SPAN +: WIDTH];
+        assign read_data_b = row_data_b[output_row_b*SPAN +: WIDTH];
+      end else begin : direct
+        assign read_data_a = row_data_a[read_row_a*SPAN +: WIDTH];
+        assign read_data_b = row_data_b[read_row_b*SPAN +: WIDTH];
+      end
     end else begin : shallow
       assign row_a = 1'b0;
       assign row_b = 1'b0;
@@ -81,7 +96,8 @@ module ecp5_ram_array #(
 
         ecp5_block_ram #(
             .WIDTH(TILE_WIDTH),
-            .WRITEMODE("NORMAL")
+            .WRITEMODE("NORMAL"),
+            .OUTPUT_REGISTER(OUTPUT_REGISTER)
         ) tile (
             .clock_a(clock_a),
             .enable_a(enable_a & selected_a),

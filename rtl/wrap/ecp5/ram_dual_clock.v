@@ -1,6 +1,7 @@
 module ram_dual_clock #(
     parameter WIDTH = 16,
-    parameter ADDRESS_WIDTH = 10
+    parameter ADDRESS_WIDTH = 10,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input                      write_clock,
     input                      write_enable,
@@ -16,7 +17,8 @@ module ram_dual_clock #(
   ecp5_ram_array #(
       .WIDTH(WIDTH),
       .ADDRESS_WIDTH(ADDRESS_WIDTH),
-      .SIMPLE(1)
+      .SIMPLE(1),
+      .OUTPUT_REGISTER(OUTPUT_REGISTER)
   ) array (
       .clock_a(write_clock),
       .enable_a(write_enable),

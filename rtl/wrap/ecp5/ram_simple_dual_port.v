@@ -1,6 +1,7 @@
 module ram_simple_dual_port #(
     parameter WIDTH = 16,
-    parameter ADDRESS_WIDTH = 10
+    parameter ADDRESS_WIDTH = 10,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input                      clock,
     input                      write_enable,
@@ -14,7 +15,8 @@ module ram_simple_dual_port #(
   ecp5_ram_array #(
       .WIDTH(WIDTH),
       .ADDRESS_WIDTH(ADDRESS_WIDTH),
-      .SIMPLE(1)
+      .SIMPLE(1),
+      .OUTPUT_REGISTER(OUTPUT_REGISTER)
   ) array (
       .clock_a(clock),
       .enable_a(write_enable),
