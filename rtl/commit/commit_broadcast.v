@@ -73,6 +73,13 @@ module commit_broadcast #(
   assign read_enable = streaming;
   assign read_address = {slot, beat};
 
+  always @(posedge clock) begin
+    if (request_push) begin
+      queue_slot[queue_tail] <= request_slot;
+      queue_serial[queue_tail] <= request_serial;
+    end
+  end
+
   integer entry;
   always @(posedge clock) begin
     if (!reset_n) begin
@@ -81,11 +88,8 @@ module commit_broadcast #(
       queue_tail <= 2'd0;
       queue_count <= 3'd0;
     end else begin
-      if (request_push) begin
-        queue_slot[queue_tail] <= request_slot;
-        queue_serial[queue_tail] <= request_serial;
+      if (request_push)
         queue_tail <= queue_tail + 2'd1;
-      end
       for (entry = 0; entry < 4; entry = entry + 1) begin
         if (request_push && queue_tail == entry[1:0])
           queue_live[entry] <= 1'b1;
@@ -218,15 +222,18 @@ module commit_broadcast #(
 
   wire [7:0] leaving_serial = serial_in_tree[3];
 
+  wire announce = leaf_valid[0] && leaf_beat[5:0] == NEIGHBOR_BEAT;
+
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n)
       generation_ready <= 1'b0;
-      generation_serial <= 8'd0;
-    end else if (leaf_valid[0] && leaf_beat[5:0] == NEIGHBOR_BEAT) begin
+    else if (announce)
       generation_ready <= 1'b1;
-      generation_serial <= leaving_serial;
-    end
   end
+
+  always @(posedge clock)
+    if (announce)
+      generation_serial <= leaving_serial;
 
   assign active = streaming || read_valid || root_valid || |middle_valid || |leaf_valid ||
                   head_valid;

@@ -86,13 +86,6 @@ module commit_context #(
     end
   endfunction
 
-  // transition table {next_mps, next_lps}
-  reg [11:0] transition [0:63];
-
-  always @(posedge clock)
-    if (table_write)
-      transition[table_address] <= table_data;
-
   // address stage, registered so that the translation starts from a register
   reg       address_valid;
   reg       address_coded;
@@ -148,7 +141,7 @@ module commit_context #(
   reg [6:0]          compute_state;
 
   // state update
-  wire [11:0] row = transition[compute_state[5:0]];
+  wire [11:0] row;
   wire lps = compute_bin != compute_state[6];
   wire [5:0] next_sigma = lps ? row[5:0] : row[11:6];
   wire next_mps = compute_state[6] ^ (lps && compute_state[5:0] == 6'd0);
@@ -190,6 +183,21 @@ module commit_context #(
   // clock, so the read stage takes the new state straight from the update.
   wire [6:0] stored = bank_read_data[7*read_bank +: 7];
   wire [6:0] read_state = read_forward ? next_state : stored;
+
+  // Transition table {next_mps, next_lps}. The table is read with the state
+  // that enters the compute stage, so its row arrives with compute_state.
+  ram_simple_dual_port #(
+      .WIDTH(12),
+      .ADDRESS_WIDTH(6)
+  ) transition (
+      .clock(clock),
+      .write_enable(table_write),
+      .write_address(table_address),
+      .write_data(table_data),
+      .read_enable(read_valid),
+      .read_address(read_state[5:0]),
+      .read_data(row)
+  );
 
   always @(posedge clock) begin
     read_coded <= address_coded;

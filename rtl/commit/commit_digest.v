@@ -90,28 +90,23 @@ module commit_digest (
       state <= IDLE;
       word_pending <= 1'b0;
       digest_valid <= 1'b0;
-      digest_last <= 1'b0;
     end else begin
       digest_valid <= state == SEND;
-      digest_last <= state == SEND && record_word == 3'd7;
       case (state)
         IDLE:
           if (start) begin
             state <= READ;
             beat <= 6'd0;
-            crc <= 32'hffffffff;
           end
         READ:
           if (word_pending) begin
             word_pending <= 1'b0;
-            word <= read_data;
             pair <= 2'd0;
             state <= HASH;
           end else if (read_grant) begin
             word_pending <= 1'b1;
           end
         HASH: begin
-          crc <= crc_pair;
           pair <= pair + 2'd1;
           if (pair_end) begin
             if (last_beat) begin
@@ -132,8 +127,19 @@ module commit_digest (
     end
   end
 
+  // hash
+  always @(posedge clock) begin
+    if (state == IDLE && start)
+      crc <= 32'hffffffff;
+    else if (state == HASH)
+      crc <= crc_pair;
+    if (state == READ && word_pending)
+      word <= read_data;
+  end
+
   // record words, the trace tap fills in its drop count
   always @(posedge clock) begin
+    digest_last <= state == SEND && record_word == 3'd7;
     case (record_word)
       3'd0: digest_data <= {4'hd, 8'd0, serial, address, frame};
       3'd1: digest_data <= {choice, 10'd0, flags};

@@ -218,19 +218,22 @@ module commit_engine #(
   end
 
   // level buffer
-  (* ram_style = "distributed" *)
-  reg [8:0] level_memory [0:LEVEL_DEPTH-1];
-  reg [8:0] level_read_data;
-  wire      level_read_enable;
+  wire       level_read_enable;
   wire [8:0] level_read_address;
+  wire [8:0] level_read_data;
 
-  always @(posedge clock)
-    if (level_write)
-      level_memory[level_pointer[LEVEL_ADDRESS_BITS-1:0]] <= level_data;
-
-  always @(posedge clock)
-    if (level_read_enable)
-      level_read_data <= level_memory[level_read_address[LEVEL_ADDRESS_BITS-1:0]];
+  ram_simple_dual_port #(
+      .WIDTH(9),
+      .ADDRESS_WIDTH(LEVEL_ADDRESS_BITS)
+  ) level_buffer (
+      .clock(clock),
+      .write_enable(level_write),
+      .write_address(level_pointer[LEVEL_ADDRESS_BITS-1:0]),
+      .write_data(level_data),
+      .read_enable(level_read_enable),
+      .read_address(level_read_address[LEVEL_ADDRESS_BITS-1:0]),
+      .read_data(level_read_data)
+  );
 
   wire        descriptor_valid;
   wire [12:0] descriptor_head;

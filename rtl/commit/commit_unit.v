@@ -107,8 +107,10 @@ module commit_unit #(
   wire slice_pop = slice_take || (slice_pending && !slice_head_live);
 
   always @(posedge clock)
-    if (slice_push)
+    if (slice_push) begin
       slice_queue[slice_tail] <= {slice_first, slice_qp, slice_address};
+      slice_queue_serial[slice_tail] <= slice_serial;
+    end
 
   integer entry;
   always @(posedge clock) begin
@@ -118,10 +120,8 @@ module commit_unit #(
       slice_tail <= 2'd0;
       slice_count <= 3'd0;
     end else begin
-      if (slice_push) begin
-        slice_queue_serial[slice_tail] <= slice_serial;
+      if (slice_push)
         slice_tail <= slice_tail + 2'd1;
-      end
       for (entry = 0; entry < 4; entry = entry + 1) begin
         if (slice_push && slice_tail == entry[1:0])
           slice_queue_live[entry] <= 1'b1;
@@ -367,18 +367,20 @@ module commit_unit #(
   endfunction
 
   // line store of top flags, one entry per column
+  localparam LINE_BITS = WIDTH_MBS > 1 ? $clog2(WIDTH_MBS) : 1;
+
   reg        line_write;
 
   ram_simple_dual_port #(
       .WIDTH(24),
-      .ADDRESS_WIDTH(7)
+      .ADDRESS_WIDTH(LINE_BITS)
   ) line_store (
       .clock(clock),
       .write_enable(line_write),
-      .write_address(column[6:0]),
+      .write_address(column[LINE_BITS-1:0]),
       .write_data(half(flags, 1'b1)),
       .read_enable(terms_read),
-      .read_address(column[6:0]),
+      .read_address(column[LINE_BITS-1:0]),
       .read_data(top_half)
   );
 
@@ -507,10 +509,8 @@ module commit_unit #(
       terms_read <= 1'b0;
       terms_ready <= 1'b0;
 
-      if (commit_restart_valid) begin
+      if (commit_restart_valid)
         drop_pending <= 1'b1;
-        drop_serial <= commit_restart_serial;
-      end
 
       // requests
       if (commit_accept) begin
@@ -607,7 +607,6 @@ module commit_unit #(
             slot_broadcast[generation_slot] <= 1'b0;
             state <= SLICE;
           end else if (terms_ready) begin
-            terms <= store_write_data;
             broadcast_push <= 1'b1;
             state <= RUN;
           end else if (terms_read) begin
@@ -626,13 +625,6 @@ module commit_unit #(
         end
 
         FLAGS: begin
-          flags <= stored_flags;
-          flags_serial <= serial;
-          flags_address <= address;
-          flags_frame <= engine_frame;
-          flags_choice <= engine_modes[87:80];
-          flags_modes <= engine_modes[79:16];
-          left_half <= half(stored_flags, 1'b0);
           engines_busy <= 1'b0;
           state <= SNAP;
         end
@@ -687,6 +679,23 @@ module commit_unit #(
     init_return_beat <= init_beat;
     init_return_pair <= init_pair;
     snap_return_beat <= snap_beat;
+  end
+
+  // manager data, qualified by the state and by drop_pending
+  always @(posedge clock) begin
+    if (commit_restart_valid)
+      drop_serial <= commit_restart_serial;
+    if (state == TERMS && terms_ready)
+      terms <= store_write_data;
+    if (state == FLAGS) begin
+      flags <= stored_flags;
+      flags_serial <= serial;
+      flags_address <= address;
+      flags_frame <= engine_frame;
+      flags_choice <= engine_modes[87:80];
+      flags_modes <= engine_modes[79:16];
+      left_half <= half(stored_flags, 1'b0);
+    end
   end
 
   always @(posedge clock) begin

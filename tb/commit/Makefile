@@ -17,7 +17,7 @@ VERILATOR := verilator --binary --timing -j 4 -O2 -DASSERTIONS -Wall -Wno-fatal 
 # each run prints "N passed, M failed" last and fails unless M is 0
 CHECK = 2>&1 | grep -v '^- ' | tee $(BUILD)/$(1).log; tail -n 1 $(BUILD)/$(1).log | grep -q ' 0 failed$$'
 
-.PHONY: all lint vectors test stress planted assertions icarus ooc clean
+.PHONY: all lint vectors test stress planted assertions icarus ooc fill clean
 
 all: lint test stress planted assertions
 
@@ -82,5 +82,15 @@ icarus: vectors
 ooc:
 	OUT=$(BUILD)/ooc ./ooc.sh
 
+# LUTs and flip-flops of every part, from a synthesis that keeps the hierarchy
+FILL_RTL := $(addprefix $(ROOT)/rtl/wrap/ecp5/,ram_simple_dual_port.v ram_true_dual_port.v \
+              ecp5_ram_array.v ecp5_block_ram.v) $(LANE) $(wildcard $(RTL_DIR)/*.v)
+
+fill:
+	mkdir -p $(BUILD)/fill
+	TMPDIR=/tmp yosys -q -l $(BUILD)/fill/yosys.log -p "read_verilog $(FILL_RTL); \
+	  synth_ecp5 -nowidelut -noflatten -top commit_unit -json $(BUILD)/fill/commit_unit.json"
+	set -o pipefail; python3 fill.py $(BUILD)/fill/commit_unit.json | tee $(BUILD)/fill/fill.txt
+
 clean:
-	rm -rf $(BUILD)/sim* $(BUILD)/planted $(BUILD)/interlock $(BUILD)/start_state $(VECTORS)
+	rm -rf $(BUILD)/sim* $(BUILD)/planted $(BUILD)/interlock $(BUILD)/start_state $(BUILD)/fill $(VECTORS)

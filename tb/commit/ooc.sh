@@ -16,6 +16,9 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   tee -o $out/synth_stat.txt stat
 "
 
+# the broadcast and the generation announcement reach the lanes from flip-flops only
+python3 tb/commit/check_outputs.py "$out/commit_unit.json" --top commit_unit --ports 'broadcast_.*|generation_.*'
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
   --freq "${FREQUENCY:-67}" --seed "${SEED:-1}" \
   --json "$out/commit_unit.json" --report "$out/report.json" --log "$out/nextpnr.log"

@@ -56,7 +56,8 @@ synthesis cannot optimize across the module boundaries).
 The two engines alone cost what the estimate allows for the whole unit, because each carries a
 copy of the lane's binarization. Moving the four transition tables and the luma level buffer into
 block RAM would save about 500 LUTs (estimated) for three more block RAMs. It was not done, to keep
-the unit at its 10 block RAMs. A single engine that codes luma and then chroma would save about
+the unit at its 10 block RAMs. (The tables and both level buffers were moved later, for six more
+block RAMs, in `runs/commit_fill.md`.) A single engine that codes luma and then chroma would save about
 1,700 LUTs (estimated, not built) at about 130 more clocks per commit.
 
 | Commit cycles (testbench, reads at clocks 0 and 8 of 16) | Clocks |

@@ -45,11 +45,19 @@ address at a slice start and counted up within a slice.
 |---|---|---|
 | Initialization table, 52 x 237 states of 7 bits, true dual port | 7 | |
 | Generation store, 4 x 64 x 48 | 2 | |
-| Line store, 128 x 24 | 1 | |
+| Line store, 128 x 24 (`WIDTH_MBS` rounded up to a power of two) | 1 | |
+| Transition tables, one per store, 64 x 12 | 4 | |
+| Level buffers, 128 x 9 luma and 32 x 9 chroma | 2 | |
 | Working contexts, 4 stores x 6 banks x 16 x 7 | | 48 |
-| Transition tables, one per store, 64 x 12 | | 48 |
-| Level buffers, 128 x 9 luma and 32 x 9 chroma | | 30 |
 | Descriptor FIFOs and level token buffers of the lane modules, slice queue | | 23 |
+
+Each store reads its transition table with the state that enters its compute stage, so the table
+row and the state reach the update together. The working contexts stay in LUT RAM, because every
+bin reads, updates and writes one of them in consecutive clocks with forwarding.
+
+The row buffers stay in flip-flops. A row arrives 256 bits wide in one clock and leaves 16 bits a
+clock, so any RAM form needs a 256-bit write port and a 16-to-1 selection on the read side, which
+costs more than the one LUT per bit of the shift register.
 
 ## Ports
 
@@ -67,12 +75,12 @@ address at a slice start and counted up within a slice.
 | `slice_serial`, `slice_first`, `slice_qp`, `slice_address` | 8, 1, 6, 12 | in | |
 | `commit_restart_valid`, `commit_restart_serial` | 1, 8 | in | pulse: every macroblock from `commit_restart_serial` on is dropped |
 | `generation_free`, `generation_free_serial` | 1, 8 | in | level: every candidate of this serial and of all older ones has started or been dropped |
-| `generation_ready`, `generation_serial` | 1, 8 | out | level: G(serial) and its neighbor terms are in every lane, one clock after beat 40 left the tree |
+| `generation_ready`, `generation_serial` | 1, 8 | out | level: G(serial) and its neighbor terms are in every lane, one clock after beat 40 left the tree; `generation_serial` has no reset and is defined from the first announcement |
 | `broadcast_valid`, `broadcast_generation` | `LANES` | out | one per lane |
 | `broadcast_beat`, `broadcast_data` | 6 x `LANES`, 48 x `LANES` | out | lane i in bits [6i+5:6i] and [48i+47:48i] |
 | `table_write`, `table_address`, `table_data` | 1, 6, 36 | in | transition tables, `table_data[35:24]` |
 | `init_write`, `init_address`, `init_data` | 1, 14, 7 | in | initialization table, QP x 237 + dense |
-| `digest_valid`, `digest_data`, `digest_last` | 1, 48, 1 | out | 8 words per committed macroblock, in commit order, drop count 0 |
+| `digest_valid`, `digest_data`, `digest_last` | 1, 48, 1 | out | 8 words per committed macroblock, in commit order, drop count 0; `digest_data` and `digest_last` count only with `digest_valid` |
 | `busy` | 1 | out | a macroblock, broadcast or digest is in progress |
 
 `WIDTH_MBS` (80, at most 127) and `LANES` (16) are parameters. A commit request may be presented
@@ -108,7 +116,8 @@ simulators) that no control output is unknown after reset. The last line is `N p
 | `make -C tb/commit assertions` | copies that broadcast over a busy lane copy, or skip a slice's initialization, must stop on the assertion |
 | `make -C tb/commit icarus` | the sparse case under Icarus (four-state) |
 | `make -C tb/commit lint` | Verilator lint of the unit |
-| `make -C tb/commit ooc` | out-of-context synthesis, place and route (`tb/commit/ooc.sh`) |
+| `make -C tb/commit ooc` | out-of-context synthesis, place and route (`tb/commit/ooc.sh`); stops before placement unless every broadcast and generation output bit comes from a flip-flop (`check_outputs.py`) |
+| `make -C tb/commit fill` | synthesis with the hierarchy kept, and the LUT4, carry, LUT RAM and flip-flops of every instance and register (`fill.py`) |
 
 `make -C tb/commit all` runs lint, test, stress, planted and assertions. `SEED=n` changes the seed of
 `test`.
