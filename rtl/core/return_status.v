@@ -4,13 +4,11 @@ module return_status (
     input             clock,
     input             reset_n,
 
-    input             tx_reset,
     input      [9:0]  replay_write_gray,
     input      [9:0]  replay_free_gray,
     input      [7:0]  replay_records_in_gray,
     input      [7:0]  replay_records_out_gray,
-    input      [23:0] events_gray,
-    input             restart_notice,
+    input      [27:0] events_gray,
 
     output reg [9:0]  replay_level,
     output reg [6:0]  replay_records,
@@ -18,7 +16,6 @@ module return_status (
     output     [27:0] counts_gray
 );
 
-  localparam EVENTS = 6;
   localparam DISCARDED = 4;
 
   function [9:0] binary10;
@@ -36,84 +33,49 @@ module return_status (
     binary4 = {code[3], ^code[3:2], ^code[3:1], ^code[3:0]};
   endfunction
 
-  // tx pointers and counts, Gray coded, so each bit is synchronized alone
-  reg [59:0] gray_meta, gray_sync;
-  reg        tx_reset_meta, tx_reset_sync;
-  reg [2:0]  tx_reset_history;
+  // event counts
+  // The return link keeps its counts through a tx reset, so they go to the
+  // register block as they are and are sampled there once, like the
+  // receiver counts.
+  assign counts_gray = events_gray;
+
+  // tx pointers and the discard count, Gray coded, so each bit is synchronized alone
+  reg [39:0] gray_meta, gray_sync;
+  reg [3:0]  discarded_previous;
   reg [1:0]  primed;
 
-  wire [59:0] gray_live = {events_gray, replay_records_out_gray, replay_records_in_gray,
-                           replay_free_gray, replay_write_gray};
+  wire [39:0] gray_live = {events_gray[4*DISCARDED +: 4], replay_records_out_gray,
+                           replay_records_in_gray, replay_free_gray, replay_write_gray};
 
   wire [9:0] write_binary = binary10(gray_sync[9:0]);
   wire [9:0] free_binary = binary10(gray_sync[19:10]);
   wire [9:0] records_in_binary = binary10({2'b00, gray_sync[27:20]});
   wire [9:0] records_out_binary = binary10({2'b00, gray_sync[35:28]});
   wire [9:0] records_difference = records_in_binary - records_out_binary;
-
-  // A tx reset clears the event counts of the return link. Differences
-  // are not taken around it, so the counters here never see the drop.
-  wire taking = primed == 2'd3 && !tx_reset_meta && !tx_reset_sync && tx_reset_history == 3'd0;
-
-  reg [4*EVENTS-1:0] previous, counts;
-  reg [3:0]          restarts;
-
-  integer event_index;
+  wire [3:0] discarded_binary = binary4(gray_sync[39:36]);
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      gray_meta <= 60'd0;
-      gray_sync <= 60'd0;
-      tx_reset_meta <= 1'b1;
-      tx_reset_sync <= 1'b1;
-      tx_reset_history <= 3'b111;
+      gray_meta <= 40'd0;
+      gray_sync <= 40'd0;
+      discarded_previous <= 4'd0;
       primed <= 2'd0;
-      previous <= {4*EVENTS{1'b0}};
-      counts <= {4*EVENTS{1'b0}};
-      restarts <= 4'd0;
       replay_level <= 10'd0;
       replay_records <= 7'd0;
       results_discarded <= 1'b0;
     end else begin
       gray_meta <= gray_live;
       gray_sync <= gray_meta;
-      tx_reset_meta <= tx_reset;
-      tx_reset_sync <= tx_reset_meta;
-      tx_reset_history <= {tx_reset_history[1:0], tx_reset_sync};
       if (primed != 2'd3)
         primed <= primed + 2'd1;
 
-      results_discarded <= 1'b0;
-      for (event_index = 0; event_index < EVENTS; event_index = event_index + 1) begin
-        previous[4*event_index +: 4] <= binary4(gray_sync[36 + 4*event_index +: 4]);
-        if (taking) begin
-          counts[4*event_index +: 4] <= counts[4*event_index +: 4] +
-                                        binary4(gray_sync[36 + 4*event_index +: 4]) -
-                                        previous[4*event_index +: 4];
-          if (event_index == DISCARDED &&
-              binary4(gray_sync[36 + 4*event_index +: 4]) != previous[4*event_index +: 4])
-            results_discarded <= 1'b1;
-        end
-      end
-
-      // link restarts
-      // They are counted from the packer's notice, because a tx reset is a
-      // restart that the return link cannot count.
-      if (restart_notice)
-        restarts <= restarts + 4'd1;
+      // the first samples after a core reset only set the reference
+      discarded_previous <= discarded_binary;
+      results_discarded <= primed == 2'd3 && discarded_binary != discarded_previous;
 
       replay_level <= write_binary - free_binary;
       replay_records <= records_difference[6:0];
     end
   end
-
-  genvar g;
-  generate
-    for (g = 0; g < EVENTS; g = g + 1) begin : event_codes
-      assign counts_gray[4*g +: 4] = counts[4*g +: 4] ^ (counts[4*g +: 4] >> 1);
-    end
-  endgenerate
-
-  assign counts_gray[27:24] = restarts ^ (restarts >> 1);
 
 endmodule

@@ -35,8 +35,11 @@ module link_snapshot #(
   // stable for at least two destination clocks before it is sampled there.
   // The first value after a flush is always sent, so the destination knows
   // the state it starts from.
+  // The compare with the held copy is registered. It is a clock stale only
+  // just after a request, and the acknowledgement takes longer than that to
+  // return, so no change is missed.
   reg  [WIDTH-1:0] held;
-  reg              request, sent;
+  reg              request, sent, changed;
   wire             acknowledge_synchronized;
   wire             source_idle = request == acknowledge_synchronized;
 
@@ -45,10 +48,14 @@ module link_snapshot #(
       held <= {WIDTH{1'b0}};
       request <= 1'b0;
       sent <= 1'b0;
-    end else if (source_idle && (!sent || source_data != held)) begin
-      held <= source_data;
-      request <= !request;
-      sent <= 1'b1;
+      changed <= 1'b0;
+    end else begin
+      changed <= source_data != held;
+      if (source_idle && (!sent || changed)) begin
+        held <= source_data;
+        request <= !request;
+        sent <= 1'b1;
+      end
     end
   end
 

@@ -53,9 +53,10 @@ module result_fifo #(
       .reset_out(read_flush)
   );
 
-  reg [ADDRESS_WIDTH:0] write_pointer, write_gray;
-  reg [ADDRESS_WIDTH:0] read_pointer, read_gray;
-  reg [ADDRESS_WIDTH:0] read_pointer_following, read_gray_following;
+  reg [ADDRESS_WIDTH:0]   write_pointer, write_gray;
+  reg [ADDRESS_WIDTH-1:0] read_pointer;
+  reg [ADDRESS_WIDTH:0]   read_gray, read_pointer_following, read_gray_following;
+  reg [ADDRESS_WIDTH:0]   taken_pointer, taken_gray;
 
   // The synchronized pointers are converted to binary in a register stage
   // of their own, which adds a clock to each crossing and keeps the xor
@@ -89,7 +90,7 @@ module result_fifo #(
   ) read_pointer_crossing (
       .clock(write_clock),
       .reset_n(!write_flush),
-      .data_in(read_gray),
+      .data_in(taken_gray),
       .data_out(read_gray_synchronized)
   );
 
@@ -102,36 +103,74 @@ module result_fifo #(
   reg  [ADDRESS_WIDTH:0] write_pointer_synchronized;
   reg                    memory_filled;
 
-  wire fetch = !read_flush && memory_filled && (!read_valid || read_ready);
-  wire [ADDRESS_WIDTH:0] read_pointer_after = read_pointer_following + 1'b1;
+  // The block RAM output register makes a read take two clocks, so words are
+  // fetched ahead into a queue of four. A place is held from the fetch until
+  // the word is taken, which takes four clocks at one word a clock. The
+  // write side and both levels count a word until it is taken, so the
+  // queue adds nothing to the depth.
+  reg  [WIDTH-1:0] queue [0:3];
+  reg  [1:0]       queue_write, queue_read;
+  reg  [2:0]       queue_count, words_held;
+  reg  [1:0]       fetched;
+  reg              room;
 
-  assign read_level = write_pointer_synchronized - read_pointer + {{ADDRESS_WIDTH{1'b0}}, read_valid};
+  wire take = read_valid && read_ready;
+  wire fetch = !read_flush && memory_filled && room;
+  wire arriving = fetched[1];
+  wire [ADDRESS_WIDTH:0] read_pointer_after = read_pointer_following + 1'b1;
+  wire [2:0] queue_count_next = queue_count + {2'd0, arriving} - {2'd0, take};
+  wire [2:0] words_held_next = words_held + {2'd0, fetch} - {2'd0, take};
+  wire [WIDTH-1:0] memory_data;
+
+  assign read_data = queue[queue_read];
+  assign read_level = write_pointer_synchronized - taken_pointer;
 
   always @(posedge read_clock or posedge read_flush) begin
     if (read_flush) begin
-      read_pointer <= {(ADDRESS_WIDTH+1){1'b0}};
+      read_pointer <= {ADDRESS_WIDTH{1'b0}};
       read_gray <= {(ADDRESS_WIDTH+1){1'b0}};
       read_pointer_following <= {{ADDRESS_WIDTH{1'b0}}, 1'b1};
       read_gray_following <= binary_to_gray({{ADDRESS_WIDTH{1'b0}}, 1'b1});
-      read_valid <= 1'b0;
       write_pointer_synchronized <= {(ADDRESS_WIDTH+1){1'b0}};
       memory_filled <= 1'b0;
+      fetched <= 2'b00;
+      taken_pointer <= {(ADDRESS_WIDTH+1){1'b0}};
+      taken_gray <= {(ADDRESS_WIDTH+1){1'b0}};
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 3'd0;
+      words_held <= 3'd0;
+      room <= 1'b1;
+      read_valid <= 1'b0;
     end else begin
       write_pointer_synchronized <= gray_to_binary(write_gray_synchronized);
       memory_filled <= fetch ? read_gray_following != write_gray_synchronized :
                                read_gray != write_gray_synchronized;
       if (fetch) begin
-        read_pointer <= read_pointer_following;
+        read_pointer <= read_pointer_following[ADDRESS_WIDTH-1:0];
         read_gray <= read_gray_following;
         read_pointer_following <= read_pointer_after;
         read_gray_following <= binary_to_gray(read_pointer_after);
       end
-      if (fetch)
-        read_valid <= 1'b1;
-      else if (read_ready)
-        read_valid <= 1'b0;
+
+      fetched <= {fetched[0], fetch};
+      if (arriving)
+        queue_write <= queue_write + 2'd1;
+      if (take) begin
+        taken_pointer <= taken_pointer + 1'b1;
+        taken_gray <= binary_to_gray(taken_pointer + 1'b1);
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count_next;
+      words_held <= words_held_next;
+      room <= words_held_next != 3'd4;
+      read_valid <= queue_count_next != 3'd0;
     end
   end
+
+  always @(posedge read_clock)
+    if (arriving)
+      queue[queue_write] <= memory_data;
 
   link_synchronizer #(
       .WIDTH(ADDRESS_WIDTH + 1)
@@ -145,7 +184,8 @@ module result_fifo #(
   // storage
   ram_dual_clock #(
       .WIDTH(WIDTH),
-      .ADDRESS_WIDTH(ADDRESS_WIDTH)
+      .ADDRESS_WIDTH(ADDRESS_WIDTH),
+      .OUTPUT_REGISTER(1)
   ) storage (
       .write_clock(write_clock),
       .write_enable(write_accept),
@@ -153,8 +193,8 @@ module result_fifo #(
       .write_data(write_data),
       .read_clock(read_clock),
       .read_enable(fetch),
-      .read_address(read_pointer[ADDRESS_WIDTH-1:0]),
-      .read_data(read_data)
+      .read_address(read_pointer),
+      .read_data(memory_data)
   );
 
 endmodule

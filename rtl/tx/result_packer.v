@@ -346,15 +346,12 @@ module result_packer #(
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (entry = 0; entry < 8; entry = entry + 1)
-        order_slot[entry] <= 2'd0;
       order_dead <= 8'd0;
       order_read <= 3'd0;
       order_write <= 3'd0;
       order_count <= 4'd0;
     end else begin
       if (open_valid) begin
-        order_slot[order_write] <= open_slot;
         order_dead[order_write] <= 1'b0;
         order_write <= order_write + 3'd1;
       end
@@ -368,6 +365,10 @@ module result_packer #(
     end
   end
 
+  always @(posedge clock)
+    if (open_valid)
+      order_slot[order_write] <= open_slot;
+
 `ifdef ASSERTIONS
   always @(posedge clock)
     if (reset_n && open_valid && order_count == 4'd8 && !pop_order)
@@ -379,29 +380,18 @@ module result_packer #(
       slot_open <= 4'd0;
       slot_generation <= 8'd0;
       slot_no_send <= 4'd0;
-      slot_saturated <= 4'd0;
-      for (slot = 0; slot < 4; slot = slot + 1) begin
+      for (slot = 0; slot < 4; slot = slot + 1)
         slot_done[slot] <= 5'd0;
-        slot_serial[slot] <= 8'd0;
-        slot_address[slot] <= 12'd0;
-      end
     end else begin
       for (slot = 0; slot < 4; slot = slot + 1) begin
         if (open_valid && open_slot == slot[1:0]) begin
           slot_open[slot] <= 1'b1;
           slot_generation[slot*2 +: 2] <= slot_generation[slot*2 +: 2] + 2'd1;
           slot_no_send[slot] <= notice;
-          slot_saturated[slot] <= 1'b0;
           slot_done[slot] <= 5'd0;
-          slot_serial[slot] <= open_serial;
-          slot_address[slot] <= open_address;
         end else begin
-          if (store_write && store_slot == slot[1:0]) begin
-            if (store_saturated)
-              slot_saturated[slot] <= 1'b1;
-            if (store_last)
-              slot_done[slot] <= slot_done[slot] + 5'd1;
-          end
+          if (store_write && store_slot == slot[1:0] && store_last)
+            slot_done[slot] <= slot_done[slot] + 5'd1;
           if (notice && slot_open[slot])
             slot_no_send[slot] <= 1'b1;
           if (finishing && emit_slot == slot[1:0])
@@ -412,6 +402,20 @@ module result_packer #(
           slot_done[slot] <= 5'd0;
         end
       end
+    end
+  end
+
+  // slot header fields, read only once the slot is complete
+  integer field_slot;
+
+  always @(posedge clock) begin
+    for (field_slot = 0; field_slot < 4; field_slot = field_slot + 1) begin
+      if (open_valid && open_slot == field_slot[1:0]) begin
+        slot_saturated[field_slot] <= 1'b0;
+        slot_serial[field_slot] <= open_serial;
+        slot_address[field_slot] <= open_address;
+      end else if (store_write && store_slot == field_slot[1:0] && store_saturated)
+        slot_saturated[field_slot] <= 1'b1;
     end
   end
 
@@ -448,27 +452,19 @@ module result_packer #(
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       emitting <= 1'b0;
-      emit_slot <= 2'd0;
       emit_to_fifo <= 1'b0;
       emit_dropped <= 1'b0;
       emit_no_send <= 1'b0;
-      emit_tag <= 2'd0;
       reading <= 1'b0;
       cost_index <= 9'd0;
       read_position <= 2'd0;
       fetch_valid <= 1'b0;
       fetch_last <= 1'b0;
-      fetch_position <= 2'd0;
-      partial <= 32'd0;
       finishing <= 1'b0;
-      crc <= 16'hffff;
       trace_valid <= 1'b0;
-      trace_data <= 48'd0;
       trace_last <= 1'b0;
       fifo_write <= 1'b0;
-      fifo_data <= 51'd0;
       release_valid <= 1'b0;
-      release_slot <= 2'd0;
       result_completed <= 1'b0;
       result_discarded <= 1'b0;
     end else begin
@@ -480,9 +476,6 @@ module result_packer #(
       result_completed <= 1'b0;
       result_discarded <= 1'b0;
 
-      if (trace_valid && !trace_last)
-        crc <= crc_next;
-
       if (flush_seen)
         emit_to_fifo <= 1'b0;
       if (emitting && drop_valid && drop_slot == emit_slot)
@@ -491,16 +484,11 @@ module result_packer #(
       // header
       if (start) begin
         emitting <= 1'b1;
-        emit_slot <= head_slot;
         emit_to_fifo <= !slot_no_send[head_slot];
         emit_no_send <= slot_no_send[head_slot];
         emit_dropped <= 1'b0;
-        emit_tag <= link_accepted[1:0];
-        crc <= 16'hffff;
         trace_valid <= 1'b1;
-        trace_data <= header;
         fifo_write <= !slot_no_send[head_slot];
-        fifo_data <= {1'b1, link_accepted[1:0], header};
         reading <= 1'b1;
         cost_index <= 9'd0;
         read_position <= 2'd0;
@@ -515,18 +503,10 @@ module result_packer #(
       end
       fetch_valid <= reading;
       fetch_last <= reading && cost_index == LAST_COST;
-      fetch_position <= read_position;
-
-      if (fetch_valid && fetch_position == 2'd0)
-        partial[31:16] <= read_value;
-      if (fetch_valid && fetch_position == 2'd1)
-        partial[15:0] <= read_value;
 
       if (payload_ready) begin
         trace_valid <= 1'b1;
-        trace_data <= payload_word;
         fifo_write <= emit_to_fifo && !flush_seen;
-        fifo_data <= {1'b0, emit_tag, payload_word};
       end
 
       // trailer
@@ -536,12 +516,37 @@ module result_packer #(
         emitting <= 1'b0;
         trace_valid <= 1'b1;
         trace_last <= 1'b1;
-        trace_data <= {4'he, 28'd0, crc_next};
         release_valid <= !emit_dropped && !(drop_valid && drop_slot == emit_slot);
-        release_slot <= emit_slot;
         result_completed <= 1'b1;
         result_discarded <= emit_no_send;
       end
+    end
+  end
+
+  // emitted data, qualified by the valid bits above
+  always @(posedge clock) begin
+    if (trace_valid && !trace_last)
+      crc <= crc_next;
+    fetch_position <= read_position;
+    if (fetch_valid && fetch_position == 2'd0)
+      partial[31:16] <= read_value;
+    if (fetch_valid && fetch_position == 2'd1)
+      partial[15:0] <= read_value;
+
+    if (start) begin
+      emit_slot <= head_slot;
+      emit_tag <= link_accepted[1:0];
+      crc <= 16'hffff;
+      trace_data <= header;
+      fifo_data <= {1'b1, link_accepted[1:0], header};
+    end
+    if (payload_ready) begin
+      trace_data <= payload_word;
+      fifo_data <= {1'b0, emit_tag, payload_word};
+    end
+    if (finishing) begin
+      trace_data <= {4'he, 28'd0, crc_next};
+      release_slot <= emit_slot;
     end
   end
 

@@ -37,13 +37,13 @@ module return_link #(
     output reg [1:0]  epoch,
     output reg        restart_active,
 
-    output reg [3:0]  records_sent_gray,
-    output reg [3:0]  records_resent_gray,
-    output reg [3:0]  naks_received_gray,
-    output reg [3:0]  timer_expiries_gray,
-    output reg [3:0]  results_discarded_gray,
-    output reg [3:0]  control_records_gray,
-    output reg [3:0]  restarts_gray,
+    output     [3:0]  records_sent_gray,
+    output     [3:0]  records_resent_gray,
+    output     [3:0]  naks_received_gray,
+    output     [3:0]  timer_expiries_gray,
+    output     [3:0]  results_discarded_gray,
+    output     [3:0]  control_records_gray,
+    output     [3:0]  restarts_gray,
     output reg [9:0]  replay_write_gray,
     output reg [9:0]  replay_free_gray,
     output reg [7:0]  replay_records_in_gray,
@@ -69,11 +69,6 @@ module return_link #(
   function [7:0] gray8;
     input [7:0] value;
     gray8 = value ^ (value >> 1);
-  endfunction
-
-  function [3:0] gray4;
-    input [3:0] value;
-    gray4 = value ^ (value >> 1);
   endfunction
 
   // flushes of the crossings: a core or receiver reset restarts the link
@@ -179,7 +174,8 @@ module return_link #(
   // position, so the sequence arithmetic is spread over registers. The
   // first update after a flush only takes the toggles, because they may
   // describe records from before the reset.
-  reg  [2:0] phase;
+  // clock of the word, one-hot
+  reg  [7:0] phase;
   reg  left_partner_pending, right_partner_pending;
   reg  [1:0] seen_control, seen_nak, seen_restart, partner_primed;
 
@@ -214,12 +210,8 @@ module return_link #(
       seen_restart <= 2'b00;
       partner_primed <= 2'b00;
       capture_valid <= 1'b0;
-      capture_current <= 1'b0;
-      capture_nak <= 1'b0;
       capture_confirm <= 1'b0;
       capture_request <= 1'b0;
-      capture_ack <= 8'd0;
-      capture_nak_sequence <= 8'd0;
     end else begin
       capture_confirm <= 1'b0;
       capture_request <= 1'b0;
@@ -229,14 +221,10 @@ module return_link #(
         seen_nak[side] <= partner[11];
         seen_restart[side] <= partner[2];
         capture_valid <= 1'b1;
-        capture_current <= control_current;
-        capture_nak <= nak_event;
-        capture_ack <= partner[22:15];
-        capture_nak_sequence <= partner[10:3];
         capture_confirm <= (control_event || nak_event) && control_current ||
                            restart_event && partner[1:0] == epoch;
         capture_request <= restart_event && partner[1:0] == epoch + 2'd1;
-      end else if (capture_valid && (phase == 3'd2 || phase == 3'd3)) begin
+      end else if (capture_valid && (phase[2] || phase[3])) begin
         capture_valid <= 1'b0;
       end
 
@@ -264,6 +252,15 @@ module return_link #(
     end
   end
 
+  always @(posedge clock) begin
+    if (processing) begin
+      capture_current <= control_current;
+      capture_nak <= nak_event;
+      capture_ack <= partner[22:15];
+      capture_nak_sequence <= partner[10:3];
+    end
+  end
+
   // restart
   // A cause joins the restart in progress only until a record with its epoch
   // has gone out, because the partner may adopt the epoch from that record.
@@ -282,10 +279,13 @@ module return_link #(
   wire confirm = capture_confirm && !restart_began;
 
   // the epoch survives a tx reset
+  // A restart is begun while the reset is held, so the step waits for its end.
+  wire epoch_step = restart_begin && reset_n;
+
   always @(posedge clock or negedge power_reset_n) begin
     if (!power_reset_n)
       epoch <= 2'd0;
-    else if (restart_begin && reset_n)
+    else if (epoch_step)
       epoch <= epoch + 2'd1;
   end
 
@@ -327,72 +327,59 @@ module return_link #(
   reg  [7:0] next_sequence, oldest_sequence, send_sequence, sent_limit;
   reg  [7:0] outstanding;
 
-  wire offsets_take = capture_valid && (phase == 3'd2 || phase == 3'd3);
-  wire ack_apply = decision_valid && ack_good && link_running;
-  wire nak_received = decision_valid && decision_nak && link_running;
-  wire nak_apply = decision_valid && nak_good && link_running;
+  wire offsets_take = capture_valid && (phase[2] || phase[3]);
+  wire ack_apply = ack_good && link_running;
+  wire nak_received = decision_nak && link_running;
+  wire nak_apply = nak_good && link_running;
   wire ack_inside = compare_current && ack_below;
   wire nak_inside = compare_current && compare_nak && nak_below && (!ack_inside || nak_above);
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       offsets_valid <= 1'b0;
-      offsets_current <= 1'b0;
-      offsets_nak <= 1'b0;
-      ack_offset <= 8'd0;
-      nak_offset <= 8'd0;
-      sent_span <= 8'd0;
-      send_offset <= 8'd0;
-      ack_next <= 8'd0;
-      offsets_nak_sequence <= 8'd0;
       compare_valid <= 1'b0;
-      compare_current <= 1'b0;
-      compare_nak <= 1'b0;
-      ack_below <= 1'b0;
-      nak_below <= 1'b0;
-      nak_above <= 1'b0;
-      send_upto <= 1'b0;
-      compare_ack_next <= 8'd0;
-      compare_nak_sequence <= 8'd0;
       decision_valid <= 1'b0;
       decision_nak <= 1'b0;
       ack_good <= 1'b0;
       nak_good <= 1'b0;
       send_to_ack <= 1'b0;
-      decision_ack_next <= 8'd0;
-      decision_nak_sequence <= 8'd0;
     end else begin
       offsets_valid <= offsets_take;
       compare_valid <= offsets_valid;
       decision_valid <= compare_valid;
-      if (offsets_valid) begin
-        compare_current <= offsets_current;
-        compare_nak <= offsets_nak;
-        ack_below <= ack_offset < sent_span;
-        nak_below <= nak_offset < sent_span;
-        nak_above <= nak_offset > ack_offset;
-        send_upto <= send_offset <= ack_offset;
-        compare_ack_next <= ack_next;
-        compare_nak_sequence <= offsets_nak_sequence;
-      end
-      if (compare_valid) begin
-        decision_nak <= compare_current && compare_nak;
-        ack_good <= ack_inside;
-        nak_good <= nak_inside;
-        send_to_ack <= ack_inside && !nak_inside && send_upto;
-        decision_ack_next <= compare_ack_next;
-        decision_nak_sequence <= compare_nak_sequence;
-      end
-      if (offsets_take) begin
-        offsets_current <= capture_current;
-        offsets_nak <= capture_nak;
-        ack_offset <= capture_ack - oldest_sequence;
-        nak_offset <= capture_nak_sequence - oldest_sequence;
-        sent_span <= sent_limit - oldest_sequence;
-        send_offset <= send_sequence - oldest_sequence;
-        ack_next <= capture_ack + 8'd1;
-        offsets_nak_sequence <= capture_nak_sequence;
-      end
+
+      // the decisions carry their own valid bit
+      decision_nak <= compare_valid && compare_current && compare_nak;
+      ack_good <= compare_valid && ack_inside;
+      nak_good <= compare_valid && nak_inside;
+      send_to_ack <= compare_valid && ack_inside && !nak_inside && send_upto;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (offsets_take) begin
+      offsets_current <= capture_current;
+      offsets_nak <= capture_nak;
+      ack_offset <= capture_ack - oldest_sequence;
+      nak_offset <= capture_nak_sequence - oldest_sequence;
+      sent_span <= sent_limit - oldest_sequence;
+      send_offset <= send_sequence - oldest_sequence;
+      ack_next <= capture_ack + 8'd1;
+      offsets_nak_sequence <= capture_nak_sequence;
+    end
+    if (offsets_valid) begin
+      compare_current <= offsets_current;
+      compare_nak <= offsets_nak;
+      ack_below <= ack_offset < sent_span;
+      nak_below <= nak_offset < sent_span;
+      nak_above <= nak_offset > ack_offset;
+      send_upto <= send_offset <= ack_offset;
+      compare_ack_next <= ack_next;
+      compare_nak_sequence <= offsets_nak_sequence;
+    end
+    if (compare_valid) begin
+      decision_ack_next <= compare_ack_next;
+      decision_nak_sequence <= compare_nak_sequence;
     end
   end
 
@@ -400,16 +387,18 @@ module return_link #(
   // An expiry is held until clock 7 of the word, where no other step moves
   // the send position.
   reg  [15:0] timer_count;
-  reg         timer_due, expiry_pending;
-  wire        unacknowledged = sent_limit != oldest_sequence;
-  wire        timer_expired = expiry_pending && phase == 3'd7 && link_running;
+  reg         timer_due, expiry_pending, unacknowledged;
+  wire        timer_expired = expiry_pending && phase[7] && link_running;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       timer_count <= 16'd0;
       timer_due <= 1'b0;
       expiry_pending <= 1'b0;
+      unacknowledged <= 1'b0;
     end else begin
+      // a clock late, which only moves the timer start by a clock
+      unacknowledged <= sent_limit != oldest_sequence;
       timer_due <= timer_count + 16'd1 >= timeout_setting;
       if (!link_running || !unacknowledged || ack_apply || timer_expired) begin
         timer_count <= 16'd0;
@@ -445,17 +434,21 @@ module return_link #(
   reg  [9:0]  record_start [0:7];
   reg         record_present, buffer_room, window_room;
   reg         head_valid, head_header, load_first;
+  reg         load_ready, discard_ready;
   reg  [1:0]  head_tag;
   wire [15:0] load_crc_next;
 
-  // The fifo head comes straight from a block RAM output, so its flags are
-  // looked at one clock later from registers. A head that stays in place is
-  // the same word then.
+  // The fifo head flags are looked at one clock later from registers. A head
+  // that stays in place is the same word then. The start decisions are
+  // registered too and act a clock later, while the loader is still idle.
+  // Nothing that clock can take the head or remove the record, and the start
+  // of a copy is checked again against link_running, which a restart clears
+  // in the clock that it moves the epoch.
   wire load_idle = load_state == LOAD_IDLE;
   wire stray_word = load_idle && head_valid && !head_header;
-  wire load_start = load_idle && record_present && head_valid && head_header &&
-                    head_tag == epoch && link_running && buffer_room && window_room;
-  wire discard_start = load_idle && record_present && head_valid && head_header && head_tag != epoch;
+  wire record_head = load_idle && record_present && head_valid && head_header;
+  wire load_start = load_ready && load_idle && link_running;
+  wire discard_start = discard_ready && load_idle;
   wire load_take = fifo_valid && (load_state == LOAD_COPY || load_state == LOAD_DISCARD);
   wire trailer_write = load_state == LOAD_TRAILER && !load_valid;
   wire load_done = trailer_write;
@@ -463,7 +456,7 @@ module return_link #(
 
   assign fifo_ready = load_take || stray_word;
   assign discard_apply = discard_request && load_state != LOAD_COPY && load_state != LOAD_TRAILER &&
-                         phase == 3'd3;
+                         phase[3];
 
   link_crc load_crc_step (
       .crc_in(load_crc),
@@ -476,21 +469,18 @@ module return_link #(
       load_state <= LOAD_IDLE;
       load_remaining <= 7'd0;
       load_valid <= 1'b0;
-      load_word <= 48'd0;
-      load_crc <= 16'hffff;
       write_pointer <= 10'd0;
       record_present <= 1'b0;
       buffer_room <= 1'b0;
       window_room <= 1'b0;
       outstanding <= 8'd0;
       head_valid <= 1'b0;
-      head_header <= 1'b0;
-      head_tag <= 2'd0;
-      load_first <= 1'b0;
+      load_ready <= 1'b0;
+      discard_ready <= 1'b0;
     end else begin
       head_valid <= fifo_valid && !fifo_ready;
-      head_header <= fifo_data[50];
-      head_tag <= fifo_data[49:48];
+      load_ready <= record_head && head_tag == epoch && link_running && buffer_room && window_room;
+      discard_ready <= record_head && head_tag != epoch;
 
       record_present <= fifo_level >= {3'd0, FIFO_RECORD_WORDS};
       buffer_room <= write_pointer - free_pointer < BUFFER_LIMIT;
@@ -498,16 +488,11 @@ module return_link #(
       window_room <= outstanding < 8'd6;
 
       load_valid <= load_state == LOAD_COPY && fifo_valid;
-      if (load_take) begin
+      if (load_take)
         load_remaining <= load_remaining - 7'd1;
-        load_first <= load_remaining == FIFO_RECORD_WORDS;
-        load_word <= fifo_data[47:0];
-      end
 
       if (load_valid || trailer_write)
         write_pointer <= write_pointer + 10'd1;
-      if (load_valid)
-        load_crc <= load_crc_next;
 
       if (core_flush && load_state != LOAD_IDLE) begin
         load_state <= LOAD_IDLE;
@@ -519,8 +504,6 @@ module return_link #(
           if (load_start) begin
             load_state <= LOAD_COPY;
             load_remaining <= FIFO_RECORD_WORDS;
-            load_crc <= 16'hffff;
-            record_start[next_sequence[2:0]] <= write_pointer;
             record_present <= 1'b0;
             buffer_room <= 1'b0;
             window_room <= 1'b0;
@@ -542,6 +525,22 @@ module return_link #(
     end
   end
 
+  // loader data, qualified by the state above
+  always @(posedge clock) begin
+    head_header <= fifo_data[50];
+    head_tag <= fifo_data[49:48];
+    if (load_take) begin
+      load_first <= load_remaining == FIFO_RECORD_WORDS;
+      load_word <= fifo_data[47:0];
+    end
+    if (load_start)
+      load_crc <= 16'hffff;
+    else if (load_valid)
+      load_crc <= load_crc_next;
+    if (load_start)
+      record_start[next_sequence[2:0]] <= write_pointer;
+  end
+
   // replay buffer
   wire        buffer_read;
   reg  [8:0]  read_address;
@@ -549,7 +548,8 @@ module return_link #(
 
   ram_simple_dual_port #(
       .WIDTH(48),
-      .ADDRESS_WIDTH(9)
+      .ADDRESS_WIDTH(9),
+      .OUTPUT_REGISTER(1)
   ) replay_buffer (
       .clock(clock),
       .write_enable(load_valid || trailer_write),
@@ -622,7 +622,7 @@ module return_link #(
   localparam [2:0] SOURCE_HEADER = 3'd4;
   localparam [2:0] SOURCE_TRAILER = 3'd5;
 
-  reg  [47:0] shift, next_word, buffer_word;
+  reg  [47:0] shift, next_word;
   reg  [2:0]  word_source;
   reg  [1:0]  record_kind;
   reg  [6:0]  record_remaining;
@@ -645,13 +645,13 @@ module return_link #(
   localparam [2:0] CHOICE_RESULT = 3'd7;
 
   reg  [2:0] choice;
-  reg        choice_idle_first, result_available, first_sending;
+  reg        choice_idle_first, result_chosen, result_available, first_sending;
 
-  wire act = phase == 3'd1;
+  wire act = phase[1];
 
   wire start_restart = act && choice == CHOICE_RESTART;
   wire start_control = act && choice == CHOICE_CONTROL;
-  wire start_result = act && choice == CHOICE_RESULT && result_available;
+  wire start_result = act && result_chosen && result_available;
   reg  interval_due;
   wire interval_reached = microsecond && interval_due;
 
@@ -668,7 +668,7 @@ module return_link #(
                                 left_status[1:0], right_status[1:0], 4'd0};
   wire [47:0] restart_header = {4'h5, 17'd0, epoch, 25'd0};
 
-  assign buffer_read = phase == 3'd2 && word_source == SOURCE_BUFFER;
+  assign buffer_read = phase[2] && word_source == SOURCE_BUFFER;
 
   // The crc of a link control or restart record is taken six bits a clock
   // from the header on the wire and goes into its trailer as the serializer
@@ -683,16 +683,13 @@ module return_link #(
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      phase <= 3'd0;
+      phase <= 8'd1;
       shift <= 48'd0;
-      next_word <= IDLE_WORD;
       word_source <= SOURCE_IDLE;
       record_kind <= KIND_NONE;
       record_remaining <= 7'd0;
       read_address <= 9'd0;
       training_index <= 4'd0;
-      short_header <= 48'd0;
-      wire_crc <= 16'hffff;
       wire_short_header <= 1'b0;
       interval_count <= 8'd0;
       restart_due <= 1'b1;
@@ -704,24 +701,20 @@ module return_link #(
       seen_status_duplicate <= 2'b00;
       status_primed <= 2'b00;
       wire_active <= 1'b0;
-      wire_start <= 10'd0;
-      buffer_word <= 48'd0;
       choice <= CHOICE_IDLE;
       choice_idle_first <= 1'b0;
+      result_chosen <= 1'b0;
       interval_due <= 1'b0;
       result_available <= 1'b0;
       first_sending <= 1'b0;
     end else begin
-      phase <= phase + 3'd1;
-      if (phase == 3'd7)
+      phase <= {phase[6:0], phase[7]};
+      if (phase[7])
         shift <= {next_word[47:16], next_word[15:0] | (word_source == SOURCE_TRAILER ? wire_crc_next : 16'd0)};
       else
         shift <= {shift[41:0], 6'd0};
-      if (phase == 3'd7) begin
+      if (phase[7])
         wire_short_header <= word_source == SOURCE_HEADER;
-        wire_crc <= 16'hffff;
-      end else if (wire_short_header)
-        wire_crc <= wire_crc_next;
 
       // word choice
       // Between records a due link control record goes first, then the idle
@@ -730,8 +723,9 @@ module return_link #(
       result_available <= link_running && send_sequence != next_sequence;
       first_sending <= send_sequence == sent_limit;
 
-      if (phase == 3'd0) begin
+      if (phase[0]) begin
         choice_idle_first <= 1'b0;
+        result_chosen <= 1'b0;
         if (record_kind == KIND_RESULT)
           choice <= CHOICE_RECORD_WORD;
         else if (record_kind == KIND_SHORT)
@@ -747,9 +741,10 @@ module return_link #(
         else if (resend_idle) begin
           choice <= CHOICE_IDLE;
           choice_idle_first <= 1'b1;
-        end else if (result_available)
+        end else if (result_available) begin
           choice <= CHOICE_RESULT;
-        else
+          result_chosen <= 1'b1;
+        end else
           choice <= CHOICE_IDLE;
       end
 
@@ -770,14 +765,8 @@ module return_link #(
             word_source <= SOURCE_TRAINING_A;
             training_index <= training_index + 4'd1;
           end
-          CHOICE_RESTART: begin
+          CHOICE_RESTART, CHOICE_CONTROL: begin
             word_source <= SOURCE_HEADER;
-            short_header <= restart_header;
-            record_kind <= KIND_SHORT;
-          end
-          CHOICE_CONTROL: begin
-            word_source <= SOURCE_HEADER;
-            short_header <= control_header;
             record_kind <= KIND_SHORT;
           end
           CHOICE_TRAINING_B: begin
@@ -791,7 +780,6 @@ module return_link #(
               record_kind <= KIND_RESULT;
               record_remaining <= RECORD_WORDS - 7'd1;
               wire_active <= 1'b1;
-              wire_start <= record_start[send_sequence[2:0]];
             end else
               word_source <= SOURCE_IDLE;
           default:
@@ -802,21 +790,8 @@ module return_link #(
         training_index <= 4'd0;
 
       // the last word of a record has been read by now
-      if (phase == 3'd5 && record_kind != KIND_RESULT)
+      if (phase[5] && record_kind != KIND_RESULT)
         wire_active <= 1'b0;
-
-      // block RAM output straight into a register, then the choice
-      buffer_word <= buffer_data;
-      if (phase == 3'd4) begin
-        case (word_source)
-          SOURCE_TRAINING_A: next_word <= TRAINING_A;
-          SOURCE_TRAINING_B: next_word <= TRAINING_B;
-          SOURCE_BUFFER:     next_word <= buffer_word;
-          SOURCE_HEADER:     next_word <= short_header;
-          SOURCE_TRAILER:    next_word <= {4'he, 44'd0};
-          default:           next_word <= IDLE_WORD;
-        endcase
-      end
 
       // record due flags
       if (act && choice_idle_first)
@@ -884,13 +859,39 @@ module return_link #(
     end
   end
 
+  // word data, qualified by word_source and the phase
+  always @(posedge clock) begin
+    if (phase[7])
+      wire_crc <= 16'hffff;
+    else if (wire_short_header)
+      wire_crc <= wire_crc_next;
+    if (start_restart)
+      short_header <= restart_header;
+    if (start_control)
+      short_header <= control_header;
+    if (start_result)
+      wire_start <= record_start[send_sequence[2:0]];
+
+    // the word read in clock 2 leaves the block RAM output register in clock 4
+    if (phase[4]) begin
+      case (word_source)
+        SOURCE_TRAINING_A: next_word <= TRAINING_A;
+        SOURCE_TRAINING_B: next_word <= TRAINING_B;
+        SOURCE_BUFFER:     next_word <= buffer_data;
+        SOURCE_HEADER:     next_word <= short_header;
+        SOURCE_TRAILER:    next_word <= {4'he, 44'd0};
+        default:           next_word <= IDLE_WORD;
+      endcase
+    end
+  end
+
   // A record starts in clock 1, a discard falls in clock 3, an
   // acknowledgement or NAK applies in clock 5 or 6 and a timer expiry in
   // clock 7, so the selects below never overlap.
   wire sequence_clear = discard_apply;
   wire select_start = start_result;
   wire select_nak = nak_apply;
-  wire select_ack = decision_valid && send_to_ack && link_running;
+  wire select_ack = send_to_ack && link_running;
   wire select_timer = timer_expired;
 
   always @(posedge clock or negedge reset_n) begin
@@ -937,48 +938,45 @@ module return_link #(
     end
   endgenerate
 
-  // event counts for the register block, Gray coded
-  reg [3:0] sent_count, resent_count, nak_count, expiry_count, discarded_count;
-  reg [3:0] control_count, restart_count, buffer_discards;
+  // event counts for the register block
+  // The counts survive a tx reset, as the epoch does, so the core takes
+  // their differences without a gap. Each is Gray coded at its source.
+  reg [3:0] buffer_discards;
   reg       fifo_discard;
   reg [7:0] records_in;
 
+  wire       first_result = start_result && first_sending;
+  wire       repeat_result = start_result && !first_sending;
+  wire       result_discard = buffer_discards != 4'd0 || fifo_discard;
+  wire [6:0] event_steps = {epoch_step, start_control, result_discard, timer_expired, nak_received,
+                            repeat_result, first_result};
+  wire [27:0] event_counts;
+
+  genvar event_index;
+  generate
+    for (event_index = 0; event_index < 7; event_index = event_index + 1) begin : events
+      link_event_count count (
+          .clock(clock),
+          .power_reset_n(power_reset_n),
+          .step(event_steps[event_index]),
+          .count_gray(event_counts[4*event_index +: 4])
+      );
+    end
+  endgenerate
+
+  assign {restarts_gray, control_records_gray, results_discarded_gray, timer_expiries_gray,
+          naks_received_gray, records_resent_gray, records_sent_gray} = event_counts;
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      sent_count <= 4'd0;
-      resent_count <= 4'd0;
-      nak_count <= 4'd0;
-      expiry_count <= 4'd0;
-      discarded_count <= 4'd0;
-      control_count <= 4'd0;
-      restart_count <= 4'd0;
       buffer_discards <= 4'd0;
       fifo_discard <= 1'b0;
       records_in <= 8'd0;
-      records_sent_gray <= 4'd0;
-      records_resent_gray <= 4'd0;
-      naks_received_gray <= 4'd0;
-      timer_expiries_gray <= 4'd0;
-      results_discarded_gray <= 4'd0;
-      control_records_gray <= 4'd0;
-      restarts_gray <= 4'd0;
       replay_write_gray <= 10'd0;
       replay_free_gray <= 10'd0;
       replay_records_in_gray <= 8'd0;
       replay_records_out_gray <= 8'd0;
     end else begin
-      if (start_result && first_sending)
-        sent_count <= sent_count + 4'd1;
-      if (start_result && !first_sending)
-        resent_count <= resent_count + 4'd1;
-      if (nak_received)
-        nak_count <= nak_count + 4'd1;
-      if (timer_expired)
-        expiry_count <= expiry_count + 4'd1;
-      if (start_control)
-        control_count <= control_count + 4'd1;
-      if (restart_begin)
-        restart_count <= restart_count + 4'd1;
       if (load_done)
         records_in <= records_in + 8'd1;
 
@@ -992,16 +990,7 @@ module return_link #(
         fifo_discard <= 1'b1;
       else if (buffer_discards == 4'd0)
         fifo_discard <= 1'b0;
-      if (buffer_discards != 4'd0 || fifo_discard)
-        discarded_count <= discarded_count + 4'd1;
 
-      records_sent_gray <= gray4(sent_count);
-      records_resent_gray <= gray4(resent_count);
-      naks_received_gray <= gray4(nak_count);
-      timer_expiries_gray <= gray4(expiry_count);
-      results_discarded_gray <= gray4(discarded_count);
-      control_records_gray <= gray4(control_count);
-      restarts_gray <= gray4(restart_count);
       replay_write_gray <= gray10(write_pointer);
       replay_free_gray <= gray10(free_pointer);
       replay_records_in_gray <= gray8(records_in);

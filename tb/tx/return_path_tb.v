@@ -810,6 +810,29 @@ module return_path_tb;
       fail("stop low during core reset");
   end
 
+  // no unknown control output once the resets are released
+  // The slot number of a release and the trace word are data, qualified by
+  // their valid bits, and carry no reset.
+  reg unknown_core_seen, unknown_tx_seen;
+
+  always @(posedge core_clock)
+    if (tx_power_reset_n && core_reset_n && !unknown_core_seen &&
+        ^{cost_ready, release_valid, restart_notice, trace_valid, trace_last, link_epoch,
+          restart_confirmed, result_fifo_level, packer_busy, result_completed, result_discarded} === 1'bx) begin
+      unknown_core_seen = 1'b1;
+      fail("unknown control output in the core domain");
+    end
+
+  always @(posedge tx_clock)
+    if (tx_power_reset_n && !unknown_tx_seen &&
+        ^{return_data, return_stop, epoch, restart_active, records_sent_gray, records_resent_gray,
+          naks_received_gray, timer_expiries_gray, results_discarded_gray, control_records_gray,
+          restarts_gray, replay_write_gray, replay_free_gray, replay_records_in_gray,
+          replay_records_out_gray} === 1'bx) begin
+      unknown_tx_seen = 1'b1;
+      fail("unknown control output in the tx domain");
+    end
+
   // counters, accumulated from their Gray codes
   function [3:0] gray_to_binary;
     input [3:0] value;
@@ -820,8 +843,9 @@ module return_path_tb;
   integer     sent_total, resent_total, nak_total, expiry_total, discarded_total, control_total;
   integer     restart_total;
 
+  // the counts survive a tx reset and only a power reset clears them
   always @(posedge tx_clock) begin
-    if (!tx_reset_n) begin
+    if (!tx_power_reset_n) begin
       gray_previous = 28'd0;
     end else begin
       sent_total = sent_total + ((gray_to_binary(records_sent_gray) - gray_to_binary(gray_previous[3:0])) & 15);
@@ -973,6 +997,8 @@ module return_path_tb;
     packer_discarded_total = 0;
     core_reset_clocks = 0;
     gray_previous = 28'd0;
+    unknown_core_seen = 1'b0;
+    unknown_tx_seen = 1'b0;
 
     #200000;
     release_all;

@@ -1,12 +1,12 @@
 #!/bin/sh
-# return path unit testbench: lint, model vectors, Icarus at 4:2:0 and 4:2:2, checks
+# return path unit testbench: lint, model vectors, Icarus at 4:2:0 and 4:2:2, checks, counter lag
 cd "$(dirname "$0")/../.." || exit 1
 build=${BUILD:-build/tx}
 vectors=$build/vectors
 mkdir -p "$build" "$vectors"
 
-rtl="rtl/tx/link_crc.v rtl/tx/link_synchronizer.v rtl/tx/link_snapshot.v rtl/tx/result_fifo.v
-     rtl/tx/result_packer.v rtl/tx/return_link.v rtl/tx/return_path.v"
+rtl="rtl/tx/link_crc.v rtl/tx/link_synchronizer.v rtl/tx/link_snapshot.v rtl/tx/link_event_count.v
+     rtl/tx/result_fifo.v rtl/tx/result_packer.v rtl/tx/return_link.v rtl/tx/return_path.v"
 wrappers="rtl/wrap/ram_simple_dual_port.v rtl/wrap/ram_dual_clock.v rtl/wrap/reset_synchronizer.v
           rtl/wrap/ddr_output.v"
 passed=0
@@ -55,6 +55,13 @@ for run in "set420 0 90 1" "set422 1 30 0"; do
   esac
   echo "$name: $result"
 done
+
+# lag of the return link counters behind their events, through the register block
+lag_rtl="rtl/tx/link_event_count.v rtl/core/return_status.v rtl/host/register_block.v
+         rtl/host/register_counters.v rtl/wrap/ram_simple_dual_port.v"
+step iverilog -g2005 -Wall -o "$build/counter_lag.vvp" -s counter_lag_tb tb/tx/counter_lag_tb.v $lag_rtl
+step sh -c "vvp -n '$build/counter_lag.vvp' | tee '$build/counter_lag.log'; grep -q '^counter_lag passed' '$build/counter_lag.log'"
+grep "^counter lag:" "$build/counter_lag.log"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

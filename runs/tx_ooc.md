@@ -94,3 +94,128 @@ because 4 slots of 288 costs do not fit 1,024 rows.
 * Hold timing.
 * The 4:2:2 build (`CHROMA422 = 1`). It was simulated but not placed.
 * The DDR output cells and the forwarded clock. They belong to the top level.
+
+## Second round: block RAM output registers
+
+The figures above are the first round. This round started from commit adccdce, whose result fifo
+already computes its empty flag a clock ahead, rerouted with `tb/tx/ooc.sh` on seeds 1 to 3. The
+tx clock still missed 160 MHz on every seed. Its worst path on every seed was the loader's start
+decision: the registered fifo head flags through `load_start` to the enables of `record_start`,
+six LUTs with most of the delay in routing.
+
+```
+ERROR: Max frequency for clock       'tx_clock': 137.89 MHz (FAIL at 160.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source link.discard_start_LUT4_B_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.25 Source link.record_start[0]_TRELLIS_FF_Q_3.CE
+Info: 1.92 ns logic, 5.34 ns routing
+```
+
+### Changes
+
+* `ram_simple_dual_port` and `ram_dual_clock` take an `OUTPUT_REGISTER` parameter, 0 by default. With
+  1 the DP16KD output registers are used on both ports (REGMODE OUTREG, OCE high), and the
+  behavioural model has the same register, so read data appears two clocks after the address.
+  The clock-to-output of the block RAM in nextpnr's timing data falls from 4.80 to 5.05 ns to 0.78
+  to 0.86 ns.
+* The replay buffer uses the output register. The word read in clock 2 now leaves the block RAM in
+  clock 4, where the word register took it before, so that register is gone and the word timing
+  on the wire is unchanged.
+* The result fifo uses it too, and fetches words ahead into a four-entry queue, which keeps one
+  word a clock. The write side and both levels count a word until the return link takes it, so the
+  depth and the occupancy register keep their meaning. The first word of a record reaches the
+  loader two tx clocks later than before, and with the registered start below a copy begins at
+  most three tx clocks later.
+* The loader's start and discard decisions are registered and act a clock later, while the loader
+  is still idle. Nothing in that clock can take the fifo head or remove the record, and a copy
+  start is checked again against `link_running`, which a restart clears in the clock that moves the
+  epoch.
+* The fifo read level is the synchronized write pointer minus a pointer of taken words. A first
+  version added the queue's count to the old difference, and the two adders in front of the
+  `record_present` compare limited tx to 159.82 and 156.91 MHz (seeds 1 and 2).
+* The clock of the word is kept one-hot, a chosen result has a flag of its own, the ACK and NAK
+  decisions carry their valid bit, and the unacknowledged test of the replay timer is registered,
+  which moves the timer start by one clock. Before these, seed 2 was limited at 151.10 MHz by a
+  path from the ACK decision flip-flop through five LUTs to a clock enable.
+* `link_snapshot` registers the compare of its held copy. In one run rx_left fell to 151.52 MHz
+  (seed 1) on the 23-bit compare into the request enable. The compare is stale only in the clock
+  after a request, and the acknowledgement takes longer than that to return.
+* Datapath flip-flops that a valid bit or the state qualifies carry no reset now: the partner
+  ACK/NAK pipeline fields, the loader's head flags, word, CRC and `record_start`, the word
+  register, short header, wire CRC and wire start of the sequencer, and in the packer the slot
+  header fields, the order queue, the emitted slot, tag, CRC, partial word, trace and fifo words
+  and the release slot. The unit testbench checks that no control output of the return path is
+  unknown once the resets are released, and it failed as it should when the reset of
+  `restart_notice` was removed in a copy.
+
+### Result
+
+Working tree on commit adccdce with the changes above, `OUT=<folder> SEED=<n> tb/tx/ooc.sh`, two
+seeds at a time. Every clock meets its target on every seed.
+
+| Seed | tx before | tx after | core before | core after | rx_left after | rx_right after |
+|---|---|---|---|---|---|---|
+| 1 | 137.89 | 175.65 | 77.42 | 78.38 | 250.06 | 240.73 |
+| 2 | 151.49 | 176.06 | 75.99 | 82.07 | 252.78 | 277.70 |
+| 3 | 146.39 | 163.99 | 81.72 | 79.78 | 265.11 | 269.76 |
+| 4 | not run | 167.87 | not run | 76.44 | 283.61 | 248.32 |
+
+From the seed 1 log:
+
+```
+Info:     Total LUT4s:      2755/83640     3%
+Info:         logic LUTs:   2193/83640     2%
+Info:         carry LUTs:    430/83640     0%
+Info:          RAMW LUTs:     44/20910     0%
+Info:      Total DFFs:      1838/83640     2%
+Info: 	              DP16KD:       6/    208     2%
+Info: Max frequency for clock     'core_clock': 78.38 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock       'tx_clock': 175.65 MHz (PASS at 160.00 MHz)
+```
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 2,997 | 2,755 (44 of them LUT RAM) |
+| Flip-flops | 1,950 | 1,838 |
+| DP16KD | 6 | 6 |
+
+The fifo queue and the three read ports of `record_start` are mapped to LUT RAM. The remaining tx
+limits are the copy start from `link_running` (5.69 ns, seed 1), the free walk into `free_pointer`
+(5.68 ns, seed 2) and the fifo level compare into `record_present` (6.10 ns, seed 3). The core clock is limited by the packer's lane grant into the
+candidate queues, as before.
+
+## Counter lag
+
+The return link's event counts were cleared by a tx reset, so `return_status` took their
+differences in the core clock, with the differences held off around a tx reset, and gave the
+register block new Gray counts of its own. Each event then passed a tx register and two
+synchronizers in series. The counts now survive a tx reset, as the epoch does, and are kept in Gray
+code at the source (`link_event_count`), so a step changes one bit and a step caught by the
+asynchronous entry of a reset leaves the old count or the next. `return_status` hands them to the
+register block unchanged. Link restarts are counted in the tx domain from the epoch step, which
+also counts the restart that a tx reset begins.
+
+`tb/tx/counter_lag_tb.v` puts one event at a time on a return link count at a random tx phase and
+reads the counter through `register_block` 1 to 7 core clocks later. The specification's bound is
+4 core clocks. One of them is the clock a synchronizer flop may take to resolve, which zero-delay
+simulation does not show, so the test fails if a read sampled 3 core clocks or more after the
+event misses it.
+
+| Design | Latest read that missed its event | Result |
+|---|---|---|
+| commit adccdce `return_status` (six counts, through an adapter) | 5.97 core clocks | 273 errors |
+| after | 2.97 core clocks | passed |
+| after, one register planted on `counts_gray` | 3.97 core clocks | 81 errors |
+
+The adapter run leaves out the restart count and the tx register in front of the old Gray counts,
+so the old lag was longer than the figure shown.
+
+## Not checked
+
+* The ECP5 output register of the 36-bit mode on a device. In that mode nextpnr times the whole read
+  word from port B's clock. The wrapper sets both ports' REGMODE and ties both OCE high, so the
+  setting does not depend on which port's controls the hardware applies, but only the clock of
+  port B is right for the dual-clock result fifo.
+* The deep-array case of `ecp5_ram_array` (more than 16,384 rows) with the output register, which
+  no unit uses.
+* Hold timing, the routed delays of the crossings, and the 4:2:2 build in place and route.
+* The whole design was not placed and routed with these changes.
