@@ -253,7 +253,21 @@ module estimator_core #(
           .generation_busy(generation_busy[2*index +: 2])
       );
 
-      assign lane_levels[6*index +: 6] = {1'b0, fifo_level[5*index +: 5]};
+    end
+  endgenerate
+
+  // lane fifo levels for the registers
+  // A register per group of four lanes keeps the long route to the
+  // register block off the lane fifo pointers.
+  generate
+    for (index = 0; index < LANES; index = index + 4) begin : level_groups
+      reg [23:0] levels;
+
+      always @(posedge clock)
+        levels <= {1'b0, fifo_level[5*(index+3) +: 5], 1'b0, fifo_level[5*(index+2) +: 5],
+                   1'b0, fifo_level[5*(index+1) +: 5], 1'b0, fifo_level[5*index +: 5]};
+
+      assign lane_levels[6*index +: 24] = levels;
     end
   endgenerate
 
