@@ -38,7 +38,10 @@ module dispatch_order (
     input      [3:0]   dropping,
     input      [3:0]   complete,
     input      [3:0]   modes_accepted,
-    input      [103:0] accepted_bus,
+    input      [103:0] arrival_bus,
+    input      [1:0]   writing_candidate,
+    input      [25:0]  writing_record,
+    input      [1:0]   head_waiting,
     input      [31:0]  serial_bus,
     input      [47:0]  address_bus,
     input      [3:0]   first_bits,
@@ -109,32 +112,32 @@ module dispatch_order (
   wire       modes = header[47:44] == 4'h2;
   wire [7:0] distance = serial - base;
 
-  reg [25:0] slot_accepted;
+  reg [25:0] slot_arrival;
   reg [7:0]  slot_serial;
   reg [11:0] slot_address;
   reg [5:0]  slot_qp;
   always @* begin
     case (slot)
       2'd0: begin
-        slot_accepted = accepted_bus[25:0];
+        slot_arrival = arrival_bus[25:0];
         slot_serial = serial_bus[7:0];
         slot_address = address_bus[11:0];
         slot_qp = qp_bus[5:0];
       end
       2'd1: begin
-        slot_accepted = accepted_bus[51:26];
+        slot_arrival = arrival_bus[51:26];
         slot_serial = serial_bus[15:8];
         slot_address = address_bus[23:12];
         slot_qp = qp_bus[11:6];
       end
       2'd2: begin
-        slot_accepted = accepted_bus[77:52];
+        slot_arrival = arrival_bus[77:52];
         slot_serial = serial_bus[23:16];
         slot_address = address_bus[35:24];
         slot_qp = qp_bus[17:12];
       end
       default: begin
-        slot_accepted = accepted_bus[103:78];
+        slot_arrival = arrival_bus[103:78];
         slot_serial = serial_bus[31:24];
         slot_address = address_bus[47:36];
         slot_qp = qp_bus[23:18];
@@ -147,9 +150,27 @@ module dispatch_order (
   // its arrival bit is clear. Every other record is discarded and counted.
   wire agrees = slot_address == header[27:16] && first_bits[slot] == header[10] &&
                 slot_qp == header[9:4];
-  wire repeated = modes ? modes_accepted[slot] : slot_accepted[candidate];
+  // A candidate record that was taken before is either written, with its
+  // arrival bit set, or still in the data stage or waiting at the head of a
+  // side, so the first copy wins without a bit per accepted candidate.
+  wire [12:0] record = {serial, candidate};
+  wire        taken_before = slot_arrival[candidate] ||
+                             (writing_candidate[0] && writing_record[12:0] == record) ||
+                             (writing_candidate[1] && writing_record[25:13] == record) ||
+                             (head_waiting[0] && left_head_header[47:44] == 4'h1 &&
+                              {left_head_header[35:28], left_head_header[15:11]} == record) ||
+                             (head_waiting[1] && right_head_header[47:44] == 4'h1 &&
+                              {right_head_header[35:28], right_head_header[15:11]} == record);
+  wire        repeated = modes ? modes_accepted[slot] : taken_before;
   wire takes = anchored && distance < 8'd4 && (modes || candidate < 5'd26) &&
                (!live[slot] || (slot_serial == serial && !dropping[slot] && agrees && !repeated));
+
+  // While run is 0 a record that would open a slot newer than every claimed
+  // serial stays at the head of its fifo until run returns. An older serial
+  // without a slot still takes one, because the newer macroblock commits
+  // after it and could not finish otherwise.
+  wire newer = !newest_valid || serial - newest < 8'd128;
+  wire holds = !run && !live[slot] && newer;
 
   // markers: frame numbers compare modulo 2^16
   wire [7:0] marker_serial = header[35:28];
@@ -176,10 +197,35 @@ module dispatch_order (
     end
   end
 
+  // selected record and the fields of accepted records, frames and drops
+  wire marker_pass = anchored || live == 4'd0;
+
+  always @(posedge clock) begin
+    if (stage == IDLE) begin
+      header <= pick_right && !markers ? right_head_header : left_head_header;
+      marker_frame <= left_head_frame;
+      other_frame <= right_head_frame;
+    end
+
+    if (stage == SELECTED) begin
+      accept_side <= side;
+      accept_slot <= slot;
+      claim_serial <= serial;
+      claim_frame <= frame;
+      if (selected_markers && same_frame && !serial_break && marker_pass) begin
+        frame <= marker_frame;
+        anchor_serial <= marker_serial;
+      end
+      if (!selected_drop && !selected_markers && takes && !holds && !live[slot] && newer)
+        newest <= serial;
+    end
+
+    drop_slots <= drops;
+  end
+
   always @(posedge clock) begin
     if (!reset_n) begin
       anchored <= 1'b0;
-      frame <= 16'd0;
       skip <= 2'b00;
       turn <= 1'b0;
       stage <= IDLE;
@@ -187,26 +233,16 @@ module dispatch_order (
       open_delay <= 3'd0;
       window_serial <= 8'd3;
       newest_valid <= 1'b0;
-      newest <= 8'd0;
       side <= 1'b0;
       selected_drop <= 1'b0;
       selected_markers <= 1'b0;
-      header <= 48'd0;
-      other_frame <= 16'd0;
-      marker_frame <= 16'd0;
       head_accept <= 2'b00;
       head_discard <= 2'b00;
       accept_valid <= 1'b0;
-      accept_side <= 1'b0;
-      accept_slot <= 2'd0;
       claim_valid <= 1'b0;
-      claim_serial <= 8'd0;
-      claim_frame <= 16'd0;
       discard_event <= 1'b0;
       drop_request <= 1'b0;
-      drop_slots <= 4'd0;
       anchor_valid <= 1'b0;
-      anchor_serial <= 8'd0;
       base <= 8'd0;
       window_serial_gray <= 8'd0;
       window_open <= 1'b0;
@@ -239,15 +275,11 @@ module dispatch_order (
               stage <= SELECTED;
               selected_drop <= 1'b0;
               selected_markers <= 1'b1;
-              header <= left_head_header;
-              marker_frame <= left_head_frame;
-              other_frame <= right_head_frame;
             end else if (pick_left || pick_right) begin
               stage <= SELECTED;
               side <= pick_right;
               selected_drop <= 1'b0;
               selected_markers <= 1'b0;
-              header <= pick_right ? right_head_header : left_head_header;
               turn <= !pick_right;
             end
           end
@@ -266,32 +298,24 @@ module dispatch_order (
               discard_event <= 1'b1;
             end else if (serial_break) begin
               restart_request <= 1'b1;
-            end else if (anchored || live == 4'd0) begin
+            end else if (marker_pass) begin
               head_accept <= 2'b11;
-              frame <= marker_frame;
               if (!anchored) begin
                 anchored <= 1'b1;
                 base <= marker_serial;
                 window_serial <= run ? marker_serial + 8'd3 : marker_serial - 8'd1;
                 open_delay <= 3'd4;
                 anchor_valid <= 1'b1;
-                anchor_serial <= marker_serial;
                 newest_valid <= 1'b0;
               end
             end
-          end else if (takes) begin
+          end else if (takes && !holds) begin
             head_accept <= side ? 2'b10 : 2'b01;
             accept_valid <= 1'b1;
-            accept_side <= side;
-            accept_slot <= slot;
             claim_valid <= !live[slot];
-            claim_serial <= serial;
-            claim_frame <= frame;
-            if (!live[slot] && (!newest_valid || serial - newest < 8'd128)) begin
+            if (!live[slot] && newer)
               newest_valid <= 1'b1;
-              newest <= serial;
-            end
-          end else begin
+          end else if (!takes) begin
             head_discard <= side ? 2'b10 : 2'b01;
             discard_event <= 1'b1;
           end
@@ -311,7 +335,6 @@ module dispatch_order (
       end else if (restart_pending && stage == IDLE) begin
         restart_pending <= 1'b0;
         drop_request <= 1'b1;
-        drop_slots <= drops;
       end
 
       // base follows the oldest macroblock freed in order, W follows its target one step a clock

@@ -65,17 +65,13 @@ module dispatch_reader #(
   end
 
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n)
       dispatch_valid <= 1'b0;
-      dispatch_lane <= 4'd0;
-      dispatch_slot <= 2'd0;
-      dispatch_candidate <= 5'd0;
-    end else begin
+    else
       dispatch_valid <= offer_taken;
-      dispatch_lane <= choice_index;
-      dispatch_slot <= offer_slot;
-      dispatch_candidate <= offer_candidate;
-    end
+    dispatch_lane <= choice_index;
+    dispatch_slot <= offer_slot;
+    dispatch_candidate <= offer_candidate;
   end
 
   // generation loads
@@ -148,28 +144,23 @@ module dispatch_reader #(
       wire accepted = pending && start_ready[lane];
 
       always @(posedge clock) begin
-        if (!reset_n) begin
+        if (!reset_n)
           pending <= 1'b0;
-          candidate <= 5'd0;
-          generation <= 1'b0;
-          mask <= 18'd0;
-          tag <= 10'd0;
-          first_base <= 8'd0;
-          first_short <= 1'b0;
-        end else begin
-          if (assign_here) begin
-            pending <= 1'b1;
-            candidate <= offer_candidate;
-            generation <= offer_serial[0];
-            mask <= offer_mask;
-            tag <= {offer_slot, offer_serial};
-            first_base <= offer_base;
-            first_short <= offer_short;
-          end else if (accepted) begin
-            pending <= 1'b0;
-          end
-        end
+        else if (assign_here)
+          pending <= 1'b1;
+        else if (accepted)
+          pending <= 1'b0;
       end
+
+      always @(posedge clock)
+        if (assign_here) begin
+          candidate <= offer_candidate;
+          generation <= offer_serial[0];
+          mask <= offer_mask;
+          tag <= {offer_slot, offer_serial};
+          first_base <= offer_base;
+          first_short <= offer_short;
+        end
 
       assign start_pending[lane] = pending;
 
@@ -208,12 +199,15 @@ module dispatch_reader #(
       wire fill = accepted && (!head_valid || (candidate_end && !tail_valid));
 
       always @(posedge clock) begin
+        if (promote || fill) begin
+          head_base <= first_base;
+          head_short <= first_short;
+          head_slot <= tag[9:8];
+        end
+
         if (!reset_n) begin
           head_valid <= 1'b0;
           tail_valid <= 1'b0;
-          head_base <= 8'd0;
-          head_short <= 1'b0;
-          head_slot <= 2'd0;
           position <= 4'd0;
           bank <= FIRST_BANK;
         end else begin
@@ -222,11 +216,6 @@ module dispatch_reader #(
           if (row_end)
             position <= candidate_end ? 4'd0 : position + 4'd1;
 
-          if (promote || fill) begin
-            head_base <= first_base;
-            head_short <= first_short;
-            head_slot <= tag[9:8];
-          end
           if (candidate_end && !promote && !fill)
             head_valid <= 1'b0;
           else if (fill)

@@ -40,9 +40,13 @@ module dispatch_side #(
     output reg [95:0]  done_payload,
     input              done_taken,
 
-    // the accepted record still writes this slot
+    // the accepted record still writes this slot, and the accepted record
+    // that waits for the data stage
     output             writing,
-    output     [1:0]   writing_slot
+    output     [1:0]   writing_slot,
+    output             writing_candidate,
+    output     [12:0]  writing_record,
+    output             head_waiting
 );
 
   // The header stage decides on the next record while the data stage still
@@ -72,8 +76,12 @@ module dispatch_side #(
   reg        reading_modes;
   reg [7:0]  serial;
   reg [4:0]  candidate;
+  reg        short;
+  reg        chroma;
+  reg [10:0] base_row;
+  reg        luma_small;
+  reg        luma_large;
   wire [1:0] slot = serial[1:0];
-  wire       short = candidate >= 5'd22 && !CHROMA422;
 
   wire take_over = (state == WAIT || (state == HEAD && head_accept && !head_marker)) &&
                    data_state == DATA_IDLE;
@@ -84,6 +92,8 @@ module dispatch_side #(
   reg [3:0]   stage_offset;
   reg         stage_half;
   reg [3:0]   stage_count;
+  reg         stage_completes;
+  reg         stage_wraps;
   reg         stage_last;
   wire        stage_go;
 
@@ -102,19 +112,26 @@ module dispatch_side #(
   wire [8:0] word_remaining = record_length - word_start;
   wire [3:0] word_count = reading_modes ? 4'd9 : word_remaining < 9'd9 ? word_remaining[3:0] : 4'd9;
 
+  // the staged word fills bank 15 of its row, or runs on into the next row
+  wire [4:0] word_end = {1'b0, word_start[3:0]} + {1'b0, word_count};
+
+  always @(posedge clock) begin
+    if (state == IDLE && control_valid) begin
+      head_header <= control_header;
+      head_epoch <= control_epoch;
+    end
+    if (state == MARKER && header_take)
+      head_frame <= data_word[143:128];
+  end
+
   always @(posedge clock) begin
     if (clear) begin
       state <= IDLE;
       words_left <= 5'd0;
-      head_header <= 48'd0;
-      head_epoch <= 2'd0;
-      head_frame <= 16'd0;
     end else begin
       case (state)
         IDLE: begin
           if (control_valid) begin
-            head_header <= control_header;
-            head_epoch <= control_epoch;
             words_left <= header_type == 4'h1 ? candidate_words : 5'd1;
             state <= header_type == 4'h3 ? MARKER :
                      (header_type == 4'h1 || header_type == 4'h2) ? HEAD : SKIP;
@@ -122,10 +139,8 @@ module dispatch_side #(
         end
 
         MARKER: begin
-          if (header_take) begin
-            head_frame <= data_word[143:128];
+          if (header_take)
             state <= HEAD;
-          end
         end
 
         HEAD: begin
@@ -160,8 +175,6 @@ module dispatch_side #(
       data_state <= DATA_IDLE;
       data_words_left <= 5'd0;
       reading_modes <= 1'b0;
-      serial <= 8'd0;
-      candidate <= 5'd0;
       word_start <= 9'd0;
     end else begin
       case (data_state)
@@ -170,8 +183,6 @@ module dispatch_side #(
             data_state <= DATA_READ;
             data_words_left <= words_left;
             reading_modes <= head_header[47:44] != 4'h1;
-            serial <= head_header[35:28];
-            candidate <= head_header[15:11];
             word_start <= 9'd0;
           end
         end
@@ -193,21 +204,43 @@ module dispatch_side #(
     end
   end
 
+  // fields of the record, and its row base and block sizes
+  // Only the chroma DC blocks and the first 16x16 block differ in size from
+  // the rest of their candidate.
+  wire [4:0] head_candidate = head_header[15:11];
+  wire       head_chroma = head_candidate >= 5'd22;
+  wire [6:0] size_first = head_candidate < 5'd9 ? 7'd16 : head_candidate < 5'd18 ? 7'd64 :
+                          !head_chroma ? 7'd16 : CHROMA422 ? 7'd8 : 7'd4;
+
+  always @(posedge clock)
+    if (take_over) begin
+      serial <= head_header[35:28];
+      candidate <= head_candidate;
+      short <= head_chroma && !CHROMA422;
+      chroma <= head_chroma;
+      base_row <= {head_header[29:28], 9'd0} +
+                  (!head_chroma || CHROMA422 ? {2'd0, head_candidate, 4'd0} :
+                   11'd352 + {3'd0, head_candidate - 5'd22, 3'd0});
+      luma_small <= head_candidate < 5'd9;
+      luma_large <= head_candidate >= 5'd9 && head_candidate < 5'd18;
+    end
+
   // stage 1 register
   always @(posedge clock) begin
-    if (clear) begin
+    if (clear)
       stage_valid <= 1'b0;
-      stage_word <= 144'd0;
-      stage_offset <= 4'd0;
-      stage_half <= 1'b0;
-      stage_count <= 4'd0;
-      stage_last <= 1'b0;
-    end else if (stage_free) begin
+    else if (stage_free)
       stage_valid <= data_state == DATA_READ && data_valid;
+  end
+
+  always @(posedge clock) begin
+    if (stage_free) begin
       stage_word <= data_word;
       stage_offset <= word_start[3:0];
       stage_half <= word_start[4];
       stage_count <= word_count;
+      stage_completes <= word_end[4];
+      stage_wraps <= word_end[4] && word_end[3:0] != 4'd0;
       stage_last <= data_words_left == 5'd1;
     end
   end
@@ -277,11 +310,9 @@ module dispatch_side #(
   wire [15:0] upper = 16'hffff << stage_offset;
   wire [15:0] this_row = rotated_valid & upper;
   wire [15:0] next_row = rotated_valid & ~upper;
-  wire        wraps = |next_row;
-  wire        completes = this_row[15];
   wire        this_half = stage_half;
 
-  wire conflict = pending[this_half] || (wraps && pending[!this_half]);
+  wire conflict = pending[this_half] || (stage_wraps && pending[!this_half]);
   wire stage_candidate = stage_valid && !reading_modes;
   assign stage_go = stage_valid && (reading_modes || !conflict);
 
@@ -300,9 +331,6 @@ module dispatch_side #(
   end
 
   // row output
-  wire [10:0] base_row = {slot, 9'd0} + (candidate < 5'd22 ? {2'd0, candidate, 4'd0} :
-                         CHROMA422 ? {2'd0, candidate, 4'd0} :
-                         11'd352 + {3'd0, candidate - 5'd22, 3'd0});
   wire [4:0]  rows_total = short ? 5'd8 : 5'd16;
 
   assign row_valid = pending[out_row[0]];
@@ -318,7 +346,7 @@ module dispatch_side #(
         pending[out_row[0]] <= 1'b0;
         out_row <= out_row + 5'd1;
       end
-      if (stage_candidate && stage_go && completes)
+      if (stage_candidate && stage_go && stage_completes)
         pending[this_half] <= 1'b1;
     end
   end
@@ -326,36 +354,38 @@ module dispatch_side #(
   // coded block mask
   // Blocks are 16 (4x4), 64 (8x8), 16 then 15 (16x16), or 4 or 8 then 15
   // (chroma DC then AC) coefficients long, so one word touches at most three.
-  reg [4:0] block;
-  reg [6:0] block_left;
+  reg [17:0] block_bit;
+  reg [6:0]  block_left;
   reg [17:0] mask;
 
-  function [6:0] block_size;
-    input [4:0] cand;
-    input [4:0] index;
-    begin
-      if (cand < 5'd9)
-        block_size = 7'd16;
-      else if (cand < 5'd18)
-        block_size = 7'd64;
-      else if (cand < 5'd22)
-        block_size = index == 5'd0 ? 7'd16 : 7'd15;
-      else
-        block_size = index < 5'd2 ? (CHROMA422 ? 7'd8 : 7'd4) : 7'd15;
-    end
-  endfunction
-
-  wire [6:0] size_next = block_size(candidate, block + 5'd1);
-  wire [6:0] size_after = block_size(candidate, block + 5'd2);
+  // the next block is a chroma DC block only after block 0
+  wire [6:0] size_after = luma_small ? 7'd16 : luma_large ? 7'd64 : 7'd15;
+  wire [6:0] size_next = chroma && block_bit[0] ? (CHROMA422 ? 7'd8 : 7'd4) : size_after;
   wire [7:0] end_first = {1'b0, block_left};
   wire [7:0] end_second = {1'b0, block_left} + {1'b0, size_next};
+
+  // The mask follows the stage one clock behind, from registered flags. The
+  // last row of a record is written a clock after its last word at the
+  // earliest, so the mask is whole before the record end.
+  reg       mask_step;
+  reg [8:0] mask_nonzero;
+  reg [3:0] mask_count;
+
+  always @(posedge clock) begin
+    if (clear)
+      mask_step <= 1'b0;
+    else
+      mask_step <= stage_candidate && stage_go;
+    mask_nonzero <= nonzero;
+    mask_count <= stage_count;
+  end
 
   reg [2:0] touched;
   integer   index;
   always @* begin
     touched = 3'b000;
     for (index = 0; index < 9; index = index + 1)
-      if (nonzero[index]) begin
+      if (mask_nonzero[index]) begin
         if (index < end_first)
           touched[0] = 1'b1;
         else if (index < end_second)
@@ -365,26 +395,24 @@ module dispatch_side #(
       end
   end
 
-  wire [7:0] used = {4'd0, stage_count};
+  wire [7:0] used = {4'd0, mask_count};
 
   always @(posedge clock) begin
-    if (!reset_n || take_over) begin
-      block <= 5'd0;
-      block_left <= block_size(head_header[15:11], 5'd0);
+    if (take_over) begin
+      block_bit <= 18'd1;
+      block_left <= size_first;
       mask <= 18'd0;
-    end else if (stage_candidate && stage_go) begin
-      for (index = 0; index < 18; index = index + 1)
-        if ((touched[0] && index[4:0] == block) || (touched[1] && index[4:0] == block + 5'd1) ||
-            (touched[2] && index[4:0] == block + 5'd2))
-          mask[index] <= 1'b1;
+    end else if (mask_step) begin
+      mask <= mask | ({18{touched[0]}} & block_bit) | ({18{touched[1]}} & {block_bit[16:0], 1'b0}) |
+              ({18{touched[2]}} & {block_bit[15:0], 2'b00});
       if (used < end_first) begin
-        block_left <= block_left - {3'd0, stage_count};
+        block_left <= block_left - {3'd0, mask_count};
       end else if (used < end_second) begin
-        block <= block + 5'd1;
-        block_left <= end_second[6:0] - {3'd0, stage_count};
+        block_bit <= {block_bit[16:0], 1'b0};
+        block_left <= end_second[6:0] - {3'd0, mask_count};
       end else begin
-        block <= block + 5'd2;
-        block_left <= end_second[6:0] + size_after - {3'd0, stage_count};
+        block_bit <= {block_bit[15:0], 2'b00};
+        block_left <= end_second[6:0] + size_after - {3'd0, mask_count};
       end
     end
   end
@@ -392,15 +420,13 @@ module dispatch_side #(
   // record end
   reg staged_all;
 
+  wire finishing = data_state == DATA_FINISH && !done_valid && staged_all && !flush &&
+                   (reading_modes || out_row == rows_total);
+
   always @(posedge clock) begin
     if (!reset_n) begin
       staged_all <= 1'b0;
       done_valid <= 1'b0;
-      done_modes <= 1'b0;
-      done_serial <= 8'd0;
-      done_candidate <= 5'd0;
-      done_mask <= 18'd0;
-      done_payload <= 96'd0;
     end else begin
       if (take_over || flush)
         staged_all <= 1'b0;
@@ -409,21 +435,26 @@ module dispatch_side #(
 
       if (done_valid && done_taken)
         done_valid <= 1'b0;
-      else if (data_state == DATA_FINISH && !done_valid && staged_all && !flush &&
-               (reading_modes || out_row == rows_total)) begin
+      else if (finishing)
         done_valid <= 1'b1;
-        done_modes <= reading_modes;
-        done_serial <= serial;
-        done_candidate <= candidate;
-        done_mask <= mask;
-      end
-
-      if (stage_go && reading_modes)
-        done_payload <= stage_word[143:48];
     end
+  end
+
+  always @(posedge clock) begin
+    if (finishing) begin
+      done_modes <= reading_modes;
+      done_serial <= serial;
+      done_candidate <= candidate;
+      done_mask <= mask;
+    end
+    if (stage_go && reading_modes)
+      done_payload <= stage_word[143:48];
   end
 
   assign writing = data_state != DATA_IDLE;
   assign writing_slot = slot;
+  assign writing_candidate = data_state != DATA_IDLE && !reading_modes;
+  assign writing_record = {serial, candidate};
+  assign head_waiting = state == WAIT;
 
 endmodule

@@ -136,6 +136,9 @@ module dispatcher #(
   wire [1:0]   side_done_taken;
   wire         side_writing [0:1];
   wire [1:0]   side_writing_slot [0:1];
+  wire [1:0]   side_writing_candidate;
+  wire [12:0]  side_writing_record [0:1];
+  wire [1:0]   side_head_waiting;
 
   dispatch_side #(
       .CHROMA422(CHROMA422)
@@ -169,7 +172,10 @@ module dispatcher #(
       .done_payload(side_done_payload[0]),
       .done_taken(side_done_taken[0]),
       .writing(side_writing[0]),
-      .writing_slot(side_writing_slot[0])
+      .writing_slot(side_writing_slot[0]),
+      .writing_candidate(side_writing_candidate[0]),
+      .writing_record(side_writing_record[0]),
+      .head_waiting(side_head_waiting[0])
   );
 
   dispatch_side #(
@@ -204,15 +210,26 @@ module dispatcher #(
       .done_payload(side_done_payload[1]),
       .done_taken(side_done_taken[1]),
       .writing(side_writing[1]),
-      .writing_slot(side_writing_slot[1])
+      .writing_slot(side_writing_slot[1]),
+      .writing_candidate(side_writing_candidate[1]),
+      .writing_record(side_writing_record[1]),
+      .head_waiting(side_head_waiting[1])
   );
 
   // port a time slots
   // Clocks 0 and 8 of the rotation belong to the commit engines. A row write
   // takes any other clock, and a commit clock that no read uses.
-  wire commit_clock = phase[2:0] == 3'd0;
+  reg  commit_clock;
   wire commit_read = commit_read_valid && commit_read_ready;
   reg  write_turn;
+
+  // phase is 0 in the first clock after reset
+  always @(posedge clock) begin
+    if (!reset_n)
+      commit_clock <= 1'b1;
+    else
+      commit_clock <= phase[2:0] == 3'd7;
+  end
 
   assign commit_read_ready = reset_n && commit_clock;
 
@@ -254,9 +271,8 @@ module dispatcher #(
   reg [5:0]  slot_qp [0:3];
   (* ram_style = "distributed" *)
   reg [15:0] slot_frame [0:3];
-  reg [25:0] arrival [0:3];
-  reg [25:0] accepted [0:3];
-  reg [25:0] taken [0:3];
+  reg [103:0] arrival;
+  reg [103:0] taken;
   reg [25:0] named [0:3];
   (* ram_style = "distributed" *)
   reg [95:0] modes [0:3];
@@ -267,6 +283,7 @@ module dispatcher #(
   reg [3:0]  committed;
   reg [3:0]  released;
   reg [3:0]  dropping;
+  reg [3:0]  generation_passed;
 
   wire [3:0] complete;
   wire [3:0] all_taken;
@@ -275,9 +292,9 @@ module dispatcher #(
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : slot_flags
-      assign complete[slot] = live[slot] && modes_valid[slot] && arrival[slot] == ALL_CANDIDATES;
-      assign all_taken[slot] = taken[slot] == ALL_CANDIDATES;
-      assign names_present[slot] = (named[slot] & ~arrival[slot]) == 26'd0;
+      assign complete[slot] = live[slot] && modes_valid[slot] && arrival[26*slot +: 26] == ALL_CANDIDATES;
+      assign all_taken[slot] = taken[26*slot +: 26] == ALL_CANDIDATES;
+      assign names_present[slot] = (named[slot] & ~arrival[26*slot +: 26]) == 26'd0;
     end
   endgenerate
 
@@ -297,7 +314,6 @@ module dispatcher #(
   wire       free_valid;
   wire [1:0] free_slot;
 
-  wire [103:0] accepted_bus = {accepted[3], accepted[2], accepted[1], accepted[0]};
   wire [31:0]  serial_bus = {slot_serial[3], slot_serial[2], slot_serial[1], slot_serial[0]};
   wire [47:0]  address_bus = {slot_address[3], slot_address[2], slot_address[1], slot_address[0]};
   wire [23:0]  qp_bus = {slot_qp[3], slot_qp[2], slot_qp[1], slot_qp[0]};
@@ -334,7 +350,10 @@ module dispatcher #(
       .dropping(dropping),
       .complete(complete),
       .modes_accepted(modes_accepted),
-      .accepted_bus(accepted_bus),
+      .arrival_bus(arrival),
+      .writing_candidate(side_writing_candidate),
+      .writing_record({side_writing_record[1], side_writing_record[0]}),
+      .head_waiting(side_head_waiting),
       .serial_bus(serial_bus),
       .address_bus(address_bus),
       .first_bits(slot_first),
@@ -354,9 +373,13 @@ module dispatcher #(
   );
 
   // record ends, one per clock
-  wire done_left = side_done_valid[0];
-  wire done_any = side_done_valid[0] || side_done_valid[1];
-  wire done_pick = done_left ? 1'b0 : 1'b1;
+  // A chosen-modes record waits in its side while the one before it is decoded.
+  reg         naming;
+  wire [1:0]  done_ready = {side_done_valid[1] && !(side_done_modes[1] && naming),
+                            side_done_valid[0] && !(side_done_modes[0] && naming)};
+  wire done_left = done_ready[0];
+  wire done_any = |done_ready;
+  wire done_pick = !done_left;
   assign side_done_taken = {done_any && !done_left, done_left};
 
   wire        done_modes = side_done_modes[done_pick];
@@ -365,38 +388,61 @@ module dispatcher #(
   wire [17:0] done_mask = side_done_mask[done_pick];
   wire [95:0] done_payload = side_done_payload[done_pick];
 
-  // candidates named by a chosen-modes record
-  // Luma block k of v1 to v4 names candidate mode (4x4) or 9 + mode (8x8), and
-  // the 8x8 blocks are the first four of the 4x4 ones.
-  function [25:0] named_candidates;
-    input [95:0] payload;
-    reg   [8:0]  any_block, first_blocks;
-    reg   [3:0]  mode;
-    integer block, value;
+  // candidates named by a chosen-modes record, four luma blocks a clock
+  // Block k of v1 to v4 names candidate mode (4x4) or 9 + mode (8x8), and the
+  // 8x8 blocks are the first four of the 4x4 ones. The commit of the slot
+  // waits while the record is decoded.
+  function [8:0] modes_named;
+    input [15:0] group;
+    integer block;
     begin
-      any_block = 9'd0;
-      first_blocks = 9'd0;
-      for (block = 0; block < 16; block = block + 1) begin
-        mode = payload[64 - 16*(block/4) + 4*(block%4) +: 4];
-        for (value = 0; value < 9; value = value + 1)
-          if (mode == value[3:0]) begin
-            any_block[value] = 1'b1;
-            if (block < 4)
-              first_blocks[value] = 1'b1;
-          end
-      end
-      named_candidates = 26'd0;
-      if (payload[81:80] == 2'd0)
-        named_candidates[8:0] = any_block;
-      if (payload[81:80] == 2'd1)
-        named_candidates[17:9] = first_blocks;
-      if (payload[81:80] == 2'd2)
-        named_candidates[21:18] = 4'd1 << payload[85:84];
-      named_candidates[25:22] = 4'd1 << payload[83:82];
+      modes_named = 9'd0;
+      for (block = 0; block < 4; block = block + 1)
+        if (group[4*block +: 4] < 4'd9)
+          modes_named[group[4*block +: 4]] = 1'b1;
     end
   endfunction
 
-  wire [25:0] done_named = named_candidates(done_payload);
+  reg  [1:0]  naming_step;
+  reg  [1:0]  naming_slot;
+  reg  [63:0] naming_modes;
+  reg  [5:0]  naming_type;
+  reg  [8:0]  naming_any;
+  reg  [8:0]  naming_first;
+
+  wire [15:0] naming_group = naming_step == 2'd0 ? naming_modes[63:48] :
+                             naming_step == 2'd1 ? naming_modes[47:32] :
+                             naming_step == 2'd2 ? naming_modes[31:16] : naming_modes[15:0];
+  wire [8:0]  naming_all = (naming_step == 2'd0 ? 9'd0 : naming_any) | modes_named(naming_group);
+  wire        naming_done = naming && naming_step == 2'd3;
+  wire [25:0] naming_result = {4'd1 << naming_type[3:2],
+                               naming_type[1:0] == 2'd2 ? 4'd1 << naming_type[5:4] : 4'd0,
+                               naming_type[1:0] == 2'd1 ? naming_first : 9'd0,
+                               naming_type[1:0] == 2'd0 ? naming_all : 9'd0};
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      naming <= 1'b0;
+      naming_step <= 2'd0;
+    end else if (done_any && done_modes) begin
+      naming <= 1'b1;
+      naming_step <= 2'd0;
+    end else if (naming) begin
+      naming <= !naming_done;
+      naming_step <= naming_step + 2'd1;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (done_any && done_modes) begin
+      naming_slot <= done_slot;
+      naming_modes <= done_payload[79:16];
+      naming_type <= done_payload[85:80];
+    end
+    naming_any <= naming_all;
+    if (naming_step == 2'd0)
+      naming_first <= naming_all;
+  end
 
   // the oldest flagged slot, counting from the window base
   function [2:0] oldest;
@@ -422,14 +468,6 @@ module dispatcher #(
     end
   endfunction
 
-  // block masks, one per candidate of each slot
-  (* ram_style = "distributed" *)
-  reg [17:0] mask_memory [0:127];
-
-  always @(posedge clock)
-    if (done_any && !done_modes)
-      mask_memory[{done_slot, done_candidate}] <= done_mask;
-
   // next candidate to start
   reg         generation_known;
   reg  [7:0]  generation_latest;
@@ -448,13 +486,15 @@ module dispatcher #(
   // A pick takes two clocks: the oldest eligible slot and its ready candidates
   // are registered first, then the lowest candidate goes to the offer. The
   // next pick starts after the taken bit is set, so no candidate goes twice.
+  // An offer is loaded only while none waits, which keeps the lane handshakes
+  // out of the pick and costs nothing at 26 starts per macroblock.
   wire [25:0] ready_candidates [0:3];
   reg  [3:0]  generation_ok;
   wire [3:0]  eligible;
 
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : slot_ready
-      assign ready_candidates[slot] = arrival[slot] & ~taken[slot];
+      assign ready_candidates[slot] = arrival[26*slot +: 26] & ~taken[26*slot +: 26];
       assign eligible[slot] = live[slot] && !dropping[slot] && announced[slot] && generation_ok[slot] &&
                               |ready_candidates[slot];
 
@@ -470,41 +510,58 @@ module dispatcher #(
   reg  [25:0] pick_ready;
   wire [4:0]  pick_candidate = lowest(pick_ready);
   wire        offer_load = pick_phase && pick_valid && live[pick_slot] && !dropping[pick_slot] &&
-                           (!offer_valid || offer_taken);
+                           !offer_valid;
 
   always @(posedge clock) begin
     if (!reset_n) begin
       pick_phase <= 1'b0;
       pick_valid <= 1'b0;
-      pick_slot <= 2'd0;
-      pick_ready <= 26'd0;
     end else begin
       pick_phase <= !pick_phase;
-      if (!pick_phase) begin
+      if (!pick_phase)
         pick_valid <= oldest_eligible[2];
-        pick_slot <= oldest_eligible[1:0];
-        pick_ready <= ready_candidates[oldest_eligible[1:0]];
-      end
     end
   end
 
-  always @(posedge clock) begin
-    if (!reset_n) begin
-      offer_valid <= 1'b0;
-      offer_slot <= 2'd0;
-      offer_serial <= 8'd0;
-      offer_candidate <= 5'd0;
-    end else begin
-      if (offer_load) begin
-        offer_valid <= 1'b1;
-        offer_slot <= pick_slot;
-        offer_serial <= slot_serial[pick_slot];
-        offer_candidate <= pick_candidate;
-      end else if (offer_taken || (offer_valid && dropping[offer_slot])) begin
-        offer_valid <= 1'b0;
-      end
+  always @(posedge clock)
+    if (!pick_phase) begin
+      pick_slot <= oldest_eligible[1:0];
+      pick_ready <= ready_candidates[oldest_eligible[1:0]];
     end
+
+  always @(posedge clock) begin
+    if (!reset_n)
+      offer_valid <= 1'b0;
+    else if (offer_load)
+      offer_valid <= 1'b1;
+    else if (offer_taken || (offer_valid && dropping[offer_slot]))
+      offer_valid <= 1'b0;
   end
+
+  always @(posedge clock)
+    if (offer_load) begin
+      offer_slot <= pick_slot;
+      offer_serial <= slot_serial[pick_slot];
+      offer_candidate <= pick_candidate;
+    end
+
+  // block masks, one per candidate of each slot
+  // The mask of a candidate is read as it is loaded into the offer and holds
+  // while the offer waits. Its arrival bit, set with the write, comes first.
+  wire [17:0] offer_mask;
+
+  ram_simple_dual_port #(
+      .WIDTH(18),
+      .ADDRESS_WIDTH(7)
+  ) mask_memory (
+      .clock(clock),
+      .write_enable(done_any && !done_modes),
+      .write_address({done_slot, done_candidate}),
+      .write_data(done_mask),
+      .read_enable(offer_load),
+      .read_address({pick_slot, pick_candidate}),
+      .read_data(offer_mask)
+  );
 
   wire        offer_short = offer_candidate >= 5'd22 && !CHROMA422;
   wire [7:0]  offer_base = {offer_slot, 6'd0} +
@@ -524,7 +581,7 @@ module dispatcher #(
       .offer_slot(offer_slot),
       .offer_serial(offer_serial),
       .offer_candidate(offer_candidate),
-      .offer_mask(mask_memory[{offer_slot, offer_candidate}]),
+      .offer_mask(offer_mask),
       .offer_base(offer_base),
       .offer_short(offer_short),
       .dispatch_valid(dispatch_valid),
@@ -553,23 +610,26 @@ module dispatcher #(
   // A new announcement is a rise of generation_ready or a new serial. The
   // record is cleared when the window is anchored again after a restart,
   // because the serials of the new epoch need not follow the old ones.
+  wire generation_new = generation_ready &&
+                        (!generation_previous || generation_serial != generation_previous_serial);
+
   always @(posedge clock) begin
     if (!reset_n) begin
       generation_known <= 1'b0;
-      generation_latest <= 8'd0;
       generation_previous <= 1'b0;
-      generation_previous_serial <= 8'd0;
     end else begin
       generation_previous <= generation_ready;
-      generation_previous_serial <= generation_serial;
       if (anchor_valid)
         generation_known <= 1'b0;
-      else if (generation_ready &&
-               (!generation_previous || generation_serial != generation_previous_serial)) begin
+      else if (generation_new)
         generation_known <= 1'b1;
-        generation_latest <= generation_serial;
-      end
     end
+  end
+
+  always @(posedge clock) begin
+    generation_previous_serial <= generation_serial;
+    if (generation_new)
+      generation_latest <= generation_serial;
   end
 
   // broadcast interlock
@@ -593,16 +653,18 @@ module dispatcher #(
     if (!reset_n) begin
       free_pointer <= 8'd0;
       generation_free <= 1'b0;
-      generation_free_serial <= 8'd0;
     end else if (anchor_valid) begin
       free_pointer <= anchor_serial;
       generation_free <= 1'b0;
     end else if (free_pointer_done) begin
       free_pointer <= free_pointer + 8'd1;
       generation_free <= 1'b1;
-      generation_free_serial <= free_pointer;
     end
   end
+
+  always @(posedge clock)
+    if (free_pointer_done)
+      generation_free_serial <= free_pointer;
 
   // announcement to the packer and the commit unit, in serial order
   // Requests to the commit unit leave from registers. A request is held back
@@ -628,21 +690,18 @@ module dispatcher #(
   wire announce = slice_valid && slice_ready;
 
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n)
       slice_request <= 1'b0;
-      slice_slot <= 2'd0;
-      slice_number <= 8'd0;
-      slice_first_bit <= 1'b0;
-      slice_qp_value <= 6'd0;
-      slice_address_value <= 12'd0;
-    end else begin
+    else
       slice_request <= announce_ready && !announce && !anchor_valid;
-      slice_slot <= announce_slot;
-      slice_number <= announce_pointer;
-      slice_first_bit <= slot_first[announce_slot];
-      slice_qp_value <= slot_qp[announce_slot];
-      slice_address_value <= slot_address[announce_slot];
-    end
+  end
+
+  always @(posedge clock) begin
+    slice_slot <= announce_slot;
+    slice_number <= announce_pointer;
+    slice_first_bit <= slot_first[announce_slot];
+    slice_qp_value <= slot_qp[announce_slot];
+    slice_address_value <= slot_address[announce_slot];
   end
 
   // commit requests, in serial order
@@ -665,7 +724,8 @@ module dispatcher #(
                      live[commit_pointer_slot] && !dropping[commit_pointer_slot] &&
                      slot_serial[commit_pointer_slot] == commit_pointer &&
                      announced[commit_pointer_slot] && !commit_sent[commit_pointer_slot] &&
-                     modes_valid[commit_pointer_slot] && names_present[commit_pointer_slot];
+                     modes_valid[commit_pointer_slot] && names_present[commit_pointer_slot] &&
+                     !(naming && naming_slot == commit_pointer_slot);
 
   assign commit_valid = commit_request && !dropping[commit_request_slot];
   assign commit_slot = commit_request_slot;
@@ -677,25 +737,20 @@ module dispatcher #(
   assign commit_frame = commit_request_frame;
 
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n)
       commit_request <= 1'b0;
-      commit_request_slot <= 2'd0;
-      commit_request_serial <= 8'd0;
-      commit_request_address <= 12'd0;
-      commit_request_first <= 1'b0;
-      commit_request_qp <= 6'd0;
-      commit_request_modes <= 96'd0;
-      commit_request_frame <= 16'd0;
-    end else begin
+    else
       commit_request <= commit_rule && !(commit_valid && commit_ready) && !anchor_valid;
-      commit_request_slot <= commit_pointer_slot;
-      commit_request_serial <= commit_pointer;
-      commit_request_address <= slot_address[commit_pointer_slot];
-      commit_request_first <= slot_first[commit_pointer_slot];
-      commit_request_qp <= slot_qp[commit_pointer_slot];
-      commit_request_modes <= modes[commit_pointer_slot];
-      commit_request_frame <= slot_frame[commit_pointer_slot];
-    end
+  end
+
+  always @(posedge clock) begin
+    commit_request_slot <= commit_pointer_slot;
+    commit_request_serial <= commit_pointer;
+    commit_request_address <= slot_address[commit_pointer_slot];
+    commit_request_first <= slot_first[commit_pointer_slot];
+    commit_request_qp <= slot_qp[commit_pointer_slot];
+    commit_request_modes <= modes[commit_pointer_slot];
+    commit_request_frame <= slot_frame[commit_pointer_slot];
   end
 
   wire commit_accept = commit_valid && commit_ready;
@@ -705,13 +760,14 @@ module dispatcher #(
   wire [1:0] outstanding_slot = commit_outstanding_serial[1:0];
 
   always @(posedge clock) begin
-    if (!reset_n) begin
-      commit_outstanding <= 1'b0;
-      commit_outstanding_serial <= 8'd0;
-    end else if (commit_accept) begin
-      commit_outstanding <= 1'b1;
+    if (commit_accept)
       commit_outstanding_serial <= commit_request_serial;
-    end else if ((commit_done && commit_done_serial == commit_outstanding_serial) ||
+
+    if (!reset_n)
+      commit_outstanding <= 1'b0;
+    else if (commit_accept)
+      commit_outstanding <= 1'b1;
+    else if ((commit_done && commit_done_serial == commit_outstanding_serial) ||
                  dropping[outstanding_slot] || !live[outstanding_slot]) begin
       commit_outstanding <= 1'b0;
     end
@@ -721,16 +777,19 @@ module dispatcher #(
   // A kept macroblock is freed when its commit is done and the packer has
   // sent its result. A dropped one is freed once no lane still reads it, no
   // start of it waits and no side still writes it, because a started
-  // candidate must be fed to its end.
+  // candidate must be fed to its end. An announced slot also waits until
+  // free_pointer has passed its serial, because its generation may have been
+  // broadcast and only that pointer releases the copy.
   wire [3:0] freeable;
 
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : slot_release
-      assign freeable[slot] = live[slot] &&
+      assign freeable[slot] = live[slot] && (!announced[slot] || generation_passed[slot]) &&
                               (dropping[slot] ?
                                !slot_reading[slot] && !writing_slots[slot] &&
                                !(offer_valid && offer_slot == slot) &&
-                               !(free_pointer_here && free_pointer_slot == slot) :
+                               !(free_pointer_here && free_pointer_slot == slot) &&
+                               !(naming && naming_slot == slot) :
                                committed[slot] && released[slot]);
     end
   endgenerate
@@ -754,13 +813,46 @@ module dispatcher #(
   // drops reported to the packer one at a time
   reg [3:0] drop_report;
 
-  // slot registers
-  integer    reset_slot;
+  // slot fields, qualified by live
+  always @(posedge clock) begin
+    if (claim_valid) begin
+      slot_serial[accept_slot] <= claim_serial;
+      slot_address[accept_slot] <= side_head_header[accept_side][27:16];
+      slot_first[accept_slot] <= side_head_header[accept_side][10];
+      slot_qp[accept_slot] <= side_head_header[accept_side][9:4];
+    end
+  end
 
+  // The commit rule reads named only after the decode of the slot's own
+  // chosen-modes record has written it, so a claim leaves it alone.
+  always @(posedge clock)
+    if (naming_done)
+      named[naming_slot] <= naming_result;
+
+  // a claim clears the candidate bits of its slot, an arrival or a pick sets one
+  wire [25:0] done_bit = 26'd1 << done_candidate;
+  wire [25:0] pick_bit = 26'd1 << pick_candidate;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : candidate_bits
+      always @(posedge clock) begin
+        if (claim_valid && accept_slot == slot) begin
+          arrival[26*slot +: 26] <= 26'd0;
+          taken[26*slot +: 26] <= 26'd0;
+        end else begin
+          if (done_any && !done_modes && done_slot == slot)
+            arrival[26*slot +: 26] <= arrival[26*slot +: 26] | done_bit;
+          if (offer_load && pick_slot == slot)
+            taken[26*slot +: 26] <= taken[26*slot +: 26] | pick_bit;
+        end
+      end
+    end
+  endgenerate
+
+  // slot flags
   always @(posedge clock) begin
     if (!reset_n) begin
       live <= 4'd0;
-      slot_first <= 4'd0;
       modes_accepted <= 4'd0;
       modes_valid <= 4'd0;
       announced <= 4'd0;
@@ -768,28 +860,12 @@ module dispatcher #(
       committed <= 4'd0;
       released <= 4'd0;
       dropping <= 4'd0;
+      generation_passed <= 4'd0;
       drop_report <= 4'd0;
-      for (reset_slot = 0; reset_slot < 4; reset_slot = reset_slot + 1) begin
-        slot_serial[reset_slot] <= 8'd0;
-        slot_address[reset_slot] <= 12'd0;
-        slot_qp[reset_slot] <= 6'd0;
-        arrival[reset_slot] <= 26'd0;
-        accepted[reset_slot] <= 26'd0;
-        taken[reset_slot] <= 26'd0;
-        named[reset_slot] <= 26'd0;
-      end
     end else begin
       // first record of a serial claims its slot
       if (claim_valid) begin
         live[accept_slot] <= 1'b1;
-        slot_serial[accept_slot] <= claim_serial;
-        slot_address[accept_slot] <= side_head_header[accept_side][27:16];
-        slot_first[accept_slot] <= side_head_header[accept_side][10];
-        slot_qp[accept_slot] <= side_head_header[accept_side][9:4];
-        arrival[accept_slot] <= 26'd0;
-        accepted[accept_slot] <= 26'd0;
-        taken[accept_slot] <= 26'd0;
-        named[accept_slot] <= 26'd0;
         modes_accepted[accept_slot] <= 1'b0;
         modes_valid[accept_slot] <= 1'b0;
         announced[accept_slot] <= 1'b0;
@@ -797,31 +873,18 @@ module dispatcher #(
         committed[accept_slot] <= 1'b0;
         released[accept_slot] <= 1'b0;
         dropping[accept_slot] <= 1'b0;
+        generation_passed[accept_slot] <= 1'b0;
       end
 
-      // record accepted
-      if (accept_valid) begin
-        if (side_head_header[accept_side][47:44] == 4'h2)
-          modes_accepted[accept_slot] <= 1'b1;
-        else
-          accepted[accept_slot][side_head_header[accept_side][15:11]] <= 1'b1;
-      end
-
-      // record written
-      if (done_any) begin
-        if (done_modes) begin
-          modes_valid[done_slot] <= 1'b1;
-          named[done_slot] <= done_named;
-        end else begin
-          arrival[done_slot][done_candidate] <= 1'b1;
-        end
-      end
-
-      if (offer_load)
-        taken[pick_slot][pick_candidate] <= 1'b1;
+      if (accept_valid && side_head_header[accept_side][47:44] == 4'h2)
+        modes_accepted[accept_slot] <= 1'b1;
+      if (done_any && done_modes)
+        modes_valid[done_slot] <= 1'b1;
 
       if (announce)
         announced[slice_slot] <= 1'b1;
+      if (free_pointer_done && !anchor_valid)
+        generation_passed[free_pointer_slot] <= 1'b1;
       if (commit_accept)
         commit_sent[commit_request_slot] <= 1'b1;
       if (commit_done && live[commit_done_serial[1:0]] &&
@@ -856,19 +919,18 @@ module dispatcher #(
   always @(posedge clock) begin
     if (!reset_n) begin
       open_valid <= 1'b0;
-      open_slot <= 2'd0;
-      open_serial <= 8'd0;
-      open_address <= 12'd0;
       drop_valid <= 1'b0;
-      drop_slot <= 2'd0;
     end else begin
       open_valid <= announce;
-      open_slot <= slice_slot;
-      open_serial <= slice_number;
-      open_address <= slice_address_value;
       drop_valid <= !drop_request && |drop_report && !drop_valid;
-      drop_slot <= drop_report[0] ? 2'd0 : drop_report[1] ? 2'd1 : drop_report[2] ? 2'd2 : 2'd3;
     end
+  end
+
+  always @(posedge clock) begin
+    open_slot <= slice_slot;
+    open_serial <= slice_number;
+    open_address <= slice_address_value;
+    drop_slot <= drop_report[0] ? 2'd0 : drop_report[1] ? 2'd1 : drop_report[2] ? 2'd2 : 2'd3;
   end
 
   // pointers
@@ -900,13 +962,11 @@ module dispatcher #(
                               base + 8'd4;
 
   always @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n)
       commit_restart_valid <= 1'b0;
-      commit_restart_serial <= 8'd0;
-    end else begin
+    else
       commit_restart_valid <= drop_request;
-      commit_restart_serial <= oldest_dropped;
-    end
+    commit_restart_serial <= oldest_dropped;
   end
 
   // counters

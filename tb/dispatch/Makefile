@@ -6,14 +6,15 @@ MEASURE := $(BUILD)/measure
 ORDER ?= $(ROOT)/rtl/dispatch/dispatch_order.v
 RTL_DIR ?= $(ROOT)/rtl/dispatch
 RTL := $(RTL_DIR)/dispatcher.v $(RTL_DIR)/dispatch_side.v $(RTL_DIR)/dispatch_buffer.v \
-       $(RTL_DIR)/dispatch_reader.v $(ORDER) $(ROOT)/rtl/wrap/ram_true_dual_port.v
-LANE_RTL := $(wildcard $(ROOT)/rtl/lane/*.v) $(ROOT)/rtl/wrap/ram_simple_dual_port.v
+       $(RTL_DIR)/dispatch_reader.v $(ORDER) $(ROOT)/rtl/wrap/ram_true_dual_port.v \
+       $(ROOT)/rtl/wrap/ram_simple_dual_port.v
+LANE_RTL := $(wildcard $(ROOT)/rtl/lane/*.v)
 SIM ?= $(BUILD)/sim
 FLAGS := -O2 -DASSERTIONS -Wall -Wno-fatal --x-assign unique --x-initial unique
 
 CASES := $(wildcard $(ROOT)/tests/cases/*.frame)
 
-.PHONY: all lint stimulus sim test clean
+.PHONY: all lint stimulus sim test fill clean
 
 all: test
 
@@ -59,6 +60,19 @@ sim: $(SIM)/unit/Vdispatcher $(SIM)/lanes/Vdispatch_lanes $(SIM)/chroma422/Vdisp
 
 test: sim stimulus
 	SIM=$(SIM) STIMULUS=$(STIMULUS) MEASURE=$(MEASURE) ./run.sh
+
+# LUT4 and flip-flops by part, with the hierarchy kept (runs/dispatch_fill.md)
+fill:
+	mkdir -p $(BUILD)/fill
+	cd $(ROOT) && TMPDIR=/tmp yosys -q -l $(BUILD)/fill/yosys.log -p " \
+	  read_verilog rtl/wrap/ecp5/ram_true_dual_port.v rtl/wrap/ecp5/ram_simple_dual_port.v; \
+	  read_verilog rtl/wrap/ecp5/ecp5_ram_array.v rtl/wrap/ecp5/ecp5_block_ram.v; \
+	  read_verilog $(RTL_DIR)/dispatcher.v $(RTL_DIR)/dispatch_side.v $(RTL_DIR)/dispatch_buffer.v; \
+	  read_verilog $(RTL_DIR)/dispatch_reader.v $(ORDER); \
+	  synth_ecp5 -nowidelut -top dispatcher -noflatten; \
+	  tee -o $(BUILD)/fill/stat.txt stat; \
+	  write_json $(BUILD)/fill/dispatcher.json"
+	python3 fill.py $(BUILD)/fill/dispatcher.json
 
 clean:
 	rm -rf $(SIM) $(STIMULUS) $(MEASURE)

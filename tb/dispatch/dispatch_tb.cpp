@@ -147,13 +147,16 @@ struct Options {
   int restart_frame = -1, restart_macroblock = 0;
   int flush_side = -1;
   long run_off_start = -1, run_off_length = 0;
+  long run_off_new = -1;
   int late_marker_side = -1, late_marker_cycles = 0;
   bool stale_marker = false;
   bool serial_break = false;
   bool late_named = false;
+  bool restart_broadcast = false;
   bool run_ahead = false;
   bool ignore_stop = false;
   int serial_jump = 9;
+  int repeats = 0;
   double lane_rate = 0.8;
   double lane_stall = 0.01;
   int load_clocks = 112;
@@ -187,6 +190,8 @@ static Options parse_options(int argc, char **argv) {
       sscanf(next().c_str(), "%d:%d", &options.restart_frame, &options.restart_macroblock);
     } else if (arg == "--run-off") {
       sscanf(next().c_str(), "%ld:%ld", &options.run_off_start, &options.run_off_length);
+    } else if (arg == "--run-off-new") {
+      sscanf(next().c_str(), "%ld:%ld", &options.run_off_new, &options.run_off_length);
     } else if (arg == "--flush") {
       options.flush_side = atoi(next().c_str());
     } else if (arg == "--late-marker") {
@@ -194,9 +199,11 @@ static Options parse_options(int argc, char **argv) {
     } else if (arg == "--stale-marker") options.stale_marker = true;
     else if (arg == "--serial-break") options.serial_break = true;
     else if (arg == "--late-named") options.late_named = true;
+    else if (arg == "--restart-broadcast") options.restart_broadcast = true;
     else if (arg == "--run-ahead") options.run_ahead = true;
     else if (arg == "--ignore-stop") options.ignore_stop = true;
     else if (arg == "--serial-jump") options.serial_jump = atoi(next().c_str());
+    else if (arg == "--repeats") options.repeats = atoi(next().c_str());
     else if (arg == "--lane-rate") options.lane_rate = atof(next().c_str());
     else if (arg == "--lane-stall") options.lane_stall = atof(next().c_str());
     else if (arg == "--load-clocks") options.load_clocks = atoi(next().c_str());
@@ -320,6 +327,12 @@ int main(int argc, char **argv) {
   bool restart_pending = false;
   long restart_notice_at = -1;
   long flush_at = -1;
+  int corner_hit = -1;
+  int repeats_sent = 0;
+  int run_off_serial = -1;
+  bool run_history[2] = {true, true};
+  int slots_before = 0;
+  bool idle_while_off = false;
   int stop_seen_delay = 50;
   std::deque<int> stop_history;
 
@@ -431,6 +444,11 @@ int main(int argc, char **argv) {
       if (options.late_named) side = cand == late_cand ? 1 : 0;
       if (options.run_ahead) side = (cand % 5 == 0) ? 1 : 0;
       add_record(side, candidate_record(index, cand));
+      // a second copy on the other side, which must be discarded whichever copy comes first
+      if (options.repeats > 0 && cand % options.repeats == 0) {
+        add_record(1 - side, candidate_record(index, cand));
+        repeats_sent++;
+      }
     }
     int modes_side = options.late_named ? 0 : options.run_ahead ? 1 : (int)(random() & 1);
     add_record(modes_side, modes_record(index));
@@ -551,8 +569,31 @@ int main(int argc, char **argv) {
           side.partial = -1;
         }
       }
+      // or until a macroblock that will be dropped has its generation broadcast and no candidate
+      // started, while a lane still loads a candidate of an older one
+      int corner_serial = -1;
+      if (options.restart_broadcast) {
+        for (auto &inst : instances) {
+          if (inst.epoch != epoch || inst.abandoned || !inst.announced) continue;
+          int started = 0, popped = 0;
+          for (int c = 0; c < CANDIDATES; c++) started += inst.started[c];
+          for (int c = 0; c <= CANDIDATES; c++) popped += inst.popped[c];
+          bool broadcast = copy_serial[inst.serial & 1] == inst.serial &&
+                           !(broadcast_left > 0 && broadcast_serial == inst.serial);
+          bool older_loading = false;
+          for (int l = 0; l < LANES; l++) {
+            if (lanes[l].load_left == 0 || lanes[l].candidates.empty()) continue;
+            int distance = (inst.serial - instances[lanes[l].candidates.back().instance].serial) & 0xff;
+            older_loading = older_loading || (distance >= 1 && distance <= 3);
+          }
+          if (popped < CANDIDATES + 1 && started == 0 && broadcast && older_loading)
+            corner_serial = inst.serial;
+        }
+        started_incomplete = corner_serial >= 0;
+      }
       bool flushed = options.flush_side < 0 || (flush_at >= 0 && cycle >= flush_at + 40);
-      if (flushed && (started_incomplete || restart_requested || cycle - last_progress > 20000 ||
+      if (flushed && (started_incomplete || restart_requested ||
+                      (cycle - last_progress > 20000 && !options.restart_broadcast) ||
                       options.flush_side >= 0)) {
         restart_done = true;
         restart_pending = false;
@@ -571,6 +612,9 @@ int main(int argc, char **argv) {
           if (plan_frame == plan.size()) partner_done = true;
         }
         next_serial += options.serial_jump;
+        // the new epoch starts on the generation copy that the dropped macroblock holds
+        if (corner_serial >= 0 && ((next_serial ^ corner_serial) & 1)) next_serial++;
+        if (corner_serial >= 0) corner_hit = corner_serial;
         partner_resume = cycle + 400;
       }
     }
@@ -605,11 +649,30 @@ int main(int argc, char **argv) {
       for (auto &word : record.words) side.data.push_back({index, word});
       side.data_count += (int)record.words.size();
       // while run is 0 the window covers no serial that the partner has not begun
-      bool run_off = cycle >= options.run_off_start + 20 &&
+      bool run_off = options.run_off_start >= 0 && cycle >= options.run_off_start + 20 &&
                      cycle < options.run_off_start + options.run_off_length;
       if (record.instance >= 0 && !record.garbage && record.type != FRAME_START && run_off &&
           instances[record.instance].records_sent == 0)
         FAIL("serial %d begun while run is 0", record.serial);
+      // run falls as a receiver takes the first record of the newest macroblock
+      if (options.run_off_new >= 0 && options.run_off_start < 0 && cycle >= options.run_off_new &&
+          record.instance >= 0 && !record.garbage && record.type != FRAME_START &&
+          instances[record.instance].records_sent == 0) {
+        // and an older macroblock that has its slot still has records to come
+        bool newest = true, begun_open = false;
+        for (auto &other : instances) {
+          int distance = (record.serial - other.serial) & 0xff;
+          int popped = 0;
+          for (int c = 0; c <= CANDIDATES; c++) popped += other.popped[c];
+          if (other.records_sent > 0 && distance >= 128) newest = false;
+          if (other.epoch == epoch && distance >= 1 && distance <= 3 && popped > 0 && popped < CANDIDATES + 1)
+            begun_open = true;
+        }
+        if (newest && begun_open) {
+          options.run_off_start = cycle;
+          run_off_serial = record.serial;
+        }
+      }
       if (record.instance >= 0 && !record.garbage) instances[record.instance].records_sent++;
     }
 
@@ -667,7 +730,8 @@ int main(int argc, char **argv) {
     }
     top->link_epoch = epoch;
     top->restart_notice = notice;
-    top->run = !(cycle >= options.run_off_start && cycle < options.run_off_start + options.run_off_length);
+    top->run = !(options.run_off_start >= 0 && cycle >= options.run_off_start &&
+                 cycle < options.run_off_start + options.run_off_length);
     top->left_flush = options.flush_side == 0 && flush_at >= 0 && cycle < flush_at + 8;
     top->right_flush = options.flush_side == 1 && flush_at >= 0 && cycle < flush_at + 8;
     top->generation_ready = generation_ready;
@@ -1046,6 +1110,16 @@ int main(int argc, char **argv) {
       if ((int)stop_history.size() > stop_seen_delay) stop_history.pop_front();
     }
 
+    // a slot claimed by a decision taken while run was 0, and begun macroblocks finishing then
+    if (options.run_off_new >= 0) {
+      int slots = top->slots_in_use;
+      if (slots > slots_before && !run_history[0]) FAIL("slot opened while run is 0");
+      slots_before = slots;
+      run_history[1] = run_history[0];
+      run_history[0] = top->run;
+      if (!run_history[0] && !run_history[1] && !top->busy) idle_while_off = true;
+    }
+
     // the serial map follows the slots that the dispatcher claims
     for (size_t i = 0; i < instances.size(); i++) {
       Instance &inst = instances[i];
@@ -1107,6 +1181,12 @@ int main(int argc, char **argv) {
       if (early && !older_lost) FAIL("complete serial %d dropped", inst.serial);
     }
   }
+  if (options.restart_broadcast && corner_hit < 0) FAIL("restart corner never reached");
+  if (options.run_off_new >= 0 && run_off_serial < 0) FAIL("run never cleared");
+  if (options.run_off_new >= 0 && run_off_serial >= 0 && !idle_while_off)
+    FAIL("begun macroblocks did not finish while run was 0");
+  if (options.repeats > 0 && discards != repeats_sent)
+    FAIL("%d copies sent, %d records discarded", repeats_sent, discards);
   if (options.stale_marker && discards < 4) FAIL("stale marker: %d discards", discards);
   if (options.serial_break && restart_requests == 0) FAIL("serial break raised no restart request");
   if (options.no_stop && stop_rises) FAIL("stop rose %d times", stop_rises);
@@ -1129,6 +1209,10 @@ int main(int argc, char **argv) {
     double per = double(times.back() - times[1]) / double(times.size() - 2);
     printf("%s: %.1f clocks per macroblock (budget 694.4)\n", options.name.c_str(), per);
   }
+  if (run_off_serial >= 0)
+    printf("%s: run cleared as serial %d arrived\n", options.name.c_str(), run_off_serial);
+  if (corner_hit >= 0)
+    printf("%s: restart with serial %d broadcast and not started\n", options.name.c_str(), corner_hit);
   if (options.restart_frame >= 0 && started_dropped == 0 && dropped > 0)
     printf("%s: note: no candidate of a dropped macroblock had started\n", options.name.c_str());
   printf("%s: %s\n", options.name.c_str(), errors ? "FAIL" : "PASS");

@@ -48,6 +48,9 @@ check ignore_stop $unit --case $slices --frames 2 --seed 16 --ignore-stop
 # run is 0 before the tables are loaded and again in mid-frame, with a partner that ignores stop
 check run_late $unit --case $slices --frames 2 --seed 20 --ignore-stop --run-off 0:20000
 check run_pause $unit --case $slices --frames 2 --seed 21 --ignore-stop --run-off 15000:20000
+# run falls as the first record of a new macroblock enters a fifo: it waits at the head, begun
+# macroblocks finish meanwhile, and no slot opens until run returns
+check run_hold $unit --case $slices --frames 2 --seed 22 --split alternate --run-off-new 8000:15000
 
 # restart with started candidates of incomplete macroblocks, then markers, one side late
 check restart_late_left $unit --case $slices --frames 3 --seed 10 --restart 1:4 --late-marker 0:3000
@@ -63,6 +66,14 @@ check restart_jump $unit --case $slices --frames 3 --seed 12 --restart 1:5 --ser
 # the first macroblock of the new epoch loading when its generation copy could be reused
 check restart_jump_slow $unit --case $slices --frames 3 --seed 10 --restart 1:5 --serial-jump 201 \
   --lane-rate 0.15 --load-clocks 200
+
+# restart while a dropped macroblock has its generation broadcast and no candidate started, and a
+# lane still loads a candidate of an older one; the new epoch starts on that generation copy
+check restart_broadcast $unit --case $slices --frames 3 --seed 18 --restart 1:7 --restart-broadcast \
+  --max-cycles 200000
+
+# every fifth candidate sent again on the other side: the first copy wins, the other is discarded
+check repeats $unit --case $slices --frames 2 --seed 23 --repeats 5
 
 # markers of different frames, and a frame start that breaks the serials
 check stale_marker $unit --case $slices --frames 2 --seed 13 --stale-marker

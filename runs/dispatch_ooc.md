@@ -5,65 +5,119 @@ synthesized and placed out of context for the LFE5U-85F-7 in CABGA554 with a 67 
 `clock`, and the unit testbench measured its rate with sixteen real lanes.
 
 ```
-tb/dispatch/ooc.sh                                   # SEED=1, OUT=build/dispatch/ooc
+SEED=1 OUT=build/dispatch/ooc_seed1 tb/dispatch/ooc.sh      # the two seeds side by side
 SEED=2 OUT=build/dispatch/ooc_seed2 tb/dispatch/ooc.sh
-make -C tb/dispatch                                  # builds, then runs tb/dispatch/run.sh
+make -C tb/dispatch                                       # builds, then runs tb/dispatch/run.sh
 ```
 
 The script runs `yosys synth_ecp5 -nowidelut -top dispatcher` on the dispatcher and the ECP5 memory
-wrappers, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 67`.
+wrappers, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 67` with
+the placer and router of the full-size flow (`--placer static --router router2`). `RTL_DIR` places
+another copy of `rtl/dispatch`, which is how commit 3d2ddc0 was placed for the comparison below.
 
 ## Results
 
-| Seed | Max frequency | Worst path |
-|---|---|---|
-| 1 | 77.81 MHz | side block index through the block size compare to the coded block mask enables, 12.85 ns, 8.36 ns of it routing |
-| 2 | 80.74 MHz | side word offset through the row conflict stall to the word position counter, 12.39 ns, 9.10 ns of it routing |
+| Netlist | Seed | Max frequency | Worst path |
+|---|---|---|---|
+| 3d2ddc0 | 1 | 72.67 MHz | head header serial through the window distance, the slot lookup and `takes` to the claim field enables, 13.76 ns, 10.47 ns of it routing |
+| 3d2ddc0 | 2 | 69.23 MHz | lane start pending through the generation loading flags to `free_pointer`, 14.44 ns, 11.90 ns of it routing |
+| working tree, before the timing changes | 1 | 70.52 MHz | side candidate through the block sizes and boundaries to the coded block mask, 14.18 ns |
+| working tree, before the timing changes | 2 | 68.71 MHz | side word count through the row span and the conflict stall to the block register enables, 14.55 ns |
+| working tree | 1 | 78.27 MHz | selected header through the slot lookup and the repeat compare to the head accept of a side, 12.78 ns, 10.24 ns of it routing |
+| working tree | 2 | 78.13 MHz | the same decision to `claim_valid`, 12.80 ns, 10.11 ns of it routing |
+
+With nextpnr's default placer and router, 3d2ddc0 met 77.81 and 80.74 MHz on seeds 1 and 2 (the
+previous version of this record). The static placer gives this unit less margin, but it is the
+placer of the full-size run, so the unit is now timed with it.
 
 ```
-Info:     Total LUT4s:      8891/83640    10%
-Info:         logic LUTs:   7809/83640     9%
-Info:         carry LUTs:    674/83640     0%
-Info:           RAM LUTs:    272/10455     2%
-Info:          RAMW LUTs:    136/20910     0%
-Info:      Total DFFs:      5713/83640     6%
-Info: 	              DP16KD:      32/    208    15%
-Info: Max frequency for clock 'clock': 77.81 MHz (PASS at 67.00 MHz)
+Info:     Total LUT4s:      8045/83640     9%            (working tree, seed 1)
+Info:         logic LUTs:   7159/83640     8%
+Info:         carry LUTs:    718/83640     0%
+Info:           RAM LUTs:    112/10455     1%
+Info:          RAMW LUTs:     56/20910     0%
+Info:      Total DFFs:      5792/83640     6%
+Info: 	              DP16KD:      33/    208    15%
+Info: Max frequency for clock 'clock': 78.27 MHz (PASS at 67.00 MHz)
 ```
 
-The 32 block RAMs are the 16 banks, two 2,048 x 9 tiles each. No multiplier is used. The LUT4s
-divide as follows (yosys, hierarchy kept):
+On 3d2ddc0 the same script reports 8,971 LUT4s, 5,713 flip-flops and 32 DP16KD.
 
-| Part | LUT4 | Flip-flops |
-|---|---|---|
-| Two sides: 9 to 16 coefficient rotation, row halves, block masks | 2 x 1,384 | 2 x 940 |
-| Buffer: bank address chain, registers after port B, 16 x 16 rotation to the lanes | 1,039 | 1,204 |
-| Lane readers: credit, queues, bank 0 row select, start registers, fan-out | 1,021 | 1,600 |
-| Link order: head decisions, markers, window, restart drops | 473 | 181 |
-| Slot state, scheduler, commit and slice requests, row write select | 2,564 | 896 |
-| 16 x 4 LUT RAMs (block masks, chosen modes, frame numbers) | 68 | |
+The LUT4s and flip-flops by part, and the changes that took the unit from 8,971 to 8,045 nextpnr
+LUT4s, are in `runs/dispatch_fill.md`.
 
-The architecture estimates 2,500 LUTs for this unit. The three rotations and the row multiplexers
-behind them take about 3,500: each side turns 9-coefficient FIFO words into 16-coefficient rows with
-a 4-level barrel shifter (about 860 LUT4s), the lanes read through a 16 x 16-bit rotation (1,024),
-and the two row halves of each side and the choice of side cost 256 each. Without wide LUTs a 2:1
-multiplexer costs a LUT4 per bit, and no rotation can be avoided with the row layout of the
-buffer. The unit is about 6,400 LUTs over its estimate, which moves the design total from
-48,700 to about 55,100 of 83,640 (66 %).
+## Timing changes
+
+After the fill changes the worst paths of both seeds were inside a side. The row span of a staged
+word (whether it fills bank 15, and whether it runs into the next row) was computed from the word
+offset and count through a 16-bit rotation of the valid flags, and it decided the conflict stall
+that enables the stage, the row halves and the block registers. Both flags are now computed from the
+word position and count as the word is staged. The coded block mask ran from the 16-bit nonzero
+tests of the staged coefficients through the block boundary compares in the same clock. It now
+follows the stage one clock behind, from registered nonzero flags and count. The last row of a
+record is written a clock after its last word at the earliest, so the mask is whole before the
+record end. The row base address of the record and the size class of its blocks are registered when
+the record enters the data stage, because they depend only on its header.
+
+These changes gave 77.58 and 78.25 MHz, with two paths left that fan in from or out to all the lanes
+and banks. On seed 1 the start handshakes of the sixteen lanes ran through the free-lane choice and
+`offer_taken` into the next offer load and the taken bits (12.89 ns). An offer is now loaded only
+while none waits, which costs nothing at 26 starts per macroblock, because a pick takes two clocks
+anyway. On seed 2 the rotation phase ran through the commit clock decode into the port A address of
+all sixteen banks (12.78 ns), and the commit clock is now a register loaded from the phase. The
+other paths to the lanes start and end at registers: the offer and the block mask read feed the
+per-lane start registers, and the rotation output feeds the per-lane coefficient registers.
+
+| Step (seeds 1 and 2) | Max frequency after routing |
+|---|---|
+| 3d2ddc0 | 72.67, 69.23 MHz |
+| fill changes | 70.52, 68.71 MHz |
+| row span staged, mask one clock behind, row base and block sizes registered | 77.58, 78.25 MHz |
+| commit clock registered, offer loaded only while none waits | 78.27, 78.13 MHz |
 
 ## Rate
 
 | Run (tb/dispatch/run.sh) | Traffic | Result |
 |---|---|---|
 | `real_lanes_paced` | 32 macroblocks at 25 % occupancy, one begun every 694 clocks | no stop rise |
-| `real_lanes_rate` | the same macroblocks, begun as fast as stop allows | 513.6 clocks per macroblock |
-| `real_lanes_slices` | 6 x 3 frame, half 25 %, half every coefficient nonzero, twice | 1,050.6 clocks per macroblock |
+| `real_lanes_rate` | the same macroblocks, begun as fast as stop allows | 503.1 clocks per macroblock (513.6 on 3d2ddc0) |
+| `real_lanes_slices` | 6 x 3 frame, half 25 %, half every coefficient nonzero, twice | 1,050.6 clocks per macroblock (1,050.6 on 3d2ddc0) |
 
 The rate runs use sixteen real `lane` instances (`tb/dispatch/dispatch_lanes.v`). The receivers of
 the testbench deliver 2.4 link words per core clock and side, so a 4:2:0 macroblock needs at least
-442 clocks of link time, and the records are split over the sides at random. The 513.6 clocks are
+442 clocks of link time, and the records are split over the sides at random. The 503.1 clocks are
 the link, the commit model and the lanes together, against the budget of 694.4. All-nonzero
 macroblocks are bound by the lanes (0.25 coefficients per clock) and raise stop, as allowed.
+
+## Restart corner and records held while run is 0
+
+A restart that came while a dropped macroblock n had its generation broadcast and none of its
+candidates started, while a lane still loaded a candidate of n - 1, freed the slot of n at once. The
+release of a dropped slot waited for `free_pointer` only when the pointer already stood at that
+slot, and here it still waited at n - 1 for the load to end. When it reached n the slot was gone, so
+`generation_free` never covered n, the commit unit kept that generation copy busy, and the first
+macroblock of the new epoch on the same copy was never broadcast. A slot that has been announced now
+waits for `free_pointer` to pass its serial (`generation_passed`), whether it is kept or dropped.
+
+While run was 0, W came down to the newest claimed serial, but a record accepted in the few clocks
+before could still claim a newer slot. Such a record is now held at the head of its FIFO, neither
+taken nor discarded, until run returns. A record of an older serial without a slot still takes one,
+because the newer macroblock that has a slot commits after it. The side behind a held record waits,
+as it would behind a record that its receiver rejects beyond the window.
+
+| Case (tb/dispatch/run.sh) | 3d2ddc0 | Working tree |
+|---|---|---|
+| `restart_broadcast`: restart once serial 84 is broadcast with no candidate started while a lane loads a candidate of an older serial | time-out at 200,000 clocks, 20 macroblocks completed | pass, 48,189 clocks, 39 completed, 1 dropped |
+| `run_hold`: run falls for 15,000 clocks as the first record of serial 77 enters a FIFO, while an older macroblock with a slot still has records to come | fails, slot opened while run is 0 (clock 13,798) | pass, the unit goes idle while run is 0 and 36 macroblocks complete |
+| `repeats`: every fifth candidate sent again on the other side | pass, 216 discards of 216 copies | pass, 216 of 216 |
+
+`restart_broadcast` waits for its corner and puts the first serial of the new epoch on the
+generation copy of the dropped macroblock, so it does not depend on the timing of the RTL. It fails
+with "restart corner never reached" if the corner does not come. `run_hold` fails if a slot is
+claimed by a decision taken while run is 0, or if the unit never goes idle while run is 0. The second
+check was seen to fail ("begun macroblocks did not finish while run was 0") on a copy that held every
+record while run is 0. `repeats` was seen to fail on a copy without the compare with the records in
+flight (143 discards of 216 on seed 23).
 
 ## Failures and fixes
 
@@ -91,4 +145,6 @@ latency of six clocks plus the register on `fifo_level`.
 
 Only seeds 1 and 2 were placed. The unit was not placed with the rest of the design, so the routes
 from the banks in the central EBR rows to the lanes on either side are not known. Timing from and
-to the ports of the unit is not analysed out of context.
+to the ports of the unit is not analysed out of context. The rule for records held while run is 0
+relies on the partner sending, on each side, no record of a macroblock ahead of a record of an older
+one. The testbench partners do so, and no case breaks that order.
