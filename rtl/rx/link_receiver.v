@@ -158,9 +158,11 @@ module link_receiver #(
   end
 
   // quasi-static settings, taken after two equal samples
+  // The samples are compared in 13-bit pieces that are registered, and the
+  // value compared is kept a clock longer so that it is the one taken.
   wire [64:0] settings_synchronized;
-  reg  [64:0] settings_previous, settings;
-  reg         settings_stable;
+  reg  [64:0] settings_previous, settings_compared, settings;
+  reg  [4:0]  settings_equal;
 
   receiver_synchronizer #(
       .WIDTH(65),
@@ -172,16 +174,22 @@ module link_receiver #(
       .data_out(settings_synchronized)
   );
 
+  integer piece;
+
   always @(posedge rx_clock or negedge rx_reset_n) begin
     if (!rx_reset_n) begin
       settings_previous <= {1'b0, SETTINGS_RESET};
+      settings_compared <= {1'b0, SETTINGS_RESET};
       settings <= {1'b0, SETTINGS_RESET};
-      settings_stable <= 1'b1;
+      settings_equal <= 5'h1f;
     end else begin
       settings_previous <= settings_synchronized;
-      settings_stable <= settings_synchronized == settings_previous;
-      if (settings_stable)
-        settings <= settings_previous;
+      settings_compared <= settings_previous;
+      for (piece = 0; piece < 5; piece = piece + 1)
+        settings_equal[piece] <= settings_synchronized[13*piece +: 13] ==
+                                 settings_previous[13*piece +: 13];
+      if (&settings_equal)
+        settings <= settings_compared;
     end
   end
 

@@ -83,7 +83,7 @@ module receiver_fifo (
   // to the committed pointer on a rollback.
   reg  [9:0] write_speculative, write_committed, committed_gray;
   reg  [6:0] control_write, control_gray;
-  reg  [9:0] read_pointer;
+  reg  [9:0] read_pointer, limit_single, limit_short, limit_long;
   reg  [6:0] control_read_pointer;
   wire [9:0] read_gray_synchronized;
   wire [6:0] control_read_gray_synchronized;
@@ -111,6 +111,9 @@ module receiver_fifo (
       control_write <= 7'd0;
       control_gray <= 7'd0;
       read_pointer <= 10'd0;
+      limit_single <= 10'd512;
+      limit_short <= 10'd498;
+      limit_long <= 10'd484;
       control_read_pointer <= 7'd0;
       entry_pending <= 1'b0;
     end else begin
@@ -123,16 +126,25 @@ module receiver_fifo (
       committed_gray <= gray10(write_committed);
       control_gray <= gray7(control_write);
       read_pointer <= binary10(read_gray_synchronized);
+      limit_single <= read_pointer + 10'd512;
+      limit_short <= read_pointer + 10'd498;
+      limit_long <= read_pointer + 10'd484;
       control_read_pointer <= binary7(control_read_gray_synchronized);
     end
   end
 
   // room for a record of 1, 15 or 29 entries
-  // The flags lag the pointers by a clock. They are read in the first payload
-  // clock of a record, at least two clocks after the last write of the record
-  // before, and the read pointer only advances, so they never show more room
-  // than there is.
-  wire [9:0] data_used = write_speculative - read_pointer;
+  // The flags lag the write pointer by a clock. They are read in the first
+  // payload clock of a record, at least two clocks after the last write of
+  // the record before. The limits lag the read pointer by a further clock,
+  // and the read pointer only advances, so the flags never show more room
+  // than there is. Each limit is the read pointer plus the fill that still
+  // leaves room. The write pointer is below a limit when their difference
+  // is 512 or more, and the single entry test rules out the wrapped
+  // differences of a fill above 512, so no compare follows the subtraction.
+  wire below_single = write_speculative - limit_single >= 10'd512;
+  wire below_short = write_speculative - limit_short >= 10'd512;
+  wire below_long = write_speculative - limit_long >= 10'd512;
 
   always @(posedge write_clock or posedge write_flush) begin
     if (write_flush) begin
@@ -141,10 +153,11 @@ module receiver_fifo (
       room_long <= 1'b0;
       control_full <= 1'b1;
     end else begin
-      room_single <= data_used <= 10'd511;
-      room_short <= data_used <= 10'd497;
-      room_long <= data_used <= 10'd483;
-      control_full <= control_write - control_read_pointer == 7'd64;
+      room_single <= below_single;
+      room_short <= below_single && below_short;
+      room_long <= below_single && below_long;
+      control_full <= control_write[5:0] == control_read_pointer[5:0] &&
+                      control_write[6] != control_read_pointer[6];
     end
   end
 

@@ -65,68 +65,76 @@ module receiver_framer #(
   localparam [1:0] FRAME_PAYLOAD = 2'd2;
   localparam [1:0] FRAME_TRAILER = 2'd3;
 
+  // arrival stage
+  // The training sits beside the gearboxes and the framer can be placed
+  // away from it, so every training output passes one register before any
+  // logic. The interface moves a clock later as a whole, which only adds a
+  // clock of receive latency.
+  reg  [47:0] arriving_word;
+  reg         arriving_training, arriving_trained, arriving_done;
+
+  always @(posedge clock)
+    arriving_word <= word;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      arriving_training <= 1'b0;
+      arriving_trained <= 1'b0;
+      arriving_done <= 1'b0;
+    end else begin
+      arriving_training <= word_training;
+      arriving_trained <= trained;
+      arriving_done <= training_done;
+    end
+  end
+
   // word classification
   // The crc is linear, so the part of the next crc that comes from the word
-  // is computed here, a clock ahead of the part that comes from the state,
-  // in three parts of 16 bits each.
+  // is computed here, a clock ahead of the part that comes from the state.
+  // The reserved fields are checked in pieces, which the header clock joins
+  // by record type.
   reg  [47:0] current;
-  reg  [47:0] current_parts;
-  reg         current_valid, current_idle, current_training, current_trailer, current_junk;
-  reg         current_reserved;
+  reg  [15:0] current_crc;
+  reg         current_valid, current_idle, current_training, current_trailer, current_type_bad;
+  reg         current_low_clear, current_field_clear, current_high_clear, current_candidate_ok;
   wire [47:0] word_parts;
-  wire [15:0] current_crc = current_parts[47:32] ^ current_parts[31:16] ^ current_parts[15:0];
-
-  // reserved header fields, for whichever word turns out to be a header
-  reg reserved_clear;
-
-  always @(*) begin
-    case (word[47:44])
-      4'h1: reserved_clear = word[3:0] == 4'd0 && word[15:11] <= 5'd25;
-      4'h4: reserved_clear = word[24:0] == 25'd0;
-      4'h5: reserved_clear = word[43:27] == 17'd0 && word[24:0] == 25'd0;
-      default: reserved_clear = word[3:0] == 4'd0;
-    endcase
-  end
 
   genvar part;
   generate
     for (part = 0; part < 3; part = part + 1) begin : word_crc
       receiver_crc step (
           .crc_in(16'h0000),
-          .word(word & (48'hffff << (16 * part))),
+          .word(arriving_word & (48'hffff << (16 * part))),
           .crc_out(word_parts[16*part +: 16])
       );
     end
   endgenerate
 
+  always @(posedge clock) begin
+    current <= arriving_word;
+    current_crc <= word_parts[47:32] ^ word_parts[31:16] ^ word_parts[15:0];
+    current_trailer <= arriving_word[47:44] == 4'he && arriving_word[43:16] == 28'd0;
+    current_idle <= arriving_word == IDLE_WORD;
+    current_type_bad <= arriving_word[47:44] == 4'h0 || arriving_word[47:44] > 4'h5;
+    current_training <= arriving_training;
+    current_low_clear <= arriving_word[3:0] == 4'd0;
+    current_field_clear <= arriving_word[24:4] == 21'd0;
+    current_high_clear <= arriving_word[43:27] == 17'd0;
+    current_candidate_ok <= arriving_word[15:11] <= 5'd25;
+  end
+
   always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      current <= 48'd0;
-      current_parts <= 48'd0;
+    if (!reset_n)
       current_valid <= 1'b0;
-      current_trailer <= 1'b0;
-      current_junk <= 1'b0;
-      current_reserved <= 1'b0;
-      current_idle <= 1'b0;
-      current_training <= 1'b0;
-    end else begin
-      current <= word;
-      current_parts <= word_parts;
-      current_valid <= trained;
-      current_trailer <= word[47:44] == 4'he && word[43:16] == 28'd0;
-      current_idle <= word == IDLE_WORD;
-      current_reserved <= reserved_clear;
-      current_junk <= word != IDLE_WORD && !word_training &&
-                      (word[47:44] == 4'h0 || word[47:44] > 4'h5);
-      current_training <= word_training;
-    end
+    else
+      current_valid <= arriving_trained;
   end
 
   reg  [1:0]  frame_step;
   reg  [47:4] header;
   reg  [7:0]  expected;
   reg         record_match, record_behind, record_window, record_room, record_reserved, record_short;
-  reg         first_payload, entry_ready;
+  reg         first_payload, data_writing;
   reg         judging;
   reg  [6:0]  remaining;
   reg  [1:0]  position;
@@ -137,20 +145,32 @@ module receiver_framer #(
   wire running = current_valid && state != STATE_TRAINING;
   wire sequencing = state[1];
 
-  // header decode, on the word itself
+  // header decode, registered with the word
   wire [3:0] type_field = current[47:44];
-  wire [4:0] candidate = current[15:11];
-  wire       record_start = type_field >= 4'h1 && type_field <= 4'h5;
-  wire       short_payload = type_field == 4'h1 && candidate >= 5'd22 && !chroma_422;
+  wire [3:0] arriving_type = arriving_word[47:44];
+  wire       arriving_short = arriving_type == 4'h1 && arriving_word[15:11] >= 5'd22 && !chroma_422;
+  reg        record_start, short_payload, payload_none;
+  reg  [6:0] payload_words;
+  reg        reserved_clear;
 
-  reg [6:0] payload_words;
+  always @(posedge clock) begin
+    record_start <= arriving_type >= 4'h1 && arriving_type <= 4'h5;
+    short_payload <= arriving_short;
+    payload_none <= arriving_type == 4'h0 || arriving_type > 4'h3;
+    case (arriving_type)
+      4'h1: payload_words <= arriving_short ? 7'd43 : 7'd86;
+      4'h2: payload_words <= 7'd2;
+      4'h3: payload_words <= 7'd1;
+      default: payload_words <= 7'd0;
+    endcase
+  end
 
   always @(*) begin
     case (type_field)
-      4'h1: payload_words = short_payload ? 7'd43 : 7'd86;
-      4'h2: payload_words = 7'd2;
-      4'h3: payload_words = 7'd1;
-      default: payload_words = 7'd0;
+      4'h1: reserved_clear = current_low_clear && current_candidate_ok;
+      4'h4: reserved_clear = current_low_clear && current_field_clear;
+      4'h5: reserved_clear = current_low_clear && current_field_clear && current_high_clear;
+      default: reserved_clear = current_low_clear;
     endcase
   end
 
@@ -186,61 +206,64 @@ module receiver_framer #(
   // the decision clock checks again.
   wire at_header = running && frame_step == FRAME_HEADER;
   wire trailer_format = current_trailer;
-  wire crc_good = current[15:0] == crc;
+  reg  [15:0] crc_difference;
+  wire crc_good = crc_difference == 16'd0;
   wire trailer_hunt = !trailer_format || crc_good && !record_reserved;
   wire trailer_sequence = trailer_format && record_reserved && sequenced_record && sequencing;
   wire trailer_expected = trailer_sequence && record_match;
   wire trailer_drop = trailer_expected && state == STATE_READY && record_type != 4'h3;
-  wire header_error = at_header && current_junk;
+  wire header_error = at_header && current_type_bad && !current_idle && !current_training;
 
-  reg  judged_crc, judged_format, judged_reserved, judged_drop, judged_accept;
+  // The accept, advance and restart terms include the trailer clock of a
+  // running side, which is what sets judging, so the decision clock adds only
+  // the terms that can change after the trailer (running, crc match, core
+  // hold, side state, epoch and link restart).
+  reg  judged_crc, judged_format, judged_reserved, judged_accept, judged_advance;
   reg  judged_reject, judged_duplicate, judged_sequence_error, judged_control, judged_restart;
   reg  judged_nak;
 
+  wire trailer_taken = running && frame_step == FRAME_TRAILER;
   wire judged = judging && running;
   wire decide = judged && judged_crc && !core_hold;
+  wire settled = running && judged_crc && !core_hold;
   wire crc_error = judged && judged_format && !judged_crc;
   wire framing_error = header_error ||
                        judged && (!judged_format || judged_crc && !judged_reserved);
-  wire drop_ready = decide && judged_drop;
   wire reject = decide && judged_reject;
   wire window_reject = reject && !record_window;
   wire full_reject = reject && record_window;
-  wire accept = decide && judged_accept;
+  wire accept = settled && judged_accept;
+  wire advance = settled && judged_advance;
   wire duplicate = decide && judged_duplicate;
   wire sequence_error = decide && judged_sequence_error;
   wire control_record = decide && judged_control;
-  wire restart_record = decide && judged_restart;
-  wire restart_accept = restart_record && state == STATE_ALIGNED &&
-                        header[26:25] == link_epoch && !link_restarted;
+  // The epoch compare is registered. The link epoch never changes without a
+  // link restart pulse in the clock after it, which blocks the decision, and
+  // the header is stable for two clocks before any decision, so the
+  // registered compare equals the live one whenever it is used.
+  reg  epoch_match;
 
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      judged_crc <= 1'b0;
-      judged_format <= 1'b0;
-      judged_reserved <= 1'b0;
-      judged_drop <= 1'b0;
-      judged_accept <= 1'b0;
-      judged_reject <= 1'b0;
-      judged_duplicate <= 1'b0;
-      judged_sequence_error <= 1'b0;
-      judged_control <= 1'b0;
-      judged_restart <= 1'b0;
-      judged_nak <= 1'b0;
-    end else begin
-      judged_crc <= crc_good;
-      judged_format <= trailer_format;
-      judged_reserved <= record_reserved;
-      judged_drop <= trailer_drop;
-      judged_accept <= trailer_expected && !trailer_drop && record_window && record_room;
-      judged_reject <= trailer_expected && !trailer_drop && !(record_window && record_room);
-      judged_duplicate <= trailer_sequence && !record_match && record_behind;
-      judged_sequence_error <= trailer_sequence && !record_match && !record_behind;
-      judged_control <= trailer_format && record_reserved && record_type == 4'h4;
-      judged_restart <= trailer_format && record_reserved && record_type == 4'h5;
-      judged_nak <= sequencing && (!trailer_format || !crc_good || !record_reserved ||
-                                   trailer_sequence && !record_match && !record_behind);
-    end
+  always @(posedge clock)
+    epoch_match <= header[26:25] == link_epoch;
+
+  wire restart_record = settled && judged_restart;
+  wire restart_accept = restart_record && state == STATE_ALIGNED && epoch_match && !link_restarted;
+
+  always @(posedge clock) begin
+    judged_crc <= crc_good;
+    judged_format <= trailer_format;
+    judged_reserved <= record_reserved;
+    judged_accept <= trailer_taken && trailer_expected && !trailer_drop && record_window &&
+                     record_room;
+    judged_advance <= trailer_taken && trailer_expected &&
+                      (trailer_drop || record_window && record_room);
+    judged_reject <= trailer_expected && !trailer_drop && !(record_window && record_room);
+    judged_duplicate <= trailer_sequence && !record_match && record_behind;
+    judged_sequence_error <= trailer_sequence && !record_match && !record_behind;
+    judged_control <= trailer_format && record_reserved && record_type == 4'h4;
+    judged_restart <= trailer_taken && trailer_format && record_reserved && record_type == 4'h5;
+    judged_nak <= sequencing && (!trailer_format || !crc_good || !record_reserved ||
+                                 trailer_sequence && !record_match && !record_behind);
   end
 
   // One nak until the expected record is accepted. A record rejected while a
@@ -249,21 +272,24 @@ module receiver_framer #(
   // then on. The expected number cannot change in between, because decisions
   // are two clocks apart.
   reg  nak_sending;
-  wire resume_nak = training_done && resume_state[1] && !core_hold && !link_restarted;
+  wire resume_nak = arriving_done && resume_state[1] && !core_hold && !link_restarted;
   wire nak_cause = sequencing && (judged && judged_nak && !core_hold || header_error || reject);
   wire nak_now = nak_cause && nak_armed && !nak_sending || resume_nak;
 
   // A record cut by training or a reset is rolled back as well.
   assign commit = accept;
   assign rollback = judging && !accept || !running && frame_step != FRAME_HEADER;
-  assign data_write = entry_ready && record_room;
+  assign data_write = data_writing;
   assign control_entry = {record_short, side_epoch, header[45:44], header[43:4]};
 
   // retrain thresholds
   // Each error window is timed from the first error in it. The counts and
   // timers have no reset, because they are set whenever their window is
-  // closed and the windows close at reset. The count compares are taken
-  // from the next count, so they match the count in each clock. The timers
+  // closed and the windows close at reset. The framing count compare is
+  // taken from the next count, so it matches the count in each clock, because
+  // framing errors can come in consecutive clocks. Crc errors are decided at
+  // most every other clock, so the crc count never changes in the clock
+  // before one and its compare is taken from the count itself. The timers
   // move only at microsecond ticks, so their compares may lag a clock.
   reg  [6:0]  prescaler;
   reg         microsecond;
@@ -325,7 +351,7 @@ module receiver_framer #(
     crc_timer <= crc_timer_next;
     hunt_timer <= hunt_timer_next;
     framing_at_limit <= framing_count_next == retrain_framing[7:0];
-    crc_at_limit <= crc_count_next == retrain_crc[7:0];
+    crc_at_limit <= crc_count == retrain_crc[7:0];
     framing_at_end <= framing_timer == retrain_framing[23:8];
     crc_at_end <= crc_timer == retrain_crc[23:8];
     hunt_at_end <= hunt_timer == retrain_hunt;
@@ -338,69 +364,48 @@ module receiver_framer #(
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       frame_step <= FRAME_HEADER;
-      header <= 44'd0;
-      record_match <= 1'b0;
-      record_behind <= 1'b0;
-      record_window <= 1'b0;
-      record_room <= 1'b0;
-      record_reserved <= 1'b0;
-      record_short <= 1'b0;
       first_payload <= 1'b0;
-      entry_ready <= 1'b0;
+      data_writing <= 1'b0;
       judging <= 1'b0;
       remaining <= 7'd0;
       position <= 2'd0;
-      crc <= 16'hffff;
     end else begin
-      entry_ready <= 1'b0;
       judging <= 1'b0;
       first_payload <= 1'b0;
 
-      if (first_payload) begin
-        record_match <= distance == 8'd0;
-        record_behind <= distance != 8'd0 && distance <= 8'd64;
-        record_window <= in_window;
-        record_room <= room;
-      end
+      // An entry is written in the clock after its last word, when the
+      // record has room. The write enable is a register, so the pointer
+      // adder of the fifo starts from a flip-flop.
+      data_writing <= running && frame_step == FRAME_PAYLOAD &&
+                      (position == 2'd2 || remaining == 7'd1) &&
+                      (first_payload ? room : record_room);
 
       if (!running) begin
         frame_step <= FRAME_HEADER;
-        record_room <= 1'b0;
-        crc <= 16'hffff;
       end else begin
         case (frame_step)
-          FRAME_HUNT: begin
-            crc <= 16'hffff;
+          FRAME_HUNT:
             if (current_idle || current_training)
               frame_step <= FRAME_HEADER;
-          end
 
           FRAME_HEADER:
             if (record_start) begin
-              header <= current[47:4];
-              record_reserved <= current_reserved;
-              record_short <= short_payload;
-              record_room <= 1'b0;
-              first_payload <= payload_words != 7'd0;
+              first_payload <= !payload_none;
               remaining <= payload_words;
               position <= 2'd0;
-              crc <= crc_next;
-              frame_step <= payload_words == 7'd0 ? FRAME_TRAILER : FRAME_PAYLOAD;
+              frame_step <= payload_none ? FRAME_TRAILER : FRAME_PAYLOAD;
             end else if (header_error) begin
               frame_step <= FRAME_HUNT;
             end
 
           FRAME_PAYLOAD: begin
-            crc <= crc_next;
             remaining <= remaining - 7'd1;
             position <= position == 2'd2 ? 2'd0 : position + 2'd1;
-            entry_ready <= position == 2'd2 || remaining == 7'd1;
             if (remaining == 7'd1)
               frame_step <= FRAME_TRAILER;
           end
 
           default: begin
-            crc <= 16'hffff;
             judging <= 1'b1;
             frame_step <= trailer_hunt ? FRAME_HUNT : FRAME_HEADER;
           end
@@ -409,18 +414,51 @@ module receiver_framer #(
     end
   end
 
-  // payload words gather three to an entry, the last one zero padded
-  wire gather = running && frame_step == FRAME_PAYLOAD;
+  // record header, checks and crc, qualified by the framing steps
+  wire header_taken = running && frame_step == FRAME_HEADER && record_start;
+  wire crc_taken = running && (frame_step == FRAME_PAYLOAD || header_taken);
 
   always @(posedge clock) begin
-    if (gather && position == 2'd0)
-      data_entry[95:0] <= 96'd0;
-    else if (gather && position == 2'd1)
-      data_entry[95:48] <= current;
-    else if (gather)
-      data_entry[47:0] <= current;
-    if (gather && position == 2'd0)
+    if (first_payload) begin
+      record_match <= distance == 8'd0;
+      record_behind <= distance != 8'd0 && distance <= 8'd64;
+      record_window <= in_window;
+      record_room <= room;
+    end
+    if (!running || header_taken)
+      record_room <= 1'b0;
+
+    if (header_taken) begin
+      header <= current[47:4];
+      record_reserved <= reserved_clear;
+      record_short <= short_payload;
+    end
+
+    crc <= crc_taken ? crc_next : 16'hffff;
+  end
+
+  // trailer crc difference, a clock ahead
+  // The word that is arriving is compared with the crc value that the state
+  // register takes in the same clock, bit by bit, so the trailer clock only
+  // tests the registered difference for zero. By linearity the difference
+  // from the next crc is the word, the word part and the state part together.
+  always @(posedge clock)
+    crc_difference <= crc_taken ? arriving_word[15:0] ^ current_crc ^ state_crc :
+                                  ~arriving_word[15:0];
+
+  // payload words gather three to an entry, the last one zero padded
+  // The slots load on the payload step without the running term, so their
+  // enables are one level from flip-flops. A record cut when running drops
+  // is rolled back, so a word taken then is never committed.
+  wire payload = frame_step == FRAME_PAYLOAD;
+
+  always @(posedge clock) begin
+    if (payload && position == 2'd0)
       data_entry[143:96] <= current;
+    if (payload && position != 2'd2)
+      data_entry[95:48] <= position == 2'd1 ? current : 48'd0;
+    if (payload && position != 2'd1)
+      data_entry[47:0] <= position == 2'd2 ? current : 48'd0;
   end
 
   // side state, sequence numbers, acknowledgement
@@ -445,7 +483,7 @@ module receiver_framer #(
       if (retrain_now) begin
         state <= STATE_TRAINING;
         resume_state <= state;
-      end else if (training_done) begin
+      end else if (arriving_done) begin
         state <= core_hold || link_restarted ? STATE_ALIGNED : resume_state;
       end else if (state != STATE_TRAINING && (core_hold || link_restarted)) begin
         state <= STATE_ALIGNED;
@@ -461,7 +499,7 @@ module receiver_framer #(
       if (restart_accept) begin
         expected <= 8'd0;
         ack_sequence <= 8'hff;
-      end else if (accept || drop_ready) begin
+      end else if (advance) begin
         expected <= expected + 8'd1;
         ack_sequence <= expected;
       end
@@ -473,7 +511,7 @@ module receiver_framer #(
         nak_armed <= 1'b0;
         nak_toggle <= !nak_toggle;
         nak_sequence <= expected;
-      end else if (accept || drop_ready) begin
+      end else if (advance) begin
         nak_armed <= 1'b1;
       end
 
@@ -514,7 +552,7 @@ module receiver_framer #(
       event_pulses <= 10'd0;
     else
       event_pulses <= {full_reject, restart_accept, retrain_now, duplicate, nak_now, window_reject,
-                       sequence_error, framing_error, crc_error, accept || drop_ready};
+                       sequence_error, framing_error, crc_error, advance};
   end
 
   assign events = event_pulses;

@@ -19,14 +19,15 @@ module receiver_training (
   localparam [47:0] TRAINING_A = 48'hffffff000000;
   localparam [47:0] TRAINING_B = 48'hfff000000000;
 
-  localparam [2:0] PHASE_START = 3'd0;
-  localparam [2:0] PHASE_SCAN = 3'd1;
-  localparam [2:0] PHASE_SETTLE = 3'd2;
-  localparam [2:0] PHASE_SET = 3'd3;
-  localparam [2:0] PHASE_SLIP = 3'd4;
-  localparam [2:0] PHASE_DESKEW = 3'd5;
-  localparam [2:0] PHASE_CHECK = 3'd6;
-  localparam [2:0] PHASE_DONE = 3'd7;
+  // one-hot phase bits, each phase ending into the next
+  localparam PHASE_START = 0;
+  localparam PHASE_SCAN = 1;
+  localparam PHASE_SETTLE = 2;
+  localparam PHASE_SET = 3;
+  localparam PHASE_SLIP = 4;
+  localparam PHASE_DESKEW = 5;
+  localparam PHASE_CHECK = 6;
+  localparam PHASE_DONE = 7;
 
   // step lengths in words
   // Every step watches from word 8 to word 71 of its count, so it settles
@@ -38,8 +39,8 @@ module receiver_training (
   localparam [10:0] CHECK_LAST = 11'd1022;
   localparam [7:0]  MINIMUM_RUN = 8'd8;
 
-  reg [2:0]  phase, phase_previous;
-  reg        requested, failing;
+  reg [7:0]  phase;
+  reg        start_previous, requested, failing;
   reg [10:0] count;
   reg        recount, count_watch, count_load_end, count_start_last, count_step_last;
   reg        count_search_last, count_check_last;
@@ -86,22 +87,13 @@ module receiver_training (
 
       assign delayed[4*pair +: 4] = history[read_index];
 
-      always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-          previous[3*pair +: 3] <= 3'd0;
-          nibbles[4*pair +: 4] <= 4'd0;
-          aligned[4*pair +: 4] <= 4'd0;
-          mismatch[pair] <= 1'b0;
-          shows_a[pair] <= 1'b0;
-          shows_b[pair] <= 1'b0;
-        end else begin
-          previous[3*pair +: 3] <= gearbox_data[4*pair +: 3];
-          nibbles[4*pair +: 4] <= fine;
-          shows_a[pair] <= fine == 4'b1100;
-          shows_b[pair] <= fine == 4'b1000;
-          aligned[4*pair +: 4] <= delayed[4*pair +: 4];
-          mismatch[pair] <= delayed[4*pair +: 4] != nibbles[4*pair +: 4];
-        end
+      always @(posedge clock) begin
+        previous[3*pair +: 3] <= gearbox_data[4*pair +: 3];
+        nibbles[4*pair +: 4] <= fine;
+        shows_a[pair] <= fine == 4'b1100;
+        shows_b[pair] <= fine == 4'b1000;
+        aligned[4*pair +: 4] <= delayed[4*pair +: 4];
+        mismatch[pair] <= delayed[4*pair +: 4] != nibbles[4*pair +: 4];
       end
 
       // pair p carries bits 36+p, 24+p, 12+p and p, in that order
@@ -117,14 +109,9 @@ module receiver_training (
   endgenerate
 
   // training words flagged in step with the word
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      word_training_a <= 1'b0;
-      word_training_b <= 1'b0;
-    end else begin
-      word_training_a <= delayed_word == TRAINING_A;
-      word_training_b <= delayed_word == TRAINING_B;
-    end
+  always @(posedge clock) begin
+    word_training_a <= delayed_word == TRAINING_A;
+    word_training_b <= delayed_word == TRAINING_B;
   end
 
   // run tracker, one pair per clock
@@ -132,14 +119,14 @@ module receiver_training (
   // step at which the longest run ended. Step results move through a shift
   // register in pair order.
   reg  [22:0] tracker [0:15];
-  reg  [3:0]  engine_index, write_index;
-  reg         engine_busy, engine_clear, write_pending, write_clear;
+  reg  [3:0]  engine_index, write_index, written_index;
+  reg         engine_busy, engine_clear, write_pending, write_clear, written_pending;
   reg  [6:0]  engine_tap, write_tap;
   reg  [11:0] error, error_latched;
   reg  [22:0] entry;
   reg         entry_error;
 
-  // read stage, then compare and write back a clock later
+  // read stage, compare a clock later and write back a clock after that
   wire [7:0]  run = entry[22:15];
   wire [7:0]  best_length = entry[14:7];
   wire [6:0]  best_end = entry[6:0];
@@ -150,10 +137,20 @@ module receiver_training (
                             longer ? write_tap : best_end};
   wire        engine_last = engine_index == 4'd11;
 
+  // The setting steps through the pairs with an index of its own, so the
+  // engine index is never loaded from the setting's move decisions. The
+  // engine is idle while the setting runs.
+  reg  [3:0]  set_index;
+  wire        set_last = set_index == 4'd11;
+
+  reg  [22:0] entry_written;
+
   always @(posedge clock) begin
-    entry <= tracker[engine_index];
-    if (write_pending)
-      tracker[write_index] <= entry_next;
+    entry <= tracker[phase[PHASE_SET] ? set_index : engine_index];
+    entry_written <= entry_next;
+    written_index <= write_index;
+    if (written_pending)
+      tracker[written_index] <= entry_written;
   end
 
   // setting: one pair at a time steps back from tap 127 to its center,
@@ -167,15 +164,21 @@ module receiver_training (
   // The lag is 0 for the scan, which reads 16 words back. A pair whose 1000
   // nibble comes t words after the first of the group grows to 4 - t. The
   // lag has no reset because the start phase, which follows reset, clears it.
-  wire grouping;
-  wire [11:0] lag_grow;
+  // The terms of each lag step are registered and the step is applied a
+  // clock later, which only moves the deskew a clock within a group that the
+  // check watches from word 8 onwards.
+  wire        group_start, grouping;
+  wire [11:0] arrived_next;
+  reg         step_start, step_group;
+  reg  [11:0] step_shows, step_arrived;
+  wire [11:0] lag_step = step_start ? step_shows : step_group ? step_arrived : 12'd0;
 
   generate
     for (pair = 0; pair < 12; pair = pair + 1) begin : lags
       always @(posedge clock) begin
-        if (phase == PHASE_START)
+        if (phase[PHASE_START])
           lag[3*pair +: 3] <= 3'd0;
-        else if (lag_grow[pair])
+        else if (lag_step[pair])
           lag[3*pair +: 3] <= lag[3*pair +: 3] + 3'd1;
       end
     end
@@ -198,17 +201,88 @@ module receiver_training (
   // the deskew works on the 1000 flags a clock late
   reg  [11:0] shows_b_late;
   reg         any_b;
-  wire [11:0] arrived_next = arrived | shows_b_late;
-  wire        group_start = phase == PHASE_DESKEW && watch && !group && any_b && quiet == 3'd4;
 
-  assign grouping = phase == PHASE_DESKEW && watch && group && group_offset != 3'd4;
-  assign lag_grow = group_start ? shows_b_late : grouping ? arrived_next : 12'd0;
+  assign arrived_next = arrived | shows_b_late;
+  assign group_start = phase[PHASE_DESKEW] && watch && !group && any_b && quiet == 3'd4;
+  assign grouping = phase[PHASE_DESKEW] && watch && group && group_offset != 3'd4;
+
+  always @(posedge clock) begin
+    step_start <= group_start;
+    step_group <= grouping;
+    step_shows <= shows_b_late;
+    step_arrived <= arrived_next;
+  end
+
+  // phase steps
+  // The start request is taken a clock late, so the framer's retrain
+  // register drives one flip-flop here and not the whole sequencer. The
+  // framer leaves its running state in the clock it asks, so the extra clock
+  // of a trained side is never used. Each phase bit is set from its own end
+  // term and that of the phase before, never from one shared decode.
+  reg         start_registered;
+  wire        restart_all = start_registered || failing;
+  wire [7:0]  leave;
+
+  assign leave[PHASE_START] = at_start_last;
+  assign leave[PHASE_SCAN] = at_step_last && tap_last;
+  assign leave[PHASE_SETTLE] = !engine_busy && !write_pending && !written_pending;
+  assign leave[PHASE_SET] = set_wait == 2'd0 && !short_run && !recount && count[0] && !moving &&
+                            set_last;
+  assign leave[PHASE_SLIP] = slip_decide && all_locked;
+  assign leave[PHASE_DESKEW] = watch && group && group_offset == 3'd4 && all_arrived;
+  assign leave[PHASE_CHECK] = check_found && check_match && at_check_last;
+  assign leave[PHASE_DONE] = 1'b0;
+
+  wire [7:0]  phase_next = restart_all ? 8'd1 : phase & ~leave | {phase[6:0] & leave[6:0], 1'b0};
+
+  // count restarts and failed steps, as flat ors of short terms
+  wire restart = restart_all ||
+                 phase[PHASE_START] && at_start_last ||
+                 phase[PHASE_SCAN] && at_step_last ||
+                 phase[PHASE_SET] && set_wait == 2'd1 ||
+                 phase[PHASE_SET] && leave[PHASE_SET] ||
+                 phase[PHASE_SLIP] && at_step_last ||
+                 phase[PHASE_DESKEW] && leave[PHASE_DESKEW] ||
+                 phase[PHASE_CHECK] && !check_found && watch && word_training_b;
+  wire fail = !restart_all && (
+                 phase[PHASE_SET] && set_wait == 2'd0 && short_run ||
+                 phase[PHASE_SLIP] && slip_decide && !all_locked && round == 2'd3 ||
+                 phase[PHASE_DESKEW] && watch && !group && !group_start && at_step_last ||
+                 phase[PHASE_DESKEW] && watch && group && group_offset == 3'd4 && !all_arrived ||
+                 phase[PHASE_CHECK] && check_found && !check_match ||
+                 phase[PHASE_CHECK] && !check_found && watch && !word_training_b && at_search_last);
+
+  // tracker and setting datapath, qualified by the engine and the phase
+  always @(posedge clock) begin
+    write_index <= engine_index;
+    write_clear <= engine_clear;
+    write_tap <= engine_tap;
+    entry_error <= error_latched[0];
+    center <= entry[6:0] - entry[14:8];
+    short_run <= entry[14:7] < MINIMUM_RUN;
+    shows_b_late <= shows_b;
+    any_b <= |shows_b;
+    if (engine_busy)
+      error_latched <= error_latched >> 1;
+    if (phase[PHASE_SCAN] && at_step_last)
+      error_latched <= error | mismatch;
+    if (phase[PHASE_SCAN] && at_step_last)
+      engine_tap <= tap;
+    if (phase[PHASE_START] || phase[PHASE_SCAN] && at_step_last)
+      error <= 12'd0;
+    else if (phase[PHASE_SCAN] && watch)
+      error <= error | mismatch;
+    if (phase[PHASE_SET] && set_wait != 2'd0)
+      moves_left <= ~center;
+    else if (phase[PHASE_SET] && !short_run && !recount && count[0] && moving)
+      moves_left <= moves_left - 7'd1;
+  end
 
   always @(posedge clock or negedge reset_n) begin : sequencer
-    reg restart, fail;
     integer index;
     if (!reset_n) begin
-      phase <= PHASE_START;
+      phase <= 8'd1;
+      start_registered <= 1'b0;
       count <= 11'd0;
       recount <= 1'b1;
       count_watch <= 1'b0;
@@ -225,28 +299,20 @@ module receiver_training (
       trained <= 1'b0;
       done <= 1'b0;
       failure <= 1'b0;
-      phase_previous <= PHASE_START;
+      start_previous <= 1'b1;
       requested <= 1'b0;
       failing <= 1'b0;
       slip <= 24'd0;
       history_index <= 4'd0;
       engine_index <= 4'd0;
+      set_index <= 4'd0;
       engine_busy <= 1'b0;
       engine_clear <= 1'b0;
-      engine_tap <= 7'd0;
-      write_index <= 4'd0;
       write_pending <= 1'b0;
-      write_clear <= 1'b0;
-      write_tap <= 7'd0;
-      entry_error <= 1'b0;
-      center <= 7'd0;
-      short_run <= 1'b0;
-      set_wait <= 2'd0;
-      moves_left <= 7'd0;
+      written_pending <= 1'b0;
       moving <= 1'b0;
+      set_wait <= 2'd0;
       pair_select <= 12'd1;
-      error <= 12'd0;
-      error_latched <= 12'd0;
       pattern_good <= 12'hfff;
       locked <= 12'd0;
       arrived <= 12'd0;
@@ -254,216 +320,157 @@ module receiver_training (
       quiet <= 3'd0;
       group <= 1'b0;
       group_offset <= 3'd0;
-      shows_b_late <= 12'd0;
-      any_b <= 1'b0;
       slip_decide <= 1'b0;
       all_locked <= 1'b0;
       all_arrived <= 1'b0;
       check_found <= 1'b0;
       check_index <= 4'd0;
     end else begin
+      start_registered <= start;
       history_index <= history_index + 4'd1;
-      shows_b_late <= shows_b;
-      any_b <= |shows_b;
       slip_decide <= 1'b0;
       done <= 1'b0;
+      phase <= phase_next;
 
       // every failed pass goes back to the start phase, and only a request
       // does so otherwise
-      phase_previous <= phase;
-      requested <= start;
-      failure <= phase == PHASE_START && phase_previous != PHASE_START && !requested;
-      restart = 1'b0;
-      fail = 1'b0;
+      start_previous <= phase[PHASE_START];
+      requested <= start_registered;
+      failure <= phase[PHASE_START] && !start_previous && !requested;
 
       // tracker engine
       write_pending <= engine_busy;
-      write_index <= engine_index;
-      write_clear <= engine_clear;
-      write_tap <= engine_tap;
-      entry_error <= error_latched[0];
-      center <= entry[6:0] - entry[14:8];
-      short_run <= entry[14:7] < MINIMUM_RUN;
+      written_pending <= write_pending;
       if (engine_busy) begin
         engine_index <= engine_last ? 4'd0 : engine_index + 4'd1;
-        error_latched <= error_latched >> 1;
         if (engine_last)
           engine_busy <= 1'b0;
       end
 
       // a failed step returns to the start in the clock after it
-      if (start || failing) begin
-        phase <= PHASE_START;
-        restart = 1'b1;
+      if (restart_all) begin
         trained <= 1'b0;
         delay_move <= 12'd0;
       end else begin
-        case (phase)
-          PHASE_START: begin
-            delay_load <= watch ? 12'd0 : 12'hfff;
-            delay_direction <= 1'b0;
-            tap <= 7'd0;
-            tap_last <= 1'b0;
-            slip <= 24'd0;
-            error <= 12'd0;
-            pattern_good <= 12'hfff;
-            locked <= 12'd0;
-            round <= 2'd0;
-            if (at_load_end) begin
-              engine_busy <= 1'b1;
-              engine_index <= 4'd0;
-              engine_clear <= 1'b1;
-            end
-            if (at_start_last) begin
-              phase <= PHASE_SCAN;
-              restart = 1'b1;
-            end
+        if (phase[PHASE_START]) begin
+          delay_load <= watch ? 12'd0 : 12'hfff;
+          delay_direction <= 1'b0;
+          tap <= 7'd0;
+          tap_last <= 1'b0;
+          slip <= 24'd0;
+          pattern_good <= 12'hfff;
+          locked <= 12'd0;
+          round <= 2'd0;
+          if (at_load_end) begin
+            engine_busy <= 1'b1;
+            engine_index <= 4'd0;
+            engine_clear <= 1'b1;
           end
+        end
 
-          // step 1: watch every tap, keep the longest good run per pair
-          PHASE_SCAN: begin
-            delay_move <= (count_zero && tap != 7'd0) ? 12'hfff : 12'd0;
-            if (watch)
-              error <= error | mismatch;
-            if (at_step_last) begin
-              error_latched <= error | mismatch;
-              error <= 12'd0;
-              engine_busy <= 1'b1;
-              engine_index <= 4'd0;
-              engine_clear <= 1'b0;
-              engine_tap <= tap;
-              restart = 1'b1;
-              tap_last <= tap == 7'd126;
-              if (tap_last)
-                phase <= PHASE_SETTLE;
-              else
-                tap <= tap + 7'd1;
-            end
+        // step 1: watch every tap, keep the longest good run per pair
+        if (phase[PHASE_SCAN]) begin
+          delay_move <= (count_zero && tap != 7'd0) ? 12'hfff : 12'd0;
+          if (at_step_last) begin
+            engine_busy <= 1'b1;
+            engine_index <= 4'd0;
+            engine_clear <= 1'b0;
+            tap_last <= tap == 7'd126;
+            if (!tap_last)
+              tap <= tap + 7'd1;
           end
+        end
 
-          PHASE_SETTLE: begin
-            delay_direction <= 1'b1;
-            set_wait <= 2'd3;
-            pair_select <= 12'd1;
-            if (!engine_busy && !write_pending)
-              phase <= PHASE_SET;
-          end
+        if (phase[PHASE_SETTLE]) begin
+          delay_direction <= 1'b1;
+          set_wait <= 2'd3;
+          set_index <= 4'd0;
+          pair_select <= 12'd1;
+        end
 
-          // A run shorter than 8 steps fails the pass. The center follows
-          // the pair index two clocks late and is taken in the third.
-          PHASE_SET: begin
-            if (set_wait != 2'd0) begin
-              set_wait <= set_wait - 2'd1;
-              moves_left <= ~center;
-              moving <= center != 7'd127;
-              if (set_wait == 2'd1)
-                restart = 1'b1;
-            end else if (short_run) begin
-              fail = 1'b1;
-            end else if (recount || !count[0]) begin
-              delay_move <= moving ? pair_select : 12'd0;
+        // A run shorter than 8 steps fails the pass. The center follows
+        // the pair index two clocks late and is taken in the third.
+        if (phase[PHASE_SET]) begin
+          if (set_wait != 2'd0) begin
+            set_wait <= set_wait - 2'd1;
+            moving <= center != 7'd127;
+          end else if (!short_run && (recount || !count[0])) begin
+            delay_move <= moving ? pair_select : 12'd0;
+          end else if (!short_run) begin
+            delay_move <= 12'd0;
+            if (moving) begin
+              moving <= moves_left != 7'd1;
             end else begin
-              delay_move <= 12'd0;
-              if (moving) begin
-                moves_left <= moves_left - 7'd1;
-                moving <= moves_left != 7'd1;
-              end else begin
-                engine_index <= engine_index + 4'd1;
-                pair_select <= pair_select << 1;
-                set_wait <= 2'd3;
-                if (engine_last) begin
-                  phase <= PHASE_SLIP;
-                  restart = 1'b1;
-                  engine_index <= 4'd0;
-                end
-              end
+              set_index <= set_last ? 4'd0 : set_index + 4'd1;
+              pair_select <= pair_select << 1;
+              set_wait <= 2'd3;
             end
           end
+        end
 
-          // step 2: slip each pair until it shows 1100 and 1000 only
-          // The round is judged in the clock after its last word.
-          PHASE_SLIP: begin
-            if (watch)
-              pattern_good <= pattern_now;
-            if (at_step_last) begin
-              restart = 1'b1;
-              slip_decide <= 1'b1;
-              pattern_good <= 12'hfff;
-              locked <= locked_next;
-              all_locked <= &locked_next;
-              for (index = 0; index < 12; index = index + 1)
-                if (!locked_next[index])
-                  slip[2*index +: 2] <= slip[2*index +: 2] + 2'd1;
-            end
-            if (slip_decide) begin
-              if (all_locked) begin
-                phase <= PHASE_DESKEW;
-                quiet <= 3'd0;
-                group <= 1'b0;
-                arrived <= 12'd0;
-              end else if (round == 2'd3) begin
-                fail = 1'b1;
-              end else begin
-                round <= round + 2'd1;
-              end
+        // step 2: slip each pair until it shows 1100 and 1000 only
+        // The round is judged in the clock after its last word.
+        if (phase[PHASE_SLIP]) begin
+          if (watch)
+            pattern_good <= pattern_now;
+          if (at_step_last) begin
+            slip_decide <= 1'b1;
+            pattern_good <= 12'hfff;
+            locked <= locked_next;
+            all_locked <= &locked_next;
+            for (index = 0; index < 12; index = index + 1)
+              if (!locked_next[index])
+                slip[2*index +: 2] <= slip[2*index +: 2] + 2'd1;
+          end
+          if (slip_decide) begin
+            if (all_locked) begin
+              quiet <= 3'd0;
+              group <= 1'b0;
+              arrived <= 12'd0;
+            end else if (round != 2'd3) begin
+              round <= round + 2'd1;
             end
           end
+        end
 
-          // step 3: the 1000 nibbles of all pairs must fall within 4 words
-          // A group starts at a 1000 nibble after 4 quiet words, so a group
-          // that straddles the start of the watch is never taken. The group
-          // is judged in the clock after its fourth word.
-          PHASE_DESKEW: begin
-            if (watch) begin
-              if (!group) begin
-                quiet <= any_b ? 3'd0 : (quiet == 3'd4 ? 3'd4 : quiet + 3'd1);
-                if (group_start) begin
-                  group <= 1'b1;
-                  group_offset <= 3'd1;
-                  arrived <= shows_b_late;
-                  all_arrived <= &shows_b_late;
-                end else if (at_step_last) begin
-                  fail = 1'b1;
-                end
-              end else if (group_offset != 3'd4) begin
-                arrived <= arrived_next;
-                all_arrived <= &arrived_next;
-                group_offset <= group_offset + 3'd1;
-              end else if (all_arrived) begin
-                phase <= PHASE_CHECK;
-                check_found <= 1'b0;
-                restart = 1'b1;
-              end else begin
-                fail = 1'b1;
-              end
+        // step 3: the 1000 nibbles of all pairs must fall within 4 words
+        // A group starts at a 1000 nibble after 4 quiet words, so a group
+        // that straddles the start of the watch is never taken. The group
+        // is judged in the clock after its fourth word.
+        if (phase[PHASE_DESKEW] && watch) begin
+          if (!group) begin
+            quiet <= any_b ? 3'd0 : (quiet == 3'd4 ? 3'd4 : quiet + 3'd1);
+            if (group_start) begin
+              group <= 1'b1;
+              group_offset <= 3'd1;
+              arrived <= shows_b_late;
+              all_arrived <= &shows_b_late;
+            end
+          end else if (group_offset != 3'd4) begin
+            arrived <= arrived_next;
+            all_arrived <= &arrived_next;
+            group_offset <= group_offset + 3'd1;
+          end else if (all_arrived) begin
+            check_found <= 1'b0;
+          end
+        end
+
+        // step 4: 1,024 words equal to the training block, counted from
+        // the 1000 word, which the count restarts after
+        if (phase[PHASE_CHECK]) begin
+          if (check_found) begin
+            check_index <= check_index + 4'd1;
+            if (check_match && at_check_last) begin
+              trained <= 1'b1;
+              done <= 1'b1;
+            end
+          end else if (watch) begin
+            if (word_training_b) begin
+              check_found <= 1'b1;
+              check_index <= 4'd1;
             end
           end
-
-          // step 4: 1,024 words equal to the training block, counted from
-          // the 1000 word, which the count restarts after
-          PHASE_CHECK: begin
-            if (check_found) begin
-              check_index <= check_index + 4'd1;
-              if (!check_match) begin
-                fail = 1'b1;
-              end else if (at_check_last) begin
-                phase <= PHASE_DONE;
-                trained <= 1'b1;
-                done <= 1'b1;
-              end
-            end else if (watch) begin
-              if (word_training_b) begin
-                check_found <= 1'b1;
-                check_index <= 4'd1;
-                restart = 1'b1;
-              end else if (at_search_last) begin
-                fail = 1'b1;
-              end
-            end
-          end
-
-          default: ;
-        endcase
+        end
       end
 
       failing <= fail;

@@ -4,6 +4,7 @@ BUILD ?= $(ROOT)/build/rx
 RTL_DIR ?= $(ROOT)/rtl/rx
 INPUTS := $(BUILD)/vectors
 SIM := $(BUILD)/receiver_tb.vvp
+RESET_SIM := $(BUILD)/reset_tb.vvp
 SEED ?= 1
 
 WRAPPERS := $(ROOT)/rtl/wrap/ram_dual_clock.v $(ROOT)/rtl/wrap/reset_synchronizer.v
@@ -11,9 +12,9 @@ FRONT_END := $(ROOT)/rtl/wrap/lvds_receive_gearbox.v $(ROOT)/rtl/wrap/edge_clock
              $(ROOT)/rtl/wrap/clock_divider.v
 RTL := $(wildcard $(RTL_DIR)/*.v)
 
-.PHONY: all lint test ooc clean
+.PHONY: all lint test reset ooc clean
 
-all: lint test
+all: lint test reset
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL) $(WRAPPERS) --top-module link_receiver
@@ -30,8 +31,18 @@ test: $(SIM)
 	vvp -n $(SIM) +seed=$(SEED) | tee $(BUILD)/receiver_tb.log
 	tail -n 1 $(BUILD)/receiver_tb.log | grep -q "^[0-9]* passed, 0 failed$$"
 
+# every control output known in each clock after each reset
+$(RESET_SIM): $(RTL) $(WRAPPERS) reset_tb.v
+	mkdir -p $(BUILD)
+	iverilog -g2005 -Wall -Wno-timescale -Wno-implicit-dimensions -s reset_tb -o $@ \
+	  reset_tb.v $(RTL) $(WRAPPERS)
+
+reset: $(RESET_SIM)
+	vvp -n $(RESET_SIM) | tee $(BUILD)/reset_tb.log
+	tail -n 1 $(BUILD)/reset_tb.log | grep -q "^[0-9]* passed, 0 failed$$"
+
 ooc:
 	./ooc.sh
 
 clean:
-	rm -rf $(INPUTS) $(SIM)
+	rm -rf $(INPUTS) $(SIM) $(RESET_SIM)

@@ -3,6 +3,14 @@
 set -e
 cd "$(dirname "$0")/../.."
 out=${OUT:-build/rx/ooc}
+
+# REGION=left keeps the side in the left receiver's box of the full-size
+# floorplan, the strip beside its bank at the left device edge
+case "${REGION:-}" in
+  "") box= ;;
+  left) box=2,35,11,93 ;;
+  *) echo "ooc.sh: unknown REGION ${REGION}" >&2; exit 1 ;;
+esac
 mkdir -p "$out"
 
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
@@ -16,13 +24,24 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
 "
 
 # rx clock a third above 120 MHz, core a third above 50 MHz
-# a missed clock fails the script after the summary is shown
+# The placer and router are those of the full-size flow. The routed delay of
+# every net arc is written out for the path listing below.
+# A missed clock fails the script after the summary is shown.
+region=
+inside=
+if [ -n "$box" ]; then
+  region="--pre-place tb/rx/ooc_region.py"
+  inside="--inside $box"
+fi
+
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-  --pre-pack tb/rx/ooc_clocks.py --seed "${SEED:-1}" \
-  --json "$out/link_receiver.json" --report "$out/report.json" --log "$out/nextpnr.log" \
-  > /dev/null 2>&1 || status=$?
+REGION_BOX=$box ARCS=$out/arcs.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+  --placer "${PLACER:-static}" --router "${ROUTER:-router2}" \
+  --pre-pack tb/rx/ooc_clocks.py $region --post-route tb/rx/ooc_arcs.py --seed "${SEED:-1}" \
+  --json "$out/link_receiver.json" --report "$out/report.json" \
+  --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 
 grep -E "Max frequency for clock|Total LUT4s|logic LUTs|carry LUTs|RAM LUTs|RAMW LUTs|Total DFFs|DP16KD:" \
   "$out/nextpnr.log" | tail -n 11
+python3 tb/rx/worst_paths.py --clock rx_clock --count 5 $inside "$out/report.json" "$out/arcs.json" || status=1
 exit $status

@@ -103,3 +103,170 @@ Not run: hold-time analysis, a placement inside the full design or next to the g
 device edge, more than three seeds, and a gate-level simulation. The testbench does not exercise
 the CRC-error and hunt retrain thresholds, 4:2:2 candidate lengths or a settings change while
 running.
+
+## Timing for the full design
+
+The first full-size run (`runs/full_size_1.md`) placed rx_left at 80.9 to 95.3 MHz and rx_right at
+118.7 to 125.9 MHz against 120 MHz. The receiver was reworked in the working tree based on commit
+5518360, in which `rtl/rx` is as first committed. The figures above are the "before" state.
+
+### Why the earlier attempt lost margin
+
+An earlier attempt registered the training's start request and put a register at the framer input
+for every training output. Out of context the receiver fell from 160.7 to 167.7 MHz to 147.3 to
+150.2 MHz. Its reports show the cause. Before and after, the worst rx path of every seed had 7 LUT
+levels with 68 to 72 % of the delay in routing (the reserved-field check on the word, the training
+phase through its next-state logic, the framer's CRC compare into the framing state), and the
+changed paths were never among them. With that depth, a path meets 6.25 ns only while the average
+net stays under about 0.55 ns, so the figure followed the placement of whichever 7-level cone was
+worst, and the changed netlist moved it by 10 to 20 MHz.
+
+In the full design rx_left went from 89.8 to 80.3 MHz for a different reason. The baseline's worst
+path was the retrain register at (102,65) to the training at the left edge (6.02 ns of routing, then
+7 LUT levels into the engine index). The training change removed it, and the next path was the reset: 11.64 ns of routing from
+`rx_left_reset_sync` at (123,39), placed beside the return path that shares it, to the training
+flip-flops at (15,88). All four seeds of the first full-size run show the same reset net as the
+worst rx_left path. The per-unit reset branches of the top level now remove that net, so the
+training change was not the cause.
+
+### Placer and router
+
+The records above used nextpnr's default heap placer and router1. The full-size flow uses `--placer
+static --router router2`, and on the same RTL that gives much lower figures:
+
+| rtl/rx at 5518360, rx_clock routed | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| heap placer, router1 (as above) | 167.73 MHz | 160.72 MHz | 162.65 MHz |
+| heap placer, router2 | 135.81 MHz | 146.20 MHz | 144.11 MHz |
+| static placer, router2 (the flow) | 112.01 MHz | 136.89 MHz | 142.45 MHz |
+
+router2 takes most of the difference. On the 86 nets of fanout 8 to 15 its slowest arc per seed was
+3.74 to 5.24 ns against 2.30 to 2.42 ns with router1 (medians 1.50 to 1.74 ns against 1.33 to 1.42
+ns). `tb/rx/ooc.sh` now uses the flow's placer and router (`PLACER` and `ROUTER` select others), so
+the out-of-context figure predicts the full design more closely. The 160 MHz aim is kept.
+
+### Changes
+
+| Change | Where | Effect at the ports |
+|---|---|---|
+| No reset on datapath flops qualified by a valid bit or a phase (pair datapath, training-word flags, tracker pipeline, error flags, framer word and class registers, header and record checks, CRC state, decision terms) | training, framer | none |
+| Start request registered, so the framer's retrain drives one flop | training | training starts a clock later |
+| Phase one-hot, each bit from its own end term and that of the phase before, and restart and failed step written as flat terms | training | none |
+| Lag step terms registered, step applied a clock later | training | none |
+| Setting steps through the pairs with its own index | training | none |
+| Tracker write a clock after its compare | training | settling waits a clock longer |
+| Arrival register for word, training flag, trained and done | framer | one rx clock of receive latency |
+| CRC word part in one register, reserved fields, header type, payload length and short payload decoded in registered pieces | framer | none |
+| Trailer CRC difference registered a clock ahead, the trailer clock tests it for zero | framer | none |
+| Accept, advance and restart terms include the trailer clock, epoch compare registered | framer | none |
+| FIFO write enable registered a clock ahead, payload slots enabled by the payload step alone | framer | none |
+| CRC retrain count compared from the count itself | framer | none |
+| Room flags as the sign of write pointer minus registered limits, control full as an equality | fifo | read pointer seen a clock later |
+| Settings compared in registered 13-bit pieces, compared value held a clock | link_receiver | settings taken a clock later |
+
+Each equivalence rests on an argument that the code states where it is made: the link epoch never
+changes without a restart pulse, CRC errors are at least two clocks apart while framing errors are
+not, the room compare was checked against the original for every fill and read pointer, and a record
+cut when running drops is rolled back. The rx reset of the side now loads 631 flip-flops instead of
+971. The side grew from 2,249 to 2,297 LUT4 and from 1,655 to 1,858 flip-flops.
+
+### Results
+
+Out of context, three seeds each, static placer and router2 unless noted:
+
+```
+tb/rx/ooc.sh                                   # SEED=1, OUT=build/rx/ooc
+SEED=2 OUT=<folder> tb/rx/ooc.sh
+PLACER=heap ROUTER=router1 SEED=1 OUT=<folder> tb/rx/ooc.sh
+REGION=left SEED=1 OUT=<folder> tb/rx/ooc.sh
+```
+
+| Step (cumulative) | rx_clock seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| before | 112.01 | 136.89 | 142.45 |
+| resets, arrival register, one-hot phase, decision terms, payload enables, settings pieces | 141.82 | 128.67 | 134.28 |
+| flat restart and fail terms, registered write enable | 130.79 | 134.57 | 132.47 |
+| registered lag steps | 142.86 | 155.69 | 131.08 |
+| room limits, epoch register, header decode, lag step terms, CRC count compare | 147.56 | 143.58 | 154.54 |
+| final (class pieces, setting index, tracker write stage, CRC difference ahead) | 134.84 | 151.33 | 144.55 |
+
+| Final working tree | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| rx_clock, static and router2 | 134.84 MHz | 151.33 MHz | 144.55 MHz |
+| core_clock, static and router2 | 123.29 MHz | 100.09 MHz | 127.26 MHz |
+| rx_clock, heap and router1 | 154.20 MHz | 159.08 MHz | 153.47 MHz |
+| rx_clock, left edge box, static and router2 | 150.06 MHz | 130.14 MHz | 154.27 MHz |
+| rx_clock, left edge box, before | 136.78 MHz | 135.35 MHz | 131.70 MHz |
+
+The runs were made on copies of the tree, and `tb/rx/ooc.sh` run in the final working tree gave
+the same seed 1 figures (134.84 MHz, and 150.06 MHz in the box). The 160 MHz aim is not met on any
+seed with the flow's settings. Every core_clock figure is above 67
+MHz. The seed-to-seed spread of one netlist (up to 25 MHz) is larger than most single steps above,
+so the steps are not ranked by these figures. With the heap placer and router1 the final side is 2
+to 14 MHz below the first build.
+
+`tb/rx/worst_paths.py` lists the worst routed path into each endpoint from the routed delay of every
+net arc, which `tb/rx/ooc_arcs.py` writes after routing, and fails unless its worst path equals
+nextpnr's critical path within 0.05 ns (it did on the 20 runs it was checked on). The columns are
+the path delay, LUT levels ("+Nc" adds carry steps), routing delay and routing share. Yosys names
+many flip-flops after a neighbouring net. In the list after the change, `arrived_next_LUT4_Z_*_C`
+are the `arrived` flags and `fail_TRELLIS_FF_DI_Q` is `failing`, and the start is a register of the
+deskew group logic. The five worst paths, seed 1, source lines left out:
+
+```
+before
+  8.93    5      7.43  83%  training.aligned -> framer.current_reserved DI
+  7.89    6      6.18  78%  training.aligned -> framer.word_training_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_DI_Q[0] DI
+  7.66    6      5.95  78%  framer.sequencing -> framer.nak_sending DI
+  7.66    4      6.37  83%  framer.sequencing -> framer.word_training_TRELLIS_FF_DI_Q_LUT4_Z_C_LUT4_B_Z_TRELLIS_FF_CE_1_Q[0] CE
+  7.66    4      6.37  83%  framer.sequencing -> framer.word_training_TRELLIS_FF_DI_Q_LUT4_Z_C_LUT4_B_Z_TRELLIS_FF_CE_1_Q CE
+after
+  7.42    7      5.50  74%  training.group_start_LUT4_D_Z_TRELLIS_FF_CE_Q_LUT4_Z_C[1] -> training.arrived_next_LUT4_Z_C DI
+  7.24    7      5.32  74%  training.group_start_LUT4_D_Z_TRELLIS_FF_CE_Q_LUT4_Z_C[1] -> training.fail_TRELLIS_FF_DI_Q[0] DI
+  7.18    6      5.47  76%  training.group_start_LUT4_D_Z_TRELLIS_FF_CE_Q_LUT4_Z_C[1] -> training.arrived_next_LUT4_Z_4_C DI
+  7.05    6      5.35  76%  training.group_start_LUT4_D_Z_TRELLIS_FF_CE_Q_LUT4_Z_C[1] -> training.arrived_next_LUT4_Z_10_C DI
+  6.99    6      5.29  76%  training.group_start_LUT4_D_Z_TRELLIS_FF_CE_Q_LUT4_Z_C[1] -> training.arrived_next_LUT4_Z_6_C DI
+```
+
+The paths that decide the training sequencer's state and the framer's `expected` enable changed as
+follows (static placer and router2, LUT levels of the worst path of each of three seeds, and the
+worst delay):
+
+| Path into | Before | After |
+|---|---|---|
+| the training phase | 7, 5, 6 levels, 6.64 ns | 4, 3, 4 levels, 4.73 ns |
+| the training sequencer from the framer's retrain | 7 levels (engine index, seed 3), 6.76 ns | one flip-flop |
+| the framer's `expected` | 5, 5, 3 levels, 6.34 ns | 5, 5, 5 levels, 5.71 ns |
+| the reserved-field check from the training word | 5, 7, 7 levels, 8.93 ns | 4, 4, 3 levels into registered pieces, 5.69 ns |
+
+Across the side the depth did not fall. Of the rx flip-flops, 22 had 6 or 7 LUT levels before and 29
+after, and 94 had 5 or more before and 125 after, counted on the routed netlists. The worst paths
+moved to other cones of the same depth: the training's deskew state (`arrived`, `failing`, the group
+and quiet registers), the framer's side state into the NAK and partner registers, the training-word
+compare after the LUT RAM read, and the 48-flip-flop payload slot enables, whose one-level path took
+5.8 ns of routing on seed 3. Meeting 160 MHz with router2 needs those at 4 levels or fewer and the
+slot enables split further, which was not done.
+
+### Left-edge box
+
+`REGION=left` runs `tb/rx/ooc_region.py` before placement, which puts every cell of the side in a
+rectangular region of tiles x 2 to 11 and y 35 to 93, the left receiver's box of the full-size
+floorplan. The static placer honours it. `worst_paths.py --inside` found every cell inside on all 13
+runs (4,100 to 4,355 cells), and it fails when a cell is outside, which a narrower box showed. In
+the box the side reached 130.1 to 154.3 MHz after the change and 131.7 to 136.8 MHz before, on the
+same three seeds.
+
+### Unit testbench
+
+`make -C tb/rx BUILD=<folder> SEED=<n>` lints, runs the 17 cases and now also runs `reset_tb.v`,
+which checks in every rx and core clock edge after both resets, the rx reset alone and the core
+reset alone that no control output and no FIFO write strobe is unknown (Icarus). Seeds 1 to 3 ended
+with `17 passed, 0 failed` and `3 passed, 0 failed`. Training took 99.2 to 100.5 us and the smallest
+sampling margin was 848 ps. After a 2 us clock stop the side ran again 111.6 to 113.5 us after the
+clock returned. The reset check failed (`2 passed, 1 failed`) on a copy of the framer without the
+reset of the FIFO write enable register, and the baseline RTL passes it.
+
+Not run: the full design with these changes, hold analysis, a gate-level simulation, more than three
+seeds, and the right side's box (its floorplan strip is the mirror of the left one). The testbench
+still does not exercise the CRC-error and hunt retrain thresholds or a settings change while
+running, which the CRC count compare and the settings pieces touch.
