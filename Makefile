@@ -2,7 +2,8 @@ PYTHON ?= python3
 BUILD ?= build
 export TMPDIR ?= /tmp
 
-CI_CHECKS = test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-constraints synth mutants
+# synthesis and the top-level cases are the longest checks, so they start first
+CI_CHECKS = synth test-top lint test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch check-constraints mutants
 
 .PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-pins check-constraints synth full mutants model cases
 
@@ -27,9 +28,19 @@ test-rx:
 test-tx:
 	tb/tx/run.sh
 
-# top-level testbench on short frames
+# top-level testbench, ci set, six cases at a time beside synthesis
 test-top:
-	$(MAKE) -C tb/top short
+	$(MAKE) -C tb/top BUILD=$(abspath $(BUILD))/toptb JOBS=6 ci
+
+# whole-design lint as synthesis and as the testbenches read it, every waiver in tb/lint/waivers.vlt
+LINT = verilator --lint-only -Wall tb/lint/waivers.vlt rtl/galliard_top.v \
+  $(foreach unit,wrap rx dispatch lane commit tx trace host core,-y rtl/$(unit)) +libext+.v \
+  --top-module galliard_top
+
+.PHONY: lint
+lint:
+	$(LINT)
+	$(LINT) -DASSERTIONS
 
 test-host:
 	$(MAKE) -C tb/host

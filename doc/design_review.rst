@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. Each
 finding below is a case worked through the plan that shows a fault. The plan was corrected for every
-finding, and each row names the test or run that covers it. Every top-level case named here passed
-on commit 6cc83ad. A row whose test is not built yet says so, and the same case is listed in the
-known issues of the README until it runs.
+finding, and each row names the test or run that covers it. Every top-level case named in rows 1
+to 11 passed on commit 6cc83ad. The cases of rows 12 and 13 passed on commit 5518360 with the
+testbench that adds them. A row whose test is not built yet says so, and the same case is listed in
+the known issues of the README until it runs.
 
 Severity is high where the fault loses or corrupts results without a report, and medium where it
 stalls the link or misses a rate but is visible to the host.
@@ -177,8 +178,9 @@ specification.
      - A link control record of the new epoch that shows the side in state 2 or 3 confirms the
        restart on that side, whether its NAK flag is set or not. Its ACK field is then 255 and a
        NAK names sequence 0.
-     - Link model (restart, lost and corrupted records). Testbench case with the doubled restart
-       record, the lost confirmation and the corrupted second copy, not built yet.
+     - Link model (restart, lost and corrupted records). Top-level case
+       ``restart_lost_confirmation`` (core reset, the control record that confirms the right side
+       lost, the second restart record corrupted and answered with NAK(0) and ACK 255).
    * - 13
      - A partner continues the interrupted frame after a core reset that came after both
        frame-start records of the next frame and before its candidates. After the handshake its
@@ -190,5 +192,7 @@ specification.
        record, at sequence 0, of a frame it has not begun, and it sends no record of the
        interrupted frame. Records discarded before a frame-start record are acknowledged and
        counted.
-     - Link model mutant of a partner that continues the frame. Testbench case with that partner,
-       not built yet.
+     - Link model mutant of a partner that continues the frame. Top-level cases
+       ``restart_continue_frame`` (that partner: its records acknowledged, dropped and counted,
+       results resumed at the next frame) and ``restart_before_candidates`` (the same core reset
+       with a partner that starts a new frame).

@@ -175,6 +175,19 @@ Register                                 Expected
 ``0x0238``, ``0x0239``                   one trace unit per macroblock, none dropped
 =======================================  ==================================================
 
+Cases with ``restart_counters`` check the counts that the core reset cleared against what the
+partner did after it took the new epoch:
+
+=======================================  ==================================================
+Register                                 Expected
+=======================================  ==================================================
+``0x0200``, ``0x0210`` records           every sequenced record sent on the side since the
+                                         restart, those dropped in state 2 included
+``0x0201``, ``0x0211`` CRC errors        the records corrupted on the side since the restart
+``0x0208``, ``0x0218`` restarts          1 per side
+``0x0230`` macroblocks completed         the results received since the restart
+=======================================  ==================================================
+
 Lane checker
 ~~~~~~~~~~~~
 
@@ -208,16 +221,32 @@ Event                                   Effect
 ``link_restart``, macroblock            the host writes ``CONTROL.link_restart``
 ``domain_reset``, macroblock, mask      the host writes ``DOMAIN_RESET``
 ``board_reset``, macroblock             ``board_reset_n`` is low for 2 µs
+``double_restart``, side                after the next restart the partner loses the first return
+                                        control record that shows the side in state 2 or 3, then
+                                        sends its restart record on the side again with a CRC error
+``hold``, macroblock, ns                after the frame-start record of the macroblock each side
+                                        holds its next sequenced record for that time
 ======================================  ============================================================
 
 For a core or USB reset the host sends the ``DOMAIN_RESET`` write followed by 64 no-operation bytes,
 so a byte is offered through the reset and in the first clock after it, then waits 20 µs, drops what
-arrived and carries on. After a core or board reset it loads the tables and sets run again.
+arrived and carries on. After a core or board reset it loads the tables and sets run again. For a tx,
+SDRAM or rx reset it queues 64 ``STATUS`` reads behind the write, so the register port is busy from
+the write until well after the 4 µs pulse. The reads are taken about every 0.27 µs (13 core clocks)
+for about 17 µs, so one falls within that time of the reset's end.
+Every read must be answered with status 0x00. In a case with a ``hold`` event the host writes
+``DOMAIN_RESET`` only once both frame-start records of that macroblock are out.
+
+The setting ``continue_frame`` makes the partner break step 6 of the restart handshake: after the
+restart it sends the records of the interrupted frame again, without frame-start records, and begins
+the rest of that frame the same way. Those macroblocks expect no result, and a result for one fails
+the case.
 
 Cases
 -----
 
-The sets are ``smoke`` (1 case), ``short`` for CI (3 cases) and ``full`` for a release (30 cases).
+The sets are ``smoke`` (1 case), ``short`` (3 cases), ``ci`` (15 cases, run by ``make test-top``)
+and ``full`` for a release (33 cases).
 Frames are 4:2:0 unless named otherwise. The review column names the finding of the design review
 that the case covers.
 
@@ -235,12 +264,12 @@ that the case covers.
        result, its trace unit, counters
      -
    * - ``link_up``
-     - short
+     - short, ci, full
      - no host traffic: both sides train with skew and drift, the restart handshake completes, both
        sides report state 2, stop stays high
      -
    * - ``short_errors``
-     - short
+     - short, ci, full
      - ``frame_3x2_sparse``, 6 macroblocks: one CRC error (macroblock 2, candidate 5), a 20 µs
        stall on the right, one corrupted result record
      -
@@ -254,11 +283,11 @@ that the case covers.
      - generated 20 x 4 frame at 25 %, partner paced at 72,000 macroblocks/s: stop never rises
      - 1
    * - ``skew_drift``
-     - full
+     - ci, full
      - skew up to 9 bit periods (deskew by words), +300 and -300 ppm, 500 ps window
      -
    * - ``crc_errors``
-     - full
+     - ci, full
      - CRC errors on both frame-start records, candidates, chosen modes, a later frame start, an a
        reserved word (framing error)
      - d
@@ -288,7 +317,7 @@ that the case covers.
      - six reserved words force the right side to retrain while the left runs ahead
      - 2
    * - ``stall_right``
-     - full
+     - ci, full
      - the right side idles for 100 µs while the left runs ahead and fills every slot
      - 2
    * - ``ignore_stop``
@@ -325,29 +354,47 @@ that the case covers.
      - a frame start whose serial jumps by 40 restarts the link
      -
    * - ``reset_core``
-     - full
+     - ci, full
      - core reset in mid-traffic, tables reloaded
      - 3, 5
    * - ``reset_tx``
-     - full
+     - ci, full
      - tx reset in mid-traffic
      - 3, 5
    * - ``reset_sdram``
-     - full
+     - ci, full
      - SDRAM reset: capture restarts, results unaffected
      - 3
    * - ``reset_usb``
-     - full
+     - ci, full
      - USB reset: the links are not affected
      - 3
    * - ``reset_rx_left``
-     - full
+     - ci, full
      - rx_left reset: that side retrains, link restart
      - 3
    * - ``reset_rx_right``
-     - full
+     - ci, full
      - rx_right reset
      - 3
+   * - ``restart_lost_confirmation``
+     - ci, full
+     - core reset. The control record that confirms the right side is lost, and the partner's
+       second restart record on that side is corrupted. The next control record must show the side
+       in state 2 with NAK(0) and ACK 255, and the partner takes it as the confirmation. Traffic
+       resumes at the next frame
+     - 12
+   * - ``restart_before_candidates``
+     - ci, full
+     - core reset after both frame-start records of the second frame and before its candidates.
+       The partner starts the third frame with new frame-start records, and nothing else is lost
+     - 13
+   * - ``restart_continue_frame``
+     - ci, full
+     - the same reset with a partner that continues the second frame without frame-start records.
+       Its records are acknowledged, dropped and counted (``0x0200``, ``0x0210``), no result comes
+       for that frame, and results resume at the third frame
+     - 13
    * - ``board_reset``
      - full
      - ``board_reset_n`` in mid-traffic
@@ -372,19 +419,55 @@ Commands
 
 From the repository root:
 
-* ``make -C tb/top smoke``, ``short`` or ``full`` builds the Verilator model of ``galliard_top``
-  with the testbench, prepares the inputs and runs the set
+* ``make -C tb/top smoke``, ``short``, ``ci`` or ``full`` builds the Verilator model of
+  ``galliard_top`` with the testbench, prepares the inputs and runs the set, ``JOBS`` cases at a
+  time (6 by default) with the longest time limits first, and ``BUILD=`` moves every output
+* ``make test-top`` runs the ``ci`` set in ``$(BUILD)/toptb``
 * ``make -C tb/top fourstate`` runs ``smoke`` in Icarus Verilog
 * ``make -C tb/top selftest`` runs the testbench against ``mock_estimator.v``, then each planted fault
 * ``python3 tb/top/run_cases.py --simulator build/toptb/verilator/Vtop_tb --cases build/toptb/cases
-  --logs build/toptb/logs/one reload`` runs one case, and ``--plusarg +name=value`` overrides a
-  setting
+  --logs build/toptb/logs/one reload`` runs one case, ``--plusarg +name=value`` overrides a
+  setting and ``--jobs`` runs cases side by side
 
 Logs are in ``build/toptb/logs``. Units are found by module name in ``rtl/wrap``, ``rtl/rx``,
 ``rtl/dispatch``, ``rtl/lane``, ``rtl/commit``, ``rtl/tx``, ``rtl/trace`` and ``rtl/host``, so the
 build follows ``galliard_top`` as units are instantiated in it. A verdict line per case names the
 stage reached and the first fatal reason, and a status line gives the return link state, so a run
 against a partly built design shows how far each case gets.
+
+Lint
+----
+
+``make lint`` runs Verilator with ``--lint-only -Wall`` on ``galliard_top`` and every unit below
+it, with the behavioral wrappers of ``rtl/wrap`` in place of ``rtl/wrap/ecp5``. It runs twice, as
+synthesis reads the design and with ``ASSERTIONS`` defined as the testbenches read it. Every waiver
+is in ``tb/lint/waivers.vlt`` with its reason, matched by file and signal name so that a new
+warning on another signal of the same file is not hidden. Any other warning fails the target.
+
+On a copy of the tree at commit 5518360 whose waiver file also waived the warnings still open there,
+``make lint`` passed. With ``wire planted_spare = ~board_reset_n;`` added to ``galliard_top.v`` it
+failed on ``UNUSEDSIGNAL`` for ``planted_spare``. Note that Verilator never reports a signal whose
+name contains "unused".
+
+Planted faults for the restart cases
+------------------------------------
+
+Each restart case was run once against a copy of the tree at commit 5518360, under
+``/var/cache/galliard-build``, with one fault planted in ``rtl/rx/receiver_framer.v``:
+
+=============================  ==========================================  ===========================
+Case                           Fault in the copy                           Outcome
+=============================  ==========================================  ===========================
+``restart_lost_confirmation``  a corrupted restart record raises no NAK    fails: the next control
+                               (``judged_nak`` excludes type 0x5)          record shows state 2, ACK
+                                                                           255 and no NAK
+``restart_continue_frame``     a record dropped in state 2 is not counted  fails: ``0x0200`` is 84 and
+                               (``accept`` alone in ``event_pulses``)      ``0x0210`` 80, against 170
+                                                                           and 156 records sent
+``restart_before_candidates``  the same fault                              passes, because nothing is
+                                                                           dropped in state 2 when the
+                                                                           partner starts a new frame
+=============================  ==========================================  ===========================
 
 Four-state run
 --------------
@@ -433,33 +516,40 @@ Fault  Planted in the stand-in                                      Case        
 Status
 ------
 
-Against the shell top level (PLL, resets and receiver front ends, no units), every case fails, as
-expected. Cases that use the host stop at identification after 222 µs with no answer from the USB
-bridge, and ``link_up`` reaches its time limit without a return link control record. The SDRAM
-model also reports ``sdram_cke`` held low by the shell. The four-state run of ``smoke`` sees no
-unknown control output in its 222 µs. The Verilator build takes about a minute and the full set
-against the shell about as long again.
+The ``ci`` set was run by ``make test-top`` from a copy of commit 5518360 with this testbench, beside
+``make synth`` and ``make lint`` (``scripts/run_checks.py --jobs 8``), on the shared 15-core machine
+at a load average of 30 to 43. All 15 cases passed. The Verilator build took about 4 minutes and
+the whole target 23.4 minutes (1,402 s), six cases at a time. Synthesis in the same run took 28.0
+minutes (1,681 s), so at that load synthesis, not the testbench, sets the length of ``make ci``.
 
-=============================================  ================================================
-Cases                                          Wait for
-=============================================  ================================================
-``link_up``                                    receivers, return link
-``registers``                                  USB bridge, register block, table loader
-every other case                               every unit: receivers, dispatcher, lanes,
-                                               commit, result packer and return link, SDRAM
-                                               controller and trace capture, USB bridge,
-                                               register block and table loader
-``reset_*``, ``board_reset``, ``reload*``      also the reset controller's ``DOMAIN_RESET``
-                                               pulses and the clock-loss detectors
-=============================================  ================================================
+=============================  ========  =============================  ========
+Case                           Wall s    Case                           Wall s
+=============================  ========  =============================  ========
+``reset_core``                 751       ``crc_errors``                 308
+``restart_before_candidates``  741       ``reset_sdram``                331
+``restart_lost_confirmation``  737       ``reset_usb``                  329
+``restart_continue_frame``     606       ``short_errors``               335
+``reset_rx_right``             517       ``skew_drift``                 322
+``reset_tx``                   498       ``smoke``                      290
+``reset_rx_left``              463       ``link_up``                    14
+``stall_right``                360
+=============================  ========  =============================  ========
+
+The ``full`` set with the earlier testbench (before the ``ci`` set, the restart cases and the
+``STATUS`` reads through a domain reset) was run on a working tree between commits 3d2ddc0 and
+adccdce, eight cases at a time at a load average of 20 to 35. 29 of 30 cases passed, in 5 to 450 s
+each (``smoke`` 122 s, ``registers`` 450 s). ``rate_25`` failed because stop rose once (``0x0228``
+is 1, and the partner saw one rise), against the requirement that frames at 25 % occupancy never
+raise stop. That is a design failure, not a testbench one. The ``full`` set has not been run with
+the current testbench, and neither have ``fourstate`` and ``selftest``.
 
 Against the stand-in, the 22 self-test cases pass and each of the 7 planted faults fails its case.
 The stand-in has no domain resets, retraining or serial-break detection, so ``reset_core``,
 ``reset_tx``, ``reset_sdram``, ``reset_rx_left``, ``reset_rx_right``, ``board_reset``,
-``retrain_right`` and ``serial_break`` have only been run against the shell (``reset_usb`` passes
-against the stand-in because the host side of that case does not depend on the reset). On the
-stand-in a case takes 6 to 27 s in Verilator, the whole self-test about 10 minutes, of which the
-Icarus run of fault 4 takes 2 to 3 minutes.
+``retrain_right``, ``serial_break`` and the three restart cases are not in the self-test
+(``reset_usb`` passes against the stand-in because the host side of that case does not depend on
+the reset). On the stand-in a case takes 6 to 27 s in Verilator, the whole self-test about 10
+minutes, of which the Icarus run of fault 4 takes 2 to 3 minutes.
 
 Reading of the interface reference
 ----------------------------------
@@ -484,3 +574,6 @@ Where the interface reference leaves a choice, the testbench takes this reading:
 * A case without a restart expects the CRC error counter of a side to equal the records corrupted
   on it, including a corrupted frame-start record received in state 2.
 * ``STATUS.active`` must be 0 within 20 µs of clearing run once the last result has arrived.
+* A core reset abandons the trace unit in progress, and the result of that macroblock may already
+  have reached the partner. In a case with a core reset, a macroblock begun before the restart may
+  therefore have a result and no trace unit. Every unit that is read must still match.

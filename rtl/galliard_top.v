@@ -150,7 +150,6 @@ module galliard_top (
       .reset_out(core_branch_reset)
   );
 
-  wire [9:0] core_branch_reset_n = ~core_branch_reset;
 
   // receiver start sequence
   // The divider leaves reset while the edge clock is stopped, and the edge
@@ -351,7 +350,7 @@ module galliard_top (
       .delay_move(left_delay_move),
       .delay_direction(left_delay_direction),
       .core_clock(core_clock),
-      .core_reset_n(core_branch_reset_n[0]),
+      .core_reset_n(~core_branch_reset[0]),
       .fifo_flush(left_fifo_flush),
       .control_valid(left_control_valid),
       .control_ready(left_control_ready),
@@ -397,7 +396,7 @@ module galliard_top (
       .delay_move(right_delay_move),
       .delay_direction(right_delay_direction),
       .core_clock(core_clock),
-      .core_reset_n(core_branch_reset_n[1]),
+      .core_reset_n(~core_branch_reset[1]),
       .fifo_flush(right_fifo_flush),
       .control_valid(right_control_valid),
       .control_ready(right_control_ready),
@@ -447,9 +446,9 @@ module galliard_top (
   wire [7:0]             open_serial;
   wire [11:0]            open_address;
   wire                   core_stop, dispatch_restart;
-  wire [LANES+1:0]       table_write;
-  wire [(LANES+2)*6-1:0] table_address;
-  wire [(LANES+2)*36-1:0] table_data;
+  wire [LANES:0]         table_write;
+  wire [(LANES+1)*6-1:0] table_address;
+  wire [(LANES+1)*36-1:0] table_data;
   wire                   init_write;
   wire [13:0]            init_address;
   wire [6:0]             init_data;
@@ -560,7 +559,7 @@ module galliard_top (
       .CLOCKS_PER_MICROSECOND(120)
   ) return_link_path (
       .core_clock(core_clock),
-      .core_reset_n(core_branch_reset_n[3]),
+      .core_reset_n(~core_branch_reset[3]),
       .tx_clock(tx_clock),
       .tx_reset_n(tx_reset_n),
       .tx_power_reset_n(tx_power_reset_n),
@@ -660,7 +659,7 @@ module galliard_top (
 
   return_status return_levels (
       .clock(core_clock),
-      .reset_n(core_branch_reset_n[4]),
+      .reset_n(~core_branch_reset[4]),
       .replay_write_gray(replay_write_gray),
       .replay_free_gray(replay_free_gray),
       .replay_records_in_gray(replay_records_in_gray),
@@ -679,7 +678,7 @@ module galliard_top (
 
   trace_merge merge (
       .clock(core_clock),
-      .reset_n(core_branch_reset_n[5]),
+      .reset_n(~core_branch_reset[5]),
       .result_valid(result_trace_valid),
       .result_data(result_trace_data),
       .result_last(result_trace_last),
@@ -794,7 +793,7 @@ module galliard_top (
       .readback_ready(readback_ready),
       .readback_byte(readback_byte),
       .core_clock(core_clock),
-      .core_reset_n(core_branch_reset_n[7]),
+      .core_reset_n(~core_branch_reset[7]),
       .register_write(register_write),
       .register_read(register_read),
       .register_check(register_check),
@@ -831,7 +830,7 @@ module galliard_top (
       .LANES(LANES)
   ) registers (
       .clock(core_clock),
-      .reset_n(core_branch_reset_n[8]),
+      .reset_n(~core_branch_reset[8]),
       .register_write(register_write),
       .register_read(register_read),
       .register_check(register_check),
@@ -898,10 +897,10 @@ module galliard_top (
 
   table_loader #(
       .LANES(LANES),
-      .COMMIT_ENGINES(2)
+      .COMMIT_ENGINES(1)
   ) loader (
       .clock(core_clock),
-      .reset_n(core_branch_reset_n[9]),
+      .reset_n(~core_branch_reset[9]),
       .loader_write(loader_write),
       .loader_select(loader_select),
       .loader_write_data(loader_write_data),

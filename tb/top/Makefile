@@ -1,9 +1,10 @@
-# top-level testbench: make -C tb/top smoke | short | full | fourstate | selftest
+# top-level testbench: make -C tb/top smoke | short | ci | full | fourstate | selftest
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/toptb
 CASES := $(BUILD)/cases
 PYTHON ?= python3
 TIMEOUT ?= 3600
+JOBS ?= 6
 export TMPDIR ?= /tmp
 
 TB := top_tb.v partner.v forward_serializer.v return_deserializer.v usb_host.v \
@@ -22,9 +23,9 @@ MOCK_SIM := $(BUILD)/mock/Vtop_tb
 ICARUS_SIM := $(BUILD)/icarus/top_tb.vvp
 ICARUS_MOCK := $(BUILD)/icarus_mock/top_tb.vvp
 
-RUN := $(PYTHON) run_cases.py --cases $(CASES) --timeout $(TIMEOUT)
+RUN := $(PYTHON) run_cases.py --cases $(CASES) --timeout $(TIMEOUT) --jobs $(JOBS)
 
-.PHONY: all inputs smoke short full fourstate selftest clean
+.PHONY: all inputs smoke short ci full fourstate selftest clean
 
 all: short
 
@@ -54,7 +55,7 @@ $(ICARUS_MOCK): $(TB) mock_estimator.v
 	mkdir -p $(dir $@)
 	iverilog -g2012 -DMOCK_ESTIMATOR -s top_tb -o $@ $(TB) mock_estimator.v
 
-smoke short full: %: $(VERILATOR_SIM) $(CASES)/.%
+smoke short ci full: %: $(VERILATOR_SIM) $(CASES)/.%
 	$(RUN) --simulator $(VERILATOR_SIM) --logs $(BUILD)/logs/$@ $@
 
 # four-state run of the smoke case: every control output is checked for X from 5 us after reset

@@ -1,4 +1,4 @@
-SETS = ("smoke", "short", "full")
+SETS = ("smoke", "short", "ci", "full")
 
 LEFT = 0
 RIGHT = 1
@@ -15,20 +15,20 @@ RX_RIGHT = 0x20
 CASES = {
     # tables through the bridge, one macroblock, its result and its trace unit
     "smoke": dict(
-        sets=("smoke", "short", "full"),
+        sets=("smoke", "short", "ci", "full"),
         frame="frame_3x2_sparse", macroblocks=1,
     ),
 
     # both sides train and the restart handshake completes; no host traffic
     "link_up": dict(
-        sets=("short", "full"),
+        sets=("short", "ci", "full"),
         frame="frame_3x2_sparse", macroblocks=1, host=False, traffic=False,
         limit_us=1000,
     ),
 
     # a few macroblocks with one CRC error and one stall
     "short_errors": dict(
-        sets=("short", "full"),
+        sets=("short", "ci", "full"),
         frame="frame_3x2_sparse",
         events=[("corrupt", 2, 5), ("stall", RIGHT, 3, 20000), ("return_corrupt", 1)],
     ),
@@ -48,13 +48,13 @@ CASES = {
 
     # wide pair skew (deskew by words) and large drift on both sides
     "skew_drift": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_3x2_sparse", skew_ui=9.0, left_ppm=300, right_ppm=-300, window_ps=500,
     ),
 
     # CRC errors on every record kind, both sides, and a framing error
     "crc_errors": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_3x2_sparse", frames=2,
         events=[("corrupt", 0, 27), ("corrupt", 0, 28), ("corrupt", 1, 0), ("corrupt", 1, 26),
                 ("corrupt", 2, 24), ("corrupt", 2, 25), ("corrupt", 7, 13), ("garbage", LEFT, 4, 1),
@@ -106,7 +106,7 @@ CASES = {
 
     # one side stalls for long enough that the other fills every slot
     "stall_right": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_6x3_two_slices", chosen_waits=False,
         events=[("stall", RIGHT, 3, 100000)],
     ),
@@ -167,34 +167,61 @@ CASES = {
 
     # each clock domain reset alone, in mid-traffic
     "reset_core": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_3x2_sparse", frames=3,
         events=[("domain_reset", 2, CORE)], expect_restart=True, core_reset=True,
     ),
     "reset_tx": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_3x2_sparse", frames=3,
         events=[("domain_reset", 2, TX)], expect_restart=True,
     ),
     "reset_sdram": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_3x2_sparse", frames=2,
         events=[("domain_reset", 3, SDRAM)], trace_restart=True,
     ),
     "reset_usb": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_3x2_sparse", frames=2,
         events=[("domain_reset", 3, USB)],
     ),
     "reset_rx_left": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_3x2_sparse", frames=3,
         events=[("domain_reset", 2, RX_LEFT)], expect_restart=True,
     ),
     "reset_rx_right": dict(
-        sets=("full",),
+        sets=("ci", "full"),
         frame="frame_3x2_sparse", frames=3,
         events=[("domain_reset", 2, RX_RIGHT)], expect_restart=True,
+    ),
+
+    # after a core reset the confirmation of the right side's restart record is lost and the
+    # second copy arrives corrupted, so the side confirms with NAK(0)
+    "restart_lost_confirmation": dict(
+        sets=("ci", "full"),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("domain_reset", 2, CORE), ("double_restart", RIGHT)], expect_restart=True,
+        core_reset=True, restart_counters=True,
+    ),
+
+    # a core reset between the frame-start records of the second frame and its candidates, with a
+    # partner that follows the handshake and starts a new frame
+    "restart_before_candidates": dict(
+        sets=("ci", "full"),
+        frame="frame_3x2_sparse", frames=3,
+        events=[("hold", 6, 40000), ("domain_reset", 6, CORE)], expect_restart=True,
+        core_reset=True, restart_counters=True,
+    ),
+
+    # the same restart with a partner that continues the interrupted frame: its records are
+    # acknowledged, dropped and counted, and results resume at the next frame
+    "restart_continue_frame": dict(
+        sets=("ci", "full"),
+        frame="frame_3x2_sparse", frames=3, continue_frame=True,
+        events=[("hold", 6, 40000), ("domain_reset", 6, CORE)], expect_restart=True,
+        core_reset=True, restart_counters=True,
     ),
 
     # board reset pin in mid-traffic
@@ -223,7 +250,8 @@ DEFAULTS = dict(
     split=0.5, force_sides=(), named_replay=None, chosen_opposite=False, serial_gap=None,
     host=True, traffic=True, register_checks=False,
     left_ppm=50, right_ppm=-80, skew_ui=1.6, window_ps=300, usb_ppm=100,
-    obey_stop=True, chosen_waits=True, pace_ns=0, replay_timeout_us=None,
+    obey_stop=True, chosen_waits=True, continue_frame=False, restart_counters=False, pace_ns=0,
+    replay_timeout_us=None,
     events=(), expect_restart=False, expect_loss=False, expect_no_stop=False,
     core_reset=False, trace_restart=False, limit_us=None,
 )

@@ -41,6 +41,8 @@ module partner (
   localparam EVENT_DROP_CONTROL = 6;
   localparam EVENT_RELOAD = 8;
   localparam EVENT_PARTNER_RESTART = 9;
+  localparam EVENT_DOUBLE_RESTART = 13;
+  localparam EVENT_HOLD = 14;
 
   // macroblock status
   localparam NOT_BEGUN = 0;
@@ -48,6 +50,7 @@ module partner (
   localparam RECEIVED = 2;
   localparam SKIPPED = 3;
   localparam LOST = 4;
+  localparam DISCARDED = 5;
 
   // case data
   integer macroblock_count;
@@ -56,6 +59,7 @@ module partner (
   integer pace;
   integer traffic;
   integer chosen_waits;
+  integer continue_frame;
   integer result_words;
   integer stride;
 
@@ -91,6 +95,9 @@ module partner (
   integer return_duplicates;
   integer corruptions_sent [0:1];
   integer control_records;
+  integer epoch_records [0:1];
+  integer epoch_corruptions [0:1];
+  integer epoch_results;
   reg     run_started;
   reg     link_ready;
   real    link_ready_time;
@@ -206,7 +213,9 @@ module partner (
     pace = 0;
     traffic = 1;
     chosen_waits = 1;
+    continue_frame = 0;
     event_count = 0;
+    epoch_results = 0;
 
     status = $value$plusargs("macroblock_count=%d", macroblock_count);
     status = $value$plusargs("chroma422=%d", chroma422);
@@ -214,6 +223,7 @@ module partner (
     status = $value$plusargs("pace_ns=%d", pace);
     status = $value$plusargs("traffic=%d", traffic);
     status = $value$plusargs("chosen_waits=%d", chosen_waits);
+    status = $value$plusargs("continue_frame=%d", continue_frame);
     result_words = chroma422 ? 109 : 98;
     stride = chroma422 ? 2267 : 2095;
 
@@ -291,6 +301,16 @@ module partner (
   reg         garbage_idle [0:1];
   reg         restart_force [0:1];
   real        restart_last [0:1];
+  real        hold_until [0:1];
+  reg         lose_confirmation [0:1];
+  reg         corrupt_restart [0:1];
+  reg         confirmation_check [0:1];
+  reg         double_restart_done;
+  integer     double_restart_stage;
+  integer     hold_stage;
+  integer     hold_mb;
+  reg  [1:0]  hold_sides;
+  integer     discard_frame;
   reg  [47:0] tx_buffer [0:2*BUFFER-1];
   integer     tx_length [0:1];
   integer     tx_position [0:1];
@@ -318,7 +338,19 @@ module partner (
   reg         reload_request;
   reg         reloading;
 
-  initial reloading = 1'b0;
+  initial begin
+    reloading = 1'b0;
+    double_restart_done = 1'b0;
+    double_restart_stage = 0;
+    hold_stage = 0;
+    hold_sides = 2'b00;
+    discard_frame = -1;
+    for (side_index = 0; side_index < 2; side_index = side_index + 1) begin
+      lose_confirmation[side_index] = 1'b0;
+      corrupt_restart[side_index] = 1'b0;
+      confirmation_check[side_index] = 1'b0;
+    end
+  end
 
   function [7:0] oldest_seq;
     input integer side;
@@ -339,6 +371,9 @@ module partner (
       restart_force[side] = 1'b0;
       restart_last[side] = -1.0e12;
       last_progress[side] = $realtime;
+      hold_until[side] = 0.0;
+      epoch_records[side] = 0;
+      epoch_corruptions[side] = 0;
     end
   endtask
 
@@ -356,6 +391,31 @@ module partner (
         end
       end
       resume = 1'b1;
+      epoch_first_mb = next_mb;
+      expected_result_mb = next_mb;
+    end
+  endtask
+
+  // A partner that breaks the handshake rule: after a restart it sends the records of the
+  // interrupted frame again, without frame-start records. The estimator must drop every one of them,
+  // so no result is expected for that frame.
+  task continue_interrupted_frame;
+    integer mb, record;
+    begin
+      discard_frame = mb_frame[next_mb - 1];
+      for (mb = 0; mb < next_mb; mb = mb + 1)
+        if (mb_status[mb] == BEGUN) begin
+          if (mb_frame[mb] == discard_frame) begin
+            for (record = 0; record <= CHOSEN; record = record + 1)
+              queue_push(mb_sides[mb][record], mb, record);
+            mb_status[mb] = DISCARDED;
+          end else begin
+            mb_status[mb] = LOST;
+          end
+        end
+      $display("toptb: %0.3f us: partner continues frame %0d without frame-start records",
+               $realtime / MICROSECOND, discard_frame);
+      resume = 1'b0;
       epoch_first_mb = next_mb;
       expected_result_mb = next_mb;
     end
@@ -404,7 +464,7 @@ module partner (
 
   task adopt;
     input [1:0] new_epoch;
-    integer side;
+    integer side, entry;
     begin
       adoptions = adoptions + 1;
       if (run_started)
@@ -420,7 +480,29 @@ module partner (
       expected_return = 8'd0;
       return_nak_armed = 1'b1;
       control_nak = 1'b0;
-      abandon_frame;
+      epoch_results = 0;
+
+      // a hold case needs the restart between the frame-start records and the candidates
+      if (run_started && hold_stage == 1) begin
+        hold_stage = (&mb_sent[hold_mb][28:27] && mb_sent[hold_mb][26:0] == 27'd0) ? 2 : 3;
+        $display("toptb: %0.3f us: restart %0s the frame-start records and the first candidate of macroblock %0d",
+                 $realtime / MICROSECOND, hold_stage == 2 ? "between" : "not between", hold_mb);
+      end
+
+      if (continue_frame && run_started && next_mb > 0 && !mb_last[next_mb - 1])
+        continue_interrupted_frame;
+      else
+        abandon_frame;
+
+      // the confirmation of the first restart record on the side is lost, and a second copy follows
+      if (run_started && !double_restart_done) begin
+        entry = event_find(EVENT_DOUBLE_RESTART);
+        if (entry >= 0) begin
+          double_restart_done = 1'b1;
+          double_restart_stage = 1;
+          lose_confirmation[event_a[entry]] = 1'b1;
+        end
+      end
     end
   endtask
 
@@ -449,6 +531,17 @@ module partner (
     end
   endfunction
 
+  function integer event_find;
+    input integer kind;
+    integer entry;
+    begin
+      event_find = -1;
+      for (entry = 0; entry < event_count; entry = entry + 1)
+        if (event_kind[entry] == kind)
+          event_find = entry;
+    end
+  endfunction
+
   task begin_macroblock;
     integer record, side, entry;
     begin
@@ -459,7 +552,7 @@ module partner (
       resume = 1'b0;
       for (record = 0; record <= CHOSEN; record = record + 1)
         queue_push(mb_sides[next_mb][record], next_mb, record);
-      mb_status[next_mb] = BEGUN;
+      mb_status[next_mb] = mb_frame[next_mb] == discard_frame ? DISCARDED : BEGUN;
       last_begin = $realtime;
 
       for (entry = 0; entry < event_count; entry = entry + 1) begin
@@ -613,6 +706,16 @@ module partner (
         restart_force[side] = 1'b0;
         restart_last[side] = $realtime;
         load_short_record(side, {4'h5, 17'd0, epoch, 25'd0});
+        if (corrupt_restart[side]) begin
+          $display("toptb: %0.3f us: partner sends a second restart record on side %0d, corrupted",
+                   $realtime / MICROSECOND, side);
+          tx_buffer[side * BUFFER + 1] = tx_buffer[side * BUFFER + 1] ^ 48'h1;
+          corrupt_restart[side] = 1'b0;
+          confirmation_check[side] = 1'b1;
+          double_restart_stage = 3;
+          corruptions_sent[side] = corruptions_sent[side] + 1;
+          epoch_corruptions[side] = epoch_corruptions[side] + 1;
+        end
         started = 1'b1;
       end
 
@@ -637,7 +740,7 @@ module partner (
 
       // new record
       if (!started && !resend_pending[side] && epoch_valid && !awaiting_epoch && side_known &&
-          side_state[side] >= 2'd2 && unacked[side] < 64 &&
+          side_state[side] >= 2'd2 && unacked[side] < 64 && $realtime >= hold_until[side] &&
           queue_head[side] != queue_tail[side] && may_send(side)) begin
         mb = queue_mb[side * QUEUE + queue_head[side] % QUEUE];
         record = queue_record[side * QUEUE + queue_head[side] % QUEUE];
@@ -653,6 +756,17 @@ module partner (
           if (corrupt)
             corruptions_sent[side] = corruptions_sent[side] + 1;
           mb_sent[mb][record] = 1'b1;
+          epoch_records[side] = epoch_records[side] + 1;
+          entry = event_match(EVENT_HOLD, mb, -1);
+          if (entry >= 0 && record >= LEFT_MARKER) begin
+            hold_until[side] = $realtime + event_b[entry] * 1000.0;
+            hold_mb = mb;
+            hold_sides = hold_sides | (2'b01 << side);
+            if (hold_stage == 0 && hold_sides == 2'b11)
+              hold_stage = 1;
+            $display("toptb: %0.3f us: side %0d holds the records after the frame-start record for %0.1f us",
+                     $realtime / MICROSECOND, side, event_b[entry] / 1000.0);
+          end
           log_mb[side * 256 + seq] = mb;
           log_record[side * 256 + seq] = record;
           if (unacked[side] == 0)
@@ -776,6 +890,8 @@ module partner (
     integer mb, position, mismatches, value_index;
     reg [47:0] expected, received;
     begin
+      while (expected_result_mb < next_mb && mb_status[expected_result_mb] != BEGUN)
+        expected_result_mb = expected_result_mb + 1;
       mb = expected_result_mb;
       // a later serial means results are missing; the result is compared with its own macroblock
       if (mb < macroblock_count && mb_status[mb] == BEGUN &&
@@ -831,6 +947,7 @@ module partner (
         end
         mb_status[mb] = RECEIVED;
         results_received = results_received + 1;
+        epoch_results = epoch_results + 1;
         expected_result_mb = mb + 1;
         while (expected_result_mb < next_mb && mb_status[expected_result_mb] != BEGUN)
           expected_result_mb = expected_result_mb + 1;
@@ -874,6 +991,7 @@ module partner (
   task handle_control;
     reg [47:0] header;
     reg lost;
+    integer side;
     begin
       header = return_words[0];
       lost = 1'b0;
@@ -884,7 +1002,18 @@ module partner (
       if (lost)
         $display("toptb: %0.3f us: partner loses a return control record carrying a NAK",
                  $realtime / MICROSECOND);
-      else
+      for (side = 0; side < 2; side = side + 1)
+        if (!lost && lose_confirmation[side] && epoch_valid && !awaiting_epoch &&
+            header[9:8] == epoch && (side ? header[5:4] : header[7:6]) >= 2'd2) begin
+          lost = 1'b1;
+          lose_confirmation[side] = 1'b0;
+          double_restart_stage = 2;
+          restart_force[side] = 1'b1;
+          corrupt_restart[side] = 1'b1;
+          $display("toptb: %0.3f us: partner loses the control record that confirms side %0d",
+                   $realtime / MICROSECOND, side);
+        end
+      if (!lost)
         accept_control(header);
     end
   endtask
@@ -908,6 +1037,7 @@ module partner (
       if (!stale_epoch(header[9:8])) begin
         if (awaiting_epoch || !epoch_valid || header[9:8] != epoch)
           adopt(header[9:8]);
+        check_confirmation(header);
         control_seen = 1'b1;
         side_known = 1'b1;
         side_state[0] = header[7:6];
@@ -926,6 +1056,34 @@ module partner (
           link_ready = 1'b0;
         end
       end
+    end
+  endtask
+
+  // after the corrupted copy, a side in state 2 confirms the restart with NAK(0) and ACK 255
+  task check_confirmation;
+    input [47:0] header;
+    integer side;
+    reg [1:0] state;
+    reg [7:0] ack, nak_sequence;
+    reg nak;
+    begin
+      for (side = 0; side < 2; side = side + 1)
+        if (confirmation_check[side]) begin
+          confirmation_check[side] = 1'b0;
+          double_restart_stage = 4;
+          state = side ? header[5:4] : header[7:6];
+          ack = side ? header[26:19] : header[43:36];
+          nak = side ? header[18] : header[35];
+          nak_sequence = side ? header[17:10] : header[34:27];
+          $display("toptb: %0.3f us: side %0d answers the corrupted restart record: state %0d, ACK %0d, NAK flag %0d, NAK sequence %0d",
+                   $realtime / MICROSECOND, side, state, ack, nak, nak_sequence);
+          if (state != 2'd2 || ack != 8'd255 || !nak || nak_sequence != 8'd0) begin
+            if (errors < ERROR_PRINTS)
+              $display("toptb: ERROR %0.3f us: the control record after the corrupted restart record shows side %0d in state %0d, ACK %0d, NAK flag %0d, NAK sequence %0d, expected state 2, ACK 255 and NAK(0)",
+                       $realtime / MICROSECOND, side, state, ack, nak, nak_sequence);
+            errors = errors + 1;
+          end
+        end
     end
   endtask
 

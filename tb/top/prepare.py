@@ -29,7 +29,7 @@ RIGHT_MARKER = 28
 EVENT_CODES = {
     "corrupt": 1, "garbage": 2, "stall": 3, "return_corrupt": 4, "lose_nak": 5,
     "drop_control": 6, "run_pause": 7, "reload": 8, "partner_restart": 9, "link_restart": 10,
-    "domain_reset": 11, "board_reset": 12,
+    "domain_reset": 11, "board_reset": 12, "double_restart": 13, "hold": 14,
 }
 
 
@@ -206,6 +206,8 @@ def prepare(settings, out, tables):
         "window_ps": settings["window_ps"],
         "obey_stop": int(settings["obey_stop"]),
         "chosen_waits": int(settings["chosen_waits"]),
+        "continue_frame": int(settings["continue_frame"]),
+        "restart_counters": int(settings["restart_counters"]),
         "pace_ns": settings["pace_ns"],
         "replay_timeout_us": settings["replay_timeout_us"] or 0,
         "expect_restart": restarts,

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -16,6 +17,16 @@ VERDICT = re.compile(r"^toptb: case (\S+): (PASS|FAIL)(.*)$")
 def plusargs(case_dir):
     with open(os.path.join(case_dir, "plusargs.txt")) as handle:
         return [line.strip() for line in handle if line.strip()]
+
+
+def simulated_limit(case_dir):
+    try:
+        for argument in plusargs(case_dir):
+            if argument.startswith("+limit_us="):
+                return int(argument.split("=", 1)[1])
+    except OSError:
+        pass
+    return 0
 
 
 def run(command, case_dir, log_path, timeout, extra):
@@ -55,6 +66,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--timeout", type=int, default=3600, help="wall seconds per case")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg, repeatable")
+    parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")
     parser.add_argument("--expect-fail", action="store_true",
                         help="a case passes when the testbench reports FAIL (planted faults)")
     parser.add_argument("names", nargs="+", help="cases or sets")
@@ -65,23 +77,30 @@ def main():
         selected += [entry for entry in cases.names(name) if entry not in selected]
     os.makedirs(args.logs, exist_ok=True)
     command = args.simulator.split()
-    passed = failed = 0
-    for name in selected:
+
+    # side by side, the cases with the longest simulated time start first
+    if args.jobs > 1:
+        selected.sort(key=lambda name: -simulated_limit(os.path.join(args.cases, name)))
+
+    def one(name):
         case_dir = os.path.join(args.cases, name)
         log_path = os.path.join(args.logs, name + ".log")
         if not os.path.isfile(os.path.join(case_dir, "plusargs.txt")):
-            verdict, detail, seconds = "FAIL", f"no prepared inputs in {case_dir}", 0.0
-        else:
-            verdict, detail, seconds = run(command, case_dir, log_path, args.timeout, args.plusarg)
-        if args.expect_fail:
-            caught = verdict == "FAIL" and not detail.startswith(("no verdict", "simulator ended"))
-            verdict, detail = ("PASS", "fault caught: " + detail) if caught else \
-                ("FAIL", "fault not caught: " + (detail or "case passed"))
-        if verdict == "PASS":
-            passed += 1
-        else:
-            failed += 1
-        print(f"{verdict:4}  {name:24} {seconds:7.1f} s  {detail}", flush=True)
+            return name, "FAIL", f"no prepared inputs in {case_dir}", 0.0
+        return (name,) + run(command, case_dir, log_path, args.timeout, args.plusarg)
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        for name, verdict, detail, seconds in pool.map(one, selected):
+            if args.expect_fail:
+                caught = verdict == "FAIL" and not detail.startswith(("no verdict", "simulator ended"))
+                verdict, detail = ("PASS", "fault caught: " + detail) if caught else \
+                    ("FAIL", "fault not caught: " + (detail or "case passed"))
+            if verdict == "PASS":
+                passed += 1
+            else:
+                failed += 1
+            print(f"{verdict:4}  {name:24} {seconds:7.1f} s  {detail}", flush=True)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

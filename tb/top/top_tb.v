@@ -140,7 +140,7 @@ module top_tb;
   reg [8*512-1:0] path;
   integer macroblock_count, frame_count, width, chroma422, use_host, traffic, register_checks;
   integer replay_timeout_us, expect_restart, expect_loss, expect_no_stop, core_reset_case;
-  integer trace_restart, limit_us, status_value, unit_words;
+  integer trace_restart, limit_us, status_value, unit_words, restart_counters;
 
   reg [47:0] trace_memory [0:TRACE_WORDS-1];
   integer    event_count;
@@ -184,6 +184,7 @@ module top_tb;
     expect_no_stop = 0;
     core_reset_case = 0;
     trace_restart = 0;
+    restart_counters = 0;
     limit_us = 3000;
     event_count = 0;
     status_value = $value$plusargs("name=%s", name);
@@ -201,6 +202,7 @@ module top_tb;
     status_value = $value$plusargs("core_reset=%d", core_reset_case);
     status_value = $value$plusargs("trace_restart=%d", trace_restart);
     status_value = $value$plusargs("limit_us=%d", limit_us);
+    status_value = $value$plusargs("restart_counters=%d", restart_counters);
     unit_words = chroma422 ? 117 : 106;
     if ($value$plusargs("trace=%s", path))
       $readmemh(path, trace_memory, 0, macroblock_count * unit_words - 1);
@@ -505,7 +507,10 @@ module top_tb;
     integer entry, count;
     begin
       for (entry = 0; entry < event_count; entry = entry + 1) begin
+        // a domain reset in a hold case waits until both frame-start records are out
         if (!event_done[entry] && partner_model.next_mb > event_a[entry] &&
+            (event_kind[entry] != EVENT_DOMAIN_RESET || partner_model.event_find(14) < 0 ||
+             partner_model.hold_stage != 0) &&
             (event_kind[entry] == EVENT_RUN_PAUSE || event_kind[entry] == EVENT_LINK_RESTART ||
              event_kind[entry] == EVENT_DOMAIN_RESET || event_kind[entry] == EVENT_BOARD_RESET)) begin
           event_done[entry] = 1'b1;
@@ -544,7 +549,7 @@ module top_tb;
               end else begin
                 if (event_b[entry] & 32'h04)
                   excuse_sdram(60.0 * MICROSECOND);
-                write_register(DOMAIN_RESET, event_b[entry], 8'h00);
+                read_through_reset(event_b[entry]);
               end
             end
             EVENT_BOARD_RESET: begin
@@ -557,6 +562,44 @@ module top_tb;
           endcase
         end
       end
+    end
+  endtask
+
+  // STATUS reads queued behind the DOMAIN_RESET write keep the register port busy from the write
+  // until after the 4 us pulse, so a read meets the first clocks after the reset ends
+  localparam STREAM_READS = 64;
+
+  task read_through_reset;
+    input [31:0] mask;
+    integer count, position;
+    reg [7:0] status, value;
+    begin
+      host.put(8'h01);
+      host.put(DOMAIN_RESET[15:8]);
+      host.put(DOMAIN_RESET[7:0]);
+      host.put(mask[31:24]);
+      host.put(mask[23:16]);
+      host.put(mask[15:8]);
+      host.put(mask[7:0]);
+      for (count = 0; count < STREAM_READS; count = count + 1) begin
+        host.put(8'h02);
+        host.put(STATUS[15:8]);
+        host.put(STATUS[7:0]);
+      end
+      host.expect_byte(8'h81, "DOMAIN_RESET write answer");
+      host.get(status);
+      host.responses = host.responses + 1;
+      check_value("DOMAIN_RESET write status", status, 8'h00);
+      for (count = 0; count < STREAM_READS && !host.failed; count = count + 1) begin
+        host.expect_byte(8'h82, "STATUS read answer");
+        host.get(status);
+        for (position = 0; position < 4; position = position + 1)
+          host.get(value);
+        host.responses = host.responses + 1;
+        check_value("STATUS read status during a domain reset", status, 8'h00);
+      end
+      $display("toptb: %0.3f us: %0d STATUS reads answered through the reset", $realtime / MICROSECOND,
+               count);
     end
   endtask
 
@@ -635,6 +678,22 @@ module top_tb;
           read_register(16'h0239, data);
           check_value("trace units dropped", data, 0);
         end
+      end
+
+      // counts since the last restart, which a core reset clears
+      if (restart_counters) begin
+        for (side = 0; side < 2; side = side + 1) begin
+          read_register(16'h0200 + 16 * side, data);
+          check_value(side ? "right records accepted or dropped" : "left records accepted or dropped",
+                      data, partner_model.epoch_records[side]);
+          read_register(16'h0201 + 16 * side, data);
+          check_value(side ? "right CRC errors since the restart" : "left CRC errors since the restart",
+                      data, partner_model.epoch_corruptions[side]);
+          read_register(16'h0208 + 16 * side, data);
+          check_value(side ? "right restart records accepted" : "left restart records accepted", data, 1);
+        end
+        read_register(16'h0230, data);
+        check_value("macroblocks completed since the restart", data, partner_model.epoch_results);
       end
 
       read_register(16'h0228, data);
@@ -734,7 +793,7 @@ module top_tb;
           errors = errors + 1;
         end else begin
           for (mb = last_mb + 1; mb < found; mb = mb + 1)
-            if (partner_model.mb_status[mb] == 2 && !trace_restart) begin
+            if (partner_model.mb_status[mb] == 2 && !trace_restart && !unit_abandoned(mb)) begin
               if (errors < ERROR_PRINTS)
                 $display("toptb: ERROR trace has no unit for macroblock %0d, whose result arrived", mb);
               errors = errors + 1;
@@ -757,7 +816,7 @@ module top_tb;
       end
       if (!trace_restart)
         for (mb = last_mb + 1; mb < macroblock_count; mb = mb + 1)
-          if (partner_model.mb_status[mb] == 2) begin
+          if (partner_model.mb_status[mb] == 2 && !unit_abandoned(mb)) begin
             if (errors < ERROR_PRINTS)
               $display("toptb: ERROR trace has no unit for macroblock %0d, whose result arrived", mb);
             errors = errors + 1;
@@ -767,6 +826,14 @@ module top_tb;
       $display("toptb: %0.3f us: %0d trace units read back", $realtime / MICROSECOND, units);
     end
   endtask
+
+  // a core reset abandons the trace unit in progress, even when its result has left
+  function unit_abandoned;
+    input integer mb;
+    begin
+      unit_abandoned = core_reset_case && mb < partner_model.epoch_first_mb;
+    end
+  endfunction
 
   function [47:0] trace_word;
     input integer word_index;
@@ -798,6 +865,14 @@ module top_tb;
                    partner_model.restarts_after_run, expect_restart);
         errors = errors + 1;
       end
+      // the scenario of a case must have happened
+      if (partner_model.event_find(13) >= 0 && partner_model.double_restart_stage != 4)
+        fail("the doubled restart record never got its answer checked");
+      if (partner_model.event_find(14) >= 0 && partner_model.hold_stage != 2)
+        fail("the restart did not fall between the frame-start records and the candidates");
+      if (partner_model.continue_frame && partner_model.discard_frame < 0)
+        fail("the partner never continued an interrupted frame");
+
       if (expect_loss && partner_model.ready_after_return > 1000.0 * MICROSECOND)
         fail("the link was not ready within 1 ms of clock return");
       if (expect_loss)
