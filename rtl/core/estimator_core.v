@@ -120,11 +120,11 @@ module estimator_core #(
   wire [6*LANES-1:0]  broadcast_beat;
   wire [48*LANES-1:0] broadcast_data;
 
-  // reset branches, one per lane and unit
-  wire [LANES+1:0] branch_reset;
+  // reset branches, one per lane and unit and one for the glue
+  wire [LANES+2:0] branch_reset;
 
   reset_tree #(
-      .BRANCHES(LANES + 2)
+      .BRANCHES(LANES + 3)
   ) reset_branches (
       .clock(clock),
       .reset_in(!reset_n),
@@ -322,6 +322,27 @@ module estimator_core #(
       .busy(commit_busy)
   );
 
-  assign busy = dispatcher_busy || commit_busy || |lane_busy;
+  // busy for the register block
+  // It is registered per lane group and again as a whole, because it gates the
+  // register block's write checks across the device. Busy rises only after
+  // run is set, which the register block holds itself, so a late rise is never
+  // missed, and a late fall only refuses a write two clocks longer.
+  reg [LANES/4-1:0] group_busy;
+  reg               units_busy;
+
+  integer group;
+
+  always @(posedge clock or posedge branch_reset[LANES+2]) begin
+    if (branch_reset[LANES+2]) begin
+      group_busy <= {LANES/4{1'b0}};
+      units_busy <= 1'b0;
+    end else begin
+      for (group = 0; group < LANES / 4; group = group + 1)
+        group_busy[group] <= |lane_busy[4*group +: 4];
+      units_busy <= dispatcher_busy || commit_busy || |group_busy;
+    end
+  end
+
+  assign busy = units_busy;
 
 endmodule
