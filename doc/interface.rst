@@ -493,7 +493,14 @@ the window.
 
 While ``CONTROL.run`` is 0, W moves one step per clock down to the newest serial that already has a
 slot (or to the oldest serial minus 1 when none has), so begun macroblocks finish and no new one
-opens. A record that a receiver accepted in the few clocks before W came down can still open a slot.
+opens. A record that a receiver accepted before W came down, and whose serial is newer than every
+serial that has a slot, is held at the head of its FIFO from the first core clock in which the
+dispatcher sees run at 0 until run returns. It is neither taken nor discarded, and the records
+behind it on that side wait with it, as they would behind a record that the receiver rejects beyond
+the window. A record of an older serial without a slot still takes one while run is 0, because a
+newer macroblock that has a slot commits after it. Begun macroblocks therefore finish while run is
+0 as long as the partner sends no record on a side ahead of a record of an older macroblock on that
+side.
 
 A candidate or chosen-modes record with serial s is within the window when the window is open and
 (W - s) mod 256 is below 128. Frame-start, link control and restart records are not checked against
@@ -1060,7 +1067,10 @@ clear. A FIFO with a core-side port is measured from its core-side pointer and t
 pointer. The replay buffer has no core-side port and is measured from its Gray pointers synchronized
 into the core domain. The read-back FIFO is measured on its sdram side and its level reaches the
 core with the trace status, which is renewed every few sdram clocks. A value can lag by 3 clocks of
-each side.
+each side. The result FIFO counts a word until the return link takes it, including the four words
+read ahead from its block RAM. A lane input FIFO is counted in a register in the lane, and the
+levels of each group of four lanes pass one more register on their way to the register block, so a
+lane level lags by one core clock.
 
 =========  ==============================  ===================================
 Address    FIFO                            Depth
@@ -1085,7 +1095,10 @@ Counters
 
 Counters are 32 bits, RO, reset 0 and saturating. They live in the core domain and are cleared by a
 core reset or ``CONTROL.counter_clear``. Events in another domain reach them through a 4-bit Gray
-event count sampled every core clock, so a counter lags its events by at most 4 core clocks. Error
+event count sampled every core clock, so a counter lags its events by at most 4 core clocks. A
+register read sampled 4 core clocks or more after an event includes it. The receivers and the
+return link keep their event counts through a reset of their own domain, so no event is lost around
+it. Error
 counters are readable as in "Optical Multiplexer Board 6U Prototype" (section 3.2.2).
 
 =========  =======================================================================================
@@ -1149,8 +1162,9 @@ Contention and ordering
        whole record at a time, alternating between the sides at record boundaries when both have one,
        and writes a row of 16 coefficients per write slot. Candidate c of a slot has its own rows (16c,
        or 352 + 8(c-22) in 4:2:0 and 352 + 16(c-22) in 4:2:2, plus j / 16 for coefficient j in bank j
-       mod 16), so records for one slot never share a row. A candidate or chosen-modes record whose
-       arrival bit is already set is discarded and counted, so the first copy wins.
+       mod 16), so records for one slot never share a row. A candidate record of a candidate that was
+       taken before (written, being written, or accepted and waiting in a side) and a chosen-modes
+       record of a slot that has taken one are discarded and counted, so the first copy wins.
    * - Commit read and dispatcher write on port A of a bank
      - Port A runs a fixed 16-clock rotation. Clock 0 belongs to the luma commit engine and clock 8 to
        the chroma commit engine, and the dispatcher has the other 14 clocks and any commit clock that
@@ -1196,10 +1210,15 @@ Contention and ordering
    * - Restart while a commit or broadcast waits on a dropped macroblock
      - Dropping a macroblock cancels its partial result and releases every wait on it. A lane cannot
        abandon a candidate, so a candidate of it that a lane has started is fed to its end from the
-       slot and its costs are discarded. The slot is freed after the last such read.
+       slot and its costs are discarded. The slot is freed after the last such read. The slot of a
+       macroblock that was announced is freed only after the broadcast interlock has passed its
+       serial, because its generation may have been broadcast and only the interlock releases that
+       copy.
    * - Run cleared with macroblocks in flight
-     - Stop rises, no new slot is assigned, and the begun macroblocks finish. ``STATUS.active`` falls
-       when the last result has entered the result FIFO.
+     - Stop rises, no new slot is assigned, and the begun macroblocks finish. A record that would
+       open a new slot waits at the head of its FIFO (Slot window) and does not keep
+       ``STATUS.active`` high. ``STATUS.active`` falls when the last result has entered the result
+       FIFO.
 
 Resets
 ------

@@ -367,7 +367,7 @@ recovery timing of that domain.
      - 20 ns
    * - core
      - tx
-     - result FIFO write pointer (10 bits), and the read pointer back
+     - result FIFO write pointer (10 bits), and the pointer of taken words back
      - Gray pointers, two flops
      - ``result_fifo``, rtl/tx/result_fifo.v
      - 8.33 ns
@@ -397,17 +397,17 @@ recovery timing of that domain.
      - none
    * - tx
      - core
-     - replay buffer write and free pointers (10 bits each), records in and out (8 bits each),
-       six return link event counts (4 bits each)
+     - replay buffer write and free pointers (10 bits each), records in and out (8 bits each), the
+       results-discarded count (4 bits)
      - Gray pointers and counts, two flops
      - ``return_status``, rtl/core/return_status.v
      - 8.33 ns
    * - tx
      - core
-     - tx reset
-     - level, two flops
-     - ``return_status``, rtl/core/return_status.v
-     - none
+     - return link event counts (7 of 4 bits)
+     - Gray counts, two flops
+     - ``register_block``, rtl/host/register_block.v
+     - 8.33 ns
    * - tx
      - core
      - stop level for ``STATUS``
@@ -478,14 +478,14 @@ recovery timing of that domain.
      - every domain
      - board reset, PLL lock, ``DOMAIN_RESET`` holds
      - reset synchronizer per domain
-     - ``galliard_top``, rtl/galliard_top.v
+     - ``galliard_top``, ``reset_synchronizer``, rtl/galliard_top.v
      - recovery in each domain
    * - either side
      - both sides
      - flush of every crossing FIFO and handshake
      - reset synchronizer on each side
      - ``receiver_fifo``, ``result_fifo``, ``link_snapshot``, ``trace_async_fifo``,
-       ``trace_handshake``, ``host_bridge``
+       ``trace_handshake``, ``host_bridge``, ``reset_synchronizer``
      - recovery in each domain
 
 nextpnr applies no path exceptions, so a false path in the constraints would change nothing, and it

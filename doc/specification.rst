@@ -751,8 +751,9 @@ Forward link errors
        nothing.
    * - Receiver FIFO full
      - Rejects the record, and NAKs unless a NAK is pending.
-     - As for the slot window. This happens only while the dispatcher holds a side at a frame-start
-       marker for long, for example while the other side retrains.
+     - As for the slot window. This happens only while the dispatcher holds a side for long, at a
+       frame-start marker while the other side retrains, or at a record that would open a slot while
+       run is 0.
    * - Repeated framing or CRC errors, or a long hunt
      - Retrains, keeping its expected sequence number and FIFO contents, then sends NAK(expected).
      - Records of that side wait in the partner's replay buffer. The other side runs on until slots
