@@ -63,8 +63,12 @@ module lane (
   // no port takes a transfer while the lane is in reset
   wire table_load = table_write && reset_n;
 
-  assign start_ready = reset_n && !loader_busy && !allocated[next_buffer];
-  assign generation_busy = {loader_busy && loader_generation, loader_busy && !loader_generation};
+  reg        start_open;
+  reg [1:0]  generation_loading;
+  reg        occupied;
+
+  assign start_ready = reset_n && start_open;
+  assign generation_busy = generation_loading;
 
   // generation copies
   wire        loader_read;
@@ -549,9 +553,44 @@ module lane (
     end
   end
 
-  assign busy = |allocated || fifo_level != 5'd0;
+  // port status
+  // These flags are computed from the next state, so they match the lane state
+  // of the same clock but leave the lane from flip-flops for the distant
+  // dispatcher and register block.
+  wire [1:0] release_mask = {release_buffer && output_buffer, release_buffer && !output_buffer};
+  wire       loader_staying = loader_busy && !load_done;
+  wire       next_staying = allocated[next_buffer] && !release_mask[next_buffer];
+  wire       input_accept = coef_valid && coef_ready;
+  wire       input_staying = fifo_level != 5'd0 && !(fifo_level == 5'd1 && coefficient_take);
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      start_open <= 1'b1;
+      generation_loading <= 2'b00;
+      occupied <= 1'b0;
+    end else begin
+      start_open <= !start_accept && !loader_staying && !next_staying;
+      if (start_accept)
+        generation_loading <= {start_generation, !start_generation};
+      else if (load_done)
+        generation_loading <= 2'b00;
+      occupied <= start_accept || |(allocated & ~release_mask) || input_accept || input_staying;
+    end
+  end
+
+  assign busy = occupied;
 
 `ifdef ASSERTIONS
+  always @(posedge clock) begin
+    if (reset_n && (start_open != (!loader_busy && !allocated[next_buffer]) ||
+                    generation_loading != {loader_busy && loader_generation,
+                                           loader_busy && !loader_generation} ||
+                    occupied != (|allocated || fifo_level != 5'd0))) begin
+      $display("%m: registered port status differs from the lane state");
+      $stop;
+    end
+  end
+
   // the upstream interlock keeps broadcasts off a copy that a candidate is loading from
   always @(posedge clock) begin
     if (reset_n && start_accept && start_candidate > 5'd25) begin
