@@ -164,9 +164,22 @@ module lane (
   wire [12:0] descriptor;
   wire        descriptor_full;
 
-  wire level_room = level_pointer - level_released != 10'd512;
+  // The room flag is registered from the previous clock's pointers, so one
+  // write can land while it is stale. Keeping one of the 512 entries in
+  // reserve makes that write safe.
+  wire [9:0] level_used = level_pointer - level_released;
+  reg        level_room;
 
-  lane_scan scan (
+  always @(posedge clock) begin
+    if (!reset_n)
+      level_room <= 1'b1;
+    else
+      level_room <= level_used < 10'd511;
+  end
+
+  lane_scan #(
+      .TAKE_FROM_REGISTERS(1)
+  ) scan (
       .clock(clock),
       .reset_n(reset_n),
       .candidate_valid(scan_pending[scan_buffer]),
@@ -195,6 +208,25 @@ module lane (
   );
 
   // level buffer, nonzero levels in scan order
+  // The entry is written one clock after its take. The level engine reads
+  // a block only after its descriptor has passed the descriptor fifo,
+  // two clocks or more after the last take of the block.
+  reg        level_store;
+  reg [8:0]  level_store_address;
+  reg [8:0]  level_store_data;
+
+  always @(posedge clock) begin
+    if (!reset_n)
+      level_store <= 1'b0;
+    else
+      level_store <= level_write;
+  end
+
+  always @(posedge clock) begin
+    level_store_address <= level_pointer[8:0];
+    level_store_data <= level_data;
+  end
+
   wire       level_read_enable;
   wire [8:0] level_read_address;
   wire [8:0] level_read_data;
@@ -204,9 +236,9 @@ module lane (
       .ADDRESS_WIDTH(9)
   ) level_buffer (
       .clock(clock),
-      .write_enable(level_write),
-      .write_address(level_pointer[8:0]),
-      .write_data(level_data),
+      .write_enable(level_store),
+      .write_address(level_store_address),
+      .write_data(level_store_data),
       .read_enable(level_read_enable),
       .read_address(level_read_address),
       .read_data(level_read_data)
@@ -587,6 +619,17 @@ module lane (
                                            loader_busy && !loader_generation} ||
                     occupied != (|allocated || fifo_level != 5'd0))) begin
       $display("%m: registered port status differs from the lane state");
+      $stop;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (reset_n && (level_used > 10'd512 || (level_write && level_used == 10'd512))) begin
+      $display("%m: level buffer overfilled, %0d entries in use", level_used);
+      $stop;
+    end
+    if (reset_n && level_store && level_read_enable && level_read_address == level_store_address) begin
+      $display("%m: level buffer entry %0d read in the clock it is written", level_read_address);
       $stop;
     end
   end

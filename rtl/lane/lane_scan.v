@@ -1,6 +1,8 @@
 `timescale 1ps / 1ps
 
-module lane_scan (
+module lane_scan #(
+    parameter TAKE_FROM_REGISTERS = 0
+) (
     input             clock,
     input             reset_n,
 
@@ -52,12 +54,21 @@ module lane_scan (
       .final_block(final_block)
   );
 
-  wire nonzero = coefficient_data != 16'd0;
-  wire block_end = {1'b0, position} == size - 7'd1;
-  wire hand_free = !hand_valid || hand_take;
+  // The block end is registered one position ahead, so that the layout
+  // decode stays off the take path. The scanned candidate's type and block
+  // do not change inside a block, and no block is shorter than four.
+  reg block_end;
 
-  assign coefficient_take = candidate_valid && coefficient_valid &&
-                            (!nonzero || level_room) &&
+  wire nonzero = coefficient_data != 16'd0;
+
+  // With TAKE_FROM_REGISTERS set, the take depends on flip-flops only. A
+  // block ends only into an empty hand-over register, and a full level
+  // buffer holds zero coefficients as well. Each costs a clock only where
+  // the scan would be waiting anyway, and needs a registered level_room.
+  wire hand_free = !hand_valid || (!TAKE_FROM_REGISTERS && hand_take);
+  wire level_free = level_room || (!TAKE_FROM_REGISTERS && !nonzero);
+
+  assign coefficient_take = candidate_valid && coefficient_valid && level_free &&
                             (!block_end || (hand_free && descriptor_space));
   assign candidate_done = coefficient_take && block_end && final_block;
 
@@ -72,22 +83,27 @@ module lane_scan (
   end
 
   // level entry {prefix, bypass bins}
-  wire [14:0] magnitude = coefficient_data[15] ? ~coefficient_data[14:0] :
-                                                 coefficient_data[14:0] - 15'd1;
-  wire long_level = magnitude >= 15'd14;
-  wire [3:0] prefix = long_level ? 4'd14 : magnitude[3:0];
-  wire [14:0] suffix_value = magnitude - 15'd13;
+  // Each sign works from the raw coefficient (magnitude minus one is the
+  // complement of a negative value), so one carry chain sits on the path.
+  wire        negative = coefficient_data[15];
+  wire [14:0] positive_value = coefficient_data[14:0];
+  wire [14:0] negative_value = ~coefficient_data[14:0];
+  wire [3:0]  magnitude_low = negative ? negative_value[3:0] : positive_value[3:0] - 4'd1;
+  wire        long_level = negative ? negative_value >= 15'd14 : positive_value >= 15'd15;
+  wire [3:0]  prefix = long_level ? 4'd14 : magnitude_low;
+  wire [14:0] suffix_value = negative ? negative_value - 15'd13 : positive_value - 15'd14;
 
-  reg [3:0] suffix_top;
+  // Exp-Golomb suffix bins plus the sign, halved
+  reg [3:0] bypass_half;
   integer top_index;
   always @* begin
-    suffix_top = 4'd0;
+    bypass_half = 4'd1;
     for (top_index = 1; top_index < 15; top_index = top_index + 1)
       if (suffix_value[top_index])
-        suffix_top = top_index[3:0];
+        bypass_half = top_index[3:0] + 4'd1;
   end
 
-  wire [4:0] bypass = long_level ? {suffix_top, 1'b0} + 5'd2 : 5'd1;
+  wire [4:0] bypass = long_level ? {bypass_half, 1'b0} : 5'd1;
 
   assign level_write = coefficient_take && nonzero;
   assign level_pointer = write_pointer;
@@ -119,8 +135,10 @@ module lane_scan (
       count <= 7'd0;
       write_pointer <= 10'd0;
       hand_valid <= 1'b0;
+      block_end <= 1'b0;
     end else begin
       if (coefficient_take) begin
+        block_end <= !block_end && {1'b0, position} == size - 7'd2;
         if (block_end) begin
           position <= 6'd0;
           count <= 7'd0;
@@ -139,5 +157,13 @@ module lane_scan (
         hand_valid <= 1'b0;
     end
   end
+
+`ifdef ASSERTIONS
+  always @(posedge clock)
+    if (reset_n && block_end != ({1'b0, position} == size - 7'd1)) begin
+      $display("%m: registered block end differs at position %0d of a block of %0d", position, size);
+      $stop;
+    end
+`endif
 
 endmodule

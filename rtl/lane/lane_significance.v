@@ -51,6 +51,8 @@ module lane_significance (
   reg        pattern_second_bin;
   reg [4:0]  flag_context;
   reg        flag_bin;
+  reg        single_op;
+  reg        at_stop;
 
   // flag bins of the next block
   wire       plan_pattern_first;
@@ -87,9 +89,13 @@ module lane_significance (
   wire op_pattern_second = todo[1:0] == 2'b10;
   wire op_map = todo[3:0] == 4'b1000;
   wire op_bubble = todo == 5'b10000;
-  wire map_more = op_map && position != map_stop;
+  wire map_more = op_map && !at_stop;
   wire [4:0] todo_next = map_more ? todo : todo & (todo - 5'd1);
-  wire finishing = active && todo_next == 5'd0;
+
+  // The end of the block is decoded from two registered terms, one op or
+  // none left (single_op) and the map at its stop position (at_stop), to
+  // keep hand_take short.
+  wire finishing = active && single_op && !map_more;
 
   assign hand_take = hand_valid && candidate_loaded && credit && (!active || finishing);
 
@@ -162,6 +168,7 @@ module lane_significance (
   wire [4:0] plan_base = !two_categories || !second_category ? 5'd0 :
                          candidate_type[0] ? 5'd3 : 5'd15;
   wire [5:0] size_stop = hand_size - 6'd2;
+  wire [5:0] plan_stop = hand_last < size_stop ? hand_last : size_stop;
   wire [4:0] plan_todo = {!(plan_pattern_first || plan_flag || plan_map),
                           plan_map, plan_flag, plan_pattern_second, plan_pattern_first};
 
@@ -172,7 +179,8 @@ module lane_significance (
       final_block <= hand_final;
       wide <= hand_category == 3'd5;
       last <= hand_last;
-      map_stop <= hand_last < size_stop ? hand_last : size_stop;
+      map_stop <= plan_stop;
+      at_stop <= plan_stop == 6'd0;
       position <= 6'd0;
       vector <= hand_vector;
       base <= plan_base;
@@ -183,6 +191,7 @@ module lane_significance (
       flag_context <= plan_flag_context;
       flag_bin <= plan_flag_bin;
     end else if (active && op_map) begin
+      at_stop <= position + 6'd1 == map_stop;
       position <= position + 6'd1;
       vector <= {1'b0, vector[63:1]};
     end
@@ -192,14 +201,26 @@ module lane_significance (
     if (!reset_n) begin
       active <= 1'b0;
       todo <= 5'd0;
+      single_op <= 1'b1;
     end else if (hand_take) begin
       active <= 1'b1;
       todo <= plan_todo;
+      single_op <= (plan_todo & (plan_todo - 5'd1)) == 5'd0;
     end else if (active) begin
       todo <= todo_next;
+      single_op <= (todo_next & (todo_next - 5'd1)) == 5'd0;
       if (finishing)
         active <= 1'b0;
     end
   end
+
+`ifdef ASSERTIONS
+  always @(posedge clock)
+    if (reset_n && (single_op != ((todo & (todo - 5'd1)) == 5'd0) ||
+                    (active && at_stop != (position == map_stop)))) begin
+      $display("%m: registered block end terms differ from the op list");
+      $stop;
+    end
+`endif
 
 endmodule
