@@ -3,9 +3,9 @@ BUILD ?= build
 export TMPDIR ?= /tmp
 
 # synthesis and the top-level cases are the longest checks, so they start first
-CI_CHECKS = synth test-top lint test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch check-constraints mutants
+CI_CHECKS = synth test-top lint test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch check-constraints test-flow mutants
 
-.PHONY: ci test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-pins check-constraints synth full mutants model cases
+.PHONY: ci test-flow test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-pins check-constraints synth full release mutants model cases
 
 ci:
 	$(PYTHON) scripts/run_checks.py --jobs 8 --logs $(BUILD)/ci $(CI_CHECKS)
@@ -52,6 +52,12 @@ check-constraints: check-pins
 	$(PYTHON) scripts/check_timing.py
 	$(PYTHON) scripts/check_flow.py
 
+# flow checks: timing check inputs, hold and placement regions on small designs
+test-flow:
+	$(PYTHON) -m pytest -q tests/flow
+	tests/flow/hold.sh $(BUILD)/flow
+	tests/flow/region.sh $(BUILD)/flow
+
 check-pins:
 	$(PYTHON) scripts/check_pins.py --doc doc/pins.rst
 
@@ -65,6 +71,10 @@ synth:
 # full-size place and route on four seeds, timing and bitstream, outside ci
 full: synth
 	BUILD_DIR=$(BUILD)/top scripts/full_pnr.sh
+
+# release sign-off outside ci: full, the full-length runs and the checks, one line per bar
+release:
+	BUILD=$(BUILD) scripts/release.sh
 
 # planted faults must each be caught
 mutants:

@@ -5,11 +5,19 @@ cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/top}
 seeds=${SEEDS:-"1 2 3 4"}
 committed=${COMMITTED_SEED:-1}
-clocks=${TIMED_CLOCKS:-core_clock,sdram_clock,tx_clock,tx_90_clock,rx_left_clock,rx_right_clock,usb_clkout}
+clocks=${TIMED_CLOCKS:-board_clock,core_clock,sdram_clock,tx_clock,tx_90_clock,rx_left_clock,rx_right_clock,usb_clkout}
 
 if [ ! -s "$build/galliard_top.json" ]; then
     echo "full_pnr: no netlist in $build, run the synthesis first" >&2
     exit 1
+fi
+
+# placement regions, FLOORPLAN= places without them
+floorplan=${FLOORPLAN-scripts/floorplan.py}
+regions=()
+if [ -n "$floorplan" ]; then
+    [ -s "$floorplan" ] || { echo "full_pnr: no floorplan script $floorplan" >&2; exit 1; }
+    regions=(--pre-place "$floorplan")
 fi
 
 # router2, because router1 stops converging on the full design
@@ -17,24 +25,34 @@ for seed in $seeds; do
     mkdir -p "$build/seed$seed"
     ( /usr/bin/time -f "%e s elapsed, %M kB" -o "$build/seed$seed/time.txt" \
         nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed "$seed" --placer static --router router2 \
-        --lpf constraints/galliard.lpf --json "$build/galliard_top.json" \
-        --textcfg "$build/seed$seed/galliard_top.config" --report "$build/seed$seed/report.json" \
+        --lpf constraints/galliard.lpf --json "$build/galliard_top.json" "${regions[@]}" \
+        --textcfg "$build/seed$seed/galliard_top.config" --report "$build/seed$seed/report.json" --detailed-timing-report \
         --placed-svg "$build/seed$seed/placed.svg" --log "$build/seed$seed/nextpnr.log" \
         > "$build/seed$seed/nextpnr.out" 2>&1
       echo $? > "$build/seed$seed/status" ) &
 done
 wait
 
+# every seed is judged from its report and its log, hold included
 met=0
 committed_met=0
 for seed in $seeds; do
-    echo "seed $seed: nextpnr exit $(cat "$build/seed$seed/status"), $(cat "$build/seed$seed/time.txt" | tail -1)"
-    if [ -s "$build/seed$seed/report.json" ] &&
-       python3 scripts/check_timing.py --report "$build/seed$seed/report.json" --require "$clocks"; then
+    echo "seed $seed: nextpnr exit $(cat "$build/seed$seed/status"), $(tail -1 "$build/seed$seed/time.txt")"
+    if python3 scripts/check_timing.py --report "$build/seed$seed/report.json" --log "$build/seed$seed/nextpnr.log" \
+        --require "$clocks"; then
         met=$((met + 1))
         [ "$seed" = "$committed" ] && committed_met=1
     fi
 done
+
+# routed crossing delays of the committed seed against the clock crossing list, reported here
+# and judged by the release run
+if python3 scripts/check_crossings.py --report "$build/seed$committed/report.json" \
+    --netlist "$build/galliard_top.json" > "$build/seed$committed/crossings.txt" 2>&1; then
+    echo "full_pnr: crossings of seed $committed within their bounds"
+else
+    echo "full_pnr: crossings of seed $committed not within their bounds or not checked, see $build/seed$committed/crossings.txt"
+fi
 
 # bitstream of the committed seed
 if [ -s "$build/seed$committed/galliard_top.config" ]; then

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Draw nextpnr's placed-cell SVG as a small PNG, each tile shaded by the cells placed in it."""
 import argparse
+import importlib.util
 import re
 import subprocess
 import sys
@@ -15,6 +16,7 @@ def main():
     parser.add_argument('png')
     parser.add_argument('--pitch', type=float, default=50.0, help='tile pitch in SVG units')
     parser.add_argument('--pixels', type=int, default=6, help='pixels per tile')
+    parser.add_argument('--floorplan', help='placement script whose region outlines are drawn')
     args = parser.parse_args()
 
     text = open(args.svg).read()
@@ -42,12 +44,33 @@ def main():
     sites = (occupied + empty) > 0
     tiles[sites] = numpy.stack([255 - 215 * share, 255 - 200 * share, 255 - 90 * share], axis=-1)[sites]
     image = numpy.kron(tiles, numpy.ones((args.pixels, args.pixels, 1))).astype(numpy.uint8)
+
+    # region outlines
+    regions = 0
+    if args.floorplan:
+        spec = importlib.util.spec_from_file_location('floorplan', args.floorplan)
+        floorplan = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(floorplan)
+        for _, box, _, _ in floorplan.REGIONS:
+            if box is None:
+                continue
+            left, top = box[0] * args.pixels, box[1] * args.pixels
+            right, bottom = (box[2] + 1) * args.pixels - 1, (box[3] + 1) * args.pixels - 1
+            outline = [200, 30, 30]
+            image[top, left:right + 1] = outline
+            image[bottom, left:right + 1] = outline
+            image[top:bottom + 1, left] = outline
+            image[top:bottom + 1, right] = outline
+            regions += 1
+        if regions == 0:
+            raise SystemExit(f'placement_picture: no region with a box in {args.floorplan}')
+
     height, width = image.shape[:2]
     with tempfile.NamedTemporaryFile(suffix='.ppm') as raster:
         raster.write(f'P6 {width} {height} 255\n'.encode() + image.tobytes())
         raster.flush()
         subprocess.run(['convert', raster.name, args.png], check=True)
-    print(f'placement_picture: {count} placed cells drawn into {args.png}')
+    print(f'placement_picture: {count} placed cells and {regions} regions drawn into {args.png}')
     return 0
 
 

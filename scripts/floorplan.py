@@ -1,0 +1,143 @@
+"""Placement regions of the full design, run by nextpnr-ecp5 with --pre-place."""
+
+PLACED_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD')
+
+# tile boxes (x0, y0, x1, y1) with both corners included, x from the left edge and y from the top.
+# A cell goes to the first region whose prefix it starts with and whose types include its own.
+# The regions overlap and leave every unit room to spread, because the static placer keeps a cell
+# inside its region from the start of its spreading. A region without a box leaves its cells free.
+REGIONS = [
+    ('rx_left', (2, 35, 11, 93), ['left_receiver.', 'left_reset_branches.branches[0].'], PLACED_TYPES),
+    ('rx_right', (115, 35, 124, 93), ['right_receiver.', 'right_reset_branches.branches[0].'], PLACED_TYPES),
+]
+
+# Regions for the return link, the trace capture, the bridge, the dispatcher with the macroblock
+# buffer, the commit unit and the two lane groups were tried as well (runs/floorplan_trial.md).
+# They made the core and the bridge clock slower than free placement, so only the receivers are
+# held at their banks.
+UNIT_REGIONS = [
+    ('banks', (37, 46, 89, 70), ['core.dispatch.buffer.banks['], ('DP16KD',)),
+    ('commit_rams', (44, 46, 82, 46), ['core.commit.'], ('DP16KD',)),
+    ('tx', (107, 2, 124, 33), ['return_link_path.'], PLACED_TYPES),
+    ('trace', (44, 2, 82, 22), ['capture.'], PLACED_TYPES),
+    ('bridge', (96, 82, 114, 93), ['bridge.'], PLACED_TYPES),
+    ('broadcast', None, ['core.commit.broadcast.'], PLACED_TYPES),
+    ('commit', (40, 14, 86, 46), ['core.commit.'], PLACED_TYPES),
+    ('dispatch', (37, 46, 89, 93), ['core.dispatch.'], PLACED_TYPES),
+    ('lanes_left', (2, 2, 50, 93), [f'core.lanes[{lane}].' for lane in range(9)], PLACED_TYPES),
+    ('lanes_right', (76, 2, 124, 93), [f'core.lanes[{lane}].' for lane in range(9, 16)], PLACED_TYPES),
+]
+
+# highest share of the sites of a region, or of regions that overlap, that their cells may take
+FILL_LIMIT = {'TRELLIS_COMB': 0.85, 'TRELLIS_FF': 0.85, 'TRELLIS_RAMW': 0.85, 'DP16KD': 1.0}
+
+
+# connections inside one slice, whose two cells must share a region
+SLICE_LINKS = {('F', 'DI'), ('OFX', 'DI'), ('FCO', 'FCI')}
+
+
+def region_of(regions, name, cell_type):
+    for region, box, prefixes, types in regions:
+        if cell_type in types and any(name.startswith(prefix) for prefix in prefixes):
+            return region
+    return None
+
+
+def apply(ctx, regions=REGIONS):
+    boxes = {region: box for region, box, _, _ in regions if box}
+
+    # sites of each region
+    sites = {region: {kind: set() for kind in PLACED_TYPES} for region in boxes}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind not in PLACED_TYPES:
+            continue
+        location = ctx.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in boxes.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                sites[region][kind].add(bel)
+
+    # cells of each region
+    listed = {region: region_prefixes for region, _, region_prefixes, _ in regions}
+    chosen = {}
+    matched = set()
+    for name, cell in ctx.cells:
+        region = region_of(regions, name, cell.type)
+        if region is not None:
+            chosen[name] = region
+            matched.update(prefix for prefix in listed[region] if name.startswith(prefix))
+
+    # A flop fed through DI and a carry chain are placed as one cluster, but the names that synthesis
+    # gives their cells can point to different units. Every cluster takes the region most of its
+    # constrained cells have.
+    leader = {}
+
+    def find(name):
+        while leader.get(name, name) != name:
+            name = leader[name]
+        return name
+
+    for _, net in ctx.nets:
+        if net.driver.cell is None:
+            continue
+        for user in net.users:
+            if (str(net.driver.port), str(user.port)) in SLICE_LINKS:
+                first, second = find(net.driver.cell.name), find(user.cell.name)
+                if first != second:
+                    leader[second] = first
+    clusters = {}
+    for name in set(leader) | set(leader.values()):
+        clusters.setdefault(find(name), []).append(name)
+    moved = 0
+    for cells in clusters.values():
+        votes = [chosen[name] for name in cells if name in chosen]
+        if not votes:
+            continue
+        region = max(sorted(set(votes)), key=votes.count)
+        for name in cells:
+            if chosen.get(name) != region:
+                chosen[name] = region
+                moved += 1
+
+    members = {region: [] for region, _, _, _ in regions}
+    demand = {region: dict.fromkeys(PLACED_TYPES, 0) for region, _, _, _ in regions}
+    for name, region in chosen.items():
+        members[region].append(name)
+        demand[region][ctx.cells[name].type] += 1
+
+    # a prefix that matches nothing means the hierarchy has been renamed
+    errors = [f'{region}: no cell starts with {prefix}'
+              for region, _, region_prefixes, _ in regions for prefix in region_prefixes if prefix not in matched]
+
+    # every region alone, then every group of regions that share sites
+    for kind in PLACED_TYPES:
+        groups = []
+        for region in boxes:
+            joined = [group for group in groups
+                      if any(sites[region][kind] & sites[other][kind] for other in group)]
+            groups = [group for group in groups if group not in joined] + [{region}.union(*joined)]
+        checked = [{region} for region in boxes] + [group for group in groups if len(group) > 1]
+        for group in checked:
+            wanted = sum(demand[region][kind] for region in group)
+            available = len(set().union(*(sites[region][kind] for region in group)))
+            if wanted > FILL_LIMIT[kind] * available:
+                errors.append(f'{"+".join(sorted(group))}: {wanted} {kind} cells for {available} sites')
+
+    for region, _, _, _ in regions:
+        figures = ', '.join(f'{kind} {demand[region][kind]}'
+                            + (f'/{len(sites[region][kind])}' if region in boxes else '')
+                            for kind in PLACED_TYPES if demand[region][kind])
+        print(f'floorplan: {region:12} {boxes.get(region, "free")}  {figures}')
+    if errors:
+        raise SystemExit('floorplan: ' + '; '.join(errors))
+
+    for region, box in boxes.items():
+        ctx.createRectangularRegion(region, *box)
+        for name in members[region]:
+            ctx.constrainCellToRegion(name, region)
+    print(f'floorplan: {sum(len(members[region]) for region in boxes)} cells constrained to {len(boxes)} regions, '
+          f'{moved} of them moved to the region of their cluster')
+
+
+if 'ctx' in globals():
+    apply(ctx)
