@@ -553,6 +553,73 @@ module galliard_top (
   wire [7:0]  replay_records_in_gray, replay_records_out_gray;
   wire        return_stop_level;
 
+  // receiver status towards the return link
+  // Two plain register stages in each side's clock carry the status across
+  // the device, so that each receiver can stay at its bank while the return
+  // link sits at the other edge. Every bit passes the same stages, so a
+  // snapshot still sees one coherent status.
+  reg  [42:0] left_status_first, left_status_second;
+
+  always @(posedge rx_left_clock) begin
+    left_status_first <= {left_ack_sequence, left_nak_toggle, left_nak_sequence,
+                          left_duplicate_toggle, left_state, left_partner_ack_sequence,
+                          left_partner_control_toggle, left_partner_epoch, left_partner_nak_toggle,
+                          left_partner_nak_sequence, left_partner_restart_toggle,
+                          left_partner_restart_epoch};
+    left_status_second <= left_status_first;
+  end
+
+  wire [7:0] left_ack_sequence_staged;
+  wire       left_nak_toggle_staged;
+  wire [7:0] left_nak_sequence_staged;
+  wire       left_duplicate_toggle_staged;
+  wire [1:0] left_state_staged;
+  wire [7:0] left_partner_ack_sequence_staged;
+  wire       left_partner_control_toggle_staged;
+  wire [1:0] left_partner_epoch_staged;
+  wire       left_partner_nak_toggle_staged;
+  wire [7:0] left_partner_nak_sequence_staged;
+  wire       left_partner_restart_toggle_staged;
+  wire [1:0] left_partner_restart_epoch_staged;
+
+  assign {left_ack_sequence_staged, left_nak_toggle_staged, left_nak_sequence_staged,
+          left_duplicate_toggle_staged, left_state_staged, left_partner_ack_sequence_staged,
+          left_partner_control_toggle_staged, left_partner_epoch_staged,
+          left_partner_nak_toggle_staged, left_partner_nak_sequence_staged,
+          left_partner_restart_toggle_staged,
+          left_partner_restart_epoch_staged} = left_status_second;
+
+  reg  [42:0] right_status_first, right_status_second;
+
+  always @(posedge rx_right_clock) begin
+    right_status_first <= {right_ack_sequence, right_nak_toggle, right_nak_sequence,
+                           right_duplicate_toggle, right_state, right_partner_ack_sequence,
+                           right_partner_control_toggle, right_partner_epoch,
+                           right_partner_nak_toggle, right_partner_nak_sequence,
+                           right_partner_restart_toggle, right_partner_restart_epoch};
+    right_status_second <= right_status_first;
+  end
+
+  wire [7:0] right_ack_sequence_staged;
+  wire       right_nak_toggle_staged;
+  wire [7:0] right_nak_sequence_staged;
+  wire       right_duplicate_toggle_staged;
+  wire [1:0] right_state_staged;
+  wire [7:0] right_partner_ack_sequence_staged;
+  wire       right_partner_control_toggle_staged;
+  wire [1:0] right_partner_epoch_staged;
+  wire       right_partner_nak_toggle_staged;
+  wire [7:0] right_partner_nak_sequence_staged;
+  wire       right_partner_restart_toggle_staged;
+  wire [1:0] right_partner_restart_epoch_staged;
+
+  assign {right_ack_sequence_staged, right_nak_toggle_staged, right_nak_sequence_staged,
+          right_duplicate_toggle_staged, right_state_staged, right_partner_ack_sequence_staged,
+          right_partner_control_toggle_staged, right_partner_epoch_staged,
+          right_partner_nak_toggle_staged, right_partner_nak_sequence_staged,
+          right_partner_restart_toggle_staged,
+          right_partner_restart_epoch_staged} = right_status_second;
+
   return_path #(
       .LANES(LANES),
       .CHROMA422(CHROMA422),
@@ -611,30 +678,30 @@ module galliard_top (
       .replay_free_gray(replay_free_gray),
       .replay_records_in_gray(replay_records_in_gray),
       .replay_records_out_gray(replay_records_out_gray),
-      .left_ack_sequence(left_ack_sequence),
-      .left_nak_toggle(left_nak_toggle),
-      .left_nak_sequence(left_nak_sequence),
-      .left_duplicate_toggle(left_duplicate_toggle),
-      .left_state(left_state),
-      .left_partner_ack_sequence(left_partner_ack_sequence),
-      .left_partner_control_toggle(left_partner_control_toggle),
-      .left_partner_epoch(left_partner_epoch),
-      .left_partner_nak_toggle(left_partner_nak_toggle),
-      .left_partner_nak_sequence(left_partner_nak_sequence),
-      .left_partner_restart_toggle(left_partner_restart_toggle),
-      .left_partner_restart_epoch(left_partner_restart_epoch),
-      .right_ack_sequence(right_ack_sequence),
-      .right_nak_toggle(right_nak_toggle),
-      .right_nak_sequence(right_nak_sequence),
-      .right_duplicate_toggle(right_duplicate_toggle),
-      .right_state(right_state),
-      .right_partner_ack_sequence(right_partner_ack_sequence),
-      .right_partner_control_toggle(right_partner_control_toggle),
-      .right_partner_epoch(right_partner_epoch),
-      .right_partner_nak_toggle(right_partner_nak_toggle),
-      .right_partner_nak_sequence(right_partner_nak_sequence),
-      .right_partner_restart_toggle(right_partner_restart_toggle),
-      .right_partner_restart_epoch(right_partner_restart_epoch),
+      .left_ack_sequence(left_ack_sequence_staged),
+      .left_nak_toggle(left_nak_toggle_staged),
+      .left_nak_sequence(left_nak_sequence_staged),
+      .left_duplicate_toggle(left_duplicate_toggle_staged),
+      .left_state(left_state_staged),
+      .left_partner_ack_sequence(left_partner_ack_sequence_staged),
+      .left_partner_control_toggle(left_partner_control_toggle_staged),
+      .left_partner_epoch(left_partner_epoch_staged),
+      .left_partner_nak_toggle(left_partner_nak_toggle_staged),
+      .left_partner_nak_sequence(left_partner_nak_sequence_staged),
+      .left_partner_restart_toggle(left_partner_restart_toggle_staged),
+      .left_partner_restart_epoch(left_partner_restart_epoch_staged),
+      .right_ack_sequence(right_ack_sequence_staged),
+      .right_nak_toggle(right_nak_toggle_staged),
+      .right_nak_sequence(right_nak_sequence_staged),
+      .right_duplicate_toggle(right_duplicate_toggle_staged),
+      .right_state(right_state_staged),
+      .right_partner_ack_sequence(right_partner_ack_sequence_staged),
+      .right_partner_control_toggle(right_partner_control_toggle_staged),
+      .right_partner_epoch(right_partner_epoch_staged),
+      .right_partner_nak_toggle(right_partner_nak_toggle_staged),
+      .right_partner_nak_sequence(right_partner_nak_sequence_staged),
+      .right_partner_restart_toggle(right_partner_restart_toggle_staged),
+      .right_partner_restart_epoch(right_partner_restart_epoch_staged),
       .return_data(return_data),
       .return_stop(return_stop_level),
       .epoch(link_epoch_tx),
