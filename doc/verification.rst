@@ -513,6 +513,87 @@ Fault  Planted in the stand-in                                      Case        
 7      table reported valid despite a wrong CRC                     registers     table loader checks
 =====  ===========================================================  ============  ======================
 
+Full-length runs
+----------------
+
+A 1280 x 720 frame is 3,600 macroblocks and 50 ms of traffic at 72,000 macroblocks/s, 694.4 core
+clocks per macroblock. At the pins the testbench simulates about 19 µs per CPU second, so one frame
+takes about 45 minutes of CPU time, and almost all of it goes to the event times of the 240 MHz
+forwarded clocks, the edge clocks, the serializer's phase steps and the receive delay line rather
+than to the design (``runs/release_speed.md``). ``tb/release`` therefore builds the same testbench
+with three modules replaced by models of the same name and ports, so that the forward link moves a
+word per divided clock. Every unit above the wrappers is the real RTL, including the receivers'
+training, bit slip and word deskew.
+
+=================================  ===============================  ===============================================
+Replaced                           Model                            Behaviour
+=================================  ===============================  ===============================================
+``tb/top/forward_serializer.v``    ``word_serializer.v``            drives the forwarded clock pin at the word rate
+                                                                    (120 MHz with the side's drift) and computes
+                                                                    four bits per pair and word, each pair lagging
+                                                                    by its skew in whole bits plus 1 (left) or 2
+                                                                    (right) bits
+``rtl/wrap/lvds_receive_gearbox``  ``gearbox_word_model.v``         takes its pair's four bits from the sender at
+                                                                    the rising divided clock. The delay taps move
+                                                                    and report their limit as in the wrapper but do
+                                                                    not change the data.
+``rtl/wrap/clock_divider``         ``divider_bypass.v``             passes the word clock through, held low in
+                                                                    reset
+=================================  ===============================  ===============================================
+
+The gearbox model finds its side and pair from its instance name and reads the sender through a
+hierarchical reference (``WORD_SOURCE``), so the build is Verilator-only. Because every pair still
+lags by whole bits, bit slip and deskew are exercised, but every delay tap samples cleanly. The eye
+search, the noise window and the two replaced wrappers are therefore covered only by the pin-level
+cases of ``tb/top``, and the ``compare`` target runs four short cases at both levels to show that
+they give the same verdicts.
+
+The build defines ``TOPTB_MACROBLOCKS`` as 8,192 (512 in ``tb/top``) and
+``TOPTB_SDRAM_TABLE_WIDTH`` as 24 (17 in ``tb/top``), because the SDRAM model keeps every written
+word in a table and the trace of one frame is 572,400 words. ``+trace_enable=0`` runs a case with
+trace capture off, in which case the end checks expect no trace unit. ``release_tb.v`` wraps
+``top_tb`` and writes a timing log with the core clock of every begun macroblock, every received
+result and every change of ``return_stop``, and the count of SDRAM write commands at the pins.
+``timing_summary.py`` reads that log and fails on an unparsed line or a missing end line.
+
+``make -C tb/release`` takes ``BUILD=`` for every output and ``JOBS=`` for the Verilator build.
+Inputs are generated into ``$(BUILD)/cases`` by ``prepare_release.py`` from
+``model.stimulus.make_frame``.
+
+=========================  ====================================================  ====================================
+Target                     Run                                                   Passes when
+=========================  ====================================================  ====================================
+``compare``                ``smoke``, ``short_errors``, ``frame_6x3`` and        every case has the same verdict,
+                           ``rate_25``, at the pins and at the word level        result count and stop rises at both
+                                                                                 levels
+``trace_same``             ``rate_25`` (``TRACE_CASE``) with capture on and off  every begin and every result falls
+                                                                                 on the same core clock, with SDRAM
+                                                                                 writes only in the first run
+``rate_25_720p``           25 % frame paced at 13,889 ns per macroblock, trace   the case passes, trace included,
+                           read back through the bridge                          and stop never rises from the first
+                                                                                 begin to the last result
+``rate_25_720p_unpaced``   the same frame as fast as stop allows, capture off    the case passes. It measures the
+                                                                                 clocks per macroblock.
+``dense_720p``             all-nonzero frame, paced, capture off                 the case passes with every result
+                                                                                 received. Stop may rise.
+``errors_reload_720p``     two 25 % frames with six corrupted forward records,   every received result matches, the
+                           two corrupted result records and a partner reload     link is ready within 1 ms of clock
+                           before macroblock 2000 with the clocks stopped for    return and the second frame is
+                           30 µs, capture off                                    complete
+``coverage``               the 30 cases of the ``full`` set in a                 line coverage of ``rtl/`` (without
+                           ``--coverage-line`` build                             ``rtl/wrap/ecp5``) is at least 90 %
+=========================  ====================================================  ====================================
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+``make release`` runs ``scripts/release.sh``, which calls ``make full``, the targets above except
+``compare`` and ``rate_25_720p_unpaced``, ``make -C tb/top fourstate``, ``make check-constraints``
+and ``make netlist-smoke``, and ends with one line per bar, ``met`` or ``missed``. Logs and verdicts
+are in ``$(BUILD)/signoff``. A bar whose check cannot run, whose target does not exist or whose
+output is older than the start of the run is missed, and any missed bar makes the exit status
+non-zero.
+
 Status
 ------
 

@@ -1,5 +1,9 @@
 `timescale 1ps / 1ps
 
+`ifndef TOPTB_MACROBLOCKS
+`define TOPTB_MACROBLOCKS 512
+`endif
+
 module partner (
     output        left_clock,
     output [11:0] left_data,
@@ -10,9 +14,9 @@ module partner (
     input         return_stop
 );
 
-  localparam MAX_MACROBLOCKS = 512;
-  localparam RECORD_WORDS = 1 << 20;
-  localparam EXPECTED_WORDS = 1 << 16;
+  localparam MAX_MACROBLOCKS = `TOPTB_MACROBLOCKS;
+  localparam RECORD_WORDS = 2267 * MAX_MACROBLOCKS;
+  localparam EXPECTED_WORDS = 128 * MAX_MACROBLOCKS;
   localparam QUEUE = 4096;
   localparam BUFFER = 128;
   localparam MAX_EVENTS = 64;

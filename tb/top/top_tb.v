@@ -1,10 +1,18 @@
 `timescale 1ps / 1ps
 
+`ifndef TOPTB_MACROBLOCKS
+`define TOPTB_MACROBLOCKS 512
+`endif
+
+`ifndef TOPTB_SDRAM_TABLE_WIDTH
+`define TOPTB_SDRAM_TABLE_WIDTH 17
+`endif
+
 module top_tb;
 
   localparam real MICROSECOND = 1.0e6;
-  localparam TRACE_WORDS = 1 << 16;
-  localparam MAX_MACROBLOCKS = 512;
+  localparam MAX_MACROBLOCKS = `TOPTB_MACROBLOCKS;
+  localparam TRACE_WORDS = 128 * MAX_MACROBLOCKS;
   localparam MAX_EVENTS = 64;
   localparam ERROR_PRINTS = 40;
 
@@ -122,7 +130,9 @@ module top_tb;
   wire sdram_board_clock;
   assign #4000 sdram_board_clock = sdram_clk;
 
-  sdram_model memory (
+  sdram_model #(
+      .TABLE_WIDTH(`TOPTB_SDRAM_TABLE_WIDTH)
+  ) memory (
       .clock(sdram_board_clock),
       .cke(sdram_cke),
       .cs_n(sdram_cs_n),
@@ -140,7 +150,8 @@ module top_tb;
   reg [8*512-1:0] path;
   integer macroblock_count, frame_count, width, chroma422, use_host, traffic, register_checks;
   integer replay_timeout_us, expect_restart, expect_loss, expect_no_stop, core_reset_case;
-  integer trace_restart, limit_us, status_value, unit_words, restart_counters;
+  integer trace_restart, limit_us, status_value, unit_words, restart_counters, trace_enable;
+  reg [31:0] trace_bit;
 
   reg [47:0] trace_memory [0:TRACE_WORDS-1];
   integer    event_count;
@@ -185,6 +196,7 @@ module top_tb;
     core_reset_case = 0;
     trace_restart = 0;
     restart_counters = 0;
+    trace_enable = 1;
     limit_us = 3000;
     event_count = 0;
     status_value = $value$plusargs("name=%s", name);
@@ -201,6 +213,8 @@ module top_tb;
     status_value = $value$plusargs("expect_no_stop=%d", expect_no_stop);
     status_value = $value$plusargs("core_reset=%d", core_reset_case);
     status_value = $value$plusargs("trace_restart=%d", trace_restart);
+    status_value = $value$plusargs("trace_enable=%d", trace_enable);
+    trace_bit = trace_enable ? TRACE_ENABLE : 32'd0;
     status_value = $value$plusargs("limit_us=%d", limit_us);
     status_value = $value$plusargs("restart_counters=%d", restart_counters);
     unit_words = chroma422 ? 117 : 106;
@@ -494,7 +508,7 @@ module top_tb;
       stage = "run";
       // stop may fall as soon as the write lands, before its answer
       set_run(1'b1);
-      write_register(CONTROL, RUN | TRACE_ENABLE | (chroma422 ? CHROMA_422 : 0), 8'h00);
+      write_register(CONTROL, RUN | trace_bit | (chroma422 ? CHROMA_422 : 0), 8'h00);
       if (host.failed)
         finish_case("no answer from the USB bridge");
       partner_model.run_started = 1'b1;
@@ -518,15 +532,15 @@ module top_tb;
             EVENT_RUN_PAUSE: begin
               $display("toptb: %0.3f us: run cleared for %0.1f us", $realtime / MICROSECOND,
                        event_b[entry] / 1000.0);
-              write_register(CONTROL, TRACE_ENABLE, 8'h00);
+              write_register(CONTROL, trace_bit, 8'h00);
               set_run(1'b0);
               #(event_b[entry] * 1000.0);
               set_run(1'b1);
-              write_register(CONTROL, RUN | TRACE_ENABLE, 8'h00);
+              write_register(CONTROL, RUN | trace_bit, 8'h00);
             end
             EVENT_LINK_RESTART: begin
               $display("toptb: %0.3f us: host requests a link restart", $realtime / MICROSECOND);
-              write_register(CONTROL, RUN | TRACE_ENABLE | LINK_RESTART, 8'h00);
+              write_register(CONTROL, RUN | trace_bit | LINK_RESTART, 8'h00);
             end
             EVENT_DOMAIN_RESET: begin
               $display("toptb: %0.3f us: DOMAIN_RESET %02h", $realtime / MICROSECOND, event_b[entry]);
@@ -674,7 +688,7 @@ module top_tb;
         end
         if (!trace_restart) begin
           read_register(16'h0238, data);
-          check_value("trace units written", data, macroblock_count);
+          check_value("trace units written", data, trace_enable ? macroblock_count : 0);
           read_register(16'h0239, data);
           check_value("trace units dropped", data, 0);
         end
@@ -1015,9 +1029,10 @@ module top_tb;
       $display("toptb: %0.3f us: every result received", $realtime / MICROSECOND);
       check_outcome;
       if (use_host) begin
-        check_trace;
+        if (trace_enable)
+          check_trace;
         check_counters;
-        write_register(CONTROL, TRACE_ENABLE, 8'h00);
+        write_register(CONTROL, trace_bit, 8'h00);
         set_run(1'b0);
         #(20.0 * MICROSECOND);
         read_register(STATUS, data);

@@ -1,0 +1,147 @@
+#!/bin/bash
+# release sign-off, one line per bar
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p "${BUILD:-build}"
+build=$(cd "${BUILD:-build}" && pwd)
+logs=$build/signoff
+committed=${COMMITTED_SEED:-1}
+jobs=${JOBS:-6}
+mkdir -p "$logs"
+export LC_ALL=C
+rm -f "$logs"/*.verdict
+
+# outputs older than this stamp belong to an earlier run and are never judged
+stamp=$logs/start
+touch "$stamp"
+
+echo "release: commit $(git rev-parse --short HEAD), $(git status --porcelain | wc -l) changed or untracked files"
+
+verdict() {
+    echo "$2" > "$logs/$1.verdict"
+}
+
+# a bar whose whole check is one command
+run_bar() {
+    local name=$1
+    shift
+    if "$@" > "$logs/$name.log" 2>&1; then
+        verdict "$name" met
+    else
+        verdict "$name" "missed (exit $?, $logs/$name.log)"
+    fi
+}
+
+# a target not yet written is a missed bar, any other failure of make is the bar's own
+no_rule() {
+    local probe
+    probe=$("$@" 2>&1)
+    grep -q "No rule to make target '${*: -1}'" <<< "$probe"
+}
+
+if [ -z "$(git status --porcelain)" ]; then
+    verdict clean_checkout met
+else
+    verdict clean_checkout "missed (the tree differs from $(git rev-parse --short HEAD))"
+fi
+
+# synthesis, four seeds with timing and hold per seed, bitstream of the committed seed
+make --no-print-directory full BUILD="$build" COMMITTED_SEED="$committed" > "$logs/full.log" 2>&1
+full_status=$?
+summary=$(grep '^full_pnr: .* seeds meet every clock' "$logs/full.log" | tail -1)
+stale=""
+for seed in ${SEEDS:-1 2 3 4}; do
+    [ "$build/top/seed$seed/report.json" -nt "$stamp" ] || stale="$stale $seed"
+done
+if [ -z "$summary" ]; then
+    verdict timing "missed: cannot run (make full stopped before the timing check, $logs/full.log)"
+elif [ -n "$stale" ]; then
+    verdict timing "missed: cannot run (no report from this run for seed$stale)"
+elif [ "$full_status" = 0 ]; then
+    verdict timing "met (${summary#full_pnr: })"
+else
+    verdict timing "missed (${summary#full_pnr: })"
+fi
+
+# ecppack would also pack a configuration left by an earlier run
+bitstream=$build/top/galliard_top.bit
+if [ -s "$bitstream" ] && [ "$bitstream" -nt "$stamp" ] &&
+   [ "$build/top/seed$committed/galliard_top.config" -nt "$stamp" ]; then
+    verdict bitstream "met ($(stat -c %s "$bitstream") bytes)"
+else
+    verdict bitstream "missed (no bitstream from this run)"
+fi
+
+# routed delay of every listed crossing, from the committed seed
+report=$build/top/seed$committed/report.json
+if [ ! -s "$report" ] || [ ! "$report" -nt "$stamp" ]; then
+    verdict crossings "missed: cannot run (no report of seed $committed from this run)"
+elif ! python3 -c 'import json, sys; sys.exit("detailed_net_timings" not in json.load(open(sys.argv[1])))' \
+        "$report" > "$logs/crossings.log" 2>&1; then
+    verdict crossings "missed: cannot run ($report has no net timings, it needs --detailed-timing-report)"
+else
+    run_bar crossings python3 scripts/check_crossings.py --report "$report" \
+        --netlist "$build/top/galliard_top.json"
+fi
+
+# full-length runs at the word level, side by side, after the shared model is built
+release_make=(make --no-print-directory -C tb/release BUILD="$build/release" JOBS="$jobs")
+if "${release_make[@]}" words > "$logs/words.log" 2>&1; then
+    run_bar rate_25_720p "${release_make[@]}" rate_25_720p &
+    run_bar dense_720p "${release_make[@]}" dense_720p &
+    run_bar errors_reload_720p "${release_make[@]}" errors_reload_720p &
+    run_bar trace_same "${release_make[@]}" trace_same &
+    wait
+else
+    for name in rate_25_720p dense_720p errors_reload_720p trace_same; do
+        verdict "$name" "missed: cannot run (the word-level model did not build, $logs/words.log)"
+    done
+fi
+
+if no_rule "${release_make[@]}" -n captured_second; then
+    verdict captured_second "missed: not built"
+else
+    run_bar captured_second "${release_make[@]}" captured_second
+fi
+
+# the coverage run prepares the whole top-level set in the same cases folder, so it runs alone
+run_bar coverage "${release_make[@]}" -j "$jobs" coverage
+line=$(grep '^total ' "$logs/coverage.log" | tail -1)
+if [ -n "$line" ]; then
+    verdict coverage "$(cat "$logs/coverage.verdict") ($(echo "$line" | awk '{print $NF}') % of lines)"
+fi
+
+if no_rule make --no-print-directory -n BUILD="$build" netlist-smoke; then
+    verdict netlist_smoke "missed: not built"
+else
+    run_bar netlist_smoke make --no-print-directory netlist-smoke BUILD="$build"
+fi
+
+run_bar fourstate make --no-print-directory -C tb/top BUILD="$build/toptb" fourstate
+run_bar pins make --no-print-directory check-constraints
+
+# one line per bar
+bars=(
+    "clean_checkout|run from a clean checkout"
+    "timing|every clock, hold included, on seed $committed and one other"
+    "bitstream|bitstream packs"
+    "crossings|clock crossings within their bounds"
+    "rate_25_720p|25 % frame at 72,000 macroblocks/s without stop"
+    "dense_720p|all-nonzero frame, nothing lost"
+    "errors_reload_720p|link errors and a partner reload in a full frame"
+    "captured_second|captured second read back through the host"
+    "trace_same|trace capture on and off identical"
+    "coverage|line coverage of at least 90 %"
+    "netlist_smoke|smoke test on the synthesized netlist"
+    "fourstate|four-state run, no unknown control output after reset"
+    "pins|every port on its pin and I/O standard"
+)
+missed=0
+for entry in "${bars[@]}"; do
+    name=${entry%%|*}
+    result=$(cat "$logs/$name.verdict" 2>/dev/null || echo "missed: cannot run (no verdict)")
+    [ "${result%% *}" = met ] || missed=$((missed + 1))
+    echo "release: ${entry#*|}: $result"
+done
+echo "release: $((${#bars[@]} - missed)) of ${#bars[@]} bars met"
+[ "$missed" = 0 ]

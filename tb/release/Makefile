@@ -1,0 +1,127 @@
+# full-length runs: make -C tb/release compare | trace_same | rate_25_720p | dense_720p | coverage
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/release
+TOP := $(ROOT)/tb/top
+PYTHON ?= python3
+TIMEOUT ?= 14400
+MACROBLOCKS ?= 8192
+# the sdram model's table of written words, 2^17 by default, overflows with the trace of one
+# 720p frame (572,400 words); a captured second (11.3 million words) needs 2^24
+SDRAM_TABLE_WIDTH ?= 24
+JOBS ?= 6
+export TMPDIR ?= /tmp
+
+UNIT_DIRS := wrap rx dispatch lane commit tx trace host core
+LIBRARY_DIRS := $(foreach dir,$(UNIT_DIRS),$(wildcard $(ROOT)/rtl/$(dir)))
+RTL_FILES := $(foreach dir,$(LIBRARY_DIRS),$(wildcard $(dir)/*.v))
+RTL_TOP := $(ROOT)/rtl/galliard_top.v
+
+# multithreaded models ran slower than one thread, so the builds use one
+VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DASSERTIONS \
+  --top-module release_tb -DTOPTB_MACROBLOCKS=$(MACROBLOCKS) \
+  -DTOPTB_SDRAM_TABLE_WIDTH=$(SDRAM_TABLE_WIDTH) \
+  -DWORD_SOURCE=release_tb.bench.partner_model
+LIBRARY := $(addprefix -y ,$(LIBRARY_DIRS)) +libext+.v
+
+TOP_TB ?= $(TOP)/top_tb.v
+PARTNER ?= $(TOP)/partner.v
+BENCH := release_tb.v $(TOP_TB) $(PARTNER) $(TOP)/return_deserializer.v $(TOP)/usb_host.v \
+  $(ROOT)/tb/trace/sdram_model.v $(TOP)/lane_checks.v
+
+# the word-level build replaces the forward sender, the gearboxes and the dividers
+WORD_MODELS := word_serializer.v gearbox_word_model.v divider_bypass.v
+WORD_SIM := $(BUILD)/words/Vrelease_tb
+PIN_SIM := $(BUILD)/pins/Vrelease_tb
+
+CASES := $(BUILD)/cases
+LOGS := $(BUILD)/logs
+RUN := $(PYTHON) $(TOP)/run_cases.py --cases $(CASES) --timeout $(TIMEOUT)
+RUN_RELEASE := TOP_BENCH=$(TOP) $(PYTHON) run_release.py --cases $(CASES) --timeout $(TIMEOUT)
+COMPARE_CASES := smoke short_errors frame_6x3 rate_25
+FULL_CASES := rate_25_720p rate_25_720p_unpaced dense_720p errors_reload_720p
+
+# line coverage of the full set at the word level
+COVERAGE_SIM := $(BUILD)/coverage/Vrelease_tb
+FULL_SET = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "$(TOP)"); import cases; \
+  print(" ".join(cases.names("full")))')
+COVERAGE_DATA = $(foreach name,$(FULL_SET),$(LOGS)/coverage/$(name).dat)
+
+.PHONY: all words pins compare trace_same coverage $(FULL_CASES) clean
+
+all: compare
+
+$(WORD_SIM): $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(RTL_FILES)
+	mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) -Mdir $(dir $@) $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(LIBRARY)
+
+$(PIN_SIM): $(BENCH) $(TOP)/forward_serializer.v $(RTL_TOP) $(RTL_FILES)
+	mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) -Mdir $(dir $@) $(BENCH) $(TOP)/forward_serializer.v $(RTL_TOP) \
+	  $(LIBRARY)
+
+words: $(WORD_SIM)
+pins: $(PIN_SIM)
+
+$(CASES)/.top: $(TOP)/prepare.py $(TOP)/cases.py $(wildcard $(ROOT)/model/*.py)
+	$(PYTHON) $(TOP)/prepare.py --out $(CASES) $(COMPARE_CASES)
+	touch $@
+
+$(CASES)/.%: prepare_release.py $(TOP)/prepare.py $(wildcard $(ROOT)/model/*.py)
+	$(PYTHON) prepare_release.py --out $(CASES) $*
+	touch $@
+
+# the same cases at the pins and at the word level, each checked against the model
+compare: $(PIN_SIM) $(WORD_SIM) $(CASES)/.top
+	mkdir -p $(LOGS)/pins $(LOGS)/words
+	for name in $(COMPARE_CASES); do \
+	  $(RUN) --simulator $(PIN_SIM) --logs $(LOGS)/pins \
+	    --plusarg +timing_log=$(LOGS)/pins/$$name.timing $$name; \
+	  $(RUN) --simulator $(WORD_SIM) --logs $(LOGS)/words \
+	    --plusarg +timing_log=$(LOGS)/words/$$name.timing $$name; \
+	done; \
+	$(PYTHON) timing_summary.py --compare $(LOGS)/pins $(LOGS)/words $(COMPARE_CASES)
+
+# trace capture must not move a result by a single clock
+TRACE_CASE ?= rate_25
+
+trace_same: $(WORD_SIM) $(CASES)/.top
+	mkdir -p $(LOGS)/trace_on $(LOGS)/trace_off
+	-$(RUN) --simulator $(WORD_SIM) --logs $(LOGS)/trace_on \
+	  --plusarg +timing_log=$(LOGS)/trace_on/$(TRACE_CASE).timing $(TRACE_CASE)
+	-$(RUN) --simulator $(WORD_SIM) --logs $(LOGS)/trace_off --plusarg +trace_enable=0 \
+	  --plusarg +timing_log=$(LOGS)/trace_off/$(TRACE_CASE).timing $(TRACE_CASE)
+	$(PYTHON) timing_summary.py --trace-twins $(LOGS)/trace_on/$(TRACE_CASE).timing \
+	  $(LOGS)/trace_off/$(TRACE_CASE).timing
+
+# only the paced 25 % frame reads its trace back, the other two run with capture off
+$(FULL_CASES): %: $(WORD_SIM) $(CASES)/.%
+	mkdir -p $(LOGS)/words
+	$(RUN_RELEASE) --simulator $(WORD_SIM) --logs $(LOGS)/words \
+	  $(if $(filter rate_25_720p,$@),,--plusarg +trace_enable=0) \
+	  --plusarg +timing_log=$(LOGS)/words/$@.timing $@
+	$(PYTHON) timing_summary.py $(if $(filter rate_25_720p,$@),--expect-no-stop) \
+	  $(LOGS)/words/$@.timing
+
+$(COVERAGE_SIM): $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(RTL_FILES)
+	mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --coverage-line -Mdir $(dir $@) $(BENCH) $(WORD_MODELS) \
+	  $(RTL_TOP) $(LIBRARY)
+
+$(CASES)/.full: $(TOP)/prepare.py $(TOP)/cases.py $(wildcard $(ROOT)/model/*.py)
+	$(PYTHON) $(TOP)/prepare.py --out $(CASES) full
+	touch $@
+
+# a failing case still counts its lines, and its verdict stays in the log
+$(LOGS)/coverage/%.dat: $(COVERAGE_SIM) $(CASES)/.full
+	mkdir -p $(dir $@)
+	-$(RUN) --simulator $(COVERAGE_SIM) --logs $(LOGS)/coverage \
+	  --plusarg +verilator+coverage+file+$@ $*
+	test -s $@
+
+coverage: $(COVERAGE_DATA)
+	verilator_coverage --write-info $(LOGS)/coverage/merged.info $(COVERAGE_DATA)
+	grep -h "toptb: case" $(LOGS)/coverage/*.log /dev/null || true
+	$(PYTHON) coverage_summary.py --root $(ROOT) --groups $(LOGS)/coverage/merged.info
+
+clean:
+	rm -rf $(BUILD)
