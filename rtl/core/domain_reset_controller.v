@@ -26,22 +26,28 @@ module domain_reset_controller #(
   end
 
   // hold counters, board domain
-  reg [DOMAINS-1:0] toggle_meta, toggle_sync, toggle_previous;
-  reg [7:0]         remaining [0:DOMAINS-1];
+  wire [DOMAINS-1:0] toggle_sync;
+  reg  [DOMAINS-1:0] toggle_previous;
+  reg  [7:0]         remaining [0:DOMAINS-1];
+
+  synchronizer #(
+      .WIDTH(DOMAINS)
+  ) request_crossing (
+      .clock(board_clock),
+      .reset_n(!board_reset),
+      .data_in(request_toggle),
+      .data_out(toggle_sync)
+  );
 
   integer domain;
 
   always @(posedge board_clock or posedge board_reset) begin
     if (board_reset) begin
-      toggle_meta <= {DOMAINS{1'b0}};
-      toggle_sync <= {DOMAINS{1'b0}};
       toggle_previous <= {DOMAINS{1'b0}};
       hold <= {DOMAINS{1'b0}};
       for (domain = 0; domain < DOMAINS; domain = domain + 1)
         remaining[domain] <= 8'd0;
     end else begin
-      toggle_meta <= request_toggle;
-      toggle_sync <= toggle_meta;
       toggle_previous <= toggle_sync;
       for (domain = 0; domain < DOMAINS; domain = domain + 1) begin
         if (toggle_sync[domain] != toggle_previous[domain]) begin

@@ -40,9 +40,9 @@ module return_status (
   assign counts_gray = events_gray;
 
   // tx pointers and the discard count, Gray coded, so each bit is synchronized alone
-  reg [39:0] gray_meta, gray_sync;
-  reg [3:0]  discarded_previous;
-  reg [1:0]  primed;
+  wire [39:0] gray_sync;
+  reg  [3:0]  discarded_previous;
+  reg  [1:0]  primed;
 
   wire [39:0] gray_live = {events_gray[4*DISCARDED +: 4], replay_records_out_gray,
                            replay_records_in_gray, replay_free_gray, replay_write_gray};
@@ -54,18 +54,23 @@ module return_status (
   wire [9:0] records_difference = records_in_binary - records_out_binary;
   wire [3:0] discarded_binary = binary4(gray_sync[39:36]);
 
+  synchronizer #(
+      .WIDTH(40)
+  ) gray_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in(gray_live),
+      .data_out(gray_sync)
+  );
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      gray_meta <= 40'd0;
-      gray_sync <= 40'd0;
       discarded_previous <= 4'd0;
       primed <= 2'd0;
       replay_level <= 10'd0;
       replay_records <= 7'd0;
       results_discarded <= 1'b0;
     end else begin
-      gray_meta <= gray_live;
-      gray_sync <= gray_meta;
       if (primed != 2'd3)
         primed <= primed + 2'd1;
 

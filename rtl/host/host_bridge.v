@@ -45,23 +45,10 @@ module host_bridge #(
 );
 
   // flush handshake
-  // Each side stays in reset while either domain is in reset, and leaves it
-  // two of its own clocks after both have left, so the pointers of both
-  // fifos and their synchronized copies clear and restart together.
+  // The flushes of the receive fifo also reset the port and the parser.
+  // Both fifos take the same two resets, so the transmit fifo leaves its
+  // flush on the same clocks and all four pointer sets restart together.
   wire usb_flush, core_flush;
-  wire either_reset = !usb_reset_n || !core_reset_n;
-
-  reset_synchronizer usb_flush_sync (
-      .clock(usb_clock),
-      .reset_in(either_reset),
-      .reset_out(usb_flush)
-  );
-
-  reset_synchronizer core_flush_sync (
-      .clock(core_clock),
-      .reset_in(either_reset),
-      .reset_out(core_flush)
-  );
 
   // pins
   wire [7:0] pin_data_in, pin_data_out;
@@ -86,18 +73,21 @@ module host_bridge #(
   wire                        receive_valid, receive_ready;
   wire [7:0]                  receive_data;
 
-  host_async_fifo #(
+  async_fifo #(
       .WIDTH(8),
-      .ADDRESS_WIDTH(FIFO_ADDRESS_WIDTH)
+      .ADDRESS_WIDTH(FIFO_ADDRESS_WIDTH),
+      .DECODE_REGISTER(0)
   ) receive_fifo (
       .write_clock(usb_clock),
-      .write_reset(usb_flush),
-      .write_valid(receive_write),
+      .write_reset_n(usb_reset_n),
+      .write_flush(usb_flush),
+      .write_enable(receive_write),
       .write_ready(),
       .write_data(receive_write_data),
       .write_level(receive_write_level),
       .read_clock(core_clock),
-      .read_reset(core_flush),
+      .read_reset_n(core_reset_n),
+      .read_flush(core_flush),
       .read_valid(receive_valid),
       .read_ready(receive_ready),
       .read_data(receive_data),
@@ -110,18 +100,25 @@ module host_bridge #(
   wire       transmit_valid, transmit_ready;
   wire [9:0] transmit_data;
 
-  host_async_fifo #(
+  async_fifo #(
       .WIDTH(10),
-      .ADDRESS_WIDTH(FIFO_ADDRESS_WIDTH)
+      .ADDRESS_WIDTH(FIFO_ADDRESS_WIDTH),
+      .DECODE_REGISTER(0)
   ) transmit_fifo (
       .write_clock(core_clock),
-      .write_reset(core_flush),
-      .write_valid(transmit_write),
+      .write_reset_n(core_reset_n),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .write_flush(),
+      /* verilator lint_on PINCONNECTEMPTY */
+      .write_enable(transmit_write),
       .write_ready(transmit_write_ready),
       .write_data(transmit_write_data),
       .write_level(transmit_level),
       .read_clock(usb_clock),
-      .read_reset(usb_flush),
+      .read_reset_n(usb_reset_n),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .read_flush(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .read_valid(transmit_valid),
       .read_ready(transmit_ready),
       .read_data(transmit_data),
@@ -165,16 +162,24 @@ module host_bridge #(
   );
 
   // trace done, toggle into core
-  reg [2:0] trace_done_sync;
+  wire trace_done_synchronized;
+  reg  trace_done_previous;
+
+  synchronizer trace_done_crossing (
+      .clock(core_clock),
+      .reset_n(!core_flush),
+      .data_in(trace_done_toggle),
+      .data_out(trace_done_synchronized)
+  );
 
   always @(posedge core_clock or posedge core_flush) begin
     if (core_flush)
-      trace_done_sync <= 3'b000;
+      trace_done_previous <= 1'b0;
     else
-      trace_done_sync <= {trace_done_sync[1:0], trace_done_toggle};
+      trace_done_previous <= trace_done_synchronized;
   end
 
-  wire trace_done = trace_done_sync[2] ^ trace_done_sync[1];
+  wire trace_done = trace_done_previous ^ trace_done_synchronized;
 
   // command parser, core side
   host_parser parser (

@@ -122,20 +122,19 @@ module register_block #(
 
   // synchronizers for status from other domains
   // stop reads 1 until its first sample arrives
-  reg  [10:0] status_meta, status_sync;
+  wire [10:0] status_sync;
   wire [10:0] status_live = {sdram_ready, right_clock_present, left_clock_present, epoch,
                              right_state, left_state, restart_confirmed, stop};
-  localparam [10:0] STATUS_RESET = 11'h001;
 
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      status_meta <= STATUS_RESET;
-      status_sync <= STATUS_RESET;
-    end else begin
-      status_meta <= status_live;
-      status_sync <= status_meta;
-    end
-  end
+  synchronizer #(
+      .WIDTH(11),
+      .RESET_VALUE(11'h001)
+  ) status_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in(status_live),
+      .data_out(status_sync)
+  );
 
   wire [31:0] status_value = {19'd0, status_sync, table_valid, active};
 
@@ -391,7 +390,8 @@ module register_block #(
   localparam GRAY_COUNTERS = 29;
 
   wire [GRAY_COUNTERS*4-1:0] gray_events = {return_events, right_events, left_events};
-  reg  [GRAY_COUNTERS*4-1:0] gray_meta, gray_sync, gray_previous;
+  wire [GRAY_COUNTERS*4-1:0] gray_sync;
+  reg  [GRAY_COUNTERS*4-1:0] gray_previous;
   wire [GRAY_COUNTERS*4-1:0] gray_binary;
   wire [GRAY_COUNTERS*4-1:0] gray_delta;
   reg  [1:0]                 gray_prime;
@@ -405,15 +405,20 @@ module register_block #(
     end
   endgenerate
 
+  synchronizer #(
+      .WIDTH(GRAY_COUNTERS * 4)
+  ) gray_crossing (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in(gray_events),
+      .data_out(gray_sync)
+  );
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      gray_meta <= {GRAY_COUNTERS*4{1'b0}};
-      gray_sync <= {GRAY_COUNTERS*4{1'b0}};
       gray_previous <= {GRAY_COUNTERS*4{1'b0}};
       gray_prime <= 2'd0;
     end else begin
-      gray_meta <= gray_events;
-      gray_sync <= gray_meta;
       gray_previous <= gray_binary;
       if (gray_prime != 2'd3)
         gray_prime <= gray_prime + 2'd1;

@@ -89,7 +89,7 @@ module link_receiver #(
       .reset_out(core_reset_rx)
   );
 
-  receiver_synchronizer #(
+  synchronizer #(
       .RESET_VALUE(1'b1)
   ) core_hold_crossing (
       .clock(rx_clock),
@@ -105,7 +105,7 @@ module link_receiver #(
   reg  [2:0] link_previous, link_accepted;
   reg        link_restart_seen;
 
-  receiver_synchronizer #(
+  synchronizer #(
       .WIDTH(3),
       .RESET_VALUE(3'b100)
   ) link_crossing (
@@ -138,7 +138,7 @@ module link_receiver #(
   reg  [7:0] window_serial;
   reg        window_open_rx;
 
-  receiver_synchronizer #(
+  synchronizer #(
       .WIDTH(9)
   ) window_crossing (
       .clock(rx_clock),
@@ -164,7 +164,7 @@ module link_receiver #(
   reg  [64:0] settings_previous, settings_compared, settings;
   reg  [4:0]  settings_equal;
 
-  receiver_synchronizer #(
+  synchronizer #(
       .WIDTH(65),
       .RESET_VALUE({1'b0, SETTINGS_RESET})
   ) settings_crossing (
@@ -329,7 +329,7 @@ module link_receiver #(
   reg  [1:0] toggles_previous;
   reg  [1:0] flag_pulses;
 
-  receiver_synchronizer #(
+  synchronizer #(
       .WIDTH(2)
   ) toggle_crossing (
       .clock(core_clock),

@@ -231,7 +231,7 @@ module receiver_fifo (
   );
 
   // pointer crossings
-  receiver_synchronizer #(
+  synchronizer #(
       .WIDTH(17)
   ) write_crossing (
       .clock(read_clock),
@@ -240,7 +240,7 @@ module receiver_fifo (
       .data_out({control_gray_synchronized, committed_gray_synchronized})
   );
 
-  receiver_synchronizer #(
+  synchronizer #(
       .WIDTH(17)
   ) read_crossing (
       .clock(write_clock),

@@ -10,18 +10,14 @@ module receiver_synchronizer #(
     output [WIDTH-1:0] data_out
 );
 
-  reg [WIDTH-1:0] first_stage, second_stage;
-
-  always @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      first_stage <= RESET_VALUE;
-      second_stage <= RESET_VALUE;
-    end else begin
-      first_stage <= data_in;
-      second_stage <= first_stage;
-    end
-  end
-
-  assign data_out = second_stage;
+  synchronizer #(
+      .WIDTH(WIDTH),
+      .RESET_VALUE(RESET_VALUE)
+  ) stages (
+      .clock(clock),
+      .reset_n(reset_n),
+      .data_in(data_in),
+      .data_out(data_out)
+  );
 
 endmodule

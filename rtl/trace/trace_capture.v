@@ -71,11 +71,11 @@ module trace_capture #(
   // the controller never samples a request falling mid-cycle.
   wire sdram_domain_reset;
 
-  trace_synchronizer #(
+  synchronizer #(
       .RESET_VALUE(1'b1)
   ) sdram_reset_crossing (
       .clock(sdram_clock),
-      .reset(sdram_power_on_reset),
+      .reset_n(!sdram_power_on_reset),
       .data_in(sdram_reset),
       .data_out(sdram_domain_reset)
   );
@@ -112,33 +112,40 @@ module trace_capture #(
   wire        trace_fifo_valid, trace_fifo_ready;
   wire [48:0] trace_fifo_data;
 
-  trace_async_fifo #(
+  // the tap checks the level before every unit, so write_ready is not needed
+  async_fifo #(
       .WIDTH(49),
       .ADDRESS_WIDTH(TRACE_FIFO_ADDRESS_WIDTH)
   ) trace_fifo (
       .write_clock(core_clock),
-      .write_reset(core_reset),
+      .write_reset_n(!core_reset),
       .write_flush(trace_write_flush),
       .write_enable(tap_write),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .write_ready(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .write_data(tap_data),
       .write_level(trace_level),
       .read_clock(sdram_clock),
-      .read_reset(sdram_domain_reset),
+      .read_reset_n(!sdram_domain_reset),
       .read_flush(trace_read_flush),
       .read_valid(trace_fifo_valid),
       .read_ready(trace_fifo_ready),
-      .read_data(trace_fifo_data)
+      .read_data(trace_fifo_data),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .read_level()
+      /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // ring size, quasi-static, changed only while capture is idle
   wire [4:0] ring_width;
 
-  trace_synchronizer #(
+  synchronizer #(
       .WIDTH(5),
       .RESET_VALUE(5'd26)
   ) ring_crossing (
       .clock(sdram_clock),
-      .reset(sdram_domain_reset),
+      .reset_n(!sdram_domain_reset),
       .data_in(trace_ring),
       .data_out(ring_width)
   );
@@ -275,22 +282,29 @@ module trace_capture #(
   wire        readback_fifo_valid, readback_fifo_ready;
   wire [31:0] readback_fifo_data;
 
-  trace_async_fifo #(
+  // the read engine checks the level before every burst
+  async_fifo #(
       .WIDTH(32),
       .ADDRESS_WIDTH(READBACK_FIFO_ADDRESS_WIDTH)
   ) readback_fifo (
       .write_clock(sdram_clock),
-      .write_reset(sdram_domain_reset),
+      .write_reset_n(!sdram_domain_reset),
       .write_flush(readback_write_flush),
       .write_enable(engine_write),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .write_ready(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .write_data(engine_data),
       .write_level(readback_write_level),
       .read_clock(usb_clock),
-      .read_reset(usb_reset),
+      .read_reset_n(!usb_reset),
       .read_flush(readback_read_flush),
       .read_valid(readback_fifo_valid),
       .read_ready(readback_fifo_ready),
-      .read_data(readback_fifo_data)
+      .read_data(readback_fifo_data),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .read_level()
+      /* verilator lint_on PINCONNECTEMPTY */
   );
 
   trace_readback_port readback_port (
@@ -359,9 +373,9 @@ module trace_capture #(
   reg  [7:0] units_counted;
   reg  restart_counted;
 
-  trace_synchronizer sdram_reset_core_crossing (
+  synchronizer sdram_reset_core_crossing (
       .clock(core_clock),
-      .reset(core_reset),
+      .reset_n(!core_reset),
       .data_in(sdram_domain_reset),
       .data_out(sdram_reset_seen)
   );

@@ -50,9 +50,9 @@ module trace_handshake #(
     end
   end
 
-  trace_synchronizer acknowledge_crossing (
+  synchronizer acknowledge_crossing (
       .clock(source_clock),
-      .reset(source_flush),
+      .reset_n(!source_flush),
       .data_in(taken_toggle),
       .data_out(acknowledge_synchronized)
   );
@@ -70,9 +70,9 @@ module trace_handshake #(
       taken_toggle <= ~taken_toggle;
   end
 
-  trace_synchronizer request_crossing (
+  synchronizer request_crossing (
       .clock(destination_clock),
-      .reset(destination_flush),
+      .reset_n(!destination_flush),
       .data_in(request_toggle),
       .data_out(request_synchronized)
   );

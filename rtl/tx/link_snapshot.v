@@ -77,14 +77,14 @@ module link_snapshot #(
     end
   end
 
-  link_synchronizer request_crossing (
+  synchronizer request_crossing (
       .clock(destination_clock),
       .reset_n(!destination_flush),
       .data_in(request),
       .data_out(request_synchronized)
   );
 
-  link_synchronizer acknowledge_crossing (
+  synchronizer acknowledge_crossing (
       .clock(source_clock),
       .reset_n(!source_flush),
       .data_in(acknowledge),

@@ -149,14 +149,19 @@ module return_path #(
       .result_discarded(result_discarded)
   );
 
-  result_fifo #(
+  // the packer checks the level before every record
+  async_fifo #(
       .WIDTH(51),
-      .ADDRESS_WIDTH(9)
+      .ADDRESS_WIDTH(9),
+      .READ_AHEAD(1)
   ) crossing (
       .write_clock(core_clock),
       .write_reset_n(core_reset_n),
       .write_flush(fifo_write_flush),
       .write_enable(fifo_write),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .write_ready(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .write_data(fifo_write_data),
       .write_level(result_fifo_level),
       .read_clock(tx_clock),

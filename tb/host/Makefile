@@ -7,7 +7,8 @@ INPUTS := $(BUILD)/inputs
 SIM := $(BUILD)/host_tb.vvp
 
 WRAPPERS := $(ROOT)/rtl/wrap/ram_dual_clock.v $(ROOT)/rtl/wrap/ram_simple_dual_port.v \
-            $(ROOT)/rtl/wrap/bidirectional_buffer.v $(ROOT)/rtl/wrap/reset_synchronizer.v
+            $(ROOT)/rtl/wrap/bidirectional_buffer.v $(ROOT)/rtl/wrap/reset_synchronizer.v \
+            $(ROOT)/rtl/wrap/synchronizer.v $(ROOT)/rtl/wrap/async_fifo.v
 RTL := $(wildcard $(RTL_DIR)/*.v)
 BENCH := host_tb.v host_unit.v readback_model.v
 

@@ -7,7 +7,8 @@ SIM := $(BUILD)/receiver_tb.vvp
 RESET_SIM := $(BUILD)/reset_tb.vvp
 SEED ?= 1
 
-WRAPPERS := $(ROOT)/rtl/wrap/ram_dual_clock.v $(ROOT)/rtl/wrap/reset_synchronizer.v
+WRAPPERS := $(ROOT)/rtl/wrap/ram_dual_clock.v $(ROOT)/rtl/wrap/reset_synchronizer.v \
+            $(ROOT)/rtl/wrap/synchronizer.v
 FRONT_END := $(ROOT)/rtl/wrap/lvds_receive_gearbox.v $(ROOT)/rtl/wrap/edge_clock_sync.v \
              $(ROOT)/rtl/wrap/clock_divider.v
 RTL := $(wildcard $(RTL_DIR)/*.v)

@@ -7,7 +7,8 @@ mkdir -p "$out"
 
 iverilog -g2005 -Wall -o "$out/trace_tb.vvp" \
   tb/trace/trace_tb.v tb/trace/sdram_model.v \
-  rtl/trace/*.v rtl/wrap/ram_dual_clock.v rtl/wrap/reset_synchronizer.v || {
+  rtl/trace/*.v rtl/wrap/ram_dual_clock.v rtl/wrap/reset_synchronizer.v \
+  rtl/wrap/synchronizer.v rtl/wrap/async_fifo.v || {
   echo "0 passed, 1 failed"
   exit 1
 }

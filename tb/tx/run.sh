@@ -6,9 +6,9 @@ vectors=$build/vectors
 mkdir -p "$build" "$vectors"
 
 rtl="rtl/tx/link_crc.v rtl/tx/link_synchronizer.v rtl/tx/link_snapshot.v rtl/tx/link_event_count.v
-     rtl/tx/result_fifo.v rtl/tx/result_packer.v rtl/tx/return_link.v rtl/tx/return_path.v"
+     rtl/tx/result_packer.v rtl/tx/return_link.v rtl/tx/return_path.v"
 wrappers="rtl/wrap/ram_simple_dual_port.v rtl/wrap/ram_dual_clock.v rtl/wrap/reset_synchronizer.v
-          rtl/wrap/ddr_output.v"
+          rtl/wrap/synchronizer.v rtl/wrap/async_fifo.v rtl/wrap/ddr_output.v"
 passed=0
 failed=0
 
@@ -37,9 +37,11 @@ for run in "set420 0 90 1" "set422 1 30 0"; do
   count=$(grep -c '^mb' "$vectors/$name.expected" 2>/dev/null || echo 0)
   step iverilog -g2005 -Wall -DASSERTIONS -P return_path_tb.CHROMA422="$2" -o "$build/$name.vvp" \
     -s return_path_tb tb/tx/return_path_tb.v $rtl $wrappers
-  step vvp -n "$build/$name.vvp" +log="$build/$name.log" +costs="$vectors/$name.costs" \
-    +headers="$vectors/$name.headers" +layout="$vectors/$name.layout" +vectors="$count" \
-    +instances="$3" +full="$4"
+  # the packer's assertions print ERROR lines
+  step sh -c "vvp -n '$build/$name.vvp' +log='$build/$name.log' +costs='$vectors/$name.costs' \
+    +headers='$vectors/$name.headers' +layout='$vectors/$name.layout' +vectors='$count' \
+    +instances='$3' +full='$4' > '$build/$name.out' 2>&1; status=\$?; cat '$build/$name.out'; \
+    test \$status -eq 0 && ! grep -q ERROR '$build/$name.out'"
   python3 tb/tx/check.py "$build/$name.log" "$vectors/$name.expected" > "$build/$name.check" 2>&1
   grep -v "passed, .* failed$" "$build/$name.check"
   result=$(tail -n 1 "$build/$name.check")
@@ -58,7 +60,7 @@ done
 
 # lag of the return link counters behind their events, through the register block
 lag_rtl="rtl/tx/link_event_count.v rtl/core/return_status.v rtl/host/register_block.v
-         rtl/host/register_counters.v rtl/wrap/ram_simple_dual_port.v"
+         rtl/host/register_counters.v rtl/wrap/ram_simple_dual_port.v rtl/wrap/synchronizer.v"
 step iverilog -g2005 -Wall -o "$build/counter_lag.vvp" -s counter_lag_tb tb/tx/counter_lag_tb.v $lag_rtl
 step sh -c "vvp -n '$build/counter_lag.vvp' | tee '$build/counter_lag.log'; grep -q '^counter_lag passed' '$build/counter_lag.log'"
 grep "^counter lag:" "$build/counter_lag.log"
