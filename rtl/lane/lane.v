@@ -170,7 +170,7 @@ module lane (
   wire [9:0] level_used = level_pointer - level_released;
   reg        level_room;
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n)
       level_room <= 1'b1;
     else
@@ -215,7 +215,7 @@ module lane (
   reg [8:0]  level_store_address;
   reg [8:0]  level_store_data;
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n)
       level_store <= 1'b0;
     else
@@ -448,7 +448,7 @@ module lane (
   wire map_push = map_result_valid && map_result_side[7];
   wire level_push = last_result_valid && last_from_level && last_result_side[5];
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       map_accumulator <= 20'd0;
       level_accumulator <= 22'd0;
@@ -495,7 +495,7 @@ module lane (
       .level()
   );
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       map_outstanding <= 0;
       level_outstanding <= 0;
@@ -529,7 +529,7 @@ module lane (
     end
   end
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n)
       result_valid <= 1'b0;
     else if (merge)
@@ -559,7 +559,7 @@ module lane (
     end
   end
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       allocated <= 2'b00;
       loaded <= 2'b00;
@@ -595,7 +595,7 @@ module lane (
   wire       input_accept = coef_valid && coef_ready;
   wire       input_staying = fifo_level != 5'd0 && !(fifo_level == 5'd1 && coefficient_take);
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       start_open <= 1'b1;
       generation_loading <= 2'b00;

@@ -44,7 +44,7 @@ module lane_fifo #(
     if (advance)
       out_data <= storage[read_pointer];
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= 0;
       read_pointer <= 0;

@@ -62,7 +62,7 @@ module lane_level (
   assign read_address = fetch_address[8:0];
   assign released = block_start;
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fetch_active <= 1'b0;
       block_start <= 10'd0;
@@ -136,7 +136,7 @@ module lane_level (
       tokens[token_write] <= {read_data, pending_empty, pending_last, pending_meta};
   end
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       token_write <= 2'd0;
       token_read <= 2'd0;

@@ -83,7 +83,7 @@ module lane_loader (
   reg [6:0] write_state;
   reg       write_done;
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       busy <= 1'b0;
       reading <= 1'b0;

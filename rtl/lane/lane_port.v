@@ -110,7 +110,7 @@ module lane_port #(
     result_side <= compute_side;
   end
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
       compute_valid <= 1'b0;

@@ -128,7 +128,7 @@ module lane_scan #(
     end
   end
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       block <= 5'd0;
       position <= 6'd0;

@@ -197,7 +197,7 @@ module lane_significance (
     end
   end
 
-  always @(posedge clock) begin
+  always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       active <= 1'b0;
       todo <= 5'd0;

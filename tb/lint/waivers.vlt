@@ -99,3 +99,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/galliard_top.v" -match "*'table_valid'*"
 
 // trace offset bits above 25: the ring is a power of two of at most 64 MB, so they drop out of the modulo
 lint_off -rule UNUSEDSIGNAL -file "*rtl/host/host_usb_port.v" -match "*'parameters'*"
+
+// The lane and commit resets assert asynchronously and release on the clock through their branch
+// flop, so the assertions and the commit engine's start logic can also sample them as data.
+lint_off -rule SYNCASYNCNET -file "*rtl/commit/commit_unit.v" -match "*__Vcellinp__commit__reset_n*"
+lint_off -rule SYNCASYNCNET -file "*rtl/lane/lane.v" -match "*.unit.reset_n*"
