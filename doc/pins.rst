@@ -271,6 +271,11 @@ core period. A quasi-static level needs nothing beyond its two flops. A reset sy
 asserted asynchronously, and its release is launched on the destination clock, so it is met by the
 recovery timing of that domain.
 
+Every two-flop crossing is an instance of the ``synchronizer`` cell, and the result, trace,
+read-back and USB FIFOs are instances of ``async_fifo``. The receiver FIFO pair keeps pointer logic
+of its own, because its speculative write, rollback and release by control entry are not functions
+of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 8 24 22 20 18
@@ -369,7 +374,7 @@ recovery timing of that domain.
      - tx
      - result FIFO write pointer (10 bits), and the pointer of taken words back
      - Gray pointers, two flops
-     - ``result_fifo``, rtl/tx/result_fifo.v
+     - ``async_fifo`` in ``return_path``, rtl/tx/return_path.v
      - 8.33 ns
    * - tx
      - core
@@ -418,13 +423,13 @@ recovery timing of that domain.
      - sdram
      - trace FIFO write pointer (12 bits), and the read pointer back
      - Gray pointers, two flops
-     - ``trace_async_fifo``, rtl/trace/trace_async_fifo.v
+     - ``async_fifo`` in ``trace_capture``, rtl/trace/trace_capture.v
      - 10 ns
    * - sdram
      - usb
      - read-back FIFO write pointer (12 bits), and the read pointer back
      - Gray pointers, two flops
-     - ``trace_async_fifo``, rtl/trace/trace_async_fifo.v
+     - ``async_fifo`` in ``trace_capture``, rtl/trace/trace_capture.v
      - 10 ns
    * - usb
      - sdram
@@ -454,13 +459,13 @@ recovery timing of that domain.
      - core
      - USB receive FIFO write pointer (12 bits), and the read pointer back
      - Gray pointers, two flops
-     - ``host_async_fifo``, rtl/host/host_async_fifo.v
+     - ``async_fifo`` in ``host_bridge``, rtl/host/host_bridge.v
      - 16.7 ns
    * - core
      - usb
      - USB transmit FIFO write pointer (12 bits), and the read pointer back
      - Gray pointers, two flops
-     - ``host_async_fifo``, rtl/host/host_async_fifo.v
+     - ``async_fifo`` in ``host_bridge``, rtl/host/host_bridge.v
      - 16.7 ns
    * - usb
      - core
@@ -484,8 +489,8 @@ recovery timing of that domain.
      - both sides
      - flush of every crossing FIFO and handshake
      - reset synchronizer on each side
-     - ``receiver_fifo``, ``result_fifo``, ``link_snapshot``, ``trace_async_fifo``,
-       ``trace_handshake``, ``host_bridge``, ``reset_synchronizer``
+     - ``receiver_fifo``, ``async_fifo``, ``link_snapshot``, ``trace_handshake``,
+       ``reset_synchronizer``
      - recovery in each domain
 
 nextpnr applies no path exceptions, so a false path in the constraints would change nothing, and it
@@ -566,12 +571,24 @@ Module                      ECP5 implementation              Behavioral model
 ``forwarded_clock_output``  ODDRX1F                          ``ddr_output`` with constant data
 ``bidirectional_buffer``    BB                               tri-state assignment
 ``reset_synchronizer``      FD1S3BX chain, ``STAGES`` deep   flop chain, set at start
+``synchronizer``            flop chain, ``STAGES`` deep,     same
+                            ``RESET_VALUE`` per bit
+``async_fifo``              ``ram_dual_clock`` with Gray     same
+                            pointers and flush handshake
 ==========================  ===============================  =====================================
 
 Memories take ``WIDTH`` and ``ADDRESS_WIDTH`` (``1 << ADDRESS_WIDTH`` rows). Read data are registered
 and change only on an enabled read. Block tiles are 18 bits wide up to 1,024 rows and 9, 4, 2 and 1
 bits wide up to 2,048, 4,096, 8,192 and 16,384 rows. Deeper memories stack 16,384 row tiles. A
 512 by 144 FIFO takes 4 blocks and a 2,048 by 16 bank takes 2.
+
+``synchronizer`` takes ``WIDTH``, ``STAGES`` (2 unless set) and ``RESET_VALUE``, and its reset is
+asserted low. ``async_fifo`` takes ``WIDTH`` and ``ADDRESS_WIDTH``, resets asserted low on both
+sides, and gives the flush, the ready or valid flag and the level on each side. Both levels count
+a word until it is taken, including words fetched ahead. ``DECODE_REGISTER`` (1 unless set) decodes each synchronized
+pointer from Gray code in a register of its own, which adds a clock to each crossing. The USB FIFOs
+set it to 0. ``READ_AHEAD`` set to 1 adds the block RAM output register and fetches up to four words
+ahead into a queue, so one word can be taken every clock. The result FIFO sets it.
 
 The behavioral PLL raises ``locked`` after ``LOCK_CYCLES`` reference cycles. The 25 ps tap of the
 behavioral delay is an assumed figure, as is the ECP5 gearbox bit order (Q0 earliest), which must be

@@ -18,7 +18,7 @@ module receiver_clock_monitor #(
   wire divided_synchronized;
   reg  divided_previous;
 
-  receiver_synchronizer divided_crossing (
+  synchronizer divided_crossing (
       .clock(clock),
       .reset_n(reset_n),
       .data_in(divided_clock),

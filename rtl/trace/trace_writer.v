@@ -38,11 +38,11 @@ module trace_writer #(
   // resynchronized flush of the trace fifo
   wire flush_seen;
 
-  trace_synchronizer #(
+  synchronizer #(
       .RESET_VALUE(1'b1)
   ) flush_crossing (
       .clock(clock),
-      .reset(reset),
+      .reset_n(!reset),
       .data_in(fifo_flush),
       .data_out(flush_seen)
   );

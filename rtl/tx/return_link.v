@@ -83,7 +83,7 @@ module return_link #(
   wire       right_partner_cleared = flushes[0];
   wire       flush_rise = |(flushes & ~flush_previous);
 
-  link_synchronizer #(
+  synchronizer #(
       .WIDTH(5),
       .RESET_VALUE(5'b11111)
   ) flush_crossing (
@@ -109,14 +109,14 @@ module return_link #(
   reg  [15:0] timeout_setting;
   reg         request_previous;
 
-  link_synchronizer request_crossing (
+  synchronizer request_crossing (
       .clock(clock),
       .reset_n(reset_n),
       .data_in(restart_request),
       .data_out(request_synchronized)
   );
 
-  link_synchronizer #(
+  synchronizer #(
       .RESET_VALUE(1'b1)
   ) stop_crossing (
       .clock(clock),
@@ -126,7 +126,7 @@ module return_link #(
   );
 
   // settings are quasi-static and taken after two equal samples
-  link_synchronizer #(
+  synchronizer #(
       .WIDTH(24),
       .RESET_VALUE({8'd2, 16'd64})
   ) settings_crossing (

@@ -11,7 +11,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog rtl/wrap/ecp5/synchronizer.v rtl/wrap/ecp5/async_fifo.v
   read_verilog rtl/trace/trace_capture.v rtl/trace/trace_tap.v
   read_verilog rtl/trace/trace_writer.v rtl/trace/trace_sdram_controller.v rtl/trace/trace_read_engine.v
-  read_verilog rtl/trace/trace_readback_port.v rtl/trace/trace_handshake.v rtl/trace/trace_synchronizer.v
+  read_verilog rtl/trace/trace_readback_port.v rtl/trace/trace_handshake.v
   synth_ecp5 -nowidelut -top trace_capture -json $out/trace_capture.json
   tee -o $out/synth_stat.txt stat
 "
