@@ -1203,8 +1203,15 @@ Contention and ordering
        control records is therefore at most ``CONTROL_INTERVAL`` plus 7.3 µs, well inside the
        partner's 64 µs timer.
    * - Two lanes free, or several candidates ready
-     - The order is free. The lowest-numbered free lane takes the oldest ready candidate. Costs do not
-       depend on the lane, and the packer orders results by serial.
+     - The order is free. The oldest ready candidate goes to the lowest-numbered idle lane, else to the
+       lowest-numbered lane in the last four rows of its only candidate, else to the lowest-numbered
+       lane that can take a start. Costs do not depend on the lane, and the packer orders results by
+       serial.
+   * - Cost of a macroblock whose slot still holds an unsent result record
+     - The packer releases a slot in serial order as soon as the last cost of its macroblock is
+       stored, and the dispatcher frees it once its commit is also done. The record keeps its header
+       and its rows of the result buffer until emission has read them, and a cost for that slot waits
+       at its lane until then. Records leave in serial order and match the model either way.
    * - Frame-start markers of different frames
      - The side with the older frame discards to its next marker. The other side holds at its marker.
    * - Restart while a commit or broadcast waits on a dropped macroblock

@@ -778,8 +778,8 @@ Return link errors
      - The partner drops the duplicates and repeats its ACK.
    * - Replay buffer full (5 records, 4 in 4:2:2)
      - Takes no new result from the result FIFO.
-     - Results wait in the result FIFO and then in the packer. Slots stay in use and stop rises.
-       Nothing is lost.
+     - Results wait in the result FIFO and then in the packer, and the costs of the next macroblocks
+       in the same slots wait at the lanes. Slots stay in use and stop rises. Nothing is lost.
 
 Stop
 ~~~~

@@ -46,21 +46,41 @@ module dispatch_reader #(
     output                    busy
 );
 
-  // lane choice: the lowest lane that can take a start
+  // lane choice
+  // A lane takes a second candidate while it reads its first, so the lowest
+  // lane that can take a start would queue work behind a long candidate while
+  // other lanes go idle. The lowest idle lane is chosen first, then the lowest
+  // lane in the last four rows of its candidate, then the lowest lane that can
+  // take a start. The preference is registered to keep it out of the start
+  // path, and an offer that finds no preferred lane free waits one clock.
   reg  [LANES-1:0] ready_seen;
   reg  [LANES-1:0] handshake_seen;
+  reg  [LANES-1:0] preference;
   wire [LANES-1:0] start_pending;
+  wire [LANES-1:0] lane_idle, lane_ending;
   wire [LANES-1:0] free = ready_seen & ~start_pending & ~handshake_seen;
-  wire [LANES-1:0] choice = free & (~free + 1'b1);
+  wire [LANES-1:0] preferred = free & preference;
+  wire [LANES-1:0] choice = preferred & (~preferred + 1'b1);
 
-  assign offer_taken = offer_valid && |free;
+  always @(posedge clock) begin
+    if (!reset_n)
+      preference <= {LANES{1'b1}};
+    else if (|(free & lane_idle))
+      preference <= lane_idle;
+    else if (|(free & lane_ending))
+      preference <= lane_ending;
+    else
+      preference <= {LANES{1'b1}};
+  end
+
+  assign offer_taken = offer_valid && |preferred;
 
   reg [3:0] choice_index;
   integer   lane_index;
   always @* begin
     choice_index = 4'd0;
     for (lane_index = LANES - 1; lane_index >= 0; lane_index = lane_index - 1)
-      if (free[lane_index])
+      if (preferred[lane_index])
         choice_index = lane_index[3:0];
   end
 
@@ -255,6 +275,9 @@ module dispatch_reader #(
                                         ({4{tail_valid || pending}} & (4'd1 << tag[9:8]));
       assign lane_starting[4*lane +: 4] = {4{pending}} & (4'd1 << tag[9:8]);
       assign lane_busy[lane] = pending || head_valid || |delivery;
+      assign lane_idle[lane] = !head_valid && !tail_valid;
+      assign lane_ending[lane] = head_valid && !tail_valid &&
+                                 position[3:2] == (head_short ? 2'd1 : 2'd3);
     end
   endgenerate
 

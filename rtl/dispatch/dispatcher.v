@@ -984,6 +984,16 @@ module dispatcher #(
 
   assign busy = |live || reader_busy || side_writing[0] || side_writing[1] || offer_valid;
 
+`ifdef SLOT_DEBUG
+  // slot claims and frees for tb/dispatch/slot_lifetime.py
+  always @(posedge clock) begin
+    if (reset_n && claim_valid)
+      $display("slot claim %0t %0d %0d", $time, accept_slot, claim_serial);
+    if (reset_n && free_valid)
+      $display("slot free %0t %0d %0d %0d", $time, free_slot, slot_serial[free_slot], dropping[free_slot]);
+  end
+`endif
+
 `ifdef ASSERTIONS
   // rotation: a bank serves at most one lane in a clock, and it reads the row of that lane
   wire [15:0]  probe_read;

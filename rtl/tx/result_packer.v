@@ -101,7 +101,7 @@ module result_packer #(
   wire       flush_seen;
 
   // the flush is asserted asynchronously, so decisions use a synchronized copy
-  link_synchronizer #(
+  synchronizer #(
       .RESET_VALUE(1'b1)
   ) flush_crossing (
       .clock(clock),
@@ -110,7 +110,7 @@ module result_packer #(
       .data_out(flush_seen)
   );
 
-  link_synchronizer #(
+  synchronizer #(
       .WIDTH(3),
       .RESET_VALUE(3'b100)
   ) link_crossing (
@@ -145,10 +145,25 @@ module result_packer #(
   assign epoch = link_accepted[1:0];
   assign restart_confirmed = !link_accepted[2];
 
+  // costs held back from a slot whose previous record is not yet read out
+  // The hold is registered to keep the slot lookup out of the arbitration, so
+  // a cost is taken only from its second clock on, when the registered hold
+  // belongs to it. A slot is held from its release, long before the next
+  // macroblock in it can produce a cost, so the lag of the hold is safe.
+  reg  [3:0]       slot_held;
+  reg  [LANES-1:0] lane_held;
+  reg  [LANES-1:0] cost_takeable;
+  integer          held_lane;
+
+  always @* begin
+    for (held_lane = 0; held_lane < LANES; held_lane = held_lane + 1)
+      lane_held[held_lane] = slot_held[cost_tag[held_lane*10+8 +: 2]];
+  end
+
   // lane arbitration, round robin
-  reg              accepting;
+  // cost_takeable is clear in the first clock after reset, so no cost is taken then
   reg  [LANES-1:0] priority_mask;
-  wire [LANES-1:0] request = accepting ? cost_valid : {LANES{1'b0}};
+  wire [LANES-1:0] request = cost_valid & cost_takeable;
   wire [LANES-1:0] masked_request = request & priority_mask;
   wire [LANES-1:0] eligible = |masked_request ? masked_request : request;
   wire [LANES-1:0] grant = eligible & (~eligible + 1'b1);
@@ -157,10 +172,10 @@ module result_packer #(
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      accepting <= 1'b0;
+      cost_takeable <= {LANES{1'b0}};
       priority_mask <= {LANES{1'b1}};
     end else begin
-      accepting <= 1'b1;
+      cost_takeable <= cost_valid & ~grant & ~lane_held;
       if (|grant)
         priority_mask <= ~((grant << 1) - 1'b1);
     end
@@ -313,16 +328,23 @@ module result_packer #(
   );
 
   // macroblock order
-  // Slots are opened in serial order. A dropped slot leaves a dead entry,
-  // which is skipped when it reaches the head.
-  reg [1:0] order_slot [0:7];
-  reg [7:0] order_dead;
-  reg [2:0] order_read, order_write;
-  reg [3:0] order_count;
+  // Slots are opened in serial order and released in that order as soon as
+  // their last cost is stored, which lets the dispatcher reuse a slot while
+  // its record still waits for emission. The record keeps its header fields
+  // and its rows of the result buffer until emission has read them, and the
+  // costs of the next macroblock in that slot are held at the lanes until
+  // then. A dropped slot leaves a dead entry, which is skipped.
+  reg [1:0] order_slot [0:15];
+  reg [1:0] order_generation [0:15];
+  reg [15:0] order_dead;
+  reg [4:0] order_read, order_release, order_write;
 
-  wire [1:0] head_slot = order_slot[order_read];
-  wire       head_dead = order_dead[order_read];
-  wire       order_waiting = order_count != 4'd0;
+  wire [1:0] head_slot = order_slot[order_read[3:0]];
+  wire       head_dead = order_dead[order_read[3:0]];
+  wire       head_released = order_read != order_release;
+  wire [1:0] release_head = order_slot[order_release[3:0]];
+  wire       release_waiting = order_release != order_write;
+  wire       release_dead = order_dead[order_release[3:0]];
 
   // slot state
   // Each candidate ends with exactly one last cost, so a count of finished
@@ -332,47 +354,70 @@ module result_packer #(
   reg [7:0]  slot_serial [0:3];
   reg [11:0] slot_address [0:3];
 
-  reg  emitting, emit_to_fifo, emit_dropped, emit_no_send;
+  // released records waiting for emission, one per slot
+  reg [3:0]  record_no_send, record_saturated;
+  reg [7:0]  record_serial [0:3];
+  reg [11:0] record_address [0:3];
+
+  reg  emitting, emit_to_fifo, emit_no_send;
   reg  [1:0] emit_tag;
   reg  finishing;
 
-  wire head_complete = slot_open[head_slot] && slot_done[head_slot] == 5'd26;
+  wire release_drop = drop_valid && drop_slot == release_head;
+  wire release_ready = release_waiting && !release_dead && slot_done[release_head] == 5'd26 &&
+                       !release_drop;
+  wire release_step = release_waiting && (release_dead || release_ready);
+
   wire send_ready = !flush_seen && fifo_level <= FIFO_LIMIT;
-  wire start = !emitting && order_waiting && !head_dead && head_complete &&
-               (slot_no_send[head_slot] || send_ready);
-  wire pop_order = order_waiting && !emitting && (head_dead || start);
+  wire start = !emitting && head_released && !head_dead &&
+               (record_no_send[head_slot] || send_ready);
+  wire pop_order = head_released && !emitting && (head_dead || start);
 
   integer entry, slot;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      order_dead <= 8'd0;
-      order_read <= 3'd0;
-      order_write <= 3'd0;
-      order_count <= 4'd0;
+      order_dead <= 16'd0;
+      order_read <= 5'd0;
+      order_release <= 5'd0;
+      order_write <= 5'd0;
     end else begin
       if (open_valid) begin
-        order_dead[order_write] <= 1'b0;
-        order_write <= order_write + 3'd1;
+        order_dead[order_write[3:0]] <= 1'b0;
+        order_write <= order_write + 5'd1;
       end
-      // an entry written in this clock already counts for a drop
-      for (entry = 0; entry < 8; entry = entry + 1)
-        if (drop_valid && ((open_valid && order_write == entry[2:0]) ? open_slot : order_slot[entry]) == drop_slot)
+      // A drop names the latest opening of its slot. An entry written in this
+      // clock is that opening, otherwise it is the entry of the slot's
+      // current generation, and an older record of the slot stays.
+      for (entry = 0; entry < 16; entry = entry + 1)
+        if (drop_valid &&
+            (open_valid && open_slot == drop_slot ? order_write[3:0] == entry[3:0] :
+             order_slot[entry] == drop_slot &&
+             order_generation[entry] == slot_generation[drop_slot*2 +: 2]))
           order_dead[entry] <= 1'b1;
+      if (release_step)
+        order_release <= order_release + 5'd1;
       if (pop_order)
-        order_read <= order_read + 3'd1;
-      order_count <= order_count + {3'd0, open_valid} - {3'd0, pop_order};
+        order_read <= order_read + 5'd1;
     end
   end
 
   always @(posedge clock)
-    if (open_valid)
-      order_slot[order_write] <= open_slot;
+    if (open_valid) begin
+      order_slot[order_write[3:0]] <= open_slot;
+      order_generation[order_write[3:0]] <= slot_generation[open_slot*2 +: 2] + 2'd1;
+    end
 
 `ifdef ASSERTIONS
   always @(posedge clock)
-    if (reset_n && open_valid && order_count == 4'd8 && !pop_order)
+    if (reset_n && open_valid && order_write - order_read == 5'd16 && !pop_order)
       $display("ERROR: result_packer: macroblock order queue overflows");
+  always @(posedge clock) begin
+    if (reset_n && release_ready && slot_held[release_head])
+      $display("ERROR: result_packer: slot %0d released over an unread record", release_head);
+    if (reset_n && |grant && slot_held[selected_slot] && selected_live)
+      $display("ERROR: result_packer: cost taken for slot %0d while its record is unread", selected_slot);
+  end
 `endif
 
   always @(posedge clock or negedge reset_n) begin
@@ -380,6 +425,8 @@ module result_packer #(
       slot_open <= 4'd0;
       slot_generation <= 8'd0;
       slot_no_send <= 4'd0;
+      slot_held <= 4'd0;
+      record_no_send <= 4'd0;
       for (slot = 0; slot < 4; slot = slot + 1)
         slot_done[slot] <= 5'd0;
     end else begin
@@ -394,12 +441,28 @@ module result_packer #(
             slot_done[slot] <= slot_done[slot] + 5'd1;
           if (notice && slot_open[slot])
             slot_no_send[slot] <= 1'b1;
-          if (finishing && emit_slot == slot[1:0])
+          if (release_ready && release_head == slot[1:0])
             slot_open[slot] <= 1'b0;
         end
         if (drop_valid && drop_slot == slot[1:0]) begin
           slot_open[slot] <= 1'b0;
           slot_done[slot] <= 5'd0;
+        end
+
+        // A record is unread from its release to the end of its emission. A
+        // drop of a slot that has not opened again cancels its waiting record.
+        if (release_ready && release_head == slot[1:0]) begin
+          slot_held[slot] <= 1'b1;
+          record_no_send[slot] <= slot_no_send[slot] || notice;
+        end else begin
+          if (notice)
+            record_no_send[slot] <= 1'b1;
+          if (finishing && emit_slot == slot[1:0])
+            slot_held[slot] <= 1'b0;
+          if (drop_valid && drop_slot == slot[1:0] && !slot_open[slot] &&
+              !(open_valid && open_slot == slot[1:0]) &&
+              !(emitting && emit_slot == slot[1:0]) && !(start && head_slot == slot[1:0]))
+            slot_held[slot] <= 1'b0;
         end
       end
     end
@@ -416,6 +479,12 @@ module result_packer #(
         slot_address[field_slot] <= open_address;
       end else if (store_write && store_slot == field_slot[1:0] && store_saturated)
         slot_saturated[field_slot] <= 1'b1;
+
+      if (release_ready && release_head == field_slot[1:0]) begin
+        record_saturated[field_slot] <= slot_saturated[field_slot];
+        record_serial[field_slot] <= slot_serial[field_slot];
+        record_address[field_slot] <= slot_address[field_slot];
+      end
     end
   end
 
@@ -435,8 +504,8 @@ module result_packer #(
       .crc_out(crc_next)
   );
 
-  wire [47:0] header = {4'h1, 8'd0, slot_serial[head_slot], slot_address[head_slot],
-                        slot_saturated[head_slot], 15'd0};
+  wire [47:0] header = {4'h1, 8'd0, record_serial[head_slot], record_address[head_slot],
+                        record_saturated[head_slot], 15'd0};
 
   reg [47:0] payload_word;
   wire       payload_ready = fetch_valid && (fetch_position == 2'd2 || fetch_last);
@@ -453,7 +522,6 @@ module result_packer #(
     if (!reset_n) begin
       emitting <= 1'b0;
       emit_to_fifo <= 1'b0;
-      emit_dropped <= 1'b0;
       emit_no_send <= 1'b0;
       reading <= 1'b0;
       cost_index <= 9'd0;
@@ -478,17 +546,14 @@ module result_packer #(
 
       if (flush_seen)
         emit_to_fifo <= 1'b0;
-      if (emitting && drop_valid && drop_slot == emit_slot)
-        emit_dropped <= 1'b1;
 
       // header
       if (start) begin
         emitting <= 1'b1;
-        emit_to_fifo <= !slot_no_send[head_slot];
-        emit_no_send <= slot_no_send[head_slot];
-        emit_dropped <= 1'b0;
+        emit_to_fifo <= !record_no_send[head_slot];
+        emit_no_send <= record_no_send[head_slot];
         trace_valid <= 1'b1;
-        fifo_write <= !slot_no_send[head_slot];
+        fifo_write <= !record_no_send[head_slot];
         reading <= 1'b1;
         cost_index <= 9'd0;
         read_position <= 2'd0;
@@ -512,11 +577,12 @@ module result_packer #(
       // trailer
       if (fetch_valid && fetch_last)
         finishing <= 1'b1;
+      if (release_ready)
+        release_valid <= 1'b1;
       if (finishing) begin
         emitting <= 1'b0;
         trace_valid <= 1'b1;
         trace_last <= 1'b1;
-        release_valid <= !emit_dropped && !(drop_valid && drop_slot == emit_slot);
         result_completed <= 1'b1;
         result_discarded <= emit_no_send;
       end
@@ -544,12 +610,12 @@ module result_packer #(
       trace_data <= payload_word;
       fifo_data <= {1'b0, emit_tag, payload_word};
     end
-    if (finishing) begin
+    if (finishing)
       trace_data <= {4'he, 28'd0, crc_next};
-      release_slot <= emit_slot;
-    end
+    if (release_ready)
+      release_slot <= release_head;
   end
 
-  assign busy = |slot_open || emitting;
+  assign busy = |slot_open || |slot_held || emitting;
 
 endmodule

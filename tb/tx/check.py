@@ -92,7 +92,7 @@ def read_log(path):
                 log["status_nak"].append(tuple(int(value) for value in fields[1:4]))
             elif key in ("tb_error",):
                 log["errors"].append(line.strip())
-            elif key in ("final_status", "partner", "counters", "tb_failures", "last_control"):
+            elif key in ("final_status", "partner", "counters", "tb_failures", "last_control", "held"):
                 log["summary"][key] = fields[1:]
     return log
 
@@ -259,6 +259,8 @@ def main():
         checks.check(counters["completed"] == len(trace_records(log["trace"])),
                      "completed results differ from trace records")
         if full:
+            checks.check(int(summary.get("held", ["0"])[0]) > 0,
+                         "no cost waited for the record of its slot to be read")
             checks.check(counters["restarts"] >= 4, "fewer link restarts than caused")
             checks.check(counters["discarded"] + counters["packer_discarded"] >= 1,
                          "no unacknowledged result was discarded at a restart")

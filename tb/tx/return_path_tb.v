@@ -216,6 +216,7 @@ module return_path_tb;
   reg [25:0] instance_dispatched [0:MAX_INSTANCES-1];
   integer    slot_instance [0:3];
   reg [3:0]  slot_busy;
+  reg [MAX_INSTANCES-1:0] instance_traced;
   integer    next_instance;
   integer    drop_instance;
   integer    early_instance;
@@ -458,6 +459,12 @@ module return_path_tb;
               instance_state[slot_instance[index]] == STATE_KEPT)
             $fdisplay(log_file, "lost %0d %0d", $time / 1000, slot_instance[index]);
           instance_state[slot_instance[index]] = STATE_LOST;
+        end
+      // a released record that has not left the packer is lost as well
+      for (index = 0; index < MAX_INSTANCES; index = index + 1)
+        if (instance_state[index] == STATE_DONE && !instance_traced[index]) begin
+          $fdisplay(log_file, "lost %0d %0d", $time / 1000, index);
+          instance_state[index] = STATE_LOST;
         end
       slot_busy = 4'd0;
       pending_drops = 0;
@@ -794,10 +801,28 @@ module return_path_tb;
     else
       right_partner_bus <= right_bus_next;
 
-  // trace tap
+  // costs held back while their slot's previous record is unread
+  integer held_clocks = 0;
+
   always @(posedge core_clock)
-    if (core_reset_n && trace_valid)
+    if (core_reset_n && |(cost_valid & dut.packer.lane_held))
+      held_clocks = held_clocks + 1;
+
+  // trace tap
+  reg     trace_header = 1'b1;
+  integer trace_serial;
+
+  always @(posedge core_clock)
+    if (!core_reset_n) begin
+      trace_header <= 1'b1;
+    end else if (trace_valid) begin
       $fdisplay(log_file, "trace %0d %012x %0d", $time / 1000, trace_data, trace_last);
+      if (trace_header)
+        trace_serial = trace_data[35:28];
+      if (trace_last && trace_serial < MAX_INSTANCES)
+        instance_traced[trace_serial] = 1'b1;
+      trace_header <= trace_last;
+    end
 
   // pins during resets
   integer core_reset_clocks;
@@ -912,6 +937,7 @@ module return_path_tb;
 
     for (index = 0; index < MAX_INSTANCES; index = index + 1) begin
       instance_state[index] = STATE_NEW;
+      instance_traced[index] = 1'b0;
       instance_count[index] = 0;
       instance_dispatched[index] = 26'd0;
     end
@@ -1083,6 +1109,7 @@ module return_path_tb;
     $fdisplay(log_file, "counters sent %0d resent %0d naks %0d expiries %0d discarded %0d controls %0d restarts %0d completed %0d packer_discarded %0d",
               sent_total, resent_total, nak_total, expiry_total, discarded_total, control_total,
               restart_total, completed_total, packer_discarded_total);
+    $fdisplay(log_file, "held %0d", held_clocks);
     $fdisplay(log_file, "tb_failures %0d", failures);
     $fclose(log_file);
     $display("simulation done at %0d us, %0d testbench errors", $time / 1000000, failures);

@@ -5,7 +5,7 @@ build=${BUILD:-build/tx}
 vectors=$build/vectors
 mkdir -p "$build" "$vectors"
 
-rtl="rtl/tx/link_crc.v rtl/tx/link_synchronizer.v rtl/tx/link_snapshot.v rtl/tx/link_event_count.v
+rtl="rtl/tx/link_crc.v rtl/tx/link_snapshot.v rtl/tx/link_event_count.v
      rtl/tx/result_packer.v rtl/tx/return_link.v rtl/tx/return_path.v"
 wrappers="rtl/wrap/ram_simple_dual_port.v rtl/wrap/ram_dual_clock.v rtl/wrap/reset_synchronizer.v
           rtl/wrap/synchronizer.v rtl/wrap/async_fifo.v rtl/wrap/ddr_output.v"
