@@ -245,8 +245,9 @@ the case.
 Cases
 -----
 
-The sets are ``smoke`` (1 case), ``short`` (3 cases), ``ci`` (15 cases, run by ``make test-top``)
-and ``full`` for a release (33 cases).
+The sets are ``smoke`` (1 case), ``short`` (3 cases), ``ci`` (15 cases, run by ``make test-top``),
+``glue`` (smoke, ``link_restart`` and ``serial_break``, the check of planted faults in the top level
+and the core glue) and ``full`` for a release (33 cases).
 Frames are 4:2:0 unless named otherwise. The review column names the finding of the design review
 that the case covers.
 
@@ -621,8 +622,9 @@ The ``full`` set with the earlier testbench (before the ``ci`` set, the restart 
 adccdce, eight cases at a time at a load average of 20 to 35. 29 of 30 cases passed, in 5 to 450 s
 each (``smoke`` 122 s, ``registers`` 450 s). ``rate_25`` failed because stop rose once (``0x0228``
 is 1, and the partner saw one rise), against the requirement that frames at 25 % occupancy never
-raise stop. That is a design failure, not a testbench one. The ``full`` set has not been run with
-the current testbench, and neither have ``fourstate`` and ``selftest``.
+raise stop. That was a design failure, not a testbench one: the packer held each slot until it had
+emitted the whole result record, and the lanes took starts unevenly. The cause and the fix are in
+runs/rate_latency.md, and ``rate_25`` and ``rate_25_720p`` pass since.
 
 Against the stand-in, the 22 self-test cases pass and each of the 7 planted faults fails its case.
 The stand-in has no domain resets, retraining or serial-break detection, so ``reset_core``,

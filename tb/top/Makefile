@@ -1,4 +1,4 @@
-# top-level testbench: make -C tb/top smoke | short | ci | full | fourstate | selftest
+# top-level testbench: make -C tb/top smoke | short | ci | glue | full | fourstate | selftest
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/toptb
 CASES := $(BUILD)/cases
@@ -25,7 +25,7 @@ ICARUS_MOCK := $(BUILD)/icarus_mock/top_tb.vvp
 
 RUN := $(PYTHON) run_cases.py --cases $(CASES) --timeout $(TIMEOUT) --jobs $(JOBS)
 
-.PHONY: all inputs smoke short ci full fourstate selftest clean
+.PHONY: all inputs smoke short ci glue full fourstate selftest clean
 
 all: short
 
@@ -55,7 +55,7 @@ $(ICARUS_MOCK): $(TB) mock_estimator.v
 	mkdir -p $(dir $@)
 	iverilog -g2012 -DMOCK_ESTIMATOR -s top_tb -o $@ $(TB) mock_estimator.v
 
-smoke short ci full: %: $(VERILATOR_SIM) $(CASES)/.%
+smoke short ci glue full: %: $(VERILATOR_SIM) $(CASES)/.%
 	$(RUN) --simulator $(VERILATOR_SIM) --logs $(BUILD)/logs/$@ $@
 
 # four-state run of the smoke case: every control output is checked for X from 5 us after reset

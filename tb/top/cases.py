@@ -1,4 +1,4 @@
-SETS = ("smoke", "short", "ci", "full")
+SETS = ("smoke", "short", "ci", "glue", "full")
 
 LEFT = 0
 RIGHT = 1
@@ -15,7 +15,7 @@ RX_RIGHT = 0x20
 CASES = {
     # tables through the bridge, one macroblock, its result and its trace unit
     "smoke": dict(
-        sets=("smoke", "short", "ci", "full"),
+        sets=("smoke", "short", "ci", "glue", "full"),
         frame="frame_3x2_sparse", macroblocks=1,
     ),
 
@@ -147,7 +147,7 @@ CASES = {
 
     # the host requests a link restart
     "link_restart": dict(
-        sets=("full",),
+        sets=("glue", "full"),
         frame="frame_3x2_sparse", frames=3,
         events=[("link_restart", 2)], expect_restart=True,
     ),
@@ -161,7 +161,7 @@ CASES = {
 
     # a frame start whose serial does not follow the previous frame restarts the link
     "serial_break": dict(
-        sets=("full",),
+        sets=("glue", "full"),
         frame="frame_3x2_sparse", frames=3, serial_gap=(1, 40), expect_restart=True,
     ),
 
