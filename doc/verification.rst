@@ -624,7 +624,10 @@ each (``smoke`` 122 s, ``registers`` 450 s). ``rate_25`` failed because stop ros
 is 1, and the partner saw one rise), against the requirement that frames at 25 % occupancy never
 raise stop. That was a design failure, not a testbench one: the packer held each slot until it had
 emitted the whole result record, and the lanes took starts unevenly. The cause and the fix are in
-runs/rate_latency.md, and ``rate_25`` and ``rate_25_720p`` pass since.
+runs/rate_latency.md, and ``rate_25`` and ``rate_25_720p`` pass since. On commit 44ab4c0 the
+``full`` set passed, 33 of 33 cases, six at a time. The four-state ``fourstate`` run of ``smoke``
+fails on that commit: the macroblock is sent but no result returns within the case's time limit,
+while the same case passes in Verilator. ``selftest`` was not run with the current testbench.
 
 Against the stand-in, the 22 self-test cases pass and each of the 7 planted faults fails its case.
 The stand-in has no domain resets, retraining or serial-break detection, so ``reset_core``,

@@ -31,7 +31,8 @@ CHECKS = {
     'rtl/rx/': ['make', '-C', 'tb/rx'],
     'rtl/dispatch/': ['make', '-C', 'tb/dispatch'],
     'rtl/commit/': ['make', '-C', 'tb/commit', 'test'],
-    'rtl/tx/': ['tb/tx/run.sh'],
+    # the replay buffer level reaches the registers only at the top level
+    'rtl/tx/': ['sh', '-c', 'tb/tx/run.sh && make -C tb/top glue'],
     'rtl/trace/': ['tb/trace/run.sh'],
     'rtl/host/': ['make', '-C', 'tb/host'],
     'rtl/core/': ['make', '-C', 'tb/top', 'glue'],

@@ -479,6 +479,8 @@ module top_tb;
 
   integer link_restarts_at_run;
 
+  integer brought_up = 0;
+
   task bring_up;
     begin
       stage = "identification";
@@ -499,6 +501,10 @@ module top_tb;
       read_register(TABLE_STATUS, data);
       check_value("TABLE_STATUS after a good load", data[4:0], 5'b00001);
       wait_sdram_ready;
+      // every FIFO empty after power-up, before any traffic
+      if (!brought_up)
+        check_occupancies;
+      brought_up = 1;
       if (chroma422)
         write_register(CONTROL, CHROMA_422, 8'h00);
       read_register(16'h0226, data);
@@ -717,6 +723,13 @@ module top_tb;
       end
 
       // every FIFO empty at the end, largest occupancy within its depth
+      check_occupancies;
+    end
+  endtask
+
+  task check_occupancies;
+    integer entry;
+    begin
       check_occupancy(16'h0100, 512);
       check_occupancy(16'h0101, 64);
       check_occupancy(16'h0102, 512);
