@@ -358,6 +358,12 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - toggle handshake with held data
      - ``link_snapshot``, rtl/tx/link_snapshot.v
      - 8.33 ns
+   * - tx
+     - rx
+     - acknowledge of the status and partner record snapshots
+     - toggle, two flops
+     - ``link_snapshot``, rtl/tx/link_snapshot.v
+     - none
    * - core
      - rx
      - side started, partner loss
@@ -366,14 +372,20 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - recovery in rx
    * - core
      - rx
-     - divider reset and edge-clock stop of the start sequence
+     - divider reset and edge-clock stop of the start sequence, to the gearbox input cells
      - quasi-static, steps two core clocks apart
-     - ``galliard_top``, rtl/galliard_top.v
+     - ``galliard_top``, ``lvds_receive_gearbox``, rtl/galliard_top.v
      - 20 ns
    * - core
      - tx
-     - result FIFO write pointer (10 bits), and the pointer of taken words back
-     - Gray pointers, two flops
+     - result FIFO write pointer (10 bits)
+     - Gray pointer, two flops
+     - ``async_fifo`` in ``return_path``, rtl/tx/return_path.v
+     - 8.33 ns
+   * - tx
+     - core
+     - result FIFO pointer of taken words (10 bits)
+     - Gray pointer, two flops
      - ``async_fifo`` in ``return_path``, rtl/tx/return_path.v
      - 8.33 ns
    * - tx
@@ -427,8 +439,14 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - 10 ns
    * - sdram
      - usb
-     - read-back FIFO write pointer (12 bits), and the read pointer back
-     - Gray pointers, two flops
+     - read-back FIFO write pointer (12 bits)
+     - Gray pointer, two flops
+     - ``async_fifo`` in ``trace_capture``, rtl/trace/trace_capture.v
+     - 10 ns
+   * - usb
+     - sdram
+     - read-back FIFO read pointer (12 bits)
+     - Gray pointer, two flops
      - ``async_fifo`` in ``trace_capture``, rtl/trace/trace_capture.v
      - 10 ns
    * - usb

@@ -23,6 +23,7 @@ DOMAINS = {
 }
 
 RESET_SYNCHRONIZER = 'rtl/wrap/reset_synchronizer.v'
+GEARBOX = 'rtl/wrap/lvds_receive_gearbox.v'
 
 # the clock-to-output and setup of the two flops, added to the routed net delay
 FLOP_OVERHEAD_NS = 0.5
@@ -101,6 +102,9 @@ def cell_files(netlist_path):
                 own[name] = source_file(attributes.get('src'))
 
     def files(name):
+        # the receiver pins' input cells carry no source, and only the gearbox wrapper places them
+        if '$tr_io$' in name:
+            return GEARBOX, {GEARBOX}
         found = {own.get(name)}
         parts = name.split('.')
         for depth in range(1, len(parts)):
@@ -152,10 +156,11 @@ def main():
             for row in matching:
                 row['hops'] += 1
                 row['worst'] = max(row['worst'], delay)
+            # a hop that several rows of one module match is held to the tightest of their bounds
             limits = [row['limit'] for row in matching if row['limit'] is not None]
-            if limits and delay > max(limits):
+            if limits and delay > min(limits):
                 errors.append(f'{launch} -> {capture} {net["net"]} -> {endpoint["cell"]}: '
-                              f'{delay:.2f} ns over the bound of {max(limits):g} ns')
+                              f'{delay:.2f} ns over the bound of {min(limits):g} ns')
 
     for row in rows:
         status = f'{row["hops"]} hops, worst {row["worst"]:.2f} ns' if row['hops'] else 'no hop found'
