@@ -88,3 +88,8 @@ cases:
 # model checking, outside ci
 model:
 	$(MAKE) -C formal model
+
+# the smoke case on the synthesized netlist, outside ci
+.PHONY: netlist-smoke
+netlist-smoke:
+	$(MAKE) -C tb/netlist BUILD=$(abspath $(BUILD))/netlist ram smoke
