@@ -627,7 +627,9 @@ emitted the whole result record, and the lanes took starts unevenly. The cause a
 runs/rate_latency.md, and ``rate_25`` and ``rate_25_720p`` pass since. On commit 44ab4c0 the
 ``full`` set passed, 33 of 33 cases, six at a time. The four-state ``fourstate`` run of ``smoke``
 fails on that commit: the macroblock is sent but no result returns within the case's time limit,
-while the same case passes in Verilator. ``selftest`` was not run with the current testbench.
+while the same case passes in Verilator. ``selftest`` was not run with the current testbench. The
+smoke case also passes on the synthesized netlist of commit c4c8d4c (``make netlist-smoke``,
+runs/netlist_smoke.md).
 
 Against the stand-in, the 22 self-test cases pass and each of the 7 planted faults fails its case.
 The stand-in has no domain resets, retraining or serial-break detection, so ``reset_core``,
