@@ -626,8 +626,10 @@ raise stop. That was a design failure, not a testbench one: the packer held each
 emitted the whole result record, and the lanes took starts unevenly. The cause and the fix are in
 runs/rate_latency.md, and ``rate_25`` and ``rate_25_720p`` pass since. On commit 44ab4c0 the
 ``full`` set passed, 33 of 33 cases, six at a time. The four-state ``fourstate`` run of ``smoke``
-fails on that commit: the macroblock is sent but no result returns within the case's time limit,
-while the same case passes in Verilator. ``selftest`` was not run with the current testbench. The
+failed on that commit and on every commit back to 6cc83ad: the commit unit's macroblock serial had
+no reset, its unknown value kept a restart drop pending, and the first slice was abandoned, so no
+result came back while the same case passed in Verilator. With the serial reset, ``fourstate``
+passes, and so do the ``ci`` set and the commit unit's testbenches. ``selftest`` was not run with the current testbench. The
 smoke case also passes on the synthesized netlist of commit c4c8d4c (``make netlist-smoke``,
 runs/netlist_smoke.md).
 

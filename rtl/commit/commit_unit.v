@@ -482,6 +482,7 @@ module commit_unit #(
   always @(posedge clock) begin
     if (!reset_n) begin
       state <= SLICE;
+      serial <= 8'd0;
       resync <= 1'b1;
       have_previous <= 1'b0;
       last_tentative <= 1'b0;

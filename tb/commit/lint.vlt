@@ -27,3 +27,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/commit_unit.v" -match "*'divide_rest'*"
 lint_off -rule UNUSEDSIGNAL -file "*/commit_context.v" -match "*'bank_wrapped'*"
 // the testbench reads only what it checks
 lint_off -file "*/commit_tb.v"
+
+// the lane modules reset asynchronously and the commit unit samples its reset as data
+lint_off -rule SYNCASYNCNET -file "*/commit_unit.v" -match "*reset_n*"

@@ -95,6 +95,7 @@ any. Each figure below names its run record under `runs/`, and each record names
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
 | Planted faults in every unit, the constraints and the flow settings are each caught | 16 active rows caught, 2 listed as equivalent | `make mutants`, `tests/mutants.tsv` |
+| Four-state run: no unknown control output after reset | Icarus `smoke` passes on the RTL of the latest commit (commit eff581a with the commit unit's serial reset) | `make -C tb/top fourstate` |
 | Smoke test on the synthesized netlist | passes on commit c4c8d4c, a planted LUT fault fails it | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every external interface has a timing budget | receivers, return link, SDRAM, USB bridge, assumed figures marked | `doc/io_timing.rst` |
 
@@ -107,7 +108,6 @@ any. Each figure below names its run record under `runs/`, and each record names
 | rx_right, tx, sdram at full size | each met on some seeds (135.34, 145.69 and 136.48 MHz in the third run); the fifth run misses rx_right on seed 2 and sdram on both routed seeds | placement spread; the common FIFO's unregistered full test (sdram) |
 | committed seed and one other meet every clock, bitstream packs | 0 of 4 seeds in five runs | the clocks above, `runs/full_size_1.md` to `runs/full_size_4.md` |
 | Captured second (72,000 macroblocks read back through the host) | not built | about 3 hours of simulation even at the word level |
-| Four-state run: no unknown control output after reset | fails: no result within the time limit in Icarus | being traced; Verilator passes the same case |
 
 ## Known issues
 
@@ -123,10 +123,11 @@ Each item is open until a run shows otherwise.
    finishing. The core clock was met on two seeds of the third run (54.39 MHz) and missed by 1 % to
    2 % in the fifth, and the fifth run also missed sdram on the common FIFO's unregistered full test
    and did not converge on two seeds. The latest figures come from commit eff581a.
-2. **Four-state run.** `make -C tb/top fourstate` (Icarus) fails on commit 44ab4c0: the smoke
-   macroblock is sent, but no result returns within 2,560 µs and no unknown-value monitor fires. The
-   same case passes in Verilator, and the four-state run passed on commit 6cc83ad, before datapath
-   resets were removed and the crossings moved to the common cells. The cause is not found yet.
+2. **Four-state run, earlier records.** The commit unit's macroblock serial had no reset, and in
+   Icarus its unknown value kept a restart drop pending, so the first slice was abandoned and no
+   result came back. Every commit from 6cc83ad on fails the four-state run this way; the record of
+   a four-state pass at integration (`runs/top_integration.md`) could not be reproduced. The serial
+   is reset now and the run passes.
 3. **Captured second not built.** The harness in `tb/release` runs single 720p frames; a second of
    72,000 macroblocks with trace read-back would take about 3 hours of simulation at the word level
    (`runs/release_speed.md`), and the partner that builds every frame from one stored frame, the
