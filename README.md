@@ -83,7 +83,7 @@ any. Each figure below names its run record under `runs/`, and each record names
 | Bit-exact Python model of every cost, commit, digest and record, tables from the standard's probability-state model | 120 unit tests written from the specification, each seen to fail on a planted error | `make test-model` |
 | Murphi models of the link protocol and the receiver pipeline, each under five minutes | 13.7 million states (link), 1.2 million (pipeline), no error, 11 planted protocol bugs caught | `make model`, `doc/formal.rst` |
 | Lane throughput of at least 0.9 coefficients per clock on 25 % candidates | 0.990 | `runs/lane_ooc.md` |
-| Every unit timed alone about a third above its clocks, with the flow's placer and router | lane 94.9 to 99.0 MHz, 16 lanes 71.5 and 93.9 MHz, commit 81.9 to 84.8, dispatcher 74.2 to 75.2, return path 173.0 to 178.3 (tx) and 76.6 to 78.3 (core) | `runs/*_ooc.md`, `runs/rate_latency.md` |
+| Every unit but the receiver timed alone about a third above its clocks | lane 94.9 to 99.0 MHz, 16 lanes 71.5 and 93.9 MHz (static placer, default router), commit 81.9 to 84.8, dispatcher 74.2 to 75.2, return path 173.0 to 178.3 (tx) and 76.6 to 78.3 (core) | `runs/*_ooc.md`, `runs/rate_latency.md` |
 | 25 % frames at 72,000 macroblocks/s never raise stop | `rate_25` and a paced 1280x720 frame (3,600 macroblocks, word level) pass with no stop rise; longest slot 1,051 of 1,389 clocks | `runs/rate_latency.md` |
 | All-nonzero frames lose nothing | 1280x720 frame, 3,600 of 3,600 results, 1,534 clocks per macroblock (stop may rise) | `runs/release_speed.md` (commit 5518360) |
 | Link errors on both sides and a partner reload inside a full frame | costs match the model, link ready 114.2 µs after clock return, next frame complete | `runs/release_speed.md` (commit 5518360) |
@@ -94,7 +94,7 @@ any. Each figure below names its run record under `runs/`, and each record names
 | Whole design synthesizes and packs into the device | 128 of 208 block RAMs, no multipliers | `make synth` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
-| Planted faults in every unit, the constraints and the flow settings are each caught | 16 active rows caught, 2 listed as equivalent | `make mutants`, `tests/mutants.tsv` |
+| Planted faults in every unit, the constraints and the flow settings are each caught | 16 active rows caught; 3 listed as equivalent, one of them by reasoning without a proof | `make mutants`, `tests/mutants.tsv` |
 | Four-state run: no unknown control output after reset | Icarus `smoke` passes on the RTL of the latest commit (commit eff581a with the commit unit's serial reset) | `make -C tb/top fourstate` |
 | Smoke test on the synthesized netlist | passes on commit c4c8d4c, a planted LUT fault fails it | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every external interface has a timing budget | receivers, return link, SDRAM, USB bridge, assumed figures marked | `doc/io_timing.rst` |
