@@ -157,8 +157,8 @@ Each item is open until a run shows otherwise.
    against the 160 MHz aim (130.1 to 154.3 MHz inside its floorplan box). The worst paths are cones
    of 6 and 7 LUT levels in the training's deskew state and the framer's side state
    (`runs/rx_ooc.md`).
-9. **Size.** The design takes 62,644 LUT4 (80 % of the logic cells) against the 48,700-LUT estimate
-   and 128 block RAMs against 120 (`runs/full_size_3.md`). The dispatcher is 8,223 LUT4 against 2,500
+9. **Size.** The design takes 63,534 LUT4 (81 % of the logic cells) against the 48,700-LUT estimate
+   and 128 block RAMs against 120 (fifth run, `runs/full_size_4.md`). The dispatcher is 8,223 LUT4 against 2,500
    and the commit unit about 4,300 against 2,800; `runs/dispatch_fill.md` and `runs/commit_fill.md`
    attribute them. The figures are estimates and were neither padded nor cut to, but the fill makes
    closure harder.
