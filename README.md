@@ -47,7 +47,10 @@ cases (short frames with stalls, errors, a reset of each domain with register ac
 it, drifting clocks and the restart cases), the whole-design lint, the pin, clock and flow-setting
 checks, the hold, timing-check and placement-region checks on small designs, synthesis of the whole
 design with packing into the device, and the planted-fault checks, and ends with one line
-`N passed, M failed`. `.ci/run` installs pytest into a virtual environment and calls it. Yosys,
+`N passed, M failed`. From a clean checkout it took 27 minutes on commit 46406d0, with synthesis
+(16 minutes), the top-level `ci` set (13 minutes) and the planted faults (about 20 minutes, one of
+which ends by its 15-minute time-out) running beside each other. `.ci/run` installs pytest into a
+virtual environment and calls it. Yosys,
 nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with the machine image (no package registry
 serves them); `.ci/run` fails at once if one is missing.
 
@@ -94,7 +97,7 @@ any. Each figure below names its run record under `runs/`, and each record names
 | Whole design synthesizes and packs into the device | 128 of 208 block RAMs, no multipliers | `make synth` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
-| Planted faults in every unit, the constraints and the flow settings are each caught | 16 active rows caught; 3 listed as equivalent, one of them by reasoning without a proof | `make mutants`, `tests/mutants.tsv` |
+| Planted faults in every unit, the constraints and the flow settings are each caught | 16 active rows caught; 4 listed as equivalent with their reasons, one of them without a proof | `make mutants`, `tests/mutants.tsv` |
 | Four-state run: no unknown control output after reset | Icarus `smoke` passes on the RTL of the latest commit (commit eff581a with the commit unit's serial reset) | `make -C tb/top fourstate` |
 | Smoke test on the synthesized netlist | passes on commit c4c8d4c, a planted LUT fault fails it | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every external interface has a timing budget | receivers, return link, SDRAM, USB bridge, assumed figures marked | `doc/io_timing.rst` |
@@ -182,3 +185,7 @@ Each item is open until a run shows otherwise.
     liveness at a smaller size; it checks no timing (`doc/formal.rst`).
 17. **Synthesis.** ABC9's `&mfs` step asserts on the flattened design; Yosys uses the mapping that
     ABC9 wrote before that step.
+18. **CI time.** `make ci` takes about 27 minutes against the aim of twenty. The planted faults
+    dominate the end of the run: each runs its unit testbench, or the glue set of the top-level
+    testbench, in a copy of the tree, and the return path fault of row 19 hangs its simulation
+    until the 15-minute time-out.
