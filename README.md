@@ -47,9 +47,10 @@ cases (short frames with stalls, errors, a reset of each domain with register ac
 it, drifting clocks and the restart cases), the whole-design lint, the pin, clock and flow-setting
 checks, the hold, timing-check and placement-region checks on small designs, synthesis of the whole
 design with packing into the device, and the planted-fault checks, and ends with one line
-`N passed, M failed`. From a clean checkout it took 27 minutes on commit 46406d0, with synthesis
-(16 minutes), the top-level `ci` set (13 minutes) and the planted faults (about 20 minutes, one of
-which ends by its 15-minute time-out) running beside each other. `.ci/run` installs pytest into a
+`N passed, M failed`. From a clean checkout with an empty HOME it took 24 minutes on commit
+c5a603d (14 passed, 0 failed), with synthesis (14 minutes), the top-level `ci` set (12 minutes) and
+the planted faults (23 minutes, one of which ends by its 15-minute time-out) running beside each
+other. `.ci/run` installs pytest into a
 virtual environment and calls it. Yosys,
 nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with the machine image (no package registry
 serves them); `.ci/run` fails at once if one is missing.
@@ -185,7 +186,7 @@ Each item is open until a run shows otherwise.
     liveness at a smaller size; it checks no timing (`doc/formal.rst`).
 17. **Synthesis.** ABC9's `&mfs` step asserts on the flattened design; Yosys uses the mapping that
     ABC9 wrote before that step.
-18. **CI time.** `make ci` takes about 27 minutes against the aim of twenty. The planted faults
+18. **CI time.** `make ci` takes about 24 minutes against the aim of twenty. The planted faults
     dominate the end of the run: each runs its unit testbench, or the glue set of the top-level
     testbench, in a copy of the tree, and the return path fault of row 19 hangs its simulation
     until the 15-minute time-out.
