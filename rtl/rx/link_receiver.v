@@ -77,6 +77,29 @@ module link_receiver #(
     gray4 = value ^ (value >> 1);
   endfunction
 
+  // local reset branches
+  // The side's reset reaches each part through a flop of its own, placed
+  // beside that part, because one net to every flop of the receiver is too
+  // long to route in an rx clock at this edge of the device.
+  localparam PART_CROSSINGS = 0, PART_TRAINING = 1, PART_FRAMER = 2, PART_FIFO = 3;
+
+  wire [3:0] part_reset;
+
+  genvar part;
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : parts
+      reset_synchronizer #(
+          .STAGES(1)
+      ) branch (
+          .clock(rx_clock),
+          .reset_in(!rx_reset_n),
+          .reset_out(part_reset[part])
+      );
+    end
+  endgenerate
+
+  wire crossings_reset_n = !part_reset[PART_CROSSINGS];
+
   // core reset seen in the rx domain
   // It clears the event counts, the flag toggles and the clock divider,
   // which the rx reset leaves alone, and holds the side in state 1.
@@ -93,7 +116,7 @@ module link_receiver #(
       .RESET_VALUE(1'b1)
   ) core_hold_crossing (
       .clock(rx_clock),
-      .reset_n(rx_reset_n),
+      .reset_n(crossings_reset_n),
       .data_in(core_reset_rx),
       .data_out(core_hold)
   );
@@ -110,7 +133,7 @@ module link_receiver #(
       .RESET_VALUE(3'b100)
   ) link_crossing (
       .clock(rx_clock),
-      .reset_n(rx_reset_n),
+      .reset_n(crossings_reset_n),
       .data_in({link_restart_active, link_epoch}),
       .data_out(link_synchronized)
   );
@@ -120,8 +143,8 @@ module link_receiver #(
   wire link_restarted = link_change && link_synchronized[2] &&
                         (!link_accepted[2] || link_synchronized[1:0] != link_accepted[1:0]);
 
-  always @(posedge rx_clock or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
+  always @(posedge rx_clock or negedge crossings_reset_n) begin
+    if (!crossings_reset_n) begin
       link_previous <= 3'b100;
       link_accepted <= 3'b100;
       link_restart_seen <= 1'b0;
@@ -142,13 +165,13 @@ module link_receiver #(
       .WIDTH(9)
   ) window_crossing (
       .clock(rx_clock),
-      .reset_n(rx_reset_n),
+      .reset_n(crossings_reset_n),
       .data_in({window_open, window_serial_gray}),
       .data_out(window_synchronized)
   );
 
-  always @(posedge rx_clock or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
+  always @(posedge rx_clock or negedge crossings_reset_n) begin
+    if (!crossings_reset_n) begin
       window_serial <= 8'd0;
       window_open_rx <= 1'b0;
     end else begin
@@ -169,15 +192,15 @@ module link_receiver #(
       .RESET_VALUE({1'b0, SETTINGS_RESET})
   ) settings_crossing (
       .clock(rx_clock),
-      .reset_n(rx_reset_n),
+      .reset_n(crossings_reset_n),
       .data_in({chroma_422, retrain_framing, retrain_crc, retrain_hunt}),
       .data_out(settings_synchronized)
   );
 
   integer piece;
 
-  always @(posedge rx_clock or negedge rx_reset_n) begin
-    if (!rx_reset_n) begin
+  always @(posedge rx_clock or negedge crossings_reset_n) begin
+    if (!crossings_reset_n) begin
       settings_previous <= {1'b0, SETTINGS_RESET};
       settings_compared <= {1'b0, SETTINGS_RESET};
       settings <= {1'b0, SETTINGS_RESET};
@@ -209,7 +232,7 @@ module link_receiver #(
 
   receiver_training training (
       .clock(rx_clock),
-      .reset_n(rx_reset_n),
+      .reset_n(!part_reset[PART_TRAINING]),
       .start(retrain),
       .gearbox_data(gearbox_data),
       .delay_load(delay_load),
@@ -227,7 +250,7 @@ module link_receiver #(
       .RX_CLOCKS_PER_MICROSECOND(RX_CLOCKS_PER_MICROSECOND)
   ) framer (
       .clock(rx_clock),
-      .reset_n(rx_reset_n),
+      .reset_n(!part_reset[PART_FRAMER]),
       .word(word),
       .word_training(word_training_a || word_training_b),
       .trained(trained),
@@ -269,7 +292,7 @@ module link_receiver #(
   // record fifos into the core
   receiver_fifo fifo (
       .write_clock(rx_clock),
-      .write_reset_n(rx_reset_n),
+      .write_reset_n(!part_reset[PART_FIFO]),
       .data_write(data_write),
       .data_entry(data_entry),
       .commit(commit),

@@ -107,20 +107,33 @@ module async_fifo #(
   endgenerate
 
   // write side
+  // The level and the full test are registered, so that no write enable
+  // waits on the pointer subtraction. They take a released word a clock
+  // late, which can only hold the fifo full for a clock longer.
   reg  [ADDRESS_WIDTH:0] write_pointer;
+  reg  [ADDRESS_WIDTH:0] write_level_held;
+  reg                    write_room;
   wire [ADDRESS_WIDTH:0] write_pointer_next = write_pointer + 1'b1;
   wire                   write_accept = write_enable && write_ready;
+  wire [ADDRESS_WIDTH:0] write_pointer_after = write_accept ? write_pointer_next : write_pointer;
+  wire [ADDRESS_WIDTH:0] write_level_after = write_pointer_after - released_pointer_synchronized;
 
-  assign write_level = write_pointer - released_pointer_synchronized;
-  assign write_ready = !write_flush && write_level != DEPTH;
+  assign write_level = write_level_held;
+  assign write_ready = !write_flush && write_room;
 
   always @(posedge write_clock or posedge write_flush) begin
     if (write_flush) begin
       write_pointer <= {(ADDRESS_WIDTH+1){1'b0}};
       write_gray <= {(ADDRESS_WIDTH+1){1'b0}};
-    end else if (write_accept) begin
-      write_pointer <= write_pointer_next;
-      write_gray <= binary_to_gray(write_pointer_next);
+      write_level_held <= {(ADDRESS_WIDTH+1){1'b0}};
+      write_room <= 1'b1;
+    end else begin
+      if (write_accept) begin
+        write_pointer <= write_pointer_next;
+        write_gray <= binary_to_gray(write_pointer_next);
+      end
+      write_level_held <= write_level_after;
+      write_room <= write_level_after != DEPTH;
     end
   end
 
