@@ -6,9 +6,12 @@ PLACED_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD')
 # A cell goes to the first region whose prefix it starts with and whose types include its own.
 # The regions overlap and leave every unit room to spread, because the static placer keeps a cell
 # inside its region from the start of its spreading. A region without a box leaves its cells free.
+# Only the block RAMs of each receiver's data FIFO are held at its bank. The static placer fixes
+# block RAMs before it spreads the logic, so the receiver's logic follows them to the edge. Regions
+# on the receivers' logic cells kept its strict legalisation from finishing (runs/full_size_6.md).
 REGIONS = [
-    ('rx_left', (2, 35, 11, 93), ['left_receiver.', 'left_reset_branches.branches[0].'], PLACED_TYPES),
-    ('rx_right', (115, 35, 124, 93), ['right_receiver.', 'right_reset_branches.branches[0].'], PLACED_TYPES),
+    ('rx_left', (2, 35, 11, 93), ['left_receiver.'], ('DP16KD',)),
+    ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD',)),
 ]
 
 # Regions for the return link, the trace capture, the bridge, the dispatcher with the macroblock
