@@ -22,8 +22,8 @@ module commit_engine #(
     input              neighbors_valid,
     input      [47:0]  neighbors,
 
-    output             read_request,
-    output     [10:0]  read_row,
+    output reg         read_request,
+    output reg [10:0]  read_row,
     input              read_grant,
     input              row_valid,
     input      [255:0] row_data,
@@ -66,19 +66,24 @@ module commit_engine #(
   reg [1:0]  rows_pending;
   reg        shift_full;
   reg        spare_full;
-  wire [1:0] rows_held = {1'b0, shift_full} + {1'b0, spare_full};
 
-  wire [3:0] request_index = request_count[3:0];
-  wire [3:0] block_mode = candidate_type == 2'd1 ? modes[{2'b00, request_index[3:2], 2'b00} +: 4] :
-                                                   modes[{request_index, 2'b00} +: 4];
-  wire [4:0] luma_candidate = candidate_type == 2'd0 ? {1'b0, block_mode} :
-                              candidate_type == 2'd1 ? 5'd9 + {1'b0, block_mode} :
-                                                       5'd18 + {1'b0, mode};
-  wire [8:0] candidate_row = CHROMA ? 9'd352 + {4'd0, mode[1:0], 3'd0} + {5'd0, request_index} :
-                                      {luma_candidate, request_index};
-
-  assign read_request = busy && request_count != ROWS && rows_pending + rows_held < 2'd2;
-  assign read_row = {slot, candidate_row};
+  function [8:0] candidate_row;
+    input [3:0]  index;
+    input [1:0]  kind;
+    input [63:0] block_modes;
+    input [3:0]  whole_mode;
+    reg   [3:0]  block_mode;
+    reg   [4:0]  luma_candidate;
+    begin
+      block_mode = kind == 2'd1 ? block_modes[{2'b00, index[3:2], 2'b00} +: 4] :
+                                  block_modes[{index, 2'b00} +: 4];
+      luma_candidate = kind == 2'd0 ? {1'b0, block_mode} :
+                       kind == 2'd1 ? 5'd9 + {1'b0, block_mode} :
+                                      5'd18 + {1'b0, whole_mode};
+      candidate_row = CHROMA ? 9'd352 + {4'd0, whole_mode[1:0], 3'd0} + {5'd0, index} :
+                               {luma_candidate, index};
+    end
+  endfunction
 
   // Row buffer. The low bits of the shift register feed a two-entry
   // coefficient queue, and the next row waits in the spare register, so no
@@ -100,6 +105,34 @@ module commit_engine #(
   wire        coefficient_push = shift_full && queue_count != 2'd2;
   wire        row_done = coefficient_push && column == 4'd15;
   wire        shift_load = spare_full && (!shift_full || row_done);
+
+  // The request and its row leave flip-flops, because the row runs through
+  // the port A multiplexers to all sixteen banks of the macroblock buffer.
+  // Both are computed a clock ahead: the row of request 0 from the start
+  // fields, and the row of the following request at each grant.
+  wire       request_taken = read_request && read_grant;
+  wire [3:0] request_following = request_count[3:0] + 4'd1;
+  wire [4:0] count_next = request_count + {4'd0, request_taken};
+  wire [1:0] pending_next = rows_pending + {1'b0, request_taken} - {1'b0, row_valid};
+  wire       shift_next = shift_load || (shift_full && !row_done);
+  wire       spare_next = row_valid || (spare_full && !shift_load);
+  wire [2:0] rows_next = {1'b0, pending_next} + {2'b00, shift_next} + {2'b00, spare_next};
+
+  always @(posedge clock) begin
+    if (!reset_n)
+      read_request <= 1'b0;
+    else if (start)
+      read_request <= 1'b1;
+    else
+      read_request <= busy && !release_results && count_next != ROWS && rows_next < 3'd2;
+  end
+
+  always @(posedge clock) begin
+    if (start)
+      read_row <= {start_slot, candidate_row(4'd0, start_type, start_modes, start_mode)};
+    else if (request_taken)
+      read_row <= {slot, candidate_row(request_following, candidate_type, modes, mode)};
+  end
 
   always @(posedge clock) begin
     if (shift_load)
@@ -128,17 +161,10 @@ module commit_engine #(
       column <= 4'd0;
       queue_count <= 2'd0;
     end else begin
-      if (read_request && read_grant)
-        request_count <= request_count + 5'd1;
-      rows_pending <= rows_pending + {1'b0, read_request && read_grant} - {1'b0, row_valid};
-      if (shift_load)
-        shift_full <= 1'b1;
-      else if (row_done)
-        shift_full <= 1'b0;
-      if (row_valid)
-        spare_full <= 1'b1;
-      else if (shift_load)
-        spare_full <= 1'b0;
+      request_count <= count_next;
+      rows_pending <= pending_next;
+      shift_full <= shift_next;
+      spare_full <= spare_next;
       if (coefficient_push)
         column <= column + 4'd1;
       queue_count <= queue_count + {1'b0, coefficient_push} - {1'b0, coefficient_take};
@@ -514,7 +540,19 @@ module commit_engine #(
   end
 
 `ifdef ASSERTIONS
+  wire [1:0] rows_held = {1'b0, shift_full} + {1'b0, spare_full};
+  wire       request_due = busy && request_count != ROWS && rows_pending + rows_held < 2'd2;
+  wire [8:0] row_due = candidate_row(request_count[3:0], candidate_type, modes, mode);
+
   always @(posedge clock) begin
+    if (reset_n && read_request != request_due) begin
+      $display("%m: registered row request disagrees with the engine state");
+      $stop;
+    end
+    if (reset_n && read_request && read_row != {slot, row_due}) begin
+      $display("%m: registered row %0d, row %0d due", read_row, {slot, row_due});
+      $stop;
+    end
     if (reset_n && row_valid && (rows_pending == 2'd0 || (spare_full && !shift_load))) begin
       $display("%m: row returned without a request or room");
       $stop;

@@ -64,7 +64,7 @@ module dispatch_order (
     output     [2:0]   slots_in_use
 );
 
-  localparam IDLE = 2'd0, SELECTED = 2'd1, APPLY = 2'd2;
+  localparam IDLE = 2'd0, SELECTED = 2'd1, DECIDE = 2'd2, APPLY = 2'd3;
 
   reg        anchored;
   reg [15:0] frame;
@@ -154,23 +154,20 @@ module dispatch_order (
   // arrival bit set, or still in the data stage or waiting at the head of a
   // side, so the first copy wins without a bit per accepted candidate.
   wire [12:0] record = {serial, candidate};
-  wire        taken_before = slot_arrival[candidate] ||
-                             (writing_candidate[0] && writing_record[12:0] == record) ||
-                             (writing_candidate[1] && writing_record[25:13] == record) ||
-                             (head_waiting[0] && left_head_header[47:44] == 4'h1 &&
-                              {left_head_header[35:28], left_head_header[15:11]} == record) ||
-                             (head_waiting[1] && right_head_header[47:44] == 4'h1 &&
-                              {right_head_header[35:28], right_head_header[15:11]} == record);
-  wire        repeated = modes ? modes_accepted[slot] : taken_before;
-  wire takes = anchored && distance < 8'd4 && (modes || candidate < 5'd26) &&
-               (!live[slot] || (slot_serial == serial && !dropping[slot] && agrees && !repeated));
+  wire        in_flight = (writing_candidate[0] && writing_record[12:0] == record) ||
+                           (writing_candidate[1] && writing_record[25:13] == record) ||
+                           (head_waiting[0] && left_head_header[47:44] == 4'h1 &&
+                            {left_head_header[35:28], left_head_header[15:11]} == record) ||
+                           (head_waiting[1] && right_head_header[47:44] == 4'h1 &&
+                            {right_head_header[35:28], right_head_header[15:11]} == record);
+  wire in_window = anchored && distance < 8'd4 && (modes || candidate < 5'd26);
+  wire slot_matches = slot_serial == serial && !dropping[slot] && agrees;
 
   // While run is 0 a record that would open a slot newer than every claimed
   // serial stays at the head of its fifo until run returns. An older serial
   // without a slot still takes one, because the newer macroblock commits
   // after it and could not finish otherwise.
   wire newer = !newest_valid || serial - newest < 8'd128;
-  wire holds = !run && !live[slot] && newer;
 
   // markers: frame numbers compare modulo 2^16
   wire [7:0] marker_serial = header[35:28];
@@ -183,6 +180,28 @@ module dispatch_order (
   // still finish.
   wire [7:0] window_target = run ? base + 8'd3 : newest_valid ? newest : base - 8'd1;
   wire [7:0] window_step = window_target - window_serial;
+
+  // Decision terms. The lookups of the selected header are registered in
+  // SELECTED and combined in DECIDE, which keeps the head accept and discard
+  // of both sides a few LUTs from flip-flops. All terms are sampled in one
+  // clock, as the decision in one clock sampled its inputs.
+  reg term_anchored;
+  reg term_window;
+  reg term_live;
+  reg term_slot;
+  reg term_modes;
+  reg term_repeated;
+  reg term_arrived;
+  reg term_newer;
+  reg term_hold;
+  reg term_run;
+  reg term_same_frame;
+  reg term_left_older;
+  reg term_serial_break;
+  reg term_marker_pass;
+
+  wire repeated = term_repeated || (!term_modes && term_arrived);
+  wire takes = term_window && (!term_live || (term_slot && !repeated));
 
   // restart drops: a macroblock is kept only if it and every older one is complete
   reg [3:0] drops;
@@ -208,15 +227,32 @@ module dispatch_order (
     end
 
     if (stage == SELECTED) begin
+      term_anchored <= anchored;
+      term_window <= in_window;
+      term_live <= live[slot];
+      term_slot <= slot_matches;
+      term_modes <= modes;
+      term_repeated <= modes ? modes_accepted[slot] : in_flight;
+      term_arrived <= slot_arrival[candidate];
+      term_newer <= newer;
+      term_hold <= !run && !live[slot] && newer;
+      term_run <= run;
+      term_same_frame <= same_frame;
+      term_left_older <= left_older;
+      term_serial_break <= serial_break;
+      term_marker_pass <= marker_pass;
+    end
+
+    if (stage == DECIDE) begin
       accept_side <= side;
       accept_slot <= slot;
       claim_serial <= serial;
       claim_frame <= frame;
-      if (selected_markers && same_frame && !serial_break && marker_pass) begin
+      if (selected_markers && term_same_frame && !term_serial_break && term_marker_pass) begin
         frame <= marker_frame;
         anchor_serial <= marker_serial;
       end
-      if (!selected_drop && !selected_markers && takes && !holds && !live[slot] && newer)
+      if (!selected_drop && !selected_markers && takes && !term_hold && !term_live && term_newer)
         newest <= serial;
     end
 
@@ -286,34 +322,38 @@ module dispatch_order (
         end
 
         SELECTED: begin
+          stage <= DECIDE;
+        end
+
+        DECIDE: begin
           stage <= APPLY;
           if (selected_drop) begin
             head_discard <= side ? 2'b10 : 2'b01;
             discard_event <= 1'b1;
           end else if (selected_markers) begin
-            if (!same_frame) begin
+            if (!term_same_frame) begin
               // the side with the older frame discards up to its next marker
-              head_discard <= left_older ? 2'b01 : 2'b10;
-              skip <= left_older ? 2'b01 : 2'b10;
+              head_discard <= term_left_older ? 2'b01 : 2'b10;
+              skip <= term_left_older ? 2'b01 : 2'b10;
               discard_event <= 1'b1;
-            end else if (serial_break) begin
+            end else if (term_serial_break) begin
               restart_request <= 1'b1;
-            end else if (marker_pass) begin
+            end else if (term_marker_pass) begin
               head_accept <= 2'b11;
-              if (!anchored) begin
+              if (!term_anchored) begin
                 anchored <= 1'b1;
                 base <= marker_serial;
-                window_serial <= run ? marker_serial + 8'd3 : marker_serial - 8'd1;
+                window_serial <= term_run ? marker_serial + 8'd3 : marker_serial - 8'd1;
                 open_delay <= 3'd4;
                 anchor_valid <= 1'b1;
                 newest_valid <= 1'b0;
               end
             end
-          end else if (takes && !holds) begin
+          end else if (takes && !term_hold) begin
             head_accept <= side ? 2'b10 : 2'b01;
             accept_valid <= 1'b1;
-            claim_valid <= !live[slot];
-            if (!live[slot] && newer)
+            claim_valid <= !term_live;
+            if (!term_live && term_newer)
               newest_valid <= 1'b1;
           end else if (!takes) begin
             head_discard <= side ? 2'b10 : 2'b01;
@@ -326,9 +366,11 @@ module dispatch_order (
         end
       endcase
 
-      // restart: the window closes at once, and the drops are taken from the
-      // state that the decision in flight leaves
-      if (restart_notice) begin
+      // Restart: the window closes at once, and the drops are taken from the
+      // state that the decision in flight leaves. A notice in SELECTED is
+      // already pending in DECIDE, where it still overrides the anchor and
+      // the skips of that decision.
+      if (restart_notice || (stage == DECIDE && restart_pending)) begin
         anchored <= 1'b0;
         skip <= 2'b00;
         restart_pending <= 1'b1;

@@ -19,7 +19,14 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
 # the broadcast and the generation announcement reach the lanes from flip-flops only
 python3 tb/commit/check_outputs.py "$out/commit_unit.json" --top commit_unit --ports 'broadcast_.*|generation_.*'
 
+# the chosen-block read address reaches the bank multiplexers of the dispatcher through the
+# engine choice only
+python3 tb/commit/check_outputs.py "$out/commit_unit.json" --top commit_unit \
+  --ports 'commit_read_(valid|row)' --levels 3
+
+# the placer and router of the full-size flow
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+  --placer "${PLACER:-static}" --router "${ROUTER:-router2}" \
   --freq "${FREQUENCY:-67}" --seed "${SEED:-1}" \
   --json "$out/commit_unit.json" --report "$out/report.json" --log "$out/nextpnr.log"
 

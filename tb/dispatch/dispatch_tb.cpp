@@ -813,7 +813,7 @@ int main(int argc, char **argv) {
       commit_expect.pop_front();
       if (!read_data_valid) {
         FAIL("commit read data missing");
-      } else if (commit_instance >= 0) {
+      } else if (commit_instance >= 0 && index >= 0) {
         const Instance &inst = instances[commit_instance];
         auto read = inst.data->reads[index];
         const CandidateData &cand = inst.data->candidates[read.first];
@@ -875,7 +875,8 @@ int main(int argc, char **argv) {
       if (commit_instance >= 0 && ((instances[commit_instance].serial - serial) & 0xff) < 128 &&
           !instances[commit_instance].committed) {
         commit_instance = -1;
-        commit_expect.clear();
+        // reads granted before the restart still return their rows
+        for (auto &pending : commit_expect) pending.second = -1;
         commit_done_at = -1;
       }
     }

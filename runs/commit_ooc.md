@@ -13,7 +13,9 @@ make -C tb/commit icarus
 
 The script runs `yosys synth_ecp5 -nowidelut -top commit_unit` on the unit, the reused lane modules
 and the ECP5 memory wrappers, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7
---out-of-context --freq 67`. A run takes about 2 minutes.
+--out-of-context --freq 67` with the placer and router of the full-size flow (`--placer static
+--router router2`). The figures under Results and Failures and fixes were taken with nextpnr's
+default placer and router, before the script named them. A run takes about 2 minutes.
 
 ## Results
 
@@ -77,6 +79,51 @@ commit. All-nonzero blocks are bound by the second context port, which carries t
 bins (about four per coefficient), as in the lane. Their commits exceed 694 clocks, which the
 requirements allow for all-nonzero frames, and stay below the 1,524 clocks per macroblock that the
 lanes need for such frames at their measured 0.252 coefficients per clock (6,144 / 16 / 0.252).
+
+## Read address of the chosen blocks
+
+In the fifth full-size run (commit eff581a) the core clock missed on seed 2 by 0.35 ns on the read
+address of the chosen blocks. The path started at an engine's `request_count`, formed the row from
+the block modes (mode select and the candidate adder), passed the luma or chroma choice in
+`commit_unit` and the port A multiplexer of `dispatch_buffer`, and ended at a bank address, with
+17.63 ns of its 20.35 ns in routing because the sixteen banks are spread over the device.
+
+Each engine now keeps its request and the row of that request in flip-flops (`read_request`,
+`read_row`). The row of request 0 is loaded from the start fields, and the row of the following
+request is computed from `request_count`, the modes and the mode at each grant. The request flag is
+loaded from the next values of the count, the rows in flight and the two row registers. Between
+these flip-flops and the bank address only the engine choice and the port A multiplexer remain.
+Requests, grants and data are where they were, with the data two clocks after the grant. Under
+`ASSERTIONS` the engine stops if the registered request or row ever differs from the value that the
+old expressions give. Both checks were seen to stop a copy with a planted error, a row taken from
+the current count instead of the next ("registered row 352, row 353 due") and a request flag that
+allows three rows in the engine ("registered row request disagrees with the engine state").
+
+The unit's ports are not timed out of context, so `tb/commit/ooc.sh` counts the LUT and carry
+levels from flip-flops (or input ports) to `commit_read_valid` and `commit_read_row` in the
+synthesized netlist and fails above three. On dea70cb the check fails with nine levels, with the
+registered row it passes with three.
+
+```
+SEED=1 OUT=<build>/commit_new_s1 tb/commit/ooc.sh    # and SEED=2, side by side
+12 output bits of commit_unit are at most 3 logic levels from flip-flops or input ports
+Info: Max frequency for clock 'clock': 76.77 MHz (PASS at 67.00 MHz)
+```
+
+| Netlist (static placer, router2) | LUT4 | DFF | DP16KD | Seed 1 | Seed 2 | Levels to `commit_read_row` |
+|---|---|---|---|---|---|---|
+| dea70cb | 4,406 | 4,327 | 16 | 72.33 MHz | 72.14 MHz | 9 |
+| dea70cb with the registered row | 4,472 | 4,351 | 16 | 76.77 MHz | 72.83 MHz | 3 |
+
+The worst path of all four runs is unchanged, from the snapshot beat through the table address to
+the block RAM of a transition table (13.03 to 13.86 ns, of which 10.51 to 11.31 ns is routing). The
+24 new flip-flops are the two rows and request flags.
+
+`make -C tb/commit test assertions stress planted icarus` passes with the registered row (144, 24
+and 1,620 checks, 144 and 1,620 for each of stress seeds 2 to 4, both planted assertions caught, the
+planted chroma pattern fault failing 86 of 144 checks, and 24 checks with no unknown control output
+under Icarus). The path through the dispatcher to the banks can only be timed in the full design,
+which was not placed again.
 
 ## Failures and fixes
 

@@ -75,17 +75,87 @@ per-lane start registers, and the rotation output feeds the per-lane coefficient
 | row span staged, mask one clock behind, row base and block sizes registered | 77.58, 78.25 MHz |
 | commit clock registered, offer loaded only while none waits | 78.27, 78.13 MHz |
 
+## Head decision in four clocks
+
+In the fifth full-size run (commit eff581a) the core clock missed on seed 4 by 0.10 ns on the head
+decision. The path ran from the selected header in `dispatch_order` through the window and
+duplicate compares, including the other side's `head_waiting`, to the head accept register of a
+side, 20.10 ns with 15.98 ns of routing. The decision of one side used the other side's head and the
+slot window compare in the same clock.
+
+The decision now takes four clocks (select, look up, decide, apply). In the look-up clock every
+lookup of the selected header is registered as a term: the window compare, the slot's live bit, the
+slot match (serial, dropping, first header fields), the repeat checks (modes already accepted, or
+the same candidate in a data stage or waiting at the other head), the arrival bit, the newer-serial
+compare, the hold while run is 0, and the marker compares. In the decide clock the head accept and
+discard of both sides, `accept_valid`, `claim_valid` and the `newest` update are formed from these
+flip-flops only. All terms are sampled in the same clock, as the old decision sampled its inputs,
+so the decision is the one that the old logic took from that state. It is applied one clock later.
+The only acceptances are made by this decision, the previous one has reached the sides and the slot
+state before the next select, and a restart still waits for the decision in flight, so the extra
+clock changes no outcome. A restart notice in the look-up clock is already pending in the decide
+clock, where it still cancels the anchor and the skips of that decision, as a notice in the old
+decide clock did.
+
+LUT levels into the decision registers, from flip-flops or input ports, counted in the synthesized
+netlist of seed 1 (carry cells not counted):
+
+| Register | dea70cb | dea70cb with the four-clock decision |
+|---|---|---|
+| head accept and discard of a side (data / reset input) | 10 / 2 | 4 / 2 |
+| `accept_valid` (data / reset input) | 10 / 3 | 3 / 3 |
+| `claim_valid` (reset input) | 10 | 4 |
+| `newest` (enable) | 10 | 5 |
+
+The lookups themselves still take up to 10 LUT levels in this mapping (the repeat check, as a chain
+that abc builds through the other side's `head_waiting`), 8 for the arrival bit and the slot match,
+but they now end at flip-flops inside `dispatch_order` instead of at the control of both sides.
+
+| Netlist (`tb/dispatch/ooc.sh`) | LUT4 | DFF | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|---|---|
+| dea70cb | 8,223 | 5,808 | 75.22 MHz | 74.16 MHz | seed 1: reader handshake flags to a reader tag enable, 13.29 ns; seed 2: `order.header` to the `newest` enable, 13.48 ns |
+| dea70cb with the four-clock decision | 8,235 | 5,823 | 72.67 MHz | 81.72 MHz | seed 1: reader pending flag to a reader tag enable, 13.76 ns; seed 2: rotation phase to a reader head flag enable, 12.23 ns |
+
+No path of `dispatch_order` is the worst on either seed after the change. The reader paths of seed 1
+were the worst path of dea70cb too and are not touched here.
+
+```
+SEED=1 OUT=<build>/dispatch_new_s1 tb/dispatch/ooc.sh    # and SEED=2, side by side
+Info:     Total LUT4s:      8235/83640     9%
+Info:      Total DFFs:      5823/83640     6%
+Info: Max frequency for clock 'clock': 72.67 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock 'clock': 81.72 MHz (PASS at 67.00 MHz)    (seed 2)
+```
+
+A decision is made every four clocks instead of three. A macroblock has 27 records (26 candidates
+and the chosen modes) and needs at least 442 clocks of link time, so the decisions use about 108
+clocks of it, and the head decision of a side overlaps the data stage of its previous record. The
+unit testbench gives the same rates within the spread of its random record split:
+
+| Run | dea70cb | dea70cb with the four-clock decision |
+|---|---|---|
+| `real_lanes_paced` | 22,374 clocks, no stop rise | 22,415 clocks, no stop rise |
+| `real_lanes_rate` | 501.7 clocks per macroblock | 492.9 clocks per macroblock |
+| `real_lanes_slices` | 1,053.4 clocks per macroblock | 1,045.7 clocks per macroblock |
+
+With the four-clock decision `restart_jump` first failed with "unexpected commit read data" at clock
+24,642. The testbench's commit model dropped the reads in flight when `commit_restart_valid`
+cancelled its commit, although the buffer returns every granted read two clocks later, and the new
+decision timing moved a restart onto a granted read. The model now keeps those reads and checks only
+that their data arrives. All 31 runs of `make -C tb/dispatch` pass on both netlists (dea70cb with
+the old testbench).
+
 ## Rate
 
 | Run (tb/dispatch/run.sh) | Traffic | Result |
 |---|---|---|
 | `real_lanes_paced` | 32 macroblocks at 25 % occupancy, one begun every 694 clocks | no stop rise |
-| `real_lanes_rate` | the same macroblocks, begun as fast as stop allows | 503.1 clocks per macroblock (513.6 on 3d2ddc0) |
-| `real_lanes_slices` | 6 x 3 frame, half 25 %, half every coefficient nonzero, twice | 1,050.6 clocks per macroblock (1,050.6 on 3d2ddc0) |
+| `real_lanes_rate` | the same macroblocks, begun as fast as stop allows | 492.9 clocks per macroblock (501.7 on dea70cb, 513.6 on 3d2ddc0) |
+| `real_lanes_slices` | 6 x 3 frame, half 25 %, half every coefficient nonzero, twice | 1,045.7 clocks per macroblock (1,053.4 on dea70cb, 1,050.6 on 3d2ddc0) |
 
 The rate runs use sixteen real `lane` instances (`tb/dispatch/dispatch_lanes.v`). The receivers of
 the testbench deliver 2.4 link words per core clock and side, so a 4:2:0 macroblock needs at least
-442 clocks of link time, and the records are split over the sides at random. The 503.1 clocks are
+442 clocks of link time, and the records are split over the sides at random. The 492.9 clocks are
 the link, the commit model and the lanes together, against the budget of 694.4. All-nonzero
 macroblocks are bound by the lanes (0.25 coefficients per clock) and raise stop, as allowed.
 
@@ -121,13 +191,13 @@ flight (143 discards of 216 on seed 23).
 
 ## Failures and fixes
 
-The first placement with a development version of the control met 41.09 MHz. The head decision
-(side choice, slot lookup, duplicate and header checks) ran into the arrival bits in one clock, and
-yosys had mapped `26 * slot` in the duplicate lookup to a MULT18X18D. The decision now takes three clocks (select,
-decide, apply) with the slot fields picked by a case statement. The scheduler path from the
-generation compare through the oldest eligible slot and the 26-bit priority encoder to the taken
-bits was split into two clocks, and the commit and slice requests, the slot release choice and the
-generation compare were registered.
+The first placement with a development version of the control met 41.09 MHz. The head decision (side
+choice, slot lookup, duplicate and header checks) ran into the arrival bits in one clock, and yosys
+had mapped `26 * slot` in the duplicate lookup to a MULT18X18D. The decision was split into three
+clocks (select, decide, apply) with the slot fields picked by a case statement, and later into four
+(Head decision in four clocks). The scheduler path from the generation compare through the oldest
+eligible slot and the 26-bit priority encoder to the taken bits was split into two clocks, and the
+commit and slice requests, the slot release choice and the generation compare were registered.
 
 | Step | Max frequency after routing (seed 1) |
 |---|---|
@@ -144,7 +214,9 @@ latency of six clocks plus the register on `fifo_level`.
 ## Not checked
 
 Only seeds 1 and 2 were placed. The unit was not placed with the rest of the design, so the routes
-from the banks in the central EBR rows to the lanes on either side are not known. Timing from and
-to the ports of the unit is not analysed out of context. The rule for records held while run is 0
-relies on the partner sending, on each side, no record of a macroblock ahead of a record of an older
-one. The testbench partners do so, and no case breaks that order.
+from the banks in the central EBR rows to the lanes on either side are not known. Timing from and to
+the ports of the unit is not analysed out of context. The head decision was not placed in the full
+design again, so whether the registered lookups close the core clock at full size is not known. The
+rule for records held while run is 0 relies on the partner sending, on each side, no record of a
+macroblock ahead of a record of an older one. The testbench partners do so, and no case breaks that
+order.
