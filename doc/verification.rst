@@ -583,14 +583,44 @@ Target                     Run                                                  
                            30 µs, capture off                                    complete
 ``coverage``               the 30 cases of the ``full`` set in a                 line coverage of ``rtl/`` (without
                            ``--coverage-line`` build                             ``rtl/wrap/ecp5``) is at least 90 %
+``captured_second``        72,000 macroblocks (20 passes over the 25 % frame),   the case passes with every result
+                           paced, trace read back during the run                 matched, every trace unit matches the
+                                                                                 model, stop never rises, and the
+                                                                                 trace check fails on a planted byte
+``captured_second_short``  the same flow on four passes over a 20 x 4 frame      as ``captured_second``
 =========================  ====================================================  ====================================
+
+Captured second
+~~~~~~~~~~~~~~~
+
+A second of traffic is 151 million forward words, so the partner does not load it. With
+``+stored_macroblocks=N`` it holds the records and expected results of N macroblocks (one frame) and
+sends them again and again until ``macroblock_count`` is reached. Pass r changes only what the model
+changes between repeated frames: every serial grows by r x N (modulo 256) and every frame number
+by r times the frames stored (modulo 65,536). Sequence numbers and CRCs are made when a record is
+sent, as in every case. ``prepare_second.py`` checks with the model that a pass starts from the
+states and neighbor terms of the first (the stored frame starts a slice at address 0), and runs the
+model over the first passes as ordinary repeated frames to show that the derived records, results
+and trace units are the model's own. ``TOPTB_STORED_MACROBLOCKS`` sizes the partner's memories
+for the stored input and ``TOPTB_MACROBLOCKS`` (72,000) its per-macroblock status.
+
+With ``+trace_stream=<file>`` the test program reads ``TRACE_POINTER`` every 50 µs during traffic
+and reads every whole unit below it through the bridge pins, in reads of at most 64 units, writing
+each 48-bit word as a line of 12 hex digits. It fails if the pointer ever runs more than a ring
+(64 MiB, or 2^k bytes with ``+trace_ring=k``, which writes ``TRACE_RING`` at bring-up) ahead of
+the next byte to be read, because such bytes may have been overwritten before they were read.
+After the last result it drains the ring and checks the unit count.
+``check_trace_stream.py`` then compares every unit with the model's, word for word, and exits with
+1 on a difference, a missing or extra unit, and with 2 on a file that is missing or has an
+unparsed line. The target runs it a second time with one bit of the middle unit inverted and
+requires status 1.
 
 Release sign-off
 ~~~~~~~~~~~~~~~~
 
 ``make release`` runs ``scripts/release.sh``, which calls ``make full``, the targets above except
-``compare`` and ``rate_25_720p_unpaced``, ``make -C tb/top fourstate``, ``make check-constraints``
-and ``make netlist-smoke``, and ends with one line per bar, ``met`` or ``missed``. Logs and verdicts
+``compare``, ``rate_25_720p_unpaced`` and ``captured_second_short``, ``make -C tb/top fourstate``,
+``make check-constraints`` and ``make netlist-smoke``, and ends with one line per bar, ``met`` or ``missed``. Logs and verdicts
 are in ``$(BUILD)/signoff``. A bar whose check cannot run, whose target does not exist or whose
 output is older than the start of the run is missed, and any missed bar makes the exit status
 non-zero.

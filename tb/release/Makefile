@@ -1,4 +1,5 @@
 # full-length runs: make -C tb/release compare | trace_same | rate_25_720p | dense_720p | coverage
+# | captured_second
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/release
 TOP := $(ROOT)/tb/top
@@ -17,10 +18,10 @@ RTL_FILES := $(foreach dir,$(LIBRARY_DIRS),$(wildcard $(dir)/*.v))
 RTL_TOP := $(ROOT)/rtl/galliard_top.v
 
 # multithreaded models ran slower than one thread, so the builds use one
-VERILATOR_FLAGS := --binary --timing -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DASSERTIONS \
-  --top-module release_tb -DTOPTB_MACROBLOCKS=$(MACROBLOCKS) \
-  -DTOPTB_SDRAM_TABLE_WIDTH=$(SDRAM_TABLE_WIDTH) \
+VERILATOR_COMMON := --binary --timing -O2 -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -DASSERTIONS \
+  --top-module release_tb -DTOPTB_SDRAM_TABLE_WIDTH=$(SDRAM_TABLE_WIDTH) \
   -DWORD_SOURCE=release_tb.bench.partner_model
+VERILATOR_FLAGS := $(VERILATOR_COMMON) -DTOPTB_MACROBLOCKS=$(MACROBLOCKS)
 LIBRARY := $(addprefix -y ,$(LIBRARY_DIRS)) +libext+.v
 
 TOP_TB ?= $(TOP)/top_tb.v
@@ -46,7 +47,9 @@ FULL_SET = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "$(TOP)"); impor
   print(" ".join(cases.names("full")))')
 COVERAGE_DATA = $(foreach name,$(FULL_SET),$(LOGS)/coverage/$(name).dat)
 
-.PHONY: all words pins compare trace_same coverage $(FULL_CASES) clean
+SECOND_CASES := captured_second captured_second_short
+
+.PHONY: all words pins second compare trace_same coverage $(FULL_CASES) $(SECOND_CASES) clean
 
 all: compare
 
@@ -101,6 +104,46 @@ $(FULL_CASES): %: $(WORD_SIM) $(CASES)/.%
 	  --plusarg +timing_log=$(LOGS)/words/$@.timing $@
 	$(PYTHON) timing_summary.py $(if $(filter rate_25_720p,$@),--expect-no-stop) \
 	  $(LOGS)/words/$@.timing
+
+# captured second: the partner replays one stored frame, so only its input is held in memory,
+# and the host reads the trace while the capture runs
+SECOND_MACROBLOCKS ?= 72000
+SECOND_STORED ?= 3600
+SECOND_TIMEOUT ?= 43200
+SECOND_SIM := $(BUILD)/second/Vrelease_tb
+SECOND_LOGS := $(LOGS)/second
+
+$(SECOND_SIM): $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(RTL_FILES)
+	mkdir -p $(dir $@)
+	verilator $(VERILATOR_COMMON) -DTOPTB_MACROBLOCKS=$(SECOND_MACROBLOCKS) \
+	  -DTOPTB_STORED_MACROBLOCKS=$(SECOND_STORED) -Mdir $(dir $@) $(BENCH) $(WORD_MODELS) \
+	  $(RTL_TOP) $(LIBRARY)
+
+second: $(SECOND_SIM)
+
+$(SECOND_CASES:%=$(CASES)/.%): $(CASES)/.%: prepare_second.py prepare_release.py $(TOP)/prepare.py \
+    $(wildcard $(ROOT)/model/*.py)
+	$(PYTHON) prepare_second.py --out $(CASES) $*
+	touch $@
+
+# Every step runs, so that the run, the trace comparison and the stop count each give their
+# verdict. The comparison must also fail, with status 1, on a copy with one byte inverted.
+$(SECOND_CASES): %: $(SECOND_SIM) $(CASES)/.%
+	mkdir -p $(SECOND_LOGS)
+	run=0; trace=0; planted=0; timing=0; \
+	TOP_BENCH=$(TOP) $(PYTHON) run_release.py --cases $(CASES) --timeout $(SECOND_TIMEOUT) \
+	  --simulator $(SECOND_SIM) --logs $(SECOND_LOGS) \
+	  --plusarg +timing_log=$(SECOND_LOGS)/$@.timing \
+	  --plusarg +trace_stream=$(SECOND_LOGS)/$@.readback $@ || run=$$?; \
+	$(PYTHON) check_trace_stream.py --case $(CASES)/$@ --readback $(SECOND_LOGS)/$@.readback \
+	  || trace=$$?; \
+	$(PYTHON) check_trace_stream.py --case $(CASES)/$@ --readback $(SECOND_LOGS)/$@.readback \
+	  --plant > $(SECOND_LOGS)/$@.planted \
+	  || planted=$$?; \
+	tail -n 2 $(SECOND_LOGS)/$@.planted; \
+	if [ $$planted -ne 1 ]; then echo "the planted byte was not caught (status $$planted)"; fi; \
+	$(PYTHON) timing_summary.py --expect-no-stop $(SECOND_LOGS)/$@.timing || timing=$$?; \
+	test $$run -eq 0 -a $$trace -eq 0 -a $$planted -eq 1 -a $$timing -eq 0
 
 $(COVERAGE_SIM): $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(RTL_FILES)
 	mkdir -p $(dir $@)

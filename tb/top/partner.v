@@ -4,6 +4,10 @@
 `define TOPTB_MACROBLOCKS 512
 `endif
 
+`ifndef TOPTB_STORED_MACROBLOCKS
+`define TOPTB_STORED_MACROBLOCKS `TOPTB_MACROBLOCKS
+`endif
+
 module partner (
     output        left_clock,
     output [11:0] left_data,
@@ -15,8 +19,9 @@ module partner (
 );
 
   localparam MAX_MACROBLOCKS = `TOPTB_MACROBLOCKS;
-  localparam RECORD_WORDS = 2267 * MAX_MACROBLOCKS;
-  localparam EXPECTED_WORDS = 128 * MAX_MACROBLOCKS;
+  localparam MAX_STORED = `TOPTB_STORED_MACROBLOCKS;
+  localparam RECORD_WORDS = 2267 * MAX_STORED;
+  localparam EXPECTED_WORDS = 128 * MAX_STORED;
   localparam QUEUE = 4096;
   localparam BUFFER = 128;
   localparam MAX_EVENTS = 64;
@@ -66,6 +71,13 @@ module partner (
   integer continue_frame;
   integer result_words;
   integer stride;
+
+  // replayed input: the files hold stored_macroblocks, sent over and over until macroblock_count
+  integer stored_macroblocks;
+  integer stored_frames;
+  integer    mb_stored [0:MAX_MACROBLOCKS-1];
+  integer    mb_serial_offset [0:MAX_MACROBLOCKS-1];
+  integer    mb_frame_offset [0:MAX_MACROBLOCKS-1];
 
   reg [47:0] record_memory [0:RECORD_WORDS-1];
   reg [47:0] expected_memory [0:EXPECTED_WORDS-1];
@@ -230,27 +242,55 @@ module partner (
     status = $value$plusargs("continue_frame=%d", continue_frame);
     result_words = chroma422 ? 109 : 98;
     stride = chroma422 ? 2267 : 2095;
+    stored_macroblocks = macroblock_count;
+    status = $value$plusargs("stored_macroblocks=%d", stored_macroblocks);
+    if (macroblock_count > 0 &&
+        (stored_macroblocks < 1 || stored_macroblocks > macroblock_count ||
+         stored_macroblocks > MAX_STORED || macroblock_count > MAX_MACROBLOCKS)) begin
+      $display("toptb: ERROR %0d macroblocks from %0d stored do not fit %0d and %0d",
+               macroblock_count, stored_macroblocks, MAX_MACROBLOCKS, MAX_STORED);
+      errors = errors + 1;
+      stored_macroblocks = 1;
+      macroblock_count = 0;
+    end
 
     if ($value$plusargs("records=%s", path))
-      $readmemh(path, record_memory, 0, macroblock_count * stride - 1);
+      $readmemh(path, record_memory, 0, stored_macroblocks * stride - 1);
     if ($value$plusargs("expected=%s", path))
-      $readmemh(path, expected_memory, 0, macroblock_count * (result_words - 1) - 1);
+      $readmemh(path, expected_memory, 0, stored_macroblocks * (result_words - 1) - 1);
     if ($value$plusargs("macroblocks=%s", path)) begin
       handle = $fopen(path, "r");
-      for (index = 0; index < macroblock_count; index = index + 1) begin
+      for (index = 0; index < stored_macroblocks; index = index + 1)
         status = $fscanf(handle, "%d %d %d %d %d %d %d\n", mb_frame[index],
                          mb_frame_number[index], mb_serial[index], mb_address[index], value,
                          value, mb_last[index]);
-        mb_status[index] = NOT_BEGUN;
-        mb_sent[index] = 29'd0;
-      end
       $fclose(handle);
     end
     if ($value$plusargs("sides=%s", path)) begin
       handle = $fopen(path, "r");
-      for (index = 0; index < macroblock_count; index = index + 1)
+      for (index = 0; index < stored_macroblocks; index = index + 1)
         status = $fscanf(handle, "%b\n", mb_sides[index]);
       $fclose(handle);
+    end
+
+    // Each pass over the stored input follows the last one, so frame indices, frame numbers
+    // and serials continue from it. The records and expected results of a later pass are
+    // changed in these fields only, at send and compare time.
+    stored_frames = stored_macroblocks > 0 ? mb_frame[stored_macroblocks - 1] + 1 : 1;
+    for (index = 0; index < macroblock_count; index = index + 1) begin
+      mb_stored[index] = index % stored_macroblocks;
+      mb_serial_offset[index] = (index / stored_macroblocks) * stored_macroblocks;
+      mb_frame_offset[index] = (index / stored_macroblocks) * stored_frames;
+      if (index >= stored_macroblocks) begin
+        mb_frame[index] = mb_frame[mb_stored[index]] + mb_frame_offset[index];
+        mb_frame_number[index] = (mb_frame_number[mb_stored[index]] + mb_frame_offset[index]) & 16'hFFFF;
+        mb_serial[index] = (mb_serial[mb_stored[index]] + mb_serial_offset[index]) & 8'hFF;
+        mb_address[index] = mb_address[mb_stored[index]];
+        mb_last[index] = mb_last[mb_stored[index]];
+        mb_sides[index] = mb_sides[mb_stored[index]];
+      end
+      mb_status[index] = NOT_BEGUN;
+      mb_sent[index] = 29'd0;
     end
     if ($value$plusargs("events=%s", path)) begin
       handle = $fopen(path, "r");
@@ -600,14 +640,17 @@ module partner (
     check_done;
   end
 
+  // a status below next_mb never returns to BEGUN, so the scan resumes where it stopped
+  integer settled;
+
+  initial settled = 0;
+
   task check_done;
-    integer mb;
     reg pending;
     begin
-      pending = (next_mb < macroblock_count);
-      for (mb = 0; mb < next_mb; mb = mb + 1)
-        if (mb_status[mb] == BEGUN)
-          pending = 1'b1;
+      while (settled < next_mb && mb_status[settled] != BEGUN)
+        settled = settled + 1;
+      pending = (next_mb < macroblock_count) || settled < next_mb;
       done = traffic && !pending;
     end
   endtask
@@ -623,13 +666,17 @@ module partner (
     reg [15:0] crc;
     reg [47:0] value;
     begin
-      base = mb * stride + record_offset(record);
+      base = mb_stored[mb] * stride + record_offset(record);
       length = record_length(record);
       crc = 16'hFFFF;
       for (position = 0; position < length; position = position + 1) begin
         value = record_memory[base + position];
-        if (position == 0)
+        if (position == 0) begin
           value[43:36] = seq;
+          value[35:28] = value[35:28] + mb_serial_offset[mb];
+        end
+        if (position == 1 && record >= LEFT_MARKER)
+          value[47:32] = value[47:32] + mb_frame_offset[mb];
         tx_buffer[side * BUFFER + position] = value;
         crc = crc_step(crc, value);
       end
@@ -918,7 +965,8 @@ module partner (
                    $realtime / MICROSECOND, return_words[0][35:28], return_words[0][27:16]);
         errors = errors + 1;
       end else begin
-        expected = expected_memory[mb * (result_words - 1)];
+        expected = expected_memory[mb_stored[mb] * (result_words - 1)];
+        expected[35:28] = expected[35:28] + mb_serial_offset[mb];
         received = return_words[0];
         if (received[35:0] != expected[35:0] || received[47:44] != 4'h1) begin
           if (errors < ERROR_PRINTS)
@@ -929,7 +977,7 @@ module partner (
         end
         mismatches = 0;
         for (position = 1; position < result_words - 1; position = position + 1) begin
-          expected = expected_memory[mb * (result_words - 1) + position];
+          expected = expected_memory[mb_stored[mb] * (result_words - 1) + position];
           received = return_words[position];
           if (received != expected) begin
             for (value_index = 0; value_index < 3; value_index = value_index + 1)

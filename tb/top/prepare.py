@@ -101,7 +101,7 @@ def write_words(path, words):
         handle.write("".join(f"{word & records.WORD_MASK:012x}\n" for word in words))
 
 
-def prepare(settings, out, tables):
+def prepare(settings, out, tables, model_results=None):
     os.makedirs(out, exist_ok=True)
     source = load_source(settings)
     chroma422 = source.chroma422
@@ -118,6 +118,8 @@ def prepare(settings, out, tables):
     for frame_index, frame in enumerate(plan):
         estimator = Estimator(tables, frame.width, frame.height, chroma422)
         results = estimator.frame(frame)
+        if model_results is not None:
+            model_results.append((frame, results))
         first = frame.macroblocks[0]
         for position, (mb, result) in enumerate(zip(frame.macroblocks, results)):
             block = []

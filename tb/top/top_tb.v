@@ -4,6 +4,10 @@
 `define TOPTB_MACROBLOCKS 512
 `endif
 
+`ifndef TOPTB_STORED_MACROBLOCKS
+`define TOPTB_STORED_MACROBLOCKS `TOPTB_MACROBLOCKS
+`endif
+
 `ifndef TOPTB_SDRAM_TABLE_WIDTH
 `define TOPTB_SDRAM_TABLE_WIDTH 17
 `endif
@@ -12,7 +16,7 @@ module top_tb;
 
   localparam real MICROSECOND = 1.0e6;
   localparam MAX_MACROBLOCKS = `TOPTB_MACROBLOCKS;
-  localparam TRACE_WORDS = 128 * MAX_MACROBLOCKS;
+  localparam TRACE_WORDS = 128 * `TOPTB_STORED_MACROBLOCKS;
   localparam MAX_EVENTS = 64;
   localparam ERROR_PRINTS = 40;
 
@@ -151,6 +155,8 @@ module top_tb;
   integer macroblock_count, frame_count, width, chroma422, use_host, traffic, register_checks;
   integer replay_timeout_us, expect_restart, expect_loss, expect_no_stop, core_reset_case;
   integer trace_restart, limit_us, status_value, unit_words, restart_counters, trace_enable;
+  integer stored_macroblocks, ring_log2;
+  reg [31:0] ring_bytes;
   reg [31:0] trace_bit;
 
   reg [47:0] trace_memory [0:TRACE_WORDS-1];
@@ -218,8 +224,13 @@ module top_tb;
     status_value = $value$plusargs("limit_us=%d", limit_us);
     status_value = $value$plusargs("restart_counters=%d", restart_counters);
     unit_words = chroma422 ? 117 : 106;
+    stored_macroblocks = macroblock_count;
+    status_value = $value$plusargs("stored_macroblocks=%d", stored_macroblocks);
+    ring_log2 = 26;
+    status_value = $value$plusargs("trace_ring=%d", ring_log2);
+    ring_bytes = 32'd1 << ring_log2;
     if ($value$plusargs("trace=%s", path))
-      $readmemh(path, trace_memory, 0, macroblock_count * unit_words - 1);
+      $readmemh(path, trace_memory, 0, stored_macroblocks * unit_words - 1);
     if ($value$plusargs("events=%s", path)) begin
       handle = $fopen(path, "r");
       value = 1;
@@ -501,6 +512,8 @@ module top_tb;
       read_register(TABLE_STATUS, data);
       check_value("TABLE_STATUS after a good load", data[4:0], 5'b00001);
       wait_sdram_ready;
+      if (ring_log2 != 26)
+        write_register(TRACE_RING, ring_log2, 8'h00);
       // every FIFO empty after power-up, before any traffic
       if (!brought_up)
         check_occupancies;
@@ -854,6 +867,105 @@ module top_tb;
     end
   endtask
 
+  // trace read back while the capture runs
+  // With +trace_stream=<file> the ring is read up to TRACE_POINTER every 50 us during traffic and
+  // drained after the last result. Every word read is written to the file as 12 hex digits per
+  // line, and the comparison with the model is left to tb/release/check_trace_stream.py.
+  localparam real STREAM_INTERVAL = 50.0 * MICROSECOND;
+  localparam STREAM_UNITS = 64;
+
+  reg [8*512-1:0] stream_path;
+  integer    stream_handle = 0;
+  reg [31:0] stream_position = 32'd0;
+  reg [31:0] stream_lag = 32'd0;
+  integer    stream_reads = 0;
+  real       stream_next = 0.0;
+
+  initial begin
+    if ($value$plusargs("trace_stream=%s", stream_path)) begin
+      stream_handle = $fopen(stream_path, "w");
+      if (stream_handle == 0)
+        fail("cannot open the trace stream file");
+    end
+  end
+
+  // bytes from a read position to the pointer, both counted from the start of capture; the
+  // pointer's 6-bit wrap count limits the distance to 64 rings
+  function [31:0] ring_distance;
+    input [31:0] pointer;
+    input [31:0] position;
+    reg [31:0] absolute;
+    begin
+      absolute = ({26'd0, pointer[31:26]} << ring_log2) | (pointer[25:0] & (ring_bytes - 32'd1));
+      ring_distance = (absolute - position) & ((32'd64 << ring_log2) - 32'd1);
+    end
+  endfunction
+
+  // reads every whole unit below the pointer; a read is intact while the pointer after it stays
+  // within one ring of the read's first byte
+  task stream_trace;
+    reg [31:0] start_pointer, end_pointer;
+    integer available, chunk, position, unit_bytes;
+    begin
+      unit_bytes = 6 * unit_words;
+      read_register(TRACE_POINTER, start_pointer);
+      available = ring_distance(start_pointer, stream_position);
+      if (available > ring_bytes)
+        fail("trace ring overrun before a read");
+      if (available % unit_bytes != 0)
+        fail("TRACE_POINTER is not a whole number of trace units");
+      while (!host.failed && available >= unit_bytes) begin
+        chunk = available < STREAM_UNITS * unit_bytes ? available : STREAM_UNITS * unit_bytes;
+        chunk = chunk - chunk % unit_bytes;
+        host.trace_read(stream_position, chunk, answer);
+        expect_done("trace read");
+        read_register(TRACE_POINTER, end_pointer);
+        if (ring_distance(end_pointer, stream_position) > ring_bytes)
+          fail("trace ring overrun during a read");
+        if (ring_distance(end_pointer, stream_position) > stream_lag)
+          stream_lag = ring_distance(end_pointer, stream_position);
+        for (position = 0; position < chunk; position = position + 6)
+          $fwrite(stream_handle, "%02x%02x%02x%02x%02x%02x\n", host.trace_bytes[position],
+                  host.trace_bytes[position + 1], host.trace_bytes[position + 2],
+                  host.trace_bytes[position + 3], host.trace_bytes[position + 4],
+                  host.trace_bytes[position + 5]);
+        stream_position = stream_position + chunk;
+        stream_reads = stream_reads + 1;
+        available = available - chunk;
+      end
+    end
+  endtask
+
+  task finish_stream;
+    reg [31:0] previous;
+    integer units, during_run;
+    real deadline;
+    begin
+      stage = "trace read back";
+      during_run = stream_position / (6 * unit_words);
+      deadline = $realtime + 400.0 * MICROSECOND;
+      previous = 32'hFFFFFFFF;
+      data = 32'd0;
+      while (!host.failed && data != previous && $realtime < deadline) begin
+        previous = data;
+        #(20.0 * MICROSECOND);
+        read_register(TRACE_POINTER, data);
+      end
+      if (data != previous)
+        fail("TRACE_POINTER still moving 400 us after the last result");
+      stream_trace;
+      $fclose(stream_handle);
+      stream_handle = 0;
+      units = stream_position / (6 * unit_words);
+      $display("toptb: %0.3f us: TRACE_POINTER %08h, %0d bytes", $realtime / MICROSECOND, data,
+               stream_position);
+      $display("toptb: %0.3f us: %0d trace units read back, %0d of them during the run, in %0d reads, largest lag %0d bytes",
+               $realtime / MICROSECOND, units, during_run, stream_reads, stream_lag);
+      if (!expect_restart && !trace_restart)
+        check_value("trace units read back", units, macroblock_count);
+    end
+  endtask
+
   // a core reset abandons the trace unit in progress, even when its result has left
   function unit_abandoned;
     input integer mb;
@@ -1036,13 +1148,20 @@ module top_tb;
         #(1.0 * MICROSECOND);
         if (use_host && !host.failed)
           host_events;
+        if (use_host && trace_enable && stream_handle != 0 && !host.failed &&
+            $realtime >= stream_next) begin
+          stream_trace;
+          stream_next = $realtime + STREAM_INTERVAL;
+        end
         if (host.failed)
           finish_case("no answer from the USB bridge");
       end
       $display("toptb: %0.3f us: every result received", $realtime / MICROSECOND);
       check_outcome;
       if (use_host) begin
-        if (trace_enable)
+        if (trace_enable && stream_handle != 0)
+          finish_stream;
+        else if (trace_enable)
           check_trace;
         check_counters;
         write_register(CONTROL, trace_bit, 8'h00);
