@@ -107,16 +107,19 @@ module async_fifo #(
   endgenerate
 
   // write side
-  // The level and the full test are registered, so that no write enable
-  // waits on the pointer subtraction. They take a released word a clock
-  // late, which can only hold the fifo full for a clock longer.
+  // The level and the full test are registered, and both outcomes of a
+  // write are computed ahead, so that the write enable only selects one.
+  // They take a released word a clock late, which can only hold the fifo
+  // full for a clock longer.
   reg  [ADDRESS_WIDTH:0] write_pointer;
   reg  [ADDRESS_WIDTH:0] write_level_held;
   reg                    write_room;
   wire [ADDRESS_WIDTH:0] write_pointer_next = write_pointer + 1'b1;
   wire                   write_accept = write_enable && write_ready;
-  wire [ADDRESS_WIDTH:0] write_pointer_after = write_accept ? write_pointer_next : write_pointer;
-  wire [ADDRESS_WIDTH:0] write_level_after = write_pointer_after - released_pointer_synchronized;
+  wire [ADDRESS_WIDTH:0] level_kept = write_pointer - released_pointer_synchronized;
+  wire [ADDRESS_WIDTH:0] level_written = write_pointer_next - released_pointer_synchronized;
+  wire [ADDRESS_WIDTH:0] write_level_after = write_accept ? level_written : level_kept;
+  wire                   room_after = write_accept ? level_written != DEPTH : level_kept != DEPTH;
 
   assign write_level = write_level_held;
   assign write_ready = !write_flush && write_room;
@@ -133,7 +136,7 @@ module async_fifo #(
         write_gray <= binary_to_gray(write_pointer_next);
       end
       write_level_held <= write_level_after;
-      write_room <= write_level_after != DEPTH;
+      write_room <= room_after;
     end
   end
 
