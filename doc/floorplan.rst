@@ -1,13 +1,22 @@
 Floorplan
 =========
 
-Each receiver is held in a rectangular region at the edge of its bank, together with its reset
-branch, so that the training, the framer and the FIFO write side run next to their pins. The rest of
-the design is placed freely. The receiver status that the return link sends back to the partner
-crosses the device through two plain register stages in each side's clock (``galliard_top``), so
-that no logic path of a receiver clock spans the device. The regions are applied by
-``scripts/floorplan.py``, which ``scripts/full_pnr.sh`` passes to nextpnr-ecp5 with ``--pre-place``
-unless ``FLOORPLAN`` is set empty.
+The block RAMs of each receiver's data FIFO are held in a rectangular region at the edge of its
+bank, and the rest of the design is placed freely. The static placer fixes the block RAMs before it
+spreads the logic, so the training, the framer and the FIFO write side follow them to their pins.
+The receiver status that the return link sends back to the partner crosses the device through two
+plain register stages in each side's clock (``galliard_top``), and each part of a receiver takes
+its reset from a flop of its own (``link_receiver``), so that no logic path of a receiver clock
+spans the device. The regions are applied by ``scripts/floorplan.py``, which
+``scripts/full_pnr.sh`` passes to nextpnr-ecp5 with ``--pre-place`` unless ``FLOORPLAN`` is set
+empty.
+
+Regions on the receivers' logic cells were tried first. With 8,248 cells in the two regions the
+static placer's strict legalisation did not finish (stopped after 14 and after 45 minutes), and the
+HeAP placer stopped with no legal site for a receiver flop after 10,001 attempts
+(``runs/full_size_6.md``). The static placer's spreading does not keep constrained cells inside
+their regions, and its legaliser searches outward from each cell's spread position, so a region far
+from where the spreading put its cells takes a very long time to fill.
 
 Regions for every other unit were tried as well: the return link at the upper right next to bank 2,
 the trace capture and SDRAM controller at the top, the USB bridge at the bottom, the dispatcher in
@@ -83,11 +92,11 @@ different regions.
      - row 46, under the commit engines and next to the buffer they read
    * - rx_left
      - 2, 35, 11, 93
-     - ``left_receiver.`` and its reset branch (``left_reset_branches.branches[0].``)
-     - the training, framer and FIFO write side at the bank 6 pins
+     - block RAMs of ``left_receiver.``
+     - the data FIFO at the bank 6 pins, with the training, framer and write side around it
    * - rx_right
      - 115, 35, 124, 93
-     - ``right_receiver.`` and its reset branch (``right_reset_branches.branches[0].``)
+     - block RAMs of ``right_receiver.``
      - the same at the bank 3 pins
    * - tx
      - 107, 2, 124, 33
@@ -118,7 +127,8 @@ different regions.
      - ``core.lanes[9].`` to ``core.lanes[15].``
      - right of the dispatcher
 
-Only rx_left and rx_right are applied. The other rows are the unit regions of the trial. In them
+Only rx_left and rx_right are applied. The other rows are the unit regions of the trial, in which
+rx_left and rx_right held every logic cell of the receivers. In them
 the broadcast tree of the commit unit (``core.commit.broadcast.``) and every unit not listed (the
 register block, the trace merge, the table loader and the reset synchronizers) were left free, so
 that the placer could put each stage of the 1 to 4 to 16 tree near the lanes it feeds.
@@ -131,9 +141,8 @@ Room in the regions
 
 The design fills 81.6 % of the logic sites of the device (68,262 of 83,640 after packing), so no
 region can be sized close to its own contents without pushing the rest of the design into the
-others. The static placer keeps every constrained cell inside its region from the start of its
-spreading, so a region also limits where its cells can spread. The regions therefore overlap, and
-each is sized for its own cells at well under the device fill:
+others. In the trial the regions therefore overlapped, and each was sized for its own cells at well
+under the device fill:
 
 ============  ============  ===========  ===========================================
 Region        Logic cells   Logic sites  Share
