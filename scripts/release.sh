@@ -45,9 +45,58 @@ else
     verdict clean_checkout "missed (the tree differs from $(git rev-parse --short HEAD))"
 fi
 
-# synthesis, four seeds with timing and hold per seed, bitstream of the committed seed
-make --no-print-directory full BUILD="$build" COMMITTED_SEED="$committed" > "$logs/full.log" 2>&1
-full_status=$?
+# synthesis, four seeds with timing and hold per seed, bitstream of the committed seed, beside
+# the simulations, which need none of it
+( make --no-print-directory full BUILD="$build" COMMITTED_SEED="$committed" > "$logs/full.log" 2>&1
+  echo $? > "$logs/full.status" ) &
+full_job=$!
+
+# full-length runs at the word level, side by side, after the shared model is built. The
+# captured second has its own model and cases and takes longest, so it starts first.
+release_make=(make --no-print-directory -C tb/release BUILD="$build/release" JOBS="$jobs")
+second_job=""
+if no_rule "${release_make[@]}" -n captured_second; then
+    verdict captured_second "missed: not built"
+else
+    run_bar captured_second "${release_make[@]}" captured_second &
+    second_job=$!
+fi
+
+if "${release_make[@]}" words > "$logs/words.log" 2>&1; then
+    frame_jobs=()
+    run_bar rate_25_720p "${release_make[@]}" rate_25_720p &
+    frame_jobs+=($!)
+    run_bar dense_720p "${release_make[@]}" dense_720p &
+    frame_jobs+=($!)
+    run_bar errors_reload_720p "${release_make[@]}" errors_reload_720p &
+    frame_jobs+=($!)
+    run_bar trace_same "${release_make[@]}" trace_same &
+    frame_jobs+=($!)
+    wait "${frame_jobs[@]}"
+else
+    for name in rate_25_720p dense_720p errors_reload_720p trace_same; do
+        verdict "$name" "missed: cannot run (the word-level model did not build, $logs/words.log)"
+    done
+fi
+
+# the coverage run prepares the whole top-level set in the same cases folder, so it runs alone
+run_bar coverage "${release_make[@]}" -j "$jobs" coverage
+line=$(grep '^total ' "$logs/coverage.log" | tail -1)
+if [ -n "$line" ]; then
+    verdict coverage "$(cat "$logs/coverage.verdict") ($(echo "$line" | awk '{print $NF}') % of lines)"
+fi
+
+if no_rule make --no-print-directory -n BUILD="$build" netlist-smoke; then
+    verdict netlist_smoke "missed: not built"
+else
+    run_bar netlist_smoke make --no-print-directory netlist-smoke BUILD="$build"
+fi
+
+run_bar fourstate make --no-print-directory -C tb/top BUILD="$build/toptb" fourstate
+run_bar pins make --no-print-directory check-constraints
+
+wait "$full_job"
+full_status=$(cat "$logs/full.status" 2>/dev/null || echo 1)
 summary=$(grep '^full_pnr: .* seeds meet every clock' "$logs/full.log" | tail -1)
 stale=""
 for seed in ${SEEDS:-1 2 3 4}; do
@@ -84,41 +133,7 @@ else
         --netlist "$build/top/galliard_top.json"
 fi
 
-# full-length runs at the word level, side by side, after the shared model is built
-release_make=(make --no-print-directory -C tb/release BUILD="$build/release" JOBS="$jobs")
-if "${release_make[@]}" words > "$logs/words.log" 2>&1; then
-    run_bar rate_25_720p "${release_make[@]}" rate_25_720p &
-    run_bar dense_720p "${release_make[@]}" dense_720p &
-    run_bar errors_reload_720p "${release_make[@]}" errors_reload_720p &
-    run_bar trace_same "${release_make[@]}" trace_same &
-    wait
-else
-    for name in rate_25_720p dense_720p errors_reload_720p trace_same; do
-        verdict "$name" "missed: cannot run (the word-level model did not build, $logs/words.log)"
-    done
-fi
-
-if no_rule "${release_make[@]}" -n captured_second; then
-    verdict captured_second "missed: not built"
-else
-    run_bar captured_second "${release_make[@]}" captured_second
-fi
-
-# the coverage run prepares the whole top-level set in the same cases folder, so it runs alone
-run_bar coverage "${release_make[@]}" -j "$jobs" coverage
-line=$(grep '^total ' "$logs/coverage.log" | tail -1)
-if [ -n "$line" ]; then
-    verdict coverage "$(cat "$logs/coverage.verdict") ($(echo "$line" | awk '{print $NF}') % of lines)"
-fi
-
-if no_rule make --no-print-directory -n BUILD="$build" netlist-smoke; then
-    verdict netlist_smoke "missed: not built"
-else
-    run_bar netlist_smoke make --no-print-directory netlist-smoke BUILD="$build"
-fi
-
-run_bar fourstate make --no-print-directory -C tb/top BUILD="$build/toptb" fourstate
-run_bar pins make --no-print-directory check-constraints
+[ -n "$second_job" ] && wait "$second_job"
 
 # one line per bar
 bars=(
