@@ -20,6 +20,7 @@ import signal
 import subprocess
 import sys
 import tempfile
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TABLE = ROOT / 'tests' / 'mutants.tsv'
@@ -211,7 +212,15 @@ def baseline(command, log, timeout):
         tree = pathlib.Path(scratch)
         copy_tree(tree)
         with open(log, 'w') as handle:
-            return run_check(command, tree, handle, timeout) == 0
+            start = time.monotonic()
+            passed = run_check(command, tree, handle, timeout) == 0
+            return passed, time.monotonic() - start
+
+
+# A planted fault that hangs its check is caught by a time-out. The time-out of a check is
+# twice the time it took on the clean tree, under the same load, and never under four minutes.
+def row_timeout(seconds, limit):
+    return min(limit, max(240, int(2 * seconds)))
 
 
 def run_row(row, args, baselines):
@@ -224,11 +233,12 @@ def run_row(row, args, baselines):
         except RuntimeError as error:
             return 'error', f'ERROR {error}'
         command = check_for(row['file'])
-        if not baselines[tuple(command)]:
+        passed, seconds = baselines[tuple(command)]
+        if not passed:
             return 'error', f'ERROR the check fails without the fault: {" ".join(command)}'
         log = pathlib.Path(args.logs) / f'mutant-{row["id"]}.log'
         with open(log, 'w') as handle:
-            returncode = run_check(command, tree, handle, args.timeout)
+            returncode = run_check(command, tree, handle, row_timeout(seconds, args.timeout))
         where = f'{row["file"]}:{line} {row["operator"]}'
         if returncode == 0:
             return 'survived', f'SURVIVED {where} ({" ".join(command)})'
@@ -257,8 +267,9 @@ def run(args):
             list(command), pathlib.Path(args.logs) / f'baseline-{"_".join(command).replace("/", "-")}.log',
             args.timeout), commands)
         baselines = dict(zip(commands, results))
-    for command, passed in baselines.items():
-        print(f'baseline: {"passed" if passed else "FAILED"} {" ".join(command)}')
+    for command, (passed, seconds) in baselines.items():
+        print(f'baseline: {"passed" if passed else "FAILED"} in {seconds:.0f} s, time-out '
+              f'{row_timeout(seconds, args.timeout)} s: {" ".join(command)}')
 
     verdicts = {'caught': [], 'survived': [], 'error': []}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
