@@ -413,10 +413,12 @@ its architecture and design language techniques" (section "Variable length data 
 Each side writes records into a data FIFO (512 entries of 144 bits) and pushes a control entry with
 the record's type, length and epoch into a control FIFO (64 entries). At the start of a record the
 receiver checks that the data FIFO has room for all entries of the record and the control FIFO for
-one, against read pointers synchronized from the core. A record without room writes nothing and is
-rejected at its trailer. Sequence number, slot window and CRC are judged together at the trailer.
-The control entry, the committed write pointer, the expected sequence number and the pending NAK
-then change together, before the next record is judged. A rejected record rolls the data write
+one, against read pointers synchronized from the core. The control FIFO shows full at 63 entries
+as seen from the write side, which keeps an entry for the commit of the record before. A record
+without room writes nothing and is rejected at its trailer. Sequence number, slot window and CRC
+are judged together at the trailer. The expected sequence number and the pending NAK then change,
+and the control entry and the committed write pointer follow in the next rx clock, all before the
+next record is judged. A rejected record rolls the data write
 pointer back to the committed one, and so does a record cut by a framing error or by training.
 
 Sequence numbers, acknowledgement and replay

@@ -5,16 +5,14 @@ PLACED_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD')
 # tile boxes (x0, y0, x1, y1) with both corners included, x from the left edge and y from the top.
 # A cell goes to the first region whose prefix it starts with and whose types include its own.
 # The static placer spreads the logic without regard to the regions and then searches a site in
-# its box for each constrained cell, so a box must be wide and lightly filled. A region without a
-# box leaves its cells free.
-# The left receiver's framer and FIFO, block RAMs included, are held in a wide box at bank 6,
-# because the return link and the core both lie to their right and drew them into the middle
-# of the device. On the right side both lie in the same direction, so only the FIFO's block
-# RAMs and LUT RAM are held at bank 3. Narrow boxes with every receiver cell kept the static
-# placer's strict legalisation from finishing (runs/full_size_6.md).
+# its box for each constrained cell. A region without a box leaves its cells free.
+# Only the block RAMs of each receiver's data FIFO are held at its bank. The static placer fixes
+# block RAMs before it spreads the logic, so the receiver's logic follows them to the edge. Regions
+# on the receivers' logic cells kept its strict legalisation from finishing on some seeds, narrow
+# or wide (runs/full_size_6.md, runs/full_size_7.md).
 REGIONS = [
-    ('rx_left', (2, 35, 30, 93), ['left_receiver.fifo.', 'left_receiver.framer.'], PLACED_TYPES),
-    ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD', 'TRELLIS_RAMW')),
+    ('rx_left', (2, 35, 11, 93), ['left_receiver.'], ('DP16KD',)),
+    ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD',)),
 ]
 
 # Regions for the return link, the trace capture, the bridge, the dispatcher with the macroblock

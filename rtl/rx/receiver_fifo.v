@@ -39,24 +39,19 @@ module receiver_fifo (
     gray7 = value ^ (value >> 1);
   endfunction
 
+  // each bit is its own xor of the code bits above it, not a ripple
   function [9:0] binary10;
     input [9:0] code;
     integer bit_index;
-    begin
-      binary10[9] = code[9];
-      for (bit_index = 8; bit_index >= 0; bit_index = bit_index - 1)
-        binary10[bit_index] = binary10[bit_index+1] ^ code[bit_index];
-    end
+    for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1)
+      binary10[bit_index] = ^(code >> bit_index);
   endfunction
 
   function [6:0] binary7;
     input [6:0] code;
     integer bit_index;
-    begin
-      binary7[6] = code[6];
-      for (bit_index = 5; bit_index >= 0; bit_index = bit_index - 1)
-        binary7[bit_index] = binary7[bit_index+1] ^ code[bit_index];
-    end
+    for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1)
+      binary7[bit_index] = ^(code >> bit_index);
   endfunction
 
   // flush handshake
@@ -84,23 +79,21 @@ module receiver_fifo (
   reg  [9:0] write_speculative, write_committed, committed_gray;
   reg  [6:0] control_write, control_gray;
   reg  [9:0] read_pointer, limit_single, limit_short, limit_long;
-  reg  [6:0] control_read_pointer;
+  reg  [6:0] control_read_pointer, control_limit;
   wire [9:0] read_gray_synchronized;
   wire [6:0] control_read_gray_synchronized;
   wire [9:0] speculative_next = write_speculative + {9'd0, data_write};
 
-  // The entry is written a clock after the commit, in the clock in which the
-  // Gray copy of the control pointer first shows it.
+  // The framer registers the commit, so the entry of the record is the one
+  // held from the clock before. It is written in the clock in which the
+  // control pointer moves, a clock before the Gray copy shows it.
   reg [44:0] control_memory [0:63];
   reg [44:0] entry_held;
-  reg [5:0]  entry_address;
-  reg        entry_pending;
 
   always @(posedge write_clock) begin
     entry_held <= control_entry;
-    entry_address <= control_write[5:0];
-    if (entry_pending)
-      control_memory[entry_address] <= entry_held;
+    if (commit)
+      control_memory[control_write[5:0]] <= entry_held;
   end
 
   always @(posedge write_clock or posedge write_flush) begin
@@ -115,9 +108,8 @@ module receiver_fifo (
       limit_short <= 10'd498;
       limit_long <= 10'd484;
       control_read_pointer <= 7'd0;
-      entry_pending <= 1'b0;
+      control_limit <= 7'd63;
     end else begin
-      entry_pending <= commit;
       write_speculative <= rollback ? write_committed : speculative_next;
       if (commit) begin
         write_committed <= speculative_next;
@@ -130,6 +122,7 @@ module receiver_fifo (
       limit_short <= read_pointer + 10'd498;
       limit_long <= read_pointer + 10'd484;
       control_read_pointer <= binary7(control_read_gray_synchronized);
+      control_limit <= control_read_pointer + 7'd63;
     end
   end
 
@@ -146,6 +139,13 @@ module receiver_fifo (
   wire below_short = write_speculative - limit_short >= 10'd512;
   wire below_long = write_speculative - limit_long >= 10'd512;
 
+  // The control flag shows full at 63 entries. It lags the control pointer
+  // by a clock, and the record before may commit in the very clock in which
+  // the next record reads the flag, so one entry is kept for that commit.
+  // As with the data limits, the write pointer is below the limit when their
+  // difference is 64 or more.
+  wire control_below = control_write - control_limit >= 7'd64;
+
   always @(posedge write_clock or posedge write_flush) begin
     if (write_flush) begin
       room_single <= 1'b0;
@@ -156,8 +156,7 @@ module receiver_fifo (
       room_single <= below_single;
       room_short <= below_single && below_short;
       room_long <= below_single && below_long;
-      control_full <= control_write[5:0] == control_read_pointer[5:0] &&
-                      control_write[6] != control_read_pointer[6];
+      control_full <= !control_below;
     end
   end
 

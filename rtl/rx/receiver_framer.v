@@ -31,8 +31,8 @@ module receiver_framer #(
     input              control_full,
     output             data_write,
     output reg [143:0] data_entry,
-    output             commit,
-    output             rollback,
+    output reg         commit,
+    output reg         rollback,
     output     [44:0]  control_entry,
 
     // side status for the return link
@@ -95,7 +95,8 @@ module receiver_framer #(
   // by record type.
   reg  [47:0] current;
   reg  [15:0] current_crc;
-  reg         current_valid, current_idle, current_training, current_trailer, current_type_bad;
+  reg         current_valid, current_idle_high, current_idle_low, current_training, current_trailer;
+  reg         current_bad;
   reg         current_low_clear, current_field_clear, current_high_clear, current_candidate_ok;
   wire [47:0] word_parts;
 
@@ -114,8 +115,10 @@ module receiver_framer #(
     current <= arriving_word;
     current_crc <= word_parts[47:32] ^ word_parts[31:16] ^ word_parts[15:0];
     current_trailer <= arriving_word[47:44] == 4'he && arriving_word[43:16] == 28'd0;
-    current_idle <= arriving_word == IDLE_WORD;
-    current_type_bad <= arriving_word[47:44] == 4'h0 || arriving_word[47:44] > 4'h5;
+    current_idle_high <= arriving_word[47:24] == IDLE_WORD[47:24];
+    current_idle_low <= arriving_word[23:0] == IDLE_WORD[23:0];
+    current_bad <= (arriving_word[47:44] == 4'h0 || arriving_word[47:44] > 4'h5) &&
+                   !arriving_training;
     current_training <= arriving_training;
     current_low_clear <= arriving_word[3:0] == 4'd0;
     current_field_clear <= arriving_word[24:4] == 21'd0;
@@ -133,7 +136,8 @@ module receiver_framer #(
   reg  [1:0]  frame_step;
   reg  [47:4] header;
   reg  [7:0]  expected;
-  reg         record_match, record_behind, record_window, record_room, record_reserved, record_short;
+  reg         record_behind, record_window, record_room, record_reserved, record_short;
+  reg         record_sequenced, record_due, record_gap, record_fits;
   reg         first_payload, data_writing;
   reg         judging;
   reg  [6:0]  remaining;
@@ -176,15 +180,20 @@ module receiver_framer #(
 
   // sequence, window and room checks, in the first payload clock
   // They use the registered header, so the decision on the record before,
-  // taken in the clock after its trailer, is already in expected, state and
-  // the fifo pointers. Payload entries are written speculatively whenever
-  // the record has room, and only the decision commits them.
+  // taken in the clock after its trailer, is already in expected and state.
+  // Its commit or rollback reaches the fifo in this clock, so the room flags
+  // may show less room than there is but never more (the control flag keeps
+  // an entry for that commit). The window serial is compared in the header
+  // clock, which only adds a clock to its synchronizer. Payload entries are
+  // written speculatively whenever the record has room, and only the
+  // decision commits them.
   wire [3:0] record_type = header[47:44];
-  wire       sequenced_record = record_type >= 4'h1 && record_type <= 4'h3;
+  reg        record_frame_start, record_control, record_restart;
   wire [7:0] distance = expected - header[43:36];
-  wire [7:0] window_distance = window_serial - header[35:28];
+  wire [7:0] window_distance = window_serial - current[35:28];
   wire       window_checked = record_type == 4'h1 || record_type == 4'h2;
-  wire       in_window = !window_checked || window_open && window_distance < 8'd128;
+  reg        serial_in_window;
+  wire       in_window = !window_checked || window_open && serial_in_window;
   wire       room = !control_full && (record_type != 4'h1 ? room_single :
                                       record_short ? room_short : room_long);
 
@@ -200,70 +209,76 @@ module receiver_framer #(
   );
 
   // trailer checks, then the decision a clock later
-  // The outcome is classed in the trailer clock as if the crc were good, and
-  // the crc match is registered beside it. The side state changes between
-  // the two clocks only through a reset, a link restart or training, which
-  // the decision clock checks again.
+  // The outcome is classed in the trailer clock, crc match included. The
+  // side state changes between the two clocks only through a reset, a link
+  // restart or training, which the decision clock checks again.
   wire at_header = running && frame_step == FRAME_HEADER;
   wire trailer_format = current_trailer;
-  reg  [15:0] crc_difference;
-  wire crc_good = crc_difference == 16'd0;
+  reg  [3:0]  crc_zero;
+  wire crc_good = &crc_zero;
   wire trailer_hunt = !trailer_format || crc_good && !record_reserved;
-  wire trailer_sequence = trailer_format && record_reserved && sequenced_record && sequencing;
-  wire trailer_expected = trailer_sequence && record_match;
-  wire trailer_drop = trailer_expected && state == STATE_READY && record_type != 4'h3;
-  wire header_error = at_header && current_type_bad && !current_idle && !current_training;
+  wire trailer_sequence = trailer_format && sequencing && record_sequenced;
+  wire trailer_expected = trailer_format && sequencing && record_due;
+  wire trailer_drop = trailer_expected && state == STATE_READY && !record_frame_start;
+  wire current_idle = current_idle_high && current_idle_low;
+  wire header_error = at_header && current_bad && !current_idle;
 
-  // The accept, advance and restart terms include the trailer clock of a
-  // running side, which is what sets judging, so the decision clock adds only
-  // the terms that can change after the trailer (running, crc match, core
-  // hold, side state, epoch and link restart).
+  // Every decision term is registered in the trailer clock together with
+  // the trailer step and the crc match, so the decision clock adds only the
+  // terms that can change after the trailer (running, core hold, side state
+  // and link restart).
   reg  judged_crc, judged_format, judged_reserved, judged_accept, judged_advance;
   reg  judged_reject, judged_duplicate, judged_sequence_error, judged_control, judged_restart;
-  reg  judged_nak;
+  reg  judged_nak, judged_start, judged_control_nak;
 
   wire trailer_taken = running && frame_step == FRAME_TRAILER;
+  wire trailer_good = trailer_taken && crc_good;
   wire judged = judging && running;
-  wire decide = judged && judged_crc && !core_hold;
-  wire settled = running && judged_crc && !core_hold;
+  wire settled = running && !core_hold;
   wire crc_error = judged && judged_format && !judged_crc;
   wire framing_error = header_error ||
                        judged && (!judged_format || judged_crc && !judged_reserved);
-  wire reject = decide && judged_reject;
+  wire reject = settled && judged_reject;
   wire window_reject = reject && !record_window;
   wire full_reject = reject && record_window;
   wire accept = settled && judged_accept;
   wire advance = settled && judged_advance;
-  wire duplicate = decide && judged_duplicate;
-  wire sequence_error = decide && judged_sequence_error;
-  wire control_record = decide && judged_control;
-  // The epoch compare is registered. The link epoch never changes without a
-  // link restart pulse in the clock after it, which blocks the decision, and
-  // the header is stable for two clocks before any decision, so the
-  // registered compare equals the live one whenever it is used.
-  reg  epoch_match;
-
-  always @(posedge clock)
-    epoch_match <= header[26:25] == link_epoch;
+  wire duplicate = settled && judged_duplicate;
+  wire sequence_error = settled && judged_sequence_error;
+  wire control_record = settled && judged_control;
+  // The epoch compare is registered with the restart term. The link epoch
+  // never changes without a link restart pulse in the clock after it, which
+  // blocks the decision, and the header is stable for two clocks before any
+  // decision, so the registered compare equals the live one whenever it is
+  // used.
+  reg  judged_restart_matched;
 
   wire restart_record = settled && judged_restart;
-  wire restart_accept = restart_record && state == STATE_ALIGNED && epoch_match && !link_restarted;
+  wire restart_accept = current_valid && !core_hold && judged_restart_matched &&
+                        state == STATE_ALIGNED && !link_restarted;
+  wire start_accept = settled && judged_start;
 
   always @(posedge clock) begin
     judged_crc <= crc_good;
     judged_format <= trailer_format;
     judged_reserved <= record_reserved;
-    judged_accept <= trailer_taken && trailer_expected && !trailer_drop && record_window &&
-                     record_room;
-    judged_advance <= trailer_taken && trailer_expected &&
-                      (trailer_drop || record_window && record_room);
-    judged_reject <= trailer_expected && !trailer_drop && !(record_window && record_room);
-    judged_duplicate <= trailer_sequence && !record_match && record_behind;
-    judged_sequence_error <= trailer_sequence && !record_match && !record_behind;
-    judged_control <= trailer_format && record_reserved && record_type == 4'h4;
-    judged_restart <= trailer_taken && trailer_format && record_reserved && record_type == 4'h5;
-    judged_nak <= sequencing && (!trailer_format || !crc_good || !record_reserved ||
-                                 trailer_sequence && !record_match && !record_behind);
+    judged_accept <= trailer_good && trailer_expected && !trailer_drop && record_fits;
+    judged_advance <= trailer_good && trailer_expected && (trailer_drop || record_fits);
+    judged_reject <= trailer_good && trailer_expected && !trailer_drop && !record_fits;
+    judged_duplicate <= trailer_good && trailer_sequence && record_behind;
+    judged_sequence_error <= trailer_good && trailer_sequence && record_gap;
+    judged_control <= trailer_good && trailer_format && record_reserved && record_control;
+    judged_restart <= trailer_good && trailer_format && record_reserved && record_restart;
+    judged_restart_matched <= trailer_good && trailer_format && record_reserved && record_restart &&
+                              header[26:25] == link_epoch;
+    judged_start <= trailer_good && trailer_expected && !trailer_drop && record_fits &&
+                    record_frame_start;
+    judged_control_nak <= trailer_good && trailer_format && record_reserved && record_control &&
+                          header[35];
+    judged_nak <= trailer_taken && sequencing &&
+                  (!trailer_format || !crc_good || !record_reserved ||
+                   trailer_sequence && record_gap ||
+                   crc_good && trailer_expected && !trailer_drop && !record_fits);
   end
 
   // One nak until the expected record is accepted. A record rejected while a
@@ -273,12 +288,28 @@ module receiver_framer #(
   // are two clocks apart.
   reg  nak_sending;
   wire resume_nak = arriving_done && resume_state[1] && !core_hold && !link_restarted;
-  wire nak_cause = sequencing && (judged && judged_nak && !core_hold || header_error || reject);
-  wire nak_now = nak_cause && nak_armed && !nak_sending || resume_nak;
+  wire nak_open = nak_armed && !nak_sending && sequencing && current_valid;
+  wire nak_reason = !core_hold && judged_nak ||
+                    frame_step == FRAME_HEADER && current_bad && !current_idle;
+  wire nak_now = nak_open && nak_reason || resume_nak;
 
-  // A record cut by training or a reset is rolled back as well.
-  assign commit = accept;
-  assign rollback = judging && !accept || !running && frame_step != FRAME_HEADER;
+  // commit and rollback to the fifo
+  // Both are registered, so the fifo's pointers start at flip-flops and the
+  // fifo can sit away from the decision logic. They reach the fifo a clock
+  // after the decision, which is still before the next record's first entry
+  // is written, and the control entry of the record is still in the fifo's
+  // input register then. A record cut by training or a reset is rolled back
+  // as well.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      commit <= 1'b0;
+      rollback <= 1'b0;
+    end else begin
+      commit <= accept;
+      rollback <= judging && !accept || !running && frame_step != FRAME_HEADER;
+    end
+  end
+
   assign data_write = data_writing;
   assign control_entry = {record_short, side_epoch, header[45:44], header[43:4]};
 
@@ -420,31 +451,50 @@ module receiver_framer #(
 
   always @(posedge clock) begin
     if (first_payload) begin
-      record_match <= distance == 8'd0;
       record_behind <= distance != 8'd0 && distance <= 8'd64;
+      record_due <= record_sequenced && distance == 8'd0;
+      record_gap <= record_sequenced && distance > 8'd64;
       record_window <= in_window;
       record_room <= room;
+      record_fits <= in_window && room;
     end
-    if (!running || header_taken)
+
+    // Records without payload never reach a first payload clock, so the
+    // sequence and room terms are cleared with the header.
+    if (!running || header_taken) begin
       record_room <= 1'b0;
+      record_due <= 1'b0;
+      record_gap <= 1'b0;
+      record_fits <= 1'b0;
+    end
 
     if (header_taken) begin
       header <= current[47:4];
+      serial_in_window <= window_distance < 8'd128;
+      record_frame_start <= type_field == 4'h3;
+      record_control <= type_field == 4'h4;
+      record_restart <= type_field == 4'h5;
       record_reserved <= reserved_clear;
+      record_sequenced <= reserved_clear && type_field >= 4'h1 && type_field <= 4'h3;
       record_short <= short_payload;
     end
 
     crc <= crc_taken ? crc_next : 16'hffff;
   end
 
-  // trailer crc difference, a clock ahead
+  // trailer crc compare, a clock ahead
   // The word that is arriving is compared with the crc value that the state
-  // register takes in the same clock, bit by bit, so the trailer clock only
-  // tests the registered difference for zero. By linearity the difference
-  // from the next crc is the word, the word part and the state part together.
+  // register takes in the same clock, so the trailer clock only joins four
+  // registered nibble matches. By linearity the difference from the next crc
+  // is the word, the word part and the state part together. The crc step is
+  // always taken in the clock before a trailer, so the compare assumes it and
+  // its value in other clocks is never used.
+  wire [15:0] difference = arriving_word[15:0] ^ current_crc ^ state_crc;
+  integer nibble;
+
   always @(posedge clock)
-    crc_difference <= crc_taken ? arriving_word[15:0] ^ current_crc ^ state_crc :
-                                  ~arriving_word[15:0];
+    for (nibble = 0; nibble < 4; nibble = nibble + 1)
+      crc_zero[nibble] <= difference[4*nibble +: 4] == 4'd0;
 
   // payload words gather three to an entry, the last one zero padded
   // The slots load on the payload step without the running term, so their
@@ -462,6 +512,17 @@ module receiver_framer #(
   end
 
   // side state, sequence numbers, acknowledgement
+  // The state moves on one flat load term, in this order of precedence: a
+  // retrain, the end of training, a core hold or link restart, an accepted
+  // restart record and an accepted frame start.
+  wire       side_hold = core_hold || link_restarted;
+  wire       state_load = retrain_now || arriving_done || state != STATE_TRAINING && side_hold ||
+                          restart_accept || start_accept;
+  wire [1:0] state_next = retrain_now ? STATE_TRAINING :
+                          arriving_done ? (side_hold ? STATE_ALIGNED : resume_state) :
+                          side_hold ? STATE_ALIGNED :
+                          restart_accept ? STATE_READY : STATE_RUNNING;
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= STATE_TRAINING;
@@ -480,20 +541,13 @@ module receiver_framer #(
 
       // A restart of the link or a core reset sends an aligned side back to
       // state 1, and a side that is training there once it has trained.
-      if (retrain_now) begin
-        state <= STATE_TRAINING;
+      if (state_load)
+        state <= state_next;
+      if (retrain_now)
         resume_state <= state;
-      end else if (arriving_done) begin
-        state <= core_hold || link_restarted ? STATE_ALIGNED : resume_state;
-      end else if (state != STATE_TRAINING && (core_hold || link_restarted)) begin
-        state <= STATE_ALIGNED;
-      end else if (restart_accept) begin
-        state <= STATE_READY;
+      if (restart_accept && !retrain_now && !arriving_done)
         side_epoch <= header[26:25];
-      end else if (accept && record_type == 4'h3) begin
-        state <= STATE_RUNNING;
-      end
-      if (state == STATE_TRAINING && (core_hold || link_restarted))
+      if (state == STATE_TRAINING && side_hold)
         resume_state <= STATE_ALIGNED;
 
       if (restart_accept) begin
@@ -535,10 +589,10 @@ module receiver_framer #(
         partner_ack_sequence <= header[43:36];
         partner_epoch <= header[26:25];
         partner_control_toggle <= !partner_control_toggle;
-        if (header[35]) begin
-          partner_nak_sequence <= header[34:27];
-          partner_nak_toggle <= !partner_nak_toggle;
-        end
+      end
+      if (settled && judged_control_nak) begin
+        partner_nak_sequence <= header[34:27];
+        partner_nak_toggle <= !partner_nak_toggle;
       end
       if (restart_record) begin
         partner_restart_epoch <= header[26:25];

@@ -184,33 +184,90 @@ module receiver_training (
     end
   endgenerate
 
-  // word alignment and deskew state
-  reg  [11:0] pattern_good, locked, arrived;
+  // word alignment state
+  reg  [11:0] pattern_good, locked;
   reg  [1:0]  round;
-  reg  [2:0]  quiet;
-  reg         group;
-  reg  [2:0]  group_offset;
-  reg         check_found;
+  reg         check_found, check_first, round_last;
   reg  [3:0]  check_index;
 
-  reg         slip_decide, all_locked, all_arrived;
+  reg         slip_decide, all_locked;
   wire [11:0] pattern_now = pattern_good & (shows_a | shows_b);
   wire [11:0] locked_next = locked | pattern_now;
-  wire        check_match = check_index == 4'd0 ? word_training_b : word_training_a;
+  wire        check_match = check_first ? word_training_b : word_training_a;
 
-  // the deskew works on the 1000 flags a clock late
-  reg  [11:0] shows_b_late;
-  reg         any_b;
+  // deskew state, a clock behind the watch
+  // The group logic runs on the 1000 flags two clocks late and on a
+  // registered copy of the deskew watch, so no count or phase decode sits in
+  // front of it. The group is judged two clocks after its fourth word, when
+  // all_arrived has caught up, and the registered verdict moves the phase a
+  // clock later. The group flag stays set until the slip phase clears it, so
+  // no group starts again after the verdict.
+  reg  [11:0] shows_b_late, deskew_shows, arrived;
+  reg         deskew_any, deskew_watch, deskew_last;
+  reg  [1:0]  quiet;
+  reg         quiet_full, group, all_arrived;
+  reg  [4:0]  group_step;
+  reg         deskew_pass, deskew_fail;
+  wire        deskew_clear = phase[PHASE_SLIP] && slip_decide && all_locked;
+  wire        group_judge = deskew_watch && group_step[4];
 
-  assign arrived_next = arrived | shows_b_late;
-  assign group_start = phase[PHASE_DESKEW] && watch && !group && any_b && quiet == 3'd4;
-  assign grouping = phase[PHASE_DESKEW] && watch && group && group_offset != 3'd4;
+  assign arrived_next = arrived | deskew_shows;
+  assign group_start = deskew_watch && !group && deskew_any && quiet_full;
+  assign grouping = deskew_watch && |group_step[2:0];
 
   always @(posedge clock) begin
     step_start <= group_start;
     step_group <= grouping;
-    step_shows <= shows_b_late;
+    step_shows <= deskew_shows;
     step_arrived <= arrived_next;
+  end
+
+  always @(posedge clock) begin
+    shows_b_late <= shows_b;
+    deskew_shows <= shows_b_late;
+    deskew_any <= |shows_b_late;
+  end
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      deskew_watch <= 1'b0;
+      deskew_last <= 1'b0;
+      quiet <= 2'd0;
+      quiet_full <= 1'b0;
+      group <= 1'b0;
+      group_step <= 5'd0;
+      arrived <= 12'd0;
+      all_arrived <= 1'b0;
+      deskew_pass <= 1'b0;
+      deskew_fail <= 1'b0;
+    end else begin
+      deskew_watch <= phase[PHASE_DESKEW] && watch;
+      deskew_last <= phase[PHASE_DESKEW] && at_step_last;
+      all_arrived <= &arrived;
+      deskew_pass <= group_judge && all_arrived;
+      deskew_fail <= group_judge && !all_arrived ||
+                     deskew_last && deskew_watch && !group && !group_start;
+
+      if (deskew_clear) begin
+        quiet <= 2'd0;
+        quiet_full <= 1'b0;
+        group <= 1'b0;
+        group_step <= 5'd0;
+        arrived <= 12'd0;
+      end else if (deskew_watch) begin
+        group_step <= {group_step[3:0], group_start};
+        if (!group) begin
+          quiet <= deskew_any ? 2'd0 : quiet + {1'b0, !quiet_full};
+          quiet_full <= !deskew_any && (quiet_full || quiet == 2'd3);
+        end
+        if (group_start) begin
+          group <= 1'b1;
+          arrived <= deskew_shows;
+        end else if (grouping) begin
+          arrived <= arrived_next;
+        end
+      end
+    end
   end
 
   // phase steps
@@ -229,7 +286,7 @@ module receiver_training (
   assign leave[PHASE_SET] = set_wait == 2'd0 && !short_run && !recount && count[0] && !moving &&
                             set_last;
   assign leave[PHASE_SLIP] = slip_decide && all_locked;
-  assign leave[PHASE_DESKEW] = watch && group && group_offset == 3'd4 && all_arrived;
+  assign leave[PHASE_DESKEW] = deskew_pass;
   assign leave[PHASE_CHECK] = check_found && check_match && at_check_last;
   assign leave[PHASE_DONE] = 1'b0;
 
@@ -246,11 +303,10 @@ module receiver_training (
                  phase[PHASE_CHECK] && !check_found && watch && word_training_b;
   wire fail = !restart_all && (
                  phase[PHASE_SET] && set_wait == 2'd0 && short_run ||
-                 phase[PHASE_SLIP] && slip_decide && !all_locked && round == 2'd3 ||
-                 phase[PHASE_DESKEW] && watch && !group && !group_start && at_step_last ||
-                 phase[PHASE_DESKEW] && watch && group && group_offset == 3'd4 && !all_arrived ||
+                 phase[PHASE_SLIP] && slip_decide && !all_locked && round_last ||
+                 phase[PHASE_DESKEW] && deskew_fail ||
                  phase[PHASE_CHECK] && check_found && !check_match ||
-                 phase[PHASE_CHECK] && !check_found && watch && !word_training_b && at_search_last);
+                 phase[PHASE_CHECK] && !check_found && !word_training_b && at_search_last);
 
   // tracker and setting datapath, qualified by the engine and the phase
   always @(posedge clock) begin
@@ -260,8 +316,6 @@ module receiver_training (
     entry_error <= error_latched[0];
     center <= entry[6:0] - entry[14:8];
     short_run <= entry[14:7] < MINIMUM_RUN;
-    shows_b_late <= shows_b;
-    any_b <= |shows_b;
     if (engine_busy)
       error_latched <= error_latched >> 1;
     if (phase[PHASE_SCAN] && at_step_last)
@@ -315,16 +369,13 @@ module receiver_training (
       pair_select <= 12'd1;
       pattern_good <= 12'hfff;
       locked <= 12'd0;
-      arrived <= 12'd0;
       round <= 2'd0;
-      quiet <= 3'd0;
-      group <= 1'b0;
-      group_offset <= 3'd0;
       slip_decide <= 1'b0;
       all_locked <= 1'b0;
-      all_arrived <= 1'b0;
       check_found <= 1'b0;
       check_index <= 4'd0;
+      check_first <= 1'b1;
+      round_last <= 1'b0;
     end else begin
       start_registered <= start;
       history_index <= history_index + 4'd1;
@@ -336,6 +387,7 @@ module receiver_training (
       // does so otherwise
       start_previous <= phase[PHASE_START];
       requested <= start_registered;
+      round_last <= round == 2'd3;
       failure <= phase[PHASE_START] && !start_previous && !requested;
 
       // tracker engine
@@ -422,44 +474,23 @@ module receiver_training (
               if (!locked_next[index])
                 slip[2*index +: 2] <= slip[2*index +: 2] + 2'd1;
           end
-          if (slip_decide) begin
-            if (all_locked) begin
-              quiet <= 3'd0;
-              group <= 1'b0;
-              arrived <= 12'd0;
-            end else if (round != 2'd3) begin
-              round <= round + 2'd1;
-            end
-          end
+          if (slip_decide && !all_locked && round != 2'd3)
+            round <= round + 2'd1;
         end
 
         // step 3: the 1000 nibbles of all pairs must fall within 4 words
         // A group starts at a 1000 nibble after 4 quiet words, so a group
-        // that straddles the start of the watch is never taken. The group
-        // is judged in the clock after its fourth word.
-        if (phase[PHASE_DESKEW] && watch) begin
-          if (!group) begin
-            quiet <= any_b ? 3'd0 : (quiet == 3'd4 ? 3'd4 : quiet + 3'd1);
-            if (group_start) begin
-              group <= 1'b1;
-              group_offset <= 3'd1;
-              arrived <= shows_b_late;
-              all_arrived <= &shows_b_late;
-            end
-          end else if (group_offset != 3'd4) begin
-            arrived <= arrived_next;
-            all_arrived <= &arrived_next;
-            group_offset <= group_offset + 3'd1;
-          end else if (all_arrived) begin
-            check_found <= 1'b0;
-          end
-        end
+        // that straddles the start of the watch is never taken. The deskew
+        // state above carries it out.
+        if (phase[PHASE_DESKEW])
+          check_found <= 1'b0;
 
         // step 4: 1,024 words equal to the training block, counted from
         // the 1000 word, which the count restarts after
         if (phase[PHASE_CHECK]) begin
           if (check_found) begin
             check_index <= check_index + 4'd1;
+            check_first <= check_index == 4'd15;
             if (check_match && at_check_last) begin
               trained <= 1'b1;
               done <= 1'b1;
@@ -468,6 +499,7 @@ module receiver_training (
             if (word_training_b) begin
               check_found <= 1'b1;
               check_index <= 4'd1;
+              check_first <= 1'b0;
             end
           end
         end

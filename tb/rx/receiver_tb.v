@@ -840,6 +840,25 @@ module receiver_tb;
     data_ready <= reader_enable && ({$random(seed)} % 100 >= reader_stall);
   end
 
+  // fifo write side seen from the testbench
+  // A commit or rollback reaches the fifo a clock after the decision, which
+  // is the first payload clock of a record that follows directly. Both cases
+  // are counted, and the occupancy of each fifo is checked against its size.
+  integer commit_beside_record = 0;
+  integer rollback_beside_record = 0;
+  reg     overflow_seen = 1'b0;
+  wire [6:0] control_occupancy = dut.fifo.control_write - dut.fifo.control_read;
+  wire [9:0] data_occupancy = dut.fifo.write_speculative - dut.fifo.data_read;
+
+  always @(posedge rx_clock) begin
+    if (dut.fifo.commit && dut.framer.first_payload)
+      commit_beside_record = commit_beside_record + 1;
+    if (dut.fifo.rollback && dut.framer.first_payload)
+      rollback_beside_record = rollback_beside_record + 1;
+    if (!fifo_flush && (control_occupancy > 7'd64 || data_occupancy > 10'd512))
+      overflow_seen = 1'b1;
+  end
+
   // waits
   task wait_state;
     input [1:0] wanted;
@@ -970,6 +989,7 @@ module receiver_tb;
 
   // cases
   integer stream_before, toggle_before, nak_count, delivered_before, failures_before;
+  integer beside_before;
   reg     flag_seen_loss, flag_seen_retrain, saw_valid_during_reset, saw_access;
   real    time_mark, loss_time;
   reg [7:0] expected_before;
@@ -1115,6 +1135,38 @@ module receiver_tb;
     check(control_level == 7'd17 && data_level == 10'd493, "fifo not filled to 17 records");
     reader_enable = 1'b1;
     drain(150.0);
+    end_case;
+
+    begin_case("control fifo full with back-to-back short records");
+    reader_enable = 1'b0;
+    beside_before = commit_beside_record;
+    for (index = 0; index < 70; index = index + 1)
+      queue_sequenced(4'h2, next_serial[7:0], 5'd0, 0);
+    #(20000000);
+    $display("%0t ns: control level %0d, data level %0d", $time / 1000, control_level, data_level);
+    check(counted(COUNT_FULL) >= 1, "control fifo full rejection not counted");
+    check(counted(COUNT_NAK) == 1, "not exactly one nak for the full fifo");
+    check(control_level >= 7'd63 && control_level <= 7'd64, "control fifo not filled to 63 or 64");
+    check(!overflow_seen, "a fifo held more entries than it has");
+    check(commit_beside_record > beside_before,
+          "no commit in the first payload clock of the next record");
+    reader_enable = 1'b1;
+    drain(150.0);
+    end_case;
+
+    begin_case("rollback directly followed by the next record");
+    beside_before = rollback_beside_record;
+    replay_from(stream_count[current_stream] - 2);
+    queue_sequenced(4'h3, next_serial[7:0], 5'd0, 0);
+    queue_candidates(next_serial[7:0], 0, 2);
+    queue_sequenced(4'h2, next_serial[7:0], 5'd0, 0);
+    drain(60.0);
+    check(counted(COUNT_DUPLICATE) == 2, "two duplicates not counted");
+    check(counted(COUNT_ACCEPTED) == 4, "accepted count differs");
+    check(counted(COUNT_NAK) == 0, "duplicate raised a nak");
+    check(rollback_beside_record > beside_before,
+          "no rollback in the first payload clock of the next record");
+    check(!overflow_seen, "a fifo held more entries than it has");
     end_case;
 
     begin_case("link control and restart records to the return link");

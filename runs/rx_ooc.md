@@ -270,3 +270,162 @@ Not run: the full design with these changes, hold analysis, a gate-level simulat
 seeds, and the right side's box (its floorplan strip is the mirror of the left one). The testbench
 still does not exercise the CRC-error and hunt retrain thresholds or a settings change while
 running, which the CRC count compare and the settings pieces touch.
+
+## Long rx paths of the sixth full-size run
+
+The sixth full-size run (commit 8c99d23) met every clock except the two receiver clocks. Routed on
+seeds 2, 3 and 4, rx_left reached 100.80, 111.53 and 109.83 MHz and rx_right 115.78, 117.34 and
+119.76 MHz against 120 MHz. Its worst rx paths fell into three cones.
+
+| Cone | Routed path | Cause |
+|---|---|---|
+| training deskew | `recount` and `short_run` through `any_b`, `group_start` and `grouping` into `arrived_next`, 8.35 and 8.64 ns, about 7 LUT levels | logic depth, all cells within a few tiles |
+| framer decision into the FIFO | `judged_crc` at (18,74) through the `commit` LUT at (86,74) into `write_committed` and `write_speculative` at (45,79), 9.92 ns | the FIFO's write pointers were driven by the same-clock decision, and the FIFO logic was pulled to the centre by the LUT RAM that the dispatcher reads |
+| framer side state | `judged_crc` through `restart_record` and `restart_accept` into the `state` enable, and `judged_nak` through `control_record` into `partner_nak_toggle`, 8.5 to 9.1 ns | decision terms joined in the decision clock |
+
+### Changes
+
+| Change | Where | Effect at the ports |
+|---|---|---|
+| Deskew group logic on 1000 flags two clocks late and a registered deskew watch, quiet and group counters as flags and a shift register, `all_arrived` registered from `arrived`, verdict registered before it moves the phase | training | training ends three clocks later |
+| Round and check-start decodes registered beside their counters, search fail term without the redundant watch | training | none |
+| `commit` and `rollback` registered in the framer, the control entry written from the FIFO's input register in the commit clock | framer, fifo | the core sees a record one rx clock later |
+| Control FIFO full at 63 entries, from a registered limit as on the data side | fifo | see below |
+| Gray to binary as one XOR per bit instead of a ripple | fifo | none |
+| CRC match, trailer step, frame start, control NAK flag and epoch compare folded into the registered decision terms, NAK cause merged into one flag | framer | none |
+| Sequence, gap and room terms of a record registered in its first payload clock and cleared with the header | framer | none |
+| Trailer CRC compared a clock ahead as four nibble matches | framer | none |
+| Header error flag and idle compare in registered halves | framer | none |
+| Slot window serial compared in the header clock | framer | the serial is sampled one rx clock earlier |
+| Side state loaded from one flat load term and next value | framer | none |
+
+The commit and rollback reach the FIFO in the clock after the decision, which is the first payload
+clock of a record that follows directly. That record's first entry is written two clocks later at
+the earliest (a frame start record with one payload word), so a rollback always lands before it. The
+record's control entry is still in the FIFO's input register in the commit clock, because the
+header register of the next record changes at the end of the decision clock at the earliest. The
+control entry is written in the clock in which the binary control pointer moves, a clock before the
+Gray copy shows it, so the read side sees the same ordering as before.
+
+The control FIFO's full flag was an equality test of the write pointer against the synchronized
+read pointer, registered a clock late. A record whose first payload clock coincides with the
+previous record's commit reads a flag that does not yet count that commit, so the flag could miss
+the value 64 and never show full again. This was already the case with the unregistered commit. The
+new unit case below filled the control FIFO of the unchanged RTL to 70 entries with back-to-back
+short records, and the data words read afterwards were wrong. The flag now shows full at 63 entries
+as seen from the write side, which leaves an entry for the commit in flight, and the FIFO still
+reaches 64 entries when records follow directly. The documented semantics are otherwise kept. A
+record checks room for all its entries at its first payload clock, payload entries are written
+speculatively, the decision commits or rolls them back, and the flush handshake is unchanged.
+
+Each folded term rests on a timing fact that the code states where it is used. `judging` is the
+registered trailer step, the header register cannot change before the decision clock ends, a
+sequenced record always has a first payload clock, and the CRC step is always taken in the clock
+before a trailer, so the compare of other clocks is never used.
+
+### Results
+
+Out of context, static placer and router2, seeds 1 and 2 side by side:
+
+```
+SEED=1 OUT=<folder> tb/rx/ooc.sh
+SEED=2 OUT=<other folder> tb/rx/ooc.sh
+```
+
+| rtl/rx | LUT4 | DFF | rx_clock seed 1 | seed 2 | core_clock seed 1 | seed 2 |
+|---|---|---|---|---|---|---|
+| commit 6fc75b7 (as in 8c99d23) | 2,283 | 1,862 | 114.98 MHz | 158.68 MHz | 132.84 MHz | 138.50 MHz |
+| deskew pipeline, registered commit and rollback, control full at 63, CRC match in the decision terms | 2,273 | 1,880 | 163.40 | 158.35 | 129.94 | 125.47 |
+| epoch, frame start, control NAK and NAK cause folded | 2,283 | 1,881 | 153.82 | 159.87 | 129.35 | 125.64 |
+| CRC nibble matches, round and check-start flags | 2,289 | 1,871 | 154.75 | 125.93 | 129.68 | 116.86 |
+| CRC compare without the step select, window in the header clock, parallel Gray decode | 2,281 | 1,872 | 163.48 | 154.30 | 137.06 | 128.25 |
+| sequence, gap and room terms registered, NAK gate | 2,282 | 1,874 | 152.53 | 145.99 | 118.15 | 134.95 |
+| control full from a registered limit | 2,291 | 1,881 | 143.14 | 165.56 | 131.20 | 137.63 |
+| flat side-state load, idle compare in halves (working tree) | 2,295 | 1,882 | 153.26 | 160.46 | 145.12 | 136.86 |
+
+Seeds 3 and 4 were run on the first and last rows only:
+
+| rtl/rx, rx_clock routed | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| commit 6fc75b7 | 114.98 MHz | 158.68 MHz | 145.88 MHz | 132.01 MHz |
+| working tree | 153.26 MHz | 160.46 MHz | 140.37 MHz | 153.73 MHz |
+
+In the left receiver's box of the full-size floorplan (`REGION=left`, seed 1) the side reached
+129.33 MHz before and 158.13 MHz after. Before, the five worst paths there were the decision cones
+of the third group, `sequencing` into `judged_reject` (6 levels, 7.73 ns) and into the `nak_sequence`
+and `nak_toggle` enables (5 levels, 7.24 ns). After, the worst is `sequencing` into the accept
+logic, 4 levels and 6.32 ns.
+
+The 160 MHz aim is met on seed 2 only. The worst seed rose from 114.98 to 140.37 MHz and the mean of
+the four from 137.9 to 152.0 MHz, and every core_clock figure stays above 67 MHz (110.11 to 145.12
+MHz). The seed-to-seed spread of one netlist is again larger than most single steps, so the steps are
+not ranked by these figures. The seed 2 run of the third step lost 34 MHz to a single net, the
+training's part reset, which the placer spread over 7.12 ns of routing. On seed 3 of the working
+tree the worst path runs from the training sequencer to the slip and pattern flip-flops of pair 8,
+3 LUT levels with 85 % of its 7.12 ns in routing.
+
+The named cones are gone from the worst lists. Counted from the routed netlists with
+`tb/rx/worst_paths.py --count 100000`, the worst path into each group of flip-flops is:
+
+| Endpoints | Before, seeds 1 and 2 | Working tree, seeds 1 and 2 |
+|---|---|---|
+| deskew state (`arrived`, group, quiet, verdict) | 5 and 5 levels, 6.77 ns | 3 and 3 levels, 5.13 ns |
+| FIFO write pointers, control memory, room flags | 5 and 4 levels, 5.73 ns | 2 and 2 levels, 5.05 ns |
+| side state (`state`, `expected`, `ack_sequence`, `side_epoch`) | 6 and 6 levels, 6.15 ns | 4 and 4 levels, 5.39 ns |
+| partner registers (`partner_*`) | 5 and 5 levels, 5.80 ns | 3 and 3 levels, 4.50 ns |
+| NAK registers (`nak_*`) | 5 and 6 levels, 6.25 ns | 5 and 5 levels, 5.51 ns |
+| registered decision terms (`judged_*`) | 5 and 5 levels, 5.41 ns | 4 and 5 levels, 5.48 ns |
+
+Yosys names some flip-flops after a neighbouring net, so these groups are matched by name and may
+miss a renamed flop. The 5-level NAK endpoint is `nak_armed` (named after the `judged_nak` net),
+whose enable joins an accepted restart record, a NAK being sent and an advance, and the 5-level
+decision terms are `judged_start` and `judged_accept` in the trailer clock. Across the side, 130 and
+103 of about 5,100 rx endpoints had 5 or more LUT levels before, and 50 and 52 after. The five worst
+rx paths of the working tree:
+
+```
+seed 1, 153.26 MHz
+  6.52    3      5.44  83%  framer.arriving_word -> framer.current_high_clear DI
+  6.48    2      5.61  86%  training.start_registered -> training.tap CE
+  6.48    2      5.61  86%  training.start_registered -> training.tap CE
+  6.48    2      5.61  86%  training.start_registered -> training.tap CE
+  6.42    2      5.55  86%  training.start_registered -> training.tap CE
+seed 2, 160.46 MHz
+  6.23    6      4.52  73%  delay_load (training sequencer) -> training.phase_next DI
+  6.11    3      4.67  76%  framer.sequencing -> framer.record_due LSR
+  6.11    3      4.67  76%  framer.sequencing -> framer.record_gap LSR
+  5.96    4      4.66  78%  framer.arriving_word -> framer.payload_words DI
+  5.88    5      4.38  75%  framer.current_idle_low -> framer.arriving_trained DI
+```
+
+What limits the side now is routing of wide fan-out from single registers (the arrival word into the
+CRC and class pieces, the training's restart into the sequencer enables) and the training sequencer's
+own next-phase logic at 6 levels, which this change did not touch.
+
+### Unit testbench
+
+Two cases were added to `tb/rx/receiver_tb.v`, and every rx clock the testbench now checks that
+neither FIFO holds more entries than it has and counts commits and rollbacks that reach the FIFO in
+the first payload clock of the next record.
+
+| Case | Checks |
+|---|---|
+| control FIFO full with back-to-back short records | 70 chosen-modes records with the reader stopped: one FIFO-full rejection and one NAK, the control FIFO at 63 or 64 entries, no overflow, a commit beside the next record's first payload, then every record delivered in order |
+| rollback directly followed by the next record | two duplicates replayed directly ahead of a frame start and three more records: two duplicates, four accepted, no NAK, a rollback beside the next record's first payload |
+
+`make -C tb/rx BUILD=<folder> SEED=<n>` with the working tree ended with `19 passed, 0 failed` on
+seeds 1, 2 and 3 and with `3 passed, 0 failed` in the reset check (seed 1). Training took 99.2 to
+100.5 us, and after a 2 us clock stop the side ran again 110.8 to 113.2 us after the clock
+returned. The same testbench against the unchanged
+RTL of commit 6fc75b7 ended with `16 passed, 3 failed`. The control FIFO reached 70 entries there,
+the cases after it failed on the corrupted FIFO, and the adjacency check fails by construction
+because that RTL commits in the decision clock.
+
+### Top-level testbench
+
+On a worktree of commit 6fc75b7 with these changes, `make -C tb/top BUILD=<folder> JOBS=4 ci` ended
+with `15 passed, 0 failed`, the rx resets alone and the link restarts included, and `make -C tb/top
+BUILD=<folder> fourstate` (the smoke case in Icarus) with `1 passed, 0 failed`.
+
+Not run: a full-size place and route with these changes, hold analysis, the left-edge box on seeds
+other than 1, seeds 3 and 4 for the intermediate steps, and a gate-level simulation.
