@@ -16,7 +16,9 @@ static placer's strict legalisation did not finish (stopped after 14 and after 4
 HeAP placer stopped with no legal site for a receiver flop after 10,001 attempts
 (``runs/full_size_6.md``). The static placer's spreading does not keep constrained cells inside
 their regions, and its legaliser searches outward from each cell's spread position, so a region far
-from where the spreading put its cells takes a very long time to fill.
+from where the spreading put its cells takes a very long time to fill. A wide box (2, 35, 30, 93)
+around the left receiver's framer and FIFO met rx_left on the one seed that placed, but three seeds
+of four stayed in legalisation (``runs/full_size_7.md``), so no logic cell of a receiver is held.
 
 Regions for every other unit were tried as well: the return link at the upper right next to bank 2,
 the trace capture and SDRAM controller at the top, the USB bridge at the bottom, the dispatcher in
