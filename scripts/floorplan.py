@@ -15,6 +15,19 @@ REGIONS = [
     ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD',)),
 ]
 
+# Flops pinned to the logic tiles nearest a point, each on a site of its own. A reset flop drives
+# hundreds of loads through one net, which the placer weighs lightly, so it follows its single
+# input instead: the root synchronizer, placed near the reset sources on the far side of the
+# device. Each receiver's root synchronizer, reset branch and part flops are pinned beside its
+# pins, so that every timed hop of its reset stays at its edge. The root's own input is
+# asynchronous and may cross the device.
+ANCHORS = [
+    ('rx_left', (4, 62), ['rx_left_reset_sync.stages[', 'left_reset_branches.branches[0].',
+                          'left_receiver.parts[']),
+    ('rx_right', (122, 62), ['rx_right_reset_sync.stages[', 'right_reset_branches.branches[0].',
+                             'right_receiver.parts[']),
+]
+
 # Regions for the return link, the trace capture, the bridge, the dispatcher with the macroblock
 # buffer, the commit unit and the two lane groups were tried as well (runs/floorplan_trial.md).
 # They made the core and the bridge clock slower than free placement, so only the receivers are
@@ -143,5 +156,45 @@ def apply(ctx, regions=REGIONS):
           f'{moved} of them moved to the region of their cluster')
 
 
+def pin(ctx, anchors=ANCHORS):
+    sites = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == 'TRELLIS_FF':
+            location = ctx.getBelLocation(bel)
+            sites.append((location.x, location.y, bel))
+
+    errors = []
+    for anchor, (x, y), prefixes in anchors:
+        cells = []
+        for name, cell in ctx.cells:
+            if cell.type == 'TRELLIS_FF' and any(name.startswith(prefix) for prefix in prefixes):
+                cells.append(name)
+        cells.sort()
+        for prefix in prefixes:
+            if not any(name.startswith(prefix) for name in cells):
+                errors.append(f'{anchor}: no flop starts with {prefix}')
+        nearest = sorted(sites, key=lambda site: (abs(site[0] - x) + abs(site[1] - y), site[0], site[1]))
+        placed = []
+        for name in cells:
+            cell = ctx.cells[name]
+            for _, _, bel in nearest:
+                if not ctx.checkBelAvail(bel):
+                    continue
+                ctx.bindBel(bel, cell, STRENGTH_USER)
+                if ctx.isBelLocationValid(bel, False):
+                    location = ctx.getBelLocation(bel)
+                    placed.append((location.x, location.y))
+                    break
+                ctx.unbindBel(bel)
+            else:
+                errors.append(f'{anchor}: no site for {name}')
+        if placed:
+            span = max(abs(px - x) + abs(py - y) for px, py in placed)
+            print(f'floorplan: {anchor:12} {len(placed)} flops pinned within {span} tiles of {(x, y)}')
+    if errors:
+        raise SystemExit('floorplan: ' + '; '.join(errors))
+
+
 if 'ctx' in globals():
     apply(ctx)
+    pin(ctx)
