@@ -138,6 +138,30 @@ that the placer could put each stage of the 1 to 4 to 16 tree near the lanes it 
 The lanes are split nine to seven because the right side also holds the return link, the right
 receiver and the bridge. This gives the two lane regions a similar load.
 
+Pinned flops
+------------
+
+Each receiver's reset reaches its logic through three flops in the rx clock: the root synchronizer
+in ``galliard_top``, the receiver's branch of the reset tree and one flop per part of the receiver
+(training, framer, FIFO write side, crossings). A reset flop drives hundreds of loads through one
+net, which the placer weighs lightly, so without a constraint it follows its single input, and the
+whole chain sat beside the board reset pin on the far side of the device. ``scripts/floorplan.py``
+therefore binds these flops to the free flop sites nearest a point beside each bank, before
+placement:
+
+==========  =========  ====================================================================
+Receiver    Point      Flops
+==========  =========  ====================================================================
+left        4, 62      ``rx_left_reset_sync.stages``, ``left_reset_branches.branches[0]``,
+                       ``left_receiver.parts``
+right       122, 62    ``rx_right_reset_sync.stages``, ``right_reset_branches.branches[0]``,
+                       ``right_receiver.parts``
+==========  =========  ====================================================================
+
+The seven flops of a side take two adjacent tiles. The root synchronizer's input is asynchronous
+(board reset, domain hold, partner loss) and is the only part of a receiver's reset path that
+crosses the device. The script stops nextpnr if a prefix matches no flop or a flop finds no site.
+
 Room in the regions
 -------------------
 
