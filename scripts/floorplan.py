@@ -6,26 +6,15 @@ PLACED_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD')
 # A cell goes to the first region whose prefix it starts with and whose types include its own.
 # The static placer spreads the logic without regard to the regions and then searches a site in
 # its box for each constrained cell. A region without a box leaves its cells free.
-# Only the block RAMs of each receiver's data FIFO are held at its bank. The static placer fixes
-# block RAMs before it spreads the logic, so the receiver's logic follows them to the edge. Regions
-# on the receivers' logic cells kept its strict legalisation from finishing on some seeds, narrow
-# or wide (runs/full_size_6.md, runs/full_size_7.md).
+# The block RAMs and LUT RAM of each receiver are held at its bank, so that the FIFO's write side
+# and the training's history stay beside the pins instead of following the FIFO's reader, the
+# dispatcher, into the middle of the device. The static placer fixes block RAMs before it spreads
+# the logic, and the rest of the receiver follows. Regions on the receivers' logic cells kept its
+# strict legalisation from finishing on some seeds, narrow or wide (runs/full_size_6.md,
+# runs/full_size_7.md).
 REGIONS = [
-    ('rx_left', (2, 35, 11, 93), ['left_receiver.'], ('DP16KD',)),
-    ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD',)),
-]
-
-# Flops pinned to the logic tiles nearest a point, each on a site of its own. A reset flop drives
-# hundreds of loads through one net, which the placer weighs lightly, so it follows its single
-# input instead: the root synchronizer, placed near the reset sources on the far side of the
-# device. Each receiver's root synchronizer, reset branch and part flops are pinned beside its
-# pins, so that every timed hop of its reset stays at its edge. The root's own input is
-# asynchronous and may cross the device.
-ANCHORS = [
-    ('rx_left', (4, 62), ['rx_left_reset_sync.stages[', 'left_reset_branches.branches[0].',
-                          'left_receiver.parts[']),
-    ('rx_right', (122, 62), ['rx_right_reset_sync.stages[', 'right_reset_branches.branches[0].',
-                             'right_receiver.parts[']),
+    ('rx_left', (2, 35, 11, 93), ['left_receiver.'], ('DP16KD', 'TRELLIS_RAMW')),
+    ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD', 'TRELLIS_RAMW')),
 ]
 
 # Regions for the return link, the trace capture, the bridge, the dispatcher with the macroblock
@@ -156,45 +145,5 @@ def apply(ctx, regions=REGIONS):
           f'{moved} of them moved to the region of their cluster')
 
 
-def pin(ctx, anchors=ANCHORS):
-    sites = []
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) == 'TRELLIS_FF':
-            location = ctx.getBelLocation(bel)
-            sites.append((location.x, location.y, bel))
-
-    errors = []
-    for anchor, (x, y), prefixes in anchors:
-        cells = []
-        for name, cell in ctx.cells:
-            if cell.type == 'TRELLIS_FF' and any(name.startswith(prefix) for prefix in prefixes):
-                cells.append(name)
-        cells.sort()
-        for prefix in prefixes:
-            if not any(name.startswith(prefix) for name in cells):
-                errors.append(f'{anchor}: no flop starts with {prefix}')
-        nearest = sorted(sites, key=lambda site: (abs(site[0] - x) + abs(site[1] - y), site[0], site[1]))
-        placed = []
-        for name in cells:
-            cell = ctx.cells[name]
-            for _, _, bel in nearest:
-                if not ctx.checkBelAvail(bel):
-                    continue
-                ctx.bindBel(bel, cell, STRENGTH_USER)
-                if ctx.isBelLocationValid(bel, False):
-                    location = ctx.getBelLocation(bel)
-                    placed.append((location.x, location.y))
-                    break
-                ctx.unbindBel(bel)
-            else:
-                errors.append(f'{anchor}: no site for {name}')
-        if placed:
-            span = max(abs(px - x) + abs(py - y) for px, py in placed)
-            print(f'floorplan: {anchor:12} {len(placed)} flops pinned within {span} tiles of {(x, y)}')
-    if errors:
-        raise SystemExit('floorplan: ' + '; '.join(errors))
-
-
 if 'ctx' in globals():
     apply(ctx)
-    pin(ctx)
