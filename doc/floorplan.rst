@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block RAMs of each receiver's data FIFO are held in a rectangular region at the edge of its
+The block RAMs and LUT RAM of each receiver are held in a rectangular region at the edge of its
 bank, and the rest of the design is placed freely. The static placer fixes the block RAMs before it
 spreads the logic, so the training, the framer and the FIFO write side follow them to their pins.
 The receiver status that the return link sends back to the partner crosses the device through two
@@ -94,11 +94,11 @@ different regions.
      - row 46, under the commit engines and next to the buffer they read
    * - rx_left
      - 2, 35, 11, 93
-     - block RAMs of ``left_receiver.``
+     - block RAMs and LUT RAM of ``left_receiver.``
      - the data FIFO at the bank 6 pins, with the training, framer and write side around it
    * - rx_right
      - 115, 35, 124, 93
-     - block RAMs of ``right_receiver.``
+     - block RAMs and LUT RAM of ``right_receiver.``
      - the same at the bank 3 pins
    * - tx
      - 107, 2, 124, 33
@@ -142,25 +142,10 @@ Pinned flops
 ------------
 
 Each receiver's reset reaches its logic through three flops in the rx clock: the root synchronizer
-in ``galliard_top``, the receiver's branch of the reset tree and one flop per part of the receiver
-(training, framer, FIFO write side, crossings). A reset flop drives hundreds of loads through one
-net, which the placer weighs lightly, so without a constraint it follows its single input, and the
-whole chain sat beside the board reset pin on the far side of the device. ``scripts/floorplan.py``
-therefore binds these flops to the free flop sites nearest a point beside each bank, before
-placement:
-
-==========  =========  ====================================================================
-Receiver    Point      Flops
-==========  =========  ====================================================================
-left        4, 62      ``rx_left_reset_sync.stages``, ``left_reset_branches.branches[0]``,
-                       ``left_receiver.parts``
-right       122, 62    ``rx_right_reset_sync.stages``, ``right_reset_branches.branches[0]``,
-                       ``right_receiver.parts``
-==========  =========  ====================================================================
-
-The seven flops of a side take two adjacent tiles. The root synchronizer's input is asynchronous
-(board reset, domain hold, partner loss) and is the only part of a receiver's reset path that
-crosses the device. The script stops nextpnr if a prefix matches no flop or a flop finds no site.
+in ``galliard_top``, the receiver's branch of the reset tree and one flop per part of the receiver.
+Binding these flops to the flop sites beside each bank before placement was tried, because a reset
+flop with hundreds of loads follows its single input across the device. It made the left receiver
+slower on three seeds of four (``runs/full_size_8.md``), and no flop is pinned.
 
 Room in the regions
 -------------------

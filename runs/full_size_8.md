@@ -24,7 +24,7 @@ at the same time on 15 cores.
 | rx_right | 120 MHz | 142.31 | 155.23 | 148.99 | 141.98 |
 | tx | 120 MHz | 143.18 | 141.92 | 150.63 | 131.63 |
 | sdram | 100 MHz | 114.01 | 116.93 | 114.03 | 115.04 |
-| usb | 60 MHz | met | 82.96 | met | 85.79 |
+| usb | 60 MHz | 89.48 | 82.96 | 84.32 | 85.79 |
 | run time | | 24 min 59 s | 23 min 8 s | 27 min 47 s | 23 min 9 s |
 
 Seed 3 meets every clock, the first seed of any run to do so, and nextpnr exits 0 on it:
