@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block RAMs and LUT RAM of each receiver are held in a rectangular region at the edge of its
-bank, and the rest of the design is placed freely. The static placer fixes the block RAMs before it
+The block RAMs of each receiver are held in a rectangular region at the edge of its bank, and the
+rest of the design is placed freely. The static placer fixes the block RAMs before it
 spreads the logic, so the training, the framer and the FIFO write side follow them to their pins.
 The receiver status that the return link sends back to the partner crosses the device through two
 plain register stages in each side's clock (``galliard_top``), and each part of a receiver takes
@@ -18,7 +18,8 @@ HeAP placer stopped with no legal site for a receiver flop after 10,001 attempts
 their regions, and its legaliser searches outward from each cell's spread position, so a region far
 from where the spreading put its cells takes a very long time to fill. A wide box (2, 35, 30, 93)
 around the left receiver's framer and FIFO met rx_left on the one seed that placed, but three seeds
-of four stayed in legalisation (``runs/full_size_7.md``), so no logic cell of a receiver is held.
+of four stayed in legalisation (``runs/full_size_7.md``), and a region on the receivers' LUT RAM
+alone stopped all four seeds there (``runs/full_size_8.md``), so only block RAMs are held.
 
 Regions for every other unit were tried as well: the return link at the upper right next to bank 2,
 the trace capture and SDRAM controller at the top, the USB bridge at the bottom, the dispatcher in
@@ -94,11 +95,11 @@ different regions.
      - row 46, under the commit engines and next to the buffer they read
    * - rx_left
      - 2, 35, 11, 93
-     - block RAMs and LUT RAM of ``left_receiver.``
+     - block RAMs of ``left_receiver.``
      - the data FIFO at the bank 6 pins, with the training, framer and write side around it
    * - rx_right
      - 115, 35, 124, 93
-     - block RAMs and LUT RAM of ``right_receiver.``
+     - block RAMs of ``right_receiver.``
      - the same at the bank 3 pins
    * - tx
      - 107, 2, 124, 33

@@ -6,15 +6,13 @@ PLACED_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD')
 # A cell goes to the first region whose prefix it starts with and whose types include its own.
 # The static placer spreads the logic without regard to the regions and then searches a site in
 # its box for each constrained cell. A region without a box leaves its cells free.
-# The block RAMs and LUT RAM of each receiver are held at its bank, so that the FIFO's write side
-# and the training's history stay beside the pins instead of following the FIFO's reader, the
-# dispatcher, into the middle of the device. The static placer fixes block RAMs before it spreads
-# the logic, and the rest of the receiver follows. Regions on the receivers' logic cells kept its
-# strict legalisation from finishing on some seeds, narrow or wide (runs/full_size_6.md,
-# runs/full_size_7.md).
+# Only the block RAMs of each receiver are held at its bank. The static placer fixes block RAMs
+# before it spreads the logic, so the receiver's logic follows them to the edge. Regions on the
+# receivers' LUT RAM or logic cells kept its strict legalisation from finishing on some or all
+# seeds (runs/full_size_6.md to runs/full_size_8.md).
 REGIONS = [
-    ('rx_left', (2, 35, 11, 93), ['left_receiver.'], ('DP16KD', 'TRELLIS_RAMW')),
-    ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD', 'TRELLIS_RAMW')),
+    ('rx_left', (2, 35, 11, 93), ['left_receiver.'], ('DP16KD',)),
+    ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD',)),
 ]
 
 # Regions for the return link, the trace capture, the bridge, the dispatcher with the macroblock

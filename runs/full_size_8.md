@@ -70,10 +70,16 @@ The header also feeds the control entry, and the control FIFO is LUT RAM that th
 to its reader, the dispatcher. Seed 4's worst path is the arrival word's fan-out into the CRC
 pieces (one hop of 6.82 ns between neighbouring tiles).
 
+## LUT RAM region (commit fd3ceaf, same netlist)
+
+The receivers' LUT RAM (58 write ports a side, the control FIFO and the training's history) was
+added to the block RAM regions. All four seeds entered the static placer's strict legalisation
+within 5 minutes and were still in it 10 minutes later, when they were stopped. Nothing was routed.
+The floorplan went back to the block RAMs alone.
+
 ## Fix that followed
 
-The receivers' LUT RAM is held at the banks together with their block RAMs (commit fd3ceaf), and
-the control FIFO is moved into block RAM, which the floorplan holds reliably.
+The control FIFO is moved into block RAM, which the floorplan holds at the bank reliably.
 
 ## Not checked
 
