@@ -266,8 +266,9 @@ period of the faster of its two clocks, so that no bit of one value arrives afte
 started. The held data of a toggle handshake must arrive within one period of the destination
 clock, because the request takes at least two. A bus that is taken after two equal samples must
 have all its bits arrive within one destination period, so that two samples cannot both catch a
-change. The control FIFO entry and the steps of the receiver start sequence must arrive within one
-core period. A quasi-static level needs nothing beyond its two flops. A reset synchronizer is
+change. The steps of the receiver start sequence must arrive within one core period. Both receiver
+FIFO memories are dual-clock block RAMs, written in the rx clock and read in the core clock only
+after the Gray pointer shows the entry, so no fabric path crosses there. A quasi-static level needs nothing beyond its two flops. A reset synchronizer is
 asserted asynchronously, and its release is launched on the destination clock, so it is met by the
 recovery timing of that domain.
 
@@ -298,12 +299,6 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - Gray pointers, two flops
      - ``receiver_fifo``, rtl/rx/receiver_fifo.v
      - 8.33 ns
-   * - rx
-     - core
-     - control FIFO entry (45 bits, LUT RAM read by the core)
-     - held data, written in the rx clock in which the control pointer moves
-     - ``receiver_fifo``, rtl/rx/receiver_fifo.v
-     - 20 ns
    * - core
      - rx
      - slot window serial W (8 bits) and window open

@@ -676,13 +676,14 @@ A trace unit is the result record as framed (98 or 109 words of 6 bytes) and a 4
 Memories
 --------
 
-Block RAMs are 18 kbit tiles. Control FIFOs, lane input FIFOs and working contexts are LUT RAM and
-are not listed.
+Block RAMs are 18 kbit tiles. Lane input FIFOs and working contexts are LUT RAM and are not
+listed.
 
 =========================================  ========================  ==========
 Memory                                     Size                      Block RAMs
 =========================================  ========================  ==========
 receiver data FIFOs, left and right        2 x 512 x 144             8
+receiver control FIFOs, left and right     2 x 64 x 45               4
 macroblock buffer, 4 slots of 512 rows     16 banks x 2,048 x 16     32
 lane generations, level buffer, costs      3 per lane x 16           48
 commit initialization table                52 x 237 x 7              7
@@ -696,10 +697,10 @@ trace FIFO                                 2,048 x 49                6
 read-back FIFO                             2,048 x 32                4
 USB receive and transmit FIFOs             2,048 x 8, 2,048 x 10     3
 register counters, table staging                                     2
-total                                                                121
+total                                                                125
 =========================================  ========================  ==========
 
-The design uses 121 of the 208 block RAMs. The result packer and the return link take 6 rather than
+The design uses 125 of the 208 block RAMs. The result packer and the return link take 6 rather than
 4, because the packer's result buffer for four slots of 288 costs needs 2,048 rows. The replay
 buffer holds 5 result records (4 in 4:2:2), which is the window of the return link (interface
 reference, Replay buffer). The trace FIFO holds more than 17 units, and a unit leaves at most about

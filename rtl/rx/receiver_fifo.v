@@ -87,14 +87,10 @@ module receiver_fifo (
   // The framer registers the commit, so the entry of the record is the one
   // held from the clock before. It is written in the clock in which the
   // control pointer moves, a clock before the Gray copy shows it.
-  reg [44:0] control_memory [0:63];
   reg [44:0] entry_held;
 
-  always @(posedge write_clock) begin
+  always @(posedge write_clock)
     entry_held <= control_entry;
-    if (commit)
-      control_memory[control_write[5:0]] <= entry_held;
-  end
 
   always @(posedge write_clock or posedge write_flush) begin
     if (write_flush) begin
@@ -161,42 +157,57 @@ module receiver_fifo (
   end
 
   // read side
-  reg  [9:0] data_read, data_read_gray, data_limit;
-  reg  [6:0] control_read, control_read_gray;
-  reg        counted, fetched;
-  wire [6:0] control_gray_synchronized;
-  wire [9:0] committed_gray_synchronized;
-  wire [6:0] control_written = binary7(control_gray_synchronized);
-  wire [9:0] data_committed = binary10(committed_gray_synchronized);
+  // The RAM read latch holds the head entry. An entry is fetched into
+  // it when the latch is empty or its entry is taken, so one entry passes
+  // per clock. The write side is given the taken pointer, not the fetch
+  // pointer, so the room and level arithmetic is that of the read pointer
+  // alone.
+  reg  [9:0]  data_read, data_read_gray, data_limit;
+  reg  [6:0]  control_read, control_read_gray, control_fetch;
+  reg         head_valid, counted, fetched;
+  wire [6:0]  control_gray_synchronized;
+  wire [9:0]  committed_gray_synchronized;
+  wire [6:0]  control_written = binary7(control_gray_synchronized);
+  wire [9:0]  data_committed = binary10(committed_gray_synchronized);
+  wire [44:0] head;
 
-  wire [44:0] head = control_memory[control_read[5:0]];
-  wire [9:0]  head_entries = head[41:40] != 2'd1 ? 10'd1 : head[44] ? 10'd15 : 10'd29;
+  wire [9:0] head_entries = head[41:40] != 2'd1 ? 10'd1 : head[44] ? 10'd15 : 10'd29;
 
-  assign control_valid = control_read != control_written;
+  assign control_valid = head_valid;
   assign control_header = {2'b00, head[41:0], 4'd0};
   assign control_epoch = head[43:42];
 
   // A record's data words are released when its control entry reaches the
   // head, so data is never read ahead of the entry that describes it.
-  wire control_pop = control_valid && control_ready;
+  wire control_pop = head_valid && control_ready;
+  wire control_fetch_enable = control_fetch != control_written && (!head_valid || control_ready);
   wire data_fetch = data_read != data_limit && (!fetched || data_ready);
 
   always @(posedge read_clock or posedge read_flush) begin
     if (read_flush) begin
       control_read <= 7'd0;
       control_read_gray <= 7'd0;
+      control_fetch <= 7'd0;
+      head_valid <= 1'b0;
       data_read <= 10'd0;
       data_read_gray <= 10'd0;
       data_limit <= 10'd0;
       counted <= 1'b0;
       fetched <= 1'b0;
     end else begin
-      if (control_valid && !counted)
+      if (control_fetch_enable) begin
+        control_fetch <= control_fetch + 7'd1;
+        head_valid <= 1'b1;
+      end else if (control_ready) begin
+        head_valid <= 1'b0;
+      end
+
+      if (head_valid && !counted)
         data_limit <= data_limit + head_entries;
       if (control_pop) begin
         control_read <= control_read + 7'd1;
         counted <= 1'b0;
-      end else if (control_valid) begin
+      end else if (head_valid) begin
         counted <= 1'b1;
       end
       control_read_gray <= gray7(control_pop ? control_read + 7'd1 : control_read);
@@ -214,6 +225,23 @@ module receiver_fifo (
   assign data_valid = fetched;
   assign data_level = data_committed - data_read + {9'd0, fetched};
   assign control_level = control_written - control_read;
+
+  // storage
+  // The control entries are kept in a RAM macro like the data, so that both
+  // memories are placed at the receiver beside the framer that writes them.
+  ram_dual_clock #(
+      .WIDTH(45),
+      .ADDRESS_WIDTH(6)
+  ) control_memory (
+      .write_clock(write_clock),
+      .write_enable(commit),
+      .write_address(control_write[5:0]),
+      .write_data(entry_held),
+      .read_clock(read_clock),
+      .read_enable(control_fetch_enable),
+      .read_address(control_fetch[5:0]),
+      .read_data(head)
+  );
 
   ram_dual_clock #(
       .WIDTH(144),

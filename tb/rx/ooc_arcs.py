@@ -15,14 +15,18 @@ for item in ctx.nets:
         arcs.append([str(item.first), str(driver.name), str(net.driver.port),
                      str(user.cell.name), str(user.port), delay])
 
-# cell type, source lines and placed bel of each cell
+# cell type, source lines, placed bel and block RAM read width of each cell
 cells = {}
 for item in ctx.cells:
     found = {"src": "", "NEXTPNR_BEL": ""}
     for attribute in item.second.attrs:
         if str(attribute.first) in found:
             found[str(attribute.first)] = str(attribute.second)
-    cells[str(item.first)] = [str(item.second.type), found["src"], found["NEXTPNR_BEL"]]
+    width = ""
+    for parameter in item.second.params:
+        if str(parameter.first) == "DATA_WIDTH_B":
+            width = str(parameter.second)
+    cells[str(item.first)] = [str(item.second.type), found["src"], found["NEXTPNR_BEL"], width]
 
 with open(os.environ["ARCS"], "w") as output:
     json.dump({"cells": cells, "arcs": arcs}, output)

@@ -859,6 +859,25 @@ module receiver_tb;
       overflow_seen = 1'b1;
   end
 
+  // control port seen from the core
+  // A taken head with a further entry visible behind it must be followed
+  // by that entry in the next clock.
+  integer control_pops_behind = 0;
+  integer control_bubbles = 0;
+  reg     control_follow = 1'b0;
+
+  always @(posedge core_clock) begin
+    if (core_reset || fifo_flush) begin
+      control_follow <= 1'b0;
+    end else begin
+      if (control_follow && !control_valid)
+        control_bubbles = control_bubbles + 1;
+      if (control_valid && control_ready && control_level >= 7'd2)
+        control_pops_behind = control_pops_behind + 1;
+      control_follow <= control_valid && control_ready && control_level >= 7'd2;
+    end
+  end
+
   // waits
   task wait_state;
     input [1:0] wanted;
@@ -989,7 +1008,7 @@ module receiver_tb;
 
   // cases
   integer stream_before, toggle_before, nak_count, delivered_before, failures_before;
-  integer beside_before;
+  integer beside_before, pops_before, bubbles_before;
   reg     flag_seen_loss, flag_seen_retrain, saw_valid_during_reset, saw_access;
   real    time_mark, loss_time;
   reg [7:0] expected_before;
@@ -1147,11 +1166,18 @@ module receiver_tb;
     check(counted(COUNT_FULL) >= 1, "control fifo full rejection not counted");
     check(counted(COUNT_NAK) == 1, "not exactly one nak for the full fifo");
     check(control_level >= 7'd63 && control_level <= 7'd64, "control fifo not filled to 63 or 64");
+    check(control_valid && !control_ready, "head entry not presented without a request");
     check(!overflow_seen, "a fifo held more entries than it has");
     check(commit_beside_record > beside_before,
           "no commit in the first payload clock of the next record");
+    pops_before = control_pops_behind;
+    bubbles_before = control_bubbles;
     reader_enable = 1'b1;
     drain(150.0);
+    $display("%0t ns: %0d entries taken with another behind, %0d followed by an empty head",
+             $time / 1000, control_pops_behind - pops_before, control_bubbles - bubbles_before);
+    check(control_pops_behind - pops_before >= 30, "too few entries taken back to back");
+    check(control_bubbles == bubbles_before, "control entry not presented in the clock after a take");
     end_case;
 
     begin_case("rollback directly followed by the next record");

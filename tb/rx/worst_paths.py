@@ -8,7 +8,7 @@ from collections import defaultdict
 
 # ECP5 speed grade 7 cell arcs as nextpnr reports them (ns)
 CLOCK_TO_Q = {'Q': 0.46}
-BLOCK_RAM_CLOCK_TO_OUT = 5.046
+BLOCK_RAM_CLOCK_TO_OUT = 4.854
 LUT_DELAY = 0.208
 CARRY_IN_TO_OUT = {'CCU2_COMB0': 0.063, 'CCU2_COMB1': 0.0}
 CARRY_IN_TO_SUM = {'CCU2_COMB0': 0.385, 'CCU2_COMB1': 0.349}
@@ -77,14 +77,40 @@ def main():
             fail(f'{len(outside)} cells outside {args.inside}, first {outside[0]}')
         print(f'all {len(routed["cells"])} cells inside {args.inside}')
 
+    # A block RAM has a clock per port. In the 36-bit mode port a writes
+    # through both data buses and port b reads both, so the data pins follow
+    # the clock of their direction there.
+    def ram_width(cell):
+        entry = routed['cells'][cell]
+        if len(entry) < 4 or not entry[3]:
+            fail(f'block RAM {cell} has no read width in {args.arcs}')
+        value = entry[3]
+        return int(value, 2) if set(value) <= {'0', '1'} and len(value) > 6 else int(value)
+
+    def port_clock(cell, port):
+        if cell_type.get(cell) != 'DP16KD':
+            return clock_of.get(cell)
+        side = re.match(r'(?:AD|DI|DO|OCE|CE|WE|RST|CS)([AB])\d*$', port)
+        if not side:
+            return None
+        letter = side.group(1)
+        if port.startswith('DO') and ram_width(cell) == 36:
+            letter = 'B'
+        elif port.startswith('DI') and ram_width(cell) == 36:
+            letter = 'A'
+        return ram_clock.get((cell, letter))
+
     # nets and cell ports
     fanout = defaultdict(list)
     driven_net = {}
     outputs = defaultdict(set)
     clock_of = {}
+    ram_clock = {}
     for net, driver, port, user, user_port, delay in routed['arcs']:
         if user_port in CLOCK_PORTS:
             clock_of[user] = clock_name(net)
+            if user_port in ('CLKA', 'CLKB'):
+                ram_clock[(user, user_port[-1])] = clock_name(net)
             continue
         if driver is None:
             continue
@@ -109,11 +135,11 @@ def main():
             return True
         return port.startswith('WAD') or port.startswith('WD') or port == 'WRE'
 
-    launch = {source: clock_of.get(source[0]) for source in fanout}
+    launch = {source: port_clock(*source) for source in fanout}
     capture = {}
     for sinks in fanout.values():
         for sink, _ in sinks:
-            capture[sink] = clock_of.get(sink[0])
+            capture[sink] = port_clock(*sink)
 
     # longest arrival by a walk in topological order
     arrival = {}

@@ -429,3 +429,111 @@ BUILD=<folder> fourstate` (the smoke case in Icarus) with `1 passed, 0 failed`.
 
 Not run: a full-size place and route with these changes, hold analysis, the left-edge box on seeds
 other than 1, seeds 3 and 4 for the intermediate steps, and a gate-level simulation.
+
+## Control FIFO in block RAM
+
+In the eighth full-size run (commit e10be76, `runs/full_size_8.md`) rx_left missed 120 MHz on three
+seeds of four (118.89, 118.98 and 110.57 MHz). The worst paths start at the framer's `header`
+register at the left edge and end in the sequence compare of the same record (`record_due`,
+`record_behind`, `record_gap`) placed in the middle of the device:
+
+```
+left_receiver.framer.header_TRELLIS_FF_Q_10 [30, 77] -> record_due_..._CCU2C_S1_CIN_ [82, 47]   5.06 ns  (net control_entry[37])
+... -> left_receiver.framer.record_behind_TRELLIS_FF_Q [80, 47]                                  8.41 ns in all, 7.12 ns routing
+```
+
+`header` also feeds the control entry, and the control FIFO was LUT RAM, which the placer put beside
+its reader, the dispatcher. The floorplan holds every block RAM of a receiver at its bank, and
+regions on block RAM alone have placed reliably, where regions on LUT RAM or logic stalled the
+placer (`doc/floorplan.rst`). The control entries were therefore moved into block RAM.
+
+The control memory is now a `ram_dual_clock` of 64 x 45 bits, which maps to two DP16KD in the
+36-bit pseudo dual port mode (`fifo.control_memory.array.rows[0].columns[0]` and `columns[1]`,
+under `left_receiver.` and `right_receiver.` in the full design, so the floorplan's prefixes hold
+them). Each side has six block RAMs instead of four, both sides twelve, which brings the 128 DP16KD
+of the eighth run's netlist to 132 of 208. The two tiles would hold 512
+entries, but the depth stays at 64 so that `control_level` and the register map keep their width.
+The write side is unchanged: the entry held from the clock before is written in the commit clock
+at the binary control pointer, and the full flag, rollback and flush handshake are as before.
+
+On the read side the block RAM's read latch holds the head entry, as in `async_fifo` without read
+ahead. An entry is fetched when the latch is empty or its entry is taken, so an entry is presented
+without a request and one passes per clock. The pointer returned to the write side is the taken
+pointer, not the fetch pointer, so the full flag at 63 entries and `control_level` mean what they
+meant before. A committed entry reaches `control_valid` one core clock later than from LUT RAM.
+
+### Results
+
+Out of context, static placer and router2, `rtl/rx` at commit 53e6f59 (before) and the working tree
+(after):
+
+```
+SEED=<n> OUT=<folder> tb/rx/ooc.sh
+REGION=left SEED=1 OUT=<folder> tb/rx/ooc.sh
+```
+
+| rtl/rx | LUT4 | RAM LUTs | DFF | DP16KD | rx_clock seed 1 | seed 2 | seed 3 | left box, seed 1 |
+|---|---|---|---|---|---|---|---|---|
+| before | 2,295 | 264 | 1,882 | 4 | 153.26 MHz | 160.46 MHz | 140.37 MHz | 158.13 MHz |
+| after | 1,876 | 72 | 1,890 | 6 | 128.68 MHz | 159.59 MHz | 159.16 MHz | 156.40 MHz |
+
+| core_clock | seed 1 | seed 2 | seed 3 | left box, seed 1 |
+|---|---|---|---|---|
+| before | 145.12 MHz | 136.86 MHz | 121.76 MHz | 139.41 MHz |
+| after | 114.04 MHz | 116.27 MHz | 123.38 MHz | 104.90 MHz |
+
+The before figures equal those recorded above for the same RTL. The remaining 72 RAM LUTs are the
+training's nibble histories and run tracker. In the box all 3,932 cells, the six block RAMs included,
+were placed inside tiles x 2 to 11 and y 35 to 93.
+
+No rx path into the FIFO is among the worst after the change. Listed with `--to '^fifo\.'` on seed
+3 and in the box, the worst path into a FIFO register or memory pin is 4.92 and 4.64 ns (the read
+pointer decode and the room compare), and the writes into the control memory take 2.57 and 2.56 ns
+from `entry_held` and the registered commit. The loss on seed 1 is in the training, a cone that this
+change does not touch, and it lies within the seed-to-seed spread of one netlist seen above:
+
+```
+  7.77    7      5.86  75%  delay_load (training sequencer) -> training.short_run_LUT4_C_D_LUT4_C_1_B DI
+```
+
+The new worst core path starts at the block RAM's read data (4.85 ns clock to output) and runs
+through the record length decode into the data limit adder, 8.11 to 9.53 ns. Every core_clock
+figure stays above 67 MHz. In the full design the same read data also goes to the dispatcher, which
+the data FIFO's read data already does. The block RAM's output register would take the clock to
+output off these paths but needs a fetch-ahead queue as in `async_fifo`, and it was not tried.
+
+`tb/rx/worst_paths.py` took the clock of a block RAM from whichever clock pin it saw last, so the
+core listing of the new netlist failed its check against nextpnr (6.32 ns against 8.77 ns). Each
+pin now takes the clock of its port, read data and write data follow the read and write clocks in
+the 36-bit mode, `tb/rx/ooc_arcs.py` writes the read width, and the clock to output is the 4.854 ns
+that nextpnr reports. The listing then agreed with nextpnr on the core clock (8.11 and 9.53 ns) and
+fails on an arcs file without the read width.
+
+### Unit testbench
+
+The testbench now counts every clock in which the core took a control entry with another entry
+visible behind it, and checks that the next clock presents an entry. In the case of the full control
+FIFO it also checks that the head is presented while the reader is stopped, and that at least 30
+entries were taken back to back during the drain.
+
+| Run | Result |
+|---|---|
+| `make -C tb/rx BUILD=<folder> SEED=1`, 2 and 3, working tree | `19 passed, 0 failed`, reset check `3 passed, 0 failed` |
+| the same testbench, seed 1, RTL of commit 53e6f59 | `19 passed, 0 failed` |
+| seed 1, fetch only into an empty latch (planted in a copy) | `18 passed, 1 failed`, 69 entries taken with another behind and 69 followed by an empty head |
+
+In the working tree the control FIFO reached 64 entries in the full case, and 65 to 67 entries were
+taken back to back with none followed by an empty head. Training took 99.2 to 100.5 us, and after a
+2 us clock stop the side ran again 111.7 to 113.0 us after the clock returned.
+
+### Top-level testbench
+
+On a worktree of commit 53e6f59 with these changes, `make -C tb/top BUILD=<folder> JOBS=4 ci` ended
+with `15 passed, 0 failed`, the rx resets alone and the link restarts included, and `make -C tb/top
+BUILD=<folder> fourstate` (the smoke case in Icarus) with `1 passed, 0 failed`. Verilator was run
+with `-j 4` instead of the Makefile's `-j 8`. The whole-design lint (`make lint`) is clean.
+
+Not run: a full-size place and route, hold analysis, seed 4, the right side's box, and a
+gate-level simulation. The crossing list in `doc/pins.rst` still has a row for the control FIFO
+entry as LUT RAM read by the core. That hop no longer exists, because the entry now crosses inside
+the block RAM, and `scripts/check_crossings.py` reports a listed row without a hop as an error.
