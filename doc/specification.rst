@@ -689,6 +689,8 @@ lane generations, level buffer, costs      3 per lane x 16           48
 commit initialization table                52 x 237 x 7              7
 commit generation store                    4 x 64 x 48               2
 commit line store                          128 x 24                  1
+commit engines, level buffer and tables    3 per engine x 2          6
+dispatcher arrival mask                                              1
 packer result buffer, 4 slots              2,048 x 16                2
 result FIFO                                512 x 51                  2
 replay buffer                              512 x 48                  2
@@ -697,11 +699,12 @@ trace FIFO                                 2,048 x 49                6
 read-back FIFO                             2,048 x 32                4
 USB receive and transmit FIFOs             2,048 x 8, 2,048 x 10     3
 register counters, table staging                                     2
-total                                                                125
+total                                                                132
 =========================================  ========================  ==========
 
-The design uses 125 of the 208 block RAMs. The result packer and the return link take 6 rather than
-4, because the packer's result buffer for four slots of 288 costs needs 2,048 rows. The replay
+The design uses 132 of the 208 block RAMs, as synthesis counts them. The result packer and the
+return link take 6 rather than 4, because the packer's result buffer for four slots of 288 costs
+needs 2,048 rows. The replay
 buffer holds 5 result records (4 in 4:2:2), which is the window of the return link (interface
 reference, Replay buffer). The trace FIFO holds more than 17 units, and a unit leaves at most about
 70 words in it while read-back runs. The read-back FIFO holds 200 µs of reading at 40 MB/s.
