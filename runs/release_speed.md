@@ -283,13 +283,41 @@ result, as before. The latency median is 1,635 clocks and its 99th percentile 1,
 per CPU second is the load of the machine. The stop rises are a known design issue and are left
 failing here.
 
+## Repeated on commits 290e6ce and b0939bd
+
+After the packer's early slot release (`runs/rate_latency.md`) and the timing changes of the sixth to
+eighth full-size runs, the full-length runs were repeated from clean worktrees, once on commit
+290e6ce (RTL of commit e10be76, control FIFO in LUT RAM) and once on commit b0939bd (control FIFO in
+block RAM), each with its own build folder, the two side by side with the captured second and the
+full-size runs:
+
+```
+make -C tb/release BUILD=<folder>/release JOBS=4 words
+make -C tb/release BUILD=<folder>/release JOBS=4 rate_25_720p   # and dense_720p, errors_reload_720p, trace_same
+make -C tb/top BUILD=<folder>/toptb fourstate
+```
+
+| Run | Commit | Verdict | Core clocks per macroblock | Latency, clocks (min, mean, max) | Stop rises | Wall |
+|---|---|---|---|---|---|---|
+| 25 % frame, paced, trace on | 290e6ce | PASS, 3,600 of 3,600 | 695.0 | 1,499, 1,619, 1,841 | 0 | 1,509 s |
+| 25 % frame, paced, trace on | b0939bd | PASS, 3,600 of 3,600 | 695.0 | 1,499, 1,620, 1,841 | 0 | 1,305 s |
+| all-nonzero frame, paced | 290e6ce | PASS, 3,600 of 3,600 | 1,534.0 | 3,439, 5,262, 5,591 | 3,598 | 1,791 s |
+| all-nonzero frame, paced | b0939bd | PASS, 3,600 of 3,600 | 1,533.9 | 3,439, 5,262, 5,596 | 3,598 | 1,502 s |
+| two 25 % frames, errors and a reload | 290e6ce | PASS, 5,598 of 7,200 | 696.4 | 1,503, 1,619, 7,251 | 2 | 1,311 s |
+| two 25 % frames, errors and a reload | b0939bd | PASS, 5,598 of 7,200 | 696.4 | 1,504, 1,620, 7,251 | 2 | 1,057 s |
+
+Every result of every run matched the model. The paced 25 % frame no longer raises stop, and all
+3,600 of its trace units were read back through the bridge pins and matched the model word for
+word. In the run with errors and a reload the link was ready 113.7 µs after the clocks returned,
+and the two stop rises fall in the reload, with 1,606 macroblocks begun and without a result while
+the partner's side was lost. `trace_same` passed on both commits: 1,660 SDRAM writes with capture
+on and none off, and all 80 begins and 80 results on the same core clocks. The four-state run
+(`smoke` in Icarus) passed on both, in 781 s and 823 s.
+
 ## Not run
 
-The captured second and its trace-off twin were not built or run. The run with errors and a reload
-ran with trace capture off, so the trace across a reload was not checked at full length. The partner
-that builds frames from one stored frame, the concurrent trace read back and the Python trace
-comparison they need were not written. The pin-level build was not run on a full frame, and the
-comparison of the two levels covers the four short cases above only. `--threads` other than 4 was
-not measured, and `trace_same` was run on `rate_25` only. On commit 249df6c only `compare`,
-`trace_same` and `rate_25_720p` were run. The unpaced, all-nonzero and error runs were not repeated
-there.
+The captured second has its own record (`runs/captured_second.md`). The run with errors and a reload
+ran with trace capture off, so the trace across a reload was not checked at full length. The
+pin-level build was not run on a full frame, and the comparison of the two levels covers the four
+short cases above only. `--threads` other than 4 was not measured, and `trace_same` was run on
+`rate_25` only. The unpaced run was not repeated after commit 5518360.
