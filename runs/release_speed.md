@@ -309,8 +309,8 @@ make -C tb/top BUILD=<folder>/toptb fourstate
 Every result of every run matched the model. The paced 25 % frame no longer raises stop, and all
 3,600 of its trace units were read back through the bridge pins and matched the model word for
 word. In the run with errors and a reload the link was ready 113.7 µs after the clocks returned,
-and the two stop rises fall in the reload, with 1,606 macroblocks begun and without a result while
-the partner's side was lost. `trace_same` passed on both commits: 1,660 SDRAM writes with capture
+and the two stop rises fall at core clocks 1,475,784 and 1,476,380 (29.52 and 29.53 ms), just after
+both sides were ready again at 29.48 ms, where the case allows them. `trace_same` passed on both commits: 1,660 SDRAM writes with capture
 on and none off, and all 80 begins and 80 results on the same core clocks. The four-state run
 (`smoke` in Icarus) passed on both, in 781 s and 823 s.
 
