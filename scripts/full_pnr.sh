@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/top}
 seeds=${SEEDS:-"1 2 3 4"}
-committed=${COMMITTED_SEED:-1}
+committed=${COMMITTED_SEED:-2}
 clocks=${TIMED_CLOCKS:-board_clock,core_clock,sdram_clock,tx_clock,tx_90_clock,rx_left_clock,rx_right_clock,usb_clkout}
 
 if [ ! -s "$build/galliard_top.json" ]; then

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p "${BUILD:-build}"
 build=$(cd "${BUILD:-build}" && pwd)
 logs=$build/signoff
-committed=${COMMITTED_SEED:-1}
+committed=${COMMITTED_SEED:-2}
 jobs=${JOBS:-6}
 mkdir -p "$logs"
 export LC_ALL=C

@@ -64,7 +64,7 @@ serves them); `.ci/run` fails at once if one is missing.
 | `make check-constraints` | pin plan against the package database, clock constraints against the clock plan, flow settings |
 | `make test-flow` | timing check inputs, hold and placement regions on small designs (`tests/flow`) |
 | `make synth` | whole-design synthesis, pin check and packing (about 13 minutes) |
-| `make full` | `synth`, then place and route on seeds 1 to 4 side by side with the floorplan, timing and hold check of each, crossing check and bitstream of seed 1 (40 to 60 minutes) |
+| `make full` | `synth`, then place and route on seeds 1 to 4 side by side with the floorplan, timing and hold check of each, crossing check and bitstream of the committed seed, seed 2 (40 to 60 minutes) |
 | `make mutants` | plants each fault of `tests/mutants.tsv` in a copy of the tree and fails unless its check catches it |
 | `make release` | from a clean checkout, `make full` and every release run, one line per bar, met or missed |
 | `make -C tb/release <target>` | full-length word-level runs (`rate_25_720p`, `dense_720p`, `errors_reload_720p`, `trace_same`, `coverage`) |
