@@ -1,4 +1,4 @@
-# Eighth and ninth full-size runs: one seed meets every clock
+# Eighth to tenth full-size runs: one seed meets every clock
 
 The eighth run adds the receiver changes that followed the sixth and seventh runs
 (`runs/full_size_6.md`, `runs/full_size_7.md`, `runs/rx_ooc.md`): the framer's judgement, the FIFO
@@ -70,7 +70,7 @@ The header also feeds the control entry, and the control FIFO is LUT RAM that th
 to its reader, the dispatcher. Seed 4's worst path is the arrival word's fan-out into the CRC
 pieces (one hop of 6.82 ns between neighbouring tiles).
 
-## LUT RAM region (commit fd3ceaf, same netlist)
+## Tenth run, LUT RAM region (commit fd3ceaf, same netlist)
 
 The receivers' LUT RAM (58 write ports a side, the control FIFO and the training's history) was
 added to the block RAM regions. All four seeds entered the static placer's strict legalisation
