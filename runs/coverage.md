@@ -116,7 +116,35 @@ the retrain and ring registers, a `TRACE_RING` change, a trace read interrupted 
 a broken pair during training, a saturating block and restarts timed to the commit unit's
 initialization. The CRC and `level_width` functions are covered by construction.
 
+## Commits 290e6ce and b0939bd
+
+The coverage was taken again from clean worktrees of commit 290e6ce (control FIFO in LUT RAM) and
+commit b0939bd (control FIFO in block RAM), each in its own build folder:
+
+```
+make -C tb/release BUILD=<folder>/release JOBS=4 -j 6 coverage
+```
+
+All 33 cases of the `full` set passed on both commits, with no stop rise in `rate_25` after the
+packer's early slot release.
+
+| Unit | 290e6ce, lines | hit | % | b0939bd, lines | hit | % |
+|---|---|---|---|---|---|---|
+| `rtl` | 46 | 46 | 100.0 | 46 | 46 | 100.0 |
+| `rtl/commit` | 687 | 673 | 98.0 | 687 | 673 | 98.0 |
+| `rtl/core` | 155 | 152 | 98.1 | 155 | 152 | 98.1 |
+| `rtl/dispatch` | 741 | 730 | 98.5 | 741 | 730 | 98.5 |
+| `rtl/host` | 615 | 557 | 90.6 | 615 | 557 | 90.6 |
+| `rtl/lane` | 512 | 512 | 100.0 | 512 | 512 | 100.0 |
+| `rtl/rx` | 679 | 658 | 96.9 | 684 | 663 | 96.9 |
+| `rtl/trace` | 439 | 422 | 96.1 | 439 | 422 | 96.1 |
+| `rtl/tx` | 763 | 735 | 96.3 | 763 | 735 | 96.3 |
+| `rtl/wrap` | 185 | 185 | 100.0 | 185 | 185 | 100.0 |
+| total | 4,822 | 4,670 | 96.8 | 4,827 | 4,675 | 96.9 |
+
+The uncovered groups listed above for commit 249df6c were not compared line by line with these
+runs, so their line numbers may have moved.
+
 ## Not run
 
-The coverage was not taken at the pins, so the gearbox and divider wrappers are not measured. The
-working tree after commit 249df6c, with the units being edited now, was not measured.
+The coverage was not taken at the pins, so the gearbox and divider wrappers are not measured.
