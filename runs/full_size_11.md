@@ -59,3 +59,22 @@ weak pull as the receivers' had.
 ## Not checked
 
 The crossings of seeds 2 to 4 in this run. Hold beyond the clean logs.
+
+## From a clean checkout (commit 6dbed78)
+
+`make full` was run again from a fresh clone of commit 6dbed78, which commits seed 2, into an empty
+build folder, beside CI and the captured second. Synthesis and all four seeds gave exactly the
+figures above, so the flow is reproducible on this machine. Seed 2's bitstream packed and its
+routed crossings are within their bounds:
+
+```
+seed 2: nextpnr exit 0, 1233.10 s elapsed, 3112216 kB
+check_timing: 10 clocks constrained as planned, 8 timed, no errors
+seed 4: nextpnr exit 0, 1298.68 s elapsed, 3110328 kB
+full_pnr: crossings of seed 2 within their bounds
+full_pnr: 2 of 4 seeds meet every clock, committed seed 2: met
+check_crossings: 745 crossing hops, 0 errors
+```
+
+The bitstream (`build/top/galliard_top.bit`, 2,233,701 bytes) was packed by `ecppack` and was not
+loaded into a device.
