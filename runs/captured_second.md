@@ -99,8 +99,8 @@ ran at 83, 71 and 97 µs per CPU second. The machine had a load average of 13 to
 | simulation, about 1,001.7 ms (bring-up 1.5 ms, 72,000 x 13.889 µs, drain) | 2.9 to 3.9 h at 97 to 71 µs per CPU second |
 | `check_trace_stream.py`, twice | 16 s each, measured on a read-back written from the model |
 
-The full run is pending. It takes one core and 3 to 4 hours of wall time on a machine loaded as
-this one was, and `run_release.py` allows it 12 hours (`SECOND_TIMEOUT`):
+The full run was made on commit 6fc75b7 from a clean worktree, with its own build folder, beside
+the full-size runs:
 
 ```
 make -C tb/release BUILD=<build>/release JOBS=3 captured_second
@@ -117,10 +117,33 @@ make -C tb/top BUILD=<build>/toptb JOBS=3 VERILATOR_FLAGS="--binary --timing -O2
 The set took 17 min of wall time, including the build. `make -C tb/top BUILD=<build>/toptb
 fourstate` (Icarus `smoke`) passed as well, in 678 s, with no unknown control output.
 
+## The full second (commit 6fc75b7)
+
+All 72,000 macroblocks of the 20 frames came back and matched the model, every trace unit was read
+back through the bridge pins during the run and matched the model word for word, and stop never
+rose:
+
+```
+toptb: 1002540.256 us: every result received
+toptb: 1002629.080 us: TRACE_POINTER 02babb00, 45792000 bytes
+toptb: 1002629.080 us: 72000 trace units read back, 71996 of them during the run, in 3461 reads, largest lag 24168 bytes
+toptb: case captured_second: PASS at 1002674.2 us (72000 of 72000 results, 0 restarts)
+- Verilator: $finish at 1s; walltime 12597.520 s; speed 81.837 us/s
+check_trace_stream: 72000 of 72000 trace units match the model (45792000 bytes read back): PASS
+check_trace_stream: 71999 of 72000 trace units match the model (45792000 bytes read back): FAIL
+captured_second.timing: 72000 of 72000 results, 695.0 core clocks per macroblock between results, 695.0 between begins, latency 1498 / 1619 / 1841 clocks (min / mean / max), 0 stop rises during traffic
+```
+
+The second `check_trace_stream` line is the planted byte, which the check must fail. The read-back
+never fell more than 24,168 bytes behind the capture, so the 64 MB ring was far from overrun. The
+simulation took 3 h 30 min of wall time at 81.8 µs per CPU second.
+
 ## Not run
 
-The 72,000-macroblock run itself was not started, and its trace-off twin was not built. Only the
-first two of its 20 passes were compared with the model run as ordinary frames. The other 18 rely
-on the independence check and on the rule that those two passes confirm. The short run reads its
-trace back without any link error, reload or reset, as does the full run. `rate_25_720p` and the
-pin-level build were not rerun with these additions.
+The trace-off twin of the second was not built; trace on and off were compared on `rate_25`
+(`runs/release_speed.md`). Only the first two of the 20 passes were compared with the model run as
+ordinary frames. The other 18 rely on the independence check and on the rule that those two passes
+confirm. The second has no link error, reload or reset. It ran on commit 6fc75b7, before the
+receiver, commit unit, dispatcher and common FIFO timing changes and the control FIFO's full flag
+fix of commits 10cfe78 to b0939bd, and was not repeated on commit b0939bd, because it takes 3.5
+hours.

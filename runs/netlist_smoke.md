@@ -130,6 +130,21 @@ toptb: ERROR trace unit 0 (macroblock 0) word 1 is ffffffffffff, expected 002400
 toptb: case smoke: FAIL at 1656.5 us, stage end: checks failed (errors: testbench 9, partner 1, host 0, sdram model 0; 1 of 1 results)
 ```
 
+## Later commits
+
+`make netlist-smoke` was run again from clean worktrees of commit e10be76 and of commit b0939bd,
+whose control FIFOs are block RAM and so run on the DP16KD model too. Both passed, after a fresh
+synthesis each, with the block RAM check before them:
+
+```
+make netlist-smoke BUILD=<folder>
+ramtb: PASS (302310 reads checked)
+PASS  smoke                     1198.4 s  at 1670.7 us (1 of 1 results, 0 restarts)   (e10be76)
+PASS  smoke                     1027.7 s  at 1670.7 us (1 of 1 results, 0 restarts)   (b0939bd)
+```
+
+The planted LUT fault (`make -C tb/netlist fault`) was not rerun on these commits.
+
 ## Not run
 
 Icarus was tried first on a netlist of the same size, and `iverilog` had not finished after 25
