@@ -48,9 +48,9 @@ it, drifting clocks and the restart cases), the whole-design lint, the pin, cloc
 checks, the hold, timing-check and placement-region checks on small designs, synthesis of the whole
 design with packing into the device, and the planted-fault checks, and ends with one line
 `N passed, M failed`. From a clean checkout with an empty HOME it took 18 minutes (1,094 s) on
-commit 57b0573 (14 passed, 0 failed), with synthesis (15 minutes), the top-level `ci` set (12
-minutes) and the planted faults (17 minutes) running beside each other on a machine that also ran
-place and route and simulations. A planted fault that hangs its check is caught by a time-out of
+commit 57b0573 and 22 minutes (1,325 s) on commit e4c3a57, both 14 passed, 0 failed, with
+synthesis (15 minutes), the top-level `ci` set (12 minutes) and the planted faults (17 and 21
+minutes) running beside each other on a machine that also ran place and route and simulations. A planted fault that hangs its check is caught by a time-out of
 twice that check's time on the clean tree, at least four minutes. `.ci/run` installs pytest into a
 virtual environment and calls it. Yosys,
 nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with the machine image (no package registry
