@@ -298,18 +298,18 @@ Record formats
 
 Candidate, chosen-modes and frame-start records share one header layout:
 
-=======  ==================================================
+=======  ===========================================================================
 Bits     Field
-=======  ==================================================
+=======  ===========================================================================
 [47:44]  type
 [43:36]  sequence number, 8 bits, per side
 [35:28]  macroblock serial number, 8 bits, wrapping
 [27:16]  macroblock address, 12 bits (row times width plus column)
-[15:11]  candidate number 0 to 25 (0 in other types)
+[15:11]  candidate number 0 to 25, sent as 0 and not checked in other types
 [10]     first_in_slice
 [9:4]    slice_qp
 [3:0]    reserved, 0
-=======  ==================================================
+=======  ===========================================================================
 
 The payload is made of 16-bit values, three to a word, the first in [47:32], the second in [31:16]
 and the third in [15:0]. A partial last word is padded with zeros, which the receiver ignores.
@@ -332,8 +332,8 @@ and the third in [15:0]. A partial last word is padded with zeros, which the rec
      - values v0 to v5 as defined in the specification, v0 in [47:32] of the first word
    * - frame start
      - 1
-     - [47:32] frame number, [31:0] zero. The header carries the serial, address and slice fields of
-       the frame's first macroblock, and candidate 0.
+     - [47:32] frame number, [31:0] zero and not checked. The header carries the serial, address
+       and slice fields of the frame's first macroblock, and candidate 0.
 
 Link control record (forward, unsequenced). It carries the partner's acknowledgement of the return
 link.
@@ -403,10 +403,11 @@ Where a header is expected, the receiver skips idle words and the words TA and T
 record at types 0x1 to 0x5. Any other word there is a framing error. The header gives the length. The
 word at the trailer position must have type 0xE and zeros in [43:16], or the record is a framing error
 and its CRC is not checked. A record whose trailer is in place but whose CRC differs is a CRC error. A
-record with a good CRC but a candidate number above 25 or a nonzero reserved header field is counted
-as a framing error. After a framing error the receiver hunts, discarding words until an idle or
-training word, and expects a header in the word after it. The partner therefore sends at least one
-idle word before any record that it resends after a NAK or a timer expiry.
+record with a good CRC but a candidate number above 25 in a candidate record or a nonzero reserved
+header field is counted as a framing error. After a framing error the receiver hunts, discarding
+words until an idle or training word, and expects a header in the word after it. The partner
+therefore sends at least one idle word before any record that it resends after a NAK or a timer
+expiry.
 
 Reception follows the readout practice of "The Readout Driver for the ATLAS Muon Endcap Trigger and
 its architecture and design language techniques" (section "Variable length data records in FIFOs").
@@ -435,9 +436,10 @@ is classified by its sequence number s:
      - Outcome
    * - s = expected, within the slot window, FIFO room
      - accepted, expected advances by one
-   * - s = expected, beyond the slot window or closed window (types 0x1 and 0x2 only)
+   * - s = expected, beyond the slot window or closed window (types 0x1 and 0x2 only), with or
+       without FIFO room
      - rejected, counted as a slot window rejection
-   * - s = expected, no room in either FIFO for the whole record
+   * - s = expected, within the slot window, no room in either FIFO for the whole record
      - rejected, counted as a FIFO-full rejection
    * - (expected - s) mod 256 from 1 to 64
      - duplicate, dropped and counted, a link control record is requested so that the ACK is
@@ -571,8 +573,9 @@ A tx reset is itself a restart, so the epoch is 1 after power-on.
    the new epoch.
 4. A side in state 1 that accepts a restart record of the current epoch goes to state 2 with
    expected sequence 0.
-5. The restart is confirmed when a restart record of the current epoch arrives on either side. The
-   return link then sends results from sequence 0 and fills with idle words.
+5. The restart is confirmed when a restart record or a link control record of the current epoch
+   arrives on either side. The return link then sends results from sequence 0 and fills with idle
+   words.
 6. A return link control record of the new epoch that shows a side in state 2 or 3 confirms the
    restart on that side to the partner, whether its NAK flag for that side is set or not. The side's
    ACK field is then 255 and a NAK names sequence 0. The partner sends sequenced records on a side
@@ -659,6 +662,9 @@ trains. The side is ready again well within the 1 ms allowed from clock return:
 A failed training pass costs at most 79.2 µs (steps 1 to 4), so ten failed passes still leave the side
 ready within 0.9 ms. The partner aligns to the return link from the training fill in parallel, within
 its reaction time. Resumption waits for the partner's next frame.
+
+The detector is reset with the core, so after a core reset a side whose clock is still absent
+reports its clock present for 1 µs and then sets its partner-loss flag again.
 
 Return link
 -----------
@@ -749,10 +755,12 @@ one forward control interval (2 µs) and one forward record.
 
 A record leaves the buffer when it is acknowledged. On NAK(k) for an unacknowledged k the link
 finishes the current record, sends an idle word and resends from k. The replay timer
-(``REPLAY_TIMEOUT``, 64 µs) runs while any record is unacknowledged and restarts as the partner's
-timer does. On expiry the link resends from the oldest unacknowledged record after an idle word. At
-a record boundary a due link control record goes first, then a resend, then a new result. Records
-are never cut.
+(``REPLAY_TIMEOUT``, 64 µs) runs while any record is unacknowledged and is held at zero during a
+restart. It restarts only on an ACK that acknowledges new records and on its own expiry. On expiry
+the link resends from the oldest unacknowledged record after an idle word. A NAK does not restart
+the timer, so a timed resend can follow the resend that a NAK started, and the partner discards the
+duplicates by sequence number. At a record boundary a due link control record goes first, then a
+resend, then a new result. Records are never cut.
 
 Trace
 -----
@@ -793,10 +801,15 @@ The tap never stalls the core. A result record and the digest record that follow
 dropped together. When the first word of a result arrives and ``CONTROL.trace_enable`` is 1, the tap
 checks that the trace FIFO (2,048 words) has room for the whole unit. If it has, the unit is written
 whole. Otherwise the result and its digest are dropped, the dropped-units counter and the drop count
-of the next digest increment, and ``FLAGS.trace_drop`` is set. Nothing is written or counted while
-trace is disabled. Capture therefore
-changes nothing that the estimator computes or when it computes it. Results that the return link
-discards at a restart are still traced.
+of the next digest increment, and ``FLAGS.trace_drop`` is set. The tap writes and counts nothing
+while trace is disabled. Capture therefore changes nothing that the estimator computes or when it
+computes it. Results that the return link discards at a restart are still traced.
+
+Results and digests reach the tap through a merge that pairs them by serial. A result that finds
+the merge's result buffer full is dropped with its digest. Such a drop is counted and flagged as
+above whether trace is enabled or not, and it is not in the drop count of any digest. A digest that
+finds the merge's digest buffer full is dropped with its result, and that unit is neither counted
+nor flagged.
 
 USB byte protocol
 -----------------
@@ -844,18 +857,27 @@ Status S   Meaning
 0x01       refused by the register map (for example a table loader write while
            ``STATUS.active`` is 1, or run set without a valid table)
 0x02       no such register, read-only register written, or value out of range, nothing written
-0x05       trace read incomplete: the SDRAM was reset during the read, the missing bytes were sent
-           as 0x00
+0x05       trace read incomplete: the sdram domain was reset while a piece was read, and the
+           missing bytes were sent as 0x00
 =========  =====================================================================================
 
-An unknown command byte is answered with ``FF`` and the byte itself and is otherwise dropped. A burst
-write is accepted or refused as a whole when its header arrives, and its data bytes are consumed in
-either case. The trace offset is taken modulo the ring size and the read wraps at the end of the
-ring. N may be up to 2^26. A larger N is answered with ``84 02``. The bridge passes a read to the
-trace capture in pieces of at most 2^25 bytes, since the capture takes a 26-bit length, and the
-answer carries the bytes of all pieces in order. Trace data comes from the read-back FIFO (2,048
-words of 32 bits) and pauses rather than fills when the SDRAM falls behind. After a reset
-of core or usb the host waits 20 µs, discards any bytes that arrive and sends its commands again.
+An unknown command byte is answered with ``FF`` and the byte itself and is otherwise dropped. A
+burst to ``TABLE_ADDRESS``, ``TABLE_LENGTH`` or ``TABLE_DATA`` is accepted or refused as a whole
+when its header arrives. A burst to any other register is checked word by word like single writes.
+S is then the status of the first word that failed (0x00 when none failed), and W counts the words
+written. The data bytes of a burst are consumed in every case. The trace offset is taken modulo the
+ring size and the read wraps at the end of the ring. N may be up to 2^26. A larger N is answered
+with ``84 02``. The bridge passes a read to the trace capture in pieces of at most 2^25 bytes,
+since the capture takes a 26-bit length, and the answer carries the bytes of all pieces in order.
+Trace data comes from the read-back FIFO (2,048 words of 32 bits) and pauses rather than fills when
+the SDRAM falls behind.
+
+A reset of core or usb empties both USB FIFOs, and the parser takes the next byte from the bridge
+as a command byte. Bytes of a command that the reset cut, or of commands sent behind it, can
+therefore start a false command. A host that writes ``DOMAIN_RESET`` for core or usb sends only
+no-operation bytes behind that command. After any reset of core or usb the host waits 20 µs and
+discards any bytes that arrive. After a reset that it did not request, it also purges the bridge
+buffers before it sends its commands again.
 
 Registers
 ---------
@@ -863,9 +885,11 @@ Registers
 Registers are 32 bits wide at 16-bit word addresses and live in the core domain. Unlisted addresses
 read 0 and answer status 0x02. Access types are RO (read only), RW, W1C (read, write 1 to clear), WO
 (write only, reads 0) and SC (write 1 for a one-clock pulse, reads 0). A core reset restores every
-register to its reset value. Each field of a write is checked against the state before the write.
-A refused write changes nothing, sets ``FLAGS.write_refused`` (``FLAGS.run_refused`` for run), counts
-in the refused-writes counter and is answered with status 0x01.
+register to its reset value. Bits above a register's fields are ignored on write and read as 0.
+Each field of a write is checked against the state before the write. A write that leaves a guarded
+field unchanged is accepted and has no effect on it. A refused write changes nothing, sets
+``FLAGS.write_refused`` (``FLAGS.run_refused`` for run), counts in the refused-writes counter and is
+answered with status 0x01.
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -899,9 +923,11 @@ Identification and control
      - ``CONTROL``
      - RW, SC
      - 0
-     - [0] run, [1] trace_enable, [2] counter_clear (SC), [3] chroma_422 (refused while active, and
-       while ``CAPABILITY`` [16] is 0), [4] link_restart (SC). Setting run while
-       ``TABLE_STATUS.valid`` is 0 is refused and sets ``FLAGS.run_refused``.
+     - [0] run, [1] trace_enable, [2] counter_clear (SC), [3] chroma_422 (a change is refused while
+       active, and while ``CAPABILITY`` [16] is 0), [4] link_restart (SC). Setting run while
+       ``TABLE_STATUS.valid`` is 0 is refused and sets ``FLAGS.run_refused``. Every write also
+       writes run, trace_enable and chroma_422, so a write that pulses counter_clear or
+       link_restart carries their current values.
    * - 0x0011
      - ``STATUS``
      - RO
@@ -910,7 +936,9 @@ Identification and control
        table valid, [2] stop, [3] restart confirmed, [5:4] left state, [7:6] right state, [9:8]
        epoch, [10] left clock present, [11] right clock present, [12] SDRAM ready. At reset
        [0], [1] and [3] are 0 and [2] is 1, and the other fields are live copies from other
-       domains.
+       domains. The state fields are sampled bit by bit, so a read during a change can show a
+       mix of the bits of the old and the new state, such as 0 or 3 during a change from 1 to 2.
+       A state is valid when two reads agree.
    * - 0x0012
      - ``FLAGS``
      - W1C
@@ -930,12 +958,13 @@ Identification and control
      - ``FRAME_WIDTH``
      - RW
      - 80
-     - [6:0] macroblocks per row, 1 to 80, refused while active
+     - [6:0] macroblocks per row, 1 to 80, a change refused while active
 
 Link settings
 ~~~~~~~~~~~~~
 
-These are quasi-static. A new value takes effect within 1 µs.
+These are quasi-static. A new value takes effect within 1 µs. The timers that they set count a
+free-running 1 µs tick, so a setting of n µs ends between n - 1 and n µs after its start.
 
 .. list-table::
    :header-rows: 1
@@ -960,12 +989,12 @@ These are quasi-static. A new value takes effect within 1 µs.
      - ``RETRAIN_FRAMING``
      - RW
      - 0x001004
-     - [7:0] count, 1 to 255, [23:8] window in µs
+     - [7:0] count, 1 to 255, [23:8] window in µs, 0 meaning 65,536
    * - 0x001B
      - ``RETRAIN_CRC``
      - RW
      - 0x010020
-     - [7:0] count, 0 disables, [23:8] window in µs
+     - [7:0] count, 0 disables, [23:8] window in µs, 0 meaning 65,536
    * - 0x001C
      - ``RETRAIN_HUNT``
      - RW
@@ -1013,7 +1042,9 @@ the word at index ``TABLE_LENGTH`` arrives, the loader compares it with its CRC-
      - WO
      - 0
      - port: each write stores a word at ``TABLE_ADDRESS``, which then increments, and clears valid.
-       Refused while active, and ignored with ``count_error`` set beyond index ``TABLE_LENGTH``.
+       Refused while active. A word beyond index ``TABLE_LENGTH`` is not stored, leaves
+       ``TABLE_ADDRESS`` as it is and sets ``count_error``. It answers status 0x00 and counts in W
+       of a burst, but not in ``TABLE_WORDS``.
    * - 0x0023
      - ``TABLE_STATUS``
      - RO
@@ -1055,9 +1086,9 @@ Trace registers
      - ``TRACE_RING``
      - RW
      - 26
-     - [4:0] ring size as log2 of bytes, 12 to 26. Refused while trace is enabled or the trace FIFO
-       is not empty. A new size restarts the ring at offset 0 with wrap count 0 and sets
-       ``FLAGS.trace_restarted``.
+     - [4:0] ring size as log2 of bytes, 12 to 26. A change is refused while trace is enabled or
+       the trace FIFO is not empty. A new size restarts the ring at offset 0 with wrap count 0 and
+       sets ``FLAGS.trace_restarted``.
 
 FIFO occupancy
 ~~~~~~~~~~~~~~
@@ -1068,7 +1099,8 @@ is RO with reset 0, [15:0] the occupancy and [31:16] the largest occupancy since
 clear. A FIFO with a core-side port is measured from its core-side pointer and the synchronized other
 pointer. The replay buffer has no core-side port and is measured from its Gray pointers synchronized
 into the core domain. The read-back FIFO is measured on its sdram side and its level reaches the
-core with the trace status, which is renewed every few sdram clocks. A value can lag by 3 clocks of
+core with the trace status, which is renewed every few sdram clocks. Its level does not count the
+word held in the FIFO's output register, so with the host stalled it reads one word short. A value can lag by 3 clocks of
 each side. The result FIFO counts a word until the return link takes it, including the four words
 read ahead from its block RAM. A lane input FIFO is counted in a register in the lane, and the
 levels of each group of four lanes pass one more register on their way to the register block, so a
@@ -1122,14 +1154,17 @@ Address    Counter
 0x0221     return: records resent
 0x0222     return: NAKs received
 0x0223     return: timer expiries
-0x0224     return: unacknowledged results discarded
+0x0224     return: results discarded at a restart from the replay buffer and the result FIFO (the
+           results of kept macroblocks are never queued, so they set ``FLAGS`` [4] but are not
+           counted)
 0x0225     return: link control records sent
 0x0226     return: link restarts (epoch changes)
 0x0228     stop: rises caused by slots
 0x0229     stop: core clocks high because of slots
 0x0230     macroblocks completed (result produced)
 0x0231     macroblocks dropped
-0x0232     records discarded by the dispatcher (no slot, repeated candidate, older frame, old epoch)
+0x0232     records discarded by the dispatcher (no slot, slot being dropped, header differing from
+           the first record of its macroblock, repeated candidate, older frame, old epoch)
 0x0238     trace units written
 0x0239     trace units dropped
 0x0240     refused writes (table loader, configuration and run)
@@ -1148,17 +1183,23 @@ Contention and ordering
      - Refused when ``STATUS.active`` is 1 in the clock of the write. No table memory or loader
        register changes, ``FLAGS.write_refused`` is set, each word counts as a refused write, and the
        USB answer has status 0x01. Register accesses are serialized by the command stream, so a
-       burst cannot overlap a change of run, and a burst is decided as a whole.
+       burst cannot overlap a change of run, and a burst to the table loader is decided as a whole
+       at its header.
    * - Host trace read during capture
      - Capture has priority. Refresh goes first, then a waiting capture burst, then a read-back
        burst, each of 8 words. A burst is never cut, so capture waits at most for one read-back
-       burst (17 sdram clocks) and never drops a unit because of a read. Read-back takes the bursts
-       that capture leaves. Each 32-bit SDRAM word is returned as it was before or after its write,
-       never a mix. Bytes beyond
-       ``TRACE_POINTER`` are stale, from the previous lap or from power-up. Capture never waits for
-       the host and overwrites the oldest bytes when it laps. With P0 and P1 the absolute positions
-       (wraps x ring size + offset) read before and after, a read of absolute bytes [a, a+N) is intact
-       when a + N is at most P0 and a is at least P1 minus the ring size.
+       burst (17 sdram clocks) and one refresh, and never drops a unit because of a read. Read-back
+       takes the bursts that capture leaves. Capture never waits for the host and overwrites the
+       oldest bytes when it laps. Each 32-byte burst block is written as soon as it is full, or
+       partly filled once the trace FIFO has been idle for 64 sdram clocks, and ``TRACE_POINTER``
+       moves only when the block that holds the end of a unit has been written. Up to one unit and
+       one block beyond ``TRACE_POINTER`` can therefore already be new, and the bytes after them are
+       stale, from the previous lap or from power-up. Bursts never overlap, but the two halfwords of
+       a 32-bit word can be written by different bursts, so a word near ``TRACE_POINTER`` can be
+       read half old and half new. With P0 and P1 the absolute positions (wraps x ring size +
+       offset) read before and after, a read of absolute bytes [a, a+N) is intact when a + N is at
+       most P0 and a is at least P1 minus the ring size plus 668 bytes in 4:2:0 (a 636-byte unit
+       and a 32-byte block) or 734 bytes in 4:2:2 (702 and 32).
    * - Two receivers and one macroblock slot
      - Receivers never write the macroblock buffer. The dispatcher is its only writer. It moves one
        whole record at a time, alternating between the sides at record boundaries when both have one,
@@ -1166,16 +1207,18 @@ Contention and ordering
        or 352 + 8(c-22) in 4:2:0 and 352 + 16(c-22) in 4:2:2, plus j / 16 for coefficient j in bank j
        mod 16), so records for one slot never share a row. A candidate record of a candidate that was
        taken before (written, being written, or accepted and waiting in a side) and a chosen-modes
-       record of a slot that has taken one are discarded and counted, so the first copy wins.
+       record of a slot that has taken one are discarded and counted, so the first copy wins. A
+       record whose address, first_in_slice or slice_qp differs from the first record taken for its
+       serial, or whose slot is being dropped, is also discarded and counted.
    * - Commit read and dispatcher write on port A of a bank
-     - Port A runs a fixed 16-clock rotation. Clock 0 belongs to the luma commit engine and clock 8 to
-       the chroma commit engine, and the dispatcher has the other 14 clocks and any commit clock that
-       its engine does not use. One row per 16 clocks gives each commit engine one coefficient per
-       clock. The dispatcher gets at least 700 million coefficients per second (800 million while no
-       commit runs) against 442 million on average in 4:2:0, 479 million in 4:2:2 and 720 million
-       with both sides at full rate. The commit reads only candidates whose arrival bits are set,
-       and those rows are not written again until the slot is freed, so a read and a write never
-       meet on one row.
+     - Port A runs a fixed 16-clock rotation. Clocks 0 and 8 belong to the commit, whose luma and
+       chroma engines take turns at them when both read, and the dispatcher has the other 14 clocks
+       and any commit clock that no read uses. When both engines read, each gets one row in 16
+       clocks, which is one coefficient per clock. The dispatcher gets at least 700 million
+       coefficients per second (800 million while no commit runs) against 442 million on average in
+       4:2:0, 479 million in 4:2:2 and 720 million with both sides at full rate. The commit reads
+       only candidates whose arrival bits are set, and those rows are not written again until the
+       slot is freed, so a read and a write never meet on one row.
    * - Lane read on port B and dispatcher write on port A of one bank
      - A lane starts a candidate only after its arrival bit is set, and a slot is written again only
        after it has been freed, so a lane never reads a row that the dispatcher is writing.
@@ -1185,9 +1228,12 @@ Contention and ordering
        state and neighbor terms from it or has been dropped. Until then the broadcast waits, so a lane
        never reads a copy while it is written.
    * - Counter clear while counting
-     - The clear wins in the clock of the write. An event in the same clock is not counted, and later
-       events, including those still in the Gray event counts, are counted after it. Largest
-       occupancies are cleared with the counters.
+     - The clear acts one clock after the write. Events seen in the clock of the write and in the
+       clock after it are not counted. Later events are counted after the clear, including events
+       of other domains that were still in the Gray event counts at the write. Largest occupancies
+       are cleared with the counters.
+   * - Flag set and W1C clear in one clock
+     - The set wins, so the flag stays 1 and the event is not lost.
    * - Register read of a counter fed from another domain
      - The counter is held in the core domain and copied in one core clock, so the read is a
        snapshot and never torn. It may miss the events of the last 4 core clocks.
@@ -1253,16 +1299,21 @@ port's own handshake (``usb_rd_n`` high, a receiver still training) or accepted 
        progress is cut.
      - Registers are at their reset values, so run is 0, tables are invalid and stop stays high
        until the host reloads the tables and sets run. The restart handshake completes. The bridge
-       takes bytes again once its FIFOs are flushed.
+       takes bytes again once its FIFOs are flushed. After a core reset cuts a trace read, the rest
+       of the current piece (up to 2^25 bytes) is still read from the SDRAM and discarded, and the
+       next trace read starts after it.
    * - tx
      - ``return_clock`` and ``return_data`` are held low and ``return_stop`` is held high. Receivers go to state
        1. The result FIFO is flushed.
      - The epoch is kept and incremented. Training fill, a restart record and then control records.
        Results are sent after the restart is confirmed.
    * - sdram
-     - The SDRAM controller finishes the burst in progress and keeps refreshing, and ``STATUS`` SDRAM
-       ready stays 1. No new capture or read-back burst is requested. Trace units are dropped. A
-       trace read in progress sends its remaining bytes as 0x00 and ends with status 0x05.
+     - The SDRAM controller finishes the burst in progress and keeps refreshing. ``STATUS`` SDRAM
+       ready, ``TRACE_POINTER`` and the read-back FIFO occupancy read 0 while the reset lasts and
+       until the first trace status after it. No new capture or read-back burst is requested. Trace
+       units are dropped. A trace read that is delivering a piece sends its remaining bytes as 0x00
+       and ends with status 0x05. A read that starts during the reset, or reaches a piece boundary
+       during it, waits for the reset to end and is then read normally with status 0x00.
      - Capture restarts at offset 0 with ``TRACE_POINTER`` 0 and ``FLAGS.trace_restarted`` set.
        SDRAM contents are kept, so earlier capture stays readable until it is overwritten.
    * - usb

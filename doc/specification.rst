@@ -811,8 +811,9 @@ restart. At the restart:
   cannot abandon a candidate, so a started one is fed the rest of its coefficients from the slot and
   its costs are discarded. The slot is freed after that.
 * Records of the old epoch still in the receiver FIFOs are discarded by the dispatcher and counted.
-* Results in the result FIFO and the replay buffer, and the results of kept macroblocks, are discarded
-  and counted as unacknowledged results discarded. They remain in the trace.
+* Results in the result FIFO and the replay buffer are discarded, counted and flagged in ``FLAGS``
+  bit 4. The results of kept macroblocks are never queued for sending, so they set the flag but are
+  not counted. All of them remain in the trace.
 * Both forward sides and the return link start again at sequence number 0 after the handshake. Each
   side discards records until its frame-start record, and the dispatcher takes the serial of the
   first macroblock from the markers.
@@ -1027,7 +1028,8 @@ The model applies these outcome rules at a restart (reload, core reset or tx res
 * every incomplete macroblock is dropped; after a core reset every macroblock not yet committed is
   dropped as well
 * complete macroblocks are still committed after a reload or a tx reset, and they are traced, but
-  their results are discarded and counted, as are all unacknowledged results
+  their results are discarded, as are all unacknowledged results, and the model's outcome counts
+  both (the return link's discard counter counts only the queued ones, see the Restart list above)
 * the partner abandons its frame, and its remaining macroblocks are reported as skipped; it resumes
   with the next frame, whose results all reach it
 

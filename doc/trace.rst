@@ -136,8 +136,9 @@ byte per usb clock, so a read runs at the host's pace up to 60 MB/s. ``readback_
 the last byte. If a flush ends a read early, ``readback_busy`` falls with bytes missing and
 ``readback_aborted`` is set until the next accepted start. The bridge pads the missing bytes.
 
-Each 32-bit SDRAM word is read either before or after its write, never a mix. Bytes beyond
-``trace_pointer`` are stale.
+Bursts never overlap, but the two halfwords of a 32-bit word can be written by different bursts.
+Up to one unit and one 32-byte block beyond ``trace_pointer`` can already be new, and the bytes
+after them are stale.
 
 Resets
 ------
@@ -506,3 +507,9 @@ the cases below in one simulation.
 Throughout, the model checks every command against the figures above, the testbench checks that a
 waiting capture burst wins every contested arbitration and that every admitted unit had room for all
 its words.
+
+The same script then runs ``tb/trace/sdram_reset_status_tb.v``, which holds the sdram domain in
+reset for 20 µs in the middle of a unit. It checks that SDRAM ready, the trace pointer and the
+read-back occupancy read 0 at every core clock of the reset, that refresh commands keep coming at
+the SDRAM pins with no gap above 7.8125 µs and no activate command, and that all three report again
+after the release. The script's totals include both testbenches.
