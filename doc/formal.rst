@@ -30,14 +30,14 @@ every core.
      - Time
    * - ``link``
      - ``link.m`` at full size: invariants, assertions, stuck states, covers
-     - 13,677,488
-     - 102,057,036
+     - 13,682,764
+     - 102,122,554
      - 92 to 140 s
    * - ``link-liveness``
      - ``link.m`` with ``LIVENESS_RUN`` set, at the reduced size given below
-     - 1,566,272
-     - 9,367,557
-     - 99 to 112 s
+     - 1,570,088
+     - 9,406,205
+     - 99 to 114 s
    * - ``rx-pipeline``
      - ``rx_pipeline.m``: everything, liveness included
      - 1,244,356
@@ -46,7 +46,8 @@ every core.
 
 Times are for 15 threads. The lower figure is from an idle machine, the higher one from a run that
 shared the machine with place-and-route jobs. The whole target takes 4.3 minutes on an idle machine
-and 5.5 minutes in the shared run. Each model stays under the 300 s limit in both.
+and 5.5 minutes in the shared run. Each model stays under the 300 s limit in both. The state counts
+are those of the current model, which took 4.8 minutes in all beside a release run.
 
 rumur proves liveness in a single-threaded pass after the search. On the full link model that pass
 did not finish within ten minutes, with 32 million states still unproved, so the link model is
@@ -105,8 +106,8 @@ sends the restart record on the return link until the handshake completes. A par
 restart record with an epoch other than its own resets its senders and its result receiver. It
 moves to the next frame start and sends a restart record on each side until that side's link
 control of the new epoch confirms it. A receiver side starts at sequence number 0 when it takes a
-restart record of the current epoch. The first one to arrive also completes the return link's
-handshake.
+restart record of the current epoch. The model completes the return link's handshake on the first
+restart record or link control record of the current epoch that arrives on either side.
 
 Sizes
 ~~~~~
@@ -213,6 +214,9 @@ second review.
      - One side loses records while the other runs ahead (review case 3, design review finding 2).
    * - record finds the fifo full, partner reload, all macroblocks complete
      - The FIFO-full NAK, a reload and a complete run.
+   * - restart confirmed by link control
+     - The return link's restart is confirmed by the partner's link control record of the new epoch
+       before any restart record of that epoch has arrived.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~

@@ -406,6 +406,16 @@ var d: return_distance_t;
 var n: return_distance_t;
 var p: return_distance_t;
 begin
+  -- a link control record of the current epoch confirms the restart, as a restart record does
+  if !tx.running & e = epoch then
+    assert "restart confirmed by link control at sequence 0" expected = 0;
+    cover "restart confirmed by link control" true;
+    tx.running := true;
+    tx.base := 0;
+    tx.next := 0;
+    tx.pointer := 0;
+  end;
+
   if tx.running & e = epoch then
     d := return_distance(tx.base, expected);
     n := return_distance(tx.base, tx.next);
@@ -911,7 +921,8 @@ end;
 
 rule "partner periodic link control"
   !core_pending()
-  & partner.epoch_known & tx.running & partner.epoch = epoch & tx.base != partner.rx_expected
+  & partner.epoch_known & partner.epoch = epoch
+  & (!tx.running | tx.base != partner.rx_expected)
 ==>
 begin
   estimator_control(false, partner.rx_expected, partner.epoch);
