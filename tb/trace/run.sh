@@ -1,17 +1,36 @@
 #!/bin/sh
 # unit testbench of the SDRAM controller and trace capture, in Icarus
 # exits non-zero unless every check passes
-cd "$(dirname "$0")/../.."
-out=${OUT:-build/trace/tb}
-mkdir -p "$out"
+cd "$(dirname "$0")/../.." || exit 1
+build=${BUILD:-build/trace}
+mkdir -p "$build"
 
-iverilog -g2005 -Wall -o "$out/trace_tb.vvp" \
-  tb/trace/trace_tb.v tb/trace/sdram_model.v \
-  rtl/trace/*.v rtl/wrap/ram_dual_clock.v rtl/wrap/reset_synchronizer.v \
-  rtl/wrap/synchronizer.v rtl/wrap/async_fifo.v || {
-  echo "0 passed, 1 failed"
-  exit 1
+rtl="rtl/trace/*.v rtl/wrap/ram_dual_clock.v rtl/wrap/reset_synchronizer.v rtl/wrap/synchronizer.v
+     rtl/wrap/async_fifo.v"
+passed=0
+failed=0
+
+# adds the totals that a testbench prints at its end, or one failure without them
+add_totals() {
+  totals=$(grep -E "^($1: )?[0-9]+ passed, [0-9]+ failed$" "$2" 2>/dev/null | tail -n 1)
+  if [ -n "$totals" ]; then
+    totals=${totals#"$1: "}
+    passed=$((passed + ${totals%% passed*}))
+    failed=$((failed + $(echo "$totals" | sed 's/.* passed, \([0-9]*\) failed/\1/')))
+  else
+    failed=$((failed + 1))
+    echo "FAIL: $1 did not finish"
+  fi
 }
 
-vvp -n "$out/trace_tb.vvp" | tee "$out/trace_tb.log"
-tail -n 1 "$out/trace_tb.log" | grep -q "^[1-9][0-9]* passed, 0 failed$"
+# every check of the controller and capture, then the status seen through an sdram reset
+for bench in trace_tb sdram_reset_status_tb; do
+  rm -f "$build/$bench.vvp" "$build/$bench.log"
+  if iverilog -g2005 -Wall -o "$build/$bench.vvp" -s "$bench" "tb/trace/$bench.v" tb/trace/sdram_model.v $rtl; then
+    timeout 600 vvp -n "$build/$bench.vvp" 2>&1 | grep -v '\$finish called' | tee "$build/$bench.log"
+  fi
+  add_totals "${bench%_tb}" "$build/$bench.log"
+done
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0 && test "$passed" -gt 0

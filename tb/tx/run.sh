@@ -22,6 +22,19 @@ step() {
   fi
 }
 
+# adds the case totals that a testbench prints at its end, or one failure without them
+add_totals() {
+  totals=$(grep -E "^$1: [0-9]+ passed, [0-9]+ failed$" "$2" 2>/dev/null | tail -n 1)
+  if [ -n "$totals" ]; then
+    totals=${totals#"$1: "}
+    passed=$((passed + ${totals%% passed*}))
+    failed=$((failed + $(echo "$totals" | sed 's/.* passed, \([0-9]*\) failed/\1/')))
+  else
+    failed=$((failed + 1))
+    echo "FAIL: $1 did not finish"
+  fi
+}
+
 step verilator --lint-only -Wall tb/tx/lint.vlt $rtl $wrappers --top-module return_path
 
 step python3 tb/tx/gen_vectors.py "$vectors" set420 tests/cases/frame_6x3_two_slices.frame \
@@ -64,6 +77,16 @@ lag_rtl="rtl/tx/link_event_count.v rtl/core/return_status.v rtl/host/register_bl
 step iverilog -g2005 -Wall -o "$build/counter_lag.vvp" -s counter_lag_tb tb/tx/counter_lag_tb.v $lag_rtl
 step sh -c "vvp -n '$build/counter_lag.vvp' | tee '$build/counter_lag.log'; grep -q '^counter_lag passed' '$build/counter_lag.log'"
 grep "^counter lag:" "$build/counter_lag.log"
+
+# restart confirmation and replay timer, at the ports of the return link
+link_rtl="rtl/tx/link_crc.v rtl/tx/link_event_count.v rtl/tx/return_link.v rtl/wrap/ram_simple_dual_port.v
+          rtl/wrap/synchronizer.v rtl/wrap/ddr_output.v"
+rm -f "$build/return_link_rules.vvp" "$build/return_link_rules.log"
+step iverilog -g2005 -Wall -o "$build/return_link_rules.vvp" -s return_link_rules_tb \
+  tb/tx/return_link_rules_tb.v $link_rtl
+timeout 120 vvp -n "$build/return_link_rules.vvp" > "$build/return_link_rules.log" 2>&1
+grep -v '\$finish called' "$build/return_link_rules.log"
+add_totals return_link_rules "$build/return_link_rules.log"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

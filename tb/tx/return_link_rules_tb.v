@@ -1,0 +1,537 @@
+`timescale 1ps / 1ps
+
+module return_link_rules_tb;
+
+  localparam RECORD_WORDS = 98;
+  localparam FIFO_RECORD_WORDS = 97;
+  localparam [47:0] IDLE_WORD = 48'h0a5a5a5a5a5a;
+  localparam [47:0] TRAINING_A = 48'hffffff000000;
+  localparam [47:0] TRAINING_B = 48'hfff000000000;
+  localparam MICROSECOND = 1000000;
+  localparam TIMEOUT = 16;
+
+  // An ACK or NAK reaches the link through its update pipeline and waits
+  // for its step of the word, and an expiry waits for clock 7 of the word.
+  // Timer bounds are widened by this much on top of the 1 us tick rule.
+  localparam LATENCY = 250000;
+
+  // tx at 120 MHz, tx_90 a quarter period later
+  reg clock = 1'b0;
+  reg clock_90 = 1'b0;
+
+  initial begin
+    #4167;
+    forever begin
+      clock = 1'b1;
+      #2083 clock_90 = 1'b1;
+      #2084 clock = 1'b0;
+      #2083 clock_90 = 1'b0;
+      #2083;
+    end
+  end
+
+  reg power_reset_n = 1'b0;
+  reg reset_n = 1'b0;
+
+  // result fifo model, first word fall through
+  reg  [50:0] queue [0:1023];
+  integer     queue_write = 0;
+  integer     queue_read = 0;
+  wire        fifo_valid = queue_write != queue_read;
+  wire [50:0] fifo_data = queue[queue_read % 1024];
+  wire [9:0]  fifo_level = queue_write - queue_read;
+  wire        fifo_ready;
+
+  always @(posedge clock)
+    if (fifo_valid && fifo_ready)
+      queue_read <= queue_read + 1;
+
+  // partner records as the forward receivers present them
+  reg  [22:0] left_partner = 23'd0;
+  reg  [22:0] right_partner = 23'd0;
+  reg         left_partner_update = 1'b0;
+  reg         right_partner_update = 1'b0;
+  reg         restart_request = 1'b0;
+
+  wire [2:0] return_data;
+  wire       return_stop;
+  wire [1:0] epoch;
+  wire       restart_active;
+  wire [3:0] records_sent_gray, records_resent_gray, naks_received_gray, timer_expiries_gray;
+
+  return_link #(
+      .CHROMA422(0),
+      .CLOCKS_PER_MICROSECOND(120)
+  ) dut (
+      .clock(clock),
+      .reset_n(reset_n),
+      .power_reset_n(power_reset_n),
+      .fifo_flush(1'b0),
+      .fifo_valid(fifo_valid),
+      .fifo_ready(fifo_ready),
+      .fifo_data(fifo_data),
+      .fifo_level(fifo_level),
+      .left_status_flush(1'b0),
+      .left_status(20'd0),
+      .left_status_update(1'b0),
+      .left_partner_flush(1'b0),
+      .left_partner(left_partner),
+      .left_partner_update(left_partner_update),
+      .right_status_flush(1'b0),
+      .right_status(20'd0),
+      .right_status_update(1'b0),
+      .right_partner_flush(1'b0),
+      .right_partner(right_partner),
+      .right_partner_update(right_partner_update),
+      .restart_request(restart_request),
+      .stop_request(1'b0),
+      .control_interval(8'd2),
+      .replay_timeout(TIMEOUT[15:0]),
+      .return_data(return_data),
+      .return_stop(return_stop),
+      .epoch(epoch),
+      .restart_active(restart_active),
+      .records_sent_gray(records_sent_gray),
+      .records_resent_gray(records_resent_gray),
+      .naks_received_gray(naks_received_gray),
+      .timer_expiries_gray(timer_expiries_gray),
+      .results_discarded_gray(),
+      .control_records_gray(),
+      .restarts_gray(),
+      .replay_write_gray(),
+      .replay_free_gray(),
+      .replay_records_in_gray(),
+      .replay_records_out_gray()
+  );
+
+  // return link receiver
+  function [15:0] crc_step;
+    input [15:0] crc_in;
+    input [47:0] word;
+    integer bit_index;
+    begin
+      crc_step = crc_in;
+      for (bit_index = 47; bit_index >= 0; bit_index = bit_index - 1)
+        crc_step = (crc_step[15] ^ word[bit_index]) ? {crc_step[14:0], 1'b0} ^ 16'h1021 :
+                                                     {crc_step[14:0], 1'b0};
+    end
+  endfunction
+
+  reg  [2:0]  rise_bits;
+  reg  [47:0] window = 48'd0;
+  reg         aligned = 1'b0;
+  integer     bit_clock = 0;
+
+  always @(posedge clock_90)
+    rise_bits <= return_data;
+
+  always @(negedge clock_90) begin
+    window = {window[41:0], rise_bits, return_data};
+    if (!aligned) begin
+      if (window == TRAINING_B) begin
+        aligned = 1'b1;
+        bit_clock = 0;
+        receive_word(window);
+      end
+    end else begin
+      bit_clock = bit_clock + 1;
+      if (bit_clock == 8) begin
+        bit_clock = 0;
+        receive_word(window);
+      end
+    end
+  end
+
+  reg  [47:0] record [0:RECORD_WORDS-1];
+  integer     record_fill = 0;
+  integer     record_length = 0;
+  reg  [47:0] previous_word = 48'd0;
+  integer     framing_errors = 0;
+  integer     crc_errors = 0;
+  integer     training_words = 0;
+  integer     restart_records = 0;
+  integer     control_records = 0;
+  reg  [1:0]  restart_epoch_seen = 2'd0;
+  reg  [1:0]  control_epoch_seen = 2'd0;
+  time        last_training_time = 0;
+  time        last_restart_time = 0;
+
+  // result headers in order of arrival, with the word before each
+  integer     headers = 0;
+  reg  [7:0]  header_sequence [0:255];
+  reg  [7:0]  header_serial [0:255];
+  reg         header_after_idle [0:255];
+  time        header_time [0:255];
+  integer     results = 0;
+
+  task receive_word;
+    input [47:0] word;
+    integer index;
+    reg [15:0] crc;
+    begin
+      if (record_fill == 0) begin
+        case (word[47:44])
+          4'h1: record_length = RECORD_WORDS;
+          4'h4, 4'h5: record_length = 2;
+          default: record_length = 0;
+        endcase
+        if (word[47:44] == 4'hf) begin
+          if (word != TRAINING_A && word != TRAINING_B)
+            framing_errors = framing_errors + 1;
+          training_words = training_words + 1;
+          last_training_time = $time;
+        end else if (record_length == 0) begin
+          if (word != IDLE_WORD)
+            framing_errors = framing_errors + 1;
+        end else begin
+          record[0] = word;
+          record_fill = 1;
+          if (word[47:44] == 4'h1 && headers < 256) begin
+            header_sequence[headers] = word[43:36];
+            header_serial[headers] = word[35:28];
+            header_after_idle[headers] = previous_word == IDLE_WORD;
+            header_time[headers] = $time;
+            headers = headers + 1;
+          end
+        end
+      end else begin
+        record[record_fill] = word;
+        record_fill = record_fill + 1;
+        if (record_fill == record_length) begin
+          record_fill = 0;
+          crc = 16'hffff;
+          for (index = 0; index < record_length - 1; index = index + 1)
+            crc = crc_step(crc, record[index]);
+          if (word[47:16] != 32'he0000000)
+            framing_errors = framing_errors + 1;
+          else if (word[15:0] != crc)
+            crc_errors = crc_errors + 1;
+          else if (record[0][47:44] == 4'h1)
+            results = results + 1;
+          else if (record[0][47:44] == 4'h5) begin
+            restart_records = restart_records + 1;
+            restart_epoch_seen = record[0][26:25];
+            last_restart_time = $time;
+          end else begin
+            control_records = control_records + 1;
+            control_epoch_seen = record[0][9:8];
+          end
+        end
+      end
+      previous_word = word;
+    end
+  endtask
+
+  // documented event counts, from their Gray codes
+  function [3:0] binary;
+    input [3:0] gray;
+    binary = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+  endfunction
+
+  reg [15:0] counts_previous = 16'd0;
+  integer    sent_total = 0;
+  integer    resent_total = 0;
+  integer    nak_total = 0;
+  integer    expiry_total = 0;
+  time       expiry_time [0:63];
+
+  always @(posedge clock)
+    if (power_reset_n) begin
+      sent_total = sent_total + ((binary(records_sent_gray) - binary(counts_previous[3:0])) & 15);
+      resent_total = resent_total + ((binary(records_resent_gray) - binary(counts_previous[7:4])) & 15);
+      nak_total = nak_total + ((binary(naks_received_gray) - binary(counts_previous[11:8])) & 15);
+      if (timer_expiries_gray != counts_previous[15:12] && expiry_total < 64) begin
+        expiry_time[expiry_total] = $time;
+        expiry_total = expiry_total + 1;
+      end
+      counts_previous = {timer_expiries_gray, naks_received_gray, records_resent_gray, records_sent_gray};
+    end
+
+  integer restart_falls = 0;
+
+  always @(negedge restart_active)
+    if (reset_n)
+      restart_falls = restart_falls + 1;
+
+  // case bookkeeping
+  integer passed = 0;
+  integer failed = 0;
+  integer case_errors;
+  reg [8*32-1:0] case_name;
+
+  task case_begin;
+    input [8*32-1:0] name;
+    begin
+      case_name = name;
+      case_errors = 0;
+      $display("case %0s at %0d ns", name, $time / 1000);
+    end
+  endtask
+
+  task check;
+    input condition;
+    input [8*72-1:0] message;
+    begin
+      if (condition !== 1'b1) begin
+        case_errors = case_errors + 1;
+        $display("  FAIL %0s: %0s at %0d ns", case_name, message, $time / 1000);
+      end
+    end
+  endtask
+
+  task case_end;
+    begin
+      check(framing_errors == 0 && crc_errors == 0, "return link words well formed");
+      if (case_errors == 0) begin
+        passed = passed + 1;
+        $display("  PASS %0s", case_name);
+      end else begin
+        failed = failed + 1;
+      end
+    end
+  endtask
+
+  // partner word: [22:15] ACK, [14] control toggle, [13:12] control epoch, [11] NAK toggle,
+  // [10:3] NAK sequence, [2] restart toggle, [1:0] restart epoch
+  task present;
+    input       right_side;
+    input [22:0] value;
+    begin
+      @(posedge clock);
+      if (right_side) begin
+        right_partner <= value;
+        right_partner_update <= 1'b1;
+      end else begin
+        left_partner <= value;
+        left_partner_update <= 1'b1;
+      end
+      @(posedge clock);
+      left_partner_update <= 1'b0;
+      right_partner_update <= 1'b0;
+      repeat (32) @(posedge clock);
+    end
+  endtask
+
+  // link control record: ack, nak flag and sequence, epoch
+  task partner_control;
+    input       right_side;
+    input [7:0] ack;
+    input       nak;
+    input [7:0] nak_sequence;
+    input [1:0] control_epoch;
+    reg  [22:0] value;
+    begin
+      value = right_side ? right_partner : left_partner;
+      value[22:15] = ack;
+      value[14] = !value[14];
+      value[13:12] = control_epoch;
+      if (nak) begin
+        value[11] = !value[11];
+        value[10:3] = nak_sequence;
+      end
+      present(right_side, value);
+    end
+  endtask
+
+  task push_result;
+    input [7:0] serial;
+    integer index;
+    begin
+      @(negedge clock);
+      queue[queue_write % 1024] = {1'b1, epoch, 4'h1, 8'h00, serial, 12'h000, 16'h0000};
+      for (index = 1; index < FIFO_RECORD_WORDS; index = index + 1)
+        queue[(queue_write + index) % 1024] = {1'b0, epoch, serial, index[7:0], 16'h5a00 | index[7:0], 16'hc3c3};
+      queue_write = queue_write + FIFO_RECORD_WORDS;
+    end
+  endtask
+
+  // a resend of the sequence number, after an idle word, that began in the interval
+  function resend_between;
+    input [7:0] sequence_number;
+    input time  start;
+    input time  finish;
+    integer index;
+    begin
+      resend_between = 1'b0;
+      for (index = 0; index < headers; index = index + 1)
+        if (header_time[index] > start && header_time[index] < finish &&
+            header_sequence[index] == sequence_number && header_after_idle[index])
+          resend_between = 1'b1;
+    end
+  endfunction
+
+  time    mark, confirm_time, ack_time, nak_time, limit;
+  integer restarts_before, expiries_before, naks_before, resends_before, headers_before;
+  reg [1:0] current;
+
+  initial begin
+    repeat (8) @(posedge clock);
+    power_reset_n <= 1'b1;
+    repeat (2) @(posedge clock);
+    reset_n <= 1'b1;
+
+    // a tx reset is a restart with epoch 1
+    limit = $time + 20 * MICROSECOND;
+    while (restart_records == 0 && $time < limit)
+      @(posedge clock);
+    current = epoch;
+    present(1'b0, 23'd0);
+    present(1'b1, 23'd0);
+    push_result(8'h10);
+
+    // (b) link control records of other epochs leave the restart running
+    case_begin("control_of_other_epoch");
+    check(restart_records > 0 && restart_epoch_seen == current && current == 2'd1,
+          "restart record of epoch 1 after the tx reset");
+    partner_control(1'b0, 8'hff, 1'b0, 8'd0, current + 2'd2);
+    partner_control(1'b0, 8'hff, 1'b0, 8'd0, current - 2'd1);
+    partner_control(1'b1, 8'hff, 1'b0, 8'd0, current + 2'd2);
+    restarts_before = restart_records;
+    repeat (5 * 120) @(posedge clock);
+    check(restart_active === 1'b1 && restart_falls == 0, "restart_active stays high");
+    check(restart_records >= restarts_before + 2, "restart records still repeated");
+    check(headers == 0, "no result sent before confirmation");
+    case_end;
+
+    // (a) a link control record of the current epoch confirms the restart
+    case_begin("control_confirms_restart");
+    partner_control(1'b0, 8'hff, 1'b0, 8'd0, current);
+    confirm_time = $time;
+    limit = $time + MICROSECOND;
+    while (restart_active && $time < limit)
+      @(posedge clock);
+    check(restart_active === 1'b0, "restart_active falls within 1 us");
+    limit = $time + 10 * MICROSECOND;
+    while (results == 0 && $time < limit)
+      @(posedge clock);
+    check(results == 1 && headers == 1, "one result record received");
+    check(header_sequence[0] == 8'd0 && header_serial[0] == 8'h10, "first result has sequence 0");
+    check(last_restart_time < confirm_time + MICROSECOND, "no restart record after confirmation");
+    check(last_training_time < confirm_time + MICROSECOND, "no training fill after confirmation");
+    check(control_epoch_seen == current, "control records carry the epoch");
+    check(sent_total == 1, "records sent count is 1");
+    case_end;
+
+    // (c) a NAK leaves the replay timer running from the last new ACK
+    case_begin("expiry_after_nak");
+    push_result(8'h11);
+    limit = $time + 10 * MICROSECOND;
+    while (headers < 2 && $time < limit)
+      @(posedge clock);
+    check(headers == 2 && header_sequence[1] == 8'd1, "second record sent as sequence 1");
+    check(expiry_total == 0, "no expiry before the first ACK");
+    expiries_before = expiry_total;
+    naks_before = nak_total;
+    resends_before = resent_total;
+    ack_time = $time;
+    partner_control(1'b0, 8'd0, 1'b0, 8'd0, current);
+    while ($time < ack_time + 6 * MICROSECOND)
+      @(posedge clock);
+    nak_time = $time;
+    partner_control(1'b0, 8'd0, 1'b1, 8'd1, current);
+    limit = ack_time + (TIMEOUT + 10) * MICROSECOND;
+    while (expiry_total == expiries_before && $time < limit)
+      @(posedge clock);
+    check(nak_total == naks_before + 1, "NAK counted once");
+    check(expiry_total == expiries_before + 1, "timer expired");
+    if (expiry_total > expiries_before) begin
+      mark = expiry_time[expiries_before];
+      check(resend_between(8'd1, nak_time, mark), "resend of sequence 1 between the NAK and the expiry");
+      $display("  ACK at %0d ns, NAK at %0d ns, expiry at %0d ns (%0d ns after the ACK)", ack_time / 1000,
+               nak_time / 1000, mark / 1000, (mark - ack_time) / 1000);
+      check(mark >= ack_time + (TIMEOUT - 1) * MICROSECOND &&
+            mark <= ack_time + TIMEOUT * MICROSECOND + LATENCY,
+            "expiry REPLAY_TIMEOUT after the ACK of new records");
+      limit = mark + 10 * MICROSECOND;
+      while (!resend_between(8'd1, mark, limit) && $time < limit)
+        @(posedge clock);
+      check(resend_between(8'd1, mark, limit), "timed resend of sequence 1 after an idle word");
+    end
+    check(resent_total >= resends_before + 2, "both resends counted");
+    case_end;
+
+    // (d) an ACK of new records restarts the timer
+    case_begin("ack_restarts_timer");
+    check(expiry_total > 0, "an earlier expiry to start from");
+    if (expiry_total > 0) begin
+      expiries_before = expiry_total;
+      mark = expiry_time[expiries_before - 1];
+      limit = mark + (TIMEOUT + 2) * MICROSECOND;
+      while (expiry_total == expiries_before && $time < limit)
+        @(posedge clock);
+      check(expiry_total == expiries_before + 1, "timer expired again");
+      if (expiry_total > expiries_before) begin
+        check(expiry_time[expiries_before] >= mark + (TIMEOUT - 1) * MICROSECOND &&
+              expiry_time[expiries_before] <= mark + TIMEOUT * MICROSECOND + LATENCY,
+              "expiry restarts the timer");
+        mark = expiry_time[expiries_before];
+      end
+      push_result(8'h12);
+      limit = $time + 20 * MICROSECOND;
+      while (header_sequence[headers - 1] != 8'd2 && $time < limit)
+        @(posedge clock);
+      check(header_sequence[headers - 1] == 8'd2, "third record sent as sequence 2");
+      expiries_before = expiry_total;
+      ack_time = $time;
+      partner_control(1'b0, 8'd1, 1'b0, 8'd0, current);
+      limit = ack_time + (TIMEOUT + 10) * MICROSECOND;
+      while (expiry_total == expiries_before && $time < limit)
+        @(posedge clock);
+      check(expiry_total == expiries_before + 1, "timer expired after the ACK");
+      if (expiry_total > expiries_before) begin
+        $display("  expiry at %0d ns, ACK at %0d ns, next expiry at %0d ns (%0d ns after the ACK)",
+                 mark / 1000, ack_time / 1000, expiry_time[expiries_before] / 1000,
+                 (expiry_time[expiries_before] - ack_time) / 1000);
+        check(expiry_time[expiries_before] >= ack_time + (TIMEOUT - 1) * MICROSECOND &&
+              expiry_time[expiries_before] <= ack_time + TIMEOUT * MICROSECOND + LATENCY,
+              "expiry REPLAY_TIMEOUT after the ACK, not after the earlier expiry");
+        mark = expiry_time[expiries_before];
+        limit = mark + 10 * MICROSECOND;
+        while (!resend_between(8'd2, mark, limit) && $time < limit)
+          @(posedge clock);
+        check(resend_between(8'd2, mark, limit) && !resend_between(8'd1, mark, limit),
+              "timed resend starts at sequence 2");
+      end
+    end
+    case_end;
+
+    // (a) on the right side, in a restart that the core requests
+    case_begin("control_confirms_right");
+    restarts_before = restart_records;
+    headers_before = headers;
+    restart_request <= 1'b1;
+    limit = $time + 20 * MICROSECOND;
+    while ((restart_records == restarts_before || !restart_active) && $time < limit)
+      @(posedge clock);
+    check(restart_active === 1'b1 && epoch == current + 2'd1 && restart_epoch_seen == epoch,
+          "restart record of the next epoch");
+    current = epoch;
+    push_result(8'h20);
+    partner_control(1'b1, 8'hff, 1'b0, 8'd0, current + 2'd2);
+    repeat (3 * 120) @(posedge clock);
+    check(restart_active === 1'b1, "control record of another epoch on the right ignored");
+    partner_control(1'b1, 8'hff, 1'b0, 8'd0, current);
+    confirm_time = $time;
+    limit = $time + MICROSECOND;
+    while (restart_active && $time < limit)
+      @(posedge clock);
+    check(restart_active === 1'b0, "restart_active falls within 1 us");
+    limit = $time + 20 * MICROSECOND;
+    while (!(headers > headers_before && header_serial[headers - 1] == 8'h20) && $time < limit)
+      @(posedge clock);
+    check(headers > headers_before && header_serial[headers - 1] == 8'h20 &&
+          header_sequence[headers - 1] == 8'd0, "result of the new epoch sent as sequence 0");
+    case_end;
+
+    $display("return_link_rules: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(2000 * MICROSECOND);
+    $display("  FAIL watchdog: simulation ran past 2 ms");
+    $display("return_link_rules: %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
