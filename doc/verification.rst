@@ -408,7 +408,7 @@ that the case covers.
      -
    * - ``chroma422``
      - none
-     - ``frame_3x2_chroma422``, which waits for the 4:2: release and fails at ``CAPABILITY`` [16]
+     - ``frame_3x2_chroma422``, which waits for the 4:2:2 release and fails at ``CAPABILITY`` [16]
        before
      - 2
 

@@ -208,7 +208,7 @@ def verify_passes(settings, out, tables, passes, stored_macroblocks, stored_fram
     return passes * stored_macroblocks
 
 
-def prepare_second(name, out, tables):
+def prepare_second(name, out, tables, verify=None):
     entry = SECOND_CASES[name]
     settings = dict(cases.DEFAULTS)
     settings.update(entry["stored"])
@@ -222,8 +222,8 @@ def prepare_second(name, out, tables):
     chroma422 = frame.chroma422
     check_independent(frame, results, tables)
     check_trailers(read_words(os.path.join(out, "trace.hex")), chroma422)
-    verified = verify_passes(settings, out, tables, entry["verify_passes"], stored_macroblocks, 1,
-                             chroma422)
+    verified = verify_passes(settings, out, tables, verify or entry["verify_passes"],
+                             stored_macroblocks, 1, chroma422)
 
     passes = entry["passes"]
     total = passes * stored_macroblocks
@@ -240,6 +240,8 @@ def prepare_second(name, out, tables):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the inputs of a captured second")
     parser.add_argument("--out", required=True, help="folder that receives one folder per case")
+    parser.add_argument("--verify-passes", type=int,
+                        help="passes run through the model as ordinary frames (default per case)")
     parser.add_argument("names", nargs="+", choices=sorted(SECOND_CASES))
     args = parser.parse_args(argv)
 
@@ -247,7 +249,10 @@ def main(argv=None):
     if tables != generate(DEFAULT_SEED):
         raise SystemExit(f"{prepare.TABLE_FILE} differs from the generated test set")
     for name in args.names:
-        stored, total, verified = prepare_second(name, os.path.join(args.out, name), tables)
+        if args.verify_passes and args.verify_passes > SECOND_CASES[name]["passes"]:
+            raise SystemExit(f"{name} has only {SECOND_CASES[name]['passes']} passes")
+        stored, total, verified = prepare_second(name, os.path.join(args.out, name), tables,
+                                                 args.verify_passes)
         print(f"{name}: {stored} macroblocks stored, {total} sent, frames independent, "
               f"derived inputs and trace equal to the model's for the first {verified}")
 
