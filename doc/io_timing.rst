@@ -148,8 +148,9 @@ of 16.67 ns less the clock insertion delay inside the device.
      - met by the clock to output time
 
 The inputs and outputs of the bridge are registered in the usb domain next to their pins, which
-nextpnr times at 60 MHz inside the device (runs/full_size_1.md: 74.27 to 82.10 MHz on four seeds).
-The pad delays are not part of that figure, which is why they are assumed above.
+nextpnr times at 60 MHz inside the device (86.10 to 93.84 MHz on four seeds in the release run of
+commit ad7472e, runs/release_signoff.md). The pad delays are not part of that figure, which is why
+they are assumed above.
 
 Board clock and reset
 ---------------------

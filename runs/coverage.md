@@ -145,6 +145,10 @@ packer's early slot release.
 The uncovered groups listed above for commit 249df6c were not compared line by line with these
 runs, so their line numbers may have moved.
 
+`make release` on a fresh clone of commit ad7472e (`runs/release_signoff.md`), whose RTL is that of
+commit b0939bd, ran the same set with the same result: 33 of 33 cases and 96.9 % (4,675 of 4,827
+lines).
+
 ## Not run
 
 The coverage was not taken at the pins, so the gearbox and divider wrappers are not measured.

@@ -145,12 +145,27 @@ PASS  smoke                     1027.7 s  at 1670.7 us (1 of 1 results, 0 restar
 
 The planted LUT fault (`make -C tb/netlist fault`) was not rerun on these commits.
 
+`make release` on a fresh clone of commit ad7472e, whose RTL is that of commit b0939bd, ran the
+netlist smoke test after its own synthesis, and the planted fault was then run end to end with the
+committed flags on that netlist, in the same build folder (`runs/release_signoff.md`):
+
+```
+make netlist-smoke BUILD=<release build>                         (inside make release)
+PASS  smoke                     1073.9 s  at 1670.7 us (1 of 1 results, 0 restarts)
+make -C tb/netlist BUILD=<release build>/netlist fault
+plant_fault: \core.lanes[0].unit.total_CCU2C_S1_1_COUT_CCU2C_CIN_S0_LUT4_D_Z_LUT4_C INIT 16'hf000 -> 16'h0fff
+toptb: ERROR 1571.821 us: macroblock 0 (serial 0) cost 0 is ffff, expected 0024
+PASS  smoke                     1252.5 s  fault caught: at 1670.7 us, stage end: checks failed (errors: testbench 9, partner 1, host 0, sdram model 0; 1 of 1 results)
+```
+
+The fault target took 35 minutes in all, its C++ built at -O0 as the target sets it.
+
 ## Not run
 
 Icarus was tried first on a netlist of the same size, and `iverilog` had not finished after 25
-minutes, so it was stopped and Verilator is used. `make -C tb/netlist fault` was not run end to end
-with the committed flags: its netlist copy and verilation came from the target, its C++ was built
-by hand at -O0 as described above. After these runs `tb/netlist/dp16kd.v` was only rewrapped, with
+minutes, so it was stopped and Verilator is used. `make -C tb/netlist fault` was first run with its C++
+built by hand at -O0 as described above, and was run end to end with the committed flags only on
+the netlist of commit ad7472e. After these runs `tb/netlist/dp16kd.v` was only rewrapped, with
 one unused constant removed and one message shortened. The block RAM check was rerun on it and
 passed, the netlist runs were not repeated. The preparation of the case files was then moved into
 the recipes of `smoke` and `fault`, so that `tb/top` decides when they are regenerated. Only that

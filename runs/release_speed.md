@@ -305,6 +305,9 @@ make -C tb/top BUILD=<folder>/toptb fourstate
 | all-nonzero frame, paced | b0939bd | PASS, 3,600 of 3,600 | 1,533.9 | 3,439, 5,262, 5,596 | 3,598 | 1,502 s |
 | two 25 % frames, errors and a reload | 290e6ce | PASS, 5,598 of 7,200 | 696.4 | 1,503, 1,619, 7,251 | 2 | 1,311 s |
 | two 25 % frames, errors and a reload | b0939bd | PASS, 5,598 of 7,200 | 696.4 | 1,504, 1,620, 7,251 | 2 | 1,057 s |
+| 25 % frame, paced, trace on, `make release` | ad7472e | PASS, 3,600 of 3,600 | 695.0 | 1,499, 1,620, 1,841 | 0 | 1,207 s |
+| all-nonzero frame, paced, `make release` | ad7472e | PASS, 3,600 of 3,600 | 1,533.9 | 3,439, 5,262, 5,596 | 3,598 | 1,444 s |
+| two 25 % frames, errors and a reload, `make release` | ad7472e | PASS, 5,598 of 7,200 | 696.4 | 1,504, 1,620, 7,251 | 2 | 1,089 s |
 
 Every result of every run matched the model. The paced 25 % frame no longer raises stop, and all
 3,600 of its trace units were read back through the bridge pins and matched the model word for
@@ -312,7 +315,9 @@ word. In the run with errors and a reload the link was ready 113.7 µs after the
 and the two stop rises fall at core clocks 1,475,784 and 1,476,380 (29.52 and 29.53 ms), just after
 both sides were ready again at 29.48 ms, where the case allows them. `trace_same` passed on both commits: 1,660 SDRAM writes with capture
 on and none off, and all 80 begins and 80 results on the same core clocks. The four-state run
-(`smoke` in Icarus) passed on both, in 781 s and 823 s.
+(`smoke` in Icarus) passed on both, in 781 s and 823 s. The rows of commit ad7472e come from
+`make release` on a fresh clone (`runs/release_signoff.md`), where `trace_same` and the four-state
+run passed as well and the reload case again gave a link ready 113.7 µs after the clocks returned.
 
 ## Not run
 
