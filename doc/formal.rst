@@ -471,6 +471,10 @@ states, can differ from run to run. The table gives one run.
      - A core reset clears the epoch before incrementing it (liveness run by hand with two restarts)
      - liveness: link drains
      - 3,791,825
+   * - M10
+     - A link control record of any epoch confirms the estimator's restart
+     - assertion: restart confirmed by link control at sequence 0
+     - 153,623
    * - R1
      - Pipeline commits the sequence number after the expected one
      - assertion: records delivered in order, once each
@@ -484,6 +488,13 @@ states, can differ from run to run. The table gives one run.
      - Room check ignores the data FIFO
      - assertion: speculative write into a free word
      - 2,802
+
+Mutant M10 was also run without the assertion written for it. Its safety run then passed
+(13,723,177 states), and its liveness run failed on "link drains" (1,588,628 states). A
+confirmation on the partner's answer of the old epoch stops the restart records, so the partner
+never adopts the new epoch and the receivers never leave state 1. The assertion catches the same
+fault in the safety run, because the partner expects sequence 0 only once it has adopted the
+epoch, as the partner's own assertion requires for the forward sides.
 
 Mutant M9 needs two restarts, so it was run by hand with ``MAX_RESTARTS`` set to 2. Its safety run
 passed (31,569,403 states, 340 s), and its liveness run failed after 273 s. The partner reloads, and
