@@ -623,7 +623,8 @@ Release sign-off
 ``make check-constraints`` and ``make netlist-smoke``, and ends with one line per bar, ``met`` or ``missed``. Logs and verdicts
 are in ``$(BUILD)/signoff``. A bar whose check cannot run, whose target does not exist or whose
 output is older than the start of the run is missed, and any missed bar makes the exit status
-non-zero.
+non-zero. On commit ad7472e, ``make release`` from a fresh clone met all 13 bars in 3 h 53 min, set by
+the captured second (runs/release_signoff.md).
 
 Status
 ------

@@ -138,12 +138,32 @@ The second `check_trace_stream` line is the planted byte, which the check must f
 never fell more than 24,168 bytes behind the capture, so the 64 MB ring was far from overrun. The
 simulation took 3 h 30 min of wall time at 81.8 µs per CPU second.
 
+## The release run (commit ad7472e)
+
+`make release` on a fresh clone of commit ad7472e (`runs/release_signoff.md`), whose RTL is that of
+commit b0939bd with every timing change and the control FIFO fix, ran the captured second again
+beside the other release runs, with `JOBS=6` for the Verilator build:
+
+```
+toptb: 1002582.868 us: every result received
+toptb: 1002637.079 us: TRACE_POINTER 02babb00, 45792000 bytes
+toptb: 1002637.079 us: 72000 trace units read back, 71999 of them during the run, in 3461 reads, largest lag 24168 bytes
+toptb: case captured_second: PASS at 1002682.0 us (72000 of 72000 results, 0 restarts)
+- Verilator: $finish at 1s; walltime 13570.604 s; speed 76.085 us/s
+check_trace_stream: 72000 of 72000 trace units match the model (45792000 bytes read back): PASS
+check_trace_stream: 71999 of 72000 trace units match the model (45792000 bytes read back): FAIL
+captured_second.timing: 72000 of 72000 results, 695.0 core clocks per macroblock between results, 695.0 between begins, latency 1499 / 1620 / 1841 clocks (min / mean / max), 0 stop rises during traffic
+```
+
+The figures equal those of commit 6fc75b7, except that the latencies are one core clock longer
+and the last result came 42.6 µs later in simulated time, whose cause was not examined. The derivation of the twenty passes was then
+checked against the model run over all twenty as ordinary frames, with `prepare_second.py
+--verify-passes 20`, and every record, expected result and trace unit was equal
+(`runs/release_signoff.md`).
+
 ## Not run
 
 The trace-off twin of the second was not built; trace on and off were compared on `rate_25`
-(`runs/release_speed.md`). Only the first two of the 20 passes were compared with the model run as
-ordinary frames. The other 18 rely on the independence check and on the rule that those two passes
-confirm. The second has no link error, reload or reset. It ran on commit 6fc75b7, before the
-receiver, commit unit, dispatcher and common FIFO timing changes and the control FIFO's full flag
-fix of commits 10cfe78 to b0939bd, and was not repeated on commit b0939bd, because it takes 3.5
-hours.
+(`runs/release_speed.md`). `make release` compares the first two of the 20 passes with the model
+run as ordinary frames, and all twenty were compared once, outside the release flow, because that
+check takes an hour and 17 GB. The second has no link error, reload or reset.
