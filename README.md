@@ -47,11 +47,12 @@ cases (short frames with stalls, errors, a reset of each domain with register ac
 it, drifting clocks and the restart cases), the whole-design lint, the pin, clock and flow-setting
 checks, the hold, timing-check and placement-region checks on small designs, synthesis of the whole
 design with packing into the device, and the planted-fault checks, and ends with one line
-`N passed, M failed`. From a clean checkout with an empty HOME it took 18 minutes (1,094 s) on
-commit 57b0573 and 22 minutes (1,325 s) on commit e4c3a57, both 14 passed, 0 failed, with
-synthesis (15 minutes), the top-level `ci` set (12 minutes) and the planted faults (17 and 21
-minutes) running beside each other on a machine that also ran place and route and simulations. A planted fault that hangs its check is caught by a time-out of
-twice that check's time on the clean tree, at least four minutes. `.ci/run` installs pytest into a
+`N passed, M failed`. From a clean checkout with an empty HOME it took 20 minutes (1,217 s) on
+commit 1aaafb5, 14 passed, 0 failed, with synthesis (14 minutes), the top-level `ci` set (12
+minutes) and the planted faults (19 minutes) running beside each other. On commit 6eeaf54, beside
+a release run and place and route, it took 21 minutes (1,266 s). A planted fault that hangs its
+check is caught by a time-out of twice that check's time on the clean tree, at least four
+minutes. `.ci/run` installs pytest into a
 virtual environment and calls it. Yosys,
 nextpnr-ecp5, ecppack, Verilator and Icarus Verilog come with the machine image (no package registry
 serves them); `.ci/run` fails at once if one is missing.
@@ -222,4 +223,7 @@ Each item is open until a run shows otherwise.
       send only no-operation bytes behind a domain reset and purge the bridge after any other.
     The replay timer and the sdram status, and the restart confirmation by link control of the
     current epoch (stated in the reference and covered by the link model), have unit cases in
-    `tb/tx` and `tb/trace`. The others were found by reading the RTL and were not simulated.
+    `tb/tx` and `tb/trace`. The others were found by reading the RTL and were not simulated. The
+    reading covered the bridge, registers, trace path, dispatcher, receiver framer and FIFOs,
+    return path and top level. The lanes, most of the commit unit, the receiver training and the
+    CRC modules were not read against the reference.
