@@ -268,9 +268,20 @@ clock, because the request takes at least two. A bus that is taken after two equ
 have all its bits arrive within one destination period, so that two samples cannot both catch a
 change. The steps of the receiver start sequence must arrive within one core period. Both receiver
 FIFO memories are dual-clock block RAMs, written in the rx clock and read in the core clock only
-after the Gray pointer shows the entry, so no fabric path crosses there. A quasi-static level needs nothing beyond its two flops. A reset synchronizer is
-asserted asynchronously, and its release is launched on the destination clock, so it is met by the
-recovery timing of that domain.
+after the Gray pointer shows the entry, so no fabric path crosses there.
+
+A toggle, a level or a quasi-static setting is safe at any delay, and a reset synchronizer is
+asserted asynchronously and released on the destination clock, so its release is met by the
+recovery timing of that domain. These rows are still bounded by one period of the destination
+clock, because the latencies that the interface reference gives (counter lag, settings taking
+effect, flush and reset completion) assume it, and so that no routed hop is left without a bound.
+
+The routed check (``scripts/check_crossings.py``) matches every hop to the rows whose domains and
+module it has. Where several rows of one module take the same two domains, the Endpoint column
+names the instances of the row's synchronizer cells (a dotted part of the hierarchical name of the
+endpoint flop or of the driving net), and the hop is held to the bound of that row alone. A row
+marked any takes the hops of its module and domains that no other row names. A hop that no row
+takes, or that two rows take, fails the check.
 
 Every two-flop crossing is an instance of the ``synchronizer`` cell, and the result, trace,
 read-back and USB FIFOs are instances of ``async_fifo``. The receiver FIFO pair keeps pointer logic
@@ -279,237 +290,291 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 24 22 20 18
+   :widths: 7 7 20 18 18 18 12
 
    * - From
      - To
      - Signal or bus
      - Kind
      - Module and file
+     - Endpoint
      - Bound
    * - rx
      - core
      - receiver FIFO committed data pointer (10 bits) and control write pointer (7 bits)
      - Gray pointers, two flops
      - ``receiver_fifo``, rtl/rx/receiver_fifo.v
+     - ``fifo.write_crossing``
      - 8.33 ns
    * - core
      - rx
      - receiver FIFO data and control read pointers (10 and 7 bits)
      - Gray pointers, two flops
      - ``receiver_fifo``, rtl/rx/receiver_fifo.v
+     - ``fifo.read_crossing``
      - 8.33 ns
    * - core
      - rx
      - slot window serial W (8 bits) and window open
      - Gray code, two flops, open follows W by 4 core clocks
      - ``link_receiver``, rtl/rx/link_receiver.v
+     - ``window_crossing``
      - 8.33 ns
    * - tx
      - rx
      - link epoch (2 bits) and restart level
      - two flops, taken after two equal samples
      - ``link_receiver``, rtl/rx/link_receiver.v
+     - ``link_crossing``
      - 8.33 ns
    * - core
      - rx
      - ``chroma_422`` and the retrain settings (65 bits)
      - quasi-static, two flops, taken after two equal samples
      - ``link_receiver``, rtl/rx/link_receiver.v
-     - none
+     - ``settings_crossing``
+     - one destination period
    * - core
      - rx
      - core reset, held as state 1
      - reset synchronizer, then two flops
      - ``link_receiver``, rtl/rx/link_receiver.v
-     - recovery in rx
+     - ``core_reset_bridge``
+     - one destination period
    * - rx
      - core
      - retrain and training-failure toggles
      - toggles, two flops
      - ``link_receiver``, rtl/rx/link_receiver.v
-     - none
+     - ``toggle_crossing``
+     - one destination period
    * - rx
      - core
      - rx clock divided by 16
      - two flops, edges counted by the clock-loss detector
      - ``receiver_clock_monitor``, rtl/rx/receiver_clock_monitor.v
-     - none
+     - ``divided_crossing``
+     - one destination period
    * - rx
      - core
      - receiver event counts (11 of 4 bits)
      - Gray counts, two flops
      - ``register_block``, rtl/host/register_block.v
+     - ``registers.gray_crossing``
      - 8.33 ns
    * - rx
      - core
      - side state (2 bits) for ``STATUS``
      - quasi-static status, two flops
      - ``register_block``, rtl/host/register_block.v
-     - none
+     - ``registers.status_crossing``
+     - one destination period
    * - rx
      - tx
      - side status (20 bits) and latest partner records (23 bits)
      - toggle handshake with held data
      - ``link_snapshot``, rtl/tx/link_snapshot.v
+     - any
      - 8.33 ns
    * - tx
      - rx
      - acknowledge of the status and partner record snapshots
      - toggle, two flops
      - ``link_snapshot``, rtl/tx/link_snapshot.v
-     - none
+     - any
+     - one destination period
    * - core
      - rx
      - side started, partner loss
      - reset synchronizer of the rx reset
      - ``galliard_top``, rtl/galliard_top.v
-     - recovery in rx
+     - any
+     - one destination period
    * - core
      - rx
      - divider reset and edge-clock stop of the start sequence, to the gearbox input cells
      - quasi-static, steps two core clocks apart
      - ``galliard_top``, ``lvds_receive_gearbox``, rtl/galliard_top.v
+     - any
      - 20 ns
    * - core
      - tx
      - result FIFO write pointer (10 bits)
      - Gray pointer, two flops
      - ``async_fifo`` in ``return_path``, rtl/tx/return_path.v
+     - ``crossing.write_pointer_crossing``
      - 8.33 ns
    * - tx
      - core
      - result FIFO pointer of taken words (10 bits)
      - Gray pointer, two flops
      - ``async_fifo`` in ``return_path``, rtl/tx/return_path.v
+     - ``crossing.read_pointer_crossing``
      - 8.33 ns
    * - tx
      - core
      - link epoch (2 bits) and restart level
      - two flops, taken after two equal samples
      - ``result_packer``, rtl/tx/result_packer.v
+     - ``packer.link_crossing``
      - 20 ns
    * - core
      - tx
      - link restart request
      - toggle, two flops
      - ``return_link``, rtl/tx/return_link.v
-     - none
+     - ``link.request_crossing``
+     - one destination period
    * - core
      - tx
      - stop request (slots, or run 0)
      - level, two flops
      - ``return_link``, rtl/tx/return_link.v
-     - none
+     - ``link.stop_crossing``
+     - one destination period
    * - core
      - tx
      - ``CONTROL_INTERVAL`` and ``REPLAY_TIMEOUT`` (24 bits)
      - quasi-static, two flops, taken after two equal samples
      - ``return_link``, rtl/tx/return_link.v
-     - none
+     - ``link.settings_crossing``
+     - one destination period
    * - tx
      - core
      - replay buffer write and free pointers (10 bits each), records in and out (8 bits each), the
        results-discarded count (4 bits)
      - Gray pointers and counts, two flops
      - ``return_status``, rtl/core/return_status.v
+     - any
      - 8.33 ns
    * - tx
      - core
      - return link event counts (7 of 4 bits)
      - Gray counts, two flops
      - ``register_block``, rtl/host/register_block.v
+     - ``registers.gray_crossing``
      - 8.33 ns
    * - tx
      - core
      - stop level for ``STATUS``
      - level, two flops
      - ``register_block``, rtl/host/register_block.v
-     - none
+     - ``registers.status_crossing``
+     - one destination period
    * - core
      - sdram
-     - trace FIFO write pointer (12 bits), and the read pointer back
-     - Gray pointers, two flops
+     - trace FIFO write pointer (12 bits)
+     - Gray pointer, two flops
      - ``async_fifo`` in ``trace_capture``, rtl/trace/trace_capture.v
+     - ``trace_fifo.write_pointer_crossing``
+     - 10 ns
+   * - sdram
+     - core
+     - trace FIFO read pointer (12 bits)
+     - Gray pointer, two flops
+     - ``async_fifo`` in ``trace_capture``, rtl/trace/trace_capture.v
+     - ``trace_fifo.read_pointer_crossing``
      - 10 ns
    * - sdram
      - usb
      - read-back FIFO write pointer (12 bits)
      - Gray pointer, two flops
      - ``async_fifo`` in ``trace_capture``, rtl/trace/trace_capture.v
+     - ``readback_fifo.write_pointer_crossing``
      - 10 ns
    * - usb
      - sdram
      - read-back FIFO read pointer (12 bits)
      - Gray pointer, two flops
      - ``async_fifo`` in ``trace_capture``, rtl/trace/trace_capture.v
+     - ``readback_fifo.read_pointer_crossing``
      - 10 ns
    * - usb
      - sdram
      - read request, offset and length (52 bits)
      - toggle handshake with held data
      - ``trace_handshake``, rtl/trace/trace_handshake.v
+     - ``request_crossing.request_crossing``, ``request_crossing.destination_data``
      - 10 ns
+   * - sdram
+     - usb
+     - acknowledge of the read request
+     - toggle, two flops
+     - ``trace_handshake``, rtl/trace/trace_handshake.v
+     - ``request_crossing.acknowledge_crossing``
+     - one destination period
    * - sdram
      - core
      - trace status: offset, wraps, read-back level, unit count, restart, ready (54 bits)
      - toggle handshake with held data
      - ``trace_handshake``, rtl/trace/trace_handshake.v
+     - ``status_crossing.request_crossing``, ``status_crossing.destination_data``
      - 20 ns
+   * - core
+     - sdram
+     - acknowledge of the trace status
+     - toggle, two flops
+     - ``trace_handshake``, rtl/trace/trace_handshake.v
+     - ``status_crossing.acknowledge_crossing``
+     - one destination period
    * - core
      - sdram
      - ``TRACE_RING`` (5 bits)
      - quasi-static, two flops
      - ``trace_capture``, rtl/trace/trace_capture.v
-     - none
+     - ``ring_crossing``
+     - one destination period
    * - sdram
      - core
      - sdram domain reset
      - level, two flops
      - ``trace_capture``, rtl/trace/trace_capture.v
-     - none
+     - ``sdram_reset_core_crossing``
+     - one destination period
    * - usb
      - core
-     - USB receive FIFO write pointer (12 bits), and the read pointer back
+     - USB receive FIFO write pointer and transmit FIFO read pointer (12 bits each)
      - Gray pointers, two flops
      - ``async_fifo`` in ``host_bridge``, rtl/host/host_bridge.v
+     - ``receive_fifo.write_pointer_crossing``, ``transmit_fifo.read_pointer_crossing``
      - 16.7 ns
    * - core
      - usb
-     - USB transmit FIFO write pointer (12 bits), and the read pointer back
+     - USB transmit FIFO write pointer and receive FIFO read pointer (12 bits each)
      - Gray pointers, two flops
      - ``async_fifo`` in ``host_bridge``, rtl/host/host_bridge.v
+     - ``transmit_fifo.write_pointer_crossing``, ``receive_fifo.read_pointer_crossing``
      - 16.7 ns
    * - usb
      - core
      - trace read done
      - toggle, two flops
      - ``host_bridge``, rtl/host/host_bridge.v
-     - none
+     - ``trace_done_crossing``
+     - one destination period
    * - core
      - board
      - ``DOMAIN_RESET`` requests (6 toggles)
      - toggles, two flops
      - ``domain_reset_controller``, rtl/core/domain_reset_controller.v
-     - none
+     - any
+     - one destination period
    * - board
      - every domain
      - board reset, PLL lock, ``DOMAIN_RESET`` holds
      - reset synchronizer per domain
      - ``galliard_top``, ``reset_synchronizer``, rtl/galliard_top.v
-     - recovery in each domain
+     - ``core_reset_sync``, ``tx_reset_sync``, ``tx_90_reset_sync``, ``sdram_reset_sync``,
+       ``usb_reset_sync``
+     - one destination period
    * - either side
      - both sides
      - flush of every crossing FIFO and handshake
      - reset synchronizer on each side
      - ``receiver_fifo``, ``async_fifo``, ``link_snapshot``, ``trace_handshake``,
        ``reset_synchronizer``
-     - recovery in each domain
-
-nextpnr applies no path exceptions, so a false path in the constraints would change nothing, and it
-reports the paths between two clocks without a constraint. The bounds are therefore checked from the
-cross-domain paths in the timing report of the routed design, not by constraints. That check has
-not been run yet.
+     - any
+     - one destination period
 
 Receiver front end
 ------------------

@@ -4,8 +4,10 @@
 The report is nextpnr's --report JSON written with --detailed-timing-report. Every net whose driver
 and endpoint are clocked by different clocks is a crossing hop. The hop is matched to the rows of
 the crossing list by the two domains and by the source file of the endpoint flop, which the
-synthesized netlist records in its src attribute. A hop that matches no row, a row with no hop, a
-hop over its bound and a report without net timings are errors.
+synthesized netlist records in its src attribute. Where several rows of one module take the same
+two domains, the row's endpoint instances decide, so every hop is held to the bound of its own row.
+A hop that matches no row or more than one, a row with no hop, a row without a bound, a hop over its
+bound and a report without net timings are errors.
 """
 import argparse
 import json
@@ -27,6 +29,10 @@ GEARBOX = 'rtl/wrap/lvds_receive_gearbox.v'
 
 # the clock-to-output and setup of the two flops, added to the routed net delay
 FLOP_OVERHEAD_NS = 0.5
+
+# clock periods of the clock plan, for bounds of one destination period
+PERIOD_NS = {'core': 20.0, 'sdram': 10.0, 'tx': 8.33, 'tx_90': 8.33, 'rx_left': 8.33,
+             'rx_right': 8.33, 'usb': 16.7, 'board': 40.0}
 
 
 def domain_of(event):
@@ -61,9 +67,9 @@ def read_plan(path):
     for block in re.split(r'\n   \* - ', table[1])[2:]:
         block = block.split('\n\n')[0]
         cells = [' '.join(cell.split()) for cell in re.split(r'\n     - ', block)]
-        if len(cells) != 6:
+        if len(cells) != 7:
             raise SystemExit(f'check_crossings: unparsed crossing row: {cells[:3]}')
-        source, destination, signal, kind, module, bound = cells
+        source, destination, signal, kind, module, endpoint, bound = cells
         files = set(re.findall(r'rtl/[\w/]+\.v', module))
         for name in re.findall(r'``(\w+)``', module):
             files.update(str(path.relative_to(ROOT)) for path in ROOT.glob(f'rtl/*/{name}.v'))
@@ -72,16 +78,41 @@ def read_plan(path):
         number = re.match(r'^(\d+(?:\.\d+)?) ns$', bound)
         if number:
             limit = float(number.group(1))
-        elif bound == 'none' or bound.startswith('recovery'):
-            limit = None
+        elif bound == 'one destination period':
+            limit = 'period'
         else:
-            raise SystemExit(f'check_crossings: row "{signal}" has an unparsed bound "{bound}"')
+            raise SystemExit(f'check_crossings: row "{signal}" has no bound or an unparsed one: "{bound}"')
+        if endpoint == 'any':
+            keys = None
+        else:
+            keys = re.findall(r'``([\w.]+)``', endpoint)
+            if not keys:
+                raise SystemExit(f'check_crossings: row "{signal}" has an unparsed endpoint "{endpoint}"')
         rows.append(dict(source=source, destination=destination, signal=signal, files=files,
-                         reset='reset synchronizer' in kind,
+                         reset='reset synchronizer' in kind, keys=keys,
                          limit=limit, bound=bound, hops=0, worst=0.0))
     if not rows:
         raise SystemExit(f'check_crossings: the crossing table in {path} has no rows')
     return rows
+
+
+def names_instance(key, name):
+    """True where the dotted instance path key is a whole part of the hierarchical name."""
+    return re.search(rf'(^|\.){re.escape(key)}(\.|_TRELLIS|\[|$)', name or '') is not None
+
+
+def own_row(candidates, net, cell):
+    """The one row that names the hop's endpoint or driving net among its instances, or else the
+    one row that names none."""
+    named = [row for row in candidates if row['keys'] is not None and
+             any(names_instance(key, cell) or names_instance(key, net) for key in row['keys'])]
+    if len(named) == 1:
+        return named[0]
+    if not named:
+        catch_all = [row for row in candidates if row['keys'] is None]
+        if len(catch_all) == 1:
+            return catch_all[0]
+    return None
 
 
 def source_file(attribute):
@@ -153,20 +184,26 @@ def main():
                               f'({", ".join(sorted(where))}): '
                               'crossing not in the list')
                 continue
-            for row in matching:
-                row['hops'] += 1
-                row['worst'] = max(row['worst'], delay)
-            # a hop that several rows of one module match is held to the tightest of their bounds
-            limits = [row['limit'] for row in matching if row['limit'] is not None]
-            if limits and delay > min(limits):
+            row = own_row(matching, net['net'], endpoint['cell'])
+            if row is None:
                 errors.append(f'{launch} -> {capture} {net["net"]} -> {endpoint["cell"]}: '
-                              f'{delay:.2f} ns over the bound of {min(limits):g} ns')
+                              f'matches {len(matching)} rows and the endpoint names no one of them: '
+                              + '; '.join(candidate['signal'][:40] for candidate in matching))
+                continue
+            row['hops'] += 1
+            row['worst'] = max(row['worst'], delay)
+            limit = PERIOD_NS[capture] if row['limit'] == 'period' else row['limit']
+            if delay > limit:
+                errors.append(f'{launch} -> {capture} {net["net"]} -> {endpoint["cell"]}: '
+                              f'{delay:.2f} ns over the bound of {limit:g} ns ({row["signal"][:40]})')
 
     for row in rows:
         status = f'{row["hops"]} hops, worst {row["worst"]:.2f} ns' if row['hops'] else 'no hop found'
-        print(f'{row["source"]:>11} -> {row["destination"]:<11} {row["bound"]:>16}  {status}  '
+        bound = 'period' if row['limit'] == 'period' else row['bound']
+        print(f'{row["source"]:>11} -> {row["destination"]:<11} {bound:>8}  {status}  '
               f'{row["signal"][:60]}')
-        if not row['hops'] and not row['bound'].startswith('recovery'):
+        # a reset synchronizer whose input is absorbed into a flop's reset pin shows no routed hop
+        if not row['hops'] and not row['reset']:
             errors.append(f'listed crossing "{row["signal"]}" ({row["source"]} -> '
                           f'{row["destination"]}) has no routed hop')
     for error in errors:

@@ -33,26 +33,24 @@ for seed in $seeds; do
 done
 wait
 
-# every seed is judged from its report and its log, hold included
+# every seed is judged from its report and its log, hold included, and a seed that meets every
+# clock counts only if its routed crossings are within their bounds too
 met=0
 committed_met=0
 for seed in $seeds; do
     echo "seed $seed: nextpnr exit $(cat "$build/seed$seed/status"), $(tail -1 "$build/seed$seed/time.txt")"
-    if python3 scripts/check_timing.py --report "$build/seed$seed/report.json" --log "$build/seed$seed/nextpnr.log" \
-        --require "$clocks"; then
-        met=$((met + 1))
-        [ "$seed" = "$committed" ] && committed_met=1
+    python3 scripts/check_timing.py --report "$build/seed$seed/report.json" --log "$build/seed$seed/nextpnr.log" \
+        --require "$clocks" || continue
+    if python3 scripts/check_crossings.py --report "$build/seed$seed/report.json" \
+        --netlist "$build/galliard_top.json" > "$build/seed$seed/crossings.txt" 2>&1; then
+        echo "full_pnr: crossings of seed $seed within their bounds ($(tail -1 "$build/seed$seed/crossings.txt"))"
+    else
+        echo "full_pnr: crossings of seed $seed not within their bounds or not checked, see $build/seed$seed/crossings.txt"
+        continue
     fi
+    met=$((met + 1))
+    [ "$seed" = "$committed" ] && committed_met=1
 done
-
-# routed crossing delays of the committed seed against the clock crossing list, reported here
-# and judged by the release run
-if python3 scripts/check_crossings.py --report "$build/seed$committed/report.json" \
-    --netlist "$build/galliard_top.json" > "$build/seed$committed/crossings.txt" 2>&1; then
-    echo "full_pnr: crossings of seed $committed within their bounds"
-else
-    echo "full_pnr: crossings of seed $committed not within their bounds or not checked, see $build/seed$committed/crossings.txt"
-fi
 
 # bitstream of the committed seed
 if [ -s "$build/seed$committed/galliard_top.config" ]; then

@@ -121,16 +121,27 @@ else
     verdict bitstream "missed (no bitstream from this run)"
 fi
 
-# routed delay of every listed crossing, from the committed seed
-report=$build/top/seed$committed/report.json
-if [ ! -s "$report" ] || [ ! "$report" -nt "$stamp" ]; then
-    verdict crossings "missed: cannot run (no report of seed $committed from this run)"
-elif ! python3 -c 'import json, sys; sys.exit("detailed_net_timings" not in json.load(open(sys.argv[1])))' \
-        "$report" > "$logs/crossings.log" 2>&1; then
-    verdict crossings "missed: cannot run ($report has no net timings, it needs --detailed-timing-report)"
+# routed delay of every listed crossing, on every seed that meets every clock
+clocks=board_clock,core_clock,sdram_clock,tx_clock,tx_90_clock,rx_left_clock,rx_right_clock,usb_clkout
+checked=""
+failed=""
+: > "$logs/crossings.log"
+for seed in ${SEEDS:-1 2 3 4}; do
+    report=$build/top/seed$seed/report.json
+    [ -s "$report" ] && [ "$report" -nt "$stamp" ] || continue
+    python3 scripts/check_timing.py --report "$report" --log "$build/top/seed$seed/nextpnr.log" \
+        --require "$clocks" > /dev/null 2>&1 || continue
+    checked="$checked $seed"
+    echo "seed $seed" >> "$logs/crossings.log"
+    python3 scripts/check_crossings.py --report "$report" --netlist "$build/top/galliard_top.json" \
+        >> "$logs/crossings.log" 2>&1 || failed="$failed $seed"
+done
+if [ -z "$checked" ]; then
+    verdict crossings "missed: cannot run (no seed of this run meets every clock)"
+elif [ -n "$failed" ]; then
+    verdict crossings "missed (seed$failed, $logs/crossings.log)"
 else
-    run_bar crossings python3 scripts/check_crossings.py --report "$report" \
-        --netlist "$build/top/galliard_top.json"
+    verdict crossings "met (seed$checked)"
 fi
 
 [ -n "$second_job" ] && wait "$second_job"
@@ -140,7 +151,7 @@ bars=(
     "clean_checkout|run from a clean checkout"
     "timing|every clock, hold included, on seed $committed and one other"
     "bitstream|bitstream packs"
-    "crossings|clock crossings within their bounds"
+    "crossings|clock crossings within their bounds on every seed that meets every clock"
     "rate_25_720p|25 % frame at 72,000 macroblocks/s without stop"
     "dense_720p|all-nonzero frame, nothing lost"
     "errors_reload_720p|link errors and a partner reload in a full frame"
