@@ -232,7 +232,7 @@ header.
 Type   Word or record       Sequenced  Words in all
 =====  ===================  =========  ===================================================
 0x0    idle word            no         1 (the exact value 0x0A5A5A5A5A5A)
-0x1    candidate            yes        88, or 45 for a chroma candidate in 4:2:0
+0x1    candidate            yes        88, or 45 for candidate 22 to 25 with header bit [3] at 0
 0x2    chosen modes         yes        4
 0x3    frame start          yes        3
 0x4    link control         no         2
@@ -308,7 +308,8 @@ Bits     Field
 [15:11]  candidate number 0 to 25, sent as 0 and not checked in other types
 [10]     first_in_slice
 [9:4]    slice_qp
-[3:0]    reserved, 0
+[3]      chroma format of the record, 0 for 4:2:0 and 1 for 4:2:2
+[2:0]    reserved, 0
 =======  ===========================================================================
 
 The payload is made of 16-bit values, three to a word, the first in [47:32], the second in [31:16]
@@ -325,8 +326,8 @@ and the third in [15:0]. A partial last word is padded with zeros, which the rec
      - 86
      - 256 coefficients in the block and scan order of the specification, 16-bit two's complement
    * - candidate 22 to 25
-     - 43 (4:2:0), 86 (4:2:2)
-     - 128 or 256 coefficients, chroma format from ``CONTROL.chroma_422``
+     - 43 (header bit [3] at 0), 86 (at 1)
+     - 128 coefficients (4:2:0) or 256 (4:2:2)
    * - chosen modes
      - 2
      - values v0 to v5 as defined in the specification, v0 in [47:32] of the first word
@@ -391,6 +392,8 @@ link uses the same CRC. The following records are test vectors:
      - 0x500002000000 0xE000000093EC
    * - frame start, sequence 0, serial 0x40, address 0, first in slice, QP 26, frame 7
      - 0x3004000005A0 0x000700000000 0xE0000000662B
+   * - the same frame start in 4:2:2
+     - 0x3004000005A8 0x000700000000 0xE0000000F586
    * - chosen modes, sequence 9, serial 0x41, address 1, QP 26, values 0x0012, 0x1234, 0x5678, 0, 0, 0
      - 0x2094100101A0 0x001212345678 0x000000000000 0xE0000000F8B6
    * - return link control, left ACK 0x12, right ACK 0x34 and NAK 0x35, epoch 2, states 3 and 2
@@ -400,14 +403,16 @@ Framing
 ~~~~~~~
 
 Where a header is expected, the receiver skips idle words and the words TA and TB, and starts a
-record at types 0x1 to 0x5. Any other word there is a framing error. The header gives the length. The
-word at the trailer position must have type 0xE and zeros in [43:16], or the record is a framing error
-and its CRC is not checked. A record whose trailer is in place but whose CRC differs is a CRC error. A
-record with a good CRC but a candidate number above 25 in a candidate record or a nonzero reserved
-header field is counted as a framing error. After a framing error the receiver hunts, discarding
-words until an idle or training word, and expects a header in the word after it. The partner
-therefore sends at least one idle word before any record that it resends after a NAK or a timer
-expiry.
+record at types 0x1 to 0x5. Any other word there is a framing error. The header gives the length,
+from its type and, for a candidate record of candidate 22 to 25, from its own bit [3].
+``CONTROL.chroma_422`` plays no part in framing. The word at the trailer position must have type 0xE
+and zeros in [43:16], or the record is a framing error and its CRC is not checked. A record whose
+trailer is in place but whose CRC differs is a CRC error. A record with a good CRC but a candidate
+number above 25 in a candidate record, or a nonzero bit in [2:0] of a candidate, chosen-modes or
+frame-start header, is counted as a framing error. After a framing error the receiver hunts,
+discarding words until an idle or training word, and expects a header in the word after it. The
+partner therefore sends at least one idle word before any record that it resends after a NAK or a
+timer expiry.
 
 Reception follows the readout practice of "The Readout Driver for the ATLAS Muon Endcap Trigger and
 its architecture and design language techniques" (section "Variable length data records in FIFOs").
@@ -501,10 +506,10 @@ opens. A record that a receiver accepted before W came down, and whose serial is
 serial that has a slot, is held at the head of its FIFO from the first core clock in which the
 dispatcher sees run at 0 until run returns. It is neither taken nor discarded, and the records
 behind it on that side wait with it, as they would behind a record that the receiver rejects beyond
-the window. A record of an older serial without a slot still takes one while run is 0, because a
-newer macroblock that has a slot commits after it. Begun macroblocks therefore finish while run is
-0 as long as the partner sends no record on a side ahead of a record of an older macroblock on that
-side.
+the window. A held record keeps ``STATUS.active`` at 1. A record of an older serial without a slot
+still takes one while run is 0, because a newer macroblock that has a slot commits after it. Begun
+macroblocks therefore finish while run is 0 as long as the partner sends no record on a side ahead
+of a record of an older macroblock on that side.
 
 A candidate or chosen-modes record with serial s is within the window when the window is open and
 (W - s) mod 256 is below 128. Frame-start, link control and restart records are not checked against
@@ -541,13 +546,33 @@ are a frame barrier, and after a restart they anchor the slot window. In normal 
 start whose serial is not one more than the last macroblock serial of the previous frame makes the
 estimator restart the link.
 
+Chroma format
+~~~~~~~~~~~~~
+
+The estimator codes every macroblock in the current format, ``CONTROL.chroma_422``. The partner
+gives the format of each candidate, chosen-modes and frame-start record in header bit [3], and every
+record of a frame must carry the current format. The return link carries no format outside the
+result records, so the host sets the partner's format, and the partner takes the new format at the
+link restart that an accepted change of ``CONTROL.chroma_422`` starts (Registers).
+
+A sequenced record whose bit [3] differs from the current format is accepted on the link like any
+good record. It is acknowledged, counted with the accepted records and never NAKed, because its CRC
+is good and a resend would carry the same header. The dispatcher reads it from the FIFO, discards
+it, counts it in counter 0x0233 and sets ``FLAGS.format_mismatch``. Every later macroblock of the
+frame depends on the commit of the record's macroblock, so the dispatcher then drops macroblocks as
+it does at a restart (specification, Link behaviour and resets) and discards records on both sides
+up to a frame-start record of the current format. Every record of the other format that it discards
+counts in 0x0233, and every other record discarded while it waits counts in 0x0232. The mismatch
+does not restart the link, so sequence numbers and the epoch run on, and kept macroblocks finish and
+return their results.
+
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 
 A restart brings both forward sides and the return link to sequence number 0 together. The estimator
 restarts on a reset of core, tx, rx_left or rx_right (the rx reset follows a partner reload), a
-restart record from the partner with the next epoch, a frame-start serial break, and a write of
-``CONTROL.link_restart``.
+restart record from the partner with the next epoch, a frame-start serial break, a write of
+``CONTROL.link_restart`` and an accepted change of ``CONTROL.chroma_422``.
 
 The 2-bit epoch is kept in the tx domain, in a register that only the board reset and a loss of PLL
 lock clear. It increments at every restart and is not cleared by a core or tx reset. Causes that
@@ -701,7 +726,9 @@ Bits     Field
 [35:28]  macroblock serial number
 [27:16]  macroblock address
 [15]     saturation, set if any block cost saturated
-[14:0]   0
+[14:4]   0
+[3]      chroma format, 0 for 4:2:0 and 1 for 4:2:2
+[2:0]    0
 =======  ==================================================
 
 The payload has one 16-bit cost (1/16 bit, rounded down and saturated) per block, three to a word,
@@ -719,8 +746,9 @@ Candidates         Blocks each   offset(c), 4:2:0    offset(c), 4:2:2       Valu
 
 Value i is in payload word i / 3 (counting from 0 after the header), in [47:32], [31:16] or [15:0]
 for i mod 3 = 0, 1 or 2. A 4:2:0 record has 288 costs in 96 payload words, 98 words in all. A 4:2:2
-record has 320 costs in 107 words, the last padded with zero, 109 words in all. A result is sent only
-for a macroblock whose every block cost is final, and a dropped macroblock sends none.
+record has 320 costs in 107 words, the last padded with zero, 109 words in all. The return link and
+the partner take the length of each result record from its own bit [3]. A result is sent only for a
+macroblock whose every block cost is final, and a dropped macroblock sends none.
 
 Link control record (type 0x4, unsequenced):
 
@@ -749,9 +777,11 @@ Result records reach the return link through the result FIFO (512 words). Every 
 the epoch in which the packer wrote it, and a record of another epoch is read out and discarded. The
 replay buffer holds 512 words, so up to 5 records of 98 words or 4 of 109. A result record is taken
 from the result FIFO only when it is whole there and fits whole in the replay buffer, so at most 5
-records (4 in 4:2:2) are unacknowledged. This is the window of the return link. It covers 3,920 tx
-clocks (32.7 µs) of sending, or 29.1 µs in 4:2:2, against an acknowledgement that follows within
-one forward control interval (2 µs) and one forward record.
+records (4 in 4:2:2) are unacknowledged. Records of the two formats never share the buffer, because
+a format change restarts the link and the restart discards every unacknowledged result. This is the
+window of the return link. It covers 3,920 tx clocks (32.7 µs) of sending, or 29.1 µs in 4:2:2,
+against an acknowledgement that follows within one forward control interval (2 µs) and one forward
+record.
 
 A record leaves the buffer when it is acknowledged. On NAK(k) for an unacknowledged k the link
 finishes the current record, sends an idle word and resends from k. The replay timer
@@ -766,9 +796,10 @@ Trace
 -----
 
 Trace capture writes one trace unit per macroblock, in serial order, for every macroblock that is
-committed and produces a result. A unit is the result record exactly as framed on the return link
-but with sequence number 0 (its CRC computed with that header), followed by a digest record of 8
-words. A unit is 106 words (636 bytes) in 4:2:0 and 117 words (702 bytes) in 4:2:2.
+committed and produces a result. A unit is the result record exactly as framed on the return link,
+format bit included, but with sequence number 0 (its CRC computed with that header), followed by a
+digest record of 8 words. A unit is 106 words (636 bytes) in 4:2:0 and 117 words (702 bytes) in
+4:2:2.
 
 =======  ===========================================================================================
 Word     Digest record
@@ -885,11 +916,12 @@ Registers
 Registers are 32 bits wide at 16-bit word addresses and live in the core domain. Unlisted addresses
 read 0 and answer status 0x02. Access types are RO (read only), RW, W1C (read, write 1 to clear), WO
 (write only, reads 0) and SC (write 1 for a one-clock pulse, reads 0). A core reset restores every
-register to its reset value. Bits above a register's fields are ignored on write and read as 0.
-Each field of a write is checked against the state before the write. A write that leaves a guarded
-field unchanged is accepted and has no effect on it. A refused write changes nothing, sets
-``FLAGS.write_refused`` (``FLAGS.run_refused`` for run), counts in the refused-writes counter and is
-answered with status 0x01.
+register to its reset value except ``CONTROL.chroma_422``, which keeps its value, as the link epoch
+does, and is cleared only by the board reset (``board_reset_n``), not by a loss of PLL lock. Bits above a register's fields
+are ignored on write and read as 0. Each field of a write is checked against the state before the
+write. A write that leaves a guarded field unchanged is accepted and has no effect on it. A refused
+write changes nothing, sets ``FLAGS.write_refused`` (``FLAGS.run_refused`` for run), counts in the
+refused-writes counter and is answered with status 0x01.
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -911,43 +943,47 @@ Identification and control
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x00010000
+     - 0x00020000
      - [31:16] release, [15:0] revision
    * - 0x0002
      - ``CAPABILITY``
      - RO
-     - 0x50000410
-     - [4:0] lanes (16), [10:8] slots (4), [16] 4:2:2 supported (0 in the first release), [30:24]
-       largest frame width (80)
+     - 0x50010410
+     - [4:0] lanes (16), [10:8] slots (4), [16] 4:2:2 supported (1), [30:24] largest frame width
+       (80)
    * - 0x0010
      - ``CONTROL``
      - RW, SC
      - 0
-     - [0] run, [1] trace_enable, [2] counter_clear (SC), [3] chroma_422 (a change is refused while
-       active, and while ``CAPABILITY`` [16] is 0), [4] link_restart (SC). Setting run while
-       ``TABLE_STATUS.valid`` is 0 is refused and sets ``FLAGS.run_refused``. Every write also
-       writes run, trace_enable and chroma_422, so a write that pulses counter_clear or
-       link_restart carries their current values.
+     - [0] run, [1] trace_enable, [2] counter_clear (SC), [3] chroma_422 (0 for 4:2:0, 1 for
+       4:2:2), [4] link_restart (SC). Setting run while ``TABLE_STATUS.valid`` is 0 is refused and
+       sets ``FLAGS.run_refused``. A change of chroma_422 is refused while ``STATUS.active`` is 1.
+       An accepted change also starts a link restart, as link_restart does, so the new format
+       applies from the first frame start after the restart. Every write also writes run,
+       trace_enable and chroma_422, so a write that pulses counter_clear or link_restart carries
+       their current values.
    * - 0x0011
      - ``STATUS``
      - RO
      - see fields
-     - [0] active (run is 1, or a slot is in use, or a lane, the commit or the packer is busy), [1]
-       table valid, [2] stop, [3] restart confirmed, [5:4] left state, [7:6] right state, [9:8]
-       epoch, [10] left clock present, [11] right clock present, [12] SDRAM ready. At reset
-       [0], [1] and [3] are 0 and [2] is 1, and the other fields are live copies from other
-       domains. The state fields are sampled bit by bit, so a read during a change can show a
-       mix of the bits of the old and the new state, such as 0 or 3 during a change from 1 to 2.
-       A state is valid when two reads agree.
+     - [0] active (run is 1, or a slot is in use, or a record is held at the head of either receiver
+       FIFO, that is a control entry that the dispatcher sees and has not yet taken or discarded, or
+       a lane, the commit or the packer is busy), [1] table valid, [2] stop, [3] restart confirmed,
+       [5:4] left state, [7:6] right state, [9:8] epoch, [10] left clock present, [11] right clock
+       present, [12] SDRAM ready. At reset [0], [1] and [3] are 0 and [2] is 1, and the other fields
+       are live copies from other domains. The state fields are sampled bit by bit, so a read during
+       a change can show a mix of the bits of the old and the new state, such as 0 or 3 during a
+       change from 1 to 2. A state is valid when two reads agree.
    * - 0x0012
      - ``FLAGS``
      - W1C
      - 0
-     - sticky: [0] left partner loss, [1] right partner loss, [2] link restart, [3] macroblock
-       dropped, [4] results discarded, [5] left retrain, [6] right retrain, [7] left training
-       failure, [8] right training failure, [9] trace drop, [10] trace restarted, [11]
-       write_refused, [12] run_refused, [13] unknown USB command, [14] dispatcher discard. A core
-       reset is itself a restart, so [2] is set soon after its release.
+     - sticky, 16 bits: [0] left partner loss, [1] right partner loss, [2] link restart, [3]
+       macroblock dropped, [4] results discarded, [5] left retrain, [6] right retrain, [7] left
+       training failure, [8] right training failure, [9] trace drop, [10] trace restarted, [11]
+       write_refused, [12] run_refused, [13] unknown USB command, [14] dispatcher discard, [15]
+       format_mismatch (a record of the other chroma format). A core reset is itself a restart,
+       so [2] is set soon after its release.
    * - 0x0013
      - ``DOMAIN_RESET``
      - WO
@@ -1164,7 +1200,9 @@ Address    Counter
 0x0230     macroblocks completed (result produced)
 0x0231     macroblocks dropped
 0x0232     records discarded by the dispatcher (no slot, slot being dropped, header differing from
-           the first record of its macroblock, repeated candidate, older frame, old epoch)
+           the first record of its macroblock, repeated candidate, older frame, old epoch, waiting
+           for a frame start after a format mismatch), records of the other format excepted
+0x0233     records of the other chroma format, all discarded by the dispatcher
 0x0238     trace units written
 0x0239     trace units dropped
 0x0240     refused writes (table loader, configuration and run)
@@ -1201,24 +1239,32 @@ Contention and ordering
        most P0 and a is at least P1 minus the ring size plus 668 bytes in 4:2:0 (a 636-byte unit
        and a 32-byte block) or 734 bytes in 4:2:2 (702 and 32).
    * - Two receivers and one macroblock slot
-     - Receivers never write the macroblock buffer. The dispatcher is its only writer. It moves one
-       whole record at a time, alternating between the sides at record boundaries when both have one,
-       and writes a row of 16 coefficients per write slot. Candidate c of a slot has its own rows (16c,
-       or 352 + 8(c-22) in 4:2:0 and 352 + 16(c-22) in 4:2:2, plus j / 16 for coefficient j in bank j
-       mod 16), so records for one slot never share a row. A candidate record of a candidate that was
-       taken before (written, being written, or accepted and waiting in a side) and a chosen-modes
-       record of a slot that has taken one are discarded and counted, so the first copy wins. A
-       record whose address, first_in_slice or slice_qp differs from the first record taken for its
-       serial, or whose slot is being dropped, is also discarded and counted.
+     - Receivers never write the macroblock buffer. The dispatcher is its only writer, and it drains
+       the two receiver FIFOs concurrently. Each side has a header stage, which holds the record at
+       the head of its FIFO until the dispatcher decides on it, and a data stage, which reads up to
+       one 144-bit entry (9 coefficients) per clock, puts the coefficients in bank order and
+       assembles rows of 16 in two row buffers. The dispatcher decides on one head every 4 clocks.
+       Records of an older epoch are discarded first, frame-start markers are taken in pairs, and
+       other records are taken from the two sides in turn when both have one. A side decides on its
+       next record while its data stage still writes the rows of the one before, and its data stage
+       starts on the next record once the last row is written and the record end has been taken. The
+       words of a marker or a discarded record are read at one entry per clock while the data stage
+       is not reading. Rows of the two sides share port A, one row write per clock, in turn when
+       both have a row ready (next row). Record ends are taken one per clock, the left side first.
+       Every candidate of a slot has its own rows (specification, Chroma format), so records for one
+       slot never share a row. A candidate record of a candidate that was taken before (written,
+       being written, or accepted and waiting in a side) and a chosen-modes record of a slot that
+       has taken one are discarded and counted, so the first copy wins. A record whose address,
+       first_in_slice or slice_qp differs from the first record taken for its serial, or whose slot
+       is being dropped, is also discarded and counted.
    * - Commit read and dispatcher write on port A of a bank
      - Port A runs a fixed 16-clock rotation. Clocks 0 and 8 belong to the commit, whose luma and
        chroma engines take turns at them when both read, and the dispatcher has the other 14 clocks
        and any commit clock that no read uses. When both engines read, each gets one row in 16
-       clocks, which is one coefficient per clock. The dispatcher gets at least 700 million
-       coefficients per second (800 million while no commit runs) against 442 million on average in
-       4:2:0, 479 million in 4:2:2 and 720 million with both sides at full rate. The commit reads
-       only candidates whose arrival bits are set, and those rows are not written again until the
-       slot is freed, so a read and a write never meet on one row.
+       clocks, which is one coefficient per clock. The drain rate that this leaves the dispatcher is
+       derived in the specification (Rates). The commit reads only candidates whose arrival bits are
+       set, and those rows are not written again until the slot is freed, so a read and a write
+       never meet on one row.
    * - Lane read on port B and dispatcher write on port A of one bank
      - A lane starts a candidate only after its arrival bit is set, and a slot is written again only
        after it has been freed, so a lane never reads a row that the dispatcher is writing.
@@ -1271,9 +1317,22 @@ Contention and ordering
        copy.
    * - Run cleared with macroblocks in flight
      - Stop rises, no new slot is assigned, and the begun macroblocks finish. A record that would
-       open a new slot waits at the head of its FIFO (Slot window) and does not keep
-       ``STATUS.active`` high. ``STATUS.active`` falls when the last result has entered the result
-       FIFO.
+       open a new slot waits at the head of its FIFO (Slot window) and keeps ``STATUS.active`` set.
+       ``STATUS.active`` falls when the last result has entered the result FIFO and no record is
+       held.
+   * - Format change against held records
+     - A write that changes ``CONTROL.chroma_422`` while a record is held at the head of either
+       receiver FIFO finds ``STATUS.active`` at 1 and is refused like any other refused write. The
+       held records stay where they are. The host either sets run so that their macroblocks are
+       taken and finish, or writes ``CONTROL.link_restart``, after which the dispatcher discards
+       them as records of an old epoch. The change is accepted once ``STATUS.active`` reads 0.
+       Its restart clears the partner's replay buffers, so no record of the old format is resent.
+   * - Record of the other format while a frame of the current one is in progress
+     - The record is acknowledged, discarded, counted and flagged (Chroma format). Macroblocks are
+       dropped as at a restart, so every incomplete one, the record's own included, and every
+       macroblock newer than an incomplete one are dropped. Both sides are discarded up to a
+       frame-start record of the current format. The older complete macroblocks finish and return
+       their results. Results resume with the next frame of the current format.
 
 Resets
 ------
@@ -1298,10 +1357,11 @@ port's own handshake (``usb_rd_n`` high, a receiver still training) or accepted 
        whole unit. ``usb_rd_n``, ``usb_oe_n`` and ``usb_wr_n`` stay high, and a trace read in
        progress is cut.
      - Registers are at their reset values, so run is 0, tables are invalid and stop stays high
-       until the host reloads the tables and sets run. The restart handshake completes. The bridge
-       takes bytes again once its FIFOs are flushed. After a core reset cuts a trace read, the rest
-       of the current piece (up to 2^25 bytes) is still read from the SDRAM and discarded, and the
-       next trace read starts after it.
+       until the host reloads the tables and sets run. ``CONTROL.chroma_422`` keeps its value, so
+       the partner's frames after the restart are taken in the same format. The restart handshake
+       completes. The bridge takes bytes again once its FIFOs are flushed. After a core reset cuts a
+       trace read, the rest of the current piece (up to 2^25 bytes) is still read from the SDRAM and
+       discarded, and the next trace read starts after it.
    * - tx
      - ``return_clock`` and ``return_data`` are held low and ``return_stop`` is held high. Receivers go to state
        1. The result FIFO is flushed.

@@ -59,6 +59,34 @@ A macroblock has 9 x 256 + 9 x 256 + 4 x 256 + 4 x 128 = 6,144 coefficients in 4
 4:2:2. It has 9 x 16 + 9 x 4 + 4 x 17 + 4 x 10 = 288 block costs in 4:2:0 and 320 in 4:2:2, returned
 in candidate order and, within a candidate, in coding order.
 
+Chroma format
+-------------
+
+One configuration serves both chroma formats. The current format is ``CONTROL.chroma_422``, and the
+dispatcher, the lanes, the commit unit and the packer take it as a core-domain level,
+``chroma_422``. It changes only while the estimator is idle, so no candidate or commit sees it
+change and no candidate keeps a copy of it. The format is also carried in bit [3] of the header of
+every candidate, chosen-modes and frame-start record and of every result record, and so of every
+trace unit.
+
+A change of the format starts a link restart and applies from the first frame start after it. The
+first macroblock of a frame is first in its slice, so no macroblock has a neighbor or a start state
+of the other format. A core reset keeps the format, a loss of PLL lock included, and only the board
+reset clears it to 4:2:0. A record of the other format is dropped with every incomplete macroblock (Link
+behaviour and resets). The register rules are given in the interface reference.
+
+A slot of the macroblock buffer has 512 rows of 16 coefficients, and coefficient j of a candidate is
+in bank j mod 16, row j / 16 from the candidate's first row:
+
+===============  ===================================  ===================================
+Candidates       Rows, 4:2:0                          Rows, 4:2:2
+===============  ===================================  ===================================
+c = 0 to 21      16 from 16c                          16 from 16c
+c = 22 to 25     8 from 352 + 8(c - 22)               16 from 352 + 16(c - 22)
+===============  ===================================  ===================================
+
+A 4:2:2 macroblock therefore fills 416 of the 512 rows.
+
 Context numbering
 -----------------
 
@@ -181,8 +209,16 @@ ctxBlockCat      significant_coeff_flag ctxIdx               last_significant_co
 5                402 + sig8x8[levelListIdx]                  417 + last8x8[levelListIdx]
 ===============  ==========================================  ==========================================
 
-NumC8x8 is 1 for 4:2:0 and 2 for 4:2:2, and the division is an integer division. The ctxBlockCat 5
-increments are the frame-coded columns of ITU-T H.264, Table 9-43, for levelListIdx 0 to 62:
+NumC8x8 is 1 for 4:2:0 and 2 for 4:2:2, and the division is an integer division. In 4:2:2 the
+chroma DC positions therefore share contexts in pairs. A Cb DC block [1, 1, 0, 0, 0, 0, 0, 0] codes
+significant_coeff_flag 1 at ctxIdx 149 and last_significant_coeff_flag 0 at 210 for position 0,
+then significant_coeff_flag 1 at 149 and last_significant_coeff_flag 1 at 210 for position 1, so
+each context is used on consecutive bins of its kind. Positions 2 and 3 use 150 and 211, positions
+4 to 6 use 151 and 212, and position 7 codes no map bin. In 4:2:0 the block [1, 1, 0, 0] codes
+position 1 at 150 and 211.
+
+The ctxBlockCat 5 increments are the frame-coded columns of ITU-T H.264, Table 9-43, for
+levelListIdx 0 to 62:
 
 ======  ================================================================
 Index   sig8x8[index], last8x8[index]
@@ -462,6 +498,22 @@ its flag at 96 (A row 0 is 1, B default 1), block 2 at 95 (A row 1 is 0, B inter
 blocks 8 and 10 at 95. A chroma candidate codes its suffix at 78 and 82, Cb DC at 100, Cr DC at 99,
 Cb AC block 0 at 104 and Cb AC block 2 at 103.
 
+**4:2:2 chroma AC blocks.** Take a 4:2:2 chroma candidate with CodedBlockPatternChroma 2 whose Cb AC
+blocks 0 to 3 are nonzero and 4 to 7 zero. Its coded_block_flag of Cb AC block b is at
+85 + 16 + condTermFlagA + 2 x condTermFlagB, with A and B from the 4:2:2 columns of the chroma grid
+table.
+
+* At macroblock 80 of the row-start example, with a top macroblock whose cb_bottom is 10 (binary,
+  column 1 only), block 0 codes at 102 (A default 1, B column 0 is 0), block 1 at 104 (A internal
+  block 0, B column 1), block 4 at 104 (A default 1, B internal block 2) and block 6 at 102 (A row 3
+  default 1, B internal block 4 is 0).
+* At macroblock 165 of the first-row example, with a left macroblock whose cb_right is 0100
+  (binary, row 2 only), block 0 codes at 103 (A row 0 is 0, B default 1), block 4 at 104 (A row 2
+  is 1, B internal block 2) and block 6 at 101 (A row 3 is 0, B internal block 4 is 0).
+
+Rows 2 and 3 of the left macroblock exist only in 4:2:2, and they come from bits 2 and 3 of its
+cb_right and cr_right.
+
 Generations and broadcast
 -------------------------
 
@@ -636,6 +688,8 @@ Coefficient payload                7.08 Gb/s      7.67 Gb/s      16 bits each
 Payload against 11.52 Gb/s raw     61.4 %         66.6 %         7.08 / 11.52 and 7.67 / 11.52
 Forward words per macroblock       2,120          2,292          below
 Forward link load with framing     63.6 %         68.8 %         against 3,333.3 words per macroblock
+Coefficients per core clock        8.8            9.6            per macroblock / 694.4
+Dispatcher drain load              63.2 %         68.5 %         against 14 per clock, below
 Lane load                          0.553          0.599          coefficients per lane per clock
 Return words per macroblock        98             109            header, payload, trailer
 Return link load                   47.0 %         52.3 %         against 208.3 words per macroblock
@@ -656,6 +710,14 @@ The external figure for the 4:2:2 release is a link load of 67 %, the coefficien
 (7.67 / 11.52 = 66.6 %). Framing adds 2.2 points, so the 4:2:2 forward link runs at 68.8 %. The
 frame-start records (3 words per side per frame) add under 0.01 %, and a forward link control record
 every 2 µs adds 2 words per 480, 0.4 %.
+
+The dispatcher drains the two receiver FIFOs concurrently, each side up to one 144-bit entry
+(9 coefficients) per clock. Port A of the macroblock buffer takes 14 row writes of 16 coefficients in
+every 16 clocks, because clocks 0 and 8 of its rotation belong to the commit, so the drain moves at
+least 14 x 16 / 16 = 14 coefficients per clock, and up to 16 while no commit reads. Both sides
+at the full link rate deliver 2 x 120 MHz x 3 = 720 million coefficients per second, 14.4 per core
+clock, so the drain falls behind the link only within a burst of dense records, and the receiver
+FIFOs hold the difference.
 
 The lanes must code 6,144 / 16 = 384 coefficients (4:2:0) or 416 (4:2:2) per macroblock in 694.4
 clocks, 0.553 or 0.599 per clock. The lane must sustain at least 0.9 per clock on 25 % occupancy
@@ -703,8 +765,8 @@ total                                                                132
 =========================================  ========================  ==========
 
 The design uses 132 of the 208 block RAMs, as synthesis counts them. The result packer and the
-return link take 6 rather than 4, because the packer's result buffer for four slots of 288 costs
-needs 2,048 rows. The replay
+return link take 6 rather than 4, because the packer's result buffer for four slots of 288 or 320
+costs needs 2,048 rows. The replay
 buffer holds 5 result records (4 in 4:2:2), which is the window of the return link (interface
 reference, Replay buffer). The trace FIFO holds more than 17 units, and a unit leaves at most about
 70 words in it while read-back runs. The read-back FIFO holds 200 µs of reading at 40 MB/s.
@@ -798,9 +860,9 @@ Restart
 ~~~~~~~
 
 A restart is caused by a reset of core, tx, rx_left or rx_right, by a partner reload (which holds
-that side's rx domain in reset), by a restart request from the partner, by a frame-start serial break
-or by ``CONTROL.link_restart``. It increments the epoch, sets ``FLAGS`` bit 2 and counts a link
-restart. At the restart:
+that side's rx domain in reset), by a restart request from the partner, by a frame-start serial
+break, by ``CONTROL.link_restart`` or by an accepted change of ``CONTROL.chroma_422``. It increments
+the epoch, sets ``FLAGS`` bit 2 and counts a link restart. At the restart:
 
 * A macroblock is kept only if it and every older macroblock in the slots has its chosen-modes record
   and all 26 candidates. A kept macroblock finishes its costs and its commit and is traced, but its
@@ -820,6 +882,16 @@ restart. At the restart:
 
 The first macroblock of a frame is the first of its slice, so its start state is Init(slice_qp) and
 nothing computed before the restart is used after it.
+
+Record of the other chroma format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sequenced record whose header format differs from the current format is acknowledged like any
+good record and then discarded by the dispatcher, which counts and flags it (interface reference,
+Chroma format). Every later macroblock of the frame depends on the commit of the record's
+macroblock, so the dispatcher drops macroblocks exactly as at a restart and discards records on both
+sides up to a frame-start record of the current format. A kept macroblock finishes, and unlike at a
+restart its result is sent, because the link does not restart.
 
 Partner reload
 ~~~~~~~~~~~~~~
@@ -881,8 +953,9 @@ each reset is given in the interface reference.
      - Restart. The receivers accept no record and send no ACK during the reset. The handshake
        completes after release.
      - Every macroblock in the core is lost, with the result FIFO.
-     - Registers and counters return to reset values and the tables become invalid. The host reloads
-       the tables and sets run. A trace unit in progress is abandoned and a trace read is cut.
+     - Registers and counters return to reset values, except that ``CONTROL.chroma_422`` keeps the
+       format, and the tables become invalid. The host reloads the tables and sets run. A trace
+       unit in progress is abandoned and a trace read is cut.
    * - tx
      - Restart. The return clock stops, so the partner restarts too.
      - As for a restart, and the result FIFO is flushed.

@@ -16,18 +16,19 @@ Tap
 ~~~
 
 The tap takes one 48-bit word per core clock with ``trace_valid`` and never stalls the core. A
-record ends at a word with ``trace_last``. A unit is a result record (type 0x1) and the digest record
-(type 0xD) that follows it. At the first word of a result the tap checks that the trace FIFO has
-room for the whole unit, 106 words in 4:2:0 or 117 words with ``chroma_422``, counting the word it
-is still writing. The unit is then written whole or dropped whole, and the digest that follows
-inherits the decision. A digest that does not follow a result is a unit of 8 words on its own.
-The tap is the only writer of the FIFO, so a unit admitted at its first word always fits.
+record ends at a word with ``trace_last``. A unit is a result record (type 0x1) and the digest
+record (type 0xD) that follows it. At the first word of a result the tap checks that the trace FIFO
+has room for the whole unit, counting the word it is still writing. It takes the unit length of the
+interface reference (Trace) for the chroma format in bit [3] of that result header. The unit is then
+written whole or dropped whole, and the digest that follows inherits the decision. A digest that
+does not follow a result is a unit of 8 words on its own. The tap is the only writer of the FIFO, so
+a unit admitted at its first word always fits.
 
 A dropped unit raises ``trace_unit_dropped`` for one clock and increments a 16-bit saturating count.
 When the tap writes word 2 of a kept digest, it replaces bits [15:0] with that count and clears it,
 so each digest carries the number of units dropped since the previous digest in the ring. While
 ``trace_enable`` is 0 a unit that starts is neither written nor counted. A change of
-``trace_enable`` or ``chroma_422`` takes effect at the next unit.
+``trace_enable`` takes effect at the next unit.
 
 The tap writes the FIFO with a 49th bit that marks the last word of a unit.
 
@@ -190,10 +191,10 @@ Ports
      - Dir.
      - Domain
      - Meaning
-   * - ``trace_enable``, ``chroma_422``, ``trace_ring[4:0]``
+   * - ``trace_enable``, ``trace_ring[4:0]``
      - in
      - core
-     - ``CONTROL[1]``, ``CONTROL[3]`` and ``TRACE_RING``, quasi-static
+     - ``CONTROL[1]`` and ``TRACE_RING``, quasi-static
    * - ``trace_valid``, ``trace_data[47:0]``, ``trace_last``
      - in
      - core
