@@ -551,28 +551,32 @@ Chroma format
 
 The estimator codes every macroblock in the current format, ``CONTROL.chroma_422``. The partner
 gives the format of each candidate, chosen-modes and frame-start record in header bit [3], and every
-record of a frame must carry the current format. The return link carries no format outside the
-result records, so the host sets the partner's format, and the partner takes the new format at the
-link restart that an accepted change of ``CONTROL.chroma_422`` starts (Registers).
+record of a frame must carry the current format. The return link gives the current format in bit [3]
+of its restart and link control records. The format changes only through a restart (Registers), so
+every restart and link control record of one epoch shows the same format, and the partner sends
+every frame after a restart in the format of that epoch's restart records. The host therefore sets
+only ``CONTROL.chroma_422``, and a partner that reloads takes the format from the restart that
+follows.
 
 A sequenced record whose bit [3] differs from the current format is accepted on the link like any
 good record. It is acknowledged, counted with the accepted records and never NAKed, because its CRC
 is good and a resend would carry the same header. The dispatcher reads it from the FIFO, discards
-it, counts it in counter 0x0233 and sets ``FLAGS.format_mismatch``. Every later macroblock of the
-frame depends on the commit of the record's macroblock, so the dispatcher then drops macroblocks as
-it does at a restart (specification, Link behaviour and resets) and discards records on both sides
-up to a frame-start record of the current format. Every record of the other format that it discards
-counts in 0x0233, and every other record discarded while it waits counts in 0x0232. The mismatch
-does not restart the link, so sequence numbers and the epoch run on, and kept macroblocks finish and
-return their results.
+it, counts it in counter 0x0233, sets ``FLAGS.format_mismatch`` and restarts the link, as it does at
+a frame-start serial break. Every later macroblock of the frame depends on the commit of the
+record's macroblock, and the restart drops every incomplete macroblock and re-anchors the slot
+window at the next frame's markers. Its restart records carry the current format, so a partner that
+had the other format takes the current one and resumes at its next frame. A record of the other
+format that the dispatcher finds before the restart completes is discarded and counted in 0x0233 as
+well.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 
 A restart brings both forward sides and the return link to sequence number 0 together. The estimator
 restarts on a reset of core, tx, rx_left or rx_right (the rx reset follows a partner reload), a
-restart record from the partner with the next epoch, a frame-start serial break, a write of
-``CONTROL.link_restart`` and an accepted change of ``CONTROL.chroma_422``.
+restart record from the partner with the next epoch, a frame-start serial break, a record of the
+other chroma format, a write of ``CONTROL.link_restart`` and an accepted change of
+``CONTROL.chroma_422``.
 
 The 2-bit epoch is kept in the tx domain, in a register that only the board reset and a loss of PLL
 lock clear. It increments at every restart and is not cleared by a core or tx reset. Causes that
@@ -765,10 +769,11 @@ Bits     Field
 [9:8]    epoch
 [7:6]    left training state
 [5:4]    right training state
-[3:0]    0
+[3]      chroma format, 0 for 4:2:0 and 1 for 4:2:2
+[2:0]    0
 =======  ===================================================================
 
-The restart record has the forward layout.
+The restart record has the forward layout, with the current chroma format in bit [3].
 
 Replay buffer
 ~~~~~~~~~~~~~
@@ -778,7 +783,7 @@ the epoch in which the packer wrote it, and a record of another epoch is read ou
 replay buffer holds 512 words, so up to 5 records of 98 words or 4 of 109. A result record is taken
 from the result FIFO only when it is whole there and fits whole in the replay buffer, so at most 5
 records (4 in 4:2:2) are unacknowledged. Records of the two formats never share the buffer, because
-a format change restarts the link and the restart discards every unacknowledged result. This is the
+a format change is refused while a result is held in it or in the result FIFO. This is the
 window of the return link. It covers 3,920 tx clocks (32.7 µs) of sending, or 29.1 µs in 4:2:2,
 against an acknowledgement that follows within one forward control interval (2 µs) and one forward
 record.
@@ -957,9 +962,11 @@ Identification and control
      - 0
      - [0] run, [1] trace_enable, [2] counter_clear (SC), [3] chroma_422 (0 for 4:2:0, 1 for
        4:2:2), [4] link_restart (SC). Setting run while ``TABLE_STATUS.valid`` is 0 is refused and
-       sets ``FLAGS.run_refused``. A change of chroma_422 is refused while ``STATUS.active`` is 1.
-       An accepted change also starts a link restart, as link_restart does, so the new format
-       applies from the first frame start after the restart. Every write also writes run,
+       sets ``FLAGS.run_refused``. A change of chroma_422 is refused while ``STATUS.active`` is 1
+       or a result record is held in the result FIFO or the replay buffer. An accepted change
+       starts a link restart, as link_restart does, 4 core clocks after the write, so that the new
+       format has reached the return link before its first restart record. The new format applies
+       from the first frame start after the restart. Every write also writes run,
        trace_enable and chroma_422, so a write that pulses counter_clear or link_restart carries
        their current values.
    * - 0x0011
@@ -1200,8 +1207,8 @@ Address    Counter
 0x0230     macroblocks completed (result produced)
 0x0231     macroblocks dropped
 0x0232     records discarded by the dispatcher (no slot, slot being dropped, header differing from
-           the first record of its macroblock, repeated candidate, older frame, old epoch, waiting
-           for a frame start after a format mismatch), records of the other format excepted
+           the first record of its macroblock, repeated candidate, older frame, old epoch), records
+           of the other format excepted
 0x0233     records of the other chroma format, all discarded by the dispatcher
 0x0238     trace units written
 0x0239     trace units dropped
@@ -1328,11 +1335,11 @@ Contention and ordering
        them as records of an old epoch. The change is accepted once ``STATUS.active`` reads 0.
        Its restart clears the partner's replay buffers, so no record of the old format is resent.
    * - Record of the other format while a frame of the current one is in progress
-     - The record is acknowledged, discarded, counted and flagged (Chroma format). Macroblocks are
-       dropped as at a restart, so every incomplete one, the record's own included, and every
-       macroblock newer than an incomplete one are dropped. Both sides are discarded up to a
-       frame-start record of the current format. The older complete macroblocks finish and return
-       their results. Results resume with the next frame of the current format.
+     - The record is acknowledged, discarded, counted and flagged, and the link restarts (Chroma
+       format). Every incomplete macroblock is dropped and unacknowledged results are discarded
+       and counted, as at any restart. Which older macroblocks are complete depends on the order in
+       which the two sides' records arrived, as at a partner reload, and every result that returns
+       is exact. The partner resumes with its next frame in the format of the restart records.
 
 Resets
 ------

@@ -72,8 +72,8 @@ trace unit.
 A change of the format starts a link restart and applies from the first frame start after it. The
 first macroblock of a frame is first in its slice, so no macroblock has a neighbor or a start state
 of the other format. A core reset keeps the format, a loss of PLL lock included, and only the board
-reset clears it to 4:2:0. A record of the other format is dropped with every incomplete macroblock (Link
-behaviour and resets). The register rules are given in the interface reference.
+reset clears it to 4:2:0. A record of the other format restarts the link, so it is dropped with
+every incomplete macroblock (Link behaviour and resets). The register rules are given in the interface reference.
 
 A slot of the macroblock buffer has 512 rows of 16 coefficients, and coefficient j of a candidate is
 in bank j mod 16, row j / 16 from the candidate's first row:
@@ -472,12 +472,13 @@ flag and 76 for the first CBP bin.
 
 **Row start, macroblock 80, slice starting at 0.** The left neighbor is unavailable (column 0) and
 the top neighbor, macroblock 0, is available. Take a top macroblock with cbp_luma 0100 (binary,
-quadrant 2 only), luma_bottom 0110 (columns 1 and 2 nonzero) and luma_dc 1. For an Intra 4x4
-candidate with every block nonzero, the CBP bins use 73 (b8 0: A default 0, B quadrant 2 has its bit
-set) and 75 (b8 1: A internal 0, B quadrant 3 bit is 0, so 1). Block 0 codes its flag at
-85 + 8 + 1 + 0 = 94 (A default 1, B column 0 is 0), block 1 at 96 (B column 1 is 1), block 4 at 96
-and block 5 at 94 (B column 3 is 0). An Intra 16x16 candidate codes its DC flag at 88 (A default 1,
-B luma_dc 1) and AC block 0 at 90.
+quadrant 2 only), luma_bottom 0010 (column 1 nonzero) and luma_dc 0, as an Intra 4x4 commit leaves
+them. For an Intra 4x4 candidate with every block nonzero, the CBP bins use 73 (b8 0: A default 0,
+B quadrant 2 has its bit set) and 75 (b8 1: A internal 0, B quadrant 3 bit is 0, so 1). Block 0
+codes its flag at 85 + 8 + 1 + 0 = 94 (A default 1, B column 0 is 0), block 1 at 96 (B column 1 is
+1), block 4 at 94 (B column 2 is 0) and block 5 at 94 (B column 3 is 0). An Intra 16x16 candidate
+codes its DC flag at 86 (A default 1, B is not Intra 16x16, so 0) and AC block 0 at 90 (B column 0
+is 0).
 
 **First row of a slice, macroblock 165, slice starting at 160.** The left neighbor 164 is available
 and the top neighbor 85 lies before S, so it is unavailable. The CBP bins of quadrants 0 and 1 have
@@ -608,7 +609,8 @@ cbp_luma       [27:24]   CodedBlockPatternLuma (Intra 16x16: 0 or 15)
 cbp_chroma     [29:28]   CodedBlockPatternChroma
 =============  ========  ==========================================================================
 
-The bits give the packed layout used in the digest record. Bits [23] and [31:30] are 0. The layout
+The bits give the packed layout used in the digest record. Bits [23] and [31:30] are 0, and so is
+every bit that the format does not use ([11:10] and [15:14] in 4:2:0). The layout
 has room for the 4:2:2 fields, so it is the same in both chroma formats.
 
 Neighbor-term word
@@ -632,7 +634,9 @@ Bits       Field (within each half)
 [23:22]    0
 =========  ==========================================================================================
 
-A half whose neighbor is unavailable is all zero, and the lane applies the defaults. The lane reads
+A half whose neighbor is unavailable is all zero, and the lane applies the defaults. In an available
+half every bit that the format does not use is 0: [11:10] and [15:14] of A in 4:2:0, and [11:10] and
+[15:14] of B in both formats, because a bottom row has two chroma columns. The lane reads
 quadrants 1 and 3 of cbp_luma for A, and quadrants 2 and 3 for B.
 
 Digest
@@ -887,11 +891,10 @@ Record of the other chroma format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A sequenced record whose header format differs from the current format is acknowledged like any
-good record and then discarded by the dispatcher, which counts and flags it (interface reference,
-Chroma format). Every later macroblock of the frame depends on the commit of the record's
-macroblock, so the dispatcher drops macroblocks exactly as at a restart and discards records on both
-sides up to a frame-start record of the current format. A kept macroblock finishes, and unlike at a
-restart its result is sent, because the link does not restart.
+good record and then discarded by the dispatcher, which counts and flags it and restarts the link
+(interface reference, Chroma format). Every later macroblock of the frame depends on the commit of
+the record's macroblock, and the restart drops every incomplete macroblock as above. Its restart
+records carry the current format, which the partner takes for its next frame.
 
 Partner reload
 ~~~~~~~~~~~~~~
