@@ -552,31 +552,33 @@ Chroma format
 The estimator codes every macroblock in the current format, ``CONTROL.chroma_422``. The partner
 gives the format of each candidate, chosen-modes and frame-start record in header bit [3], and every
 record of a frame must carry the current format. The return link gives the current format in bit [3]
-of its restart and link control records. The format changes only through a restart (Registers), so
-every restart and link control record of one epoch shows the same format, and the partner sends
-every frame after a restart in the format of that epoch's restart records. The host therefore sets
-only ``CONTROL.chroma_422``, and a partner that reloads takes the format from the restart that
-follows.
+of its restart and link control records, and the partner begins every frame in the format that the
+latest of these records shows. The format changes only through a restart (Registers), so every
+restart and link control record of one epoch shows the same format. The host therefore sets only
+``CONTROL.chroma_422``, and a partner that reloads takes the format from the restart that follows.
 
 A sequenced record whose bit [3] differs from the current format is accepted on the link like any
 good record. It is acknowledged, counted with the accepted records and never NAKed, because its CRC
 is good and a resend would carry the same header. The dispatcher reads it from the FIFO, discards
-it, counts it in counter 0x0233, sets ``FLAGS.format_mismatch`` and restarts the link, as it does at
-a frame-start serial break. Every later macroblock of the frame depends on the commit of the
-record's macroblock, and the restart drops every incomplete macroblock and re-anchors the slot
-window at the next frame's markers. Its restart records carry the current format, so a partner that
-had the other format takes the current one and resumes at its next frame. A record of the other
-format that the dispatcher finds before the restart completes is discarded and counted in 0x0233 as
-well.
+it, counts it in counter 0x0233 and sets ``FLAGS.format_mismatch``. Every later macroblock of the
+frame depends on the commit of the record's macroblock, so the dispatcher then drops every
+incomplete macroblock as at a restart (specification, Link behaviour and resets) and discards
+records on both sides up to the frame-start records of a frame in the current format. The link does
+not restart, so sequence numbers and the epoch run on, and complete macroblocks finish and return
+their results. While the dispatcher waits, the slot window stays open and W follows the newest
+serial that it discarded plus 3, so the partner can send the rest of its frame and reach the next
+frame start. The frame-start records of the current format then anchor the window and the first
+serial of the frame as after a restart, and their serial is not checked for a break. Every record
+of the other format counts in 0x0233, and every other record discarded while the dispatcher waits
+counts in 0x0232.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 
 A restart brings both forward sides and the return link to sequence number 0 together. The estimator
 restarts on a reset of core, tx, rx_left or rx_right (the rx reset follows a partner reload), a
-restart record from the partner with the next epoch, a frame-start serial break, a record of the
-other chroma format, a write of ``CONTROL.link_restart`` and an accepted change of
-``CONTROL.chroma_422``.
+restart record from the partner with the next epoch, a frame-start serial break, a write of
+``CONTROL.link_restart`` and an accepted change of ``CONTROL.chroma_422``.
 
 The 2-bit epoch is kept in the tx domain, in a register that only the board reset and a loss of PLL
 lock clear. It increments at every restart and is not cleared by a core or tx reset. Causes that
@@ -1335,11 +1337,12 @@ Contention and ordering
        them as records of an old epoch. The change is accepted once ``STATUS.active`` reads 0.
        Its restart clears the partner's replay buffers, so no record of the old format is resent.
    * - Record of the other format while a frame of the current one is in progress
-     - The record is acknowledged, discarded, counted and flagged, and the link restarts (Chroma
-       format). Every incomplete macroblock is dropped and unacknowledged results are discarded
-       and counted, as at any restart. Which older macroblocks are complete depends on the order in
-       which the two sides' records arrived, as at a partner reload, and every result that returns
-       is exact. The partner resumes with its next frame in the format of the restart records.
+     - The record is acknowledged, discarded, counted and flagged (Chroma format). Every incomplete
+       macroblock is dropped as at a restart, and which older macroblocks are complete depends on
+       the order in which the two sides' records arrived, as at a partner reload. Complete
+       macroblocks return their results, and every result that returns is exact. Records are
+       discarded up to the frame-start records of the current format, and results resume with that
+       frame.
 
 Resets
 ------

@@ -72,8 +72,8 @@ trace unit.
 A change of the format starts a link restart and applies from the first frame start after it. The
 first macroblock of a frame is first in its slice, so no macroblock has a neighbor or a start state
 of the other format. A core reset keeps the format, a loss of PLL lock included, and only the board
-reset clears it to 4:2:0. A record of the other format restarts the link, so it is dropped with
-every incomplete macroblock (Link behaviour and resets). The register rules are given in the interface reference.
+reset clears it to 4:2:0. A record of the other format is dropped with every incomplete macroblock
+(Link behaviour and resets). The register rules are given in the interface reference.
 
 A slot of the macroblock buffer has 512 rows of 16 coefficients, and coefficient j of a candidate is
 in bank j mod 16, row j / 16 from the candidate's first row:
@@ -891,10 +891,12 @@ Record of the other chroma format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A sequenced record whose header format differs from the current format is acknowledged like any
-good record and then discarded by the dispatcher, which counts and flags it and restarts the link
-(interface reference, Chroma format). Every later macroblock of the frame depends on the commit of
-the record's macroblock, and the restart drops every incomplete macroblock as above. Its restart
-records carry the current format, which the partner takes for its next frame.
+good record and then discarded by the dispatcher, which counts and flags it (interface reference,
+Chroma format). Every later macroblock of the frame depends on the commit of the record's
+macroblock, so the dispatcher drops every incomplete macroblock as at a restart and discards
+records on both sides up to the frame-start records of a frame in the current format, which anchor
+the next frame as after a restart. Complete macroblocks finish, and unlike at a restart their
+results are sent, because the link does not restart.
 
 Partner reload
 ~~~~~~~~~~~~~~
