@@ -453,8 +453,8 @@ name contains "unused".
 Planted faults for the restart cases
 ------------------------------------
 
-Each restart case was run once against a copy of the tree at commit 5518360, under
-``/var/cache/galliard-build``, with one fault planted in ``rtl/rx/receiver_framer.v``:
+Each restart case was run once against a copy of the tree at commit 5518360, made outside the
+checkout, with one fault planted in ``rtl/rx/receiver_framer.v``:
 
 =============================  ==========================================  ===========================
 Case                           Fault in the copy                           Outcome

@@ -6,9 +6,10 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 file mkdir $build
 
-# sources: the ECP5 wrappers, never the behavioral ones
+# sources: the ECP5 wrappers, never the behavioral ones, and the technology-independent cells
 read_verilog rtl/galliard_top.v
 read_verilog {*}[lsort [glob rtl/wrap/ecp5/*.v]]
+read_verilog rtl/wrap/async_fifo.v rtl/wrap/synchronizer.v
 foreach unit {rx dispatch lane commit tx trace host core} {
     read_verilog {*}[lsort [glob rtl/$unit/*.v]]
 }

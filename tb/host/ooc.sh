@@ -9,7 +9,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog rtl/wrap/ecp5/ram_dual_clock.v rtl/wrap/ecp5/ram_simple_dual_port.v
   read_verilog rtl/wrap/ecp5/ecp5_ram_array.v rtl/wrap/ecp5/ecp5_block_ram.v
   read_verilog rtl/wrap/ecp5/bidirectional_buffer.v rtl/wrap/ecp5/reset_synchronizer.v
-  read_verilog rtl/wrap/ecp5/synchronizer.v rtl/wrap/ecp5/async_fifo.v
+  read_verilog rtl/wrap/synchronizer.v rtl/wrap/async_fifo.v
   read_verilog rtl/host/host_bridge.v rtl/host/host_usb_port.v rtl/host/host_parser.v
   read_verilog rtl/host/register_block.v rtl/host/register_counters.v
   read_verilog rtl/host/table_loader.v rtl/host/table_fanout_register.v

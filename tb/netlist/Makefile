@@ -15,6 +15,7 @@ BEHAVIOURAL := clock_pll clock_divider clock_gate edge_clock_sync lvds_receive_g
 # synthesis
 UNIT_DIRS := rx dispatch lane commit tx trace host core
 SYNTH_SOURCES := $(ROOT)/rtl/galliard_top.v $(wildcard $(ROOT)/rtl/wrap/ecp5/*.v) \
+  $(ROOT)/rtl/wrap/async_fifo.v $(ROOT)/rtl/wrap/synchronizer.v \
   $(foreach dir,$(UNIT_DIRS),$(wildcard $(ROOT)/rtl/$(dir)/*.v)) synth_netlist.tcl
 NETLIST := $(BUILD)/synth/galliard_top_netlist.v
 

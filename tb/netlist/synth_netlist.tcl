@@ -23,6 +23,7 @@ foreach file [lsort [glob rtl/wrap/ecp5/*.v]] {
         read_verilog $file
     }
 }
+read_verilog rtl/wrap/async_fifo.v rtl/wrap/synchronizer.v
 foreach unit {rx dispatch lane commit tx trace host core} {
     read_verilog {*}[lsort [glob rtl/$unit/*.v]]
 }

@@ -15,7 +15,7 @@ mkdir -p "$out"
 
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog rtl/wrap/ecp5/ram_dual_clock.v rtl/wrap/ecp5/reset_synchronizer.v
-  read_verilog rtl/wrap/ecp5/synchronizer.v
+  read_verilog rtl/wrap/synchronizer.v
   read_verilog rtl/wrap/ecp5/ecp5_ram_array.v rtl/wrap/ecp5/ecp5_block_ram.v
   read_verilog rtl/rx/link_receiver.v rtl/rx/receiver_training.v rtl/rx/receiver_framer.v
   read_verilog rtl/rx/receiver_fifo.v rtl/rx/receiver_crc.v

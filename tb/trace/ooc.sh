@@ -8,7 +8,7 @@ mkdir -p "$out"
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog rtl/wrap/ecp5/ram_dual_clock.v rtl/wrap/ecp5/reset_synchronizer.v
   read_verilog rtl/wrap/ecp5/ecp5_ram_array.v rtl/wrap/ecp5/ecp5_block_ram.v
-  read_verilog rtl/wrap/ecp5/synchronizer.v rtl/wrap/ecp5/async_fifo.v
+  read_verilog rtl/wrap/synchronizer.v rtl/wrap/async_fifo.v
   read_verilog rtl/trace/trace_capture.v rtl/trace/trace_tap.v
   read_verilog rtl/trace/trace_writer.v rtl/trace/trace_sdram_controller.v rtl/trace/trace_read_engine.v
   read_verilog rtl/trace/trace_readback_port.v rtl/trace/trace_handshake.v

@@ -21,7 +21,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog rtl/wrap/ecp5/ram_simple_dual_port.v rtl/wrap/ecp5/ram_dual_clock.v
   read_verilog rtl/wrap/ecp5/ecp5_ram_array.v rtl/wrap/ecp5/ecp5_block_ram.v
   read_verilog rtl/wrap/ecp5/reset_synchronizer.v $out/ddr_output_standin.v
-  read_verilog rtl/wrap/ecp5/synchronizer.v rtl/wrap/ecp5/async_fifo.v
+  read_verilog rtl/wrap/synchronizer.v rtl/wrap/async_fifo.v
   read_verilog rtl/tx/link_crc.v rtl/tx/link_snapshot.v rtl/tx/link_event_count.v
   read_verilog rtl/tx/result_packer.v rtl/tx/return_link.v rtl/tx/return_path.v
   synth_ecp5 -nowidelut -top return_path -json $out/return_path.json
