@@ -361,7 +361,6 @@ module galliard_top (
       .data_word(left_data_word),
       .window_serial_gray(window_serial_gray),
       .window_open(window_open),
-      .chroma_422(chroma_422),
       .retrain_framing(retrain_framing),
       .retrain_crc(retrain_crc),
       .retrain_hunt(retrain_hunt),
@@ -407,7 +406,6 @@ module galliard_top (
       .data_word(right_data_word),
       .window_serial_gray(window_serial_gray),
       .window_open(window_open),
-      .chroma_422(chroma_422),
       .retrain_framing(retrain_framing),
       .retrain_crc(retrain_crc),
       .retrain_hunt(retrain_hunt),
@@ -457,15 +455,16 @@ module galliard_top (
   wire [2:0]             slots_in_use;
   wire [LANES*6-1:0]     lane_levels;
   wire                   stop_rise, macroblock_completed, macroblock_dropped, record_discarded;
+  wire                   format_mismatch, record_held;
   wire                   core_busy;
 
   estimator_core #(
-      .LANES(LANES),
-      .CHROMA422(CHROMA422)
+      .LANES(LANES)
   ) core (
       .clock(core_clock),
       .reset_n(core_reset_n),
       .run(run),
+      .chroma_422(chroma_422),
       .left_control_valid(left_control_valid),
       .left_control_ready(left_control_ready),
       .left_control_header(left_control_header),
@@ -523,6 +522,8 @@ module galliard_top (
       .macroblock_completed(macroblock_completed),
       .macroblock_dropped(macroblock_dropped),
       .record_discarded(record_discarded),
+      .format_mismatch(format_mismatch),
+      .record_held(record_held),
       .busy(core_busy)
   );
 
@@ -921,7 +922,7 @@ module galliard_top (
       .retrain_crc(retrain_crc),
       .retrain_hunt(retrain_hunt),
       .trace_ring(trace_ring),
-      .units_busy(core_busy || packer_busy),
+      .units_busy(core_busy || packer_busy || record_held),
       .trace_pointer(trace_pointer),
       .flag_set(flag_set),
       .stop(return_stop_level),

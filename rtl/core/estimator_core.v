@@ -2,12 +2,12 @@
 
 module estimator_core #(
     parameter LANES = 16,
-    parameter CHROMA422 = 0,
     parameter WIDTH_MBS = 80
 ) (
     input                      clock,
     input                      reset_n,
     input                      run,
+    input                      chroma_422,
 
     // receivers
     input                      left_control_valid,
@@ -77,6 +77,8 @@ module estimator_core #(
     output                     macroblock_completed,
     output                     macroblock_dropped,
     output                     record_discarded,
+    output                     format_mismatch,
+    output                     record_held,
     output                     busy
 );
 
@@ -132,12 +134,12 @@ module estimator_core #(
   );
 
   dispatcher #(
-      .LANES(LANES),
-      .CHROMA422(CHROMA422)
+      .LANES(LANES)
   ) dispatch (
       .clock(clock),
       .reset_n(!branch_reset[LANES]),
       .run(run),
+      .chroma_422(chroma_422),
       .left_control_valid(left_control_valid),
       .left_control_ready(left_control_ready),
       .left_control_header(left_control_header),
@@ -216,6 +218,8 @@ module estimator_core #(
       .macroblock_completed(macroblock_completed),
       .macroblock_dropped(macroblock_dropped),
       .record_discarded(record_discarded),
+      .format_mismatch(format_mismatch),
+      .record_held(record_held),
       .busy(dispatcher_busy)
   );
 

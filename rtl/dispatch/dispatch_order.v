@@ -4,6 +4,7 @@ module dispatch_order (
     input              clock,
     input              reset_n,
     input              run,
+    input              chroma_422,
 
     // link epoch and restart
     input      [1:0]   link_epoch,
@@ -32,6 +33,7 @@ module dispatch_order (
     output reg [7:0]   claim_serial,
     output reg [15:0]  claim_frame,
     output reg         discard_event,
+    output reg         format_mismatch,
 
     // slot state
     input      [3:0]   live,
@@ -76,31 +78,42 @@ module dispatch_order (
   reg [7:0]  window_serial;
   reg        newest_valid;
   reg [7:0]  newest;
+  reg        format_skip;
+  reg [7:0]  skip_serial;
 
   assign slots_in_use = {2'd0, live[0]} + {2'd0, live[1]} + {2'd0, live[2]} + {2'd0, live[3]};
 
   // heads
+  // A record of the current epoch whose format bit differs from the current
+  // format is discarded like a record of an older epoch, but counted apart.
   wire left_current = left_head_epoch == link_epoch;
   wire right_current = right_head_epoch == link_epoch;
+  wire left_format = left_head_header[3] == chroma_422;
+  wire right_format = right_head_header[3] == chroma_422;
   wire left_old = left_head_valid && !left_current;
   wire right_old = right_head_valid && !right_current;
-  wire left_marker = left_head_valid && left_current && left_head_marker;
-  wire right_marker = right_head_valid && right_current && right_head_marker;
-  wire left_record = left_head_valid && left_current && !left_head_marker;
-  wire right_record = right_head_valid && right_current && !right_head_marker;
+  wire left_other = left_head_valid && left_current && !left_format;
+  wire right_other = right_head_valid && right_current && !right_format;
+  wire left_marker = left_head_valid && left_current && left_format && left_head_marker;
+  wire right_marker = right_head_valid && right_current && right_format && right_head_marker;
+  wire left_record = left_head_valid && left_current && left_format && !left_head_marker;
+  wire right_record = right_head_valid && right_current && right_format && !right_head_marker;
   wire markers = left_marker && right_marker && !skip[0] && !skip[1];
 
   // A side that skips to its next marker discards its records and stops
-  // skipping when the marker reaches its head. Records of an older epoch go
-  // first, then markers, then the other records in turn.
-  wire left_drops = left_old || (skip[0] && left_record);
-  wire right_drops = right_old || (skip[1] && right_record);
+  // skipping when the marker reaches its head. Records of an older epoch or
+  // of the other format go first, then markers, then the other records in
+  // turn.
+  wire left_drops = left_old || left_other || (skip[0] && left_record);
+  wire right_drops = right_old || right_other || (skip[1] && right_record);
   wire pick_right = right_record && !skip[1] && (!(left_record && !skip[0]) || turn);
   wire pick_left = left_record && !skip[0] && !pick_right;
+  wire select_right = !left_drops && (right_drops || pick_right && !markers);
 
   // selected record
   reg        side;
   reg        selected_drop;
+  reg        selected_other;
   reg        selected_markers;
   reg [47:0] header;
   reg [15:0] other_frame;
@@ -178,8 +191,15 @@ module dispatch_order (
   // While run is 0 no serial gets a new slot, so W comes back to the newest
   // claimed serial, or below base when none is claimed. Begun macroblocks
   // still finish.
-  wire [7:0] window_target = run ? base + 8'd3 : newest_valid ? newest : base - 8'd1;
+  // After a record of the other format, every record up to the next frame
+  // start is discarded and no slot is claimed. W then follows the newest
+  // serial discarded, so the partner can send the rest of its frame and
+  // reach that frame start without a NAK.
+  wire [7:0] window_target = format_skip ? skip_serial + 8'd3 :
+                             run ? base + 8'd3 : newest_valid ? newest : base - 8'd1;
   wire [7:0] window_step = window_target - window_serial;
+  wire [7:0] skip_distance = serial - skip_serial;
+  wire       skip_newer = skip_distance != 8'd0 && skip_distance < 8'd128;
 
   // Decision terms. The lookups of the selected header are registered in
   // SELECTED and combined in DECIDE, which keeps the head accept and discard
@@ -221,7 +241,7 @@ module dispatch_order (
 
   always @(posedge clock) begin
     if (stage == IDLE) begin
-      header <= pick_right && !markers ? right_head_header : left_head_header;
+      header <= select_right ? right_head_header : left_head_header;
       marker_frame <= left_head_frame;
       other_frame <= right_head_frame;
     end
@@ -254,6 +274,11 @@ module dispatch_order (
       end
       if (!selected_drop && !selected_markers && takes && !term_hold && !term_live && term_newer)
         newest <= serial;
+      if (format_skip && (!selected_drop || selected_other) && !selected_markers &&
+          header[47:44] != 4'h3 && skip_newer)
+        skip_serial <= serial;
+      else if (selected_drop && selected_other && anchored)
+        skip_serial <= window_serial - 8'd3;
     end
 
     drop_slots <= drops;
@@ -269,14 +294,17 @@ module dispatch_order (
       open_delay <= 3'd0;
       window_serial <= 8'd3;
       newest_valid <= 1'b0;
+      format_skip <= 1'b0;
       side <= 1'b0;
       selected_drop <= 1'b0;
+      selected_other <= 1'b0;
       selected_markers <= 1'b0;
       head_accept <= 2'b00;
       head_discard <= 2'b00;
       accept_valid <= 1'b0;
       claim_valid <= 1'b0;
       discard_event <= 1'b0;
+      format_mismatch <= 1'b0;
       drop_request <= 1'b0;
       anchor_valid <= 1'b0;
       base <= 8'd0;
@@ -291,6 +319,7 @@ module dispatch_order (
       accept_valid <= 1'b0;
       claim_valid <= 1'b0;
       discard_event <= 1'b0;
+      format_mismatch <= 1'b0;
       drop_request <= 1'b0;
       anchor_valid <= 1'b0;
       restart_request <= 1'b0;
@@ -302,6 +331,7 @@ module dispatch_order (
               stage <= SELECTED;
               side <= !left_drops;
               selected_drop <= 1'b1;
+              selected_other <= left_drops ? left_other : right_other;
               selected_markers <= 1'b0;
             end else if (skip[0] && left_marker) begin
               skip[0] <= 1'b0;
@@ -329,7 +359,16 @@ module dispatch_order (
           stage <= APPLY;
           if (selected_drop) begin
             head_discard <= side ? 2'b10 : 2'b01;
-            discard_event <= 1'b1;
+            discard_event <= !selected_other;
+            format_mismatch <= selected_other;
+            // every incomplete macroblock is dropped as at a restart, and
+            // the window stays open until the next frame start
+            if (selected_other && anchored) begin
+              anchored <= 1'b0;
+              skip <= 2'b00;
+              restart_pending <= 1'b1;
+              format_skip <= 1'b1;
+            end
           end else if (selected_markers) begin
             if (!term_same_frame) begin
               // the side with the older frame discards up to its next marker
@@ -342,6 +381,7 @@ module dispatch_order (
               head_accept <= 2'b11;
               if (!term_anchored) begin
                 anchored <= 1'b1;
+                format_skip <= 1'b0;
                 base <= marker_serial;
                 window_serial <= term_run ? marker_serial + 8'd3 : marker_serial - 8'd1;
                 open_delay <= 3'd4;
@@ -382,13 +422,15 @@ module dispatch_order (
       // base follows the oldest macroblock freed in order, W follows its target one step a clock
       if (free_valid && live[free_slot] && !dropping[free_slot] && serial_bus[{free_slot, 3'd0} +: 8] == base)
         base <= base + 8'd1;
-      if (anchored && window_step != 8'd0)
+      if (restart_notice)
+        format_skip <= 1'b0;
+      if ((anchored || format_skip) && window_step != 8'd0)
         window_serial <= window_step < 8'd128 ? window_serial + 8'd1 : window_serial - 8'd1;
 
       if (open_delay != 3'd0)
         open_delay <= open_delay - 3'd1;
       window_serial_gray <= window_serial ^ (window_serial >> 1);
-      window_open <= anchored && open_delay == 3'd0 && !restart_notice;
+      window_open <= (anchored && open_delay == 3'd0 || format_skip) && !restart_notice;
       stop <= slots_in_use >= 3'd3;
       stop_rise <= slots_in_use >= 3'd3 && !stop;
     end

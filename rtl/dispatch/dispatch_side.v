@@ -1,8 +1,6 @@
 `timescale 1ps / 1ps
 
-module dispatch_side #(
-    parameter CHROMA422 = 0
-) (
+module dispatch_side (
     input              clock,
     input              reset_n,
 
@@ -46,7 +44,8 @@ module dispatch_side #(
     output     [1:0]   writing_slot,
     output             writing_candidate,
     output     [12:0]  writing_record,
-    output             head_waiting
+    output             head_waiting,
+    output             holding
 );
 
   // The header stage decides on the next record while the data stage still
@@ -63,10 +62,12 @@ module dispatch_side #(
   reg [4:0] words_left;
   reg [4:0] data_words_left;
 
+  // A record is framed by its own format bit, so a record of the other
+  // format is skipped whole.
   wire [3:0] header_type = control_header[47:44];
   wire [4:0] header_candidate = control_header[15:11];
   wire       header_chroma = header_candidate >= 5'd22;
-  wire [4:0] candidate_words = (header_chroma && !CHROMA422) ? 5'd15 : 5'd29;
+  wire [4:0] candidate_words = header_chroma && !control_header[3] ? 5'd15 : 5'd29;
 
   assign control_ready = !clear && state == IDLE;
   assign head_valid = state == HEAD;
@@ -78,6 +79,7 @@ module dispatch_side #(
   reg [4:0]  candidate;
   reg        short;
   reg        chroma;
+  reg        chroma_wide;
   reg [10:0] base_row;
   reg        luma_small;
   reg        luma_large;
@@ -206,20 +208,23 @@ module dispatch_side #(
 
   // fields of the record, and its row base and block sizes
   // Only the chroma DC blocks and the first 16x16 block differ in size from
-  // the rest of their candidate.
+  // the rest of their candidate. A record that is taken has the current
+  // format, so its own format bit gives the layout.
   wire [4:0] head_candidate = head_header[15:11];
   wire       head_chroma = head_candidate >= 5'd22;
+  wire       head_wide = head_header[3];
   wire [6:0] size_first = head_candidate < 5'd9 ? 7'd16 : head_candidate < 5'd18 ? 7'd64 :
-                          !head_chroma ? 7'd16 : CHROMA422 ? 7'd8 : 7'd4;
+                          !head_chroma ? 7'd16 : head_wide ? 7'd8 : 7'd4;
 
   always @(posedge clock)
     if (take_over) begin
       serial <= head_header[35:28];
       candidate <= head_candidate;
-      short <= head_chroma && !CHROMA422;
+      short <= head_chroma && !head_wide;
       chroma <= head_chroma;
+      chroma_wide <= head_wide;
       base_row <= {head_header[29:28], 9'd0} +
-                  (!head_chroma || CHROMA422 ? {2'd0, head_candidate, 4'd0} :
+                  (!head_chroma || head_wide ? {2'd0, head_candidate, 4'd0} :
                    11'd352 + {3'd0, head_candidate - 5'd22, 3'd0});
       luma_small <= head_candidate < 5'd9;
       luma_large <= head_candidate >= 5'd9 && head_candidate < 5'd18;
@@ -360,7 +365,7 @@ module dispatch_side #(
 
   // the next block is a chroma DC block only after block 0
   wire [6:0] size_after = luma_small ? 7'd16 : luma_large ? 7'd64 : 7'd15;
-  wire [6:0] size_next = chroma && block_bit[0] ? (CHROMA422 ? 7'd8 : 7'd4) : size_after;
+  wire [6:0] size_next = chroma && block_bit[0] ? (chroma_wide ? 7'd8 : 7'd4) : size_after;
   wire [7:0] end_first = {1'b0, block_left};
   wire [7:0] end_second = {1'b0, block_left} + {1'b0, size_next};
 
@@ -456,5 +461,6 @@ module dispatch_side #(
   assign writing_candidate = data_state != DATA_IDLE && !reading_modes;
   assign writing_record = {serial, candidate};
   assign head_waiting = state == WAIT;
+  assign holding = state != IDLE;
 
 endmodule

@@ -1,12 +1,12 @@
 `timescale 1ps / 1ps
 
 module dispatcher #(
-    parameter LANES = 16,
-    parameter CHROMA422 = 0
+    parameter LANES = 16
 ) (
     input                     clock,
     input                     reset_n,
     input                     run,
+    input                     chroma_422,
 
     // left receiver
     input                     left_control_valid,
@@ -101,6 +101,8 @@ module dispatcher #(
     output reg                macroblock_completed,
     output reg                macroblock_dropped,
     output reg                record_discarded,
+    output reg                format_mismatch,
+    output reg                record_held,
     output                    busy
 );
 
@@ -139,10 +141,9 @@ module dispatcher #(
   wire [1:0]   side_writing_candidate;
   wire [12:0]  side_writing_record [0:1];
   wire [1:0]   side_head_waiting;
+  wire [1:0]   side_holding;
 
-  dispatch_side #(
-      .CHROMA422(CHROMA422)
-  ) left (
+  dispatch_side left (
       .clock(clock),
       .reset_n(reset_n),
       .control_valid(left_control_valid),
@@ -175,12 +176,11 @@ module dispatcher #(
       .writing_slot(side_writing_slot[0]),
       .writing_candidate(side_writing_candidate[0]),
       .writing_record(side_writing_record[0]),
-      .head_waiting(side_head_waiting[0])
+      .head_waiting(side_head_waiting[0]),
+      .holding(side_holding[0])
   );
 
-  dispatch_side #(
-      .CHROMA422(CHROMA422)
-  ) right (
+  dispatch_side right (
       .clock(clock),
       .reset_n(reset_n),
       .control_valid(right_control_valid),
@@ -213,7 +213,8 @@ module dispatcher #(
       .writing_slot(side_writing_slot[1]),
       .writing_candidate(side_writing_candidate[1]),
       .writing_record(side_writing_record[1]),
-      .head_waiting(side_head_waiting[1])
+      .head_waiting(side_head_waiting[1]),
+      .holding(side_holding[1])
   );
 
   // port a time slots
@@ -311,6 +312,7 @@ module dispatcher #(
   wire [7:0] anchor_serial;
   wire [7:0] base;
   wire       discard_event;
+  wire       mismatch_event;
   wire       free_valid;
   wire [1:0] free_slot;
 
@@ -324,6 +326,7 @@ module dispatcher #(
       .clock(clock),
       .reset_n(reset_n),
       .run(run),
+      .chroma_422(chroma_422),
       .link_epoch(link_epoch),
       .restart_notice(restart_notice),
       .restart_request(restart_request),
@@ -346,6 +349,7 @@ module dispatcher #(
       .claim_serial(claim_serial),
       .claim_frame(claim_frame),
       .discard_event(discard_event),
+      .format_mismatch(mismatch_event),
       .live(live),
       .dropping(dropping),
       .complete(complete),
@@ -563,9 +567,11 @@ module dispatcher #(
       .read_data(offer_mask)
   );
 
-  wire        offer_short = offer_candidate >= 5'd22 && !CHROMA422;
+  // chroma_422 changes only while no slot is live, so it can stand for the
+  // format of every candidate offered
+  wire        offer_short = offer_candidate >= 5'd22 && !chroma_422;
   wire [7:0]  offer_base = {offer_slot, 6'd0} +
-                           ((offer_candidate < 5'd22 || CHROMA422) ? {2'd0, offer_candidate, 1'b0} :
+                           ((offer_candidate < 5'd22 || chroma_422) ? {2'd0, offer_candidate, 1'b0} :
                             8'd44 + {3'd0, offer_candidate - 5'd22});
 
   wire reader_busy;
@@ -975,11 +981,21 @@ module dispatcher #(
       macroblock_completed <= 1'b0;
       macroblock_dropped <= 1'b0;
       record_discarded <= 1'b0;
+      format_mismatch <= 1'b0;
     end else begin
       macroblock_completed <= free_valid && !dropping[free_slot];
       macroblock_dropped <= free_valid && dropping[free_slot];
       record_discarded <= discard_event;
+      format_mismatch <= mismatch_event;
     end
+  end
+
+  // a control entry seen at either fifo head or taken by a side and not yet decided
+  always @(posedge clock) begin
+    if (!reset_n)
+      record_held <= 1'b0;
+    else
+      record_held <= left_control_valid || right_control_valid || side_holding[0] || side_holding[1];
   end
 
   assign busy = |live || reader_busy || side_writing[0] || side_writing[1] || offer_valid;

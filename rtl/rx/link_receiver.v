@@ -27,7 +27,6 @@ module link_receiver #(
     // core domain: window, settings, status
     input  [7:0]   window_serial_gray,
     input          window_open,
-    input          chroma_422,
     input  [23:0]  retrain_framing,
     input  [23:0]  retrain_crc,
     input  [15:0]  retrain_hunt,
@@ -181,19 +180,19 @@ module link_receiver #(
   end
 
   // quasi-static settings, taken after two equal samples
-  // The samples are compared in 13-bit pieces that are registered, and the
+  // The samples are compared in 16-bit pieces that are registered, and the
   // value compared is kept a clock longer so that it is the one taken.
-  wire [64:0] settings_synchronized;
-  reg  [64:0] settings_previous, settings_compared, settings;
-  reg  [4:0]  settings_equal;
+  wire [63:0] settings_synchronized;
+  reg  [63:0] settings_previous, settings_compared, settings;
+  reg  [3:0]  settings_equal;
 
   synchronizer #(
-      .WIDTH(65),
-      .RESET_VALUE({1'b0, SETTINGS_RESET})
+      .WIDTH(64),
+      .RESET_VALUE(SETTINGS_RESET)
   ) settings_crossing (
       .clock(rx_clock),
       .reset_n(crossings_reset_n),
-      .data_in({chroma_422, retrain_framing, retrain_crc, retrain_hunt}),
+      .data_in({retrain_framing, retrain_crc, retrain_hunt}),
       .data_out(settings_synchronized)
   );
 
@@ -201,16 +200,16 @@ module link_receiver #(
 
   always @(posedge rx_clock or negedge crossings_reset_n) begin
     if (!crossings_reset_n) begin
-      settings_previous <= {1'b0, SETTINGS_RESET};
-      settings_compared <= {1'b0, SETTINGS_RESET};
-      settings <= {1'b0, SETTINGS_RESET};
-      settings_equal <= 5'h1f;
+      settings_previous <= SETTINGS_RESET;
+      settings_compared <= SETTINGS_RESET;
+      settings <= SETTINGS_RESET;
+      settings_equal <= 4'hf;
     end else begin
       settings_previous <= settings_synchronized;
       settings_compared <= settings_previous;
-      for (piece = 0; piece < 5; piece = piece + 1)
-        settings_equal[piece] <= settings_synchronized[13*piece +: 13] ==
-                                 settings_previous[13*piece +: 13];
+      for (piece = 0; piece < 4; piece = piece + 1)
+        settings_equal[piece] <= settings_synchronized[16*piece +: 16] ==
+                                 settings_previous[16*piece +: 16];
       if (&settings_equal)
         settings <= settings_compared;
     end
@@ -223,7 +222,7 @@ module link_receiver #(
   wire         delay_direction_all;
   wire         data_write, commit, rollback;
   wire [143:0] data_entry;
-  wire [44:0]  control_entry;
+  wire [45:0]  control_entry;
   wire         room_single, room_short, room_long;
   wire         control_full;
   wire [9:0]   framer_events;
@@ -261,7 +260,6 @@ module link_receiver #(
       .link_restarted(link_restart_seen),
       .window_serial(window_serial),
       .window_open(window_open_rx),
-      .chroma_422(settings[64]),
       .retrain_framing(settings[63:40]),
       .retrain_crc(settings[39:16]),
       .retrain_hunt(settings[15:0]),

@@ -8,7 +8,7 @@ module receiver_fifo (
     input  [143:0] data_entry,
     input          commit,
     input          rollback,
-    input  [44:0]  control_entry,
+    input  [45:0]  control_entry,
     output reg     room_single,
     output reg     room_short,
     output reg     room_long,
@@ -87,7 +87,7 @@ module receiver_fifo (
   // The framer registers the commit, so the entry of the record is the one
   // held from the clock before. It is written in the clock in which the
   // control pointer moves, a clock before the Gray copy shows it.
-  reg [44:0] entry_held;
+  reg [45:0] entry_held;
 
   always @(posedge write_clock)
     entry_held <= control_entry;
@@ -169,13 +169,13 @@ module receiver_fifo (
   wire [9:0]  committed_gray_synchronized;
   wire [6:0]  control_written = binary7(control_gray_synchronized);
   wire [9:0]  data_committed = binary10(committed_gray_synchronized);
-  wire [44:0] head;
+  wire [45:0] head;
 
-  wire [9:0] head_entries = head[41:40] != 2'd1 ? 10'd1 : head[44] ? 10'd15 : 10'd29;
+  wire [9:0] head_entries = head[42:41] != 2'd1 ? 10'd1 : head[45] ? 10'd15 : 10'd29;
 
   assign control_valid = head_valid;
-  assign control_header = {2'b00, head[41:0], 4'd0};
-  assign control_epoch = head[43:42];
+  assign control_header = {2'b00, head[42:0], 3'd0};
+  assign control_epoch = head[44:43];
 
   // A record's data words are released when its control entry reaches the
   // head, so data is never read ahead of the entry that describes it.
@@ -230,7 +230,7 @@ module receiver_fifo (
   // The control entries are kept in a RAM macro like the data, so that both
   // memories are placed at the receiver beside the framer that writes them.
   ram_dual_clock #(
-      .WIDTH(45),
+      .WIDTH(46),
       .ADDRESS_WIDTH(6)
   ) control_memory (
       .write_clock(write_clock),

@@ -19,7 +19,6 @@ module receiver_framer #(
     input              link_restarted,
     input      [7:0]   window_serial,
     input              window_open,
-    input              chroma_422,
     input      [23:0]  retrain_framing,
     input      [23:0]  retrain_crc,
     input      [15:0]  retrain_hunt,
@@ -33,7 +32,7 @@ module receiver_framer #(
     output reg [143:0] data_entry,
     output reg         commit,
     output reg         rollback,
-    output     [44:0]  control_entry,
+    output     [45:0]  control_entry,
 
     // side status for the return link
     output reg [1:0]   state,
@@ -70,11 +69,38 @@ module receiver_framer #(
   // away from it, so every training output passes one register before any
   // logic. The interface moves a clock later as a whole, which only adds a
   // clock of receive latency.
+  // The word fans out to the crc pieces, the class decodes and the word
+  // register, so each group has a copy of its own that it can be placed
+  // beside.
   reg  [47:0] arriving_word;
+  wire [47:0] arriving_class, arriving_crc;
   reg         arriving_training, arriving_trained, arriving_done;
 
   always @(posedge clock)
     arriving_word <= word;
+
+  receiver_copy #(
+      .WIDTH(48)
+  ) class_copy (
+      .clock(clock),
+      .enable(1'b1),
+      .in(word),
+      .out(arriving_class)
+  );
+
+  genvar part;
+  generate
+    for (part = 0; part < 3; part = part + 1) begin : crc_copies
+      receiver_copy #(
+          .WIDTH(16)
+      ) piece (
+          .clock(clock),
+          .enable(1'b1),
+          .in(word[16*part +: 16]),
+          .out(arriving_crc[16*part +: 16])
+      );
+    end
+  endgenerate
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -92,7 +118,8 @@ module receiver_framer #(
   // The crc is linear, so the part of the next crc that comes from the word
   // is computed here, a clock ahead of the part that comes from the state.
   // The reserved fields are checked in pieces, which the header clock joins
-  // by record type.
+  // by record type. Bit 3 is the chroma format of a sequenced record and
+  // reserved in the others.
   reg  [47:0] current;
   reg  [15:0] current_crc;
   reg         current_valid, current_idle_high, current_idle_low, current_training, current_trailer;
@@ -100,12 +127,11 @@ module receiver_framer #(
   reg         current_low_clear, current_field_clear, current_high_clear, current_candidate_ok;
   wire [47:0] word_parts;
 
-  genvar part;
   generate
     for (part = 0; part < 3; part = part + 1) begin : word_crc
       receiver_crc step (
           .crc_in(16'h0000),
-          .word(arriving_word & (48'hffff << (16 * part))),
+          .word(arriving_crc & (48'hffff << (16 * part))),
           .crc_out(word_parts[16*part +: 16])
       );
     end
@@ -114,16 +140,16 @@ module receiver_framer #(
   always @(posedge clock) begin
     current <= arriving_word;
     current_crc <= word_parts[47:32] ^ word_parts[31:16] ^ word_parts[15:0];
-    current_trailer <= arriving_word[47:44] == 4'he && arriving_word[43:16] == 28'd0;
-    current_idle_high <= arriving_word[47:24] == IDLE_WORD[47:24];
-    current_idle_low <= arriving_word[23:0] == IDLE_WORD[23:0];
-    current_bad <= (arriving_word[47:44] == 4'h0 || arriving_word[47:44] > 4'h5) &&
+    current_trailer <= arriving_class[47:44] == 4'he && arriving_class[43:16] == 28'd0;
+    current_idle_high <= arriving_class[47:24] == IDLE_WORD[47:24];
+    current_idle_low <= arriving_class[23:0] == IDLE_WORD[23:0];
+    current_bad <= (arriving_class[47:44] == 4'h0 || arriving_class[47:44] > 4'h5) &&
                    !arriving_training;
     current_training <= arriving_training;
-    current_low_clear <= arriving_word[3:0] == 4'd0;
-    current_field_clear <= arriving_word[24:4] == 21'd0;
-    current_high_clear <= arriving_word[43:27] == 17'd0;
-    current_candidate_ok <= arriving_word[15:11] <= 5'd25;
+    current_low_clear <= arriving_class[2:0] == 3'd0;
+    current_field_clear <= arriving_class[24:3] == 22'd0;
+    current_high_clear <= arriving_class[43:27] == 17'd0;
+    current_candidate_ok <= arriving_class[15:11] <= 5'd25;
   end
 
   always @(posedge clock or negedge reset_n) begin
@@ -134,7 +160,7 @@ module receiver_framer #(
   end
 
   reg  [1:0]  frame_step;
-  reg  [47:4] header;
+  reg  [47:3] header;
   reg  [7:0]  expected;
   reg         record_behind, record_window, record_room, record_reserved, record_short;
   reg         record_sequenced, record_due, record_gap, record_fits;
@@ -146,13 +172,18 @@ module receiver_framer #(
   reg  [1:0]  resume_state, side_epoch;
   reg         nak_armed;
 
-  wire running = current_valid && state != STATE_TRAINING;
+  // side_trained is state != STATE_TRAINING in a flop of its own, because
+  // running qualifies most of the framer and the state register is wide
+  // in fan-out already
+  reg  side_trained;
+  wire running = current_valid && side_trained;
   wire sequencing = state[1];
 
   // header decode, registered with the word
   wire [3:0] type_field = current[47:44];
-  wire [3:0] arriving_type = arriving_word[47:44];
-  wire       arriving_short = arriving_type == 4'h1 && arriving_word[15:11] >= 5'd22 && !chroma_422;
+  wire [3:0] arriving_type = arriving_class[47:44];
+  wire       arriving_short = arriving_type == 4'h1 && arriving_class[15:11] >= 5'd22 &&
+                              !arriving_class[3];
   reg        record_start, short_payload, payload_none;
   reg  [6:0] payload_words;
   reg        reserved_clear;
@@ -187,9 +218,12 @@ module receiver_framer #(
   // clock, which only adds a clock to its synchronizer. Payload entries are
   // written speculatively whenever the record has room, and only the
   // decision commits them.
+  // The header register also feeds the control entry, whose memory sits at
+  // the device edge, so the sequence compare reads a copy of its own field.
   wire [3:0] record_type = header[47:44];
   reg        record_frame_start, record_control, record_restart;
-  wire [7:0] distance = expected - header[43:36];
+  wire [7:0] header_sequence;
+  wire [7:0] distance = expected - header_sequence;
   wire [7:0] window_distance = window_serial - current[35:28];
   wire       window_checked = record_type == 4'h1 || record_type == 4'h2;
   reg        serial_in_window;
@@ -311,7 +345,7 @@ module receiver_framer #(
   end
 
   assign data_write = data_writing;
-  assign control_entry = {record_short, side_epoch, header[45:44], header[43:4]};
+  assign control_entry = {record_short, side_epoch, header[45:44], header[43:3]};
 
   // retrain thresholds
   // Each error window is timed from the first error in it. The counts and
@@ -449,6 +483,15 @@ module receiver_framer #(
   wire header_taken = running && frame_step == FRAME_HEADER && record_start;
   wire crc_taken = running && (frame_step == FRAME_PAYLOAD || header_taken);
 
+  receiver_copy #(
+      .WIDTH(8)
+  ) sequence_copy (
+      .clock(clock),
+      .enable(header_taken),
+      .in(current[43:36]),
+      .out(header_sequence)
+  );
+
   always @(posedge clock) begin
     if (first_payload) begin
       record_behind <= distance != 8'd0 && distance <= 8'd64;
@@ -469,7 +512,7 @@ module receiver_framer #(
     end
 
     if (header_taken) begin
-      header <= current[47:4];
+      header <= current[47:3];
       serial_in_window <= window_distance < 8'd128;
       record_frame_start <= type_field == 4'h3;
       record_control <= type_field == 4'h4;
@@ -526,6 +569,7 @@ module receiver_framer #(
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= STATE_TRAINING;
+      side_trained <= 1'b0;
       resume_state <= STATE_ALIGNED;
       side_epoch <= 2'd0;
       retrain <= 1'b0;
@@ -541,8 +585,10 @@ module receiver_framer #(
 
       // A restart of the link or a core reset sends an aligned side back to
       // state 1, and a side that is training there once it has trained.
-      if (state_load)
+      if (state_load) begin
         state <= state_next;
+        side_trained <= state_next != STATE_TRAINING;
+      end
       if (retrain_now)
         resume_state <= state;
       if (restart_accept && !retrain_now && !arriving_done)

@@ -16,9 +16,6 @@ module receiver_training (
     output reg        failure
 );
 
-  localparam [47:0] TRAINING_A = 48'hffffff000000;
-  localparam [47:0] TRAINING_B = 48'hfff000000000;
-
   // one-hot phase bits, each phase ending into the next
   localparam PHASE_START = 0;
   localparam PHASE_SCAN = 1;
@@ -56,28 +53,41 @@ module receiver_training (
   wire at_search_last = count_search_last && !recount;
   wire at_check_last = count_check_last && !recount;
   reg [6:0]  tap;
-  reg        tap_last;
+  reg        tap_last, tap_moved;
 
   // pair datapath
   // Each pair slips its nibble by 0 to 3 bits and keeps its last 16 nibbles
   // in a LUT RAM. The scan reads the nibble 16 words back, and afterwards
   // the RAM is the word deskew delay of 1 to 4 words.
   reg  [35:0] previous;
-  reg  [47:0] nibbles, aligned;
+  reg  [47:0] nibbles, aligned, aligned_late;
   reg  [23:0] slip;
   reg  [35:0] lag;
-  reg  [3:0]  history_index;
-  wire [47:0] delayed, delayed_word;
-  reg  [11:0] mismatch, shows_a, shows_b;
+  wire [11:0] history_indices;
+  wire [47:0] delayed;
+  reg  [11:0] mismatch, shows_a, shows_b, pair_a, pair_b;
 
-  genvar pair;
+  // The history write index goes to every pair, so each group of four pairs
+  // counts a copy of its own.
+  genvar pair, quad;
   generate
+    for (quad = 0; quad < 3; quad = quad + 1) begin : history_counters
+      receiver_count #(
+          .WIDTH(4)
+      ) counter (
+          .clock(clock),
+          .reset_n(reset_n),
+          .count(history_indices[4*quad +: 4])
+      );
+    end
+
     for (pair = 0; pair < 12; pair = pair + 1) begin : pairs
       wire [6:0] stream = {previous[3*pair +: 3], gearbox_data[4*pair +: 4]};
       wire [4:0] coarse = slip[2*pair+1] ? stream[6:2] : stream[4:0];
       wire [3:0] fine = slip[2*pair] ? coarse[4:1] : coarse[3:0];
       reg  [3:0] history [0:15];
       reg  [3:0] read_index;
+      wire [3:0] history_index = history_indices[4*(pair/4) +: 4];
 
       // the read index is set a clock ahead, so a new lag shows a clock late
       always @(posedge clock) begin
@@ -94,24 +104,25 @@ module receiver_training (
         shows_b[pair] <= fine == 4'b1000;
         aligned[4*pair +: 4] <= delayed[4*pair +: 4];
         mismatch[pair] <= delayed[4*pair +: 4] != nibbles[4*pair +: 4];
+        pair_a[pair] <= delayed[4*pair +: 4] == 4'b1100;
+        pair_b[pair] <= delayed[4*pair +: 4] == 4'b1000;
       end
 
       // pair p carries bits 36+p, 24+p, 12+p and p, in that order
-      assign word[36+pair] = aligned[4*pair+3];
-      assign word[24+pair] = aligned[4*pair+2];
-      assign word[12+pair] = aligned[4*pair+1];
-      assign word[pair] = aligned[4*pair];
-      assign delayed_word[36+pair] = delayed[4*pair+3];
-      assign delayed_word[24+pair] = delayed[4*pair+2];
-      assign delayed_word[12+pair] = delayed[4*pair+1];
-      assign delayed_word[pair] = delayed[4*pair];
+      assign word[36+pair] = aligned_late[4*pair+3];
+      assign word[24+pair] = aligned_late[4*pair+2];
+      assign word[12+pair] = aligned_late[4*pair+1];
+      assign word[pair] = aligned_late[4*pair];
     end
   endgenerate
 
   // training words flagged in step with the word
+  // The pairs are matched a clock ahead and joined here, so the word waits
+  // a clock with them. TA shows 1100 and TB 1000 on every pair.
   always @(posedge clock) begin
-    word_training_a <= delayed_word == TRAINING_A;
-    word_training_b <= delayed_word == TRAINING_B;
+    aligned_late <= aligned;
+    word_training_a <= &pair_a;
+    word_training_b <= &pair_b;
   end
 
   // run tracker, one pair per clock
@@ -347,6 +358,7 @@ module receiver_training (
       count_check_last <= 1'b0;
       tap <= 7'd0;
       tap_last <= 1'b0;
+      tap_moved <= 1'b0;
       delay_load <= 12'hfff;
       delay_move <= 12'd0;
       delay_direction <= 1'b0;
@@ -357,7 +369,6 @@ module receiver_training (
       requested <= 1'b0;
       failing <= 1'b0;
       slip <= 24'd0;
-      history_index <= 4'd0;
       engine_index <= 4'd0;
       set_index <= 4'd0;
       engine_busy <= 1'b0;
@@ -378,7 +389,6 @@ module receiver_training (
       round_last <= 1'b0;
     end else begin
       start_registered <= start;
-      history_index <= history_index + 4'd1;
       slip_decide <= 1'b0;
       done <= 1'b0;
       phase <= phase_next;
@@ -409,6 +419,7 @@ module receiver_training (
           delay_direction <= 1'b0;
           tap <= 7'd0;
           tap_last <= 1'b0;
+          tap_moved <= 1'b0;
           slip <= 24'd0;
           pattern_good <= 12'hfff;
           locked <= 12'd0;
@@ -422,12 +433,15 @@ module receiver_training (
 
         // step 1: watch every tap, keep the longest good run per pair
         if (phase[PHASE_SCAN]) begin
-          delay_move <= (count_zero && tap != 7'd0) ? 12'hfff : 12'd0;
+          // tap_moved stands for tap != 0, to keep the compare off the
+          // path to the per-pair move registers
+          delay_move <= count_zero && tap_moved ? 12'hfff : 12'd0;
           if (at_step_last) begin
             engine_busy <= 1'b1;
             engine_index <= 4'd0;
             engine_clear <= 1'b0;
             tap_last <= tap == 7'd126;
+            tap_moved <= 1'b1;
             if (!tap_last)
               tap <= tap + 7'd1;
           end

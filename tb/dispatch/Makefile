@@ -36,27 +36,21 @@ stimulus: $(STIMULUS)/stamp $(MEASURE)/quarter_8x4.mbs
 
 $(SIM)/unit/Vdispatcher: $(RTL) dispatch_tb.cpp lint.vlt
 	mkdir -p $(SIM)/unit
-	verilator --cc --exe --build -j 4 $(FLAGS) lint.vlt --top-module dispatcher \
+	verilator --cc --exe --build -j 2 $(FLAGS) lint.vlt --top-module dispatcher \
 	  -Mdir $(SIM)/unit -o Vdispatcher $(RTL) dispatch_tb.cpp
 
 $(SIM)/lanes/Vdispatch_lanes: $(RTL) $(LANE_RTL) dispatch_lanes.v dispatch_tb.cpp lint.vlt
 	mkdir -p $(SIM)/lanes
-	verilator --cc --exe --build -j 4 $(FLAGS) -CFLAGS -DREAL_LANES lint.vlt \
+	verilator --cc --exe --build -j 2 $(FLAGS) -CFLAGS -DREAL_LANES lint.vlt \
 	  --top-module dispatch_lanes -Mdir $(SIM)/lanes -o Vdispatch_lanes \
 	  $(RTL) $(LANE_RTL) dispatch_lanes.v dispatch_tb.cpp
-
-# the 4:2:2 layout of the second release
-$(SIM)/chroma422/Vdispatcher: $(RTL) dispatch_tb.cpp lint.vlt
-	mkdir -p $(SIM)/chroma422
-	verilator --cc --exe --build -j 4 $(FLAGS) -GCHROMA422=1 lint.vlt --top-module dispatcher \
-	  -Mdir $(SIM)/chroma422 -o Vdispatcher $(RTL) dispatch_tb.cpp
 
 # four-state run of the reset values (Icarus)
 $(SIM)/reset_check.vvp: $(RTL) reset_check.v
 	mkdir -p $(SIM)
 	iverilog -g2005 -o $@ -s reset_check reset_check.v $(RTL)
 
-sim: $(SIM)/unit/Vdispatcher $(SIM)/lanes/Vdispatch_lanes $(SIM)/chroma422/Vdispatcher $(SIM)/reset_check.vvp
+sim: $(SIM)/unit/Vdispatcher $(SIM)/lanes/Vdispatch_lanes $(SIM)/reset_check.vvp
 
 test: sim stimulus
 	SIM=$(SIM) STIMULUS=$(STIMULUS) MEASURE=$(MEASURE) ./run.sh

@@ -4,6 +4,7 @@ module dispatch_lanes (
     input            clock,
     input            reset_n,
     input            run,
+    input            chroma_422,
 
     input            left_control_valid,
     output           left_control_ready,
@@ -82,6 +83,8 @@ module dispatch_lanes (
     output           macroblock_completed,
     output           macroblock_dropped,
     output           record_discarded,
+    output           format_mismatch,
+    output           record_held,
     output           busy
 );
 
@@ -97,6 +100,7 @@ module dispatch_lanes (
       .clock(clock),
       .reset_n(reset_n),
       .run(run),
+      .chroma_422(chroma_422),
       .left_control_valid(left_control_valid),
       .left_control_ready(left_control_ready),
       .left_control_header(left_control_header),
@@ -175,6 +179,8 @@ module dispatch_lanes (
       .macroblock_completed(macroblock_completed),
       .macroblock_dropped(macroblock_dropped),
       .record_discarded(record_discarded),
+      .format_mismatch(format_mismatch),
+      .record_held(record_held),
       .busy(busy)
   );
 

@@ -145,6 +145,7 @@ struct Options {
   std::string split = "random";
   int stall_side = -1, stall_start = 0, stall_length = 0;
   int restart_frame = -1, restart_macroblock = 0;
+  int mismatch_frame = -1, mismatch_macroblock = 0;
   int flush_side = -1;
   long run_off_start = -1, run_off_length = 0;
   long run_off_new = -1;
@@ -188,6 +189,8 @@ static Options parse_options(int argc, char **argv) {
              &options.stall_length);
     } else if (arg == "--restart") {
       sscanf(next().c_str(), "%d:%d", &options.restart_frame, &options.restart_macroblock);
+    } else if (arg == "--mismatch") {
+      sscanf(next().c_str(), "%d:%d", &options.mismatch_frame, &options.mismatch_macroblock);
     } else if (arg == "--run-off") {
       sscanf(next().c_str(), "%ld:%ld", &options.run_off_start, &options.run_off_length);
     } else if (arg == "--run-off-new") {
@@ -244,8 +247,11 @@ enum RecordType { CANDIDATE = 1, MODES = 2, FRAME_START = 3 };
 struct Instance {
   const MacroblockData *data = nullptr;
   int serial = 0, frame = 0, epoch = 0;
+  int plan_frame = 0, plan_macroblock = 0;
   int records_sent = 0;
   bool abandoned = false;
+  // in the frame of a record of the other format, and not complete when it was found
+  bool lost = false;
   bool popped[CANDIDATES + 1] = {};
   long popped_at[CANDIDATES + 1] = {};
   bool started[CANDIDATES] = {};
@@ -272,9 +278,10 @@ struct Record {
 static std::vector<Instance> instances;
 static std::vector<Record> records;
 
-static uint64_t header_word(int type, int serial, int address, int cand, int first, int qp) {
+static uint64_t header_word(int type, int serial, int address, int cand, int first, int qp,
+                            bool chroma422) {
   return uint64_t(type) << 44 | uint64_t(serial & 0xff) << 28 | uint64_t(address) << 16 |
-         uint64_t(cand) << 11 | uint64_t(first) << 10 | uint64_t(qp) << 4;
+         uint64_t(cand) << 11 | uint64_t(first) << 10 | uint64_t(qp) << 4 | uint64_t(chroma422) << 3;
 }
 
 // behavioral receiver side: delivery into the fifos and their read ports
@@ -303,6 +310,11 @@ int main(int argc, char **argv) {
   std::vector<CaseData> cases;
   for (auto &path : options.cases) cases.push_back(read_case(path));
   for (auto &c : cases) options.chroma422 = options.chroma422 || c.chroma422;
+  for (auto &c : cases)
+    if (c.chroma422 != options.chroma422) {
+      fprintf(stderr, "cases of both chroma formats in one run\n");
+      exit(2);
+    }
 
   Top *top = new Top;
 
@@ -354,7 +366,7 @@ int main(int argc, char **argv) {
     r.qp = mb->qp;
     r.words = mb->candidates[cand].words;
     r.link_words = (int)(mb->candidates[cand].coefficients.size() + 2) / 3 + 2;
-    r.header = header_word(CANDIDATE, r.serial, r.address, cand, r.first, r.qp);
+    r.header = header_word(CANDIDATE, r.serial, r.address, cand, r.first, r.qp, options.chroma422);
     return r;
   };
 
@@ -369,7 +381,7 @@ int main(int argc, char **argv) {
     r.qp = mb->qp;
     r.words.push_back(mb->modes);
     r.link_words = 4;
-    r.header = header_word(MODES, r.serial, r.address, 0, r.first, r.qp);
+    r.header = header_word(MODES, r.serial, r.address, 0, r.first, r.qp, options.chroma422);
     return r;
   };
 
@@ -385,7 +397,19 @@ int main(int argc, char **argv) {
     put(word, 128, 16, frame & 0xffff);
     r.words.push_back(word);
     r.link_words = 3;
-    r.header = header_word(FRAME_START, serial, mb->address, 0, mb->first, mb->qp);
+    r.header = header_word(FRAME_START, serial, mb->address, 0, mb->first, mb->qp, options.chroma422);
+    return r;
+  };
+
+  // a chroma candidate framed in the other format, with that format's length
+  auto other_format_record = [&](int inst, int cand) {
+    Record r = candidate_record(inst, cand);
+    const MacroblockData *mb = instances[inst].data;
+    r.garbage = true;
+    r.words = mb->candidates[options.chroma422 ? cand : 0].words;
+    r.words.resize(options.chroma422 ? 15 : 29);
+    r.link_words = options.chroma422 ? 45 : 88;
+    r.header ^= uint64_t(1) << 3;
     return r;
   };
 
@@ -423,6 +447,11 @@ int main(int argc, char **argv) {
     inst.serial = next_serial & 0xff;
     inst.frame = frame.number;
     inst.epoch = epoch;
+    inst.plan_frame = (int)plan_frame;
+    inst.plan_macroblock = (int)plan_mb;
+    bool mismatch_here = (int)plan_frame == options.mismatch_frame &&
+                         (int)plan_mb == options.mismatch_macroblock;
+    inst.lost = (int)plan_frame == options.mismatch_frame && (int)plan_mb >= options.mismatch_macroblock;
     instances.push_back(inst);
     int index = (int)instances.size() - 1;
     last_serial_sent = next_serial;
@@ -443,6 +472,10 @@ int main(int argc, char **argv) {
       else side = random() & 1;
       if (options.late_named) side = cand == late_cand ? 1 : 0;
       if (options.run_ahead) side = (cand % 5 == 0) ? 1 : 0;
+      if (mismatch_here && cand == 23) {
+        add_record(side, other_format_record(index, cand));
+        continue;
+      }
       add_record(side, candidate_record(index, cand));
       // a second copy on the other side, which must be discarded whichever copy comes first
       if (options.repeats > 0 && cand % options.repeats == 0) {
@@ -508,12 +541,17 @@ int main(int argc, char **argv) {
   int completed = 0, dropped = 0, discards = 0, stop_rises = 0;
   long stop_cycles = 0;
   int restart_requests = 0;
+  int mismatches = 0;
+  long mismatch_at = -1;
+  bool commit_resync = false;
+  bool held_due = false;
   bool window_gate[2] = {false, false};
   std::deque<std::pair<int, bool>> window_delay;
 
   // reset
   top->reset_n = 0;
   top->run = 1;
+  top->chroma_422 = options.chroma422;
   top->left_flush = 0;
   top->right_flush = 0;
   top->clock = 0;
@@ -758,7 +796,7 @@ int main(int argc, char **argv) {
     bool commit_can = commit_instance < 0 && generation_ready &&
                       ((generation_serial - top->commit_serial) & 0xff) < 128 &&
                       !(broadcast_left > 0 && broadcast_serial == top->commit_serial) &&
-                      (!have_previous || top->commit_serial == ((last_committed + 1) & 0xff) ||
+                      (!have_previous || commit_resync || top->commit_serial == ((last_committed + 1) & 0xff) ||
                        (serial_instance[top->commit_serial] >= 0 &&
                         instances[serial_instance[top->commit_serial]].epoch != last_committed_epoch));
     top->commit_ready = commit_can;
@@ -797,6 +835,7 @@ int main(int argc, char **argv) {
             FAIL("commit modes of serial %d", inst.serial);
         if (inst.dropped) FAIL("commit of dropped serial %d", inst.serial);
         inst.commit_started = true;
+        commit_resync = false;
         commit_instance = inst_index;
         commit_read_index = 0;
         commit_returned = 0;
@@ -870,6 +909,7 @@ int main(int argc, char **argv) {
       if (!open_order.empty() && release_at >= 0) release_at = -1;
     }
     if (top->commit_restart_valid) {
+      commit_resync = true;
       int serial = top->commit_restart_serial;
       while (!slices.empty() && ((slices.back().serial - serial) & 0xff) < 128) slices.pop_back();
       if (commit_instance >= 0 && ((instances[commit_instance].serial - serial) & 0xff) < 128 &&
@@ -889,6 +929,20 @@ int main(int argc, char **argv) {
         copy_serial[copy] = -1;
 
     if (top->record_discarded) discards++;
+    // one record is decided at a time, so a discard beside a mismatch is the same record
+    if (top->format_mismatch && top->record_discarded)
+      FAIL("record of the other format also counted as discarded");
+    if (top->format_mismatch) {
+      mismatches++;
+      if (mismatch_at < 0) {
+        mismatch_at = cycle;
+        if (restart_notice_at < 0) restart_notice_at = cycle;
+        for (auto &inst : instances)
+          if (inst.plan_frame == options.mismatch_frame && inst.epoch == epoch &&
+              !(inst.released && inst.committed))
+            inst.lost = true;
+      }
+    }
     if (top->stop_rise) stop_rises++;
     if (top->stop) stop_cycles++;
     if (top->restart_request) restart_requests++;
@@ -1089,12 +1143,18 @@ int main(int argc, char **argv) {
       }
     }
 
+    // a record at a fifo head counts as held from the next clock
+    bool held_now = top->left_control_valid || top->right_control_valid;
+
     // clock edge
     top->clock = 1;
     top->eval();
     top->clock = 0;
     top->eval();
     cycle++;
+
+    if (held_due && !top->record_held) FAIL("record at a fifo head not shown as held");
+    held_due = held_now;
 
     // window seen by the receivers a few clocks late
     {
@@ -1135,10 +1195,11 @@ int main(int argc, char **argv) {
         inst.complete_at = cycle;
         completed++;
       }
-      if (!inst.abandoned && !(inst.released && inst.committed) && !inst.dropped) open_instances++;
+      bool given_up = inst.abandoned || (inst.lost && mismatch_at >= 0);
+      if (!given_up && !(inst.released && inst.committed) && !inst.dropped) open_instances++;
       bool claimed = inst.announced;
       for (int c = 0; c < CANDIDATES; c++) claimed = claimed || inst.started[c];
-      if (inst.abandoned && claimed && !inst.dropped && !(inst.released && inst.committed)) open_instances++;
+      if (given_up && claimed && !inst.dropped && !(inst.released && inst.committed)) open_instances++;
     }
     bool lanes_idle = true;
     for (int l = 0; l < LANES; l++) lanes_idle = lanes_idle && lanes[l].candidates.empty();
@@ -1155,8 +1216,15 @@ int main(int argc, char **argv) {
     int started = 0;
     for (int c = 0; c < CANDIDATES; c++) started += inst.started[c];
     if (done && inst.dropped) FAIL("serial %d both completed and dropped", inst.serial);
-    if (inst.dropped && !restart_done) FAIL("serial %d dropped without a restart", inst.serial);
-    if (!done && !inst.dropped) {
+    if (inst.dropped && !restart_done && mismatch_at < 0)
+      FAIL("serial %d dropped without a restart", inst.serial);
+    if (done && inst.plan_frame == options.mismatch_frame &&
+        inst.plan_macroblock >= options.mismatch_macroblock)
+      FAIL("serial %d completed after a record of the other format", inst.serial);
+    if (!done && !inst.dropped && inst.lost && mismatch_at >= 0) {
+      if (inst.announced || started)
+        FAIL("serial %d (frame %d) started and neither completed nor dropped", inst.serial, inst.frame);
+    } else if (!done && !inst.dropped) {
       // only a macroblock whose records were all discarded as old-epoch records
       if (!restart_done || inst.epoch == epoch || inst.announced || started)
         FAIL("serial %d (frame %d) neither completed nor dropped", inst.serial, inst.frame);
@@ -1190,6 +1258,10 @@ int main(int argc, char **argv) {
     FAIL("%d copies sent, %d records discarded", repeats_sent, discards);
   if (options.stale_marker && discards < 4) FAIL("stale marker: %d discards", discards);
   if (options.serial_break && restart_requests == 0) FAIL("serial break raised no restart request");
+  if (mismatches != (options.mismatch_frame >= 0 ? 1 : 0))
+    FAIL("%d records of the other format counted", mismatches);
+  if (options.mismatch_frame >= 0 && restart_requests)
+    FAIL("a record of the other format restarted the link");
   if (options.no_stop && stop_rises) FAIL("stop rose %d times", stop_rises);
   if (options.run_ahead && stop_rises == 0 && stop_cycles == 0) FAIL("run ahead never filled the slots");
 
@@ -1199,8 +1271,9 @@ int main(int argc, char **argv) {
       for (int c = 0; c < CANDIDATES; c++) started_dropped += inst.started[c];
 
   printf("%s: %ld clocks, %d macroblocks completed, %d dropped (%d of their candidates started), "
-         "%d discards, stop %d rises %ld clocks\n",
-         options.name.c_str(), cycle, completed, dropped, started_dropped, discards, stop_rises, stop_cycles);
+         "%d discards, %d of the other format, stop %d rises %ld clocks\n",
+         options.name.c_str(), cycle, completed, dropped, started_dropped, discards, mismatches, stop_rises,
+         stop_cycles);
   if (options.measure && completed > 4) {
     // steady state: between the completion of the second and the last macroblock
     std::vector<long> times;

@@ -15,11 +15,13 @@ module reset_check;
   wire        commit_read_data_valid, slice_valid, commit_restart_valid, generation_free;
   wire [2:0]  slots_in_use;
   wire        stop_rise, macroblock_completed, macroblock_dropped, record_discarded, busy;
+  wire        format_mismatch, record_held;
 
   dispatcher unit (
       .clock(clock),
       .reset_n(reset_n),
       .run(1'b1),
+      .chroma_422(1'b0),
       .left_control_valid(1'b0),
       .left_control_ready(left_control_ready),
       .left_control_header(48'd0),
@@ -98,10 +100,13 @@ module reset_check;
       .macroblock_completed(macroblock_completed),
       .macroblock_dropped(macroblock_dropped),
       .record_discarded(record_discarded),
+      .format_mismatch(format_mismatch),
+      .record_held(record_held),
       .busy(busy)
   );
 
-  wire [63:0] controls = {left_control_ready, left_data_ready, right_control_ready, right_data_ready,
+  wire [65:0] controls = {format_mismatch, record_held,
+                          left_control_ready, left_data_ready, right_control_ready, right_data_ready,
                           window_serial_gray, window_open, stop, restart_request, start_valid,
                           coef_valid, dispatch_valid, open_valid, drop_valid, commit_valid,
                           commit_read_ready, commit_read_data_valid, slice_valid, commit_restart_valid,

@@ -6,8 +6,8 @@ STIMULUS=${STIMULUS:-../../build/dispatch/stimulus}
 MEASURE=${MEASURE:-../../build/dispatch/measure}
 unit=$SIM/unit/Vdispatcher
 lanes=$SIM/lanes/Vdispatch_lanes
-chroma=$SIM/chroma422/Vdispatcher
 sparse=$STIMULUS/frame_3x2_sparse.mbs
+chroma422=$STIMULUS/frame_3x2_chroma422.mbs
 slices=$STIMULUS/frame_6x3_two_slices.mbs
 
 passed=0
@@ -79,8 +79,15 @@ check repeats $unit --case $slices --frames 2 --seed 23 --repeats 5
 check stale_marker $unit --case $slices --frames 2 --seed 13 --stale-marker
 check serial_break $unit --case $slices --frames 3 --seed 14 --serial-break
 
-# the 4:2:2 layout (CHROMA422 = 1) of the second release
-check chroma422 $chroma --case $STIMULUS/frame_3x2_chroma422.mbs --frames 3 --seed 15 --restart 1:3
+# 4:2:2 frames on the same build, chroma_422 set
+check chroma422 $unit --case $chroma422 --frames 3 --seed 15 --restart 1:3
+check chroma422_slow $unit --case $chroma422 --frames 3 --seed 24 --lane-rate 0.3 --split alternate
+
+# a chroma candidate framed in the other format: counted apart, its macroblock and the rest of
+# its frame dropped or discarded without a link restart, the next frame complete
+check mismatch_420 $unit --case $slices --frames 3 --seed 25 --mismatch 1:5
+check mismatch_422 $unit --case $chroma422 --frames 3 --seed 26 --mismatch 1:2
+check mismatch_first $unit --case $slices --frames 2 --seed 27 --mismatch 0:0 --lane-rate 0.3
 
 # sixteen real lanes: 25 % occupancy at the partner's pace raises no stop
 check real_lanes_paced $lanes --case $MEASURE/quarter_8x4.mbs --pace --no-stop

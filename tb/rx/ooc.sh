@@ -19,7 +19,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog rtl/wrap/ecp5/ecp5_ram_array.v rtl/wrap/ecp5/ecp5_block_ram.v
   read_verilog rtl/rx/link_receiver.v rtl/rx/receiver_training.v rtl/rx/receiver_framer.v
   read_verilog rtl/rx/receiver_fifo.v rtl/rx/receiver_crc.v
-  read_verilog rtl/rx/receiver_clock_monitor.v
+  read_verilog rtl/rx/receiver_clock_monitor.v rtl/rx/receiver_copy.v rtl/rx/receiver_count.v
   synth_ecp5 -nowidelut -top link_receiver -json $out/link_receiver.json
   tee -o $out/synth_stat.txt stat
 "

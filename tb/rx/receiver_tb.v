@@ -182,7 +182,6 @@ module receiver_tb;
       .data_word(data_word),
       .window_serial_gray(window_serial ^ (window_serial >> 1)),
       .window_open(window_open),
-      .chroma_422(1'b0),
       .retrain_framing(24'h001004),
       .retrain_crc(24'h010020),
       .retrain_hunt(16'd128),
@@ -326,7 +325,7 @@ module receiver_tb;
     input [47:0] header;
     begin
       case (header[47:44])
-        4'h1: value_count = header[15:11] >= 5'd22 ? 128 : 256;
+        4'h1: value_count = header[15:11] >= 5'd22 && !header[3] ? 128 : 256;
         4'h2: value_count = 6;
         4'h3: value_count = 1;
         default: value_count = 0;
@@ -358,8 +357,12 @@ module receiver_tb;
   integer extra_head, extra_tail;
   real    replay_timeout;
 
+  // chroma format bit of the sequenced records queued next
+  reg     format_422 = 1'b0;
+
   // injected faults
   integer corrupt_logical, corrupt_stream, skip_logical, skip_stream;
+  integer reserved_logical, reserved_stream, reserved_record;
   reg     corrupt_first_of_next_stream, corrupt_next_extra, lead_with_chosen;
   integer corrupt_count;
 
@@ -392,6 +395,9 @@ module receiver_tb;
     corrupt_stream = -1;
     skip_logical = -1;
     skip_stream = -1;
+    reserved_logical = -1;
+    reserved_stream = -1;
+    reserved_record = -1;
     corrupt_first_of_next_stream = 1'b0;
     corrupt_next_extra = 1'b0;
     lead_with_chosen = 1'b0;
@@ -411,6 +417,7 @@ module receiver_tb;
       logical = stream_count[current_stream];
       header = sequenced_header(record_type, logical[7:0], serial, next_address[11:0], candidate,
                                 serial == next_serial, 6'd26);
+      header[3] = format_422;
       count = value_count(header);
       for (value_index = 0; value_index < count; value_index = value_index + 1)
         values[value_index] = record_type == 4'h3 ? frame_number[15:0] :
@@ -419,6 +426,22 @@ module receiver_tb;
       record_drop[id] = drop;
       stream_record[current_stream * STREAM_DEPTH + logical] = id;
       stream_count[current_stream] = logical + 1;
+    end
+  endtask
+
+  // a candidate that is sent once with a reserved header bit set and a good crc
+  task queue_reserved_fault;
+    input [7:0] serial;
+    input [4:0] candidate;
+    input [2:0] bits;
+    integer id;
+    begin
+      queue_sequenced(4'h1, serial, candidate, 0);
+      id = stream_record[current_stream * STREAM_DEPTH + stream_count[current_stream] - 1];
+      build_record(words[record_first[id]] | {45'd0, bits}, value_count(words[record_first[id]]),
+                   reserved_record);
+      reserved_stream = current_stream;
+      reserved_logical = stream_count[current_stream] - 1;
     end
   endtask
 
@@ -589,6 +612,11 @@ module receiver_tb;
           word = IDLE_WORD;
         end else begin
           tx_record = stream_record[current_stream * STREAM_DEPTH + logical];
+          if (current_stream == reserved_stream && logical == reserved_logical) begin
+            tx_record = reserved_record;
+            reserved_stream = -1;
+            corrupt_count = corrupt_count + 1;
+          end
           tx_logical = logical;
           word = words[record_first[tx_record]];
           tx_position = 1;
@@ -1087,6 +1115,45 @@ module receiver_tb;
     check(counted(COUNT_ACCEPTED) == 33, "accepted count differs");
     check(counted(COUNT_CRC) + counted(COUNT_FRAMING) + counted(COUNT_SEQUENCE) +
           counted(COUNT_NAK) == 0, "errors on a clean link");
+    end_case;
+
+    begin_case("both chroma formats, each record framed by its own bit");
+    format_422 = 1'b1;
+    queue_candidates(next_serial[7:0], 20, 6);
+    queue_sequenced(4'h2, next_serial[7:0], 5'd0, 0);
+    format_422 = 1'b0;
+    queue_candidates(next_serial[7:0], 22, 4);
+    format_422 = 1'b1;
+    queue_candidates(next_serial[7:0], 24, 2);
+    format_422 = 1'b0;
+    queue_candidates(next_serial[7:0], 25, 1);
+    drain(100.0);
+    check(counted(COUNT_ACCEPTED) == 14, "accepted count differs");
+    check(counted(COUNT_CRC) + counted(COUNT_FRAMING) + counted(COUNT_SEQUENCE) +
+          counted(COUNT_NAK) == 0, "errors on a clean link");
+    end_case;
+
+    begin_case("reserved header bits of sequenced and control records");
+    queue_reserved_fault(next_serial[7:0], 5'd23, 3'b001);
+    queue_candidates(next_serial[7:0], 24, 2);
+    drain(60.0);
+    check(counted(COUNT_FRAMING) == 1, "reserved bit 0 not a framing error");
+    check(counted(COUNT_CRC) == 0, "reserved bit counted as a crc error");
+    check(counted(COUNT_NAK) == 1, "not exactly one nak for the reserved bit");
+    check(counted(COUNT_ACCEPTED) == 3, "accepted count differs after the resend");
+    format_422 = 1'b1;
+    queue_reserved_fault(next_serial[7:0], 5'd22, 3'b100);
+    format_422 = 1'b0;
+    drain(60.0);
+    check(counted(COUNT_FRAMING) == 2, "reserved bit 2 of a 4:2:2 record not a framing error");
+    check(counted(COUNT_ACCEPTED) == 4, "4:2:2 record not accepted after the resend");
+    toggle_before = partner_control_toggle;
+    queue_extra({4'h4, 8'h21, 1'b0, 8'h00, link_epoch, 25'h8});
+    #(1000000);
+    check(partner_control_toggle == toggle_before, "link control record with bit 3 set passed");
+    check(counted(COUNT_FRAMING) == 3, "bit 3 of a link control record not a framing error");
+    queue_candidates(next_serial[7:0], 0, 2);
+    drain(40.0);
     end_case;
 
     begin_case("crc error and its resend");

@@ -52,7 +52,6 @@ module reset_tb;
       .data_word(data_word),
       .window_serial_gray(8'd0),
       .window_open(1'b0),
-      .chroma_422(1'b0),
       .retrain_framing(24'h001004),
       .retrain_crc(24'h010020),
       .retrain_hunt(16'd128),
