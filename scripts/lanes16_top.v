@@ -1,6 +1,7 @@
 module lanes16 (
     input  wire          clock,
     input  wire          reset_n,
+    input  wire          chroma_422,
     input  wire [15:0]   start_valid,
     output wire [15:0]   start_ready,
     input  wire [16*5-1:0]  start_candidate,
@@ -28,7 +29,7 @@ module lanes16 (
   genvar i;
   generate for (i = 0; i < 16; i = i + 1) begin : lane_array
     lane u_lane (
-      .clock(clock), .reset_n(reset_n),
+      .clock(clock), .reset_n(reset_n), .chroma_422(chroma_422),
       .start_valid(start_valid[i]), .start_ready(start_ready[i]),
       .start_candidate(start_candidate[5*i +: 5]), .start_generation(start_generation[i]),
       .start_block_mask(start_block_mask[18*i +: 18]), .start_tag(start_tag[10*i +: 10]),

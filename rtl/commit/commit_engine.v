@@ -6,6 +6,7 @@ module commit_engine #(
 ) (
     input              clock,
     input              reset_n,
+    input              chroma_422,
 
     input              start,
     input      [1:0]   start_type,
@@ -16,7 +17,7 @@ module commit_engine #(
     output reg         busy,
     output             done,
     input              release_results,
-    output reg [16:0]  mask,
+    output reg [17:0]  mask,
 
     input              context_ready,
     input              neighbors_valid,
@@ -42,8 +43,9 @@ module commit_engine #(
     output             context_issue
 );
 
-  localparam ROWS = CHROMA ? 8 : 16;
   localparam LEVEL_DEPTH = 1 << LEVEL_ADDRESS_BITS;
+
+  wire [4:0] row_total = CHROMA && !chroma_422 ? 5'd8 : 5'd16;
 
   reg [1:0]  candidate_type;
   reg [1:0]  slot;
@@ -72,16 +74,18 @@ module commit_engine #(
     input [1:0]  kind;
     input [63:0] block_modes;
     input [3:0]  whole_mode;
+    input        wide_chroma;
     reg   [3:0]  block_mode;
     reg   [4:0]  luma_candidate;
+    reg   [8:0]  chroma_first;
     begin
       block_mode = kind == 2'd1 ? block_modes[{2'b00, index[3:2], 2'b00} +: 4] :
                                   block_modes[{index, 2'b00} +: 4];
       luma_candidate = kind == 2'd0 ? {1'b0, block_mode} :
                        kind == 2'd1 ? 5'd9 + {1'b0, block_mode} :
                                       5'd18 + {1'b0, whole_mode};
-      candidate_row = CHROMA ? 9'd352 + {4'd0, whole_mode[1:0], 3'd0} + {5'd0, index} :
-                               {luma_candidate, index};
+      chroma_first = wide_chroma ? {3'd0, whole_mode[1:0], 4'd0} : {4'd0, whole_mode[1:0], 3'd0};
+      candidate_row = CHROMA ? 9'd352 + chroma_first + {5'd0, index} : {luma_candidate, index};
     end
   endfunction
 
@@ -124,14 +128,14 @@ module commit_engine #(
     else if (start)
       read_request <= 1'b1;
     else
-      read_request <= busy && !release_results && count_next != ROWS && rows_next < 3'd2;
+      read_request <= busy && !release_results && count_next != row_total && rows_next < 3'd2;
   end
 
   always @(posedge clock) begin
     if (start)
-      read_row <= {start_slot, candidate_row(4'd0, start_type, start_modes, start_mode)};
+      read_row <= {start_slot, candidate_row(4'd0, start_type, start_modes, start_mode, chroma_422)};
     else if (request_taken)
-      read_row <= {slot, candidate_row(request_following, candidate_type, modes, mode)};
+      read_row <= {slot, candidate_row(request_following, candidate_type, modes, mode, chroma_422)};
   end
 
   always @(posedge clock) begin
@@ -201,6 +205,7 @@ module commit_engine #(
   lane_scan scan (
       .clock(clock),
       .reset_n(reset_n),
+      .chroma_422(chroma_422),
       .candidate_valid(busy && !scan_done),
       .candidate_type(candidate_type),
       .candidate_buffer(1'b0),
@@ -234,7 +239,7 @@ module commit_engine #(
   always @(posedge clock) begin
     if (start) begin
       scan_block <= 5'd0;
-      mask <= 17'd0;
+      mask <= 18'd0;
     end else if (descriptor_push) begin
       scan_block <= scan_block + 5'd1;
       mask[scan_block] <= block_nonzero;
@@ -300,6 +305,7 @@ module commit_engine #(
   lane_significance significance (
       .clock(clock),
       .reset_n(reset_n),
+      .chroma_422(chroma_422),
       .hand_valid(hand_valid),
       .hand_vector(hand_vector),
       .hand_buffer(hand_buffer),
@@ -369,6 +375,7 @@ module commit_engine #(
   wire       flag_final;
 
   lane_layout layout (
+      .chroma_422(chroma_422),
       .candidate_type(candidate_type),
       .block(flag_block),
       .size(layout_size),
@@ -388,10 +395,11 @@ module commit_engine #(
   wire       plan_map;
 
   lane_flags flags (
+      .chroma_422(chroma_422),
       .candidate_type(candidate_type),
       .block(flag_block),
       .category(flag_category),
-      .mask({1'b0, mask}),
+      .mask(mask),
       .neighbors(neighbors),
       .pattern_first(plan_pattern_first),
       .pattern_first_context(plan_pattern_first_context),
@@ -445,7 +453,7 @@ module commit_engine #(
 
   // progress
   wire [4:0] block_total = candidate_type == 2'd0 ? 5'd16 : candidate_type == 2'd1 ? 5'd4 :
-                           candidate_type == 2'd2 ? 5'd17 : 5'd10;
+                           candidate_type == 2'd2 ? 5'd17 : chroma_422 ? 5'd18 : 5'd10;
 
   always @(posedge clock) begin
     if (!reset_n || start) begin
@@ -541,8 +549,12 @@ module commit_engine #(
 
 `ifdef ASSERTIONS
   wire [1:0] rows_held = {1'b0, shift_full} + {1'b0, spare_full};
-  wire       request_due = busy && request_count != ROWS && rows_pending + rows_held < 2'd2;
-  wire [8:0] row_due = candidate_row(request_count[3:0], candidate_type, modes, mode);
+  wire       request_due = busy && request_count != row_total && rows_pending + rows_held < 2'd2;
+  wire [8:0] row_due = candidate_row(request_count[3:0], candidate_type, modes, mode, chroma_422);
+  reg        chroma_held;
+
+  always @(posedge clock)
+    chroma_held <= chroma_422;
 
   always @(posedge clock) begin
     if (reset_n && read_request != request_due) begin
@@ -559,6 +571,10 @@ module commit_engine #(
     end
     if (reset_n && start && busy) begin
       $display("%m: start while busy");
+      $stop;
+    end
+    if (reset_n && busy && chroma_422 != chroma_held) begin
+      $display("%m: chroma format changed during a commit");
       $stop;
     end
     if (reset_n && context_issue && !context_ready) begin

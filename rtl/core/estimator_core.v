@@ -8,6 +8,7 @@ module estimator_core #(
     input                      clock,
     input                      reset_n,
     input                      run,
+    input                      chroma_422,
 
     // receivers
     input                      left_control_valid,
@@ -225,6 +226,7 @@ module estimator_core #(
       lane unit (
           .clock(clock),
           .reset_n(!branch_reset[index]),
+          .chroma_422(chroma_422),
           .start_valid(start_valid[index]),
           .start_ready(start_ready[index]),
           .start_candidate(start_candidate[5*index +: 5]),

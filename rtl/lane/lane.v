@@ -3,6 +3,7 @@
 module lane (
     input             clock,
     input             reset_n,
+    input             chroma_422,
 
     input             start_valid,
     output            start_ready,
@@ -182,6 +183,7 @@ module lane (
   ) scan (
       .clock(clock),
       .reset_n(reset_n),
+      .chroma_422(chroma_422),
       .candidate_valid(scan_pending[scan_buffer]),
       .candidate_type(scan_buffer ? type_one : type_zero),
       .candidate_buffer(scan_buffer),
@@ -286,6 +288,7 @@ module lane (
   lane_significance significance (
       .clock(clock),
       .reset_n(reset_n),
+      .chroma_422(chroma_422),
       .hand_valid(hand_valid),
       .hand_vector(hand_vector),
       .hand_buffer(hand_buffer),
@@ -508,9 +511,13 @@ module lane (
   end
 
   // block cost, 1/16 bit rounded down and saturated
+  // cost_valid is the flop itself, which the reset clears asynchronously, so
+  // the port stays closed in reset. A reset_n term here put the lane's reset
+  // branch at the start of the core's worst path, through the packer's
+  // arbitration into the other lanes' merge.
   reg result_valid;
 
-  assign cost_valid = result_valid && reset_n;
+  assign cost_valid = result_valid;
   assign merge = map_sum_valid && level_sum_valid && (!result_valid || cost_ready);
 
   wire [22:0] total = {3'd0, map_sum_head[19:0]} + {1'b0, level_sum_head};
@@ -649,6 +656,16 @@ module lane (
     end
     if (table_load && busy) begin
       $display("%m: table write while the lane is busy");
+      $stop;
+    end
+  end
+
+  reg chroma_held;
+
+  always @(posedge clock) begin
+    chroma_held <= chroma_422;
+    if (reset_n && busy && chroma_422 != chroma_held) begin
+      $display("%m: chroma format changed while the lane is busy");
       $stop;
     end
   end

@@ -1,6 +1,7 @@
 `timescale 1ps / 1ps
 
 module lane_flags (
+    input         chroma_422,
     input  [1:0]  candidate_type,
     input  [4:0]  block,
     input  [2:0]  category,
@@ -25,8 +26,8 @@ module lane_flags (
   wire       left_luma_dc = neighbors[5];
   wire       left_cb_dc = neighbors[6];
   wire       left_cr_dc = neighbors[7];
-  wire [1:0] left_cb = neighbors[9:8];
-  wire [1:0] left_cr = neighbors[13:12];
+  wire [3:0] left_cb = neighbors[11:8];
+  wire [3:0] left_cr = neighbors[15:12];
   wire [3:0] left_pattern_luma = neighbors[19:16];
   wire [1:0] left_pattern_chroma = neighbors[21:20];
 
@@ -56,7 +57,7 @@ module lane_flags (
                         top_available && !top_pattern_luma[quadrant + 2'd2];
 
   // coded_block_pattern chroma
-  wire chroma_ac = |mask[9:2];
+  wire chroma_ac = chroma_422 ? |mask[17:2] : |mask[9:2];
   wire chroma_any = chroma_ac || |mask[1:0];
   wire chroma_zero_a = left_available && left_pattern_chroma != 2'd0;
   wire chroma_zero_b = top_available && top_pattern_chroma != 2'd0;
@@ -83,17 +84,20 @@ module lane_flags (
   wire luma_b = y != 2'd0 ? luma_mask[{y_up[1], x[1], y_up[0], x[0]}] :
                 !top_available || top_luma[x];
 
-  // chroma neighbors, AC blocks raster in a 2x2 grid per component
-  wire [2:0] chroma_index = block[2:0] - 3'd2;
-  wire       component = block < 5'd2 ? block[0] : chroma_index[2];
+  // chroma neighbors, AC blocks in raster order, two wide per component
+  wire [3:0] chroma_index = block[3:0] - 4'd2;
+  wire       component = block < 5'd2 ? block[0] :
+                         chroma_422 ? chroma_index[3] : chroma_index[2];
   wire       chroma_x = chroma_index[0];
-  wire       chroma_y = chroma_index[1];
-  wire [3:0] component_mask = component ? mask[9:6] : mask[5:2];
+  wire [1:0] chroma_y = {chroma_422 && chroma_index[2], chroma_index[1]};
+  wire [1:0] chroma_y_up = chroma_y - 2'd1;
+  wire [7:0] component_mask = chroma_422 ? (component ? mask[17:10] : mask[9:2]) :
+                                           {4'd0, component ? mask[9:6] : mask[5:2]};
   wire chroma_dc_a = !left_available || (component ? left_cr_dc : left_cb_dc);
   wire chroma_dc_b = !top_available || (component ? top_cr_dc : top_cb_dc);
   wire chroma_ac_a = chroma_x ? component_mask[{chroma_y, 1'b0}] :
                      !left_available || (component ? left_cr[chroma_y] : left_cb[chroma_y]);
-  wire chroma_ac_b = chroma_y ? component_mask[{1'b0, chroma_x}] :
+  wire chroma_ac_b = chroma_y != 2'd0 ? component_mask[{chroma_y_up, chroma_x}] :
                      !top_available || (component ? top_cr[chroma_x] : top_cb[chroma_x]);
 
   // coded_block_flag

@@ -1,6 +1,7 @@
 `timescale 1ps / 1ps
 
 module lane_layout (
+    input            chroma_422,
     input      [1:0] candidate_type,
     input      [4:0] block,
     output reg [6:0] size,
@@ -8,7 +9,7 @@ module lane_layout (
     output reg       final_block
 );
 
-  // candidate types: 0 luma 4x4, 1 luma 8x8, 2 luma 16x16, 3 chroma 4:2:0
+  // candidate types: 0 luma 4x4, 1 luma 8x8, 2 luma 16x16, 3 chroma
   always @* begin
     case (candidate_type)
       2'd0: begin
@@ -27,9 +28,9 @@ module lane_layout (
         final_block = block == 5'd16;
       end
       default: begin
-        size = block < 5'd2 ? 7'd4 : 7'd15;
+        size = block >= 5'd2 ? 7'd15 : chroma_422 ? 7'd8 : 7'd4;
         category = block < 5'd2 ? 3'd3 : 3'd4;
-        final_block = block == 5'd9;
+        final_block = block == (chroma_422 ? 5'd17 : 5'd9);
       end
     endcase
   end

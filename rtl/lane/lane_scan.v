@@ -5,6 +5,7 @@ module lane_scan #(
 ) (
     input             clock,
     input             reset_n,
+    input             chroma_422,
 
     input             candidate_valid,
     input      [1:0]  candidate_type,
@@ -47,6 +48,7 @@ module lane_scan #(
   wire       final_block;
 
   lane_layout layout (
+      .chroma_422(chroma_422),
       .candidate_type(candidate_type),
       .block(block),
       .size(size),

@@ -3,6 +3,7 @@
 module lane_significance (
     input             clock,
     input             reset_n,
+    input             chroma_422,
 
     input             hand_valid,
     input      [63:0] hand_vector,
@@ -39,6 +40,7 @@ module lane_significance (
   reg [4:0]  block;
   reg        final_block;
   reg        wide;
+  reg        paired;
   reg [5:0]  last;
   reg [5:0]  map_stop;
   reg [5:0]  position;
@@ -67,6 +69,7 @@ module lane_significance (
   wire       plan_map;
 
   lane_flags flags (
+      .chroma_422(chroma_422),
       .candidate_type(candidate_type),
       .block(hand_block),
       .category(hand_category),
@@ -139,8 +142,13 @@ module lane_significance (
       last_8x8 = {2'b01, position[3:2]} + 4'd1;
   end
 
-  wire [4:0] significance_increment = wide ? {1'b0, significance_8x8} : position[4:0];
-  wire [4:0] last_increment = wide ? {1'b0, last_8x8} : position[4:0];
+  // 4:2:2 chroma DC, Min(position / 2, 2)
+  wire [4:0] paired_increment = {3'd0, position[2], position[1] && !position[2]};
+
+  wire [4:0] significance_increment = wide ? {1'b0, significance_8x8} :
+                                      paired ? paired_increment : position[4:0];
+  wire [4:0] last_increment = wide ? {1'b0, last_8x8} :
+                              paired ? paired_increment : position[4:0];
 
   // port a carries the pattern, flag and significance bins
   assign map_valid = active;
@@ -178,6 +186,7 @@ module lane_significance (
       block <= hand_block;
       final_block <= hand_final;
       wide <= hand_category == 3'd5;
+      paired <= chroma_422 && hand_category == 3'd3;
       last <= hand_last;
       map_stop <= plan_stop;
       at_stop <= plan_stop == 6'd0;
