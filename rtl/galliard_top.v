@@ -740,8 +740,9 @@ module galliard_top (
   );
 
   // trace: each result record followed by the digest of its macroblock
-  wire        trace_valid, trace_last, merge_dropped;
+  wire        trace_valid, trace_last, trace_dropped;
   wire [47:0] trace_data;
+  wire        sdram_ready, trace_unit_written, trace_unit_dropped, trace_restarted;
 
   trace_merge merge (
       .clock(core_clock),
@@ -755,15 +756,16 @@ module galliard_top (
       .trace_valid(trace_valid),
       .trace_data(trace_data),
       .trace_last(trace_last),
-      .unit_dropped(merge_dropped)
+      .tap_dropped(trace_unit_dropped),
+      .unit_dropped(trace_dropped)
   );
 
   wire [11:0] trace_level, readback_level;
   wire [31:0] trace_pointer;
-  wire        sdram_ready, trace_unit_written, trace_unit_dropped, trace_restarted;
   wire [31:0] sdram_dq_out, sdram_dq_in;
   wire        sdram_dq_enable;
-  wire        readback_start, readback_busy, readback_aborted, readback_valid, readback_ready;
+  wire        readback_reset, readback_start, readback_busy, readback_aborted, readback_valid;
+  wire        readback_ready;
   wire [25:0] readback_offset, readback_length;
   wire [7:0]  readback_byte;
 
@@ -798,7 +800,7 @@ module galliard_top (
       .sdram_dq_enable(sdram_dq_enable),
       .sdram_dq_in(sdram_dq_in),
       .usb_clock(usb_clock),
-      .usb_reset(usb_reset),
+      .usb_reset(readback_reset),
       .readback_start(readback_start),
       .readback_offset(readback_offset),
       .readback_length(readback_length),
@@ -851,6 +853,7 @@ module galliard_top (
       .usb_oe_n(usb_oe_n),
       .usb_wr_n(usb_wr_n),
       .usb_siwu_n(usb_siwu_n),
+      .readback_reset(readback_reset),
       .readback_start(readback_start),
       .readback_offset(readback_offset),
       .readback_length(readback_length),
@@ -885,8 +888,24 @@ module galliard_top (
   wire [31:0] table_crc;
   wire        table_valid;
 
-  wire trace_dropped = trace_unit_dropped || merge_dropped;
   wire results_discarded = packer_discarded || replay_discarded;
+
+  // side states for STATUS
+  wire [1:0] left_state_core, right_state_core;
+
+  side_state_crossing left_state_crossing (
+      .clock(core_clock),
+      .reset_n(~core_branch_reset[8]),
+      .state_in(left_state),
+      .state(left_state_core)
+  );
+
+  side_state_crossing right_state_crossing (
+      .clock(core_clock),
+      .reset_n(~core_branch_reset[8]),
+      .state_in(right_state),
+      .state(right_state_core)
+  );
 
   wire [14:0] flag_set = {record_discarded, unknown_command, 2'b00, trace_restarted, trace_dropped,
                           right_failure_flag, left_failure_flag, right_retrain_flag,
@@ -927,8 +946,8 @@ module galliard_top (
       .stop(return_stop_level),
       .restart_confirmed(restart_confirmed),
       .epoch(link_epoch_core),
-      .left_state(left_state),
-      .right_state(right_state),
+      .left_state(left_state_core),
+      .right_state(right_state_core),
       .left_clock_present(!left_partner_loss),
       .right_clock_present(!right_partner_loss),
       .sdram_ready(sdram_ready),

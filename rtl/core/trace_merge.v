@@ -15,6 +15,8 @@ module trace_merge (
     output reg        trace_valid,
     output reg [47:0] trace_data,
     output reg        trace_last,
+
+    input             tap_dropped,
     output reg        unit_dropped
 );
 
@@ -103,6 +105,15 @@ module trace_merge (
   reg        result_out, digest_out, last_out;
   reg [47:0] digest_word;
 
+  // dropped units
+  // A refused result, a refused digest and a drop in the tap can fall in
+  // one clock, and the counter takes one event a clock, so the others wait.
+  reg  [2:0] drops_waiting;
+  wire       result_refused = result_first && !result_room;
+  wire       digest_refused = digest_first && !digest_room;
+  wire [2:0] drops = drops_waiting + {2'd0, result_refused} + {2'd0, digest_refused} +
+                     {2'd0, tap_dropped};
+
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       result_write <= 9'd0;
@@ -135,6 +146,7 @@ module trace_merge (
       trace_valid <= 1'b0;
       trace_data <= 48'd0;
       trace_last <= 1'b0;
+      drops_waiting <= 3'd0;
       unit_dropped <= 1'b0;
     end else begin
       // result input
@@ -161,7 +173,8 @@ module trace_merge (
         digest_write <= digest_write + 6'd1;
       digest_level <= digest_level + {6'd0, digest_keep} - {6'd0, digest_read_enable};
 
-      unit_dropped <= result_first && !result_room;
+      unit_dropped <= drops != 3'd0;
+      drops_waiting <= drops - {2'd0, drops != 3'd0};
 
       // queues
       if (result_push) begin

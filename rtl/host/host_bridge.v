@@ -2,7 +2,8 @@
 
 module host_bridge #(
     parameter FIFO_ADDRESS_WIDTH = 11,
-    parameter CHUNK_WIDTH = 25
+    parameter CHUNK_WIDTH = 25,
+    parameter PURGE_QUIET_CYCLES = 256
 ) (
     // usb domain
     input                           usb_clock,
@@ -15,6 +16,7 @@ module host_bridge #(
     output                          usb_wr_n,
     output                          usb_siwu_n,
 
+    output                          readback_reset,
     output                          readback_start,
     output [25:0]                   readback_offset,
     output [25:0]                   readback_length,
@@ -48,7 +50,11 @@ module host_bridge #(
   // The flushes of the receive fifo also reset the port and the parser.
   // Both fifos take the same two resets, so the transmit fifo leaves its
   // flush on the same clocks and all four pointer sets restart together.
+  // The usb side flush also resets the read-back path, so that a read cut
+  // by a core reset ends there and is not read out to its end.
   wire usb_flush, core_flush;
+
+  assign readback_reset = usb_flush;
 
   // pins
   wire [7:0] pin_data_in, pin_data_out;
@@ -131,7 +137,8 @@ module host_bridge #(
   host_usb_port #(
       .RECEIVE_DEPTH(1 << FIFO_ADDRESS_WIDTH),
       .LEVEL_WIDTH(FIFO_ADDRESS_WIDTH + 1),
-      .CHUNK_WIDTH(CHUNK_WIDTH)
+      .CHUNK_WIDTH(CHUNK_WIDTH),
+      .PURGE_QUIET_CYCLES(PURGE_QUIET_CYCLES)
   ) port (
       .clock(usb_clock),
       .reset(usb_flush),

@@ -4,7 +4,8 @@ module host_usb_port #(
     parameter RECEIVE_DEPTH = 2048,
     parameter LEVEL_WIDTH = 12,
     parameter TURN_CYCLES = 64,
-    parameter CHUNK_WIDTH = 25
+    parameter CHUNK_WIDTH = 25,
+    parameter PURGE_QUIET_CYCLES = 256
 ) (
     input                        clock,
     input                        reset,
@@ -101,8 +102,7 @@ module host_usb_port #(
   assign readback_offset = trace_offset;
   assign readback_length = chunk_length;
 
-  // Outside a stream the port is drained, so the bytes of a read that a
-  // core reset cut leave the read-back path before the next read starts.
+  // outside a stream any byte offered is taken and dropped
   assign readback_ready = !reset && (stream_state == TRACE_DATA ? queue_space : 1'b1);
 
   assign queue_push = (entry_take && !entry_kind[1]) || stream_byte ||
@@ -176,6 +176,30 @@ module host_usb_port #(
     end
   end
 
+  // purge after reset
+  // Bytes that the bridge still holds after a reset belong to commands that
+  // the reset cut or that were sent behind it, so they are read and dropped
+  // until the bridge has offered nothing for PURGE_QUIET_CYCLES clocks.
+  localparam QUIET_WIDTH = $clog2(PURGE_QUIET_CYCLES + 1);
+  localparam [QUIET_WIDTH-1:0] QUIET_LAST = PURGE_QUIET_CYCLES - 1;
+
+  reg                   purging;
+  reg [QUIET_WIDTH-1:0] quiet_count;
+
+  always @(posedge clock or posedge reset) begin
+    if (reset) begin
+      purging <= 1'b1;
+      quiet_count <= {QUIET_WIDTH{1'b0}};
+    end else if (purging) begin
+      if (!pin_rxf_n)
+        quiet_count <= {QUIET_WIDTH{1'b0}};
+      else if (quiet_count == QUIET_LAST)
+        purging <= 1'b0;
+      else
+        quiet_count <= quiet_count + 1'b1;
+    end
+  end
+
   // pin sequencing
   localparam IDLE = 3'd0;
   localparam READ_ENABLE = 3'd1;
@@ -196,7 +220,7 @@ module host_usb_port #(
   wire [8:0] queue_head_entry = queue[queue_head];
 
   wire receive_room = receive_level <= RECEIVE_DEPTH - 4;
-  wire read_wanted = !rxf_sample && receive_room;
+  wire read_wanted = !rxf_sample && (receive_room || purging);
   wire write_wanted = !txe_sample && (held || queue_count != 3'd0);
   wire turn_due = mode_cycles == TURN_CYCLES - 1;
 
@@ -215,7 +239,7 @@ module host_usb_port #(
     end else begin
       rxf_sample <= pin_rxf_n;
       txe_sample <= pin_txe_n;
-      receive_write <= !pin_rxf_n && !pin_rd_n;
+      receive_write <= !pin_rxf_n && !pin_rd_n && !purging;
       receive_data <= pin_data_in;
     end
   end

@@ -367,6 +367,9 @@ module trace_capture #(
   // events
   // After a core reset the counts are taken up from the first snapshot. An
   // sdram reset restarts the writer counts at zero and is itself a restart.
+  // Through that reset the pointer keeps the last unit written and ready
+  // keeps the controller's own, which runs on. The read-back fifo is
+  // flushed by it, so its level is 0.
   wire sdram_reset_seen;
   reg  sdram_reset_previous;
   reg  primed;
@@ -398,7 +401,8 @@ module trace_capture #(
         status_held <= status_crossed;
 
       if (sdram_reset_seen) begin
-        status_held <= {STATUS_WIDTH{1'b0}};
+        status_held <= {{(READBACK_FIFO_ADDRESS_WIDTH + 1){1'b0}}, held_offset, held_wraps, 8'd0, 1'b0,
+                        sdram_ready};
         primed <= 1'b1;
         units_counted <= 8'd0;
         restart_counted <= 1'b0;

@@ -202,23 +202,31 @@ module sdram_reset_status_tb;
 
   // status outputs while the reset lasts
   // The reset reaches the core through two synchronizers, so the outputs
-  // are sampled from 6 core clocks after it is asserted.
-  reg     status_window = 1'b0;
-  integer ready_errors = 0;
-  integer pointer_errors = 0;
-  integer level_errors = 0;
-  integer status_samples = 0;
+  // are sampled from 6 core clocks after it is asserted. The controller
+  // keeps running and the units written stay in the SDRAM, so ready and the
+  // pointer keep their values. The reset flushes the read-back fifo.
+  reg        status_window = 1'b0;
+  reg [31:0] pointer_before = 32'd0;
+  integer    ready_errors = 0;
+  integer    pointer_errors = 0;
+  integer    level_errors = 0;
+  integer    fifo_errors = 0;
+  integer    status_samples = 0;
 
   always @(posedge core_clock)
     if (status_window) begin
       status_samples = status_samples + 1;
-      if (sdram_ready !== 1'b0)
+      if (sdram_ready !== 1'b1)
         ready_errors = ready_errors + 1;
-      if (trace_pointer !== 32'd0)
+      if (trace_pointer !== pointer_before)
         pointer_errors = pointer_errors + 1;
       if (readback_level !== 12'd0)
         level_errors = level_errors + 1;
     end
+
+  always @(posedge usb_clock)
+    if (status_window && readback_valid !== 1'b0)
+      fifo_errors = fifo_errors + 1;
 
   // commands at the SDRAM pins
   reg     refresh_window = 1'b0;
@@ -246,12 +254,6 @@ module sdram_reset_status_tb;
       last_refresh = $realtime;
     end
   end
-
-  real ready_return_time = 0.0;
-
-  always @(posedge core_clock)
-    if (window_closing && sdram_ready === 1'b1 && ready_return_time == 0.0)
-      ready_return_time = $realtime;
 
   integer model_errors;
   real    limit, reset_time, release_time;
@@ -283,6 +285,7 @@ module sdram_reset_status_tb;
           "read-back occupancy with the host stalled");
 
     // reset in the middle of a unit
+    pointer_before = trace_pointer;
     fork
       send_unit(20'd4);
       begin
@@ -302,12 +305,14 @@ module sdram_reset_status_tb;
     sdram_reset <= 1'b0;
     window_closing = 1'b1;
     release_time = $realtime;
-    $display("  %0d core clocks sampled in the reset: ready %0d, pointer %0d, occupancy %0d nonzero",
+    $display("  %0d core clocks sampled in the reset: ready %0d not 1, pointer %0d changed, occupancy %0d nonzero",
              status_samples, ready_errors, pointer_errors, level_errors);
     check(status_samples > 900, "status sampled through the reset");
-    check(ready_errors == 0, "STATUS SDRAM ready reads 0");
-    check(pointer_errors == 0, "TRACE_POINTER reads 0");
+    check(pointer_before === 3 * UNIT_BYTES, "TRACE_POINTER before the reset");
+    check(ready_errors == 0, "STATUS SDRAM ready stays 1");
+    check(pointer_errors == 0, "TRACE_POINTER keeps the last unit written");
     check(level_errors == 0, "read-back occupancy reads 0");
+    check(fifo_errors == 0, "read-back fifo empty");
     case_end;
 
     case_begin("refresh_during_reset");
@@ -323,15 +328,15 @@ module sdram_reset_status_tb;
     check(memory.error_count == model_errors, "no SDRAM command or timing violation");
     case_end;
 
-    // values come back with the first trace status after the release
+    // the pointer restarts with the first trace status after the release
     case_begin("status_after_reset");
     limit = release_time + 2000.0;
-    while (sdram_ready !== 1'b1 && $realtime < limit)
+    while (trace_pointer !== 32'd0 && $realtime < limit)
       @(posedge core_clock);
     @(negedge core_clock);
-    $display("  SDRAM ready again %0.1f ns after the release", ready_return_time - release_time);
-    check(sdram_ready === 1'b1 && ready_return_time > release_time, "STATUS SDRAM ready returns within 2 us");
-    check(trace_pointer === 32'd0, "capture restarts at offset 0");
+    $display("  TRACE_POINTER 0 %0.1f ns after the release", $realtime - release_time);
+    check(sdram_ready === 1'b1, "STATUS SDRAM ready");
+    check(trace_pointer === 32'd0, "capture restarts at offset 0 within 2 us");
     check(readback_aborted === 1'b1, "read in progress aborted");
     #1000.0;
     send_unit(20'd5);
