@@ -7,6 +7,7 @@ module commit_unit #(
     input                     clock,
     input                     reset_n,
     input      [6:0]          frame_width,
+    input                     chroma_422,
 
     input                     commit_valid,
     output                    commit_ready,
@@ -234,6 +235,8 @@ module commit_unit #(
   // snapshot of the working contexts
   reg        snap_reading;
   reg [5:0]  snap_beat;
+  reg        snap_pending;
+  reg [5:0]  snap_pending_beat;
   reg        snap_returned;
   reg [5:0]  snap_return_beat;
 
@@ -321,8 +324,11 @@ module commit_unit #(
   // engines
   wire        luma_done;
   wire        chroma_done;
-  wire [16:0] luma_mask;
-  wire [16:0] chroma_mask;
+  // bit 17 exists for the 4:2:2 chroma engine only
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [17:0] luma_mask;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [17:0] chroma_mask;
   wire [41:0] luma_beat_data;
   wire [41:0] chroma_beat_data;
   wire        luma_issue;
@@ -349,12 +355,17 @@ module commit_unit #(
                             {edge_mask[15], edge_mask[14], edge_mask[11], edge_mask[10]};
   wire        luma_dc = luma_type == 2'd2 && luma_mask[0];
   wire [1:0]  chroma_dc = chroma_mask[1:0];
-  wire [3:0]  cb_ac = chroma_mask[5:2];
-  wire [3:0]  cr_ac = chroma_mask[9:6];
-  wire [1:0]  pattern_chroma = |chroma_mask[9:2] ? 2'd2 : |chroma_dc ? 2'd1 : 2'd0;
+
+  // chroma ac blocks of each component, raster in a grid two wide and two or four tall
+  wire [7:0]  cb_ac = chroma_422 ? chroma_mask[9:2] : {4'd0, chroma_mask[5:2]};
+  wire [7:0]  cr_ac = chroma_422 ? chroma_mask[17:10] : {4'd0, chroma_mask[9:6]};
+  wire [3:0]  cb_right = {cb_ac[7], cb_ac[5], cb_ac[3], cb_ac[1]};
+  wire [3:0]  cr_right = {cr_ac[7], cr_ac[5], cr_ac[3], cr_ac[1]};
+  wire [1:0]  cb_bottom = chroma_422 ? cb_ac[7:6] : cb_ac[3:2];
+  wire [1:0]  cr_bottom = chroma_422 ? cr_ac[7:6] : cr_ac[3:2];
+  wire [1:0]  pattern_chroma = |{cb_ac, cr_ac} ? 2'd2 : |chroma_dc ? 2'd1 : 2'd0;
   wire [29:0] stored_flags = {pattern_chroma, quadrants, 1'b0, chroma_dc[1], chroma_dc[0], luma_dc,
-                              cr_ac[3], cr_ac[2], cb_ac[3], cb_ac[2], 2'b00, cr_ac[3], cr_ac[1],
-                              2'b00, cb_ac[3], cb_ac[1], luma_bottom, luma_right};
+                              cr_bottom, cb_bottom, cr_right, cb_right, luma_bottom, luma_right};
 
   function [23:0] half;
     input [29:0] packed_flags;
@@ -476,7 +487,7 @@ module commit_unit #(
   wire slice_ok = slice_pending && slice_head_live && !divide_active;
   wire slice_needs_slot = head_first;
   assign slice_take = state == SLICE && slice_ok && !(slice_needs_slot && !any_slot_free);
-  wire snap_start = state == SNAP && !snap_reading && !snap_returned &&
+  wire snap_start = state == SNAP && !snap_reading && !snap_pending && !snap_returned &&
                     (snap_init || (any_slot_free && !digest_busy && !digest_start));
 
   always @(posedge clock) begin
@@ -672,14 +683,17 @@ module commit_unit #(
   always @(posedge clock) begin
     if (!reset_n) begin
       init_returned <= 1'b0;
+      snap_pending <= 1'b0;
       snap_returned <= 1'b0;
     end else begin
       init_returned <= init_reading;
-      snap_returned <= snap_reading;
+      snap_pending <= snap_reading;
+      snap_returned <= snap_pending;
     end
     init_return_beat <= init_beat;
     init_return_pair <= init_pair;
-    snap_return_beat <= snap_beat;
+    snap_pending_beat <= snap_beat;
+    snap_return_beat <= snap_pending_beat;
   end
 
   // manager data, qualified by the state and by drop_pending
@@ -715,8 +729,28 @@ module commit_unit #(
   wire context_ready = engines_on_serial && (state == TERMS || state == RUN);
   wire neighbors_valid = engines_on_serial && state == RUN;
 
-  wire       beat_read = snap_reading;
-  wire       beat_write = init_returned;
+  // The beat controls reach the context stores from flip-flops, a clock after
+  // the beat counters, so that the beat table stays off the path from the
+  // working contexts to the transition tables. A snapshot beat therefore
+  // returns two clocks after it is read.
+  reg        beat_read;
+  reg        beat_write;
+  reg [15:0] beat_rows;
+  reg [23:0] beat_masks;
+  reg [41:0] beat_write_data;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      beat_read <= 1'b0;
+      beat_write <= 1'b0;
+    end else begin
+      beat_read <= snap_reading;
+      beat_write <= init_returned;
+    end
+    beat_rows <= rows;
+    beat_masks <= store_masks;
+    beat_write_data <= init_beat_data;
+  end
 
   // chosen block reads, one port for both engines, data returns in order
   wire        luma_request;
@@ -775,6 +809,7 @@ module commit_unit #(
   ) luma (
       .clock(clock),
       .reset_n(reset_n),
+      .chroma_422(1'b0),
       .start(commit_accept),
       .start_type(value_zero[1:0]),
       .start_slot(commit_slot),
@@ -798,9 +833,9 @@ module commit_unit #(
       .table_data(table_load_data),
       .beat_read(beat_read),
       .beat_write(beat_write),
-      .beat_rows(rows[7:0]),
-      .beat_masks(store_masks[11:0]),
-      .beat_write_data(init_beat_data),
+      .beat_rows(beat_rows[7:0]),
+      .beat_masks(beat_masks[11:0]),
+      .beat_write_data(beat_write_data),
       .beat_read_data(luma_beat_data),
       .context_issue(luma_issue)
   );
@@ -811,6 +846,7 @@ module commit_unit #(
   ) chroma (
       .clock(clock),
       .reset_n(reset_n),
+      .chroma_422(chroma_422),
       .start(commit_accept),
       .start_type(2'd3),
       .start_slot(commit_slot),
@@ -834,9 +870,9 @@ module commit_unit #(
       .table_data(table_load_data),
       .beat_read(beat_read),
       .beat_write(beat_write),
-      .beat_rows(rows[15:8]),
-      .beat_masks(store_masks[23:12]),
-      .beat_write_data(init_beat_data),
+      .beat_rows(beat_rows[15:8]),
+      .beat_masks(beat_masks[23:12]),
+      .beat_write_data(beat_write_data),
       .beat_read_data(chroma_beat_data),
       .context_issue(chroma_issue)
   );
@@ -892,6 +928,44 @@ module commit_unit #(
       end
       if (init_write && init_reading) begin
         $display("%m: initialization table written during a slice start");
+        $stop;
+      end
+    end
+  end
+
+  // chosen chroma rows, from the chroma mode and the format
+  reg [1:0] check_slot;
+  reg [4:0] chroma_granted;
+  reg       format_previous;
+
+  wire [1:0] chroma_mode = engine_modes[83:82];
+  wire [8:0] chroma_first_row = chroma_422 ? 9'd352 + {3'd0, chroma_mode, 4'd0} :
+                                             9'd352 + {4'd0, chroma_mode, 3'd0};
+  wire [4:0] chroma_rows = chroma_422 ? 5'd16 : 5'd8;
+
+  always @(posedge clock) begin
+    format_previous <= chroma_422;
+    if (commit_accept) begin
+      check_slot <= commit_slot;
+      chroma_granted <= 5'd0;
+    end else if (read_grant && read_choice) begin
+      chroma_granted <= chroma_granted + 5'd1;
+    end
+
+    if (reset_n) begin
+      if (read_grant && read_choice && (chroma_granted == chroma_rows ||
+          commit_read_row != {check_slot, chroma_first_row + {4'd0, chroma_granted}})) begin
+        $display("%m: chroma row %0d read as row %0d of %0d", commit_read_row, chroma_granted,
+                 chroma_rows);
+        $stop;
+      end
+      if (state == FLAGS && chroma_granted != chroma_rows) begin
+        $display("%m: commit of serial %0d read %0d chroma rows of %0d", serial, chroma_granted,
+                 chroma_rows);
+        $stop;
+      end
+      if (engines_busy && chroma_422 != format_previous) begin
+        $display("%m: chroma format changed during the commit of serial %0d", engine_serial);
         $stop;
       end
     end

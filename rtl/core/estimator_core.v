@@ -8,6 +8,7 @@ module estimator_core #(
     input                      clock,
     input                      reset_n,
     input                      run,
+    input                      chroma_422,
 
     // receivers
     input                      left_control_valid,
@@ -278,6 +279,7 @@ module estimator_core #(
       .clock(clock),
       .reset_n(!branch_reset[LANES+1]),
       .frame_width(frame_width),
+      .chroma_422(chroma_422),
       .commit_valid(commit_valid),
       .commit_ready(commit_ready),
       .commit_slot(commit_slot),
