@@ -283,6 +283,7 @@ module estimator_core #(
       .clock(clock),
       .reset_n(!branch_reset[LANES+1]),
       .frame_width(frame_width),
+      .chroma_422(chroma_422),
       .commit_valid(commit_valid),
       .commit_ready(commit_ready),
       .commit_slot(commit_slot),
