@@ -11,7 +11,8 @@ LANE := $(addprefix $(ROOT)/rtl/lane/,lane_scan.v lane_significance.v lane_level
           lane_layout.v lane_fifo.v)
 RTL := $(wildcard $(RTL_DIR)/*.v) $(LANE) $(ROOT)/rtl/wrap/ram_simple_dual_port.v \
        $(ROOT)/rtl/wrap/ram_true_dual_port.v
-VERILATOR := verilator --binary --timing -j 4 -O2 -DASSERTIONS -Wall -Wno-fatal lint.vlt \
+JOBS ?= 4
+VERILATOR := verilator --binary --timing -j $(JOBS) -O2 -DASSERTIONS -Wall -Wno-fatal lint.vlt \
              --top-module commit_tb
 
 # each run prints "N passed, M failed" last and fails unless M is 0
@@ -38,6 +39,8 @@ test: $(BUILD)/sim6/Vcommit_tb $(BUILD)/sim3/Vcommit_tb $(BUILD)/sim80/Vcommit_t
 	set -o pipefail; $(BUILD)/sim6/Vcommit_tb +vectors=$(VECTORS)/small +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,small)
 	set -o pipefail; $(BUILD)/sim3/Vcommit_tb +vectors=$(VECTORS)/sparse +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,sparse)
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/wide +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,wide)
+	set -o pipefail; $(BUILD)/sim3/Vcommit_tb +vectors=$(VECTORS)/chroma422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,chroma422)
+	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/wide422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,wide422)
 
 # random read grants, and one generation in four held for up to 4,094 clocks
 stress: $(BUILD)/sim6/Vcommit_tb $(BUILD)/sim80/Vcommit_tb vectors

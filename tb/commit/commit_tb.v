@@ -9,12 +9,13 @@ module commit_tb #(
   localparam DROPPED = 1;
   localparam RESTART = 2;
   localparam END = 3;
-  localparam RECORDS = 512;
+  localparam RECORDS = 1024;
   localparam TIMEOUT = 200000;
 
   reg clock = 1'b0;
   always #10 clock = !clock;
   reg reset_n = 1'b0;
+  reg chroma_422 = 1'b0;
 
   // run options
   reg [1023:0] folder;
@@ -80,6 +81,7 @@ module commit_tb #(
   ) dut (
       .clock(clock),
       .reset_n(reset_n),
+      .chroma_422(chroma_422),
       .frame_width(WIDTH_MBS[6:0]),
       .commit_valid(commit_valid),
       .commit_ready(commit_ready),
@@ -249,10 +251,12 @@ module commit_tb #(
 
   integer committed_pushed = 0;
   integer done_count = 0;
+  integer digest_record = 0;
+  integer format_changes = 0;
 
   // stimulus: fill slots in order, pass slice information, queue commits
   initial begin : stimulus
-    integer file, code, kind, serial, address, first, qp, frame, dense, row, slot, pause, index;
+    integer file, code, kind, serial, address, first, qp, frame, dense, format, row, slot, pause, index;
     reg [95:0] modes;
     reg [255:0] data;
     reg finished;
@@ -266,8 +270,9 @@ module commit_tb #(
     slot = 0;
     finished = 1'b0;
     while (!finished) begin
-      code = $fscanf(file, "%d %h %h %d %h %h %d\n", kind, serial, address, first, qp, frame, dense);
-      if (code != 7 || kind == END) begin
+      code = $fscanf(file, "%d %h %h %d %h %h %d %d\n", kind, serial, address, first, qp, frame, dense,
+                     format);
+      if (code != 8 || kind == END) begin
         finished = 1'b1;
       end else if (kind == RESTART) begin
         // every macroblock ahead of the cut is committed, then the rest are dropped
@@ -286,9 +291,22 @@ module commit_tb #(
         dropped_released = 1'b1;
       end else begin
         code = $fscanf(file, "%h\n", modes);
+
+        // the format changes only while the unit is idle: every commit, digest and broadcast done
+        if (format[0] != chroma_422) begin
+          while (done_count != committed_pushed || digest_record != committed_pushed || busy)
+            @(posedge clock);
+          repeat (3) @(posedge clock);
+          @(negedge clock);
+          chroma_422 = format[0];
+          format_changes = format_changes + 1;
+        end
+
         while (slot_busy[slot])
           @(posedge clock);
-        for (row = 0; row < 384; row = row + 1) begin
+        for (row = 0; row < 512; row = row + 1)
+          buffer[slot*512 + row] = {16{16'hdead}};
+        for (row = 0; row < (format[0] ? 416 : 384); row = row + 1) begin
           code = $fscanf(file, "%h\n", data);
           buffer[slot*512 + row] = data;
         end
@@ -628,7 +646,6 @@ module commit_tb #(
   end
 
   // digest records, in commit order
-  integer digest_record = 0;
   integer digest_word = 0;
   integer digest_mismatch = 0;
 
@@ -723,8 +740,8 @@ module commit_tb #(
       failed = failed + 1;
     end
 
-    $display("%0s: %0d macroblocks committed, %0d broadcasts, %0d clocks", folder, commit_record,
-             broadcast_count, cycle);
+    $display("%0s: %0d macroblocks committed, %0d broadcasts, %0d clocks, %0d chroma format changes",
+             folder, commit_record, broadcast_count, cycle, format_changes);
     if (commit_record > 0) begin
       $display("commit clocks (accept to done): min %0d, mean %0d, max %0d",
                commit_cycles_min, commit_cycles_total / commit_record, commit_cycles_max);

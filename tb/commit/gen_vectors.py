@@ -4,13 +4,15 @@ python3 tb/commit/gen_vectors.py OUT_FOLDER
 
 OUT_FOLDER/transitions.hex     64 table_write data words {next_mps, next_lps, cost_mps, cost_lps}
 OUT_FOLDER/init.hex            12,324 initialization states, QP major
-OUT_FOLDER/CASE/stimulus.txt   macroblocks in serial order with their buffer slot rows
+OUT_FOLDER/CASE/stimulus.txt   macroblocks in serial order with their chroma format and buffer slot rows
 OUT_FOLDER/CASE/expected.txt   per committed macroblock: broadcast of G(n), S(n), stored flags, digest
 
 Cases: small (tests/cases/frame_6x3_two_slices.frame twice, width 6), sparse
 (tests/cases/frame_3x2_sparse.frame, width 3) and wide (generated, width 80: a frame of three rows
 with slices at a row start, mid-row and all-nonzero, two partial frames cut by restarts, one in the
-middle of a slice and one at a slice start, and the frames that resume after them).
+middle of a slice and one at a slice start, and the frames that resume after them), all 4:2:0;
+chroma422 (tests/cases/frame_3x2_chroma422.frame, width 3) and wide422 (generated, width 80: 4:2:2
+frames with slices at row starts and mid-row and a restart, and a 4:2:0 frame between them).
 """
 
 import argparse
@@ -20,7 +22,7 @@ import sys
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, ROOT)
 
-from model.candidate import NUM_CANDIDATES  # noqa: E402
+from model.candidate import NUM_CANDIDATES, candidate_length  # noqa: E402
 from model.casefile import read_frame  # noqa: E402
 from model.frame import Estimator, Macroblock  # noqa: E402
 from model.stimulus import make_frame  # noqa: E402
@@ -36,22 +38,25 @@ RESTART = 2
 END = 3
 
 
-def candidate_offset(cand):
-    return 16 * cand if cand < 22 else 352 + 8 * (cand - 22)
+def candidate_offset(cand, chroma422=False):
+    if cand < 22:
+        return 16 * cand
+    return 352 + (16 if chroma422 else 8) * (cand - 22)
 
 
-def slot_rows(mb):
-    """The 384 rows of a macroblock slot, 16 coefficients each, bank b in bits [16b+15:16b]."""
-    rows = []
+def slot_rows(mb, chroma422=False):
+    """The used rows of a macroblock slot, 384 (4:2:0) or 416 (4:2:2) of 16 coefficients each,
+    bank b in bits [16b+15:16b]."""
+    rows = [0] * (416 if chroma422 else 384)
     for cand in range(NUM_CANDIDATES):
         coeffs = mb.candidates[cand]
-        if len(coeffs) != (128 if cand >= 22 else 256):
-            raise ValueError("4:2:0 candidates expected")
+        if len(coeffs) != candidate_length(cand, chroma422):
+            raise ValueError(f"candidate {cand} does not have the {'4:2:2' if chroma422 else '4:2:0'} length")
         for row in range(len(coeffs) // 16):
             word = 0
             for bank in range(16):
                 word |= (coeffs[16 * row + bank] & 0xFFFF) << (16 * bank)
-            rows.append(word)
+            rows[candidate_offset(cand, chroma422) + row] = word
     return rows
 
 
@@ -68,8 +73,8 @@ def broadcast_beats(states, terms):
     return beats
 
 
-def header(kind, serial, address=0, first=0, qp=0, frame=0, dense=0):
-    return f"{kind} {serial:02x} {address:03x} {int(first)} {qp:02x} {frame:04x} {dense}"
+def header(kind, serial, address=0, first=0, qp=0, frame=0, dense=0, chroma422=False):
+    return f"{kind} {serial:02x} {address:03x} {int(first)} {qp:02x} {frame:04x} {dense} {int(chroma422)}"
 
 
 def all_nonzero(mb):
@@ -78,17 +83,22 @@ def all_nonzero(mb):
 
 
 class Case:
-    def __init__(self, tables, width, height):
-        self.estimator = Estimator(tables, width, height)
+    def __init__(self, tables, width, height, chroma422=False):
+        self.estimator = Estimator(tables, width, height, chroma422)
         self.stimulus = []
         self.expected = []
-        self.counts = {"committed": 0, "dropped": 0, "restarts": 0}
+        self.counts = {"committed": 0, "dropped": 0, "restarts": 0, "4:2:2": 0}
+
+    def chroma_format(self, chroma422):
+        """Takes effect at the next macroblock, which must start a frame."""
+        self.estimator.chroma422 = chroma422
 
     def commit(self, mb, frame):
         self.estimator.frame_number = frame
         result = self.estimator.macroblock(mb)
+        chroma422 = self.estimator.chroma422
         self.stimulus.append(header(COMMITTED, mb.serial, mb.address, mb.first_in_slice,
-                                    mb.slice_qp, frame, all_nonzero(mb)))
+                                    mb.slice_qp, frame, all_nonzero(mb), chroma422))
         self._payload(mb)
         self.expected.append(f"{mb.serial:02x}")
         self.expected += [f"{word:012x}" for word in broadcast_beats(result.start_states,
@@ -97,10 +107,11 @@ class Case:
         self.expected.append(f"{result.stored_flags.pack():08x}")
         self.expected += [f"{word:012x}" for word in result.digest_words(0)]
         self.counts["committed"] += 1
+        self.counts["4:2:2"] += int(chroma422)
 
     def drop(self, mb, frame):
         self.stimulus.append(header(DROPPED, mb.serial, mb.address, mb.first_in_slice,
-                                    mb.slice_qp, frame))
+                                    mb.slice_qp, frame, 0, self.estimator.chroma422))
         self._payload(mb)
         self.counts["dropped"] += 1
 
@@ -111,7 +122,7 @@ class Case:
     def _payload(self, mb):
         values = mb.chosen.values()
         self.stimulus.append("".join(f"{value:04x}" for value in values))
-        self.stimulus += [f"{row:064x}" for row in slot_rows(mb)]
+        self.stimulus += [f"{row:064x}" for row in slot_rows(mb, self.estimator.chroma422)]
 
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)
@@ -186,6 +197,50 @@ def wide_case(tables):
     return case, width
 
 
+def chroma422_case(tables):
+    source = read_frame(os.path.join(ROOT, "tests", "cases", "frame_3x2_chroma422.frame"))
+    if not source.chroma422:
+        raise ValueError("frame_3x2_chroma422.frame is not 4:2:2")
+    case = Case(tables, source.width, source.height, chroma422=True)
+    for mb in source.macroblocks:
+        case.commit(mb, source.frame_number)
+    return case, source.width
+
+
+def wide422_case(tables):
+    width, height = 80, 3
+    case = Case(tables, width, height, chroma422=True)
+
+    # row starts at 0 and 160, mid-row at 100 and 200, all nonzero from 230
+    frame = make_frame(width, height, [(0, 30, 0.25), (100, 22, 0.25), (160, 38, 0.02),
+                                       (200, 26, 0.25), (230, 42, "all")],
+                       seed=21, chroma422=True, frame_number=0)
+    for mb in frame.macroblocks:
+        case.commit(mb, 0)
+
+    # a 4:2:0 frame between two 4:2:2 frames, each change made while the unit is idle
+    case.chroma_format(False)
+    frame = make_frame(width, height, [(0, 28, 0.25), (50, 33, 0.25)], seed=22, frame_number=1,
+                       first_serial=240)
+    for mb in frame.macroblocks[:100]:
+        case.commit(mb, 1)
+
+    # a 4:2:2 frame cut by a restart in the middle of a slice, and the frame that resumes
+    case.chroma_format(True)
+    frame = make_frame(width, height, [(0, 24, 0.25), (80, 36, 0.25)], seed=23, chroma422=True,
+                       frame_number=2, first_serial=84)
+    for mb in frame.macroblocks[:95]:
+        case.commit(mb, 2)
+    for mb in frame.macroblocks[95:97]:
+        case.drop(mb, 2)
+    case.restart(frame.macroblocks[95].serial)
+    frame = make_frame(width, height, [(0, 32, 0.25), (130, 27, 0.25)], seed=24, chroma422=True,
+                       frame_number=3, first_serial=200)
+    for mb in frame.macroblocks[:170]:
+        case.commit(mb, 3)
+    return case, width
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("out")
@@ -203,12 +258,13 @@ def main():
             for value in tables.init[qp]:
                 handle.write(f"{value:02x}\n")
 
-    for name, build in (("small", small_case), ("sparse", sparse_case), ("wide", wide_case)):
+    for name, build in (("small", small_case), ("sparse", sparse_case), ("wide", wide_case),
+                        ("chroma422", chroma422_case), ("wide422", wide422_case)):
         case, width = build(tables)
         counts = case.write(os.path.join(args.out, name))
         with open(os.path.join(args.out, name, "width.txt"), "w") as handle:
             handle.write(f"{width}\n")
-        print(f"{name}: width {width}, {counts['committed']} committed, "
+        print(f"{name}: width {width}, {counts['committed']} committed ({counts['4:2:2']} in 4:2:2), "
               f"{counts['dropped']} dropped, {counts['restarts']} restarts")
 
 

@@ -4,6 +4,7 @@ BUILD := $(ROOT)/build/lane
 VECTORS := $(BUILD)/vectors
 SIM ?= $(BUILD)/sim
 SEED ?= 1
+JOBS ?= 4
 RTL_DIR ?= $(ROOT)/rtl/lane
 
 RTL := $(wildcard $(RTL_DIR)/*.v) $(ROOT)/rtl/wrap/ram_simple_dual_port.v $(ROOT)/rtl/wrap/ram_true_dual_port.v
@@ -22,16 +23,18 @@ vectors: $(VECTORS)/functional.txt
 
 $(SIM)/Vlane: $(RTL) lane_tb.cpp lint.vlt
 	mkdir -p $(SIM)
-	verilator --cc --exe --build -j 4 -O2 -DASSERTIONS -Wall lint.vlt \
+	verilator --cc --exe --build -j $(JOBS) -O2 -DASSERTIONS -Wall lint.vlt \
 	  --top-module lane -Mdir $(SIM) -o Vlane $(RTL) lane_tb.cpp
 
 test: $(SIM)/Vlane vectors
 	$(SIM)/Vlane $(VECTORS)/tables.txt $(VECTORS)/functional.txt --seed $(SEED)
+	$(SIM)/Vlane $(VECTORS)/tables.txt $(VECTORS)/switch.txt --seed $(SEED)
 	$(SIM)/Vlane $(VECTORS)/tables_heavy.txt $(VECTORS)/saturation.txt --seed $(SEED)
 	$(SIM)/Vlane $(VECTORS)/tables.txt $(VECTORS)/functional.txt --seed $(SEED) --reset-every 97003
 
 throughput: $(SIM)/Vlane vectors
 	$(SIM)/Vlane $(VECTORS)/tables.txt $(VECTORS)/throughput.txt --no-stall --min-throughput 0.9
+	$(SIM)/Vlane $(VECTORS)/tables.txt $(VECTORS)/throughput_422.txt --no-stall --min-throughput 0.9
 	$(SIM)/Vlane $(VECTORS)/tables.txt $(VECTORS)/dense.txt --no-stall
 
 # broadcasts that ignore generation_busy must stop the simulation
@@ -60,17 +63,21 @@ assertions: vectors
 	$(call PLANT,block_end,lane_scan.v,s/position} == size - 7'd2;/position} == size - 7'd3;/,registered block end differs)
 	$(call PLANT,map_stop,lane_significance.v,s/at_stop <= position + 6'd1 == map_stop;/at_stop <= position + 6'd2 == map_stop;/,block end terms differ)
 
-# four-state run: no unknown control output after a reset at power-up or in mid-traffic
+# four-state run: no unknown control output after a reset at power-up or in mid-traffic, and the
+# short run through both chroma formats
 ICARUS_RUN = rm -f $(2)/icarus.log; iverilog -g2005 -DASSERTIONS -o $(2)/icarus.vvp -s lane_icarus_tb lane_icarus_tb.v $(1) && \
-	vvp -n $(2)/icarus.vvp +tables=$(VECTORS)/tables.txt +vectors=$(VECTORS)/functional.txt \
+	vvp -n $(2)/icarus.vvp +tables=$(VECTORS)/tables.txt +vectors=$(VECTORS)/$(or $(3),functional.txt) \
 	  +candidates=$(CANDIDATES) +seed=$(SEED) 2>&1 | grep -v "finish called" > $(2)/icarus.log
 CANDIDATES ?= 120
 
 icarus: vectors
-	mkdir -p $(BUILD)
+	mkdir -p $(BUILD)/switch
 	$(call ICARUS_RUN,$(RTL),$(BUILD))
 	tail -n 2 $(BUILD)/icarus.log
 	tail -n 1 $(BUILD)/icarus.log | grep -q '^[0-9]* passed, 0 failed$$'
+	$(call ICARUS_RUN,$(RTL),$(BUILD)/switch,switch.txt)
+	tail -n 2 $(BUILD)/switch/icarus.log
+	tail -n 1 $(BUILD)/switch/icarus.log | grep -q '^[0-9]* passed, 0 failed$$'
 
 # a copy whose result_valid keeps its value through reset must show an unknown cost_valid
 UNKNOWN := $(BUILD)/unknown
@@ -101,7 +108,7 @@ COVERAGE := $(BUILD)/coverage
 
 $(COVERAGE)/Vlane: $(RTL) lane_tb.cpp lint.vlt
 	mkdir -p $(COVERAGE)
-	verilator --cc --exe --build -j 4 -O2 -DASSERTIONS -Wall --coverage lint.vlt \
+	verilator --cc --exe --build -j $(JOBS) -O2 -DASSERTIONS -Wall --coverage lint.vlt \
 	  --top-module lane -Mdir $(COVERAGE) -o Vlane $(RTL) lane_tb.cpp
 
 coverage: $(COVERAGE)/Vlane vectors
@@ -114,4 +121,4 @@ coverage: $(COVERAGE)/Vlane vectors
 	verilator_coverage --annotate $(COVERAGE)/annotated $(COVERAGE)/merged.dat
 
 clean:
-	rm -rf $(SIM) $(VECTORS) $(COVERAGE) $(UNKNOWN) $(addprefix $(BUILD)/,overflow early_release block_end map_stop) $(OUTPUTS) $(BUILD)/icarus.vvp $(BUILD)/icarus.log
+	rm -rf $(SIM) $(VECTORS) $(COVERAGE) $(UNKNOWN) $(addprefix $(BUILD)/,overflow early_release block_end map_stop switch) $(OUTPUTS) $(BUILD)/icarus.vvp $(BUILD)/icarus.log

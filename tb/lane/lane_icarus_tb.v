@@ -19,6 +19,7 @@ module lane_icarus_tb;
   reg  [5:0]  table_address = 6'd0;
   reg  [35:0] table_data = 36'd0;
   reg         cost_ready = 1'b0;
+  reg         chroma_422 = 1'b0;
 
   wire        start_ready;
   wire        coef_ready;
@@ -35,6 +36,7 @@ module lane_icarus_tb;
   lane dut (
       .clock(clock),
       .reset_n(reset_n),
+      .chroma_422(chroma_422),
       .start_valid(start_valid),
       .start_ready(start_ready),
       .start_candidate(start_candidate),
@@ -264,6 +266,11 @@ module lane_icarus_tb;
     while (started < limit && $fscanf(file, "%s", kind) == 1) begin
       if (kind == "#") begin
         status = $fgets(rest, file);
+      end else if (kind == "f") begin
+        status = $fscanf(file, "%d", value);
+        drain;
+        @(negedge clock);
+        chroma_422 <= value[0];
       end else if (kind == "b") begin
         status = $fscanf(file, "%d", generation);
         while (generation_busy[generation] !== 1'b0)

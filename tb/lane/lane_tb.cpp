@@ -23,6 +23,7 @@ struct Broadcast {
 struct Candidate {
   int number;
   int generation;
+  int chroma_422;
   uint32_t mask;
   int tag;
   std::vector<uint16_t> coefficients;
@@ -30,10 +31,13 @@ struct Candidate {
   std::vector<int> saturated;
 };
 
+enum EventKind { BROADCAST, CANDIDATE, FORMAT };
+
 struct Event {
-  bool is_broadcast;
+  EventKind kind;
   Broadcast broadcast;
   int candidate;
+  int chroma_422;
 };
 
 struct Expected {
@@ -78,13 +82,20 @@ static void read_vectors(const char *path, std::vector<Event> &events,
     std::exit(2);
   }
   std::string line;
+  int chroma_422 = 0;
   while (std::getline(input, line)) {
     if (line.empty() || line[0] == '#') continue;
     std::istringstream fields(line);
     std::string kind;
     fields >> kind;
-    if (kind == "b") {
-      Event event{true, {}, -1};
+    if (kind == "f") {
+      if (!(fields >> chroma_422) || (chroma_422 != 0 && chroma_422 != 1)) {
+        std::fprintf(stderr, "%s: bad format line '%s'\n", path, line.c_str());
+        std::exit(2);
+      }
+      events.push_back(Event{FORMAT, {}, -1, chroma_422});
+    } else if (kind == "b") {
+      Event event{BROADCAST, {}, -1, 0};
       fields >> event.broadcast.generation;
       std::string word;
       while (fields >> word) event.broadcast.beats.push_back(std::stoull(word, nullptr, 16));
@@ -100,8 +111,9 @@ static void read_vectors(const char *path, std::vector<Event> &events,
       fields >> candidate.number >> candidate.generation >> mask >> tag >> count;
       candidate.mask = std::stoul(mask, nullptr, 16);
       candidate.tag = std::stoi(tag, nullptr, 16);
+      candidate.chroma_422 = chroma_422;
       candidates.push_back(candidate);
-      events.push_back(Event{false, {}, int(candidates.size() - 1)});
+      events.push_back(Event{CANDIDATE, {}, int(candidates.size() - 1), chroma_422});
       (void)count;
     } else if (kind == "d") {
       std::string word;
@@ -182,6 +194,7 @@ int main(int argc, char **argv) {
   lane->broadcast_valid = 0;
   lane->table_write = 0;
   lane->cost_ready = 0;
+  lane->chroma_422 = 0;
   lane->eval();
   for (int index = 0; index < 4; index++) tick();
   lane->reset_n = 1;
@@ -217,6 +230,7 @@ int main(int argc, char **argv) {
   long last_coefficient = -1;
   long last_result = -1;
   long coefficients_sent = 0;
+  long format_changes = 0;
   int mismatches_printed = 0;
   bool timed_out = false;
 
@@ -237,10 +251,20 @@ int main(int argc, char **argv) {
     }
     lane->reset_n = reset_left == 0;
 
+    // format change, only while the lane is idle
+    bool format_changed = false;
+    if (broadcast == nullptr && event_index < events.size() && events[event_index].kind == FORMAT &&
+        expected.empty() && coefficient_candidate == started && !lane->busy && reset_left == 0) {
+      lane->chroma_422 = events[event_index].chroma_422;
+      event_index++;
+      format_changes++;
+      format_changed = true;
+    }
+
     // broadcast and start
     lane->broadcast_valid = 0;
     lane->start_valid = 0;
-    if (broadcast == nullptr && event_index < events.size() && events[event_index].is_broadcast) {
+    if (broadcast == nullptr && event_index < events.size() && events[event_index].kind == BROADCAST) {
       const Broadcast &next = events[event_index].broadcast;
       if (!interlock || !((lane->generation_busy >> next.generation) & 1)) {
         broadcast = &next;
@@ -253,7 +277,7 @@ int main(int argc, char **argv) {
       lane->broadcast_generation = broadcast->generation;
       lane->broadcast_beat = broadcast_beat;
       lane->broadcast_data = broadcast->beats[broadcast_beat];
-    } else if (event_index < events.size() && !events[event_index].is_broadcast) {
+    } else if (event_index < events.size() && events[event_index].kind == CANDIDATE) {
       const Candidate &candidate = candidates[events[event_index].candidate];
       lane->start_valid = 1;
       lane->start_candidate = candidate.number;
@@ -290,7 +314,7 @@ int main(int argc, char **argv) {
       continue;
     }
 
-    bool progress = false;
+    bool progress = format_changed;
     bool start_taken = lane->start_valid && lane->start_ready;
     bool coefficient_taken = lane->coef_valid && lane->coef_ready;
 
@@ -316,9 +340,10 @@ int main(int argc, char **argv) {
         if (!good) {
           failures[want.candidate]++;
           if (mismatches_printed++ < 20)
-            std::printf("mismatch candidate %d (number %d, tag %03x) block %d: got block %d cost %04x "
+            std::printf("mismatch candidate %d (number %d, %s, tag %03x) block %d: got block %d cost %04x "
                         "saturated %d tag %03x last %d, expected cost %04x saturated %d last %d\n",
-                        want.candidate, candidates[want.candidate].number, want.tag, want.block,
+                        want.candidate, candidates[want.candidate].number,
+                        candidates[want.candidate].chroma_422 ? "4:2:2" : "4:2:0", want.tag, want.block,
                         lane->cost_block, lane->cost_value, lane->cost_saturated, lane->cost_tag,
                         lane->cost_last, want.cost, want.saturated, want.last);
         }
@@ -363,14 +388,20 @@ int main(int argc, char **argv) {
   int passed = 0;
   int failed = 0;
   int dropped_count = 0;
+  int format_passed[2] = {0, 0};
+  int format_failed[2] = {0, 0};
   for (size_t index = 0; index < candidates.size(); index++) {
     bool complete = received[index] == int(candidates[index].costs.size());
-    if (dropped[index] && failures[index] == 0)
+    int format = candidates[index].chroma_422;
+    if (dropped[index] && failures[index] == 0) {
       dropped_count++;
-    else if (failures[index] == 0 && complete)
+    } else if (failures[index] == 0 && complete) {
       passed++;
-    else
+      format_passed[format]++;
+    } else {
       failed++;
+      format_failed[format]++;
+    }
   }
   failed += int(failures.size() - candidates.size());
 
@@ -391,6 +422,11 @@ int main(int argc, char **argv) {
   }
   if (timed_out) std::printf("%zu results missing\n", expected.size());
   if (resets) std::printf("%ld resets, %d candidates dropped by them\n", resets, dropped_count);
+  if (format_changes || format_passed[1] || format_failed[1]) {
+    std::printf("%ld format changes\n", format_changes);
+    std::printf("4:2:0 candidates: %d passed, %d failed\n", format_passed[0], format_failed[0]);
+    std::printf("4:2:2 candidates: %d passed, %d failed\n", format_passed[1], format_failed[1]);
+  }
   std::printf("%d passed, %d failed\n", passed, failed);
 
   lane->final();

@@ -12,7 +12,8 @@ and no way to read its states back, with `commit_context`.
 
 The chosen blocks are read one row of 16 coefficients at a time. A 4x4 block k is row k of candidate
 mode[k], an 8x8 block k is rows 4k to 4k+3 of candidate 9+mode[k], an Intra 16x16 macroblock is the
-16 rows of candidate 18+mode and the chroma blocks are the 8 rows of candidate 22+mode. Each engine
+16 rows of candidate 18+mode and the chroma blocks are the 8 rows (4:2:0) or 16 rows (4:2:2) of
+candidate 22+mode, from row 352 + 8(mode) or 352 + 16(mode). Each engine
 holds two rows and feeds its scan one coefficient per clock.
 
 The coded block mask is computed from the coefficients as they are scanned, not passed in. The mask
@@ -63,6 +64,7 @@ costs more than the one LUT per bit of the shift register.
 
 | Port | Width | Dir | Use |
 |---|---|---|---|
+| `chroma_422` | 1 | in | chroma format, a level that changes only while the unit is idle |
 | `commit_valid`, `commit_ready` | 1 | in, out | commit request of serial n; taken when both engines are free and n is the next serial |
 | `commit_slot`, `commit_serial`, `commit_address` | 2, 8, 12 | in | slot, serial and address of n |
 | `commit_first_in_slice`, `commit_slice_qp` | 1, 6 | in | checked against the slice queue |
@@ -92,7 +94,11 @@ restart the first slice entry taken must start a slice.
 ## Testbench
 
 `gen_vectors.py` runs the Python model (`model.frame.Estimator`, which calls `model.commit.commit`)
-over three cases and writes the stimulus and the expected results to `build/commit/vectors`.
+over five cases and writes the stimulus and the expected results to `build/commit/vectors`. Every
+macroblock of the stimulus carries its chroma format. When the format changes, the testbench waits
+until every commit, digest and broadcast is done and `busy` is low, and only then changes
+`chroma_422`. Slot rows beyond the used 384 (4:2:0) or 416 (4:2:2) hold 0xdead, so a read outside
+the format's layout changes the result.
 `commit_tb.v` loads the tables through the table ports, fills the four buffer slots, passes the
 slice entries and commit requests with random delays, serves the reads and models the lanes.
 
@@ -101,6 +107,8 @@ slice entries and commit requests with random delays, serves the reads and model
 | small | 6 | 36 | `tests/cases/frame_6x3_two_slices.frame` twice: slice at a row start (25 %) and mid-row (all nonzero) |
 | sparse | 3 | 6 | `tests/cases/frame_3x2_sparse.frame`: CBP 0, chroma CBP 0 and 1, slice mid-row |
 | wide | 80 | 405 | three rows with slices at 0, 130 (mid-row), 160 (row start, 2 %) and 230 (all nonzero); two restarts, one in a slice and one at a slice start; serials wrap |
+| chroma422 | 3 | 6 | `tests/cases/frame_3x2_chroma422.frame`, 4:2:2: slice at 0 and mid-row at 1 |
+| wide422 | 80 | 605 | a 4:2:2 frame with slices at 0, 100 (mid-row), 160 (row start, 2 %), 200 (mid-row) and 230 (all nonzero); 100 macroblocks of a 4:2:0 frame; a 4:2:2 frame cut by a restart in a slice, and the 4:2:2 frame that resumes; serials wrap |
 
 Every committed macroblock is checked four times: every beat of the broadcast of G(n) on all lanes
 (states and neighbor terms), all 237 states of S(n) in the generation store, the stored flags, and
@@ -110,7 +118,7 @@ simulators) that no control output is unknown after reset. The last line is `N p
 
 | Command | Runs |
 |---|---|
-| `make -C tb/commit test` | the three cases, reads granted at clocks 0 and 8 of 16, lanes freeing generations within 1,023 clocks |
+| `make -C tb/commit test` | the five cases, reads granted at clocks 0 and 8 of 16, lanes freeing generations within 1,023 clocks |
 | `make -C tb/commit stress` | small and wide, seeds 2 to 4, random read grants, one generation in four held up to 4,094 clocks |
 | `make -C tb/commit planted` | a copy that codes the chroma CBP bins of Intra 16x16 macroblocks must fail |
 | `make -C tb/commit assertions` | copies that broadcast over a busy lane copy, or skip a slice's initialization, must stop on the assertion |
