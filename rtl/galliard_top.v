@@ -457,7 +457,7 @@ module galliard_top (
   wire [2:0]             slots_in_use;
   wire [LANES*6-1:0]     lane_levels;
   wire                   stop_rise, macroblock_completed, macroblock_dropped, record_discarded;
-  wire                   core_busy;
+  wire                   core_busy, record_held, format_mismatch;
 
   estimator_core #(
       .LANES(LANES),
@@ -523,7 +523,9 @@ module galliard_top (
       .macroblock_completed(macroblock_completed),
       .macroblock_dropped(macroblock_dropped),
       .record_discarded(record_discarded),
-      .busy(core_busy)
+      .busy(core_busy),
+      .record_held(record_held),
+      .format_mismatch(format_mismatch)
   );
 
   // link restart requests
@@ -622,7 +624,6 @@ module galliard_top (
 
   return_path #(
       .LANES(LANES),
-      .CHROMA422(CHROMA422),
       .CLOCKS_PER_MICROSECOND(120)
   ) return_link_path (
       .core_clock(core_clock),
@@ -641,6 +642,7 @@ module galliard_top (
       .cost_saturated(cost_saturated),
       .cost_tag(cost_tag),
       .cost_last(cost_last),
+      .chroma_422(chroma_422),
       .dispatch_valid(dispatch_valid),
       .dispatch_lane(dispatch_lane),
       .dispatch_slot(dispatch_slot),
@@ -898,6 +900,7 @@ module galliard_top (
   ) registers (
       .clock(core_clock),
       .reset_n(~core_branch_reset[8]),
+      .power_reset_n(~core_power_reset),
       .register_write(register_write),
       .register_read(register_read),
       .register_check(register_check),
@@ -922,8 +925,11 @@ module galliard_top (
       .retrain_hunt(retrain_hunt),
       .trace_ring(trace_ring),
       .units_busy(core_busy || packer_busy),
+      .record_held(record_held),
       .trace_pointer(trace_pointer),
       .flag_set(flag_set),
+      .format_mismatch(format_mismatch),
+      .result_withheld(packer_discarded),
       .stop(return_stop_level),
       .restart_confirmed(restart_confirmed),
       .epoch(link_epoch_core),

@@ -5,6 +5,7 @@ module register_block #(
 ) (
     input                    clock,
     input                    reset_n,
+    input                    power_reset_n,
 
     // register bus
     input                    register_write,
@@ -35,8 +36,11 @@ module register_block #(
 
     // status, core domain
     input                    units_busy,
+    input                    record_held,
     input      [31:0]        trace_pointer,
     input      [14:0]        flag_set,
+    input                    format_mismatch,
+    input                    result_withheld,
 
     // status, other domains
     input                    stop,
@@ -106,19 +110,19 @@ module register_block #(
   localparam TRACE_RING = 16'h0031;
 
   localparam [31:0] ID_VALUE = 32'h4743_4142;
-  localparam [31:0] VERSION_VALUE = 32'h0001_0000;
-  localparam [31:0] CAPABILITY_VALUE = 32'h5000_0410;
+  localparam [31:0] VERSION_VALUE = 32'h0002_0000;
+  localparam [31:0] CAPABILITY_VALUE = 32'h5001_0410;
 
   localparam FIFOS = 12;
   localparam OCCUPANCIES = FIFOS + LANES;
-  localparam COUNTERS = 37;
+  localparam COUNTERS = 38;
 
   localparam [1:0] DONE = 2'd0;
   localparam [1:0] REFUSED = 2'd1;
   localparam [1:0] INVALID = 2'd2;
 
   wire table_valid = table_status[0];
-  wire active = run || units_busy;
+  wire active = run || units_busy || record_held;
 
   // synchronizers for status from other domains
   // stop reads 1 until its first sample arrives
@@ -168,9 +172,12 @@ module register_block #(
                                          : register_address[2:0] <= 3'd6;
       end
       12'h023: begin
-        counter_index = (register_address[3] ? 6'd34 : 6'd31) + {3'd0, register_address[2:0]};
+        if (register_address[3:0] == 4'h3)
+          counter_index = 6'd37;
+        else
+          counter_index = (register_address[3] ? 6'd34 : 6'd31) + {3'd0, register_address[2:0]};
         is_counter = register_address[3] ? register_address[2:0] <= 3'd1
-                                         : register_address[2:0] <= 3'd2;
+                                         : register_address[2:0] <= 3'd3;
       end
       12'h024: begin
         counter_index = 6'd36;
@@ -266,14 +273,26 @@ module register_block #(
   assign loader_write_data = register_write_data;
   assign loader_refused = write_refused && loader_address;
 
+  // chroma format
+  // A core reset keeps the format, as the tx domain keeps the link epoch, so
+  // a partner that resumes in 4:2:2 after the restart is still understood.
+  // Only the reset of the whole chip clears it.
+  wire format_change = write_done && register_address == CONTROL && register_write_data[3] != chroma_422;
+
+  always @(posedge clock or negedge power_reset_n) begin
+    if (!power_reset_n)
+      chroma_422 <= 1'b0;
+    else if (format_change)
+      chroma_422 <= register_write_data[3];
+  end
+
   // control and settings
-  reg [14:0] flags;
+  reg [15:0] flags;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       run <= 1'b0;
       trace_enable <= 1'b0;
-      chroma_422 <= 1'b0;
       counter_clear <= 1'b0;
       link_restart <= 1'b0;
       domain_reset_request <= 6'd0;
@@ -284,7 +303,7 @@ module register_block #(
       retrain_crc <= 24'h010020;
       retrain_hunt <= 16'd128;
       trace_ring <= 5'd26;
-      flags <= 15'd0;
+      flags <= 16'd0;
       burst_refused <= 1'b0;
     end else begin
       counter_clear <= 1'b0;
@@ -300,8 +319,7 @@ module register_block #(
             run <= register_write_data[0];
             trace_enable <= register_write_data[1];
             counter_clear <= register_write_data[2];
-            chroma_422 <= register_write_data[3];
-            link_restart <= register_write_data[4];
+            link_restart <= register_write_data[4] || format_change;
           end
           DOMAIN_RESET: domain_reset_request <= register_write_data[5:0];
           FRAME_WIDTH: frame_width <= new_width;
@@ -316,9 +334,9 @@ module register_block #(
       end
 
       // a set in the clock of a clearing write wins
-      flags <= (flags & ~((write_done && register_address == FLAGS) ? register_write_data[14:0] : 15'd0)) |
-               flag_set |
-               {2'b00, write_refused && run_refused, write_refused && !run_refused, 11'd0};
+      flags <= (flags & ~((write_done && register_address == FLAGS) ? register_write_data[15:0] : 16'd0)) |
+               {format_mismatch, flag_set} |
+               {3'b000, write_refused && run_refused, write_refused && !run_refused, 11'd0};
     end
   end
 
@@ -427,12 +445,20 @@ module register_block #(
 
   wire [COUNTERS*4-1:0] counter_events;
 
-  assign counter_events[0 +: GRAY_COUNTERS*4] = gray_delta;
+  // The packer withholds the results of macroblocks kept at a restart, and
+  // they are counted with the results that the return link discards.
+  localparam RESULTS_DISCARDED = 26;
 
-  wire [7:0] pulses = {write_refused, trace_events, macroblock_events, stop_events};
+  assign counter_events[0 +: RESULTS_DISCARDED*4] = gray_delta[0 +: RESULTS_DISCARDED*4];
+  assign counter_events[RESULTS_DISCARDED*4 +: 4] = gray_delta[RESULTS_DISCARDED*4 +: 4] +
+                                                    {3'd0, result_withheld};
+  assign counter_events[(RESULTS_DISCARDED+1)*4 +: (GRAY_COUNTERS-RESULTS_DISCARDED-1)*4] =
+      gray_delta[(RESULTS_DISCARDED+1)*4 +: (GRAY_COUNTERS-RESULTS_DISCARDED-1)*4];
+
+  wire [8:0] pulses = {format_mismatch, write_refused, trace_events, macroblock_events, stop_events};
 
   generate
-    for (g = 0; g < 8; g = g + 1) begin : pulse_counters
+    for (g = 0; g < 9; g = g + 1) begin : pulse_counters
       assign counter_events[4*(GRAY_COUNTERS+g) +: 4] = {3'd0, pulses[g]};
     end
   endgenerate
@@ -466,7 +492,7 @@ module register_block #(
       CAPABILITY: read_value = CAPABILITY_VALUE;
       CONTROL: read_value = {28'd0, chroma_422, 1'b0, trace_enable, run};
       STATUS: read_value = status_value;
-      FLAGS: read_value = {17'd0, flags};
+      FLAGS: read_value = {16'd0, flags};
       FRAME_WIDTH: read_value = {25'd0, frame_width};
       REPLAY_TIMEOUT: read_value = {16'd0, replay_timeout};
       CONTROL_INTERVAL: read_value = {24'd0, control_interval};

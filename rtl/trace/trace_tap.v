@@ -7,7 +7,10 @@ module trace_tap #(
     input                         reset,
 
     input                         trace_enable,
+    // unused, each result header gives the format of its unit
+    /* verilator lint_off UNUSEDSIGNAL */
     input                         chroma_422,
+    /* verilator lint_on UNUSEDSIGNAL */
     input                         trace_valid,
     input      [47:0]             trace_data,
     input                         trace_last,
@@ -24,7 +27,8 @@ module trace_tap #(
   localparam [3:0] RESULT_TYPE = 4'h1;
   localparam [3:0] DIGEST_TYPE = 4'hD;
 
-  // a unit is a result record and the digest record after it
+  // a unit is a result record and the digest record after it, its length
+  // set by the format bit of the result header
   localparam [7:0] DIGEST_WORDS = 8'd8;
   localparam [7:0] UNIT_WORDS_420 = 8'd106;
   localparam [7:0] UNIT_WORDS_422 = 8'd117;
@@ -75,7 +79,7 @@ module trace_tap #(
   wire header_digest = record_type == DIGEST_TYPE;
   wire continues_unit = first_word && header_digest && digest_due;
   wire opens_unit = first_word && !continues_unit;
-  wire [7:0] unit_words = header_digest ? DIGEST_WORDS : chroma_422 ? UNIT_WORDS_422 : UNIT_WORDS_420;
+  wire [7:0] unit_words = header_digest ? DIGEST_WORDS : word_data[3] ? UNIT_WORDS_422 : UNIT_WORDS_420;
   wire [FIFO_ADDRESS_WIDTH+1:0] level_pending = fifo_level + fifo_write;
   wire fits = !flush_seen && level_pending + {{(FIFO_ADDRESS_WIDTH - 6){1'b0}}, unit_words} <= DEPTH;
 

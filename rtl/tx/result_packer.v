@@ -1,11 +1,11 @@
 `timescale 1ps / 1ps
 
 module result_packer #(
-    parameter LANES = 16,
-    parameter CHROMA422 = 0
+    parameter LANES = 16
 ) (
     input                 clock,
     input                 reset_n,
+    input                 chroma_422,
 
     input  [LANES-1:0]    cost_valid,
     output [LANES-1:0]    cost_ready,
@@ -51,15 +51,14 @@ module result_packer #(
     output reg            result_discarded
 );
 
-  localparam COSTS = CHROMA422 ? 320 : 288;
-  localparam PAYLOAD_WORDS = (COSTS + 2) / 3;
-  localparam FIFO_RECORD_WORDS = PAYLOAD_WORDS + 1;
-  localparam [9:0] FIFO_LIMIT = 10'd512 - FIFO_RECORD_WORDS;
-  localparam [8:0] LAST_COST = COSTS - 1;
+  // record sizes, header and payload in the result fifo
+  wire [9:0] fifo_limit = chroma_422 ? 10'd404 : 10'd415;
+  wire [8:0] last_cost = chroma_422 ? 9'd319 : 9'd287;
 
   // value number of block 0 of a candidate
   function [8:0] candidate_offset;
     input [4:0] candidate;
+    input       format_422;
     begin
       case (candidate)
         5'd0:    candidate_offset = 9'd0;
@@ -85,9 +84,9 @@ module result_packer #(
         5'd20:   candidate_offset = 9'd214;
         5'd21:   candidate_offset = 9'd231;
         5'd22:   candidate_offset = 9'd248;
-        5'd23:   candidate_offset = CHROMA422 ? 9'd266 : 9'd258;
-        5'd24:   candidate_offset = CHROMA422 ? 9'd284 : 9'd268;
-        default: candidate_offset = CHROMA422 ? 9'd302 : 9'd278;
+        5'd23:   candidate_offset = format_422 ? 9'd266 : 9'd258;
+        5'd24:   candidate_offset = format_422 ? 9'd284 : 9'd268;
+        default: candidate_offset = format_422 ? 9'd302 : 9'd278;
       endcase
     end
   endfunction
@@ -145,51 +144,90 @@ module result_packer #(
   assign epoch = link_accepted[1:0];
   assign restart_confirmed = !link_accepted[2];
 
-  // costs held back from a slot whose previous record is not yet read out
-  // The hold is registered to keep the slot lookup out of the arbitration, so
-  // a cost is taken only from its second clock on, when the registered hold
-  // belongs to it. A slot is held from its release, long before the next
-  // macroblock in it can produce a cost, so the lag of the hold is safe.
-  reg  [3:0]       slot_held;
-  reg  [LANES-1:0] lane_held;
-  reg  [LANES-1:0] cost_takeable;
-  integer          held_lane;
+  // lane cost stage
+  // Every lane output is registered here before the arbitration, so no lane
+  // logic reaches the block selection. A lane is ready while its stage is
+  // empty, which allows one cost per lane every two clocks. The data
+  // registers follow the lane while the stage is empty, so only the stage's
+  // own valid bit enables them.
+  reg  [LANES-1:0]    stage_valid, stage_saturated, stage_last;
+  reg  [LANES*5-1:0]  stage_block;
+  reg  [LANES*16-1:0] stage_value;
+  reg  [LANES*10-1:0] stage_tag;
+  reg  [LANES*7-1:0]  stage_head;
+  reg                 accepting;
+  wire [LANES-1:0]    grant;
+  wire [LANES*7-1:0]  head_bus;
+  integer             stage_lane;
 
-  always @* begin
-    for (held_lane = 0; held_lane < LANES; held_lane = held_lane + 1)
-      lane_held[held_lane] = slot_held[cost_tag[held_lane*10+8 +: 2]];
-  end
-
-  // lane arbitration, round robin
-  // cost_takeable is clear in the first clock after reset, so no cost is taken then
-  reg  [LANES-1:0] priority_mask;
-  wire [LANES-1:0] request = cost_valid & cost_takeable;
-  wire [LANES-1:0] masked_request = request & priority_mask;
-  wire [LANES-1:0] eligible = |masked_request ? masked_request : request;
-  wire [LANES-1:0] grant = eligible & (~eligible + 1'b1);
-
-  assign cost_ready = grant;
+  // no cost is taken in reset or in the first clock after it
+  assign cost_ready = accepting ? ~stage_valid : {LANES{1'b0}};
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      cost_takeable <= {LANES{1'b0}};
-      priority_mask <= {LANES{1'b1}};
+      accepting <= 1'b0;
+      stage_valid <= {LANES{1'b0}};
     end else begin
-      cost_takeable <= cost_valid & ~grant & ~lane_held;
-      if (|grant)
-        priority_mask <= ~((grant << 1) - 1'b1);
+      accepting <= 1'b1;
+      stage_valid <= stage_valid & ~grant | cost_valid & cost_ready;
     end
   end
 
+  always @(posedge clock) begin
+    for (stage_lane = 0; stage_lane < LANES; stage_lane = stage_lane + 1)
+      if (!stage_valid[stage_lane]) begin
+        stage_block[stage_lane*5 +: 5] <= cost_block[stage_lane*5 +: 5];
+        stage_value[stage_lane*16 +: 16] <= cost_value[stage_lane*16 +: 16];
+        stage_saturated[stage_lane] <= cost_saturated[stage_lane];
+        stage_tag[stage_lane*10 +: 10] <= cost_tag[stage_lane*10 +: 10];
+        stage_last[stage_lane] <= cost_last[stage_lane];
+        stage_head[stage_lane*7 +: 7] <= head_bus[stage_lane*7 +: 7];
+      end
+  end
+
+  // costs held back from a slot whose previous record is not yet read out
+  // The hold is registered for the cost that the stage holds in the next
+  // clock, to keep the slot lookup out of the arbitration. It lags the slot
+  // by a clock, which is safe because a slot is held from its release, long
+  // before the next macroblock in it can produce a cost.
+  reg  [3:0]       slot_held;
+  reg  [LANES-1:0] lane_held;
+  integer          held_lane;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      lane_held <= {LANES{1'b0}};
+    else
+      for (held_lane = 0; held_lane < LANES; held_lane = held_lane + 1)
+        lane_held[held_lane] <= slot_held[stage_valid[held_lane] ? stage_tag[held_lane*10+8 +: 2] :
+                                                                   cost_tag[held_lane*10+8 +: 2]];
+  end
+
+  // lane arbitration, round robin
+  reg  [LANES-1:0] priority_mask;
+  wire [LANES-1:0] request = stage_valid & ~lane_held;
+  wire [LANES-1:0] masked_request = request & priority_mask;
+  wire [LANES-1:0] eligible = |masked_request ? masked_request : request;
+
+  assign grant = eligible & (~eligible + 1'b1);
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      priority_mask <= {LANES{1'b1}};
+    else if (|grant)
+      priority_mask <= ~((grant << 1) - 1'b1);
+  end
+
   // candidate queues, one per lane
-  // A lane holds at most two candidates, so two entries cover it. Each entry
+  // A lane holds at most two candidates, so two entries cover it. A queue is
+  // read as its lane's cost enters the stage, and the stage keeps the entry,
+  // so a lane that frees a buffer may start a candidate at once. Each entry
   // keeps the candidate and the generation of its slot, which counts the
   // openings of the slot. A cost is live only while its slot is open in the
   // same generation, so the costs that a dropped candidate still produces
   // are taken and discarded.
   reg  [3:0]         slot_open;
   reg  [7:0]         slot_generation;
-  wire [LANES*7-1:0] head_bus;
 
   // a slot opened in this clock already has its new generation
   wire [1:0] dispatch_generation = slot_generation[dispatch_slot*2 +: 2] +
@@ -203,7 +241,8 @@ module result_packer #(
       reg [1:0] count;
 
       wire push = dispatch_valid && dispatch_lane == lane;
-      wire pop = grant[lane] && cost_last[lane];
+      wire take = cost_valid[lane] && cost_ready[lane];
+      wire pop = take && cost_last[lane];
 
       always @(posedge clock) begin
         if (push && !write_index)
@@ -230,7 +269,7 @@ module result_packer #(
       always @(posedge clock) begin
         if (reset_n && push && count == 2'd2 && !pop)
           $display("ERROR: result_packer: candidate queue of lane %0d overflows", lane);
-        if (reset_n && grant[lane] && count == 2'd0)
+        if (reset_n && take && count == 2'd0)
           $display("ERROR: result_packer: cost from lane %0d without a dispatched candidate", lane);
       end
 `endif
@@ -256,12 +295,12 @@ module result_packer #(
     selected_last = 1'b0;
     for (index = 0; index < LANES; index = index + 1) begin
       if (grant[index]) begin
-        selected_block = selected_block | cost_block[index*5 +: 5];
-        selected_head = selected_head | head_bus[index*7 +: 7];
-        selected_value = selected_value | cost_value[index*16 +: 16];
-        selected_slot = selected_slot | cost_tag[index*10+8 +: 2];
-        selected_saturated = selected_saturated | cost_saturated[index];
-        selected_last = selected_last | cost_last[index];
+        selected_block = selected_block | stage_block[index*5 +: 5];
+        selected_head = selected_head | stage_head[index*7 +: 7];
+        selected_value = selected_value | stage_value[index*16 +: 16];
+        selected_slot = selected_slot | stage_tag[index*10+8 +: 2];
+        selected_saturated = selected_saturated | stage_saturated[index];
+        selected_last = selected_last | stage_last[index];
       end
     end
   end
@@ -301,7 +340,7 @@ module result_packer #(
     capture_saturated <= selected_saturated;
     capture_last <= selected_last;
 
-    store_address <= {capture_slot, candidate_offset(capture_candidate) + {4'd0, capture_block}};
+    store_address <= {capture_slot, candidate_offset(capture_candidate, chroma_422) + {4'd0, capture_block}};
     store_value <= capture_value;
     store_slot <= capture_slot;
     store_saturated <= capture_saturated;
@@ -368,7 +407,7 @@ module result_packer #(
                        !release_drop;
   wire release_step = release_waiting && (release_dead || release_ready);
 
-  wire send_ready = !flush_seen && fifo_level <= FIFO_LIMIT;
+  wire send_ready = !flush_seen && fifo_level <= fifo_limit;
   wire start = !emitting && head_released && !head_dead &&
                (record_no_send[head_slot] || send_ready);
   wire pop_order = head_released && !emitting && (head_dead || start);
@@ -505,7 +544,7 @@ module result_packer #(
   );
 
   wire [47:0] header = {4'h1, 8'd0, record_serial[head_slot], record_address[head_slot],
-                        record_saturated[head_slot], 15'd0};
+                        record_saturated[head_slot], 11'd0, chroma_422, 3'd0};
 
   reg [47:0] payload_word;
   wire       payload_ready = fetch_valid && (fetch_position == 2'd2 || fetch_last);
@@ -563,11 +602,11 @@ module result_packer #(
       if (reading) begin
         cost_index <= cost_index + 9'd1;
         read_position <= read_position == 2'd2 ? 2'd0 : read_position + 2'd1;
-        if (cost_index == LAST_COST)
+        if (cost_index == last_cost)
           reading <= 1'b0;
       end
       fetch_valid <= reading;
-      fetch_last <= reading && cost_index == LAST_COST;
+      fetch_last <= reading && cost_index == last_cost;
 
       if (payload_ready) begin
         trace_valid <= 1'b1;

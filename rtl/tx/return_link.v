@@ -1,7 +1,6 @@
 `timescale 1ps / 1ps
 
 module return_link #(
-    parameter CHROMA422 = 0,
     parameter CLOCKS_PER_MICROSECOND = 120
 ) (
     input             clock,
@@ -50,11 +49,14 @@ module return_link #(
     output reg [7:0]  replay_records_out_gray
 );
 
-  localparam COSTS = CHROMA422 ? 320 : 288;
-  localparam PAYLOAD_WORDS = (COSTS + 2) / 3;
-  localparam [6:0] FIFO_RECORD_WORDS = PAYLOAD_WORDS[6:0] + 7'd1;
-  localparam [6:0] RECORD_WORDS = PAYLOAD_WORDS[6:0] + 7'd2;
-  localparam [9:0] BUFFER_LIMIT = 10'd512 - {3'd0, RECORD_WORDS};
+  // record lengths by the format bit of the header, in the fifo without
+  // the trailer and on the wire with it
+  localparam [6:0] FIFO_RECORD_WORDS_420 = 7'd97;
+  localparam [6:0] FIFO_RECORD_WORDS_422 = 7'd108;
+  localparam [6:0] RECORD_WORDS_420 = 7'd98;
+  localparam [6:0] RECORD_WORDS_422 = 7'd109;
+  localparam [9:0] BUFFER_LIMIT_420 = 10'd512 - {3'd0, RECORD_WORDS_420};
+  localparam [9:0] BUFFER_LIMIT_422 = 10'd512 - {3'd0, RECORD_WORDS_422};
   localparam [7:0] PRESCALE_LAST = CLOCKS_PER_MICROSECOND - 1;
 
   localparam [47:0] IDLE_WORD = 48'h0a5a5a5a5a5a;
@@ -105,8 +107,8 @@ module return_link #(
   wire request_synchronized, stop_synchronized;
   wire [23:0] settings_synchronized;
   reg  [23:0] settings_previous;
-  reg  [7:0]  interval_setting;
-  reg  [15:0] timeout_setting;
+  reg  [7:0]  interval_setting, interval_last;
+  reg  [15:0] timeout_setting, timeout_last;
   reg         request_previous;
 
   synchronizer request_crossing (
@@ -141,12 +143,18 @@ module return_link #(
       settings_previous <= {8'd2, 16'd64};
       interval_setting <= 8'd2;
       timeout_setting <= 16'd64;
+      interval_last <= 8'd1;
+      timeout_last <= 16'd63;
       request_previous <= 1'b0;
       return_stop <= 1'b1;
     end else begin
       settings_previous <= settings_synchronized;
       if (settings_synchronized == settings_previous)
         {interval_setting, timeout_setting} <= settings_synchronized;
+
+      // the timers compare their counts with these, so each has one carry chain
+      interval_last <= interval_setting - 8'd1;
+      timeout_last <= timeout_setting - 16'd1;
       request_previous <= request_synchronized;
       return_stop <= stop_synchronized || core_flush;
     end
@@ -385,22 +393,27 @@ module return_link #(
 
   // replay timer
   // An expiry is held until clock 7 of the word, where no other step moves
-  // the send position.
+  // the send position. An applied NAK restarts the timer, as the partner's
+  // own timer does, so a NAK resend is not followed at once by a timed one.
+  // The restart is registered to keep its terms off the counter's enable, so
+  // an expiry is blocked in the clock where a restart is still to apply.
   reg  [15:0] timer_count;
-  reg         timer_due, expiry_pending, unacknowledged;
-  wire        timer_expired = expiry_pending && phase[7] && link_running;
+  reg         timer_due, timer_restart, expiry_pending, unacknowledged;
+  wire        timer_expired = expiry_pending && phase[7] && link_running && !timer_restart;
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       timer_count <= 16'd0;
       timer_due <= 1'b0;
+      timer_restart <= 1'b1;
       expiry_pending <= 1'b0;
       unacknowledged <= 1'b0;
     end else begin
       // a clock late, which only moves the timer start by a clock
       unacknowledged <= sent_limit != oldest_sequence;
-      timer_due <= timer_count + 16'd1 >= timeout_setting;
-      if (!link_running || !unacknowledged || ack_apply || timer_expired) begin
+      timer_restart <= !link_running || !unacknowledged || ack_apply || nak_apply || timer_expired;
+      timer_due <= timer_count >= timeout_last;
+      if (timer_restart) begin
         timer_count <= 16'd0;
         timer_due <= 1'b0;
         expiry_pending <= 1'b0;
@@ -414,7 +427,8 @@ module return_link #(
 
   // loader: result fifo to replay buffer
   // A record is taken only when it is whole in the fifo and fits whole in
-  // the buffer, so the copy never waits. The header gets its sequence
+  // the buffer, so the copy never waits. Its length comes from the format
+  // bit of its own header. The header gets its sequence
   // number and the trailer its crc on the way. A record of another epoch
   // is read out and discarded. The room tests are registered and keep one
   // word of margin for that. A core reset empties the fifo under a copy, so
@@ -432,8 +446,9 @@ module return_link #(
   reg  [15:0] load_crc;
   reg  [9:0]  write_pointer, free_pointer;
   reg  [9:0]  record_start [0:7];
+  reg  [7:0]  record_long;
   reg         record_present, buffer_room, window_room;
-  reg         head_valid, head_header, load_first;
+  reg         head_valid, head_header, head_long, load_first, load_header, load_long;
   reg         load_ready, discard_ready;
   reg  [1:0]  head_tag;
   wire [15:0] load_crc_next;
@@ -482,8 +497,11 @@ module return_link #(
       load_ready <= record_head && head_tag == epoch && link_running && buffer_room && window_room;
       discard_ready <= record_head && head_tag != epoch;
 
-      record_present <= fifo_level >= {3'd0, FIFO_RECORD_WORDS};
-      buffer_room <= write_pointer - free_pointer < BUFFER_LIMIT;
+      // the head word is a header whenever these are used
+      record_present <= fifo_data[3] ? fifo_level >= {3'd0, FIFO_RECORD_WORDS_422} :
+                                       fifo_level >= {3'd0, FIFO_RECORD_WORDS_420};
+      buffer_room <= fifo_data[3] ? write_pointer - free_pointer < BUFFER_LIMIT_422 :
+                                    write_pointer - free_pointer < BUFFER_LIMIT_420;
       outstanding <= next_sequence - oldest_sequence;
       window_room <= outstanding < 8'd6;
 
@@ -503,13 +521,13 @@ module return_link #(
         LOAD_IDLE:
           if (load_start) begin
             load_state <= LOAD_COPY;
-            load_remaining <= FIFO_RECORD_WORDS;
+            load_remaining <= head_long ? FIFO_RECORD_WORDS_422 : FIFO_RECORD_WORDS_420;
             record_present <= 1'b0;
             buffer_room <= 1'b0;
             window_room <= 1'b0;
           end else if (discard_start) begin
             load_state <= LOAD_DISCARD;
-            load_remaining <= FIFO_RECORD_WORDS;
+            load_remaining <= head_long ? FIFO_RECORD_WORDS_422 : FIFO_RECORD_WORDS_420;
             record_present <= 1'b0;
           end
         LOAD_COPY:
@@ -529,16 +547,24 @@ module return_link #(
   always @(posedge clock) begin
     head_header <= fifo_data[50];
     head_tag <= fifo_data[49:48];
+    head_long <= fifo_data[3];
+    if (load_start || discard_start)
+      load_header <= 1'b1;
+    else if (load_take)
+      load_header <= 1'b0;
     if (load_take) begin
-      load_first <= load_remaining == FIFO_RECORD_WORDS;
+      load_first <= load_header;
       load_word <= fifo_data[47:0];
     end
     if (load_start)
       load_crc <= 16'hffff;
     else if (load_valid)
       load_crc <= load_crc_next;
-    if (load_start)
+    if (load_start) begin
+      load_long <= head_long;
       record_start[next_sequence[2:0]] <= write_pointer;
+      record_long[next_sequence[2:0]] <= head_long;
+    end
   end
 
   // replay buffer
@@ -569,6 +595,18 @@ module return_link #(
   reg  [9:0] wire_start;
   reg  [6:0] walk_index;
   reg  [7:0] records_out;
+  reg  [7:0] walk_long;
+  reg  [7:0] records_in;
+  reg  [6:0] walk_last;
+
+  // formats in buffer order, for the walk
+  // The last index is registered and can lag the record count by a clock,
+  // which a walk of at least 98 words never sees.
+  always @(posedge clock) begin
+    if (load_done)
+      walk_long[records_in[2:0]] <= load_long;
+    walk_last <= walk_long[records_out[2:0]] ? RECORD_WORDS_422 - 7'd1 : RECORD_WORDS_420 - 7'd1;
+  end
 
   // The limits are registered. They only ever move forward (a record goes
   // on the wire at or after the oldest one), so limits a clock or two old
@@ -601,8 +639,8 @@ module return_link #(
       records_out <= 8'd0;
     end else if (walk) begin
       free_pointer <= free_pointer + 10'd1;
-      walk_index <= walk_index == RECORD_WORDS - 7'd1 ? 7'd0 : walk_index + 7'd1;
-      if (walk_index == RECORD_WORDS - 7'd1)
+      walk_index <= walk_index == walk_last ? 7'd0 : walk_index + 7'd1;
+      if (walk_index == walk_last)
         records_out <= records_out + 8'd1;
     end
   end
@@ -778,7 +816,8 @@ module return_link #(
               word_source <= SOURCE_BUFFER;
               read_address <= record_start[send_sequence[2:0]][8:0];
               record_kind <= KIND_RESULT;
-              record_remaining <= RECORD_WORDS - 7'd1;
+              record_remaining <= record_long[send_sequence[2:0]] ? RECORD_WORDS_422 - 7'd1 :
+                                                                    RECORD_WORDS_420 - 7'd1;
               wire_active <= 1'b1;
             end else
               word_source <= SOURCE_IDLE;
@@ -801,7 +840,7 @@ module return_link #(
       if (!link_running)
         resend_idle <= 1'b0;
 
-      interval_due <= interval_count + 8'd1 >= interval_setting;
+      interval_due <= interval_count >= interval_last;
       if (microsecond)
         interval_count <= interval_reached ? 8'd0 : interval_count + 8'd1;
       if (start_control || interval_reached) begin
@@ -943,7 +982,6 @@ module return_link #(
   // their differences without a gap. Each is Gray coded at its source.
   reg [3:0] buffer_discards;
   reg       fifo_discard;
-  reg [7:0] records_in;
 
   wire       first_result = start_result && first_sending;
   wire       repeat_result = start_result && !first_sending;

@@ -2,7 +2,6 @@
 
 module return_path #(
     parameter LANES = 16,
-    parameter CHROMA422 = 0,
     parameter CLOCKS_PER_MICROSECOND = 120
 ) (
     input                 core_clock,
@@ -23,6 +22,7 @@ module return_path #(
     input  [LANES-1:0]    cost_saturated,
     input  [LANES*10-1:0] cost_tag,
     input  [LANES-1:0]    cost_last,
+    input                 chroma_422,
 
     // dispatcher
     input                 dispatch_valid,
@@ -108,11 +108,11 @@ module return_path #(
   wire [9:0]  fifo_read_level;
 
   result_packer #(
-      .LANES(LANES),
-      .CHROMA422(CHROMA422)
+      .LANES(LANES)
   ) packer (
       .clock(core_clock),
       .reset_n(core_reset_n),
+      .chroma_422(chroma_422),
       .cost_valid(cost_valid),
       .cost_ready(cost_ready),
       .cost_block(cost_block),
@@ -238,7 +238,6 @@ module return_path #(
   );
 
   return_link #(
-      .CHROMA422(CHROMA422),
       .CLOCKS_PER_MICROSECOND(CLOCKS_PER_MICROSECOND)
   ) link (
       .clock(tx_clock),

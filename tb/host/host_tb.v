@@ -14,6 +14,7 @@ module host_tb;
   reg core_clock = 1'b0;
   reg usb_reset_n = 1'b0;
   reg core_reset_n = 1'b0;
+  reg core_power_reset_n = 1'b0;
 
   always #8333 usb_clock = !usb_clock;
   always #10000 core_clock = !core_clock;
@@ -53,8 +54,11 @@ module host_tb;
   wire [4:0]  trace_ring;
 
   reg         units_busy = 1'b0;
+  reg         record_held = 1'b0;
   reg  [31:0] trace_pointer = 32'd0;
   reg  [14:0] flag_set = 15'd0;
+  reg         format_mismatch = 1'b0;
+  reg         result_withheld = 1'b0;
   reg         stop = 1'b1;
   reg         restart_confirmed = 1'b0;
   reg  [1:0]  epoch = 2'd0;
@@ -125,6 +129,7 @@ module host_tb;
       .readback_byte(readback_byte),
       .core_clock(core_clock),
       .core_reset_n(core_reset_n),
+      .core_power_reset_n(core_power_reset_n),
       .run(run),
       .trace_enable(trace_enable),
       .chroma_422(chroma_422),
@@ -139,8 +144,11 @@ module host_tb;
       .retrain_hunt(retrain_hunt),
       .trace_ring(trace_ring),
       .units_busy(units_busy),
+      .record_held(record_held),
       .trace_pointer(trace_pointer),
       .flag_set(flag_set),
+      .format_mismatch(format_mismatch),
+      .result_withheld(result_withheld),
       .stop(stop),
       .restart_confirmed(restart_confirmed),
       .epoch(epoch),
@@ -605,12 +613,14 @@ module host_tb;
           32: macroblock_events <= 3'b010;
           33: macroblock_events <= 3'b100;
           34: trace_events <= 2'b01;
+          37: format_mismatch <= 1'b1;
           default: trace_events <= 2'b10;
         endcase
         @(posedge core_clock);
         stop_events <= 2'b00;
         macroblock_events <= 3'b000;
         trace_events <= 2'b00;
+        format_mismatch <= 1'b0;
       end
     end
   endtask
@@ -624,7 +634,8 @@ module host_tb;
       else if (counter < 31) counter_address = 16'h0228 + counter - 29;
       else if (counter < 34) counter_address = 16'h0230 + counter - 31;
       else if (counter < 36) counter_address = 16'h0238 + counter - 34;
-      else counter_address = 16'h0240;
+      else if (counter < 37) counter_address = 16'h0240;
+      else counter_address = 16'h0233;
     end
   endfunction
 
@@ -674,6 +685,7 @@ module host_tb;
   ) direct_registers (
       .clock(core_clock),
       .reset_n(direct_reset_n),
+      .power_reset_n(direct_reset_n),
       .register_write(direct_write),
       .register_read(direct_read),
       .register_check(1'b0),
@@ -687,8 +699,8 @@ module host_tb;
       .run(), .trace_enable(), .chroma_422(), .counter_clear(), .link_restart(),
       .domain_reset_request(), .frame_width(), .replay_timeout(), .control_interval(),
       .retrain_framing(), .retrain_crc(), .retrain_hunt(), .trace_ring(),
-      .units_busy(1'b0), .trace_pointer(32'd0), .flag_set(15'd0),
-      .stop(1'b1), .restart_confirmed(1'b0), .epoch(2'd0), .left_state(2'd0), .right_state(2'd0),
+      .units_busy(1'b0), .record_held(1'b0), .trace_pointer(32'd0), .flag_set(15'd0),
+      .format_mismatch(1'b0), .result_withheld(1'b0), .stop(1'b1), .restart_confirmed(1'b0), .epoch(2'd0), .left_state(2'd0), .right_state(2'd0),
       .left_clock_present(1'b0), .right_clock_present(1'b0), .sdram_ready(1'b0),
       .left_data_level(10'd0), .left_control_level(7'd0), .right_data_level(10'd0),
       .right_control_level(7'd0), .result_level(10'd0), .replay_level(10'd0), .replay_records(7'd0),
@@ -770,6 +782,7 @@ module host_tb;
 
     repeat (5) @(posedge core_clock);
     core_reset_n <= 1'b1;
+    core_power_reset_n <= 1'b1;
     repeat (3) @(posedge usb_clock);
     usb_reset_n <= 1'b1;
     repeat (20) @(posedge usb_clock);
@@ -1052,7 +1065,7 @@ module host_tb;
 
     start_test("counters");
     write_register(16'h0010, 32'h0000_0004, 8'h00);
-    for (k = 0; k < 37; k = k + 1)
+    for (k = 0; k < 38; k = k + 1)
       check_register(counter_address(k), 32'd0);
     fork
       begin
@@ -1063,12 +1076,16 @@ module host_tb;
         integer c;
         for (c = 29; c < 36; c = c + 1)
           core_pulses(c, c - 25);
+        core_pulses(37, 13);
       end
     join
-    write_register(16'h0010, 32'h0000_0009, 8'h01);
+    @(posedge core_clock) units_busy <= 1'b1;
+    write_register(16'h0010, 32'h0000_0008, 8'h01);
+    @(posedge core_clock) units_busy <= 1'b0;
     repeat (10) @(posedge core_clock);
-    for (k = 0; k < 37; k = k + 1)
-      check_register(counter_address(k), k < 29 ? k + 3 : k < 36 ? k - 25 : 1);
+    for (k = 0; k < 38; k = k + 1)
+      check_register(counter_address(k), k < 29 ? k + 3 : k < 36 ? k - 25 : k < 37 ? 1 : 13);
+    write_register(16'h0012, 32'h0000_8000, 8'h00);
 
     // saturation, from a value placed in the counter memory after a visit
     for (k = 0; k < 2; k = k + 1) begin
@@ -1287,6 +1304,75 @@ module host_tb;
       error("read-back start count after the cut read");
     readback_gap = 8'd20;
     expect_silence(200);
+    finish_test;
+
+    start_test("chroma format kept through a core reset");
+    count = link_restart_pulses;
+    write_register(16'h0012, 32'h0000_FFFF, 8'h00);
+    @(posedge core_clock) units_busy <= 1'b1;
+    write_register(16'h0010, 32'h0000_0008, 8'h01);
+    @(posedge core_clock) units_busy <= 1'b0;
+    record_held <= 1'b1;
+    check_register(16'h0011, 32'h0000_0005);
+    write_register(16'h0010, 32'h0000_0008, 8'h01);
+    check_register(16'h0010, 32'h0000_0000);
+    check_register(16'h0012, 32'h0000_0800);
+    if (chroma_422 !== 1'b0 || link_restart_pulses != count)
+      error("a format change taken while active");
+    @(posedge core_clock) record_held <= 1'b0;
+    check_register(16'h0011, 32'h0000_0004);
+    write_register(16'h0010, 32'h0000_0008, 8'h00);
+    check_register(16'h0010, 32'h0000_0008);
+    if (chroma_422 !== 1'b1 || link_restart_pulses != count + 1)
+      error("an accepted format change did not start one link restart");
+    write_register(16'h0010, 32'h0000_000A, 8'h00);
+    write_register(16'h0010, 32'h0000_0008, 8'h00);
+    @(posedge core_clock) record_held <= 1'b1;
+    write_register(16'h0010, 32'h0000_0000, 8'h01);
+    @(posedge core_clock) record_held <= 1'b0;
+    if (chroma_422 !== 1'b1 || link_restart_pulses != count + 1)
+      error("a write that keeps the format started a link restart");
+    write_register(16'h0012, 32'h0000_0800, 8'h00);
+
+    @(negedge core_clock) core_reset_n <= 1'b0;
+    repeat (10) @(negedge core_clock);
+    if (chroma_422 !== 1'b1)
+      error("chroma_422 cleared by a core reset");
+    @(posedge core_clock);
+    core_reset_n <= 1'b1;
+    repeat (10) @(posedge core_clock);
+    check_register(16'h0010, 32'h0000_0008);
+    check_register(16'h0002, 32'h5001_0410);
+    check_register(16'h0001, 32'h0002_0000);
+
+    @(posedge core_clock) format_mismatch <= 1'b1;
+    @(posedge core_clock) format_mismatch <= 1'b0;
+    check_register(16'h0012, 32'h0000_8000);
+    check_register(16'h0233, 32'd1);
+    write_register(16'h0012, 32'h0000_8000, 8'h00);
+    check_register(16'h0012, 32'h0000_0000);
+
+    // results of kept macroblocks count with the return link's discards
+    for (k = 0; k < 3; k = k + 1) begin
+      @(posedge core_clock) result_withheld <= 1'b1;
+      @(posedge core_clock) result_withheld <= 1'b0;
+    end
+    gray_events(26, 2);
+    repeat (10) @(posedge core_clock);
+    check_register(16'h0224, 32'd5);
+
+    @(negedge core_clock) begin
+      core_reset_n <= 1'b0;
+      core_power_reset_n <= 1'b0;
+    end
+    repeat (10) @(negedge core_clock);
+    if (chroma_422 !== 1'b0)
+      error("chroma_422 kept through the power-on reset");
+    @(posedge core_clock);
+    core_reset_n <= 1'b1;
+    core_power_reset_n <= 1'b1;
+    repeat (10) @(posedge core_clock);
+    check_register(16'h0010, 32'h0000_0000);
     finish_test;
 
     start_test("register block access in the first clock after reset");

@@ -26,6 +26,7 @@ module host_unit #(
 
     input                                       core_clock,
     input                                       core_reset_n,
+    input                                       core_power_reset_n,
 
     output                                      run,
     output                                      trace_enable,
@@ -42,8 +43,11 @@ module host_unit #(
     output [4:0]                                trace_ring,
 
     input                                       units_busy,
+    input                                       record_held,
     input  [31:0]                               trace_pointer,
     input  [14:0]                               flag_set,
+    input                                       format_mismatch,
+    input                                       result_withheld,
     input                                       stop,
     input                                       restart_confirmed,
     input  [1:0]                                epoch,
@@ -139,6 +143,7 @@ module host_unit #(
   ) registers (
       .clock(core_clock),
       .reset_n(core_reset_n),
+      .power_reset_n(core_power_reset_n),
       .register_write(register_write),
       .register_read(register_read),
       .register_check(register_check),
@@ -163,8 +168,11 @@ module host_unit #(
       .retrain_hunt(retrain_hunt),
       .trace_ring(trace_ring),
       .units_busy(units_busy),
+      .record_held(record_held),
       .trace_pointer(trace_pointer),
       .flag_set(flag_set | {1'b0, unknown_command, 13'd0}),
+      .format_mismatch(format_mismatch),
+      .result_withheld(result_withheld),
       .stop(stop),
       .restart_confirmed(restart_confirmed),
       .epoch(epoch),

@@ -7,7 +7,7 @@ import sys
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, ROOT)
 
-from model.records import result_record  # noqa: E402
+from model.records import frame, result_record  # noqa: E402
 
 RECORD_TIME_NS = 7400
 TIMEOUT_NS = 24000
@@ -129,7 +129,10 @@ def main():
     def expected_record(instance, seq):
         _, vector, _ = log["open"][instance]
         address, saturated, costs = vectors[vector]
-        return result_record(seq, instance & 0xFF, address, saturated, costs)
+        words = result_record(seq, instance & 0xFF, address, saturated, costs)
+        # header bit 3 gives the format of the record
+        header = words[0] & ~0x8 | (0x8 if chroma422 else 0)
+        return frame(header, words[1:-1])
 
     # the testbench's own checks
     for error in log["errors"]:
@@ -166,7 +169,8 @@ def main():
         received.append(instance)
     checks.check(received == sorted(set(received)),
                  "results not received once each in serial order")
-    checks.check(saturated_received > 0 or full == 0 and chroma422,
+    # the flag is looked for only where the vector set has saturated macroblocks
+    checks.check(saturated_received > 0 or not any(saturated for _, saturated, _ in vectors.values()),
                  "no record with the saturation flag was received")
 
     # Within a segment the partner receives the macroblocks from its first

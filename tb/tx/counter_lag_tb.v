@@ -56,6 +56,7 @@ module counter_lag_tb;
   );
 
   reg         register_read = 1'b0;
+  reg         result_withheld = 1'b0;
   reg  [15:0] register_address = 16'd0;
   wire [31:0] register_read_data;
   wire        register_read_valid;
@@ -63,6 +64,7 @@ module counter_lag_tb;
   register_block registers (
       .clock(core_clock),
       .reset_n(core_reset_n),
+      .power_reset_n(core_reset_n),
       .register_write(1'b0),
       .register_read(register_read),
       .register_check(1'b0),
@@ -87,8 +89,11 @@ module counter_lag_tb;
       .retrain_hunt(),
       .trace_ring(),
       .units_busy(1'b0),
+      .record_held(1'b0),
       .trace_pointer(32'd0),
       .flag_set(15'd0),
+      .format_mismatch(1'b0),
+      .result_withheld(result_withheld),
       .stop(1'b0),
       .restart_confirmed(1'b0),
       .epoch(2'd0),
@@ -220,6 +225,38 @@ module counter_lag_tb;
         failures = failures + 1;
         $display("ERROR: counter %0d holds %0d after %0d events", counter, after, expected[counter]);
       end
+    end
+
+    // results withheld by the packer count with the return link's discards,
+    // here together with discard steps of the tx domain
+    read_counter(4, 1, before);
+    for (trial = 0; trial < 6; trial = trial + 1) begin
+      fork
+        begin
+          @(posedge core_clock);
+          #1;
+          result_withheld = 1'b1;
+          @(posedge core_clock);
+          #1;
+          result_withheld = 1'b0;
+        end
+        if (trial % 2 == 0) begin
+          @(posedge tx_clock);
+          #1;
+          steps[4] = 1'b1;
+          @(posedge tx_clock);
+          #1;
+          steps[4] = 1'b0;
+          expected[4] = expected[4] + 1;
+        end
+      join
+    end
+    repeat (8) @(posedge core_clock);
+    read_counter(4, 1, after);
+    if (after != before + 9) begin
+      failures = failures + 1;
+      $display("ERROR: results discarded went from %0d to %0d after 6 withheld results and 3 discards",
+               before, after);
     end
 
     // the measurement must see the lag at all

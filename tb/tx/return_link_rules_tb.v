@@ -3,7 +3,7 @@
 module return_link_rules_tb;
 
   localparam RECORD_WORDS = 98;
-  localparam FIFO_RECORD_WORDS = 97;
+  localparam RECORD_WORDS_422 = 109;
   localparam [47:0] IDLE_WORD = 48'h0a5a5a5a5a5a;
   localparam [47:0] TRAINING_A = 48'hffffff000000;
   localparam [47:0] TRAINING_B = 48'hfff000000000;
@@ -52,6 +52,7 @@ module return_link_rules_tb;
   reg         left_partner_update = 1'b0;
   reg         right_partner_update = 1'b0;
   reg         restart_request = 1'b0;
+  reg  [15:0] replay_timeout = TIMEOUT;
 
   wire [2:0] return_data;
   wire       return_stop;
@@ -60,7 +61,6 @@ module return_link_rules_tb;
   wire [3:0] records_sent_gray, records_resent_gray, naks_received_gray, timer_expiries_gray;
 
   return_link #(
-      .CHROMA422(0),
       .CLOCKS_PER_MICROSECOND(120)
   ) dut (
       .clock(clock),
@@ -86,7 +86,7 @@ module return_link_rules_tb;
       .restart_request(restart_request),
       .stop_request(1'b0),
       .control_interval(8'd2),
-      .replay_timeout(TIMEOUT[15:0]),
+      .replay_timeout(replay_timeout),
       .return_data(return_data),
       .return_stop(return_stop),
       .epoch(epoch),
@@ -142,7 +142,7 @@ module return_link_rules_tb;
     end
   end
 
-  reg  [47:0] record [0:RECORD_WORDS-1];
+  reg  [47:0] record [0:RECORD_WORDS_422-1];
   integer     record_fill = 0;
   integer     record_length = 0;
   reg  [47:0] previous_word = 48'd0;
@@ -158,6 +158,7 @@ module return_link_rules_tb;
 
   // result headers in order of arrival, with the word before each
   integer     headers = 0;
+  integer     long_results = 0;
   reg  [7:0]  header_sequence [0:255];
   reg  [7:0]  header_serial [0:255];
   reg         header_after_idle [0:255];
@@ -171,7 +172,7 @@ module return_link_rules_tb;
     begin
       if (record_fill == 0) begin
         case (word[47:44])
-          4'h1: record_length = RECORD_WORDS;
+          4'h1: record_length = word[3] ? RECORD_WORDS_422 : RECORD_WORDS;
           4'h4, 4'h5: record_length = 2;
           default: record_length = 0;
         endcase
@@ -206,8 +207,11 @@ module return_link_rules_tb;
             framing_errors = framing_errors + 1;
           else if (word[15:0] != crc)
             crc_errors = crc_errors + 1;
-          else if (record[0][47:44] == 4'h1)
+          else if (record[0][47:44] == 4'h1) begin
             results = results + 1;
+            if (record_length == RECORD_WORDS_422)
+              long_results = long_results + 1;
+          end
           else if (record[0][47:44] == 4'h5) begin
             restart_records = restart_records + 1;
             restart_epoch_seen = record[0][26:25];
@@ -333,17 +337,37 @@ module return_link_rules_tb;
     end
   endtask
 
-  task push_result;
+  // a record of the given format, header and payload as the packer writes them
+  task push_record;
     input [7:0] serial;
-    integer index;
+    input       format_422;
+    integer index, length;
     begin
+      length = format_422 ? RECORD_WORDS_422 - 1 : RECORD_WORDS - 1;
       @(negedge clock);
-      queue[queue_write % 1024] = {1'b1, epoch, 4'h1, 8'h00, serial, 12'h000, 16'h0000};
-      for (index = 1; index < FIFO_RECORD_WORDS; index = index + 1)
+      queue[queue_write % 1024] = {1'b1, epoch, 4'h1, 8'h00, serial, 12'h000, 12'h000, format_422, 3'b000};
+      for (index = 1; index < length; index = index + 1)
         queue[(queue_write + index) % 1024] = {1'b0, epoch, serial, index[7:0], 16'h5a00 | index[7:0], 16'hc3c3};
-      queue_write = queue_write + FIFO_RECORD_WORDS;
+      queue_write = queue_write + length;
     end
   endtask
+
+  task push_result;
+    input [7:0] serial;
+    push_record(serial, 1'b0);
+  endtask
+
+  // highest sequence number sent since the given header count
+  function [7:0] highest_since;
+    input integer first;
+    integer index;
+    begin
+      highest_since = 8'd0;
+      for (index = first; index < headers; index = index + 1)
+        if (header_sequence[index] > highest_since)
+          highest_since = header_sequence[index];
+    end
+  endfunction
 
   // a resend of the sequence number, after an idle word, that began in the interval
   function resend_between;
@@ -362,6 +386,7 @@ module return_link_rules_tb;
 
   time    mark, confirm_time, ack_time, nak_time, limit;
   integer restarts_before, expiries_before, naks_before, resends_before, headers_before;
+  integer results_before, long_before, index;
   reg [1:0] current;
 
   initial begin
@@ -412,7 +437,7 @@ module return_link_rules_tb;
     check(sent_total == 1, "records sent count is 1");
     case_end;
 
-    // (c) a NAK leaves the replay timer running from the last new ACK
+    // (c) an applied NAK restarts the replay timer
     case_begin("expiry_after_nak");
     push_result(8'h11);
     limit = $time + 10 * MICROSECOND;
@@ -429,7 +454,7 @@ module return_link_rules_tb;
       @(posedge clock);
     nak_time = $time;
     partner_control(1'b0, 8'd0, 1'b1, 8'd1, current);
-    limit = ack_time + (TIMEOUT + 10) * MICROSECOND;
+    limit = nak_time + (TIMEOUT + 10) * MICROSECOND;
     while (expiry_total == expiries_before && $time < limit)
       @(posedge clock);
     check(nak_total == naks_before + 1, "NAK counted once");
@@ -437,11 +462,11 @@ module return_link_rules_tb;
     if (expiry_total > expiries_before) begin
       mark = expiry_time[expiries_before];
       check(resend_between(8'd1, nak_time, mark), "resend of sequence 1 between the NAK and the expiry");
-      $display("  ACK at %0d ns, NAK at %0d ns, expiry at %0d ns (%0d ns after the ACK)", ack_time / 1000,
-               nak_time / 1000, mark / 1000, (mark - ack_time) / 1000);
-      check(mark >= ack_time + (TIMEOUT - 1) * MICROSECOND &&
-            mark <= ack_time + TIMEOUT * MICROSECOND + LATENCY,
-            "expiry REPLAY_TIMEOUT after the ACK of new records");
+      $display("  ACK at %0d ns, NAK at %0d ns, expiry at %0d ns (%0d ns after the NAK)", ack_time / 1000,
+               nak_time / 1000, mark / 1000, (mark - nak_time) / 1000);
+      check(mark >= nak_time + (TIMEOUT - 1) * MICROSECOND &&
+            mark <= nak_time + TIMEOUT * MICROSECOND + LATENCY,
+            "expiry REPLAY_TIMEOUT after the NAK, not after the ACK");
       limit = mark + 10 * MICROSECOND;
       while (!resend_between(8'd1, mark, limit) && $time < limit)
         @(posedge clock);
@@ -521,6 +546,44 @@ module return_link_rules_tb;
       @(posedge clock);
     check(headers > headers_before && header_serial[headers - 1] == 8'h20 &&
           header_sequence[headers - 1] == 8'd0, "result of the new epoch sent as sequence 0");
+    case_end;
+
+    // (e) each record framed by its own format bit, and the window that
+    // follows from whole records in 512 words: 4 of 109 words, 5 of 98
+    // a long timeout keeps timed resends out of the window
+    case_begin("window_by_format");
+    replay_timeout <= 16'd500;
+    partner_control(1'b1, 8'd0, 1'b0, 8'd0, current);
+    results_before = results;
+    long_before = long_results;
+    headers_before = headers;
+    for (index = 0; index < 6; index = index + 1)
+      push_record(8'h30 + index[7:0], 1'b1);
+    limit = $time + 60 * MICROSECOND;
+    while ($time < limit)
+      @(posedge clock);
+    check(highest_since(headers_before) == 8'd4, "4:2:2 records 1 to 4 sent, 5 held back");
+    partner_control(1'b1, 8'd4, 1'b0, 8'd0, current);
+    limit = $time + 30 * MICROSECOND;
+    while (highest_since(headers_before) != 8'd6 && $time < limit)
+      @(posedge clock);
+    check(highest_since(headers_before) == 8'd6, "records 5 and 6 sent after the ACK of 4");
+    partner_control(1'b1, 8'd6, 1'b0, 8'd0, current);
+
+    headers_before = headers;
+    push_record(8'h40, 1'b1);
+    for (index = 1; index < 7; index = index + 1)
+      push_record(8'h40 + index[7:0], 1'b0);
+    limit = $time + 60 * MICROSECOND;
+    while ($time < limit)
+      @(posedge clock);
+    check(highest_since(headers_before) == 8'd11, "one 4:2:2 and four 4:2:0 records in the window");
+    $display("  %0d records of 109 words and %0d of 98 received whole in this case",
+             long_results - long_before, results - results_before - (long_results - long_before));
+    check(long_results - long_before == 7, "seven 4:2:2 records received, 109 words each");
+    check(results - results_before - (long_results - long_before) >= 4,
+          "4:2:0 records after a 4:2:2 record received, 98 words each");
+    partner_control(1'b1, 8'd13, 1'b0, 8'd0, current);
     case_end;
 
     $display("return_link_rules: %0d passed, %0d failed", passed, failed);

@@ -5,9 +5,8 @@ module return_path_tb;
   parameter CHROMA422 = 0;
 
   localparam LANES = 16;
-  localparam COSTS = CHROMA422 ? 320 : 288;
-  localparam PAYLOAD_WORDS = (COSTS + 2) / 3;
-  localparam RECORD_WORDS = PAYLOAD_WORDS + 2;
+  localparam RECORD_WORDS_420 = 98;
+  localparam RECORD_WORDS_422 = 109;
   localparam [47:0] IDLE_WORD = 48'h0a5a5a5a5a5a;
   localparam [47:0] TRAINING_B = 48'hfff000000000;
   localparam MAX_INSTANCES = 250;
@@ -108,7 +107,6 @@ module return_path_tb;
 
   return_path #(
       .LANES(LANES),
-      .CHROMA422(CHROMA422),
       .CLOCKS_PER_MICROSECOND(120)
   ) dut (
       .core_clock(core_clock),
@@ -116,6 +114,7 @@ module return_path_tb;
       .tx_clock(tx_clock),
       .tx_reset_n(tx_reset_n),
       .tx_power_reset_n(tx_power_reset_n),
+      .chroma_422(CHROMA422 != 0),
       .rx_left_clock(rx_left_clock),
       .rx_left_reset_n(rx_left_reset_n),
       .rx_right_clock(rx_right_clock),
@@ -664,6 +663,11 @@ module return_path_tb;
   // confirmation
   reg join_armed;
 
+  // After it restarts by itself, the partner takes results only once a
+  // restart or control record of its new epoch has arrived, because a result
+  // of the old epoch still on the wire also starts at sequence 0.
+  reg epoch_confirmed = 1'b1;
+
   task adopt;
     input [1:0] new_epoch;
     begin
@@ -710,6 +714,8 @@ module return_path_tb;
             if (nak_armed)
               partner_control(1'b1, expected_sequence, 0);
             nak_armed = 1'b0;
+          end else if (!epoch_confirmed) begin
+            $fdisplay(log_file, "stale_result %0d %0d", $time / 1000, record[0][43:36]);
           end else if (record[0][43:36] == expected_sequence) begin
             $fwrite(log_file, "receive %0d %0d", $time / 1000, expected_sequence);
             for (word_index = 0; word_index < record_length; word_index = word_index + 1)
@@ -749,6 +755,7 @@ module return_path_tb;
             fail("a control record announced an epoch ahead of its restart record");
           if (clock_lost || record_epoch != partner_epoch)
             adopt(record_epoch);
+          epoch_confirmed = 1'b1;
         end
         default: fail("unexpected record type");
       endcase
@@ -763,7 +770,7 @@ module return_path_tb;
       word_read = word_read + 1;
       if (record_fill == 0) begin
         case (record[0][47:44])
-          4'h1: record_length = RECORD_WORDS;
+          4'h1: record_length = record[0][3] ? RECORD_WORDS_422 : RECORD_WORDS_420;
           4'h4, 4'h5: record_length = 2;
           default: record_length = 0;
         endcase
@@ -1049,6 +1056,7 @@ module return_path_tb;
       wait_instances(62);
       receiver_nak(1, 8'h84);
       partner_epoch = partner_epoch + 2'd1;
+      epoch_confirmed = 1'b0;
       expected_sequence = 8'd0;
       nak_armed = 1'b1;
       restart_until = $time + 10000000;

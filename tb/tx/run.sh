@@ -42,20 +42,21 @@ step python3 tb/tx/gen_vectors.py "$vectors" set420 tests/cases/frame_6x3_two_sl
 step python3 tb/tx/gen_vectors.py "$vectors" set422 tests/cases/frame_3x2_chroma422.frame \
   tests/cases/frame_3x2_chroma422.frame:heavy
 
-# name, chroma 4:2:2, macroblocks opened, full scenario
-for run in "set420 0 90 1" "set422 1 30 0"; do
+# name, vector set, chroma 4:2:2, macroblocks opened, full scenario
+for run in "set420 set420 0 90 1" "set422 set422 1 30 0" "set422_full set422 1 90 1"; do
   set -- $run
   name=$1
+  set=$2
   rm -f "$build/$name.log"
-  count=$(grep -c '^mb' "$vectors/$name.expected" 2>/dev/null || echo 0)
-  step iverilog -g2005 -Wall -DASSERTIONS -P return_path_tb.CHROMA422="$2" -o "$build/$name.vvp" \
+  count=$(grep -c '^mb' "$vectors/$set.expected" 2>/dev/null || echo 0)
+  step iverilog -g2005 -Wall -DASSERTIONS -P return_path_tb.CHROMA422="$3" -o "$build/$name.vvp" \
     -s return_path_tb tb/tx/return_path_tb.v $rtl $wrappers
   # the packer's assertions print ERROR lines
-  step sh -c "vvp -n '$build/$name.vvp' +log='$build/$name.log' +costs='$vectors/$name.costs' \
-    +headers='$vectors/$name.headers' +layout='$vectors/$name.layout' +vectors='$count' \
-    +instances='$3' +full='$4' > '$build/$name.out' 2>&1; status=\$?; cat '$build/$name.out'; \
+  step sh -c "vvp -n '$build/$name.vvp' +log='$build/$name.log' +costs='$vectors/$set.costs' \
+    +headers='$vectors/$set.headers' +layout='$vectors/$set.layout' +vectors='$count' \
+    +instances='$4' +full='$5' > '$build/$name.out' 2>&1; status=\$?; cat '$build/$name.out'; \
     test \$status -eq 0 && ! grep -q ERROR '$build/$name.out'"
-  python3 tb/tx/check.py "$build/$name.log" "$vectors/$name.expected" > "$build/$name.check" 2>&1
+  python3 tb/tx/check.py "$build/$name.log" "$vectors/$set.expected" > "$build/$name.check" 2>&1
   grep -v "passed, .* failed$" "$build/$name.check"
   result=$(tail -n 1 "$build/$name.check")
   case $result in
