@@ -35,7 +35,6 @@ module galliard_top (
 );
 
   localparam LANES = 16;
-  localparam CHROMA422 = 0;
 
   wire board_reset = ~board_reset_n;
 
@@ -455,8 +454,7 @@ module galliard_top (
   wire [2:0]             slots_in_use;
   wire [LANES*6-1:0]     lane_levels;
   wire                   stop_rise, macroblock_completed, macroblock_dropped, record_discarded;
-  wire                   format_mismatch, record_held;
-  wire                   core_busy;
+  wire                   core_busy, record_held, format_mismatch;
 
   estimator_core #(
       .LANES(LANES)
@@ -522,9 +520,9 @@ module galliard_top (
       .macroblock_completed(macroblock_completed),
       .macroblock_dropped(macroblock_dropped),
       .record_discarded(record_discarded),
-      .format_mismatch(format_mismatch),
+      .busy(core_busy),
       .record_held(record_held),
-      .busy(core_busy)
+      .format_mismatch(format_mismatch)
   );
 
   // link restart requests
@@ -623,7 +621,6 @@ module galliard_top (
 
   return_path #(
       .LANES(LANES),
-      .CHROMA422(CHROMA422),
       .CLOCKS_PER_MICROSECOND(120)
   ) return_link_path (
       .core_clock(core_clock),
@@ -642,6 +639,7 @@ module galliard_top (
       .cost_saturated(cost_saturated),
       .cost_tag(cost_tag),
       .cost_last(cost_last),
+      .chroma_422(chroma_422),
       .dispatch_valid(dispatch_valid),
       .dispatch_lane(dispatch_lane),
       .dispatch_slot(dispatch_slot),
@@ -918,6 +916,7 @@ module galliard_top (
   ) registers (
       .clock(core_clock),
       .reset_n(~core_branch_reset[8]),
+      .power_reset_n(~core_power_reset),
       .register_write(register_write),
       .register_read(register_read),
       .register_check(register_check),
@@ -941,9 +940,12 @@ module galliard_top (
       .retrain_crc(retrain_crc),
       .retrain_hunt(retrain_hunt),
       .trace_ring(trace_ring),
-      .units_busy(core_busy || packer_busy || record_held),
+      .units_busy(core_busy || packer_busy),
+      .record_held(record_held),
       .trace_pointer(trace_pointer),
       .flag_set(flag_set),
+      .format_mismatch(format_mismatch),
+      .result_withheld(packer_discarded),
       .stop(return_stop_level),
       .restart_confirmed(restart_confirmed),
       .epoch(link_epoch_core),
