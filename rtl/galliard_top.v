@@ -68,6 +68,15 @@ module galliard_top (
       .reset_out(board_domain_reset)
   );
 
+  // the chroma format survives a loss of PLL lock, so only the board reset clears it
+  wire core_board_reset;
+
+  reset_synchronizer core_board_reset_sync (
+      .clock(core_clock),
+      .reset_in(board_reset),
+      .reset_out(core_board_reset)
+  );
+
   reset_synchronizer core_power_reset_sync (
       .clock(core_clock),
       .reset_in(pll_reset),
@@ -916,7 +925,7 @@ module galliard_top (
   ) registers (
       .clock(core_clock),
       .reset_n(~core_branch_reset[8]),
-      .power_reset_n(~core_power_reset),
+      .power_reset_n(~core_board_reset),
       .register_write(register_write),
       .register_read(register_read),
       .register_check(register_check),
