@@ -297,7 +297,7 @@ rolled back becomes undefined, so the verifier stops with an error if the dispat
      - 512 words of 144 bits
    * - Control FIFO
      - 2 entries
-     - 64 entries of 45 bits in block RAM, per side
+     - 64 entries of 46 bits in block RAM, per side
    * - Payload per record
      - 1 or 2 words
      - 1 to 86 words

@@ -598,7 +598,11 @@ A tx reset is itself a restart, so the epoch is 1 after power-on.
    1 µs it adopts the epoch of the next one, whatever it is. To
    adopt an epoch it abandons its current frame, clears its replay buffers and sets its forward
    sequence numbers and its expected return sequence number to 0. Between losing the return clock
-   and adopting the next epoch it sends no link control or restart record.
+   and adopting the next epoch it sends no link control or restart record. After it adopts an epoch,
+   or sends a restart record of an epoch of its own, the partner takes no result record until it
+   has received a restart or link control record of that epoch, because result records carry no
+   epoch and results of the old one may still be on the wire. It begins its next frame in the
+   chroma format of that record (Chroma format).
 3. The partner sends a restart record with the epoch on each side that shows state 1 or higher, and
    repeats it every 2 µs until that side shows state 2 or 3. It also sends link control records with
    the new epoch.
@@ -793,10 +797,8 @@ record.
 A record leaves the buffer when it is acknowledged. On NAK(k) for an unacknowledged k the link
 finishes the current record, sends an idle word and resends from k. The replay timer
 (``REPLAY_TIMEOUT``, 64 µs) runs while any record is unacknowledged and is held at zero during a
-restart. It restarts only on an ACK that acknowledges new records and on its own expiry. On expiry
-the link resends from the oldest unacknowledged record after an idle word. A NAK does not restart
-the timer, so a timed resend can follow the resend that a NAK started, and the partner discards the
-duplicates by sequence number. At a record boundary a due link control record goes first, then a
+restart. It restarts on an ACK that acknowledges new records, on a NAK that starts a resend and on
+its own expiry. On expiry the link resends from the oldest unacknowledged record after an idle word. At a record boundary a due link control record goes first, then a
 resend, then a new result. Records are never cut.
 
 Trace
@@ -846,8 +848,10 @@ computes it. Results that the return link discards at a restart are still traced
 Results and digests reach the tap through a merge that pairs them by serial. A result that finds
 the merge's result buffer full is dropped with its digest. Such a drop is counted and flagged as
 above whether trace is enabled or not, and it is not in the drop count of any digest. A digest that
-finds the merge's digest buffer full is dropped with its result, and that unit is neither counted
-nor flagged.
+finds the merge's digest buffer full is dropped with its result, and that drop is counted and
+flagged in the same way. A drop is counted when its record is refused, so a record whose partner
+never comes is counted too. The two buffers never both hold waiting records, so a result and its own
+digest are never both refused. Drops that fall in one core clock are counted in successive clocks.
 
 USB byte protocol
 -----------------
@@ -910,12 +914,12 @@ since the capture takes a 26-bit length, and the answer carries the bytes of all
 Trace data comes from the read-back FIFO (2,048 words of 32 bits) and pauses rather than fills when
 the SDRAM falls behind.
 
-A reset of core or usb empties both USB FIFOs, and the parser takes the next byte from the bridge
-as a command byte. Bytes of a command that the reset cut, or of commands sent behind it, can
-therefore start a false command. A host that writes ``DOMAIN_RESET`` for core or usb sends only
-no-operation bytes behind that command. After any reset of core or usb the host waits 20 µs and
-discards any bytes that arrive. After a reset that it did not request, it also purges the bridge
-buffers before it sends its commands again.
+A reset of core or usb empties both USB FIFOs. After it the bridge reads and drops every byte that
+the bridge chip offers until it has offered none for 256 usb clocks (4.3 µs), so the rest of a
+command that the reset cut is never parsed as a command. The host therefore waits for the reset
+(4 µs for ``DOMAIN_RESET``) and then 4.3 µs with nothing sent before it sends its next command. A
+byte sent earlier is dropped and starts the wait again. Answers that were in flight when the reset
+came are lost, so the host discards any bytes that arrive in that time.
 
 Registers
 ---------
@@ -980,9 +984,9 @@ Identification and control
        a lane, the commit or the packer is busy), [1] table valid, [2] stop, [3] restart confirmed,
        [5:4] left state, [7:6] right state, [9:8] epoch, [10] left clock present, [11] right clock
        present, [12] SDRAM ready. At reset [0], [1] and [3] are 0 and [2] is 1, and the other fields
-       are live copies from other domains. The state fields are sampled bit by bit, so a read during
-       a change can show a mix of the bits of the old and the new state, such as 0 or 3 during a
-       change from 1 to 2. A state is valid when two reads agree.
+       are live copies from other domains. A side's state is taken into the core only when two
+       successive core samples agree, so a read shows the old or the new state, never a mix of
+       their bits.
    * - 0x0012
      - ``FLAGS``
      - W1C
@@ -1199,9 +1203,8 @@ Address    Counter
 0x0221     return: records resent
 0x0222     return: NAKs received
 0x0223     return: timer expiries
-0x0224     return: results discarded at a restart from the replay buffer and the result FIFO (the
-           results of kept macroblocks are never queued, so they set ``FLAGS`` [4] but are not
-           counted)
+0x0224     return: results discarded at a restart, from the replay buffer and the result FIFO, and
+           the results of macroblocks kept at a restart, which are never queued
 0x0225     return: link control records sent
 0x0226     return: link restarts (epoch changes)
 0x0228     stop: rises caused by slots
@@ -1369,9 +1372,11 @@ port's own handshake (``usb_rd_n`` high, a receiver still training) or accepted 
      - Registers are at their reset values, so run is 0, tables are invalid and stop stays high
        until the host reloads the tables and sets run. ``CONTROL.chroma_422`` keeps its value, so
        the partner's frames after the restart are taken in the same format. The restart handshake
-       completes. The bridge takes bytes again once its FIFOs are flushed. After a core reset cuts a
-       trace read, the rest of the current piece (up to 2^25 bytes) is still read from the SDRAM and
-       discarded, and the next trace read starts after it.
+       completes. The bridge takes bytes again once its FIFOs are flushed and the bytes left in the
+       bridge chip are purged (USB byte protocol). A core reset also resets the read-back port, its
+       request handshake and the read-back FIFO with the bridge's usb side, so a trace read that it
+       cuts stops at the end of the SDRAM burst in progress, and the next trace read starts at
+       once.
    * - tx
      - ``return_clock`` and ``return_data`` are held low and ``return_stop`` is held high. Receivers go to state
        1. The result FIFO is flushed.
@@ -1379,8 +1384,9 @@ port's own handshake (``usb_rd_n`` high, a receiver still training) or accepted 
        Results are sent after the restart is confirmed.
    * - sdram
      - The SDRAM controller finishes the burst in progress and keeps refreshing. ``STATUS`` SDRAM
-       ready, ``TRACE_POINTER`` and the read-back FIFO occupancy read 0 while the reset lasts and
-       until the first trace status after it. No new capture or read-back burst is requested. Trace
+       ready stays 1 and ``TRACE_POINTER`` keeps the last unit written, until the first trace status
+       after the release (pointer 0). The read-back FIFO occupancy reads 0, because the reset
+       empties that FIFO. No new capture or read-back burst is requested. Trace
        units are dropped. A trace read that is delivering a piece sends its remaining bytes as 0x00
        and ends with status 0x05. A read that starts during the reset, or reaches a piece boundary
        during it, waits for the reset to end and is then read normally with status 0x00.
@@ -1390,8 +1396,8 @@ port's own handshake (``usb_rd_n`` high, a receiver still training) or accepted 
      - ``usb_rd_n``, ``usb_oe_n``, ``usb_wr_n`` and ``usb_siwu_n`` high, ``usb_data`` released. The
        estimator and the links are not affected.
      - Both USB FIFOs and the read-back FIFO are empty. The command in progress is abandoned (words
-       of a burst already written stay written) and a trace read is cancelled. The parser waits for
-       a command byte.
+       of a burst already written stay written) and a trace read is cancelled. The bytes left in the
+       bridge chip are purged, and the parser then waits for a command byte.
    * - rx_left, rx_right
      - That side's pairs are ignored and it reports state 0. The link restarts, and the other side
        goes to state 1 without retraining.

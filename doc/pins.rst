@@ -329,7 +329,7 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - 8.33 ns
    * - core
      - rx
-     - ``chroma_422`` and the retrain settings (65 bits)
+     - the retrain settings (64 bits)
      - quasi-static, two flops, taken after two equal samples
      - ``link_receiver``, rtl/rx/link_receiver.v
      - ``settings_crossing``
@@ -365,9 +365,9 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
    * - rx
      - core
      - side state (2 bits) for ``STATUS``
-     - quasi-static status, two flops
-     - ``register_block``, rtl/host/register_block.v
-     - ``registers.status_crossing``
+     - two flops, taken after two equal samples
+     - ``side_state_crossing``, rtl/core/side_state_crossing.v
+     - any
      - one destination period
    * - rx
      - tx

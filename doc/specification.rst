@@ -671,7 +671,7 @@ partner, and the only loop left in the estimator is the commit chain. Commit n n
 needs commit n - 1. It was budgeted at about 280 clocks for 256 scan positions and at least 47 for
 the broadcast. On 25 % frames the commit unit takes 321 to 327 clocks from one commit to the next:
 it scans 256 positions at one per clock, finishes the last block's map, codes the CBP and
-coded_block_flag bins and copies the states into the generation store (42 clocks), and it reads and
+coded_block_flag bins and copies the states into the generation store (43 clocks), and it reads and
 scans the next macroblock during that copy. The broadcast of G(n + 1) runs beside the next commit.
 The chain therefore uses less than half of 694.4 clocks.
 
@@ -878,8 +878,8 @@ the epoch, sets ``FLAGS`` bit 2 and counts a link restart. At the restart:
   its costs are discarded. The slot is freed after that.
 * Records of the old epoch still in the receiver FIFOs are discarded by the dispatcher and counted.
 * Results in the result FIFO and the replay buffer are discarded, counted and flagged in ``FLAGS``
-  bit 4. The results of kept macroblocks are never queued for sending, so they set the flag but are
-  not counted. All of them remain in the trace.
+  bit 4. The results of kept macroblocks are never queued for sending, and they are counted and
+  flagged in the same way. All of them remain in the trace.
 * Both forward sides and the return link start again at sequence number 0 after the handshake. Each
   side discards records until its frame-start record, and the dispatcher takes the serial of the
   first macroblock from the markers.
@@ -1107,7 +1107,7 @@ The model applies these outcome rules at a restart (reload, core reset or tx res
   dropped as well
 * complete macroblocks are still committed after a reload or a tx reset, and they are traced, but
   their results are discarded, as are all unacknowledged results, and the model's outcome counts
-  both (the return link's discard counter counts only the queued ones, see the Restart list above)
+  both, as the return link's discard counter does
 * the partner abandons its frame, and its remaining macroblocks are reported as skipped; it resumes
   with the next frame, whose results all reach it
 

@@ -510,7 +510,11 @@ waiting capture burst wins every contested arbitration and that every admitted u
 its words.
 
 The same script then runs ``tb/trace/sdram_reset_status_tb.v``, which holds the sdram domain in
-reset for 20 µs in the middle of a unit. It checks that SDRAM ready, the trace pointer and the
-read-back occupancy read 0 at every core clock of the reset, that refresh commands keep coming at
-the SDRAM pins with no gap above 7.8125 µs and no activate command, and that all three report again
-after the release. The script's totals include both testbenches.
+reset for 20 µs in the middle of a unit. It checks at every core clock of the reset that SDRAM ready
+stays 1, that the trace pointer keeps its value and that the read-back occupancy reads 0. It also
+checks that refresh commands keep coming at the SDRAM pins with no gap above 7.8125 µs and no
+activate command, and that the status follows the capture again after the release. The script then
+runs ``tb/trace/trace_merge_tb.v`` (refused results and digests each counted and flagged) and
+``tb/trace/host_reset_tb.v``, the whole design on its pins with an SDRAM model and a bridge-chip
+model, which checks that bytes sent behind a core or usb reset get no answer and that a trace read
+cut by a core reset stops. The script's totals include every testbench.
