@@ -126,7 +126,8 @@ def read_table():
 
 def write_table(rows):
     header = ('# planted faults; drawn by scripts/mutants.py draw, checked by scripts/mutants.py run\n'
-              '# status: active (must be caught), equivalent (shown equivalent, stays listed)\n')
+              '# status: active (must be caught), equivalent (shown equivalent, stays listed), '
+              'deleted (the logic it mutated was deleted, stays listed)\n')
     with open(TABLE, 'w', newline='') as handle:
         handle.write(header)
         writer = csv.DictWriter(handle, FIELDS, delimiter='\t', lineterminator='\n')
@@ -134,12 +135,26 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def candidates(path):
+def changed_lines(path, revision):
+    """Line numbers of path that differ from revision, from git's zero-context diff."""
+    diff = subprocess.run(['git', 'diff', '-U0', revision, '--', path], cwd=ROOT,
+                          capture_output=True, text=True, check=True).stdout
+    numbers = set()
+    for start, count in re.findall(r'^@@ -\S+ \+(\d+)(?:,(\d+))? @@', diff, re.M):
+        first = int(start)
+        numbers.update(range(first, first + (1 if count == '' else int(count))))
+    return numbers
+
+
+def candidates(path, changed_since=None):
     lines = (ROOT / path).read_text().splitlines()
+    changed = changed_lines(path, changed_since) if changed_since else None
     found = []
     for number, line in enumerate(lines, 1):
         stripped = line.strip()
         if not stripped or stripped.startswith(('//', '#')):
+            continue
+        if changed is not None and number not in changed:
             continue
         for name, operator in operators_for(path).items():
             if operator(line) is not None:
@@ -158,8 +173,10 @@ def draw(args):
                   (group.rsplit('=', 1) for group in args.group)]
     for pattern, count in groups:
         files = sorted(str(path.relative_to(ROOT)) for path in ROOT.glob(pattern))
-        pool = [entry for path in files for entry in candidates(path)
+        pool = [entry for path in files for entry in candidates(path, args.changed_since)
                 if (entry[0], entry[3], entry[2]) not in taken]
+        if len(pool) < count:
+            raise SystemExit(f'mutants: {pattern} has {len(pool)} candidate lines for {count} rows')
         for path, number, name, text in generator.sample(pool, count):
             rows.append(dict(id=next_id, file=path, line=number, operator=name, text=text,
                              status='active', note=''))
@@ -255,6 +272,11 @@ def run(args):
         if row['status'] == 'equivalent':
             print(f'mutant {row["id"]:>3}: listed as equivalent ({row["note"]})')
             continue
+        if row['status'] == 'deleted':
+            print(f'mutant {row["id"]:>3}: listed, its logic deleted ({row["note"]})')
+            continue
+        if row['status'] != 'active':
+            raise SystemExit(f'mutants: row {row["id"]} has the unknown status {row["status"]}')
         if args.only and row['id'] not in args.only.split(','):
             continue
         selected.append(row)
@@ -294,6 +316,8 @@ def main():
     drawing.add_argument('--constraints', default='constraints/*.lpf')
     drawing.add_argument('--group', action='append', default=[],
                          help='PATTERN=COUNT, repeated; replaces --design and --constraints')
+    drawing.add_argument('--changed-since', default=None,
+                         help='draw only lines that differ from this git revision')
     running = commands.add_parser('run')
     running.add_argument('--logs', default='build/mutants')
     running.add_argument('--only', default='')
