@@ -37,6 +37,8 @@ class LinkEvent:
 
     kind and its fields:
       crc_error        side, index: the index-th sequenced record sent on that side arrives corrupt
+      other_format     side, index: the index-th sequenced record sent on that side, and every
+                       resend of it, carries the other chroma format
       return_crc_error index: the index-th result record sent on the return link arrives corrupt
       lost_control     side ('return' or 'forward'), index: that control record is lost
       lost_nak         side ('return' or 'forward'), index: the control record carrying that NAK is lost
@@ -71,6 +73,8 @@ class LinkOutcome:
     naks: int = 0
     replays: int = 0
     restarts: int = 0
+    format_mismatches: int = 0
+    discarded_records: int = 0
     ticks: int = 0
 
 
@@ -83,6 +87,7 @@ class _Record:
     cand: int = None
     seq: int = None
     payload: object = None
+    chroma422: bool = False
 
 
 class _Sender:
@@ -218,6 +223,7 @@ class LinkSimulation:
         self.state = {}
         self.resume_serial = 0
         self.first_fresh_serial = 0
+        self.discarding = False
 
     # partner
 
@@ -226,8 +232,9 @@ class LinkSimulation:
         records = []
         for cand in range(NUM_CANDIDATES):
             words = payload_words(candidate_length(cand, config.chroma422)) + 2
-            records.append(_Record("candidate", words, serial, frame_index, cand))
-        records.append(_Record("chosen", 4, serial, frame_index))
+            records.append(_Record("candidate", words, serial, frame_index, cand,
+                                   chroma422=config.chroma422))
+        records.append(_Record("chosen", 4, serial, frame_index, chroma422=config.chroma422))
         return records
 
     def _partner_begin(self, now):
@@ -241,7 +248,8 @@ class LinkSimulation:
         serial = self.next_mb
         if mb.index == 0 or serial == self.resume_serial:
             for side in SIDES:
-                self.senders[side].pending.append(_Record("frame_start", 3, serial, frame_index))
+                self.senders[side].pending.append(_Record("frame_start", 3, serial, frame_index,
+                                                          chroma422=self.config.chroma422))
                 self.side_words[side] += 3
         for record in self._mb_records(serial, frame_index):
             side = LEFT if self.side_words[LEFT] <= self.side_words[RIGHT] else RIGHT
@@ -283,13 +291,41 @@ class LinkSimulation:
         if self.stop:
             self.outcome.stop_ticks += 1
 
+    def _format_mismatch(self, record):
+        """Drops every incomplete macroblock and discards up to a frame start of the format."""
+        self.outcome.format_mismatches += 1
+        for serial in sorted(self.slots):
+            if not self._complete(serial):
+                self._drop(serial)
+                del self.slots[serial]
+        if record.kind != "frame_start":
+            self._drop(record.serial)
+            self.slot_next = max(self.slot_next, record.serial + 1)
+        self.discarding = True
+
+    def _drop(self, serial):
+        if self.state.get(serial) not in ("dropped", "completed"):
+            frame_index, mb = self.order[serial]
+            self.outcome.dropped.append((mb.frame, mb.index))
+            self.state[serial] = "dropped"
+
     def _dispatch(self, now):
         queues = self.side_queues
         while True:
             progress = False
             for side in SIDES:
                 queue = queues[side]
-                if queue and queue[0].kind != "frame_start":
+                if queue and queue[0].chroma422 != self.config.chroma422:
+                    self._format_mismatch(queue.pop(0))
+                    progress = True
+                elif queue and queue[0].kind != "frame_start" and self.discarding:
+                    record = queue.pop(0)
+                    self.outcome.discarded_records += 1
+                    if record.serial not in self.slots:
+                        self._drop(record.serial)
+                    self.slot_next = max(self.slot_next, record.serial + 1)
+                    progress = True
+                elif queue and queue[0].kind != "frame_start":
                     record = queue.pop(0)
                     slot = self.slots.setdefault(record.serial, {"mask": set(), "chosen": False})
                     self.slot_next = max(self.slot_next, record.serial + 1)
@@ -304,6 +340,7 @@ class LinkSimulation:
                 if left.frame == right.frame:
                     queues[LEFT].pop(0)
                     queues[RIGHT].pop(0)
+                    self.discarding = False
                 else:
                     older = LEFT if left.frame < right.frame else RIGHT
                     queues[older].pop(0)
@@ -378,6 +415,7 @@ class LinkSimulation:
             self.side_queues[side] = []
         self.return_wire = []
         self.side_words = [0, 0]
+        self.discarding = False
 
         resume = outage_end + self.config.restart_ticks
         self.link_down_until = resume
@@ -415,6 +453,12 @@ class LinkSimulation:
             self._restart(now, cause, end)
 
     # main loop
+
+    def _format_forward(self, side, record):
+        index = self.sent_counts[side]
+        if any(event.kind == "other_format" and event.side == side and event.index == index
+               for event in self.events):
+            record.chroma422 = not record.chroma422
 
     def _corrupt_forward(self, side, record):
         index = self.sent_counts[side]
@@ -472,6 +516,8 @@ class LinkSimulation:
                 else:
                     if replay:
                         self.outcome.replays += 1
+                    else:
+                        self._format_forward(side, record)
                     corrupt = self._corrupt_forward(side, record)
                     self.forward_wire[side].append((arrival, _Record(**record.__dict__), corrupt))
 

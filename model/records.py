@@ -22,6 +22,9 @@ FORWARD_TYPES = (TYPE_CANDIDATE, TYPE_CHOSEN, TYPE_FRAME_START, TYPE_CONTROL, TY
 RETURN_TYPES = (TYPE_RESULT, TYPE_CONTROL, TYPE_RESTART)
 SEQUENCED_TYPES = (TYPE_CANDIDATE, TYPE_CHOSEN, TYPE_FRAME_START)
 
+# chroma format in [3] of sequenced forward headers and of result headers, 1 for 4:2:2
+FORMAT_BIT = 3
+
 
 def crc16(words):
     """CRC-16 0x1021, initial 0xFFFF, over 48-bit words, bit 47 first."""
@@ -71,14 +74,25 @@ def payload_words(count):
 
 # headers
 
-def header_word(record_type, seq=0, serial=0, address=0, cand=0, first_in_slice=0, slice_qp=0):
+def header_word(record_type, seq=0, serial=0, address=0, cand=0, first_in_slice=0, slice_qp=0,
+                chroma422=False):
     _check_field("sequence", seq, 8)
     _check_field("serial", serial, 8)
     _check_field("address", address, 12)
     _check_field("candidate", cand, 5)
     _check_field("slice_qp", slice_qp, 6)
     return (record_type << 44 | seq << 36 | serial << 28 | address << 16 | cand << 11
-            | int(bool(first_in_slice)) << 10 | slice_qp << 4)
+            | int(bool(first_in_slice)) << 10 | slice_qp << 4 | int(bool(chroma422)) << FORMAT_BIT)
+
+
+def header_format(header):
+    return (header >> FORMAT_BIT) & 1
+
+
+def other_format(words):
+    """The same record with its format bit inverted and its trailer recomputed."""
+    words = [words[0] ^ (1 << FORMAT_BIT)] + list(words[1:-1])
+    return words + [trailer_word(crc16(words))]
 
 
 def _check_field(name, value, width):
@@ -100,19 +114,22 @@ def frame(header, payload=()):
 def candidate_record(seq, serial, address, cand, first_in_slice, slice_qp, coeffs, chroma422=False):
     if len(coeffs) != candidate_length(cand, chroma422):
         raise ValueError(f"candidate {cand} length {len(coeffs)}")
-    header = header_word(TYPE_CANDIDATE, seq, serial, address, cand, first_in_slice, slice_qp)
+    header = header_word(TYPE_CANDIDATE, seq, serial, address, cand, first_in_slice, slice_qp,
+                         chroma422)
     return frame(header, pack_values(coeffs))
 
 
-def chosen_modes_record(seq, serial, address, first_in_slice, slice_qp, chosen):
+def chosen_modes_record(seq, serial, address, first_in_slice, slice_qp, chosen, chroma422=False):
     values = chosen.values() if hasattr(chosen, "values") else list(chosen)
-    header = header_word(TYPE_CHOSEN, seq, serial, address, 0, first_in_slice, slice_qp)
+    header = header_word(TYPE_CHOSEN, seq, serial, address, 0, first_in_slice, slice_qp, chroma422)
     return frame(header, pack_values(values))
 
 
-def frame_start_record(seq, serial, address, first_in_slice, slice_qp, frame_number):
+def frame_start_record(seq, serial, address, first_in_slice, slice_qp, frame_number,
+                       chroma422=False):
     _check_field("frame number", frame_number, 16)
-    header = header_word(TYPE_FRAME_START, seq, serial, address, 0, first_in_slice, slice_qp)
+    header = header_word(TYPE_FRAME_START, seq, serial, address, 0, first_in_slice, slice_qp,
+                         chroma422)
     return frame(header, [frame_number << 32])
 
 
@@ -134,12 +151,14 @@ def restart_record(epoch):
 # return records
 
 def result_record(seq, serial, address, saturated, costs):
+    """The format bit follows the cost count, 320 for 4:2:2."""
     for cost in costs:
         _check_field("cost", cost, 16)
     _check_field("sequence", seq, 8)
     _check_field("serial", serial, 8)
     _check_field("address", address, 12)
-    header = TYPE_RESULT << 44 | seq << 36 | serial << 28 | address << 16 | int(bool(saturated)) << 15
+    header = (TYPE_RESULT << 44 | seq << 36 | serial << 28 | address << 16
+              | int(bool(saturated)) << 15 | int(len(costs) == 320) << FORMAT_BIT)
     return frame(header, pack_values(costs))
 
 
@@ -168,9 +187,13 @@ class Record:
     words: list = field(default_factory=list)
 
 
-def payload_length(header, direction="forward", chroma422=False):
-    """Payload words implied by a header word; raises ValueError on a reserved type."""
+def payload_length(header, direction="forward"):
+    """Payload words implied by a header word, chroma records by their own format bit.
+
+    Raises ValueError on a reserved type.
+    """
     record_type = header >> 44
+    chroma422 = bool(header_format(header))
     if direction == "forward":
         if record_type == TYPE_CANDIDATE:
             return payload_words(candidate_length((header >> 11) & 31, chroma422))
@@ -205,6 +228,7 @@ def parse_header(header, direction="forward"):
         return {"epoch": (header >> 25) & 3}
     fields = {"seq": (header >> 36) & 0xFF, "serial": (header >> 28) & 0xFF,
               "address": (header >> 16) & 0xFFF}
+    fields["chroma422"] = header_format(header)
     if record_type == TYPE_RESULT and direction == "return":
         fields["saturated"] = (header >> 15) & 1
     else:
@@ -213,13 +237,14 @@ def parse_header(header, direction="forward"):
     return fields
 
 
-def parse_record(words, direction="forward", chroma422=False):
+def parse_record(words, direction="forward"):
     """Parses one framed record (header, payload, trailer)."""
     words = list(words)
     if len(words) < 2:
         raise ValueError("a record has at least a header and a trailer")
     header = words[0]
-    length = payload_length(header, direction, chroma422)
+    chroma422 = bool(header_format(header))
+    length = payload_length(header, direction)
     if len(words) != length + 2:
         raise ValueError(f"record has {len(words) - 2} payload words, type needs {length}")
     trailer = words[-1]
@@ -240,7 +265,7 @@ def parse_record(words, direction="forward", chroma422=False):
     return Record(record_type, fields, payload, crc16(words[:-1]) == trailer & 0xFFFF, words)
 
 
-def split_records(words, direction="forward", chroma422=False):
+def split_records(words, direction="forward"):
     """Splits a word stream into records; idle and training words are skipped."""
     records = []
     position = 0
@@ -249,10 +274,10 @@ def split_records(words, direction="forward", chroma422=False):
         if header == IDLE_WORD or header >> 44 == TYPE_TRAINING:
             position += 1
             continue
-        length = payload_length(header, direction, chroma422) + 2
+        length = payload_length(header, direction) + 2
         if position + length > len(words):
             raise ValueError("stream ends inside a record")
-        records.append(parse_record(words[position:position + length], direction, chroma422))
+        records.append(parse_record(words[position:position + length], direction))
         position += length
     return records
 

@@ -71,7 +71,8 @@ selftest: $(MOCK_SIM) $(ICARUS_MOCK) $(CASES)/.full
 	$(RUN) --simulator $(MOCK_SIM) --logs $(BUILD)/logs/selftest smoke link_up short_errors \
 	  crc_errors replay_named_candidate replay_slice_start lost_nak lost_ack return_errors \
 	  stop_pause stall_right ignore_stop skew_drift registers link_restart partner_restart reload \
-	  reload_mid_frame marker_after_restart reset_usb frame_6x3 rate_25
+	  reload_mid_frame marker_after_restart reset_usb frame_6x3 rate_25 chroma422 chroma422_errors \
+	  format_refused format_held format_alternate format_mismatch format_mismatch_420
 	$(RUN) --simulator $(MOCK_SIM) --logs $(BUILD)/logs/fault1 --expect-fail \
 	  --plusarg +mock_fault=1 short_errors
 	$(RUN) --simulator $(MOCK_SIM) --logs $(BUILD)/logs/fault2 --expect-fail \
@@ -84,6 +85,14 @@ selftest: $(MOCK_SIM) $(ICARUS_MOCK) $(CASES)/.full
 	  --plusarg +mock_fault=6 smoke
 	$(RUN) --simulator $(MOCK_SIM) --logs $(BUILD)/logs/fault7 --expect-fail \
 	  --plusarg +mock_fault=7 registers
+	$(RUN) --simulator $(MOCK_SIM) --logs $(BUILD)/logs/fault8 --expect-fail \
+	  --plusarg +mock_fault=8 short_errors chroma422_errors
+	$(RUN) --simulator $(MOCK_SIM) --logs $(BUILD)/logs/fault9 --expect-fail \
+	  --plusarg +mock_fault=9 format_refused
+	$(RUN) --simulator $(MOCK_SIM) --logs $(BUILD)/logs/fault10 --expect-fail \
+	  --plusarg +mock_fault=10 format_held
+	$(RUN) --simulator $(MOCK_SIM) --logs $(BUILD)/logs/fault11 --expect-fail \
+	  --plusarg +mock_fault=11 format_mismatch
 	$(RUN) --simulator "vvp -n $(ICARUS_MOCK)" --logs $(BUILD)/logs/fault4 --expect-fail \
 	  $(FOURSTATE_ARGUMENTS) --plusarg +mock_fault=4 smoke
 

@@ -238,15 +238,106 @@ CASES = {
         limit_us=6000,
     ),
 
-    # 4:2:2 frames wait for the 4:2:2 release; on the first release the case fails at CAPABILITY
+    # 4:2:2 frame, set up through the bridge with CONTROL.chroma_422 before run
     "chroma422": dict(
-        sets=(),
+        sets=("full",),
         frame="frame_3x2_chroma422",
+    ),
+
+    # short 4:2:2 frames with CRC errors on both sides, a stall and corrupted results
+    "chroma422_errors": dict(
+        sets=("ci", "full"),
+        frame="frame_3x2_chroma422", frames=2, macroblocks=3,
+        events=[("corrupt", 1, 23), ("corrupt", 2, 4), ("corrupt", 4, 26), ("stall", LEFT, 3, 20000),
+                ("return_corrupt", 1), ("return_corrupt", 4)],
+    ),
+
+    "skew_drift_422": dict(
+        sets=("full",),
+        frame="frame_3x2_chroma422", macroblocks=3, skew_ui=9.0, left_ppm=-300, right_ppm=300,
+        window_ps=500,
+    ),
+
+    # reload between the last chroma candidate and the chosen modes on the other side
+    "reload_422": dict(
+        sets=("full",),
+        frame="frame_3x2_chroma422", frames=3, macroblocks=3, chosen_opposite=True,
+        events=[("reload", 4, 26, 5000)], expect_restart=True, expect_loss=True,
+    ),
+
+    # each domain reset alone in 4:2:2; the core reset keeps CONTROL.chroma_422
+    "reset_core_422": dict(
+        sets=("ci", "full"),
+        frame="frame_3x2_chroma422", frames=3, macroblocks=3,
+        events=[("domain_reset", 4, CORE)], expect_restart=True, core_reset=True,
+    ),
+    "reset_tx_422": dict(
+        sets=("full",),
+        frame="frame_3x2_chroma422", frames=3, macroblocks=3,
+        events=[("domain_reset", 4, TX)], expect_restart=True,
+    ),
+    "reset_sdram_422": dict(
+        sets=("full",),
+        frame="frame_3x2_chroma422", frames=2, macroblocks=3,
+        events=[("domain_reset", 2, SDRAM)], trace_restart=True,
+    ),
+    "reset_usb_422": dict(
+        sets=("full",),
+        frame="frame_3x2_chroma422", frames=2, macroblocks=3,
+        events=[("domain_reset", 2, USB)],
+    ),
+    "reset_rx_left_422": dict(
+        sets=("full",),
+        frame="frame_3x2_chroma422", frames=3, macroblocks=3,
+        events=[("domain_reset", 4, RX_LEFT)], expect_restart=True,
+    ),
+    "reset_rx_right_422": dict(
+        sets=("full",),
+        frame="frame_3x2_chroma422", frames=3, macroblocks=3,
+        events=[("domain_reset", 4, RX_RIGHT)], expect_restart=True,
+    ),
+
+    # 4:2:0, 4:2:2 and 4:2:0 frames; the host changes the format between frames while idle
+    "format_alternate": dict(
+        sets=("full",),
+        frame_list=("frame_3x2_sparse", "frame_3x2_chroma422", "frame_3x2_sparse"), macroblocks=3,
+    ),
+
+    # a format change while the left frame-start record and candidates wait at the FIFO head for
+    # the stalled right side is refused; after the frame, the change is taken while idle. The pace
+    # lets the first frame finish before the second begins, so only held records keep it active.
+    "format_held": dict(
+        sets=("ci", "full"),
+        frame_list=("frame_3x2_sparse", "frame_3x2_sparse", "frame_3x2_chroma422"),
+        macroblocks=2, pace_ns=80000,
+        events=[("stall", RIGHT, 2, 60000), ("format_held", 2)],
+    ),
+
+    # a format change while running is refused and changes nothing
+    "format_refused": dict(
+        sets=("full",),
+        frame="frame_3x2_chroma422", frames=2, macroblocks=3,
+        events=[("format_refused", 1)],
+    ),
+
+    # a 4:2:0 chroma candidate in a 4:2:2 frame is framed by its own header, acknowledged,
+    # counted and dropped with the rest of its frame; the next frame is complete
+    "format_mismatch": dict(
+        sets=("ci", "full"),
+        frame="frame_3x2_chroma422", frames=2, macroblocks=3,
+        events=[("other_format", 1, 23)],
+    ),
+
+    # the same with a 4:2:2 chosen-modes record in a 4:2:0 frame
+    "format_mismatch_420": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=2, macroblocks=3,
+        events=[("other_format", 1, 26)],
     ),
 }
 
 DEFAULTS = dict(
-    frame=None, generate=None, macroblocks=None, frames=1, seed=1,
+    frame=None, generate=None, frame_list=None, macroblocks=None, frames=1, seed=1,
     split=0.5, force_sides=(), named_replay=None, chosen_opposite=False, serial_gap=None,
     host=True, traffic=True, register_checks=False,
     left_ppm=50, right_ppm=-80, skew_ui=1.6, window_ps=300, usb_ppm=100,

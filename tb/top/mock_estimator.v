@@ -60,7 +60,12 @@ module mock_estimator (
   assign sdram_dq = 32'hzzzzzzzz;
 
   // case data, the same files the testbench reads
-  integer macroblock_count, chroma422, result_words, stride, unit_words, fault, status;
+  integer macroblock_count, chroma422, fault, status;
+  integer record_total, expected_total, trace_total;
+  integer mb_format [0:MAX_MACROBLOCKS-1];
+  integer mb_record_base [0:MAX_MACROBLOCKS-1];
+  integer mb_expected_base [0:MAX_MACROBLOCKS-1];
+  integer mb_trace_base [0:MAX_MACROBLOCKS-1];
   reg [47:0] record_memory [0:RECORD_WORDS-1];
   reg [47:0] expected_memory [0:EXPECTED_WORDS-1];
   reg [47:0] trace_memory [0:EXPECTED_WORDS-1];
@@ -78,15 +83,31 @@ module mock_estimator (
     status = $value$plusargs("macroblock_count=%d", macroblock_count);
     status = $value$plusargs("chroma422=%d", chroma422);
     status = $value$plusargs("mock_fault=%d", fault);
-    result_words = chroma422 ? 109 : 98;
-    stride = chroma422 ? 2267 : 2095;
-    unit_words = chroma422 ? 117 : 106;
+    for (index = 0; index < macroblock_count; index = index + 1)
+      mb_format[index] = chroma422;
+    if ($value$plusargs("formats=%s", path)) begin
+      handle = $fopen(path, "r");
+      for (index = 0; index < macroblock_count; index = index + 1)
+        status = $fscanf(handle, "%d\n", mb_format[index]);
+      $fclose(handle);
+    end
+    record_total = 0;
+    expected_total = 0;
+    trace_total = 0;
+    for (index = 0; index < macroblock_count; index = index + 1) begin
+      mb_record_base[index] = record_total;
+      mb_expected_base[index] = expected_total;
+      mb_trace_base[index] = trace_total;
+      record_total = record_total + (mb_format[index] ? 2267 : 2095);
+      expected_total = expected_total + (mb_format[index] ? 108 : 97);
+      trace_total = trace_total + (mb_format[index] ? 117 : 106);
+    end
     if ($value$plusargs("records=%s", path))
-      $readmemh(path, record_memory, 0, macroblock_count * stride - 1);
+      $readmemh(path, record_memory, 0, record_total - 1);
     if ($value$plusargs("expected=%s", path))
-      $readmemh(path, expected_memory, 0, macroblock_count * (result_words - 1) - 1);
+      $readmemh(path, expected_memory, 0, expected_total - 1);
     if ($value$plusargs("trace=%s", path))
-      $readmemh(path, trace_memory, 0, macroblock_count * unit_words - 1);
+      $readmemh(path, trace_memory, 0, trace_total - 1);
     if ($value$plusargs("macroblocks=%s", path)) begin
       handle = $fopen(path, "r");
       for (index = 0; index < macroblock_count; index = index + 1)
@@ -138,6 +159,7 @@ module mock_estimator (
   integer queue_address [0:2*256-1];
   integer queue_candidate [0:2*256-1];
   integer queue_frame [0:2*256-1];
+  integer queue_format [0:2*256-1];
   integer queue_head [0:1];
   integer queue_tail [0:1];
   reg [47:0] receive_words [0:255];
@@ -158,7 +180,7 @@ module mock_estimator (
   reg        window_open;
   reg  [7:0] window_serial;
   integer    counter [0:1023];
-  reg        run, trace_enable;
+  reg        run, trace_enable, chroma_control;
   reg [31:0] flags;
   integer    frame_width;
   integer    replay_timeout_us;
@@ -174,6 +196,7 @@ module mock_estimator (
     window_serial = 8'd0;
     run = 1'b0;
     trace_enable = 1'b0;
+    chroma_control = 1'b0;
     flags = 32'd0;
     frame_width = 80;
     replay_timeout_us = 64;
@@ -285,13 +308,17 @@ module mock_estimator (
       mb = find_macroblock(side_frame[side], header[27:16]);
       if (mb < 0) begin
         mock_error("record for an unknown macroblock");
+      end else if (header[3] != mb_format[mb]) begin
+        $display("toptb: %0.3f us: mock: record %0d of the other format", $realtime / MICROSECOND,
+                 record);
       end else begin
         if (record < 26)
-          base = mb * stride + ((record < 22 || chroma422) ? 87 * record : 1914 + 44 * (record - 22));
+          base = mb_record_base[mb] + ((record < 22 || mb_format[mb]) ? 87 * record
+                                                                      : 1914 + 44 * (record - 22));
         else if (record == 26)
-          base = mb * stride + (chroma422 ? 2262 : 2090);
+          base = mb_record_base[mb] + (mb_format[mb] ? 2262 : 2090);
         else
-          base = mb * stride + (chroma422 ? 2265 : 2093);
+          base = mb_record_base[mb] + (mb_format[mb] ? 2265 : 2093);
         for (position = 1; position < length; position = position + 1)
           if (receive_words[side * 128 + position] != record_memory[base + position])
             mock_error("payload differs from the stimulus");
@@ -311,6 +338,7 @@ module mock_estimator (
       queue_address[side * 256 + queue_tail[side] % 256] = header[27:16];
       queue_candidate[side * 256 + queue_tail[side] % 256] = header[15:11];
       queue_frame[side * 256 + queue_tail[side] % 256] = receive_words[side * 128 + 1] >> 32;
+      queue_format[side * 256 + queue_tail[side] % 256] = header[3];
       queue_tail[side] = queue_tail[side] + 1;
       count(16'h0200 + 16 * side);
     end
@@ -404,7 +432,7 @@ module mock_estimator (
         if (kind >= 1 && kind <= 5) begin
           receive_words[side * 128] = word;
           receive_count[side] = 1;
-          receive_length[side] = kind == 1 ? ((word[15:11] < 22 || chroma422) ? 87 : 44) :
+          receive_length[side] = kind == 1 ? ((word[15:11] < 22 || word[3]) ? 87 : 44) :
                                  kind == 2 ? 3 : kind == 3 ? 2 : 1;
         end else begin
           count(16'h0202 + 16 * side);
@@ -609,6 +637,29 @@ module mock_estimator (
     at_marker[1] = 1'b0;
   end
 
+  // A record of the other format drops every incomplete macroblock, and records are discarded up
+  // to the next markers. The window moves past every discarded serial so that the partner's
+  // records reach those markers.
+  reg discarding = 1'b0;
+
+  task drop_incomplete;
+    input integer serial;
+    integer slot;
+    begin
+      for (slot = 0; slot < 4; slot = slot + 1)
+        if (slot_mask[slot] != 0 && slot_mask[slot] != 27'h7FFFFFF) begin
+          slot_mask[slot] = 27'd0;
+          slots_used = slots_used - 1;
+          count(16'h0231);
+          flags[3] = 1'b1;
+        end
+      if (slots_used == 0) begin
+        oldest_serial = (serial + 1) % 256;
+        window_serial = oldest_serial + 3;
+      end
+    end
+  endtask
+
   task dispatch;
     integer side, slot, entry, kind, serial;
     begin
@@ -616,20 +667,38 @@ module mock_estimator (
         while (queue_head[side] != queue_tail[side] &&
                queue_type[side * 256 + queue_head[side] % 256] != 3) begin
           entry = side * 256 + queue_head[side] % 256;
-          serial = queue_serial[entry];
-          slot = serial % 4;
-          if (slot_mask[slot] == 0) begin
-            slot_mb[slot] = find_macroblock(frame_number, queue_address[entry]);
-            slots_used = slots_used + 1;
+          if (discarding || (queue_format[entry] != chroma_control && fault != 11)) begin
+            if (queue_format[entry] != chroma_control) begin
+              count(16'h0233);
+              flags[15] = 1'b1;
+            end else begin
+              count(16'h0232);
+              flags[14] = 1'b1;
+            end
+            discarding = 1'b1;
+            drop_incomplete(queue_serial[entry]);
+            queue_head[side] = queue_head[side] + 1;
+          end else begin
+            serial = queue_serial[entry];
+            slot = serial % 4;
+            if (slot_mask[slot] == 0) begin
+              slot_mb[slot] = find_macroblock(frame_number, queue_address[entry]);
+              slots_used = slots_used + 1;
+            end
+            slot_mask[slot][queue_type[entry] == 2 ? 26 : queue_candidate[entry]] = 1'b1;
+            queue_head[side] = queue_head[side] + 1;
           end
-          slot_mask[slot][queue_type[entry] == 2 ? 26 : queue_candidate[entry]] = 1'b1;
-          queue_head[side] = queue_head[side] + 1;
         end
       end
       if (queue_head[0] != queue_tail[0] && queue_head[1] != queue_tail[1]) begin
         // both sides at a marker
         if (queue_frame[queue_head[0] % 256] == queue_frame[256 + queue_head[1] % 256]) begin
           frame_number = queue_frame[queue_head[0] % 256];
+          if (discarding) begin
+            discarding = 1'b0;
+            oldest_serial = queue_serial[queue_head[0] % 256];
+            window_serial = oldest_serial + 3;
+          end
           if (!window_open) begin
             oldest_serial = queue_serial[queue_head[0] % 256];
             window_serial = oldest_serial + 3;
@@ -693,14 +762,14 @@ module mock_estimator (
         if (!(fault == 3 && mb == 2))
           result_push(mb);
         if (trace_enable) begin
-          for (position = 0; position < unit_words; position = position + 1) begin
-            word = trace_memory[mb * unit_words + position];
+          for (position = 0; position < (mb_format[mb] ? 117 : 106); position = position + 1) begin
+            word = trace_memory[mb_trace_base[mb] + position];
             if (fault == 5 && mb == 0 && position == 40)
               word = word ^ 48'h1;
             for (byte_index = 0; byte_index < 6; byte_index = byte_index + 1)
               trace_bytes[trace_pointer + 6 * position + byte_index] = word[47 - 8 * byte_index -: 8];
           end
-          trace_pointer = trace_pointer + 6 * unit_words;
+          trace_pointer = trace_pointer + 6 * (mb_format[mb] ? 117 : 106);
           count(16'h0238);
         end
       end
@@ -782,15 +851,18 @@ module mock_estimator (
   task load_result;
     input integer mb;
     input [7:0] seq;
-    integer position;
+    integer position, result_words;
     reg [15:0] crc;
     reg [47:0] word;
     begin
+      result_words = mb_format[mb] ? 109 : 98;
       crc = 16'hFFFF;
       for (position = 0; position < result_words - 1; position = position + 1) begin
-        word = expected_memory[mb * (result_words - 1) + position];
+        word = expected_memory[mb_expected_base[mb] + position];
         if (position == 0)
           word[43:36] = seq;
+        if (fault == 8 && mb == 1 && position == 0)
+          word[3] = !word[3];
         if (fault == 1 && mb == 1 && position == 5)
           word = word ^ 48'h0000_0001_0000;
         send_buffer[position] = word;
@@ -966,7 +1038,8 @@ module mock_estimator (
   function active;
     input dummy;
     begin
-      active = run || slots_used != 0;
+      active = run || slots_used != 0 ||
+               (fault != 10 && (queue_head[0] != queue_tail[0] || queue_head[1] != queue_tail[1]));
     end
   endfunction
 
@@ -996,7 +1069,10 @@ module mock_estimator (
       answer = 8'h00;
       case (address)
         16'h0010: begin
-          if (data[3])
+          if (fault == 9 && active(0))
+            data[3] = chroma_control;
+
+          if (data[3] != chroma_control && active(0))
             refuse(answer);
           else if (data[0] && !table_valid) begin
             answer = 8'h01;
@@ -1008,6 +1084,10 @@ module mock_estimator (
             if (data[2])
               for (index = 0; index < 1024; index = index + 1)
                 counter[index] = 0;
+            if (data[3] != chroma_control) begin
+              chroma_control = data[3];
+              restart;
+            end
             if (data[4])
               restart;
           end
@@ -1082,9 +1162,9 @@ module mock_estimator (
       else
         case (address)
           16'h0000: data = 32'h47434142;
-          16'h0001: data = 32'h00010000;
-          16'h0002: data = 32'h50000410;
-          16'h0010: data = {30'd0, trace_enable, run};
+          16'h0001: data = 32'h00020000;
+          16'h0002: data = 32'h50010410;
+          16'h0010: data = {28'd0, chroma_control, 1'b0, trace_enable, run};
           16'h0011: data = {19'd0, 1'b1, 2'b11, epoch, side_state[1], side_state[0], confirmed,
                             return_stop, table_valid, active(0)};
           16'h0012: data = flags;

@@ -52,6 +52,7 @@ module partner (
   localparam EVENT_PARTNER_RESTART = 9;
   localparam EVENT_DOUBLE_RESTART = 13;
   localparam EVENT_HOLD = 14;
+  localparam EVENT_OTHER_FORMAT = 15;
 
   // macroblock status
   localparam NOT_BEGUN = 0;
@@ -69,8 +70,6 @@ module partner (
   integer traffic;
   integer chosen_waits;
   integer continue_frame;
-  integer result_words;
-  integer stride;
 
   // replayed input: the files hold stored_macroblocks, sent over and over until macroblock_count
   integer stored_macroblocks;
@@ -89,6 +88,10 @@ module partner (
   reg [26:0] mb_sides [0:MAX_MACROBLOCKS-1];
   reg [28:0] mb_sent [0:MAX_MACROBLOCKS-1];
   integer    mb_status [0:MAX_MACROBLOCKS-1];
+  integer    mb_format [0:MAX_MACROBLOCKS-1];
+  integer    mb_record_base [0:MAX_STORED-1];
+  integer    mb_expected_base [0:MAX_STORED-1];
+  integer    record_total, expected_total;
 
   integer event_count;
   integer event_kind [0:MAX_EVENTS-1];
@@ -114,6 +117,8 @@ module partner (
   integer epoch_records [0:1];
   integer epoch_corruptions [0:1];
   integer epoch_results;
+  integer other_format_sent;
+  integer other_format_acked;
   reg     run_started;
   reg     link_ready;
   real    link_ready_time;
@@ -158,25 +163,27 @@ module partner (
       .lost(return_lost)
   );
 
-  // record layout in records.hex
+  // record layout in records.hex, each macroblock in its own chroma format
   function integer record_offset;
     input integer record;
+    input integer format;
     begin
-      if (record < 22 || (chroma422 && record < 26))
+      if (record < 22 || (format && record < 26))
         record_offset = 87 * record;
       else if (record < 26)
         record_offset = 1914 + 44 * (record - 22);
       else if (record == CHOSEN)
-        record_offset = chroma422 ? 2262 : 2090;
+        record_offset = format ? 2262 : 2090;
       else
-        record_offset = chroma422 ? 2265 : 2093;
+        record_offset = format ? 2265 : 2093;
     end
   endfunction
 
   function integer record_length;
     input integer record;
+    input integer format;
     begin
-      if (record < 22 || (chroma422 && record < 26))
+      if (record < 22 || (format && record < 26))
         record_length = 87;
       else if (record < 26)
         record_length = 44;
@@ -184,6 +191,20 @@ module partner (
         record_length = 3;
       else
         record_length = 2;
+    end
+  endfunction
+
+  function integer macroblock_stride;
+    input integer format;
+    begin
+      macroblock_stride = format ? 2267 : 2095;
+    end
+  endfunction
+
+  function integer result_length;
+    input integer format;
+    begin
+      result_length = format ? 109 : 98;
     end
   endfunction
 
@@ -232,6 +253,8 @@ module partner (
     continue_frame = 0;
     event_count = 0;
     epoch_results = 0;
+    other_format_sent = 0;
+    other_format_acked = 0;
 
     status = $value$plusargs("macroblock_count=%d", macroblock_count);
     status = $value$plusargs("chroma422=%d", chroma422);
@@ -240,8 +263,6 @@ module partner (
     status = $value$plusargs("traffic=%d", traffic);
     status = $value$plusargs("chosen_waits=%d", chosen_waits);
     status = $value$plusargs("continue_frame=%d", continue_frame);
-    result_words = chroma422 ? 109 : 98;
-    stride = chroma422 ? 2267 : 2095;
     stored_macroblocks = macroblock_count;
     status = $value$plusargs("stored_macroblocks=%d", stored_macroblocks);
     if (macroblock_count > 0 &&
@@ -254,10 +275,33 @@ module partner (
       macroblock_count = 0;
     end
 
+    // chroma format of each macroblock, from formats.txt when the run mixes formats
+    for (index = 0; index < stored_macroblocks; index = index + 1)
+      mb_format[index] = chroma422;
+    if ($value$plusargs("formats=%s", path)) begin
+      handle = $fopen(path, "r");
+      for (index = 0; index < stored_macroblocks; index = index + 1) begin
+        status = $fscanf(handle, "%d\n", mb_format[index]);
+        if (status != 1) begin
+          $display("toptb: ERROR line %0d of the format file is missing or unreadable", index + 1);
+          errors = errors + 1;
+        end
+      end
+      $fclose(handle);
+    end
+    record_total = 0;
+    expected_total = 0;
+    for (index = 0; index < stored_macroblocks; index = index + 1) begin
+      mb_record_base[index] = record_total;
+      mb_expected_base[index] = expected_total;
+      record_total = record_total + macroblock_stride(mb_format[index]);
+      expected_total = expected_total + result_length(mb_format[index]) - 1;
+    end
+
     if ($value$plusargs("records=%s", path))
-      $readmemh(path, record_memory, 0, stored_macroblocks * stride - 1);
+      $readmemh(path, record_memory, 0, record_total - 1);
     if ($value$plusargs("expected=%s", path))
-      $readmemh(path, expected_memory, 0, stored_macroblocks * (result_words - 1) - 1);
+      $readmemh(path, expected_memory, 0, expected_total - 1);
     if ($value$plusargs("macroblocks=%s", path)) begin
       handle = $fopen(path, "r");
       for (index = 0; index < stored_macroblocks; index = index + 1)
@@ -288,6 +332,7 @@ module partner (
         mb_address[index] = mb_address[mb_stored[index]];
         mb_last[index] = mb_last[mb_stored[index]];
         mb_sides[index] = mb_sides[mb_stored[index]];
+        mb_format[index] = mb_format[mb_stored[index]];
       end
       mb_status[index] = NOT_BEGUN;
       mb_sent[index] = 29'd0;
@@ -324,6 +369,15 @@ module partner (
   reg         requested;
   integer     epoch_first_mb;
   integer     expected_result_mb;
+
+  // the partner takes a new chroma format at the estimator's link restart
+  integer     partner_format;
+  integer     format_next;
+  reg         format_wait;
+
+  // the record sent in the other format, per side
+  reg         other_format_pending [0:1];
+  reg  [7:0]  other_format_seq [0:1];
 
   // per side sender, arrays indexed side * size + entry
   reg         training [0:1];
@@ -393,7 +447,11 @@ module partner (
       lose_confirmation[side_index] = 1'b0;
       corrupt_restart[side_index] = 1'b0;
       confirmation_check[side_index] = 1'b0;
+      other_format_pending[side_index] = 1'b0;
     end
+    partner_format = chroma422;
+    format_next = chroma422;
+    format_wait = 1'b0;
   end
 
   function [7:0] oldest_seq;
@@ -418,6 +476,7 @@ module partner (
       hold_until[side] = 0.0;
       epoch_records[side] = 0;
       epoch_corruptions[side] = 0;
+      other_format_pending[side] = 1'b0;
     end
   endtask
 
@@ -525,6 +584,10 @@ module partner (
       return_nak_armed = 1'b1;
       control_nak = 1'b0;
       epoch_results = 0;
+      if (partner_format != format_next)
+        $display("toptb: %0.3f us: partner changes to %0s", $realtime / MICROSECOND,
+                 format_next ? "4:2:2" : "4:2:0");
+      partner_format = format_next;
 
       // a hold case needs the restart between the frame-start records and the candidates
       if (run_started && hold_stage == 1) begin
@@ -596,6 +659,13 @@ module partner (
       resume = 1'b0;
       for (record = 0; record <= CHOSEN; record = record + 1)
         queue_push(mb_sides[next_mb][record], next_mb, record);
+
+      // the estimator drops a macroblock with a record of the other format and the rest of its frame
+      if (event_match(EVENT_OTHER_FORMAT, next_mb, -1) >= 0) begin
+        discard_frame = mb_frame[next_mb];
+        $display("toptb: %0.3f us: macroblock %0d carries a record of the other chroma format",
+                 $realtime / MICROSECOND, next_mb);
+      end
       mb_status[next_mb] = mb_frame[next_mb] == discard_frame ? DISCARDED : BEGUN;
       last_begin = $realtime;
 
@@ -622,6 +692,9 @@ module partner (
 
   // macroblock pacing and stop
   reg stop_seen;
+  integer settled;
+
+  initial settled = 0;
 
   initial stop_seen = 1'b1;
 
@@ -631,20 +704,22 @@ module partner (
     stop_seen = (return_stop !== 1'b0);
   end
 
+  // A macroblock with a record of the other format is begun only after every earlier result,
+  // so that no earlier macroblock is incomplete when the estimator drops it.
   always begin
     #50000;
     if (traffic && epoch_valid && !awaiting_epoch && side_known && next_mb < macroblock_count &&
         (!obey_stop || !stop_seen) && $realtime - last_begin >= pace * 1000.0 &&
-        (queue_tail[0] - queue_head[0] < 14 || queue_tail[1] - queue_head[1] < 14))
+        (queue_tail[0] - queue_head[0] < 14 || queue_tail[1] - queue_head[1] < 14) &&
+        mb_format[next_mb] == partner_format &&
+        (event_match(EVENT_OTHER_FORMAT, next_mb, -1) < 0 || settled == next_mb))
       begin_macroblock;
     check_done;
+    format_wait = traffic && next_mb < macroblock_count && mb_format[next_mb] != partner_format &&
+                  settled == next_mb && link_ready;
   end
 
   // a status below next_mb never returns to BEGUN, so the scan resumes where it stopped
-  integer settled;
-
-  initial settled = 0;
-
   task check_done;
     reg pending;
     begin
@@ -662,29 +737,48 @@ module partner (
     input integer record;
     input [7:0] seq;
     input corrupt;
-    integer base, length, position;
+    integer base, length, sent_length, position, format;
     reg [15:0] crc;
     reg [47:0] value;
+    reg other;
     begin
-      base = mb_stored[mb] * stride + record_offset(record);
-      length = record_length(record);
+      format = mb_format[mb];
+      base = mb_record_base[mb_stored[mb]] + record_offset(record, format);
+      length = record_length(record, format);
+
+      // A record of the other format has its header bit inverted. A chroma candidate then has
+      // the other format's length, cut or padded with zeros, because the estimator frames it
+      // by its own header.
+      other = event_match(EVENT_OTHER_FORMAT, mb, record) >= 0;
+      sent_length = length;
+      if (other && record >= 22 && record < 26)
+        sent_length = format ? 44 : 87;
       crc = 16'hFFFF;
-      for (position = 0; position < length; position = position + 1) begin
-        value = record_memory[base + position];
+      for (position = 0; position < sent_length; position = position + 1) begin
+        value = position < length ? record_memory[base + position] : 48'd0;
         if (position == 0) begin
           value[43:36] = seq;
           value[35:28] = value[35:28] + mb_serial_offset[mb];
+          if (other)
+            value[3] = !value[3];
         end
         if (position == 1 && record >= LEFT_MARKER)
           value[47:32] = value[47:32] + mb_frame_offset[mb];
         tx_buffer[side * BUFFER + position] = value;
         crc = crc_step(crc, value);
       end
-      tx_buffer[side * BUFFER + length] = {4'hE, 28'd0, crc};
+      tx_buffer[side * BUFFER + sent_length] = {4'hE, 28'd0, crc};
       if (corrupt)
         tx_buffer[side * BUFFER + 1] = tx_buffer[side * BUFFER + 1] ^ 48'h0001_0000_0000;
-      tx_length[side] = length + 1;
+      tx_length[side] = sent_length + 1;
       tx_position[side] = 0;
+      if (other && !other_format_pending[side]) begin
+        other_format_pending[side] = 1'b1;
+        other_format_seq[side] = seq;
+        other_format_sent = other_format_sent + 1;
+        $display("toptb: %0.3f us: side %0d sends record %0d of macroblock %0d in the other format, sequence %0d",
+                 $realtime / MICROSECOND, side, record, mb, seq);
+      end
     end
   endtask
 
@@ -907,6 +1001,19 @@ module partner (
     input [7:0] nak_seq;
     integer distance;
     begin
+      // the record of the other format must be acknowledged, never NAKed
+      if (other_format_pending[side] && unacked[side] > 0 &&
+          ((ack - oldest_seq(side)) & 8'hFF) < unacked[side] &&
+          ((other_format_seq[side] - oldest_seq(side)) & 8'hFF) <= ((ack - oldest_seq(side)) & 8'hFF)) begin
+        other_format_pending[side] = 1'b0;
+        other_format_acked = other_format_acked + 1;
+      end
+      if (nak && other_format_pending[side] && nak_seq == other_format_seq[side]) begin
+        if (errors < ERROR_PRINTS)
+          $display("toptb: ERROR %0.3f us: side %0d NAKs sequence %0d, the record of the other chroma format",
+                   $realtime / MICROSECOND, side, nak_seq);
+        errors = errors + 1;
+      end
       if (unacked[side] > 0) begin
         distance = (ack - oldest_seq(side)) & 8'hFF;
         if (distance < unacked[side]) begin
@@ -938,7 +1045,7 @@ module partner (
   endtask
 
   task check_result;
-    integer mb, position, mismatches, value_index;
+    integer mb, position, mismatches, value_index, base;
     reg [47:0] expected, received;
     begin
       while (expected_result_mb < next_mb && mb_status[expected_result_mb] != BEGUN)
@@ -965,19 +1072,22 @@ module partner (
                    $realtime / MICROSECOND, return_words[0][35:28], return_words[0][27:16]);
         errors = errors + 1;
       end else begin
-        expected = expected_memory[mb_stored[mb] * (result_words - 1)];
+        base = mb_expected_base[mb_stored[mb]];
+        expected = expected_memory[base];
         expected[35:28] = expected[35:28] + mb_serial_offset[mb];
         received = return_words[0];
-        if (received[35:0] != expected[35:0] || received[47:44] != 4'h1) begin
+        if (received[35:0] != expected[35:0] || received[47:44] != 4'h1 ||
+            return_length != result_length(mb_format[mb])) begin
           if (errors < ERROR_PRINTS)
-            $display("toptb: ERROR %0.3f us: result header %012h, expected serial %0d address %0d saturated %0d (macroblock %0d)",
+            $display("toptb: ERROR %0.3f us: result header %012h, expected serial %0d address %0d saturated %0d format %0d (macroblock %0d)",
                      $realtime / MICROSECOND, received, expected[35:28], expected[27:16],
-                     expected[15], mb);
+                     expected[15], expected[3], mb);
           errors = errors + 1;
         end
         mismatches = 0;
-        for (position = 1; position < result_words - 1; position = position + 1) begin
-          expected = expected_memory[mb_stored[mb] * (result_words - 1) + position];
+        for (position = 1; position < return_length - 1 && position < result_length(mb_format[mb]) - 1;
+             position = position + 1) begin
+          expected = expected_memory[base + position];
           received = return_words[position];
           if (received != expected) begin
             for (value_index = 0; value_index < 3; value_index = value_index + 1)
@@ -1207,7 +1317,7 @@ module partner (
                  return_word[47:44] == 4'h5) begin
       return_words[0] = return_word;
       return_count = 1;
-      return_length = return_word[47:44] == 4'h1 ? result_words : 2;
+      return_length = return_word[47:44] == 4'h1 ? result_length(return_word[3]) : 2;
       return_in_record = 1'b1;
     end else begin
       if (errors < ERROR_PRINTS)

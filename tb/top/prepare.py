@@ -29,7 +29,8 @@ RIGHT_MARKER = 28
 EVENT_CODES = {
     "corrupt": 1, "garbage": 2, "stall": 3, "return_corrupt": 4, "lose_nak": 5,
     "drop_control": 6, "run_pause": 7, "reload": 8, "partner_restart": 9, "link_restart": 10,
-    "domain_reset": 11, "board_reset": 12, "double_restart": 13, "hold": 14,
+    "domain_reset": 11, "board_reset": 12, "double_restart": 13, "hold": 14, "other_format": 15,
+    "format_refused": 16, "format_held": 17,
 }
 
 
@@ -47,22 +48,30 @@ def record_offsets(chroma422):
     return offsets, position
 
 
-def load_source(settings):
+def load_sources(settings):
+    """The source frame of every frame of the run."""
+    if settings["frame_list"]:
+        sources = [read_frame(os.path.join(CASE_DIR, name + ".frame"))
+                   for name in settings["frame_list"]]
+        if len({(source.width, source.height) for source in sources}) != 1:
+            raise SystemExit(f"{settings['name']}: the frames of frame_list differ in size")
+        return sources
     if settings["generate"]:
-        return make_frame(**settings["generate"])
-    return read_frame(os.path.join(CASE_DIR, settings["frame"] + ".frame"))
+        return [make_frame(**settings["generate"])] * settings["frames"]
+    return [read_frame(os.path.join(CASE_DIR, settings["frame"] + ".frame"))] * settings["frames"]
 
 
-def frame_plan(settings, source):
-    """The frames of the run: copies of the case frame with their frame numbers and serials."""
-    count = settings["macroblocks"] or len(source.macroblocks)
-    serial = source.macroblocks[0].serial or 0
+def frame_plan(settings, sources):
+    """The frames of the run: copies of the case frames with their frame numbers and serials."""
+    first = sources[0]
+    serial = first.macroblocks[0].serial or 0
     plan = []
-    for index in range(settings["frames"]):
+    for index, source in enumerate(sources):
+        count = settings["macroblocks"] or len(source.macroblocks)
         if settings["serial_gap"] and settings["serial_gap"][0] == index:
             serial += settings["serial_gap"][1]
         frame = FrameSource(source.width, source.height, chroma422=source.chroma422,
-                            frame_number=(source.frame_number + index) & 0xFFFF)
+                            frame_number=(first.frame_number + index) & 0xFFFF)
         for mb in source.macroblocks[:count]:
             frame.macroblocks.append(dataclasses.replace(mb, serial=serial & 0xFF))
             serial += 1
@@ -103,19 +112,21 @@ def write_words(path, words):
 
 def prepare(settings, out, tables, model_results=None):
     os.makedirs(out, exist_ok=True)
-    source = load_source(settings)
-    chroma422 = source.chroma422
-    plan = frame_plan(settings, source)
+    sources = load_sources(settings)
+    source = sources[0]
+    plan = frame_plan(settings, sources)
     sides = choose_sides(settings, plan)
     events = list(settings["events"])
     named_replay(settings, plan, sides, events)
-    offsets, stride = record_offsets(chroma422)
+    formats = []
 
     record_words = []
     expected_words = []
     trace_words = []
     info_lines = []
     for frame_index, frame in enumerate(plan):
+        chroma422 = frame.chroma422
+        offsets, stride = record_offsets(chroma422)
         estimator = Estimator(tables, frame.width, frame.height, chroma422)
         results = estimator.frame(frame)
         if model_results is not None:
@@ -128,10 +139,10 @@ def prepare(settings, out, tables, model_results=None):
                                                  mb.slice_qp, mb.candidates[cand], chroma422)
                 block += words[:-1]
             block += records.chosen_modes_record(0, mb.serial, mb.address, mb.first_in_slice,
-                                                 mb.slice_qp, mb.chosen)[:-1]
+                                                 mb.slice_qp, mb.chosen, chroma422)[:-1]
             block += records.frame_start_record(0, first.serial, first.address,
                                                 first.first_in_slice, first.slice_qp,
-                                                frame.frame_number)[:-1]
+                                                frame.frame_number, chroma422)[:-1]
             assert len(block) == stride and len(block) == offsets[-1] + 2
             record_words += block
 
@@ -139,6 +150,7 @@ def prepare(settings, out, tables, model_results=None):
             expected_words += result_words[:-1]
             trace_words += records.trace_words(result, frame.frame_number, mb.chosen)
 
+            formats.append(int(chroma422))
             last = int(position == len(frame.macroblocks) - 1)
             info_lines.append(f"{frame_index} {frame.frame_number} {mb.serial} {mb.address} "
                               f"{int(mb.first_in_slice)} {mb.slice_qp} {last}")
@@ -151,6 +163,14 @@ def prepare(settings, out, tables, model_results=None):
     with open(os.path.join(out, "sides.txt"), "w") as handle:
         for entry in sides:
             handle.write("".join(str(side) for side in reversed(entry)) + "\n")
+
+    # a run of one format leaves the format to the chroma422 setting
+    mixed = len(set(formats)) > 1
+    format_changes = sum(1 for before, after in zip(plan, plan[1:])
+                         if before.chroma422 != after.chroma422)
+    if mixed:
+        with open(os.path.join(out, "formats.txt"), "w") as handle:
+            handle.write("".join(f"{value}\n" for value in formats))
 
     with open(os.path.join(out, "events.txt"), "w") as handle:
         for event in events:
@@ -184,7 +204,8 @@ def prepare(settings, out, tables, model_results=None):
     if bool(restarts) != bool(settings["expect_restart"]):
         raise SystemExit(f"{settings['name']}: expect_restart does not match its events")
     limit_us = settings["limit_us"] or (2500 + 60 * macroblock_count
-                                        + 1500 * bool(restarts or settings["core_reset"]))
+                                        + 1500 * bool(restarts or settings["core_reset"])
+                                        + 500 * format_changes)
     arguments = {
         "name": settings["name"],
         "records": os.path.join(out, "records.hex"),
@@ -198,7 +219,7 @@ def prepare(settings, out, tables, model_results=None):
         "macroblock_count": macroblock_count,
         "frame_count": len(plan),
         "width": source.width,
-        "chroma422": int(chroma422),
+        "chroma422": formats[0] if formats else int(source.chroma422),
         "host": int(settings["host"]),
         "traffic": int(settings["traffic"]),
         "register_checks": int(settings["register_checks"]),
@@ -220,6 +241,8 @@ def prepare(settings, out, tables, model_results=None):
         "seed": settings["seed"],
         "limit_us": limit_us,
     }
+    if mixed:
+        arguments["formats"] = os.path.join(out, "formats.txt")
     with open(os.path.join(out, "plusargs.txt"), "w") as handle:
         handle.write("".join(f"+{key}={value}\n" for key, value in arguments.items()))
     return macroblock_count

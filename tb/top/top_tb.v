@@ -54,6 +54,9 @@ module top_tb;
   localparam EVENT_GARBAGE = 2;
   localparam EVENT_RETURN_CORRUPT = 4;
   localparam EVENT_DROP_CONTROL = 6;
+  localparam EVENT_OTHER_FORMAT = 15;
+  localparam EVENT_FORMAT_REFUSED = 16;
+  localparam EVENT_FORMAT_HELD = 17;
 
   // board
   reg board_clock = 1'b0;
@@ -156,6 +159,10 @@ module top_tb;
   integer replay_timeout_us, expect_restart, expect_loss, expect_no_stop, core_reset_case;
   integer trace_restart, limit_us, status_value, unit_words, restart_counters, trace_enable;
   integer stored_macroblocks, ring_log2;
+  integer current_format, format_restarts, format_checks, other_format_events;
+  integer trace_total;
+  integer mb_trace_base [0:`TOPTB_STORED_MACROBLOCKS-1];
+  integer mb_trace_format [0:`TOPTB_STORED_MACROBLOCKS-1];
   reg [31:0] ring_bytes;
   reg [31:0] trace_bit;
 
@@ -229,8 +236,25 @@ module top_tb;
     ring_log2 = 26;
     status_value = $value$plusargs("trace_ring=%d", ring_log2);
     ring_bytes = 32'd1 << ring_log2;
+    current_format = chroma422;
+    format_restarts = 0;
+    format_checks = chroma422;
+    for (index = 0; index < stored_macroblocks && index < `TOPTB_STORED_MACROBLOCKS; index = index + 1)
+      mb_trace_format[index] = chroma422;
+    if ($value$plusargs("formats=%s", path)) begin
+      format_checks = 1;
+      handle = $fopen(path, "r");
+      for (index = 0; index < stored_macroblocks && index < `TOPTB_STORED_MACROBLOCKS; index = index + 1)
+        status_value = $fscanf(handle, "%d\n", mb_trace_format[index]);
+      $fclose(handle);
+    end
+    trace_total = 0;
+    for (index = 0; index < stored_macroblocks && index < `TOPTB_STORED_MACROBLOCKS; index = index + 1) begin
+      mb_trace_base[index] = trace_total;
+      trace_total = trace_total + (mb_trace_format[index] ? 117 : 106);
+    end
     if ($value$plusargs("trace=%s", path))
-      $readmemh(path, trace_memory, 0, stored_macroblocks * unit_words - 1);
+      $readmemh(path, trace_memory, 0, trace_total - 1);
     if ($value$plusargs("events=%s", path)) begin
       handle = $fopen(path, "r");
       value = 1;
@@ -247,6 +271,12 @@ module top_tb;
       end
       $fclose(handle);
     end
+    other_format_events = 0;
+    for (index = 0; index < event_count; index = index + 1)
+      if (event_kind[index] == EVENT_OTHER_FORMAT) begin
+        other_format_events = other_format_events + 1;
+        format_checks = 1;
+      end
   end
 
   // failures
@@ -492,6 +522,89 @@ module top_tb;
 
   integer brought_up = 0;
 
+  // a core reset keeps CONTROL.chroma_422, the board reset clears it
+  reg format_kept = 1'b0;
+
+  function [31:0] format_bit;
+    input integer format;
+    begin
+      format_bit = format ? CHROMA_422 : 32'd0;
+    end
+  endfunction
+
+  // An accepted format change restarts the link, and the partner takes the new format when it
+  // takes the new epoch. The host waits until both sides are ready in that epoch.
+  task change_format;
+    input integer format;
+    input [31:0] other_bits;
+    reg [1:0] epoch_before;
+    reg ready;
+    real deadline;
+    begin
+      $display("toptb: %0.3f us: host changes the chroma format to %0s", $realtime / MICROSECOND,
+               format ? "4:2:2" : "4:2:0");
+      read_register(STATUS, data);
+      epoch_before = data[9:8];
+      partner_model.format_next = format;
+      write_register(CONTROL, other_bits | format_bit(format), 8'h00);
+      read_register(CONTROL, data);
+      check_value("CONTROL.chroma_422 after an accepted change", data[3], format);
+      current_format = format;
+      ready = 1'b0;
+      deadline = $realtime + 1500.0 * MICROSECOND;
+      while (!host.failed && !ready && $realtime < deadline) begin
+        #(5.0 * MICROSECOND);
+        read_register(STATUS, data);
+        ready = data[9:8] != epoch_before && partner_model.epoch_valid &&
+                !partner_model.awaiting_epoch && partner_model.epoch == data[9:8] &&
+                partner_model.link_ready;
+      end
+      if (!ready)
+        fail("no link restart within 1.5 ms of the format change");
+      if (partner_model.run_started)
+        format_restarts = format_restarts + 1;
+    end
+  endtask
+
+  // between frames of different formats: run cleared, idle, format changed, run set
+  task change_between_frames;
+    integer format;
+    real deadline;
+    begin
+      format = partner_model.mb_format[partner_model.next_mb];
+      write_register(CONTROL, trace_bit | format_bit(current_format), 8'h00);
+      set_run(1'b0);
+      deadline = $realtime + 200.0 * MICROSECOND;
+      data = 32'd1;
+      while (!host.failed && data[0] && $realtime < deadline) begin
+        #(2.0 * MICROSECOND);
+        read_register(STATUS, data);
+      end
+      if (data[0])
+        fail("STATUS.active still 1 200 us after run was cleared between frames");
+      // the partner's ACK of the last result arrives first, so the restart discards no result
+      #(10.0 * MICROSECOND);
+      change_format(format, trace_bit);
+      set_run(1'b1);
+      write_register(CONTROL, RUN | trace_bit | format_bit(current_format), 8'h00);
+    end
+  endtask
+
+  // a refused format change leaves CONTROL as it was
+  task check_refused;
+    input [31:0] refused_before;
+    begin
+      read_register(FLAGS, data);
+      check_value("FLAGS write_refused after a refused change", data[11], 1'b1);
+      write_register(FLAGS, 32'h00000800, 8'h00);
+      read_register(CONTROL, data);
+      check_value("CONTROL.chroma_422 after a refused change", data[3], current_format);
+      check_value("CONTROL.run after a refused change", data[0], run_expected);
+      read_register(16'h0240, data);
+      check_value("refused writes after a refused format change", data, refused_before + 1);
+    end
+  endtask
+
   task bring_up;
     begin
       stage = "identification";
@@ -503,8 +616,8 @@ module top_tb;
       check_value("ID", data, 32'h47434142);
       read_register(CAPABILITY, data);
       $display("toptb: %0.3f us: CAPABILITY %08h", $realtime / MICROSECOND, data);
-      if (chroma422 && !data[16])
-        finish_case("4:2:2 frames need CAPABILITY[16], which this release does not set");
+      if (format_checks && !data[16])
+        finish_case("4:2:2 cases need CAPABILITY[16], which this release does not set");
       write_register(FRAME_WIDTH, width, 8'h00);
       if (replay_timeout_us != 0)
         write_register(REPLAY_TIMEOUT, replay_timeout_us, 8'h00);
@@ -518,8 +631,14 @@ module top_tb;
       if (!brought_up)
         check_occupancies;
       brought_up = 1;
-      if (chroma422)
-        write_register(CONTROL, CHROMA_422, 8'h00);
+      read_register(CONTROL, data);
+      if (format_kept)
+        check_value("CONTROL.chroma_422 after a core reset", data[3], current_format);
+      else
+        check_value("CONTROL.chroma_422 after the board reset", data[3], 1'b0);
+      if (data[3] != current_format)
+        change_format(current_format, 32'd0);
+      format_kept = 1'b0;
       read_register(16'h0226, data);
       link_restarts_at_run = data;
       // flags from power-up are cleared, so the end checks see the run alone
@@ -527,7 +646,7 @@ module top_tb;
       stage = "run";
       // stop may fall as soon as the write lands, before its answer
       set_run(1'b1);
-      write_register(CONTROL, RUN | trace_bit | (chroma422 ? CHROMA_422 : 0), 8'h00);
+      write_register(CONTROL, RUN | trace_bit | format_bit(current_format), 8'h00);
       if (host.failed)
         finish_case("no answer from the USB bridge");
       partner_model.run_started = 1'b1;
@@ -536,6 +655,8 @@ module top_tb;
   endtask
 
   // host events, triggered when the partner begins a macroblock
+  reg [31:0] saved_refused;
+
   task host_events;
     integer entry, count;
     begin
@@ -545,21 +666,23 @@ module top_tb;
             (event_kind[entry] != EVENT_DOMAIN_RESET || partner_model.event_find(14) < 0 ||
              partner_model.hold_stage != 0) &&
             (event_kind[entry] == EVENT_RUN_PAUSE || event_kind[entry] == EVENT_LINK_RESTART ||
-             event_kind[entry] == EVENT_DOMAIN_RESET || event_kind[entry] == EVENT_BOARD_RESET)) begin
+             event_kind[entry] == EVENT_DOMAIN_RESET || event_kind[entry] == EVENT_BOARD_RESET ||
+             event_kind[entry] == EVENT_FORMAT_REFUSED || event_kind[entry] == EVENT_FORMAT_HELD)) begin
           event_done[entry] = 1'b1;
           case (event_kind[entry])
             EVENT_RUN_PAUSE: begin
               $display("toptb: %0.3f us: run cleared for %0.1f us", $realtime / MICROSECOND,
                        event_b[entry] / 1000.0);
-              write_register(CONTROL, trace_bit, 8'h00);
+              write_register(CONTROL, trace_bit | format_bit(current_format), 8'h00);
               set_run(1'b0);
               #(event_b[entry] * 1000.0);
               set_run(1'b1);
-              write_register(CONTROL, RUN | trace_bit, 8'h00);
+              write_register(CONTROL, RUN | trace_bit | format_bit(current_format), 8'h00);
             end
             EVENT_LINK_RESTART: begin
               $display("toptb: %0.3f us: host requests a link restart", $realtime / MICROSECOND);
-              write_register(CONTROL, RUN | trace_bit | LINK_RESTART, 8'h00);
+              write_register(CONTROL, RUN | trace_bit | format_bit(current_format) | LINK_RESTART,
+                             8'h00);
             end
             EVENT_DOMAIN_RESET: begin
               $display("toptb: %0.3f us: DOMAIN_RESET %02h", $realtime / MICROSECOND, event_b[entry]);
@@ -577,13 +700,38 @@ module top_tb;
                 for (count = 0; count < 64; count = count + 1)
                   host.no_operation;
                 host.resynchronize;
-                if (event_b[entry] & 32'h01)
+                if (event_b[entry] & 32'h01) begin
+                  format_kept = 1'b1;
                   bring_up;
+                end
               end else begin
                 if (event_b[entry] & 32'h04)
                   excuse_sdram(60.0 * MICROSECOND);
                 read_through_reset(event_b[entry]);
               end
+            end
+            EVENT_FORMAT_REFUSED: begin
+              $display("toptb: %0.3f us: host tries to change the chroma format while running",
+                       $realtime / MICROSECOND);
+              read_register(16'h0240, saved_refused);
+              write_register(CONTROL, RUN | trace_bit | format_bit(!current_format), 8'h01);
+              check_refused(saved_refused);
+            end
+            EVENT_FORMAT_HELD: begin
+              $display("toptb: %0.3f us: run cleared, records held at a FIFO head, host tries to change the chroma format",
+                       $realtime / MICROSECOND);
+              write_register(CONTROL, trace_bit | format_bit(current_format), 8'h00);
+              set_run(1'b0);
+              #(5.0 * MICROSECOND);
+              read_register(STATUS, data);
+              check_value("STATUS.active with records held at a FIFO head", data[0], 1'b1);
+              read_register(16'h0240, saved_refused);
+              if ($realtime >= partner_model.stall_until[1])
+                fail("the right side stall ended before the format change was tried");
+              write_register(CONTROL, trace_bit | format_bit(!current_format), 8'h01);
+              check_refused(saved_refused);
+              set_run(1'b1);
+              write_register(CONTROL, RUN | trace_bit | format_bit(current_format), 8'h00);
             end
             EVENT_BOARD_RESET: begin
               $display("toptb: %0.3f us: board reset", $realtime / MICROSECOND);
@@ -637,6 +785,18 @@ module top_tb;
   endtask
 
   // end checks
+  // macroblocks dropped on purpose, with a record of the other format, expect no result
+  function integer results_expected;
+    input dummy;
+    integer mb;
+    begin
+      results_expected = 0;
+      for (mb = 0; mb < macroblock_count; mb = mb + 1)
+        if (partner_model.mb_status[mb] != 5 || other_format_events == 0)
+          results_expected = results_expected + 1;
+    end
+  endfunction
+
   task check_counters;
     integer side, entry, garbage, return_corrupt, drop_control;
     begin
@@ -657,9 +817,16 @@ module top_tb;
       $display("toptb: %0.3f us: FLAGS %08h", $realtime / MICROSECOND, data);
       check_value("FLAGS partner loss", data[1:0] != 0, expect_loss != 0);
       if (!core_reset_case)
-        check_value("FLAGS link restart", data[2], expect_restart != 0);
-      if (!expect_restart)
+        check_value("FLAGS link restart", data[2], expect_restart + format_restarts != 0);
+      if (!expect_restart && other_format_events == 0)
         check_value("FLAGS macroblock dropped and results discarded", data[4:3], 2'b00);
+      if (!expect_restart && other_format_events != 0)
+        check_value("FLAGS results discarded", data[4], 1'b0);
+      check_value("FLAGS format_mismatch", data[15], other_format_events != 0);
+      if (format_checks) begin
+        read_register(16'h0233, data);
+        check_value("records of the other chroma format", data, partner_model.other_format_sent);
+      end
       // after a board reset the flag is set before the host clears FLAGS
       if (!trace_restart)
         check_value("FLAGS trace drop and trace restarted", data[10:9], 2'b00);
@@ -670,15 +837,17 @@ module top_tb;
       if (expect_restart && !core_reset_case && data == link_restarts_at_run)
         fail("no link restart counted");
       if (!expect_restart)
-        check_value("link restarts since run", data, link_restarts_at_run);
+        check_value("link restarts since run", data, link_restarts_at_run + format_restarts);
 
       if (!expect_restart) begin
         read_register(16'h0230, data);
-        check_value("macroblocks completed", data, macroblock_count);
-        read_register(16'h0231, data);
-        check_value("macroblocks dropped", data, 0);
+        check_value("macroblocks completed", data, results_expected(0));
+        if (other_format_events == 0) begin
+          read_register(16'h0231, data);
+          check_value("macroblocks dropped", data, 0);
+        end
         read_register(16'h0220, data);
-        check_value("result records sent", data, macroblock_count);
+        check_value("result records sent", data, results_expected(0));
         for (side = 0; side < 2; side = side + 1) begin
           read_register(16'h0201 + 16 * side, data);
           check_value(side ? "right CRC errors" : "left CRC errors", data,
@@ -707,7 +876,7 @@ module top_tb;
         end
         if (!trace_restart) begin
           read_register(16'h0238, data);
-          check_value("trace units written", data, trace_enable ? macroblock_count : 0);
+          check_value("trace units written", data, trace_enable ? results_expected(0) : 0);
           read_register(16'h0239, data);
           check_value("trace units dropped", data, 0);
         end
@@ -774,16 +943,16 @@ module top_tb;
 
   reg [7:0] trace_byte_store [0:6 * 117 * MAX_MACROBLOCKS - 1];
 
-  // trace read back
+  // trace read back, each unit framed by the format bit of its result header
   task check_trace;
     integer total_bytes, position, chunk, unit, word_index, mb, found, expected_units;
-    integer units, last_mb;
+    integer units, last_mb, start, size, total_words;
     reg [47:0] word, expected;
     reg [31:0] previous;
     real deadline;
     begin
       stage = "trace read back";
-      expected_units = macroblock_count;
+      expected_units = results_expected(0);
 
       // capture is complete when the pointer stops moving
       deadline = $realtime + 200.0 * MICROSECOND;
@@ -799,10 +968,8 @@ module top_tb;
       total_bytes = data[25:0];
       $display("toptb: %0.3f us: TRACE_POINTER %08h, %0d bytes", $realtime / MICROSECOND, data,
                total_bytes);
-      if (total_bytes % (6 * unit_words) != 0)
-        fail("TRACE_POINTER is not a whole number of trace units");
-      if (total_bytes > 6 * unit_words * MAX_MACROBLOCKS)
-        total_bytes = 6 * unit_words * MAX_MACROBLOCKS;
+      if (total_bytes > 6 * 117 * MAX_MACROBLOCKS)
+        total_bytes = 6 * 117 * MAX_MACROBLOCKS;
 
       for (position = 0; position < total_bytes && !host.failed; position = position + chunk) begin
         chunk = total_bytes - position;
@@ -814,35 +981,49 @@ module top_tb;
           trace_byte_store[position + index] = host.trace_bytes[index];
       end
 
-      units = total_bytes / (6 * unit_words);
+      total_words = total_bytes / 6;
+      units = 0;
+      start = 0;
       last_mb = -1;
-      for (unit = 0; unit < units; unit = unit + 1) begin
-        word = trace_word(unit * unit_words);
-        found = -1;
-        for (mb = last_mb + 1; mb < macroblock_count && found < 0; mb = mb + 1) begin
-          expected = trace_memory[mb * unit_words];
-          if (word[35:0] == expected[35:0] &&
-              trace_word(unit * unit_words + unit_words - 8) ==
-              trace_memory[mb * unit_words + unit_words - 8])
-            found = mb;
+      while (start < total_words) begin
+        unit = units;
+        word = trace_word(start);
+        size = word[3] ? 117 : 106;
+        if (start + size > total_words) begin
+          fail("TRACE_POINTER is not a whole number of trace units");
+          size = total_words - start;
+          found = -2;
+        end else begin
+          found = -1;
+          for (mb = last_mb + 1; mb < macroblock_count && found < 0; mb = mb + 1) begin
+            expected = trace_memory[mb_trace_base[mb]];
+            if (word[35:0] == expected[35:0] &&
+                trace_word(start + size - 8) == trace_memory[mb_trace_base[mb] + size - 8])
+              found = mb;
+          end
         end
-        if (found < 0) begin
+        if (found == -1) begin
           if (errors < ERROR_PRINTS)
             $display("toptb: ERROR trace unit %0d (header %012h, digest %012h) matches no later macroblock",
-                     unit, word, trace_word(unit * unit_words + unit_words - 8));
+                     unit, word, trace_word(start + size - 8));
           errors = errors + 1;
-        end else begin
+        end else if (found >= 0) begin
+          if (partner_model.mb_status[found] == 5 && other_format_events != 0) begin
+            if (errors < ERROR_PRINTS)
+              $display("toptb: ERROR trace unit %0d is of macroblock %0d, which was dropped", unit, found);
+            errors = errors + 1;
+          end
           for (mb = last_mb + 1; mb < found; mb = mb + 1)
             if (partner_model.mb_status[mb] == 2 && !trace_restart && !unit_abandoned(mb)) begin
               if (errors < ERROR_PRINTS)
                 $display("toptb: ERROR trace has no unit for macroblock %0d, whose result arrived", mb);
               errors = errors + 1;
             end
-          for (word_index = 0; word_index < unit_words; word_index = word_index + 1) begin
-            word = trace_word(unit * unit_words + word_index);
-            expected = trace_memory[found * unit_words + word_index];
+          for (word_index = 0; word_index < size; word_index = word_index + 1) begin
+            word = trace_word(start + word_index);
+            expected = trace_memory[mb_trace_base[found] + word_index];
             // the drop count of the digest differs only after dropped units
-            if (word_index == unit_words - 6 && trace_restart)
+            if (word_index == size - 6 && trace_restart)
               word[15:0] = expected[15:0];
             if (word !== expected) begin
               if (errors < ERROR_PRINTS)
@@ -853,6 +1034,8 @@ module top_tb;
           end
           last_mb = found;
         end
+        start = start + size;
+        units = units + 1;
       end
       if (!trace_restart)
         for (mb = last_mb + 1; mb < macroblock_count; mb = mb + 1)
@@ -998,12 +1181,16 @@ module top_tb;
         end
       end
       // one restart per cause, so a spurious one cannot skip frames unnoticed
-      if (partner_model.restarts_after_run != expect_restart) begin
+      if (partner_model.restarts_after_run != expect_restart + format_restarts) begin
         if (errors < ERROR_PRINTS)
           $display("toptb: ERROR the partner saw %0d link restarts, the case causes %0d",
-                   partner_model.restarts_after_run, expect_restart);
+                   partner_model.restarts_after_run, expect_restart + format_restarts);
         errors = errors + 1;
       end
+      if (partner_model.other_format_sent != other_format_events)
+        fail("a record of the other format was never sent");
+      if (partner_model.other_format_acked != partner_model.other_format_sent)
+        fail("a record of the other format was never acknowledged");
       // the scenario of a case must have happened
       if (partner_model.event_find(13) >= 0 && partner_model.double_restart_stage != 4)
         fail("the doubled restart record never got its answer checked");
@@ -1026,9 +1213,9 @@ module top_tb;
     begin
       stage = "register checks";
       read_register(VERSION, data);
-      check_value("VERSION release", data[31:16], 16'h0001);
+      check_value("VERSION", data, 32'h00020000);
       read_register(CAPABILITY, data);
-      check_value("CAPABILITY", data, 32'h50000410);
+      check_value("CAPABILITY", data, 32'h50010410);
       host.register_read(16'h0FFF, data, answer);
       check_value("status of an unlisted address", answer, 8'h02);
       check_value("data of an unlisted address", data, 32'd0);
@@ -1048,7 +1235,6 @@ module top_tb;
       write_register(REPLAY_TIMEOUT, 32'd0, 8'h02);
       write_register(CONTROL_INTERVAL, 32'd0, 8'h02);
       write_register(TRACE_RING, 32'd11, 8'h02);
-      write_register(CONTROL, CHROMA_422, 8'h01);
 
       // run needs a valid table
       read_register(16'h0240, saved);
@@ -1087,6 +1273,9 @@ module top_tb;
       check_value("status of a table burst while running", answer, 8'h01);
       check_value("words of a refused burst", written, 0);
       write_register(FRAME_WIDTH, 32'd4, 8'h01);
+      write_register(CONTROL, RUN | CHROMA_422, 8'h01);
+      read_register(CONTROL, data);
+      check_value("CONTROL after a refused format change", data, RUN);
       read_register(FLAGS, data);
       check_value("FLAGS write_refused", data[11], 1'b1);
       read_register(TABLE_STATUS, data);
@@ -1148,6 +1337,8 @@ module top_tb;
         #(1.0 * MICROSECOND);
         if (use_host && !host.failed)
           host_events;
+        if (use_host && !host.failed && partner_model.format_wait)
+          change_between_frames;
         if (use_host && trace_enable && stream_handle != 0 && !host.failed &&
             $realtime >= stream_next) begin
           stream_trace;
@@ -1164,7 +1355,7 @@ module top_tb;
         else if (trace_enable)
           check_trace;
         check_counters;
-        write_register(CONTROL, trace_bit, 8'h00);
+        write_register(CONTROL, trace_bit | format_bit(current_format), 8'h00);
         set_run(1'b0);
         #(20.0 * MICROSECOND);
         read_register(STATUS, data);

@@ -84,7 +84,8 @@ def test_candidate_record(cand, count, chroma422):
     coeffs[0], coeffs[-1] = -32768, 32767
     words = records.candidate_record(0x12, 0x34, 417, cand, 1, 30, coeffs, chroma422=chroma422)
     assert len(words) == count + 2
-    assert words[0] == (0x1 << 44) | (0x12 << 36) | (0x34 << 28) | (417 << 16) | (cand << 11) | (1 << 10) | (30 << 4)
+    assert words[0] == ((0x1 << 44) | (0x12 << 36) | (0x34 << 28) | (417 << 16) | (cand << 11) | (1 << 10) | (30 << 4)
+                        | int(chroma422) << 3)
     check_framing(words, pack(coeffs))
     assert words[1] >> 32 == 0x8000
 
@@ -144,7 +145,7 @@ def test_result_record(count, words_expected):
     costs = [(7919 * k) & 0xFFFF for k in range(count)]
     words = records.result_record(0x42, 0x99, 1234, True, costs)
     assert len(words) == words_expected
-    assert words[0] == (0x1 << 44) | (0x42 << 36) | (0x99 << 28) | (1234 << 16) | (1 << 15)
+    assert words[0] == (0x1 << 44) | (0x42 << 36) | (0x99 << 28) | (1234 << 16) | (1 << 15) | int(count == 320) << 3
     check_framing(words, pack(costs))
     if count == 320:
         assert words[-2] & 0xFFFF == 0
