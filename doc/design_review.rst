@@ -196,3 +196,148 @@ specification.
        ``restart_continue_frame`` (that partner: its records acknowledged, dropped and counted,
        results resumed at the next frame) and ``restart_before_candidates`` (the same core reset
        with a partner that starts a new frame).
+
+Review of the 4:2:2 release
+---------------------------
+
+The plan for the 4:2:2 release (the architecture, specification and interface reference of the
+first release) was read by one reader who had only those and the requirements, hunting faults of the
+4:2:2 mode in ordinary operation, at limits and at format changes. Four findings were reported.
+Three hold, and one was refuted against the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - A format change through run = 0 while a side holds 4:2:0 records of macroblock 0x41 at its
+       FIFO head, which did not count in ``STATUS.active``. The host sets chroma_422 and run. Each
+       held 128-value chroma candidate fills 8 of its 16 rows and the other 8 keep an older
+       macroblock's values, so costs and S(0x41) are wrong with no flag. A NAKed 45-word chroma
+       record never passes the 88-word trailer check, the slot wedges and the corrective write is
+       refused.
+     - high
+     - The format is carried in header bit [3] of every candidate, chosen-modes and frame-start
+       record and of every result record and trace unit, and receivers frame by it. A change is
+       taken only while idle, with held records counted in ``STATUS.active``, and applies from the
+       next frame start through a link restart. A record of the other format is acknowledged,
+       dropped with its macroblock, counted and flagged, never NAKed.
+     - Top-level cases ``format_held``, ``format_refused``, ``format_mismatch``,
+       ``format_mismatch_420`` and ``format_alternate``; dispatcher unit runs ``mismatch_420``,
+       ``mismatch_422`` and ``mismatch_first``.
+   * - 15
+     - A core reset (loss of PLL lock or ``DOMAIN_RESET``) while running 4:2:2 reset ``CONTROL`` to
+       0. The partner resumes in 4:2:2 and its 88-word chroma record is framed as 45 words and fails
+       the trailer check on every resend. The slot keeps active at 1 and the corrective write is
+       refused.
+     - medium
+     - A core reset keeps the format, a loss of PLL lock included, and only the board reset clears
+       it. With the header format bit a mismatch is dropped and flagged instead of resent.
+     - Top-level case ``reset_core_422``; host unit case "chroma format kept through a core
+       reset".
+   * - 16
+     - Cb DC [1, 1, 0, 0, 0, 0, 0, 0] in 4:2:2. With Min(i / 2, 2), positions 0 and 1 code
+       significance at ctxIdx 149 and last at 210 on consecutive clocks, as do 2 and 3, and 4 to 6.
+       Forwarding built only for 8x8 maps and truncated-unary prefixes would read a stale state for
+       the second bin, so the cost and every later state of the candidate would be wrong.
+     - high
+     - Forwarding on any address match between consecutive bins of a port. The lane's context port
+       and the commit unit's context store already forwarded on any match, so no RTL change was
+       needed.
+     - Lane testbench: this block and the other 4:2:2 chroma DC patterns with repeated contexts,
+       against the model, which fail 1,538 of 1,902 4:2:2 candidates with forwarding planted off.
+       Model unit tests with hand-worked ctxIdx (``tests/model/test_chroma422.py``).
+   * - 17
+     - Read as one record at a time with one 144-bit entry per clock, a 4:2:2 macroblock needs 755
+       FIFO entries against 694.4 clocks. Refuted as built: the dispatcher drains both sides
+       concurrently and writes rows in turn, and the unpaced 4:2:0 full frame took 507.9 core
+       clocks per macroblock. The interface reference's contention row still said one whole record
+       at a time.
+     - none
+     - The contention row states the concurrent drain as built, and the specification's rates
+       give the drain capacity (14 coefficients per clock) against 8.8 and 9.6.
+     - The full-length unpaced 4:2:2 frame and the paced 25 % 4:2:2 frame belong to the 4:2:2
+       release's sign-off and have not been run yet.
+
+Review of the 4:2:2 formats
+---------------------------
+
+Before their RTL was written, the changed formats and rules of the 4:2:2 release were read by one
+reader who had no part in them and had only the requirements, the specification and the interface
+reference. Seven findings were reported. The documents were corrected before the RTL was merged,
+except where a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - After a record of the other format, the dispatcher discards records up to a frame start of
+       the current format, but discarded records take no slot, so W never moves. The partner's next
+       record beyond the window is NAKed for good, it never reaches the next frame start, and the
+       link stalls until the host writes ``CONTROL.link_restart``.
+     - medium
+     - While the dispatcher waits, the slot window stays open with W at the newest discarded serial
+       plus 3. The frame-start records of the current format anchor the window and the first serial
+       as after a restart, and their serial is not checked for a break.
+     - Top-level cases ``format_mismatch`` and ``format_mismatch_420``; dispatcher unit runs
+       ``mismatch_420`` and ``mismatch_first``, which time out with the window planted closed.
+   * - 19
+     - The partner cannot learn the format from the link. After a reload, or a restart that the
+       host did not order around its own partner change, the two ends run different formats, and
+       every frame is dropped.
+     - medium
+     - The return link carries the current format in bit [3] of its restart and link control
+       records, and the partner begins every frame in the format of the latest of them. The host
+       sets only ``CONTROL.chroma_422``, and its restart starts 4 core clocks after the write so
+       that the first restart record of the new epoch carries the new format.
+     - Return link unit cases (format bit of restart and control records). Top-level partner:
+       takes the next frame's format with a new epoch.
+   * - 20
+     - An accepted format change while the last results of the old format are still
+       unacknowledged restarts the link, which discards up to four completed results.
+     - medium
+     - A change of chroma_422 is also refused while a result is held in the result FIFO or the
+       replay buffer.
+     - Register unit case (change refused while a result is unacknowledged).
+   * - 21
+     - A mismatch can drop an older macroblock that would have completed, depending on which side's
+       record the dispatcher takes first.
+     - low
+     - None. The dispatcher drops every incomplete macroblock as at a partner reload, where the same
+       order decides. Every result that returns is exact and every drop is counted, and the
+       contention row states it.
+     - Link model (drops at a mismatch). The top-level partner sends the mismatched macroblock only
+       after every earlier result, so no top-level case drops an older macroblock.
+   * - 22
+     - The bits of the stored flags and the neighbor-term word that the format does not use had no
+       stated value, yet the expected files and the digest compare them.
+     - low
+     - Every bit that the format does not use is 0, stated for both words.
+     - Commit unit testbench (stored flags, neighbor terms and digest of every macroblock, both
+       formats).
+   * - 23
+     - The row-start example's top macroblock (luma_dc 1 with cbp_luma 0100, luma_bottom 0110) is
+       one that no commit can leave, and the 4:2:2 example reused it.
+     - low
+     - The example uses an Intra 4x4 top macroblock with cbp_luma 0100, luma_bottom 0010 and
+       luma_dc 0, and its contexts were recomputed and checked with the model.
+     - Model bin trace of the example.
+   * - 24
+     - The link model paces all-nonzero macroblocks at 768 core clocks, about half the lanes' 1,524
+       (4:2:0) and 1,651 (4:2:2), so stop is exercised at less than the real pace.
+     - low
+     - None in the model. The full-length all-nonzero runs send unpaced, so stop rises at the RTL's
+       own pace.
+     - Full-length all-nonzero run (1,533.9 core clocks per macroblock in 4:2:0; the 4:2:2 run
+       belongs to the 4:2:2 release's sign-off).

@@ -53,8 +53,14 @@ File                   Content
 ``tables.hex``         the words of ``tests/cases/tables.hex`` without comments
 ``skews.txt``          static skew of each of the 24 forward pairs in ps
 ``events.txt``         the injected events
+``formats.txt``        the chroma format of each macroblock (1 for 4:2:2), only in a case that mixes
+                       formats
 ``plusargs.txt``       the case settings, passed to the simulator as plusargs
 =====================  ===================================================================================
+
+Every record and expected result carries the chroma format of its frame in header bit [3], and each
+macroblock's block of ``records.hex``, ``expected.hex`` and ``trace.hex`` has the length of its own
+format (2,095 or 2,267 record words, 97 or 108 result words, 106 or 117 trace words).
 
 A repeated frame keeps its content. Its frame number increases by one per copy and the serials
 continue, so every copy starts a slice at address 0 and has the same costs. ``prepare.py`` checks
@@ -87,6 +93,13 @@ The sender of each side follows the partner rules of the interface reference:
   the next one after the return clock was absent for 1 µs, which abandons the current frame and
   restarts every sequence number at 0
 
+The partner runs one chroma format at a time and takes the format of the next frame when it takes
+a new epoch, which is how it follows the estimator's link restart after a format change. A frame of
+another format therefore waits until every earlier result has arrived and the host has changed
+``CONTROL.chroma_422``. A macroblock that carries a record of the other format (event
+``other_format``) is begun only after every earlier result has arrived, so that no earlier
+macroblock is incomplete when the estimator drops it.
+
 A macroblock is begun once a control record of the current epoch has arrived, while stop is low
 (unless ``obey_stop`` is 0), at most every ``pace_ns``, and when fewer than 14 records wait to be
 sent on one of the sides, so a side that stalls or retrains lets the other run ahead. A begun
@@ -97,8 +110,9 @@ the case sets ``chosen_waits`` to 0.
 
 The return receiver samples the three pairs on both edges of ``return_clock``, finds the word
 boundary at the start of a training word, and checks every record: trailer and CRC, sequence number
-(in order, duplicate or gap), and for a result record its header and all 288 costs against
-``expected.hex``. Results must arrive in macroblock order with no gap within an epoch. It also
+(in order, duplicate or gap), and for a result record its header, its length and all 288 or 320
+costs against ``expected.hex``. The length of a result record is taken from the format bit of its
+own header. Results must arrive in macroblock order with no gap within an epoch. It also
 checks that no word other than idle, training or a header stands where a header is expected, that
 control records are at most 10.3 µs apart (2 µs interval, one 4:2:2 result record of 7.3 µs and
 1 µs of margin), and that reserved fields are zero.
@@ -118,11 +132,20 @@ The test program brings the estimator up as the interface reference describes: i
 reset, reads ``ID`` and ``CAPABILITY``, writes ``FRAME_WIDTH``, loads the table file (magic and
 version checked, ``TABLE_ADDRESS`` 0, ``TABLE_LENGTH``, the data words as one burst, then
 ``TABLE_CRC``, ``TABLE_STATUS`` and the CRC word as a second burst), checks ``TABLE_STATUS`` and
-``TABLE_WORDS``, waits for ``STATUS`` SDRAM ready, clears ``FLAGS`` and sets run and trace_enable.
+``TABLE_WORDS``, waits for ``STATUS`` SDRAM ready, reads ``CONTROL``, clears ``FLAGS`` and sets
+run and trace_enable. ``CONTROL.chroma_422`` must read 0 after the board reset and keep its value
+after a core reset. Where the case needs another format, the host writes it with run at 0, which
+restarts the link, and waits until ``STATUS`` shows a new epoch that the partner has taken with both
+sides ready. That restart counts with the case's restarts only after run was first set. Every later
+``CONTROL`` write carries the current format.
+
+Between two frames of different formats the host clears run, waits until ``STATUS.active`` is 0,
+waits 10 µs more so that the partner's acknowledgement of the last result has arrived and the
+restart discards no result, changes the format as above and sets run again.
 
 After the last result it reads the trace: it waits until ``TRACE_POINTER`` stops moving, reads the
-ring up to it with trace-read commands of 8,192 bytes and compares each 636-byte unit with
-``trace.hex``. Units must appear in macroblock order, each exactly as expected (the digest's drop
+ring up to it with trace-read commands of 8,192 bytes and compares each unit with ``trace.hex``.
+A unit is framed by the format bit of its result header, 636 bytes in 4:2:0 and 702 in 4:2:2. Units must appear in macroblock order, each exactly as expected (the digest's drop
 count excepted in cases with an SDRAM reset), and every macroblock whose result reached the partner
 must have its unit. It then reads ``FLAGS``, the counters and every FIFO occupancy register
 (``0x0100`` to ``0x0108``, ``0x010B``, ``0x0110`` to ``0x011F``), which must show an empty FIFO and
@@ -137,6 +160,12 @@ command and timing violation that it reports fails the case.
 Checks that fail a case
 -----------------------
 
+* a record of the other format that is NAKed or never acknowledged, a trace unit of a macroblock
+  that such a record dropped
+* a refused format change (``format_refused``, ``format_held``) that is not answered with status
+  0x01, that leaves ``FLAGS.write_refused`` clear, changes ``CONTROL`` or does not count in
+  ``0x0240``, and in ``format_held`` a ``STATUS.active`` of 0 while records wait at a FIFO head or a
+  right side stall that ended before the write
 * a result record with a wrong header or cost, a CRC or trailer error on the return link, a word
   that is not a header where one is expected, a result out of order or for no waiting macroblock
 * a macroblock that was never sent or has no result at the end, unless a restart dropped it
@@ -161,7 +190,13 @@ In cases without a restart the end checks also require:
 Register                                 Expected
 =======================================  ==================================================
 ``FLAGS`` [1:0], [2], [4:3], [10:9]      partner loss and link restart only where the case
-                                         has them, no drop, no discard, no trace drop
+                                         has them (format changes included), no drop, no
+                                         discard, no trace drop ([3] unchecked with a
+                                         record of the other format)
+``FLAGS`` [15]                           set exactly in cases with a record of the other
+                                         format, in every case
+``0x0233`` other format                  the records of the other format sent, in 4:2:2
+                                         cases, mixed cases and cases with such a record
 ``0x0201``, ``0x0211`` CRC errors        exactly the records the partner corrupted per side
 ``0x0202``, ``0x0212`` framing errors    0, or at least 1 on a side with reserved words
 ``0x0205``, ``0x0215`` NAKs sent         at least 1 on a side with a corrupted record
@@ -169,9 +204,11 @@ Register                                 Expected
 ``0x0221`` records resent                at least 1 with a corrupted result
 ``0x0222`` NAKs received                 the NAKs the partner sent
 ``0x0223`` timer expiries                at least 1 while ACKs are dropped
-``0x0226`` link restarts                 unchanged since run was set
+``0x0226`` link restarts                 one per accepted format change since run was set
 ``0x0228`` stop rises                    0 in ``rate_25``
-``0x0230``, ``0x0231``                   all macroblocks completed, none dropped
+``0x0230``, ``0x0231``                   all macroblocks completed, none dropped (all but
+                                         those dropped with a record of the other format,
+                                         and ``0x0231`` unchecked there)
 ``0x0238``, ``0x0239``                   one trace unit per macroblock, none dropped
 =======================================  ==================================================
 
@@ -226,6 +263,14 @@ Event                                   Effect
                                         sends its restart record on the side again with a CRC error
 ``hold``, macroblock, ns                after the frame-start record of the macroblock each side
                                         holds its next sequenced record for that time
+``other_format``, macroblock, record    every sending of the record has header bit [3] inverted,
+                                        and a chroma candidate has the other format's length (its
+                                        payload cut or padded with zeros); the CRC is good
+``format_refused``, macroblock          the host writes ``CONTROL`` with run set and the other
+                                        format, which must be refused
+``format_held``, macroblock             the host clears run, checks ``STATUS.active`` 1 after
+                                        5 µs, writes the other format, which must be refused, and
+                                        sets run again
 ======================================  ============================================================
 
 For a core or USB reset the host sends the ``DOMAIN_RESET`` write followed by 64 no-operation bytes,
@@ -245,10 +290,11 @@ the case.
 Cases
 -----
 
-The sets are ``smoke`` (1 case), ``short`` (3 cases), ``ci`` (15 cases, run by ``make test-top``),
+The sets are ``smoke`` (1 case), ``short`` (3 cases), ``ci`` (19 cases, run by ``make test-top``),
 ``glue`` (smoke, ``link_restart`` and ``serial_break``, the check of planted faults in the top level
-and the core glue) and ``full`` for a release (33 cases).
-Frames are 4:2:0 unless named otherwise. The review column names the finding of the design review
+and the core glue) and ``full`` for a release (48 cases).
+Frames are 4:2:0 unless named otherwise. Every case with a 4:2:2 frame, a mix of formats or a
+record of the other format ends at ``CAPABILITY`` [16] on a design without the 4:2:2 release. The review column names the finding of the design review
 that the case covers.
 
 .. list-table::
@@ -402,15 +448,61 @@ that the case covers.
      -
    * - ``registers``
      - full
-     - reset values, ``CAPABILITY``, unlisted address, read-only write, unknown command, ``FLAGS``
-       W1C, range checks, run without a table, a wrong table CRC, a wrong length, loader and width
-       writes refused while running, ``counter_clear``, a trace read beyond 2^26 bytes
+     - reset values, ``VERSION`` 0x00020000 and ``CAPABILITY`` 0x50010410, unlisted address,
+       read-only write, unknown command, ``FLAGS`` W1C, range checks, run without a table, a wrong
+       table CRC, a wrong length, loader, width and format writes refused while running,
+       ``counter_clear``, a trace read beyond 2^26 bytes
      -
    * - ``chroma422``
-     - none
-     - ``frame_3x2_chroma422``, which waits for the 4:2:2 release and fails at ``CAPABILITY`` [16]
-       before
-     - 2
+     - full
+     - ``frame_3x2_chroma422``, the format set through the bridge before run
+     -
+   * - ``chroma422_errors``
+     - ci, full
+     - two 3-macroblock 4:2:2 frames: CRC errors on a chroma candidate, a luma candidate and a
+       chosen-modes record, a 20 µs stall on the left, two corrupted result records
+     -
+   * - ``skew_drift_422``
+     - full
+     - 4:2:2 with skew up to 9 bit periods, -300 and +300 ppm, 500 ps window
+     -
+   * - ``reload_422``
+     - full
+     - 4:2:2 partner reload between the last chroma candidate and the chosen modes on the other side
+     - 4
+   * - ``reset_core_422``
+     - ci, full
+     - core reset in mid-traffic in 4:2:2: ``CONTROL.chroma_422`` kept, results resume at the next
+       frame in 4:2:2
+     - 15
+   * - ``reset_tx_422``, ``reset_sdram_422``, ``reset_usb_422``, ``reset_rx_left_422``,
+       ``reset_rx_right_422``
+     - full
+     - each of the other domain resets alone in mid-traffic in 4:2:2
+     - 3
+   * - ``format_alternate``
+     - full
+     - 4:2:0, 4:2:2 and 4:2:0 frames, the format changed by the host between frames while idle
+     - 14
+   * - ``format_held``
+     - ci, full
+     - a format change refused while the left frame-start record and candidates wait at the FIFO
+       head for the stalled right side, then taken while idle, with the link restart and a 4:2:2
+       frame after it
+     - 14
+   * - ``format_refused``
+     - full
+     - a format change while running is refused and changes nothing
+     - 14
+   * - ``format_mismatch``
+     - ci, full
+     - a 4:2:0 chroma candidate (45 words) in a 4:2:2 frame: acknowledged, counted in ``0x0233``,
+       ``FLAGS`` [15], its macroblock and the rest of its frame dropped, the next frame complete
+     - 14, 18
+   * - ``format_mismatch_420``
+     - full
+     - a 4:2:2 chosen-modes record in a 4:2:0 frame, the same checks
+     - 14, 18
 
 Cases with a restart accept that the frame in which it happens ends early: every macroblock is
 either received, or dropped and skipped by the restart, and the frames after it are complete.
@@ -495,10 +587,13 @@ Self-test
 restart handshake, sequence numbers, NAKs, the slot window, stop, frame-start markers, the return
 link with its replay buffer and timer, the byte protocol, the register map subset, the table loader
 with its CRC-32, and a trace ring. It checks every accepted record against ``records.hex`` and
-answers with the results and trace units of ``expected.hex`` and ``trace.hex``. It has no domain
-resets, no retraining and no serial-break detection.
+answers with the results and trace units of ``expected.hex`` and ``trace.hex``. It reports the
+``VERSION`` and ``CAPABILITY`` of the 4:2:2 release, frames chroma candidates by their header's
+format bit, takes a format change only while idle (held records count as active) with a link
+restart, and drops a record of the other format with every incomplete macroblock up to the next
+markers. It has no domain resets, no retraining and no serial-break detection.
 
-``make -C tb/top selftest`` runs 22 cases against it, which must pass, then each planted fault,
+``make -C tb/top selftest`` runs 29 cases against it, which must pass, then each planted fault,
 which must fail its case:
 
 =====  ===========================================================  ============  ======================
@@ -512,6 +607,15 @@ Fault  Planted in the stand-in                                      Case        
 5      one trace byte of macroblock 0 wrong                         smoke         trace comparison
 6      ``return_stop`` low while run is 0                           smoke         stop monitor
 7      table reported valid despite a wrong CRC                     registers     table loader checks
+8      format bit of the result header of macroblock 1 inverted     short_errors, result framing by the
+                                                                    chroma422_    header's format bit
+                                                                    errors
+9      a format change while running answered 0x00 and ignored      format_       refused change checks
+                                                                    refused
+10     held records not counted in ``STATUS.active``                format_held   ``STATUS.active``,
+                                                                                  refused change checks
+11     a record of the other format taken as a current one          format_       result order, counters
+                                                                    mismatch
 =====  ===========================================================  ============  ======================
 
 Full-length runs
@@ -664,7 +768,8 @@ passes, and so do the ``ci`` set and the commit unit's testbenches. ``selftest``
 smoke case also passes on the synthesized netlist of commit c4c8d4c (``make netlist-smoke``,
 runs/netlist_smoke.md).
 
-Against the stand-in, the 22 self-test cases pass and each of the 7 planted faults fails its case.
+Against the stand-in, the 29 self-test cases pass and each of the 11 planted faults fails its case
+(fault 8 in both of its cases), in 9.8 minutes at two cases at a time.
 The stand-in has no domain resets, retraining or serial-break detection, so ``reset_core``,
 ``reset_tx``, ``reset_sdram``, ``reset_rx_left``, ``reset_rx_right``, ``board_reset``,
 ``retrain_right``, ``serial_break`` and the three restart cases are not in the self-test
