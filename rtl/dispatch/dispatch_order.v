@@ -17,11 +17,13 @@ module dispatch_order (
     input      [47:0]  left_head_header,
     input      [1:0]   left_head_epoch,
     input      [15:0]  left_head_frame,
+    input              left_head_invalid,
     input              right_head_valid,
     input              right_head_marker,
     input      [47:0]  right_head_header,
     input      [1:0]   right_head_epoch,
     input      [15:0]  right_head_frame,
+    input              right_head_invalid,
     output reg [1:0]   head_accept,
     output reg [1:0]   head_discard,
 
@@ -78,32 +80,37 @@ module dispatch_order (
   reg [7:0]  window_serial;
   reg        newest_valid;
   reg [7:0]  newest;
-  reg        format_skip;
+  reg        frame_skip;
   reg [7:0]  skip_serial;
 
   assign slots_in_use = {2'd0, live[0]} + {2'd0, live[1]} + {2'd0, live[2]} + {2'd0, live[3]};
 
   // heads
-  // A record of the current epoch whose format bit differs from the current
-  // format is discarded like a record of an older epoch, but counted apart.
+  // A record of the current epoch that has the other format, or a slice_qp or
+  // chosen-modes value out of range, is discarded like a record of an older
+  // epoch and drops its frame. Only the other format is counted apart. A
+  // frame start out of range still waits for the other side's frame start,
+  // and the pair is then discarded, because the other side would otherwise
+  // hold its own frame start at its head for a whole frame.
   wire left_current = left_head_epoch == link_epoch;
   wire right_current = right_head_epoch == link_epoch;
   wire left_format = left_head_header[3] == chroma_422;
   wire right_format = right_head_header[3] == chroma_422;
+  wire left_usable = left_format && !left_head_invalid;
+  wire right_usable = right_format && !right_head_invalid;
   wire left_old = left_head_valid && !left_current;
   wire right_old = right_head_valid && !right_current;
-  wire left_other = left_head_valid && left_current && !left_format;
-  wire right_other = right_head_valid && right_current && !right_format;
+  wire left_other = left_head_valid && left_current && !left_usable && !(left_format && left_head_marker);
+  wire right_other = right_head_valid && right_current && !right_usable && !(right_format && right_head_marker);
   wire left_marker = left_head_valid && left_current && left_format && left_head_marker;
   wire right_marker = right_head_valid && right_current && right_format && right_head_marker;
-  wire left_record = left_head_valid && left_current && left_format && !left_head_marker;
-  wire right_record = right_head_valid && right_current && right_format && !right_head_marker;
+  wire left_record = left_head_valid && left_current && left_usable && !left_head_marker;
+  wire right_record = right_head_valid && right_current && right_usable && !right_head_marker;
   wire markers = left_marker && right_marker && !skip[0] && !skip[1];
 
   // A side that skips to its next marker discards its records and stops
   // skipping when the marker reaches its head. Records of an older epoch or
-  // of the other format go first, then markers, then the other records in
-  // turn.
+  // unusable ones go first, then markers, then the other records in turn.
   wire left_drops = left_old || left_other || (skip[0] && left_record);
   wire right_drops = right_old || right_other || (skip[1] && right_record);
   wire pick_right = right_record && !skip[1] && (!(left_record && !skip[0]) || turn);
@@ -114,10 +121,12 @@ module dispatch_order (
   reg        side;
   reg        selected_drop;
   reg        selected_other;
+  reg        selected_mismatch;
   reg        selected_markers;
   reg [47:0] header;
   reg [15:0] other_frame;
   reg [15:0] marker_frame;
+  reg        marker_invalid;
 
   wire [7:0] serial = header[35:28];
   wire [1:0] slot = serial[1:0];
@@ -191,15 +200,22 @@ module dispatch_order (
   // While run is 0 no serial gets a new slot, so W comes back to the newest
   // claimed serial, or below base when none is claimed. Begun macroblocks
   // still finish.
-  // After a record of the other format, every record up to the next frame
-  // start is discarded and no slot is claimed. W then follows the newest
+  // After an unusable record, every record up to the next frame start is
+  // discarded and no slot is claimed. W then follows the newest
   // serial discarded, so the partner can send the rest of its frame and
   // reach that frame start without a NAK.
-  wire [7:0] window_target = format_skip ? skip_serial + 8'd3 :
+  wire [7:0] window_target = frame_skip ? skip_serial + 8'd3 :
                              run ? base + 8'd3 : newest_valid ? newest : base - 8'd1;
   wire [7:0] window_step = window_target - window_serial;
   wire [7:0] skip_distance = serial - skip_serial;
   wire       skip_newer = skip_distance != 8'd0 && skip_distance < 8'd128;
+
+  // W restarts from the serial of the unusable record or frame start. The
+  // record can be the last one of serial W, or the frame start the first
+  // serial after W or of a window not yet opened, and W would otherwise
+  // refuse the rest of the frame.
+  wire [7:0] window_low = window_serial - 8'd3;
+  wire       skip_from_record = serial - window_low < 8'd128;
 
   // Decision terms. The lookups of the selected header are registered in
   // SELECTED and combined in DECIDE, which keeps the head accept and discard
@@ -219,6 +235,8 @@ module dispatch_order (
   reg term_left_older;
   reg term_serial_break;
   reg term_marker_pass;
+
+  wire markers_dropped = selected_markers && term_same_frame && marker_invalid;
 
   wire repeated = term_repeated || (!term_modes && term_arrived);
   wire takes = term_window && (!term_live || (term_slot && !repeated));
@@ -243,6 +261,7 @@ module dispatch_order (
     if (stage == IDLE) begin
       header <= select_right ? right_head_header : left_head_header;
       marker_frame <= left_head_frame;
+      marker_invalid <= left_head_invalid || right_head_invalid;
       other_frame <= right_head_frame;
     end
 
@@ -268,17 +287,17 @@ module dispatch_order (
       accept_slot <= slot;
       claim_serial <= serial;
       claim_frame <= frame;
-      if (selected_markers && term_same_frame && !term_serial_break && term_marker_pass) begin
+      if (selected_markers && term_same_frame && !marker_invalid && !term_serial_break && term_marker_pass) begin
         frame <= marker_frame;
         anchor_serial <= marker_serial;
       end
       if (!selected_drop && !selected_markers && takes && !term_hold && !term_live && term_newer)
         newest <= serial;
-      if (format_skip && (!selected_drop || selected_other) && !selected_markers &&
+      if (frame_skip && (!selected_drop || selected_other) && !selected_markers &&
           header[47:44] != 4'h3 && skip_newer)
         skip_serial <= serial;
-      else if (selected_drop && selected_other && anchored)
-        skip_serial <= window_serial - 8'd3;
+      else if (selected_drop && selected_other && anchored || markers_dropped)
+        skip_serial <= skip_from_record || !anchored ? serial : window_low;
     end
 
     drop_slots <= drops;
@@ -294,10 +313,11 @@ module dispatch_order (
       open_delay <= 3'd0;
       window_serial <= 8'd3;
       newest_valid <= 1'b0;
-      format_skip <= 1'b0;
+      frame_skip <= 1'b0;
       side <= 1'b0;
       selected_drop <= 1'b0;
       selected_other <= 1'b0;
+      selected_mismatch <= 1'b0;
       selected_markers <= 1'b0;
       head_accept <= 2'b00;
       head_discard <= 2'b00;
@@ -332,6 +352,8 @@ module dispatch_order (
               side <= !left_drops;
               selected_drop <= 1'b1;
               selected_other <= left_drops ? left_other : right_other;
+              selected_mismatch <= left_drops ? left_head_valid && left_current && !left_format :
+                                                right_head_valid && right_current && !right_format;
               selected_markers <= 1'b0;
             end else if (skip[0] && left_marker) begin
               skip[0] <= 1'b0;
@@ -359,15 +381,15 @@ module dispatch_order (
           stage <= APPLY;
           if (selected_drop) begin
             head_discard <= side ? 2'b10 : 2'b01;
-            discard_event <= !selected_other;
-            format_mismatch <= selected_other;
+            discard_event <= !selected_mismatch;
+            format_mismatch <= selected_mismatch;
             // every incomplete macroblock is dropped as at a restart, and
             // the window stays open until the next frame start
             if (selected_other && anchored) begin
               anchored <= 1'b0;
               skip <= 2'b00;
               restart_pending <= 1'b1;
-              format_skip <= 1'b1;
+              frame_skip <= 1'b1;
             end
           end else if (selected_markers) begin
             if (!term_same_frame) begin
@@ -375,13 +397,22 @@ module dispatch_order (
               head_discard <= term_left_older ? 2'b01 : 2'b10;
               skip <= term_left_older ? 2'b01 : 2'b10;
               discard_event <= 1'b1;
+            end else if (marker_invalid) begin
+              head_discard <= 2'b11;
+              discard_event <= 1'b1;
+              frame_skip <= 1'b1;
+              if (anchored) begin
+                anchored <= 1'b0;
+                skip <= 2'b00;
+                restart_pending <= 1'b1;
+              end
             end else if (term_serial_break) begin
               restart_request <= 1'b1;
             end else if (term_marker_pass) begin
               head_accept <= 2'b11;
               if (!term_anchored) begin
                 anchored <= 1'b1;
-                format_skip <= 1'b0;
+                frame_skip <= 1'b0;
                 base <= marker_serial;
                 window_serial <= term_run ? marker_serial + 8'd3 : marker_serial - 8'd1;
                 open_delay <= 3'd4;
@@ -403,6 +434,8 @@ module dispatch_order (
 
         default: begin
           stage <= IDLE;
+          // the second frame start of a discarded pair
+          discard_event <= markers_dropped;
         end
       endcase
 
@@ -423,14 +456,14 @@ module dispatch_order (
       if (free_valid && live[free_slot] && !dropping[free_slot] && serial_bus[{free_slot, 3'd0} +: 8] == base)
         base <= base + 8'd1;
       if (restart_notice)
-        format_skip <= 1'b0;
-      if ((anchored || format_skip) && window_step != 8'd0)
+        frame_skip <= 1'b0;
+      if ((anchored || frame_skip) && window_step != 8'd0)
         window_serial <= window_step < 8'd128 ? window_serial + 8'd1 : window_serial - 8'd1;
 
       if (open_delay != 3'd0)
         open_delay <= open_delay - 3'd1;
       window_serial_gray <= window_serial ^ (window_serial >> 1);
-      window_open <= (anchored && open_delay == 3'd0 || format_skip) && !restart_notice;
+      window_open <= (anchored && open_delay == 3'd0 || frame_skip) && !restart_notice;
       stop <= slots_in_use >= 3'd3;
       stop_rise <= slots_in_use >= 3'd3 && !stop;
     end

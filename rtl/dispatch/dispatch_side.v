@@ -19,7 +19,8 @@ module dispatch_side (
     output             head_marker,
     output reg [47:0]  head_header,
     output reg [1:0]   head_epoch,
-    output reg [15:0]  head_frame,
+    output     [15:0]  head_frame,
+    output reg         head_invalid,
     input              head_accept,
     input              head_discard,
 
@@ -49,8 +50,10 @@ module dispatch_side (
 );
 
   // The header stage decides on the next record while the data stage still
-  // writes the rows of the previous one.
-  localparam IDLE = 3'd0, MARKER = 3'd1, HEAD = 3'd2, SKIP = 3'd3, WAIT = 3'd4;
+  // writes the rows of the previous one. A frame-start or chosen-modes record
+  // has one payload word, which the header stage reads before the decision,
+  // so that the decision can refuse values out of range.
+  localparam IDLE = 3'd0, PAYLOAD = 3'd1, HEAD = 3'd2, SKIP = 3'd3, WAIT = 3'd4, CHECK = 3'd5;
   localparam DATA_IDLE = 2'd0, DATA_READ = 2'd1, DATA_FINISH = 2'd2;
 
   // A receiver fifo flush abandons the record in progress and its rows. A
@@ -72,6 +75,9 @@ module dispatch_side (
   assign control_ready = !clear && state == IDLE;
   assign head_valid = state == HEAD;
   assign head_marker = head_header[47:44] == 4'h3;
+
+  wire head_modes = head_header[47:44] == 4'h2;
+  wire head_read = head_marker || head_modes;
 
   // record of the data stage
   reg        reading_modes;
@@ -99,9 +105,10 @@ module dispatch_side (
   reg         stage_last;
   wire        stage_go;
 
-  // words of a marker or a discarded record follow those of the record before
+  // words of a marker, a chosen-modes record or a discarded record follow
+  // those of the record before
   wire stage_free = !stage_valid || stage_go;
-  wire header_words = (state == MARKER || state == SKIP) && data_state != DATA_READ;
+  wire header_words = (state == PAYLOAD || state == SKIP) && data_state != DATA_READ;
   assign data_ready = !clear && (header_words || (data_state == DATA_READ && stage_free));
 
   wire data_take = data_valid && data_ready;
@@ -112,18 +119,50 @@ module dispatch_side (
 
   wire [8:0] record_length = short ? 9'd128 : 9'd256;
   wire [8:0] word_remaining = record_length - word_start;
-  wire [3:0] word_count = reading_modes ? 4'd9 : word_remaining < 9'd9 ? word_remaining[3:0] : 4'd9;
+  wire [3:0] word_count = word_remaining < 9'd9 ? word_remaining[3:0] : 4'd9;
 
   // the staged word fills bank 15 of its row, or runs on into the next row
   wire [4:0] word_end = {1'b0, word_start[3:0]} + {1'b0, word_count};
+
+  // chosen-modes values, as the commit unit takes them
+  function modes_in_range;
+    input [95:0] values;
+    reg   [1:0]  partition;
+    reg   [3:0]  mode;
+    integer      block;
+    begin
+      partition = values[81:80];
+      modes_in_range = values[95:88] == 8'd0 && values[15:0] == 16'd0 && partition != 2'd3 &&
+                       (partition == 2'd2 ? values[87:84] < 4'd4 : values[87:84] == 4'd0);
+      for (block = 0; block < 16; block = block + 1) begin
+        mode = values[64 - 16 * (block / 4) + 4 * (block % 4) +: 4];
+        if (partition == 2'd0 || (partition == 2'd1 && block < 4))
+          modes_in_range = modes_in_range && mode < 4'd9;
+        else
+          modes_in_range = modes_in_range && mode == 4'd0;
+      end
+    end
+  endfunction
+
+  reg [95:0] head_payload;
+
+  assign head_frame = head_payload[95:80];
 
   always @(posedge clock) begin
     if (state == IDLE && control_valid) begin
       head_header <= control_header;
       head_epoch <= control_epoch;
     end
-    if (state == MARKER && header_take)
-      head_frame <= data_word[143:128];
+    if (state == PAYLOAD && header_take)
+      head_payload <= data_word[143:48];
+  end
+
+  // slice_qp above 51 has no initialization states
+  always @(posedge clock) begin
+    if (state == IDLE)
+      head_invalid <= control_header[9:4] > 6'd51;
+    else if (state == CHECK)
+      head_invalid <= head_invalid || !modes_in_range(head_payload);
   end
 
   always @(posedge clock) begin
@@ -135,14 +174,18 @@ module dispatch_side (
         IDLE: begin
           if (control_valid) begin
             words_left <= header_type == 4'h1 ? candidate_words : 5'd1;
-            state <= header_type == 4'h3 ? MARKER :
-                     (header_type == 4'h1 || header_type == 4'h2) ? HEAD : SKIP;
+            state <= header_type == 4'h1 ? HEAD :
+                     (header_type == 4'h2 || header_type == 4'h3) ? PAYLOAD : SKIP;
           end
         end
 
-        MARKER: begin
+        PAYLOAD: begin
           if (header_take)
-            state <= HEAD;
+            state <= head_marker ? HEAD : CHECK;
+        end
+
+        CHECK: begin
+          state <= HEAD;
         end
 
         HEAD: begin
@@ -150,7 +193,7 @@ module dispatch_side (
             state <= IDLE;
           else if (head_accept && !head_marker)
             state <= WAIT;
-          else if (head_discard && !head_marker)
+          else if (head_discard && !head_read)
             state <= SKIP;
           else if (head_accept || head_discard)
             state <= IDLE;
@@ -182,9 +225,9 @@ module dispatch_side (
       case (data_state)
         DATA_IDLE: begin
           if (take_over) begin
-            data_state <= DATA_READ;
+            data_state <= head_modes ? DATA_FINISH : DATA_READ;
             data_words_left <= words_left;
-            reading_modes <= head_header[47:44] != 4'h1;
+            reading_modes <= head_modes;
             word_start <= 9'd0;
           end
         end
@@ -318,15 +361,14 @@ module dispatch_side (
   wire        this_half = stage_half;
 
   wire conflict = pending[this_half] || (stage_wraps && pending[!this_half]);
-  wire stage_candidate = stage_valid && !reading_modes;
-  assign stage_go = stage_valid && (reading_modes || !conflict);
+  assign stage_go = stage_valid && !conflict;
 
   wire [15:0] write_zero = this_half ? next_row : this_row;
   wire [15:0] write_one = this_half ? this_row : next_row;
 
   integer bank;
   always @(posedge clock) begin
-    if (stage_candidate && stage_go)
+    if (stage_go)
       for (bank = 0; bank < 16; bank = bank + 1) begin
         if (write_zero[bank])
           half_zero[16*bank +: 16] <= rotated[16*bank +: 16];
@@ -351,7 +393,7 @@ module dispatch_side (
         pending[out_row[0]] <= 1'b0;
         out_row <= out_row + 5'd1;
       end
-      if (stage_candidate && stage_go && stage_completes)
+      if (stage_go && stage_completes)
         pending[this_half] <= 1'b1;
     end
   end
@@ -380,7 +422,7 @@ module dispatch_side (
     if (clear)
       mask_step <= 1'b0;
     else
-      mask_step <= stage_candidate && stage_go;
+      mask_step <= stage_go;
     mask_nonzero <= nonzero;
     mask_count <= stage_count;
   end
@@ -425,8 +467,8 @@ module dispatch_side (
   // record end
   reg staged_all;
 
-  wire finishing = data_state == DATA_FINISH && !done_valid && staged_all && !flush &&
-                   (reading_modes || out_row == rows_total);
+  wire finishing = data_state == DATA_FINISH && !done_valid && !flush &&
+                   (reading_modes || staged_all && out_row == rows_total);
 
   always @(posedge clock) begin
     if (!reset_n) begin
@@ -452,8 +494,8 @@ module dispatch_side (
       done_candidate <= candidate;
       done_mask <= mask;
     end
-    if (stage_go && reading_modes)
-      done_payload <= stage_word[143:48];
+    if (take_over && head_modes)
+      done_payload <= head_payload;
   end
 
   assign writing = data_state != DATA_IDLE;

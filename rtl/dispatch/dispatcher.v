@@ -124,6 +124,7 @@ module dispatcher #(
   wire [47:0]  side_head_header [0:1];
   wire [1:0]   side_head_epoch [0:1];
   wire [15:0]  side_head_frame [0:1];
+  wire [1:0]   side_head_invalid;
   wire [1:0]   side_accept, side_discard;
   wire         side_row_valid [0:1];
   wire [10:0]  side_row_address [0:1];
@@ -159,6 +160,7 @@ module dispatcher #(
       .head_header(side_head_header[0]),
       .head_epoch(side_head_epoch[0]),
       .head_frame(side_head_frame[0]),
+      .head_invalid(side_head_invalid[0]),
       .head_accept(side_accept[0]),
       .head_discard(side_discard[0]),
       .row_valid(side_row_valid[0]),
@@ -196,6 +198,7 @@ module dispatcher #(
       .head_header(side_head_header[1]),
       .head_epoch(side_head_epoch[1]),
       .head_frame(side_head_frame[1]),
+      .head_invalid(side_head_invalid[1]),
       .head_accept(side_accept[1]),
       .head_discard(side_discard[1]),
       .row_valid(side_row_valid[1]),
@@ -335,11 +338,13 @@ module dispatcher #(
       .left_head_header(side_head_header[0]),
       .left_head_epoch(side_head_epoch[0]),
       .left_head_frame(side_head_frame[0]),
+      .left_head_invalid(side_head_invalid[0]),
       .right_head_valid(side_head_valid[1]),
       .right_head_marker(side_head_marker[1]),
       .right_head_header(side_head_header[1]),
       .right_head_epoch(side_head_epoch[1]),
       .right_head_frame(side_head_frame[1]),
+      .right_head_invalid(side_head_invalid[1]),
       .head_accept(side_accept),
       .head_discard(side_discard),
       .accept_valid(accept_valid),
@@ -410,7 +415,7 @@ module dispatcher #(
   reg  [1:0]  naming_step;
   reg  [1:0]  naming_slot;
   reg  [63:0] naming_modes;
-  reg  [5:0]  naming_type;
+  reg  [7:0]  naming_type;
   reg  [8:0]  naming_any;
   reg  [8:0]  naming_first;
 
@@ -420,7 +425,7 @@ module dispatcher #(
   wire [8:0]  naming_all = (naming_step == 2'd0 ? 9'd0 : naming_any) | modes_named(naming_group);
   wire        naming_done = naming && naming_step == 2'd3;
   wire [25:0] naming_result = {4'd1 << naming_type[3:2],
-                               naming_type[1:0] == 2'd2 ? 4'd1 << naming_type[5:4] : 4'd0,
+                               naming_type[1:0] == 2'd2 ? 4'd1 << naming_type[7:4] : 4'd0,
                                naming_type[1:0] == 2'd1 ? naming_first : 9'd0,
                                naming_type[1:0] == 2'd0 ? naming_all : 9'd0};
 
@@ -441,7 +446,7 @@ module dispatcher #(
     if (done_any && done_modes) begin
       naming_slot <= done_slot;
       naming_modes <= done_payload[79:16];
-      naming_type <= done_payload[85:80];
+      naming_type <= done_payload[87:80];
     end
     naming_any <= naming_all;
     if (naming_step == 2'd0)

@@ -146,6 +146,10 @@ struct Options {
   int stall_side = -1, stall_start = 0, stall_length = 0;
   int restart_frame = -1, restart_macroblock = 0;
   int mismatch_frame = -1, mismatch_macroblock = 0;
+  std::string invalid;
+  int invalid_frame = -1, invalid_macroblock = 0;
+  // the first macroblock that a record of the other format or out of range loses
+  int lost_frame = -1, lost_macroblock = 0;
   int flush_side = -1;
   long run_off_start = -1, run_off_length = 0;
   long run_off_new = -1;
@@ -153,6 +157,7 @@ struct Options {
   bool stale_marker = false;
   bool serial_break = false;
   bool late_named = false;
+  bool mismatch_modes = false;
   bool restart_broadcast = false;
   bool run_ahead = false;
   bool ignore_stop = false;
@@ -191,6 +196,15 @@ static Options parse_options(int argc, char **argv) {
       sscanf(next().c_str(), "%d:%d", &options.restart_frame, &options.restart_macroblock);
     } else if (arg == "--mismatch") {
       sscanf(next().c_str(), "%d:%d", &options.mismatch_frame, &options.mismatch_macroblock);
+    } else if (arg == "--invalid") {
+      std::string value = next();
+      size_t colon = value.find(':');
+      options.invalid = value.substr(0, colon);
+      if (colon == std::string::npos ||
+          sscanf(value.c_str() + colon + 1, "%d:%d", &options.invalid_frame, &options.invalid_macroblock) != 2) {
+        fprintf(stderr, "--invalid needs KIND:FRAME:MACROBLOCK\n");
+        exit(2);
+      }
     } else if (arg == "--run-off") {
       sscanf(next().c_str(), "%ld:%ld", &options.run_off_start, &options.run_off_length);
     } else if (arg == "--run-off-new") {
@@ -202,6 +216,7 @@ static Options parse_options(int argc, char **argv) {
     } else if (arg == "--stale-marker") options.stale_marker = true;
     else if (arg == "--serial-break") options.serial_break = true;
     else if (arg == "--late-named") options.late_named = true;
+    else if (arg == "--mismatch-modes") options.mismatch_modes = true;
     else if (arg == "--restart-broadcast") options.restart_broadcast = true;
     else if (arg == "--run-ahead") options.run_ahead = true;
     else if (arg == "--ignore-stop") options.ignore_stop = true;
@@ -223,6 +238,21 @@ static Options parse_options(int argc, char **argv) {
   if (options.cases.empty()) {
     fprintf(stderr, "no --case given\n");
     exit(2);
+  }
+  if (options.mismatch_frame >= 0 && options.invalid_frame >= 0) {
+    fprintf(stderr, "--mismatch and --invalid in one run\n");
+    exit(2);
+  }
+  if (options.invalid == "marker_qp" && options.invalid_macroblock != 0) {
+    fprintf(stderr, "a frame start belongs to macroblock 0\n");
+    exit(2);
+  }
+  if (options.mismatch_frame >= 0) {
+    options.lost_frame = options.mismatch_frame;
+    options.lost_macroblock = options.mismatch_macroblock;
+  } else if (options.invalid_frame >= 0) {
+    options.lost_frame = options.invalid_frame;
+    options.lost_macroblock = options.invalid_macroblock;
   }
   return options;
 }
@@ -270,6 +300,8 @@ struct Record {
   int frame = 0;
   int serial = 0, address = 0, first = 0, qp = 0;
   bool garbage = false;
+  // a value out of range, to be discarded with the rest of its frame
+  bool invalid = false;
   int link_words = 0;
   std::vector<Wide144> words;
   uint64_t header = 0;
@@ -413,6 +445,40 @@ int main(int argc, char **argv) {
     return r;
   };
 
+  // records with a value out of range: chosen-modes values v0 to v5, or slice_qp 52
+  auto out_of_range_qp = [](Record &r) {
+    r.header = (r.header & ~(uint64_t(63) << 4)) | uint64_t(52) << 4;
+    r.invalid = true;
+  };
+
+  auto out_of_range_modes = [&](Record &r) {
+    static const std::map<std::string, std::array<uint16_t, 6>> values = {
+        {"partition", {0x0003, 0, 0, 0, 0, 0}},
+        {"mode16", {0x0042, 0, 0, 0, 0, 0}},
+        {"mode16_unused", {0x0010, 0x1234, 0x5678, 0x0123, 0x4567, 0}},
+        {"reserved", {0x0104, 0x1234, 0x5678, 0x0123, 0x4567, 0}},
+        {"luma", {0x0000, 0x1234, 0x5698, 0x0123, 0x4567, 0}},
+        {"luma8x8", {0x0001, 0x9012, 0, 0, 0, 0}},
+        {"unused8x8", {0x0001, 0x3012, 0x0010, 0, 0, 0}},
+        {"unused16", {0x0022, 0, 0, 0, 0x1000, 0}},
+        {"v5", {0x0000, 0x1234, 0x5678, 0x0123, 0x4567, 0x0001}},
+    };
+    if (options.invalid == "modes_qp") {
+      out_of_range_qp(r);
+    } else {
+      auto found = values.find(options.invalid);
+      if (found == values.end()) {
+        fprintf(stderr, "unknown kind %s\n", options.invalid.c_str());
+        exit(2);
+      }
+      Wide144 word{};
+      for (int k = 0; k < 6; k++) put(word, 128 - 16 * k, 16, found->second[k]);
+      r.words[0] = word;
+      r.invalid = true;
+    }
+    r.garbage = true;
+  };
+
   // the partner begins one macroblock
   auto begin_macroblock = [&]() {
     const FramePlan &frame = plan[plan_frame];
@@ -438,7 +504,10 @@ int main(int argc, char **argv) {
           add_record(1, junk);
         }
       }
-      add_record(0, marker_record(frame.number, marker_serial, mb));
+      Record left_marker = marker_record(frame.number, marker_serial, mb);
+      if (options.invalid == "marker_qp" && (int)plan_frame == options.invalid_frame)
+        out_of_range_qp(left_marker);
+      add_record(0, left_marker);
       add_record(1, marker_record(frame.number, marker_serial, mb));
       if (marker_serial != next_serial) next_serial = marker_serial;
     }
@@ -451,7 +520,9 @@ int main(int argc, char **argv) {
     inst.plan_macroblock = (int)plan_mb;
     bool mismatch_here = (int)plan_frame == options.mismatch_frame &&
                          (int)plan_mb == options.mismatch_macroblock;
-    inst.lost = (int)plan_frame == options.mismatch_frame && (int)plan_mb >= options.mismatch_macroblock;
+    bool invalid_here = (int)plan_frame == options.invalid_frame &&
+                        (int)plan_mb == options.invalid_macroblock;
+    inst.lost = (int)plan_frame == options.lost_frame && (int)plan_mb >= options.lost_macroblock;
     instances.push_back(inst);
     int index = (int)instances.size() - 1;
     last_serial_sent = next_serial;
@@ -472,8 +543,15 @@ int main(int argc, char **argv) {
       else side = random() & 1;
       if (options.late_named) side = cand == late_cand ? 1 : 0;
       if (options.run_ahead) side = (cand % 5 == 0) ? 1 : 0;
-      if (mismatch_here && cand == 23) {
+      if (mismatch_here && cand == 23 && !options.mismatch_modes) {
         add_record(side, other_format_record(index, cand));
+        continue;
+      }
+      if (invalid_here && options.invalid == "qp" && cand == 7) {
+        Record bad = candidate_record(index, cand);
+        out_of_range_qp(bad);
+        bad.garbage = true;
+        add_record(side, bad);
         continue;
       }
       add_record(side, candidate_record(index, cand));
@@ -484,7 +562,13 @@ int main(int argc, char **argv) {
       }
     }
     int modes_side = options.late_named ? 0 : options.run_ahead ? 1 : (int)(random() & 1);
-    add_record(modes_side, modes_record(index));
+    Record modes = modes_record(index);
+    if (invalid_here && options.invalid != "qp" && options.invalid != "marker_qp") out_of_range_modes(modes);
+    if (mismatch_here && options.mismatch_modes) {
+      modes.header ^= uint64_t(1) << 3;
+      modes.garbage = true;
+    }
+    add_record(modes_side, modes);
 
     plan_mb++;
     if (plan_mb == frame.data->macroblocks.size()) {
@@ -542,11 +626,22 @@ int main(int argc, char **argv) {
   long stop_cycles = 0;
   int restart_requests = 0;
   int mismatches = 0;
+  // the clock at which a record of the other format or out of range reached the dispatcher
   long mismatch_at = -1;
+  int discards_after_loss = 0;
   bool commit_resync = false;
   bool held_due = false;
   bool window_gate[2] = {false, false};
   std::deque<std::pair<int, bool>> window_delay;
+
+  // every macroblock of the frame that is not yet complete may be lost from here on
+  auto lose_frame = [&]() {
+    mismatch_at = cycle;
+    if (restart_notice_at < 0) restart_notice_at = cycle;
+    for (auto &inst : instances)
+      if (inst.plan_frame <= options.lost_frame && inst.epoch == epoch && !(inst.released && inst.committed))
+        inst.lost = true;
+  };
 
   // reset
   top->reset_n = 0;
@@ -929,19 +1024,13 @@ int main(int argc, char **argv) {
         copy_serial[copy] = -1;
 
     if (top->record_discarded) discards++;
+    if (top->record_discarded && mismatch_at >= 0) discards_after_loss++;
     // one record is decided at a time, so a discard beside a mismatch is the same record
     if (top->format_mismatch && top->record_discarded)
       FAIL("record of the other format also counted as discarded");
     if (top->format_mismatch) {
       mismatches++;
-      if (mismatch_at < 0) {
-        mismatch_at = cycle;
-        if (restart_notice_at < 0) restart_notice_at = cycle;
-        for (auto &inst : instances)
-          if (inst.plan_frame == options.mismatch_frame && inst.epoch == epoch &&
-              !(inst.released && inst.committed))
-            inst.lost = true;
-      }
+      if (mismatch_at < 0) lose_frame();
     }
     if (top->stop_rise) stop_rises++;
     if (top->stop) stop_cycles++;
@@ -1074,6 +1163,8 @@ int main(int argc, char **argv) {
         side.control.pop_front();
         side.released_records.insert(r);
         if (records[r].words.empty()) side.released_records.erase(r);
+        // a control entry is taken a few clocks ahead of its decision
+        if (records[r].invalid && mismatch_at < 0) lose_frame();
       }
       if (data_take) {
         int r = side.data.front().first;
@@ -1218,9 +1309,8 @@ int main(int argc, char **argv) {
     if (done && inst.dropped) FAIL("serial %d both completed and dropped", inst.serial);
     if (inst.dropped && !restart_done && mismatch_at < 0)
       FAIL("serial %d dropped without a restart", inst.serial);
-    if (done && inst.plan_frame == options.mismatch_frame &&
-        inst.plan_macroblock >= options.mismatch_macroblock)
-      FAIL("serial %d completed after a record of the other format", inst.serial);
+    if (done && inst.plan_frame == options.lost_frame && inst.plan_macroblock >= options.lost_macroblock)
+      FAIL("serial %d completed after a record of the other format or out of range", inst.serial);
     if (!done && !inst.dropped && inst.lost && mismatch_at >= 0) {
       if (inst.announced || started)
         FAIL("serial %d (frame %d) started and neither completed nor dropped", inst.serial, inst.frame);
@@ -1250,6 +1340,7 @@ int main(int argc, char **argv) {
       if (early && !older_lost) FAIL("complete serial %d dropped", inst.serial);
     }
   }
+  if (options.restart_frame >= 0 && !restart_done) FAIL("restart never made");
   if (options.restart_broadcast && corner_hit < 0) FAIL("restart corner never reached");
   if (options.run_off_new >= 0 && run_off_serial < 0) FAIL("run never cleared");
   if (options.run_off_new >= 0 && run_off_serial >= 0 && !idle_while_off)
@@ -1260,8 +1351,11 @@ int main(int argc, char **argv) {
   if (options.serial_break && restart_requests == 0) FAIL("serial break raised no restart request");
   if (mismatches != (options.mismatch_frame >= 0 ? 1 : 0))
     FAIL("%d records of the other format counted", mismatches);
-  if (options.mismatch_frame >= 0 && restart_requests)
-    FAIL("a record of the other format restarted the link");
+  if (options.lost_frame >= 0 && restart_requests)
+    FAIL("a record of the other format or out of range restarted the link");
+  if (options.invalid_frame >= 0 && mismatch_at < 0) FAIL("record out of range never sent");
+  if (options.invalid_frame >= 0 && discards_after_loss == 0)
+    FAIL("record out of range not counted as a discard");
   if (options.no_stop && stop_rises) FAIL("stop rose %d times", stop_rises);
   if (options.run_ahead && stop_rises == 0 && stop_cycles == 0) FAIL("run ahead never filled the slots");
 

@@ -80,7 +80,7 @@ check stale_marker $unit --case $slices --frames 2 --seed 13 --stale-marker
 check serial_break $unit --case $slices --frames 3 --seed 14 --serial-break
 
 # 4:2:2 frames on the same build, chroma_422 set
-check chroma422 $unit --case $chroma422 --frames 3 --seed 15 --restart 1:3
+check chroma422 $unit --case $chroma422 --frames 3 --seed 16 --restart 1:3
 check chroma422_slow $unit --case $chroma422 --frames 3 --seed 24 --lane-rate 0.3 --split alternate
 
 # a chroma candidate framed in the other format: counted apart, its macroblock and the rest of
@@ -88,6 +88,21 @@ check chroma422_slow $unit --case $chroma422 --frames 3 --seed 24 --lane-rate 0.
 check mismatch_420 $unit --case $slices --frames 3 --seed 25 --mismatch 1:5
 check mismatch_422 $unit --case $chroma422 --frames 3 --seed 26 --mismatch 1:2
 check mismatch_first $unit --case $slices --frames 2 --seed 27 --mismatch 0:0 --lane-rate 0.3
+# the chosen-modes record is the one in the other format, as the last record of the newest serial
+check mismatch_modes $unit --case $slices --frames 3 --seed 26 --mismatch 1:5 --mismatch-modes
+
+# a value out of range (slice_qp 52, or a chosen-modes value that the commit unit cannot take):
+# counted as a discard, its macroblock and the rest of its frame dropped or discarded without a
+# link restart, the next frame complete
+seed=30
+for kind in partition mode16 mode16_unused reserved luma luma8x8 unused8x8 unused16 v5 modes_qp qp; do
+  check invalid_$kind $unit --case $slices --frames 3 --seed $seed --invalid $kind:1:5
+  seed=$((seed + 1))
+done
+check invalid_422 $unit --case $chroma422 --frames 3 --seed 41 --invalid mode16:1:2 --split alternate
+check invalid_first $unit --case $slices --frames 2 --seed 42 --invalid qp:0:0 --lane-rate 0.3
+check invalid_marker $unit --case $slices --frames 3 --seed 43 --invalid marker_qp:1:0
+check invalid_marker_first $unit --case $slices --frames 2 --seed 44 --invalid marker_qp:0:0
 
 # sixteen real lanes: 25 % occupancy at the partner's pace raises no stop
 check real_lanes_paced $lanes --case $MEASURE/quarter_8x4.mbs --pace --no-stop
