@@ -572,6 +572,15 @@ serial of the frame as after a restart, and their serial is not checked for a br
 of the other format counts in 0x0233, and every other record discarded while the dispatcher waits
 counts in 0x0232.
 
+A candidate, chosen-modes or frame-start record whose slice_qp is above 51 is handled in the same
+way, except that it counts in 0x0232 and sets ``FLAGS`` [14]. So is a chosen-modes record with a
+value that the specification (Commit) does not allow: partition 3, an Intra 16x16 mode above 3 or a
+nonzero one with another partition, a nonzero v0 [15:8] or v5, a luma mode above 8 for a block that
+the partition uses, or a nonzero mode for a block that it does not use. Such a frame-start record
+waits for the other side's frame-start record and is discarded together with it. While the
+dispatcher waits, W follows the serial of the newest discarded record plus 3, and it starts from the
+serial of the record that began the wait.
+
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 

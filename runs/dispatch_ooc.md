@@ -220,3 +220,22 @@ design again, so whether the registered lookups close the core clock at full siz
 rule for records held while run is 0 relies on the partner sending, on each side, no record of a
 macroblock ahead of a record of an older one. The testbench partners do so, and no case breaks that
 order.
+
+## 4:2:2 release: format at run time and record checks
+
+The dispatcher now takes the chroma format at run time, discards records of the other format and
+records with out-of-range chosen modes or slice QP, and reads a chosen-modes record's payload word in
+the header stage to check it. `make test-dispatch` passes 51 runs, 16 of them new, each of which
+fails on the RTL before the change.
+
+| Figure | Before (commit 5d8206e) | After (commit 03c763e) |
+|---|---|---|
+| `real_lanes_rate` | 492.9 clocks per macroblock | 501.0 clocks per macroblock |
+| LUT4 (`make -C tb/dispatch fill`) | 8,311 | 8,481 |
+| flip-flops | 5,872 | 6,038 |
+| out of context at 67 MHz, seeds 1 and 2 | not rerun | 77.08 and 75.80 MHz |
+
+The rate costs the extra header-stage clocks of each chosen-modes record, well inside the 694.4
+clocks per macroblock. The worst out-of-context paths are in the lane reader and the arrival and
+commit logic, not in the new checks. The earlier figures of 78.27 and 78.13 MHz come from another
+netlist and were not rerun on the same seeds.
