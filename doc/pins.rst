@@ -508,7 +508,7 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - trace status: offset, wraps, read-back level, unit count, restart, ready (54 bits)
      - toggle handshake with held data
      - ``trace_handshake``, rtl/trace/trace_handshake.v
-     - ``status_crossing.request_crossing``, ``status_crossing.destination_data``
+     - ``status_crossing.request_crossing``, ``status_crossed``
      - 20 ns
    * - core
      - sdram

@@ -176,9 +176,17 @@ def main():
                 continue
             # a reset synchronizer row takes only the synchronizer flops themselves
             synchronizer = own == RESET_SYNCHRONIZER
-            matching = [row for row in rows if where & row['files'] and row['reset'] == synchronizer
+            crossing = [row for row in rows if row['reset'] == synchronizer
                         and side_matches(row['source'], launch)
                         and side_matches(row['destination'], capture)]
+            matching = [row for row in crossing if where & row['files']]
+            # held data of a handshake is read by flops of the destination's own module, so a row
+            # may also take a hop whose driving net or endpoint it names, whatever the endpoint's module
+            named = [row for row in crossing if row not in matching and row['keys'] is not None and
+                     any(names_instance(key, endpoint['cell']) or names_instance(key, net['net'])
+                         for key in row['keys'])]
+            if len(named) == 1 and own_row(matching, net['net'], endpoint['cell']) is None:
+                matching = named
             if not matching:
                 errors.append(f'{launch} -> {capture} {net["net"]} -> {endpoint["cell"]} '
                               f'({", ".join(sorted(where))}): '

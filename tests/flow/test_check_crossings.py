@@ -40,6 +40,7 @@ ROWS = [
 
 def netlist():
     cells = {
+        'registers.status_held_TRELLIS_FF_Q': 'rtl/host/register_block.v:40.3',
         'left_receiver.fifo.write_crossing.chain_TRELLIS_FF_Q': 'rtl/wrap/ecp5/synchronizer.v:10.3',
         'left_receiver.toggle_crossing.chain_TRELLIS_FF_Q': 'rtl/wrap/ecp5/synchronizer.v:10.3',
     }
@@ -55,24 +56,26 @@ def netlist():
     return {'modules': {'galliard_top': {'cells': module_cells}}}
 
 
-def report(write_delay, toggle_delay):
+def report(write_delay, toggle_delay, held=None):
     def net(name, cell, delay):
         return {'net': name, 'event': 'posedge $glbnet$rx_left_clock',
                 'endpoints': [{'cell': cell, 'event': 'posedge $glbnet$core_clock', 'delay': [delay]}]}
-    return {'detailed_net_timings': [
+    held_nets = [] if held is None else [
+        net('left_receiver.status_crossed[3]', 'registers.status_held_TRELLIS_FF_Q', held)]
+    return {'detailed_net_timings': held_nets + [
         net('left_receiver.fifo.committed_gray[0]', 'left_receiver.fifo.write_crossing.chain_TRELLIS_FF_Q',
             write_delay),
         net('left_receiver.retrain_toggle', 'left_receiver.toggle_crossing.chain_TRELLIS_FF_Q', toggle_delay),
     ]}
 
 
-def check(tmp_path, rows, write_delay=1.0, toggle_delay=1.0, timings=True):
+def check(tmp_path, rows, write_delay=1.0, toggle_delay=1.0, timings=True, held=None):
     plan = tmp_path / 'plan.rst'
     plan.write_text(HEADER + ''.join(rows) + '\n')
     netlist_path = tmp_path / 'netlist.json'
     netlist_path.write_text(json.dumps(netlist()))
     report_path = tmp_path / 'report.json'
-    report_path.write_text(json.dumps(report(write_delay, toggle_delay) if timings else {'fmax': {}}))
+    report_path.write_text(json.dumps(report(write_delay, toggle_delay, held) if timings else {'fmax': {}}))
     result = subprocess.run([sys.executable, str(ROOT / 'scripts' / 'check_crossings.py'),
                              '--report', str(report_path), '--netlist', str(netlist_path),
                              '--plan', str(plan)], cwd=ROOT, capture_output=True, text=True)
@@ -128,3 +131,25 @@ def test_report_without_net_timings_fails(tmp_path):
     status, output = check(tmp_path, ROWS, timings=False)
     assert status == 1, output
     assert 'no net timings' in output
+
+
+HELD_ROW = row('rx', 'core', 'status with held data', '``link_snapshot``, rtl/tx/link_snapshot.v',
+               '``status_crossed``', '8.33 ns')
+
+
+def test_held_data_read_in_another_module_is_taken_by_the_row_that_names_its_net(tmp_path):
+    status, output = check(tmp_path, ROWS + [HELD_ROW], held=2.0)
+    assert status == 0, output
+    assert '3 crossing hops, 0 errors' in output
+
+
+def test_held_data_over_its_bound_fails(tmp_path):
+    status, output = check(tmp_path, ROWS + [HELD_ROW], held=9.0)
+    assert status == 1, output
+    assert 'over the bound of 8.33 ns (status with held data)' in output
+
+
+def test_held_data_that_no_row_names_fails(tmp_path):
+    status, output = check(tmp_path, ROWS, held=2.0)
+    assert status == 1, output
+    assert 'crossing not in the list' in output
