@@ -628,6 +628,14 @@ module galliard_top (
           right_partner_restart_toggle_staged,
           right_partner_restart_epoch_staged} = right_status_second;
 
+  wire return_chroma_422;
+
+  format_copy return_format (
+      .clock(core_clock),
+      .in(chroma_422),
+      .out(return_chroma_422)
+  );
+
   return_path #(
       .LANES(LANES),
       .CLOCKS_PER_MICROSECOND(120)
@@ -648,7 +656,7 @@ module galliard_top (
       .cost_saturated(cost_saturated),
       .cost_tag(cost_tag),
       .cost_last(cost_last),
-      .chroma_422(chroma_422),
+      .chroma_422(return_chroma_422),
       .dispatch_valid(dispatch_valid),
       .dispatch_lane(dispatch_lane),
       .dispatch_slot(dispatch_slot),

@@ -133,13 +133,28 @@ module estimator_core #(
       .reset_out(branch_reset)
   );
 
+  // format copies, one per unit
+  wire dispatch_chroma_422, commit_chroma_422;
+
+  format_copy dispatch_format (
+      .clock(clock),
+      .in(chroma_422),
+      .out(dispatch_chroma_422)
+  );
+
+  format_copy commit_format (
+      .clock(clock),
+      .in(chroma_422),
+      .out(commit_chroma_422)
+  );
+
   dispatcher #(
       .LANES(LANES)
   ) dispatch (
       .clock(clock),
       .reset_n(!branch_reset[LANES]),
       .run(run),
-      .chroma_422(chroma_422),
+      .chroma_422(dispatch_chroma_422),
       .left_control_valid(left_control_valid),
       .left_control_ready(left_control_ready),
       .left_control_header(left_control_header),
@@ -226,10 +241,18 @@ module estimator_core #(
   genvar index;
   generate
     for (index = 0; index < LANES; index = index + 1) begin : lanes
+      wire lane_chroma_422;
+
+      format_copy lane_format (
+          .clock(clock),
+          .in(chroma_422),
+          .out(lane_chroma_422)
+      );
+
       lane unit (
           .clock(clock),
           .reset_n(!branch_reset[index]),
-          .chroma_422(chroma_422),
+          .chroma_422(lane_chroma_422),
           .start_valid(start_valid[index]),
           .start_ready(start_ready[index]),
           .start_candidate(start_candidate[5*index +: 5]),
@@ -283,7 +306,7 @@ module estimator_core #(
       .clock(clock),
       .reset_n(!branch_reset[LANES+1]),
       .frame_width(frame_width),
-      .chroma_422(chroma_422),
+      .chroma_422(commit_chroma_422),
       .commit_valid(commit_valid),
       .commit_ready(commit_ready),
       .commit_slot(commit_slot),
