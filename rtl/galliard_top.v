@@ -781,7 +781,6 @@ module galliard_top (
       .core_clock(core_clock),
       .core_reset(core_branch_reset[6]),
       .trace_enable(trace_enable),
-      .chroma_422(chroma_422),
       .trace_ring(trace_ring),
       .trace_valid(trace_valid),
       .trace_data(trace_data),

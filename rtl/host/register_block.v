@@ -124,6 +124,9 @@ module register_block #(
   wire table_valid = table_status[0];
   wire active = run || units_busy || record_held;
 
+  // a result is held until the partner acknowledges it
+  wire result_held = result_level != 10'd0 || replay_level != 10'd0;
+
   // synchronizers for status from other domains
   // stop reads 1 until its first sample arrives
   wire [10:0] status_sync;
@@ -225,7 +228,7 @@ module register_block #(
     else begin
       case (register_address)
         CONTROL: begin
-          if (register_write_data[3] != chroma_422 && (active || !CAPABILITY_VALUE[16]))
+          if (register_write_data[3] != chroma_422 && (active || result_held || !CAPABILITY_VALUE[16]))
             write_status = REFUSED;
           else if (register_write_data[0] && !run && !table_valid) begin
             write_status = REFUSED;
@@ -286,6 +289,11 @@ module register_block #(
       chroma_422 <= register_write_data[3];
   end
 
+  // The restart of a format change is held back 4 clocks, so that the new
+  // format crosses to the return link ahead of the restart request and the
+  // first restart record of the new epoch carries it.
+  reg [2:0] format_restart_delay;
+
   // control and settings
   reg [15:0] flags;
 
@@ -305,10 +313,12 @@ module register_block #(
       trace_ring <= 5'd26;
       flags <= 16'd0;
       burst_refused <= 1'b0;
+      format_restart_delay <= 3'd0;
     end else begin
       counter_clear <= 1'b0;
-      link_restart <= 1'b0;
+      link_restart <= format_restart_delay[2];
       domain_reset_request <= 6'd0;
+      format_restart_delay <= {format_restart_delay[1:0], format_change};
 
       if (register_check)
         burst_refused <= check_status == REFUSED;
@@ -319,7 +329,7 @@ module register_block #(
             run <= register_write_data[0];
             trace_enable <= register_write_data[1];
             counter_clear <= register_write_data[2];
-            link_restart <= register_write_data[4] || format_change;
+            link_restart <= register_write_data[4] || format_restart_delay[2];
           end
           DOMAIN_RESET: domain_reset_request <= register_write_data[5:0];
           FRAME_WIDTH: frame_width <= new_width;

@@ -7,10 +7,6 @@ module trace_tap #(
     input                         reset,
 
     input                         trace_enable,
-    // unused, each result header gives the format of its unit
-    /* verilator lint_off UNUSEDSIGNAL */
-    input                         chroma_422,
-    /* verilator lint_on UNUSEDSIGNAL */
     input                         trace_valid,
     input      [47:0]             trace_data,
     input                         trace_last,

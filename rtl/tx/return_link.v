@@ -30,6 +30,7 @@ module return_link #(
     input             stop_request,
     input      [7:0]  control_interval,
     input      [15:0] replay_timeout,
+    input             chroma_422,
 
     output     [2:0]  return_data,
     output reg        return_stop,
@@ -105,10 +106,13 @@ module return_link #(
 
   // core inputs
   wire request_synchronized, stop_synchronized;
-  wire [23:0] settings_synchronized;
-  reg  [23:0] settings_previous;
+  wire [24:0] settings_synchronized;
+  reg  [24:0] settings_previous;
   reg  [7:0]  interval_setting, interval_last;
   reg  [15:0] timeout_setting, timeout_last;
+  reg         format_setting;
+  reg  [1:0]  settings_age;
+  reg         settings_known;
   reg         request_previous;
 
   synchronizer request_crossing (
@@ -129,28 +133,39 @@ module return_link #(
 
   // settings are quasi-static and taken after two equal samples
   synchronizer #(
-      .WIDTH(24),
-      .RESET_VALUE({8'd2, 16'd64})
+      .WIDTH(25),
+      .RESET_VALUE({8'd2, 16'd64, 1'b0})
   ) settings_crossing (
       .clock(clock),
       .reset_n(reset_n),
-      .data_in({control_interval, replay_timeout}),
+      .data_in({control_interval, replay_timeout, chroma_422}),
       .data_out(settings_synchronized)
   );
 
+  // The format has no safe reset value, since CONTROL.chroma_422 survives a
+  // tx reset, so no restart or control record goes out until two samples
+  // taken after the reset agree.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      settings_previous <= {8'd2, 16'd64};
+      settings_previous <= {8'd2, 16'd64, 1'b0};
       interval_setting <= 8'd2;
       timeout_setting <= 16'd64;
+      format_setting <= 1'b0;
+      settings_age <= 2'd0;
+      settings_known <= 1'b0;
       interval_last <= 8'd1;
       timeout_last <= 16'd63;
       request_previous <= 1'b0;
       return_stop <= 1'b1;
     end else begin
       settings_previous <= settings_synchronized;
-      if (settings_synchronized == settings_previous)
-        {interval_setting, timeout_setting} <= settings_synchronized;
+      if (settings_age != 2'd3)
+        settings_age <= settings_age + 2'd1;
+      if (settings_synchronized == settings_previous) begin
+        {interval_setting, timeout_setting, format_setting} <= settings_synchronized;
+        if (settings_age == 2'd3)
+          settings_known <= 1'b1;
+      end
 
       // the timers compare their counts with these, so each has one carry chain
       interval_last <= interval_setting - 8'd1;
@@ -295,6 +310,21 @@ module return_link #(
       epoch <= 2'd0;
     else if (epoch_step)
       epoch <= epoch + 2'd1;
+  end
+
+  // format of the epoch
+  // It follows the setting until the first record of the epoch has gone out
+  // and is then held, so every restart and control record of one epoch shows
+  // one format. An accepted format change reaches the setting before its
+  // restart request does.
+  reg  epoch_format;
+  wire record_format = epoch_sent ? epoch_format : format_setting;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      epoch_format <= 1'b0;
+    else
+      epoch_format <= record_format;
   end
 
   always @(posedge clock or negedge reset_n) begin
@@ -703,8 +733,8 @@ module return_link #(
 
   wire [47:0] control_header = {4'h4, left_status[19:12], nak_report[0], left_status[10:3],
                                 right_status[19:12], nak_report[1], right_status[10:3], epoch,
-                                left_status[1:0], right_status[1:0], 4'd0};
-  wire [47:0] restart_header = {4'h5, 17'd0, epoch, 25'd0};
+                                left_status[1:0], right_status[1:0], record_format, 3'd0};
+  wire [47:0] restart_header = {4'h5, 17'd0, epoch, 21'd0, record_format, 3'd0};
 
   assign buffer_read = phase[2] && word_source == SOURCE_BUFFER;
 
@@ -770,9 +800,9 @@ module return_link #(
           choice <= CHOICE_TRAILER;
         else if (restart_active && training_index != 4'd0)
           choice <= CHOICE_TRAINING_A;
-        else if (restart_active && restart_due)
+        else if (restart_active && restart_due && settings_known)
           choice <= CHOICE_RESTART;
-        else if (control_due)
+        else if (control_due && settings_known)
           choice <= CHOICE_CONTROL;
         else if (restart_active)
           choice <= CHOICE_TRAINING_B;

@@ -264,6 +264,7 @@ module return_path #(
       .stop_request(stop_request),
       .control_interval(control_interval),
       .replay_timeout(replay_timeout),
+      .chroma_422(chroma_422),
       .return_data(return_data),
       .return_stop(return_stop),
       .epoch(epoch),

@@ -9,6 +9,10 @@ module host_tb;
   localparam INIT_ENTRIES = 12324;
   localparam TABLE_WORDS = 12452;
 
+  // the bridge drops what it reads until it has been offered nothing for
+  // 256 usb clocks after a core or usb reset
+  localparam PURGE_WAIT = 400;
+
   // clocks and resets
   reg usb_clock = 1'b0;
   reg core_clock = 1'b0;
@@ -38,7 +42,7 @@ module host_tb;
   assign usb_data = usb_oe_n ? 8'hzz : bridge_data;
 
   // unit under test
-  wire        readback_start, readback_ready;
+  wire        readback_reset, readback_start, readback_ready;
   wire [25:0] readback_offset, readback_length;
   wire        readback_busy, readback_aborted, readback_valid;
   wire [7:0]  readback_byte;
@@ -119,6 +123,7 @@ module host_tb;
       .usb_oe_n(usb_oe_n),
       .usb_wr_n(usb_wr_n),
       .usb_siwu_n(usb_siwu_n),
+      .readback_reset(readback_reset),
       .readback_start(readback_start),
       .readback_offset(readback_offset),
       .readback_length(readback_length),
@@ -183,10 +188,10 @@ module host_tb;
       .init_data(init_data)
   );
 
-  // the read-back port shares the usb reset, as in the trace unit
+  // the read-back port takes the bridge's flush, as in the top
   readback_model readback (
       .clock(usb_clock),
-      .reset(!usb_reset_n),
+      .reset(readback_reset),
       .readback_start(readback_start),
       .readback_offset(readback_offset),
       .readback_length(readback_length),
@@ -340,6 +345,23 @@ module host_tb;
     domain_reset_seen = domain_reset_seen | domain_reset_request;
   end
 
+  // core clock of the latest CONTROL write on the register bus, of the
+  // latest change of chroma_422 and of the latest link_restart pulse
+  integer core_cycle = 0;
+  integer control_write_cycle = 0, format_change_cycle = 0, restart_pulse_cycle = 0;
+  reg     format_previous = 1'b0;
+
+  always @(posedge core_clock) begin
+    core_cycle = core_cycle + 1;
+    if (unit.register_write === 1'b1 && unit.register_address == 16'h0010)
+      control_write_cycle = core_cycle;
+    if (chroma_422 !== format_previous)
+      format_change_cycle = core_cycle;
+    format_previous = chroma_422;
+    if (link_restart === 1'b1)
+      restart_pulse_cycle = core_cycle;
+  end
+
   // host side
   task send_byte;
     input [7:0] value;
@@ -434,6 +456,15 @@ module host_tb;
     begin
       while (to_head != to_tail)
         @(negedge usb_clock);
+    end
+  endtask
+
+  // after a reset release: bytes sent so far are read and get no answer
+  task expect_purged;
+    begin
+      expect_silence(PURGE_WAIT);
+      if (to_head != to_tail)
+        error("bytes sent around the reset not read by the bridge");
     end
   endtask
 
@@ -785,7 +816,7 @@ module host_tb;
     core_power_reset_n <= 1'b1;
     repeat (3) @(posedge usb_clock);
     usb_reset_n <= 1'b1;
-    repeat (20) @(posedge usb_clock);
+    repeat (PURGE_WAIT) @(posedge usb_clock);
 
     start_test("reset values of every register");
     for (r = 0; r < register_count; r = r + 1) begin
@@ -1208,6 +1239,10 @@ module host_tb;
     send_byte(8'h14);
     @(posedge usb_clock);
     usb_reset_n <= 1'b1;
+    expect_purged;
+    send_byte(8'h02);
+    send_byte(8'h00);
+    send_byte(8'h14);
     expect_byte(8'h82);
     expect_byte(8'h00);
     expect_word(32'd30);
@@ -1230,6 +1265,10 @@ module host_tb;
     send_byte(8'h24);
     @(posedge usb_clock);
     usb_reset_n <= 1'b1;
+    expect_purged;
+    send_byte(8'h02);
+    send_byte(8'h00);
+    send_byte(8'h24);
     expect_byte(8'h82);
     expect_byte(8'h00);
     expect_word(32'd3);
@@ -1244,6 +1283,7 @@ module host_tb;
     discard_received;
     @(posedge usb_clock);
     usb_reset_n <= 1'b1;
+    expect_purged;
     trace_request(32'd11, 32'd20);
     expect_byte(8'h84);
     expect_trace_bytes(26'd11, 20);
@@ -1267,6 +1307,10 @@ module host_tb;
     send_byte(8'h14);
     @(posedge core_clock);
     core_reset_n <= 1'b1;
+    expect_purged;
+    send_byte(8'h02);
+    send_byte(8'h00);
+    send_byte(8'h14);
     expect_byte(8'h82);
     expect_byte(8'h00);
     expect_word(32'd80);
@@ -1290,6 +1334,10 @@ module host_tb;
     send_byte(8'h00);
     @(posedge core_clock);
     core_reset_n <= 1'b1;
+    expect_purged;
+    send_byte(8'h02);
+    send_byte(8'h00);
+    send_byte(8'h00);
     expect_byte(8'h82);
     expect_byte(8'h00);
     expect_word(32'h4743_4142);
@@ -1340,7 +1388,7 @@ module host_tb;
       error("chroma_422 cleared by a core reset");
     @(posedge core_clock);
     core_reset_n <= 1'b1;
-    repeat (10) @(posedge core_clock);
+    expect_purged;
     check_register(16'h0010, 32'h0000_0008);
     check_register(16'h0002, 32'h5001_0410);
     check_register(16'h0001, 32'h0002_0000);
@@ -1371,8 +1419,47 @@ module host_tb;
     @(posedge core_clock);
     core_reset_n <= 1'b1;
     core_power_reset_n <= 1'b1;
-    repeat (10) @(posedge core_clock);
+    expect_purged;
     check_register(16'h0010, 32'h0000_0000);
+    finish_test;
+
+    start_test("format change against held results, and its restart");
+    count = link_restart_pulses;
+    @(posedge core_clock) result_level <= 10'd97;
+    check_register(16'h0011, 32'h0000_0004);
+    write_register(16'h0010, 32'h0000_0008, 8'h01);
+    write_register(16'h0010, 32'h0000_0002, 8'h00);
+    check_register(16'h0010, 32'h0000_0002);
+    @(posedge core_clock) begin
+      result_level <= 10'd0;
+      replay_level <= 10'd109;
+    end
+    write_register(16'h0010, 32'h0000_000A, 8'h01);
+    check_register(16'h0010, 32'h0000_0002);
+    check_register(16'h0012, 32'h0000_0800);
+    check_register(16'h0240, 32'd2);
+    if (chroma_422 !== 1'b0 || link_restart_pulses != count)
+      error("a format change taken while a result is held");
+    @(posedge core_clock) replay_level <= 10'd0;
+    write_register(16'h0012, 32'h0000_0800, 8'h00);
+
+    // the restart of a change follows it by 4 core clocks, a plain restart by 1
+    write_register(16'h0010, 32'h0000_0008, 8'h00);
+    if (chroma_422 !== 1'b1 || link_restart_pulses != count + 1 ||
+        format_change_cycle != control_write_cycle + 1 || restart_pulse_cycle != control_write_cycle + 4) begin
+      $display("       write at clock %0d, format change at %0d, restart at %0d", control_write_cycle,
+               format_change_cycle, restart_pulse_cycle);
+      error("format change and its restart not 1 and 4 clocks after the write");
+    end
+    write_register(16'h0010, 32'h0000_0018, 8'h00);
+    if (link_restart_pulses != count + 2 || restart_pulse_cycle != control_write_cycle + 1) begin
+      $display("       write at clock %0d, restart at %0d", control_write_cycle, restart_pulse_cycle);
+      error("link_restart not 1 clock after the write");
+    end
+    write_register(16'h0010, 32'h0000_0000, 8'h00);
+    if (chroma_422 !== 1'b0 || link_restart_pulses != count + 3 || restart_pulse_cycle != control_write_cycle + 4)
+      error("format change back to 4:2:0 and its restart");
+    check_register(16'h0012, 32'h0000_0000);
     finish_test;
 
     start_test("register block access in the first clock after reset");

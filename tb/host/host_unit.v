@@ -15,6 +15,7 @@ module host_unit #(
     output                                      usb_wr_n,
     output                                      usb_siwu_n,
 
+    output                                      readback_reset,
     output                                      readback_start,
     output [25:0]                               readback_offset,
     output [25:0]                               readback_length,
@@ -105,6 +106,7 @@ module host_unit #(
       .usb_oe_n(usb_oe_n),
       .usb_wr_n(usb_wr_n),
       .usb_siwu_n(usb_siwu_n),
+      .readback_reset(readback_reset),
       .readback_start(readback_start),
       .readback_offset(readback_offset),
       .readback_length(readback_length),

@@ -50,7 +50,6 @@ module sdram_reset_status_tb;
       .core_clock(core_clock),
       .core_reset(core_reset),
       .trace_enable(1'b1),
-      .chroma_422(1'b0),
       .trace_ring(5'd26),
       .trace_valid(trace_valid),
       .trace_data(trace_data),

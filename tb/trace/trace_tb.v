@@ -77,7 +77,6 @@ module trace_tb;
       .core_clock(core_clock),
       .core_reset(core_reset),
       .trace_enable(trace_enable),
-      .chroma_422(chroma_422),
       .trace_ring(trace_ring),
       .trace_valid(trace_valid),
       .trace_data(trace_data),
@@ -160,7 +159,8 @@ module trace_tb;
     begin
       value = pattern(id, digest, index);
       if (index == 0)
-        record_word = {digest ? 4'hd : 4'h1, 8'h00, id[19:0], value[15:0]};
+        record_word = {digest ? 4'hd : 4'h1, 8'h00, id[19:0], value[15:4],
+                       !digest && length == RESULT_WORDS_422, value[2:0]};
       else if (!digest && index == length - 1)
         record_word = {4'he, 28'd0, value[15:0]};
       else

@@ -53,6 +53,7 @@ module return_link_rules_tb;
   reg         right_partner_update = 1'b0;
   reg         restart_request = 1'b0;
   reg  [15:0] replay_timeout = TIMEOUT;
+  reg         chroma_422 = 1'b0;
 
   wire [2:0] return_data;
   wire       return_stop;
@@ -87,6 +88,7 @@ module return_link_rules_tb;
       .stop_request(1'b0),
       .control_interval(8'd2),
       .replay_timeout(replay_timeout),
+      .chroma_422(chroma_422),
       .return_data(return_data),
       .return_stop(return_stop),
       .epoch(epoch),
@@ -156,6 +158,19 @@ module return_link_rules_tb;
   time        last_training_time = 0;
   time        last_restart_time = 0;
 
+  // format that the restart and control records of each epoch must show
+  reg         epoch_format [0:3];
+  integer     format_errors = 0;
+  integer     restart_records_422 = 0;
+  integer     control_records_422 = 0;
+
+  initial begin
+    epoch_format[0] = 1'b0;
+    epoch_format[1] = 1'b0;
+    epoch_format[2] = 1'b0;
+    epoch_format[3] = 1'b0;
+  end
+
   // result headers in order of arrival, with the word before each
   integer     headers = 0;
   integer     long_results = 0;
@@ -216,9 +231,17 @@ module return_link_rules_tb;
             restart_records = restart_records + 1;
             restart_epoch_seen = record[0][26:25];
             last_restart_time = $time;
+            if (record[0][3:0] != {epoch_format[record[0][26:25]], 3'd0})
+              format_errors = format_errors + 1;
+            if (record[0][3])
+              restart_records_422 = restart_records_422 + 1;
           end else begin
             control_records = control_records + 1;
             control_epoch_seen = record[0][9:8];
+            if (record[0][3:0] != {epoch_format[record[0][9:8]], 3'd0})
+              format_errors = format_errors + 1;
+            if (record[0][3])
+              control_records_422 = control_records_422 + 1;
           end
         end
       end
@@ -249,6 +272,22 @@ module return_link_rules_tb;
         expiry_total = expiry_total + 1;
       end
       counts_previous = {timer_expiries_gray, naks_received_gray, records_resent_gray, records_sent_gray};
+    end
+
+  // every restart and control record as it is started, including those
+  // that the receiver cannot frame while it realigns after a tx reset
+  integer started_format_errors = 0;
+  integer started_restarts = 0;
+
+  always @(posedge clock)
+    if (reset_n) begin
+      if (dut.start_restart) begin
+        started_restarts = started_restarts + 1;
+        if (dut.restart_header[3:0] != {epoch_format[dut.restart_header[26:25]], 3'd0})
+          started_format_errors = started_format_errors + 1;
+      end
+      if (dut.start_control && dut.control_header[3:0] != {epoch_format[dut.control_header[9:8]], 3'd0})
+        started_format_errors = started_format_errors + 1;
     end
 
   integer restart_falls = 0;
@@ -286,6 +325,8 @@ module return_link_rules_tb;
   task case_end;
     begin
       check(framing_errors == 0 && crc_errors == 0, "return link words well formed");
+      check(format_errors == 0 && started_format_errors == 0,
+            "restart and control records show the format of their epoch");
       if (case_errors == 0) begin
         passed = passed + 1;
         $display("  PASS %0s", case_name);
@@ -584,6 +625,52 @@ module return_link_rules_tb;
     check(results - results_before - (long_results - long_before) >= 4,
           "4:2:0 records after a 4:2:2 record received, 98 words each");
     partner_control(1'b1, 8'd13, 1'b0, 8'd0, current);
+    case_end;
+
+    // (f) the format reaches the records of the next epoch only, and a tx
+    // reset in 4:2:2 resumes in 4:2:2 from its first restart record
+    case_begin("format_by_epoch");
+    check(restart_records_422 == 0 && control_records_422 == 0, "4:2:0 records up to here");
+    partner_control(1'b1, 8'd13, 1'b0, 8'd0, current);
+    chroma_422 <= 1'b1;
+    epoch_format[current + 2'd1] = 1'b1;
+    repeat (5 * 120) @(posedge clock);
+    check(control_records_422 == 0 && restart_active === 1'b0,
+          "records of the running epoch keep 4:2:0 before the restart");
+    restarts_before = restart_records;
+    restart_request <= !restart_request;
+    limit = $time + 20 * MICROSECOND;
+    while (restart_records == restarts_before && $time < limit)
+      @(posedge clock);
+    check(epoch == current + 2'd1 && restart_epoch_seen == epoch && restart_records_422 > 0,
+          "restart record of the next epoch in 4:2:2");
+    current = epoch;
+    partner_control(1'b0, 8'hff, 1'b0, 8'd0, current);
+    repeat (5 * 120) @(posedge clock);
+    check(restart_active === 1'b0 && control_records_422 > 0 && control_epoch_seen == current,
+          "control records of the new epoch in 4:2:2");
+
+    epoch_format[current + 2'd1] = 1'b1;
+    started_restarts = 0;
+    @(posedge clock);
+    reset_n <= 1'b0;
+    aligned = 1'b0;
+    record_fill = 0;
+    repeat (40) @(posedge clock);
+    reset_n <= 1'b1;
+    restarts_before = restart_records;
+    limit = $time + 20 * MICROSECOND;
+    while (restart_records == restarts_before && $time < limit)
+      @(posedge clock);
+    check(started_restarts > 0 && epoch == current + 2'd1 && restart_epoch_seen == epoch,
+          "restart record of the next epoch after the tx reset");
+    current = epoch;
+    // the first record after a reset only primes the side
+    partner_control(1'b0, 8'hff, 1'b0, 8'd0, current);
+    partner_control(1'b0, 8'hff, 1'b0, 8'd0, current);
+    repeat (5 * 120) @(posedge clock);
+    check(restart_active === 1'b0 && control_epoch_seen == current, "restart after the tx reset confirmed");
+    $display("  %0d restart and %0d control records in 4:2:2", restart_records_422, control_records_422);
     case_end;
 
     $display("return_link_rules: %0d passed, %0d failed", passed, failed);

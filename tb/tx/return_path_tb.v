@@ -748,9 +748,11 @@ module return_path_tb;
             $fdisplay(log_file, "control %0d %012x", $time / 1000, record[0]);
           end else begin
             restarts_seen = restarts_seen + 1;
-            if (record[0][43:27] != 17'd0 || record[0][24:0] != 25'd0)
+            if (record[0][43:27] != 17'd0 || record[0][24:4] != 21'd0)
               fail("restart record has nonzero fields");
           end
+          if (record[0][3:0] != {CHROMA422 != 0, 3'd0})
+            fail("link control or restart record does not carry the chroma format");
           if (record[0][47:44] == 4'h4 && !clock_lost && record_epoch != partner_epoch)
             fail("a control record announced an epoch ahead of its restart record");
           if (clock_lost || record_epoch != partner_epoch)
