@@ -373,6 +373,10 @@ module partner (
   // the partner takes a new chroma format at the estimator's link restart
   integer     partner_format;
   integer     format_next;
+
+  // the partner takes its chroma format from the first restart or control record of an epoch,
+  // and every later record of that epoch must show the same format
+  reg         format_taken;
   reg         format_wait;
 
   // the record sent in the other format, per side
@@ -451,6 +455,7 @@ module partner (
     end
     partner_format = chroma422;
     format_next = chroma422;
+    format_taken = 1'b0;
     format_wait = 1'b0;
   end
 
@@ -584,10 +589,7 @@ module partner (
       return_nak_armed = 1'b1;
       control_nak = 1'b0;
       epoch_results = 0;
-      if (partner_format != format_next)
-        $display("toptb: %0.3f us: partner changes to %0s", $realtime / MICROSECOND,
-                 format_next ? "4:2:2" : "4:2:0");
-      partner_format = format_next;
+      format_taken = 1'b0;
 
       // a hold case needs the restart between the frame-start records and the candidates
       if (run_started && hold_stage == 1) begin
@@ -1180,6 +1182,24 @@ module partner (
     end
   endtask
 
+  task take_format;
+    input format;
+    begin
+      if (!format_taken) begin
+        if (partner_format != format)
+          $display("toptb: %0.3f us: partner changes to %0s", $realtime / MICROSECOND,
+                   format ? "4:2:2" : "4:2:0");
+        partner_format = format;
+        format_taken = 1'b1;
+      end else if (partner_format != format) begin
+        if (errors < ERROR_PRINTS)
+          $display("toptb: ERROR %0.3f us: a return record of epoch %0d shows chroma format %0d, the epoch began with %0d",
+                   $realtime / MICROSECOND, epoch, format, partner_format);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
   task accept_control;
     input [47:0] header;
     begin
@@ -1191,7 +1211,7 @@ module partner (
         errors = errors + 1;
       end
       last_control_time = $realtime;
-      if (header[3:0] != 4'd0) begin
+      if (header[2:0] != 3'd0) begin
         if (errors < ERROR_PRINTS)
           $display("toptb: ERROR return control record %012h has reserved bits set", header);
         errors = errors + 1;
@@ -1199,6 +1219,7 @@ module partner (
       if (!stale_epoch(header[9:8])) begin
         if (awaiting_epoch || !epoch_valid || header[9:8] != epoch)
           adopt(header[9:8]);
+        take_format(header[3]);
         check_confirmation(header);
         control_seen = 1'b1;
         side_known = 1'b1;
@@ -1253,14 +1274,17 @@ module partner (
     reg [47:0] header;
     begin
       header = return_words[0];
-      if (header[43:27] != 17'd0 || header[24:0] != 25'd0) begin
+      if (header[43:27] != 17'd0 || header[24:4] != 21'd0 || header[2:0] != 3'd0) begin
         if (errors < ERROR_PRINTS)
           $display("toptb: ERROR return restart record %012h has nonzero reserved fields", header);
         errors = errors + 1;
       end
-      if (!stale_epoch(header[26:25]) &&
-          (awaiting_epoch || !epoch_valid || header[26:25] != epoch))
-        adopt(header[26:25]);
+      if (!stale_epoch(header[26:25])) begin
+        if (awaiting_epoch || !epoch_valid || header[26:25] != epoch)
+          adopt(header[26:25]);
+        if (!awaiting_epoch && header[26:25] == epoch)
+          take_format(header[3]);
+      end
     end
   endtask
 
