@@ -263,17 +263,20 @@ at a block boundary. The receiver trains all 12 pairs in parallel:
    * - 1 delay centering
      - Each pair steps its input delay through its 128 steps and watches 64 words at each. A step is
        good when no bit of the pair differs from the same bit 16 words earlier.
-     - The delay is set to the middle of the longest run of good steps. Fails if that run is shorter
-       than 8 steps.
+     - The delay is set to the middle of the longest run of good steps, the lower of the two middle
+       steps for an even run and the later of two equal runs. Runs do not wrap from step 127 to
+       step 0. Fails if the longest run is shorter than 8 steps.
    * - 2 bit alignment
      - Each pair slips its 4:1 gearbox by one bit at a time and watches 64 words at each position.
-     - When the pair shows 1100 in 15 words of every 16. Fails after 4 positions.
+     - When every watched nibble of the pair is 1100 or 1000, which on a training stream is 1100
+       in 15 words of every 16. Fails after 4 positions.
    * - 3 deskew
      - Each pair is delayed by 0 to 3 words so that the 1000 nibbles of all pairs fall in one word.
      - Fails if the 1000 nibbles spread over more than 4 words.
    * - 4 check
      - 1,024 consecutive words must equal the training block on all 12 pairs.
-     - Fails at the first differing word.
+     - Fails at the first differing word, and also when no TB word comes within the first 33
+       words watched.
 
 A failure counts a training failure and starts again at step 1. A side reports one of four states in
 the return link control record and in ``STATUS``:
@@ -626,6 +629,9 @@ A tx reset is itself a restart, so the epoch is 1 after power-on.
    only after that side is confirmed. Its first sequenced record on each side is the frame-start
    record, at sequence number 0, of a frame it has not begun, and it sends no record of the
    interrupted frame. A side in state 2 goes to state 3 when it accepts a frame-start record.
+   The first macroblock of that frame must have first_in_slice set. The estimator does not check
+   it: a first macroblock without it starts from whatever generation and neighbor flags the commit
+   unit still holds, and its costs are undefined.
 
 A restart record from the partner is handled by its epoch field, with e the current epoch:
 

@@ -434,7 +434,7 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - one destination period
    * - core
      - tx
-     - ``CONTROL_INTERVAL`` and ``REPLAY_TIMEOUT`` (24 bits)
+     - ``CONTROL_INTERVAL``, ``REPLAY_TIMEOUT`` and ``CONTROL.chroma_422`` (25 bits)
      - quasi-static, two flops, taken after two equal samples
      - ``return_link``, rtl/tx/return_link.v
      - ``link.settings_crossing``
