@@ -44,15 +44,23 @@ compare 50 columns away) does not show out of context, so its effect waits for a
 
 The worst path on every seed is still the cost table's block RAM output into the block sums. The
 lane's cost_valid output is now its flop alone; the reset term that put a lane's reset branch on
-the core clock's worst path at full size is gone. The size against the frozen baseline
-(`runs/lane_baseline.md`) is in that record's table below.
+the core clock's worst path at full size is gone.
+
+Size against the frozen baseline (`runs/lane_baseline.md`), measured with `scripts/lane_size.sh`
+on commit eee0fd0, whose lane RTL is that of the merge at 5d365b2:
 
 | Figure | Baseline lane | 4:2:2 lane | Baseline 16 lanes | 4:2:2 16 lanes |
 |---|---|---|---|---|
-| LUT4 cells | 1,395 | 1,426 (+2.2 %) | 21,833 | 22,628 (+3.6 %) |
-| LUT4 after packing | 2,311 | 2,348 (+1.6 %) | 36,313 | 37,132 (+2.3 %) |
+| LUT4 cells | 1,395 | 1,497 (+7.3 %) | 21,833 | 22,761 (+4.2 %) |
+| LUT4 after packing | 2,311 | 2,415 (+4.5 %) | 36,313 | 37,269 (+2.6 %) |
+| LUT RAM | 94 | 94 | 1,504 | 1,504 |
+| carry cells | 176 | 177 | 2,728 | 2,742 |
 | flip-flops | 982 | 1,000 (+1.8 %) | 14,624 | 14,792 (+1.1 %) |
 | block RAMs | 3 | 3 | 48 | 48 |
+
+Every figure is within a tenth of the baseline. A run of the same script in the lane's own work tree
+before the merge had given 1,426 LUT4 cells and 2,348 packed LUT4 for the lane alone; that run was
+not kept, and the figures above are the ones reproduced from the committed files.
 
 ## Commit unit (67 MHz aim)
 
