@@ -17,7 +17,7 @@ test-commit:
 	$(MAKE) -C tb/commit test assertions
 
 test-trace:
-	tb/trace/run.sh
+	BUILD=$(abspath $(BUILD))/trace tb/trace/run.sh
 
 test-dispatch:
 	$(MAKE) -C tb/dispatch
@@ -26,7 +26,7 @@ test-rx:
 	$(MAKE) -C tb/rx
 
 test-tx:
-	tb/tx/run.sh
+	BUILD=$(abspath $(BUILD))/tx tb/tx/run.sh
 
 # top-level testbench, ci set, six cases at a time beside synthesis
 test-top:

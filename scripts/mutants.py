@@ -213,7 +213,11 @@ def copy_tree(destination):
 
 def run_check(command, tree, handle, timeout):
     # the check runs in its own process group so that a time-out ends the simulator too
-    process = subprocess.Popen(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+    # a build folder named by the caller's environment or make's command line would be shared by
+    # every copy, so the check sees neither
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ('BUILD', 'MAKEFLAGS', 'MFLAGS', 'MAKELEVEL')}
+    process = subprocess.Popen(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT, env=environment,
                                start_new_session=True)
     try:
         return process.wait(timeout=timeout)
