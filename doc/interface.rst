@@ -911,8 +911,8 @@ starts. Multi-byte fields are big-endian. A response starts with the command byt
 Status S   Meaning
 =========  =====================================================================================
 0x00       done
-0x01       refused by the register map (for example a table loader write while
-           ``STATUS.active`` is 1, or run set without a valid table)
+0x01       refused by the register map (for example a table loader write while the
+           estimator codes, or run set without a valid table)
 0x02       no such register, read-only register written, or value out of range, nothing written
 0x05       trace read incomplete: the sdram domain was reset while a piece was read, and the
            missing bytes were sent as 0x00
@@ -1095,18 +1095,18 @@ the word at index ``TABLE_LENGTH`` arrives, the loader compares it with its CRC-
      - RW
      - 0
      - [13:0] index of the next data word. Writing 0 clears ``TABLE_STATUS`` and ``TABLE_WORDS`` and
-       restarts the CRC. Refused while active.
+       restarts the CRC. Refused while the estimator codes (Contention and ordering).
    * - 0x0021
      - ``TABLE_LENGTH``
      - RW
      - 0
-     - [13:0] data words announced by the file. Refused while active.
+     - [13:0] data words announced by the file. Refused while the estimator codes.
    * - 0x0022
      - ``TABLE_DATA``
      - WO
      - 0
      - port: each write stores a word at ``TABLE_ADDRESS``, which then increments, and clears valid.
-       Refused while active. A word beyond index ``TABLE_LENGTH`` is not stored, leaves
+       Refused while the estimator codes. A word beyond index ``TABLE_LENGTH`` is not stored, leaves
        ``TABLE_ADDRESS`` as it is and sets ``count_error``. It answers status 0x00 and counts in W
        of a burst, but not in ``TABLE_WORDS``.
    * - 0x0023
@@ -1245,9 +1245,12 @@ Contention and ordering
    * - Requests that meet
      - Outcome
    * - Table write while running
-     - Refused when ``STATUS.active`` is 1 in the clock of the write. No table memory or loader
-       register changes, ``FLAGS.write_refused`` is set, each word counts as a refused write, and the
-       USB answer has status 0x01. Register accesses are serialized by the command stream, so a
+     - Refused while the estimator codes: run is 1 or a unit is busy in the clock of the write.
+       A record held at the head of a receiver FIFO keeps ``STATUS.active`` at 1 but does not lock
+       the loader, because no record is coded before run is set and such a record can arrive in any
+       clock, in the middle of a burst. No table memory or loader register changes,
+       ``FLAGS.write_refused`` is set, each word counts as a refused write, and the USB answer has
+       status 0x01. Register accesses are serialized by the command stream, so a
        burst cannot overlap a change of run, and a burst to the table loader is decided as a whole
        at its header.
    * - Host trace read during capture

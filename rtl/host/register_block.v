@@ -123,6 +123,10 @@ module register_block #(
 
   wire table_valid = table_status[0];
   wire active = run || units_busy || record_held;
+  // the table loader is locked while the estimator codes: run set or a unit busy. A record held at
+  // a receiver FIFO head is not coded before run is set, and it can arrive at any clock, so it does
+  // not lock the loader; this keeps a loader burst decided as a whole at its header
+  wire coding = run || units_busy;
 
   // a result is held until the partner acknowledges it
   wire result_held = result_level != 10'd0 || replay_level != 10'd0;
@@ -250,7 +254,7 @@ module register_block #(
             write_status = INVALID;
         end
         TABLE_ADDRESS, TABLE_LENGTH, TABLE_DATA: begin
-          if (active)
+          if (coding)
             write_status = REFUSED;
         end
         TRACE_RING: begin
@@ -266,7 +270,7 @@ module register_block #(
 
   // a burst is refused as a whole when its header finds the loader locked
   wire [1:0] check_status = !writable ? INVALID :
-                            loader_address && active ? REFUSED : DONE;
+                            loader_address && coding ? REFUSED : DONE;
 
   wire write_done = register_write && write_status == DONE;
   wire write_refused = register_write && write_status == REFUSED;

@@ -1040,6 +1040,28 @@ module host_tb;
     rxf_gap_percent = 10;
     txe_full_percent = 10;
 
+    // records that the partner sends before run reach a receiver FIFO head at any clock; they are
+    // not coded before run is set, so they never lock the table loader or split a burst
+    start_test("table load while a record arrives before run");
+    clear_table_ports;
+    fork
+      load_table(14'd12452, 32'h0);
+      begin
+        repeat (2000) @(posedge core_clock);
+        record_held <= 1'b1;
+      end
+    join
+    repeat (10) @(posedge core_clock);
+    check_register(16'h0023, 32'h0000_0001);
+    check_register(16'h0024, TABLE_WORDS + 1);
+    check_register(16'h0011, 32'h0000_0007);
+    check_register(16'h0240, 32'd0);
+    if (table_valid !== 1'b1)
+      error("table_valid not set");
+    check_table_ports;
+    @(posedge core_clock) record_held <= 1'b0;
+    finish_test;
+
     start_test("table write while running");
     write_register(16'h0010, 32'h0000_0004, 8'h00);
     write_register(16'h0010, 32'h0000_0001, 8'h00);

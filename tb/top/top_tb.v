@@ -823,15 +823,16 @@ module top_tb;
       if (!expect_restart && other_format_events != 0)
         check_value("FLAGS results discarded", data[4], 1'b0);
       check_value("FLAGS format_mismatch", data[15], other_format_events != 0);
-      if (format_checks) begin
-        read_register(16'h0233, data);
-        check_value("records of the other chroma format", data, partner_model.other_format_sent);
-      end
       // after a board reset the flag is set before the host clears FLAGS
       if (!trace_restart)
         check_value("FLAGS trace drop and trace restarted", data[10:9], 2'b00);
       else if (!core_reset_case)
         check_value("FLAGS trace restarted", data[10], 1'b1);
+      // the counter read comes after every check of the FLAGS word that it overwrites
+      if (format_checks) begin
+        read_register(16'h0233, data);
+        check_value("records of the other chroma format", data, partner_model.other_format_sent);
+      end
 
       read_register(16'h0226, data);
       if (expect_restart && !core_reset_case && data == link_restarts_at_run)
