@@ -341,3 +341,38 @@ except where a row says otherwise.
        own pace.
      - Full-length all-nonzero run (1,533.9 core clocks per macroblock in 4:2:0; the 4:2:2 run
        belongs to the 4:2:2 release's sign-off).
+
+Found by the top-level full set of the 4:2:2 release
+----------------------------------------------------
+
+The first run of the whole ``full`` set on the 4:2:2-capable RTL failed two cases. One was a fault
+of the RTL against the interface reference, the other of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - A partner that ignores stop sends records before run is set. Once ``STATUS.active`` also
+       counted records held at a receiver FIFO head, the table loader was locked by the first such
+       record, which arrived in the middle of the host's table burst: one word was refused, the
+       burst answered status 0x01, the table never became valid and run was refused. A loader burst
+       was no longer decided as a whole at its header.
+     - high
+     - The table loader is locked while the estimator codes (run set or a unit busy), not by a held
+       record, which is never coded before run is set. Neither can change inside a burst, so the
+       burst is again decided at its header. The interface reference states the rule.
+     - Top-level case ``ignore_stop``; host unit case "table load while a record arrives before
+       run", which fails on the old RTL.
+   * - 26
+     - The top-level testbench read the counter of records of the other format into the word that
+       held ``FLAGS`` before checking ``FLAGS.trace_restarted``, so the 4:2:2 sdram reset case
+       failed on a correct design.
+     - low
+     - The counter is read after every check of the ``FLAGS`` word.
+     - Top-level case ``reset_sdram_422``.
