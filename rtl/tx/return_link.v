@@ -108,6 +108,7 @@ module return_link #(
   wire request_synchronized, stop_synchronized;
   wire [24:0] settings_synchronized;
   reg  [24:0] settings_previous;
+  reg         settings_same;
   reg  [7:0]  interval_setting, interval_last;
   reg  [15:0] timeout_setting, timeout_last;
   reg         format_setting;
@@ -144,10 +145,13 @@ module return_link #(
 
   // The format has no safe reset value, since CONTROL.chroma_422 survives a
   // tx reset, so no restart or control record goes out until two samples
-  // taken after the reset agree.
+  // taken after the reset agree. The compare of the two samples is
+  // registered, and the settings take the newer one a clock later, to keep
+  // the 25-bit compare off the enables of the setting registers.
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       settings_previous <= {8'd2, 16'd64, 1'b0};
+      settings_same <= 1'b0;
       interval_setting <= 8'd2;
       timeout_setting <= 16'd64;
       format_setting <= 1'b0;
@@ -159,12 +163,12 @@ module return_link #(
       return_stop <= 1'b1;
     end else begin
       settings_previous <= settings_synchronized;
+      settings_same <= settings_age == 2'd3 && settings_synchronized == settings_previous;
       if (settings_age != 2'd3)
         settings_age <= settings_age + 2'd1;
-      if (settings_synchronized == settings_previous) begin
-        {interval_setting, timeout_setting, format_setting} <= settings_synchronized;
-        if (settings_age == 2'd3)
-          settings_known <= 1'b1;
+      if (settings_same) begin
+        {interval_setting, timeout_setting, format_setting} <= settings_previous;
+        settings_known <= 1'b1;
       end
 
       // the timers compare their counts with these, so each has one carry chain

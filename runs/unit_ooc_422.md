@@ -90,3 +90,22 @@ the worst tx path on seeds 1 and 3: seed 1 ends at 5.76 ns in the loader's head 
 misses the 160 MHz aim by 1.4 %. The core's worst path now starts at the packer's own stage
 register (12.46 ns on seed 1, 8.69 ns of it routing, against 13.40 ns before). The lane-to-packer
 path itself does not show out of context, because no lane is in this run.
+
+### Settings compare registered (commit after 8fb395e)
+
+Seed 3 of the fourteenth full-size run missed tx at 119.13 MHz on the return link's settings
+crossing: the compare of the two latest samples of the 25 synchronized settings, six LUTs in a
+row, drove the enables of the setting registers (`runs/full_size_14.md`). The compare is now
+registered and the settings take the older sample of the agreeing pair a clock later, so a change
+of the settings reaches them one tx clock later than before. That is well inside the 4 core clocks
+by which the restart of a format change follows its write. `tb/tx/run.sh` gave `1141 passed, 0
+failed`, and the return path alone (`tb/tx/ooc.sh`, 3,263 LUT4 and 2,597 flip-flops):
+
+| Seed | tx before | tx after | core before | core after |
+|---|---|---|---|---|
+| 1 | 173.73 MHz | 169.06 MHz | 80.28 MHz | 78.27 MHz |
+| 2 | 165.10 MHz | 172.71 MHz | 77.85 MHz | 77.35 MHz |
+| 3 | 157.78 MHz | 161.97 MHz | 72.88 MHz | 81.32 MHz |
+
+Every seed now meets the 160 MHz aim. The worst tx paths are the loader's start and head tag
+logic (5.79 to 6.17 ns, about 3.3 ns of it routing).
