@@ -3,10 +3,10 @@
 
 draw  picks lines at random (fixed seed) from the design and its constraints and an operator from
       the fixed list below, and appends rows to the table. Rows are never rewritten by a draw.
-run   runs each check once on a clean copy of the tree, which must pass, then copies the tree once
-      per row, plants the fault on the line whose text the row records (the nearest one to the
-      recorded line number, so the fault follows a line that moved), runs the row's check and
-      fails unless the check fails.
+run   runs each check once on a clean copy of the tree, which must pass, and beside it copies the
+      tree once per row, plants the fault on the line whose text the row records (the nearest one
+      to the recorded line number, so the fault follows a line that moved), runs the row's check
+      and fails unless the check fails.
 """
 import argparse
 import concurrent.futures
@@ -43,6 +43,13 @@ CHECKS = {
     'scripts/': ['make', 'check-constraints'],
     'Makefile': ['make', 'check-constraints'],
 }
+
+# checks that take longest on the clean tree, started first
+SLOW_FIRST = [
+    ('sh', '-c', 'tb/tx/run.sh && make -C tb/top glue'),
+    ('make', '-C', 'tb/top', 'glue'),
+    ('tb/trace/run.sh',),
+]
 
 
 def sized_constant_bump(line):
@@ -212,20 +219,28 @@ def copy_tree(destination):
 
 
 def run_check(command, tree, handle, timeout):
+    """Run a check; timeout is a number of seconds, or a function that returns the limit once it is
+    known (None before), so that a planted fault can run while its clean baseline still runs."""
     # the check runs in its own process group so that a time-out ends the simulator too
     # a build folder named by the caller's environment or make's command line would be shared by
     # every copy, so the check sees neither
     environment = {name: value for name, value in os.environ.items()
                    if name not in ('BUILD', 'MAKEFLAGS', 'MFLAGS', 'MAKELEVEL')}
+    limit_of = timeout if callable(timeout) else (lambda: timeout)
     process = subprocess.Popen(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT, env=environment,
                                start_new_session=True)
-    try:
-        return process.wait(timeout=timeout)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        process.wait()
-        handle.write(f'\nmutants: time-out after {timeout} s\n')
-        return 'time-out'
+    start = time.monotonic()
+    while True:
+        try:
+            return process.wait(timeout=2)
+        except subprocess.TimeoutExpired:
+            pass
+        limit = limit_of()
+        if limit is not None and time.monotonic() - start > limit:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            handle.write(f'\nmutants: time-out after {limit} s\n')
+            return 'time-out'
 
 
 def baseline(command, log, timeout):
@@ -245,7 +260,9 @@ def row_timeout(seconds, limit):
 
 
 def run_row(row, args, baselines):
-    """Plant one row in its own copy of the tree and run its check; returns (verdict, message)."""
+    """Plant one row in its own copy of the tree and run its check; returns (verdict, message).
+    The check starts at once, and its time-out is set when the clean baseline of the same check
+    has finished; the verdict waits for that baseline, which must pass."""
     with tempfile.TemporaryDirectory(prefix='mutant-') as scratch:
         tree = pathlib.Path(scratch)
         copy_tree(tree)
@@ -254,12 +271,19 @@ def run_row(row, args, baselines):
         except RuntimeError as error:
             return 'error', f'ERROR {error}'
         command = check_for(row['file'])
-        passed, seconds = baselines[tuple(command)]
-        if not passed:
-            return 'error', f'ERROR the check fails without the fault: {" ".join(command)}'
+        clean = baselines[tuple(command)]
+
+        def limit():
+            if not clean.done():
+                return args.timeout
+            return row_timeout(clean.result()[1], args.timeout)
+
         log = pathlib.Path(args.logs) / f'mutant-{row["id"]}.log'
         with open(log, 'w') as handle:
-            returncode = run_check(command, tree, handle, row_timeout(seconds, args.timeout))
+            returncode = run_check(command, tree, handle, limit)
+        passed, _ = clean.result()
+        if not passed:
+            return 'error', f'ERROR the check fails without the fault: {" ".join(command)}'
         where = f'{row["file"]}:{line} {row["operator"]}'
         if returncode == 0:
             return 'survived', f'SURVIVED {where} ({" ".join(command)})'
@@ -286,20 +310,24 @@ def run(args):
         selected.append(row)
     pathlib.Path(args.logs).mkdir(parents=True, exist_ok=True)
 
-    # each check must pass on the clean tree before its faults count
+    # each check must pass on the clean tree before its faults count; the baselines run on their
+    # own threads beside the rows, so that no row waits for the slowest baseline to start
     commands = sorted({tuple(check_for(row['file'])) for row in selected})
-    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = pool.map(lambda command: baseline(
-            list(command), pathlib.Path(args.logs) / f'baseline-{"_".join(command).replace("/", "-")}.log',
-            args.timeout), commands)
-        baselines = dict(zip(commands, results))
-    for command, (passed, seconds) in baselines.items():
-        print(f'baseline: {"passed" if passed else "FAILED"} in {seconds:.0f} s, time-out '
-              f'{row_timeout(seconds, args.timeout)} s: {" ".join(command)}')
-
     verdicts = {'caught': [], 'survived': [], 'error': []}
-    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+    with concurrent.futures.ThreadPoolExecutor(len(commands)) as clean_pool, \
+         concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        baselines = {command: clean_pool.submit(
+            baseline, list(command),
+            pathlib.Path(args.logs) / f'baseline-{"_".join(command).replace("/", "-")}.log',
+            args.timeout) for command in commands}
+        # the slowest checks go first
+        order = {command: index for index, command in enumerate(SLOW_FIRST)}
+        selected.sort(key=lambda row: order.get(tuple(check_for(row['file'])), len(order)))
         futures = {pool.submit(run_row, row, args, baselines): row for row in selected}
+        for command, clean in baselines.items():
+            passed, seconds = clean.result()
+            print(f'baseline: {"passed" if passed else "FAILED"} in {seconds:.0f} s, time-out '
+                  f'{row_timeout(seconds, args.timeout)} s: {" ".join(command)}', flush=True)
         for future in concurrent.futures.as_completed(futures):
             row = futures[future]
             verdict, message = future.result()

@@ -91,7 +91,7 @@ misses the 160 MHz aim by 1.4 %. The core's worst path now starts at the packer'
 register (12.46 ns on seed 1, 8.69 ns of it routing, against 13.40 ns before). The lane-to-packer
 path itself does not show out of context, because no lane is in this run.
 
-### Settings compare registered (commit after 8fb395e)
+### Settings compare registered (commit 0808b98)
 
 Seed 3 of the fourteenth full-size run missed tx at 119.13 MHz on the return link's settings
 crossing: the compare of the two latest samples of the 25 synchronized settings, six LUTs in a
