@@ -73,9 +73,10 @@ A flop fed through its slice's DI input and the cells of a carry chain are place
 which the placer can only put where every cell of it may go. Synthesis names a cell after one of its
 output nets, and that name can belong to another unit than the cell's logic (a LUT shared by two
 lanes, or a carry cell that nextpnr adds). Every such cluster therefore takes the region that most
-of its constrained cells have, and cells without a region join it. On the current netlist this moves
-5,279 cells. Without it, 735 pairs of a LUT and the flop it feeds through DI had their cells in two
-different regions.
+of its constrained cells have, and cells without a region join it. With the regions of the trial
+below this moved 5,279 cells of the netlist of commit 3d2ddc0 and moves 5,444 of that of commit
+73961f2. Without it, 735 pairs of a LUT and the flop it feeds through DI had their cells in two
+different regions (commit 3d2ddc0).
 
 .. list-table::
    :header-rows: 1
@@ -151,30 +152,39 @@ slower on three seeds of four (``runs/full_size_8.md``), and no flop is pinned.
 Room in the regions
 -------------------
 
-The design fills 81.6 % of the logic sites of the device (68,262 of 83,640 after packing), so no
-region can be sized close to its own contents without pushing the rest of the design into the
-others. In the trial the regions therefore overlapped, and each was sized for its own cells at well
-under the device fill:
+The design fills 82.6 % of the logic sites of the device (69,076 of 83,640 after packing, commit
+73961f2, ``runs/unit_size_422.md``). The 4:2:2 chroma format is built into the same netlist, so the
+figures below hold for both formats. No region can be sized close to its own contents without
+pushing the rest of the design into the others. In the trial the regions therefore overlapped, and
+each was sized for its own cells at well under the device fill:
 
 ============  ============  ===========  ===========================================
 Region        Logic cells   Logic sites  Share
 ============  ============  ===========  ===========================================
-rx_left       2,379         4,400        54 %
-rx_right      2,240         4,400        51 %
-tx            2,865         4,320        66 %
-trace         1,538         5,928        26 %
-bridge        881           1,672        53 %
-commit        5,171         11,280       46 %
-dispatch      11,174        18,656       60 %
-lanes_left    21,441        33,320       64 %, 71 % with rx_left
-lanes_right   16,573        33,320       50 %, 68 % with rx_right, tx and bridge
+rx_left       1,866         4,400        42 %
+rx_right      2,147         4,400        49 %
+tx            3,115         4,320        72 %
+trace         1,557         5,928        26 %
+bridge        1,129         1,672        68 %
+commit        4,676         11,280       41 %
+dispatch      10,927        18,656       59 %
+lanes_left    22,666        33,320       68 %, 74 % with rx_left
+lanes_right   17,514        33,320       53 %, 72 % with rx_right, tx and bridge
 ============  ============  ===========  ===========================================
 
-The block RAM regions hold 32 of 46 sites (banks) and 10 of 17 (commit_rams). Row 46 is shared, so
-the two together hold 42 of 46.
+These counts are those that ``scripts/floorplan.py`` prints for the netlist of commit 73961f2 with
+the regions of the trial, in which rx_left and rx_right hold every logic cell of the receivers. The
+trial itself ran on the netlist of commit 3d2ddc0 (2,379 logic cells in rx_left and 2,240 in
+rx_right), before the receivers' control FIFOs moved from LUT RAM into block RAM.
 
-These counts are those that ``scripts/floorplan.py`` prints for the netlist synthesized from the
-working tree on commit 3d2ddc0 (``BUILD_DIR=<folder> yosys -c scripts/synth_top.tcl``).
+The block RAM regions no longer fit. The commit unit has 16 block RAMs (the initialization table
+7, the generation store 2, the line store 1 and three in each engine), not the 10 of the trial's
+netlist, so commit_rams holds 16 of its 17 sites, and with the 32 of banks 48 block RAMs would
+compete for the 46 sites of row 46 and row 70 in the banks box. The first release's netlist (commit
+ad7472e) already had the same 16. ``scripts/floorplan.py`` does not report it, because it checks
+each region alone and each largest group of regions that share sites, and banks and commit_rams lie
+inside the larger group with dispatch and the lane regions. The two regions must be redrawn before
+the unit regions are applied again.
 
 Checks
 ------

@@ -6,6 +6,10 @@ device but not the board, the partner or the bridge chip, so each budget combine
 routed figures where the flow gives them with board and device figures that are assumed. Every
 assumed figure is marked (A). A figure from the routed design names the run that gave it.
 
+The return link, the SDRAM and the bridge also have a rate budget for each chroma format. The rates
+follow from 72,000 macroblocks/s (1280x720 at 20 frames/s), one result record and one trace unit per
+macroblock, and the record sizes of the interface reference.
+
 Forward link receivers
 ----------------------
 
@@ -94,6 +98,41 @@ The stop pair is a level on its own output. The partner samples it without a clo
 acts on it within its reaction time, which the interface reference gives with the slot window. It
 needs no budget beyond that.
 
+Rate
+~~~~
+
+A 48-bit word takes 8 tx clocks on the three pairs, so the link carries 15.0 M words/s (90 MB/s),
+or 208.3 words per macroblock. A result record has 98 words in 4:2:0 and 109 words in 4:2:2, and a
+link control record of 2 words goes out at most once every ``CONTROL_INTERVAL`` (2 µs at reset).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - 4:2:0
+     - 4:2:2
+   * - result records
+     - 7.06 M words/s (98 x 72,000), 47.0 %
+     - 7.85 M words/s (109 x 72,000), 52.3 %
+   * - link control records, at most
+     - 1.00 M words/s (2 words per 2 µs), 6.7 %
+     - 1.00 M words/s, 6.7 %
+   * - total
+     - 8.06 M words/s, 53.7 %
+     - 8.85 M words/s, 59.0 %
+   * - left per macroblock for resends and idle words
+     - 96.4 words
+     - 85.4 words
+
+The costs alone are 41.5 MB/s in 4:2:0 (288 costs of 2 bytes per macroblock) and 46.1 MB/s in 4:2:2
+(320 costs), and the framed records 42.3 MB/s and 47.1 MB/s, against 90 MB/s. A resend costs its
+record and the idle word before it, so the words left over cover 0.97 resent records per macroblock
+in 4:2:0 and 0.78 in 4:2:2. The replay window of 5 records in 4:2:0 and 4 in 4:2:2 lasts 32.7 µs and
+29.1 µs of sending ("Interface reference", section "Replay buffer"), against an acknowledgement that
+comes within one forward control interval and one forward record, so the window never limits the
+rate.
+
 SDRAM
 -----
 
@@ -103,6 +142,48 @@ SDRAM samples half a period after a launch. The budget and its assumed figures a
 controller and trace capture" ("Budget and plan"): 2.8 ns of output setup margin and 3.5 ns of
 output hold margin, and a read capture window that needs a round trip between 3.3 ns and 8.6 ns
 (assumed 5 ns). The round trip is not yet taken from a routed design.
+
+Rate
+~~~~
+
+A trace unit is the result record as framed on the return link followed by an 8-word digest
+record, 106 words (636 bytes) in 4:2:0 and 117 words (702 bytes) in 4:2:2 ("Interface reference",
+section "Trace"). The SDRAM moves 400 MB/s at its peak, but every access opens a row for one burst
+of 32 bytes, so the budget is kept in controller clocks. Capture bursts follow each other every 15
+sdram clocks and read-back bursts every 17, as the unit testbench measured ("SDRAM controller and
+trace capture", section "Bandwidth").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - 4:2:0
+     - 4:2:2
+   * - capture, one unit per macroblock
+     - 45.8 MB/s (636 x 72,000)
+     - 50.5 MB/s (702 x 72,000)
+   * - capture bursts of 15 clocks
+     - 1.43 M/s, 21.5 %
+     - 1.58 M/s, 23.7 %
+   * - partial block, at most one per unit
+     - 72,000/s, 1.1 %
+     - 72,000/s, 1.1 %
+   * - host read-back at 40 MB/s, bursts of 17 clocks
+     - 1.25 M/s, 21.3 %
+     - 1.25 M/s, 21.3 %
+   * - refresh, 7 of every 700 clocks
+     - 1.0 %
+     - 1.0 %
+   * - total
+     - 85.8 MB/s, 44.9 % of the clocks
+     - 90.5 MB/s, 47.1 % of the clocks
+   * - 64 MiB ring filled by capture in
+     - 1.47 s
+     - 1.33 s
+
+Capture has priority over read-back, and even a read at the bridge's full 60 MB/s takes only 31.9 %
+of the clocks (57.7 % in all in 4:2:2), so capture never drops a unit because of a read.
 
 USB FIFO bridge
 ---------------
@@ -151,6 +232,39 @@ The inputs and outputs of the bridge are registered in the usb domain next to th
 nextpnr times at 60 MHz inside the device (86.10 to 93.84 MHz on four seeds in the release run of
 commit ad7472e, runs/release_signoff.md). The pad delays are not part of that figure, which is why
 they are assumed above.
+
+Rate
+~~~~
+
+The bridge moves one byte per usb clock, 60 MB/s, and the read-back port keeps that pace. The host
+reads back at up to 40 MB/s, which is less than the capture rate of either format. The answer to a
+trace read adds 2 bytes to up to 64 MiB, and register accesses are rare during a read, so neither is
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 4:2:0
+     - 4:2:2
+   * - capture
+     - 45.8 MB/s
+     - 50.5 MB/s
+   * - unread bytes with a continuous read at 40 MB/s, growth
+     - 5.8 MB/s
+     - 10.5 MB/s
+   * - continuous read before capture laps it in the 64 MiB ring
+     - 11.6 s
+     - 6.4 s
+   * - read-back of one captured second (72,000 units)
+     - 1.14 s, done 0.14 s after the capture ends
+     - 1.26 s, done 0.26 s after the capture ends
+
+A captured second therefore reads back whole in either format when the read starts with the
+capture. In a longer capture the read falls behind, and the host must check each piece against
+``TRACE_POINTER`` by the rule of the "Interface reference" (section "Contention and ordering") and
+accept that older units are overwritten.
 
 Board clock and reset
 ---------------------

@@ -243,7 +243,7 @@ rx_right     120 MHz        CLKDIVF, edge clock / 2                           ``
 usb          60 MHz         bridge clock on D13                               ``usb_clkout``
 ===========  =============  ================================================  ======================
 
-Every domain has one reset synchronizer, asserted asynchronously and released on its own clock.
+Every domain has a reset synchronizer, asserted asynchronously and released on its own clock.
 Its output is the root of a one-level tree (``reset_tree``): every unit that the domain clocks, and
 every lane, has a flop of its own that follows the root one clock later, so the release is never a
 single net across the device and every unit of a domain still leaves reset on the same clock. The
@@ -252,8 +252,23 @@ lane, and the top level splits it for the other core units. Each receiver side h
 one for its receiver and one for its snapshot crossing in the return path. The core, sdram, tx and tx_90 resets are held while the board reset is asserted or the PLL is not
 locked, and the usb reset while the board reset is asserted. Each of these, and each receiver reset,
 is also held for 4 µs by its ``DOMAIN_RESET`` bit (tx_90 by that of tx). A receiver reset is further
-held until its side has been started and while its partner-loss flag is set. The SDRAM controller
-has a second sdram reset of its own, which only the board reset and the PLL lock hold.
+held until its side has been started and while its partner-loss flag is set.
+
+A few registers must outlive a reset of their own domain, so they take a second reset from a
+synchronizer of their own that no ``DOMAIN_RESET`` bit holds:
+
+=============================  ======  =====================  ========================================
+Synchronizer                   Domain  Held by                Resets
+=============================  ======  =====================  ========================================
+``core_board_reset_sync``      core    board reset            ``CONTROL.chroma_422``
+``core_power_reset_sync``      core    board reset, PLL lock  request side of the domain reset
+                                                              controller
+``tx_power_reset_sync``        tx      board reset, PLL lock  link epoch, return link event counts
+``sdram_power_on_reset_sync``  sdram   board reset, PLL lock  SDRAM controller
+=============================  ======  =====================  ========================================
+
+The chroma format is kept through a core reset and a loss of PLL lock, because the partner resumes
+in the format that it had ("Interface reference", section "Registers").
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -592,10 +607,11 @@ Core clock  Step
 7           side reset released through its synchronizer
 ==========  ====================================================================
 
-Every side clock delivers one 48 bit word, in which pair p fills bits 4p+3 to 4p with the earliest
-bit in bit 4p+3. This is the order of the gearbox wrapper and holds until the pin-level bit order of
-the link is fixed in the interface document. Word alignment is left to the receiver logic, so the
-gearbox word-align inputs are tied low.
+Every side clock delivers one 48 bit word from the gearboxes, in which pair p fills bits 4p+3 to 4p
+with the earliest bit in bit 4p+3. This is the order of the gearbox wrapper. The receiver's training
+logic (``receiver_training``) slips and deskews each pair in this order and then places the four bits
+of pair p at bits 36+p, 24+p, 12+p and p of the link word, the bit order of the interface reference.
+Word alignment is left to the receiver logic, so the gearbox word-align inputs are tied low.
 
 The input delay has 128 taps and starts at tap 0. It is controlled per pair from the side domain:
 
@@ -607,11 +623,6 @@ Signal               Direction  Meaning
 ``delay_direction``  in         0 adds delay, 1 removes delay
 ``delay_limit``      out        high when the delay is at the end it is moving towards
 ===================  =========  ==============================================================
-
-Until the receivers are built, the shell holds ``delay_load`` with the side reset, registers each
-side's word (``rx_left_word``, ``rx_right_word``) so that the gearbox outputs are placed and timed,
-holds ``return_stop`` high, drives the return data low with the forwarded clock running, and leaves the
-SDRAM deselected with CKE low and both data buses released.
 
 Output timing
 -------------
@@ -675,7 +686,7 @@ confirmed on the first link training.
 Checks and build
 ----------------
 
-The pin check and the shell build run from the repository root::
+The pin check and the synthesis run from the repository root::
 
     python3 scripts/check_pins.py --doc doc/pins.rst
     BUILD_DIR=build/top TMPDIR=/tmp yosys -c scripts/synth_top.tcl
@@ -683,7 +694,7 @@ The pin check and the shell build run from the repository root::
 The check fails if a port has no pin or I/O standard, if two ports share a pin (a pair claims both of
 its pins), if a pin is not in the package, if a bank mixes VCCIO levels or contradicts its ``BANK``
 statement, if a true LVDS output is not on an A pin of banks 2, 3, 6 or 7, if on-chip termination is
-set where it does not exist, or if a row of this document disagrees with the LPF. The flow script
-synthesizes ``galliard_top`` with the ECP5 wrappers, runs the check on the netlist (which also checks
-that every ``FREQUENCY NET`` exists), then places and routes with nextpnr on seed 1 and packs the
-bitstream.
+set where it does not exist, or if a row of this document disagrees with the LPF. The synthesis
+script synthesizes ``galliard_top`` with the ECP5 wrappers and runs the check on the netlist, which
+also checks that every ``FREQUENCY NET`` exists. Place and route of four seeds and the bitstream of
+the committed seed follow in ``scripts/full_pnr.sh`` (``make full``).

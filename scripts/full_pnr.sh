@@ -57,5 +57,12 @@ if [ -s "$build/seed$committed/galliard_top.config" ]; then
     ecppack --input "$build/seed$committed/galliard_top.config" --bit "$build/galliard_top.bit"
 fi
 
+# size of each unit, a report line that does not decide the run
+if python3 scripts/unit_size.py "$build/galliard_top.json" --lanes --parts > "$build/unit_size.md" 2>&1; then
+    echo "full_pnr: unit size, $(tail -1 "$build/unit_size.md" | sed 's/^unit_size: //') ($build/unit_size.md)"
+else
+    echo "full_pnr: unit size not reported: $(tail -1 "$build/unit_size.md")"
+fi
+
 echo "full_pnr: $met of $(echo $seeds | wc -w) seeds meet every clock, committed seed $committed: $([ $committed_met = 1 ] && echo met || echo missed)"
 [ "$committed_met" = 1 ] && [ "$met" -ge 2 ]
