@@ -89,7 +89,7 @@ cases:
 model:
 	$(MAKE) -C formal model
 
-# the smoke case on the synthesized netlist, outside ci
+# the smoke cases of both formats on the synthesized netlist, outside ci
 .PHONY: netlist-smoke
 netlist-smoke:
-	$(MAKE) -C tb/netlist BUILD=$(abspath $(BUILD))/netlist ram smoke
+	$(MAKE) -C tb/netlist BUILD=$(abspath $(BUILD))/netlist ram smoke smoke_422

@@ -261,8 +261,9 @@ Three hold, and one was refuted against the design as built.
      - none
      - The contention row states the concurrent drain as built, and the specification's rates
        give the drain capacity (14 coefficients per clock) against 8.8 and 9.6.
-     - The full-length unpaced 4:2:2 frame and the paced 25 % 4:2:2 frame belong to the 4:2:2
-       release's sign-off and have not been run yet.
+     - Full-length runs ``rate_25_720p_unpaced_422`` (528.9 core clocks per macroblock, at most
+       694.4 required) and ``rate_25_720p_422`` (no stop rise), both bars of ``make release``
+       (runs/release_speed_422.md).
 
 Review of the 4:2:2 formats
 ---------------------------
@@ -339,8 +340,8 @@ except where a row says otherwise.
      - low
      - None in the model. The full-length all-nonzero runs send unpaced, so stop rises at the RTL's
        own pace.
-     - Full-length all-nonzero run (1,533.9 core clocks per macroblock in 4:2:0; the 4:2:2 run
-       belongs to the 4:2:2 release's sign-off).
+     - Full-length all-nonzero runs, 1,533.9 core clocks per macroblock in 4:2:0 and 1,661.4 in
+       4:2:2 (``dense_720p_422``, runs/release_speed_422.md).
 
 Found by the top-level full set of the 4:2:2 release
 ----------------------------------------------------

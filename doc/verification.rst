@@ -310,6 +310,10 @@ that the case covers.
      - ``frame_3x2_sparse``, first macroblock only: bring-up, table load through the bridge, one
        result, its trace unit, counters
      -
+   * - ``smoke_422``
+     - none
+     - ``smoke`` on ``frame_3x2_chroma422``, run on the synthesized netlist
+     -
    * - ``link_up``
      - short, ci, full
      - no host traffic: both sides train with skew and drift, the restart handshake completes, both
@@ -663,7 +667,12 @@ result and every change of ``return_stop``, and the count of SDRAM write command
 
 ``make -C tb/release`` takes ``BUILD=`` for every output and ``JOBS=`` for the Verilator build.
 Inputs are generated into ``$(BUILD)/cases`` by ``prepare_release.py`` from
-``model.stimulus.make_frame``.
+``model.stimulus.make_frame``. Every full-length case has a 4:2:2 twin, named with ``_422``, with
+the same seed, slices, pace and events and ``chroma422`` set, so the partner sends 4:2:2 frames and
+the host sets ``CONTROL.chroma_422`` before run. ``ROWS=n`` keeps the first n macroblock rows of each
+720p frame and moves the slice starts and events in proportion, which runs the whole flow in a few
+minutes. The prepared folder does not record ``ROWS``, so such a run must be given its own
+``CASES=`` and ``LOGS=``.
 
 =========================  ====================================================  ====================================
 Target                     Run                                                   Passes when
@@ -671,28 +680,37 @@ Target                     Run                                                  
 ``compare``                ``smoke``, ``short_errors``, ``frame_6x3`` and        every case has the same verdict,
                            ``rate_25``, at the pins and at the word level        result count and stop rises at both
                                                                                  levels
-``trace_same``             ``rate_25`` (``TRACE_CASE``) with capture on and off  every begin and every result falls
-                                                                                 on the same core clock, with SDRAM
-                                                                                 writes only in the first run
+``trace_same``             ``rate_25`` (``TRACE_CASE``) with capture on and off  both runs pass, every begin and
+                                                                                 every result falls on the same core
+                                                                                 clock, with SDRAM writes only in the
+                                                                                 first run
+``trace_same_422``         ``rate_25_422``, the frame of ``rate_25`` in 4:2:2,   as ``trace_same``
+                           with capture on and off
 ``rate_25_720p``           25 % frame paced at 13,889 ns per macroblock, trace   the case passes, trace included,
                            read back through the bridge                          and stop never rises from the first
                                                                                  begin to the last result
-``rate_25_720p_unpaced``   the same frame as fast as stop allows, capture off    the case passes. It measures the
-                                                                                 clocks per macroblock.
+``rate_25_720p_unpaced``   the same frame as fast as stop allows, capture off    the case passes, and the core clocks
+                                                                                 per macroblock between results are
+                                                                                 at most 694.4
 ``dense_720p``             all-nonzero frame, paced, capture off                 the case passes with every result
                                                                                  received. Stop may rise.
 ``errors_reload_720p``     two 25 % frames with six corrupted forward records,   every received result matches, the
                            two corrupted result records and a partner reload     link is ready within 1 ms of clock
                            before macroblock 2000 with the clocks stopped for    return and the second frame is
                            30 µs, capture off                                    complete
-``coverage``               the 30 cases of the ``full`` set in a                 line coverage of ``rtl/`` (without
+``coverage``               the 48 cases of the ``full`` set in a                 line coverage of ``rtl/`` (without
                            ``--coverage-line`` build                             ``rtl/wrap/ecp5``) is at least 90 %
 ``captured_second``        72,000 macroblocks (20 passes over the 25 % frame),   the case passes with every result
                            paced, trace read back during the run                 matched, every trace unit matches the
                                                                                  model, stop never rises, and the
                                                                                  trace check fails on a planted byte
 ``captured_second_short``  the same flow on four passes over a 20 x 4 frame      as ``captured_second``
+``rate_25_720p_422`` and   the four 720p cases in 4:2:2                          as their 4:2:0 twins
+the other ``_422`` twins
 =========================  ====================================================  ====================================
+
+The limit of the unpaced frames is checked by ``timing_summary.py --max-clocks``, which divides the
+core clocks from the first to the last result by the number of results less one.
 
 Captured second
 ~~~~~~~~~~~~~~~
@@ -723,12 +741,59 @@ Release sign-off
 ~~~~~~~~~~~~~~~~
 
 ``make release`` runs ``scripts/release.sh``, which calls ``make full``, the targets above except
-``compare``, ``rate_25_720p_unpaced`` and ``captured_second_short``, ``make -C tb/top fourstate``,
-``make check-constraints`` and ``make netlist-smoke``, and ends with one line per bar, ``met`` or ``missed``. Logs and verdicts
+``compare``, ``rate_25_720p_unpaced`` and ``captured_second_short``, the smoke cases of
+``tb/netlist`` in both formats with the planted LUT fault in 4:2:2, ``make -C tb/top fourstate`` and
+``make check-constraints``, and ends with one line per bar, ``met`` or ``missed``. Logs and verdicts
 are in ``$(BUILD)/signoff``. A bar whose check cannot run, whose target does not exist or whose
 output is older than the start of the run is missed, and any missed bar makes the exit status
-non-zero. On commit ad7472e, ``make release`` from a fresh clone met all 13 bars in 3 h 53 min, set by
-the captured second (runs/release_signoff.md).
+non-zero. On commit ad7472e, before the 4:2:2 bars, ``make release`` from a fresh clone met all 13
+bars in 3 h 53 min, set by the captured second (runs/release_signoff.md). With both formats there
+are 19 bars.
+
+The runs are placed so that the captured second, the longest, sets the wall time:
+
+#. ``make full`` and the captured second start at once. Synthesis takes one core, then place and
+   route takes one per seed.
+#. After the word-level model is built, the nine frame runs of both formats share ``JOBS`` slots (6
+   by default), longest first.
+#. The coverage set runs alone, ``JOBS`` cases at a time, because it prepares the whole ``full``
+   set in the cases folder that the frame runs also use.
+#. ``tb/netlist`` synthesizes the netlist, builds the simulators of the netlist and of its copy
+   with the planted fault side by side, and then runs ``ram`` and ``smoke`` beside ``smoke_422``
+   and ``fault_422``.
+#. The four-state run and the pin check follow, and the timing, bitstream and crossing bars are
+   judged when place and route has ended.
+
+==================================  ============  =========================
+Run                                 Wall time     Record
+==================================  ============  =========================
+captured second                     3 h 46 min    runs/release_signoff.md
+``make full``                       40 to 60 min  README
+``dense_720p_422``                  2,390 s       runs/release_speed_422.md
+``rate_25_720p_422``                2,058 s       runs/release_speed_422.md
+``errors_reload_720p_422``          1,534 s       runs/release_speed_422.md
+``dense_720p``                      1,444 s       runs/release_speed.md
+``rate_25_720p``                    1,207 s       runs/release_speed.md
+``errors_reload_720p``              1,089 s       runs/release_speed.md
+``rate_25_720p_unpaced_422``        883 s         runs/release_speed_422.md
+``trace_same_422``, ``trace_same``  2 min each    runs/release_speed_422.md
+``coverage`` (33 cases)             17 min        runs/coverage.md
+netlist synthesis                   12 to 16 min  runs/netlist_smoke.md
+each netlist simulator              17 to 21 min  runs/netlist_smoke.md
+``smoke`` on the netlist            1,074 s       runs/netlist_smoke.md
+``smoke_422`` on the netlist        1,992 s       runs/netlist_smoke.md
+``fault_422`` on the netlist        2,020 s       runs/netlist_smoke.md
+four-state run                      13 to 14 min  runs/release_speed.md
+==================================  ============  =========================
+
+The 4:2:2 rows were measured at a load average of 15 to 32 on the 15 cores and the 4:2:0 rows in
+``make release``, so the two are not directly comparable. Beside the 4:2:2 runs, ``smoke`` took
+2,004 s on the netlist, as long as ``smoke_422``. From these figures the frame runs end
+about 40 minutes after the word-level model is built, set by ``dense_720p_422``, and every bar but
+those of place and route and the captured second is judged about 2.5 hours after the start. The
+captured second therefore still sets the wall time, near 3 h 50 min, inside five hours. That is an
+estimate: ``make release`` has not been run with the 4:2:2 bars, and the coverage set, now 48 cases,
+was not timed.
 
 Status
 ------

@@ -62,21 +62,36 @@ else
     second_job=$!
 fi
 
+# The frame runs of both formats share $jobs slots, longest first, so that the captured second and
+# place and route keep their cores.
+frame_bars=(dense_720p_422 dense_720p rate_25_720p_422 rate_25_720p errors_reload_720p_422
+    errors_reload_720p rate_25_720p_unpaced_422 trace_same_422 trace_same)
 if "${release_make[@]}" words > "$logs/words.log" 2>&1; then
-    frame_jobs=()
-    run_bar rate_25_720p "${release_make[@]}" rate_25_720p &
-    frame_jobs+=($!)
-    run_bar dense_720p "${release_make[@]}" dense_720p &
-    frame_jobs+=($!)
-    run_bar errors_reload_720p "${release_make[@]}" errors_reload_720p &
-    frame_jobs+=($!)
-    run_bar trace_same "${release_make[@]}" trace_same &
-    frame_jobs+=($!)
-    wait "${frame_jobs[@]}"
+    running=()
+    for name in "${frame_bars[@]}"; do
+        while [ "${#running[@]}" -ge "$jobs" ]; do
+            wait -n "${running[@]}"
+            alive=()
+            for pid in "${running[@]}"; do
+                kill -0 "$pid" 2> /dev/null && alive+=("$pid")
+            done
+            running=("${alive[@]}")
+        done
+        run_bar "$name" "${release_make[@]}" "$name" &
+        running+=($!)
+    done
+    wait "${running[@]}"
 else
-    for name in rate_25_720p dense_720p errors_reload_720p trace_same; do
+    for name in "${frame_bars[@]}"; do
         verdict "$name" "missed: cannot run (the word-level model did not build, $logs/words.log)"
     done
+fi
+
+clocks=$(sed -n 's/.*: \([0-9.]*\) core clocks per macroblock, \(at or under\|above\) .*/\1/p' \
+    "$logs/rate_25_720p_unpaced_422.log" 2> /dev/null | tail -1)
+if [ -n "$clocks" ]; then
+    verdict rate_25_720p_unpaced_422 \
+        "$(cat "$logs/rate_25_720p_unpaced_422.verdict") ($clocks core clocks per macroblock)"
 fi
 
 # the coverage run prepares the whole top-level set in the same cases folder, so it runs alone
@@ -86,10 +101,19 @@ if [ -n "$line" ]; then
     verdict coverage "$(cat "$logs/coverage.verdict") ($(echo "$line" | awk '{print $NF}') % of lines)"
 fi
 
-if no_rule make --no-print-directory -n BUILD="$build" netlist-smoke; then
-    verdict netlist_smoke "missed: not built"
+# the netlist, both simulators and the inputs first, then each format with its own log; the
+# planted LUT fault must fail the 4:2:2 smoke case on this run's netlist
+netlist_make=(make --no-print-directory -C tb/netlist BUILD="$build/netlist" JOBS="$jobs")
+if "${netlist_make[@]}" -j 2 simulators inputs > "$logs/netlist_build.log" 2>&1; then
+    run_bar netlist_smoke "${netlist_make[@]}" ram smoke &
+    netlist_job=$!
+    run_bar netlist_smoke_422 "${netlist_make[@]}" -j 2 smoke_422 fault_422
+    wait "$netlist_job"
 else
-    run_bar netlist_smoke make --no-print-directory netlist-smoke BUILD="$build"
+    for name in netlist_smoke netlist_smoke_422; do
+        verdict "$name" \
+            "missed: cannot run (the netlist or its simulators did not build, $logs/netlist_build.log)"
+    done
 fi
 
 run_bar fourstate make --no-print-directory -C tb/top BUILD="$build/toptb" fourstate
@@ -157,8 +181,14 @@ bars=(
     "errors_reload_720p|link errors and a partner reload in a full frame"
     "captured_second|captured second read back through the host"
     "trace_same|trace capture on and off identical"
+    "rate_25_720p_422|4:2:2 25 % frame at 72,000 macroblocks/s without stop"
+    "rate_25_720p_unpaced_422|4:2:2 25 % frame unpaced at or under 694.4 core clocks per macroblock"
+    "dense_720p_422|4:2:2 all-nonzero frame, nothing lost"
+    "errors_reload_720p_422|4:2:2 link errors and a partner reload in a full frame"
+    "trace_same_422|4:2:2 trace capture on and off identical"
     "coverage|line coverage of at least 90 %"
     "netlist_smoke|smoke test on the synthesized netlist"
+    "netlist_smoke_422|4:2:2 smoke test on the synthesized netlist, planted LUT fault caught"
     "fourstate|four-state run, no unknown control output after reset"
     "pins|every port on its pin and I/O standard"
 )

@@ -1,4 +1,5 @@
-# top-level smoke case on the synthesized netlist: make -C tb/netlist ram | smoke | fault
+# top-level smoke cases on the synthesized netlist: make -C tb/netlist ram | smoke | smoke_422
+# | fault | fault_422
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/netlist
 PYTHON ?= python3
@@ -46,11 +47,11 @@ $(SIM): $(NETLIST) $(TB) $(WRAPPERS) $(MODELS)
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) -Mdir $(dir $@) $(TB) $(NETLIST) $(WRAPPERS) $(MODELS)
 
-# smoke case
+# smoke cases, 4:2:0 and 4:2:2
 CASES := $(BUILD)/toptb/cases
 RUN := $(PYTHON) $(TB_DIR)/run_cases.py --cases $(CASES) --timeout $(TIMEOUT)
 
-.PHONY: ram smoke fault
+.PHONY: ram inputs simulators smoke smoke_422 fault fault_422
 
 # the block RAM model under the ECP5 memory wrappers, against a reference memory
 RAM_SIM := $(BUILD)/ram/ram_tb.vvp
@@ -64,13 +65,19 @@ ram: $(RAM_SIM)
 	vvp -n $(RAM_SIM) > $(BUILD)/ram/ram.log
 	grep "^ramtb: PASS" $(BUILD)/ram/ram.log || (tail -20 $(BUILD)/ram/ram.log; false)
 
-smoke: $(SIM)
-	$(MAKE) -C $(TB_DIR) BUILD=$(BUILD)/toptb $(CASES)/.smoke
-	$(RUN) --simulator $(SIM) --logs $(BUILD)/logs/smoke smoke
+# tb/top decides when the inputs are written again
+inputs:
+	$(MAKE) -C $(TB_DIR) BUILD=$(BUILD)/toptb $(CASES)/.smoke $(CASES)/.smoke_422
+
+smoke smoke_422: $(SIM) inputs
+	$(RUN) --simulator $(SIM) --logs $(BUILD)/logs/$@ $@
 
 # The same case on a copy of the netlist with one planted fault must fail. The LUT chosen drives
 # the saturation set of lane 0's cost register, so its complement sets nearly every cost to ffff.
-FAULT_CELL := core\.lanes\[0\]\.unit\.total_CCU2C_S1_1_COUT_CCU2C_CIN_S0_LUT4_D_Z_LUT4_C$$
+# Yosys names it by the input pin at which its first net enters, and that pin changed between the
+# netlists of the two releases, so any pin letter is accepted. plant_fault.py fails unless exactly
+# one LUT matches.
+FAULT_CELL := core\.lanes\[0\]\.unit\.total_CCU2C_S1_1_COUT_CCU2C_CIN_S0_LUT4_D_Z_LUT4_[A-D]$$
 FAULT_NETLIST := $(BUILD)/fault/galliard_top_netlist.v
 FAULT_SIM := $(BUILD)/fault/verilator/Vtop_tb
 
@@ -82,6 +89,7 @@ $(FAULT_SIM): $(FAULT_NETLIST) $(TB) $(WRAPPERS) $(MODELS)
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) -Mdir $(dir $@) $(TB) $(FAULT_NETLIST) $(WRAPPERS) $(MODELS)
 
-fault: $(FAULT_SIM)
-	$(MAKE) -C $(TB_DIR) BUILD=$(BUILD)/toptb $(CASES)/.smoke
-	$(RUN) --simulator $(FAULT_SIM) --logs $(BUILD)/logs/fault --expect-fail smoke
+fault fault_422: $(FAULT_SIM) inputs
+	$(RUN) --simulator $(FAULT_SIM) --logs $(BUILD)/logs/$@ --expect-fail $(subst fault,smoke,$@)
+
+simulators: $(SIM) $(FAULT_SIM)

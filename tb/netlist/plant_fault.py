@@ -17,11 +17,13 @@ def main():
     with open(args.netlist) as handle:
         text = handle.read()
     pattern = re.compile(args.cell)
-    match = next((found for found in LUT.finditer(text) if pattern.search(found.group(2))), None)
-    if match is None:
-        print(f"plant_fault: no LUT4 instance matches {args.cell}", file=sys.stderr)
+    matches = [found for found in LUT.finditer(text) if pattern.search(found.group(2))]
+    if len(matches) != 1:
+        print(f"plant_fault: {len(matches)} LUT4 instances match {args.cell}, not one",
+              file=sys.stderr)
         return 1
 
+    match = matches[0]
     table = int(match.group(1), 16)
     planted = table ^ 0xffff
     start, end = match.span(1)

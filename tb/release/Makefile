@@ -1,5 +1,5 @@
 # full-length runs: make -C tb/release compare | trace_same | rate_25_720p | dense_720p | coverage
-# | captured_second
+# | captured_second, and the 4:2:2 twins (rate_25_720p_422, trace_same_422 and so on)
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/release
 TOP := $(ROOT)/tb/top
@@ -39,7 +39,12 @@ LOGS := $(BUILD)/logs
 RUN := $(PYTHON) $(TOP)/run_cases.py --cases $(CASES) --timeout $(TIMEOUT)
 RUN_RELEASE := TOP_BENCH=$(TOP) $(PYTHON) run_release.py --cases $(CASES) --timeout $(TIMEOUT)
 COMPARE_CASES := smoke short_errors frame_6x3 rate_25
-FULL_CASES := rate_25_720p rate_25_720p_unpaced dense_720p errors_reload_720p
+FULL_CASES_420 := rate_25_720p rate_25_720p_unpaced dense_720p errors_reload_720p
+FULL_CASES := $(FULL_CASES_420) $(FULL_CASES_420:%=%_422)
+
+# ROWS keeps that many macroblock rows of each full-length frame, for a quick run of the plumbing.
+# The cases folder does not record it, so such runs need CASES= and LOGS= of their own.
+ROWS ?=
 
 # line coverage of the full set at the word level
 COVERAGE_SIM := $(BUILD)/coverage/Vrelease_tb
@@ -49,7 +54,8 @@ COVERAGE_DATA = $(foreach name,$(FULL_SET),$(LOGS)/coverage/$(name).dat)
 
 SECOND_CASES := captured_second captured_second_short
 
-.PHONY: all words pins second compare trace_same coverage $(FULL_CASES) $(SECOND_CASES) clean
+.PHONY: all words pins second compare trace_same trace_same_422 coverage $(FULL_CASES) \
+  $(SECOND_CASES) clean
 
 all: compare
 
@@ -70,7 +76,7 @@ $(CASES)/.top: $(TOP)/prepare.py $(TOP)/cases.py $(wildcard $(ROOT)/model/*.py)
 	touch $@
 
 $(CASES)/.%: prepare_release.py $(TOP)/prepare.py $(wildcard $(ROOT)/model/*.py)
-	$(PYTHON) prepare_release.py --out $(CASES) $*
+	$(PYTHON) prepare_release.py --out $(CASES) $(if $(ROWS),--rows $(ROWS)) $*
 	touch $@
 
 # the same cases at the pins and at the word level, each checked against the model
@@ -86,24 +92,35 @@ compare: $(PIN_SIM) $(WORD_SIM) $(CASES)/.top
 
 # trace capture must not move a result by a single clock
 TRACE_CASE ?= rate_25
+trace_same_422: TRACE_CASE := rate_25_422
 
-trace_same: $(WORD_SIM) $(CASES)/.top
+trace_same: $(CASES)/.top
+trace_same_422: $(CASES)/.rate_25_422
+
+# both runs and the comparison give their verdicts before the target fails
+trace_same trace_same_422: $(WORD_SIM)
 	mkdir -p $(LOGS)/trace_on $(LOGS)/trace_off
-	-$(RUN) --simulator $(WORD_SIM) --logs $(LOGS)/trace_on \
-	  --plusarg +timing_log=$(LOGS)/trace_on/$(TRACE_CASE).timing $(TRACE_CASE)
-	-$(RUN) --simulator $(WORD_SIM) --logs $(LOGS)/trace_off --plusarg +trace_enable=0 \
-	  --plusarg +timing_log=$(LOGS)/trace_off/$(TRACE_CASE).timing $(TRACE_CASE)
+	on=0; off=0; \
+	$(RUN_RELEASE) --simulator $(WORD_SIM) --logs $(LOGS)/trace_on \
+	  --plusarg +timing_log=$(LOGS)/trace_on/$(TRACE_CASE).timing $(TRACE_CASE) || on=$$?; \
+	$(RUN_RELEASE) --simulator $(WORD_SIM) --logs $(LOGS)/trace_off --plusarg +trace_enable=0 \
+	  --plusarg +timing_log=$(LOGS)/trace_off/$(TRACE_CASE).timing $(TRACE_CASE) || off=$$?; \
 	$(PYTHON) timing_summary.py --trace-twins $(LOGS)/trace_on/$(TRACE_CASE).timing \
-	  $(LOGS)/trace_off/$(TRACE_CASE).timing
+	  $(LOGS)/trace_off/$(TRACE_CASE).timing && test $$on -eq 0 -a $$off -eq 0
 
-# only the paced 25 % frame reads its trace back, the other two run with capture off
+# Only the paced 25 % frames read their trace back, the others run with capture off. An unpaced
+# frame must not need more core clocks per macroblock than 72,000 macroblocks/s leave at 50 MHz.
+TRACED := rate_25_720p rate_25_720p_422
+UNPACED := rate_25_720p_unpaced rate_25_720p_unpaced_422
+MACROBLOCK_CLOCKS := 694.4
+
 $(FULL_CASES): %: $(WORD_SIM) $(CASES)/.%
 	mkdir -p $(LOGS)/words
 	$(RUN_RELEASE) --simulator $(WORD_SIM) --logs $(LOGS)/words \
-	  $(if $(filter rate_25_720p,$@),,--plusarg +trace_enable=0) \
+	  $(if $(filter $(TRACED),$@),,--plusarg +trace_enable=0) \
 	  --plusarg +timing_log=$(LOGS)/words/$@.timing $@
-	$(PYTHON) timing_summary.py $(if $(filter rate_25_720p,$@),--expect-no-stop) \
-	  $(LOGS)/words/$@.timing
+	$(PYTHON) timing_summary.py $(if $(filter $(TRACED),$@),--expect-no-stop) \
+	  $(if $(filter $(UNPACED),$@),--max-clocks $(MACROBLOCK_CLOCKS)) $(LOGS)/words/$@.timing
 
 # captured second: the partner replays one stored frame, so only its input is held in memory,
 # and the host reads the trace while the capture runs

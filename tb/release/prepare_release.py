@@ -54,18 +54,56 @@ RELEASE_CASES = {
 }
 
 
-def release_case(name):
+def chroma422(settings):
+    return dict(settings, generate=dict(settings["generate"], chroma422=True))
+
+
+# every case again in 4:2:2 with the same seeds, slices, pace and events, and the frame of rate_25
+# for the trace on and off pair
+RELEASE_CASES.update({name + "_422": chroma422(settings)
+                      for name, settings in list(RELEASE_CASES.items())})
+RELEASE_CASES["rate_25_422"] = chroma422(
+    {key: value for key, value in cases.CASES["rate_25"].items() if key != "sets"})
+
+# events whose first field is a macroblock index
+MACROBLOCK_EVENTS = ("corrupt", "return_corrupt", "reload")
+
+
+def shorten(settings, rows):
+    """The case on the first rows of its frame, with slice starts and events moved in proportion."""
+    height = settings["generate"]["height"]
+    if rows >= height:
+        return
+
+    def scale(index):
+        return index * rows // height
+
+    events = []
+    for event in settings["events"]:
+        if event[0] not in MACROBLOCK_EVENTS:
+            raise SystemExit(f"{settings['name']}: cannot move a {event[0]} event")
+        events.append((event[0], scale(event[1])) + tuple(event[2:]))
+    slices = [(scale(first), qp, occupancy)
+              for first, qp, occupancy in settings["generate"]["slices"]]
+    settings["generate"] = dict(settings["generate"], height=rows, slices=slices)
+    settings["events"] = events
+
+
+def release_case(name, rows=None):
     if name not in RELEASE_CASES:
         raise KeyError(f"unknown release case {name}")
     settings = dict(cases.DEFAULTS)
     settings.update(RELEASE_CASES[name])
     settings["name"] = name
+    if rows:
+        shorten(settings, rows)
     return settings
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the inputs of the full-length runs")
     parser.add_argument("--out", required=True, help="folder that receives one folder per case")
+    parser.add_argument("--rows", type=int, help="keep this many macroblock rows of each frame")
     parser.add_argument("names", nargs="+", help="release cases")
     args = parser.parse_args(argv)
 
@@ -73,7 +111,7 @@ def main(argv=None):
     if tables != generate(DEFAULT_SEED):
         raise SystemExit(f"{prepare.TABLE_FILE} differs from the generated test set")
     for name in args.names:
-        count = prepare.prepare(release_case(name), os.path.join(args.out, name), tables)
+        count = prepare.prepare(release_case(name, args.rows), os.path.join(args.out, name), tables)
         print(f"{name}: {count} macroblocks")
 
 

@@ -87,6 +87,8 @@ def report(name, timing):
 def main():
     parser = argparse.ArgumentParser(description="clocks per macroblock and stop from timing logs")
     parser.add_argument("--expect-no-stop", action="store_true")
+    parser.add_argument("--max-clocks", type=float,
+                        help="fail when the core clocks per macroblock between results exceed this")
     parser.add_argument("--compare", nargs=2, metavar=("PINS", "WORDS"),
                         help="two log folders whose cases must agree")
     parser.add_argument("--trace-twins", action="store_true",
@@ -141,6 +143,11 @@ def main():
                       "result) " + ", ".join(f"{clock:.0f} ({timing.in_flight(clock)})"
                                              for clock in timing.stop_rises()[:12]))
                 failed |= args.expect_no_stop
+            if args.max_clocks is not None:
+                met = values["spacing"] <= args.max_clocks
+                print(f"{path}: {values['spacing']:.2f} core clocks per macroblock, "
+                      f"{'at or under' if met else 'above'} {args.max_clocks}")
+                failed |= not met
     return 1 if failed else 0
 
 

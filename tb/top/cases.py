@@ -19,6 +19,11 @@ CASES = {
         frame="frame_3x2_sparse", macroblocks=1,
     ),
 
+    # the same in 4:2:2, in no set, for the synthesized netlist
+    "smoke_422": dict(
+        frame="frame_3x2_chroma422", macroblocks=1,
+    ),
+
     # both sides train and the restart handshake completes; no host traffic
     "link_up": dict(
         sets=("short", "ci", "full"),

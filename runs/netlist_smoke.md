@@ -160,6 +160,59 @@ PASS  smoke                     1252.5 s  fault caught: at 1670.7 us, stage end:
 
 The fault target took 35 minutes in all, its C++ built at -O0 as the target sets it.
 
+## 4:2:2 smoke case
+
+`smoke_422` is the smoke case on the first macroblock of `frame_3x2_chroma422`. The host sets
+`CONTROL.chroma_422` before run, which restarts the link, and the case checks one 4:2:2 result
+record and its 702-byte trace unit against the model. It belongs to no set of `tb/top` and runs on
+the netlist beside `smoke`. `make netlist-smoke` now runs `ram`, `smoke` and `smoke_422`, and
+`make -C tb/netlist fault_422` runs `smoke_422` on the copy with the planted fault.
+
+The runs below were made on commit 73961f2 with the working-tree changes that add these targets,
+in a build folder of their own, with a fresh synthesis, at a load average of 11 to 32 on the 15
+cores:
+
+```
+make -C tb/netlist BUILD=<build>/netlist JOBS=2 <build>/netlist/verilator/Vtop_tb
+make -C tb/netlist BUILD=<build>/netlist smoke_422
+make -C tb/netlist BUILD=<build>/netlist JOBS=1 fault_422
+make -C tb/netlist BUILD=<build>/netlist smoke
+make -C tb/netlist BUILD=<build>/netlist fault
+```
+
+The planted LUT of the earlier netlists no longer exists under its name. Yosys names the LUT by the
+input pin at which its first net enters, and in the netlist of commit 73961f2 that is pin D, not C,
+so `plant_fault.py` stopped with "no LUT4 instance matches" and `make -C tb/netlist fault` could not
+run. The LUT itself is unchanged (INIT 16'hf000, its output on the LSR pins of lane 0's cost
+register). The pattern now accepts any pin letter, and `plant_fault.py` fails unless exactly
+one LUT matches. With the lane index widened to any digit it reported 2 matches and failed, and with
+the old name it reported 0 and failed.
+
+| Run | Result | Simulated | Wall |
+|---|---|---|---|
+| synthesis | 44,592 LUT4, 37,845 TRELLIS_FF, 4,874 CCU2C, 1,712 TRELLIS_DPR16X4, 132 DP16KD | | about 16 min |
+| Verilator build of the netlist, C++ at -O0, 2 jobs | built, Verilator allocated 3.9 GB | | 1,046 s |
+| Verilator build of the planted copy, 1 job | built, Verilator allocated 3.7 GB | | 1,243 s |
+| `smoke_422` | PASS, 1 of 1 results | 1,682.7 µs | 1,992 s |
+| `smoke_422` with the planted fault | FAIL as required, 33 costs wrong | 1,682.7 µs | 2,020 s |
+| `smoke` | PASS, 1 of 1 results | 1,671.3 µs | 2,004 s |
+| `smoke` with the planted fault | FAIL as required, 20 costs wrong | 1,671.3 µs | 1,975 s |
+
+```
+plant_fault: \core.lanes[0].unit.total_CCU2C_S1_1_COUT_CCU2C_CIN_S0_LUT4_D_Z_LUT4_D INIT 16'hf000 -> 16'h0fff
+PASS  smoke_422                 1992.0 s  at 1682.7 us (1 of 1 results, 0 restarts)
+toptb: ERROR 1581.288 us: macroblock 0 (serial 0) cost 0 is ffff, expected 043d
+toptb: ERROR macroblock 0: 33 costs differ
+PASS  smoke_422                 2020.3 s  fault caught: at 1682.7 us, stage end: checks failed (errors: testbench 13, partner 1, host 0, sdram model 0; 1 of 1 results)
+PASS  smoke                     2003.8 s  at 1671.3 us (1 of 1 results, 0 restarts)
+PASS  smoke                     1974.6 s  fault caught: at 1671.3 us, stage end: checks failed (errors: testbench 9, partner 1, host 0, sdram model 0; 1 of 1 results)
+```
+
+The netlist ran at about 0.9 µs of simulated time per second, half the rate of the earlier runs,
+on a machine more heavily loaded than theirs. ABC printed the transformation failure after `&mfs` five times in
+this synthesis, against once before, and Yosys again went on with the mapping from before that
+step. The netlist passed both smoke cases all the same.
+
 ## Not run
 
 Icarus was tried first on a netlist of the same size, and `iverilog` had not finished after 25
@@ -171,7 +224,7 @@ passed, the netlist runs were not repeated. The preparation of the case files wa
 the recipes of `smoke` and `fault`, so that `tb/top` decides when they are regenerated. Only that
 step was run again.
 
-Only the smoke case was run on the netlist. No other top-level case, no four-state (Icarus) run and
+Only the two smoke cases were run on the netlist. No other top-level case, no four-state (Icarus) run and
 no timing simulation was made, and the routed netlist of nextpnr was not simulated. The wrappers in
 the table above were simulated from their behavioural RTL, so the ECP5 PLL, DDR, delay, clock and
 I/O cells themselves are not covered. The lane checkers (`lane_checks.v`) are not part of the
