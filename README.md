@@ -83,7 +83,8 @@ The 4:2:2 release adds 4:2:2 chroma candidates at run time in every unit and fix
 release's interface defects, and 4:2:0 runs unchanged in the same bitstream. Its RTL is that of
 commit 0808b98. On that commit the top-level `full` set passed all 48 cases in both formats
 (`runs/top_full_422.md`), and the fifteenth full-size run met every clock on all four seeds
-(`runs/full_size_15.md`). The model tests and every unit testbench pass in `make ci`.
+(`runs/full_size_15.md`). The model tests and every unit testbench pass in `make ci` on commit ef7a733, whose RTL is the
+same.
 The 4:2:2 full-length runs passed on commit 73961f2, one RTL commit earlier
 (`runs/release_speed_422.md`), but `make release` has not been run with both formats, so the
 release figures below are the first release's, from commit ad7472e, unless a row names another
@@ -229,9 +230,9 @@ Each item is open until a run shows otherwise.
     the reference while they were changed for the 4:2:2 release, and what that found is stated in
     the reference (training details, the 43-clock snapshot, the first-in-slice rule above); no
     separate, complete reading of them is recorded.
-22. **CI time.** On commit 1aaafb5, with 15 top-level cases and 16 planted faults, `make ci` took
-    20 minutes (1,217 s) from a clean checkout with an empty HOME. The 4:2:2 release added four
-    top-level cases and four planted faults; on commit 64d372f, beside place and route and other
-    simulations at a load average of 16 to 29 on 15 cores, it took 37 minutes (2,196 s), with
-    synthesis at 2,140 s and the top-level cases at 2,187 s. The planted-fault baselines now run
-    beside the faults.
+22. **CI time.** `make ci` from a clean checkout of commit ef7a733 with an empty HOME took
+    23 minutes (1,409 s), 14 passed, 0 failed, against the 20-minute aim. Two captured-second
+    simulations and a place-and-route run used three of the 15 cores beside it. Synthesis (1,400 s)
+    and the 19 top-level cases (1,336 s) set the time, and the planted faults took 904 s. On commit
+    1aaafb5, with 15 top-level cases and 16 planted faults on an otherwise idle machine, it took 20
+    minutes (1,217 s).
