@@ -152,3 +152,30 @@ lines).
 ## Not run
 
 The coverage was not taken at the pins, so the gearbox and divider wrappers are not measured.
+
+## Commit ba64786, both formats
+
+The coverage was taken on commit ba64786, whose RTL is that of commit 0808b98, in a worktree of
+that commit, with `make -C tb/release BUILD=<build>/release JOBS=6 -j 6 coverage`. The `full` set
+now has 48 cases, 15 of them in 4:2:2 or across a format change, so the count is of both formats.
+All 48 cases passed at the word level. The total is 96.9 % (4,869 of 5,024 lines):
+
+```
+unit                                              lines    hit      %
+rtl                                                  46     46  100.0
+rtl/commit                                          723    711   98.3
+rtl/core                                            167    164   98.2
+rtl/dispatch                                        799    783   98.0
+rtl/host                                            632    574   90.8
+rtl/lane                                            521    521  100.0
+rtl/rx                                              697    676   97.0
+rtl/trace                                           440    423   96.1
+rtl/tx                                              814    786   96.6
+rtl/wrap                                            185    185  100.0
+total                                              5024   4869   96.9
+```
+
+The host unit has the lowest figure (90.8 %). Its parser is at 83.1 %: no top-level case sends the
+USB status command (0x05) or an empty burst, and none writes an out-of-range trace ring size. The
+host unit testbench runs them. A line counts once, whichever format's case reaches it, so the figure
+is not split by format.
