@@ -112,7 +112,7 @@ commit. Each figure names its run record under `runs/`, and each record names it
 | First release: link errors on both sides and a partner reload inside a full frame | costs match the model, link ready 113.7 µs after clock return, next frame complete (commit ad7472e) | `runs/release_speed.md` |
 | First release: trace capture changes nothing the estimator computes or when | `trace_same`: every begin and result on the same clock with capture on and off (commit ad7472e) | `runs/release_speed.md` |
 | First release: captured second read back through the host and matched with the model | 72,000 of 72,000 results and trace units (45,792,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock; a planted byte fails the check (commit ad7472e; one stored frame repeated, known issue 18) | `runs/captured_second.md` |
-| First release: line coverage of the RTL by the top-level testbench of at least 90 % | 96.9 % (4,675 of 4,827 lines) on commit ad7472e, `rtl/wrap/ecp5/` excluded | `runs/coverage.md` |
+| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.9 % (4,869 of 5,024 lines) over the 48 cases of the `full` set on commit ba64786 (RTL of 0808b98), every unit at 90.8 % or more, `rtl/wrap/ecp5/` excluded; first release 96.9 % on commit ad7472e | `runs/coverage.md` |
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
 | Whole design synthesizes and packs into the device, size of every unit | 64,468 LUT4 equivalents (82.6 % of logic cells), 37,845 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 73961f2) | `make synth`, `runs/unit_size_422.md` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
@@ -189,8 +189,7 @@ Each item is open until a run shows otherwise.
     full-length runs and the netlist smoke test, but it has not been run with them, and its
     captured second still runs in 4:2:0 only (item 18). The 4:2:2 full-length runs passed on
     commit 73961f2, one RTL commit before the return link's settings change
-    (`runs/release_speed_422.md`), and no coverage or four-state run has been made on the 4:2:2
-    RTL. The unpaced 4:2:2 frame had 84 NAKs and 350 resends with no corrupted record, against 18
+    (`runs/release_speed_422.md`), and the four-state run has not been made on the 4:2:2 RTL. The unpaced 4:2:2 frame had 84 NAKs and 350 resends with no corrupted record, against 18
     and 84 in 4:2:0; the case passed and the cause was not traced.
 12. **Slot window while stopped.** A record that would open a slot while run is 0 waits at the head
     of its FIFO. Begun macroblocks still finish only if the partner never sends a record of a
