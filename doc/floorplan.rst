@@ -14,12 +14,12 @@ empty.
 Regions on the receivers' logic cells were tried first. With 8,248 cells in the two regions the
 static placer's strict legalisation did not finish (stopped after 14 and after 45 minutes), and the
 HeAP placer stopped with no legal site for a receiver flop after 10,001 attempts
-(``runs/full_size_6.md``). The static placer's spreading does not keep constrained cells inside
-their regions, and its legaliser searches outward from each cell's spread position, so a region far
-from where the spreading put its cells takes a very long time to fill. A wide box (2, 35, 30, 93)
-around the left receiver's framer and FIFO met rx_left on the one seed that placed, but three seeds
-of four stayed in legalisation (``runs/full_size_7.md``), and a region on the receivers' LUT RAM
-alone stopped all four seeds there (``runs/full_size_8.md``), so only block RAMs are held.
+(``runs/full_size_6.md``). A wide box (2, 35, 30, 93) around the left receiver's framer and FIFO
+met rx_left on the one seed that placed, but three seeds of four stayed in legalisation
+(``runs/full_size_7.md``), and a region on the receivers' LUT RAM alone stopped all four seeds there
+(``runs/full_size_8.md``), so only block RAMs are held. The cause is the rule that the flops of a
+logic tile share their clock and LSR nets, which the legaliser does not plan for (Regions and the
+static legaliser, below).
 
 Regions for every other unit were tried as well: the return link at the upper right next to bank 2,
 the trace capture and SDRAM controller at the top, the USB bridge at the bottom, the dispatcher in
@@ -176,19 +176,76 @@ the two together hold 42 of 46.
 These counts are those that ``scripts/floorplan.py`` prints for the netlist synthesized from the
 working tree on commit 3d2ddc0 (``BUILD_DIR=<folder> yosys -c scripts/synth_top.tcl``).
 
+Regions and the static legaliser
+--------------------------------
+
+The static placer spreads the logic without regard to the regions and then legalises one cell at a
+time, largest cluster first. Each cell goes to the first legal site found by random sampling in a
+square around its spread position, and the square widens up to the whole device. A cell of a
+cluster is never ripped up again, and neither is a cell that makes a tile illegal without sitting on
+the wanted bel. The search for one cell has no limit on its attempts, so a constrained cell whose
+region has no legal site left is sampled without end. This is the stall of the full-size runs with
+regions on the receivers' logic. A placement either finishes its logic legalisation in well under a
+second or never.
+
+An ECP5 logic tile holds 8 LUTs and 8 flops. All its flops must share one clock net and one LSR net,
+and the two flops of a slice one CE. The legaliser fills tiles with no regard to these sets, so a
+region runs out of tiles for a clock and LSR set well before it runs out of sites, once flops of
+other sets sit in every tile. The spreading puts cells of other units over a region, and they are
+legalised there like anywhere else. Each receiver also brings 26 (left) or 28 (right) sets of its
+own, 11 of them of eight flops or fewer. Block RAMs have no such sets and are legalised before the
+logic is spread, which is why the block RAM regions have always placed.
+
+A small design (``tests/flow/legaliser.sh``) shows the rule. A block of 17 sets in a box of 150
+tiles placed alone and stalled on three seeds of three with flops of another clock spread over it.
+With one or two sets, in a box with room beyond the other logic, or with the other logic kept out,
+it placed on every seed tried. Neither the box's distance from the spread cells nor carry chains or
+LUT RAM made it stall (``runs/floorplan_legaliser.md``).
+
+A box that only its own cells may use avoids the stall as long as the unit's own sets fit in it.
+nextpnr has no exclusive region, but a region may be any set of sites. ``scripts/floorplan.py``
+therefore takes a list of exclusive regions and puts every logic cell that no region takes into a
+region ``outside``, which holds every site beyond their boxes. The cluster vote of the previous
+section applies to these cells as well. Without it, a carry cell that nextpnr adds to a chain in the
+box would be held outside, and a cluster split across two disjoint regions cannot be placed at all.
+The left receiver, held whole in a box with nothing else beside it, placed out of context as
+follows (static placer and router2, ``runs/floorplan_legaliser.md``):
+
+============================  ===========  ================  =========  ====================
+Box                           Logic tiles  LUT and flop use  Legalised  rx_clock (MHz)
+============================  ===========  ================  =========  ====================
+none                          \-           \-                3 of 3     165.7 to 176.1
+(2, 35, 11, 93)               550          46 %, 47 %        3 of 3     160.4 to 185.1
+(2, 42, 11, 88)               430          59 %, 60 %        6 of 6     135.9 to 160.8
+(2, 47, 15, 77)               406          62 %, 64 %        3 of 3     158.6 to 184.3
+(2, 44, 11, 84)               370          69 %, 70 %        1 of 3     153.4
+(2, 44, 11, 80)               340          75 %, 76 %        0 of 1     \-
+============================  ===========  ================  =========  ====================
+
+The sites beyond both boxes must hold the rest of the design within the 85 % fill limit. With the
+present 550-tile boxes the rest would take 86.9 % of the LUT sites beyond them, over the limit, and
+the 14-column boxes of the table give the right receiver 5 block RAM sites for its 6. The 430-tile
+boxes (2, 42, 11, 88) and (115, 42, 124, 88) leave 84.8 %. They are ``RECEIVER_REGIONS`` in
+``scripts/floorplan.py`` and are applied by ``scripts/floorplan_receivers.py``, for example with
+``make full FLOORPLAN=scripts/floorplan_receivers.py``. They have not been placed at full size, so
+the default floorplan still holds only the receivers' block RAMs. Note that the margin is small,
+because 370 tiles already failed on two seeds of three.
+
 Checks
 ------
 
 ``scripts/floorplan.py`` stops nextpnr before placement, with a message that names the region, if a
-prefix matches no cell (the hierarchy has been renamed) or if the cells of a region, or of a group
+prefix matches no cell (the hierarchy has been renamed), if the cells of a region, or of a group
 of regions that share sites, take more than 85 % of its logic sites or more than all of its block
-RAM sites. nextpnr itself makes no such check before it places.
+RAM sites, or if a region of logic cells reaches into an exclusive box. The region ``outside`` is
+checked like any other. nextpnr itself makes no such check before it places.
 
 ``tests/flow/region.sh`` places a small design of two units with regions at opposite corners and
 checks after routing that every constrained cell lies inside its box. The static placer, HeAP and
 the simulated-annealing placer all keep the cells inside, and without the regions the same cells
 are placed elsewhere. The script also checks that an overfull region and a prefix that matches
-nothing stop the run.
+nothing stop the run, that a unit in an exclusive box is placed inside it, and that a region
+reaching into an exclusive box stops the run.
 
 The placed-cell picture of a run shows the region outlines with::
 

@@ -1,6 +1,7 @@
 """Placement regions of the full design, run by nextpnr-ecp5 with --pre-place."""
 
 PLACED_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD')
+LOGIC_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW')
 
 # tile boxes (x0, y0, x1, y1) with both corners included, x from the left edge and y from the top.
 # A cell goes to the first region whose prefix it starts with and whose types include its own.
@@ -9,7 +10,8 @@ PLACED_TYPES = ('TRELLIS_COMB', 'TRELLIS_FF', 'TRELLIS_RAMW', 'DP16KD')
 # Only the block RAMs of each receiver are held at its bank. The static placer fixes block RAMs
 # before it spreads the logic, so the receiver's logic follows them to the edge. Regions on the
 # receivers' LUT RAM or logic cells kept its strict legalisation from finishing on some or all
-# seeds (runs/full_size_6.md to runs/full_size_8.md).
+# seeds (runs/full_size_6.md to runs/full_size_8.md), because flops of other clock and LSR nets took
+# every tile of the box (runs/floorplan_legaliser.md).
 REGIONS = [
     ('rx_left', (2, 35, 11, 93), ['left_receiver.'], ('DP16KD',)),
     ('rx_right', (115, 35, 124, 93), ['right_receiver.'], ('DP16KD',)),
@@ -32,6 +34,17 @@ UNIT_REGIONS = [
     ('lanes_right', (76, 2, 124, 93), [f'core.lanes[{lane}].' for lane in range(9, 16)], PLACED_TYPES),
 ]
 
+# Each receiver held whole at its bank, with every other logic cell kept out of its box. The
+# legaliser loops without end once no tile of a box is left whose flops may take a cell's clock
+# and LSR net, and cells of other units in the box bring that about (runs/floorplan_legaliser.md).
+# The boxes are as large as the fill limit of the sites outside them allows. Not yet run at full
+# size, so scripts/floorplan_receivers.py applies them and this script does not.
+RECEIVER_REGIONS = [
+    ('rx_left', (2, 42, 11, 88), ['left_receiver.'], PLACED_TYPES),
+    ('rx_right', (115, 42, 124, 88), ['right_receiver.'], PLACED_TYPES),
+]
+RECEIVER_EXCLUSIVE = ('rx_left', 'rx_right')
+
 # highest share of the sites of a region, or of regions that overlap, that their cells may take
 FILL_LIMIT = {'TRELLIS_COMB': 0.85, 'TRELLIS_FF': 0.85, 'TRELLIS_RAMW': 0.85, 'DP16KD': 1.0}
 
@@ -47,19 +60,31 @@ def region_of(regions, name, cell_type):
     return None
 
 
-def apply(ctx, regions=REGIONS):
+def inside(box, location):
+    x0, y0, x1, y1 = box
+    return x0 <= location.x <= x1 and y0 <= location.y <= y1
+
+
+# Logic cells that no region takes go to the region outside, every site beyond the exclusive boxes.
+def apply(ctx, regions=REGIONS, exclusive=()):
     boxes = {region: box for region, box, _, _ in regions if box}
+    fenced = [boxes[region] for region in exclusive]
+    if exclusive:
+        regions = list(regions) + [('outside', None, [], LOGIC_TYPES)]
+    placed = list(boxes) + (['outside'] if exclusive else [])
 
     # sites of each region
-    sites = {region: {kind: set() for kind in PLACED_TYPES} for region in boxes}
+    sites = {region: {kind: set() for kind in PLACED_TYPES} for region in placed}
     for bel in ctx.getBels():
         kind = ctx.getBelType(bel)
         if kind not in PLACED_TYPES:
             continue
         location = ctx.getBelLocation(bel)
-        for region, (x0, y0, x1, y1) in boxes.items():
-            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+        for region, box in boxes.items():
+            if inside(box, location):
                 sites[region][kind].add(bel)
+        if exclusive and not any(inside(box, location) for box in fenced):
+            sites['outside'][kind].add(bel)
 
     # cells of each region
     listed = {region: region_prefixes for region, _, region_prefixes, _ in regions}
@@ -103,6 +128,11 @@ def apply(ctx, regions=REGIONS):
                 chosen[name] = region
                 moved += 1
 
+    if exclusive:
+        for name, cell in ctx.cells:
+            if name not in chosen and cell.type in LOGIC_TYPES:
+                chosen[name] = 'outside'
+
     members = {region: [] for region, _, _, _ in regions}
     demand = {region: dict.fromkeys(PLACED_TYPES, 0) for region, _, _, _ in regions}
     for name, region in chosen.items():
@@ -113,14 +143,20 @@ def apply(ctx, regions=REGIONS):
     errors = [f'{region}: no cell starts with {prefix}'
               for region, _, region_prefixes, _ in regions for prefix in region_prefixes if prefix not in matched]
 
+    # logic cells of other regions would take the sites of an exclusive box again
+    for region, box, _, types in regions:
+        if box and region not in exclusive and set(types) & set(LOGIC_TYPES):
+            errors += [f'{region}: box {box} overlaps the exclusive box of {other}'
+                       for other in exclusive if sites[region]['TRELLIS_COMB'] & sites[other]['TRELLIS_COMB']]
+
     # every region alone, then every group of regions that share sites
     for kind in PLACED_TYPES:
         groups = []
-        for region in boxes:
+        for region in placed:
             joined = [group for group in groups
                       if any(sites[region][kind] & sites[other][kind] for other in group)]
             groups = [group for group in groups if group not in joined] + [{region}.union(*joined)]
-        checked = [{region} for region in boxes] + [group for group in groups if len(group) > 1]
+        checked = [{region} for region in placed] + [group for group in groups if len(group) > 1]
         for group in checked:
             wanted = sum(demand[region][kind] for region in group)
             available = len(set().union(*(sites[region][kind] for region in group)))
@@ -129,17 +165,26 @@ def apply(ctx, regions=REGIONS):
 
     for region, _, _, _ in regions:
         figures = ', '.join(f'{kind} {demand[region][kind]}'
-                            + (f'/{len(sites[region][kind])}' if region in boxes else '')
+                            + (f'/{len(sites[region][kind])}' if region in placed else '')
                             for kind in PLACED_TYPES if demand[region][kind])
-        print(f'floorplan: {region:12} {boxes.get(region, "free")}  {figures}')
+        where = boxes.get(region, 'free')
+        if region == 'outside':
+            where = 'beyond ' + ', '.join(str(box) for box in fenced)
+        print(f'floorplan: {region:12} {where}  {figures}')
     if errors:
         raise SystemExit('floorplan: ' + '; '.join(errors))
 
     for region, box in boxes.items():
         ctx.createRectangularRegion(region, *box)
+    if exclusive:
+        # a region of any shape starts as an empty box
+        ctx.createRectangularRegion('outside', 0, 0, -1, -1)
+        for bel in set().union(*(sites['outside'][kind] for kind in LOGIC_TYPES)):
+            ctx.addBelToRegion('outside', bel)
+    for region in placed:
         for name in members[region]:
             ctx.constrainCellToRegion(name, region)
-    print(f'floorplan: {sum(len(members[region]) for region in boxes)} cells constrained to {len(boxes)} regions, '
+    print(f'floorplan: {sum(len(members[region]) for region in placed)} cells constrained to {len(placed)} regions, '
           f'{moved} of them moved to the region of their cluster')
 
 

@@ -5,10 +5,12 @@ cd "$(dirname "$0")/../.."
 out=${OUT:-build/rx/ooc}
 
 # REGION=left keeps the side in the left receiver's box of the full-size
-# floorplan, the strip beside its bank at the left device edge
+# floorplan, the strip beside its bank at the left device edge, and
+# REGION=x0,y0,x1,y1 in any other tile box
 case "${REGION:-}" in
   "") box= ;;
   left) box=2,35,11,93 ;;
+  *,*,*,*) box=$REGION ;;
   *) echo "ooc.sh: unknown REGION ${REGION}" >&2; exit 1 ;;
 esac
 mkdir -p "$out"
@@ -35,12 +37,16 @@ if [ -n "$box" ]; then
   inside="--inside $box"
 fi
 
+# A region whose box runs out of tiles for a flop's clock and LSR net keeps
+# the static placer's legaliser busy for ever, so a run is stopped after
+# 15 minutes and fails.
 status=0
-REGION_BOX=$box ARCS=$out/arcs.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+REGION_BOX=$box ARCS=$out/arcs.json timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
   --placer "${PLACER:-static}" --router "${ROUTER:-router2}" \
   --pre-pack tb/rx/ooc_clocks.py $region --post-route tb/rx/ooc_arcs.py --seed "${SEED:-1}" \
   --json "$out/link_receiver.json" --report "$out/report.json" \
   --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
+[ "$status" = 124 ] && echo "ooc.sh: nextpnr stopped after 900 s, last line: $(tail -n 1 "$out/nextpnr.log")"
 
 grep -E "Max frequency for clock|Total LUT4s|logic LUTs|carry LUTs|RAM LUTs|RAMW LUTs|Total DFFs|DP16KD:" \
   "$out/nextpnr.log" | tail -n 11

@@ -41,6 +41,8 @@ run sa_regions fit sa inside
 run static_free none static outside
 run static_full full static 'TRELLIS_COMB cells for 32 sites'
 run static_renamed renamed static 'no cell starts with left_block.'
+run static_exclusive exclusive static inside
+run static_overlap overlap static 'overlaps the exclusive box of left'
 
 [ "$failures" = 0 ] && echo "region: every case as expected" || echo "region: $failures cases unexpected"
 [ "$failures" = 0 ]
