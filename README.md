@@ -127,7 +127,7 @@ commit. Each figure names its run record under `runs/`, and each record names it
 | Target | Best figure | Limit |
 |---|---|---|
 | `make release` of the 4:2:2 release in both formats from a clean checkout | not run | the captured second of twenty distinct frames in both formats is being added; the 4:2:2 full-length runs were made one RTL commit earlier, outside `make release` |
-| Receivers' framer and FIFO write side held at their banks | block RAMs only | regions on their logic stall the static placer's legaliser; the cause is not yet found (known issue 6) |
+| Receivers' framer and FIFO write side held at their banks | block RAMs only in the default floorplan; exclusive receiver boxes place the receiver alone on every seed | the exclusive boxes have not been placed at full size (known issue 6) |
 
 ## Known issues
 
@@ -164,7 +164,14 @@ Each item is open until a run shows otherwise.
    are not functions of `async_fifo`.
 6. **Floorplan.** Only block RAMs are held in regions. Regions on the receivers' logic or LUT RAM
    kept the static placer's strict legalisation from finishing on some or all seeds, narrow or wide
-   (`runs/full_size_6.md` to `runs/full_size_8.md`); the cause inside the legaliser was not found.
+   (`runs/full_size_6.md` to `runs/full_size_8.md`). The cause is now known: the flops of an ECP5
+   logic tile share one clock and one LSR net, and the legaliser, which never rips up a cluster and
+   has no attempt limit for one cell, loops without end once flops of other sets sit in every tile
+   of a box (`runs/floorplan_legaliser.md`, reproduced on a small design by
+   `tests/flow/legaliser.sh`). Boxes that keep all other logic out
+   (`scripts/floorplan_receivers.py`, `make full FLOORPLAN=scripts/floorplan_receivers.py`) placed
+   the receiver alone on every seed at 430 tiles and leave the rest of the design 84.8 % of its LUT
+   sites, but have not been placed at full size, and a 370-tile box failed on two seeds of three.
    Regions for every unit made the core and the bridge clock slower than free placement
    (`runs/floorplan_trial.md`).
 7. **Hold** is taken as met from a clean nextpnr log. nextpnr models the global clock networks with
