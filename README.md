@@ -118,7 +118,7 @@ commit. Each figure names its run record under `runs/`, and each record names it
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
 | Planted faults in every unit, the constraints and the flow settings are each caught | 20 active rows, each caught; 5 listed as equivalent with their reasons (one proved by a SAT miter, one without a proof) and 1 whose logic was deleted | `make mutants`, `tests/mutants.tsv` |
-| First release: four-state run, no unknown control output after reset | Icarus `smoke` passes on commit ad7472e | `make -C tb/top fourstate`, `runs/release_signoff.md` |
+| Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes on commit ba64786, RTL of 0808b98 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/top_full_422.md` |
 | First release: smoke test on the synthesized netlist | passes on commit ad7472e (1,074 s), and a planted LUT fault in that netlist fails it | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every external interface has a timing budget, and the link, trace and read-back rates of both formats | receivers, return link, SDRAM, USB bridge, assumed figures marked; return link 53.7 % (4:2:0) and 59.0 % (4:2:2) loaded, SDRAM 44.9 % and 47.1 % of controller clocks | `doc/io_timing.rst` |
 
@@ -150,7 +150,6 @@ Each item is open until a run shows otherwise.
    Icarus its unknown value kept a restart drop pending, so the first slice was abandoned and no
    result came back. Every commit from 6cc83ad to eff581a fails the four-state run this way; the
    record of a four-state pass at integration (`runs/top_integration.md`) could not be reproduced.
-   The four-state run has not been repeated on the 4:2:2 RTL.
 4. **Netlist smoke test.** The block RAMs run on a DP16KD model written for the test, checked
    against the RAM wrappers only, and the PLL, DDR, delay, clock and I/O wrappers stay behavioural
    because Yosys's models of their primitives are empty (`runs/netlist_smoke.md`). Yosys reports an
@@ -196,7 +195,8 @@ Each item is open until a run shows otherwise.
     full-length runs and the netlist smoke test, but it has not been run with them, and its
     captured second still runs in 4:2:0 only (item 18). The 4:2:2 full-length runs passed on
     commit 73961f2, one RTL commit before the return link's settings change
-    (`runs/release_speed_422.md`), and the four-state run has not been made on the 4:2:2 RTL. The unpaced 4:2:2 frame had 84 NAKs and 350 resends with no corrupted record, against 18
+    (`runs/release_speed_422.md`). The four-state run passed on the 4:2:2 RTL with a 4:2:0 case
+    only. The unpaced 4:2:2 frame had 84 NAKs and 350 resends with no corrupted record, against 18
     and 84 in 4:2:0; the case passed and the cause was not traced.
 12. **Slot window while stopped.** A record that would open a slot while run is 0 waits at the head
     of its FIFO. Begun macroblocks still finish only if the partner never sends a record of a

@@ -67,3 +67,15 @@ when it was stopped to make room for this one.
 | `smoke` | 202.7 s | 1671.3 us | 1 of 1 results, 0 restarts |
 | `stall_right` | 385.0 s | 2332.5 us | 18 of 18 results, 0 restarts |
 | `stop_pause` | 321.8 s | 1845.1 us | 6 of 6 results, 0 restarts |
+
+## Four-state run
+
+`make -C tb/top fourstate` on commit ba64786 (RTL of 0808b98) ran the `smoke` case in Icarus
+Verilog, with every control output checked for an unknown value from 5 µs after reset:
+
+```
+PASS  smoke                      827.3 s  at 1671.7 us (1 of 1 results, 0 restarts)
+1 passed, 0 failed
+```
+
+The case is a 4:2:0 one; no four-state case runs in 4:2:2.
