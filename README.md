@@ -127,7 +127,7 @@ commit. Each figure names its run record under `runs/`, and each record names it
 | Target | Best figure | Limit |
 |---|---|---|
 | `make release` of the 4:2:2 release in both formats from a clean checkout | not run | the captured second of twenty distinct frames in both formats is being added; the 4:2:2 full-length runs were made one RTL commit earlier, outside `make release` |
-| Receivers' framer and FIFO write side held at their banks | block RAMs only in the default floorplan; exclusive receiver boxes place the receiver alone on every seed | the exclusive boxes have not been placed at full size (known issue 6) |
+| Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
 ## Known issues
 
@@ -170,7 +170,9 @@ Each item is open until a run shows otherwise.
    `tests/flow/legaliser.sh`). Boxes that keep all other logic out
    (`scripts/floorplan_receivers.py`, `make full FLOORPLAN=scripts/floorplan_receivers.py`) placed
    the receiver alone on every seed at 430 tiles and leave the rest of the design 84.8 % of its LUT
-   sites, but have not been placed at full size, and a 370-tile box failed on two seeds of three.
+   sites of the netlist of commit 73961f2. On the netlist of commit 0808b98 they leave 85.2 %, over
+   the floorplan script's 85 % fill limit, so a full-size trial stopped before placement on every
+   seed, and a smaller box (370 tiles) had failed legalisation on two seeds of three.
    Regions for every unit made the core and the bridge clock slower than free placement
    (`runs/floorplan_trial.md`).
 7. **Hold** is taken as met from a clean nextpnr log. nextpnr models the global clock networks with

@@ -197,3 +197,24 @@ stopped it, and says nothing about the legaliser. The installed nextpnr was not 
 the loop, which was read from the stored source of the nextpnr repository and matched to the binary
 by its log messages. The full-design netlist was synthesized only to count the cells of the boxes;
 it was not placed.
+
+## Full-size trial on the netlist of commit 0808b98
+
+The netlist of the fifteenth full-size run (`runs/full_size_15.md`, 69,383 logic cells after
+packing) was placed with `FLOORPLAN=scripts/floorplan_receivers.py scripts/full_pnr.sh` on seeds 1
+to 4. Every seed stopped after about 30 s, before placement, at the floorplan script's own fill
+check:
+
+```
+floorplan: outside      beyond (2, 42, 11, 88), (115, 42, 124, 88)  TRELLIS_COMB 65393/76760, TRELLIS_FF 33768/76760, TRELLIS_RAMW 1676/9595
+floorplan: outside: 65393 TRELLIS_COMB cells for 76760 sites
+full_pnr: 0 of 4 seeds meet every clock, committed seed 2: missed
+```
+
+The 430-tile boxes leave 85.2 % of the logic sites outside them to the rest of the design, against
+the script's 85 % limit; the 84.8 % above was counted on the netlist of commit 73961f2, 307 logic
+cells smaller. A smaller box would leave more room outside but failed legalisation out of context
+at 370 tiles, so with this netlist the exclusive boxes have no size that meets both limits. The
+default floorplan, with the receivers' block RAMs alone in regions, stays; it met every clock on all
+four seeds of the same netlist. The limit itself was not raised to try the run, since it exists to
+keep the legaliser from the fill at which it was seen to stall.
