@@ -16,7 +16,9 @@ run() {
     mkdir -p "$out"
     local regions=(--pre-place tests/flow/region_place.py)
     [ "$case" = none ] && regions=()
-    REGION_CASE=$case timeout 120 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 --placer "$placer" \
+    # one thread and a generous time-out, because router2's worker threads crawled past a 120 s limit
+    # when CI ran this beside the other checks on a fully loaded machine
+    REGION_CASE=$case timeout 600 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 --threads 1 --placer "$placer" \
         --router router2 --json "$build/region_units.json" "${regions[@]}" --post-route tests/flow/region_check.py \
         --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
     local status=$?

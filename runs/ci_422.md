@@ -1,0 +1,20 @@
+# CI runs of the 4:2:2 release
+
+`make ci` through `.ci/run` on clean clones with an empty HOME:
+
+| Commit | Wall time | Result | Beside it |
+|---|---|---|---|
+| 64d372f | 36 min 36 s | 13 passed, 1 failed: planted fault 21 survived | top-level `full` set, place and route, simulations (load 22 to 29 on 15 cores) |
+| ef7a733 | 23 min 29 s | 14 passed, 0 failed | two captured-second simulations and one place and route |
+| 47037f9 | 23 min 35 s | 13 passed, 1 failed: `test-flow` | two captured-second simulations |
+
+Fault 21 turned out to be equivalent (a SAT miter of `lane_flags` against it is proved equal), so it
+is listed as such in `tests/mutants.tsv` and row 26 was drawn in its place.
+
+On 47037f9 the `heap_regions` case of `tests/flow/region.sh` reached its 120 s time-out inside
+router2's main loop without printing one iteration, while the same case routes in 13 iterations
+within seconds on a quiet machine. The load average was about 25 on 15 cores, and router2 runs
+worker threads by default. The placement-region cases now run nextpnr with one thread and a
+600 s time-out; the whole script then took 81 s.
+
+Synthesis (about 1,400 s) and the 19 top-level cases (about 1,340 s) set the time of every run.
