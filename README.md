@@ -222,7 +222,9 @@ Each item is open until a run shows otherwise.
     macroblock serial, the frame number and the traced record's CRC, and it runs in 4:2:0 only.
     `make release` checks the first two repetitions against the model run over ordinary repeated
     frames (`runs/release_signoff.md`). The second has no link errors, reloads or resets, and no
-    trace-off twin; trace on and off were compared on the shorter `rate_25` case.
+    trace-off twin; trace on and off were compared on the shorter `rate_25` case. A second of twenty
+    distinct frames in each format, with the partner reading its records from a file as it sends and
+    the model compared as a stream, is not yet in the repository.
 19. **Format mismatch drops.** At a record of the other format the dispatcher drops every
     incomplete macroblock, and which older macroblocks are complete depends on the order in which
     the two sides' records arrived (design review, finding 21). The top-level partner sends the
@@ -238,9 +240,10 @@ Each item is open until a run shows otherwise.
     the reference while they were changed for the 4:2:2 release, and what that found is stated in
     the reference (training details, the 43-clock snapshot, the first-in-slice rule above); no
     separate, complete reading of them is recorded.
-22. **CI time.** `make ci` from a clean checkout of commit ef7a733 with an empty HOME took
-    23 minutes (1,409 s), 14 passed, 0 failed, against the 20-minute aim. Two captured-second
-    simulations and a place-and-route run used three of the 15 cores beside it. Synthesis (1,400 s)
-    and the 19 top-level cases (1,336 s) set the time, and the planted faults took 904 s. On commit
-    1aaafb5, with 15 top-level cases and 16 planted faults on an otherwise idle machine, it took 20
-    minutes (1,217 s).
+22. **CI time.** `make ci` from a clean checkout with an empty HOME took 23 to 24 minutes on
+    commits ef7a733 and 47037f9 (1,409 s and 1,415 s), against the 20-minute aim, with two
+    captured-second simulations beside it (`runs/ci_422.md`). Synthesis (about 1,400 s) and the 19
+    top-level cases (about 1,340 s) set the time, and the planted faults took 904 to 965 s. On
+    47037f9 the placement-region check timed out inside router2 under the load of CI itself; it now
+    runs nextpnr with one thread and a 600 s limit. On commit 1aaafb5, with 15 top-level cases and
+    16 planted faults on an otherwise idle machine, CI took 20 minutes (1,217 s).
