@@ -665,48 +665,78 @@ result and every change of ``return_stop``, and the count of SDRAM write command
 Inputs are generated into ``$(BUILD)/cases`` by ``prepare_release.py`` from
 ``model.stimulus.make_frame``.
 
-=========================  ====================================================  ====================================
-Target                     Run                                                   Passes when
-=========================  ====================================================  ====================================
-``compare``                ``smoke``, ``short_errors``, ``frame_6x3`` and        every case has the same verdict,
-                           ``rate_25``, at the pins and at the word level        result count and stop rises at both
-                                                                                 levels
-``trace_same``             ``rate_25`` (``TRACE_CASE``) with capture on and off  every begin and every result falls
-                                                                                 on the same core clock, with SDRAM
-                                                                                 writes only in the first run
-``rate_25_720p``           25 % frame paced at 13,889 ns per macroblock, trace   the case passes, trace included,
-                           read back through the bridge                          and stop never rises from the first
-                                                                                 begin to the last result
-``rate_25_720p_unpaced``   the same frame as fast as stop allows, capture off    the case passes. It measures the
-                                                                                 clocks per macroblock.
-``dense_720p``             all-nonzero frame, paced, capture off                 the case passes with every result
-                                                                                 received. Stop may rise.
-``errors_reload_720p``     two 25 % frames with six corrupted forward records,   every received result matches, the
-                           two corrupted result records and a partner reload     link is ready within 1 ms of clock
-                           before macroblock 2000 with the clocks stopped for    return and the second frame is
-                           30 µs, capture off                                    complete
-``coverage``               the 30 cases of the ``full`` set in a                 line coverage of ``rtl/`` (without
-                           ``--coverage-line`` build                             ``rtl/wrap/ecp5``) is at least 90 %
-``captured_second``        72,000 macroblocks (20 passes over the 25 % frame),   the case passes with every result
-                           paced, trace read back during the run                 matched, every trace unit matches the
-                                                                                 model, stop never rises, and the
-                                                                                 trace check fails on a planted byte
-``captured_second_short``  the same flow on four passes over a 20 x 4 frame      as ``captured_second``
-=========================  ====================================================  ====================================
+=============================  ====================================================  ====================================
+Target                         Run                                                   Passes when
+=============================  ====================================================  ====================================
+``compare``                    ``smoke``, ``short_errors``, ``frame_6x3`` and        every case has the same verdict,
+                               ``rate_25``, at the pins and at the word level        result count and stop rises at both
+                                                                                     levels
+``trace_same``                 ``rate_25`` (``TRACE_CASE``) with capture on and off  every begin and every result falls
+                                                                                     on the same core clock, with SDRAM
+                                                                                     writes only in the first run
+``rate_25_720p``               25 % frame paced at 13,889 ns per macroblock, trace   the case passes, trace included,
+                               read back through the bridge                          and stop never rises from the first
+                                                                                     begin to the last result
+``rate_25_720p_unpaced``       the same frame as fast as stop allows, capture off    the case passes. It measures the
+                                                                                     clocks per macroblock.
+``dense_720p``                 all-nonzero frame, paced, capture off                 the case passes with every result
+                                                                                     received. Stop may rise.
+``errors_reload_720p``         two 25 % frames with six corrupted forward records,   every received result matches, the
+                               two corrupted result records and a partner reload     link is ready within 1 ms of clock
+                               before macroblock 2000 with the clocks stopped for    return and the second frame is
+                               30 µs, capture off                                    complete
+``coverage``                   the 30 cases of the ``full`` set in a                 line coverage of ``rtl/`` (without
+                               ``--coverage-line`` build                             ``rtl/wrap/ecp5``) is at least 90 %
+``captured_second``            72,000 macroblocks of twenty distinct 25 % frames in  the case passes with every result
+                               4:2:0, paced, trace read back during the run          matched, every trace unit matches the
+                                                                                     model, stop never rises, and the
+                                                                                     trace check fails on a planted byte
+``captured_second_422``        the same in 4:2:2                                     as ``captured_second``
+``captured_second_short``      the same flow on four distinct 20 x 4 frames, 4:2:0   as ``captured_second``
+``captured_second_short_422``  the same flow on four distinct 20 x 4 frames, 4:2:2   as ``captured_second``
+=============================  ====================================================  ====================================
 
 Captured second
 ~~~~~~~~~~~~~~~
 
-A second of traffic is 151 million forward words, so the partner does not load it. With
-``+stored_macroblocks=N`` it holds the records and expected results of N macroblocks (one frame) and
-sends them again and again until ``macroblock_count`` is reached. Pass r changes only what the model
-changes between repeated frames: every serial grows by r x N (modulo 256) and every frame number
-by r times the frames stored (modulo 65,536). Sequence numbers and CRCs are made when a record is
-sent, as in every case. ``prepare_second.py`` checks with the model that a pass starts from the
-states and neighbor terms of the first (the stored frame starts a slice at address 0), and runs the
-model over the first passes as ordinary repeated frames to show that the derived records, results
-and trace units are the model's own. ``TOPTB_STORED_MACROBLOCKS`` sizes the partner's memories
-for the stored input and ``TOPTB_MACROBLOCKS`` (72,000) its per-macroblock status.
+A captured second is 72,000 macroblocks of twenty 1280 x 720 frames, sent at 13,889 ns per
+macroblock with trace capture on. Every frame is drawn by ``prepare_second.py`` from seeds of its
+own: its content (``make_frame`` at 25 % occupancy), two to five slices, the first at address 0
+and the others at random addresses, a slice QP from 0 to 51 for each slice, and the sides of its
+records. No two frames share their content seed, their slice starts or their QPs. The frame
+number of frame r is r, and the serials continue from frame to frame, so frame r starts at serial
+3,600 r modulo 256. Frames are prepared with ``prepare.py`` and the model, ``SECOND_JOBS`` frames
+side by side (4 by default), and joined in order:
+
+=====================  ===================================================================================
+File                   Content
+=====================  ===================================================================================
+``records.bin``        for every macroblock its records in the layout of ``records.hex`` and then its
+                       expected result in the layout of ``expected.hex``, each word as 6 bytes, most
+                       significant first
+``trace.hex``          the model's trace unit of every macroblock
+``macroblocks.txt``    as in every case, with the frame index of the second
+``sides.txt``          as in every case
+``frames.txt``         the content seed, side seed, slice starts and QPs of each frame
+=====================  ===================================================================================
+
+A second is 151 million forward words in 4:2:0 and 163 million in 4:2:2, so the partner does not
+load it. With ``+record_stream=<file>`` it holds ``stored_macroblocks`` slots (256,
+``TOPTB_STORED_MACROBLOCKS`` sizes them) and reads the records and expected result of macroblock
+n into slot n mod 256 when it begins n. It begins n only once macroblock n - 256 has settled and
+none of its records waits to be sent or acknowledged, because a resend reads the slot. Results
+are checked as in every case. A stream that ends early, or holds more macroblocks than the case,
+fails the run. ``TOPTB_MACROBLOCKS`` (72,000) sizes the per-macroblock status.
+
+The model codes each frame with an estimator of its own, as ``prepare.py`` does for every case,
+while the estimator under test keeps its states, neighbor flags, serial and frame number from one
+frame to the next. The serial and the frame number are carried in the prepared files. Nothing else
+may carry over, because the first macroblock of a frame starts a slice at address 0. For every
+frame ``prepare_second.py`` checks this with the model: an estimator left with the states of
+another QP and with every neighbor flag set walks the frame again without coding, and every
+macroblock must find the start states and neighbor terms with which it was coded. Beside the
+simulation, the target also runs one estimator over all frames in turn (``prepare_second.py
+--check``) and requires its result and trace unit of every macroblock to equal the prepared ones.
 
 With ``+trace_stream=<file>`` the test program reads ``TRACE_POINTER`` every 50 µs during traffic
 and reads every whole unit below it through the bridge pins, in reads of at most 64 units, writing
@@ -714,21 +744,27 @@ each 48-bit word as a line of 12 hex digits. It fails if the pointer ever runs m
 (64 MiB, or 2^k bytes with ``+trace_ring=k``, which writes ``TRACE_RING`` at bring-up) ahead of
 the next byte to be read, because such bytes may have been overwritten before they were read.
 After the last result it drains the ring and checks the unit count.
-``check_trace_stream.py`` then compares every unit with the model's, word for word, and exits with
-1 on a difference, a missing or extra unit, and with 2 on a file that is missing or has an
-unparsed line. The target runs it a second time with one bit of the middle unit inverted and
-requires status 1.
+``check_trace_stream.py`` then reads the read-back and the model's ``trace.hex`` side by side, one
+unit at a time, so its memory does not grow with the run. It compares every unit word for word
+and exits with 1 on a difference or a missing or extra unit, and with 2 on a file that is missing,
+has an unparsed line or does not have a unit per macroblock of the case. The target runs it a
+second time with one bit of the middle unit inverted and requires status 1.
 
 Release sign-off
 ~~~~~~~~~~~~~~~~
 
 ``make release`` runs ``scripts/release.sh``, which calls ``make full``, the targets above except
-``compare``, ``rate_25_720p_unpaced`` and ``captured_second_short``, ``make -C tb/top fourstate``,
+``compare``, ``rate_25_720p_unpaced`` and the two short seconds, ``make -C tb/top fourstate``,
 ``make check-constraints`` and ``make netlist-smoke``, and ends with one line per bar, ``met`` or ``missed``. Logs and verdicts
 are in ``$(BUILD)/signoff``. A bar whose check cannot run, whose target does not exist or whose
 output is older than the start of the run is missed, and any missed bar makes the exit status
 non-zero. On commit ad7472e, ``make release`` from a fresh clone met all 13 bars in 3 h 53 min, set by
 the captured second (runs/release_signoff.md).
+
+The two captured seconds start at once, each with its own model. Each prepares its frames with
+four jobs, then builds and simulates, and runs the estimator over the whole second beside the
+simulation. Run side by side outside ``make release``, each took about 3 h 45 min with its
+preparation (runs/captured_second.md), so they set the length of the release run.
 
 Status
 ------

@@ -60,6 +60,7 @@ if no_rule "${release_make[@]}" -n captured_second; then
 else
     run_bar captured_second "${release_make[@]}" captured_second &
     second_job=$!
+    run_bar captured_second_422 "${release_make[@]}" captured_second_422 & second_job="$second_job $!"
 fi
 
 if "${release_make[@]}" words > "$logs/words.log" 2>&1; then
@@ -144,7 +145,7 @@ else
     verdict crossings "met (seed$checked)"
 fi
 
-[ -n "$second_job" ] && wait "$second_job"
+[ -n "$second_job" ] && wait $second_job
 
 # one line per bar
 bars=(
@@ -156,6 +157,7 @@ bars=(
     "dense_720p|all-nonzero frame, nothing lost"
     "errors_reload_720p|link errors and a partner reload in a full frame"
     "captured_second|captured second read back through the host"
+    "captured_second_422|captured second in 4:2:2 read back through the host"
     "trace_same|trace capture on and off identical"
     "coverage|line coverage of at least 90 %"
     "netlist_smoke|smoke test on the synthesized netlist"

@@ -1,5 +1,5 @@
 # full-length runs: make -C tb/release compare | trace_same | rate_25_720p | dense_720p | coverage
-# | captured_second
+# | captured_second | captured_second_422
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/release
 TOP := $(ROOT)/tb/top
@@ -7,7 +7,8 @@ PYTHON ?= python3
 TIMEOUT ?= 14400
 MACROBLOCKS ?= 8192
 # the sdram model's table of written words, 2^17 by default, overflows with the trace of one
-# 720p frame (572,400 words); a captured second (11.3 million words) needs 2^24
+# 720p frame (572,400 words); a captured second (11.4 million words, 12.6 million in 4:2:2)
+# needs 2^24
 SDRAM_TABLE_WIDTH ?= 24
 JOBS ?= 6
 export TMPDIR ?= /tmp
@@ -47,9 +48,10 @@ FULL_SET = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "$(TOP)"); impor
   print(" ".join(cases.names("full")))')
 COVERAGE_DATA = $(foreach name,$(FULL_SET),$(LOGS)/coverage/$(name).dat)
 
-SECOND_CASES := captured_second captured_second_short
+SECOND_CASES := captured_second captured_second_422 captured_second_short \
+  captured_second_short_422
 
-.PHONY: all words pins second compare trace_same coverage $(FULL_CASES) $(SECOND_CASES) clean
+.PHONY: all words pins second second_422 compare trace_same coverage $(FULL_CASES) $(SECOND_CASES) clean
 
 all: compare
 
@@ -105,45 +107,61 @@ $(FULL_CASES): %: $(WORD_SIM) $(CASES)/.%
 	$(PYTHON) timing_summary.py $(if $(filter rate_25_720p,$@),--expect-no-stop) \
 	  $(LOGS)/words/$@.timing
 
-# captured second: the partner replays one stored frame, so only its input is held in memory,
-# and the host reads the trace while the capture runs
+# Captured second: the partner streams twenty distinct frames from the prepared file and holds
+# SECOND_SLOTS macroblocks at a time, and the host reads the trace while the capture runs. Each
+# format has its own model, so that both seconds can be run side by side.
 SECOND_MACROBLOCKS ?= 72000
-SECOND_STORED ?= 3600
+SECOND_SLOTS ?= 256
+SECOND_JOBS ?= 4
 SECOND_TIMEOUT ?= 43200
 SECOND_SIM := $(BUILD)/second/Vrelease_tb
+SECOND_SIM_422 := $(BUILD)/second_422/Vrelease_tb
 SECOND_LOGS := $(LOGS)/second
 
-$(SECOND_SIM): $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(RTL_FILES)
+# The model is compiled with -O2 instead of Verilator's default -Os, which ran the short second
+# 1.5 times faster with the same timing log and read-back.
+SECOND_CXX_FLAGS := OPT_FAST=-O2 OPT_GLOBAL=-O2
+
+$(SECOND_SIM) $(SECOND_SIM_422): $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(RTL_FILES)
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_COMMON) -DTOPTB_MACROBLOCKS=$(SECOND_MACROBLOCKS) \
-	  -DTOPTB_STORED_MACROBLOCKS=$(SECOND_STORED) -Mdir $(dir $@) $(BENCH) $(WORD_MODELS) \
-	  $(RTL_TOP) $(LIBRARY)
+	  -DTOPTB_STORED_MACROBLOCKS=$(SECOND_SLOTS) -MAKEFLAGS "$(SECOND_CXX_FLAGS)" -Mdir $(dir $@) \
+	  $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(LIBRARY)
 
 second: $(SECOND_SIM)
+second_422: $(SECOND_SIM_422)
 
 $(SECOND_CASES:%=$(CASES)/.%): $(CASES)/.%: prepare_second.py prepare_release.py $(TOP)/prepare.py \
     $(wildcard $(ROOT)/model/*.py)
-	$(PYTHON) prepare_second.py --out $(CASES) $*
+	$(PYTHON) prepare_second.py --jobs $(SECOND_JOBS) --out $(CASES) $*
 	touch $@
 
-# Every step runs, so that the run, the trace comparison and the stop count each give their
-# verdict. The comparison must also fail, with status 1, on a copy with one byte inverted.
-$(SECOND_CASES): %: $(SECOND_SIM) $(CASES)/.%
+captured_second captured_second_short: $(SECOND_SIM)
+captured_second_422 captured_second_short_422: $(SECOND_SIM_422)
+
+# Every step runs, so that the run, the model run over the whole second, the trace comparison
+# and the stop count each give their verdict. The model run goes beside the simulation. The
+# comparison must also fail, with status 1, on a copy with one byte inverted.
+$(SECOND_CASES): %: $(CASES)/.%
 	mkdir -p $(SECOND_LOGS)
-	run=0; trace=0; planted=0; timing=0; \
+	run=0; model=0; trace=0; planted=0; timing=0; \
+	$(PYTHON) prepare_second.py --check --out $(CASES) $@ > $(SECOND_LOGS)/$@.model 2>&1 & \
+	model_job=$$!; \
 	TOP_BENCH=$(TOP) $(PYTHON) run_release.py --cases $(CASES) --timeout $(SECOND_TIMEOUT) \
-	  --simulator $(SECOND_SIM) --logs $(SECOND_LOGS) \
+	  --simulator $(if $(filter %_422,$@),$(SECOND_SIM_422),$(SECOND_SIM)) --logs $(SECOND_LOGS) \
 	  --plusarg +timing_log=$(SECOND_LOGS)/$@.timing \
 	  --plusarg +trace_stream=$(SECOND_LOGS)/$@.readback $@ || run=$$?; \
+	wait $$model_job || model=$$?; \
+	cat $(SECOND_LOGS)/$@.model; \
 	$(PYTHON) check_trace_stream.py --case $(CASES)/$@ --readback $(SECOND_LOGS)/$@.readback \
 	  || trace=$$?; \
 	$(PYTHON) check_trace_stream.py --case $(CASES)/$@ --readback $(SECOND_LOGS)/$@.readback \
 	  --plant > $(SECOND_LOGS)/$@.planted \
 	  || planted=$$?; \
-	tail -n 2 $(SECOND_LOGS)/$@.planted; \
+	cat $(SECOND_LOGS)/$@.planted; \
 	if [ $$planted -ne 1 ]; then echo "the planted byte was not caught (status $$planted)"; fi; \
 	$(PYTHON) timing_summary.py --expect-no-stop $(SECOND_LOGS)/$@.timing || timing=$$?; \
-	test $$run -eq 0 -a $$trace -eq 0 -a $$planted -eq 1 -a $$timing -eq 0
+	test $$run -eq 0 -a $$model -eq 0 -a $$trace -eq 0 -a $$planted -eq 1 -a $$timing -eq 0
 
 $(COVERAGE_SIM): $(BENCH) $(WORD_MODELS) $(RTL_TOP) $(RTL_FILES)
 	mkdir -p $(dir $@)

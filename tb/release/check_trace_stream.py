@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import os
 import re
 import sys
-
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-
-import prepare_second  # noqa: E402
 
 WORD = re.compile(r"^[0-9a-f]{12}$")
 PRINTS = 12
@@ -17,35 +14,48 @@ DIFFERS = 1
 CANNOT_RUN = 2
 
 
-def cannot_run(message):
-    print(f"check_trace_stream: cannot run: {message}")
-    sys.exit(CANNOT_RUN)
+class CannotRun(Exception):
+    pass
 
 
-def read_readback(path, plant, unit_bytes):
+def read_plusargs(case_dir):
+    values = {}
+    with open(os.path.join(case_dir, "plusargs.txt")) as handle:
+        for line in handle:
+            key, _, value = line.strip().lstrip("+").partition("=")
+            values[key] = value
+    return values
+
+
+def words(path):
+    """The words of a file of 12 hex digits per line, one at a time."""
     if not os.path.isfile(path):
-        cannot_run(f"no read-back file {path}")
-    words = []
+        raise CannotRun(f"no file {path}")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.rstrip("\n")
             if not WORD.match(text):
-                cannot_run(f"{path}:{number}: cannot parse {text[:40]!r}")
-            words.append(int(text, 16))
-    if plant:
-        # a cost byte of the middle unit
-        planted = unit_bytes * (6 * len(words) // unit_bytes // 2) + PLANTED_OFFSET
-        index, offset = divmod(planted, 6)
-        if index >= len(words):
-            cannot_run(f"byte {planted} lies beyond the {6 * len(words)} bytes read back")
-        words[index] ^= 1 << (8 * (5 - offset))
-        print(f"byte {planted} (word {index}) inverted in bit 0 before the comparison")
-    return words
+                raise CannotRun(f"{path}:{number}: cannot parse {text[:40]!r}")
+            yield int(text, 16)
+
+
+def units(source):
+    """Trace units, each a result record and a digest record, sized by the format bit of its
+    header (106 words in 4:2:0, 117 in 4:2:2). A unit cut short by the end of the file is
+    given as it is."""
+    for header in source:
+        unit = [header]
+        size = 117 if header >> 3 & 1 else 106
+        for word in source:
+            unit.append(word)
+            if len(unit) == size:
+                break
+        yield unit
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="compare a captured second's read-back trace with the model, word for word")
+        description="compare a captured second's read-back trace with the model, unit by unit")
     parser.add_argument("--case", required=True, help="case folder written by prepare_second.py")
     parser.add_argument("--readback", help="read-back file, by default the case's trace_stream")
     parser.add_argument("--plant", action="store_true",
@@ -53,54 +63,68 @@ def main():
     args = parser.parse_args()
 
     try:
-        values = prepare_second.read_plusargs(args.case)
+        values = read_plusargs(args.case)
         total = int(values["macroblock_count"])
-        stored_count = int(values["stored_macroblocks"])
-        chroma422 = bool(int(values["chroma422"]))
-        stored = prepare_second.read_words(values["trace"])
-        with open(values["macroblocks"]) as handle:
-            lines = [line.split() for line in handle if line.strip()]
-        stored_frames = int(lines[stored_count - 1][0]) + 1
-    except (OSError, KeyError, ValueError, IndexError) as error:
-        cannot_run(f"case {args.case}: {error}")
+        model_path = values["model_trace"]
+        readback_path = args.readback or values["trace_stream"]
+    except (OSError, KeyError, ValueError) as error:
+        raise CannotRun(f"case {args.case}: {error}")
 
-    size = prepare_second.unit_words(chroma422)
-    if len(stored) != stored_count * size:
-        cannot_run(f"{values['trace']} has {len(stored)} words, {stored_count * size} expected")
-    words = read_readback(args.readback or values["trace_stream"], args.plant, 6 * size)
+    # a cost byte of the middle unit
+    planted_unit = total // 2 if args.plant else -1
+    readback = words(readback_path)
 
-    units, extra = divmod(len(words), size)
-    failed = False
-    if extra:
-        print(f"the read-back ends {extra} words into trace unit {units}")
-        failed = True
-    if units != total:
-        print(f"{units} trace units read back, {total} expected"
-              + (f", the first missing is macroblock {units}" if units < total else ""))
-        failed = True
-
+    model_units = 0
+    count = 0
+    read_words = 0
     differing = 0
-    for index in range(min(units, total)):
-        pass_index, position = divmod(index, stored_count)
-        serial_offset, frame_offset = prepare_second.pass_offsets(pass_index, stored_count,
-                                                                  stored_frames)
-        expected = stored[position * size:(position + 1) * size]
-        if pass_index:
-            expected = prepare_second.derive_unit(expected, chroma422, serial_offset, frame_offset)
-        received = words[index * size:(index + 1) * size]
+    planted = False
+    failed = False
+    for expected in units(words(model_path)):
+        model_units += 1
+        received = list(itertools.islice(readback, len(expected)))
+        if not received:
+            continue
+        read_words += len(received)
+        if len(received) < len(expected):
+            print(f"the read-back ends {len(received)} words into trace unit {count}")
+            failed = True
+            continue
+        if count == planted_unit:
+            index, offset = divmod(PLANTED_OFFSET, 6)
+            received[index] ^= 1 << (8 * (5 - offset))
+            planted = True
+            print(f"byte {PLANTED_OFFSET} of trace unit {count} (word {index}) inverted in bit 0 "
+                  f"before the comparison")
         if received != expected:
             for word_index, (got, want) in enumerate(zip(received, expected)):
                 if got != want and differing < PRINTS:
-                    print(f"trace unit {index} (pass {pass_index}, macroblock {position}) word "
-                          f"{word_index} is {got:012x}, expected {want:012x}")
+                    print(f"trace unit {count} word {word_index} is {got:012x}, "
+                          f"expected {want:012x}")
             differing += 1
+        count += 1
+
+    if model_units != total:
+        raise CannotRun(f"the model trace has {model_units} units, the case {total}")
+    if args.plant and not planted:
+        raise CannotRun(f"the read-back ends before unit {planted_unit}, which takes the planted "
+                        f"byte")
+    extra = sum(1 for _ in readback)
+    read_words += extra
+    if extra:
+        print(f"{extra} words read back after the last of the model's {total} units")
+        failed = True
+    if count != total:
+        print(f"{count} trace units read back, {total} expected"
+              + (f", the first missing is macroblock {count}" if count < total else ""))
+        failed = True
     if differing:
         print(f"{differing} trace units differ from the model")
         failed = True
 
-    matched = min(units, total) - differing
-    print(f"check_trace_stream: {matched} of {total} trace units match the model "
-          f"({6 * len(words)} bytes read back): {'FAIL' if failed else 'PASS'}")
+    print(f"check_trace_stream: {count - differing} of {total} trace units match the model "
+          f"({6 * read_words} bytes read back): "
+          f"{'FAIL' if failed else 'PASS'}")
     return DIFFERS if failed else 0
 
 
@@ -108,6 +132,9 @@ if __name__ == "__main__":
     # a crash must not pass for a caught difference
     try:
         status = main()
+    except CannotRun as error:
+        print(f"check_trace_stream: cannot run: {error}")
+        status = CANNOT_RUN
     except Exception as error:
         print(f"check_trace_stream: cannot run: {type(error).__name__}: {error}")
         status = CANNOT_RUN

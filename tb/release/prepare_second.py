@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import binascii
+import multiprocessing
 import os
+import random
+import resource
 import shutil
 import sys
+import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 TOP = os.path.join(ROOT, "tb", "top")
@@ -15,91 +18,224 @@ import cases  # noqa: E402
 import prepare  # noqa: E402
 import prepare_release  # noqa: E402
 from model import records  # noqa: E402
+from model.cabac import ContextStates  # noqa: E402
 from model.frame import Estimator  # noqa: E402
+from model.neighbors import StoredFlags  # noqa: E402
+from model.stimulus import make_frame  # noqa: E402
 from model.tables import DEFAULT_SEED, generate, read_table_file  # noqa: E402
 
-# The partner sends the stored input `passes` times. Pass r changes only what the model's own
-# repeated frames change: the serial (+ r x stored macroblocks, 8 bits) in every record header,
-# result header and digest, the frame number (+ r x stored frames, 16 bits) in the frame-start
-# record and the digest, and the CRC-16 of the traced result record. Sequence numbers and the link
-# CRCs are made at send time.
 SECOND_CASES = {
-    # one second at 72,000 macroblocks/s: twenty passes over the paced 25 % 720p frame
-    "captured_second": dict(
-        stored=prepare_release.RELEASE_CASES["rate_25_720p"], passes=20, verify_passes=2,
-    ),
+    # one second at 72,000 macroblocks/s: twenty distinct 25 % 720p frames
+    "captured_second": dict(width=prepare_release.WIDTH, height=prepare_release.HEIGHT,
+                            frames=20, seed=11, chroma422=False),
+    "captured_second_422": dict(width=prepare_release.WIDTH, height=prepare_release.HEIGHT,
+                                frames=20, seed=12, chroma422=True),
 
-    # four passes over a 20 x 4 frame, so that the serial wraps inside the run
-    "captured_second_short": dict(
-        stored=dict(generate=dict(width=20, height=4, seed=7,
-                                  slices=[(0, 26, 0.25), (50, 30, 0.25)]),
-                    pace_ns=prepare_release.PACE_NS, expect_no_stop=True),
-        passes=4, verify_passes=4,
-    ),
+    # four distinct 20 x 4 frames, so that the serial wraps inside the run
+    "captured_second_short": dict(width=20, height=4, frames=4, seed=7, chroma422=False),
+    "captured_second_short_422": dict(width=20, height=4, frames=4, seed=8, chroma422=True),
 }
 
-SERIAL_SHIFT = 28
-SERIAL_MASK = 0xFF << SERIAL_SHIFT
+OCCUPANCY = 0.25
+SLICES = (2, 5)
+QP_RANGE = (0, 51)
+
+# macroblocks whose records and expected results the partner holds at once
+SLOTS = 256
+
+STREAM = "records.bin"
+MODEL_TRACE = "trace.hex"
 
 
-def shift_serial(word, offset):
-    serial = ((word >> SERIAL_SHIFT) + offset) & 0xFF
-    return word & ~SERIAL_MASK | serial << SERIAL_SHIFT
+def frame_settings(name, entry, index):
+    """Case settings of frame `index` of a second: its own content, slices, QPs and sides."""
+    rng = random.Random(entry["seed"] * 1009 + index)
+    count = entry["width"] * entry["height"]
+    starts = [0] + sorted(rng.sample(range(1, count), rng.randint(*SLICES) - 1))
+    slices = [(start, rng.randint(*QP_RANGE), OCCUPANCY) for start in starts]
+    settings = dict(cases.DEFAULTS)
+    settings.update(
+        name=f"{name}_frame{index}",
+        generate=dict(width=entry["width"], height=entry["height"], seed=rng.randrange(1 << 31),
+                      slices=slices, chroma422=entry["chroma422"], frame_number=index,
+                      first_serial=index * count & 0xFF),
+        seed=rng.randrange(1 << 31),
+        pace_ns=prepare_release.PACE_NS,
+        expect_no_stop=True,
+    )
+    return settings
 
 
-def crc16(words):
-    """records.crc16 through the C implementation of the same CRC (CCITT, 0x1021, MSB first)."""
-    return binascii.crc_hqx(b"".join(word.to_bytes(6, "big") for word in words), 0xFFFF)
+def check_distinct(plan):
+    contents = {settings["generate"]["seed"] for settings in plan}
+    layouts = {tuple(start for start, _, _ in settings["generate"]["slices"]) for settings in plan}
+    qps = {tuple(qp for _, qp, _ in settings["generate"]["slices"]) for settings in plan}
+    if not len(contents) == len(layouts) == len(qps) == len(plan):
+        raise SystemExit("two frames of the second share their content, slice starts or QPs")
+
+
+def check_fresh_start(frame, results, tables):
+    """No macroblock of the frame uses a state or neighbor flag left by an earlier frame.
+
+    The frame is walked again without coding by an estimator left with foreign states and with
+    every neighbor flag set, as no frame leaves it. Each macroblock must find the start states and
+    neighbor terms that it had when the frame was coded by a fresh estimator. Costs, commit and
+    digest depend on nothing else.
+    """
+    first = frame.macroblocks[0]
+    if first.address != 0 or not first.first_in_slice:
+        raise SystemExit("a frame must start a slice at address 0")
+    estimator = Estimator(tables, frame.width, frame.height, frame.chroma422)
+    every_flag = StoredFlags.unpack(sum(((1 << width) - 1) << low
+                                        for _, low, width in StoredFlags.LAYOUT))
+    for address in range(frame.width * frame.height):
+        estimator.neighbors.store(address, every_flag)
+    estimator.states = ContextStates.from_init(tables, (first.slice_qp + 26) % 52)
+    estimator.slice_first = 0
+    estimator.previous_address = frame.width * frame.height - 1
+
+    for mb, result in zip(frame.macroblocks, results):
+        start, slice_first, terms = estimator.generation(mb)
+        if start.values != result.start_states.values:
+            raise SystemExit(f"macroblock {mb.address} depends on the states of an earlier frame")
+        if terms.pack() != result.neighbors.pack() or terms != result.neighbors:
+            raise SystemExit(f"macroblock {mb.address} depends on the flags of an earlier frame")
+        estimator.states = result.states_after
+        estimator.slice_first = slice_first
+        estimator.previous_address = mb.address
+        estimator.neighbors.store(mb.address, result.stored_flags)
+
+
+def hex_bytes(path):
+    with open(path) as handle:
+        return bytes.fromhex(handle.read().replace("\n", ""))
 
 
 def result_words(chroma422):
     return 2 + records.payload_words(320 if chroma422 else 288)
 
 
-def unit_words(chroma422):
-    return result_words(chroma422) + 8
+tables = None
 
 
-def pass_offsets(pass_index, stored_macroblocks, stored_frames):
-    return pass_index * stored_macroblocks, pass_index * stored_frames
+def load_tables():
+    global tables
+    tables = read_table_file(prepare.TABLE_FILE)
 
 
-def derive_records(block, chroma422, serial_offset, frame_offset):
-    """Records of one macroblock (records.hex layout, no trailers) in a later pass."""
-    offsets, stride = prepare.record_offsets(chroma422)
-    if len(block) != stride:
-        raise ValueError(f"a macroblock has {stride} record words, not {len(block)}")
-    block = list(block)
-    for start in offsets:
-        block[start] = shift_serial(block[start], serial_offset)
-    frame_word = offsets[-1] + 1
-    number = ((block[frame_word] >> 32) + frame_offset) & 0xFFFF
-    block[frame_word] = block[frame_word] & ((1 << 32) - 1) | number << 32
-    return block
+def prepare_frame(task):
+    """Runs the model over one frame and writes its part of the stream, one macroblock after the
+    other: its records (records.hex layout) and then its expected result (expected.hex layout),
+    each word as 6 bytes, most significant first."""
+    settings, folder = task
+    start = time.monotonic()
+    model_results = []
+    count = prepare.prepare(settings, folder, tables, model_results)
+    frame, results = model_results[0]
+    check_fresh_start(frame, results, tables)
+
+    _, stride = prepare.record_offsets(frame.chroma422)
+    record_bytes = 6 * stride
+    expected_bytes = 6 * (result_words(frame.chroma422) - 1)
+    record_data = hex_bytes(os.path.join(folder, "records.hex"))
+    expected_data = hex_bytes(os.path.join(folder, "expected.hex"))
+    if len(record_data) != count * record_bytes or len(expected_data) != count * expected_bytes:
+        raise SystemExit(f"{settings['name']}: records or expected results of the wrong length")
+    with open(os.path.join(folder, STREAM), "wb") as handle:
+        for index in range(count):
+            handle.write(record_data[index * record_bytes:(index + 1) * record_bytes])
+            handle.write(expected_data[index * expected_bytes:(index + 1) * expected_bytes])
+    peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss // 1024
+    return count, time.monotonic() - start, peak
 
 
-def derive_expected(words, serial_offset):
-    """Expected result of one macroblock (expected.hex layout, no trailer) in a later pass."""
-    return [shift_serial(words[0], serial_offset)] + list(words[1:])
+def append(source, target):
+    with open(source, "rb") as reader, open(target, "ab") as writer:
+        shutil.copyfileobj(reader, writer, 1 << 24)
 
 
-def derive_unit(unit, chroma422, serial_offset, frame_offset):
-    """Trace unit of one macroblock in a later pass."""
-    length = result_words(chroma422)
-    if len(unit) != unit_words(chroma422):
-        raise ValueError(f"a trace unit has {unit_words(chroma422)} words, not {len(unit)}")
-    unit = list(unit)
-    unit[0] = shift_serial(unit[0], serial_offset)
-    unit[length - 1] = records.trailer_word(crc16(unit[:length - 1]))
-    digest = shift_serial(unit[length], serial_offset)
-    number = ((digest & 0xFFFF) + frame_offset) & 0xFFFF
-    unit[length] = digest & ~0xFFFF | number
-    return unit
+def check_continuous(name, out, tables):
+    """One estimator runs over every frame in turn, as the estimator does, and its results and
+    trace units must equal the stream's expected results and the trace written frame by frame."""
+    entry = SECOND_CASES[name]
+    plan = [frame_settings(name, entry, index) for index in range(entry["frames"])]
+    chroma422 = entry["chroma422"]
+    _, stride = prepare.record_offsets(chroma422)
+    expected_length = result_words(chroma422) - 1
+    estimator = Estimator(tables, entry["width"], entry["height"], chroma422)
+    checked = 0
+    with open(os.path.join(out, STREAM), "rb") as stream, \
+            open(os.path.join(out, MODEL_TRACE)) as trace:
+        for settings in plan:
+            source = make_frame(**settings["generate"])
+            for mb, result in zip(source.macroblocks, estimator.frame(source)):
+                data = stream.read(6 * (stride + expected_length))[6 * stride:]
+                expected = [int.from_bytes(data[6 * index:6 * index + 6], "big")
+                            for index in range(expected_length)]
+                unit = records.trace_words(result, source.frame_number, mb.chosen)
+                written = [int(trace.readline(), 16) for _ in unit]
+                if expected != result.result_words(0)[:-1] or written != unit:
+                    raise SystemExit(f"macroblock {checked} differs from the model run over the "
+                                     f"whole second")
+                checked += 1
+        if stream.read(1) or trace.readline():
+            raise SystemExit("the stream or the trace is longer than the second")
+    return checked
 
 
-def read_words(path):
-    with open(path) as handle:
-        return [int(line, 16) for line in handle if line.strip()]
+def prepare_second(name, out, tables, jobs):
+    entry = SECOND_CASES[name]
+    plan = [frame_settings(name, entry, index) for index in range(entry["frames"])]
+    check_distinct(plan)
+    os.makedirs(out, exist_ok=True)
+    for file_name in (STREAM, MODEL_TRACE, "macroblocks.txt", "sides.txt", "frames.txt"):
+        open(os.path.join(out, file_name), "w").close()
+
+    folders = [os.path.join(out, f"frame{index}") for index in range(len(plan))]
+    total = 0
+    figures = []
+    with multiprocessing.Pool(jobs, initializer=load_tables) as pool:
+        for index, (count, seconds, peak) in enumerate(pool.imap(prepare_frame,
+                                                                 zip(plan, folders))):
+            folder = folders[index]
+            append(os.path.join(folder, STREAM), os.path.join(out, STREAM))
+            append(os.path.join(folder, "trace.hex"), os.path.join(out, MODEL_TRACE))
+            append(os.path.join(folder, "sides.txt"), os.path.join(out, "sides.txt"))
+            with open(os.path.join(folder, "macroblocks.txt")) as reader, \
+                    open(os.path.join(out, "macroblocks.txt"), "a") as writer:
+                for line in reader:
+                    writer.write(f"{index} {line.split(' ', 1)[1]}")
+            generated = plan[index]["generate"]
+            with open(os.path.join(out, "frames.txt"), "a") as writer:
+                slices = " ".join(f"{start}:{qp}" for start, qp, _ in generated["slices"])
+                writer.write(f"frame {index} seed {generated['seed']} sides "
+                             f"{plan[index]['seed']} slices {slices}\n")
+            if index == 0:
+                for file_name in ("events.txt", "skews.txt", "tables.hex"):
+                    shutil.copy(os.path.join(folder, file_name), out)
+                values = read_plusargs(folder)
+            else:
+                shutil.rmtree(folder)
+            total += count
+            figures.append((seconds, peak))
+    shutil.rmtree(folders[0])
+
+    for key in ("records", "expected", "trace", "formats"):
+        values.pop(key, None)
+    for key in ("macroblocks", "sides", "events", "skews", "tables"):
+        values[key] = os.path.join(out, os.path.basename(values[key]))
+    values.update(
+        name=name,
+        record_stream=os.path.join(out, STREAM),
+        model_trace=os.path.join(out, MODEL_TRACE),
+        macroblock_count=total,
+        stored_macroblocks=min(SLOTS, total),
+        frame_count=len(plan),
+        trace_stream=os.path.join(out, "readback.hex"),
+        limit_us=3000 + int(total * prepare_release.PACE_NS * 1.15 / 1000),
+    )
+    write_plusargs(out, values)
+    return total, figures
 
 
 def read_plusargs(case_dir):
@@ -116,132 +252,13 @@ def write_plusargs(case_dir, values):
         handle.write("".join(f"+{key}={value}\n" for key, value in values.items()))
 
 
-def check_independent(frame, results, tables):
-    """Every pass starts from exactly the state that the stored frame started from.
-
-    The model's estimator is left as the stored frame leaves it, and the frame is walked again
-    without coding: each macroblock must find the same start states and neighbor terms as in
-    the first pass. Costs, commit and digest depend on nothing else.
-    """
-    first = frame.macroblocks[0]
-    if first.address != 0 or not first.first_in_slice:
-        raise SystemExit("the stored frame must start a slice at address 0")
-    estimator = Estimator(tables, frame.width, frame.height, frame.chroma422)
-    slice_first = None
-    for mb, result in zip(frame.macroblocks, results):
-        if mb.first_in_slice:
-            slice_first = mb.address
-        estimator.neighbors.store(mb.address, result.stored_flags)
-    estimator.states = results[-1].states_after
-    estimator.slice_first = slice_first
-    estimator.previous_address = frame.macroblocks[-1].address
-
-    for mb, result in zip(frame.macroblocks, results):
-        start, slice_first, terms = estimator.generation(mb)
-        if start.values != result.start_states.values:
-            raise SystemExit(f"macroblock {mb.address} starts from other states in a later pass")
-        if terms != result.neighbors or terms.pack() != result.neighbors.pack():
-            raise SystemExit(f"macroblock {mb.address} sees other neighbors in a later pass")
-        estimator.states = result.states_after
-        estimator.slice_first = slice_first
-        estimator.previous_address = mb.address
-        estimator.neighbors.store(mb.address, result.stored_flags)
-
-
-def check_trailers(trace, chroma422):
-    """The fast CRC reproduces every trailer that the model wrote."""
-    size = unit_words(chroma422)
-    length = result_words(chroma422)
-    for start in range(0, len(trace), size):
-        unit = trace[start:start + size]
-        if unit[length - 1] != records.trailer_word(crc16(unit[:length - 1])):
-            raise SystemExit(f"trace unit {start // size}: CRC-16 differs from the model's trailer")
-    if trace and crc16(trace[:length - 1]) != records.crc16(trace[:length - 1]):
-        raise SystemExit("binascii.crc_hqx differs from model.records.crc16")
-
-
-def verify_passes(settings, out, tables, passes, stored_macroblocks, stored_frames, chroma422):
-    """Runs the model over the first passes as ordinary repeated frames and compares every
-    record, expected result, trace word and macroblock line with the derived ones."""
-    full = dict(settings)
-    full["frames"] = passes
-    folder = os.path.join(out, "model_passes")
-    prepare.prepare(full, folder, tables)
-    stored = {name: read_words(os.path.join(out, name))
-              for name in ("records.hex", "expected.hex", "trace.hex")}
-    model = {name: read_words(os.path.join(folder, name)) for name in stored}
-    with open(os.path.join(out, "macroblocks.txt")) as handle:
-        stored_lines = [line.split() for line in handle if line.strip()]
-    with open(os.path.join(folder, "macroblocks.txt")) as handle:
-        model_lines = [line.split() for line in handle if line.strip()]
-
-    _, stride = prepare.record_offsets(chroma422)
-    sizes = {"records.hex": stride, "expected.hex": result_words(chroma422) - 1,
-             "trace.hex": unit_words(chroma422)}
-    for name, size in sizes.items():
-        if len(model[name]) != passes * stored_macroblocks * size:
-            raise SystemExit(f"model {name} has {len(model[name])} words")
-    for index in range(passes * stored_macroblocks):
-        pass_index, position = divmod(index, stored_macroblocks)
-        serial_offset, frame_offset = pass_offsets(pass_index, stored_macroblocks, stored_frames)
-        size = sizes["records.hex"]
-        derived = derive_records(stored["records.hex"][position * size:(position + 1) * size],
-                                 chroma422, serial_offset, frame_offset)
-        if derived != model["records.hex"][index * size:(index + 1) * size]:
-            raise SystemExit(f"records of macroblock {index} differ from the model's")
-        size = sizes["expected.hex"]
-        derived = derive_expected(stored["expected.hex"][position * size:(position + 1) * size],
-                                  serial_offset)
-        if derived != model["expected.hex"][index * size:(index + 1) * size]:
-            raise SystemExit(f"expected result of macroblock {index} differs from the model's")
-        size = sizes["trace.hex"]
-        derived = derive_unit(stored["trace.hex"][position * size:(position + 1) * size],
-                              chroma422, serial_offset, frame_offset)
-        if derived != model["trace.hex"][index * size:(index + 1) * size]:
-            raise SystemExit(f"trace unit of macroblock {index} differs from the model's")
-        frame_index, frame_number, serial, address, first, qp, last = map(int, stored_lines[position])
-        line = [frame_index + frame_offset, (frame_number + frame_offset) & 0xFFFF,
-                (serial + serial_offset) & 0xFF, address, first, qp, last]
-        if line != list(map(int, model_lines[index])):
-            raise SystemExit(f"macroblock line {index} differs from the model's")
-    shutil.rmtree(folder)
-    return passes * stored_macroblocks
-
-
-def prepare_second(name, out, tables, verify=None):
-    entry = SECOND_CASES[name]
-    settings = dict(cases.DEFAULTS)
-    settings.update(entry["stored"])
-    settings["name"] = name
-    if settings["frames"] != 1:
-        raise SystemExit(f"{name}: the stored input is one frame")
-
-    model_results = []
-    stored_macroblocks = prepare.prepare(settings, out, tables, model_results)
-    frame, results = model_results[0]
-    chroma422 = frame.chroma422
-    check_independent(frame, results, tables)
-    check_trailers(read_words(os.path.join(out, "trace.hex")), chroma422)
-    verified = verify_passes(settings, out, tables, verify or entry["verify_passes"],
-                             stored_macroblocks, 1, chroma422)
-
-    passes = entry["passes"]
-    total = passes * stored_macroblocks
-    values = read_plusargs(out)
-    values["macroblock_count"] = total
-    values["stored_macroblocks"] = stored_macroblocks
-    values["frame_count"] = passes
-    values["trace_stream"] = os.path.join(out, "readback.hex")
-    values["limit_us"] = 3000 + int(total * settings["pace_ns"] * 1.15 / 1000)
-    write_plusargs(out, values)
-    return stored_macroblocks, total, verified
-
-
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the inputs of a captured second")
     parser.add_argument("--out", required=True, help="folder that receives one folder per case")
-    parser.add_argument("--verify-passes", type=int,
-                        help="passes run through the model as ordinary frames (default per case)")
+    parser.add_argument("--jobs", type=int, default=4, help="frames prepared side by side")
+    parser.add_argument("--check", action="store_true",
+                        help="instead of preparing, compare a prepared case with one estimator "
+                             "run over the whole second")
     parser.add_argument("names", nargs="+", choices=sorted(SECOND_CASES))
     args = parser.parse_args(argv)
 
@@ -249,12 +266,20 @@ def main(argv=None):
     if tables != generate(DEFAULT_SEED):
         raise SystemExit(f"{prepare.TABLE_FILE} differs from the generated test set")
     for name in args.names:
-        if args.verify_passes and args.verify_passes > SECOND_CASES[name]["passes"]:
-            raise SystemExit(f"{name} has only {SECOND_CASES[name]['passes']} passes")
-        stored, total, verified = prepare_second(name, os.path.join(args.out, name), tables,
-                                                 args.verify_passes)
-        print(f"{name}: {stored} macroblocks stored, {total} sent, frames independent, "
-              f"derived inputs and trace equal to the model's for the first {verified}")
+        start = time.monotonic()
+        if args.check:
+            checked = check_continuous(name, os.path.join(args.out, name), tables)
+            print(f"{name}: {checked} results and trace units equal to one estimator run over "
+                  f"the whole second, {time.monotonic() - start:.0f} s, peak "
+                  f"{resource.getrusage(resource.RUSAGE_SELF).ru_maxrss // 1024} MB")
+            continue
+        total, figures = prepare_second(name, os.path.join(args.out, name), tables, args.jobs)
+        frame_seconds = [seconds for seconds, _ in figures]
+        print(f"{name}: {len(figures)} distinct frames, {total} macroblocks, no macroblock "
+              f"depends on an earlier frame")
+        print(f"{name}: {time.monotonic() - start:.0f} s with {args.jobs} jobs, "
+              f"{min(frame_seconds):.0f} to {max(frame_seconds):.0f} s per frame, "
+              f"peak {max(peak for _, peak in figures)} MB per job")
 
 
 if __name__ == "__main__":

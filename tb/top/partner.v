@@ -71,12 +71,14 @@ module partner (
   integer chosen_waits;
   integer continue_frame;
 
-  // replayed input: the files hold stored_macroblocks, sent over and over until macroblock_count
+  // With +record_stream=<file> the partner holds stored_macroblocks slots and reads the records
+  // and expected result of a macroblock from the file into slot mb mod stored_macroblocks when it
+  // begins it, so a run longer than the memories can be sent. Otherwise every macroblock has a
+  // slot of its own.
   integer stored_macroblocks;
-  integer stored_frames;
-  integer    mb_stored [0:MAX_MACROBLOCKS-1];
-  integer    mb_serial_offset [0:MAX_MACROBLOCKS-1];
-  integer    mb_frame_offset [0:MAX_MACROBLOCKS-1];
+  integer streaming;
+  integer stream_handle;
+  integer stream_next;
 
   reg [47:0] record_memory [0:RECORD_WORDS-1];
   reg [47:0] expected_memory [0:EXPECTED_WORDS-1];
@@ -264,11 +266,23 @@ module partner (
     status = $value$plusargs("chosen_waits=%d", chosen_waits);
     status = $value$plusargs("continue_frame=%d", continue_frame);
     stored_macroblocks = macroblock_count;
-    status = $value$plusargs("stored_macroblocks=%d", stored_macroblocks);
-    if (macroblock_count > 0 &&
-        (stored_macroblocks < 1 || stored_macroblocks > macroblock_count ||
-         stored_macroblocks > MAX_STORED || macroblock_count > MAX_MACROBLOCKS)) begin
-      $display("toptb: ERROR %0d macroblocks from %0d stored do not fit %0d and %0d",
+    stream_handle = 0;
+    stream_next = 0;
+    streaming = $value$plusargs("record_stream=%s", path);
+    if (streaming) begin
+      status = $value$plusargs("stored_macroblocks=%d", stored_macroblocks);
+      if (stored_macroblocks > macroblock_count)
+        stored_macroblocks = macroblock_count;
+      stream_handle = $fopen(path, "rb");
+      if (stream_handle == 0) begin
+        $display("toptb: ERROR cannot open the record stream %0s", path);
+        errors = errors + 1;
+        macroblock_count = 0;
+      end
+    end
+    if (macroblock_count > MAX_MACROBLOCKS || stored_macroblocks > MAX_STORED ||
+        (macroblock_count > 0 && stored_macroblocks < 1)) begin
+      $display("toptb: ERROR %0d macroblocks in %0d slots do not fit %0d and %0d",
                macroblock_count, stored_macroblocks, MAX_MACROBLOCKS, MAX_STORED);
       errors = errors + 1;
       stored_macroblocks = 1;
@@ -276,11 +290,11 @@ module partner (
     end
 
     // chroma format of each macroblock, from formats.txt when the run mixes formats
-    for (index = 0; index < stored_macroblocks; index = index + 1)
+    for (index = 0; index < macroblock_count; index = index + 1)
       mb_format[index] = chroma422;
     if ($value$plusargs("formats=%s", path)) begin
       handle = $fopen(path, "r");
-      for (index = 0; index < stored_macroblocks; index = index + 1) begin
+      for (index = 0; index < macroblock_count; index = index + 1) begin
         status = $fscanf(handle, "%d\n", mb_format[index]);
         if (status != 1) begin
           $display("toptb: ERROR line %0d of the format file is missing or unreadable", index + 1);
@@ -289,22 +303,24 @@ module partner (
       end
       $fclose(handle);
     end
+
+    // a streamed slot takes a macroblock of either format
     record_total = 0;
     expected_total = 0;
     for (index = 0; index < stored_macroblocks; index = index + 1) begin
       mb_record_base[index] = record_total;
       mb_expected_base[index] = expected_total;
-      record_total = record_total + macroblock_stride(mb_format[index]);
-      expected_total = expected_total + result_length(mb_format[index]) - 1;
+      record_total = record_total + (streaming ? macroblock_stride(1) : macroblock_stride(mb_format[index]));
+      expected_total = expected_total + (streaming ? result_length(1) : result_length(mb_format[index])) - 1;
     end
 
-    if ($value$plusargs("records=%s", path))
+    if (!streaming && $value$plusargs("records=%s", path))
       $readmemh(path, record_memory, 0, record_total - 1);
-    if ($value$plusargs("expected=%s", path))
+    if (!streaming && $value$plusargs("expected=%s", path))
       $readmemh(path, expected_memory, 0, expected_total - 1);
     if ($value$plusargs("macroblocks=%s", path)) begin
       handle = $fopen(path, "r");
-      for (index = 0; index < stored_macroblocks; index = index + 1)
+      for (index = 0; index < macroblock_count; index = index + 1)
         status = $fscanf(handle, "%d %d %d %d %d %d %d\n", mb_frame[index],
                          mb_frame_number[index], mb_serial[index], mb_address[index], value,
                          value, mb_last[index]);
@@ -312,28 +328,11 @@ module partner (
     end
     if ($value$plusargs("sides=%s", path)) begin
       handle = $fopen(path, "r");
-      for (index = 0; index < stored_macroblocks; index = index + 1)
+      for (index = 0; index < macroblock_count; index = index + 1)
         status = $fscanf(handle, "%b\n", mb_sides[index]);
       $fclose(handle);
     end
-
-    // Each pass over the stored input follows the last one, so frame indices, frame numbers
-    // and serials continue from it. The records and expected results of a later pass are
-    // changed in these fields only, at send and compare time.
-    stored_frames = stored_macroblocks > 0 ? mb_frame[stored_macroblocks - 1] + 1 : 1;
     for (index = 0; index < macroblock_count; index = index + 1) begin
-      mb_stored[index] = index % stored_macroblocks;
-      mb_serial_offset[index] = (index / stored_macroblocks) * stored_macroblocks;
-      mb_frame_offset[index] = (index / stored_macroblocks) * stored_frames;
-      if (index >= stored_macroblocks) begin
-        mb_frame[index] = mb_frame[mb_stored[index]] + mb_frame_offset[index];
-        mb_frame_number[index] = (mb_frame_number[mb_stored[index]] + mb_frame_offset[index]) & 16'hFFFF;
-        mb_serial[index] = (mb_serial[mb_stored[index]] + mb_serial_offset[index]) & 8'hFF;
-        mb_address[index] = mb_address[mb_stored[index]];
-        mb_last[index] = mb_last[mb_stored[index]];
-        mb_sides[index] = mb_sides[mb_stored[index]];
-        mb_format[index] = mb_format[mb_stored[index]];
-      end
       mb_status[index] = NOT_BEGUN;
       mb_sent[index] = 29'd0;
     end
@@ -651,9 +650,62 @@ module partner (
     end
   endfunction
 
+  // The slot of mb is free once the macroblock that held it has settled and none of that
+  // macroblock's records waits in a queue or for an acknowledgement, since a resend reads the slot.
+  function slot_free;
+    input integer mb;
+    integer previous, side, entry;
+    begin
+      previous = mb - stored_macroblocks;
+      slot_free = 1'b1;
+      if (previous >= 0) begin
+        if (mb_status[previous] == BEGUN)
+          slot_free = 1'b0;
+        for (side = 0; side < 2; side = side + 1) begin
+          for (entry = queue_head[side]; entry < queue_tail[side]; entry = entry + 1)
+            if (queue_mb[side * QUEUE + entry % QUEUE] == previous)
+              slot_free = 1'b0;
+          for (entry = 0; entry < unacked[side]; entry = entry + 1)
+            if (log_mb[side * 256 + ((oldest_seq(side) + entry) & 8'hFF)] == previous)
+              slot_free = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // skipped macroblocks are read into the same slot and overwritten
+  task stream_load;
+    input integer mb;
+    integer slot, length, count;
+    begin
+      slot = mb % stored_macroblocks;
+      while (stream_next <= mb) begin
+        length = macroblock_stride(mb_format[stream_next]);
+        count = $fread(record_memory, stream_handle, mb_record_base[slot], length);
+        if (count == 6 * length) begin
+          length = result_length(mb_format[stream_next]) - 1;
+          count = $fread(expected_memory, stream_handle, mb_expected_base[slot], length);
+        end
+        if (count != 6 * length) begin
+          if (errors < ERROR_PRINTS)
+            $display("toptb: ERROR %0.3f us: the record stream ends inside macroblock %0d",
+                     $realtime / MICROSECOND, stream_next);
+          errors = errors + 1;
+        end
+        stream_next = stream_next + 1;
+      end
+      if (mb == macroblock_count - 1 && $fgetc(stream_handle) != -1) begin
+        $display("toptb: ERROR the record stream holds more than %0d macroblocks", macroblock_count);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
   task begin_macroblock;
     integer record, side, entry;
     begin
+      if (streaming)
+        stream_load(next_mb);
       if (resume || next_mb == 0 || mb_frame[next_mb] != mb_frame[next_mb - 1]) begin
         queue_push(0, next_mb, LEFT_MARKER);
         queue_push(1, next_mb, RIGHT_MARKER);
@@ -715,7 +767,8 @@ module partner (
         (queue_tail[0] - queue_head[0] < 14 || queue_tail[1] - queue_head[1] < 14) &&
         mb_format[next_mb] == partner_format &&
         (event_match(EVENT_OTHER_FORMAT, next_mb, -1) < 0 || settled == next_mb))
-      begin_macroblock;
+      if (!streaming || slot_free(next_mb))
+        begin_macroblock;
     check_done;
     format_wait = traffic && next_mb < macroblock_count && mb_format[next_mb] != partner_format &&
                   settled == next_mb && link_ready;
@@ -745,7 +798,7 @@ module partner (
     reg other;
     begin
       format = mb_format[mb];
-      base = mb_record_base[mb_stored[mb]] + record_offset(record, format);
+      base = mb_record_base[mb % stored_macroblocks] + record_offset(record, format);
       length = record_length(record, format);
 
       // A record of the other format has its header bit inverted. A chroma candidate then has
@@ -760,12 +813,9 @@ module partner (
         value = position < length ? record_memory[base + position] : 48'd0;
         if (position == 0) begin
           value[43:36] = seq;
-          value[35:28] = value[35:28] + mb_serial_offset[mb];
           if (other)
             value[3] = !value[3];
         end
-        if (position == 1 && record >= LEFT_MARKER)
-          value[47:32] = value[47:32] + mb_frame_offset[mb];
         tx_buffer[side * BUFFER + position] = value;
         crc = crc_step(crc, value);
       end
@@ -1074,9 +1124,8 @@ module partner (
                    $realtime / MICROSECOND, return_words[0][35:28], return_words[0][27:16]);
         errors = errors + 1;
       end else begin
-        base = mb_expected_base[mb_stored[mb]];
+        base = mb_expected_base[mb % stored_macroblocks];
         expected = expected_memory[base];
-        expected[35:28] = expected[35:28] + mb_serial_offset[mb];
         received = return_words[0];
         if (received[35:0] != expected[35:0] || received[47:44] != 4'h1 ||
             return_length != result_length(mb_format[mb])) begin

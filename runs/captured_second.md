@@ -1,169 +1,200 @@
 # The captured second
 
 The captured second sends 72,000 macroblocks (20 frames of 1280 x 720, one second at 20 frames/s)
-through the pins of `galliard_top` at 13,889 ns per macroblock with trace capture on. The partner
-checks every result record on the return link against the model, as in every case. While the
-capture runs, the host model reads the trace back through the bridge pins at the bridge's own rate,
-and after the run `tb/release/check_trace_stream.py` compares every read-back trace unit (result
-record and digest record) with the model's, word for word. Stop must never rise from the first
-begin to the last result.
+through the pins of `galliard_top` at 13,889 ns per macroblock with trace capture on, once in
+4:2:0 (`captured_second`) and once in 4:2:2 (`captured_second_422`). The partner checks every
+result record on the return link against the model, as in every case. While the capture runs, the
+host model reads the trace back through the bridge pins at the bridge's own rate, and after the run
+`tb/release/check_trace_stream.py` compares every read-back trace unit (result record and digest
+record) with the model's, word for word. Stop must never rise from the first begin to the last
+result.
 
 The run uses the word-level build of `tb/release` (`runs/release_speed.md`). The forward
 serializer, the receive gearboxes and the clock dividers are replaced by models of the same name and
-ports, so no 240 MHz clock or 480 Mb/s pin is simulated. Every unit above the wrappers is the real
-RTL, including training, bit slip, deskew, the SDRAM controller, the trace writer and the USB
-bridge. The SDRAM is the model of `tb/trace` with a table of 2^24 words, which holds the 11.4
-million words of the second.
+ports. Every unit above the wrappers is the real RTL. The SDRAM is the model of `tb/trace` with a
+table of 2^24 words, which holds the 11.4 million words of a 4:2:0 second and the 12.6 million of
+a 4:2:2 one.
+
+Until this change the second repeated one stored frame twenty times, changing only serials, frame
+numbers and one CRC, in 4:2:0 only, and `make release` compared two of the twenty passes with the
+model. The second now has twenty distinct frames in each format, and every frame is the model's own
+output.
 
 ## Frames
 
-A second of records is 151 million forward words, so the inputs are those of one frame, the paced
-25 % frame of `rate_25_720p` (80 x 45 macroblocks, seed 11, a slice at address 0 with QP 26 and one
-at 1800 with QP 30). The partner (`+stored_macroblocks=3600`) sends it 20 times. Pass r is frame r
-of the second.
-
-| Field | Pass r |
-|---|---|
-| macroblock serial, in every record header, the result header and the digest | stored serial + 3,600 r, modulo 256 (+16 r) |
-| frame number, in the frame-start record and the digest | r |
-| link sequence numbers and forward CRC-16 | made at send time, as in every case |
-| CRC-16 trailer of the traced result record | recomputed over the changed header |
-| coefficients, chosen modes, addresses, slice starts and QPs, sides of the records | the same as the stored frame |
-| block costs, saturation flag, stored flags, CRC-32 of the states, drop count | the same as the stored frame |
-
-Costs and commits are the same in every pass because every pass starts from the same state.
-`prepare_second.py` checks this with the model: it leaves `model.frame.Estimator` as the stored
-frame leaves it, walks the frame again without coding, and requires every macroblock to find the
-same start states and neighbor terms as in the first pass. This holds because the frame starts a
-slice at address 0, so the states come from the initialization table and no neighbor of an earlier
-frame is available. It then runs the model over the first passes as ordinary repeated frames
-(`tb/top/prepare.py`, two frames for the second, all four for the short run) and requires the
-derived records, expected results, trace units and macroblock lines to equal the model's, word for
-word.
-
-## Read-back during the run
-
-Every 50 µs of traffic the test program reads `TRACE_POINTER` and reads every whole unit below it,
-in trace reads of at most 64 units, then reads the pointer again. A read is intact only while the
-pointer stays within one ring (64 MiB) of its first byte, and the testbench fails otherwise. The
-bytes go to a file, one 48-bit word per line. After the last result the ring is drained and the
-unit count checked. The bridge moves about 55 MB/s against 45.8 MB/s of capture, so the reader
-keeps up with about a fifth to spare. A second of trace is 45,792,000 bytes, 68 % of the ring, so
-the ring does not wrap.
-
-## Short run
-
-`captured_second_short` is the same flow on four passes over a 20 x 4 frame (seed 7, the frame of
-`rate_25`), 320 macroblocks, so that the serial wraps in the last pass. It was run on a worktree of
-commit dea70cb with `tb/top` and `tb/release` of this record copied in:
+Each frame is drawn from seeds of its own by `prepare_second.py`: content (`make_frame`, 25 %
+occupancy), two to five slices with the first at address 0, a slice QP from 0 to 51 per slice,
+and the sides of its records. The draws are fixed by the case seed (11 for 4:2:0, 12 for 4:2:2),
+and the preparation fails if two frames share a content seed, slice starts or QPs. The drawn
+frames have 2 to 5 slices, slices as short as 14 macroblocks (4:2:0) and 16 (4:2:2), and QPs from
+1 to 49 (4:2:0) and 0 to 51 (4:2:2). Three of the twenty lines of each `frames.txt`:
 
 ```
-make -C tb/release BUILD=<build>/release JOBS=1 captured_second_short
+captured_second
+frame 0 seed 1300802739 sides 422760763 slices 0:48 1233:11 1872:42 2595:27 3296:12
+frame 12 seed 733271838 sides 559200865 slices 0:43 108:25 1463:49 1477:7
+frame 19 seed 1985158340 sides 695985761 slices 0:39 2643:44
+captured_second_422
+frame 0 seed 1430497511 sides 1913130248 slices 0:0 1052:44 1837:10 3294:38
+frame 8 seed 861457040 sides 2058775675 slices 0:45 625:24 2444:8 3348:51
+frame 19 seed 676740872 sides 1380728195 slices 0:0 229:49 1983:33 2222:48 2657:0
+```
+
+Frame r has frame number r, and the serials continue from frame to frame. The model codes each frame
+with an estimator of its own, while the RTL keeps its states, neighbor flags, serial and frame
+number across frames. For every frame the preparation walks the frame again with an estimator left
+with the states of another QP and every neighbor flag set, and every macroblock found the start
+states and neighbor terms it was coded with, so nothing but the serial and the frame number carries
+over. Beside the simulation, the target runs one estimator over all twenty frames in turn, as the
+RTL sees them, and compares its result and trace unit of every macroblock with the prepared ones.
+The full runs below were started before that step joined the target, so it was run by hand on the
+same prepared cases:
+
+```
+captured_second: 72000 results and trace units equal to one estimator run over the whole second, 1178 s, peak 442 MB
+captured_second_422: 72000 results and trace units equal to one estimator run over the whole second, 975 s, peak 481 MB
+```
+
+## Streaming
+
+| | Replayed frame (commit ad7472e) | Distinct frames (this change) |
+|---|---|---|
+| frames | one 4:2:0 frame sent 20 times, fields patched per pass | 20 distinct frames per format |
+| partner input | records and expected results of 3,600 macroblocks in memory | 256 slots, each macroblock read from `records.bin` when it is begun |
+| model in `make release` | one frame plus two passes to check the patching, 10 min, 2.3 GB | every frame, 10.4 min (4:2:0, 4 jobs) and 17.5 min (4:2:2, 3 jobs), 1.1 and 1.2 GB per job |
+| model over all twenty frames as one run | 58 min and 17.4 GB, once, outside the flow | beside the simulation, 20 and 16 min, 0.44 and 0.48 GB |
+| trace comparison | whole read-back and stored frame in memory | both files read one unit at a time, 17 to 20 s and 14 MB for a second |
+
+The partner begins macroblock n only once macroblock n - 256 has its result and none of its records
+waits to be sent or acknowledged, because a resend reads the slot. In a paced second a result comes
+back within about 3 macroblocks, so the slots never hold up a begin. The stream is 946,944,000
+bytes in 4:2:0 and 1,026,000,000 in 4:2:2, and the model's trace 99 and 110 MB of text.
+
+## Simulation speed
+
+Verilator compiles its C++ with `-Os` by default. The same model compiled with `-O2` ran the short
+4:2:0 second in 68.0 s against 104.4 s, side by side on the same machine, with byte-identical timing
+logs and read-back, so the second's models are now compiled with `-O2`:
+
+```
+PASS  captured_second_short       68.0 s  at 6318.4 us (320 of 320 results, 0 restarts)   -O2
+PASS  captured_second_short      104.4 s  at 6318.4 us (320 of 320 results, 0 restarts)   -Os
+```
+
+The full 4:2:0 second first ran on the `-Os` model at about 240 macroblocks per wall minute (load
+average 15 to 30 on 15 cores), which would have taken about 5 h. It was stopped after 7,000
+macroblocks and restarted on the `-O2` models.
+
+## Short runs
+
+Both short cases are four distinct 20 x 4 frames, 320 macroblocks, so the serial wraps in the last
+frame. They were run on commit 73961f2 with the changes of this record, on the `-O2` models that
+the full runs use, beside the full runs:
+
+```
+make -C tb/release BUILD=<build>/release JOBS=2 SECOND_JOBS=1 captured_second_short captured_second_short_422
 ```
 
 ```
-PASS  captured_second_short       71.6 s  at 6317.6 us (320 of 320 results, 0 restarts)
-toptb: 6272.616 us: 320 trace units read back, 314 of them during the run, in 21 reads, largest lag 23532 bytes
+captured_second_short: 4 distinct frames, 320 macroblocks, no macroblock depends on an earlier frame
+PASS  captured_second_short       87.4 s  at 6318.4 us (320 of 320 results, 0 restarts)
+captured_second_short: 320 results and trace units equal to one estimator run over the whole second, 4 s, peak 27 MB
 check_trace_stream: 320 of 320 trace units match the model (203520 bytes read back): PASS
-byte 102061 (word 17010) inverted in bit 0 before the comparison
-trace unit 160 (pass 2, macroblock 0) word 50 is 07d20e4a09ef, expected 07d30e4a09ef
 check_trace_stream: 319 of 320 trace units match the model (203520 bytes read back): FAIL
-captured_second_short.timing: 320 of 320 results, 694.7 core clocks per macroblock between results, 695.0 between begins, latency 1523 / 1604 / 1759 clocks (min / mean / max), 0 stop rises during traffic
+captured_second_short.timing: 320 of 320 results, 695.0 core clocks per macroblock between results, 695.0 between begins, latency 1513 / 1628 / 1908 clocks (min / mean / max), 0 stop rises during traffic
+
+captured_second_short_422: 4 distinct frames, 320 macroblocks, no macroblock depends on an earlier frame
+PASS  captured_second_short_422    94.4 s  at 6498.4 us (320 of 320 results, 0 restarts)
+captured_second_short_422: 320 results and trace units equal to one estimator run over the whole second, 4 s, peak 27 MB
+check_trace_stream: 320 of 320 trace units match the model (224640 bytes read back): PASS
+check_trace_stream: 319 of 320 trace units match the model (224640 bytes read back): FAIL
+captured_second_short_422.timing: 320 of 320 results, 695.0 core clocks per macroblock between results, 695.0 between begins, latency 1636 / 1751 / 1959 clocks (min / mean / max), 0 stop rises during traffic
 ```
 
-Every result and every trace unit matched the model, the counters and FIFO occupancies passed their
-end checks, and stop did not rise during traffic. The target exited with 0. The planted bit was
-caught with status 1, as the target requires. Three runs of the target (the first before
-`+trace_ring` was added to the testbench, the first two before the crash guard of the check) gave
-the same lines.
+The make run exited with 0. The second `check_trace_stream` line of each case is the planted byte,
+which the check must fail, and it did so with status 1. The testbench read back 314 (4:2:0) and 317
+(4:2:2) of the 320 units during the run, with a largest lag of 23,532 and 40,014 bytes. The earlier
+runs of both cases on the `-Os` models gave the same lines apart from the wall times.
 
-The checks added here were each seen to fail:
+Each check added here was seen to fail on a bad input. The read-back inputs were written from the
+model's trace and then changed, and the stream inputs were cut from or added to the prepared
+`records.bin`:
 
-| Input | Outcome |
-|---|---|
-| one bit of the middle unit inverted (`--plant`) | status 1, 319 of 320 units match |
-| read-back cut inside unit 311 | status 1, 311 units read back, 320 expected |
-| an unparsable line, a missing file | status 2, cannot run |
-| the short run with `+trace_ring=12` (a 4 KiB ring) | testbench FAIL, 37 errors, "trace ring overrun during a read"; 44 of 320 units match |
+| Check | Input | Outcome |
+|---|---|---|
+| `check_trace_stream.py` | one bit of the middle unit inverted (`--plant`) | status 1, 319 of 320 units match |
+| | read-back cut inside unit 311 | status 1, "the read-back ends 34 words into trace unit 311" |
+| | three words more than the second | status 1, "3 words read back after the last of the model's 320 units" |
+| | an unparsable line, a missing file | status 2, cannot run |
+| | `--plant` on a read-back that ends before the middle unit | status 2, cannot run |
+| `prepare_second.py --check` | one trace word changed | status 1, "macroblock 47 differs from the model run over the whole second" |
+| | one bit of an expected result in `records.bin` changed | status 1, macroblock 200 |
+| | `records.bin` missing | status 1 |
+| partner, record stream | stream cut after 300 macroblocks | FAIL, "the record stream ends inside macroblock 300" |
+| | one macroblock more than the case | FAIL, "the record stream holds more than 320 macroblocks" |
 
-## Speed and the full run
+With `+stored_macroblocks=2` the partner has two slots, so every begin waits for the result of the
+macroblock two before it. The short 4:2:0 case then passed with 793.3 core clocks between begins
+instead of 695.0, every result and all 320 trace units matched, and stop did not rise, so a slot
+is not reused while its macroblock can still be resent or checked.
 
-The same build stopped at the end of bring-up (1,539 µs, tables loaded) took 20.0 s of CPU. The
-three short runs took 77.6, 87.3 and 69.4 s of CPU for 6,317.6 µs, so traffic with the read-back
-ran at 83, 71 and 97 µs per CPU second. The machine had a load average of 13 to 17 on 15 cores.
+## Full runs
 
-| Step | Measured or estimated |
-|---|---|
-| `prepare_second.py captured_second`, one core | 10 min measured, 2.3 GB peak |
-| Verilator build of `$(BUILD)/second`, one thread | 4 min measured |
-| simulation, about 1,001.7 ms (bring-up 1.5 ms, 72,000 x 13.889 µs, drain) | 2.9 to 3.9 h at 97 to 71 µs per CPU second |
-| `check_trace_stream.py`, twice | 16 s each, measured on a read-back written from the model |
-
-The full run was made on commit 6fc75b7 from a clean worktree, with its own build folder, beside
-the full-size runs:
-
-```
-make -C tb/release BUILD=<build>/release JOBS=3 captured_second
-```
-
-`tb/top` with these additions still passes its CI set on the same worktree, with `JOBS=3` and
-Verilator's own build limited to three threads so that the preparation could run beside it:
+Both full seconds were run side by side on the `-O2` models, each with its own model folder, in one
+build folder, beside other jobs (load average 2 to 27 on 15 cores), on commit 73961f2 with the
+changes of this record except the one-estimator step of the target, which was added during the
+runs and run by hand (above):
 
 ```
-make -C tb/top BUILD=<build>/toptb JOBS=3 VERILATOR_FLAGS="--binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style -DASSERTIONS --top-module top_tb" ci
-15 passed, 0 failed
+make -C tb/release BUILD=<build>/release JOBS=2 captured_second
+make -C tb/release BUILD=<build>/release JOBS=2 captured_second_422
 ```
 
-The set took 17 min of wall time, including the build. `make -C tb/top BUILD=<build>/toptb
-fourstate` (Icarus `smoke`) passed as well, in 678 s, with no unknown control output.
-
-## The full second (commit 6fc75b7)
-
-All 72,000 macroblocks of the 20 frames came back and matched the model, every trace unit was read
-back through the bridge pins during the run and matched the model word for word, and stop never
-rose:
-
 ```
-toptb: 1002540.256 us: every result received
-toptb: 1002629.080 us: TRACE_POINTER 02babb00, 45792000 bytes
-toptb: 1002629.080 us: 72000 trace units read back, 71996 of them during the run, in 3461 reads, largest lag 24168 bytes
-toptb: case captured_second: PASS at 1002674.2 us (72000 of 72000 results, 0 restarts)
-- Verilator: $finish at 1s; walltime 12597.520 s; speed 81.837 us/s
+PASS  captured_second          12388.3 s  at 1002667.3 us (72000 of 72000 results, 0 restarts)
+toptb: 1002622.014 us: TRACE_POINTER 02babb00, 45792000 bytes
+toptb: 1002622.014 us: 72000 trace units read back, 71993 of them during the run, in 3461 reads, largest lag 24168 bytes
+- Verilator: $finish at 1s; walltime 12387.217 s; speed 84.859 us/s
 check_trace_stream: 72000 of 72000 trace units match the model (45792000 bytes read back): PASS
 check_trace_stream: 71999 of 72000 trace units match the model (45792000 bytes read back): FAIL
-captured_second.timing: 72000 of 72000 results, 695.0 core clocks per macroblock between results, 695.0 between begins, latency 1498 / 1619 / 1841 clocks (min / mean / max), 0 stop rises during traffic
+captured_second.timing: 72000 of 72000 results, 695.0 core clocks per macroblock between results, 695.0 between begins, latency 1499 / 1619 / 1921 clocks (min / mean / max), 0 stop rises during traffic
+
+PASS  captured_second_422      12198.5 s  at 1002915.4 us (72000 of 72000 results, 0 restarts)
+toptb: 1002869.856 us: TRACE_POINTER 03033d80, 50544000 bytes
+toptb: 1002869.856 us: 72000 trace units read back, 71967 of them during the run, in 1829 reads, largest lag 53352 bytes
+- Verilator: $finish at 1s; walltime 12197.397 s; speed 86.358 us/s
+check_trace_stream: 72000 of 72000 trace units match the model (50544000 bytes read back): PASS
+check_trace_stream: 71999 of 72000 trace units match the model (50544000 bytes read back): FAIL
+captured_second_422.timing: 72000 of 72000 results, 695.0 core clocks per macroblock between results, 695.0 between begins, latency 1626 / 1746 / 2086 clocks (min / mean / max), 0 stop rises during traffic
 ```
 
-The second `check_trace_stream` line is the planted byte, which the check must fail. The read-back
-never fell more than 24,168 bytes behind the capture, so the 64 MB ring was far from overrun. The
-simulation took 3 h 30 min of wall time at 81.8 µs per CPU second.
+Both targets exited with 0. Every result and every trace unit of the twenty distinct frames matched
+the model in both formats, the counters and FIFO occupancies passed their end checks, and stop did
+not rise during traffic. The second `check_trace_stream` line of each is the planted byte, caught
+with status 1. The one stop rise that the partner counts comes after the last result, when run is
+cleared. The read-back never fell more than 53,352 bytes behind the capture in 4:2:2, where the
+capture takes 50.5 MB/s of the bridge's 55 MB/s, so the 64 MiB ring was far from overrun.
 
-## The release run (commit ad7472e)
+| Step | `captured_second` | `captured_second_422` |
+|---|---|---|
+| preparation (`/usr/bin/time -v`) | 10 min 24 s with 4 jobs, 2,360 s of CPU, 116 to 132 s per frame, 1.12 GB per job | 17 min 31 s with 3 jobs, 2,841 s of CPU, 129 to 166 s per frame, 1.22 GB per job |
+| Verilator build, two threads | 205 s | 208 s |
+| simulation | 12,388 s (3 h 26 min), 545 to 963 s per frame, 620 s mean | 12,199 s (3 h 23 min), 535 to 941 s per frame, 611 s mean |
+| simulator memory | 210 MB | 210 MB |
+| one estimator over the second, run by hand | 1,178 s, 442 MB | 975 s, 481 MB |
+| one trace comparison, run again afterwards | 16.7 s, 14 MB | 20.0 s, 14 MB |
+| the whole target from the build | 3 h 30 min | 3 h 27 min |
 
-`make release` on a fresh clone of commit ad7472e (`runs/release_signoff.md`), whose RTL is that of
-commit b0939bd with every timing change and the control FIFO fix, ran the captured second again
-beside the other release runs, with `JOBS=6` for the Verilator build:
-
-```
-toptb: 1002582.868 us: every result received
-toptb: 1002637.079 us: TRACE_POINTER 02babb00, 45792000 bytes
-toptb: 1002637.079 us: 72000 trace units read back, 71999 of them during the run, in 3461 reads, largest lag 24168 bytes
-toptb: case captured_second: PASS at 1002682.0 us (72000 of 72000 results, 0 restarts)
-- Verilator: $finish at 1s; walltime 13570.604 s; speed 76.085 us/s
-check_trace_stream: 72000 of 72000 trace units match the model (45792000 bytes read back): PASS
-check_trace_stream: 71999 of 72000 trace units match the model (45792000 bytes read back): FAIL
-captured_second.timing: 72000 of 72000 results, 695.0 core clocks per macroblock between results, 695.0 between begins, latency 1499 / 1620 / 1841 clocks (min / mean / max), 0 stop rises during traffic
-```
-
-The figures equal those of commit 6fc75b7, except that the latencies are one core clock longer
-and the last result came 42.6 µs later in simulated time, whose cause was not examined. The derivation of the twenty passes was then
-checked against the model run over all twenty as ordinary frames, with `prepare_second.py
---verify-passes 20`, and every record, expected result and trace unit was equal
-(`runs/release_signoff.md`).
+The time per frame varied with the machine's load, from 535 to 963 s. With the preparation in
+front, a second took 3 h 41 min (4:2:0) and 3 h 45 min (4:2:2) here. At the slowest rate seen for
+the whole second, the simulation alone would take 5.3 h, so the five-hour bound of `make release`
+holds only while the machine is not loaded that heavily for the whole run.
 
 ## Not run
 
-The trace-off twin of the second was not built; trace on and off were compared on `rate_25`
-(`runs/release_speed.md`). `make release` compares the first two of the 20 passes with the model
-run as ordinary frames, and all twenty were compared once, outside the release flow, because that
-check takes an hour and 17 GB. The second has no link error, reload or reset.
+The trace-off twin of the second was not built; trace on and off are compared on `rate_25`
+(`runs/release_speed.md`). The second has no link error, reload or reset. `make release` with both
+seconds was not run, and neither was the full `captured_second` target with the one-estimator step
+inside it; that step was run by hand on the same cases. The `full` set of `tb/top` was not run
+with the changed partner. Its `ci` set (19 of 19), `format_alternate`, `frame_6x3`, `rate_25`,
+`format_mismatch_420` and the four-state `smoke` passed.
