@@ -60,6 +60,7 @@ if no_rule "${release_make[@]}" -n captured_second; then
 else
     run_bar captured_second "${release_make[@]}" captured_second &
     second_job=$!
+    run_bar captured_second_422 "${release_make[@]}" captured_second_422 & second_job="$second_job $!"
 fi
 
 # The frame runs of both formats share $jobs slots, longest first, so that the captured second and
@@ -168,7 +169,7 @@ else
     verdict crossings "met (seed$checked)"
 fi
 
-[ -n "$second_job" ] && wait "$second_job"
+[ -n "$second_job" ] && wait $second_job
 
 # one line per bar
 bars=(
@@ -180,6 +181,7 @@ bars=(
     "dense_720p|all-nonzero frame, nothing lost"
     "errors_reload_720p|link errors and a partner reload in a full frame"
     "captured_second|captured second read back through the host"
+    "captured_second_422|captured second in 4:2:2 read back through the host"
     "trace_same|trace capture on and off identical"
     "rate_25_720p_422|4:2:2 25 % frame at 72,000 macroblocks/s without stop"
     "rate_25_720p_unpaced_422|4:2:2 25 % frame unpaced at or under 694.4 core clocks per macroblock"
