@@ -111,7 +111,7 @@ commit. Each figure names its run record under `runs/`, and each record names it
 | First release: all-nonzero frames lose nothing | 1280x720 frame, 3,600 of 3,600 results, 1,533.9 core clocks per macroblock (stop may rise) (commit ad7472e) | `runs/release_speed.md` |
 | First release: link errors on both sides and a partner reload inside a full frame | costs match the model, link ready 113.7 µs after clock return, next frame complete (commit ad7472e) | `runs/release_speed.md` |
 | First release: trace capture changes nothing the estimator computes or when | `trace_same`: every begin and result on the same clock with capture on and off (commit ad7472e) | `runs/release_speed.md` |
-| First release: captured second read back through the host and matched with the model | 72,000 of 72,000 results and trace units (45,792,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock; a planted byte fails the check (commit ad7472e; one stored frame repeated, known issue 18) | `runs/captured_second.md` |
+| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, one estimator over the whole second gives the same results and trace units (commit 73961f2 with the streaming changes, outside `make release`); first release: the earlier second of one replayed frame met the bar in `make release` on ad7472e | `runs/captured_second.md` |
 | Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.9 % (4,869 of 5,024 lines) over the 48 cases of the `full` set on commit ba64786 (RTL of 0808b98), every unit at 90.8 % or more, `rtl/wrap/ecp5/` excluded; first release 96.9 % on commit ad7472e | `runs/coverage.md` |
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
 | Whole design synthesizes and packs into the device, size of every unit | 64,468 LUT4 equivalents (82.6 % of logic cells), 37,845 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 73961f2) | `make synth`, `runs/unit_size_422.md` |
@@ -126,7 +126,7 @@ commit. Each figure names its run record under `runs/`, and each record names it
 
 | Target | Best figure | Limit |
 |---|---|---|
-| `make release` of the 4:2:2 release in both formats from a clean checkout | not run | the captured second of twenty distinct frames in both formats is being added; the 4:2:2 full-length runs were made one RTL commit earlier, outside `make release` |
+| `make release` of the 4:2:2 release in both formats from a clean checkout | not run | every bar is in `make release`, and each of its runs passed separately on commit 73961f2 or later, but the whole release has not been run on one commit |
 | Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
 ## Known issues
@@ -194,10 +194,10 @@ Each item is open until a run shows otherwise.
     about 1,534 clocks per macroblock in 4:2:0 and raise stop, which the requirements allow. The
     4:2:2 all-nonzero frame runs at 1,661.4 clocks per macroblock (`runs/release_speed_422.md`).
 11. **The 4:2:2 release is not signed off.** `make release` now has the 4:2:2 bars of the
-    full-length runs and the netlist smoke test, but it has not been run with them, and its
-    captured second still runs in 4:2:0 only (item 18). The 4:2:2 full-length runs passed on
-    commit 73961f2, one RTL commit before the return link's settings change
-    (`runs/release_speed_422.md`). The four-state run passed on the 4:2:2 RTL with a 4:2:0 case
+    full-length runs, the netlist smoke test and the captured second, 20 bars in all, but it has
+    not been run with them. The 4:2:2 full-length runs and both captured seconds passed on commit
+    73961f2, one RTL commit before the return link's settings change (`runs/release_speed_422.md`,
+    `runs/captured_second.md`). The four-state run passed on the 4:2:2 RTL with a 4:2:0 case
     only. The unpaced 4:2:2 frame had 84 NAKs and 350 resends with no corrupted record, against 18
     and 84 in 4:2:0; the case passed and the cause was not traced.
 12. **Slot window while stopped.** A record that would open a slot while run is 0 waits at the head
@@ -218,13 +218,15 @@ Each item is open until a run shows otherwise.
     liveness at a smaller size; it checks no timing (`doc/formal.rst`).
 17. **Synthesis.** ABC9's `&mfs` step asserts on the flattened design; Yosys uses the mapping that
     ABC9 wrote before that step.
-18. **Captured second.** Its twenty frames repeat one stored 1280x720 frame, changing only the
-    macroblock serial, the frame number and the traced record's CRC, and it runs in 4:2:0 only.
-    `make release` checks the first two repetitions against the model run over ordinary repeated
-    frames (`runs/release_signoff.md`). The second has no link errors, reloads or resets, and no
-    trace-off twin; trace on and off were compared on the shorter `rate_25` case. A second of twenty
-    distinct frames in each format, with the partner reading its records from a file as it sends and
-    the model compared as a stream, is not yet in the repository.
+18. **Captured second.** Each format now has a second of twenty distinct frames, streamed to the
+    partner from the model's output, and both passed on commit 73961f2 with the streaming changes
+    (`runs/captured_second.md`), outside `make release`. The full runs were started before the
+    one-estimator check joined the target, so for them it was run by hand on the same prepared
+    cases; only the short seconds ran through the final target. The second has no link errors,
+    reloads or resets, and no trace-off twin. At the slowest rate seen under load, one second's
+    simulation would take 5.3 h, beyond the five-hour bound of `make release`, so that bound holds
+    only on a machine that is not busy throughout. The partner's streaming of mixed formats or
+    across restarts is written but not exercised by any case.
 19. **Format mismatch drops.** At a record of the other format the dispatcher drops every
     incomplete macroblock, and which older macroblocks are complete depends on the order in which
     the two sides' records arrived (design review, finding 21). The top-level partner sends the
