@@ -83,7 +83,9 @@ The 4:2:2 release adds 4:2:2 chroma candidates at run time in every unit and fix
 release's interface defects, and 4:2:0 runs unchanged in the same bitstream. Its RTL is that of
 commit 0808b98. On that commit the top-level `full` set passed all 48 cases in both formats
 (`runs/top_full_422.md`), and the fifteenth full-size run met every clock on all four seeds
-(`runs/full_size_15.md`). The model tests and every unit testbench pass in `make ci` on commit ef7a733, whose RTL is the
+(`runs/full_size_15.md`). The top-level partner model later gained a streaming mode for the captured
+second; with it the `ci` set, four other cases and the four-state run passed, and the `full` set
+was not run again. The model tests and every unit testbench pass in `make ci` on commit ef7a733, whose RTL is the
 same.
 The 4:2:2 full-length runs passed on commit 73961f2, one RTL commit earlier
 (`runs/release_speed_422.md`), but `make release` has not been run with both formats, so the
