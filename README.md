@@ -85,7 +85,7 @@ commit 0808b98. On that commit the top-level `full` set passed all 48 cases in b
 (`runs/top_full_422.md`), and the fifteenth full-size run met every clock on all four seeds
 (`runs/full_size_15.md`). The top-level partner model later gained a streaming mode for the captured
 second; with it the `ci` set, four other cases and the four-state run passed, and the `full` set
-was not run again. The model tests and every unit testbench pass in `make ci` on commit ef7a733, whose RTL is the
+was not run again. The model tests and every unit testbench pass in `make ci` on commit 2efcbbd, whose RTL is the
 same.
 The 4:2:2 full-length runs passed on commit 73961f2, one RTL commit earlier
 (`runs/release_speed_422.md`), but `make release` has not been run with both formats, so the
@@ -244,10 +244,9 @@ Each item is open until a run shows otherwise.
     the reference while they were changed for the 4:2:2 release, and what that found is stated in
     the reference (training details, the 43-clock snapshot, the first-in-slice rule above); no
     separate, complete reading of them is recorded.
-22. **CI time.** `make ci` from a clean checkout with an empty HOME took 23 to 24 minutes on
-    commits ef7a733 and 47037f9 (1,409 s and 1,415 s), against the 20-minute aim, with two
-    captured-second simulations beside it (`runs/ci_422.md`). Synthesis (about 1,400 s) and the 19
-    top-level cases (about 1,340 s) set the time, and the planted faults took 904 to 965 s. On
-    47037f9 the placement-region check timed out inside router2 under the load of CI itself; it now
-    runs nextpnr with one thread and a 600 s limit. On commit 1aaafb5, with 15 top-level cases and
-    16 planted faults on an otherwise idle machine, CI took 20 minutes (1,217 s).
+22. **CI time.** `make ci` from a clean checkout with an empty HOME took 21 min 1 s (1,261 s) on
+    commit 2efcbbd and 22 min 23 s on d57387f with nothing else of note running, against the
+    20-minute aim (`runs/ci_422.md`). Synthesis (about 1,230 s) and the 19 top-level cases (about
+    1,250 s) set the time, and the planted faults took about 910 s. The placement-region check had
+    timed out inside router2 under the load of CI itself on commit 47037f9; it now runs nextpnr with
+    one thread and a 600 s limit.

@@ -7,6 +7,8 @@
 | 64d372f | 36 min 36 s | 13 passed, 1 failed: planted fault 21 survived | top-level `full` set, place and route, simulations (load 22 to 29 on 15 cores) |
 | ef7a733 | 23 min 29 s | 14 passed, 0 failed | two captured-second simulations and one place and route |
 | 47037f9 | 23 min 35 s | 13 passed, 1 failed: `test-flow` | two captured-second simulations |
+| d57387f | 22 min 23 s | 14 passed, 0 failed | nothing of note |
+| 2efcbbd | 21 min 1 s | 14 passed, 0 failed | nothing of note |
 
 Fault 21 turned out to be equivalent (a SAT miter of `lane_flags` against it is proved equal), so it
 is listed as such in `tests/mutants.tsv` and row 26 was drawn in its place.
