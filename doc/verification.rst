@@ -779,7 +779,7 @@ are in ``$(BUILD)/signoff``. A bar whose check cannot run, whose target does not
 output is older than the start of the run is missed, and any missed bar makes the exit status
 non-zero. On commit ad7472e, before the 4:2:2 bars, ``make release`` from a fresh clone met all 13
 bars in 3 h 53 min, set by the captured second (runs/release_signoff.md). With both formats there
-are 20 bars.
+are 20 bars, and a 21st judges the wall time of the whole run against five hours.
 
 The runs are placed so that the captured second, the longest, sets the wall time:
 

@@ -14,6 +14,7 @@ rm -f "$logs"/*.verdict
 # outputs older than this stamp belong to an earlier run and are never judged
 stamp=$logs/start
 touch "$stamp"
+started=$(date +%s)
 
 echo "release: commit $(git rev-parse --short HEAD), $(git status --porcelain | wc -l) changed or untracked files"
 
@@ -171,6 +172,15 @@ fi
 
 [ -n "$second_job" ] && wait $second_job
 
+# the whole release within five hours of wall time
+elapsed=$(( $(date +%s) - started ))
+wall="$((elapsed / 3600)) h $((elapsed % 3600 / 60)) min"
+if [ "$elapsed" -lt 18000 ]; then
+    verdict wall_time "met ($wall)"
+else
+    verdict wall_time "missed ($wall)"
+fi
+
 # one line per bar
 bars=(
     "clean_checkout|run from a clean checkout"
@@ -193,6 +203,7 @@ bars=(
     "netlist_smoke_422|4:2:2 smoke test on the synthesized netlist, planted LUT fault caught"
     "fourstate|four-state run, no unknown control output after reset"
     "pins|every port on its pin and I/O standard"
+    "wall_time|the whole release in under five hours of wall time"
 )
 missed=0
 for entry in "${bars[@]}"; do
