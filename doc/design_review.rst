@@ -91,7 +91,8 @@ First review
      - Neighbor terms are broadcast with the context generation into the lanes' two-generation
        copies, so contexts and flags retire together. The commit unit never overwrites a generation
        that has not been broadcast.
-     - Lane testbench assertion that no broadcast writes the generation of a running candidate.
+     - Lane testbench assertion that no broadcast writes a generation copy while a candidate loads
+       its start states from it or starts from it; once loaded, a candidate no longer reads the copy.
        Top-level case ``frame_6x3`` (all-nonzero slice) with a checker on every lane that stops the
        run when a candidate starts with the wrong generation.
 
@@ -250,7 +251,12 @@ Three hold, and one was refuted against the design as built.
        and the commit unit's context store already forwarded on any match, so no RTL change was
        needed.
      - Lane testbench: this block and the other 4:2:2 chroma DC patterns with repeated contexts,
-       against the model, which fail 1,538 of 1,902 4:2:2 candidates with forwarding planted off.
+       against the model. On commit 2aae49c, with the port's forwarding forced off in a copy of
+       ``lane_port.v``, 415 of the 498 4:2:2 candidates of the functional vectors failed (650 of
+       733 over the four vector files), and a file of 64 candidates made only of these DC patterns
+       failed 64 of 64 with forwarding off for the map and last contexts and passed on the RTL. The
+       figure first given here (1,538 of 1,902) could not be reproduced from the repository. The
+       plant is not a target of the repository.
        Model unit tests with hand-worked ctxIdx (``tests/model/test_chroma422.py``).
    * - 17
      - Read as one record at a time with one 144-bit entry per clock, a 4:2:2 macroblock needs 755

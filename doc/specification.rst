@@ -4,9 +4,9 @@ Specification
 The estimator returns the fractional CABAC bit cost of every block of every intra candidate of a
 macroblock, and then commits the context states and neighbor flags of the modes that the partner has
 chosen. The partner sends, for each macroblock, the quantized coefficients of all 26 candidates
-followed by a chosen-modes record. Sixteen lanes each take one candidate at a time, binarize it in
-standard coding order and add up the cost of every bin from the context states that the candidate
-starts from. The commit unit then codes the chosen blocks once more from the same start state, which
+followed by a chosen-modes record. Sixteen lanes each code one candidate at a time, and load the
+next while they do. A lane binarizes its candidate in standard coding order and adds up the cost of
+every bin from the context states that the candidate starts from. The commit unit then codes the chosen blocks once more from the same start state, which
 gives the start state and the neighbor flags of the next macroblock. The block costs of a macroblock
 go back to the partner in one result record, and a copy of it with a digest of the committed state
 goes to the trace.
@@ -261,7 +261,10 @@ A candidate codes its CBP bins first and then its blocks in coding order. Within
 coded_block_flag, then the significance map with each last flag after its significance flag, then
 the levels. CBP, coded_block_flag, map and level contexts are disjoint sets, so the states come out
 the same for any interleaving of the sets as long as each set is coded in this order. The lane uses
-this to run its significance and level engines concurrently.
+this to run its significance and level engines concurrently. It also codes each CBP bin at the
+first block of its quadrant (block 4 x b8 of an Intra 4x4 candidate, block b8 of an Intra 8x8
+candidate, the first chroma block for the chroma bins), after the bins of the earlier quadrants,
+which the same rule allows.
 
 Neighbors inside the macroblock
 -------------------------------
@@ -363,7 +366,11 @@ valid state.
 The cost of a block is the sum of the costs of its bins, including the CBP bins added to it, in an
 accumulator of 24 bits in units of 1/256 bit. The largest possible block (64 coefficients of
 magnitude 32,768 at the most expensive states) stays below 2^24, so the accumulator cannot
-overflow. The block cost returned is
+overflow. The lane keeps the sum in two parts and adds them at the end of the block in 23 bits. The
+significance, last, coded_block_flag and CBP bins go into 20 bits, at most 127 x 4,095 = 520,065
+against 2^20. The level and bypass bins go into 22 bits, at most 64 x (14 x 4,095 + 30 x 256) =
+4,160,640 against 2^22, a margin of 0.8 %. Every sum of 2^20 or more saturates, so the result is
+that of the 24-bit accumulator. The block cost returned is
 
     cost = Min(accumulator >> 4, 65535)
 
@@ -534,8 +541,13 @@ When n + 1 is first in its slice, neither G(n + 1) nor its neighbor terms depend
 because both neighbors lie before S.
 
 Each lane holds two generation copies, selected by the generation bit, the macroblock serial number
-mod 2. At the start of a candidate the lane copies its start states and neighbor terms from the copy
-into its working store, which takes up to 112 clocks, and it has at most two candidates in flight.
+mod 2. At the start of a candidate the lane copies the contexts of its candidate type (72 for Intra
+4x4, 66 for Intra 8x8, 110 for Intra 16x16, 85 for chroma) and the neighbor terms from the copy into
+its working store, which takes 74, 68, 112 or 87 clocks, and it has at most two candidates in
+flight.
+
+A broadcast is 41 beats of 48 bits. Beat k from 0 to 39 holds the states of dense contexts 6k to
+6k + 5, one per byte with the state in the low 7 bits, and beat 40 is the neighbor-term word.
 The rules are:
 
 * the broadcast of G(n + 1) overwrites the copy that held G(n - 1), so it waits until every
@@ -742,7 +754,8 @@ A trace unit is the result record as framed (98 or 109 words of 6 bytes) and a 4
 Memories
 --------
 
-Block RAMs are 18 kbit tiles. Lane input FIFOs and working contexts are LUT RAM and are not
+Block RAMs are 18 kbit tiles. The lanes' input FIFOs, working contexts, transition-table copies,
+descriptor, sum and token FIFOs and the sixth state of each generation beat are LUT RAM and are not
 listed.
 
 =========================================  ========================  ==========

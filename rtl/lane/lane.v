@@ -166,8 +166,8 @@ module lane (
   wire        descriptor_full;
 
   // The room flag is registered from the previous clock's pointers, so one
-  // write can land while it is stale. Keeping one of the 512 entries in
-  // reserve makes that write safe.
+  // write can land while it is stale. The flag drops one entry early, and
+  // that write fills the 512th entry.
   wire [9:0] level_used = level_pointer - level_released;
   reg        level_room;
 
