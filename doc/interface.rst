@@ -261,13 +261,19 @@ at a block boundary. The receiver trains all 12 pairs in parallel:
      - Action
      - Ends
    * - 1 delay centering
-     - Each pair steps its input delay through its 128 steps and watches 64 words at each. A step is
-       good when no bit of the pair differs from the same bit 16 words earlier.
+     - Each pair steps its input delay through its 128 steps. At each step it lets 8 words settle
+       and watches the next 64. A step is good when no bit of the pair differs from the same bit 16
+       words earlier. The first 8 watched words are compared with words taken at the previous
+       step, so the first step of a stable run counts as bad unless the previous step gave the
+       same bits, and a pair needs 9 stable steps (about 225 ps) to pass. Step 0 is the exception,
+       because the delay already sits there before the scan.
      - The delay is set to the middle of the longest run of good steps, the lower of the two middle
-       steps for an even run and the later of two equal runs. Runs do not wrap from step 127 to
-       step 0. Fails if the longest run is shorter than 8 steps.
+       steps for an even run and the earlier of two equal runs. Runs do not wrap from step 127 to
+       step 0. Fails if the longest run is shorter than 8 steps. After the scan the pairs are
+       moved back from step 127 to their centers one pair at a time, one step every two clocks.
    * - 2 bit alignment
-     - Each pair slips its 4:1 gearbox by one bit at a time and watches 64 words at each position.
+     - Each pair slips its 4:1 gearbox by one bit at a time and watches 64 words at each position,
+       after 8 words to settle.
      - When every watched nibble of the pair is 1100 or 1000, which on a training stream is 1100
        in 15 words of every 16. Fails after 4 positions.
    * - 3 deskew
@@ -397,7 +403,9 @@ link uses the same CRC. The following records are test vectors:
      - 0x3004000005A0 0x000700000000 0xE0000000662B
    * - the same frame start in 4:2:2
      - 0x3004000005A8 0x000700000000 0xE0000000F586
-   * - chosen modes, sequence 9, serial 0x41, address 1, QP 26, values 0x0012, 0x1234, 0x5678, 0, 0, 0
+   * - chosen modes, sequence 9, serial 0x41, address 1, QP 26, values 0x0012, 0x1234, 0x5678, 0,
+       0, 0 (a framing vector only, which the dispatcher would discard because Intra 16x16 uses no
+       luma modes)
      - 0x2094100101A0 0x001212345678 0x000000000000 0xE0000000F8B6
    * - return link control, left ACK 0x12, right ACK 0x34 and NAK 0x35, epoch 2, states 3 and 2
      - 0x412001A4D6E0 0xE00000007C53
@@ -631,7 +639,7 @@ A tx reset is itself a restart, so the epoch is 1 after power-on.
    interrupted frame. A side in state 2 goes to state 3 when it accepts a frame-start record.
    The first macroblock of that frame must have first_in_slice set. The estimator does not check
    it: a first macroblock without it starts from whatever generation and neighbor flags the commit
-   unit still holds, and its costs are undefined.
+   unit still holds, which after a core reset is none at all, and its costs are undefined.
 
 A restart record from the partner is handled by its epoch field, with e the current epoch:
 
@@ -684,18 +692,24 @@ trains. The side is ready again well within the 1 ms allowed from clock return:
    * - rx reset release, gearbox start
      - 1 µs
      - bound
-   * - delay centering
-     - 68.3 µs
-     - 128 steps of 64 words at 120 MHz
+   * - training start
+     - 0.4 µs
+     - 48 words
+   * - delay centering, scan
+     - 76.8 µs
+     - 128 steps of 72 words at 120 MHz
+   * - delay centering, setting
+     - 25.3 µs
+     - 12 pairs in turn, 2 clocks per step back from step 127, centers at step 3 or above
    * - bit alignment
-     - 2.1 µs
-     - 4 positions of 64 words
+     - 2.4 µs
+     - 4 positions of 72 words
    * - deskew
      - 0.3 µs
      - 2 blocks of 16 words
    * - check
-     - 8.5 µs
-     - 1,024 words
+     - 8.8 µs
+     - 1,024 words after a search of up to 33
    * - state 1 reported
      - 2.1 µs
      - control interval plus one control record, no result records during a restart
@@ -706,11 +720,14 @@ trains. The side is ready again well within the 1 ms allowed from clock return:
      - 2.2 µs
      - one restart record and one control interval
    * - total
-     - 104.5 µs
+     - 139.3 µs
      -
 
-A failed training pass costs at most 79.2 µs (steps 1 to 4), so ten failed passes still leave the side
-ready within 0.9 ms. The partner aligns to the return link from the training fill in parallel, within
+The total is a bound. With the pairs centered near step 64 the setting takes about 13 µs, and the
+4:2:2 full-frame reload run measured the side ready 113.9 µs after clock return
+(runs/release_speed_422.md). A failed training pass
+costs at most 114 µs (steps 1 to 4), so seven failed passes still leave the side ready within
+0.94 ms. The partner aligns to the return link from the training fill in parallel, within
 its reaction time. Resumption waits for the partner's next frame.
 
 The detector is reset with the core, so after a core reset a side whose clock is still absent

@@ -917,8 +917,8 @@ Partner reload
 When a forwarded clock is absent for 1 µs the side's partner-loss flag is set, its rx domain is held
 in reset and the link restarts. Macroblocks are dropped as above. The other side stays aligned and
 goes to state 1. When the clock has been present for 10 µs the side trains and reaches state 1, the
-partner completes the handshake, and the side is ready within about 105 µs of clock return, well
-inside the 1 ms allowed. Results resume with the partner's next frame. The host does nothing.
+partner completes the handshake, and the side is ready within 140 µs of clock return, well inside
+the 1 ms allowed. Results resume with the partner's next frame. The host does nothing.
 
 Ordering cases
 ~~~~~~~~~~~~~~
