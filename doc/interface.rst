@@ -536,7 +536,10 @@ reset. While stop is high the partner holds back only the first record of a new 
 for the first macroblock of a frame is its frame-start records. Resends, records of macroblocks it
 has begun, link control and restart records are never held, so stop can never hold back the record
 that would release it. The free slot at which stop rises covers one macroblock begun
-within the partner's reaction time (assumed 1 µs). Following "The Readout Driver for the ATLAS Muon
+within the partner's reaction time (assumed 1 µs) while the receiver FIFOs are nearly empty. With a
+backlog in the FIFOs the dispatcher reaches a new serial late, so stop shows fewer slots in use than
+the partner has begun. An unpaced partner can then begin a fifth macroblock, whose records are
+rejected beyond the window and resent. Following "The Readout Driver for the ATLAS Muon
 Endcap Trigger and its architecture and design language techniques" (section "ROD - required
 functions"), stop is raised as seldom as possible, and frames at 25 % occupancy must never raise
 it.

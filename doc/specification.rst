@@ -732,8 +732,17 @@ The dispatcher drains the two receiver FIFOs concurrently, each side up to one 1
 every 16 clocks, because clocks 0 and 8 of its rotation belong to the commit, so the drain moves at
 least 14 x 16 / 16 = 14 coefficients per clock, and up to 16 while no commit reads. Both sides
 at the full link rate deliver 2 x 120 MHz x 3 = 720 million coefficients per second, 14.4 per core
-clock, so the drain falls behind the link only within a burst of dense records, and the receiver
-FIFOs hold the difference.
+clock, so by this count the drain would fall behind the link only within a burst of dense records.
+
+As built the drain is slower. A side also waits at the end of every record until the record's last
+rows are written, about 5 clocks, and about 4.5 clocks per record for a turn of port A. With both
+sides streaming 4:2:2 records, a side takes about 37.8 clocks per record while the link delivers one
+every 35.4. Over the unpaced 4:2:2 frame the drain moved 12.6 coefficients per clock, and this, not
+the lanes, sets the unpaced pace of 528.9 core clocks per macroblock (runs/forward_naks.md). That is
+still 1.3 times the 9.6 coefficients per clock that 72,000 macroblocks/s need. A partner that sends
+faster than the drain therefore fills the receiver FIFOs, and the room check, with a NAK and a
+resend, becomes the flow control for the records of macroblocks already begun. A paced partner only
+fills them within a burst.
 
 The lanes must code 6,144 / 16 = 384 coefficients (4:2:0) or 416 (4:2:2) per macroblock in 694.4
 clocks, 0.553 or 0.599 per clock. The lane must sustain at least 0.9 per clock on 25 % occupancy
@@ -834,9 +843,10 @@ Forward link errors
        nothing.
    * - Receiver FIFO full
      - Rejects the record, and NAKs unless a NAK is pending.
-     - As for the slot window. This happens only while the dispatcher holds a side for long, at a
-       frame-start marker while the other side retrains, or at a record that would open a slot while
-       run is 0.
+     - As for the slot window. This happens while the dispatcher holds a side for long, at a
+       frame-start marker while the other side retrains, at a record that would open a slot while
+       run is 0, and while the partner sends faster than the dispatcher drains (Rates), as an
+       unpaced partner does. The paced 25 % frames never reach it.
    * - Repeated framing or CRC errors, or a long hunt
      - Retrains, keeping its expected sequence number and FIFO contents, then sends NAK(expected).
      - Records of that side wait in the partner's replay buffer. The other side runs on until slots

@@ -905,6 +905,14 @@ module top_tb;
         check_value("stop rises seen by the partner", partner_model.stop_rises, 0);
       end
 
+      // receiver counters by reason, printed only
+      if ($test$plusargs("link_counters"))
+        for (side = 0; side < 2; side = side + 1)
+          for (entry = 0; entry < 11; entry = entry + 1) begin
+            read_register(16'h0200 + 16 * side + entry, data);
+            $display("toptb: counter %04h %0d", 16'h0200 + 16 * side + entry, data);
+          end
+
       // every FIFO empty at the end, largest occupancy within its depth
       check_occupancies;
     end
