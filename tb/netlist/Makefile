@@ -73,17 +73,16 @@ smoke smoke_422: $(SIM) inputs
 	$(RUN) --simulator $(SIM) --logs $(BUILD)/logs/$@ $@
 
 # The same case on a copy of the netlist with one planted fault must fail. The LUT chosen drives
-# the saturation set of lane 0's cost register, so its complement sets nearly every cost to ffff.
-# Yosys names it by the input pin at which its first net enters, and that pin changed between the
-# netlists of the two releases, so any pin letter is accepted. plant_fault.py fails unless exactly
-# one LUT matches.
-FAULT_CELL := core\.lanes\[0\]\.unit\.total_CCU2C_S1_1_COUT_CCU2C_CIN_S0_LUT4_D_Z_LUT4_[A-D]$$
+# the saturation set (LSR) of lane 0's cost register, so its complement sets nearly every cost to
+# ffff. It is found by the net it drives, because Yosys's names for it change from one netlist to
+# the next. plant_fault.py fails unless the register has one LSR net driven by exactly one LUT.
+FAULT_FLOPS := ^\\core\.lanes\[0\]\.unit\.cost_value \[
 FAULT_NETLIST := $(BUILD)/fault/galliard_top_netlist.v
 FAULT_SIM := $(BUILD)/fault/verilator/Vtop_tb
 
 $(FAULT_NETLIST): $(NETLIST) plant_fault.py
 	mkdir -p $(dir $@)
-	$(PYTHON) plant_fault.py --cell '$(FAULT_CELL)' $(NETLIST) $@
+	$(PYTHON) plant_fault.py --lsr-of '$(FAULT_FLOPS)' $(NETLIST) $@
 
 $(FAULT_SIM): $(FAULT_NETLIST) $(TB) $(WRAPPERS) $(MODELS)
 	mkdir -p $(dir $@)
