@@ -41,6 +41,8 @@ test: $(BUILD)/sim6/Vcommit_tb $(BUILD)/sim3/Vcommit_tb $(BUILD)/sim80/Vcommit_t
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/wide +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,wide)
 	set -o pipefail; $(BUILD)/sim3/Vcommit_tb +vectors=$(VECTORS)/chroma422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,chroma422)
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/wide422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,wide422)
+	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/abandon +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,abandon)
+	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/abandon422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,abandon422)
 
 # random read grants, and one generation in four held for up to 4,094 clocks
 stress: $(BUILD)/sim6/Vcommit_tb $(BUILD)/sim80/Vcommit_tb vectors

@@ -9,8 +9,21 @@ module commit_tb #(
   localparam DROPPED = 1;
   localparam RESTART = 2;
   localparam END = 3;
+  localparam ABANDONED = 4;
+  localparam CUT = 5;
   localparam RECORDS = 1024;
   localparam TIMEOUT = 200000;
+
+  // cut points in an abandoned commit
+  localparam AFTER_ACCEPT = 0;
+  localparam AFTER_SLICE = 1;
+  localparam IN_RUN = 2;
+  localparam BEFORE_SNAPSHOT = 3;
+
+  // A broadcast that starts in the clock of a restart shows its first beat at the lanes this many
+  // clocks later. The next epoch follows a restart by about one link handshake.
+  localparam TREE_CLOCKS = 4;
+  localparam HANDSHAKE_CLOCKS = 500;
 
   reg clock = 1'b0;
   always #10 clock = !clock;
@@ -220,6 +233,7 @@ module commit_tb #(
   // buffer read port: grants in the dispatcher's slots (clocks 0 and 8 of 16) or at random,
   // data two clocks after the grant
   reg [10:0] read_stage_row;
+  integer    free_reads = 0;
   reg        read_stage_valid = 1'b0;
 
   always @(posedge clock) begin
@@ -233,7 +247,9 @@ module commit_tb #(
     commit_read_data_valid <= read_stage_valid;
     commit_read_data <= read_stage_valid ? buffer[read_stage_row] : 256'd0;
     if (commit_read_valid && commit_read_ready && !slot_busy[commit_read_row[10:9]]) begin
-      $display("%0d: read of row %0d in a free slot", cycle, commit_read_row);
+      if (free_reads < 8)
+        $display("%0d: read of row %0d in a free slot", cycle, commit_read_row);
+      free_reads = free_reads + 1;
       failed = failed + 1;
     end
   end
@@ -246,6 +262,7 @@ module commit_tb #(
   reg [5:0]  queue_qp [0:7];
   reg [15:0] queue_frame [0:7];
   reg [95:0] queue_modes [0:7];
+  reg        queue_abandoned [0:7];
   integer    queue_tail = 0;
   integer    queue_head = 0;
 
@@ -253,6 +270,27 @@ module commit_tb #(
   integer done_count = 0;
   integer digest_record = 0;
   integer format_changes = 0;
+
+  // the macroblock that the next cut drops, and the cut itself
+  reg [7:0]   abandoned_serial;
+  reg [15:0]  abandoned_frame;
+  reg         abandoned_loaded = 1'b0;
+  integer     abandoned_load_cycle = 0;
+  integer     dropped_broadcasts = 0;
+  reg         abandoned_accepted = 1'b0;
+  integer     abandoned_accept_cycle = 0;
+  reg         abandoned_cut = 1'b0;
+  reg         abandoned_done = 1'b0;
+  integer     cut_count = 0;
+  integer     cut_cycle [0:255];
+  reg [15:0]  cut_frame [0:255];
+
+  integer     cut_serial;
+  reg         anchor_request = 1'b0;
+
+  initial
+    for (cut_serial = 0; cut_serial < 256; cut_serial = cut_serial + 1)
+      cut_cycle[cut_serial] = -1;
 
   // stimulus: fill slots in order, pass slice information, queue commits
   initial begin : stimulus
@@ -274,6 +312,8 @@ module commit_tb #(
                      format);
       if (code != 8 || kind == END) begin
         finished = 1'b1;
+      end else if (kind == CUT) begin
+        cut_restart(serial[7:0], first, address);
       end else if (kind == RESTART) begin
         // every macroblock ahead of the cut is committed, then the rest are dropped
         while (done_count != committed_pushed)
@@ -312,7 +352,7 @@ module commit_tb #(
         end
         slot_busy[slot] = 1'b1;
         slot_serial[slot] = serial[7:0];
-        if (kind == DROPPED)
+        if (kind == DROPPED || kind == ABANDONED)
           dropped_serials[serial[7:0]] = 1'b1;
         else
           dropped_serials[serial[7:0]] = 1'b0;
@@ -334,7 +374,17 @@ module commit_tb #(
         @(negedge clock);
         slice_valid = 1'b0;
 
-        if (kind == COMMITTED) begin
+        if (kind == ABANDONED) begin
+          abandoned_serial = serial[7:0];
+          abandoned_frame = frame[15:0];
+          abandoned_accepted = 1'b0;
+          abandoned_cut = 1'b0;
+          abandoned_done = 1'b0;
+          abandoned_loaded = 1'b1;
+          abandoned_load_cycle = cycle;
+        end
+
+        if (kind == COMMITTED || kind == ABANDONED) begin
           while (queue_tail - queue_head == 8)
             @(posedge clock);
           queue_serial[queue_tail % 8] = serial[7:0];
@@ -344,10 +394,13 @@ module commit_tb #(
           queue_qp[queue_tail % 8] = qp[5:0];
           queue_frame[queue_tail % 8] = frame[15:0];
           queue_modes[queue_tail % 8] = modes;
-          record_partition[committed_pushed] = modes[81:80];
-          record_dense[committed_pushed] = dense[0];
+          queue_abandoned[queue_tail % 8] = kind == ABANDONED;
           queue_tail = queue_tail + 1;
-          committed_pushed = committed_pushed + 1;
+          if (kind == COMMITTED) begin
+            record_partition[committed_pushed] = modes[81:80];
+            record_dense[committed_pushed] = dense[0];
+            committed_pushed = committed_pushed + 1;
+          end
         end
         slot = (slot + 1) % 4;
       end
@@ -368,7 +421,7 @@ module commit_tb #(
       while (queue_head == queue_tail)
         @(posedge clock);
       commit_random = shuffle(commit_random);
-      if (commit_random[1:0] == 2'd0) begin
+      if (commit_random[1:0] == 2'd0 && !queue_abandoned[queue_head % 8]) begin
         while (done_count != accepted)
           @(posedge clock);
         pause = commit_random[7:2];
@@ -389,8 +442,13 @@ module commit_tb #(
         #1;
       end
       @(posedge clock);
-      accept_cycle[accepted] = cycle;
-      accepted = accepted + 1;
+      if (queue_abandoned[queue_head % 8]) begin
+        abandoned_accept_cycle = cycle;
+        abandoned_accepted = 1'b1;
+      end else begin
+        accept_cycle[accepted] = cycle;
+        accepted = accepted + 1;
+      end
       queue_head = queue_head + 1;
       @(negedge clock);
       commit_valid = 1'b0;
@@ -428,7 +486,76 @@ module commit_tb #(
   integer    free_tail = 0;
 
   integer lane, mismatch, position;
+  reg     expected_next;
+  reg     abandoned_broadcast;
+  reg     shown;
+
+  // the clock after beat 40 at the lanes, when a new serial is announced even if it equals the last
+  reg     beats_ended = 1'b0;
   reg [7:0] distance;
+
+  // A restart at a point of the abandoned commit, counted from the clock in which the request
+  // was taken. Slots are freed two clocks after the pulse, as the dispatcher frees a dropped slot.
+  task cut_restart;
+    input [7:0] serial;
+    input integer point;
+    input integer clocks;
+    integer waited, entry;
+    begin
+      while (!abandoned_accepted)
+        @(posedge clock);
+
+      // manager states: 0 slice, 3 run, 4 flags
+      waited = 0;
+      @(negedge clock);
+      if (point != AFTER_ACCEPT) begin
+        while (waited < 20000 && !abandoned_done &&
+               !(dut.serial == serial && ((point == AFTER_SLICE && dut.state != 3'd0) ||
+                                          (point == IN_RUN && dut.state == 3'd3) ||
+                                          (point == BEFORE_SNAPSHOT && dut.state == 3'd4)))) begin
+          @(negedge clock);
+          waited = waited + 1;
+        end
+      end
+      repeat (clocks) @(negedge clock);
+      if (abandoned_done || waited == 20000) begin
+        $display("%0d: cut point %0d of serial %0d not reached before its commit ended", cycle,
+                 point, serial);
+        failed = failed + 1;
+      end
+
+      $display("%0d: restart drops serial %0d at cut point %0d, %0d clocks after its commit request was taken, manager state %0d",
+               cycle, serial, point, cycle - abandoned_accept_cycle, dut.state);
+      commit_restart_valid = 1'b1;
+      commit_restart_serial = serial;
+      abandoned_cut = 1'b1;
+      cut_count = cut_count + 1;
+      for (entry = 0; entry < 4; entry = entry + 1)
+        if (slot_busy[entry] && dropped_serials[slot_serial[entry]]) begin
+          cut_cycle[slot_serial[entry]] = cycle;
+          cut_frame[slot_serial[entry]] = slot_serial[entry] == abandoned_serial ?
+                                          abandoned_frame : 16'hffff;
+        end
+      @(negedge clock);
+      commit_restart_valid = 1'b0;
+      repeat (2) @(negedge clock);
+      for (entry = 0; entry < 4; entry = entry + 1)
+        if (slot_busy[entry] && dropped_serials[slot_serial[entry]])
+          slot_busy[entry] = 1'b0;
+      dropped_released = 1'b1;
+
+      // by the anchor every generation of the old epoch has been released
+      repeat (HANDSHAKE_CLOCKS) @(posedge clock);
+      waited = 0;
+      while (free_head != free_tail && waited < 8192) begin
+        @(posedge clock);
+        waited = waited + 1;
+      end
+      @(negedge clock);
+      anchor_request = 1'b1;
+      @(posedge clock);
+    end
+  endtask
 
   // states in which a restart abandoned a macroblock, seen inside the unit
   reg [7:0] abandoned_states = 8'd0;
@@ -483,7 +610,8 @@ module commit_tb #(
     end
 
     // announce: compare the beats with G(n) of the serial announced
-    if (generation_ready && (!announced_valid || generation_serial != announced)) begin
+    beats_ended <= broadcast_valid[0] && broadcast_beat[5:0] == 6'd40;
+    if (generation_ready && (!announced_valid || generation_serial != announced || beats_ended)) begin
       announced <= generation_serial;
       announced_valid <= 1'b1;
       if (!beats_complete) begin
@@ -504,14 +632,34 @@ module commit_tb #(
       if (cycle - broadcast_start > broadcast_cycles_max)
         broadcast_cycles_max = cycle - broadcast_start;
 
-      if (broadcast_record < expected_count && generation_serial == expected_serial[broadcast_record]) begin
-        mismatch = 0;
+      expected_next = broadcast_record < expected_count &&
+                      generation_serial == expected_serial[broadcast_record];
+      mismatch = 0;
+      if (expected_next)
         for (position = 0; position < 41; position = position + 1)
-          if (beats[position] != expected_beats[broadcast_record*41 + position]) begin
-            if (mismatch == 0)
-              $display("%0d: G(%0d) beat %0d is %012x, model %012x", cycle, generation_serial,
-                       position, beats[position], expected_beats[broadcast_record*41 + position]);
+          if (beats[position] != expected_beats[broadcast_record*41 + position])
             mismatch = mismatch + 1;
+
+      // G(d) of an abandoned macroblock may be broadcast until its restart, and a broadcast that
+      // began by then finishes; one that began later is stale unless it is G of the new epoch
+      abandoned_broadcast = abandoned_loaded && generation_serial == abandoned_serial &&
+                            broadcast_start >= abandoned_load_cycle &&
+                            (!abandoned_cut || broadcast_start <= cut_cycle[generation_serial] + TREE_CLOCKS);
+      if (abandoned_broadcast) begin
+        dropped_broadcasts = dropped_broadcasts + 1;
+      end else if (cut_cycle[generation_serial] >= 0 &&
+                   broadcast_start > cut_cycle[generation_serial] + TREE_CLOCKS &&
+                   !(expected_next && mismatch == 0)) begin
+        $display("%0d: G(%0d) broadcast from %0d, after the restart at %0d that dropped that serial, and not the model's G of the new macroblock",
+                 cycle, generation_serial, broadcast_start, cut_cycle[generation_serial]);
+        failed = failed + 1;
+      end else if (expected_next) begin
+        shown = 1'b0;
+        for (position = 0; position < 41; position = position + 1)
+          if (!shown && beats[position] != expected_beats[broadcast_record*41 + position]) begin
+            $display("%0d: G(%0d) beat %0d is %012x, model %012x", cycle, generation_serial,
+                     position, beats[position], expected_beats[broadcast_record*41 + position]);
+            shown = 1'b1;
           end
         if (mismatch == 0)
           passed = passed + 1;
@@ -541,8 +689,12 @@ module commit_tb #(
       free_tail = free_tail + 1;
     end
 
-    // generation_free, a level with the newest serial whose candidates have all started
-    if (free_head != free_tail && (cycle >= free_cycle[free_head % 16] ||
+    // generation_free, a level with the newest serial whose candidates have all started, which
+    // falls when the window is anchored for a new epoch
+    if (anchor_request) begin
+      generation_free <= 1'b0;
+      anchor_request = 1'b0;
+    end else if (free_head != free_tail && (cycle >= free_cycle[free_head % 16] ||
         (dropped_released && dropped_serials[free_serial[free_head % 16]]))) begin
       generation_free <= 1'b1;
       generation_free_serial <= free_serial[free_head % 16];
@@ -582,7 +734,17 @@ module commit_tb #(
   end
 
   always @(posedge clock) begin
-    if (commit_done) begin
+    if (commit_done && accepted == commit_record) begin
+      // no request of a kept macroblock is outstanding
+      progress = cycle;
+      if (abandoned_accepted && !abandoned_cut && commit_done_serial == abandoned_serial) begin
+        abandoned_done = 1'b1;
+      end else begin
+        $display("%0d: commit done for serial %0d, which has no request outstanding%0s", cycle,
+                 commit_done_serial, cut_cycle[commit_done_serial] >= 0 ? " (dropped by a restart)" : "");
+        failed = failed + 1;
+      end
+    end else if (commit_done) begin
       progress = cycle;
       if (commit_record >= expected_count || commit_done_serial != expected_serial[commit_record]) begin
         $display("%0d: commit done for serial %0d, expected %0d", cycle, commit_done_serial,
@@ -649,8 +811,20 @@ module commit_tb #(
   integer digest_word = 0;
   integer digest_mismatch = 0;
 
+  reg digest_stale = 1'b0;
+
   always @(posedge clock) begin
-    if (digest_valid) begin
+    if (digest_valid && digest_word == 0)
+      digest_stale = digest_data[47:44] == 4'hd && cut_cycle[digest_data[35:28]] >= 0 &&
+                     cut_frame[digest_data[35:28]] == digest_data[15:0];
+    if (digest_valid && digest_stale) begin
+      if (digest_word == 0) begin
+        $display("%0d: digest record of serial %0d, frame %0d, which a restart dropped", cycle,
+                 digest_data[35:28], digest_data[15:0]);
+        failed = failed + 1;
+      end
+      digest_word = digest_word == 7 ? 0 : digest_word + 1;
+    end else if (digest_valid) begin
       if (digest_record < expected_count &&
           digest_data != expected_digest[digest_record*8 + digest_word]) begin
         if (digest_mismatch == 0)
@@ -762,8 +936,11 @@ module commit_tb #(
     if (ready_count > 0)
       $display("commit n done to generation_ready of n + 1 (neighbor available, not held): %0d, min %0d, mean %0d, max %0d",
                ready_count, ready_min, ready_total / ready_count, ready_max);
+    if (cut_count > 0)
+      $display("restarts during the commit of a dropped macroblock: %0d, dropped generations broadcast before them: %0d",
+               cut_count, dropped_broadcasts);
     if (abandoned_states != 8'd0)
-      $display("restarts abandoned a macroblock in states %b (bits: 1 INIT, 2 TERMS, 3 RUN, 5 SNAP)",
+      $display("restarts abandoned a macroblock in states %b (bits: 1 INIT, 2 TERMS, 3 RUN, 4 FLAGS, 5 SNAP)",
                abandoned_states);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

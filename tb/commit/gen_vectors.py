@@ -12,7 +12,10 @@ Cases: small (tests/cases/frame_6x3_two_slices.frame twice, width 6), sparse
 with slices at a row start, mid-row and all-nonzero, two partial frames cut by restarts, one in the
 middle of a slice and one at a slice start, and the frames that resume after them), all 4:2:0;
 chroma422 (tests/cases/frame_3x2_chroma422.frame, width 3) and wide422 (generated, width 80: 4:2:2
-frames with slices at row starts and mid-row and a restart, and a 4:2:0 frame between them).
+frames with slices at row starts and mid-row and a restart, and a 4:2:0 frame between them);
+abandon and abandon422 (generated, width 80, 4:2:0 and 4:2:2: restarts that drop a macroblock whose
+commit request has been accepted, at points from just after the acceptance to just before the
+snapshot, each followed by a frame whose first serial is the dropped one, far older, or newer).
 """
 
 import argparse
@@ -36,6 +39,14 @@ COMMITTED = 0
 DROPPED = 1
 RESTART = 2
 END = 3
+ABANDONED = 4
+CUT = 5
+
+# where a cut lands in the commit of its abandoned macroblock
+AFTER_ACCEPT = 0
+AFTER_SLICE = 1
+IN_RUN = 2
+BEFORE_SNAPSHOT = 3
 
 
 def candidate_offset(cand, chroma422=False):
@@ -117,6 +128,18 @@ class Case:
 
     def restart(self, serial):
         self.stimulus.append(header(RESTART, serial))
+        self.counts["restarts"] += 1
+
+    def abandon(self, mb, frame):
+        """A macroblock whose commit is requested and accepted, and that the next cut drops."""
+        self.stimulus.append(header(ABANDONED, mb.serial, mb.address, mb.first_in_slice,
+                                    mb.slice_qp, frame, 0, self.estimator.chroma422))
+        self._payload(mb)
+        self.counts["dropped"] += 1
+
+    def cut(self, serial, point, clocks=0):
+        # the point travels in the first-in-slice field and its clocks in the address field
+        self.stimulus.append(header(CUT, serial, clocks, point))
         self.counts["restarts"] += 1
 
     def _payload(self, mb):
@@ -241,6 +264,43 @@ def wide422_case(tables):
     return case, width
 
 
+# (first in slice, cut point, clocks, first serial of the next frame minus the dropped one)
+ABANDON_SCENARIOS = [
+    (True, AFTER_ACCEPT, 3, 0),
+    (False, AFTER_SLICE, 2, -120),
+    (True, AFTER_SLICE, 40, 6),
+    (False, IN_RUN, 60, 0),
+    (True, IN_RUN, 60, -100),
+    (False, BEFORE_SNAPSHOT, 0, 1),
+    (True, BEFORE_SNAPSHOT, 0, 0),
+    (False, AFTER_ACCEPT, 3, 40),
+]
+
+
+def abandon_case(tables, chroma422, seed, scenarios=ABANDON_SCENARIOS):
+    width, height = 80, 3
+    case = Case(tables, width, height, chroma422)
+    serial = 250
+    for index, (first, point, clocks, step) in enumerate(scenarios):
+        # the dropped macroblock follows three committed ones; a slice start gets its own QP
+        qp = 20 + 3 * (index % 5)
+        slices = [(0, qp, 0.25), (3, qp + 7, 0.25)] if first else [(0, qp, 0.25)]
+        frame = make_frame(width, 1, slices, seed=seed + index, chroma422=chroma422,
+                           frame_number=index, first_serial=serial)
+        for mb in frame.macroblocks[:3]:
+            case.commit(mb, index)
+        dropped = frame.macroblocks[3]
+        case.abandon(dropped, index)
+        case.cut(dropped.serial, point, clocks)
+        serial = (dropped.serial + step) & 0xFF
+
+    frame = make_frame(width, 1, [(0, 33, 0.25)], seed=seed + len(scenarios), chroma422=chroma422,
+                       frame_number=len(scenarios), first_serial=serial)
+    for mb in frame.macroblocks[:6]:
+        case.commit(mb, len(scenarios))
+    return case, width
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("out")
@@ -259,7 +319,9 @@ def main():
                 handle.write(f"{value:02x}\n")
 
     for name, build in (("small", small_case), ("sparse", sparse_case), ("wide", wide_case),
-                        ("chroma422", chroma422_case), ("wide422", wide422_case)):
+                        ("chroma422", chroma422_case), ("wide422", wide422_case),
+                        ("abandon", lambda tables: abandon_case(tables, False, 31)),
+                        ("abandon422", lambda tables: abandon_case(tables, True, 41))):
         case, width = build(tables)
         counts = case.write(os.path.join(args.out, name))
         with open(os.path.join(args.out, name, "width.txt"), "w") as handle:

@@ -143,6 +143,24 @@ CASES = {
         events=[("reload", 3, 10, 30000)], expect_restart=True, expect_loss=True,
     ),
 
+    # partner reload 2 us after the chosen modes of an all-nonzero macroblock whose last unnamed
+    # candidate is held back, so that the restart drops it in its commit; the next frame starts
+    # at the dropped serial
+    "reload_in_commit": dict(
+        sets=("full",),
+        generate=dict(width=4, height=2, seed=5, slices=[(0, 26, 0.25), (4, 30, "all")]), frames=2,
+        pace_ns=30000, resume_serial=0,
+        events=[("reload_in_commit", 5, 5000, 2000)], expect_restart=True, expect_loss=True,
+    ),
+
+    # the same with a next frame that starts 120 serials before the dropped one
+    "reload_in_commit_older": dict(
+        sets=("full",),
+        generate=dict(width=4, height=2, seed=5, slices=[(0, 26, 0.25), (4, 30, "all")]), frames=2,
+        pace_ns=30000, resume_serial=-120,
+        events=[("reload_in_commit", 5, 5000, 2000)], expect_restart=True, expect_loss=True,
+    ),
+
     # the partner restarts without stopping its clocks
     "partner_restart": dict(
         sets=("full",),
@@ -347,7 +365,7 @@ DEFAULTS = dict(
     host=True, traffic=True, register_checks=False,
     left_ppm=50, right_ppm=-80, skew_ui=1.6, window_ps=300, usb_ppm=100,
     obey_stop=True, chosen_waits=True, continue_frame=False, restart_counters=False, pace_ns=0,
-    replay_timeout_us=None,
+    replay_timeout_us=None, resume_serial=None,
     events=(), expect_restart=False, expect_loss=False, expect_no_stop=False,
     core_reset=False, trace_restart=False, limit_us=None,
 )

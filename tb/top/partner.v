@@ -53,6 +53,7 @@ module partner (
   localparam EVENT_DOUBLE_RESTART = 13;
   localparam EVENT_HOLD = 14;
   localparam EVENT_OTHER_FORMAT = 15;
+  localparam EVENT_RELOAD_IN_COMMIT = 18;
 
   // macroblock status
   localparam NOT_BEGUN = 0;
@@ -430,6 +431,7 @@ module partner (
   integer     nak_controls_seen;
   real        last_control_time;
   reg         return_in_record;
+  reg         return_hunting;
   integer     return_length;
   integer     return_count;
   reg  [47:0] return_words [0:BUFFER-1];
@@ -439,8 +441,16 @@ module partner (
   reg         reload_request;
   reg         reloading;
 
+  // a candidate held back while the chosen modes go: 1 held, 2 reload begun
+  integer     held_stage;
+  integer     held_mb;
+  integer     held_event;
+
   initial begin
     reloading = 1'b0;
+    held_stage = 0;
+    held_mb = -1;
+    held_event = -1;
     double_restart_done = 1'b0;
     double_restart_stage = 0;
     hold_stage = 0;
@@ -866,7 +876,7 @@ module partner (
   task start_record;
     input integer side;
     output started;
-    integer mb, record, entry, slot;
+    integer mb, record, entry, held_entry, slot;
     reg [7:0] seq;
     reg corrupt;
     begin
@@ -942,10 +952,20 @@ module partner (
         mb = queue_mb[side * QUEUE + queue_head[side] % QUEUE];
         record = queue_record[side * QUEUE + queue_head[side] % QUEUE];
         entry = event_match(EVENT_RELOAD, mb, record);
+        held_entry = event_match(EVENT_RELOAD_IN_COMMIT, mb, record);
         if (entry >= 0 && !mb_sent[mb][record]) begin
           mb_sent[mb][record] = 1'b1;
           reload_duration = event_c[entry] * 1000.0;
           reload_request = 1'b1;
+        end else if (held_entry >= 0 && held_stage == 0) begin
+          // counted as sent, so that the chosen-modes record may follow
+          queue_head[side] = queue_head[side] + 1;
+          mb_sent[mb][record] = 1'b1;
+          held_stage = 1;
+          held_mb = mb;
+          held_event = held_entry;
+          $display("toptb: %0.3f us: side %0d holds back candidate %0d of macroblock %0d",
+                   $realtime / MICROSECOND, side, record, mb);
         end else begin
           queue_head[side] = queue_head[side] + 1;
           seq = next_seq[side];
@@ -1027,6 +1047,20 @@ module partner (
     reg [47:0] word;
     next_word(1, word);
     right_word = word;
+  end
+
+  // reload a set time after the chosen-modes record of the macroblock with the held candidate
+  // begins, so that it lands while the estimator commits that macroblock
+  initial begin : reload_in_commit
+    wait (held_stage == 1);
+    while (!mb_sent[held_mb][CHOSEN])
+      #(100000);
+    #(event_d[held_event] * 1000.0);
+    $display("toptb: %0.3f us: partner reload %0.1f us after the chosen modes of macroblock %0d",
+             $realtime / MICROSECOND, event_d[held_event] / 1000.0, held_mb);
+    held_stage = 2;
+    reload_duration = event_c[held_event] * 1000.0;
+    reload_request = 1'b1;
   end
 
   // partner reload: both clocks stop, then training from the partner's own reset
@@ -1372,11 +1406,16 @@ module partner (
   initial begin
     results_seen = 0;
     nak_controls_seen = 0;
+    return_hunting = 1'b0;
   end
 
+  // A reload can end in the middle of a return record, so the receiver then waits for an idle
+  // or training word before it takes a header.
   always @(return_strobe) begin
     if (!return_aligned || reloading) begin
       return_in_record = 1'b0;
+      if (reloading)
+        return_hunting = 1'b1;
     end else if (return_in_record) begin
       return_words[return_count] = return_word;
       return_count = return_count + 1;
@@ -1385,6 +1424,9 @@ module partner (
         handle_record;
       end
     end else if (return_word == IDLE || return_word == TRAINING_A || return_word == TRAINING_B) begin
+      return_in_record = 1'b0;
+      return_hunting = 1'b0;
+    end else if (return_hunting) begin
       return_in_record = 1'b0;
     end else if (return_word[47:44] == 4'h1 || return_word[47:44] == 4'h4 ||
                  return_word[47:44] == 4'h5) begin

@@ -30,7 +30,7 @@ EVENT_CODES = {
     "corrupt": 1, "garbage": 2, "stall": 3, "return_corrupt": 4, "lose_nak": 5,
     "drop_control": 6, "run_pause": 7, "reload": 8, "partner_restart": 9, "link_restart": 10,
     "domain_reset": 11, "board_reset": 12, "double_restart": 13, "hold": 14, "other_format": 15,
-    "format_refused": 16, "format_held": 17,
+    "format_refused": 16, "format_held": 17, "reload_in_commit": 18,
 }
 
 
@@ -62,20 +62,33 @@ def load_sources(settings):
 
 
 def frame_plan(settings, sources):
-    """The frames of the run: copies of the case frames with their frame numbers and serials."""
+    """The frames of the run: copies of the case frames with their frame numbers and serials.
+
+    With resume_serial the frame after the one that holds the macroblock of a reload_in_commit
+    event starts at that macroblock's serial plus resume_serial."""
     first = sources[0]
     serial = first.macroblocks[0].serial or 0
+    held = [event[1] for event in settings["events"] if event[0] == "reload_in_commit"]
+    held_frame = held_serial = None
     plan = []
+    position = 0
     for index, source in enumerate(sources):
         count = settings["macroblocks"] or len(source.macroblocks)
         if settings["serial_gap"] and settings["serial_gap"][0] == index:
             serial += settings["serial_gap"][1]
+        if settings["resume_serial"] is not None and held_frame == index - 1:
+            serial = held_serial + settings["resume_serial"]
         frame = FrameSource(source.width, source.height, chroma422=source.chroma422,
                             frame_number=(first.frame_number + index) & 0xFFFF)
         for mb in source.macroblocks[:count]:
+            if held and position == held[0]:
+                held_frame, held_serial = index, serial & 0xFF
             frame.macroblocks.append(dataclasses.replace(mb, serial=serial & 0xFF))
             serial += 1
+            position += 1
         plan.append(frame)
+    if settings["resume_serial"] is not None and held_frame in (None, len(plan) - 1):
+        raise SystemExit(f"{settings['name']}: resume_serial needs a frame after the held macroblock")
     return plan
 
 
@@ -105,6 +118,19 @@ def named_replay(settings, plan, sides, events):
     events.append(("corrupt", mb_index, cand))
 
 
+def held_candidate(plan, sides, events):
+    """The record of a reload_in_commit event: the last candidate that the chosen modes do not
+    name, on the side opposite the chosen-modes record."""
+    mbs = [mb for frame in plan for mb in frame.macroblocks]
+    for position, event in enumerate(events):
+        if event[0] != "reload_in_commit":
+            continue
+        mb_index, outage_ns, delay_ns = event[1:]
+        cand = max(set(range(NUM_CANDIDATES)) - mbs[mb_index].chosen.candidates())
+        sides[mb_index][cand] = 1 - sides[mb_index][CHOSEN]
+        events[position] = ("reload_in_commit", mb_index, cand, outage_ns, delay_ns)
+
+
 def write_words(path, words):
     with open(path, "w") as handle:
         handle.write("".join(f"{word & records.WORD_MASK:012x}\n" for word in words))
@@ -118,6 +144,7 @@ def prepare(settings, out, tables, model_results=None):
     sides = choose_sides(settings, plan)
     events = list(settings["events"])
     named_replay(settings, plan, sides, events)
+    held_candidate(plan, sides, events)
     formats = []
 
     record_words = []
@@ -196,7 +223,8 @@ def prepare(settings, out, tables, model_results=None):
 
     # each of these causes exactly one link restart
     restarts = sum(1 for event in events
-                   if event[0] in ("reload", "partner_restart", "link_restart", "board_reset")
+                   if event[0] in ("reload", "reload_in_commit", "partner_restart", "link_restart",
+                                   "board_reset")
                    or (event[0] == "domain_reset" and event[2] & 0x33))
     restarts += int(bool(settings["serial_gap"]))
 

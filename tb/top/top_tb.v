@@ -823,6 +823,8 @@ module top_tb;
       if (!expect_restart && other_format_events != 0)
         check_value("FLAGS results discarded", data[4], 1'b0);
       check_value("FLAGS format_mismatch", data[15], other_format_events != 0);
+      if (partner_model.held_mb >= 0)
+        check_value("FLAGS macroblock dropped", data[3], 1'b1);
       // after a board reset the flag is set before the host clears FLAGS
       if (!trace_restart)
         check_value("FLAGS trace drop and trace restarted", data[10:9], 2'b00);
@@ -832,6 +834,12 @@ module top_tb;
       if (format_checks) begin
         read_register(16'h0233, data);
         check_value("records of the other chroma format", data, partner_model.other_format_sent);
+      end
+
+      // only the macroblock with the held candidate is incomplete at the reload
+      if (partner_model.held_mb >= 0) begin
+        read_register(16'h0231, data);
+        check_value("macroblocks dropped", data, 1);
       end
 
       read_register(16'h0226, data);
@@ -1009,7 +1017,8 @@ module top_tb;
                      unit, word, trace_word(start + size - 8));
           errors = errors + 1;
         end else if (found >= 0) begin
-          if (partner_model.mb_status[found] == 5 && other_format_events != 0) begin
+          if ((partner_model.mb_status[found] == 5 && other_format_events != 0) ||
+              found == partner_model.held_mb) begin
             if (errors < ERROR_PRINTS)
               $display("toptb: ERROR trace unit %0d is of macroblock %0d, which was dropped", unit, found);
             errors = errors + 1;
@@ -1199,6 +1208,8 @@ module top_tb;
         fail("the restart did not fall between the frame-start records and the candidates");
       if (partner_model.continue_frame && partner_model.discard_frame < 0)
         fail("the partner never continued an interrupted frame");
+      if (partner_model.event_find(18) >= 0 && partner_model.held_stage != 2)
+        fail("no reload followed the chosen modes of the macroblock with a held candidate");
 
       if (expect_loss && partner_model.ready_after_return > 1000.0 * MICROSECOND)
         fail("the link was not ready within 1 ms of clock return");

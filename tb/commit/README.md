@@ -94,7 +94,7 @@ restart the first slice entry taken must start a slice.
 ## Testbench
 
 `gen_vectors.py` runs the Python model (`model.frame.Estimator`, which calls `model.commit.commit`)
-over five cases and writes the stimulus and the expected results to `build/commit/vectors`. Every
+over seven cases and writes the stimulus and the expected results to `build/commit/vectors`. Every
 macroblock of the stimulus carries its chroma format. When the format changes, the testbench waits
 until every commit, digest and broadcast is done and `busy` is low, and only then changes
 `chroma_422`. Slot rows beyond the used 384 (4:2:0) or 416 (4:2:2) hold 0xdead, so a read outside
@@ -109,6 +109,26 @@ slice entries and commit requests with random delays, serves the reads and model
 | wide | 80 | 405 | three rows with slices at 0, 130 (mid-row), 160 (row start, 2 %) and 230 (all nonzero); two restarts, one in a slice and one at a slice start; serials wrap |
 | chroma422 | 3 | 6 | `tests/cases/frame_3x2_chroma422.frame`, 4:2:2: slice at 0 and mid-row at 1 |
 | wide422 | 80 | 605 | a 4:2:2 frame with slices at 0, 100 (mid-row), 160 (row start, 2 %), 200 (mid-row) and 230 (all nonzero); 100 macroblocks of a 4:2:0 frame; a 4:2:2 frame cut by a restart in a slice, and the 4:2:2 frame that resumes; serials wrap |
+| abandon | 80 | 30 | eight short frames, each cut by a restart that drops its fourth macroblock after that macroblock's commit request was taken, and a last frame of six |
+| abandon422 | 80 | 30 | the same in 4:2:2 |
+
+In abandon and abandon422 the dropped macroblock starts a slice in half of the frames and continues
+one in the others. The restart lands at one of four points of its commit:
+
+| Point | Restart |
+|---|---|
+| after the request | 3 clocks after the request was taken, while the previous macroblock is still in its snapshot |
+| after the slice entry | 2 or 40 clocks after the unit took the slice entry, in the neighbor terms or the initialization |
+| in the run | 60 clocks into the coding of the chosen blocks |
+| before the snapshot | in the clock in which both engines have finished |
+
+The next frame starts at the dropped serial, 100 or 120 serials before it, or 1, 6 or 40 after it.
+Its records follow the restart by 500 clocks, after every generation of the old epoch has been
+released, and `generation_free` falls before them as at an anchor. After each such restart there
+must be no `commit_done` and no digest record for the dropped macroblock, no broadcast of its
+serial that began later than 4 clocks after the restart pulse (one that began earlier may finish),
+and no read of its slot from 3 clocks after the pulse. Every macroblock of the next frame is checked
+against the model as usual.
 
 Every committed macroblock is checked four times: every beat of the broadcast of G(n) on all lanes
 (states and neighbor terms), all 237 states of S(n) in the generation store, the stored flags, and
@@ -118,7 +138,7 @@ simulators) that no control output is unknown after reset. The last line is `N p
 
 | Command | Runs |
 |---|---|
-| `make -C tb/commit test` | the five cases, reads granted at clocks 0 and 8 of 16, lanes freeing generations within 1,023 clocks |
+| `make -C tb/commit test` | the seven cases, reads granted at clocks 0 and 8 of 16, lanes freeing generations within 1,023 clocks |
 | `make -C tb/commit stress` | small and wide, seeds 2 to 4, random read grants, one generation in four held up to 4,094 clocks |
 | `make -C tb/commit planted` | a copy that codes the chroma CBP bins of Intra 16x16 macroblocks must fail |
 | `make -C tb/commit assertions` | copies that broadcast over a busy lane copy, or skip a slice's initialization, must stop on the assertion |
