@@ -130,6 +130,9 @@ serial that began later than 4 clocks after the restart pulse (one that began ea
 and no read of its slot from 3 clocks after the pulse. Every macroblock of the next frame is checked
 against the model as usual.
 
+The two cases run under `make abandon`, outside `test`, because the unit does not yet abandon a
+commit that its engines have taken, and both fail on the current RTL.
+
 Every committed macroblock is checked four times: every beat of the broadcast of G(n) on all lanes
 (states and neighbor terms), all 237 states of S(n) in the generation store, the stored flags, and
 the digest record. The testbench also checks that each broadcast starts only on a free lane copy,
