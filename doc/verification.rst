@@ -254,6 +254,10 @@ Event                                   Effect
 ``run_pause``, macroblock, ns           the host clears run, waits and sets it again
 ``reload``, macroblock, record, ns      before the first sending of the record the partner stops
                                         both clocks, then starts from its own reset
+``reload_in_commit``, macroblock, a, d  the partner holds back the highest candidate that the
+                                        chosen modes do not name, and d ns after the chosen modes
+                                        begin on the other side it stops both clocks for a ns,
+                                        then starts from its own reset
 ``partner_restart``, macroblock         the partner restarts with the next epoch, clocks running
 ``link_restart``, macroblock            the host writes ``CONTROL.link_restart``
 ``domain_reset``, macroblock, mask      the host writes ``DOMAIN_RESET``
@@ -292,7 +296,7 @@ Cases
 
 The sets are ``smoke`` (1 case), ``short`` (3 cases), ``ci`` (19 cases, run by ``make test-top``),
 ``glue`` (smoke, ``link_restart`` and ``serial_break``, the check of planted faults in the top level
-and the core glue) and ``full`` for a release (48 cases).
+and the core glue) and ``full`` for a release (50 cases).
 Frames are 4:2:0 unless named otherwise. Every case with a 4:2:2 frame, a mix of formats or a
 record of the other format ends at ``CAPABILITY`` [16] on a design without the 4:2:2 release. The review column names the finding of the design review
 that the case covers.
@@ -387,6 +391,18 @@ that the case covers.
    * - ``reload_mid_frame``
      - full
      - partner reload for 30 µs in mid-candidate
+     -
+   * - ``reload_in_commit``
+     - full
+     - partner reload 2 µs after the chosen modes of an all-nonzero macroblock whose last unnamed
+       candidate is held back, so that the restart lands in its commit; the next frame starts at the
+       dropped serial, and every result and trace unit of it must match the model. Fails on the
+       current RTL (README, known issues)
+     -
+   * - ``reload_in_commit_older``
+     - full
+     - the same with a next frame that starts 120 serials before the dropped one. Fails on the
+       current RTL
      -
    * - ``partner_restart``
      - full
