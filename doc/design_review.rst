@@ -383,3 +383,47 @@ of the RTL against the interface reference, the other of the testbench.
      - low
      - The counter is read after every check of the ``FLAGS`` word.
      - Top-level case ``reset_sdram_422``.
+
+Found by reading the RTL against the documents
+----------------------------------------------
+
+The lanes, the commit unit, the receiver training and the CRC modules were read in full against the
+specification and the interface reference after the release run of commit 2aae49c. The lanes
+showed no fault, and the CRC modules matched a bit-serial reference on 20,000 random words and on
+every test vector of the interface reference. The documents were corrected where they differed
+from the RTL: the lane's split accumulator, the broadcast beat layout, the training step length,
+setting phase and time bound, and the first step of a run of good delay steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - A partner reload lands while macroblock 5 is in its commit, one of its unnamed candidates
+       still missing, so the restart drops it. The engines had already taken the commit, and
+       ``abandon`` left such a commit alone: the unit still broadcast and announced its generation
+       after the restart, raised commit_done and emitted its digest. When the next frame starts at
+       serial 5, its first trace unit is paired with the stale digest; when it starts 120 serials
+       earlier, every trace unit of the new frame is dropped. Results to the partner are not
+       affected.
+     - high
+     - Open. The engines cannot be flushed inside a macroblock, so the dropped commit must run to
+       its end with its results thrown away, the broadcast cancel must also cover a request
+       registered in the clock after the restart, and the trace merge must drop a digest of a
+       commit that ended before the restart of a dropped macroblock. A first fix of the commit
+       unit passed the unit's existing cases but not yet the new ones.
+     - Commit-unit cases ``abandon`` and ``abandon422`` (``make -C tb/commit abandon``) and
+       top-level cases ``reload_in_commit`` and ``reload_in_commit_older``, all failing on the
+       current RTL.
+   * - 28
+     - Two equally long runs of good delay steps, taps 10 to 39 and 70 to 99: the receiver sets
+       tap 25, and the interface reference said the later run wins.
+     - low
+     - The interface reference now says the earlier run is kept, as the RTL does. Either choice
+       centers the delay in an open eye.
+     - A receiver training bench with a two-eye pattern, run once outside the repository.

@@ -60,7 +60,7 @@ package registry serves them); `.ci/run` fails at once if one is missing.
 |---|---|
 | `make test-model` | pytest of the Python reference model |
 | `make test-lane`, `test-dispatch`, `test-commit`, `test-rx`, `test-tx`, `test-trace`, `test-host` | unit testbenches |
-| `make test-top` | top-level testbench, `ci` set (`make -C tb/top full` runs all 48 cases, both formats) |
+| `make test-top` | top-level testbench, `ci` set (`make -C tb/top full` runs all 50 cases, both formats, two of which fail, known issue 11) |
 | `make lint` | Verilator `-Wall` on the whole design from the top level, waivers with their reasons in `tb/lint/waivers.vlt` |
 | `make check-constraints` | pin plan against the package database, clock constraints against the clock plan, flow settings |
 | `make test-flow` | timing check inputs, hold and placement regions on small designs (`tests/flow`) |
@@ -81,40 +81,49 @@ Two releases share the RTL. The first release (4:2:0) was signed off by `make re
 clone of commit ad7472e, which met all 13 of its bars in 3 h 53 min (`runs/release_signoff.md`).
 The 4:2:2 release adds 4:2:2 chroma candidates at run time in every unit and fixes the first
 release's interface defects, and 4:2:0 runs unchanged in the same bitstream. Its RTL is that of
-commit 0808b98. On that commit the top-level `full` set passed all 48 cases in both formats
-(`runs/top_full_422.md`), and the fifteenth full-size run met every clock on all four seeds
-(`runs/full_size_15.md`). The top-level partner model later gained a streaming mode for the captured
-second; with it the `ci` set, four other cases and the four-state run passed, and the `full` set
-was not run again. The model tests and every unit testbench pass in `make ci` on commit 2efcbbd, whose RTL is the
-same.
-The 4:2:2 full-length runs passed on commit 73961f2, one RTL commit earlier
-(`runs/release_speed_422.md`), but `make release` has not been run with both formats, so the
-release figures below are the first release's, from commit ad7472e, unless a row names another
-commit. Each figure names its run record under `runs/`, and each record names its commit.
+commit 0808b98. On that commit the top-level `full` set passed all 48 cases it then had in both
+formats (`runs/top_full_422.md`), and the fifteenth full-size run met every clock on all four seeds
+(`runs/full_size_15.md`).
+
+`make release` with both formats ran from a fresh clone of commit 2aae49c, whose RTL is that of
+0808b98, and met 19 of its 21 bars in 3 h 44 min (`runs/release_signoff_422.md`): every clock on
+all four seeds, the bitstream, the crossings, the nine full-length frames of both formats, both
+captured seconds, coverage, the four-state run, the pins and the wall time. The two netlist smoke
+bars could not run, because the planted fault was chosen by a cell name that Yosys had changed. The
+fault is now found by the net it drives, and on commit 7b5b5cd, with the same RTL, both netlist
+smoke tests passed by hand and the planted fault was caught.
+
+A reading of the RTL against the documents, made beside that run, found that a restart does not
+abandon the commit of a macroblock that it drops once the commit unit's engines have taken it
+(known issue 11). Its tests are in the repository and fail. The 4:2:2 release is therefore not
+signed off: the fix, a full-size run of the changed RTL and `make release` on one commit remain.
+The RTL of the current commit is still that of 0808b98. Each figure names its run record under
+`runs/`, and each record names its commit.
 
 ### Met
 
 | Target | Figure | Where |
 |---|---|---|
-| 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 48 of 48 cases on commit 0808b98, 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,141, trace 75, dispatcher 51, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
+| 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 48 of 48 cases on commit 0808b98 (two cases added since fail, known issue 11), 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,141, trace 75, dispatcher 51, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
 | The first release's interface defects fixed, each with a unit case that fails on the old RTL | NAK restarts the replay timer, consistent side states, counted digest drops, SDRAM status through an sdram reset, kept results counted at a restart, cut trace reads stop, bridge purged after a reset | `doc/interface.rst`, `doc/design_review.rst` |
 | Lanes at most a tenth larger than the first release's (commit ad7472e, frozen) | lane alone 1,497 LUT4 cells (+7.3 %) and 1,000 flip-flops (+1.8 %); sixteen lanes 22,761 (+4.2 %) and 14,792 (+1.1 %) | `runs/lane_baseline.md`, `runs/unit_ooc_422.md` |
-| Every clock at full size on the committed seed and one other, hold included, bitstream packs | every seed of four on commit 0808b98: core 54.13, 56.14, 62.38 and 58.34 MHz, rx_left 125.33, 129.20, 123.61 and 129.17, rx_right 143.62, 131.54, 147.97 and 134.37, tx 137.23, 135.30, 141.46 and 126.36, sdram 125.28, 121.89, 107.49 and 106.56, usb 87.59, 89.81, 93.20 and 83.91; no hold violation; bitstream of 2,233,701 bytes | `runs/full_size_15.md` |
+| Every clock at full size on the committed seed and one other, hold included, bitstream packs | every seed of four on commit 0808b98, and the same figures in `make release` on 2aae49c: core 54.13, 56.14, 62.38 and 58.34 MHz, rx_left 125.33, 129.20, 123.61 and 129.17, rx_right 143.62, 131.54, 147.97 and 134.37, tx 137.23, 135.30, 141.46 and 126.36, sdram 125.28, 121.89, 107.49 and 106.56, usb 87.59, 89.81, 93.20 and 83.91; no hold violation; bitstream of 2,233,701 bytes | `runs/full_size_15.md` |
 | Routed clock crossings within their bounds on every seed that meets, every hop held to its own row, a planted bad bound fails | 776 hops, 0 errors on every seed (commit 0808b98); a planted 1 ns bound on a row that had none gave 4 errors (commit ad7472e) | `runs/full_size_15.md`, `runs/crossing_rows.md` |
 | Receiver timed alone at 160 MHz on at least two seeds of three | 176.06, 165.70 and 168.24 MHz | `runs/unit_ooc_422.md` |
 | Every other unit timed alone about a third above its clocks | lane 92.52 to 98.55 MHz, commit unit 84.65 to 91.58, return path 161.97 to 172.71 (tx) and 77.35 to 81.32 (core); dispatcher 72.7 and 81.7, 16 lanes 71.5 and 93.9 (first release) | `runs/unit_ooc_422.md`, `runs/*_ooc.md` |
 | Bit-exact Python model of every cost, commit, digest and record in both formats, tables from the standard's probability-state model | 142 unit tests written from the specification | `make test-model` |
 | Murphi models of the link protocol and the receiver pipeline, each under five minutes | 13.7 million states (link), 1.2 million (pipeline), no error, 12 planted protocol bugs caught (first release) | `make model`, `doc/formal.rst` |
 | Lane throughput of at least 0.9 coefficients per clock on 25 % candidates | 0.990 (4:2:0) and 0.994 (4:2:2) in the lane testbench | `make test-lane` |
-| 4:2:2 full-length runs at 1280x720, every result compared with the model | paced 25 % frame 3,600 of 3,600 results at 695.0 core clocks per macroblock with no stop rise and every trace unit matched; unpaced frame 528.9 clocks per macroblock against 694.4; all-nonzero frame nothing lost; link errors and a reload with the link ready 113.9 µs after clock return and the next frame complete; trace on and off identical (commit 73961f2) | `runs/release_speed_422.md` |
-| 4:2:2 smoke test on the synthesized netlist, planted LUT fault caught | passes (1,992 s), and the fault fails it with 33 costs read as 0xffff (commit 73961f2) | `runs/netlist_smoke.md` |
+| Full-length runs at 1280x720 in both formats inside `make release`, every result compared with the model | 25 % frames paced at 72,000 macroblocks/s, 3,600 of 3,600 results at 695.0 core clocks per macroblock, no stop rise; unpaced 4:2:2 frame 528.9 clocks per macroblock against 694.4; all-nonzero frames nothing lost (1,534.0 and 1,661.4 clocks per macroblock); link errors and a reload with the link ready 115.3 and 113.9 µs after clock return and the next frame complete; trace on and off identical (commit 2aae49c) | `runs/release_signoff_422.md` |
+| Smoke test on the synthesized netlist in both formats, planted LUT fault caught | both pass (1,929 s and 1,997 s), and the fault fails the 4:2:2 case (commit 7b5b5cd, RTL of 2aae49c, run by hand after the release run could not plant the fault) | `runs/release_signoff_422.md`, `runs/netlist_smoke.md` |
 | First release: `make release` from a clean checkout, every figure from one commit | 13 of 13 bars met on commit ad7472e, exit status 0 | `runs/release_signoff.md` |
+| `make release` in under five hours | 3 h 44 min with both formats on commit 2aae49c | `runs/release_signoff_422.md` |
 | First release: 25 % frames at 72,000 macroblocks/s never raise stop | paced 1280x720 frame, 3,600 of 3,600 results, 695.0 core clocks per macroblock, no stop rise, every trace unit read back and matched (commit ad7472e) | `runs/release_speed.md` |
 | First release: all-nonzero frames lose nothing | 1280x720 frame, 3,600 of 3,600 results, 1,533.9 core clocks per macroblock (stop may rise) (commit ad7472e) | `runs/release_speed.md` |
 | First release: link errors on both sides and a partner reload inside a full frame | costs match the model, link ready 113.7 µs after clock return, next frame complete (commit ad7472e) | `runs/release_speed.md` |
 | First release: trace capture changes nothing the estimator computes or when | `trace_same`: every begin and result on the same clock with capture on and off (commit ad7472e) | `runs/release_speed.md` |
-| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, one estimator over the whole second gives the same results and trace units (commit 73961f2 with the streaming changes, outside `make release`); first release: the earlier second of one replayed frame met the bar in `make release` on ad7472e | `runs/captured_second.md` |
-| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.9 % (4,869 of 5,024 lines) over the 48 cases of the `full` set on commit ba64786 (RTL of 0808b98), every unit at 90.8 % or more, `rtl/wrap/ecp5/` excluded; first release 96.9 % on commit ad7472e | `runs/coverage.md` |
+| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format inside `make release` on commit 2aae49c: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, and the results and trace units equal one estimator's run over the whole second | `runs/release_signoff_422.md`, `runs/captured_second.md` |
+| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.9 % (4,869 of 5,024 lines) over the 48 cases of the `full` set on commit ba64786 (RTL of 0808b98), every unit at 90.8 % or more, and 96.9 % again in `make release` on commit 2aae49c, `rtl/wrap/ecp5/` excluded; first release 96.9 % on commit ad7472e | `runs/coverage.md` |
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
 | Whole design synthesizes and packs into the device, size of every unit | 64,468 LUT4 equivalents (82.6 % of logic cells), 37,845 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 73961f2) | `make synth`, `runs/unit_size_422.md` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
@@ -128,7 +137,8 @@ commit. Each figure names its run record under `runs/`, and each record names it
 
 | Target | Best figure | Limit |
 |---|---|---|
-| `make release` of the 4:2:2 release in both formats from a clean checkout | not run | every bar is in `make release`, and each of its runs passed separately on commit 73961f2 or later, but the whole release has not been run on one commit |
+| `make release` of the 4:2:2 release in both formats from a clean checkout, every bar met | 19 of 21 bars on commit 2aae49c; the two netlist bars pass by hand on 7b5b5cd | the netlist bars could not plant their fault on that run, and the commit fault of known issue 11 must be fixed, placed and routed and the release run again on one commit |
+| A restart abandons the commit of every macroblock it drops and leaves no trace unit of it | the commit runs on and emits its digest; two unit cases and two top-level cases fail | known issue 11 |
 | Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
 ## Known issues
@@ -156,8 +166,10 @@ Each item is open until a run shows otherwise.
    against the RAM wrappers only, and the PLL, DDR, delay, clock and I/O wrappers stay behavioural
    because Yosys's models of their primitives are empty (`runs/netlist_smoke.md`). Yosys reports an
    ABC9 transformation failure after `&mfs` in one of its three calls, and the netlist passes all
-   the same, and five times on the netlist of commit 73961f2. The planted LUT fault fails the
-   test in both formats on the netlist of commit 73961f2 (`runs/netlist_smoke.md`).
+   the same, and five times on the netlist of commit 73961f2. The planted LUT fault was chosen by
+   its generated name until `make release` on commit 2aae49c found no such cell; it is now found by
+   the LSR net of lane 0's cost register, and it fails the 4:2:2 case on the netlist of commit
+   7b5b5cd (`runs/release_signoff_422.md`).
 5. **Clock crossings.** Every hop of a module between two domains is now held to the bound of its
    own row of the crossing table, and `make full` and `make release` check the crossings of every
    seed that meets every clock. The receiver FIFO pair keeps its own pointer logic around the
@@ -195,20 +207,34 @@ Each item is open until a run shows otherwise.
     because its level engine shares a context port with the last bins. All-nonzero frames run at
     about 1,534 clocks per macroblock in 4:2:0 and raise stop, which the requirements allow. The
     4:2:2 all-nonzero frame runs at 1,661.4 clocks per macroblock (`runs/release_speed_422.md`).
-11. **The 4:2:2 release is not signed off.** `make release` now has the 4:2:2 bars of the
-    full-length runs, the netlist smoke test and the captured second, 20 bars in all, but it has
-    not been run with them. The 4:2:2 full-length runs and both captured seconds passed on commit
-    73961f2, one RTL commit before the return link's settings change (`runs/release_speed_422.md`,
-    `runs/captured_second.md`). The four-state run passed on the 4:2:2 RTL with a 4:2:0 case
-    only. The unpaced 4:2:2 frame had 84 NAKs and 350 resends with no corrupted record, against 18
-    and 84 in 4:2:0; the case passed and the cause was not traced.
+11. **A dropped commit is not abandoned, and the 4:2:2 release is not signed off.** Once the commit
+    unit's engines have taken the commit of a macroblock, a restart that drops that macroblock (it
+    lacked an unnamed candidate, as a partner reload can leave it) does not abandon the commit: the
+    unit still broadcasts and announces the macroblock's generation, raises commit_done and emits
+    its digest. The trace merge then pairs that digest with the first result of the next frame if
+    the next frame starts at the same serial, or drops every trace unit of the next frame if it
+    starts far enough before it; results to the partner are not affected. The specification
+    requires the commit to be abandoned and the macroblock to leave no trace unit (design review,
+    finding 27). The commit-unit cases `abandon` and `abandon422` (`make -C tb/commit abandon`,
+    outside `make ci`) and the top-level cases `reload_in_commit` and `reload_in_commit_older` (in
+    the `full` set) fail on the current RTL. The engines cannot be flushed inside a macroblock, so
+    the fix lets them run to their end and throws their results away, holds the broadcast cancel
+    for a request registered a clock after the restart, and must also drop the digest of a commit
+    that ended before the restart. A first version of the commit unit's part passed the unit's
+    existing cases but not the new ones, and is not in the repository. After the fix, a full-size
+    run and `make release` on one commit remain. `make release` on commit 2aae49c met 19 of 21
+    bars (`runs/release_signoff_422.md`); the four-state run has a 4:2:0 case only.
 12. **Slot window while stopped.** A record that would open a slot while run is 0 waits at the head
     of its FIFO. Begun macroblocks still finish only if the partner never sends a record of a
     macroblock on a side ahead of a record of an older one on that side; both testbench partners
     keep that order.
-13. **Lane level buffer reserve.** The level room flag keeps one of 512 entries in reserve for the
-    write that can land while the flag is a clock old. The test vectors never reach that case; it
-    is covered by the count assertion and the reasoning in `runs/lane_ooc.md` only.
+13. **Dispatcher drain below the link rate.** With both sides streaming, a dispatcher side takes
+    about 37.8 core clocks per 4:2:2 record, 5.3 of them at the record end, while the link delivers
+    one every 35.4, so an unpaced partner fills the receiver FIFOs and the room check, through NAKs
+    and resends, becomes its flow control: 84 NAKs and 350 resends in the unpaced 4:2:2 frame, with
+    nothing lost (`runs/forward_naks.md`). The paced frames have only the 2 NAKs of the window
+    opening, and the unpaced pace of 528.9 clocks per macroblock is 76 % of the 694.4 allowed. No
+    check of the receiver counters is part of the full-length targets.
 14. **Simulation limits.** Verilator's `--timing` loses pin changes inside the gearbox model's delay
     line, so delay sweeps are realistic in Verilator only up to about one bit period; Icarus is
     correct. The ECP5 input delay step (25 ps) and the IDDRX2F bit order are assumed, not measured.
@@ -220,15 +246,12 @@ Each item is open until a run shows otherwise.
     liveness at a smaller size; it checks no timing (`doc/formal.rst`).
 17. **Synthesis.** ABC9's `&mfs` step asserts on the flattened design; Yosys uses the mapping that
     ABC9 wrote before that step.
-18. **Captured second.** Each format now has a second of twenty distinct frames, streamed to the
-    partner from the model's output, and both passed on commit 73961f2 with the streaming changes
-    (`runs/captured_second.md`), outside `make release`. The full runs were started before the
-    one-estimator check joined the target, so for them it was run by hand on the same prepared
-    cases; only the short seconds ran through the final target. The second has no link errors,
-    reloads or resets, and no trace-off twin. At the slowest rate seen under load, one second's
-    simulation would take 5.3 h, beyond the five-hour bound of `make release`, so that bound holds
-    only on a machine that is not busy throughout. The partner's streaming of mixed formats or
-    across restarts is written but not exercised by any case.
+18. **Captured second.** Both seconds of twenty distinct frames passed inside `make release` on
+    commit 2aae49c, each in about 12,355 s of simulation (`runs/release_signoff_422.md`). An earlier
+    run under heavier load went at a rate that would have taken 5.3 h, beyond the five-hour bound of
+    `make release`, so that bound holds only on a machine that is not busy throughout. The second
+    has no link errors, reloads or resets, and no trace-off twin. The partner's streaming of mixed
+    formats or across restarts is written but not exercised by any case.
 19. **Format mismatch drops.** At a record of the other format the dispatcher drops every
     incomplete macroblock, and which older macroblocks are complete depends on the order in which
     the two sides' records arrived (design review, finding 21). The top-level partner sends the
@@ -238,15 +261,22 @@ Each item is open until a run shows otherwise.
     must have first_in_slice set, and the estimator does not check it; without it the macroblock
     starts from whatever generation and neighbor flags the commit unit holds, and its costs are
     undefined (`doc/interface.rst`, Restart handshake).
-21. **Reading of the RTL against the interface reference.** The first release's reading covered
-    the bridge, registers, trace path, dispatcher, receiver framer and FIFOs, return path and top
-    level. The lanes, the commit unit, the receiver training and the CRC modules were read against
-    the reference while they were changed for the 4:2:2 release, and what that found is stated in
-    the reference (training details, the 43-clock snapshot, the first-in-slice rule above); no
-    separate, complete reading of them is recorded.
+21. **Reading of the RTL against the documents.** The first release's reading covered the bridge,
+    registers, trace path, dispatcher, receiver framer and FIFOs, return path and top level. On
+    commit 2aae49c the lanes, the commit unit, the receiver training and the two CRC modules were
+    read in full against the specification and the interface reference (design review, the section
+    on that reading). It found the commit fault of item 11 and no fault in the lanes or the CRC
+    modules, and the documents were corrected where they differed from the RTL: the training
+    figures (72-word steps, a setting phase, ready within 139.3 µs at most, seven failed passes
+    within 0.94 ms), a tie between runs of good delay steps, the lane's split accumulator and the
+    broadcast layout. Still open from it: whether a generation broadcast already running at a
+    restart can announce a dropped serial after the new epoch's anchor, whether a dropped commit
+    reading its freed slot can meet the next epoch's writes, and a core reset during a broadcast,
+    which no lane or top-level case makes. The dispatcher's side of the broadcast interlock, the
+    framer's sequence logic and the return link were read only in part by this reading.
 22. **CI time.** `make ci` from a clean checkout with an empty HOME took 21 min 1 s (1,261 s) on
     commit 2efcbbd and 22 min 23 s on d57387f with nothing else of note running, against the
-    20-minute aim (`runs/ci_422.md`). Synthesis (about 1,230 s) and the 19 top-level cases (about
+    20-minute aim (`runs/ci_422.md`), and the CI run of the previous landing took 1,397 s. Synthesis (about 1,230 s) and the 19 top-level cases (about
     1,250 s) set the time, and the planted faults took about 910 s. The placement-region check had
     timed out inside router2 under the load of CI itself on commit 47037f9; it now runs nextpnr with
     one thread and a 600 s limit.
