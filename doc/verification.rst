@@ -616,27 +616,24 @@ markers. It has no domain resets, no retraining and no serial-break detection.
 ``make -C tb/top selftest`` runs 29 cases against it, which must pass, then each planted fault,
 which must fail its case:
 
-=====  ===========================================================  ============  ======================
-Fault  Planted in the stand-in                                      Case          Caught by
-=====  ===========================================================  ============  ======================
-1      one cost of macroblock 1 flipped, CRC recomputed             short_errors  result comparison
-2      CRC of the result record of macroblock 1 wrong               short_errors  return CRC check
-3      result of macroblock 2 never sent                            short_errors  result order, missing
-                                                                                  result
-4      ``usb_siwu_n`` driven X (Icarus)                             smoke         four-state monitor
-5      one trace byte of macroblock 0 wrong                         smoke         trace comparison
-6      ``return_stop`` low while run is 0                           smoke         stop monitor
-7      table reported valid despite a wrong CRC                     registers     table loader checks
-8      format bit of the result header of macroblock 1 inverted     short_errors, result framing by the
-                                                                    chroma422_    header's format bit
-                                                                    errors
-9      a format change while running answered 0x00 and ignored      format_       refused change checks
-                                                                    refused
-10     held records not counted in ``STATUS.active``                format_held   ``STATUS.active``,
-                                                                                  refused change checks
-11     a record of the other format taken as a current one          format_       result order, counters
-                                                                    mismatch
-=====  ===========================================================  ============  ======================
+=====  ===========================================================  ======================  ========================
+Fault  Planted in the stand-in                                      Case                    Caught by
+=====  ===========================================================  ======================  ========================
+1      one cost of macroblock 1 flipped, CRC recomputed             ``short_errors``        result comparison
+2      CRC of the result record of macroblock 1 wrong               ``short_errors``        return CRC check
+3      result of macroblock 2 never sent                            ``short_errors``        result order, missing
+                                                                                            result
+4      ``usb_siwu_n`` driven X (Icarus)                             ``smoke``               four-state monitor
+5      one trace byte of macroblock 0 wrong                         ``smoke``               trace comparison
+6      ``return_stop`` low while run is 0                           ``smoke``               stop monitor
+7      table reported valid despite a wrong CRC                     ``registers``           table loader checks
+8      format bit of the result header of macroblock 1 inverted     ``short_errors``,       result framing by the
+                                                                    ``chroma422_errors``    header's format bit
+9      a format change while running answered 0x00 and ignored      ``format_refused``      refused change checks
+10     held records not counted in ``STATUS.active``                ``format_held``         ``STATUS.active``,
+                                                                                            refused change checks
+11     a record of the other format taken as a current one          ``format_mismatch``     result order, counters
+=====  ===========================================================  ======================  ========================
 
 Full-length runs
 ----------------
