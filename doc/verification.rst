@@ -792,7 +792,9 @@ are in ``$(BUILD)/signoff``. A bar whose check cannot run, whose target does not
 output is older than the start of the run is missed, and any missed bar makes the exit status
 non-zero. On commit ad7472e, before the 4:2:2 bars, ``make release`` from a fresh clone met all 13
 bars in 3 h 53 min, set by the captured second (runs/release_signoff.md). With both formats there
-are 20 bars, and a 21st judges the wall time of the whole run against five hours.
+are 20 bars, and a 21st judges the wall time of the whole run against five hours. On commit
+2aae49c it met 19 of the 21 in 3 h 44 min, and the two netlist bars could not run
+(runs/release_signoff_422.md).
 
 The runs are placed so that the captured second, the longest, sets the wall time:
 
@@ -835,9 +837,11 @@ The 4:2:2 rows were measured at a load average of 15 to 32 on the 15 cores and t
 2,004 s on the netlist, as long as ``smoke_422``. From these figures the frame runs end
 about 40 minutes after the word-level model is built, set by ``dense_720p_422``, and every bar but
 those of place and route and the captured second is judged about 2.5 hours after the start. The
-captured second therefore still sets the wall time, near 3 h 50 min, inside five hours. That is an
-estimate: ``make release`` has not been run with the 4:2:2 bars, and the coverage set, now 48 cases,
-was not timed.
+captured second therefore still sets the wall time, near 3 h 50 min, inside five hours. On commit
+2aae49c the frame runs ended 45 minutes after the start, the coverage set of 48 cases took 10
+minutes, the netlist build stopped 31 minutes later at the planted fault, the four-state run took
+14 minutes, and place and route ended 1 h 40 min after the start. Both captured seconds ended
+after 3 h 44 min (runs/release_signoff_422.md).
 
 The two captured seconds start at once, each with its own model. Each prepares its frames with
 four jobs, then builds and simulates, and runs the estimator over the whole second beside the
