@@ -8,7 +8,7 @@ CI_CHECKS = synth test-top lint test-model test-lane test-host test-commit test-
 .PHONY: ci test-flow test-model test-lane test-host test-commit test-tx test-trace test-rx test-dispatch test-top check-pins check-constraints synth full release mutants model cases
 
 ci:
-	$(PYTHON) scripts/run_checks.py --jobs 8 --logs $(BUILD)/ci $(CI_CHECKS)
+	$(PYTHON) scripts/run_checks.py --jobs 8 --urgent synth,test-top --logs $(BUILD)/ci $(CI_CHECKS)
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model

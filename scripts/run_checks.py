@@ -12,8 +12,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--logs', default='build/ci')
     parser.add_argument('--jobs', type=int, default=1)
+    parser.add_argument('--urgent', default='',
+                        help='comma-separated targets that keep normal priority, the others run under nice')
     parser.add_argument('targets', nargs='+')
     args = parser.parse_args()
+
+    urgent = set(filter(None, args.urgent.split(',')))
+    unknown = urgent - set(args.targets)
+    if unknown:
+        parser.error(f'urgent targets not in the list: {", ".join(sorted(unknown))}')
 
     logs = pathlib.Path(args.logs)
     logs.mkdir(parents=True, exist_ok=True)
@@ -22,7 +29,10 @@ def main():
         log = logs / f'{target}.log'
         start = time.monotonic()
         with open(log, 'w') as handle:
-            result = subprocess.run(['make', '--no-print-directory', target],
+            command = ['make', '--no-print-directory', target]
+            if urgent and target not in urgent:
+                command = ['nice', '-n', '10'] + command
+            result = subprocess.run(command,
                                     stdout=handle, stderr=subprocess.STDOUT)
         return target, result.returncode, time.monotonic() - start, log
 
