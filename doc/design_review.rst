@@ -414,9 +414,12 @@ setting phase and time bound, and the first step of a run of good delay steps.
      - high
      - Open. The engines cannot be flushed inside a macroblock, so the dropped commit must run to
        its end with its results thrown away, the broadcast cancel must also cover a request
-       registered in the clock after the restart, and the trace merge must drop a digest of a
-       commit that ended before the restart of a dropped macroblock. A first fix of the commit
-       unit passed the unit's existing cases but not yet the new ones.
+       registered in the clock after the restart, the dispatcher must keep the slot until the
+       commit's last read, and the trace merge must drop a digest of a commit that ended before
+       the restart of a dropped macroblock. A fix of the commit unit and the dispatcher along these
+       lines, without the trace merge part, passed the commit-unit and dispatcher benches and both
+       top-level cases with a partner that resynchronized after a reload, but it is not yet in the
+       RTL, because it was not run through the whole top-level set or placed and routed.
      - Commit-unit cases ``abandon`` and ``abandon422`` (``make -C tb/commit abandon``) and
        top-level cases ``reload_in_commit`` and ``reload_in_commit_older``, all failing on the
        current RTL.

@@ -431,7 +431,6 @@ module partner (
   integer     nak_controls_seen;
   real        last_control_time;
   reg         return_in_record;
-  reg         return_hunting;
   integer     return_length;
   integer     return_count;
   reg  [47:0] return_words [0:BUFFER-1];
@@ -1406,16 +1405,11 @@ module partner (
   initial begin
     results_seen = 0;
     nak_controls_seen = 0;
-    return_hunting = 1'b0;
   end
 
-  // A reload can end in the middle of a return record, so the receiver then waits for an idle
-  // or training word before it takes a header.
   always @(return_strobe) begin
     if (!return_aligned || reloading) begin
       return_in_record = 1'b0;
-      if (reloading)
-        return_hunting = 1'b1;
     end else if (return_in_record) begin
       return_words[return_count] = return_word;
       return_count = return_count + 1;
@@ -1424,9 +1418,6 @@ module partner (
         handle_record;
       end
     end else if (return_word == IDLE || return_word == TRAINING_A || return_word == TRAINING_B) begin
-      return_in_record = 1'b0;
-      return_hunting = 1'b0;
-    end else if (return_hunting) begin
       return_in_record = 1'b0;
     end else if (return_word[47:44] == 4'h1 || return_word[47:44] == 4'h4 ||
                  return_word[47:44] == 4'h5) begin

@@ -219,10 +219,16 @@ Each item is open until a run shows otherwise.
     outside `make ci`) and the top-level cases `reload_in_commit` and `reload_in_commit_older` (in
     the `full` set) fail on the current RTL. The engines cannot be flushed inside a macroblock, so
     the fix lets them run to their end and throws their results away, holds the broadcast cancel
-    for a request registered a clock after the restart, and must also drop the digest of a commit
-    that ended before the restart. A first version of the commit unit's part passed the unit's
-    existing cases but not the new ones, and is not in the repository. After the fix, a full-size
-    run and `make release` on one commit remain. `make release` on commit 2aae49c met 19 of 21
+    for a request registered a clock after the restart, keeps the slot in the dispatcher until the
+    commit's last read, and must also drop the digest of a commit that ended before the restart. A
+    fix of the commit unit and the dispatcher without the last part passed the commit-unit and
+    dispatcher benches and both top-level cases, with a partner that resynchronized after a reload; it is not yet in the RTL, because it was not run
+    through the whole top-level set or placed and routed, and it adds an unregistered path from the
+    commit unit into the dispatcher's slot release. The top-level partner also reports an error
+    when a reload cuts a return record in the middle, which `reload_in_commit` provokes; letting
+    the partner hunt for an idle word after a reload made `reload_422` miss its restart count, so
+    that change was taken out again. After the fix, a full-size run and `make release` on one
+    commit remain. `make release` on commit 2aae49c met 19 of 21
     bars (`runs/release_signoff_422.md`); the four-state run has a 4:2:0 case only.
 12. **Slot window while stopped.** A record that would open a slot while run is 0 waits at the head
     of its FIFO. Begun macroblocks still finish only if the partner never sends a record of a
