@@ -9,6 +9,8 @@
 | 47037f9 | 23 min 35 s | 13 passed, 1 failed: `test-flow` | two captured-second simulations |
 | d57387f | 22 min 23 s | 14 passed, 0 failed | nothing of note |
 | 2efcbbd | 21 min 1 s | 14 passed, 0 failed | nothing of note |
+| 8f3aaf2 | 20 min 58 s | 14 passed, 0 failed | one unit bench at two cores |
+| 1cb7c64 | 21 min 0 s | 14 passed, 0 failed | every check but synthesis and the top-level set under `nice`; beside it a top-level testbench build and five top-level cases of a trial fix |
 
 Fault 21 turned out to be equivalent (a SAT miter of `lane_flags` against it is proved equal), so it
 is listed as such in `tests/mutants.tsv` and row 26 was drawn in its place.
@@ -20,3 +22,10 @@ worker threads by default. The placement-region cases now run nextpnr with one t
 600 s time-out; the whole script then took 81 s.
 
 Synthesis (about 1,400 s) and the 19 top-level cases (about 1,340 s) set the time of every run.
+
+On 8f3aaf2 the planted-fault runs had about 18 top-level simulations running at once, each at about
+55 % of a core, while synthesis got 43 % and the `ci` set's own cases about 28 % each, at a load
+average of 32 on 15 cores. Synthesis (1,250 s) and the `ci` set (1,253 s) again set the time. From
+1cb7c64 on, `run_checks.py --urgent synth,test-top` keeps those two at normal priority and runs
+every other check under `nice -n 10`. Its first run had other work beside it and took as long
+(synthesis 1,254 s, `ci` set 1,236 s), so the effect is not yet measured.
