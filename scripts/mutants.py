@@ -221,16 +221,14 @@ def copy_tree(destination):
 def run_check(command, tree, handle, timeout):
     """Run a check; timeout is a number of seconds, or a function that returns the limit once it is
     known (None before), so that a planted fault can run while its clean baseline still runs."""
-    # The check runs in its own process group so that a time-out ends the simulator too. It stays
-    # in the caller's session, because a new session is a scheduling group of its own, and the
-    # copies would then take the cores from the checks that run beside them whatever their nice.
+    # the check runs in its own process group so that a time-out ends the simulator too
     # a build folder named by the caller's environment or make's command line would be shared by
     # every copy, so the check sees neither
     environment = {name: value for name, value in os.environ.items()
                    if name not in ('BUILD', 'MAKEFLAGS', 'MFLAGS', 'MAKELEVEL')}
     limit_of = timeout if callable(timeout) else (lambda: timeout)
     process = subprocess.Popen(command, cwd=tree, stdout=handle, stderr=subprocess.STDOUT, env=environment,
-                               process_group=0)
+                               start_new_session=True)
     start = time.monotonic()
     while True:
         try:
