@@ -280,9 +280,12 @@ Each item is open until a run shows otherwise.
     reading its freed slot can meet the next epoch's writes, and a core reset during a broadcast,
     which no lane or top-level case makes. The dispatcher's side of the broadcast interlock, the
     framer's sequence logic and the return link were read only in part by this reading.
-22. **CI time.** `make ci` from a clean checkout with an empty HOME took 21 min 1 s (1,261 s) on
-    commit 2efcbbd and 22 min 23 s on d57387f with nothing else of note running, against the
-    20-minute aim (`runs/ci_422.md`), and the CI run of the previous landing took 1,397 s. Synthesis (about 1,230 s) and the 19 top-level cases (about
-    1,250 s) set the time, and the planted faults took about 910 s. The placement-region check had
-    timed out inside router2 under the load of CI itself on commit 47037f9; it now runs nextpnr with
-    one thread and a 600 s limit.
+22. **CI time.** `make ci` from a clean checkout with an empty HOME took 18 min 59 s on commit
+    c86a94f with nothing else running, after synthesis and the top-level set were given normal
+    priority over the other checks, against the 20-minute aim (`runs/ci_422.md`). Earlier runs took
+    21 to 22 minutes, and the CI run of the previous landing took 1,397 s, so the aim holds only on
+    a quiet machine. Synthesis and the 19 top-level cases (about 1,130 s each) set the time. The
+    planted faults (about 910 s) are only partly held back by `nice`, because each copy runs in a
+    session of its own. Keeping them in one session made them the longest check (25 min 6 s in
+    all), so that change was reverted. The placement-region check runs nextpnr with one thread and
+    a 600 s limit, since router2 had stalled under the load of CI itself on commit 47037f9.

@@ -11,6 +11,8 @@
 | 2efcbbd | 21 min 1 s | 14 passed, 0 failed | nothing of note |
 | 8f3aaf2 | 20 min 58 s | 14 passed, 0 failed | one unit bench at two cores |
 | 1cb7c64 | 21 min 0 s | 14 passed, 0 failed | every check but synthesis and the top-level set under `nice`; beside it a top-level testbench build and five top-level cases of a trial fix |
+| c86a94f | 18 min 59 s | 14 passed, 0 failed | nothing of note |
+| 32a4c66 | 25 min 6 s | 14 passed, 0 failed | nothing of note; planted-fault runs in the caller's session (reverted) |
 
 Fault 21 turned out to be equivalent (a SAT miter of `lane_flags` against it is proved equal), so it
 is listed as such in `tests/mutants.tsv` and row 26 was drawn in its place.
@@ -29,3 +31,10 @@ average of 32 on 15 cores. Synthesis (1,250 s) and the `ci` set (1,253 s) again 
 1cb7c64 on, `run_checks.py --urgent synth,test-top` keeps those two at normal priority and runs
 every other check under `nice -n 10`. Its first run had other work beside it and took as long
 (synthesis 1,254 s, `ci` set 1,236 s), so the effect is not yet measured.
+
+On c86a94f, with nothing else running, synthesis took 1,129 s and the `ci` set 1,132 s, and the
+whole run 18 min 59 s. The planted-fault runs start each copy in a session of its own, and with
+autogroup scheduling every session is a group with its own share of the cores whatever its nice
+value, so `nice` held them back only in part. Commit 32a4c66 kept them in the caller's session.
+Synthesis then took 857 s and the `ci` set 827 s, but the planted faults took 1,393 s instead of
+about 910 s and set a wall time of 25 min 6 s, so it was reverted.
