@@ -880,13 +880,19 @@ of the next digest increment, and ``FLAGS.trace_drop`` is set. The tap writes an
 while trace is disabled. Capture therefore changes nothing that the estimator computes or when it
 computes it. Results that the return link discards at a restart are still traced.
 
-Results and digests reach the tap through a merge that pairs them by serial. A result that finds
-the merge's result buffer full is dropped with its digest. Such a drop is counted and flagged as
-above whether trace is enabled or not, and it is not in the drop count of any digest. A digest that
-finds the merge's digest buffer full is dropped with its result, and that drop is counted and
-flagged in the same way. A drop is counted when its record is refused, so a record whose partner
-never comes is counted too. The two buffers never both hold waiting records, so a result and its own
-digest are never both refused. Drops that fall in one core clock are counted in successive clocks.
+Results and digests reach the tap through a merge that pairs them by serial. A result that finds the
+merge's result buffer full is dropped with its digest. Such a drop is counted and flagged as above
+whether trace is enabled or not, and it is not in the drop count of any digest. A digest that finds
+the merge's digest buffer full is dropped with its result, and that drop is counted and flagged in
+the same way. A drop is counted when its record is refused, so a record whose partner never comes is
+counted too. The two buffers never both hold waiting records, so a result and its own digest are
+never both refused. Drops that fall in one core clock are counted in successive clocks. At a restart
+the merge discards, uncounted, every result and digest of a dropped macroblock (serial at or after
+the restart serial, modulo 256 within 128) that it holds or is receiving in the clock of the
+restart, and the commit unit sends no digest of a dropped macroblock that has not begun to leave it
+in or before that clock (specification, Restart). A result whose digest never comes for another
+reason is discarded once the digest queue holds a newer serial, and a digest without a result
+likewise.
 
 USB byte protocol
 -----------------
@@ -1361,10 +1367,15 @@ Contention and ordering
    * - Restart while a commit or broadcast waits on a dropped macroblock
      - Dropping a macroblock cancels its partial result and releases every wait on it. A lane cannot
        abandon a candidate, so a candidate of it that a lane has started is fed to its end from the
-       slot and its costs are discarded. The slot is freed after the last such read. The slot of a
-       macroblock that was announced is freed only after the broadcast interlock has passed its
-       serial, because its generation may have been broadcast and only the interlock releases that
-       copy.
+       slot and its costs are discarded. The slot is freed after the last such read. The commit
+       engines cannot abandon a macroblock either. A commit of it that they have taken reads the
+       slot to its end and is discarded, and the slot is freed after its last read as well. It
+       queues no broadcast after the restart, reports no commit to the dispatcher and leaves no
+       digest. The commit unit takes the first slice and the first commit of the new epoch only
+       after the engines are idle. A broadcast that was already streaming at the restart completes.
+       The slot of a macroblock that was announced is freed only after the broadcast interlock has
+       passed its serial, because its generation may have been broadcast and only the interlock
+       releases that copy.
    * - Run cleared with macroblocks in flight
      - Stop rises, no new slot is assigned, and the begun macroblocks finish. A record that would
        open a new slot waits at the head of its FIFO (Slot window) and keeps ``STATUS.active`` set.

@@ -597,7 +597,8 @@ n starts when all of these hold:
 * the arrival mask shows every candidate named by the chosen-modes record
 
 It does not wait for the other candidates. A macroblock is complete when its arrival mask shows all
-26 candidates and its chosen-modes record.
+26 candidates and its chosen-modes record. A restart can therefore drop a macroblock whose commit
+has started, and that commit is abandoned as described under Restart.
 
 Stored flags
 ~~~~~~~~~~~~
@@ -899,6 +900,19 @@ the epoch, sets ``FLAGS`` bit 2 and counts a link restart. At the restart:
   and flagged and leaves no trace unit. Its candidates that have not started never start. A lane
   cannot abandon a candidate, so a started one is fed the rest of its coefficients from the slot and
   its costs are discarded. The slot is freed after that.
+* The commit engines cannot stop inside a macroblock either. A commit of a dropped macroblock that
+  they have already taken runs to its end on the rows of its slot, and its state and flags are
+  discarded. No broadcast of its generation is queued after the restart, and it leaves no
+  digest. The commit unit starts no initialization and takes no other commit until the engines are
+  idle. The slot is freed after the last read of such a commit, which takes about 3,900 clocks
+  (78 µs) when every coefficient it reads has a magnitude of 15 or more.
+* A dropped macroblock whose commit ended before the restart may still have its digest in the commit
+  unit or the trace merge. The commit unit sends no digest record of a dropped macroblock whose
+  first word has not left it in or before the clock of the restart, and the trace merge discards
+  every result and digest record of a dropped macroblock that it holds or is receiving in that
+  clock. Serials go on modulo 256 in the partner's numbering, so after the restart a unit of a
+  dropped macroblock could share its serial with, or look older or newer than, a unit of the next
+  frame.
 * Records of the old epoch still in the receiver FIFOs are discarded by the dispatcher and counted.
 * Results in the result FIFO and the replay buffer are discarded, counted and flagged in ``FLAGS``
   bit 4. The results of kept macroblocks are never queued for sending, and they are counted and

@@ -514,7 +514,9 @@ reset for 20 µs in the middle of a unit. It checks at every core clock of the r
 stays 1, that the trace pointer keeps its value and that the read-back occupancy reads 0. It also
 checks that refresh commands keep coming at the SDRAM pins with no gap above 7.8125 µs and no
 activate command, and that the status follows the capture again after the release. The script then
-runs ``tb/trace/trace_merge_tb.v`` (refused results and digests each counted and flagged) and
+runs ``tb/trace/trace_merge_tb.v`` (refused results and digests each counted and flagged, and
+restarts that drop a queued or arriving result or digest, with the next frame starting at, 120
+serials before and 20 serials after the dropped serial, and kept units still paired) and
 ``tb/trace/host_reset_tb.v``, the whole design on its pins with an SDRAM model and a bridge-chip
 model, which checks that bytes sent behind a core or usb reset get no answer and that a trace read
 cut by a core reset stops. The script's totals include every testbench.

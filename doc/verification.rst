@@ -253,7 +253,11 @@ Event                                   Effect
 ``drop_control``, macroblock, ns        no forward control record is sent for that time
 ``run_pause``, macroblock, ns           the host clears run, waits and sets it again
 ``reload``, macroblock, record, ns      before the first sending of the record the partner stops
-                                        both clocks, then starts from its own reset
+                                        both clocks, then starts from its own reset. After any reload
+                                        the partner's return receiver hunts: it skips words until
+                                        an idle or training word or a record that passes its CRC,
+                                        and drops a record that fails it without a NAK, since it
+                                        comes back at any word of the return stream
 ``reload_in_commit``, macroblock, a, d  the partner holds back the highest candidate that the
                                         chosen modes do not name, and d ns after the chosen modes
                                         begin on the other side it stops both clocks for a ns,
@@ -396,13 +400,11 @@ that the case covers.
      - full
      - partner reload 2 µs after the chosen modes of an all-nonzero macroblock whose last unnamed
        candidate is held back, so that the restart lands in its commit; the next frame starts at the
-       dropped serial, and every result and trace unit of it must match the model. Fails on the
-       current RTL (README, known issues)
+       dropped serial, and every result and trace unit of it must match the model
      -
    * - ``reload_in_commit_older``
      - full
-     - the same with a next frame that starts 120 serials before the dropped one. Fails on the
-       current RTL
+     - the same with a next frame that starts 120 serials before the dropped one
      -
    * - ``partner_restart``
      - full

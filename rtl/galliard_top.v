@@ -459,6 +459,8 @@ module galliard_top (
   wire [13:0]            init_address;
   wire [6:0]             init_data;
   wire                   digest_valid, digest_last;
+  wire                   core_restart_valid;
+  wire       [7:0]       core_restart_serial;
   wire [47:0]            digest_data;
   wire [2:0]             slots_in_use;
   wire [LANES*6-1:0]     lane_levels;
@@ -523,6 +525,8 @@ module galliard_top (
       .digest_valid(digest_valid),
       .digest_data(digest_data),
       .digest_last(digest_last),
+      .restart_valid(core_restart_valid),
+      .restart_serial(core_restart_serial),
       .slots_in_use(slots_in_use),
       .lane_levels(lane_levels),
       .stop_rise(stop_rise),
@@ -769,6 +773,8 @@ module galliard_top (
       .digest_valid(digest_valid),
       .digest_data(digest_data),
       .digest_last(digest_last),
+      .restart_valid(core_restart_valid),
+      .restart_serial(core_restart_serial),
       .trace_valid(trace_valid),
       .trace_data(trace_data),
       .trace_last(trace_last),

@@ -92,7 +92,7 @@ module commit_broadcast #(
         queue_tail <= queue_tail + 2'd1;
       for (entry = 0; entry < 4; entry = entry + 1) begin
         if (request_push && queue_tail == entry[1:0])
-          queue_live[entry] <= 1'b1;
+          queue_live[entry] <= !(cancel && !(request_serial - cancel_serial > 8'd127));
         else if (cancel && !(queue_serial[entry] - cancel_serial > 8'd127))
           queue_live[entry] <= 1'b0;
       end

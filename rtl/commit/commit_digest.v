@@ -14,6 +14,10 @@ module commit_digest (
     input      [29:0] start_flags,
     output            busy,
 
+    // a restart drops every serial from cancel_serial on
+    input             cancel,
+    input      [7:0]  cancel_serial,
+
     output            read_enable,
     output     [7:0]  read_address,
     input             read_grant,
@@ -73,6 +77,14 @@ module commit_digest (
 
   wire [31:0] digest_crc = ~crc;
 
+  // A record of a dropped serial is not sent unless its first word is already
+  // out, in which case the trace merge discards it. A start in the clock of the
+  // cancel, or while it holds, is refused.
+  wire        start_dropped = cancel && !(start_serial - cancel_serial > 8'd127);
+  wire        serial_dropped = cancel && !(serial - cancel_serial > 8'd127);
+  wire        cut = serial_dropped && (state == READ || state == HASH ||
+                                       (state == SEND && record_word == 3'd0));
+
   always @(posedge clock) begin
     if (start) begin
       slot <= start_slot;
@@ -91,10 +103,13 @@ module commit_digest (
       word_pending <= 1'b0;
       digest_valid <= 1'b0;
     end else begin
-      digest_valid <= state == SEND;
-      case (state)
+      digest_valid <= state == SEND && !cut;
+      if (cut) begin
+        state <= IDLE;
+        word_pending <= 1'b0;
+      end else case (state)
         IDLE:
-          if (start) begin
+          if (start && !start_dropped) begin
             state <= READ;
             beat <= 6'd0;
           end

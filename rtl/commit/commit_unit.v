@@ -36,6 +36,7 @@ module commit_unit #(
 
     input                     commit_restart_valid,
     input      [7:0]          commit_restart_serial,
+    output                    commit_draining,
 
     input                     generation_free,
     input      [7:0]          generation_free_serial,
@@ -137,6 +138,7 @@ module commit_unit #(
 
   // commit requests
   reg        engines_busy;
+  reg        engines_dropped;
   reg [7:0]  commit_next;
   reg        commit_next_valid;
   reg [7:0]  engine_serial;
@@ -180,8 +182,20 @@ module commit_unit #(
   wire [7:0] drop_distance = serial - drop_serial;
   wire       serial_dropped = drop_pending && !drop_distance[7];
   wire       engines_on_serial = engines_busy && engine_serial == serial;
-  wire       abandon = serial_dropped && !engines_on_serial &&
-                       (state == INIT || state == TERMS || state == RUN || (state == SNAP && snap_init));
+  wire       abandon = serial_dropped &&
+                       (state == INIT || state == TERMS || state == RUN || state == SNAP);
+
+  // The engines cannot be stopped inside a macroblock, so a commit that a
+  // restart drops after they took it runs to its end and its results are
+  // thrown away. No slice starts until then, because the working contexts
+  // belong to that commit.
+  wire [7:0] taken_serial = commit_accept ? commit_serial : engine_serial;
+  wire       engines_drop = commit_restart_valid && (engines_busy || commit_accept) &&
+                            !(taken_serial - commit_restart_serial > 8'd127);
+
+  // The dispatcher holds the slot of the dropped commit until its last read.
+  // The term covers the clock of the restart, in which the flag is not yet set.
+  assign commit_draining = engines_dropped || engines_drop;
 
   // Column of the macroblock. Within a slice the next address is the next
   // column, so only a slice start divides its address by the width (12
@@ -334,6 +348,7 @@ module commit_unit #(
   wire        luma_issue;
   wire        chroma_issue;
   wire        engines_done = luma_done && chroma_done;
+  wire        engines_release = state == FLAGS || (engines_dropped && engines_done);
 
   // stored flags of the committed macroblock
   reg [29:0] flags;
@@ -431,6 +446,12 @@ module commit_unit #(
   wire       broadcast_active;
   reg        broadcast_push;
 
+  // The cancel holds while a drop is pending, because a request that TERMS
+  // registers in the clock of the restart reaches the queue a clock later, and
+  // a digest that a snapshot ending in that clock starts begins a clock later.
+  wire       drop_cancel = commit_restart_valid || drop_pending;
+  wire [7:0] drop_cancel_serial = commit_restart_valid ? commit_restart_serial : drop_serial;
+
   commit_broadcast #(
       .LANES(LANES)
   ) broadcast (
@@ -440,8 +461,8 @@ module commit_unit #(
       .request_slot(generation_slot),
       .request_serial(serial),
       .request_full(broadcast_full),
-      .cancel(commit_restart_valid),
-      .cancel_serial(commit_restart_serial),
+      .cancel(drop_cancel),
+      .cancel_serial(drop_cancel_serial),
       .release_valid(broadcast_release),
       .release_slot(broadcast_release_slot),
       .read_enable(broadcast_read),
@@ -474,6 +495,8 @@ module commit_unit #(
       .start_modes(flags_modes),
       .start_flags(flags),
       .busy(digest_busy),
+      .cancel(drop_cancel),
+      .cancel_serial(drop_cancel_serial),
       .read_enable(digest_read),
       .read_address(digest_address),
       .read_grant(digest_read && !broadcast_read),
@@ -486,7 +509,7 @@ module commit_unit #(
   // manager
   wire slice_ok = slice_pending && slice_head_live && !divide_active;
   wire slice_needs_slot = head_first;
-  assign slice_take = state == SLICE && slice_ok && !(slice_needs_slot && !any_slot_free);
+  assign slice_take = state == SLICE && slice_ok && !engines_dropped && !(slice_needs_slot && !any_slot_free);
   wire snap_start = state == SNAP && !snap_reading && !snap_pending && !snap_returned &&
                     (snap_init || (any_slot_free && !digest_busy && !digest_start));
 
@@ -501,6 +524,7 @@ module commit_unit #(
       slot_digest <= 4'd0;
       commit_next_valid <= 1'b0;
       engines_busy <= 1'b0;
+      engines_dropped <= 1'b0;
       drop_pending <= 1'b0;
       divide_active <= 1'b0;
       init_reading <= 1'b0;
@@ -528,6 +552,12 @@ module commit_unit #(
       if (commit_accept) begin
         engines_busy <= 1'b1;
         commit_next <= commit_next + 8'd1;
+      end
+      if (engines_release) begin
+        engines_busy <= 1'b0;
+        engines_dropped <= 1'b0;
+      end else if (engines_drop) begin
+        engines_dropped <= 1'b1;
       end
 
       // slot bookkeeping
@@ -637,7 +667,6 @@ module commit_unit #(
         end
 
         FLAGS: begin
-          engines_busy <= 1'b0;
           state <= SNAP;
         end
 
@@ -656,7 +685,8 @@ module commit_unit #(
           if (abandon) begin
             snap_reading <= 1'b0;
             snap_init <= 1'b0;
-            slot_broadcast[generation_slot] <= 1'b0;
+            if (snap_init)
+              slot_broadcast[generation_slot] <= 1'b0;
             state <= SLICE;
           end else if (snap_returned && snap_return_beat == LAST_BEAT) begin
             if (snap_init) begin
@@ -724,11 +754,6 @@ module commit_unit #(
     end
   end
 
-  // the working contexts hold G(serial) from the end of its initialization,
-  // or of the previous snapshot, until the commit of serial ends
-  wire context_ready = engines_on_serial && (state == TERMS || state == RUN);
-  wire neighbors_valid = engines_on_serial && state == RUN;
-
   // The beat controls reach the context stores from flip-flops, a clock after
   // the beat counters, so that the beat table stays off the path from the
   // working contexts to the transition tables. A snapshot beat therefore
@@ -751,6 +776,16 @@ module commit_unit #(
     beat_masks <= store_masks;
     beat_write_data <= init_beat_data;
   end
+
+  // A dropped commit codes into whatever the working contexts hold, but never
+  // beside a beat of the initialization or of a kept snapshot, which share the
+  // store ports.
+  wire dropped_ready = state != INIT && state != SNAP && !init_returned && !beat_write && !beat_read;
+
+  // the working contexts hold G(serial) from the end of its initialization,
+  // or of the previous snapshot, until the commit of serial ends
+  wire context_ready = engines_dropped ? dropped_ready : engines_on_serial && (state == TERMS || state == RUN);
+  wire neighbors_valid = engines_dropped ? dropped_ready : engines_on_serial && state == RUN;
 
   // chosen block reads, one port for both engines, data returns in order
   wire        luma_request;
@@ -818,7 +853,7 @@ module commit_unit #(
       .start_pattern(1'b1),
       .busy(),
       .done(luma_done),
-      .release_results(state == FLAGS),
+      .release_results(engines_release),
       .mask(luma_mask),
       .context_ready(context_ready),
       .neighbors_valid(neighbors_valid),
@@ -855,7 +890,7 @@ module commit_unit #(
       .start_pattern(value_zero[1:0] != 2'd2),
       .busy(),
       .done(chroma_done),
-      .release_results(state == FLAGS),
+      .release_results(engines_release),
       .mask(chroma_mask),
       .context_ready(context_ready),
       .neighbors_valid(neighbors_valid),
@@ -896,7 +931,7 @@ module commit_unit #(
       if (state == FLAGS || (state == SLICE && slice_take && head_first))
         held_valid <= 1'b0;
 
-      if ((luma_issue || chroma_issue) && !(held_valid && held_serial == engine_serial)) begin
+      if ((luma_issue || chroma_issue) && !engines_dropped && !(held_valid && held_serial == engine_serial)) begin
         $display("%m: commit of serial %0d codes without its start state", engine_serial);
         $stop;
       end

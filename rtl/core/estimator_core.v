@@ -69,6 +69,8 @@ module estimator_core #(
     output                     digest_valid,
     output     [47:0]          digest_data,
     output                     digest_last,
+    output                     restart_valid,
+    output     [7:0]           restart_serial,
 
     // status
     output     [2:0]           slots_in_use,
@@ -113,6 +115,11 @@ module estimator_core #(
   wire [11:0]  slice_address;
   wire         commit_restart_valid;
   wire [7:0]   commit_restart_serial;
+  wire         commit_draining;
+
+  // the trace merge discards units of the serials that a restart drops
+  assign restart_valid = commit_restart_valid;
+  assign restart_serial = commit_restart_serial;
   wire         generation_free, generation_ready;
   wire [7:0]   generation_free_serial, generation_serial;
   wire         dispatcher_busy, commit_busy;
@@ -224,6 +231,7 @@ module estimator_core #(
       .slice_address(slice_address),
       .commit_restart_valid(commit_restart_valid),
       .commit_restart_serial(commit_restart_serial),
+      .commit_draining(commit_draining),
       .generation_free(generation_free),
       .generation_free_serial(generation_free_serial),
       .generation_ready(generation_ready),
@@ -331,6 +339,7 @@ module estimator_core #(
       .slice_address(slice_address),
       .commit_restart_valid(commit_restart_valid),
       .commit_restart_serial(commit_restart_serial),
+      .commit_draining(commit_draining),
       .generation_free(generation_free),
       .generation_free_serial(generation_free_serial),
       .generation_ready(generation_ready),

@@ -12,6 +12,10 @@ module trace_merge (
     input      [47:0] digest_data,
     input             digest_last,
 
+    // a restart drops every serial from restart_serial on
+    input             restart_valid,
+    input      [7:0]  restart_serial,
+
     output reg        trace_valid,
     output reg [47:0] trace_data,
     output reg        trace_last,
@@ -22,8 +26,14 @@ module trace_merge (
 
   // Results and digests are paired by serial and sent as result, then
   // digest. A result whose macroblock is dropped before its commit has no
-  // digest, and a digest of a macroblock dropped after its commit has no
-  // result. Either is discarded once the other queue holds a newer serial.
+  // digest. A commit still running at the restart leaves no digest, and the
+  // commit unit sends none for a dropped serial unless its first word is
+  // already out. Every result and digest of a dropped serial that is queued
+  // or arriving at the restart is marked then and discarded when it reaches
+  // the head, because serials go on modulo 256 from the partner's numbering
+  // and such a unit could pair with, or be taken as newer than, a unit of the
+  // next frame. Any other unpaired unit is discarded once the other queue
+  // holds a newer serial.
   localparam RECORD_ROOM = 10'd112;
   localparam [3:0] QUEUE_DEPTH = 4'd8;
 
@@ -70,15 +80,39 @@ module trace_merge (
 
   // record queues
   reg [7:0] result_queue_serial [0:7];
+  reg [7:0] result_queue_dead;
+  reg       result_record_dead;
   reg [6:0] result_queue_length [0:7];
   reg [2:0] result_queue_write, result_queue_read;
   reg [3:0] result_queue_count;
   reg [7:0] digest_queue_serial [0:7];
+  reg [7:0] digest_queue_dead;
+  reg       digest_record_dead;
   reg [2:0] digest_queue_write, digest_queue_read;
   reg [3:0] digest_queue_count;
 
   wire result_push = result_keep && result_last;
   wire digest_push = digest_keep && digest_last;
+
+  // restart marks
+  wire       first_dropped = !(digest_data[35:28] - restart_serial > 8'd127);
+  wire       pending_dropped = !(digest_serial_pending - restart_serial > 8'd127);
+  wire       incoming_dead = digest_first ? restart_valid && first_dropped
+                                          : digest_record_dead || (restart_valid && pending_dropped);
+  wire       result_first_dropped = !(result_data[35:28] - restart_serial > 8'd127);
+  wire       result_pending_dropped = !(result_serial_pending - restart_serial > 8'd127);
+  wire       result_incoming_dead = result_first ? restart_valid && result_first_dropped
+                                                 : result_record_dead ||
+                                                   (restart_valid && result_pending_dropped);
+  reg  [7:0] queue_in_range, result_in_range;
+  integer    entry;
+
+  always @(*) begin
+    for (entry = 0; entry < 8; entry = entry + 1) begin
+      queue_in_range[entry] = !(digest_queue_serial[entry] - restart_serial > 8'd127);
+      result_in_range[entry] = !(result_queue_serial[entry] - restart_serial > 8'd127);
+    end
+  end
 
   // pairing
   localparam IDLE = 2'd0;
@@ -93,9 +127,14 @@ module trace_merge (
   wire [7:0] head_digest = digest_queue_serial[digest_queue_read];
   wire [7:0] serial_gap = head_result - head_digest;
   wire       both_waiting = result_queue_count != 4'd0 && digest_queue_count != 4'd0;
-  wire       pair = phase == IDLE && both_waiting && serial_gap == 8'd0;
-  wire       digest_stale = phase == IDLE && both_waiting && serial_gap != 8'd0 && !serial_gap[7];
-  wire       result_stale = phase == IDLE && both_waiting && serial_gap[7];
+  wire       digest_dead = phase == IDLE && digest_queue_count != 4'd0 &&
+                           digest_queue_dead[digest_queue_read];
+  wire       result_dead = phase == IDLE && result_queue_count != 4'd0 &&
+                           result_queue_dead[result_queue_read] && !digest_dead;
+  wire       pair = phase == IDLE && both_waiting && serial_gap == 8'd0 && !digest_dead && !result_dead;
+  wire       digest_stale = phase == IDLE && both_waiting && serial_gap != 8'd0 && !serial_gap[7] &&
+                            !result_dead;
+  wire       result_stale = phase == IDLE && both_waiting && serial_gap[7] && !digest_dead;
 
   assign result_read_enable = phase == RESULT;
   wire digest_read_enable = phase == DIGEST;
@@ -122,11 +161,15 @@ module trace_merge (
       result_kept <= 1'b0;
       result_length <= 7'd0;
       result_serial_pending <= 8'd0;
+      result_record_dead <= 1'b0;
+      result_queue_dead <= 8'd0;
       digest_write <= 6'd0;
       digest_level <= 7'd0;
       digest_in_record <= 1'b0;
       digest_kept <= 1'b0;
       digest_serial_pending <= 8'd0;
+      digest_record_dead <= 1'b0;
+      digest_queue_dead <= 8'd0;
       result_queue_write <= 3'd0;
       result_queue_read <= 3'd0;
       result_queue_count <= 4'd0;
@@ -158,6 +201,10 @@ module trace_merge (
         result_length <= 7'd1;
       end else if (result_valid)
         result_length <= result_length + 7'd1;
+      if (result_valid)
+        result_record_dead <= result_incoming_dead && !result_last;
+      else if (result_in_record && restart_valid && result_pending_dropped)
+        result_record_dead <= 1'b1;
       if (result_keep)
         result_write <= result_write + 9'd1;
       result_level <= result_level + {9'd0, result_keep} - {9'd0, result_read_enable};
@@ -169,6 +216,10 @@ module trace_merge (
         digest_kept <= digest_room;
         digest_serial_pending <= digest_data[35:28];
       end
+      if (digest_valid)
+        digest_record_dead <= incoming_dead && !digest_last;
+      else if (digest_in_record && restart_valid && pending_dropped)
+        digest_record_dead <= 1'b1;
       if (digest_keep)
         digest_write <= digest_write + 6'd1;
       digest_level <= digest_level + {6'd0, digest_keep} - {6'd0, digest_read_enable};
@@ -177,15 +228,21 @@ module trace_merge (
       drops_waiting <= drops - {2'd0, drops != 3'd0};
 
       // queues
+      if (restart_valid)
+        result_queue_dead <= result_queue_dead | result_in_range;
       if (result_push) begin
         result_queue_serial[result_queue_write] <= result_first ? result_data[35:28]
                                                                 : result_serial_pending;
+        result_queue_dead[result_queue_write] <= result_incoming_dead;
         result_queue_length[result_queue_write] <= result_first ? 7'd1 : result_length + 7'd1;
         result_queue_write <= result_queue_write + 3'd1;
       end
+      if (restart_valid)
+        digest_queue_dead <= digest_queue_dead | queue_in_range;
       if (digest_push) begin
         digest_queue_serial[digest_queue_write] <= digest_first ? digest_data[35:28]
                                                                 : digest_serial_pending;
+        digest_queue_dead[digest_queue_write] <= incoming_dead;
         digest_queue_write <= digest_queue_write + 3'd1;
       end
       if (result_pop)
@@ -198,12 +255,12 @@ module trace_merge (
       // output order
       case (phase)
         IDLE: begin
-          if (pair || result_stale) begin
+          if (pair || result_dead || result_stale) begin
             phase <= RESULT;
             emit <= pair;
             digest_follows <= pair;
             remaining <= result_queue_length[result_queue_read];
-          end else if (digest_stale) begin
+          end else if (digest_dead || digest_stale) begin
             phase <= DIGEST;
             emit <= 1'b0;
             remaining <= 7'd8;

@@ -90,6 +90,7 @@ module dispatcher #(
     output     [11:0]         slice_address,
     output reg                commit_restart_valid,
     output reg [7:0]          commit_restart_serial,
+    input                     commit_draining,
     output reg                generation_free,
     output reg [7:0]          generation_free_serial,
     input                     generation_ready,
@@ -786,11 +787,11 @@ module dispatcher #(
 
   // slot release
   // A kept macroblock is freed when its commit is done and the packer has
-  // sent its result. A dropped one is freed once no lane still reads it, no
-  // start of it waits and no side still writes it, because a started
-  // candidate must be fed to its end. An announced slot also waits until
-  // free_pointer has passed its serial, because its generation may have been
-  // broadcast and only that pointer releases the copy.
+  // sent its result. A dropped one is freed once no lane and no commit still
+  // reads it, no start of it waits and no side still writes it, because a
+  // started candidate or commit runs to its end. An announced slot also
+  // waits until free_pointer has passed its serial, because its generation
+  // may have been broadcast and only that pointer releases the copy.
   wire [3:0] freeable;
 
   generate
@@ -798,6 +799,7 @@ module dispatcher #(
       assign freeable[slot] = live[slot] && (!announced[slot] || generation_passed[slot]) &&
                               (dropping[slot] ?
                                !slot_reading[slot] && !writing_slots[slot] &&
+                               !(commit_draining && outstanding_slot == slot) &&
                                !(offer_valid && offer_slot == slot) &&
                                !(free_pointer_here && free_pointer_slot == slot) &&
                                !(naming && naming_slot == slot) :

@@ -18,7 +18,7 @@ VERILATOR := verilator --binary --timing -j $(JOBS) -O2 -DASSERTIONS -Wall -Wno-
 # each run prints "N passed, M failed" last and fails unless M is 0
 CHECK = 2>&1 | grep -v '^- ' | tee $(BUILD)/$(1).log; tail -n 1 $(BUILD)/$(1).log | grep -q ' 0 failed$$'
 
-.PHONY: all lint vectors test abandon stress planted assertions icarus ooc fill clean
+.PHONY: all lint vectors test stress planted assertions icarus ooc fill clean
 
 all: lint test stress planted assertions
 
@@ -41,10 +41,6 @@ test: $(BUILD)/sim6/Vcommit_tb $(BUILD)/sim3/Vcommit_tb $(BUILD)/sim80/Vcommit_t
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/wide +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,wide)
 	set -o pipefail; $(BUILD)/sim3/Vcommit_tb +vectors=$(VECTORS)/chroma422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,chroma422)
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/wide422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,wide422)
-
-# A restart that drops a macroblock whose commit the engines have taken. The RTL does not yet
-# abandon such a commit, so these cases fail and stay outside test until it does.
-abandon: $(BUILD)/sim80/Vcommit_tb vectors
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/abandon +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,abandon)
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/abandon422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,abandon422)
 

@@ -20,6 +20,12 @@ module commit_tb #(
   localparam IN_RUN = 2;
   localparam BEFORE_SNAPSHOT = 3;
 
+  // cut points after the abandoned commit is done, in and around its digest
+  localparam IN_DIGEST = 4;
+  localparam AT_DIGEST = 5;
+  localparam BEFORE_DIGEST = 6;
+  localparam AFTER_DIGEST = 7;
+
   // A broadcast that starts in the clock of a restart shows its first beat at the lanes this many
   // clocks later. The next epoch follows a restart by about one link handshake.
   localparam TREE_CLOCKS = 4;
@@ -65,6 +71,7 @@ module commit_tb #(
 
   reg         commit_restart_valid = 1'b0;
   reg  [7:0]  commit_restart_serial = 8'd0;
+  wire        commit_draining;
 
   reg         generation_free = 1'b0;
   reg  [7:0]  generation_free_serial = 8'd0;
@@ -120,6 +127,7 @@ module commit_tb #(
       .slice_address(slice_address),
       .commit_restart_valid(commit_restart_valid),
       .commit_restart_serial(commit_restart_serial),
+      .commit_draining(commit_draining),
       .generation_free(generation_free),
       .generation_free_serial(generation_free_serial),
       .generation_ready(generation_ready),
@@ -281,6 +289,7 @@ module commit_tb #(
   integer     abandoned_accept_cycle = 0;
   reg         abandoned_cut = 1'b0;
   reg         abandoned_done = 1'b0;
+  integer     abandoned_done_cycle = 0;
   integer     cut_count = 0;
   integer     cut_cycle [0:255];
   reg [15:0]  cut_frame [0:255];
@@ -495,7 +504,8 @@ module commit_tb #(
   reg [7:0] distance;
 
   // A restart at a point of the abandoned commit, counted from the clock in which the request
-  // was taken. Slots are freed two clocks after the pulse, as the dispatcher frees a dropped slot.
+  // was taken. Slots are freed two clocks after the pulse, as the dispatcher frees a dropped slot,
+  // except the slot of the abandoned commit, which is held while the unit reports a drain.
   task cut_restart;
     input [7:0] serial;
     input integer point;
@@ -508,7 +518,13 @@ module commit_tb #(
       // manager states: 0 slice, 3 run, 4 flags
       waited = 0;
       @(negedge clock);
-      if (point != AFTER_ACCEPT) begin
+      if (point >= IN_DIGEST) begin
+        while (waited < 20000 && !abandoned_done) begin
+          @(negedge clock);
+          waited = waited + 1;
+        end
+        wait_digest(serial, point, waited);
+      end else if (point != AFTER_ACCEPT) begin
         while (waited < 20000 && !abandoned_done &&
                !(dut.serial == serial && ((point == AFTER_SLICE && dut.state != 3'd0) ||
                                           (point == IN_RUN && dut.state == 3'd3) ||
@@ -518,11 +534,23 @@ module commit_tb #(
         end
       end
       repeat (clocks) @(negedge clock);
-      if (abandoned_done || waited == 20000) begin
+      if (point < IN_DIGEST && (abandoned_done || waited == 20000)) begin
         $display("%0d: cut point %0d of serial %0d not reached before its commit ended", cycle,
                  point, serial);
         failed = failed + 1;
       end
+      if (point == IN_DIGEST && !(dut.digest.state == 2'd1 || dut.digest.state == 2'd2)) begin
+        $display("%0d: cut point %0d of serial %0d is not inside its digest, digest state %0d", cycle,
+                 point, serial, dut.digest.state);
+        failed = failed + 1;
+      end
+      if (point > IN_DIGEST && waited >= 20000) begin
+        $display("%0d: cut point %0d of serial %0d not reached", cycle, point, serial);
+        failed = failed + 1;
+      end
+      if (point >= IN_DIGEST)
+        $display("%0d: restart %0d clocks after commit_done of serial %0d, digest state %0d, word %0d",
+                 cycle, cycle - abandoned_done_cycle, serial, dut.digest.state, dut.digest.record_word);
 
       $display("%0d: restart drops serial %0d at cut point %0d, %0d clocks after its commit request was taken, manager state %0d",
                cycle, serial, point, cycle - abandoned_accept_cycle, dut.state);
@@ -540,6 +568,12 @@ module commit_tb #(
       commit_restart_valid = 1'b0;
       repeat (2) @(negedge clock);
       for (entry = 0; entry < 4; entry = entry + 1)
+        if (slot_busy[entry] && dropped_serials[slot_serial[entry]] &&
+            !(commit_draining && slot_serial[entry] == serial))
+          slot_busy[entry] = 1'b0;
+      while (commit_draining)
+        @(negedge clock);
+      for (entry = 0; entry < 4; entry = entry + 1)
         if (slot_busy[entry] && dropped_serials[slot_serial[entry]])
           slot_busy[entry] = 1'b0;
       dropped_released = 1'b1;
@@ -554,6 +588,36 @@ module commit_tb #(
       @(negedge clock);
       anchor_request = 1'b1;
       @(posedge clock);
+    end
+  endtask
+
+  // Waits, at a falling edge, for a point of the digest of the commit just done. The restart set
+  // at that edge is taken at the next rising edge.
+  task wait_digest;
+    input [7:0] serial;
+    input integer point;
+    inout integer waited;
+    begin
+      case (point)
+        AT_DIGEST:
+          while (waited < 20000 && !(digest_valid && dut.digest.serial == serial &&
+                                     dut.digest.state == 2'd3 && dut.digest.record_word == 3'd1)) begin
+            @(negedge clock);
+            waited = waited + 1;
+          end
+        BEFORE_DIGEST:
+          while (waited < 20000 && !(dut.digest.serial == serial && dut.digest.state == 2'd3 &&
+                                     dut.digest.record_word == 3'd0)) begin
+            @(negedge clock);
+            waited = waited + 1;
+          end
+        AFTER_DIGEST:
+          while (waited < 20000 && !(digest_valid && digest_last && dut.digest.serial == serial)) begin
+            @(negedge clock);
+            waited = waited + 1;
+          end
+        default: ;
+      endcase
     end
   endtask
 
@@ -739,6 +803,7 @@ module commit_tb #(
       progress = cycle;
       if (abandoned_accepted && !abandoned_cut && commit_done_serial == abandoned_serial) begin
         abandoned_done = 1'b1;
+        abandoned_done_cycle = cycle;
       end else begin
         $display("%0d: commit done for serial %0d, which has no request outstanding%0s", cycle,
                  commit_done_serial, cut_cycle[commit_done_serial] >= 0 ? " (dropped by a restart)" : "");
@@ -812,15 +877,35 @@ module commit_tb #(
   integer digest_mismatch = 0;
 
   reg digest_stale = 1'b0;
+  reg digest_cut = 1'b0;
+  reg [7:0] stale_serial;
+  integer early_records = 0;
 
+  // A record of a dropped macroblock may leave only if its first word left by the clock of the
+  // restart, and then it must be whole. The restart set at a falling edge is taken at the next
+  // rising edge, where cycle still reads the value that cut_cycle took.
   always @(posedge clock) begin
-    if (digest_valid && digest_word == 0)
-      digest_stale = digest_data[47:44] == 4'hd && cut_cycle[digest_data[35:28]] >= 0 &&
-                     cut_frame[digest_data[35:28]] == digest_data[15:0];
+    if (digest_valid && digest_word == 0) begin
+      digest_cut = digest_data[47:44] == 4'hd && cut_cycle[digest_data[35:28]] >= 0 &&
+                   cut_frame[digest_data[35:28]] == digest_data[15:0];
+      digest_stale = digest_cut || (digest_data[47:44] == 4'hd && abandoned_done &&
+                                    digest_data[35:28] == abandoned_serial &&
+                                    digest_data[15:0] == abandoned_frame);
+      stale_serial = digest_data[35:28];
+    end
     if (digest_valid && digest_stale) begin
-      if (digest_word == 0) begin
+      if (digest_word == 0 && digest_cut && cycle > cut_cycle[digest_data[35:28]]) begin
         $display("%0d: digest record of serial %0d, frame %0d, which a restart dropped", cycle,
                  digest_data[35:28], digest_data[15:0]);
+        failed = failed + 1;
+      end else if (digest_word == 0) begin
+        $display("%0d: digest record of dropped serial %0d, frame %0d, begun %0s the restart", cycle,
+                 digest_data[35:28], digest_data[15:0], digest_cut ? "in the clock of" : "before");
+        early_records = early_records + 1;
+      end
+      if (digest_last != (digest_word == 7)) begin
+        $display("%0d: digest_last on word %0d of a record of dropped serial %0d", cycle, digest_word,
+                 stale_serial);
         failed = failed + 1;
       end
       digest_word = digest_word == 7 ? 0 : digest_word + 1;
@@ -909,6 +994,10 @@ module commit_tb #(
                cycle, TIMEOUT, commit_record, expected_count, digest_record, broadcast_record);
       failed = failed + 1;
     end
+    if (digest_word != 0) begin
+      $display("digest record cut after word %0d", digest_word - 1);
+      failed = failed + 1;
+    end
     if (broadcast_record != expected_count) begin
       $display("%0d of %0d generations broadcast and checked", broadcast_record, expected_count);
       failed = failed + 1;
@@ -939,6 +1028,9 @@ module commit_tb #(
     if (cut_count > 0)
       $display("restarts during the commit of a dropped macroblock: %0d, dropped generations broadcast before them: %0d",
                cut_count, dropped_broadcasts);
+    if (early_records > 0)
+      $display("digest records of dropped macroblocks begun by the clock of their restart: %0d",
+               early_records);
     if (abandoned_states != 8'd0)
       $display("restarts abandoned a macroblock in states %b (bits: 1 INIT, 2 TERMS, 3 RUN, 4 FLAGS, 5 SNAP)",
                abandoned_states);

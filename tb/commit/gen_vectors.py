@@ -15,7 +15,8 @@ chroma422 (tests/cases/frame_3x2_chroma422.frame, width 3) and wide422 (generate
 frames with slices at row starts and mid-row and a restart, and a 4:2:0 frame between them);
 abandon and abandon422 (generated, width 80, 4:2:0 and 4:2:2: restarts that drop a macroblock whose
 commit request has been accepted, at points from just after the acceptance to just before the
-snapshot, each followed by a frame whose first serial is the dropped one, far older, or newer).
+snapshot and, once its commit is done, in and around its digest, each followed by a frame whose
+first serial is the dropped one, far older, or newer).
 """
 
 import argparse
@@ -47,6 +48,12 @@ AFTER_ACCEPT = 0
 AFTER_SLICE = 1
 IN_RUN = 2
 BEFORE_SNAPSHOT = 3
+# and where it lands after the commit is done: inside the digest, in the clock of the digest's
+# first word, in the clock before it, and after the digest has left
+IN_DIGEST = 4
+AT_DIGEST = 5
+BEFORE_DIGEST = 6
+AFTER_DIGEST = 7
 
 
 def candidate_offset(cand, chroma422=False):
@@ -274,6 +281,13 @@ ABANDON_SCENARIOS = [
     (False, BEFORE_SNAPSHOT, 0, 1),
     (True, BEFORE_SNAPSHOT, 0, 0),
     (False, AFTER_ACCEPT, 3, 40),
+    (False, IN_DIGEST, 100, 0),
+    (True, IN_DIGEST, 180, -120),
+    (False, AT_DIGEST, 0, 0),
+    (True, AT_DIGEST, 0, -120),
+    (False, BEFORE_DIGEST, 0, 0),
+    (True, AFTER_DIGEST, 5, 0),
+    (False, AFTER_DIGEST, 5, 20),
 ]
 
 

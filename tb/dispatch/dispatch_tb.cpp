@@ -612,6 +612,9 @@ int main(int argc, char **argv) {
   bool have_previous = false;
   int last_committed_epoch = 0;
   int commit_instance = -1, commit_read_index = 0, commit_returned = 0;
+  bool commit_draining = false;
+  long drain_end = -1;
+  int drains = 0;
   long commit_done_at = -1;
   std::deque<std::pair<long, int>> commit_expect;  // return cycle, read index
   bool generation_free_valid = false;
@@ -871,7 +874,7 @@ int main(int argc, char **argv) {
     top->generation_serial = generation_serial;
     top->commit_done = commit_done_at >= 0 && cycle == commit_done_at;
     top->commit_done_serial = commit_instance >= 0 ? instances[commit_instance].serial : 0;
-    bool reading = commit_instance >= 0 && !instances[commit_instance].dropped &&
+    bool reading = commit_instance >= 0 && (commit_draining || !instances[commit_instance].dropped) &&
                    commit_read_index < (int)instances[commit_instance].data->reads.size();
     int read_row = 0;
     if (reading) {
@@ -959,7 +962,14 @@ int main(int argc, char **argv) {
             break;
           }
         commit_returned++;
-        if (commit_returned == (int)inst.data->reads.size()) commit_done_at = cycle + 20;
+        if (commit_returned == (int)inst.data->reads.size()) {
+          if (commit_draining) {
+            // the engines go on coding after their last read, for up to about 3,900 clocks in all
+            drain_end = cycle + 3000;
+          } else {
+            commit_done_at = cycle + 20;
+          }
+        }
       }
     } else if (read_data_valid) {
       FAIL("unexpected commit read data");
@@ -1008,10 +1018,14 @@ int main(int argc, char **argv) {
       int serial = top->commit_restart_serial;
       while (!slices.empty() && ((slices.back().serial - serial) & 0xff) < 128) slices.pop_back();
       if (commit_instance >= 0 && ((instances[commit_instance].serial - serial) & 0xff) < 128 &&
-          !instances[commit_instance].committed) {
-        commit_instance = -1;
-        // reads granted before the restart still return their rows
-        for (auto &pending : commit_expect) pending.second = -1;
+          !instances[commit_instance].committed && !commit_draining) {
+        // the commit engines cannot stop, so a commit with reads left reads its slot to the end
+        if (commit_returned < (int)instances[commit_instance].data->reads.size()) {
+          commit_draining = true;
+          drains++;
+        } else {
+          commit_instance = -1;
+        }
         commit_done_at = -1;
       }
     }
@@ -1234,6 +1248,16 @@ int main(int argc, char **argv) {
       }
     }
 
+    if (commit_draining && cycle == drain_end) {
+      commit_draining = false;
+      commit_instance = -1;
+      drain_end = -1;
+    }
+    // the slot of a draining commit stays live, and no new epoch can open before it is freed
+    if (commit_draining && top->slots_in_use == 0)
+      FAIL("slot of serial %d freed while its commit drains", instances[commit_instance].serial);
+    top->commit_draining = commit_draining;
+
     // a record at a fifo head counts as held from the next clock
     bool held_now = top->left_control_valid || top->right_control_valid;
 
@@ -1364,6 +1388,7 @@ int main(int argc, char **argv) {
     if (inst.dropped)
       for (int c = 0; c < CANDIDATES; c++) started_dropped += inst.started[c];
 
+  if (drains > 0) printf("%s: %d commits read their slot to the end after a restart\n", options.name.c_str(), drains);
   printf("%s: %ld clocks, %d macroblocks completed, %d dropped (%d of their candidates started), "
          "%d discards, %d of the other format, stop %d rises %ld clocks\n",
          options.name.c_str(), cycle, completed, dropped, started_dropped, discards, mismatches, stop_rises,

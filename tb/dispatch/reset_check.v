@@ -91,6 +91,7 @@ module reset_check;
       .slice_address(),
       .commit_restart_valid(commit_restart_valid),
       .commit_restart_serial(),
+      .commit_draining(1'b0),
       .generation_free(generation_free),
       .generation_free_serial(),
       .generation_ready(1'b0),

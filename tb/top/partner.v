@@ -431,6 +431,7 @@ module partner (
   integer     nak_controls_seen;
   real        last_control_time;
   reg         return_in_record;
+  reg         return_hunting;
   integer     return_length;
   integer     return_count;
   reg  [47:0] return_words [0:BUFFER-1];
@@ -1405,27 +1406,57 @@ module partner (
   initial begin
     results_seen = 0;
     nak_controls_seen = 0;
+    return_hunting = 1'b0;
   end
 
+  // A record passes its check when its last word is the trailer with the CRC of the others.
+  function record_intact;
+    input integer length;
+    reg [15:0] crc;
+    integer position;
+    begin
+      crc = 16'hFFFF;
+      for (position = 0; position < length - 1; position = position + 1)
+        crc = crc_step(crc, return_words[position]);
+      record_intact = return_words[length - 1] == {4'hE, 28'd0, crc};
+    end
+  endfunction
+
+  // After a reload of its own the partner comes back at any word of the return stream, so it
+  // hunts: it skips words until an idle or training word, or until a record that passes its
+  // check, and drops a record that fails it without a NAK. Outside a reload a word that is not a
+  // header is an error.
   always @(return_strobe) begin
     if (!return_aligned || reloading) begin
       return_in_record = 1'b0;
+      if (reloading)
+        return_hunting = 1'b1;
     end else if (return_in_record) begin
       return_words[return_count] = return_word;
       return_count = return_count + 1;
       if (return_count == return_length) begin
         return_in_record = 1'b0;
-        handle_record;
+        if (!return_hunting) begin
+          handle_record;
+        end else if (record_intact(return_length)) begin
+          $display("toptb: %0.3f us: partner finds a record boundary after its reload",
+                   $realtime / MICROSECOND);
+          return_hunting = 1'b0;
+          handle_record;
+        end
       end
     end else if (return_word == IDLE || return_word == TRAINING_A || return_word == TRAINING_B) begin
       return_in_record = 1'b0;
+      if (return_hunting)
+        $display("toptb: %0.3f us: partner finds an idle word after its reload", $realtime / MICROSECOND);
+      return_hunting = 1'b0;
     end else if (return_word[47:44] == 4'h1 || return_word[47:44] == 4'h4 ||
                  return_word[47:44] == 4'h5) begin
       return_words[0] = return_word;
       return_count = 1;
       return_length = return_word[47:44] == 4'h1 ? result_length(return_word[3]) : 2;
       return_in_record = 1'b1;
-    end else begin
+    end else if (!return_hunting) begin
       if (errors < ERROR_PRINTS)
         $display("toptb: ERROR %0.3f us: word %012h on the return link where a header is expected",
                  $realtime / MICROSECOND, return_word);

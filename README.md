@@ -60,7 +60,7 @@ package registry serves them); `.ci/run` fails at once if one is missing.
 |---|---|
 | `make test-model` | pytest of the Python reference model |
 | `make test-lane`, `test-dispatch`, `test-commit`, `test-rx`, `test-tx`, `test-trace`, `test-host` | unit testbenches |
-| `make test-top` | top-level testbench, `ci` set (`make -C tb/top full` runs all 50 cases, both formats, two of which fail, known issue 11) |
+| `make test-top` | top-level testbench, `ci` set (`make -C tb/top full` runs all 50 cases, both formats) |
 | `make lint` | Verilator `-Wall` on the whole design from the top level, waivers with their reasons in `tb/lint/waivers.vlt` |
 | `make check-constraints` | pin plan against the package database, clock constraints against the clock plan, flow settings |
 | `make test-flow` | timing check inputs, hold and placement regions on small designs (`tests/flow`) |
@@ -93,18 +93,19 @@ bars could not run, because the planted fault was chosen by a cell name that Yos
 fault is now found by the net it drives, and on commit 7b5b5cd, with the same RTL, both netlist
 smoke tests passed by hand and the planted fault was caught.
 
-A reading of the RTL against the documents, made beside that run, found that a restart does not
-abandon the commit of a macroblock that it drops once the commit unit's engines have taken it
-(known issue 11). Its tests are in the repository and fail. The 4:2:2 release is therefore not
-signed off: the fix, a full-size run of the changed RTL and `make release` on one commit remain.
-The RTL of the current commit is still that of 0808b98. Each figure names its run record under
-`runs/`, and each record names its commit.
+A reading of the RTL against the documents, made beside that run, found that a restart did not
+abandon the commit of a macroblock that it drops once the commit unit's engines had taken it
+(design review, finding 27). The current RTL abandons it, and the commit unit and the trace merge
+discard the dropped macroblock's digest and result; the unit benches and all 50 cases of the
+top-level `full` set pass on it (`runs/dropped_commit_fix.md`). A full-size run and `make release`
+of the changed RTL remain, so the 4:2:2 release is not yet signed off. Each figure names its run
+record under `runs/`, and each record names its commit.
 
 ### Met
 
 | Target | Figure | Where |
 |---|---|---|
-| 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 48 of 48 cases on commit 0808b98 (two cases added since fail, known issue 11), 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,141, trace 75, dispatcher 51, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
+| 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 50 of 50 cases on the dropped-commit fix (`runs/dropped_commit_fix.md`), 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,141, trace 124, dispatcher 51, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
 | The first release's interface defects fixed, each with a unit case that fails on the old RTL | NAK restarts the replay timer, consistent side states, counted digest drops, SDRAM status through an sdram reset, kept results counted at a restart, cut trace reads stop, bridge purged after a reset | `doc/interface.rst`, `doc/design_review.rst` |
 | Lanes at most a tenth larger than the first release's (commit ad7472e, frozen) | lane alone 1,497 LUT4 cells (+7.3 %) and 1,000 flip-flops (+1.8 %); sixteen lanes 22,761 (+4.2 %) and 14,792 (+1.1 %) | `runs/lane_baseline.md`, `runs/unit_ooc_422.md` |
 | Every clock at full size on the committed seed and one other, hold included, bitstream packs | every seed of four on commit 0808b98, and the same figures in `make release` on 2aae49c: core 54.13, 56.14, 62.38 and 58.34 MHz, rx_left 125.33, 129.20, 123.61 and 129.17, rx_right 143.62, 131.54, 147.97 and 134.37, tx 137.23, 135.30, 141.46 and 126.36, sdram 125.28, 121.89, 107.49 and 106.56, usb 87.59, 89.81, 93.20 and 83.91; no hold violation; bitstream of 2,233,701 bytes | `runs/full_size_15.md` |
@@ -127,6 +128,7 @@ The RTL of the current commit is still that of 0808b98. Each figure names its ru
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
 | Whole design synthesizes and packs into the device, size of every unit | 64,468 LUT4 equivalents (82.6 % of logic cells), 37,845 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 73961f2) | `make synth`, `runs/unit_size_422.md` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
+| A restart abandons the commit of every macroblock it drops and leaves no trace unit of it | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts, dispatcher 51 cases with the drain check, top-level `full` set 50 of 50 | `runs/dropped_commit_fix.md` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
 | Planted faults in every unit, the constraints and the flow settings are each caught | 20 active rows, each caught; 5 listed as equivalent with their reasons (one proved by a SAT miter, one without a proof) and 1 whose logic was deleted | `make mutants`, `tests/mutants.tsv` |
 | Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes on commit ba64786, RTL of 0808b98 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/top_full_422.md` |
@@ -137,8 +139,7 @@ The RTL of the current commit is still that of 0808b98. Each figure names its ru
 
 | Target | Best figure | Limit |
 |---|---|---|
-| `make release` of the 4:2:2 release in both formats from a clean checkout, every bar met | 19 of 21 bars on commit 2aae49c; the two netlist bars pass by hand on 7b5b5cd | the netlist bars could not plant their fault on that run, and the commit fault of known issue 11 must be fixed, placed and routed and the release run again on one commit |
-| A restart abandons the commit of every macroblock it drops and leaves no trace unit of it | the commit runs on and emits its digest; two unit cases and two top-level cases fail | known issue 11 |
+| `make release` of the 4:2:2 release in both formats from a clean checkout, every bar met | 19 of 21 bars on commit 2aae49c; the two netlist bars pass by hand on 7b5b5cd | the netlist bars could not plant their fault on that run, and the RTL has changed since (the dropped-commit fix), so the release must run again on one commit |
 | Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
 ## Known issues
@@ -161,7 +162,8 @@ Each item is open until a run shows otherwise.
 3. **Four-state run, earlier records.** The commit unit's macroblock serial had no reset, and in
    Icarus its unknown value kept a restart drop pending, so the first slice was abandoned and no
    result came back. Every commit from 6cc83ad to eff581a fails the four-state run this way; the
-   record of a four-state pass at integration (`runs/top_integration.md`) could not be reproduced.
+   record of a four-state pass at integration (`runs/top_integration.md`) could not be reproduced. The
+   four-state run has a 4:2:0 case only.
 4. **Netlist smoke test.** The block RAMs run on a DP16KD model written for the test, checked
    against the RAM wrappers only, and the PLL, DDR, delay, clock and I/O wrappers stay behavioural
    because Yosys's models of their primitives are empty (`runs/netlist_smoke.md`). Yosys reports an
@@ -207,29 +209,17 @@ Each item is open until a run shows otherwise.
     because its level engine shares a context port with the last bins. All-nonzero frames run at
     about 1,534 clocks per macroblock in 4:2:0 and raise stop, which the requirements allow. The
     4:2:2 all-nonzero frame runs at 1,661.4 clocks per macroblock (`runs/release_speed_422.md`).
-11. **A dropped commit is not abandoned, and the 4:2:2 release is not signed off.** Once the commit
-    unit's engines have taken the commit of a macroblock, a restart that drops that macroblock (it
-    lacked an unnamed candidate, as a partner reload can leave it) does not abandon the commit: the
-    unit still broadcasts and announces the macroblock's generation, raises commit_done and emits
-    its digest. The trace merge then pairs that digest with the first result of the next frame if
-    the next frame starts at the same serial, or drops every trace unit of the next frame if it
-    starts far enough before it; results to the partner are not affected. The specification
-    requires the commit to be abandoned and the macroblock to leave no trace unit (design review,
-    finding 27). The commit-unit cases `abandon` and `abandon422` (`make -C tb/commit abandon`,
-    outside `make ci`) and the top-level cases `reload_in_commit` and `reload_in_commit_older` (in
-    the `full` set) fail on the current RTL. The engines cannot be flushed inside a macroblock, so
-    the fix lets them run to their end and throws their results away, holds the broadcast cancel
-    for a request registered a clock after the restart, keeps the slot in the dispatcher until the
-    commit's last read, and must also drop the digest of a commit that ended before the restart. A
-    fix of the commit unit and the dispatcher without the last part passed the commit-unit and
-    dispatcher benches and both top-level cases, with a partner that resynchronized after a reload; it is not yet in the RTL, because it was not run
-    through the whole top-level set or placed and routed, and it adds an unregistered path from the
-    commit unit into the dispatcher's slot release. The top-level partner also reports an error
-    when a reload cuts a return record in the middle, which `reload_in_commit` provokes; letting
-    the partner hunt for an idle word after a reload made `reload_422` miss its restart count, so
-    that change was taken out again. After the fix, a full-size run and `make release` on one
-    commit remain. `make release` on commit 2aae49c met 19 of 21
-    bars (`runs/release_signoff_422.md`); the four-state run has a 4:2:0 case only.
+11. **Restart corners left to the serial-order rule.** A restart now abandons the commit of a
+    dropped macroblock that the engines already took: they run to its end on the rows of its slot,
+    its state, flags and digest are thrown away, the dispatcher keeps the slot until the last read,
+    and the commit unit and the trace merge discard every digest and result of a dropped serial
+    that has not left or is held at the restart (design review, finding 27; commit-unit cases
+    `abandon` and `abandon422`, the trace merge's restart cases, top-level `reload_in_commit` and
+    `reload_in_commit_older`, all passing, `runs/dropped_commit_fix.md`). Two corners are not
+    simulated: a generation broadcast that is streaming at a restart that drops no commit in the
+    engines, and a result record of a dropped serial that would reach the trace merge after the
+    clock of the restart, which falls back to the rule that an unpaired unit is discarded once the
+    other queue holds a newer serial.
 12. **Slot window while stopped.** A record that would open a slot while run is 0 waits at the head
     of its FIFO. Begun macroblocks still finish only if the partner never sends a record of a
     macroblock on a side ahead of a record of an older one on that side; both testbench partners

@@ -109,11 +109,11 @@ slice entries and commit requests with random delays, serves the reads and model
 | wide | 80 | 405 | three rows with slices at 0, 130 (mid-row), 160 (row start, 2 %) and 230 (all nonzero); two restarts, one in a slice and one at a slice start; serials wrap |
 | chroma422 | 3 | 6 | `tests/cases/frame_3x2_chroma422.frame`, 4:2:2: slice at 0 and mid-row at 1 |
 | wide422 | 80 | 605 | a 4:2:2 frame with slices at 0, 100 (mid-row), 160 (row start, 2 %), 200 (mid-row) and 230 (all nonzero); 100 macroblocks of a 4:2:0 frame; a 4:2:2 frame cut by a restart in a slice, and the 4:2:2 frame that resumes; serials wrap |
-| abandon | 80 | 30 | eight short frames, each cut by a restart that drops its fourth macroblock after that macroblock's commit request was taken, and a last frame of six |
-| abandon422 | 80 | 30 | the same in 4:2:2 |
+| abandon | 80 | 51 | fifteen short frames, each cut by a restart that drops its fourth macroblock after that macroblock's commit request was taken, and a last frame of six |
+| abandon422 | 80 | 51 | the same in 4:2:2 |
 
-In abandon and abandon422 the dropped macroblock starts a slice in half of the frames and continues
-one in the others. The restart lands at one of four points of its commit:
+In abandon and abandon422 the dropped macroblock starts a slice in about half of the frames and
+continues one in the others. The restart lands at one of eight points of its commit:
 
 | Point | Restart |
 |---|---|
@@ -121,17 +121,22 @@ one in the others. The restart lands at one of four points of its commit:
 | after the slice entry | 2 or 40 clocks after the unit took the slice entry, in the neighbor terms or the initialization |
 | in the run | 60 clocks into the coding of the chosen blocks |
 | before the snapshot | in the clock in which both engines have finished |
+| in the digest | 100 or 180 clocks after `commit_done`, while the digest is still read and hashed |
+| at the digest | in the clock in which the first word of the digest record is on `digest_data` |
+| before the digest | one clock earlier, so the first word would leave in the clock after the restart |
+| after the digest | 5 clocks after the last word of the digest record |
 
-The next frame starts at the dropped serial, 100 or 120 serials before it, or 1, 6 or 40 after it.
+The next frame starts at the dropped serial, 100 or 120 serials before it, or 1, 6, 20 or 40 after it.
 Its records follow the restart by 500 clocks, after every generation of the old epoch has been
 released, and `generation_free` falls before them as at an anchor. After each such restart there
-must be no `commit_done` and no digest record for the dropped macroblock, no broadcast of its
-serial that began later than 4 clocks after the restart pulse (one that began earlier may finish),
-and no read of its slot from 3 clocks after the pulse. Every macroblock of the next frame is checked
-against the model as usual.
-
-The two cases run under `make abandon`, outside `test`, because the unit does not yet abandon a
-commit that its engines have taken, and both fail on the current RTL.
+must be no later `commit_done` for the dropped macroblock, no broadcast of its serial that began later
+than 4 clocks after the restart pulse (one that began earlier may finish), and no read of a dropped
+slot once it is free. A digest record of the dropped macroblock may appear only if its first word
+was on `digest_data` by the clock of the restart, and it must then be whole, with `digest_last` on
+its eighth word. The testbench frees the dropped slots 3 clocks after
+the pulse, as the dispatcher does, except the slot of the dropped commit while the unit holds
+`commit_draining`, which it frees once that falls. Every macroblock of the next frame is
+checked against the model as usual.
 
 Every committed macroblock is checked four times: every beat of the broadcast of G(n) on all lanes
 (states and neighbor terms), all 237 states of S(n) in the generation store, the stored flags, and
