@@ -111,7 +111,7 @@ record under `runs/`, and each record names its commit.
 | Every clock at full size on the committed seed and one other, hold included, bitstream packs | every seed of four on commit 0808b98, and the same figures in `make release` on 2aae49c: core 54.13, 56.14, 62.38 and 58.34 MHz, rx_left 125.33, 129.20, 123.61 and 129.17, rx_right 143.62, 131.54, 147.97 and 134.37, tx 137.23, 135.30, 141.46 and 126.36, sdram 125.28, 121.89, 107.49 and 106.56, usb 87.59, 89.81, 93.20 and 83.91; no hold violation; bitstream of 2,233,701 bytes | `runs/full_size_15.md` |
 | Routed clock crossings within their bounds on every seed that meets, every hop held to its own row, a planted bad bound fails | 776 hops, 0 errors on every seed (commit 0808b98); a planted 1 ns bound on a row that had none gave 4 errors (commit ad7472e) | `runs/full_size_15.md`, `runs/crossing_rows.md` |
 | Receiver timed alone at 160 MHz on at least two seeds of three | 176.06, 165.70 and 168.24 MHz | `runs/unit_ooc_422.md` |
-| Every other unit timed alone about a third above its clocks | lane 92.52 to 98.55 MHz, commit unit 84.65 to 91.58, return path 161.97 to 172.71 (tx) and 77.35 to 81.32 (core); dispatcher 72.7 and 81.7, 16 lanes 71.5 and 93.9 (first release) | `runs/unit_ooc_422.md`, `runs/*_ooc.md` |
+| Every other unit timed alone about a third above its clocks | lane 92.52 to 98.55 MHz, commit unit 84.65 to 91.58, return path 161.97 to 172.71 (tx) and 77.35 to 81.32 (core); 16 lanes 71.5 and 93.9 (first release); the dispatcher is under Open | `runs/unit_ooc_422.md`, `runs/*_ooc.md` |
 | Bit-exact Python model of every cost, commit, digest and record in both formats, tables from the standard's probability-state model | 142 unit tests written from the specification | `make test-model` |
 | Murphi models of the link protocol and the receiver pipeline, each under five minutes | 13.7 million states (link), 1.2 million (pipeline), no error, 12 planted protocol bugs caught (first release) | `make model`, `doc/formal.rst` |
 | Lane throughput of at least 0.9 coefficients per clock on 25 % candidates | 0.990 (4:2:0) and 0.994 (4:2:2) in the lane testbench | `make test-lane` |
@@ -140,6 +140,7 @@ record under `runs/`, and each record names its commit.
 | Target | Best figure | Limit |
 |---|---|---|
 | `make release` of the 4:2:2 release in both formats from a clean checkout, every bar met | 19 of 21 bars on commit 2aae49c; the two netlist bars pass by hand on 7b5b5cd | the netlist bars could not plant their fault on that run, and the RTL has changed since (the dropped-commit fix), so the release must run again on one commit |
+| Dispatcher timed alone about a third above its 50 MHz clock (67 MHz) | 76.72 and 72.88 MHz on seeds 2 and 3, 62.39 MHz on seed 1 (commit 05e8f12); before the dropped-commit fix 77.56, 65.57 and 80.74 MHz | paths four fifths routing, a different one on each seed (known issue 8, `runs/dispatch_ooc.md`) |
 | Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
 ## Known issues
@@ -196,7 +197,10 @@ Each item is open until a run shows otherwise.
    (`runs/hold_check.md`).
 8. **Units out of context.** The return path alone meets 169.06, 172.71 and 161.97 MHz against
    the 160 MHz aim on commit 0808b98 (`runs/unit_ooc_422.md`), with 1.2 % left on seed 3. The
-   dispatcher and the sixteen lanes were last timed alone on the first release's RTL.
+   dispatcher alone meets 67 MHz (a third above its 50 MHz clock) on two seeds of three, before the
+   dropped-commit fix (77.56, 65.57 and 80.74 MHz, commit 28ff3cc) and after it (62.39, 76.72
+   and 72.88 MHz, commit 05e8f12), on paths that are four fifths routing (`runs/dispatch_ooc.md`).
+   The sixteen lanes were last timed alone on the first release's RTL.
 9. **Size.** The design takes 64,468 LUT4 equivalents (69,076 logic cells after packing, 82.6 %)
    against the 48,700-LUT estimate and 132 block RAMs against 120 (commit 73961f2,
    `runs/unit_size_422.md`). The dispatcher (8,202 against 2,500), the commit unit (4,489 against
@@ -274,7 +278,9 @@ Each item is open until a run shows otherwise.
     c86a94f with nothing else running, after synthesis and the top-level set were given normal
     priority over the other checks, against the 20-minute aim (`runs/ci_422.md`). Earlier runs took
     21 to 22 minutes, and the CI run of the previous landing took 1,397 s, so the aim holds only on
-    a quiet machine. Synthesis and the 19 top-level cases (about 1,130 s each) set the time. The
+    a quiet machine; on 05e8f12, with one place and route beside it, it took 23 min 51 s.
+    Synthesis and the 19 top-level cases (about 1,130 s each, 1,421 and 1,402 s on 05e8f12) set the
+    time. The
     planted faults (about 910 s) are only partly held back by `nice`, because each copy runs in a
     session of its own. Keeping them in one session made them the longest check (25 min 6 s in
     all), so that change was reverted. The placement-region check runs nextpnr with one thread and

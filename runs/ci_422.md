@@ -38,3 +38,8 @@ autogroup scheduling every session is a group with its own share of the cores wh
 value, so `nice` held them back only in part. Commit 32a4c66 kept them in the caller's session.
 Synthesis then took 857 s and the `ci` set 827 s, but the planted faults took 1,393 s instead of
 about 910 s and set a wall time of 25 min 6 s, so it was reverted.
+
+On 05e8f12, from a fresh clone with an empty HOME, `.ci/run` passed 14 of 14 checks in 23 min 51 s,
+with one out-of-context place and route of the dispatcher (one core) beside it for the first
+18 minutes. Synthesis took 1,421 s and the `ci` set 1,402 s, the planted faults 972 s, the trace
+benches 859 s (now with 49 restart checks in the trace merge bench) and the dispatcher bench 752 s.

@@ -239,3 +239,28 @@ The rate costs the extra header-stage clocks of each chosen-modes record, well i
 clocks per macroblock. The worst out-of-context paths are in the lane reader and the arrival and
 commit logic, not in the new checks. The earlier figures of 78.27 and 78.13 MHz come from another
 netlist and were not rerun on the same seeds.
+
+## The 4:2:2 RTL, before and after the dropped-commit fix
+
+`tb/dispatch/ooc.sh` with seeds 1 to 3 on the dispatcher of commit 28ff3cc (the 4:2:2 RTL before
+the fix, through `RTL_DIR`) and of commit 05e8f12 (with the fix, which adds the `commit_draining`
+term to the slot release). Both ran beside `make release` and CI.
+
+| Netlist | Seed | Max frequency | Worst path, logic and routing |
+|---|---|---|---|
+| 28ff3cc | 1 | 77.56 MHz | `commit_done` through the pick logic into `pick_ready`, 2.54 ns and 10.35 ns |
+| 28ff3cc | 2 | 65.57 MHz | a lane reader's assign decision into its tag enables, 1.92 ns and 13.34 ns |
+| 28ff3cc | 3 | 80.74 MHz | naming result into `named`, 2.94 ns and 9.45 ns |
+| 05e8f12 | 1 | 62.39 MHz | right side `pending` through `write_left` into the port A row of bank 4, 1.52 ns and 14.51 ns, 6.81 ns of it on `write_left` |
+| 05e8f12 | 2 | 76.72 MHz | a lane reader's fill into `head_short` enable, 2.12 ns and 10.91 ns |
+| 05e8f12 | 3 | 72.88 MHz | bank 0 port A address into bank 9, 1.52 ns and 12.20 ns |
+
+```
+Info:     Total LUT4s:      8410/83640    10%            (05e8f12, seed 1)
+Info:      Total DFFs:      6004/83640     7%
+Info: 	              DP16KD:      33/    208    15%
+```
+
+Each version misses the 67 MHz aim (a third above the 50 MHz core clock) on one seed of three,
+on paths that are four fifths routing, and no worst path runs through the new term. The 4:2:2
+dispatcher alone therefore does not hold the aim on every seed, before or after the fix.
