@@ -89,6 +89,23 @@ cases:
 model:
 	$(MAKE) -C formal model
 
+# a result record of a dropped serial that the packer starts after the restart pulse, for each
+# clock of the pulse around the start and each place of the slot in the drop order, outside ci
+DROPPED_RESULT_RTL = rtl/tx/result_packer.v rtl/tx/link_crc.v rtl/core/trace_merge.v \
+  rtl/wrap/ram_simple_dual_port.v rtl/wrap/synchronizer.v
+
+.PHONY: dropped-result
+dropped-result:
+	mkdir -p $(BUILD)/tx
+	iverilog -g2012 -o $(BUILD)/tx/dropped_result.vvp -s dropped_result_tb tb/tx/dropped_result_tb.v \
+	  $(DROPPED_RESULT_RTL)
+	for rank in 0 1 2 3; do for offset in -9 -8 -7 -6 -5 -4 -3 -2 -1 0 1 2; do \
+	  vvp -n $(BUILD)/tx/dropped_result.vvp +offset=$$offset +rank=$$rank | grep -v 'finish called'; \
+	done; done > $(BUILD)/tx/dropped_result.log
+	grep '^dropped_result' $(BUILD)/tx/dropped_result.log
+	test $$(grep -c '^dropped_result: offset' $(BUILD)/tx/dropped_result.log) -eq 48
+	! grep -q 'OPEN\|differs' $(BUILD)/tx/dropped_result.log
+
 # the smoke cases of both formats on the synthesized netlist, outside ci
 .PHONY: netlist-smoke
 netlist-smoke:

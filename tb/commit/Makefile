@@ -18,7 +18,7 @@ VERILATOR := verilator --binary --timing -j $(JOBS) -O2 -DASSERTIONS -Wall -Wno-
 # each run prints "N passed, M failed" last and fails unless M is 0
 CHECK = 2>&1 | grep -v '^- ' | tee $(BUILD)/$(1).log; tail -n 1 $(BUILD)/$(1).log | grep -q ' 0 failed$$'
 
-.PHONY: all lint vectors test stress planted assertions icarus ooc fill clean
+.PHONY: all lint vectors test stress planted assertions icarus broadcast_window ooc fill clean
 
 all: lint test stress planted assertions
 
@@ -83,6 +83,14 @@ icarus: vectors
 	iverilog -g2005 -DASSERTIONS -P commit_tb.WIDTH_MBS=3 -o $(BUILD)/icarus3.vvp -s commit_tb commit_tb.v $(RTL)
 	set -o pipefail; vvp -n $(BUILD)/icarus3.vvp +vectors=$(VECTORS)/sparse +tables=$(VECTORS) +seed=$(SEED) \
 	  2>&1 | grep -v 'finish called' | tee $(BUILD)/icarus.log; tail -n 1 $(BUILD)/icarus.log | grep -q ' 0 failed$$'
+
+# a broadcast that starts in the clock of a restart, its last beat and announcement after the
+# pulse, outside test
+broadcast_window:
+	iverilog -g2005 -DASSERTIONS -o $(BUILD)/broadcast_window.vvp -s broadcast_window_tb \
+	  broadcast_window_tb.v $(RTL_DIR)/commit_broadcast.v $(RTL_DIR)/commit_copy.v
+	set -o pipefail; vvp -n $(BUILD)/broadcast_window.vvp 2>&1 | grep -v 'finish called' | \
+	  tee $(BUILD)/broadcast_window.log; tail -n 1 $(BUILD)/broadcast_window.log | grep -q ' 0 failed$$'
 
 ooc:
 	OUT=$(BUILD)/ooc ./ooc.sh

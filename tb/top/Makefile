@@ -25,7 +25,7 @@ ICARUS_MOCK := $(BUILD)/icarus_mock/top_tb.vvp
 
 RUN := $(PYTHON) run_cases.py --cases $(CASES) --timeout $(TIMEOUT) --jobs $(JOBS)
 
-.PHONY: all inputs smoke short ci glue full fourstate selftest clean
+.PHONY: all inputs smoke short ci glue full fourstate selftest restart_window clean
 
 all: short
 
@@ -65,6 +65,27 @@ FOURSTATE_ARGUMENTS := --plusarg +window_ps=0 --plusarg +phase_steps=1
 fourstate: $(ICARUS_SIM) $(CASES)/.smoke
 	$(RUN) --simulator "vvp -n $(ICARUS_SIM)" --logs $(BUILD)/logs/fourstate \
 	  $(FOURSTATE_ARGUMENTS) smoke
+
+# restart window: the anchor of the next epoch, a generation broadcast that streams on and the first
+# result word of a dropped serial, each counted from the restart pulse; not part of ci
+WINDOW_SIM := $(BUILD)/window/Vtop_tb
+WINDOW_JOBS ?= 2
+WINDOW_CASES ?= link_restart partner_restart serial_break marker_after_restart reload \
+  reload_in_commit reload_in_commit_older reset_tx reset_rx_left format_mismatch format_mismatch_420
+
+$(WINDOW_SIM): $(TB) $(RTL_TOP) $(RTL_FILES) lane_checks.v restart_checks.v restart_window_probes.v
+	mkdir -p $(dir $@)
+	verilator $(subst -j 8,-j $(WINDOW_JOBS),$(VERILATOR_FLAGS)) -Mdir $(BUILD)/window $(TB) \
+	  lane_checks.v restart_checks.v restart_window_probes.v $(RTL_TOP) \
+	  $(addprefix -y ,$(LIBRARY_DIRS)) +libext+.v
+
+$(CASES)/.window: $(MODEL_INPUTS)
+	$(PYTHON) prepare.py --out $(CASES) $(WINDOW_CASES)
+	touch $@
+
+restart_window: $(WINDOW_SIM) $(CASES)/.window
+	$(RUN) --jobs $(WINDOW_JOBS) --simulator $(WINDOW_SIM) --logs $(BUILD)/logs/window $(WINDOW_CASES)
+	$(PYTHON) restart_window.py $(addprefix $(BUILD)/logs/window/,$(addsuffix .log,$(WINDOW_CASES)))
 
 # the testbench against the behavioral stand-in, then each planted fault must fail a case
 selftest: $(MOCK_SIM) $(ICARUS_MOCK) $(CASES)/.full

@@ -69,6 +69,7 @@ package registry serves them); `.ci/run` fails at once if one is missing.
 | `make mutants` | plants each fault of `tests/mutants.tsv` in a copy of the tree and fails unless its check catches it |
 | `make release` | from a clean checkout, `make full` and every release run, one line per bar, met or missed |
 | `make -C tb/release <target>` | full-length word-level runs (`rate_25_720p`, `rate_25_720p_unpaced`, `dense_720p`, `errors_reload_720p`, `trace_same`, each also in 4:2:2 with the suffix `_422`, and `coverage`, `captured_second`, and `captured_second_short` with 320 macroblocks) |
+| `make dropped-result`, `make -C tb/commit broadcast_window`, `make -C tb/top restart_window` | the restart windows of known issue 11, outside CI; `dropped-result` fails on the current RTL |
 | `make netlist-smoke` | the smoke cases of both formats on the synthesized netlist, outside CI (`make -C tb/netlist fault` and `fault_422` run them with a planted LUT fault) |
 | `make model` | Murphi model checking, outside CI (needs the `rumur` package, about 4.5 minutes) |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -128,7 +129,7 @@ record under `runs/`, and each record names its commit.
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
 | Whole design synthesizes and packs into the device, size of every unit | 64,468 LUT4 equivalents (82.6 % of logic cells), 37,845 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 73961f2) | `make synth`, `runs/unit_size_422.md` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
-| A restart abandons the commit of every macroblock it drops and leaves no trace unit of it | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts, dispatcher 51 cases with the drain check, top-level `full` set 50 of 50 | `runs/dropped_commit_fix.md` |
+| A restart abandons the commit of every macroblock it drops, and the digest of a dropped macroblock leaves no trace unit | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts, dispatcher 51 cases with the drain check, top-level `full` set 50 of 50 | `runs/dropped_commit_fix.md` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
 | Planted faults in every unit, the constraints and the flow settings are each caught | 20 active rows, each caught; 5 listed as equivalent with their reasons (one proved by a SAT miter, one without a proof) and 1 whose logic was deleted | `make mutants`, `tests/mutants.tsv` |
 | Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes on commit ba64786, RTL of 0808b98 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/top_full_422.md` |
@@ -140,6 +141,7 @@ record under `runs/`, and each record names its commit.
 | Target | Best figure | Limit |
 |---|---|---|
 | `make release` of the 4:2:2 release in both formats from a clean checkout, every bar met | 19 of 21 bars on commit 2aae49c; the two netlist bars pass by hand on 7b5b5cd | the netlist bars could not plant their fault on that run, and the RTL has changed since (the dropped-commit fix), so the release must run again on one commit |
+| A dropped macroblock leaves no trace unit | a result record that the packer begins up to 7 clocks after the restart is still traced: `make dropped-result` fails on 20 of 48 points (commit 05e8f12) | the packer learns of drops one slot every two clocks (known issue 11) |
 | Dispatcher timed alone about a third above its 50 MHz clock (67 MHz) | 76.72 and 72.88 MHz on seeds 2 and 3, 62.39 MHz on seed 1 (commit 05e8f12); before the dropped-commit fix 77.56, 65.57 and 80.74 MHz | paths four fifths routing, a different one on each seed (known issue 8, `runs/dispatch_ooc.md`) |
 | Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
@@ -213,17 +215,27 @@ Each item is open until a run shows otherwise.
     because its level engine shares a context port with the last bins. All-nonzero frames run at
     about 1,534 clocks per macroblock in 4:2:0 and raise stop, which the requirements allow. The
     4:2:2 all-nonzero frame runs at 1,661.4 clocks per macroblock (`runs/release_speed_422.md`).
-11. **Restart corners left to the serial-order rule.** A restart now abandons the commit of a
+11. **Two restart windows after the dropped-commit fix.** A restart now abandons the commit of a
     dropped macroblock that the engines already took: they run to its end on the rows of its slot,
     its state, flags and digest are thrown away, the dispatcher keeps the slot until the last read,
     and the commit unit and the trace merge discard every digest and result of a dropped serial
-    that has not left or is held at the restart (design review, finding 27; commit-unit cases
-    `abandon` and `abandon422`, the trace merge's restart cases, top-level `reload_in_commit` and
-    `reload_in_commit_older`, all passing, `runs/dropped_commit_fix.md`). Two corners are not
-    simulated: a generation broadcast that is streaming at a restart that drops no commit in the
-    engines, and a result record of a dropped serial that would reach the trace merge after the
-    clock of the restart, which falls back to the rule that an unpaired unit is discarded once the
-    other queue holds a newer serial.
+    that has not left or is held in the clock of the restart (design review, finding 27;
+    `runs/dropped_commit_fix.md`). A reading of commit 05e8f12 found two windows that remain
+    (`doc/verification.rst`, Restart windows):
+    - A result record of a dropped serial can still begin up to 7 clocks after the restart pulse,
+      because the result packer learns of drops one slot every two clocks, and the trace merge then
+      traces it as a unit (paired with the next frame's digest of the same serial, or taken as
+      newer than the next frame's units). `make dropped-result` fails on 20 of its 48 points.
+      Results to the partner are not affected. Letting the packer act on the pulse and the restart
+      serial itself would close it.
+    - A generation broadcast that has started by the clock of the restart streams on and is
+      announced 46 clocks after it. Nothing holds the next frame's anchor until then; only the
+      link handshake does, which took 222 clocks at the shortest over 22 restarts in the top-level
+      cases (`make -C tb/top restart_window`). An anchor inside the window would let a next-frame
+      macroblock whose serial is up to 127 before the dropped one start before its own generation.
+      Also, when the next frame reuses the dropped serial, its generation is not seen as announced
+      until the next serial's, which delayed its candidates by about 660 clocks in
+      `reload_in_commit` (costs correct).
 12. **Slot window while stopped.** A record that would open a slot while run is 0 waits at the head
     of its FIFO. Begun macroblocks still finish only if the partner never sends a record of a
     macroblock on a side ahead of a record of an older one on that side; both testbench partners
