@@ -149,3 +149,27 @@ the source file ignored and the empty-unit check removed.
 
 Not done: no place and route was run on this netlist, and the timing of the 4:2:2 RTL at full size is
 in the full-size run records, not here.
+
+## Commit 05e8f12, the netlist of make release
+
+`make full` inside `make release` on commit 05e8f12 (the dropped-commit fix) wrote this table with the
+same script and rules. Against commit 73961f2 the whole design grew by 76 LUT4 equivalents (64,468 to
+64,544) and 28 flip-flops, and the commit unit from 4,489 to 4,565 LUT4 equivalents.
+
+| Unit | LUT4 | CCU2C | LUT RAM | FF | DP16KD | LUT4 equivalents | Estimate LUTs | Estimate RAMs | Against estimate |
+|---|---|---|---|---|---|---|---|---|---|
+| receivers | 2,861 | 312 | 36 | 4,144 | 12 | 3,701 | 3,000 | 8 | +23 % |
+| dispatcher | 7,349 | 381 | 22 | 5,801 | 33 | 8,243 | 2,500 | 32 | +230 % |
+| lane, smallest | 1,399 | 177 | 94 | 976 | 3 | 2,317 | 2,100 | 3 | +10 % |
+| lane, largest | 1,493 | 177 | 94 | 980 | 3 | 2,411 | 2,100 | 3 | +15 % |
+| 16 lanes | 22,766 | 2,844 | 1,504 | 15,632 | 48 | 37,478 | 33,600 | 48 | +12 % |
+| commit unit | 3,417 | 367 | 69 | 4,433 | 16 | 4,565 | 2,800 | 10 | +63 % |
+| result packer and return link | 2,649 | 262 | 22 | 2,673 | 6 | 3,305 | 1,800 | 4 | +84 % |
+| SDRAM controller and trace capture | 1,625 | 310 | 56 | 1,691 | 12 | 2,581 | 2,600 | 12 | -1 % |
+| USB bridge, registers and table loader | 3,467 | 475 | 3 | 3,064 | 5 | 4,435 | 2,400 | 6 | +85 % |
+| glue | 188 | 24 | 0 | 435 | 0 | 236 |  |  |  |
+| whole design | 44,322 | 4,975 | 1,712 | 37,873 | 132 | 64,544 | 48,700 | 120 | +33 % |
+
+```
+unit_size: whole design 44,322 LUT4, 4,975 CCU2C, 1,712 LUT RAM, 64,544 LUT4 equivalents, 37,873 FF, 132 DP16KD
+```
