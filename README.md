@@ -81,26 +81,21 @@ package registry serves them); `.ci/run` fails at once if one is missing.
 Two releases share the RTL. The first release (4:2:0) was signed off by `make release` from a fresh
 clone of commit ad7472e, which met all 13 of its bars in 3 h 53 min (`runs/release_signoff.md`).
 The 4:2:2 release adds 4:2:2 chroma candidates at run time in every unit and fixes the first
-release's interface defects, and 4:2:0 runs unchanged in the same bitstream. Its RTL is that of
-commit 0808b98. On that commit the top-level `full` set passed all 48 cases it then had in both
-formats (`runs/top_full_422.md`), and the fifteenth full-size run met every clock on all four seeds
-(`runs/full_size_15.md`).
+release's interface defects, and 4:2:0 runs unchanged in the same bitstream. It was signed off by
+`make release` with both formats from a fresh clone of commit 05e8f12, which met all 21 of its bars
+in 3 h 58 min (`runs/release_signoff_422_fix.md`): every clock on the committed seed 2 and on seeds
+1 and 4 (seed 3 misses rx_left and tx, `runs/full_size_16.md`), the bitstream, the crossings, the
+nine full-length frames of both formats, both captured seconds, coverage, both netlist smoke tests
+with the planted fault caught, the four-state run, the pins and the wall time. The RTL of the
+current commit is that of 05e8f12; later commits add records, documents and the restart-window
+benches, which run outside `make ci`.
 
-`make release` with both formats ran from a fresh clone of commit 2aae49c, whose RTL is that of
-0808b98, and met 19 of its 21 bars in 3 h 44 min (`runs/release_signoff_422.md`): every clock on
-all four seeds, the bitstream, the crossings, the nine full-length frames of both formats, both
-captured seconds, coverage, the four-state run, the pins and the wall time. The two netlist smoke
-bars could not run, because the planted fault was chosen by a cell name that Yosys had changed. The
-fault is now found by the net it drives, and on commit 7b5b5cd, with the same RTL, both netlist
-smoke tests passed by hand and the planted fault was caught.
-
-A reading of the RTL against the documents, made beside that run, found that a restart did not
-abandon the commit of a macroblock that it drops once the commit unit's engines had taken it
-(design review, finding 27). The current RTL abandons it, and the commit unit and the trace merge
-discard the dropped macroblock's digest and result; the unit benches and all 50 cases of the
-top-level `full` set pass on it (`runs/dropped_commit_fix.md`). A full-size run and `make release`
-of the changed RTL remain, so the 4:2:2 release is not yet signed off. Each figure names its run
-record under `runs/`, and each record names its commit.
+Commit 05e8f12 adds the dropped-commit fix to the RTL of an earlier release run (commit 2aae49c,
+19 of 21 bars, `runs/release_signoff_422.md`): a restart now abandons the commit of a macroblock
+that it drops after the commit unit's engines have taken it (design review, finding 27), with the
+unit benches and all 50 cases of the top-level `full` set passing (`runs/dropped_commit_fix.md`). A
+reading of the restart paths on that commit found two windows that remain (known issue 11). Each
+figure names its run record under `runs/`, and each record names its commit.
 
 ### Met
 
@@ -109,30 +104,30 @@ record under `runs/`, and each record names its commit.
 | 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 50 of 50 cases on the dropped-commit fix (`runs/dropped_commit_fix.md`), 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,141, trace 124, dispatcher 51, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
 | The first release's interface defects fixed, each with a unit case that fails on the old RTL | NAK restarts the replay timer, consistent side states, counted digest drops, SDRAM status through an sdram reset, kept results counted at a restart, cut trace reads stop, bridge purged after a reset | `doc/interface.rst`, `doc/design_review.rst` |
 | Lanes at most a tenth larger than the first release's (commit ad7472e, frozen) | lane alone 1,497 LUT4 cells (+7.3 %) and 1,000 flip-flops (+1.8 %); sixteen lanes 22,761 (+4.2 %) and 14,792 (+1.1 %) | `runs/lane_baseline.md`, `runs/unit_ooc_422.md` |
-| Every clock at full size on the committed seed and one other, hold included, bitstream packs | every seed of four on commit 0808b98, and the same figures in `make release` on 2aae49c: core 54.13, 56.14, 62.38 and 58.34 MHz, rx_left 125.33, 129.20, 123.61 and 129.17, rx_right 143.62, 131.54, 147.97 and 134.37, tx 137.23, 135.30, 141.46 and 126.36, sdram 125.28, 121.89, 107.49 and 106.56, usb 87.59, 89.81, 93.20 and 83.91; no hold violation; bitstream of 2,233,701 bytes | `runs/full_size_15.md` |
-| Routed clock crossings within their bounds on every seed that meets, every hop held to its own row, a planted bad bound fails | 776 hops, 0 errors on every seed (commit 0808b98); a planted 1 ns bound on a row that had none gave 4 errors (commit ad7472e) | `runs/full_size_15.md`, `runs/crossing_rows.md` |
+| Every clock at full size on the committed seed and one other, hold included, bitstream packs | seeds 1, 2 and 4 of four in `make release` on commit 05e8f12: core 51.26, 56.21 and 59.58 MHz, rx_left 133.23, 121.34 and 125.42, rx_right 141.98, 147.12 and 154.58, tx 135.74, 132.78 and 141.16, sdram 125.41, 120.90 and 127.57, usb 90.29, 94.92 and 87.27; seed 3 misses rx_left (108.52) and tx (119.79); no hold violation; bitstream of 2,233,701 bytes | `runs/full_size_16.md` |
+| Routed clock crossings within their bounds on every seed that meets, every hop held to its own row, a planted bad bound fails | 776 hops, 0 errors on seeds 1, 2 and 4 (commit 05e8f12); a planted 1 ns bound on a row that had none gave 4 errors (commit ad7472e) | `runs/full_size_16.md`, `runs/crossing_rows.md` |
 | Receiver timed alone at 160 MHz on at least two seeds of three | 176.06, 165.70 and 168.24 MHz | `runs/unit_ooc_422.md` |
 | Every other unit timed alone about a third above its clocks | lane 92.52 to 98.55 MHz, commit unit 84.65 to 91.58, return path 161.97 to 172.71 (tx) and 77.35 to 81.32 (core); 16 lanes 71.5 and 93.9 (first release); the dispatcher is under Open | `runs/unit_ooc_422.md`, `runs/*_ooc.md` |
 | Bit-exact Python model of every cost, commit, digest and record in both formats, tables from the standard's probability-state model | 142 unit tests written from the specification | `make test-model` |
 | Murphi models of the link protocol and the receiver pipeline, each under five minutes | 13.7 million states (link), 1.2 million (pipeline), no error, 12 planted protocol bugs caught (first release) | `make model`, `doc/formal.rst` |
 | Lane throughput of at least 0.9 coefficients per clock on 25 % candidates | 0.990 (4:2:0) and 0.994 (4:2:2) in the lane testbench | `make test-lane` |
-| Full-length runs at 1280x720 in both formats inside `make release`, every result compared with the model | 25 % frames paced at 72,000 macroblocks/s, 3,600 of 3,600 results at 695.0 core clocks per macroblock, no stop rise; unpaced 4:2:2 frame 528.9 clocks per macroblock against 694.4; all-nonzero frames nothing lost (1,534.0 and 1,661.4 clocks per macroblock); link errors and a reload with the link ready 115.3 and 113.9 µs after clock return and the next frame complete; trace on and off identical (commit 2aae49c) | `runs/release_signoff_422.md` |
-| Smoke test on the synthesized netlist in both formats, planted LUT fault caught | both pass (1,929 s and 1,997 s), and the fault fails the 4:2:2 case (commit 7b5b5cd, RTL of 2aae49c, run by hand after the release run could not plant the fault) | `runs/release_signoff_422.md`, `runs/netlist_smoke.md` |
+| Full-length runs at 1280x720 in both formats inside `make release`, every result compared with the model | 25 % frames paced at 72,000 macroblocks/s, 3,600 of 3,600 results at 695.0 core clocks per macroblock, no stop rise; unpaced 4:2:2 frame 528.9 clocks per macroblock against 694.4; all-nonzero frames nothing lost (1,534.0 and 1,661.4 clocks per macroblock); link errors and a reload with the link ready 115.3 and 113.9 µs after clock return and the next frame complete; trace on and off identical (commit 05e8f12) | `runs/release_signoff_422_fix.md` |
+| Smoke test on the synthesized netlist in both formats, planted LUT fault caught | both pass (2,060 s and 2,095 s) and the planted fault fails the 4:2:2 case, inside `make release` on commit 05e8f12 | `runs/release_signoff_422_fix.md`, `runs/netlist_smoke.md` |
 | First release: `make release` from a clean checkout, every figure from one commit | 13 of 13 bars met on commit ad7472e, exit status 0 | `runs/release_signoff.md` |
-| `make release` in under five hours | 3 h 44 min with both formats on commit 2aae49c | `runs/release_signoff_422.md` |
+| `make release` in under five hours | 3 h 58 min with both formats on commit 05e8f12 | `runs/release_signoff_422_fix.md` |
 | First release: 25 % frames at 72,000 macroblocks/s never raise stop | paced 1280x720 frame, 3,600 of 3,600 results, 695.0 core clocks per macroblock, no stop rise, every trace unit read back and matched (commit ad7472e) | `runs/release_speed.md` |
 | First release: all-nonzero frames lose nothing | 1280x720 frame, 3,600 of 3,600 results, 1,533.9 core clocks per macroblock (stop may rise) (commit ad7472e) | `runs/release_speed.md` |
 | First release: link errors on both sides and a partner reload inside a full frame | costs match the model, link ready 113.7 µs after clock return, next frame complete (commit ad7472e) | `runs/release_speed.md` |
 | First release: trace capture changes nothing the estimator computes or when | `trace_same`: every begin and result on the same clock with capture on and off (commit ad7472e) | `runs/release_speed.md` |
-| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format inside `make release` on commit 2aae49c: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, and the results and trace units equal one estimator's run over the whole second | `runs/release_signoff_422.md`, `runs/captured_second.md` |
-| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.9 % (4,869 of 5,024 lines) over the 48 cases of the `full` set on commit ba64786 (RTL of 0808b98), every unit at 90.8 % or more, and 96.9 % again in `make release` on commit 2aae49c, `rtl/wrap/ecp5/` excluded; first release 96.9 % on commit ad7472e | `runs/coverage.md` |
+| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format inside `make release` on commit 05e8f12: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, and the results and trace units equal one estimator's run over the whole second | `runs/release_signoff_422_fix.md`, `runs/captured_second.md` |
+| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.8 % (4,903 of 5,063 lines) in `make release` on commit 05e8f12, every unit at 90.8 % or more, `rtl/wrap/ecp5/` excluded; 96.9 % on commit ba64786 (RTL of 0808b98); first release 96.9 % on commit ad7472e | `runs/release_signoff_422_fix.md`, `runs/coverage.md` |
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
-| Whole design synthesizes and packs into the device, size of every unit | 64,468 LUT4 equivalents (82.6 % of logic cells), 37,845 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 73961f2) | `make synth`, `runs/unit_size_422.md` |
+| Whole design synthesizes and packs into the device, size of every unit | 64,544 LUT4 equivalents (69,244 logic cells, 82 %), 37,873 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 05e8f12) | `make synth`, `runs/unit_size_422.md` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
 | A restart abandons the commit of every macroblock it drops, and the digest of a dropped macroblock leaves no trace unit | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts, dispatcher 51 cases with the drain check, top-level `full` set 50 of 50 | `runs/dropped_commit_fix.md` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
 | Planted faults in every unit, the constraints and the flow settings are each caught | 20 active rows, each caught; 5 listed as equivalent with their reasons (one proved by a SAT miter, one without a proof) and 1 whose logic was deleted | `make mutants`, `tests/mutants.tsv` |
-| Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes on commit ba64786, RTL of 0808b98 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/top_full_422.md` |
+| Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes inside `make release` on commit 05e8f12 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/release_signoff_422_fix.md` |
 | First release: smoke test on the synthesized netlist | passes on commit ad7472e (1,074 s), and a planted LUT fault in that netlist fails it | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every external interface has a timing budget, and the link, trace and read-back rates of both formats | receivers, return link, SDRAM, USB bridge, assumed figures marked; return link 53.7 % (4:2:0) and 59.0 % (4:2:2) loaded, SDRAM 44.9 % and 47.1 % of controller clocks | `doc/io_timing.rst` |
 
@@ -140,8 +135,8 @@ record under `runs/`, and each record names its commit.
 
 | Target | Best figure | Limit |
 |---|---|---|
-| `make release` of the 4:2:2 release in both formats from a clean checkout, every bar met | 19 of 21 bars on commit 2aae49c; the two netlist bars pass by hand on 7b5b5cd | the netlist bars could not plant their fault on that run, and the RTL has changed since (the dropped-commit fix), so the release must run again on one commit |
 | A dropped macroblock leaves no trace unit | a result record that the packer begins up to 7 clocks after the restart is still traced: `make dropped-result` fails on 20 of 48 points (commit 05e8f12) | the packer learns of drops one slot every two clocks (known issue 11) |
+| No generation of a dropped macroblock is announced after the restart | a broadcast running at the restart is announced 46 clocks after it; the next anchor came 222 clocks after the restart at the shortest over 22 restarts (commit 05e8f12) | only the link handshake holds the anchor back (known issue 11) |
 | Dispatcher timed alone about a third above its 50 MHz clock (67 MHz) | 76.72 and 72.88 MHz on seeds 2 and 3, 62.39 MHz on seed 1 (commit 05e8f12); before the dropped-commit fix 77.56, 65.57 and 80.74 MHz | paths four fifths routing, a different one on each seed (known issue 8, `runs/dispatch_ooc.md`) |
 | Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
@@ -149,14 +144,14 @@ record under `runs/`, and each record names its commit.
 
 Each item is open until a run shows otherwise.
 
-1. **Full-size timing.** The fifteenth run (commit 0808b98) met every clock on all four seeds,
-   after the lane boundary register, the packer's input stage, a registered copy of the chroma
-   format per unit and the return link's registered settings compare took the earlier deciding
-   paths away (`runs/full_size_13.md` to `runs/full_size_15.md`). The margin is thinnest on rx_left
-   (3.0 % on seed 3), whose worst paths are routing across the receiver, because only its block RAMs
-   are held (item 6). The first release's runs showed that a small netlist change can move a miss
-   to another seed (`runs/full_size_12.md`), so the seeds of a later netlist are not known until it
-   is run.
+1. **Full-size timing.** The sixteenth run, inside `make release` on commit 05e8f12, met every
+   clock on seeds 1, 2 and 4; seed 3 missed rx_left (108.52 MHz) and tx (119.79 MHz) on routing
+   across the receiver and the return link (`runs/full_size_16.md`). The fifteenth run (commit
+   0808b98) had met on all four seeds. The dropped-commit fix added a path from the commit unit's
+   macroblock serial through the choice of `context_ready` into the chroma engine, which is the
+   core's worst path on seeds 1 and 2, and the core has 2.5 % left on seed 1. A small netlist change
+   moves misses between seeds (`runs/full_size_12.md`), so the seeds of a later netlist are not known
+   until it is run.
 2. **Control FIFO overflow before commit e10be76.** The receiver's control FIFO full flag was an
    equality test a clock late, which back-to-back short records could step over, filling it to 70
    of 64 entries and reading back wrong entries. No earlier top-level case sent records that short
@@ -173,8 +168,8 @@ Each item is open until a run shows otherwise.
    ABC9 transformation failure after `&mfs` in one of its three calls, and the netlist passes all
    the same, and five times on the netlist of commit 73961f2. The planted LUT fault was chosen by
    its generated name until `make release` on commit 2aae49c found no such cell; it is now found by
-   the LSR net of lane 0's cost register, and it fails the 4:2:2 case on the netlist of commit
-   7b5b5cd (`runs/release_signoff_422.md`).
+   the LSR net of lane 0's cost register, and it failed the 4:2:2 case on the netlists of commit
+   7b5b5cd (`runs/release_signoff_422.md`) and of commit 05e8f12 inside `make release`.
 5. **Clock crossings.** Every hop of a module between two domains is now held to the bound of its
    own row of the crossing table, and `make full` and `make release` check the crossings of every
    seed that meets every clock. The receiver FIFO pair keeps its own pointer logic around the
@@ -203,10 +198,10 @@ Each item is open until a run shows otherwise.
    dropped-commit fix (77.56, 65.57 and 80.74 MHz, commit 28ff3cc) and after it (62.39, 76.72
    and 72.88 MHz, commit 05e8f12), on paths that are four fifths routing (`runs/dispatch_ooc.md`).
    The sixteen lanes were last timed alone on the first release's RTL.
-9. **Size.** The design takes 64,468 LUT4 equivalents (69,076 logic cells after packing, 82.6 %)
-   against the 48,700-LUT estimate and 132 block RAMs against 120 (commit 73961f2,
-   `runs/unit_size_422.md`). The dispatcher (8,202 against 2,500), the commit unit (4,489 against
-   2,800), the return path (3,282 against 1,800) and the bridge, registers and table loader (4,367
+9. **Size.** The design takes 64,544 LUT4 equivalents (69,244 logic cells after packing, 82 %)
+   against the 48,700-LUT estimate and 132 block RAMs against 120 (commit 05e8f12,
+   `runs/unit_size_422.md`). The dispatcher (8,243 against 2,500), the commit unit (4,565 against
+   2,800), the return path (3,305 against 1,800) and the bridge, registers and table loader (4,435
    against 2,400) are the units furthest above their estimates; the sixteen lanes are 12 % above
    theirs. The per-unit figures are good to a few hundred LUT4, because a LUT is attributed to the
    unit it mostly feeds. The figures are estimates and were neither padded nor cut to, but the fill
@@ -259,8 +254,9 @@ Each item is open until a run shows otherwise.
 17. **Synthesis.** ABC9's `&mfs` step asserts on the flattened design; Yosys uses the mapping that
     ABC9 wrote before that step.
 18. **Captured second.** Both seconds of twenty distinct frames passed inside `make release` on
-    commit 2aae49c, each in about 12,355 s of simulation (`runs/release_signoff_422.md`). An earlier
-    run under heavier load went at a rate that would have taken 5.3 h, beyond the five-hour bound of
+    commit 05e8f12 in 13,148 and 13,128 s of simulation with other runs beside them for part of the
+    time (`runs/release_signoff_422_fix.md`), and on 2aae49c in about 12,355 s. An earlier run under
+    heavier load went at a rate that would have taken 5.3 h, beyond the five-hour bound of
     `make release`, so that bound holds only on a machine that is not busy throughout. The second
     has no link errors, reloads or resets, and no trace-off twin. The partner's streaming of mixed
     formats or across restarts is written but not exercised by any case.
@@ -281,10 +277,9 @@ Each item is open until a run shows otherwise.
     modules, and the documents were corrected where they differed from the RTL: the training
     figures (72-word steps, a setting phase, ready within 139.3 µs at most, seven failed passes
     within 0.94 ms), a tie between runs of good delay steps, the lane's split accumulator and the
-    broadcast layout. Still open from it: whether a generation broadcast already running at a
-    restart can announce a dropped serial after the new epoch's anchor, whether a dropped commit
-    reading its freed slot can meet the next epoch's writes, and a core reset during a broadcast,
-    which no lane or top-level case makes. The dispatcher's side of the broadcast interlock, the
+    broadcast layout. A later reading of the restart paths found the two windows of item 11, and
+    the dispatcher now keeps a dropped commit's slot until its last read. Still open from it: a core
+    reset during a broadcast, which no lane or top-level case makes. The dispatcher's side of the broadcast interlock, the
     framer's sequence logic and the return link were read only in part by this reading.
 22. **CI time.** `make ci` from a clean checkout with an empty HOME took 18 min 59 s on commit
     c86a94f with nothing else running, after synthesis and the top-level set were given normal
