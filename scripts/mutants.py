@@ -32,8 +32,10 @@ CHECKS = {
     'rtl/rx/': ['make', '-C', 'tb/rx'],
     'rtl/dispatch/': ['make', '-C', 'tb/dispatch'],
     'rtl/commit/': ['make', '-C', 'tb/commit', 'test'],
-    # the replay buffer level reaches the registers only at the top level
-    'rtl/tx/': ['sh', '-c', 'tb/tx/run.sh && make -C tb/top glue'],
+    # the replay buffer level reaches the registers only at the top level; the first prefix that
+    # matches a file names its check, so this row stays above the one for the rest of rtl/tx/
+    'rtl/tx/return_link.v': ['sh', '-c', 'tb/tx/run.sh && make -C tb/top glue'],
+    'rtl/tx/': ['tb/tx/run.sh'],
     'rtl/trace/': ['tb/trace/run.sh'],
     'rtl/host/': ['make', '-C', 'tb/host'],
     'rtl/core/': ['make', '-C', 'tb/top', 'glue'],
@@ -49,6 +51,7 @@ SLOW_FIRST = [
     ('sh', '-c', 'tb/tx/run.sh && make -C tb/top glue'),
     ('make', '-C', 'tb/top', 'glue'),
     ('tb/trace/run.sh',),
+    ('tb/tx/run.sh',),
 ]
 
 
@@ -353,7 +356,9 @@ def main():
     running = commands.add_parser('run')
     running.add_argument('--logs', default='build/mutants')
     running.add_argument('--only', default='')
-    running.add_argument('--timeout', type=int, default=900)
+    # the ceiling of a clean check and of a planted one until its baseline ends; the top-level glue
+    # cases after the return path bench took 901 s under the load of make ci
+    running.add_argument('--timeout', type=int, default=1500)
     running.add_argument('--jobs', type=int, default=6)
     args = parser.parse_args()
     return draw(args) if args.command == 'draw' else run(args)
