@@ -89,8 +89,8 @@ cases:
 model:
 	$(MAKE) -C formal model
 
-# a result record of a dropped serial that the packer starts after the restart pulse, for each
-# clock of the pulse around the start and each place of the slot in the drop order, outside ci
+# no result record of a dropped serial starts after the restart pulse, for each clock of the pulse
+# around the start and each place of the slot in the drop order, outside ci
 DROPPED_RESULT_RTL = rtl/tx/result_packer.v rtl/tx/link_crc.v rtl/core/trace_merge.v \
   rtl/wrap/ram_simple_dual_port.v rtl/wrap/synchronizer.v
 
@@ -104,7 +104,7 @@ dropped-result:
 	done; done > $(BUILD)/tx/dropped_result.log
 	grep '^dropped_result' $(BUILD)/tx/dropped_result.log
 	test $$(grep -c '^dropped_result: offset' $(BUILD)/tx/dropped_result.log) -eq 48
-	! grep -q 'OPEN\|differs' $(BUILD)/tx/dropped_result.log
+	! grep -q 'OPEN\|WRONG' $(BUILD)/tx/dropped_result.log
 
 # the smoke cases of both formats on the synthesized netlist, outside ci
 .PHONY: netlist-smoke

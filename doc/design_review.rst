@@ -412,21 +412,21 @@ setting phase and time bound, and the first step of a run of good delay steps.
        earlier, every trace unit of the new frame is dropped. Results to the partner are not
        affected.
      - high
-     - Partly fixed. The engines cannot be flushed inside a macroblock, so a dropped commit that
-       they have taken runs to its end on the rows of its slot and its state and flags are thrown
-       away; the commit unit reports the drain and the dispatcher keeps the slot until it ends; no
-       slice or initialization starts before the engines are idle; the broadcast cancel also covers
-       a request registered in the clock after the restart; the commit unit sends no digest of a
-       dropped macroblock that has not begun to leave it by the clock of the restart; and the trace
-       merge discards every result and digest of a dropped serial that it holds or is receiving in
-       that clock. Still open (verification plan, Restart windows): a result record of a dropped
-       serial that the packer begins up to 7 clocks after the restart is traced, and a broadcast
-       streaming at the restart is announced 46 clocks after it, with only the link handshake
-       holding the next anchor back.
+     - Fixed. The engines cannot be flushed inside a macroblock, so a dropped commit that they
+       have taken runs to its end on the rows of its slot and its state and flags are thrown away;
+       the commit unit reports the drain and the dispatcher keeps the slot until it ends; no slice
+       or initialization starts before the engines are idle; the broadcast cancel also covers a
+       request registered in the clock after the restart, and a broadcast already streaming runs
+       to its last beat but is not announced if the cancel covers its serial at any clock of the
+       stream; the commit unit sends no digest, and the result packer begins no result record, of a
+       dropped macroblock after the clock of the restart, the packer acting on the restart pulse and
+       serial rather than on the dispatcher's slot-by-slot drops; and the trace merge discards every
+       result and digest of a dropped serial that it holds or is receiving in that clock.
      - Commit-unit cases ``abandon`` and ``abandon422`` (in ``make -C tb/commit test``), the
        dispatcher bench's check that no slot is freed while its commit drains, the trace merge's
-       restart cases (``tb/trace/run.sh``) and top-level cases ``reload_in_commit`` and
-       ``reload_in_commit_older``; ``make dropped-result`` fails on the open window.
+       restart cases (``tb/trace/run.sh``), ``make -C tb/commit broadcast_window``,
+       ``make dropped-result`` and top-level cases ``reload_in_commit`` and
+       ``reload_in_commit_older``.
    * - 28
      - Two equally long runs of good delay steps, taps 10 to 39 and 70 to 99: the receiver sets
        tap 25, and the interface reference said the later run wins.

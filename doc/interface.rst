@@ -889,10 +889,10 @@ counted too. The two buffers never both hold waiting records, so a result and it
 never both refused. Drops that fall in one core clock are counted in successive clocks. At a restart
 the merge discards, uncounted, every result and digest of a dropped macroblock (serial at or after
 the restart serial, modulo 256 within 128) that it holds or is receiving in the clock of the
-restart, and the commit unit sends no digest of a dropped macroblock that has not begun to leave it
-in or before that clock (specification, Restart). A result whose digest never comes for another
-reason is discarded once the digest queue holds a newer serial, and a digest without a result
-likewise.
+restart. Neither the commit unit nor the result packer begins a digest or a result of a dropped
+macroblock after that clock (specification, Restart), so no trace unit of a dropped macroblock
+reaches the tap. A result whose digest never comes for another reason is discarded once the digest
+queue holds a newer serial, and a digest without a result likewise.
 
 USB byte protocol
 -----------------
@@ -1372,10 +1372,10 @@ Contention and ordering
        slot to its end and is discarded, and the slot is freed after its last read as well. It
        queues no broadcast after the restart, reports no commit to the dispatcher and leaves no
        digest. The commit unit takes the first slice and the first commit of the new epoch only
-       after the engines are idle. A broadcast that was already streaming at the restart completes.
-       The slot of a macroblock that was announced is freed only after the broadcast interlock has
-       passed its serial, because its generation may have been broadcast and only the interlock
-       releases that copy.
+       after the engines are idle. A broadcast that was already streaming at the restart completes,
+       but it is not announced to the dispatcher if its serial is dropped. The slot of a macroblock
+       that was announced is freed only after the broadcast interlock has passed its serial,
+       because its generation may have been broadcast and only the interlock releases that copy.
    * - Run cleared with macroblocks in flight
      - Stop rises, no new slot is assigned, and the begun macroblocks finish. A record that would
        open a new slot waits at the head of its FIFO (Slot window) and keeps ``STATUS.active`` set.

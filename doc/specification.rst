@@ -906,13 +906,20 @@ the epoch, sets ``FLAGS`` bit 2 and counts a link restart. At the restart:
   digest. The commit unit starts no initialization and takes no other commit until the engines are
   idle. The slot is freed after the last read of such a commit, which takes about 3,900 clocks
   (78 µs) when every coefficient it reads has a magnitude of 15 or more.
+* A generation broadcast of a dropped serial that has already started cannot stop either, because
+  the lanes take a generation whole, and its beats reach the lanes up to 45 clocks after the
+  restart. One that has not been announced before the clock of the restart is never announced to
+  the dispatcher, so no generation of the old epoch is taken as ready after the restart, however
+  soon the next frame is anchored.
 * A dropped macroblock whose commit ended before the restart may still have its digest in the commit
-  unit or the trace merge. The commit unit sends no digest record of a dropped macroblock whose
-  first word has not left it in or before the clock of the restart, and the trace merge discards
-  every result and digest record of a dropped macroblock that it holds or is receiving in that
-  clock. Serials go on modulo 256 in the partner's numbering, so after the restart a unit of a
-  dropped macroblock could share its serial with, or look older or newer than, a unit of the next
-  frame.
+  unit or the trace merge, and its result record may be complete in the result packer. The commit
+  unit sends no digest record of a dropped macroblock whose first word has not left it in or before
+  the clock of the restart. The result packer takes the restart and its serial in that clock and
+  begins no result record of a dropped macroblock after it, without waiting for the dispatcher's
+  report of each dropped slot. The trace merge discards every result and digest record of a
+  dropped macroblock that it holds or is receiving in that clock. Serials go on modulo 256 in the
+  partner's numbering, so after the restart a unit of a dropped macroblock could share its serial
+  with, or look older or newer than, a unit of the next frame.
 * Records of the old epoch still in the receiver FIFOs are discarded by the dispatcher and counted.
 * Results in the result FIFO and the replay buffer are discarded, counted and flagged in ``FLAGS``
   bit 4. The results of kept macroblocks are never queued for sending, and they are counted and

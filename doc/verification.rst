@@ -587,26 +587,29 @@ Case                           Fault in the copy                           Outco
 Restart windows
 ---------------
 
-Three targets, outside ``make ci``, measure what can still happen after a restart pulse (the
-dispatcher's commit restart, clock P) that the dropped-commit fix does not cover. Both windows were
-found by reading the RTL of commit 05e8f12 and then shown by these targets on it.
+Three targets, outside ``make ci``, check what can still happen after a restart pulse (the
+dispatcher's commit restart, clock P). The two unit targets must pass.
 
-* ``make -C tb/commit broadcast_window`` starts a generation broadcast in the clock of the pulse.
-  Its last beat reaches the lanes at P+45 and its announcement at P+46, since a stream that has
-  started is not stopped by the cancel. It passes (5 checks) and measures the window; an anchor of
-  the next frame before P+46 would let a next-frame macroblock whose serial lies within 127 before
-  the dropped one start its candidates before its own generation was broadcast.
+* ``make -C tb/commit broadcast_window`` starts a generation broadcast of the dropped serial in the
+  clock of the pulse. Its last beat must reach the lanes at P+45, it must never be announced, and
+  the requests pushed in P and P+1 must never stream. Three further streams each take a one-clock
+  cancel of their own serial, in the start clock, 20 clocks later and in the announcement clock,
+  and none of them may be announced. A last stream, whose serial a cancel of later serials does not
+  cover, must be announced 46 clocks after its start. The target has 12 checks.
 * ``make dropped-result`` runs the result packer and the trace merge with the pulse from 9 clocks
-  before to 2 clocks after the packer releases a record of a dropped serial, and with that serial's
-  slot at each place of the drop order. The packer learns of a drop only from ``drop_valid``, one
-  slot every two clocks from P+1, so a record can begin up to P+7 and reach the merge after the
-  clock in which the merge marks dropped serials. 20 of the 48 points trace the dropped serial's
-  result, so the target fails on the current RTL (README, known issue 11).
+  before to 2 clocks after the clock in which the packer would begin the record of a dropped
+  serial, and with that serial's slot at each place of the drop order (``drop_valid`` at P+1, P+3,
+  P+5 or P+7). At every one of the 48 points the record must not begin after P, no trace unit may
+  carry its costs, the kept serial ahead of it must be traced exactly once and the packer must be
+  idle at the end. A record that begins before P is marked by the merge.
 * ``make -C tb/top restart_window`` runs 11 restart cases with probes bound into the design and
   reports, per restart, the clocks to the anchor, to a streaming broadcast's announcement and to a
-  dropped serial's first result word at the merge. Over 22 restarts the shortest pulse to anchor
-  was 222 clocks (``reset_tx``); link and partner restarts took 303 to 526 clocks and reloads 5,842
-  to 6,339. No restart of these cases fell inside either window.
+  dropped serial's first result word at the merge. It fails on an announcement of a dropped serial
+  after the anchor, or on a result word of a dropped serial that reaches the merge after the pulse
+  and before the anchor. It was last run on commit 05e8f12, before the packer and the broadcast
+  took the restart pulse. There the shortest pulse to anchor over its 22 restarts was 222 clocks
+  (``reset_tx``), link and partner restarts took 303 to 526 clocks and reloads 5,842 to 6,339, and
+  no restart of these cases fell inside either window.
 
 Four-state run
 --------------

@@ -671,6 +671,8 @@ module galliard_top (
       .open_address(open_address),
       .drop_valid(drop_valid),
       .drop_slot(drop_slot),
+      .drop_restart_valid(core_restart_valid),
+      .drop_restart_serial(core_restart_serial),
       .release_valid(release_valid),
       .release_slot(release_slot),
       .stop_request(core_stop || !run),

@@ -222,7 +222,35 @@ module commit_broadcast #(
 
   wire [7:0] leaving_serial = serial_in_tree[3];
 
-  wire announce = leaf_valid[0] && leaf_beat[5:0] == NEIGHBOR_BEAT;
+  // A stream that has started runs to its last beat, because the lanes
+  // take whole generations. A cancel that covers its serial in any clock
+  // from the start to the announcement withholds the announcement instead,
+  // so the dispatcher never takes a dropped serial's generation as ready.
+  reg  [3:0] cancelled_in_tree;
+  wire       start_covered = cancel && !(head_serial - cancel_serial > 8'd127);
+  wire [3:0] covered;
+
+  genvar stage;
+  generate
+    for (stage = 0; stage < 4; stage = stage + 1) begin : tree_cancel
+      assign covered[stage] = cancel && !(serial_in_tree[stage] - cancel_serial > 8'd127);
+    end
+  endgenerate
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      cancelled_in_tree <= 4'd0;
+    end else begin
+      if (start)
+        cancelled_in_tree[0] <= start_covered;
+      else
+        cancelled_in_tree[0] <= cancelled_in_tree[0] || covered[0];
+      cancelled_in_tree[3:1] <= cancelled_in_tree[2:0] | covered[2:0];
+    end
+  end
+
+  wire leaving_cancelled = cancelled_in_tree[3] || covered[3];
+  wire announce = leaf_valid[0] && leaf_beat[5:0] == NEIGHBOR_BEAT && !leaving_cancelled;
 
   always @(posedge clock) begin
     if (!reset_n)

@@ -824,7 +824,10 @@ module dispatcher #(
   end
 
   // drops reported to the packer one at a time
+  // A slot announced in the clock of the drop request is reported too: its
+  // opening reaches the packer in the next clock, before the first report.
   reg [3:0] drop_report;
+  wire [3:0] announcing = {3'd0, announce} << slice_slot;
 
   // slot fields, qualified by live
   always @(posedge clock) begin
@@ -909,7 +912,7 @@ module dispatcher #(
       // restart drops
       if (drop_request) begin
         dropping <= dropping | (drop_slots & live);
-        drop_report <= drop_report | (drop_slots & live & announced);
+        drop_report <= drop_report | (drop_slots & live & (announced | announcing));
       end else if (drop_valid) begin
         drop_report[drop_slot] <= 1'b0;
       end

@@ -28,6 +28,10 @@ module result_packer #(
     input                 drop_valid,
     input  [1:0]          drop_slot,
 
+    // a restart drops every serial from restart_serial on
+    input                 restart_valid,
+    input  [7:0]          restart_serial,
+
     output reg            release_valid,
     output reg [1:0]      release_slot,
 
@@ -402,13 +406,42 @@ module result_packer #(
   reg  [1:0] emit_tag;
   reg  finishing;
 
+  // serials dropped by a restart pulse
+  // The dispatcher reports dropped slots one every two clocks after the
+  // pulse, so the pulse itself kills every record of a dropped serial at
+  // once. An entry of the slot's current opening has the slot's serial, and
+  // an older entry is the record that waits for emission.
+  wire [3:0]  slot_dropped, record_dropped;
+  wire [15:0] entry_dropped;
+  wire        open_dropped = !(open_serial - restart_serial > 8'd127);
+
+  genvar dropped_slot, dropped_entry;
+  generate
+    for (dropped_slot = 0; dropped_slot < 4; dropped_slot = dropped_slot + 1) begin : slot_restart
+      assign slot_dropped[dropped_slot] = !(slot_serial[dropped_slot] - restart_serial > 8'd127);
+      assign record_dropped[dropped_slot] = !(record_serial[dropped_slot] - restart_serial > 8'd127);
+    end
+
+    for (dropped_entry = 0; dropped_entry < 16; dropped_entry = dropped_entry + 1) begin : entry_restart
+      localparam [3:0] INDEX = dropped_entry;
+      wire [1:0] entry_slot = order_slot[dropped_entry];
+      assign entry_dropped[dropped_entry] =
+          open_valid && order_write[3:0] == INDEX ? open_dropped :
+          order_generation[dropped_entry] == slot_generation[entry_slot*2 +: 2] ? slot_dropped[entry_slot] :
+                                                                                record_dropped[entry_slot];
+    end
+  endgenerate
+
+  // the head entry is marked only at the end of the pulse clock
+  wire head_restart = restart_valid && record_dropped[head_slot];
+
   wire release_drop = drop_valid && drop_slot == release_head;
   wire release_ready = release_waiting && !release_dead && slot_done[release_head] == 5'd26 &&
                        !release_drop;
   wire release_step = release_waiting && (release_dead || release_ready);
 
   wire send_ready = !flush_seen && fifo_level <= fifo_limit;
-  wire start = !emitting && head_released && !head_dead &&
+  wire start = !emitting && head_released && !head_dead && !head_restart &&
                (record_no_send[head_slot] || send_ready);
   wire pop_order = head_released && !emitting && (head_dead || start);
 
@@ -433,6 +466,9 @@ module result_packer #(
             (open_valid && open_slot == drop_slot ? order_write[3:0] == entry[3:0] :
              order_slot[entry] == drop_slot &&
              order_generation[entry] == slot_generation[drop_slot*2 +: 2]))
+          order_dead[entry] <= 1'b1;
+      for (entry = 0; entry < 16; entry = entry + 1)
+        if (restart_valid && entry_dropped[entry])
           order_dead[entry] <= 1'b1;
       if (release_step)
         order_release <= order_release + 5'd1;

@@ -65,11 +65,14 @@ module broadcast_window_tb;
 
   integer cycle = 0;
   integer pulse = -1;
+  integer stream_start = -1;
   integer starts = 0;
   integer last_beat = -1;
+  integer announcements = 0;
   integer announced = -1;
   integer passed = 0;
   integer failed = 0;
+  reg [7:0] announced_serial = 8'd0;
   reg [7:0] serial_previous = 8'd0;
   reg       ready_previous = 1'b0;
 
@@ -78,12 +81,17 @@ module broadcast_window_tb;
     if (reset_n) begin
       if (dut.start) begin
         starts = starts + 1;
+        stream_start = cycle;
         $display("%0d: stream of serial %0d starts", cycle, dut.head_serial);
       end
       if (broadcast_valid[0] && broadcast_beat[5:0] == 6'd40)
         last_beat = cycle;
-      if (generation_ready && (!ready_previous || generation_serial != serial_previous) && announced < 0)
+      if (generation_ready && (!ready_previous || generation_serial != serial_previous)) begin
+        announcements = announcements + 1;
         announced = cycle;
+        announced_serial = generation_serial;
+        $display("%0d: serial %0d announced", cycle, generation_serial);
+      end
       ready_previous <= generation_ready;
       serial_previous <= generation_serial;
     end
@@ -102,17 +110,48 @@ module broadcast_window_tb;
     end
   endtask
 
+  task push;
+    input [1:0] slot;
+    input [7:0] serial;
+    begin
+      request_push = 1'b1;
+      request_slot = slot;
+      request_serial = serial;
+      @(negedge clock);
+      request_push = 1'b0;
+    end
+  endtask
+
+  // one clock of cancel, a given number of clocks after the stream starts or in its announcement clock
+  task cancel_stream;
+    input [7:0] serial;
+    input integer delay;
+    input [7:0] dropped;
+    begin
+      push(2'd0, serial);
+      while (!dut.start)
+        @(negedge clock);
+      if (delay < 0) begin
+        while (!(broadcast_valid[0] && broadcast_beat[5:0] == 6'd40))
+          @(negedge clock);
+      end else begin
+        repeat (delay) @(negedge clock);
+      end
+      cancel = 1'b1;
+      cancel_serial = dropped;
+      @(negedge clock);
+      cancel = 1'b0;
+      repeat (60) @(negedge clock);
+    end
+  endtask
+
   initial begin
     repeat (4) @(negedge clock);
     reset_n = 1'b1;
     @(negedge clock);
 
     // the request of serial 5 reaches the queue
-    request_push = 1'b1;
-    request_slot = 2'd1;
-    request_serial = 8'd5;
-    @(negedge clock);
-    request_push = 1'b0;
+    push(2'd1, 8'd5);
 
     // The pulse falls in the clock in which the stream of serial 5 starts. Serial 6 is pushed in
     // that clock and serial 7 in the next, and only those two are cancelled.
@@ -134,16 +173,33 @@ module broadcast_window_tb;
 
     // the copies are free, so nothing but the cancel holds serials 6 and 7
     generation_free = 1'b1;
-    generation_free_serial = 8'd7;
+    generation_free_serial = 8'd12;
     repeat (200) @(negedge clock);
 
-    $display("restart pulse in clock %0d, last beat at the lanes %0d clocks after it, announcement %0d clocks after it",
-             pulse, last_beat - pulse, announced - pulse);
+    $display("restart pulse in clock %0d, last beat at the lanes %0d clocks after it, %0d announcements",
+             pulse, last_beat - pulse, announcements);
     check(last_beat - pulse == LAST_BEAT_CLOCKS, "last beat of the stream");
-    check(announced - pulse == ANNOUNCE_CLOCKS, "announcement of the dropped serial");
-    check(generation_serial == 8'd5, "announced serial");
+    check(announcements == 0 && !generation_ready, "no announcement of the dropped serial");
     check(starts == 1, "no stream of a cancelled request");
     check(!active, "broadcast idle");
+
+    // a one-clock cancel in the start clock, a later clock and the announcement clock of a stream
+    cancel_stream(8'd8, 0, 8'd8);
+    check(last_beat - stream_start == LAST_BEAT_CLOCKS, "last beat of serial 8");
+    check(announcements == 0, "no announcement of serial 8, cancelled in its start clock");
+    cancel_stream(8'd9, 20, 8'd9);
+    check(last_beat - stream_start == LAST_BEAT_CLOCKS, "last beat of serial 9");
+    check(announcements == 0, "no announcement of serial 9, cancelled 20 clocks after its start");
+    cancel_stream(8'd10, -1, 8'd10);
+    check(last_beat - stream_start == LAST_BEAT_CLOCKS, "last beat of serial 10");
+    check(announcements == 0, "no announcement of serial 10, cancelled in its announcement clock");
+
+    // a cancel of later serials leaves the stream alone
+    cancel_stream(8'd11, 20, 8'd12);
+    check(announcements == 1 && announced - stream_start == ANNOUNCE_CLOCKS && announced_serial == 8'd11,
+          "serial 11 announced 46 clocks after its start");
+    check(starts == 5 && !active, "five streams, broadcast idle");
+
     $display("broadcast_window: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -30,6 +30,8 @@ module dropped_result_tb;
   reg  [11:0] open_address = 12'd0;
   reg        drop_valid = 1'b0;
   reg  [1:0] drop_slot = 2'd0;
+  reg        restart_valid = 1'b0;
+  reg  [7:0] restart_serial = 8'd0;
   wire       release_valid;
   wire [1:0] release_slot;
   wire [1:0] epoch;
@@ -63,6 +65,8 @@ module dropped_result_tb;
       .open_address(open_address),
       .drop_valid(drop_valid),
       .drop_slot(drop_slot),
+      .restart_valid(restart_valid),
+      .restart_serial(restart_serial),
       .release_valid(release_valid),
       .release_slot(release_slot),
       .link_epoch(2'd0),
@@ -86,8 +90,6 @@ module dropped_result_tb;
   reg         digest_valid = 1'b0;
   reg  [47:0] digest_data = 48'd0;
   reg         digest_last = 1'b0;
-  reg         restart_valid = 1'b0;
-  reg  [7:0]  restart_serial = 8'd0;
   wire        trace_valid, trace_last, unit_dropped;
   wire [47:0] trace_data;
 
@@ -217,13 +219,14 @@ module dropped_result_tb;
     end
   endtask
 
-  integer predicted, escaped, countdown;
+  integer late, escaped, countdown;
 
   // Serial 10 (slot 2) is kept and its record is being emitted. Serial 11 (slot 3) has every cost
   // stored, so its record waits behind that emission, and a restart drops it. The pulse falls
   // +offset clocks from the clock in which the packer would start the record of 11, and the drop
   // of slot 3 follows the pulse by 1 + 2 rank clocks, because the dispatcher reports one dropped
-  // slot every two clocks in slot order. The next frame then uses serial 11 again.
+  // slot every two clocks in slot order. The next frame then uses serial 11 again. The record of
+  // 11 must not begin after the pulse clock, and only the unit of 10 may be traced.
 
   initial begin
     if (!$value$plusargs("offset=%d", offset))
@@ -265,7 +268,7 @@ module dropped_result_tb;
     send_digest(8'd11);
     repeat (400) @(negedge clock);
 
-    predicted = offset >= -(2 * rank + 1) && offset <= 0;
+    late = record_start >= pulse;
     escaped = stale_units != 0;
     $display("offset %0d rank %0d: pulse in clock %0d, drop %0d clocks after it, %0d trace units, %0d with the dropped costs",
              offset, rank, pulse, 1 + 2 * rank, units, stale_units);
@@ -275,10 +278,11 @@ module dropped_result_tb;
       $display("  the packer never starts the record of 11");
     if (dropped_header >= 0)
       $display("  its first word reaches the merge %0d clocks from the pulse", dropped_header - pulse);
-    if (escaped != predicted)
-      $display("dropped_result: window differs from the reading, offset %0d rank %0d", offset, rank);
     $display("dropped_result: offset %0d rank %0d %0s", offset, rank,
-             escaped ? "OPEN, the dropped result is traced" : "closed");
+             escaped ? "OPEN, the dropped result is traced" :
+             late ? "OPEN, the record of 11 begins after the pulse" :
+             units != 1 ? "WRONG, the unit of 10 is not traced exactly once" :
+             busy ? "WRONG, the packer stays busy" : "closed");
     $finish;
   end
 

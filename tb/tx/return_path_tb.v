@@ -136,6 +136,8 @@ module return_path_tb;
       .open_address(open_address),
       .drop_valid(drop_valid),
       .drop_slot(drop_slot),
+      .drop_restart_valid(1'b0),
+      .drop_restart_serial(8'd0),
       .release_valid(release_valid),
       .release_slot(release_slot),
       .stop_request(stop_request),
