@@ -785,11 +785,23 @@ module dispatcher #(
     end
   end
 
+  // drops reported to the packer one at a time
+  // A slot announced in the clock of the drop request is reported too: its
+  // opening reaches the packer in the next clock, before the first report.
+  // A slot that an earlier restart dropped was reported then, so a later
+  // request leaves it out, and a report sent in the clock of a request is
+  // cleared all the same.
+  reg [3:0] drop_report;
+  wire [3:0] announcing = {3'd0, announce} << slice_slot;
+  wire [3:0] reported = {3'd0, drop_valid} << drop_slot;
+  wire [3:0] newly_dropped = drop_slots & live & ~dropping;
+
   // slot release
   // A kept macroblock is freed when its commit is done and the packer has
-  // sent its result. A dropped one is freed once no lane and no commit still
-  // reads it, no start of it waits and no side still writes it, because a
-  // started candidate or commit runs to its end. An announced slot also
+  // sent its result. A dropped one is freed once its drop has been reported
+  // to the packer, no lane and no commit still reads it, no start of it
+  // waits and no side still writes it, because a started candidate or
+  // commit runs to its end. An announced slot also
   // waits until free_pointer has passed its serial, because its generation
   // may have been broadcast and only that pointer releases the copy.
   wire [3:0] freeable;
@@ -798,7 +810,7 @@ module dispatcher #(
     for (slot = 0; slot < 4; slot = slot + 1) begin : slot_release
       assign freeable[slot] = live[slot] && (!announced[slot] || generation_passed[slot]) &&
                               (dropping[slot] ?
-                               !slot_reading[slot] && !writing_slots[slot] &&
+                               !drop_report[slot] && !slot_reading[slot] && !writing_slots[slot] &&
                                !(commit_draining && outstanding_slot == slot) &&
                                !(offer_valid && offer_slot == slot) &&
                                !(free_pointer_here && free_pointer_slot == slot) &&
@@ -823,11 +835,6 @@ module dispatcher #(
       freeable_seen <= freeable & ~({3'd0, free_valid} << free_slot);
   end
 
-  // drops reported to the packer one at a time
-  // A slot announced in the clock of the drop request is reported too: its
-  // opening reaches the packer in the next clock, before the first report.
-  reg [3:0] drop_report;
-  wire [3:0] announcing = {3'd0, announce} << slice_slot;
 
   // slot fields, qualified by live
   always @(posedge clock) begin
@@ -910,12 +917,10 @@ module dispatcher #(
         released[release_slot] <= 1'b1;
 
       // restart drops
-      if (drop_request) begin
+      if (drop_request)
         dropping <= dropping | (drop_slots & live);
-        drop_report <= drop_report | (drop_slots & live & (announced | announcing));
-      end else if (drop_valid) begin
-        drop_report[drop_slot] <= 1'b0;
-      end
+      drop_report <= (drop_report & ~reported) |
+                     (drop_request ? newly_dropped & (announced | announcing) : 4'd0);
 
       if (free_valid) begin
         live[free_slot] <= 1'b0;

@@ -145,6 +145,8 @@ struct Options {
   std::string split = "random";
   int stall_side = -1, stall_start = 0, stall_length = 0;
   int restart_frame = -1, restart_macroblock = 0;
+  // restarts with an announcement held back and let go FIRST to LAST clocks after the notice
+  int announce_first = -1, announce_last = -1;
   int mismatch_frame = -1, mismatch_macroblock = 0;
   std::string invalid;
   int invalid_frame = -1, invalid_macroblock = 0;
@@ -159,6 +161,7 @@ struct Options {
   bool late_named = false;
   bool mismatch_modes = false;
   bool restart_broadcast = false;
+  long second_restart = -1;
   bool run_ahead = false;
   bool ignore_stop = false;
   int serial_jump = 9;
@@ -194,6 +197,12 @@ static Options parse_options(int argc, char **argv) {
              &options.stall_length);
     } else if (arg == "--restart") {
       sscanf(next().c_str(), "%d:%d", &options.restart_frame, &options.restart_macroblock);
+    } else if (arg == "--restart-announce") {
+      if (sscanf(next().c_str(), "%d:%d", &options.announce_first, &options.announce_last) != 2 ||
+          options.announce_first < 0 || options.announce_last < options.announce_first) {
+        fprintf(stderr, "--restart-announce needs FIRST:LAST\n");
+        exit(2);
+      }
     } else if (arg == "--mismatch") {
       sscanf(next().c_str(), "%d:%d", &options.mismatch_frame, &options.mismatch_macroblock);
     } else if (arg == "--invalid") {
@@ -218,6 +227,7 @@ static Options parse_options(int argc, char **argv) {
     else if (arg == "--late-named") options.late_named = true;
     else if (arg == "--mismatch-modes") options.mismatch_modes = true;
     else if (arg == "--restart-broadcast") options.restart_broadcast = true;
+    else if (arg == "--second-restart") options.second_restart = atol(next().c_str());
     else if (arg == "--run-ahead") options.run_ahead = true;
     else if (arg == "--ignore-stop") options.ignore_stop = true;
     else if (arg == "--serial-jump") options.serial_jump = atoi(next().c_str());
@@ -290,6 +300,8 @@ struct Instance {
   bool announced = false, commit_started = false, committed = false;
   bool released = false, dropped = false;
   long complete_at = -1;
+  // the notice that ended the epoch of this macroblock
+  long restart_at = -1;
 };
 
 struct Record {
@@ -370,6 +382,8 @@ int main(int argc, char **argv) {
   bool restart_done = false;
   bool restart_pending = false;
   long restart_notice_at = -1;
+  long second_restart_at = -1;
+  int second_restarts = 0;
   long flush_at = -1;
   int corner_hit = -1;
   int repeats_sent = 0;
@@ -624,10 +638,33 @@ int main(int argc, char **argv) {
   std::deque<int> open_order;
   long release_at = -1;
 
+  // drop reports: the opening that each slot still owes one to, by the restart serial
+  int report_owed[4] = {-1, -1, -1, -1};
+  int openings_dropped = 0, reports_matched = 0, frees_dropped = 0, commit_restarts = 0;
+  // opened macroblocks that lose a record at a notice, so they can only be dropped
+  int openings_lost = 0;
+  bool last_slice_take = false;
+  int last_slice_serial = 0;
+  int coincidences = 0;
+  std::string coincidence_offsets;
+
+  // restart sweep, each offset once after the fifos drain and once at once
+  enum Sweep { SWEEP_IDLE, SWEEP_HOLD, SWEEP_FROZEN, SWEEP_NOTICED };
+  Sweep sweep = SWEEP_IDLE;
+  std::vector<int> sweep_offsets;
+  for (int round = 0; round < 2 && options.announce_first >= 0; round++)
+    for (int offset = options.announce_first; offset <= options.announce_last; offset++)
+      sweep_offsets.push_back(offset);
+  size_t sweep_point = 0;
+  bool announce_hold = false;
+  long sweep_since = 0, sweep_drained_at = -1;
+  int sweep_offset = -1;
+
   // statistics
   int completed = 0, dropped = 0, discards = 0, stop_rises = 0;
   long stop_cycles = 0;
   int restart_requests = 0;
+  int restarts = 0;
   int mismatches = 0;
   // the clock at which a record of the other format or out of range reached the dispatcher
   long mismatch_at = -1;
@@ -644,6 +681,35 @@ int main(int argc, char **argv) {
     for (auto &inst : instances)
       if (inst.plan_frame <= options.lost_frame && inst.epoch == epoch && !(inst.released && inst.committed))
         inst.lost = true;
+  };
+
+  // the partner reloads: it abandons its frame and every record not yet in a fifo
+  // The epoch counts on past 3 so that epochs of repeated restarts stay apart in the checks, and
+  // only its low two bits go to the ports.
+  auto partner_restart = [&]() {
+    restart_done = true;
+    restart_notice_at = cycle;
+    restarts++;
+    for (auto &inst : instances)
+      if (inst.epoch == epoch) inst.restart_at = cycle;
+    epoch++;
+    for (int s = 0; s < 2; s++) {
+      for (int r : sides[s].outbound) {
+        if (records[r].instance < 0) continue;
+        Instance &inst = instances[records[r].instance];
+        if (!records[r].garbage && inst.announced && !inst.abandoned && !inst.dropped && !inst.released)
+          openings_lost++;
+        inst.abandoned = true;
+      }
+      sides[s].outbound.clear();
+    }
+    if (!partner_done && plan_mb != 0) {
+      plan_mb = 0;
+      plan_frame++;
+      if (plan_frame == plan.size()) partner_done = true;
+    }
+    next_serial += options.serial_jump;
+    partner_resume = cycle + 400;
   };
 
   // reset
@@ -731,27 +797,62 @@ int main(int argc, char **argv) {
       if (flushed && (started_incomplete || restart_requested ||
                       (cycle - last_progress > 20000 && !options.restart_broadcast) ||
                       options.flush_side >= 0)) {
-        restart_done = true;
         restart_pending = false;
         notice = true;
-        restart_notice_at = cycle;
-        epoch = (epoch + 1) & 3;
-        // the partner abandons its frame and every record not yet in a fifo
-        for (int s = 0; s < 2; s++) {
-          for (int r : sides[s].outbound)
-            if (records[r].instance >= 0) instances[records[r].instance].abandoned = true;
-          sides[s].outbound.clear();
-        }
-        if (!partner_done && plan_mb != 0) {
-          plan_mb = 0;
-          plan_frame++;
-          if (plan_frame == plan.size()) partner_done = true;
-        }
-        next_serial += options.serial_jump;
+        partner_restart();
+        if (options.second_restart >= 0) second_restart_at = cycle + options.second_restart;
         // the new epoch starts on the generation copy that the dropped macroblock holds
         if (corner_serial >= 0 && ((next_serial ^ corner_serial) & 1)) next_serial++;
         if (corner_serial >= 0) corner_hit = corner_serial;
-        partner_resume = cycle + 400;
+      }
+    }
+
+    // a second restart while the slots of the first one's dropped macroblocks may still be live
+    if (cycle == second_restart_at) {
+      notice = true;
+      partner_restart();
+      second_restarts++;
+    }
+
+    // restart sweep: the next announcement of a macroblock with records still at the partner is
+    // held, the receivers take nothing more so that it stays incomplete, the notice is given and
+    // slice_ready rises the set number of clocks after it
+    if (sweep_point < sweep_offsets.size()) {
+      bool first_round = sweep_point < sweep_offsets.size() / 2;
+      int begun = 0;
+      for (auto &inst : instances) begun += inst.epoch == epoch;
+      if (sweep == SWEEP_IDLE && !partner_done && cycle >= partner_resume && begun >= 2) {
+        sweep = SWEEP_HOLD;
+        announce_hold = true;
+        sweep_since = cycle;
+      } else if (sweep == SWEEP_HOLD) {
+        int held = top->slice_valid ? serial_instance[top->slice_serial] : -1;
+        if (held >= 0 && instances[held].epoch == epoch && instances[held].records_sent < CANDIDATES + 1) {
+          sides[0].idle_until = sides[1].idle_until = options.max_cycles;
+          sweep = SWEEP_FROZEN;
+          sweep_drained_at = -1;
+        } else if (cycle - sweep_since > 20000) {
+          FAIL("restart sweep: no announcement of an incomplete macroblock to hold");
+          sweep_point = sweep_offsets.size();
+          announce_hold = false;
+        }
+      }
+      if (sweep == SWEEP_FROZEN) {
+        bool drained = true;
+        for (auto &side : sides) drained = drained && side.control.empty() && side.data.empty();
+        if (drained && sweep_drained_at < 0) sweep_drained_at = cycle;
+        if (!first_round || (sweep_drained_at >= 0 && cycle >= sweep_drained_at + 16)) {
+          notice = true;
+          partner_restart();
+          sides[0].idle_until = sides[1].idle_until = cycle;
+          sweep = SWEEP_NOTICED;
+          sweep_offset = sweep_offsets[sweep_point];
+        }
+      }
+      if (sweep == SWEEP_NOTICED && cycle >= restart_notice_at + sweep_offsets[sweep_point]) {
+        announce_hold = false;
+        sweep = SWEEP_IDLE;
+        sweep_point++;
       }
     }
 
@@ -827,13 +928,13 @@ int main(int argc, char **argv) {
       if (s == 0) {
         top->left_control_valid = control_valid;
         top->left_control_header = header;
-        top->left_control_epoch = header_epoch;
+        top->left_control_epoch = header_epoch & 3;
         top->left_data_valid = data_valid;
         for (int i = 0; i < 5; i++) top->left_data_word[i] = word[i];
       } else {
         top->right_control_valid = control_valid;
         top->right_control_header = header;
-        top->right_control_epoch = header_epoch;
+        top->right_control_epoch = header_epoch & 3;
         top->right_data_valid = data_valid;
         for (int i = 0; i < 5; i++) top->right_data_word[i] = word[i];
       }
@@ -864,7 +965,7 @@ int main(int argc, char **argv) {
       top->release_valid = 1;
       top->release_slot = inst.serial & 3;
     }
-    top->link_epoch = epoch;
+    top->link_epoch = epoch & 3;
     top->restart_notice = notice;
     top->run = !(options.run_off_start >= 0 && cycle >= options.run_off_start &&
                  cycle < options.run_off_start + options.run_off_length);
@@ -886,7 +987,7 @@ int main(int argc, char **argv) {
     }
     top->commit_read_valid = reading;
     top->commit_read_row = read_row;
-    top->slice_ready = slices.size() < 4;
+    top->slice_ready = slices.size() < 4 && !announce_hold;
     top->commit_ready = 0;
     top->clock = 0;
     top->eval();
@@ -996,14 +1097,27 @@ int main(int argc, char **argv) {
           top->open_address != instances[inst_index].data->address)
         FAIL("open of serial %d", top->open_serial);
       else {
+        if (report_owed[top->open_slot] >= 0)
+          FAIL("slot %d opened for serial %d before the drop report of serial %d", top->open_slot,
+               top->open_serial, instances[report_owed[top->open_slot]].serial);
         instances[inst_index].announced = true;
         open_order.push_back(inst_index);
       }
     }
     if (top->drop_valid) {
+      int owed = report_owed[top->drop_slot];
+      if (owed < 0) {
+        FAIL("drop report of slot %d, which no restart left owing one", top->drop_slot);
+      } else {
+        report_owed[top->drop_slot] = -1;
+        reports_matched++;
+      }
       bool found = false;
       for (auto it = open_order.begin(); it != open_order.end(); ++it)
         if ((instances[*it].serial & 3) == top->drop_slot) {
+          if (owed >= 0 && *it != owed)
+            FAIL("drop report of slot %d taken by serial %d, owed to serial %d", top->drop_slot,
+                 instances[*it].serial, instances[owed].serial);
           instances[*it].dropped = true;
           dropped++;
           open_order.erase(it);
@@ -1016,6 +1130,22 @@ int main(int argc, char **argv) {
     if (top->commit_restart_valid) {
       commit_resync = true;
       int serial = top->commit_restart_serial;
+      commit_restarts++;
+      // every open macroblock at or after the restart serial is dropped, and this includes an
+      // opening in this clock, whose announcement fell in the clock of the drop itself
+      for (int index : open_order) {
+        int slot = instances[index].serial & 3;
+        if (((instances[index].serial - serial) & 0xff) >= 128 || report_owed[slot] == index) continue;
+        if (report_owed[slot] >= 0)
+          FAIL("slot %d owes drop reports to serials %d and %d", slot, instances[report_owed[slot]].serial,
+               instances[index].serial);
+        report_owed[slot] = index;
+        openings_dropped++;
+      }
+      if (last_slice_take && ((last_slice_serial - serial) & 0xff) < 128) {
+        coincidences++;
+        coincidence_offsets += " " + std::to_string(sweep_offset);
+      }
       while (!slices.empty() && ((slices.back().serial - serial) & 0xff) < 128) slices.pop_back();
       if (commit_instance >= 0 && ((instances[commit_instance].serial - serial) & 0xff) < 128 &&
           !instances[commit_instance].committed && !commit_draining) {
@@ -1036,6 +1166,10 @@ int main(int argc, char **argv) {
       if (copy_serial[copy] >= 0 && generation_free_valid &&
           ((generation_free_serial - copy_serial[copy]) & 0xff) < 128)
         copy_serial[copy] = -1;
+
+    last_slice_take = slice_take;
+    last_slice_serial = top->slice_serial;
+    if (top->macroblock_dropped) frees_dropped++;
 
     if (top->record_discarded) discards++;
     if (top->record_discarded && mismatch_at >= 0) discards_after_loss++;
@@ -1353,7 +1487,8 @@ int main(int argc, char **argv) {
     if (inst.dropped) {
       bool early = true;
       for (int c = 0; c <= CANDIDATES; c++)
-        early = early && inst.popped[c] && inst.popped_at[c] + 50 < restart_notice_at;
+        early = early && inst.popped[c] &&
+                inst.popped_at[c] + 50 < (inst.restart_at >= 0 ? inst.restart_at : restart_notice_at);
       bool older_lost = false;
       for (auto &other : instances) {
         int distance = (inst.serial - other.serial) & 0xff;
@@ -1383,11 +1518,34 @@ int main(int argc, char **argv) {
   if (options.no_stop && stop_rises) FAIL("stop rose %d times", stop_rises);
   if (options.run_ahead && stop_rises == 0 && stop_cycles == 0) FAIL("run ahead never filled the slots");
 
+  for (int slot = 0; slot < 4; slot++)
+    if (report_owed[slot] >= 0)
+      FAIL("serial %d opened and dropped, never reported", instances[report_owed[slot]].serial);
+  if (openings_dropped < openings_lost)
+    FAIL("%d opened macroblocks lost records at a notice, %d openings dropped", openings_lost, openings_dropped);
+  if (frees_dropped < openings_dropped)
+    FAIL("%d dropped slots freed, %d openings of them dropped", frees_dropped, openings_dropped);
+  if (options.announce_first >= 0) {
+    if (sweep_point < sweep_offsets.size())
+      FAIL("restart sweep ended after %zu of %zu points", sweep_point, sweep_offsets.size());
+    if (openings_dropped == 0) FAIL("restart sweep dropped no opened macroblock");
+    if (coincidences == 0) FAIL("no announcement fell in the clock of a drop");
+  }
+
+  if (options.second_restart >= 0 && second_restarts == 0)
+    FAIL("the second restart, %ld clocks after the first, was never given", options.second_restart);
+
   int started_dropped = 0;
   for (auto &inst : instances)
     if (inst.dropped)
       for (int c = 0; c < CANDIDATES; c++) started_dropped += inst.started[c];
 
+  if (openings_dropped > 0)
+    printf("%s: %d openings of dropped macroblocks (%d known lost at a notice), %d drop reports, "
+           "%d dropped slots freed\n",
+           options.name.c_str(), openings_dropped, openings_lost, reports_matched, frees_dropped);
+  else if (commit_restarts > 0)
+    printf("%s: note: no opening of a dropped macroblock to check\n", options.name.c_str());
   if (drains > 0) printf("%s: %d commits read their slot to the end after a restart\n", options.name.c_str(), drains);
   printf("%s: %ld clocks, %d macroblocks completed, %d dropped (%d of their candidates started), "
          "%d discards, %d of the other format, stop %d rises %ld clocks\n",
@@ -1404,6 +1562,11 @@ int main(int argc, char **argv) {
   }
   if (run_off_serial >= 0)
     printf("%s: run cleared as serial %d arrived\n", options.name.c_str(), run_off_serial);
+  if (options.announce_first >= 0)
+    printf("%s: %d of %d restarts with an announcement in the clock of the drop (offsets%s)\n",
+           options.name.c_str(), coincidences, restarts, coincidence_offsets.c_str());
+  if (second_restarts > 0)
+    printf("%s: a second restart %ld clocks after the first\n", options.name.c_str(), options.second_restart);
   if (corner_hit >= 0)
     printf("%s: restart with serial %d broadcast and not started\n", options.name.c_str(), corner_hit);
   if (options.restart_frame >= 0 && started_dropped == 0 && dropped > 0)

@@ -72,6 +72,18 @@ check restart_jump_slow $unit --case $slices --frames 3 --seed 10 --restart 1:5 
 check restart_broadcast $unit --case $slices --frames 3 --seed 18 --restart 1:7 --restart-broadcast \
   --max-cycles 200000
 
+# restarts with the announcement of a macroblock that is dropped let go from 0 to 7 clocks after
+# the notice, so that it falls once or more in the clock of the drop
+check restart_announce $unit --case $sparse --frames 18 --seed 45 --restart-announce 0:7 \
+  --max-cycles 200000
+
+# a second restart while the slots that the first one dropped are still live (slow lanes with long
+# loads keep them busy): no dropped slot is reported to the packer twice
+for gap in 20 60 150 400; do
+  check second_restart_$gap $unit --case $slices --frames 3 --seed 10 --restart 1:5 --serial-jump 201 \
+    --lane-rate 0.15 --load-clocks 200 --second-restart $gap
+done
+
 # every fifth candidate sent again on the other side: the first copy wins, the other is discarded
 check repeats $unit --case $slices --frames 2 --seed 23 --repeats 5
 
