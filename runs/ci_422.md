@@ -13,6 +13,10 @@
 | 1cb7c64 | 21 min 0 s | 14 passed, 0 failed | every check but synthesis and the top-level set under `nice`; beside it a top-level testbench build and five top-level cases of a trial fix |
 | c86a94f | 18 min 59 s | 14 passed, 0 failed | nothing of note |
 | 32a4c66 | 25 min 6 s | 14 passed, 0 failed | nothing of note; planted-fault runs in the caller's session (reverted) |
+| 05e8f12 | 23 min 51 s | 14 passed, 0 failed | one out-of-context place and route |
+| 127d02f | 21 min 45 s | 14 passed, 0 failed | not recorded |
+| 127d02f | 24 min 27 s | 13 passed, 1 failed: `mutants`, the clean return path and glue check ran past its 900 s ceiling (901 s) | the run at the landing |
+| 1a8671b | 19 min 22 s | 14 passed, 0 failed | the top-level `full` set at five jobs and the unit benches for the first 20 minutes |
 
 Fault 21 turned out to be equivalent (a SAT miter of `lane_flags` against it is proved equal), so it
 is listed as such in `tests/mutants.tsv` and row 26 was drawn in its place.
@@ -43,3 +47,13 @@ On 05e8f12, from a fresh clone with an empty HOME, `.ci/run` passed 14 of 14 che
 with one out-of-context place and route of the dispatcher (one core) beside it for the first
 18 minutes. Synthesis took 1,421 s and the `ci` set 1,402 s, the planted faults 972 s, the trace
 benches 859 s (now with 49 restart checks in the trace merge bench) and the dispatcher bench 752 s.
+
+At the landing of 127d02f the planted-fault check failed without any fault: the clean copy of the
+check for `rtl/tx/`, the return path bench followed by the top-level `glue` cases, took 901 s under
+the load of CI against a 900 s ceiling, so fault 19 (`result_packer.v`, a loop that never ends) had
+no passing baseline. That check ran the `glue` cases only because a fault in the return link's
+replay buffer is seen at the top level; fault 19 hangs the return path bench itself. From 1a8671b
+on, only `rtl/tx/return_link.v` keeps the `glue` cases, the rest of `rtl/tx/` is checked by the
+return path bench alone, and the ceiling of a clean check is 1,500 s. On 1a8671b the slowest
+baseline was `glue` at 471 s, fault 19 was caught by a time-out at 240 s, and the planted faults
+took 757 s instead of 1,329 s. Synthesis (1,126 s) and the `ci` set (1,156 s) again set the time.
