@@ -20,10 +20,14 @@ if [ -n "$floorplan" ]; then
     regions=(--pre-place "$floorplan")
 fi
 
-# router2, because router1 stops converging on the full design
+# router2, because router1 stops converging on the full design. A seed whose router2 overuse
+# grows again instead of converging never ends, so each seed is stopped after PNR_LIMIT seconds
+# (a seed takes about 30 minutes) and then counts as not meeting its clocks.
+limit=${PNR_LIMIT:-7200}
 for seed in $seeds; do
     mkdir -p "$build/seed$seed"
     ( /usr/bin/time -f "%e s elapsed, %M kB" -o "$build/seed$seed/time.txt" \
+        timeout "$limit" \
         nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed "$seed" --placer static --router router2 \
         --lpf constraints/galliard.lpf --json "$build/galliard_top.json" "${regions[@]}" \
         --textcfg "$build/seed$seed/galliard_top.config" --report "$build/seed$seed/report.json" --detailed-timing-report \
@@ -39,6 +43,10 @@ met=0
 committed_met=0
 for seed in $seeds; do
     echo "seed $seed: nextpnr exit $(cat "$build/seed$seed/status"), $(tail -1 "$build/seed$seed/time.txt")"
+    if [ "$(cat "$build/seed$seed/status")" = 124 ]; then
+        last=$(grep 'iter=.*overuse' "$build/seed$seed/nextpnr.log" | tail -1 | sed 's/^Info: *//')
+        echo "full_pnr: seed $seed stopped at the limit of $limit s, ${last:-before routing}"
+    fi
     python3 scripts/check_timing.py --report "$build/seed$seed/report.json" --log "$build/seed$seed/nextpnr.log" \
         --require "$clocks" || continue
     if python3 scripts/check_crossings.py --report "$build/seed$seed/report.json" \
