@@ -264,3 +264,27 @@ Info: 	              DP16KD:      33/    208    15%
 Each version misses the 67 MHz aim (a third above the 50 MHz core clock) on one seed of three,
 on paths that are four fifths routing, and no worst path runs through the new term. The 4:2:2
 dispatcher alone therefore does not hold the aim on every seed, before or after the fix.
+
+## After the drop-report fixes (commit 8f004a7)
+
+`tb/dispatch/ooc.sh` with seeds 1 to 3 on the dispatcher of commit 8f004a7, which reports each
+dropped slot once, also the one announced in the clock of the drop request, and frees a dropped
+slot only after its report. The three runs went side by side beside `make release` of the same
+commit.
+
+| Netlist | Seed | Max frequency | Worst path, logic and routing |
+|---|---|---|---|
+| 8f004a7 | 1 | 79.15 MHz | arrival flags through the pick logic into `pick_ready`, 2.54 ns and 10.10 ns |
+| 8f004a7 | 2 | 80.66 MHz | `pick_ready` through the lowest-candidate choice into `taken`, 2.75 ns and 9.65 ns |
+| 8f004a7 | 3 | 74.64 MHz | arrival flags through the pick logic into `pick_ready`, 2.54 ns and 10.86 ns |
+
+```
+Info:     Total LUT4s:      8435/83640    10%            (8f004a7, seeds 1 to 3)
+Info:      Total DFFs:      6004/83640     7%
+Info: 	              DP16KD:      33/    208    15%
+```
+
+All three seeds meet the 67 MHz aim. The fix adds 25 LUT4s to the unit, and no worst path runs
+through the drop report. Each worst path is four fifths routing and differs by seed, as before, so
+the margin of this unit alone still rests on placement (the previous netlist missed on one seed of
+three by the same kind of path).
