@@ -5,6 +5,7 @@ RTL_DIR ?= $(ROOT)/rtl/rx
 INPUTS := $(BUILD)/vectors
 SIM := $(BUILD)/receiver_tb.vvp
 RESET_SIM := $(BUILD)/reset_tb.vvp
+FRAMER_SIM := $(BUILD)/framer_tb.vvp
 SEED ?= 1
 
 WRAPPERS := $(ROOT)/rtl/wrap/ram_dual_clock.v $(ROOT)/rtl/wrap/reset_synchronizer.v \
@@ -13,9 +14,9 @@ FRONT_END := $(ROOT)/rtl/wrap/lvds_receive_gearbox.v $(ROOT)/rtl/wrap/edge_clock
              $(ROOT)/rtl/wrap/clock_divider.v
 RTL := $(wildcard $(RTL_DIR)/*.v)
 
-.PHONY: all lint test reset ooc clean
+.PHONY: all lint test reset framer ooc clean
 
-all: lint test reset
+all: lint test reset framer
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL) $(WRAPPERS) --top-module link_receiver
@@ -42,8 +43,20 @@ reset: $(RESET_SIM)
 	vvp -n $(RESET_SIM) | tee $(BUILD)/reset_tb.log
 	tail -n 1 $(BUILD)/reset_tb.log | grep -q "^[0-9]* passed, 0 failed$$"
 
+# framer alone, with link restarts and framing errors placed by clock
+FRAMER_RTL := $(RTL_DIR)/receiver_framer.v $(RTL_DIR)/receiver_crc.v $(RTL_DIR)/receiver_copy.v
+
+$(FRAMER_SIM): $(FRAMER_RTL) framer_tb.v
+	mkdir -p $(BUILD)
+	iverilog -g2005 -Wall -Wno-timescale -Wno-implicit-dimensions -s framer_tb -o $@ \
+	  framer_tb.v $(FRAMER_RTL)
+
+framer: $(FRAMER_SIM)
+	vvp -n $(FRAMER_SIM) | tee $(BUILD)/framer_tb.log
+	tail -n 1 $(BUILD)/framer_tb.log | grep -q "^[0-9]* passed, 0 failed$$"
+
 ooc:
 	./ooc.sh
 
 clean:
-	rm -rf $(INPUTS) $(SIM) $(RESET_SIM)
+	rm -rf $(INPUTS) $(SIM) $(RESET_SIM) $(FRAMER_SIM)
