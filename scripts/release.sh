@@ -124,9 +124,14 @@ run_bar pins make --no-print-directory check-constraints
 wait "$full_job"
 full_status=$(cat "$logs/full.status" 2>/dev/null || echo 1)
 summary=$(grep '^full_pnr: .* seeds meet every clock' "$logs/full.log" | tail -1)
+# a seed without a report of this run cannot be judged, unless this run's flow stopped it at its
+# time limit (status 124), which makes it a seed that misses
 stale=""
 for seed in ${SEEDS:-1 2 3 4}; do
-    [ "$build/top/seed$seed/report.json" -nt "$stamp" ] || stale="$stale $seed"
+    [ "$build/top/seed$seed/report.json" -nt "$stamp" ] && continue
+    [ "$build/top/seed$seed/status" -nt "$stamp" ] && [ "$(cat "$build/top/seed$seed/status")" = 124 ] &&
+        continue
+    stale="$stale $seed"
 done
 if [ -z "$summary" ]; then
     verdict timing "missed: cannot run (make full stopped before the timing check, $logs/full.log)"
