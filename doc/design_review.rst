@@ -394,6 +394,11 @@ every test vector of the interface reference. The documents were corrected where
 from the RTL: the lane's split accumulator, the broadcast beat layout, the training step length,
 setting phase and time bound, and the first step of a run of good delay steps.
 
+A later reading of the restart paths found the first part of row 29, and the dispatcher bench case
+written for it found the second report of a slot at a second restart. A reading of the receiver
+framer in full against the link chapters of the interface reference found rows 30 to 34; it read
+the return link only in part and did not reach the dispatcher's side of the broadcast interlock.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -434,3 +439,69 @@ setting phase and time bound, and the first step of a run of good delay steps.
      - The interface reference now says the earlier run is kept, as the RTL does. Either choice
        centers the delay in an open eye.
      - A receiver training bench with a two-eye pattern, run once outside the repository.
+   * - 29
+     - The dispatcher reports each slot that a restart drops to the result packer, one every two
+       clocks, and the packer keeps the record order of every slot it was told of. An announcement
+       in the clock of the drop request opened the slot at the packer, but the report was formed
+       from the announced flags before that clock's announcement, so the opening was never dropped
+       and the packer's record order waited on it for good. A second restart while a dropped slot
+       was still live, its started candidates or its commit still running, reported that slot
+       again, and a drop request in the clock of a report kept that slot's bit, which reported it
+       again as well.
+     - high
+     - Fixed. A drop request also reports the slot announced in its clock, adds only slots that no
+       earlier restart dropped, and never keeps the bit of a report sent in its clock; a dropped
+       slot is freed only after its report.
+     - Dispatcher bench: every drop report is checked against the openings that a restart drops,
+       in every case; ``restart_announce`` meets the announcement in the clock of the drop at 2 of
+       its 16 restarts and fails without the fix; ``second_restart_20``, ``_60``, ``_150`` and
+       ``_400`` fail on the dispatcher before the fix of the second report. The report in the clock
+       of a drop request and the free before the report were found by reading and have no case
+       that meets them.
+   * - 30
+     - A side in state 3 retrains (hunt limit or framing errors), and the link restart pulse falls
+       in the very clock of the retrain. The retrain won, the side kept its state as the one to
+       resume, and the line that sends a training side to state 1 at a restart acts only once the
+       state is training. After training the side went back to state 3 with its old epoch and
+       expected sequence, the partner took it as confirmed and sent the frame start at sequence 0,
+       and the receiver counted it as a duplicate: the link stayed stuck until the host restarted
+       it.
+     - high
+     - Fixed. A link restart or core hold in the clock of a retrain sets state 1 as the state to
+       resume, as one during training does.
+     - Framer bench (``make -C tb/rx framer``): the restart pulse from two clocks before to two
+       after the retrain, from the hunt limit and from framing errors; only the coinciding clock
+       failed before the fix.
+   * - 31
+     - A NAK is pending; the expected record is accepted and a corrupt header follows directly, so
+       its framing error is judged in the clock of the acceptance. The NAK's armed flag rose only at
+       the end of that clock, so the error got no NAK(expected), and if it was the last record
+       before a pause the partner waited for its 64 µs replay timer.
+     - medium
+     - Fixed. A header error in the clock of an acceptance that ends a pending NAK is nakked from a
+       flop one clock later, with the advanced expected sequence.
+     - Framer bench: the header error after 0, 1 and 2 idle words, in states 2 and 3; only the
+       0-word runs failed before the fix.
+   * - 32
+     - A CRC error that reaches the retrain count falls on the record before a restart record, so
+       the retrain starts in the clock the restart record is accepted. The restart is counted and
+       expected is cleared, but the side epoch is not taken and the side comes back in state 1, so
+       the partner's repeated restart record is accepted and counted again.
+     - low
+     - Open. Counter 0x0208 can count one restart twice; nothing is lost.
+     - Found by reading only; no case.
+   * - 33
+     - A candidate record with a candidate number of 26 to 31 and header bit [3] at 0 is framed as
+       a 45-word record, where the interface reference gives the short length only to candidates
+       22 to 25.
+     - low
+     - Open. The record is a framing error either way; it fails at the trailer check instead of the
+       candidate check, and hunting starts at word 45 instead of 89.
+     - Found by reading only; no case.
+   * - 34
+     - A framing or CRC error in the microsecond tick that ends its error window is not counted:
+       the window closes, and the error neither reaches the limit nor opens a new window. Four
+       errors within the window time of the first can then fail to start a retrain.
+     - low
+     - Open. A retrain can come one error later than the interface reference's count says.
+     - Found by reading only; no case.
