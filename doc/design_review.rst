@@ -398,6 +398,8 @@ A later reading of the restart paths found the first part of row 29, and the dis
 written for it found the second report of a slot at a second restart. A reading of the receiver
 framer in full against the link chapters of the interface reference found rows 30 to 34; it read
 the return link only in part and did not reach the dispatcher's side of the broadcast interlock.
+The fixes of rows 30 and 31 are written and checked at unit level (commit f8f3bed) but not kept,
+because the full design then missed the left receiver's clock on three seeds of four.
 
 .. list-table::
    :header-rows: 1
@@ -467,21 +469,23 @@ the return link only in part and did not reach the dispatcher's side of the broa
        and the receiver counted it as a duplicate: the link stayed stuck until the host restarted
        it.
      - high
-     - Fixed. A link restart or core hold in the clock of a retrain sets state 1 as the state to
-       resume, as one during training does.
-     - Framer bench (``make -C tb/rx framer``): the restart pulse from two clocks before to two
-       after the retrain, from the hunt limit and from framing errors; only the coinciding clock
-       failed before the fix.
+     - Open. Setting state 1 as the state to resume when a link restart or core hold falls in the
+       clock of a retrain, as one during training does, passes the bench below and the receiver
+       alone, but with the fix of row 31 the left receiver missed its clock at full size on three
+       seeds of four, so the RTL keeps the old framer.
+     - Framer bench (``make -C tb/rx framer``, outside ``make ci``): the restart pulse from two
+       clocks before to two after the retrain, from the hunt limit and from framing errors; only
+       the coinciding clock fails, and it fails on the current framer.
    * - 31
      - A NAK is pending; the expected record is accepted and a corrupt header follows directly, so
        its framing error is judged in the clock of the acceptance. The NAK's armed flag rose only at
        the end of that clock, so the error got no NAK(expected), and if it was the last record
        before a pause the partner waited for its 64 µs replay timer.
      - medium
-     - Fixed. A header error in the clock of an acceptance that ends a pending NAK is nakked from a
-       flop one clock later, with the advanced expected sequence.
+     - Open. Nakking such a header error from a flop one clock later, with the advanced expected
+       sequence, passes the bench below; it was taken back with the fix of row 30.
      - Framer bench: the header error after 0, 1 and 2 idle words, in states 2 and 3; only the
-       0-word runs failed before the fix.
+       0-word runs fail, and they fail on the current framer.
    * - 32
      - A CRC error that reaches the retrain count falls on the record before a restart record, so
        the retrain starts in the clock the restart record is accepted. The restart is counted and

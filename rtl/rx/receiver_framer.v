@@ -322,14 +322,10 @@ module receiver_framer #(
   // are two clocks apart.
   reg  nak_sending;
   wire resume_nak = arriving_done && resume_state[1] && !core_hold && !link_restarted;
-  // The expected record accepted in a clock ends the pending nak, so an
-  // error of the next header in that same clock is nakked a clock later,
-  // from a flop, which keeps the decision off the nak's own path.
-  reg  header_nak_late;
   wire nak_open = nak_armed && !nak_sending && sequencing && current_valid;
-  wire header_bad = frame_step == FRAME_HEADER && current_bad && !current_idle;
-  wire nak_reason = !core_hold && judged_nak || header_bad;
-  wire nak_now = nak_open && nak_reason || resume_nak || header_nak_late && sequencing;
+  wire nak_reason = !core_hold && judged_nak ||
+                    frame_step == FRAME_HEADER && current_bad && !current_idle;
+  wire nak_now = nak_open && nak_reason || resume_nak;
 
   // commit and rollback to the fifo
   // Both are registered, so the fifo's pointers start at flip-flops and the
@@ -581,7 +577,6 @@ module receiver_framer #(
       ack_sequence <= 8'hff;
       nak_armed <= 1'b1;
       nak_sending <= 1'b0;
-      header_nak_late <= 1'b0;
       nak_toggle <= 1'b0;
       nak_sequence <= 8'd0;
       duplicate_toggle <= 1'b0;
@@ -594,10 +589,8 @@ module receiver_framer #(
         state <= state_next;
         side_trained <= state_next != STATE_TRAINING;
       end
-      // A link restart or core hold in the clock of a retrain sends the side
-      // to state 1 once it has trained, as one during training does.
       if (retrain_now)
-        resume_state <= side_hold ? STATE_ALIGNED : state;
+        resume_state <= state;
       if (restart_accept && !retrain_now && !arriving_done)
         side_epoch <= header[26:25];
       if (state == STATE_TRAINING && side_hold)
@@ -612,8 +605,6 @@ module receiver_framer #(
       end
 
       nak_sending <= nak_now;
-      header_nak_late <= advance && !nak_armed && !nak_sending && sequencing && current_valid &&
-                         header_bad;
       if (restart_accept) begin
         nak_armed <= 1'b1;
       end else if (nak_sending) begin
