@@ -173,3 +173,29 @@ same script and rules. Against commit 73961f2 the whole design grew by 76 LUT4 e
 ```
 unit_size: whole design 44,322 LUT4, 4,975 CCU2C, 1,712 LUT RAM, 64,544 LUT4 equivalents, 37,873 FF, 132 DP16KD
 ```
+
+## Commit 8f004a7, the netlist of make release
+
+`make full` inside `make release` on commit 8f004a7 (the restart windows and drop reports) wrote this
+table with the same script and rules. Against commit 05e8f12 the whole design grew by 584 LUT4
+equivalents (64,544 to 65,128), most of it in the result packer and return link (3,305 to 3,569),
+which now checks every order entry against the restart serial, and in the sixteen lanes (37,478 to
+37,781), which the change did not touch, so the lane figure moves with synthesis from run to run.
+
+| Unit | LUT4 | CCU2C | LUT RAM | FF | DP16KD | LUT4 equivalents | Estimate LUTs | Estimate RAMs | Against estimate |
+|---|---|---|---|---|---|---|---|---|---|
+| receivers | 2,863 | 312 | 36 | 4,144 | 12 | 3,703 | 3,000 | 8 | +23 % |
+| dispatcher | 7,320 | 381 | 22 | 5,802 | 33 | 8,214 | 2,500 | 32 | +229 % |
+| lane, smallest | 1,404 | 177 | 94 | 976 | 3 | 2,322 | 2,100 | 3 | +11 % |
+| lane, largest | 1,475 | 179 | 94 | 976 | 3 | 2,397 | 2,100 | 3 | +14 % |
+| 16 lanes | 23,081 | 2,838 | 1,504 | 15,632 | 48 | 37,781 | 33,600 | 48 | +12 % |
+| commit unit | 3,410 | 387 | 69 | 4,437 | 16 | 4,598 | 2,800 | 10 | +64 % |
+| result packer and return link | 2,857 | 290 | 22 | 2,694 | 6 | 3,569 | 1,800 | 4 | +98 % |
+| SDRAM controller and trace capture | 1,605 | 310 | 56 | 1,665 | 12 | 2,561 | 2,600 | 12 | -2 % |
+| USB bridge, registers and table loader | 3,482 | 475 | 3 | 3,068 | 5 | 4,450 | 2,400 | 6 | +85 % |
+| glue | 188 | 32 | 0 | 435 | 0 | 252 |  |  |  |
+| whole design | 44,806 | 5,025 | 1,712 | 37,877 | 132 | 65,128 | 48,700 | 120 | +34 % |
+
+```
+unit_size: whole design 44,806 LUT4, 5,025 CCU2C, 1,712 LUT RAM, 65,128 LUT4 equivalents, 37,877 FF, 132 DP16KD
+```
