@@ -32,6 +32,7 @@ of routing. The flop keeps the acceptance off that path.
 | `make lint` | clean |
 | `make -C tb/rx` and `make -C tb/rx framer` on f8f3bed | receiver 21 passed, reset 3 passed, framer 3 passed, 0 failed |
 | the same with the framer before the change (`RTL_DIR`), and `make -C tb/rx framer` on the restored framer | framer 0 passed, 3 failed; receiver and reset benches pass |
+| `make -C tb/top full`, three at a time, on f8f3bed | 50 passed, 0 failed |
 | `tb/rx/ooc.sh`, seeds 1 to 3, first form | 144.49 (miss), 168.92 and 172.24 MHz |
 | `tb/rx/ooc.sh`, seeds 1 to 3, as committed | 177.15, 168.01 and 164.28 MHz against 160 MHz; core 114.21, 116.58 and 114.57 MHz against 67 |
 
