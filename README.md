@@ -69,7 +69,8 @@ package registry serves them); `.ci/run` fails at once if one is missing.
 | `make mutants` | plants each fault of `tests/mutants.tsv` in a copy of the tree and fails unless its check catches it |
 | `make release` | from a clean checkout, `make full` and every release run, one line per bar, met or missed |
 | `make -C tb/release <target>` | full-length word-level runs (`rate_25_720p`, `rate_25_720p_unpaced`, `dense_720p`, `errors_reload_720p`, `trace_same`, each also in 4:2:2 with the suffix `_422`, and `coverage`, `captured_second`, and `captured_second_short` with 320 macroblocks) |
-| `make dropped-result`, `make -C tb/commit broadcast_window`, `make -C tb/top restart_window` | the restart windows of known issue 11, outside CI; `dropped-result` fails on the current RTL |
+| `make dropped-result`, `make -C tb/commit broadcast_window`, `make -C tb/top restart_window` | the restart windows of design review finding 27, outside CI |
+| `make -C tb/rx framer` | the receiver framer alone with a restart in the clock of a retrain and a header error in the clock of an acceptance, outside CI; fails its 3 cases on the current RTL (known issue 23) |
 | `make netlist-smoke` | the smoke cases of both formats on the synthesized netlist, outside CI (`make -C tb/netlist fault` and `fault_422` run them with a planted LUT fault) |
 | `make model` | Murphi model checking, outside CI (needs the `rumur` package, about 4.5 minutes) |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -84,50 +85,61 @@ The 4:2:2 release adds 4:2:2 chroma candidates at run time in every unit and fix
 release's interface defects, and 4:2:0 runs unchanged in the same bitstream. It was signed off by
 `make release` with both formats from a fresh clone of commit 05e8f12, which met all 21 of its bars
 in 3 h 58 min (`runs/release_signoff_422_fix.md`): every clock on the committed seed 2 and on seeds
-1 and 4 (seed 3 misses rx_left and tx, `runs/full_size_16.md`), the bitstream, the crossings, the
-nine full-length frames of both formats, both captured seconds, coverage, both netlist smoke tests
-with the planted fault caught, the four-state run, the pins and the wall time. The RTL of the
-current commit is that of 05e8f12; later commits add records, documents and the restart-window
-benches, which run outside `make ci`.
+1 and 4 (`runs/full_size_16.md`), the bitstream, the crossings, the nine full-length frames of both
+formats, both captured seconds, coverage, both netlist smoke tests with the planted fault caught,
+the four-state run, the pins and the wall time.
 
-Commit 05e8f12 adds the dropped-commit fix to the RTL of an earlier release run (commit 2aae49c,
-19 of 21 bars, `runs/release_signoff_422.md`): a restart now abandons the commit of a macroblock
-that it drops after the commit unit's engines have taken it (design review, finding 27), with the
-unit benches and all 50 cases of the top-level `full` set passing (`runs/dropped_commit_fix.md`). A
-reading of the restart paths on that commit found two windows that remain (known issue 11). Each
-figure names its run record under `runs/`, and each record names its commit.
+Two later changes of the RTL were run:
+
+- Commit 8f004a7 closes the two restart windows that the dropped-commit fix left and the drop
+  reports that the dispatcher could lose or repeat (design review, findings 27 and 29;
+  `runs/restart_windows_fix.md`). `make release` from a fresh clone of it met 20 of its 21
+  bars in 3 h 23 min (`runs/release_signoff_windows.md`). Seeds 1, 2 and 3 met every clock with 14
+  to 17 % of core margin, but seed 4's router diverged and was stopped by hand, so the timing bar
+  could not be judged (`runs/full_size_17.md`); the flow now stops such a seed at a time limit and
+  counts it as missed.
+- A reading of the receiver framer found two faults (design review, rows 30 and 31): a link
+  restart in the clock of a retrain leaves the link stuck until the host restarts it, and a header
+  error in the clock of an acceptance gets no NAK. Commit f8f3bed fixed both and passed the framer
+  bench and the receiver alone at 160 MHz on three seeds, but at full size the left receiver then
+  missed its clock on three seeds of four, the committed seed among them (`runs/full_size_18.md`).
+  The fixes were taken back, and both faults are known issue 23.
+
+The RTL of the current commit is that of 8f004a7; later commits add records, documents, the flow's
+time limit per seed and the framer bench, which runs outside `make ci`. Each figure names its run
+record under `runs/`, and each record names its commit.
 
 ### Met
 
 | Target | Figure | Where |
 |---|---|---|
-| 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 50 of 50 cases on the dropped-commit fix (`runs/dropped_commit_fix.md`), 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,141, trace 124, dispatcher 51, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
+| 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 50 of 50 cases on commit 8f004a7 (`runs/restart_windows_fix.md`), 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,141, trace 124, dispatcher 56, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
 | The first release's interface defects fixed, each with a unit case that fails on the old RTL | NAK restarts the replay timer, consistent side states, counted digest drops, SDRAM status through an sdram reset, kept results counted at a restart, cut trace reads stop, bridge purged after a reset | `doc/interface.rst`, `doc/design_review.rst` |
 | Lanes at most a tenth larger than the first release's (commit ad7472e, frozen) | lane alone 1,497 LUT4 cells (+7.3 %) and 1,000 flip-flops (+1.8 %); sixteen lanes 22,761 (+4.2 %) and 14,792 (+1.1 %) | `runs/lane_baseline.md`, `runs/unit_ooc_422.md` |
-| Every clock at full size on the committed seed and one other, hold included, bitstream packs | seeds 1, 2 and 4 of four in `make release` on commit 05e8f12: core 51.26, 56.21 and 59.58 MHz, rx_left 133.23, 121.34 and 125.42, rx_right 141.98, 147.12 and 154.58, tx 135.74, 132.78 and 141.16, sdram 125.41, 120.90 and 127.57, usb 90.29, 94.92 and 87.27; seed 3 misses rx_left (108.52) and tx (119.79); no hold violation; bitstream of 2,233,701 bytes | `runs/full_size_16.md` |
-| Routed clock crossings within their bounds on every seed that meets, every hop held to its own row, a planted bad bound fails | 776 hops, 0 errors on seeds 1, 2 and 4 (commit 05e8f12); a planted 1 ns bound on a row that had none gave 4 errors (commit ad7472e) | `runs/full_size_16.md`, `runs/crossing_rows.md` |
-| Receiver timed alone at 160 MHz on at least two seeds of three | 176.06, 165.70 and 168.24 MHz | `runs/unit_ooc_422.md` |
-| Every other unit timed alone about a third above its clocks | lane 92.52 to 98.55 MHz, commit unit 84.65 to 91.58, return path 161.97 to 172.71 (tx) and 77.35 to 81.32 (core); 16 lanes 71.5 and 93.9 (first release); the dispatcher is under Open | `runs/unit_ooc_422.md`, `runs/*_ooc.md` |
+| Every clock at full size on the committed seed and one other, hold included, bitstream packs | seeds 1, 2 and 3 in `make release` on commit 8f004a7: core 58.25, 60.23 and 58.38 MHz, rx_left 125.06, 125.90 and 128.12, rx_right 138.87, 154.34 and 145.07, tx 137.70, 122.26 and 134.34, sdram 127.89, 117.36 and 111.73, usb 94.63, 87.96 and 80.21; seed 4 did not route (known issue 1); no hold violation; bitstream of 2,233,701 bytes. Signed off in `make release` on commit 05e8f12 with seeds 1, 2 and 4 | `runs/full_size_17.md`, `runs/full_size_16.md` |
+| Routed clock crossings within their bounds on every seed that meets, every hop held to its own row, a planted bad bound fails | 776 hops, 0 errors on seeds 1, 2 and 3 (commit 8f004a7) and on seeds 1, 2 and 4 (commit 05e8f12); a planted 1 ns bound on a row that had none gave 4 errors (commit ad7472e) | `runs/full_size_17.md`, `runs/crossing_rows.md` |
+| Receiver timed alone at 160 MHz on at least two seeds of three | 177.15, 168.01 and 164.28 MHz with the framer fixes (commit f8f3bed); 176.06, 165.70 and 168.24 MHz before them | `runs/framer_fix.md`, `runs/unit_ooc_422.md` |
+| Every other unit timed alone about a third above its clocks | lane 92.52 to 98.55 MHz, commit unit 84.65 to 91.58, return path 161.97 to 172.71 (tx) and 77.35 to 81.32 (core), dispatcher 74.64 to 80.66 on commit 8f004a7 (it missed on one seed of three on earlier netlists, known issue 8); 16 lanes 71.5 and 93.9 (first release) | `runs/unit_ooc_422.md`, `runs/*_ooc.md` |
 | Bit-exact Python model of every cost, commit, digest and record in both formats, tables from the standard's probability-state model | 142 unit tests written from the specification | `make test-model` |
 | Murphi models of the link protocol and the receiver pipeline, each under five minutes | 13.7 million states (link), 1.2 million (pipeline), no error, 12 planted protocol bugs caught (first release) | `make model`, `doc/formal.rst` |
 | Lane throughput of at least 0.9 coefficients per clock on 25 % candidates | 0.990 (4:2:0) and 0.994 (4:2:2) in the lane testbench | `make test-lane` |
-| Full-length runs at 1280x720 in both formats inside `make release`, every result compared with the model | 25 % frames paced at 72,000 macroblocks/s, 3,600 of 3,600 results at 695.0 core clocks per macroblock, no stop rise; unpaced 4:2:2 frame 528.9 clocks per macroblock against 694.4; all-nonzero frames nothing lost (1,534.0 and 1,661.4 clocks per macroblock); link errors and a reload with the link ready 115.3 and 113.9 µs after clock return and the next frame complete; trace on and off identical (commit 05e8f12) | `runs/release_signoff_422_fix.md` |
-| Smoke test on the synthesized netlist in both formats, planted LUT fault caught | both pass (2,060 s and 2,095 s) and the planted fault fails the 4:2:2 case, inside `make release` on commit 05e8f12 | `runs/release_signoff_422_fix.md`, `runs/netlist_smoke.md` |
+| Full-length runs at 1280x720 in both formats inside `make release`, every result compared with the model | 25 % frames paced at 72,000 macroblocks/s, 3,600 of 3,600 results at 695.0 core clocks per macroblock, no stop rise; unpaced 4:2:2 frame 528.9 clocks per macroblock against 694.4; all-nonzero frames nothing lost (1,534.0 and 1,661.4 clocks per macroblock); link errors and a reload with the link ready 115.3 and 113.9 µs after clock return and the next frame complete; trace on and off identical (commits 8f004a7 and 05e8f12, the same figures) | `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md` |
+| Smoke test on the synthesized netlist in both formats, planted LUT fault caught | both pass (1,653 s and 1,660 s) and the planted fault fails the 4:2:2 case, inside `make release` on commit 8f004a7 (and on 05e8f12) | `runs/release_signoff_windows.md`, `runs/netlist_smoke.md` |
 | First release: `make release` from a clean checkout, every figure from one commit | 13 of 13 bars met on commit ad7472e, exit status 0 | `runs/release_signoff.md` |
-| `make release` in under five hours | 3 h 58 min with both formats on commit 05e8f12 | `runs/release_signoff_422_fix.md` |
+| `make release` in under five hours | 3 h 23 min with both formats on commit 8f004a7, 3 h 58 min on commit 05e8f12 | `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md` |
 | First release: 25 % frames at 72,000 macroblocks/s never raise stop | paced 1280x720 frame, 3,600 of 3,600 results, 695.0 core clocks per macroblock, no stop rise, every trace unit read back and matched (commit ad7472e) | `runs/release_speed.md` |
 | First release: all-nonzero frames lose nothing | 1280x720 frame, 3,600 of 3,600 results, 1,533.9 core clocks per macroblock (stop may rise) (commit ad7472e) | `runs/release_speed.md` |
 | First release: link errors on both sides and a partner reload inside a full frame | costs match the model, link ready 113.7 µs after clock return, next frame complete (commit ad7472e) | `runs/release_speed.md` |
 | First release: trace capture changes nothing the estimator computes or when | `trace_same`: every begin and result on the same clock with capture on and off (commit ad7472e) | `runs/release_speed.md` |
-| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format inside `make release` on commit 05e8f12: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, and the results and trace units equal one estimator's run over the whole second | `runs/release_signoff_422_fix.md`, `runs/captured_second.md` |
-| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.8 % (4,903 of 5,063 lines) in `make release` on commit 05e8f12, every unit at 90.8 % or more, `rtl/wrap/ecp5/` excluded; 96.9 % on commit ba64786 (RTL of 0808b98); first release 96.9 % on commit ad7472e | `runs/release_signoff_422_fix.md`, `runs/coverage.md` |
+| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format inside `make release` on commits 8f004a7 and 05e8f12: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, and the results and trace units equal one estimator's run over the whole second | `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md`, `runs/captured_second.md` |
+| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.8 % (4,915 of 5,075 lines) in `make release` on commit 8f004a7, every unit at 90.8 % or more, `rtl/wrap/ecp5/` excluded; 96.8 % on commit 05e8f12; first release 96.9 % on commit ad7472e | `runs/release_signoff_windows.md`, `runs/coverage.md` |
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
-| Whole design synthesizes and packs into the device, size of every unit | 64,544 LUT4 equivalents (69,244 logic cells, 82 %), 37,873 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 05e8f12) | `make synth`, `runs/unit_size_422.md` |
+| Whole design synthesizes and packs into the device, size of every unit | 65,128 LUT4 equivalents (69,872 logic cells, 83 %), 37,877 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 8f004a7; 64,544 LUT4 equivalents on 05e8f12) | `make synth`, `runs/unit_size_422.md` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
-| A restart abandons the commit of every macroblock it drops, and the digest of a dropped macroblock leaves no trace unit | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts, dispatcher 51 cases with the drain check, top-level `full` set 50 of 50 | `runs/dropped_commit_fix.md` |
+| A restart abandons the commit of every macroblock it drops, and a dropped macroblock leaves no trace unit and no announced generation | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts; `make dropped-result` 48 of 48 points closed and `broadcast_window` 12 of 12 (commit ff5aedf); dispatcher 56 cases with every drop report checked; top-level `full` set 50 of 50 and `restart_window` 0 open over 22 restarts (commit 8f004a7) | `runs/dropped_commit_fix.md`, `runs/restart_windows_fix.md` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
 | Planted faults in every unit, the constraints and the flow settings are each caught | 20 active rows, each caught; 5 listed as equivalent with their reasons (one proved by a SAT miter, one without a proof) and 1 whose logic was deleted | `make mutants`, `tests/mutants.tsv` |
-| Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes inside `make release` on commit 05e8f12 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/release_signoff_422_fix.md` |
+| Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes inside `make release` on commits 8f004a7 and 05e8f12 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/release_signoff_windows.md` |
 | First release: smoke test on the synthesized netlist | passes on commit ad7472e (1,074 s), and a planted LUT fault in that netlist fails it | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every external interface has a timing budget, and the link, trace and read-back rates of both formats | receivers, return link, SDRAM, USB bridge, assumed figures marked; return link 53.7 % (4:2:0) and 59.0 % (4:2:2) loaded, SDRAM 44.9 % and 47.1 % of controller clocks | `doc/io_timing.rst` |
 
@@ -135,23 +147,23 @@ figure names its run record under `runs/`, and each record names its commit.
 
 | Target | Best figure | Limit |
 |---|---|---|
-| A dropped macroblock leaves no trace unit | a result record that the packer begins up to 7 clocks after the restart is still traced: `make dropped-result` fails on 20 of 48 points (commit 05e8f12) | the packer learns of drops one slot every two clocks (known issue 11) |
-| No generation of a dropped macroblock is announced after the restart | a broadcast running at the restart is announced 46 clocks after it; the next anchor came 222 clocks after the restart at the shortest over 22 restarts (commit 05e8f12) | only the link handshake holds the anchor back (known issue 11) |
-| Dispatcher timed alone about a third above its 50 MHz clock (67 MHz) | 76.72 and 72.88 MHz on seeds 2 and 3, 62.39 MHz on seed 1 (commit 05e8f12); before the dropped-commit fix 77.56, 65.57 and 80.74 MHz | paths four fifths routing, a different one on each seed (known issue 8, `runs/dispatch_ooc.md`) |
+| The link resynchronizes unaided after every restart, and every framing error while a NAK is owed gets one | `make -C tb/rx framer` fails its 3 cases on the current RTL: a restart in the very clock of a retrain leaves the link stuck, and a header error in the clock of an acceptance gets no NAK; the fixes of commit f8f3bed pass it and the top-level `full` set, but left one seed of four meeting every clock | routing of the left receiver's framer at full size (known issues 23 and 6, `runs/full_size_18.md`) |
 | Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
 ## Known issues
 
 Each item is open until a run shows otherwise.
 
-1. **Full-size timing.** The sixteenth run, inside `make release` on commit 05e8f12, met every
-   clock on seeds 1, 2 and 4; seed 3 missed rx_left (108.52 MHz) and tx (119.79 MHz) on routing
-   across the receiver and the return link (`runs/full_size_16.md`). The fifteenth run (commit
-   0808b98) had met on all four seeds. The dropped-commit fix added a path from the commit unit's
-   macroblock serial through the choice of `context_ready` into the chroma engine, which is the
-   core's worst path on seeds 1 and 2, and the core has 2.5 % left on seed 1. A small netlist change
-   moves misses between seeds (`runs/full_size_12.md`), so the seeds of a later netlist are not known
-   until it is run.
+1. **Full-size timing.** The seventeenth run, inside `make release` on commit 8f004a7, met every
+   clock on seeds 1, 2 and 3, with 14 to 17 % of core margin (`runs/full_size_17.md`). Seed 4's
+   router2 overuse fell to 156 wires and then grew again without end; it was stopped by hand after
+   1 h 39 min, so that release's timing bar could not be judged. A router2 divergence on one seed
+   of four was also seen on a trial of the restart-window patch; its cause was not looked into.
+   `scripts/full_pnr.sh` now stops a seed after two hours and counts it as missed. The sixteenth
+   run (commit 05e8f12) met on seeds 1, 2 and 4 and missed rx_left and tx on seed 3. A small
+   netlist change moves misses between seeds: the two framer fixes of known issue 23 left one seed
+   of four meeting every clock (`runs/full_size_18.md`), as in `runs/full_size_12.md`, so the seeds
+   of a later netlist are not known until it is run.
 2. **Control FIFO overflow before commit e10be76.** The receiver's control FIFO full flag was an
    equality test a clock late, which back-to-back short records could step over, filling it to 70
    of 64 entries and reading back wrong entries. No earlier top-level case sent records that short
@@ -194,9 +206,11 @@ Each item is open until a run shows otherwise.
    (`runs/hold_check.md`).
 8. **Units out of context.** The return path alone meets 169.06, 172.71 and 161.97 MHz against
    the 160 MHz aim on commit 0808b98 (`runs/unit_ooc_422.md`), with 1.2 % left on seed 3. The
-   dispatcher alone meets 67 MHz (a third above its 50 MHz clock) on two seeds of three, before the
-   dropped-commit fix (77.56, 65.57 and 80.74 MHz, commit 28ff3cc) and after it (62.39, 76.72
-   and 72.88 MHz, commit 05e8f12), on paths that are four fifths routing (`runs/dispatch_ooc.md`).
+   dispatcher alone meets 67 MHz (a third above its 50 MHz clock) on all three seeds on commit
+   8f004a7 (79.15, 80.66 and 74.64 MHz), but it missed on one seed of three before the
+   dropped-commit fix (65.57 MHz on seed 2, commit 28ff3cc) and after it (62.39 MHz on seed 1,
+   commit 05e8f12), on paths that are four fifths routing and differ by seed, so its margin rests
+   on placement (`runs/dispatch_ooc.md`).
    The sixteen lanes were last timed alone on the first release's RTL.
 9. **Size.** The design takes 64,544 LUT4 equivalents (69,244 logic cells after packing, 82 %)
    against the 48,700-LUT estimate and 132 block RAMs against 120 (commit 05e8f12,
@@ -210,27 +224,16 @@ Each item is open until a run shows otherwise.
     because its level engine shares a context port with the last bins. All-nonzero frames run at
     about 1,534 clocks per macroblock in 4:2:0 and raise stop, which the requirements allow. The
     4:2:2 all-nonzero frame runs at 1,661.4 clocks per macroblock (`runs/release_speed_422.md`).
-11. **Two restart windows after the dropped-commit fix.** A restart now abandons the commit of a
-    dropped macroblock that the engines already took: they run to its end on the rows of its slot,
-    its state, flags and digest are thrown away, the dispatcher keeps the slot until the last read,
-    and the commit unit and the trace merge discard every digest and result of a dropped serial
-    that has not left or is held in the clock of the restart (design review, finding 27;
-    `runs/dropped_commit_fix.md`). A reading of commit 05e8f12 found two windows that remain
-    (`doc/verification.rst`, Restart windows):
-    - A result record of a dropped serial can still begin up to 7 clocks after the restart pulse,
-      because the result packer learns of drops one slot every two clocks, and the trace merge then
-      traces it as a unit (paired with the next frame's digest of the same serial, or taken as
-      newer than the next frame's units). `make dropped-result` fails on 20 of its 48 points.
-      Results to the partner are not affected. Letting the packer act on the pulse and the restart
-      serial itself would close it.
-    - A generation broadcast that has started by the clock of the restart streams on and is
-      announced 46 clocks after it. Nothing holds the next frame's anchor until then; only the
-      link handshake does, which took 222 clocks at the shortest over 22 restarts in the top-level
-      cases (`make -C tb/top restart_window`). An anchor inside the window would let a next-frame
-      macroblock whose serial is up to 127 before the dropped one start before its own generation.
-      Also, when the next frame reuses the dropped serial, its generation is not seen as announced
-      until the next serial's, which delayed its candidates by about 660 clocks in
-      `reload_in_commit` (costs correct).
+11. **First macroblock after a restart that reuses an announced serial.** When the next frame
+    starts at a serial whose generation was the last one announced before the restart, the
+    dispatcher sees no new announcement, because it counts one only on a rise of
+    generation_ready or a change of serial, and it starts the candidates of that macroblock only
+    when the next serial's generation is announced. This delayed them by about 660 clocks in
+    `reload_in_commit` on commit 05e8f12, with correct costs. A one-clock announcement strobe from
+    the commit unit would remove it. The two restart windows that the dropped-commit fix left are
+    closed from commit ff5aedf: the result packer acts on the restart pulse and serial itself, and
+    a broadcast of a dropped serial that streams on is not announced (design review, finding 27;
+    `doc/verification.rst`, Restart windows).
 12. **Slot window while stopped.** A record that would open a slot while run is 0 waits at the head
     of its FIFO. Begun macroblocks still finish only if the partner never sends a record of a
     macroblock on a side ahead of a record of an older one on that side; both testbench partners
@@ -254,8 +257,9 @@ Each item is open until a run shows otherwise.
 17. **Synthesis.** ABC9's `&mfs` step asserts on the flattened design; Yosys uses the mapping that
     ABC9 wrote before that step.
 18. **Captured second.** Both seconds of twenty distinct frames passed inside `make release` on
-    commit 05e8f12 in 13,148 and 13,128 s of simulation with other runs beside them for part of the
-    time (`runs/release_signoff_422_fix.md`), and on 2aae49c in about 12,355 s. An earlier run under
+    commit 8f004a7 in 11,360 and 11,306 s of simulation (`runs/release_signoff_windows.md`), on
+    05e8f12 in 13,148 and 13,128 s with other runs beside them for part of the time
+    (`runs/release_signoff_422_fix.md`), and on 2aae49c in about 12,355 s. An earlier run under
     heavier load went at a rate that would have taken 5.3 h, beyond the five-hour bound of
     `make release`, so that bound holds only on a machine that is not busy throughout. The second
     has no link errors, reloads or resets, and no trace-off twin. The partner's streaming of mixed
@@ -273,22 +277,34 @@ Each item is open until a run shows otherwise.
     registers, trace path, dispatcher, receiver framer and FIFOs, return path and top level. On
     commit 2aae49c the lanes, the commit unit, the receiver training and the two CRC modules were
     read in full against the specification and the interface reference (design review, the section
-    on that reading). It found the commit fault of item 11 and no fault in the lanes or the CRC
-    modules, and the documents were corrected where they differed from the RTL: the training
-    figures (72-word steps, a setting phase, ready within 139.3 µs at most, seven failed passes
-    within 0.94 ms), a tie between runs of good delay steps, the lane's split accumulator and the
-    broadcast layout. A later reading of the restart paths found the two windows of item 11, and
-    the dispatcher now keeps a dropped commit's slot until its last read. Still open from it: a core
-    reset during a broadcast, which no lane or top-level case makes. The dispatcher's side of the broadcast interlock, the
-    framer's sequence logic and the return link were read only in part by this reading.
-22. **CI time.** `make ci` from a clean checkout with an empty HOME took 18 min 59 s on commit
-    c86a94f with nothing else running, after synthesis and the top-level set were given normal
-    priority over the other checks, against the 20-minute aim (`runs/ci_422.md`). Earlier runs took
-    21 to 22 minutes, and the CI run of the previous landing took 1,397 s, so the aim holds only on
-    a quiet machine; on 05e8f12, with one place and route beside it, it took 23 min 51 s.
-    Synthesis and the 19 top-level cases (about 1,130 s each, 1,421 and 1,402 s on 05e8f12) set the
-    time. The
-    planted faults (about 910 s) are only partly held back by `nice`, because each copy runs in a
-    session of its own. Keeping them in one session made them the longest check (25 min 6 s in
-    all), so that change was reverted. The placement-region check runs nextpnr with one thread and
-    a 600 s limit, since router2 had stalled under the load of CI itself on commit 47037f9.
+    on that reading). It found the commit fault of finding 27 and no fault in the lanes or the CRC
+    modules, and the documents were corrected where they differed from the RTL. A later reading of
+    the restart paths found the two restart windows and the lost drop report (findings 27 and 29),
+    now fixed. On commit 8f004a7 the receiver framer was read in full against the link chapters of
+    the interface reference: the two faults of rows 30 and 31 are fixed in f8f3bed, and three of
+    low severity are open, each found by reading only (design review, rows 32 to 34): a restart
+    record accepted in the clock of a retrain is counted twice, a candidate number of 26 to 31
+    with header bit 3 clear is framed as 45 words before it fails, and an error in the microsecond
+    tick that ends its error window is not counted, so a retrain can come one error late. Still not
+    read in full: the return link (read in part, no fault found), the dispatcher's side of the
+    broadcast interlock, and a core reset during a broadcast, which no lane or top-level case
+    makes.
+22. **CI time.** `.ci/run` from a clean clone with an empty HOME took 19 min 20 s on commit
+    d712b2b, with `make release`, a full-size run and a top-level set beside it, and 19 min 22 s on
+    commit 1a8671b (`runs/ci_422.md`), against the 20-minute aim. Synthesis and the 19 top-level
+    cases (about 1,150 s each) set the time, so the aim holds with little to spare. The CI run at the
+    landing of commit 127d02f failed without a fault: the clean planted-fault check of the return
+    path, which also ran the top-level `glue` cases, took 901 s against its 900 s ceiling. Faults of
+    the return path outside the return link now use the return path bench alone, and the ceiling
+    is 1,500 s; the planted faults then took 705 to 757 s instead of 1,329 s.
+23. **Receiver framer faults found by reading.** A link restart that falls in the very clock in
+    which a side starts to retrain sends the side back to its old state, epoch and expected
+    sequence after training, and the new epoch's frame start is then taken as a duplicate, so the
+    link stays stuck until the host restarts it (design review, row 30, high). A header error
+    judged in the clock in which the expected record is accepted while a NAK is pending gets no
+    NAK, so the partner waits for its replay timer (row 31, medium). `make -C tb/rx framer` fails
+    all three of its cases on the current RTL. The fixes of commit f8f3bed pass it and the receiver
+    alone meets 177.15, 168.01 and 164.28 MHz with them (`runs/framer_fix.md`), but the full design
+    then met every clock on seed 3 only, missing rx_left by 0.4 to 11.4 % on routing across the
+    left receiver (`runs/full_size_18.md`), so they are not in the RTL. Holding the left
+    receiver's framer at its bank (known issue 6) is the likely way to keep them.
