@@ -65,7 +65,7 @@ package registry serves them); `.ci/run` fails at once if one is missing.
 | `make check-constraints` | pin plan against the package database, clock constraints against the clock plan, flow settings |
 | `make test-flow` | timing check inputs, hold and placement regions on small designs (`tests/flow`) |
 | `make synth` | whole-design synthesis, pin check and packing (about 13 minutes) |
-| `make full` | `synth`, then place and route on seeds 1 to 4 side by side with the floorplan, timing, hold and crossing check of each, and the bitstream of the committed seed, seed 2 (40 to 60 minutes) |
+| `make full` | `synth`, then place and route on seeds 1 to 4 side by side with the floorplan, timing, hold and crossing check of each, and the bitstream of the committed seed, seed 2 (40 to 60 minutes; a seed still routing after `PNR_LIMIT` seconds, 7,200 by default, is stopped and counts as missed) |
 | `make mutants` | plants each fault of `tests/mutants.tsv` in a copy of the tree and fails unless its check catches it |
 | `make release` | from a clean checkout, `make full` and every release run, one line per bar, met or missed |
 | `make -C tb/release <target>` | full-length word-level runs (`rate_25_720p`, `rate_25_720p_unpaced`, `dense_720p`, `errors_reload_720p`, `trace_same`, each also in 4:2:2 with the suffix `_422`, and `coverage`, `captured_second`, and `captured_second_short` with 320 macroblocks) |
