@@ -289,9 +289,10 @@ Each item is open until a run shows otherwise.
     read in full: the return link (read in part, no fault found), the dispatcher's side of the
     broadcast interlock, and a core reset during a broadcast, which no lane or top-level case
     makes.
-22. **CI time.** `.ci/run` from a clean clone with an empty HOME took 19 min 20 s on commit
-    d712b2b, with `make release`, a full-size run and a top-level set beside it, and 19 min 22 s on
-    commit 1a8671b (`runs/ci_422.md`), against the 20-minute aim. Synthesis and the 19 top-level
+22. **CI time.** `.ci/run` from a clean clone with an empty HOME took 18 min 16 s on commit
+    2cda598 with nothing beside it, 19 min 20 s on commit d712b2b, with `make release`, a full-size
+    run and a top-level set beside it, and 19 min 22 s on commit 1a8671b (`runs/ci_422.md`), against
+    the 20-minute aim. Synthesis and the 19 top-level
     cases (about 1,150 s each) set the time, so the aim holds with little to spare. The CI run at the
     landing of commit 127d02f failed without a fault: the clean planted-fault check of the return
     path, which also ran the top-level `glue` cases, took 901 s against its 900 s ceiling. Faults of

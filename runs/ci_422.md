@@ -18,6 +18,7 @@
 | 127d02f | 24 min 27 s | 13 passed, 1 failed: `mutants`, the clean return path and glue check ran past its 900 s ceiling (901 s) | the run at the landing |
 | 1a8671b | 19 min 22 s | 14 passed, 0 failed | the top-level `full` set at five jobs and the unit benches for the first 20 minutes |
 | d712b2b | 19 min 20 s | 14 passed, 0 failed | `make release` of 8f004a7 (its captured seconds), a full-size `make full` of f8f3bed in synthesis and placement and the top-level `full` set at three jobs (load 17 to 31 on 15 cores) |
+| 2cda598 | 18 min 16 s | 14 passed, 0 failed | nothing of note |
 
 Fault 21 turned out to be equivalent (a SAT miter of `lane_flags` against it is proved equal), so it
 is listed as such in `tests/mutants.tsv` and row 26 was drawn in its place.
