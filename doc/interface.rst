@@ -343,7 +343,8 @@ and the third in [15:0]. A partial last word is padded with zeros, which the rec
    * - frame start
      - 1
      - [47:32] frame number, [31:0] zero and not checked. The header carries the serial, address
-       and slice fields of the frame's first macroblock, and candidate 0.
+       and slice fields of the frame's first macroblock, and candidate 0. A frame may begin at any
+       address.
 
 Link control record (forward, unsequenced). It carries the partner's acknowledgement of the return
 link.
@@ -422,8 +423,8 @@ trailer is in place but whose CRC differs is a CRC error. A record with a good C
 number above 25 in a candidate record, or a nonzero bit in [2:0] of a candidate, chosen-modes or
 frame-start header, is counted as a framing error. After a framing error the receiver hunts,
 discarding words until an idle or training word, and expects a header in the word after it. The
-partner therefore sends at least one idle word before any record that it resends after a NAK or a
-timer expiry.
+partner therefore sends one idle word before the first record of each resend, after a NAK or a timer
+expiry, and a link control record that falls due may go between it and the resend.
 
 Reception follows the readout practice of "The Readout Driver for the ATLAS Muon Endcap Trigger and
 its architecture and design language techniques" (section "Variable length data records in FIFOs").
@@ -476,11 +477,11 @@ sequence number.
 
 The return link control record carries, for each side, ACK = expected - 1 (cumulative) and the NAK
 flag with the NAK number. For a side in state 0 or 1 these fields carry no information. Link control
-records in both directions carry the cumulative ACK. The NAK flag is set in exactly one link control
-record per NAK, the first one sent after the NAK is raised, and every other link control record,
-the periodic ones included, carries the ACK only. A control record is due ``CONTROL_INTERVAL``
-(2 µs) after the previous one and goes out at the next record boundary of the return link, and a
-NAK or duplicate makes one due at once.
+records in both directions carry the cumulative ACK. A link control record carries, for each side,
+the latest NAK raised since the previous control record, and counters 0x0205 and 0x0215 count the
+NAKs raised. A control record sent when no NAK has been raised since the previous one carries the
+ACK only. A control record is due ``CONTROL_INTERVAL`` (2 µs) after the previous one and goes out
+at the next record boundary of the return link, and a NAK or duplicate makes one due at once.
 
 The partner's sender follows these rules, which the testbench partner model implements:
 
@@ -617,7 +618,9 @@ A tx reset is itself a restart, so the epoch is 1 after power-on.
    control record, at every control interval until the restart is confirmed, and fills the time
    between them with training blocks.
 2. The partner adopts the epoch of any return restart or control record whose epoch differs from its
-   own and ignores a restart record of its own epoch. After the return clock has been absent for
+   own and ignores a restart record of its own epoch. A partner that has sent restart records of its
+   epoch e + 1 ignores return restart and control records of epoch e until a record of a newer epoch
+   arrives. After the return clock has been absent for
    1 µs it adopts the epoch of the next one, whatever it is. To
    adopt an epoch it abandons its current frame, clears its replay buffers and sets its forward
    sequence numbers and its expected return sequence number to 0. Between losing the return clock
@@ -636,7 +639,8 @@ A tx reset is itself a restart, so the epoch is 1 after power-on.
    words.
 6. A return link control record of the new epoch that shows a side in state 2 or 3 confirms the
    restart on that side to the partner, whether its NAK flag for that side is set or not. The side's
-   ACK field is then 255 and a NAK names sequence 0. The partner sends sequenced records on a side
+   ACK field is then 255 and a NAK names sequence 0. A partner that reloads takes no side as
+   confirmed until it has received a restart record. The partner sends sequenced records on a side
    only after that side is confirmed. Its first sequenced record on each side is the frame-start
    record, at sequence number 0, of a frame it has not begun, and it sends no record of the
    interrupted frame. A side in state 2 goes to state 3 when it accepts a frame-start record.
@@ -751,9 +755,10 @@ falling edge half           44 - 6k      43 - 6k      42 - 6k
 
 The forwarded clock is tx_90, so each of its edges falls in the middle of the bit launched on the
 matching tx edge. Records follow one another without a gap. When nothing is due the link sends idle
-words, and one idle word goes before every resend. During a restart, until it is confirmed, training
-blocks fill every gap, and the restart and link control records go out between two blocks. The
-partner finds the word boundary at the rising edge that begins TA and TB
+words. One idle word goes before the first record of each resend, after a NAK or a timer expiry,
+and a link control record that falls due may go between it and the resend. During a restart,
+until it is confirmed, training blocks fill every gap, and the restart and link control records go
+out between two blocks. The partner finds the word boundary at the rising edge that begins TA and TB
 (the words start with 24 and 12 ones after at least 24 zeros). Framing, CRC, sequence numbers, ACK,
 NAK and the window follow the forward link, with the partner as receiver. The stop pair is driven
 from a tx register with the level given under Stop, and changes only when that level changes.
@@ -939,7 +944,8 @@ Status S   Meaning
 0x00       done
 0x01       refused by the register map (for example a table loader write while the
            estimator codes, or run set without a valid table)
-0x02       no such register, read-only register written, or value out of range, nothing written
+0x02       no such register, read-only register written, or value out of range, nothing written.
+           Such a write is not a refused write, and it is neither counted in 0x0240 nor flagged.
 0x05       trace read incomplete: the sdram domain was reset while a piece was read, and the
            missing bytes were sent as 0x00
 =========  =====================================================================================
@@ -1037,7 +1043,8 @@ Identification and control
        training failure, [8] right training failure, [9] trace drop, [10] trace restarted, [11]
        write_refused, [12] run_refused, [13] unknown USB command, [14] dispatcher discard, [15]
        format_mismatch (a record of the other chroma format). A core reset is itself a restart,
-       so [2] is set soon after its release.
+       so [2] is set soon after its release. After the board reset or a loss of PLL lock, [10] may
+       be set.
    * - 0x0013
      - ``DOMAIN_RESET``
      - WO
@@ -1233,7 +1240,7 @@ Address    Counter
 0x0202     left: framing errors
 0x0203     left: sequence errors
 0x0204     left: records rejected for the slot window, NAKed or not
-0x0205     left: NAKs sent
+0x0205     left: NAKs raised
 0x0206     left: duplicates
 0x0207     left: retrains
 0x0208     left: restarts (restart records accepted in state 1)

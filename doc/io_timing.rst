@@ -191,7 +191,9 @@ USB FIFO bridge
 The bridge chip drives the 60 MHz clock (``usb_clkout``, a PCLK pin) and the bridge logic runs on
 it. The chip launches its outputs (data, RXF#, TXE#) after a rising clock edge and samples the
 estimator's outputs (data, RD#, WR#, OE#) at a rising clock edge, so both directions have one period
-of 16.67 ns less the clock insertion delay inside the device.
+of 16.67 ns less the clock insertion delay inside the device. On the output path the board delay is
+counted twice, because the clock crosses the board to the estimator and the data cross back to the
+chip, which samples them on its own edge.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +224,8 @@ of 16.67 ns less the clock insertion delay inside the device.
      - 7.5 ns
      -
    * - output margin
-     - 2.4 ns
-     -
+     - 2.07 ns
+     - 16.67 - 0.3 - 6.5 - 0.3 - 7.5, board delay counted twice
    * - bridge chip input hold (A)
      - 0 ns
      - met by the clock to output time

@@ -167,9 +167,10 @@ domain after both resets have ended.
        next digest carries the count.
    * - sdram
      - The writer, the read engine and all crossings reset. The controller keeps running and
-       refreshing. The ring restarts at offset 0 with wrap count 0, ``trace_restarted`` pulses, and
-       a read in progress ends with ``readback_aborted``. Earlier data stays in the SDRAM until it
-       is overwritten.
+       refreshing. Units in the trace FIFO and the writer are lost and not counted, and a unit that
+       the tap is still writing is dropped and counted. The ring restarts at offset 0 with wrap
+       count 0, ``trace_restarted`` pulses, and a read in progress ends with ``readback_aborted``.
+       Earlier data stays in the SDRAM until it is overwritten.
      - Units are refused and counted, and ``readback_busy`` stays high, until the flushes end.
    * - usb
      - The read-back port resets and the read-back FIFO and request handshake flush. The read engine

@@ -199,7 +199,7 @@ Register                                 Expected
                                          cases, mixed cases and cases with such a record
 ``0x0201``, ``0x0211`` CRC errors        exactly the records the partner corrupted per side
 ``0x0202``, ``0x0212`` framing errors    0, or at least 1 on a side with reserved words
-``0x0205``, ``0x0215`` NAKs sent         at least 1 on a side with a corrupted record
+``0x0205``, ``0x0215`` NAKs raised       at least 1 on a side with a corrupted record
 ``0x0220`` result records sent           the number of macroblocks
 ``0x0221`` records resent                at least 1 with a corrupted result
 ``0x0222`` NAKs received                 the NAKs the partner sent
@@ -932,8 +932,6 @@ Where the interface reference leaves a choice, the testbench takes this reading:
 * ``TABLE_CRC`` is checked after the data words and before the CRC word, where it must be the
   bitwise inverse of the CRC word, because whether the CRC word enters the running register is not
   stated.
-* A write answered with status 0x02 (read-only register, unknown address, value out of range) is
-  not a refused write and does not count in ``0x0240``. Only status 0x01 counts.
 * Partner-loss flags may be set during power-up, before the forwarded clocks reach the receivers,
   so the host clears ``FLAGS`` just before it sets run and the end checks see the run alone.
 * The partner sends the chosen-modes record of a macroblock after every candidate of that
@@ -941,9 +939,6 @@ Where the interface reference leaves a choice, the testbench takes this reading:
   ``stall_right``, where the left side must be free to run ahead).
 * The ACK and NAK fields of the control record that makes the partner adopt an epoch are not
   applied, since adoption empties the replay buffers.
-* After a restart of its own (restart records with epoch e + 1), the partner ignores return records
-  of epoch e until one with e + 1 arrives. Records of epoch e can still be on their way, and adopting
-  one of them, as the handshake's rule read literally asks, would abandon another frame.
 * A case without a restart expects the CRC error counter of a side to equal the records corrupted
   on it, including a corrupted frame-start record received in state 2.
 * ``STATUS.active`` must be 0 within 20 µs of clearing run once the last result has arrived.
