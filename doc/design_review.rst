@@ -509,3 +509,85 @@ because the full design then missed the left receiver's clock on three seeds of 
      - low
      - Open. A retrain can come one error later than the interface reference's count says.
      - Found by reading only; no case.
+   * - 35
+     - A tx reset makes two restarts, at its assertion and at its release. The first drops serials 1
+       to 5 and the commit unit waits to resync at serial 1. At the second, serial 1's slot is
+       still being dropped and complete, so it counted as kept and the restart named serial 2 as
+       the first dropped. The manager, still at serial 1, took serial 6 of the next frame as at or
+       after the pending drop and abandoned it, then took serial 7 as a slice member. In a second
+       way, a restart 1 to 7 µs into a frame named the frame's first serial while the manager held
+       a serial of the old epoch, and the drop outlived the restart.
+     - high
+     - Fixed. A slot counts as kept only if it is complete, announced and not being dropped, and the
+       first dropped serial is the oldest slot's serial plus the number kept. While the manager
+       waits to resync its serial is not compared, and the drop ends once no kept slice is queued;
+       entering the resync clears the commit request window.
+     - Top-level ``reset_tx_after_commit``, ``restart_early_in_frame`` and
+       ``reset_tx_early_in_frame``, which fail on the earlier RTL by a time-out and by the
+       commit-request assertion; commit bench ``resync``; dispatcher ``restart_writing_60`` and
+       ``_150``.
+   * - 36
+     - A link restart cause falls in the clock in which the return link chose a link control
+       record, or the partner asks for a restart from state 3. The first record of the new epoch
+       was a control record, or control records of the new epoch showed the sides' old state 2 or
+       3 with their ACKs, because the side status reaches tx about 100 ns after a restart. A
+       partner that took such a record as confirmation stopped its restart records, and the sides
+       stayed in state 1.
+     - high
+     - Fixed. A restart begun in the clock of the choice sends the restart record in place of the
+       control record. Each side status carries the epoch of the restart record that brought the
+       side to state 2, and the return link shows state 1 for a status of another epoch.
+     - Top-level monitor of every return record in every case; ``restart_sweep_host`` and
+       ``restart_sweep_partner`` fail on the earlier RTL; return link bench
+       ``restart_around_control`` and ``partner_restart_status``.
+   * - 37
+     - A partner asks for a restart and its repeated restart record of the new epoch arrives before
+       the return link has sent its own restart record. The restart was confirmed at once and the
+       epoch had no return restart record.
+     - medium
+     - Fixed. Confirmation waits until the restart record of the epoch has gone out.
+     - ``restart_sweep_partner`` (the monitor requires the restart record of an epoch before a
+       control record of it shows state 2 or 3).
+   * - 38
+     - One frame-start serial break. The dispatcher raised its restart request again every four
+       clocks until the restart notice came back, and each rise after the first restart record
+       had gone out made another restart.
+     - medium
+     - Fixed. A break raises one request, and the dispatcher takes no head and starts no drop until
+       the notice.
+     - Top-level ``serial_breaks`` with 12 breaks and the exact restart count; dispatcher
+       ``serial_break_notice_8`` and ``_60``.
+   * - 39
+     - The tx reset clears the replay pointers and record counts at once and asynchronously, and
+       the core sampled each bit alone with no flush, so a core edge inside the reset's skew could
+       read a level of 672 for a 512-word buffer and latch it in 0x0105.
+     - low
+     - Fixed. The core copies of the replay pointers and counts are held cleared by the tx reset or
+       the core reset, through a reset synchronizer, until two core clocks after both have ended.
+     - Return path bench ``replay_flush`` with per-bit clear times (fails on the earlier RTL);
+       return link bench ``replay_level_in_reset``; top-level ``replay_levels_reset_tx`` and
+       ``reset_tx_empty_format``.
+   * - 40
+     - The stop request crossed to tx was ``core_stop || !run``, a LUT after two core registers,
+       which can glitch low when run clears in the clock in which the slot count falls.
+     - low
+     - Fixed. One core register forms the request.
+     - The synchronizer input check of ``make check-constraints`` fails on the earlier RTL; the
+       glitch itself cannot be shown in RTL simulation.
+   * - 41
+     - A partner reload stops the forwarded clock and starts it again, but the receiver start
+       sequence ran only at power-on, so the divider and gearboxes could be left out of step.
+     - medium
+     - Fixed. After the clock monitor qualifies the clock's return, the sequence runs again before
+       the side's reset is released.
+     - Top-level start-sequence probe in every case; ``reload``, ``reload_mid_frame`` and
+       ``reload_422`` fail with it on the earlier RTL. The misalignment itself cannot be shown by
+       the behavioural models.
+   * - 42
+     - Two NAKs on one side within one sampling interval of the side status crossing (about 7 rx
+       clocks) flip the NAK toggle twice, so the return link sees no change and reports neither.
+       It needs a resend that arrives right after a NAK, is accepted, and is followed at once by
+       another bad record.
+     - low
+     - Open. The partner's replay timer recovers; nothing is lost.
+     - Found by reading only; no case.

@@ -635,10 +635,13 @@ A tx reset is itself a restart, so the epoch is 1 after power-on.
 4. A side in state 1 that accepts a restart record of the current epoch goes to state 2 with
    expected sequence 0.
 5. The restart is confirmed when a restart record or a link control record of the current epoch
-   arrives on either side. The return link then sends results from sequence 0 and fills with idle
-   words.
-6. A return link control record of the new epoch that shows a side in state 2 or 3 confirms the
-   restart on that side to the partner, whether its NAK flag for that side is set or not. The side's
+   arrives on either side after the return link has sent its restart record of that epoch. The
+   first record of an epoch on the return link is always its restart record. The return link then
+   sends results from sequence 0 and fills with idle words.
+6. A return link control record shows a side in state 2 or 3 only once that side has accepted a
+   restart record of the record's epoch, and in state 1 (0 while training) before. A return link
+   control record of the new epoch that shows a side in state 2 or 3 confirms the restart on that
+   side to the partner, whether its NAK flag for that side is set or not. The side's
    ACK field is then 255 and a NAK names sequence 0. A partner that reloads takes no side as
    confirmed until it has received a restart record. The partner sends sequenced records on a side
    only after that side is confirmed. Its first sequenced record on each side is the frame-start

@@ -252,7 +252,8 @@ lane, and the top level splits it for the other core units. Each receiver side h
 one for its receiver and one for its snapshot crossing in the return path. The core, sdram, tx and tx_90 resets are held while the board reset is asserted or the PLL is not
 locked, and the usb reset while the board reset is asserted. Each of these, and each receiver reset,
 is also held for 4 µs by its ``DOMAIN_RESET`` bit (tx_90 by that of tx). A receiver reset is further
-held until its side has been started and while its partner-loss flag is set.
+held until its side has been started, which happens at power-on and again when the side's clock
+returns after a partner loss.
 
 A few registers must outlive a reset of their own domain, so they take a second reset from a
 synchronizer of their own that no ``DOMAIN_RESET`` bit holds:
@@ -386,7 +387,7 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - one destination period
    * - rx
      - tx
-     - side status (20 bits) and latest partner records (23 bits)
+     - side status (22 bits) and latest partner records (23 bits)
      - toggle handshake with held data
      - ``link_snapshot``, rtl/tx/link_snapshot.v
      - any
@@ -442,7 +443,7 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - one destination period
    * - core
      - tx
-     - stop request (slots, or run 0)
+     - stop request (slots, or run 0), one core register
      - level, two flops
      - ``return_link``, rtl/tx/return_link.v
      - ``link.stop_crossing``
@@ -458,7 +459,7 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - core
      - replay buffer write and free pointers (10 bits each), records in and out (8 bits each), the
        results-discarded count (4 bits)
-     - Gray pointers and counts, two flops
+     - Gray pointers and counts, two flops, the pointers and records flushed by either reset
      - ``return_status``, rtl/core/return_status.v
      - any
      - 8.33 ns
@@ -586,25 +587,46 @@ of ``async_fifo``, and its pointers cross through ``synchronizer`` cells.
      - both sides
      - flush of every crossing FIFO and handshake
      - reset synchronizer on each side
-     - ``receiver_fifo``, ``async_fifo``, ``link_snapshot``, ``trace_handshake``,
+     - ``receiver_fifo``, ``async_fifo``, ``link_snapshot``, ``trace_handshake``, ``return_status``,
        ``reset_synchronizer``
      - any
      - one destination period
+
+Synchronizer inputs
+~~~~~~~~~~~~~~~~~~~
+
+The first flop of every ``synchronizer`` cell must be fed by exactly one flop of the source domain,
+with no logic between them. Logic that combines two source registers can glitch while they change,
+and a destination edge inside the glitch passes a value that the source never held. A constant, an
+inverter of one flop and logic whose inputs are all flops of the destination clock are allowed,
+because none of them can present a glitch to an untimed edge.
+
+``scripts/check_synchronizer_inputs.py`` checks this rule in ``make check-constraints`` on the
+design elaborated by Yosys before technology mapping, and it also checks that each cell passes its
+input straight to its first flop. Any other input fails the check unless a table in this section
+names the synchronizer (a dotted part of its instance name, as in the Endpoint column above) with
+the reason that a glitch cannot be taken. No synchronizer is excepted.
 
 Receiver front end
 ------------------
 
 Each side has an ECLKSYNCB that drives the bank's edge clock, a CLKDIVF that divides it to the
 120 MHz side clock, and one input delay and 4:1 gearbox per data pair. The side is started from the
-core domain after the core reset ends:
+core domain by the sequence below. It runs from clock 2 when the power-on reset (board reset or loss
+of PLL lock) ends, and from clock 0 on one side when that side's clock returns after a partner loss,
+so that the divided clock of a reloaded partner again starts in a known phase. The clock monitor
+counts the divided clock, so the edge clock keeps running during the loss, and the sequence starts
+only when the monitor has qualified the return (10 µs) and cleared the partner-loss flag. The side reset is held from the loss until clock 9. A core domain reset leaves a running side
+as it is.
 
 ==========  ====================================================================
 Core clock  Step
 ==========  ====================================================================
-0           divider and gearboxes in reset, edge clock stopped
-2           divider and gearboxes leave reset while the edge clock is stopped
-4           edge clock released, the divided clock starts in a known phase
-7           side reset released through its synchronizer
+0           edge clock stopped, divider and gearboxes running
+2           divider and gearboxes in reset, edge clock stopped
+4           divider and gearboxes leave reset while the edge clock is stopped
+6           edge clock released, the divided clock starts in a known phase
+9           side reset released through its synchronizer
 ==========  ====================================================================
 
 Every side clock delivers one 48 bit word from the gearboxes, in which pair p fills bits 4p+3 to 4p

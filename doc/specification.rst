@@ -890,11 +890,20 @@ Restart
 A restart is caused by a reset of core, tx, rx_left or rx_right, by a partner reload (which holds
 that side's rx domain in reset), by a restart request from the partner, by a frame-start serial
 break, by ``CONTROL.link_restart`` or by an accepted change of ``CONTROL.chroma_422``. It increments
-the epoch, sets ``FLAGS`` bit 2 and counts a link restart. At the restart:
+the epoch, sets ``FLAGS`` bit 2 and counts a link restart. A serial break is one cause, because the
+dispatcher raises one request for it and takes no record until the restart has begun. At the
+restart:
 
 * A macroblock is kept only if it and every older macroblock in the slots has its chosen-modes record
-  and all 26 candidates. A kept macroblock finishes its costs and its commit and is traced, but its
-  result is not sent.
+  and all 26 candidates, has been announced to the commit unit and was not dropped by an earlier
+  restart. A kept macroblock finishes its costs and its commit and is traced, but its result is not
+  sent. The first dropped serial is the oldest slot's serial plus the number kept, whether or not a
+  slot holds it.
+* The commit unit takes the drop as pending. It abandons the commit of the first dropped serial when
+  it reaches it. While it waits for the first macroblock of the next frame, its serial belongs to the
+  old numbering and is not compared, and the drop ends as soon as no slice of a kept macroblock is
+  queued. No drop therefore outlives its epoch, and no commit of the next frame is taken before that
+  frame's first macroblock has started its slice.
 * Every other macroblock is dropped. Its partial result is cancelled, a commit of it abandoned, and
   every wait on it (the commit chain and the generation broadcast interlock) released. It is counted
   and flagged and leaves no trace unit. Its candidates that have not started never start. A lane

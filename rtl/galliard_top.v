@@ -160,43 +160,64 @@ module galliard_top (
 
 
   // receiver start sequence
-  // The divider leaves reset while the edge clock is stopped, and the edge
-  // clock restarts two core clocks later, so the divided clock starts in a
-  // known phase on both sides. The side's own reset is released last. A
-  // core domain reset leaves the sides running, so the sequence runs on the
-  // power-on reset.
-  reg  [2:0] left_start_count, right_start_count;
+  // The divider and gearboxes leave reset while the edge clock is stopped,
+  // and the edge clock restarts two core clocks later, so the divided clock
+  // starts in a known phase. The side's own reset is released last. The
+  // sequence runs from step 2 at the power-on reset, and from step 0 once a
+  // side's clock has returned after a partner loss. The clock monitor counts
+  // the divided clock, so the edge clock keeps running until the monitor has
+  // qualified the return. A core domain reset leaves the sides running.
+  localparam [3:0] START_POWER_ON = 4'd2;
+  localparam [3:0] START_DONE = 4'd9;
+  localparam [3:0] START_WAIT = 4'd15;
+
+  reg  [3:0] left_start_step, right_start_step;
+  reg        left_clock_lost, right_clock_lost;
   reg        left_divider_reset, right_divider_reset;
   reg        left_edge_stop, right_edge_stop;
   reg        left_started, right_started;
 
+  // The loss flag is cleared asynchronously by a core reset, so it is
+  // registered once before it steers the step count.
   always @(posedge core_clock or posedge core_power_reset) begin
     if (core_power_reset) begin
-      left_start_count <= 3'd0;
+      left_clock_lost <= 1'b0;
+      left_start_step <= START_POWER_ON;
       left_divider_reset <= 1'b1;
       left_edge_stop <= 1'b1;
       left_started <= 1'b0;
     end else begin
-      if (left_start_count != 3'd7)
-        left_start_count <= left_start_count + 3'd1;
-      left_divider_reset <= left_start_count < 3'd2;
-      left_edge_stop <= left_start_count < 3'd4;
-      left_started <= left_start_count == 3'd7;
+      left_clock_lost <= left_partner_loss;
+      if (left_clock_lost)
+        left_start_step <= START_WAIT;
+      else if (left_start_step == START_WAIT)
+        left_start_step <= 4'd0;
+      else if (left_start_step != START_DONE)
+        left_start_step <= left_start_step + 4'd1;
+      left_divider_reset <= left_start_step >= 4'd2 && left_start_step < 4'd4;
+      left_edge_stop <= left_start_step < 4'd6;
+      left_started <= left_start_step == START_DONE;
     end
   end
 
   always @(posedge core_clock or posedge core_power_reset) begin
     if (core_power_reset) begin
-      right_start_count <= 3'd0;
+      right_clock_lost <= 1'b0;
+      right_start_step <= START_POWER_ON;
       right_divider_reset <= 1'b1;
       right_edge_stop <= 1'b1;
       right_started <= 1'b0;
     end else begin
-      if (right_start_count != 3'd7)
-        right_start_count <= right_start_count + 3'd1;
-      right_divider_reset <= right_start_count < 3'd2;
-      right_edge_stop <= right_start_count < 3'd4;
-      right_started <= right_start_count == 3'd7;
+      right_clock_lost <= right_partner_loss;
+      if (right_clock_lost)
+        right_start_step <= START_WAIT;
+      else if (right_start_step == START_WAIT)
+        right_start_step <= 4'd0;
+      else if (right_start_step != START_DONE)
+        right_start_step <= right_start_step + 4'd1;
+      right_divider_reset <= right_start_step >= 4'd2 && right_start_step < 4'd4;
+      right_edge_stop <= right_start_step < 4'd6;
+      right_started <= right_start_step == START_DONE;
     end
   end
 
@@ -323,7 +344,7 @@ module galliard_top (
   wire [9:0]   left_data_level;
   wire [6:0]   left_control_level;
   wire         left_loss_flag, left_retrain_flag, left_failure_flag;
-  wire [1:0]   left_state;
+  wire [1:0]   left_state, left_state_epoch;
   wire [7:0]   left_ack_sequence, left_nak_sequence, left_partner_ack_sequence;
   wire [7:0]   left_partner_nak_sequence;
   wire         left_nak_toggle, left_duplicate_toggle, left_partner_control_toggle;
@@ -339,7 +360,7 @@ module galliard_top (
   wire [9:0]   right_data_level;
   wire [6:0]   right_control_level;
   wire         right_loss_flag, right_retrain_flag, right_failure_flag;
-  wire [1:0]   right_state;
+  wire [1:0]   right_state, right_state_epoch;
   wire [7:0]   right_ack_sequence, right_nak_sequence, right_partner_ack_sequence;
   wire [7:0]   right_partner_nak_sequence;
   wire         right_nak_toggle, right_duplicate_toggle, right_partner_control_toggle;
@@ -381,6 +402,7 @@ module galliard_top (
       .link_epoch(link_epoch_tx),
       .link_restart_active(link_restart_active),
       .state(left_state),
+      .state_epoch(left_state_epoch),
       .ack_sequence(left_ack_sequence),
       .nak_toggle(left_nak_toggle),
       .nak_sequence(left_nak_sequence),
@@ -426,6 +448,7 @@ module galliard_top (
       .link_epoch(link_epoch_tx),
       .link_restart_active(link_restart_active),
       .state(right_state),
+      .state_epoch(right_state_epoch),
       .ack_sequence(right_ack_sequence),
       .nak_toggle(right_nak_toggle),
       .nak_sequence(right_nak_sequence),
@@ -554,6 +577,19 @@ module galliard_top (
     end
   end
 
+  // stop request
+  // The slots and run are combined in a register before the tx crossing,
+  // because a gate after two registers can dip while one falls and the
+  // other rises, and a tx edge in the dip would pass a false low.
+  reg stop_request;
+
+  always @(posedge core_clock or posedge core_branch_reset[2]) begin
+    if (core_branch_reset[2])
+      stop_request <= 1'b1;
+    else
+      stop_request <= core_stop || !run;
+  end
+
   // return path
   wire        result_trace_valid, result_trace_last;
   wire [47:0] result_trace_data;
@@ -570,14 +606,14 @@ module galliard_top (
   // the device, so that each receiver can stay at its bank while the return
   // link sits at the other edge. Every bit passes the same stages, so a
   // snapshot still sees one coherent status.
-  reg  [42:0] left_status_first, left_status_second;
+  reg  [44:0] left_status_first, left_status_second;
 
   always @(posedge rx_left_clock) begin
     left_status_first <= {left_ack_sequence, left_nak_toggle, left_nak_sequence,
                           left_duplicate_toggle, left_state, left_partner_ack_sequence,
                           left_partner_control_toggle, left_partner_epoch, left_partner_nak_toggle,
                           left_partner_nak_sequence, left_partner_restart_toggle,
-                          left_partner_restart_epoch};
+                          left_partner_restart_epoch, left_state_epoch};
     left_status_second <= left_status_first;
   end
 
@@ -585,7 +621,7 @@ module galliard_top (
   wire       left_nak_toggle_staged;
   wire [7:0] left_nak_sequence_staged;
   wire       left_duplicate_toggle_staged;
-  wire [1:0] left_state_staged;
+  wire [1:0] left_state_staged, left_state_epoch_staged;
   wire [7:0] left_partner_ack_sequence_staged;
   wire       left_partner_control_toggle_staged;
   wire [1:0] left_partner_epoch_staged;
@@ -599,16 +635,17 @@ module galliard_top (
           left_partner_control_toggle_staged, left_partner_epoch_staged,
           left_partner_nak_toggle_staged, left_partner_nak_sequence_staged,
           left_partner_restart_toggle_staged,
-          left_partner_restart_epoch_staged} = left_status_second;
+          left_partner_restart_epoch_staged, left_state_epoch_staged} = left_status_second;
 
-  reg  [42:0] right_status_first, right_status_second;
+  reg  [44:0] right_status_first, right_status_second;
 
   always @(posedge rx_right_clock) begin
     right_status_first <= {right_ack_sequence, right_nak_toggle, right_nak_sequence,
                            right_duplicate_toggle, right_state, right_partner_ack_sequence,
                            right_partner_control_toggle, right_partner_epoch,
                            right_partner_nak_toggle, right_partner_nak_sequence,
-                           right_partner_restart_toggle, right_partner_restart_epoch};
+                           right_partner_restart_toggle, right_partner_restart_epoch,
+                           right_state_epoch};
     right_status_second <= right_status_first;
   end
 
@@ -616,7 +653,7 @@ module galliard_top (
   wire       right_nak_toggle_staged;
   wire [7:0] right_nak_sequence_staged;
   wire       right_duplicate_toggle_staged;
-  wire [1:0] right_state_staged;
+  wire [1:0] right_state_staged, right_state_epoch_staged;
   wire [7:0] right_partner_ack_sequence_staged;
   wire       right_partner_control_toggle_staged;
   wire [1:0] right_partner_epoch_staged;
@@ -630,7 +667,7 @@ module galliard_top (
           right_partner_control_toggle_staged, right_partner_epoch_staged,
           right_partner_nak_toggle_staged, right_partner_nak_sequence_staged,
           right_partner_restart_toggle_staged,
-          right_partner_restart_epoch_staged} = right_status_second;
+          right_partner_restart_epoch_staged, right_state_epoch_staged} = right_status_second;
 
   wire return_chroma_422;
 
@@ -675,7 +712,7 @@ module galliard_top (
       .drop_restart_serial(core_restart_serial),
       .release_valid(release_valid),
       .release_slot(release_slot),
-      .stop_request(core_stop || !run),
+      .stop_request(stop_request),
       .restart_request(restart_toggle),
       .restart_notice(restart_notice),
       .trace_valid(result_trace_valid),
@@ -705,6 +742,7 @@ module galliard_top (
       .left_nak_sequence(left_nak_sequence_staged),
       .left_duplicate_toggle(left_duplicate_toggle_staged),
       .left_state(left_state_staged),
+      .left_state_epoch(left_state_epoch_staged),
       .left_partner_ack_sequence(left_partner_ack_sequence_staged),
       .left_partner_control_toggle(left_partner_control_toggle_staged),
       .left_partner_epoch(left_partner_epoch_staged),
@@ -717,6 +755,7 @@ module galliard_top (
       .right_nak_sequence(right_nak_sequence_staged),
       .right_duplicate_toggle(right_duplicate_toggle_staged),
       .right_state(right_state_staged),
+      .right_state_epoch(right_state_epoch_staged),
       .right_partner_ack_sequence(right_partner_ack_sequence_staged),
       .right_partner_control_toggle(right_partner_control_toggle_staged),
       .right_partner_epoch(right_partner_epoch_staged),
@@ -749,6 +788,7 @@ module galliard_top (
   return_status return_levels (
       .clock(core_clock),
       .reset_n(~core_branch_reset[4]),
+      .tx_reset_n(tx_reset_n),
       .replay_write_gray(replay_write_gray),
       .replay_free_gray(replay_free_gray),
       .replay_records_in_gray(replay_records_in_gray),
@@ -1031,5 +1071,71 @@ module galliard_top (
       .init_address(init_address),
       .init_data(init_data)
   );
+
+`ifdef ASSERTIONS
+  // After a partner loss a side must leave reset only once its edge clock
+  // has been stopped, its divider reset and released while stopped, and its
+  // edge clock started again.
+  wire [1:0] check_loss = {right_partner_loss, left_partner_loss};
+  wire [1:0] check_edge_stop = {right_edge_stop, left_edge_stop};
+  wire [1:0] check_divider_reset = {right_divider_reset, left_divider_reset};
+  wire [1:0] check_side_reset = {rx_right_reset, rx_left_reset};
+  reg  [1:0] check_lost, check_edge_previous, check_side_previous;
+  reg  [1:0] check_step [0:1];
+  integer    check_index;
+
+  always @(posedge core_clock or posedge core_power_reset)
+    if (core_power_reset) begin
+      check_edge_previous <= 2'b11;
+      check_side_previous <= 2'b11;
+    end else begin
+      check_edge_previous <= check_edge_stop;
+      check_side_previous <= check_side_reset;
+    end
+
+  always @(posedge core_clock or posedge core_power_reset)
+    if (core_power_reset) begin
+      check_lost <= 2'b00;
+      check_step[0] <= 2'd0;
+      check_step[1] <= 2'd0;
+    end else for (check_index = 0; check_index < 2; check_index = check_index + 1) begin
+      if (check_loss[check_index]) begin
+        check_lost[check_index] <= 1'b1;
+        check_step[check_index] <= 2'd0;
+      end else if (check_lost[check_index]) begin
+        case (check_step[check_index])
+          2'd0:
+            if (check_divider_reset[check_index]) begin
+              if (!check_edge_previous[check_index]) begin
+                $display("ERROR: galliard_top: side %0d divider reset while its edge clock runs", check_index);
+                $stop;
+              end
+              check_step[check_index] <= 2'd1;
+            end
+          2'd1:
+            if (!check_divider_reset[check_index]) begin
+              if (!check_edge_stop[check_index]) begin
+                $display("ERROR: galliard_top: side %0d edge clock started before its divider left reset",
+                         check_index);
+                $stop;
+              end
+              check_step[check_index] <= 2'd2;
+            end
+          2'd2:
+            if (!check_edge_stop[check_index])
+              check_step[check_index] <= 2'd3;
+          default: ;
+        endcase
+        if (check_side_previous[check_index] && !check_side_reset[check_index]) begin
+          if (check_step[check_index] != 2'd3) begin
+            $display("ERROR: galliard_top: side %0d left reset after a partner loss without its start sequence",
+                     check_index);
+            $stop;
+          end
+          check_lost[check_index] <= 1'b0;
+        end
+      end
+    end
+`endif
 
 endmodule

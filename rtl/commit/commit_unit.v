@@ -127,6 +127,8 @@ module commit_unit #(
       for (entry = 0; entry < 4; entry = entry + 1) begin
         if (slice_push && slice_tail == entry[1:0])
           slice_queue_live[entry] <= 1'b1;
+        else if (slice_pop && slice_head == entry[1:0])
+          slice_queue_live[entry] <= 1'b0;
         else if (commit_restart_valid && !(slice_queue_serial[entry] - commit_restart_serial > 8'd127))
           slice_queue_live[entry] <= 1'b0;
       end
@@ -179,8 +181,11 @@ module commit_unit #(
   wire       any_slot_free = |slot_free;
   wire [1:0] free_slot = slot_free[0] ? 2'd0 : slot_free[1] ? 2'd1 : slot_free[2] ? 2'd2 : 2'd3;
 
+  // While the manager waits to resync, its serial belongs to an older
+  // numbering and is never compared. A drop then stays pending only while the
+  // queue holds a slice that the restart kept, which the manager takes next.
   wire [7:0] drop_distance = serial - drop_serial;
-  wire       serial_dropped = drop_pending && !drop_distance[7];
+  wire       serial_dropped = drop_pending && (resync ? slice_queue_live == 4'd0 : !drop_distance[7]);
   wire       engines_on_serial = engines_busy && engine_serial == serial;
   wire       abandon = serial_dropped &&
                        (state == INIT || state == TERMS || state == RUN || state == SNAP);
@@ -582,6 +587,7 @@ module commit_unit #(
           if (serial_dropped && !commit_restart_valid) begin
             resync <= 1'b1;
             drop_pending <= 1'b0;
+            commit_next_valid <= 1'b0;
           end else if (slice_take) begin
             serial <= head_serial;
             first <= head_first;

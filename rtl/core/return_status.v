@@ -3,6 +3,7 @@
 module return_status (
     input             clock,
     input             reset_n,
+    input             tx_reset_n,
 
     input      [9:0]  replay_write_gray,
     input      [9:0]  replay_free_gray,
@@ -39,36 +40,66 @@ module return_status (
   // receiver counts.
   assign counts_gray = events_gray;
 
-  // tx pointers and the discard count, Gray coded, so each bit is synchronized alone
-  wire [39:0] gray_sync;
+  // replay buffer flush
+  // A tx reset clears the pointers and record counts bit by bit within its
+  // skew, so a copy taken then can be torn. A reset on either side holds the
+  // copies and the levels cleared until two core clocks after both resets
+  // end, and the tx reset must reach this flush within one core period.
+  wire replay_flush;
+
+  reset_synchronizer replay_bridge (
+      .clock(clock),
+      .reset_in(!reset_n || !tx_reset_n),
+      .reset_out(replay_flush)
+  );
+
+  // tx pointers and counts, Gray coded, so each bit is synchronized alone
+  wire [35:0] replay_sync;
+  wire [3:0]  discarded_sync;
   reg  [3:0]  discarded_previous;
   reg  [1:0]  primed;
 
-  wire [39:0] gray_live = {events_gray[4*DISCARDED +: 4], replay_records_out_gray,
-                           replay_records_in_gray, replay_free_gray, replay_write_gray};
-
-  wire [9:0] write_binary = binary10(gray_sync[9:0]);
-  wire [9:0] free_binary = binary10(gray_sync[19:10]);
-  wire [9:0] records_in_binary = binary10({2'b00, gray_sync[27:20]});
-  wire [9:0] records_out_binary = binary10({2'b00, gray_sync[35:28]});
+  wire [9:0] write_binary = binary10(replay_sync[9:0]);
+  wire [9:0] free_binary = binary10(replay_sync[19:10]);
+  wire [9:0] records_in_binary = binary10({2'b00, replay_sync[27:20]});
+  wire [9:0] records_out_binary = binary10({2'b00, replay_sync[35:28]});
   wire [9:0] records_difference = records_in_binary - records_out_binary;
-  wire [3:0] discarded_binary = binary4(gray_sync[39:36]);
+  wire [3:0] discarded_binary = binary4(discarded_sync);
 
   synchronizer #(
-      .WIDTH(40)
-  ) gray_crossing (
+      .WIDTH(36)
+  ) replay_crossing (
+      .clock(clock),
+      .reset_n(!replay_flush),
+      .data_in({replay_records_out_gray, replay_records_in_gray, replay_free_gray,
+                replay_write_gray}),
+      .data_out(replay_sync)
+  );
+
+  // the discard count survives a tx reset, so only the core reset clears its copy
+  synchronizer #(
+      .WIDTH(4)
+  ) discard_crossing (
       .clock(clock),
       .reset_n(reset_n),
-      .data_in(gray_live),
-      .data_out(gray_sync)
+      .data_in(events_gray[4*DISCARDED +: 4]),
+      .data_out(discarded_sync)
   );
+
+  always @(posedge clock or posedge replay_flush) begin
+    if (replay_flush) begin
+      replay_level <= 10'd0;
+      replay_records <= 7'd0;
+    end else begin
+      replay_level <= write_binary - free_binary;
+      replay_records <= records_difference[6:0];
+    end
+  end
 
   always @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       discarded_previous <= 4'd0;
       primed <= 2'd0;
-      replay_level <= 10'd0;
-      replay_records <= 7'd0;
       results_discarded <= 1'b0;
     end else begin
       if (primed != 2'd3)
@@ -77,9 +108,6 @@ module return_status (
       // the first samples after a core reset only set the reference
       discarded_previous <= discarded_binary;
       results_discarded <= primed == 2'd3 && discarded_binary != discarded_previous;
-
-      replay_level <= write_binary - free_binary;
-      replay_records <= records_difference[6:0];
     end
   end
 

@@ -41,6 +41,7 @@ module dispatch_order (
     input      [3:0]   live,
     input      [3:0]   dropping,
     input      [3:0]   complete,
+    input      [3:0]   announced,
     input      [3:0]   modes_accepted,
     input      [103:0] arrival_bus,
     input      [1:0]   writing_candidate,
@@ -56,11 +57,12 @@ module dispatch_order (
     // restart drops and the anchor of a new epoch
     output reg         drop_request,
     output reg [3:0]   drop_slots,
+    output reg [7:0]   drop_serial,
     output reg         anchor_valid,
     output reg [7:0]   anchor_serial,
 
     // slot window and stop
-    output reg [7:0]   base,
+    output     [1:0]   base_slot,
     output reg [7:0]   window_serial_gray,
     output reg         window_open,
     output reg         stop,
@@ -71,11 +73,13 @@ module dispatch_order (
   localparam IDLE = 2'd0, SELECTED = 2'd1, DECIDE = 2'd2, APPLY = 2'd3;
 
   reg        anchored;
+  reg [7:0]  base;
   reg [15:0] frame;
   reg [1:0]  skip;
   reg        turn;
   reg [1:0]  stage;
   reg        restart_pending;
+  reg        restart_wait;
   reg [2:0]  open_delay;
   reg [7:0]  window_serial;
   reg        newest_valid;
@@ -83,6 +87,7 @@ module dispatch_order (
   reg        frame_skip;
   reg [7:0]  skip_serial;
 
+  assign base_slot = base[1:0];
   assign slots_in_use = {2'd0, live[0]} + {2'd0, live[1]} + {2'd0, live[2]} + {2'd0, live[3]};
 
   // heads
@@ -242,15 +247,23 @@ module dispatch_order (
   wire takes = term_window && (!term_live || (term_slot && !repeated));
 
   // restart drops: a macroblock is kept only if it and every older one is complete
+  // A slot that an earlier restart dropped stays dropped. A kept slot must also
+  // have been announced, so that the commit unit already holds its slice when
+  // the restart reaches it. The first dropped serial counts from base whether
+  // or not its slot is claimed.
   reg [3:0] drops;
+  reg [2:0] kept;
   reg       keeping;
   integer   age;
   always @* begin
     keeping = 1'b1;
     drops = 4'd0;
+    kept = 3'd0;
     for (age = 0; age < 4; age = age + 1) begin
-      keeping = keeping && complete[base[1:0] + age[1:0]];
+      keeping = keeping && complete[base[1:0] + age[1:0]] && announced[base[1:0] + age[1:0]] &&
+                !dropping[base[1:0] + age[1:0]];
       drops[base[1:0] + age[1:0]] = !keeping;
+      kept = kept + {2'd0, keeping};
     end
   end
 
@@ -301,6 +314,7 @@ module dispatch_order (
     end
 
     drop_slots <= drops;
+    drop_serial <= base + {5'd0, kept};
   end
 
   always @(posedge clock) begin
@@ -310,6 +324,7 @@ module dispatch_order (
       turn <= 1'b0;
       stage <= IDLE;
       restart_pending <= 1'b0;
+      restart_wait <= 1'b0;
       open_delay <= 3'd0;
       window_serial <= 8'd3;
       newest_valid <= 1'b0;
@@ -407,7 +422,11 @@ module dispatch_order (
                 restart_pending <= 1'b1;
               end
             end else if (term_serial_break) begin
-              restart_request <= 1'b1;
+              // One break makes one request. The restart stays pending and
+              // its drops wait for the notice, so no head is taken meanwhile.
+              restart_request <= !restart_pending && !restart_notice;
+              restart_wait <= !restart_pending;
+              restart_pending <= 1'b1;
             end else if (term_marker_pass) begin
               head_accept <= 2'b11;
               if (!term_anchored) begin
@@ -447,10 +466,12 @@ module dispatch_order (
         anchored <= 1'b0;
         skip <= 2'b00;
         restart_pending <= 1'b1;
-      end else if (restart_pending && stage == IDLE) begin
+      end else if (restart_pending && !restart_wait && stage == IDLE) begin
         restart_pending <= 1'b0;
         drop_request <= 1'b1;
       end
+      if (restart_notice)
+        restart_wait <= 1'b0;
 
       // base follows the oldest macroblock freed in order, W follows its target one step a clock
       if (free_valid && live[free_slot] && !dropping[free_slot] && serial_bus[{free_slot, 3'd0} +: 8] == base)

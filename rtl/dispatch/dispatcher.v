@@ -312,9 +312,10 @@ module dispatcher #(
   wire       accept_side;
   wire       drop_request;
   wire [3:0] drop_slots;
+  wire [7:0] drop_serial;
   wire       anchor_valid;
   wire [7:0] anchor_serial;
-  wire [7:0] base;
+  wire [1:0] base_slot;
   wire       discard_event;
   wire       mismatch_event;
   wire       free_valid;
@@ -359,6 +360,7 @@ module dispatcher #(
       .live(live),
       .dropping(dropping),
       .complete(complete),
+      .announced(announced),
       .modes_accepted(modes_accepted),
       .arrival_bus(arrival),
       .writing_candidate(side_writing_candidate),
@@ -372,9 +374,10 @@ module dispatcher #(
       .free_slot(free_slot),
       .drop_request(drop_request),
       .drop_slots(drop_slots),
+      .drop_serial(drop_serial),
       .anchor_valid(anchor_valid),
       .anchor_serial(anchor_serial),
-      .base(base),
+      .base_slot(base_slot),
       .window_serial_gray(window_serial_gray),
       .window_open(window_open),
       .stop(stop),
@@ -513,7 +516,7 @@ module dispatcher #(
     end
   endgenerate
 
-  wire [2:0]  oldest_eligible = oldest(eligible, base[1:0]);
+  wire [2:0]  oldest_eligible = oldest(eligible, base_slot);
   reg         pick_phase;
   reg         pick_valid;
   reg  [1:0]  pick_slot;
@@ -823,7 +826,7 @@ module dispatcher #(
   // The choice is registered. The slot freed in a clock is left out of the
   // next choice, and nothing else can make a freeable slot busy again.
   reg  [3:0] freeable_seen;
-  wire [2:0] oldest_freeable = oldest(freeable_seen, base[1:0]);
+  wire [2:0] oldest_freeable = oldest(freeable_seen, base_slot);
 
   assign free_valid = oldest_freeable[2];
   assign free_slot = oldest_freeable[1:0];
@@ -976,18 +979,12 @@ module dispatcher #(
   // commit unit restart: the oldest dropped serial and everything after it
   // With nothing to drop it is the serial after the newest kept one, so the
   // commit unit knows where the serials of the next epoch may jump.
-  wire [2:0] oldest_drop = oldest(drop_slots & live, base[1:0]);
-  wire [2:0] oldest_free = oldest(~live, base[1:0]);
-  wire [7:0] oldest_dropped = oldest_drop[2] ? slot_serial[oldest_drop[1:0]] :
-                              oldest_free[2] ? base + {6'd0, oldest_free[1:0] - base[1:0]} :
-                              base + 8'd4;
-
   always @(posedge clock) begin
     if (!reset_n)
       commit_restart_valid <= 1'b0;
     else
       commit_restart_valid <= drop_request;
-    commit_restart_serial <= oldest_dropped;
+    commit_restart_serial <= drop_serial;
   end
 
   // counters

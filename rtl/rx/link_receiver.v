@@ -43,6 +43,7 @@ module link_receiver #(
 
     // rx domain: side status and partner records for the return link
     output [1:0]   state,
+    output reg [1:0] state_epoch,
     output [7:0]   ack_sequence,
     output         nak_toggle,
     output [7:0]   nak_sequence,
@@ -286,6 +287,20 @@ module link_receiver #(
       .partner_restart_epoch(partner_restart_epoch),
       .events(framer_events)
   );
+
+  // epoch of the side state
+  // The status carries the epoch of the restart record that brought the side
+  // to state 2, so that the return link never shows that state in a record of
+  // another epoch. It follows the link epoch while the side is in state 1 and
+  // is held from the clock in which the side leaves it. The link epoch cannot
+  // change in the clock of an acceptance, so the value held is the accepted
+  // epoch.
+  always @(posedge rx_clock or negedge crossings_reset_n) begin
+    if (!crossings_reset_n)
+      state_epoch <= 2'd0;
+    else if (state == 2'd1)
+      state_epoch <= link_accepted[1:0];
+  end
 
   // record fifos into the core
   receiver_fifo fifo (

@@ -14,13 +14,13 @@ module return_link #(
     input      [9:0]  fifo_level,
 
     input             left_status_flush,
-    input      [19:0] left_status,
+    input      [21:0] left_status,
     input             left_status_update,
     input             left_partner_flush,
     input      [22:0] left_partner,
     input             left_partner_update,
     input             right_status_flush,
-    input      [19:0] right_status,
+    input      [21:0] right_status,
     input             right_status_update,
     input             right_partner_flush,
     input      [22:0] right_partner,
@@ -302,8 +302,10 @@ module return_link #(
   wire discard_apply;
 
   // A record captured in the clock that moved the epoch was compared with
-  // the old one, so it confirms nothing.
-  wire confirm = capture_confirm && !restart_began;
+  // the old one, so it confirms nothing. A partner that asked for the restart
+  // can confirm it before the restart record has gone out, so confirmation
+  // waits for that record.
+  wire confirm = capture_confirm && !restart_began && epoch_sent;
 
   // the epoch survives a tx reset
   // A restart is begun while the reset is held, so the step waits for its end.
@@ -721,8 +723,12 @@ module return_link #(
 
   wire act = phase[1];
 
-  wire start_restart = act && choice == CHOICE_RESTART;
-  wire start_control = act && choice == CHOICE_CONTROL;
+  // A restart begun in clock 0 sends the restart record in place of a link
+  // control record chosen there, because that record would carry the new
+  // epoch ahead of it. The control record stays due and follows.
+  wire control_replaced = choice == CHOICE_CONTROL && restart_began;
+  wire start_restart = act && (choice == CHOICE_RESTART || control_replaced);
+  wire start_control = act && choice == CHOICE_CONTROL && !restart_began;
   wire start_result = act && result_chosen && result_available;
   reg  interval_due;
   wire interval_reached = microsecond && interval_due;
@@ -735,9 +741,15 @@ module return_link #(
                         right_status_update && status_primed[1] &&
                         right_status[2] != seen_status_duplicate[1];
 
+  // A side status carries the epoch of the restart record that brought the
+  // side to state 2. It reaches tx well after a restart, so state 2 or 3 of
+  // another epoch is shown as state 1.
+  wire [1:0] left_state = left_status[1] && left_status[21:20] != epoch ? 2'd1 : left_status[1:0];
+  wire [1:0] right_state = right_status[1] && right_status[21:20] != epoch ? 2'd1 : right_status[1:0];
+
   wire [47:0] control_header = {4'h4, left_status[19:12], nak_report[0], left_status[10:3],
                                 right_status[19:12], nak_report[1], right_status[10:3], epoch,
-                                left_status[1:0], right_status[1:0], record_format, 3'd0};
+                                left_state, right_state, record_format, 3'd0};
   wire [47:0] restart_header = {4'h5, 17'd0, epoch, 21'd0, record_format, 3'd0};
 
   assign buffer_read = phase[2] && word_source == SOURCE_BUFFER;
@@ -900,7 +912,7 @@ module return_link #(
         control_due <= 1'b1;
 
       // forward side status
-      // A NAK is reported in exactly one control record.
+      // A control record reports the latest NAK raised since the previous one.
       if (start_control)
         nak_report <= 2'b00;
       if (left_nak_raised)

@@ -77,6 +77,7 @@ module return_path #(
     input  [7:0]          left_nak_sequence,
     input                 left_duplicate_toggle,
     input  [1:0]          left_state,
+    input  [1:0]          left_state_epoch,
     input  [7:0]          left_partner_ack_sequence,
     input                 left_partner_control_toggle,
     input  [1:0]          left_partner_epoch,
@@ -89,6 +90,7 @@ module return_path #(
     input  [7:0]          right_nak_sequence,
     input                 right_duplicate_toggle,
     input  [1:0]          right_state,
+    input  [1:0]          right_state_epoch,
     input  [7:0]          right_partner_ack_sequence,
     input                 right_partner_control_toggle,
     input  [1:0]          right_partner_epoch,
@@ -180,16 +182,16 @@ module return_path #(
   // receiver snapshots
   wire        left_status_flush, left_status_update, left_partner_flush, left_partner_update;
   wire        right_status_flush, right_status_update, right_partner_flush, right_partner_update;
-  wire [19:0] left_status, right_status;
+  wire [21:0] left_status, right_status;
   wire [22:0] left_partner, right_partner;
 
   link_snapshot #(
-      .WIDTH(20)
+      .WIDTH(22)
   ) left_status_crossing (
       .source_clock(rx_left_clock),
       .source_reset_n(rx_left_reset_n),
-      .source_data({left_ack_sequence, left_nak_toggle, left_nak_sequence, left_duplicate_toggle,
-                    left_state}),
+      .source_data({left_state_epoch, left_ack_sequence, left_nak_toggle, left_nak_sequence,
+                    left_duplicate_toggle, left_state}),
       .destination_clock(tx_clock),
       .destination_reset_n(tx_reset_n),
       .destination_flush(left_status_flush),
@@ -213,12 +215,12 @@ module return_path #(
   );
 
   link_snapshot #(
-      .WIDTH(20)
+      .WIDTH(22)
   ) right_status_crossing (
       .source_clock(rx_right_clock),
       .source_reset_n(rx_right_reset_n),
-      .source_data({right_ack_sequence, right_nak_toggle, right_nak_sequence, right_duplicate_toggle,
-                    right_state}),
+      .source_data({right_state_epoch, right_ack_sequence, right_nak_toggle, right_nak_sequence,
+                    right_duplicate_toggle, right_state}),
       .destination_clock(tx_clock),
       .destination_reset_n(tx_reset_n),
       .destination_flush(right_status_flush),

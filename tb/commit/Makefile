@@ -43,6 +43,7 @@ test: $(BUILD)/sim6/Vcommit_tb $(BUILD)/sim3/Vcommit_tb $(BUILD)/sim80/Vcommit_t
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/wide422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,wide422)
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/abandon +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,abandon)
 	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/abandon422 +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,abandon422)
+	set -o pipefail; $(BUILD)/sim80/Vcommit_tb +vectors=$(VECTORS)/resync +tables=$(VECTORS) +seed=$(SEED) +verilator+quiet $(call CHECK,resync)
 
 # random read grants, and one generation in four held for up to 4,094 clocks
 stress: $(BUILD)/sim6/Vcommit_tb $(BUILD)/sim80/Vcommit_tb vectors

@@ -16,7 +16,10 @@ frames with slices at row starts and mid-row and a restart, and a 4:2:0 frame be
 abandon and abandon422 (generated, width 80, 4:2:0 and 4:2:2: restarts that drop a macroblock whose
 commit request has been accepted, at points from just after the acceptance to just before the
 snapshot and, once its commit is done, in and around its digest, each followed by a frame whose
-first serial is the dropped one, far older, or newer).
+first serial is the dropped one, far older, or newer); resync (generated, width 80: second restarts
+that reach the unit while it waits for the first macroblock of the next frame, one a serial past the
+first restart and one at the first serial of a frame that never arrives, each followed by a frame
+whose serials lie after the second restart).
 """
 
 import argparse
@@ -315,6 +318,36 @@ def abandon_case(tables, chroma422, seed, scenarios=ABANDON_SCENARIOS):
     return case, width
 
 
+def resync_case(tables):
+    width, height = 80, 3
+    case = Case(tables, width, height)
+
+    # the second restart drops from one serial past the first
+    frame = make_frame(width, 1, [(0, 26, 0.25)], seed=51, frame_number=0, first_serial=0)
+    case.commit(frame.macroblocks[0], 0)
+    for mb in frame.macroblocks[1:4]:
+        case.drop(mb, 0)
+    case.restart(1)
+    case.restart(2)
+    frame = make_frame(width, 1, [(0, 30, 0.25)], seed=52, frame_number=1, first_serial=6)
+    for mb in frame.macroblocks[:6]:
+        case.commit(mb, 1)
+
+    # the second restart drops from the first serial of a frame whose slices never reach the unit
+    frame = make_frame(width, 1, [(0, 22, 0.25), (2, 35, 0.25)], seed=53, frame_number=2,
+                       first_serial=12)
+    for mb in frame.macroblocks[:3]:
+        case.commit(mb, 2)
+    for mb in frame.macroblocks[3:5]:
+        case.drop(mb, 2)
+    case.restart(15)
+    case.restart(24)
+    frame = make_frame(width, 1, [(0, 38, 0.25)], seed=54, frame_number=4, first_serial=30)
+    for mb in frame.macroblocks[:6]:
+        case.commit(mb, 4)
+    return case, width
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("out")
@@ -335,7 +368,8 @@ def main():
     for name, build in (("small", small_case), ("sparse", sparse_case), ("wide", wide_case),
                         ("chroma422", chroma422_case), ("wide422", wide422_case),
                         ("abandon", lambda tables: abandon_case(tables, False, 31)),
-                        ("abandon422", lambda tables: abandon_case(tables, True, 41))):
+                        ("abandon422", lambda tables: abandon_case(tables, True, 41)),
+                        ("resync", resync_case)):
         case, width = build(tables)
         counts = case.write(os.path.join(args.out, name))
         with open(os.path.join(args.out, name, "width.txt"), "w") as handle:

@@ -158,9 +158,13 @@ struct Options {
   int late_marker_side = -1, late_marker_cycles = 0;
   bool stale_marker = false;
   bool serial_break = false;
+  // clocks from a restart request to its notice
+  long notice_delay = 0;
   bool late_named = false;
   bool mismatch_modes = false;
   bool restart_broadcast = false;
+  // the restart falls while the last record of the oldest incomplete macroblock is being written
+  bool restart_writing = false;
   long second_restart = -1;
   bool run_ahead = false;
   bool ignore_stop = false;
@@ -224,9 +228,11 @@ static Options parse_options(int argc, char **argv) {
       sscanf(next().c_str(), "%d:%d", &options.late_marker_side, &options.late_marker_cycles);
     } else if (arg == "--stale-marker") options.stale_marker = true;
     else if (arg == "--serial-break") options.serial_break = true;
+    else if (arg == "--notice-delay") options.notice_delay = atol(next().c_str());
     else if (arg == "--late-named") options.late_named = true;
     else if (arg == "--mismatch-modes") options.mismatch_modes = true;
     else if (arg == "--restart-broadcast") options.restart_broadcast = true;
+    else if (arg == "--restart-writing") options.restart_writing = true;
     else if (arg == "--second-restart") options.second_restart = atol(next().c_str());
     else if (arg == "--run-ahead") options.run_ahead = true;
     else if (arg == "--ignore-stop") options.ignore_stop = true;
@@ -379,6 +385,7 @@ int main(int argc, char **argv) {
   long partner_resume = 0;
   int last_serial_sent = -1;
   bool restart_requested = false;
+  long restart_requested_at = -1;
   bool restart_done = false;
   bool restart_pending = false;
   long restart_notice_at = -1;
@@ -670,6 +677,10 @@ int main(int argc, char **argv) {
   long mismatch_at = -1;
   int discards_after_loss = 0;
   bool commit_resync = false;
+  // Until a frame start of the current epoch is taken, a later restart keeps no serial that the
+  // latest one dropped.
+  int restart_floor = -1;
+  bool writing_hit = false;
   bool held_due = false;
   bool window_gate[2] = {false, false};
   std::deque<std::pair<int, bool>> window_delay;
@@ -793,12 +804,35 @@ int main(int argc, char **argv) {
         }
         started_incomplete = corner_serial >= 0;
       }
+      // or until the last record of the oldest incomplete macroblock is being written, so that
+      // its slot completes after the restart has dropped it
+      if (options.restart_writing) {
+        int oldest = -1;
+        for (int i = 0; i < (int)instances.size(); i++) {
+          Instance &inst = instances[i];
+          if (inst.epoch != epoch || inst.abandoned || inst.lost || inst.records_sent == 0) continue;
+          int popped = 0;
+          for (int c = 0; c <= CANDIDATES; c++) popped += inst.popped[c];
+          if (popped == CANDIDATES + 1) continue;
+          if (oldest < 0 || ((inst.serial - instances[oldest].serial) & 0xff) >= 128) oldest = i;
+        }
+        started_incomplete = false;
+        if (oldest >= 0) {
+          int popped = 0;
+          for (int c = 0; c <= CANDIDATES; c++) popped += instances[oldest].popped[c];
+          for (int s = 0; s < 2; s++)
+            if (popped == CANDIDATES && sides[s].partial >= 0 && records[sides[s].partial].instance == oldest)
+              started_incomplete = true;
+        }
+      }
       bool flushed = options.flush_side < 0 || (flush_at >= 0 && cycle >= flush_at + 40);
-      if (flushed && (started_incomplete || restart_requested ||
-                      (cycle - last_progress > 20000 && !options.restart_broadcast) ||
+      bool request_due = cycle >= restart_requested_at + options.notice_delay;
+      if (flushed && (restart_requested ? request_due :
+                      started_incomplete || (cycle - last_progress > 20000 && !options.restart_broadcast) ||
                       options.flush_side >= 0)) {
         restart_pending = false;
         notice = true;
+        writing_hit = options.restart_writing && started_incomplete;
         partner_restart();
         if (options.second_restart >= 0) second_restart_at = cycle + options.second_restart;
         // the new epoch starts on the generation copy that the dropped macroblock holds
@@ -1131,6 +1165,11 @@ int main(int argc, char **argv) {
       commit_resync = true;
       int serial = top->commit_restart_serial;
       commit_restarts++;
+      int gain = (serial - restart_floor) & 0xff;
+      if (restart_floor >= 0 && gain != 0 && gain < 128)
+        FAIL("restart from serial %d keeps serial %d, which the restart before it dropped", serial,
+             restart_floor);
+      restart_floor = serial;
       // every open macroblock at or after the restart serial is dropped, and this includes an
       // opening in this clock, whose announcement fell in the clock of the drop itself
       for (int index : open_order) {
@@ -1183,7 +1222,10 @@ int main(int argc, char **argv) {
     if (top->stop_rise) stop_rises++;
     if (top->stop) stop_cycles++;
     if (top->restart_request) restart_requests++;
-    if (top->restart_request && options.serial_break && !restart_requested) restart_requested = true;
+    if (top->restart_request && options.serial_break && !restart_requested) {
+      restart_requested = true;
+      restart_requested_at = cycle;
+    }
 
 #ifndef REAL_LANES
     // lanes: starts, dispatch events, coefficient streams
@@ -1309,6 +1351,8 @@ int main(int argc, char **argv) {
       if (control_take) {
         int r = side.control.front();
         side.control.pop_front();
+        if (records[r].type == FRAME_START && records[r].epoch == epoch && !records[r].invalid)
+          restart_floor = -1;
         side.released_records.insert(r);
         if (records[r].words.empty()) side.released_records.erase(r);
         // a control entry is taken a few clocks ahead of its decision
@@ -1501,13 +1545,15 @@ int main(int argc, char **argv) {
   }
   if (options.restart_frame >= 0 && !restart_done) FAIL("restart never made");
   if (options.restart_broadcast && corner_hit < 0) FAIL("restart corner never reached");
+  if (options.restart_writing && !writing_hit) FAIL("no restart fell in the last record of a macroblock");
   if (options.run_off_new >= 0 && run_off_serial < 0) FAIL("run never cleared");
   if (options.run_off_new >= 0 && run_off_serial >= 0 && !idle_while_off)
     FAIL("begun macroblocks did not finish while run was 0");
   if (options.repeats > 0 && discards != repeats_sent)
     FAIL("%d copies sent, %d records discarded", repeats_sent, discards);
   if (options.stale_marker && discards < 4) FAIL("stale marker: %d discards", discards);
-  if (options.serial_break && restart_requests == 0) FAIL("serial break raised no restart request");
+  if (options.serial_break && restart_requests != 1)
+    FAIL("one serial break raised %d restart requests", restart_requests);
   if (mismatches != (options.mismatch_frame >= 0 ? 1 : 0))
     FAIL("%d records of the other format counted", mismatches);
   if (options.lost_frame >= 0 && restart_requests)

@@ -84,12 +84,24 @@ for gap in 20 60 150 400; do
     --lane-rate 0.15 --load-clocks 200 --second-restart $gap
 done
 
+# a restart while the last record of the oldest incomplete macroblock is written, so that its slot
+# completes while it is dropped, and a second restart before the slot is freed: the second restart
+# keeps no serial that the first dropped
+for gap in 60 150; do
+  check restart_writing_$gap $unit --case $slices --frames 3 --seed 10 --restart 1:3 --restart-writing \
+    --lane-rate 0.15 --load-clocks 200 --second-restart $gap
+done
+
 # every fifth candidate sent again on the other side: the first copy wins, the other is discarded
 check repeats $unit --case $slices --frames 2 --seed 23 --repeats 5
 
 # markers of different frames, and a frame start that breaks the serials
 check stale_marker $unit --case $slices --frames 2 --seed 13 --stale-marker
 check serial_break $unit --case $slices --frames 3 --seed 14 --serial-break
+# the notice of the break's restart arrives late: the break still makes exactly one request
+for delay in 8 60; do
+  check serial_break_notice_$delay $unit --case $slices --frames 3 --seed 14 --serial-break --notice-delay $delay
+done
 
 # 4:2:2 frames on the same build, chroma_422 set
 check chroma422 $unit --case $chroma422 --frames 3 --seed 16 --restart 1:3

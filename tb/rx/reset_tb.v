@@ -26,7 +26,7 @@ module reset_tb;
   wire [9:0]   data_level;
   wire [6:0]   control_level;
   wire         partner_loss, partner_loss_flag, retrain_flag, training_failure_flag;
-  wire [1:0]   side_state;
+  wire [1:0]   side_state, state_epoch;
   wire [7:0]   ack_sequence, nak_sequence, partner_ack_sequence, partner_nak_sequence;
   wire         nak_toggle, duplicate_toggle, partner_control_toggle, partner_nak_toggle;
   wire         partner_restart_toggle;
@@ -64,6 +64,7 @@ module reset_tb;
       .link_epoch(2'd0),
       .link_restart_active(1'b0),
       .state(side_state),
+      .state_epoch(state_epoch),
       .ack_sequence(ack_sequence),
       .nak_toggle(nak_toggle),
       .nak_sequence(nak_sequence),
@@ -81,11 +82,12 @@ module reset_tb;
   // Control outputs and the fifo write strobes must be known in every clock
   // after a reset ends. Data words and headers are qualified by their valid
   // bits and are not checked.
-  wire [190:0] control = {
+  wire [192:0] control = {
       control_valid, data_valid, fifo_flush, data_level, control_level, partner_loss,
-      partner_loss_flag, retrain_flag, training_failure_flag, side_state, ack_sequence, nak_toggle,
-      nak_sequence, duplicate_toggle, partner_ack_sequence, partner_control_toggle, partner_epoch,
-      partner_nak_toggle, partner_nak_sequence, partner_restart_toggle, partner_restart_epoch,
+      partner_loss_flag, retrain_flag, training_failure_flag, side_state, state_epoch, ack_sequence,
+      nak_toggle, nak_sequence, duplicate_toggle, partner_ack_sequence, partner_control_toggle,
+      partner_epoch, partner_nak_toggle, partner_nak_sequence, partner_restart_toggle,
+      partner_restart_epoch,
       events_gray, delay_load, delay_move, delay_direction,
       dut.data_write, dut.commit, dut.rollback, dut.retrain
   };

@@ -44,6 +44,7 @@ module counter_lag_tb;
   return_status status (
       .clock(core_clock),
       .reset_n(core_reset_n),
+      .tx_reset_n(1'b1),
       .replay_write_gray(10'd0),
       .replay_free_gray(10'd0),
       .replay_records_in_gray(8'd0),

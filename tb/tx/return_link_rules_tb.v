@@ -52,14 +52,25 @@ module return_link_rules_tb;
   reg         left_partner_update = 1'b0;
   reg         right_partner_update = 1'b0;
   reg         restart_request = 1'b0;
+  reg  [7:0]  control_interval = 8'd2;
   reg  [15:0] replay_timeout = TIMEOUT;
   reg         chroma_422 = 1'b0;
+
+  // side status as the receivers present it: [21:20] epoch of the state,
+  // [19:12] ACK, [11] NAK toggle, [10:3] NAK sequence, [2] duplicate toggle,
+  // [1:0] state
+  reg  [21:0] left_status = 22'd0;
+  reg  [21:0] right_status = 22'd0;
+  reg         left_status_update = 1'b0;
+  reg         right_status_update = 1'b0;
 
   wire [2:0] return_data;
   wire       return_stop;
   wire [1:0] epoch;
   wire       restart_active;
   wire [3:0] records_sent_gray, records_resent_gray, naks_received_gray, timer_expiries_gray;
+  wire [9:0] replay_write_gray, replay_free_gray;
+  wire [7:0] replay_records_in_gray, replay_records_out_gray;
 
   return_link #(
       .CLOCKS_PER_MICROSECOND(120)
@@ -73,20 +84,20 @@ module return_link_rules_tb;
       .fifo_data(fifo_data),
       .fifo_level(fifo_level),
       .left_status_flush(1'b0),
-      .left_status(20'd0),
-      .left_status_update(1'b0),
+      .left_status(left_status),
+      .left_status_update(left_status_update),
       .left_partner_flush(1'b0),
       .left_partner(left_partner),
       .left_partner_update(left_partner_update),
       .right_status_flush(1'b0),
-      .right_status(20'd0),
-      .right_status_update(1'b0),
+      .right_status(right_status),
+      .right_status_update(right_status_update),
       .right_partner_flush(1'b0),
       .right_partner(right_partner),
       .right_partner_update(right_partner_update),
       .restart_request(restart_request),
       .stop_request(1'b0),
-      .control_interval(8'd2),
+      .control_interval(control_interval),
       .replay_timeout(replay_timeout),
       .chroma_422(chroma_422),
       .return_data(return_data),
@@ -100,11 +111,59 @@ module return_link_rules_tb;
       .results_discarded_gray(),
       .control_records_gray(),
       .restarts_gray(),
-      .replay_write_gray(),
-      .replay_free_gray(),
-      .replay_records_in_gray(),
-      .replay_records_out_gray()
+      .replay_write_gray(replay_write_gray),
+      .replay_free_gray(replay_free_gray),
+      .replay_records_in_gray(replay_records_in_gray),
+      .replay_records_out_gray(replay_records_out_gray)
   );
+
+  // replay buffer occupancy as the core measures it, on a 50 MHz core clock
+  reg core_clock = 1'b0;
+
+  always #10000 core_clock = !core_clock;
+
+  wire [9:0] replay_level;
+  wire [6:0] replay_records;
+
+  return_status core_levels (
+      .clock(core_clock),
+      .reset_n(power_reset_n),
+      .tx_reset_n(reset_n),
+      .replay_write_gray(replay_write_gray),
+      .replay_free_gray(replay_free_gray),
+      .replay_records_in_gray(replay_records_in_gray),
+      .replay_records_out_gray(replay_records_out_gray),
+      .events_gray(28'd0),
+      .replay_level(replay_level),
+      .replay_records(replay_records),
+      .results_discarded(),
+      .counts_gray()
+  );
+
+  // a tx reset clears the pointer sets on both sides, so from 4 core clocks after it is asserted
+  // until it is released the return link's pointers and the core's levels read 0, and no sample
+  // ever exceeds the depth
+  integer largest_level = 0;
+  integer largest_records = 0;
+  integer reset_samples = 0;
+  integer reset_nonzero = 0;
+  integer reset_clocks = 0;
+
+  always @(posedge core_clock) begin
+    if (power_reset_n) begin
+      if (replay_level > largest_level)
+        largest_level = replay_level;
+      if (replay_records > largest_records)
+        largest_records = replay_records;
+    end
+    reset_clocks = reset_n ? 0 : reset_clocks + 1;
+    if (power_reset_n && reset_clocks > 4) begin
+      reset_samples = reset_samples + 1;
+      if (replay_level != 10'd0 || replay_records != 7'd0 || replay_write_gray != 10'd0 ||
+          replay_free_gray != 10'd0 || replay_records_in_gray != 8'd0 || replay_records_out_gray != 8'd0)
+        reset_nonzero = reset_nonzero + 1;
+    end
+  end
 
   // return link receiver
   function [15:0] crc_step;
@@ -296,6 +355,45 @@ module return_link_rules_tb;
     if (reset_n)
       restart_falls = restart_falls + 1;
 
+  // side states in every control record as it is started
+  // A record of an epoch shows a side in state 2 or 3 only once that side has
+  // accepted a restart record of the epoch, and while a restart runs no
+  // control record of its epoch goes ahead of the restart record.
+  reg  [1:0] accepted = 2'b00;
+  reg  [1:0] epoch_checked = 2'd0;
+  reg        restart_started = 1'b0;
+  reg  [1:0] left_shown = 2'd0;
+  reg  [1:0] right_shown = 2'd0;
+  integer    controls_started = 0;
+  integer    state_errors = 0;
+  integer    order_errors = 0;
+
+  always @(posedge clock)
+    if (reset_n) begin
+      if (epoch != epoch_checked) begin
+        accepted = 2'b00;
+        restart_started = 1'b0;
+        epoch_checked = epoch;
+      end
+      if (dut.start_restart)
+        restart_started = 1'b1;
+      if (dut.start_control) begin
+        controls_started = controls_started + 1;
+        left_shown = dut.control_header[7:6];
+        right_shown = dut.control_header[5:4];
+        if (left_shown >= 2'd2 && !accepted[0] || right_shown >= 2'd2 && !accepted[1]) begin
+          state_errors = state_errors + 1;
+          $display("  control record 0x%012h of epoch %0d shows a side in state 2 or 3 at %0d ns",
+                   dut.control_header, epoch, $time / 1000);
+        end
+        if (restart_active && !restart_started) begin
+          order_errors = order_errors + 1;
+          $display("  control record 0x%012h of epoch %0d ahead of its restart record at %0d ns",
+                   dut.control_header, epoch, $time / 1000);
+        end
+      end
+    end
+
   // case bookkeeping
   integer passed = 0;
   integer failed = 0;
@@ -307,6 +405,8 @@ module return_link_rules_tb;
     begin
       case_name = name;
       case_errors = 0;
+      state_errors = 0;
+      order_errors = 0;
       $display("case %0s at %0d ns", name, $time / 1000);
     end
   endtask
@@ -327,6 +427,8 @@ module return_link_rules_tb;
       check(framing_errors == 0 && crc_errors == 0, "return link words well formed");
       check(format_errors == 0 && started_format_errors == 0,
             "restart and control records show the format of their epoch");
+      check(state_errors == 0, "no side in state 2 or 3 before it accepted a restart of the epoch");
+      check(order_errors == 0, "restart record first in every restart");
       if (case_errors == 0) begin
         passed = passed + 1;
         $display("  PASS %0s", case_name);
@@ -375,6 +477,61 @@ module return_link_rules_tb;
         value[10:3] = nak_sequence;
       end
       present(right_side, value);
+    end
+  endtask
+
+  // restart record of the given epoch from the partner
+  task partner_restart;
+    input       right_side;
+    input [1:0] restart_epoch;
+    reg  [22:0] value;
+    begin
+      value = right_side ? right_partner : left_partner;
+      value[2] = !value[2];
+      value[1:0] = restart_epoch;
+      present(right_side, value);
+    end
+  endtask
+
+  // side status: state, its epoch and ACK, with the duplicate toggle flipped
+  // on request so that a link control record becomes due
+  task side_status;
+    input       right_side;
+    input [1:0] state;
+    input [1:0] state_epoch;
+    input [7:0] ack;
+    input       duplicate;
+    reg  [21:0] value;
+    begin
+      value = right_side ? right_status : left_status;
+      value[21:20] = state_epoch;
+      value[19:12] = ack;
+      value[2] = value[2] ^ duplicate;
+      value[1:0] = state;
+      @(posedge clock);
+      if (right_side) begin
+        right_status <= value;
+        right_status_update <= 1'b1;
+      end else begin
+        left_status <= value;
+        left_status_update <= 1'b1;
+      end
+      @(posedge clock);
+      left_status_update <= 1'b0;
+      right_status_update <= 1'b0;
+    end
+  endtask
+
+  // both sides accept a restart record of the current epoch, the restart is
+  // confirmed and both sides accept a frame start
+  task restart_completes;
+    begin
+      side_status(1'b0, 2'd2, epoch, 8'hff, 1'b0);
+      side_status(1'b1, 2'd2, epoch, 8'hff, 1'b0);
+      accepted = 2'b11;
+      partner_control(1'b0, 8'hff, 1'b0, 8'd0, epoch);
+      side_status(1'b0, 2'd3, epoch, 8'hff, 1'b0);
+      side_status(1'b1, 2'd3, epoch, 8'hff, 1'b1);
     end
   endtask
 
@@ -427,7 +584,7 @@ module return_link_rules_tb;
 
   time    mark, confirm_time, ack_time, nak_time, limit;
   integer restarts_before, expiries_before, naks_before, resends_before, headers_before;
-  integer results_before, long_before, index;
+  integer results_before, long_before, index, offset, step, controls_before;
   reg [1:0] current;
 
   initial begin
@@ -671,6 +828,137 @@ module return_link_rules_tb;
     repeat (5 * 120) @(posedge clock);
     check(restart_active === 1'b0 && control_epoch_seen == current, "restart after the tx reset confirmed");
     $display("  %0d restart and %0d control records in 4:2:2", restart_records_422, control_records_422);
+    case_end;
+
+    // (g) a core restart in any clock around a due link control record: the
+    // restart record goes first, and the sides keep the state of the old
+    // epoch in their status for 200 ns
+    case_begin("restart_around_control");
+    for (index = 0; index < 4; index = index + 1)
+      epoch_format[index] = 1'b1;
+    control_interval <= 8'd1;
+    partner_control(1'b1, 8'hff, 1'b0, 8'd0, current);
+    side_status(1'b0, 2'd3, current, 8'd47, 1'b0);
+    side_status(1'b1, 2'd3, current, 8'd46, 1'b0);
+    accepted = 2'b11;
+    for (offset = 0; offset < 16; offset = offset + 1) begin
+      restarts_before = started_restarts;
+      @(posedge clock);
+      while (!dut.phase[0])
+        @(posedge clock);
+      for (step = 0; step < 16; step = step + 1) begin
+        if (step == 0) begin
+          left_status[2] <= !left_status[2];
+          left_status_update <= 1'b1;
+        end else
+          left_status_update <= 1'b0;
+        if (step == offset)
+          restart_request <= !restart_request;
+        @(posedge clock);
+      end
+      limit = $time + MICROSECOND;
+      while (epoch == current && $time < limit)
+        @(posedge clock);
+      check(epoch == current + 2'd1, "restart begun");
+      current = epoch;
+      repeat (24) @(posedge clock);
+      side_status(1'b0, 2'd1, left_status[21:20], 8'd47, 1'b0);
+      side_status(1'b1, 2'd1, right_status[21:20], 8'd46, 1'b0);
+      limit = $time + 4 * MICROSECOND;
+      while (started_restarts == restarts_before && $time < limit)
+        @(posedge clock);
+      restart_completes;
+      controls_before = controls_started;
+      limit = $time + 3 * MICROSECOND;
+      while ((controls_started == controls_before || restart_active) && $time < limit)
+        @(posedge clock);
+      check(restart_active === 1'b0 && controls_started > controls_before &&
+            left_shown == 2'd3 && right_shown == 2'd3, "sides of the new epoch shown in state 3");
+    end
+    control_interval <= 8'd2;
+    case_end;
+
+    // (h) a restart that the partner requests and confirms at once, while
+    // the side status still shows the old epoch
+    case_begin("partner_restart_status");
+    partner_restart(1'b0, current + 2'd1);
+    check(epoch == current + 2'd1 && restart_active === 1'b1, "partner request taken");
+    current = epoch;
+    partner_restart(1'b1, current);
+    check(restart_active === 1'b0, "restart confirmed by the partner");
+    controls_before = controls_started;
+    side_status(1'b0, 2'd3, current - 2'd1, 8'd47, 1'b1);
+    limit = $time + MICROSECOND;
+    while (controls_started == controls_before && $time < limit)
+      @(posedge clock);
+    check(controls_started > controls_before && left_shown == 2'd1 && right_shown == 2'd1,
+          "sides of the old epoch shown in state 1");
+
+    // a side that accepted a repeated restart record of the old epoch
+    controls_before = controls_started;
+    side_status(1'b1, 2'd2, current - 2'd1, 8'hff, 1'b1);
+    limit = $time + MICROSECOND;
+    while (controls_started == controls_before && $time < limit)
+      @(posedge clock);
+    check(controls_started > controls_before && right_shown == 2'd1,
+          "state 2 of the old epoch shown as state 1");
+
+    side_status(1'b0, 2'd1, current - 2'd1, 8'd47, 1'b0);
+    side_status(1'b1, 2'd1, current - 2'd1, 8'hff, 1'b0);
+    restart_completes;
+    controls_before = controls_started;
+    side_status(1'b0, 2'd3, current, 8'hff, 1'b1);
+    limit = $time + MICROSECOND;
+    while (controls_started == controls_before && $time < limit)
+      @(posedge clock);
+    check(controls_started > controls_before && left_shown == 2'd3 && right_shown == 2'd3,
+          "sides of the current epoch shown in state 3");
+    case_end;
+
+    // (i) a tx reset with two unacknowledged records in the replay buffer, then one with the
+    // buffer empty; inside each the core reads an empty buffer
+    case_begin("replay_level_in_reset");
+    epoch_format[current + 2'd1] = 1'b1;
+    epoch_format[current + 2'd2] = 1'b1;
+    headers_before = headers;
+    push_record(8'h50, 1'b1);
+    push_record(8'h51, 1'b1);
+    limit = $time + 40 * MICROSECOND;
+    while (headers < headers_before + 2 && $time < limit)
+      @(posedge clock);
+    repeat (4) @(posedge core_clock);
+    check(headers == headers_before + 2 && replay_level == 10'd218 && replay_records == 7'd2,
+          "two records of 109 words held unacknowledged");
+    reset_samples = 0;
+    reset_nonzero = 0;
+    @(posedge clock);
+    reset_n <= 1'b0;
+    aligned = 1'b0;
+    record_fill = 0;
+    repeat (480) @(posedge clock);
+    reset_n <= 1'b1;
+    check(reset_samples > 150 && reset_nonzero == 0, "buffer with records reads empty in the reset");
+    restarts_before = restart_records;
+    limit = $time + 20 * MICROSECOND;
+    while (restart_records == restarts_before && $time < limit)
+      @(posedge clock);
+    current = epoch;
+    partner_control(1'b0, 8'hff, 1'b0, 8'd0, current);
+    partner_control(1'b0, 8'hff, 1'b0, 8'd0, current);
+    repeat (5 * 120) @(posedge clock);
+    check(restart_active === 1'b0 && replay_level == 10'd0, "restart confirmed with the buffer empty");
+    reset_samples = 0;
+    reset_nonzero = 0;
+    @(posedge clock);
+    reset_n <= 1'b0;
+    aligned = 1'b0;
+    record_fill = 0;
+    repeat (480) @(posedge clock);
+    reset_n <= 1'b1;
+    check(reset_samples > 150 && reset_nonzero == 0, "empty buffer reads empty in the reset");
+    check(largest_level <= 512 && largest_records <= 5, "no occupancy above the depth");
+    $display("  largest occupancy %0d words and %0d records, %0d framing and %0d crc errors",
+             largest_level, largest_records, framing_errors, crc_errors);
     case_end;
 
     $display("return_link_rules: %0d passed, %0d failed", passed, failed);

@@ -74,14 +74,26 @@ done
 
 # lag of the return link counters behind their events, through the register block
 lag_rtl="rtl/tx/link_event_count.v rtl/core/return_status.v rtl/host/register_block.v
-         rtl/host/register_counters.v rtl/wrap/ram_simple_dual_port.v rtl/wrap/synchronizer.v"
+         rtl/host/register_counters.v rtl/wrap/ram_simple_dual_port.v rtl/wrap/synchronizer.v
+         rtl/wrap/reset_synchronizer.v"
 step iverilog -g2005 -Wall -o "$build/counter_lag.vvp" -s counter_lag_tb tb/tx/counter_lag_tb.v $lag_rtl
 step sh -c "vvp -n '$build/counter_lag.vvp' | tee '$build/counter_lag.log'; grep -q '^counter_lag passed' '$build/counter_lag.log'"
 grep "^counter lag:" "$build/counter_lag.log"
 
-# restart confirmation and replay timer, at the ports of the return link
+# replay occupancy across a tx reset whose pointer bits clear at different times
+flush_rtl="rtl/core/return_status.v rtl/host/register_block.v rtl/host/register_counters.v
+           rtl/wrap/ram_simple_dual_port.v rtl/wrap/synchronizer.v rtl/wrap/reset_synchronizer.v"
+rm -f "$build/replay_flush.vvp" "$build/replay_flush.log"
+step iverilog -g2005 -Wall -o "$build/replay_flush.vvp" -s replay_flush_tb tb/tx/replay_flush_tb.v $flush_rtl
+timeout 120 vvp -n "$build/replay_flush.vvp" > "$build/replay_flush.log" 2>&1
+grep -v '\$finish called' "$build/replay_flush.log" | tail -n 12
+add_totals replay_flush "$build/replay_flush.log"
+
+# restart confirmation, replay timer and replay occupancy through a tx reset, at the ports of the
+# return link
 link_rtl="rtl/tx/link_crc.v rtl/tx/link_event_count.v rtl/tx/return_link.v rtl/wrap/ram_simple_dual_port.v
-          rtl/wrap/synchronizer.v rtl/wrap/ddr_output.v"
+          rtl/wrap/synchronizer.v rtl/wrap/reset_synchronizer.v rtl/wrap/ddr_output.v
+          rtl/core/return_status.v"
 rm -f "$build/return_link_rules.vvp" "$build/return_link_rules.log"
 step iverilog -g2005 -Wall -o "$build/return_link_rules.vvp" -s return_link_rules_tb \
   tb/tx/return_link_rules_tb.v $link_rtl

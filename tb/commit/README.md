@@ -111,6 +111,7 @@ slice entries and commit requests with random delays, serves the reads and model
 | wide422 | 80 | 605 | a 4:2:2 frame with slices at 0, 100 (mid-row), 160 (row start, 2 %), 200 (mid-row) and 230 (all nonzero); 100 macroblocks of a 4:2:0 frame; a 4:2:2 frame cut by a restart in a slice, and the 4:2:2 frame that resumes; serials wrap |
 | abandon | 80 | 51 | fifteen short frames, each cut by a restart that drops its fourth macroblock after that macroblock's commit request was taken, and a last frame of six |
 | abandon422 | 80 | 51 | the same in 4:2:2 |
+| resync | 80 | 16 | two frames each cut by a restart and followed by a second restart while the unit waits for the next frame, one from the serial after the first restart's and one from the first serial of a frame whose slices never arrive; each next frame starts after the second restart's serial |
 
 In abandon and abandon422 the dropped macroblock starts a slice in about half of the frames and
 continues one in the others. The restart lands at one of eight points of its commit:
