@@ -6,8 +6,8 @@ and feeds both forward link sides and receives the return link, a host model pla
 chip and the host program behind it, and the SDRAM model of the trace unit testbench holds the
 capture. Every result record, register value and trace byte that comes back is compared with the
 Python model's expected output for the case. The testbench is written from the interface reference
-alone and does not look inside the design, with one exception: a bound checker on every ``lane``
-instance (below).
+alone and does not look inside the design, with two exceptions: a bound checker on every ``lane``
+instance and one on the receiver start sequence of each side (below).
 
 The testbench is in ``tb/top``. It runs in Verilator with ``--timing``, and in Icarus Verilog for
 the four-state run. Verilator is the normal simulator because the full design has 16 lanes.
@@ -88,7 +88,10 @@ The sender of each side follows the partner rules of the interface reference:
 * a link control record at least every 2 µs on whichever side reaches a record boundary first, and
   at once when the return receiver raises a NAK or sees a duplicate
 * sequenced records on a side only while it shows state 2 or 3
-* restart records on a side that shows state 1, every 2 µs
+* restart records on a side that shows state 1, every 2 µs, until a control record of its epoch
+  shows the side in state 2 or 3, which confirms the side for the rest of the epoch (step 6 of the
+  restart handshake), so a later record that shows the side in state 1 brings no further restart
+  record
 * adoption of the epoch of any return control or restart record that differs from its own, or of
   the next one after the return clock was absent for 1 µs, which abandons the current frame and
   restarts every sequence number at 0
@@ -112,7 +115,11 @@ The return receiver samples the three pairs on both edges of ``return_clock``, f
 boundary at the start of a training word, and checks every record: trailer and CRC, sequence number
 (in order, duplicate or gap), and for a result record its header, its length and all 288 or 320
 costs against ``expected.hex``. The length of a result record is taken from the format bit of its
-own header. Results must arrive in macroblock order with no gap within an epoch. It also
+own header. Results must arrive in macroblock order with no gap within an epoch. A tx reset
+holds ``return_clock`` low, and the falling edge that stops it can take one last word whose final
+bits are already low. A word that is not a header, or a control or restart record whose trailer
+fails, is therefore excused when the return clock is lost within 1.5 µs after it, and is an error
+otherwise. It also
 checks that no word other than idle, training or a header stands where a header is expected, that
 control records are at most 10.3 µs apart (2 µs interval, one 4:2:2 result record of 7.3 µs and
 1 µs of margin), and that reserved fields are zero.
@@ -166,6 +173,18 @@ Checks that fail a case
   0x01, that leaves ``FLAGS.write_refused`` clear, changes ``CONTROL`` or does not count in
   ``0x0240``, and in ``format_held`` a ``STATUS.active`` of 0 while records wait at a FIFO head or a
   right side stall that ended before the write
+* a return link control record of an epoch that shows a side in state 2 or 3 before the
+  estimator's restart record of that epoch, or before the partner sent a restart record of that
+  epoch on that side (the return link monitor in ``partner.v``, which frames the return words
+  itself and is active in every case; an epoch first seen after the return link lost alignment
+  counts as announced, because its restart record may have been missed)
+* an rx reset released after the side's forwarded clock returned (a gap of more than 1 µs, and the
+  first edges at power-on) without the receiver start sequence in between: the divider in reset
+  with the edge clock stopped, then the divider released, then the edge clock started
+  (``receiver_start_checks.v``, bound to ``galliard_top``, Verilator build of ``tb/top`` only)
+* a restart sweep whose link does not come back with both sides ready within 300 µs of a restart
+* a replay buffer occupancy (``0x0105``) or record count (``0x0106``) above its depth, or other than
+  0 in a read that falls inside a tx reset, in ``replay_levels`` and ``reset_tx_empty_format``
 * a result record with a wrong header or cost, a CRC or trailer error on the return link, a word
   that is not a header where one is expected, a result out of order or for no waiting macroblock
 * a macroblock that was never sent or has no result at the end, unless a restart dropped it
@@ -211,6 +230,11 @@ Register                                 Expected
                                          and ``0x0231`` unchecked there)
 ``0x0238``, ``0x0239``                   one trace unit per macroblock, none dropped
 =======================================  ==================================================
+
+The setting ``serial_gap`` is a frame index and a gap, or a list of them. The serials of that frame
+and of every later one move up by the gap, so the frame's frame-start records carry a serial break.
+In cases with ``count_restarts`` the end checks also require ``0x0226`` to have risen since run was
+set by exactly the number of causes in the case, the format changes included.
 
 Cases with ``restart_counters`` check the counts that the core reset cleared against what the
 partner did after it took the new epoch:
@@ -263,8 +287,10 @@ Event                                   Effect
                                         begin on the other side it stops both clocks for a ns,
                                         then starts from its own reset
 ``partner_restart``, macroblock         the partner restarts with the next epoch, clocks running
-``link_restart``, macroblock            the host writes ``CONTROL.link_restart``
-``domain_reset``, macroblock, mask      the host writes ``DOMAIN_RESET``
+``link_restart``, macroblock, ns        the host writes ``CONTROL.link_restart``, ns after the
+                                        macroblock is begun when ns is given
+``domain_reset``, macroblock, mask, ns  the host writes ``DOMAIN_RESET``, ns after the macroblock
+                                        is begun when ns is given
 ``board_reset``, macroblock             ``board_reset_n`` is low for 2 µs
 ``double_restart``, side                after the next restart the partner loses the first return
                                         control record that shows the side in state 2 or 3, then
@@ -279,6 +305,19 @@ Event                                   Effect
 ``format_held``, macroblock             the host clears run, checks ``STATUS.active`` 1 after
                                         5 µs, writes the other format, which must be refused, and
                                         sets run again
+``restart_sweep``, macroblock, n,       after the macroblock is begun, n link restarts that the
+step, frames                            host writes with ``CONTROL.link_restart``, each when both
+                                        sides show state 2 or 3 (with frames 1, state 3 after a
+                                        frame of one macroblock whose result has arrived) and k
+                                        step ns into a microsecond for the k-th, so the causes
+                                        walk across the return link's control interval
+``partner_restart_sweep``, macroblock,  the same with restarts that the partner asks for
+n, step, frames
+``replay_levels``, macroblock, ns       ns after the macroblock is begun the host reads ``0x0105``
+                                        and ``0x0106`` one at a time, resets the tx domain and
+                                        reads them for 16 µs more
+``after_results``, macroblock           the macroblock is begun only once every earlier one has
+                                        its result or was dropped, so it meets an idle estimator
 ======================================  ============================================================
 
 For a core or USB reset the host sends the ``DOMAIN_RESET`` write followed by 64 no-operation bytes,
@@ -288,7 +327,17 @@ SDRAM or rx reset it queues 64 ``STATUS`` reads behind the write, so the registe
 the write until well after the 4 µs pulse. The reads are taken about every 0.27 µs (13 core clocks)
 for about 17 µs, so one falls within that time of the reset's end.
 Every read must be answered with status 0x00. In a case with a ``hold`` event the host writes
-``DOMAIN_RESET`` only once both frame-start records of that macroblock are out.
+``DOMAIN_RESET`` only once both frame-start records of that macroblock are out. While an event with
+a time waits, the test program looks at the events every 0.1 µs instead of every 1 µs, so the write
+starts within 0.1 µs of that time.
+
+A read of ``replay_levels`` falls inside the tx reset when it was issued after the return clock had
+been stopped for 200 ns and answered before it ran again. The event needs a read inside the reset
+and a nonzero occupancy before it. The setting ``control_interval_us`` writes ``CONTROL_INTERVAL``
+at bring-up. The setting ``reset_reads`` replaces the traffic: without loading tables the host waits
+for the link, reads the replay buffer through a tx reset as ``replay_levels`` does and writes the
+other chroma format inside it, which must be accepted, then waits until the partner has taken the
+new format and checks every FIFO occupancy.
 
 The setting ``continue_frame`` makes the partner break step 6 of the restart handshake: after the
 restart it sends the records of the interrupted frame again, without frame-start records, and begins
@@ -298,9 +347,9 @@ the case.
 Cases
 -----
 
-The sets are ``smoke`` (1 case), ``short`` (3 cases), ``ci`` (19 cases, run by ``make test-top``),
+The sets are ``smoke`` (1 case), ``short`` (3 cases), ``ci`` (20 cases, run by ``make test-top``),
 ``glue`` (smoke, ``link_restart`` and ``serial_break``, the check of planted faults in the top level
-and the core glue) and ``full`` for a release (50 cases).
+and the core glue) and ``full`` for a release (58 cases).
 Frames are 4:2:0 unless named otherwise. Every case with a 4:2:2 frame, a mix of formats or a
 record of the other format ends at ``CAPABILITY`` [16] on a design without the 4:2:2 release. The review column names the finding of the design review
 that the case covers.
@@ -331,6 +380,30 @@ that the case covers.
      - short, ci, full
      - ``frame_3x2_sparse``, 6 macroblocks: one CRC error (macroblock 2, candidate 5), a 20 µs
        stall on the right, one corrupted result record
+     -
+   * - ``reset_tx_after_commit``
+     - full
+     - ``frame_3x2_sparse`` 26 times: every second frame begins on an idle estimator, and a tx
+       reset follows 18 to 24 µs after its start (13 offsets 0.5 µs apart), around the commit of
+       its first macroblock and the arrival of the last record of the second. The frame after each
+       reset must be exact, and ``0x0226`` counts 13
+     -
+   * - ``restart_early_in_frame``
+     - full
+     - ``frame_3x2_sparse`` 33 times: eight pairs of ``CONTROL.link_restart`` writes, the first 2 to
+       35 µs into a frame and the second 1 to 7 µs into the next frame, before its first macroblock
+       reaches the commit unit. The two frames after each pair must be exact, and ``0x0226``
+       counts 16
+     -
+   * - ``reset_tx_early_in_frame``
+     - full
+     - the same pairs as tx resets
+     -
+   * - ``serial_breaks``
+     - full
+     - ``frame_3x2_sparse`` 25 times: the frame-start serials of every second frame jump by 2 to
+       101 above the previous frame's last serial plus one, twelve breaks in all. Each break is one
+       restart, so the partner takes twelve epochs and ``0x0226`` counts 12
      -
    * - ``frame_6x3``
      - full
@@ -525,6 +598,27 @@ that the case covers.
      - full
      - a 4:2:2 chosen-modes record in a 4:2:0 frame, the same checks
      - 14, 18
+   * - ``restart_sweep_host``
+     - full
+     - ``CONTROL_INTERVAL`` 1 µs, 50 host link restarts 20 ns apart within the microsecond: no
+       control record of a new epoch shows a side ready before the restart records, the link comes
+       back every time, the next frame is complete
+     -
+   * - ``restart_sweep_partner``
+     - full
+     - ``CONTROL_INTERVAL`` 1 µs, 25 partner restarts from state 3, 40 ns apart within the
+       microsecond, each after a frame of one macroblock
+     -
+   * - ``replay_levels_reset_tx``
+     - full
+     - results left unacknowledged (forward control records dropped for 80 µs), then ``0x0105`` and
+       ``0x0106`` read across a tx reset: within the depth, empty inside the reset
+     -
+   * - ``reset_tx_empty_format``
+     - full
+     - no tables or traffic, a tx reset with the replay buffer empty and run at 0: ``0x0105`` reads
+       0 inside it and a format change written inside it is accepted
+     -
 
 Cases with a restart accept that the frame in which it happens ends early: every macroblock is
 either received, or dropped and skipped by the restart, and the frames after it are complete.

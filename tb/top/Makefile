@@ -37,9 +37,10 @@ $(CASES)/.%: $(MODEL_INPUTS)
 	$(PYTHON) prepare.py --out $(CASES) $*
 	touch $@
 
-$(VERILATOR_SIM): $(TB) $(RTL_TOP) $(RTL_FILES) lane_checks.v restart_checks.v
+$(VERILATOR_SIM): $(TB) $(RTL_TOP) $(RTL_FILES) lane_checks.v restart_checks.v receiver_start_checks.v
 	mkdir -p $(dir $@)
-	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/verilator $(TB) lane_checks.v restart_checks.v $(RTL_TOP) \
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/verilator $(TB) lane_checks.v restart_checks.v \
+	  receiver_start_checks.v $(RTL_TOP) \
 	  $(addprefix -y ,$(LIBRARY_DIRS)) +libext+.v
 
 $(MOCK_SIM): $(TB) mock_estimator.v

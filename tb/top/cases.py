@@ -11,6 +11,13 @@ USB = 0x08
 RX_LEFT = 0x10
 RX_RIGHT = 0x20
 
+# tx reset offsets in ns after a frame start on an idle estimator
+AFTER_COMMIT = tuple(range(18000, 24500, 500))
+
+# restart offsets in ns: one that ends a frame, then one early in the next frame
+EARLY_PAIRS = ((2000, 1000), (10000, 4000), (20000, 7000), (30000, 2000), (5000, 5000),
+               (15000, 3000), (25000, 6000), (35000, 4000))
+
 # events and case fields are listed in doc/verification.rst
 CASES = {
     # tables through the bridge, one macroblock, its result and its trace unit
@@ -36,6 +43,47 @@ CASES = {
         sets=("short", "ci", "full"),
         frame="frame_3x2_sparse",
         events=[("corrupt", 2, 5), ("stall", RIGHT, 3, 20000), ("return_corrupt", 1)],
+    ),
+
+    # a frame begun on an idle estimator, and a tx reset 18 to 24 us later, around the commit of its
+    # first macroblock and the arrival of the last record of the second; the next frame must be
+    # exact
+    "reset_tx_after_commit": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=26,
+        events=[event for index, delay in enumerate(AFTER_COMMIT)
+                for event in (("after_results", 12 * index), ("domain_reset", 12 * index, TX, delay))],
+        expect_restart=True, count_restarts=True,
+    ),
+
+    # pairs of link restarts: one that ends a frame, then one 1 to 7 us into the next frame,
+    # before its first macroblock reaches the commit unit, then two whole frames
+    "restart_early_in_frame": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=33,
+        events=[event for index, (first, second) in enumerate(EARLY_PAIRS)
+                for event in (("link_restart", 6 + 24 * index, first),
+                              ("link_restart", 12 + 24 * index, second))],
+        expect_restart=True, count_restarts=True,
+    ),
+
+    # the same with tx resets
+    "reset_tx_early_in_frame": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=33,
+        events=[event for index, (first, second) in enumerate(EARLY_PAIRS)
+                for event in (("domain_reset", 6 + 24 * index, TX, first),
+                              ("domain_reset", 12 + 24 * index, TX, second))],
+        expect_restart=True, count_restarts=True,
+    ),
+
+    # frame-start serial breaks of 2 to 101 in every second frame, each a single restart
+    "serial_breaks": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=25,
+        serial_gap=[(1 + 2 * index, gap) for index, gap in
+                    enumerate((2, 37, 101, 5, 64, 90, 3, 50, 77, 11, 99, 24))],
+        expect_restart=True, count_restarts=True,
     ),
 
     # several rows, two slices (the second mid-row and all-nonzero), two frames
@@ -357,6 +405,37 @@ CASES = {
         frame="frame_3x2_sparse", frames=2, macroblocks=3,
         events=[("other_format", 1, 26)],
     ),
+
+    # 50 host link restarts from both sides ready, each written 20 ns later within the
+    # microsecond than the one before, so the restart falls in every tx clock of the 1 us control
+    # interval; no control record of a new epoch may show a side ready before its restart records
+    "restart_sweep_host": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=2, control_interval_us=1,
+        events=[("restart_sweep", 1, 50, 20, 0)], expect_restart=True,
+    ),
+
+    # 25 partner restarts, each from both sides in state 3 after a frame of one macroblock and
+    # 40 ns later within the microsecond than the one before; two frames run before the first
+    "restart_sweep_partner": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=27, macroblocks=1, control_interval_us=1,
+        events=[("partner_restart_sweep", 0, 25, 40, 1)], expect_restart=True,
+    ),
+
+    # replay buffer occupancy and records read across a tx reset with results unacknowledged
+    "replay_levels_reset_tx": dict(
+        sets=("full",),
+        frame="frame_3x2_sparse", frames=2,
+        events=[("drop_control", 0, 80000), ("replay_levels", 0, 40000)], expect_restart=True,
+    ),
+
+    # a tx reset with an empty replay buffer and run at 0 reads occupancy 0, and a format change
+    # written inside it is accepted
+    "reset_tx_empty_format": dict(
+        sets=("ci", "full"),
+        frame="frame_3x2_sparse", macroblocks=1, traffic=False, reset_reads=True, limit_us=1500,
+    ),
 }
 
 DEFAULTS = dict(
@@ -365,7 +444,8 @@ DEFAULTS = dict(
     host=True, traffic=True, register_checks=False,
     left_ppm=50, right_ppm=-80, skew_ui=1.6, window_ps=300, usb_ppm=100,
     obey_stop=True, chosen_waits=True, continue_frame=False, restart_counters=False, pace_ns=0,
-    replay_timeout_us=None, resume_serial=None,
+    replay_timeout_us=None, resume_serial=None, control_interval_us=None, reset_reads=False,
+    count_restarts=False,
     events=(), expect_restart=False, expect_loss=False, expect_no_stop=False,
     core_reset=False, trace_restart=False, limit_us=None,
 )

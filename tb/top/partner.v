@@ -54,6 +54,9 @@ module partner (
   localparam EVENT_HOLD = 14;
   localparam EVENT_OTHER_FORMAT = 15;
   localparam EVENT_RELOAD_IN_COMMIT = 18;
+  localparam EVENT_RESTART_SWEEP = 19;
+  localparam EVENT_PARTNER_RESTART_SWEEP = 20;
+  localparam EVENT_AFTER_RESULTS = 22;
 
   // macroblock status
   localparam NOT_BEGUN = 0;
@@ -92,6 +95,7 @@ module partner (
   reg [28:0] mb_sent [0:MAX_MACROBLOCKS-1];
   integer    mb_status [0:MAX_MACROBLOCKS-1];
   integer    mb_format [0:MAX_MACROBLOCKS-1];
+  real       mb_begun [0:MAX_MACROBLOCKS-1];
   integer    mb_record_base [0:MAX_STORED-1];
   integer    mb_expected_base [0:MAX_STORED-1];
   integer    record_total, expected_total;
@@ -336,6 +340,7 @@ module partner (
     for (index = 0; index < macroblock_count; index = index + 1) begin
       mb_status[index] = NOT_BEGUN;
       mb_sent[index] = 29'd0;
+      mb_begun[index] = 0.0;
     end
     if ($value$plusargs("events=%s", path)) begin
       handle = $fopen(path, "r");
@@ -403,6 +408,8 @@ module partner (
   reg         garbage_idle [0:1];
   reg         restart_force [0:1];
   real        restart_last [0:1];
+  reg         confirmed [0:1];
+  reg  [3:0]  restart_epochs_sent [0:1];
   real        hold_until [0:1];
   reg         lose_confirmation [0:1];
   reg         corrupt_restart [0:1];
@@ -446,6 +453,21 @@ module partner (
   integer     held_mb;
   integer     held_event;
 
+  // restart sweeps
+  reg     sweep_hold;
+  reg     sweep_host_due;
+  real    sweep_time;
+  reg     sweep_stuck;
+  integer sweep_round;
+
+  initial begin
+    sweep_hold = 1'b0;
+    sweep_host_due = 1'b0;
+    sweep_time = 0.0;
+    sweep_stuck = 1'b0;
+    sweep_round = -1;
+  end
+
   initial begin
     reloading = 1'b0;
     held_stage = 0;
@@ -486,6 +508,7 @@ module partner (
       resend_idle_done[side] = 1'b0;
       restart_force[side] = 1'b0;
       restart_last[side] = -1.0e12;
+      confirmed[side] = 1'b0;
       last_progress[side] = $realtime;
       hold_until[side] = 0.0;
       epoch_records[side] = 0;
@@ -731,6 +754,7 @@ module partner (
                  $realtime / MICROSECOND, next_mb);
       end
       mb_status[next_mb] = mb_frame[next_mb] == discard_frame ? DISCARDED : BEGUN;
+      mb_begun[next_mb] = $realtime;
       last_begin = $realtime;
 
       for (entry = 0; entry < event_count; entry = entry + 1) begin
@@ -742,6 +766,8 @@ module partner (
           drop_control_until = $realtime + event_b[entry] * 1000.0;
       end
       next_mb = next_mb + 1;
+      if (sweep_round >= 0)
+        sweep_hold = 1'b1;
 
       if (event_match(EVENT_PARTNER_RESTART, next_mb - 1, -1) >= 0) begin
         $display("toptb: %0.3f us: partner restarts with epoch %0d", $realtime / MICROSECOND,
@@ -773,10 +799,12 @@ module partner (
   always begin
     #50000;
     if (traffic && epoch_valid && !awaiting_epoch && side_known && next_mb < macroblock_count &&
+        !sweep_hold &&
         (!obey_stop || !stop_seen) && $realtime - last_begin >= pace * 1000.0 &&
         (queue_tail[0] - queue_head[0] < 14 || queue_tail[1] - queue_head[1] < 14) &&
         mb_format[next_mb] == partner_format &&
-        (event_match(EVENT_OTHER_FORMAT, next_mb, -1) < 0 || settled == next_mb))
+        (event_match(EVENT_OTHER_FORMAT, next_mb, -1) < 0 || settled == next_mb) &&
+        (event_match(EVENT_AFTER_RESULTS, next_mb, -1) < 0 || settled == next_mb))
       if (!streaming || slot_free(next_mb))
         begin_macroblock;
     check_done;
@@ -908,11 +936,13 @@ module partner (
 
       // restart handshake
       if (!started && epoch_valid && !awaiting_epoch &&
-          (restart_force[side] || (side_known && side_state[side] == 2'd1 &&
+          (restart_force[side] || (side_known && side_state[side] == 2'd1 && !confirmed[side] &&
                                    $realtime - restart_last[side] >= RESTART_INTERVAL))) begin
         restart_force[side] = 1'b0;
         restart_last[side] = $realtime;
         load_short_record(side, {4'h5, 17'd0, epoch, 25'd0});
+        if (!corrupt_restart[side])
+          restart_epochs_sent[side] = restart_epochs_sent[side] | (4'b0001 << epoch);
         if (corrupt_restart[side]) begin
           $display("toptb: %0.3f us: partner sends a second restart record on side %0d, corrupted",
                    $realtime / MICROSECOND, side);
@@ -1308,6 +1338,11 @@ module partner (
         side_known = 1'b1;
         side_state[0] = header[7:6];
         side_state[1] = header[5:4];
+        // step 6: a side shown in state 2 or 3 is confirmed for the rest of the epoch
+        if (header[7:6] >= 2'd2)
+          confirmed[0] = 1'b1;
+        if (header[5:4] >= 2'd2)
+          confirmed[1] = 1'b1;
         apply_acknowledge(0, header[43:36], header[35], header[34:27]);
         apply_acknowledge(1, header[26:19], header[18], header[17:10]);
         if (side_state[0] >= 2'd2 && side_state[1] >= 2'd2) begin
@@ -1382,6 +1417,19 @@ module partner (
     end
   endfunction
 
+  // A tx reset holds return_clock low, and the falling edge that stops it can take one word whose
+  // last bits are already low. Such a word, in place of a header or as the trailer of a control or
+  // restart record, is excused only when the clock is lost right after it.
+  reg [47:0] stray_word;
+  reg [47:0] stray_header;
+  real       stray_time;
+  reg        stray_pending;
+
+  initial begin
+    stray_pending = 1'b0;
+    stray_header = 48'd0;
+  end
+
   task handle_record;
     reg [15:0] crc;
     begin
@@ -1390,10 +1438,12 @@ module partner (
       end else begin
         crc = crc_step(16'hFFFF, return_words[0]);
         if (return_words[1] != {4'hE, 28'd0, crc}) begin
-          if (errors < ERROR_PRINTS)
-            $display("toptb: ERROR %0.3f us: return record %012h %012h fails its CRC or trailer",
-                     $realtime / MICROSECOND, return_words[0], return_words[1]);
-          errors = errors + 1;
+          if (stray_pending)
+            report_stray_word;
+          stray_word = return_words[1];
+          stray_header = return_words[0];
+          stray_time = $realtime;
+          stray_pending = 1'b1;
         end else if (return_words[0][47:44] == 4'h4) begin
           handle_control;
         end else begin
@@ -1457,14 +1507,39 @@ module partner (
       return_length = return_word[47:44] == 4'h1 ? result_length(return_word[3]) : 2;
       return_in_record = 1'b1;
     end else if (!return_hunting) begin
-      if (errors < ERROR_PRINTS)
-        $display("toptb: ERROR %0.3f us: word %012h on the return link where a header is expected",
-                 $realtime / MICROSECOND, return_word);
-      errors = errors + 1;
+      if (stray_pending)
+        report_stray_word;
+      stray_word = return_word;
+      stray_header = 48'd0;
+      stray_time = $realtime;
+      stray_pending = 1'b1;
     end
   end
 
+  task report_stray_word;
+    begin
+      if (errors < ERROR_PRINTS && stray_header != 48'd0)
+        $display("toptb: ERROR %0.3f us: return record %012h %012h fails its CRC or trailer",
+                 stray_time / MICROSECOND, stray_header, stray_word);
+      else if (errors < ERROR_PRINTS)
+        $display("toptb: ERROR %0.3f us: word %012h on the return link where a header is expected",
+                 stray_time / MICROSECOND, stray_word);
+      errors = errors + 1;
+      stray_pending = 1'b0;
+    end
+  endtask
+
+  always begin
+    #100000;
+    if (stray_pending && $realtime - stray_time > 1.5 * MICROSECOND)
+      report_stray_word;
+  end
+
   always @(return_lost) if ($realtime > 0.0) begin
+    if (stray_pending)
+      $display("toptb: %0.3f us: word %012h cut by the loss of the return clock",
+               stray_time / MICROSECOND, stray_word);
+    stray_pending = 1'b0;
     $display("toptb: %0.3f us: return clock lost", $realtime / MICROSECOND);
     awaiting_epoch = 1'b1;
     return_in_record = 1'b0;
@@ -1474,6 +1549,184 @@ module partner (
   always @(posedge return_aligned) begin
     return_in_record = 1'b0;
     last_control_time = -1.0;
+  end
+
+  // Restart sweep: count restarts, each from both sides in state 2 or 3 and, with frames set, in
+  // state 3 after a frame of one macroblock whose result has arrived. Cause k falls k * step ns
+  // into a microsecond of simulated time, and the return link's control interval is counted in
+  // whole microseconds of the tx clock, so the causes walk across every tx clock of the interval.
+  // The partner asks for the restart itself (partner_restart_sweep) or the host writes
+  // CONTROL.link_restart at sweep_time (restart_sweep).
+  localparam real SWEEP_READY_LIMIT = 300.0e6;
+
+  task sweep_wait_ready;
+    input integer round;
+    input integer frames;
+    input real deadline;
+    reg ready;
+    begin
+      ready = 1'b0;
+      while (!ready && $realtime < deadline) begin
+        #(100000);
+        check_done;
+        ready = epoch_valid && !awaiting_epoch && link_ready && side_state[0] >= 2'd2 &&
+                side_state[1] >= 2'd2 && $realtime - link_ready_time >= 2.0 * MICROSECOND &&
+                (!frames || (settled == next_mb && side_state[0] == 2'd3 && side_state[1] == 2'd3 &&
+                             epoch_results > 0));
+      end
+      if (!ready) begin
+        if (errors < ERROR_PRINTS)
+          $display("toptb: ERROR %0.3f us: restart sweep round %0d: link not ready, sides in states %0d and %0d",
+                   $realtime / MICROSECOND, round, side_state[0], side_state[1]);
+        errors = errors + 1;
+        sweep_stuck = 1'b1;
+      end
+    end
+  endtask
+
+  initial begin : restart_sweep
+    integer entry, round, rounds, frames, adopted;
+    time step, start;
+    real deadline;
+    #1;
+    entry = event_find(EVENT_RESTART_SWEEP);
+    if (entry < 0)
+      entry = event_find(EVENT_PARTNER_RESTART_SWEEP);
+    if (entry >= 0) begin
+      rounds = event_b[entry];
+      step = event_c[entry] * 1000;
+      frames = event_d[entry];
+      while (next_mb <= event_a[entry])
+        #(1000000);
+      sweep_round = 0;
+      sweep_hold = 1'b1;
+      deadline = $realtime + SWEEP_READY_LIMIT;
+      for (round = 0; round < rounds && !sweep_stuck; round = round + 1) begin
+        sweep_wait_ready(round, frames, deadline);
+        if (!sweep_stuck) begin
+          sweep_hold = 1'b1;
+          sweep_round = round;
+          start = $time - $time % 1000000 + 3000000 + (round * step) % 1000000;
+          adopted = adoptions;
+          if (event_kind[entry] == EVENT_RESTART_SWEEP) begin
+            sweep_time = start;
+            sweep_host_due = 1'b1;
+            #(start - $time);
+          end else begin
+            #(start - $time);
+            $display("toptb: %0.3f us: restart sweep round %0d, partner restarts with epoch %0d",
+                     $realtime / MICROSECOND, round, epoch + 2'd1);
+            adopt(epoch + 2'd1);
+            requested = 1'b1;
+            restart_force[0] = 1'b1;
+            restart_force[1] = 1'b1;
+          end
+          deadline = $realtime + SWEEP_READY_LIMIT;
+          while (adoptions == adopted && $realtime < deadline)
+            #(100000);
+          // with frames, one macroblock is begun after the restart, and it holds the sweep again
+          if (frames)
+            sweep_hold = 1'b0;
+          if (adoptions == adopted) begin
+            if (errors < ERROR_PRINTS)
+              $display("toptb: ERROR %0.3f us: restart sweep round %0d: no new epoch", $realtime / MICROSECOND,
+                       round);
+            errors = errors + 1;
+            sweep_stuck = 1'b1;
+          end
+        end
+      end
+      if (!sweep_stuck)
+        sweep_wait_ready(rounds, 0, deadline);
+      sweep_round = -1;
+      sweep_hold = 1'b0;
+      $display("toptb: %0.3f us: restart sweep ends after %0d rounds", $realtime / MICROSECOND, round);
+    end
+  end
+
+  // Return link monitor. A side can show state 2 or 3 in a control record of epoch e only after it
+  // accepted a restart record of e, so only after the estimator sent its restart record of e (step
+  // 1) and the partner sent one of e on that side (step 3). The monitor frames the return words
+  // itself, so a reload or a lost record in the partner model does not hide a record from it.
+  // Records missed while the return link was not aligned may have held that restart record, so an
+  // epoch first seen after such a gap counts as announced.
+  reg  [3:0]  epochs_announced;
+  reg  [1:0]  monitor_epoch;
+  reg         monitor_epoch_valid;
+  reg         monitor_gap;
+  reg         monitor_in_record;
+  integer     monitor_length;
+  integer     monitor_count;
+  reg  [47:0] monitor_header;
+  integer     monitor_errors;
+
+  initial begin
+    restart_epochs_sent[0] = 4'd0;
+    restart_epochs_sent[1] = 4'd0;
+    epochs_announced = 4'd0;
+    monitor_epoch = 2'd0;
+    monitor_epoch_valid = 1'b0;
+    monitor_gap = 1'b1;
+    monitor_in_record = 1'b0;
+    monitor_errors = 0;
+  end
+
+  task monitor_record;
+    input [47:0] header;
+    reg [1:0] record_epoch, state;
+    integer side;
+    begin
+      record_epoch = header[47:44] == 4'h4 ? header[9:8] : header[26:25];
+      if (!monitor_epoch_valid || record_epoch != monitor_epoch) begin
+        epochs_announced = monitor_gap ? (4'b0001 << record_epoch) : 4'd0;
+        restart_epochs_sent[0] = restart_epochs_sent[0] & (4'b0001 << record_epoch);
+        restart_epochs_sent[1] = restart_epochs_sent[1] & (4'b0001 << record_epoch);
+        monitor_epoch = record_epoch;
+        monitor_epoch_valid = 1'b1;
+      end
+      monitor_gap = 1'b0;
+      if (header[47:44] == 4'h5)
+        epochs_announced = epochs_announced | (4'b0001 << record_epoch);
+      if (header[47:44] == 4'h4)
+        for (side = 0; side < 2; side = side + 1) begin
+          state = side ? header[5:4] : header[7:6];
+          if (state >= 2'd2 && (!epochs_announced[record_epoch] ||
+                                !restart_epochs_sent[side][record_epoch])) begin
+            if (monitor_errors < 8 && errors < ERROR_PRINTS)
+              $display("toptb: ERROR %0.3f us: return control record %012h of epoch %0d shows side %0d in state %0d before %0s",
+                       $realtime / MICROSECOND, header, record_epoch, side, state,
+                       !epochs_announced[record_epoch] ? "the restart record of that epoch" :
+                       "the partner's restart record of that epoch on that side");
+            monitor_errors = monitor_errors + 1;
+            errors = errors + 1;
+          end
+        end
+    end
+  endtask
+
+  always @(return_strobe) begin
+    if (!return_aligned) begin
+      monitor_in_record = 1'b0;
+      monitor_gap = 1'b1;
+    end else if (monitor_in_record) begin
+      monitor_count = monitor_count + 1;
+      if (monitor_count == monitor_length) begin
+        monitor_in_record = 1'b0;
+        if (monitor_length == 2 && return_word == {4'hE, 28'd0, crc_step(16'hFFFF, monitor_header)})
+          monitor_record(monitor_header);
+      end
+    end else if (return_word[47:44] == 4'h1 || return_word[47:44] == 4'h4 ||
+                 return_word[47:44] == 4'h5) begin
+      monitor_header = return_word;
+      monitor_count = 1;
+      monitor_length = return_word[47:44] == 4'h1 ? result_length(return_word[3]) : 2;
+      monitor_in_record = 1'b1;
+    end
+  end
+
+  always @(negedge return_aligned) begin
+    monitor_in_record = 1'b0;
+    monitor_gap = 1'b1;
   end
 
 endmodule

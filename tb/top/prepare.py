@@ -30,7 +30,8 @@ EVENT_CODES = {
     "corrupt": 1, "garbage": 2, "stall": 3, "return_corrupt": 4, "lose_nak": 5,
     "drop_control": 6, "run_pause": 7, "reload": 8, "partner_restart": 9, "link_restart": 10,
     "domain_reset": 11, "board_reset": 12, "double_restart": 13, "hold": 14, "other_format": 15,
-    "format_refused": 16, "format_held": 17, "reload_in_commit": 18,
+    "format_refused": 16, "format_held": 17, "reload_in_commit": 18, "restart_sweep": 19,
+    "partner_restart_sweep": 20, "replay_levels": 21, "after_results": 22,
 }
 
 
@@ -61,6 +62,14 @@ def load_sources(settings):
     return [read_frame(os.path.join(CASE_DIR, settings["frame"] + ".frame"))] * settings["frames"]
 
 
+def serial_gaps(settings):
+    """The serial breaks of a case as (frame index, gap) pairs; serial_gap holds one or a list."""
+    gaps = settings["serial_gap"]
+    if not gaps:
+        return []
+    return [tuple(gaps)] if isinstance(gaps[0], int) else [tuple(gap) for gap in gaps]
+
+
 def frame_plan(settings, sources):
     """The frames of the run: copies of the case frames with their frame numbers and serials.
 
@@ -70,12 +79,12 @@ def frame_plan(settings, sources):
     serial = first.macroblocks[0].serial or 0
     held = [event[1] for event in settings["events"] if event[0] == "reload_in_commit"]
     held_frame = held_serial = None
+    gaps = dict(serial_gaps(settings))
     plan = []
     position = 0
     for index, source in enumerate(sources):
         count = settings["macroblocks"] or len(source.macroblocks)
-        if settings["serial_gap"] and settings["serial_gap"][0] == index:
-            serial += settings["serial_gap"][1]
+        serial += gaps.get(index, 0)
         if settings["resume_serial"] is not None and held_frame == index - 1:
             serial = held_serial + settings["resume_serial"]
         frame = FrameSource(source.width, source.height, chroma422=source.chroma422,
@@ -224,9 +233,11 @@ def prepare(settings, out, tables, model_results=None):
     # each of these causes exactly one link restart
     restarts = sum(1 for event in events
                    if event[0] in ("reload", "reload_in_commit", "partner_restart", "link_restart",
-                                   "board_reset")
+                                   "board_reset", "replay_levels")
                    or (event[0] == "domain_reset" and event[2] & 0x33))
-    restarts += int(bool(settings["serial_gap"]))
+    restarts += sum(event[2] for event in events
+                    if event[0] in ("restart_sweep", "partner_restart_sweep"))
+    restarts += len(serial_gaps(settings))
 
     macroblock_count = len(info_lines)
     if bool(restarts) != bool(settings["expect_restart"]):
@@ -259,8 +270,11 @@ def prepare(settings, out, tables, model_results=None):
         "chosen_waits": int(settings["chosen_waits"]),
         "continue_frame": int(settings["continue_frame"]),
         "restart_counters": int(settings["restart_counters"]),
+        "count_restarts": int(settings["count_restarts"]),
         "pace_ns": settings["pace_ns"],
         "replay_timeout_us": settings["replay_timeout_us"] or 0,
+        "control_interval_us": settings["control_interval_us"] or 0,
+        "reset_reads": int(settings["reset_reads"]),
         "expect_restart": restarts,
         "expect_loss": int(settings["expect_loss"]),
         "expect_no_stop": int(settings["expect_no_stop"]),

@@ -57,6 +57,7 @@ module top_tb;
   localparam EVENT_OTHER_FORMAT = 15;
   localparam EVENT_FORMAT_REFUSED = 16;
   localparam EVENT_FORMAT_HELD = 17;
+  localparam EVENT_REPLAY_LEVELS = 21;
 
   // board
   reg board_clock = 1'b0;
@@ -158,7 +159,9 @@ module top_tb;
   integer macroblock_count, frame_count, width, chroma422, use_host, traffic, register_checks;
   integer replay_timeout_us, expect_restart, expect_loss, expect_no_stop, core_reset_case;
   integer trace_restart, limit_us, status_value, unit_words, restart_counters, trace_enable;
+  integer count_restarts;
   integer stored_macroblocks, ring_log2;
+  integer control_interval_us, reset_reads;
   integer current_format, format_restarts, format_checks, other_format_events;
   integer trace_total;
   integer mb_trace_base [0:`TOPTB_STORED_MACROBLOCKS-1];
@@ -209,6 +212,7 @@ module top_tb;
     core_reset_case = 0;
     trace_restart = 0;
     restart_counters = 0;
+    count_restarts = 0;
     trace_enable = 1;
     limit_us = 3000;
     event_count = 0;
@@ -230,6 +234,11 @@ module top_tb;
     trace_bit = trace_enable ? TRACE_ENABLE : 32'd0;
     status_value = $value$plusargs("limit_us=%d", limit_us);
     status_value = $value$plusargs("restart_counters=%d", restart_counters);
+    control_interval_us = 0;
+    status_value = $value$plusargs("control_interval_us=%d", control_interval_us);
+    reset_reads = 0;
+    status_value = $value$plusargs("reset_reads=%d", reset_reads);
+    status_value = $value$plusargs("count_restarts=%d", count_restarts);
     unit_words = chroma422 ? 117 : 106;
     stored_macroblocks = macroblock_count;
     status_value = $value$plusargs("stored_macroblocks=%d", stored_macroblocks);
@@ -621,6 +630,8 @@ module top_tb;
       write_register(FRAME_WIDTH, width, 8'h00);
       if (replay_timeout_us != 0)
         write_register(REPLAY_TIMEOUT, replay_timeout_us, 8'h00);
+      if (control_interval_us != 0)
+        write_register(CONTROL_INTERVAL, control_interval_us, 8'h00);
       load_tables(host.table_words[2], 32'd0);
       read_register(TABLE_STATUS, data);
       check_value("TABLE_STATUS after a good load", data[4:0], 5'b00001);
@@ -657,17 +668,42 @@ module top_tb;
   // host events, triggered when the partner begins a macroblock
   reg [31:0] saved_refused;
 
+  // a link restart or domain reset can wait a given time after its macroblock is begun
+  function integer event_delay;
+    input integer entry;
+    begin
+      event_delay = 0;
+      if (event_kind[entry] == EVENT_LINK_RESTART)
+        event_delay = event_b[entry];
+      if (event_kind[entry] == EVENT_DOMAIN_RESET)
+        event_delay = event_c[entry];
+    end
+  endfunction
+
+  function timed_event_pending;
+    input dummy;
+    integer entry;
+    begin
+      timed_event_pending = 1'b0;
+      for (entry = 0; entry < event_count; entry = entry + 1)
+        if (!event_done[entry] && event_delay(entry) > 0)
+          timed_event_pending = 1'b1;
+    end
+  endfunction
+
   task host_events;
     integer entry, count;
     begin
       for (entry = 0; entry < event_count; entry = entry + 1) begin
         // a domain reset in a hold case waits until both frame-start records are out
         if (!event_done[entry] && partner_model.next_mb > event_a[entry] &&
+            $realtime >= partner_model.mb_begun[event_a[entry]] + event_delay(entry) * 1000.0 &&
             (event_kind[entry] != EVENT_DOMAIN_RESET || partner_model.event_find(14) < 0 ||
              partner_model.hold_stage != 0) &&
             (event_kind[entry] == EVENT_RUN_PAUSE || event_kind[entry] == EVENT_LINK_RESTART ||
              event_kind[entry] == EVENT_DOMAIN_RESET || event_kind[entry] == EVENT_BOARD_RESET ||
-             event_kind[entry] == EVENT_FORMAT_REFUSED || event_kind[entry] == EVENT_FORMAT_HELD)) begin
+             event_kind[entry] == EVENT_FORMAT_REFUSED || event_kind[entry] == EVENT_FORMAT_HELD ||
+             event_kind[entry] == EVENT_REPLAY_LEVELS)) begin
           event_done[entry] = 1'b1;
           case (event_kind[entry])
             EVENT_RUN_PAUSE: begin
@@ -733,6 +769,12 @@ module top_tb;
               set_run(1'b1);
               write_register(CONTROL, RUN | trace_bit | format_bit(current_format), 8'h00);
             end
+            EVENT_REPLAY_LEVELS: begin
+              $display("toptb: %0.3f us: replay buffer occupancy read across a tx reset",
+                       $realtime / MICROSECOND);
+              #(event_b[entry] * 1000.0);
+              replay_levels_through_reset(1'b1, 1'b0);
+            end
             EVENT_BOARD_RESET: begin
               $display("toptb: %0.3f us: board reset", $realtime / MICROSECOND);
               partner_model.run_started = 1'b1;
@@ -781,6 +823,75 @@ module top_tb;
       end
       $display("toptb: %0.3f us: %0d STATUS reads answered through the reset", $realtime / MICROSECOND,
                count);
+    end
+  endtask
+
+  // Replay buffer occupancy (0x0105) and records (0x0106) read one at a time from before a tx
+  // reset until after it. No value may exceed the depth. A read issued after the return clock had
+  // been stopped for 200 ns and answered before it ran again falls inside the reset, and the
+  // reset empties the buffer, so it must read 0. With change_format the host also writes the other
+  // chroma format inside the reset, which must be accepted with the buffer empty and run at 0.
+  task replay_levels_through_reset;
+    input expect_filled;
+    input change_format;
+    integer inside_reads, filled_reads, record_depth;
+    reg format_written;
+    reg [31:0] level, records;
+    real issued, deadline;
+    begin
+      record_depth = current_format ? 4 : 5;
+      inside_reads = 0;
+      filled_reads = 0;
+      format_written = 1'b0;
+      read_register(16'h0105, level);
+      if (level[15:0] != 0)
+        filled_reads = filled_reads + 1;
+      $display("toptb: %0.3f us: replay buffer %0d words, largest %0d, before the tx reset",
+               $realtime / MICROSECOND, level[15:0], level[31:16]);
+      write_register(DOMAIN_RESET, 32'h02, 8'h00);
+      deadline = $realtime + 16.0 * MICROSECOND;
+      while (!host.failed && $realtime < deadline) begin
+        issued = $realtime;
+        read_register(16'h0105, level);
+        read_register(16'h0106, records);
+        if (level[15:0] > 512 || level[31:16] > 512 || records[15:0] > record_depth ||
+            records[31:16] > record_depth) begin
+          if (errors < ERROR_PRINTS)
+            $display("toptb: ERROR %0.3f us: replay buffer reads %08h and records %08h, depth 512 words and %0d records",
+                     $realtime / MICROSECOND, level, records, record_depth);
+          errors = errors + 1;
+        end
+        if (issued - partner_model.deserializer.last_edge >= 200000.0 &&
+            partner_model.deserializer.last_edge <= issued) begin
+          inside_reads = inside_reads + 1;
+          $display("toptb: %0.3f us: inside the tx reset the replay buffer reads %08h and records %08h",
+                   $realtime / MICROSECOND, level, records);
+          if (level[15:0] != 0 || records[15:0] != 0) begin
+            if (errors < ERROR_PRINTS)
+              $display("toptb: ERROR %0.3f us: replay buffer reads %0d words and %0d records inside a tx reset",
+                       $realtime / MICROSECOND, level[15:0], records[15:0]);
+            errors = errors + 1;
+          end
+          if (change_format && !format_written) begin
+            format_written = 1'b1;
+            issued = $realtime;
+            write_register(CONTROL, trace_bit | format_bit(!current_format), 8'h00);
+            if (partner_model.deserializer.last_edge > issued)
+              fail("the format change did not fall inside the tx reset");
+            current_format = !current_format;
+            read_register(CONTROL, data);
+            check_value("CONTROL.chroma_422 after a write in a tx reset", data[3], current_format);
+          end
+        end else if (inside_reads == 0 && level[15:0] != 0) begin
+          filled_reads = filled_reads + 1;
+        end
+      end
+      if (inside_reads == 0)
+        fail("no replay buffer read fell inside the tx reset");
+      if (expect_filled && filled_reads == 0)
+        fail("the replay buffer was empty before the tx reset");
+      if (change_format && !format_written)
+        fail("no format change was written inside the tx reset");
     end
   endtask
 
@@ -845,6 +956,9 @@ module top_tb;
       read_register(16'h0226, data);
       if (expect_restart && !core_reset_case && data == link_restarts_at_run)
         fail("no link restart counted");
+      if (count_restarts)
+        check_value("link restarts since run", data,
+                    link_restarts_at_run + expect_restart + format_restarts);
       if (!expect_restart)
         check_value("link restarts since run", data, link_restarts_at_run + format_restarts);
 
@@ -1336,7 +1450,7 @@ module top_tb;
     #1000;
     board_reset;
 
-    if (use_host && !register_checks)
+    if (use_host && !register_checks && !reset_reads)
       bring_up;
 
     if (register_checks) begin
@@ -1347,6 +1461,24 @@ module top_tb;
         finish_case("no answer from the USB bridge");
       write_register(FRAME_WIDTH, width, 8'h00);
       register_case;
+    end else if (reset_reads) begin
+      stage = "replay buffer reads through a tx reset";
+      host.resynchronize;
+      read_register(ID, data);
+      if (host.failed)
+        finish_case("no answer from the USB bridge");
+      wait (partner_model.link_ready === 1'b1);
+      #(10.0 * MICROSECOND);
+      replay_levels_through_reset(1'b0, 1'b1);
+      done_time = $realtime + 300.0 * MICROSECOND;
+      while (!(partner_model.link_ready === 1'b1 && partner_model.partner_format == current_format) &&
+             $realtime < done_time)
+        #(1.0 * MICROSECOND);
+      if (partner_model.link_ready !== 1'b1)
+        fail("link not ready 300 us after the tx reset");
+      check_value("chroma format of the partner after the tx reset", partner_model.partner_format,
+                  current_format);
+      check_occupancies;
     end else if (!traffic) begin
       stage = "link training and restart handshake";
       wait (partner_model.link_ready === 1'b1);
@@ -1354,11 +1486,24 @@ module top_tb;
     end else begin
       stage = "traffic";
       while (!partner_model.done) begin
-        #(1.0 * MICROSECOND);
+        // a timed event is placed to 0.1 us
+        #((timed_event_pending(0) ? 0.1 : 1.0) * MICROSECOND);
         if (use_host && !host.failed)
           host_events;
         if (use_host && !host.failed && partner_model.format_wait)
           change_between_frames;
+        if (use_host && !host.failed && partner_model.sweep_host_due) begin
+          partner_model.sweep_host_due = 1'b0;
+          if ($realtime > partner_model.sweep_time)
+            fail("the host missed the time of a restart sweep write");
+          else
+            #(partner_model.sweep_time - $realtime);
+          $display("toptb: %0.3f us: restart sweep round %0d, host requests a link restart",
+                   $realtime / MICROSECOND, partner_model.sweep_round);
+          write_register(CONTROL, RUN | trace_bit | format_bit(current_format) | LINK_RESTART, 8'h00);
+        end
+        if (partner_model.sweep_stuck)
+          finish_case("the link did not come back within 300 us of a restart of the sweep");
         if (use_host && trace_enable && stream_handle != 0 && !host.failed &&
             $realtime >= stream_next) begin
           stream_trace;
