@@ -51,8 +51,9 @@ test-lane:
 check-constraints: check-pins
 	$(PYTHON) scripts/check_timing.py
 	$(PYTHON) scripts/check_flow.py
+	$(PYTHON) scripts/check_synchronizer_inputs.py --build $(BUILD)/synchronizer_inputs
 
-# flow checks: timing check inputs, hold and placement regions on small designs
+# flow checks: timing check inputs, synchronizer inputs, hold and placement regions on small designs
 test-flow:
 	$(PYTHON) -m pytest -q tests/flow
 	tests/flow/hold.sh $(BUILD)/flow

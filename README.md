@@ -60,10 +60,10 @@ package registry serves them); `.ci/run` fails at once if one is missing.
 |---|---|
 | `make test-model` | pytest of the Python reference model |
 | `make test-lane`, `test-dispatch`, `test-commit`, `test-rx`, `test-tx`, `test-trace`, `test-host` | unit testbenches |
-| `make test-top` | top-level testbench, `ci` set (`make -C tb/top full` runs all 50 cases, both formats) |
+| `make test-top` | top-level testbench, `ci` set (`make -C tb/top full` runs all 58 cases, both formats) |
 | `make lint` | Verilator `-Wall` on the whole design from the top level, waivers with their reasons in `tb/lint/waivers.vlt` |
-| `make check-constraints` | pin plan against the package database, clock constraints against the clock plan, flow settings |
-| `make test-flow` | timing check inputs, hold and placement regions on small designs (`tests/flow`) |
+| `make check-constraints` | pin plan against the package database, clock constraints against the clock plan, flow settings, and every synchronizer fed by one flop with no logic before it, on the design elaborated before technology mapping |
+| `make test-flow` | timing check inputs, synchronizer inputs, hold and placement regions on small designs (`tests/flow`) |
 | `make synth` | whole-design synthesis, pin check and packing (about 13 minutes) |
 | `make full` | `synth`, then place and route on seeds 1 to 4 side by side with the floorplan, timing, hold and crossing check of each, and the bitstream of the committed seed, seed 2 (40 to 60 minutes; a seed still routing after `PNR_LIMIT` seconds, 7,200 by default, is stopped and counts as missed) |
 | `make mutants` | plants each fault of `tests/mutants.tsv` in a copy of the tree and fails unless its check catches it |
@@ -138,7 +138,7 @@ record under `runs/`, and each record names its commit.
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
 | A restart abandons the commit of every macroblock it drops, and a dropped macroblock leaves no trace unit and no announced generation | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts; `make dropped-result` 48 of 48 points closed and `broadcast_window` 12 of 12 (commit ff5aedf); dispatcher 56 cases with every drop report checked; top-level `full` set 50 of 50 and `restart_window` 0 open over 22 restarts (commit 8f004a7) | `runs/dropped_commit_fix.md`, `runs/restart_windows_fix.md` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
-| Planted faults in every unit, the constraints and the flow settings are each caught | 20 active rows, each caught; 5 listed as equivalent with their reasons (one proved by a SAT miter, one without a proof) and 1 whose logic was deleted | `make mutants`, `tests/mutants.tsv` |
+| Planted faults in every unit, the constraints and the flow settings are each caught | 21 active rows, each caught; 4 listed as equivalent with their reasons (one proved by a SAT miter) and 1 whose logic was deleted | `make mutants`, `tests/mutants.tsv` |
 | Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes inside `make release` on commits 8f004a7 and 05e8f12 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/release_signoff_windows.md` |
 | First release: smoke test on the synthesized netlist | passes on commit ad7472e (1,074 s), and a planted LUT fault in that netlist fails it | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every external interface has a timing budget, and the link, trace and read-back rates of both formats | receivers, return link, SDRAM, USB bridge, assumed figures marked; return link 53.7 % (4:2:0) and 59.0 % (4:2:2) loaded, SDRAM 44.9 % and 47.1 % of controller clocks | `doc/io_timing.rst` |
