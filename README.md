@@ -43,12 +43,13 @@ The test command is
 
     make ci
 
-It runs the model's unit tests, every unit testbench, the top-level testbench on its `ci` set of 19
+It runs the model's unit tests, every unit testbench, the top-level testbench on its `ci` set of 20
 cases (short frames with stalls, errors, a reset of each domain with register accesses right after
-it, drifting clocks, the restart cases, and in 4:2:2 a frame with link errors, a core reset, a
-format change against records held at a FIFO head and a record of the other format), the
-whole-design lint, the pin, clock and flow-setting checks, the hold, timing-check and
-placement-region checks on small designs, synthesis of the whole design with packing into the
+it, drifting clocks, the restart cases, a tx reset with the replay buffer read and a format change
+written inside it, and in 4:2:2 a frame with link errors, a core reset, a format change against
+records held at a FIFO head and a record of the other format), the whole-design lint, the pin,
+clock, flow-setting and synchronizer-input checks, the hold, timing-check and placement-region
+checks on small designs, synthesis of the whole design with packing into the
 device, and the planted-fault checks, and ends with one line `N passed, M failed`.
 Its time on a clean checkout is given under known issue 22.
 A planted fault that hangs its check is caught by a time-out of twice that check's time on the

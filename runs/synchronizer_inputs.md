@@ -42,3 +42,8 @@ sources from several domains, which are asserted asynchronously, and the held da
 handshakes and the dual-clock block RAMs are sampled without a synchronizer. None of these is
 checked here. A synchronizer input behind a clock gate or a divided clock is compared by clock net,
 so logic in the destination domain on such a clock is reported as a crossing.
+
+## Result on the RTL of commit 8397224
+
+The stop request is one core register there, and `make check-constraints` passes: 58
+synchronizers, 0 fed by logic, 0 exceptions.
