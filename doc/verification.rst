@@ -700,10 +700,10 @@ dispatcher's commit restart, clock P). The two unit targets must pass.
   reports, per restart, the clocks to the anchor, to a streaming broadcast's announcement and to a
   dropped serial's first result word at the merge. It fails on an announcement of a dropped serial
   after the anchor, or on a result word of a dropped serial that reaches the merge after the pulse
-  and before the anchor. On commit 8f004a7 all 11 cases passed with 0 open: the shortest pulse to
+  and before the anchor. On commit 5e3978f all 11 cases passed with 0 open: the shortest pulse to
   anchor over its 22 restarts was 222 clocks (``reset_tx``), link and partner restarts took 303 to
-  526 clocks and reloads 5,842 to 6,339, and no restart of these cases fell inside either window,
-  as on commit 05e8f12, before the packer and the broadcast took the restart pulse.
+  531 clocks and reloads and the rx reset 5,842 to 6,279, and no restart of these cases fell inside
+  either window. Commit 8f004a7 gave 0 open and the same shortest pulse.
 
 Four-state run
 --------------

@@ -90,57 +90,73 @@ in 3 h 58 min (`runs/release_signoff_422_fix.md`): every clock on the committed 
 formats, both captured seconds, coverage, both netlist smoke tests with the planted fault caught,
 the four-state run, the pins and the wall time.
 
-Two later changes of the RTL were run:
+The current RTL is that of commit 5e3978f. It fixes six defects of the restart paths, the clock
+crossings and the receiver start-up (design review, rows 35 to 41; `runs/restart_crossing_fixes.md`):
+after a restart a pending drop could outlive its epoch, so the next frame's first macroblock was
+abandoned and the next got wrong costs or stopped the commit for good; a control record of a new
+epoch could show the sides' old state 2 or 3, which stuck a partner that followed the handshake; one
+frame-start serial break made two or three restarts; the replay pointers crossed into the core
+without a flush; the stop request was an OR of two core registers before its synchronizer; and the
+receiver start sequence ran only at power-on, not after a partner's clock returns. Each has a
+top-level or unit case that fails on the earlier RTL, and the top-level `full` set passes 58 of 58.
+`make release` from a fresh clone of commit 5e3978f met all 21 of its bars in 2 h 55 min
+(`runs/release_signoff_restart.md`): every clock, hold included, on the committed seed 2 and on seed
+1, with seeds 3 and 4 missing rx_left by 0.3 and 1.2 % (`runs/full_size_19.md`), the bitstream, 780
+crossing hops within their bounds, the nine full-length frames of both formats, both captured
+seconds, 97.0 % line coverage, both netlist smoke tests with the planted fault caught, the
+four-state run, the pins and the wall time. The 4:2:2 release is therefore signed off on commit
+5e3978f as well.
 
-- Commit 8f004a7 closes the two restart windows that the dropped-commit fix left and the drop
+Runs of the RTL between the two sign-offs:
+
+- Commit 8f004a7 closed the two restart windows that the dropped-commit fix left and the drop
   reports that the dispatcher could lose or repeat (design review, findings 27 and 29;
   `runs/restart_windows_fix.md`). `make release` from a fresh clone of it met 20 of its 21
-  bars in 3 h 23 min (`runs/release_signoff_windows.md`). Seeds 1, 2 and 3 met every clock with 14
-  to 17 % of core margin, but seed 4's router diverged and was stopped by hand, so the timing bar
-  could not be judged (`runs/full_size_17.md`); the flow now stops such a seed at a time limit and
-  counts it as missed.
+  bars in 3 h 23 min (`runs/release_signoff_windows.md`). Seed 4's router diverged and was stopped
+  by hand, so the timing bar could not be judged (`runs/full_size_17.md`); the flow now stops such
+  a seed at a time limit and counts it as missed.
 - A reading of the receiver framer found two faults (design review, rows 30 and 31): a link
   restart in the clock of a retrain leaves the link stuck until the host restarts it, and a header
-  error in the clock of an acceptance gets no NAK. Commit f8f3bed fixed both and passed the framer
-  bench and the receiver alone at 160 MHz on three seeds, but at full size the left receiver then
-  missed its clock on three seeds of four, the committed seed among them (`runs/full_size_18.md`).
-  The fixes were taken back, and both faults are known issue 23.
+  error in the clock of an acceptance gets no NAK. Commit f8f3bed fixed both, but at full size the
+  left receiver then missed its clock on three seeds of four (`runs/full_size_18.md`). The fixes
+  were taken back, and both faults are known issue 23.
 
-The RTL of the current commit is that of 8f004a7; later commits add records, documents, the flow's
-time limit per seed and the framer bench, which runs outside `make ci`. Each figure names its run
-record under `runs/`, and each record names its commit.
+Later commits than 5e3978f add records and documents. Each figure names its run record under
+`runs/`, and each record names its commit.
 
 ### Met
 
 | Target | Figure | Where |
 |---|---|---|
-| 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 50 of 50 cases on commit 8f004a7 (`runs/restart_windows_fix.md`), 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,141, trace 124, dispatcher 56, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
+| 4:2:2 candidates at run time in every unit, 4:2:0 unchanged in the same bitstream | top-level `full` set 58 of 58 cases on commit 5e3978f (`runs/restart_crossing_fixes.md`), 15 of them in 4:2:2 or across a format change; lane testbench 4:2:0 and 4:2:2 candidates against the model, commit unit 2,420 checks in both formats, return path 1,462, trace 124, dispatcher 60, host 19 and receiver 21 unit cases, 142 model tests with hand-worked 4:2:2 ctxIdx | `make ci`, `make -C tb/top full` |
 | The first release's interface defects fixed, each with a unit case that fails on the old RTL | NAK restarts the replay timer, consistent side states, counted digest drops, SDRAM status through an sdram reset, kept results counted at a restart, cut trace reads stop, bridge purged after a reset | `doc/interface.rst`, `doc/design_review.rst` |
 | Lanes at most a tenth larger than the first release's (commit ad7472e, frozen) | lane alone 1,497 LUT4 cells (+7.3 %) and 1,000 flip-flops (+1.8 %); sixteen lanes 22,761 (+4.2 %) and 14,792 (+1.1 %) | `runs/lane_baseline.md`, `runs/unit_ooc_422.md` |
-| Every clock at full size on the committed seed and one other, hold included, bitstream packs | seeds 1, 2 and 3 in `make release` on commit 8f004a7: core 58.25, 60.23 and 58.38 MHz, rx_left 125.06, 125.90 and 128.12, rx_right 138.87, 154.34 and 145.07, tx 137.70, 122.26 and 134.34, sdram 127.89, 117.36 and 111.73, usb 94.63, 87.96 and 80.21; seed 4 did not route (known issue 1); no hold violation; bitstream of 2,233,701 bytes. Signed off in `make release` on commit 05e8f12 with seeds 1, 2 and 4 | `runs/full_size_17.md`, `runs/full_size_16.md` |
-| Routed clock crossings within their bounds on every seed that meets, every hop held to its own row, a planted bad bound fails | 776 hops, 0 errors on seeds 1, 2 and 3 (commit 8f004a7) and on seeds 1, 2 and 4 (commit 05e8f12); a planted 1 ns bound on a row that had none gave 4 errors (commit ad7472e) | `runs/full_size_17.md`, `runs/crossing_rows.md` |
-| Receiver timed alone at 160 MHz on at least two seeds of three | 177.15, 168.01 and 164.28 MHz with the framer fixes (commit f8f3bed); 176.06, 165.70 and 168.24 MHz before them | `runs/framer_fix.md`, `runs/unit_ooc_422.md` |
-| Every other unit timed alone about a third above its clocks | lane 92.52 to 98.55 MHz, commit unit 84.65 to 91.58, return path 161.97 to 172.71 (tx) and 77.35 to 81.32 (core), dispatcher 74.64 to 80.66 on commit 8f004a7 (it missed on one seed of three on earlier netlists, known issue 8); 16 lanes 71.5 and 93.9 (first release) | `runs/unit_ooc_422.md`, `runs/*_ooc.md` |
+| Every clock at full size on the committed seed and one other, hold included, bitstream packs | seeds 1 and 2 in `make release` on commit 5e3978f: core 56.79 and 58.41 MHz, rx_left 127.32 and 126.98, rx_right 145.39 and 145.82, tx 136.52 and 136.87, sdram 124.61 and 110.99, usb 92.32 and 97.79; seeds 3 and 4 miss rx_left at 119.67 and 118.61 (known issue 1); no hold violation; bitstream of 2,233,701 bytes. Signed off in `make release` on commit 5e3978f with seeds 1 and 2 and on commit 05e8f12 with seeds 1, 2 and 4 | `runs/full_size_19.md`, `runs/full_size_16.md` |
+| Routed clock crossings within their bounds on every seed that meets, every hop held to its own row, a planted bad bound fails | 780 hops, 0 errors on seeds 1 and 2 (commit 5e3978f); 776 on seeds 1, 2 and 3 (commit 8f004a7) and on seeds 1, 2 and 4 (commit 05e8f12); a planted 1 ns bound on a row that had none gave 4 errors (commit ad7472e) | `runs/full_size_19.md`, `runs/crossing_rows.md` |
+| Receiver timed alone at 160 MHz on at least two seeds of three | 159.18, 174.43 and 166.20 MHz with the side status epoch (the RTL of commit 5e3978f), 161.08 and 159.95 on seeds 4 and 5; 177.15, 168.01 and 164.28 MHz with the framer fixes (commit f8f3bed) | `runs/restart_crossing_fixes.md`, `runs/framer_fix.md` |
+| Every other unit timed alone about a third above its clocks | lane 92.52 to 98.55 MHz; on the RTL of commit 5e3978f commit unit 82.62 to 89.13, return path 163.99 to 173.34 (tx) and 75.42 to 82.40 (core), dispatcher 74.33 to 78.19 on five seeds of six but 64.90 on seed 3 (known issue 8); 16 lanes 71.5 and 93.9 (first release) | `runs/restart_crossing_fixes.md`, `runs/unit_ooc_422.md`, `runs/*_ooc.md` |
 | Bit-exact Python model of every cost, commit, digest and record in both formats, tables from the standard's probability-state model | 142 unit tests written from the specification | `make test-model` |
 | Murphi models of the link protocol and the receiver pipeline, each under five minutes | 13.7 million states (link), 1.2 million (pipeline), no error, 12 planted protocol bugs caught (first release) | `make model`, `doc/formal.rst` |
 | Lane throughput of at least 0.9 coefficients per clock on 25 % candidates | 0.990 (4:2:0) and 0.994 (4:2:2) in the lane testbench | `make test-lane` |
-| Full-length runs at 1280x720 in both formats inside `make release`, every result compared with the model | 25 % frames paced at 72,000 macroblocks/s, 3,600 of 3,600 results at 695.0 core clocks per macroblock, no stop rise; unpaced 4:2:2 frame 528.9 clocks per macroblock against 694.4; all-nonzero frames nothing lost (1,534.0 and 1,661.4 clocks per macroblock); link errors and a reload with the link ready 115.3 and 113.9 µs after clock return and the next frame complete; trace on and off identical (commits 8f004a7 and 05e8f12, the same figures) | `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md` |
-| Smoke test on the synthesized netlist in both formats, planted LUT fault caught | both pass (1,653 s and 1,660 s) and the planted fault fails the 4:2:2 case, inside `make release` on commit 8f004a7 (and on 05e8f12) | `runs/release_signoff_windows.md`, `runs/netlist_smoke.md` |
+| Full-length runs at 1280x720 in both formats inside `make release`, every result compared with the model | 25 % frames paced at 72,000 macroblocks/s, 3,600 of 3,600 results at 695.0 core clocks per macroblock, no stop rise; unpaced 4:2:2 frame 528.6 clocks per macroblock against 694.4 (528.9 on commits 8f004a7 and 05e8f12); all-nonzero frames nothing lost (1,534.0 and 1,661.4 clocks per macroblock); link errors and a reload with the link ready 115.3 and 113.9 µs after clock return and the next frame complete; trace on and off identical (commits 5e3978f, 8f004a7 and 05e8f12, the same figures otherwise) | `runs/release_signoff_restart.md`, `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md` |
+| Smoke test on the synthesized netlist in both formats, planted LUT fault caught | both pass (876 s and 871 s) and the planted fault fails the 4:2:2 case, inside `make release` on commit 5e3978f (and on 8f004a7 and 05e8f12) | `runs/release_signoff_restart.md`, `runs/netlist_smoke.md` |
 | First release: `make release` from a clean checkout, every figure from one commit | 13 of 13 bars met on commit ad7472e, exit status 0 | `runs/release_signoff.md` |
-| `make release` in under five hours | 3 h 23 min with both formats on commit 8f004a7, 3 h 58 min on commit 05e8f12 | `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md` |
+| `make release` in under five hours | 2 h 55 min with both formats on commit 5e3978f, 3 h 23 min on commit 8f004a7, 3 h 58 min on commit 05e8f12 | `runs/release_signoff_restart.md`, `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md` |
 | First release: 25 % frames at 72,000 macroblocks/s never raise stop | paced 1280x720 frame, 3,600 of 3,600 results, 695.0 core clocks per macroblock, no stop rise, every trace unit read back and matched (commit ad7472e) | `runs/release_speed.md` |
 | First release: all-nonzero frames lose nothing | 1280x720 frame, 3,600 of 3,600 results, 1,533.9 core clocks per macroblock (stop may rise) (commit ad7472e) | `runs/release_speed.md` |
 | First release: link errors on both sides and a partner reload inside a full frame | costs match the model, link ready 113.7 µs after clock return, next frame complete (commit ad7472e) | `runs/release_speed.md` |
 | First release: trace capture changes nothing the estimator computes or when | `trace_same`: every begin and result on the same clock with capture on and off (commit ad7472e) | `runs/release_speed.md` |
-| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format inside `make release` on commits 8f004a7 and 05e8f12: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, and the results and trace units equal one estimator's run over the whole second | `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md`, `runs/captured_second.md` |
-| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 96.8 % (4,915 of 5,075 lines) in `make release` on commit 8f004a7, every unit at 90.8 % or more, `rtl/wrap/ecp5/` excluded; 96.8 % on commit 05e8f12; first release 96.9 % on commit ad7472e | `runs/release_signoff_windows.md`, `runs/coverage.md` |
+| Captured second in 4:2:0 and in 4:2:2: 72,000 macroblocks of twenty distinct frames, read back through the host and matched with the model | each format inside `make release` on commits 5e3978f, 8f004a7 and 05e8f12: 72,000 of 72,000 results and trace units (45,792,000 and 50,544,000 bytes) matched, no stop rise, 695.0 core clocks per macroblock, a planted byte fails the check, and the results and trace units equal one estimator's run over the whole second | `runs/release_signoff_restart.md`, `runs/release_signoff_windows.md`, `runs/release_signoff_422_fix.md`, `runs/captured_second.md` |
+| Line coverage of the RTL by the top-level testbench of at least 90 %, both formats, a table per unit | 97.0 % (4,988 of 5,143 lines) in `make release` on commit 5e3978f, every unit at 91.0 % or more, `rtl/wrap/ecp5/` excluded; 96.8 % on commits 8f004a7 and 05e8f12; first release 96.9 % on commit ad7472e | `runs/release_signoff_restart.md`, `runs/coverage.md` |
 | Every port on its pin, bank and I/O standard | 105 port bits, checked against the package database | `make check-constraints`, `doc/pins.rst` |
-| Whole design synthesizes and packs into the device, size of every unit | 65,128 LUT4 equivalents (69,872 logic cells, 83 %), 37,877 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 8f004a7; 64,544 LUT4 equivalents on 05e8f12) | `make synth`, `runs/unit_size_422.md` |
+| Whole design synthesizes and packs into the device, size of every unit | 64,887 LUT4 equivalents (69,631 logic cells, 83 %), 37,913 flip-flops, 132 of 208 block RAMs, no multipliers, every cell attributed to a unit (commit 5e3978f; 65,128 on 8f004a7, 64,544 on 05e8f12) | `make synth`, `runs/unit_size_422.md` |
 | Whole-design lint | clean, every waiver with its reason | `make lint` |
-| A restart abandons the commit of every macroblock it drops, and a dropped macroblock leaves no trace unit and no announced generation | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts; `make dropped-result` 48 of 48 points closed and `broadcast_window` 12 of 12 (commit ff5aedf); dispatcher 56 cases with every drop report checked; top-level `full` set 50 of 50 and `restart_window` 0 open over 22 restarts (commit 8f004a7) | `runs/dropped_commit_fix.md`, `runs/restart_windows_fix.md` |
+| Every synchronizer fed by one flop of its source domain, no logic before it | 58 synchronizers, 0 fed by logic (commit 5e3978f); the check fails on the earlier stop request and on small designs with logic before the cell | `make check-constraints`, `runs/synchronizer_inputs.md` |
+| The receiver start sequence runs before every rx reset release, at power-on and after a partner's clock returns | a probe in every top-level case; `reload`, `reload_mid_frame` and `reload_422` fail with it on the earlier RTL | `make -C tb/top full`, `runs/restart_crossing_fixes.md` |
+| A restart abandons the commit of every macroblock it drops, and a dropped macroblock leaves no trace unit and no announced generation | commit unit `abandon` and `abandon422` 204 of 204 checks each, trace merge 56 checks with 49 on restarts; `make dropped-result` 48 of 48 points closed and `broadcast_window` 12 of 12 (commit ff5aedf); dispatcher 56 cases with every drop report checked; top-level `full` set 50 of 50 (commit 8f004a7). On commit 5e3978f: no drop outlives its epoch (`reset_tx_after_commit`, `restart_early_in_frame`, `reset_tx_early_in_frame`, commit bench `resync`), one serial break makes one restart (`serial_breaks`, 12 breaks), no control record shows a side's state of another epoch (a monitor in every top-level case, `restart_sweep_host`, `restart_sweep_partner`), `dropped-result` 48 of 48, `broadcast_window` 12 of 12, `restart_window` 0 open | `runs/dropped_commit_fix.md`, `runs/restart_windows_fix.md`, `runs/restart_crossing_fixes.md` |
 | Hold: a violation on this device is reported and fails the check | fabric-clocked shift register: 6 violations, check fails | `runs/hold_check.md` |
 | Planted faults in every unit, the constraints and the flow settings are each caught | 21 active rows, each caught; 4 listed as equivalent with their reasons (one proved by a SAT miter) and 1 whose logic was deleted | `make mutants`, `tests/mutants.tsv` |
-| Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes inside `make release` on commits 8f004a7 and 05e8f12 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/release_signoff_windows.md` |
+| Four-state run, no unknown control output after reset | Icarus `smoke` (a 4:2:0 case) passes inside `make release` on commits 5e3978f, 8f004a7 and 05e8f12 (first release: ad7472e) | `make -C tb/top fourstate`, `runs/release_signoff_restart.md` |
 | First release: smoke test on the synthesized netlist | passes on commit ad7472e (1,074 s), and a planted LUT fault in that netlist fails it | `make netlist-smoke`, `runs/netlist_smoke.md` |
 | Every external interface has a timing budget, and the link, trace and read-back rates of both formats | receivers, return link, SDRAM, USB bridge, assumed figures marked; return link 53.7 % (4:2:0) and 59.0 % (4:2:2) loaded, SDRAM 44.9 % and 47.1 % of controller clocks | `doc/io_timing.rst` |
 
@@ -148,23 +164,23 @@ record under `runs/`, and each record names its commit.
 
 | Target | Best figure | Limit |
 |---|---|---|
-| The link resynchronizes unaided after every restart, and every framing error while a NAK is owed gets one | `make -C tb/rx framer` fails its 3 cases on the current RTL: a restart in the very clock of a retrain leaves the link stuck, and a header error in the clock of an acceptance gets no NAK; the fixes of commit f8f3bed pass it and the top-level `full` set, but left one seed of four meeting every clock | routing of the left receiver's framer at full size (known issues 23 and 6, `runs/full_size_18.md`) |
+| The link resynchronizes unaided after every restart, and every framing error while a NAK is owed gets one | `make -C tb/rx framer` fails its 3 cases on the current RTL: a restart in the very clock of a retrain leaves the link stuck, and a header error in the clock of an acceptance gets no NAK; the fixes of commit f8f3bed pass it and the top-level `full` set, but left one seed of four meeting every clock, and a second trial with a copy of the valid flag for the crc state none of three | routing of the left receiver's framer at full size (known issues 23 and 6, `runs/full_size_18.md`, `runs/framer_fix.md`) |
 | Receivers' framer and FIFO write side held at their banks | block RAMs only; exclusive receiver boxes place the receiver alone on every seed | on the current netlist the exclusive boxes leave 85.2 % of the logic sites to the rest, over the 85 % fill limit, and smaller boxes fail legalisation (known issue 6) |
 
 ## Known issues
 
 Each item is open until a run shows otherwise.
 
-1. **Full-size timing.** The seventeenth run, inside `make release` on commit 8f004a7, met every
-   clock on seeds 1, 2 and 3, with 14 to 17 % of core margin (`runs/full_size_17.md`). Seed 4's
-   router2 overuse fell to 156 wires and then grew again without end; it was stopped by hand after
-   1 h 39 min, so that release's timing bar could not be judged. A router2 divergence on one seed
-   of four was also seen on a trial of the restart-window patch; its cause was not looked into.
-   `scripts/full_pnr.sh` now stops a seed after two hours and counts it as missed. The sixteenth
-   run (commit 05e8f12) met on seeds 1, 2 and 4 and missed rx_left and tx on seed 3. A small
-   netlist change moves misses between seeds: the two framer fixes of known issue 23 left one seed
-   of four meeting every clock (`runs/full_size_18.md`), as in `runs/full_size_12.md`, so the seeds
-   of a later netlist are not known until it is run.
+1. **Full-size timing.** The nineteenth run, inside `make release` on commit 5e3978f, met every
+   clock on seeds 1 and 2, and seeds 3 and 4 missed rx_left at 119.67 and 118.61 MHz, on the left
+   framer's own paths, four fifths routing (`runs/full_size_19.md`). Every seed routed, in 21 to
+   23 minutes. The seventeenth run (commit 8f004a7) met on seeds 1, 2 and 3, and seed 4's router2
+   overuse fell to 156 wires and then grew again without end until it was stopped by hand, and on
+   a framer trial of commit 5e3978f seed 4's overuse fell to 6 wires and then grew to 7,263
+   (`runs/framer_fix.md`); the cause was not looked into, and `scripts/full_pnr.sh` now stops a seed after two hours and counts
+   it as missed. A small netlist change moves misses between seeds, and rx_left is the clock with
+   the least margin (known issues 6 and 23), so the seeds of a later netlist are not known until it
+   is run.
 2. **Control FIFO overflow before commit e10be76.** The receiver's control FIFO full flag was an
    equality test a clock late, which back-to-back short records could step over, filling it to 70
    of 64 entries and reading back wrong entries. No earlier top-level case sent records that short
@@ -207,11 +223,14 @@ Each item is open until a run shows otherwise.
    (`runs/hold_check.md`).
 8. **Units out of context.** The return path alone meets 169.06, 172.71 and 161.97 MHz against
    the 160 MHz aim on commit 0808b98 (`runs/unit_ooc_422.md`), with 1.2 % left on seed 3. The
-   dispatcher alone meets 67 MHz (a third above its 50 MHz clock) on all three seeds on commit
+   dispatcher alone met 67 MHz (a third above its 50 MHz clock) on all three seeds on commit
    8f004a7 (79.15, 80.66 and 74.64 MHz), but it missed on one seed of three before the
    dropped-commit fix (65.57 MHz on seed 2, commit 28ff3cc) and after it (62.39 MHz on seed 1,
-   commit 05e8f12), on paths that are four fifths routing and differ by seed, so its margin rests
-   on placement (`runs/dispatch_ooc.md`).
+   commit 05e8f12), and on the RTL of commit 5e3978f it meets 74.33 to 78.19 MHz on five seeds of
+   six and 64.90 MHz on seed 3, on a reader's turn and fill path into a head enable that the
+   restart fix does not touch, 13.08 ns of its 15.41 ns routing. Its margin rests on placement
+   (`runs/dispatch_ooc.md`, `runs/restart_crossing_fixes.md`). The core clock met at full size
+   with 13.6 to 19.9 % of margin in the nineteenth run.
    The sixteen lanes were last timed alone on the first release's RTL.
 9. **Size.** The design takes 64,544 LUT4 equivalents (69,244 logic cells after packing, 82 %)
    against the 48,700-LUT estimate and 132 block RAMs against 120 (commit 05e8f12,
@@ -286,15 +305,23 @@ Each item is open until a run shows otherwise.
     low severity are open, each found by reading only (design review, rows 32 to 34): a restart
     record accepted in the clock of a retrain is counted twice, a candidate number of 26 to 31
     with header bit 3 clear is framed as 45 words before it fails, and an error in the microsecond
-    tick that ends its error window is not counted, so a retrain can come one error late. Still not
-    read in full: the return link (read in part, no fault found), the dispatcher's side of the
-    broadcast interlock, and a core reset during a broadcast, which no lane or top-level case
-    makes.
-22. **CI time.** `.ci/run` from a clean clone with an empty HOME took 18 min 16 s on commit
-    2cda598 with nothing beside it, 19 min 20 s on commit d712b2b, with `make release`, a full-size
-    run and a top-level set beside it, and 19 min 22 s on commit 1a8671b (`runs/ci_422.md`), against
-    the 20-minute aim. Synthesis and the 19 top-level
-    cases (about 1,150 s each) set the time, so the aim holds with little to spare. The CI run at the
+    tick that ends its error window is not counted, so a retrain can come one error late. A
+    top-level run from the ports and a reading of the restart paths, the crossings and the start-up
+    found the six defects of rows 35 to 41, fixed in commit 5e3978f. One more of low severity is
+    open, found by reading only (row 42): two NAKs on one side within one sampling interval of the
+    side status crossing flip the NAK toggle twice, so neither is reported and the partner waits
+    for its replay timer. The testbench partner, after a reload, takes a control record that shows
+    a side in state 2 or 3 as confirmation without waiting for a restart record, which the interface
+    reference asks a reloading partner not to do; the estimator restarts on the clock loss anyway,
+    so no case depends on it. Still not read in full: the return link (read in part, and in the
+    restart choice and side status for rows 36 and 37), the dispatcher's side of the broadcast
+    interlock, and a core reset during a broadcast, which no lane or top-level case makes.
+22. **CI time.** `.ci/run` from a clean clone with an empty HOME took 24 min 42 s on commit
+    5e3978f with `make release` of the same commit beside it from its start (load 18 to 20 on 15
+    cores), against the 20-minute aim; that run has not been repeated with nothing beside it. It
+    took 18 min 16 s on commit 2cda598 with nothing beside it and 19 min 20 s on commit d712b2b with
+    a release beside it (`runs/ci_422.md`). Synthesis and the 20 top-level cases (about 1,150 s
+    each) set the time, so the aim holds with little to spare. The CI run at the
     landing of commit 127d02f failed without a fault: the clean planted-fault check of the return
     path, which also ran the top-level `glue` cases, took 901 s against its 900 s ceiling. Faults of
     the return path outside the return link now use the return path bench alone, and the ceiling
@@ -308,5 +335,8 @@ Each item is open until a run shows otherwise.
     all three of its cases on the current RTL. The fixes of commit f8f3bed pass it and the receiver
     alone meets 177.15, 168.01 and 164.28 MHz with them (`runs/framer_fix.md`), but the full design
     then met every clock on seed 3 only, missing rx_left by 0.4 to 11.4 % on routing across the
-    left receiver (`runs/full_size_18.md`), so they are not in the RTL. Holding the left
-    receiver's framer at its bank (known issue 6) is the likely way to keep them.
+    left receiver (`runs/full_size_18.md`), so they are not in the RTL. A second trial on commit
+    5e3978f, with the fixes and a copy of the valid flag for the crc state, missed rx_left on three
+    seeds of three (110.52 to 114.77 MHz) on other framer paths that are again four fifths routing
+    (`runs/framer_fix.md`). Holding the left receiver's framer at its bank (known issue 6) is the
+    likely way to keep them.

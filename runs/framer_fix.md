@@ -50,3 +50,31 @@ Receiver alone as committed: 1,894 LUT4 and 2,073 flip-flops (1,888 and 2,072 on
 record, `runs/unit_ooc_422.md`). Worst rx paths: seed 1 the training restart into a run-length
 flag (1.71 ns and 3.94 ns), seed 2 `expected` into `record_gap` (1.93 ns and 4.02 ns), seed 3 the
 idle compare into `nak_sending` (1.71 ns and 4.38 ns).
+
+## Second full-size trial: the fixes with a copy of the valid flag for the crc state
+
+The nineteenth run (`runs/full_size_19.md`, commit 5e3978f) missed rx_left on seeds 3 and 4 on the
+framer's path from its valid flag into the crc register's set input, without the framer fixes. A
+trial on that commit added the two fixes of commit f8f3bed and gave the crc state a copy of the
+valid flag of its own (a `receiver_copy` instance, so that synthesis keeps it), with the crc enable
+written without `header_taken`. `make -C tb/rx framer` passed its 3 cases, `make test-rx` and
+`make lint` passed, and `make full` gave:
+
+| Clock | Needed | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 50 MHz | 57.04 | 55.14 | 56.29 | not routed |
+| rx_left | 120 MHz | **114.77** | **113.82** | **110.52** | not routed |
+| rx_right | 120 MHz | 131.89 | 130.17 | 140.59 | not routed |
+| tx | 120 MHz | **104.22** | 136.48 | 152.25 | not routed |
+| sdram | 100 MHz | 101.22 | 108.52 | 121.76 | not routed |
+| usb | 60 MHz | 83.13 | 94.50 | 83.65 | not routed |
+
+No seed met every clock. The rx_left paths moved off the crc set and stayed in the framer: the
+valid flag through `header_taken` into the sequence copy's enable (seed 1, 0.88 ns logic and
+7.84 ns routing), through `retrain_now` into the side epoch and state load (seed 2, 1.50 ns and
+7.29 ns), and the trailer flag into `judged_restart_matched` (seed 3, 0.88 ns and 8.17 ns). Routing
+across a spread left receiver, not the logic of the fixes, sets the clock, so the copy was not kept
+and the fixes stay out of the RTL. Seed 4's router2 overuse fell to 6 wires at iterations 127 to
+129 and then grew to 7,263 at iteration 433 after 51 minutes; it was stopped by hand, the second
+divergence on seed 4 (`runs/full_size_17.md`). Two attempts to keep the fixes have now missed at
+full size; holding the left receiver at its bank (known issue 6) is the next.

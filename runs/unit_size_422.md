@@ -199,3 +199,29 @@ which now checks every order entry against the restart serial, and in the sixtee
 ```
 unit_size: whole design 44,806 LUT4, 5,025 CCU2C, 1,712 LUT RAM, 65,128 LUT4 equivalents, 37,877 FF, 132 DP16KD
 ```
+
+## Commit 5e3978f, the netlist of make release
+
+`make full` inside `make release` on commit 5e3978f (the restart, crossing and start-up fixes) wrote
+this table with the same script and rules. Against commit 8f004a7 the whole design is 241 LUT4
+equivalents smaller (65,128 to 64,887). The dispatcher lost 53 (8,214 to 8,161), where the first
+dropped serial is now a count and no longer a search over the slots, and the sixteen lanes, which
+the change did not touch, lost 180, so the lane figure again moves with synthesis.
+
+| Unit | LUT4 | CCU2C | LUT RAM | FF | DP16KD | LUT4 equivalents | Estimate LUTs | Estimate RAMs | Against estimate |
+|---|---|---|---|---|---|---|---|---|---|
+| receivers | 2,864 | 312 | 36 | 4,148 | 12 | 3,704 | 3,000 | 8 | +23 % |
+| dispatcher | 7,273 | 378 | 22 | 5,808 | 33 | 8,161 | 2,500 | 32 | +226 % |
+| lane, smallest | 1,398 | 179 | 94 | 976 | 3 | 2,320 | 2,100 | 3 | +10 % |
+| lane, largest | 1,485 | 179 | 94 | 980 | 3 | 2,407 | 2,100 | 3 | +15 % |
+| 16 lanes | 22,897 | 2,840 | 1,504 | 15,632 | 48 | 37,601 | 33,600 | 48 | +12 % |
+| commit unit | 3,415 | 387 | 69 | 4,437 | 16 | 4,603 | 2,800 | 10 | +64 % |
+| result packer and return link | 2,864 | 298 | 22 | 2,678 | 6 | 3,592 | 1,800 | 4 | +100 % |
+| SDRAM controller and trace capture | 1,631 | 310 | 56 | 1,690 | 12 | 2,587 | 2,600 | 12 | -0 % |
+| USB bridge, registers and table loader | 3,424 | 475 | 3 | 3,044 | 5 | 4,392 | 2,400 | 6 | +83 % |
+| glue | 199 | 24 | 0 | 476 | 0 | 247 |  |  |  |
+| whole design | 44,567 | 5,024 | 1,712 | 37,913 | 132 | 64,887 | 48,700 | 120 | +33 % |
+
+```
+unit_size: whole design 44,567 LUT4, 5,024 CCU2C, 1,712 LUT RAM, 64,887 LUT4 equivalents, 37,913 FF, 132 DP16KD
+```
