@@ -173,7 +173,9 @@ Each item is open until a run shows otherwise.
 
 1. **Full-size timing.** The nineteenth run, inside `make release` on commit 5e3978f, met every
    clock on seeds 1 and 2, and seeds 3 and 4 missed rx_left at 119.67 and 118.61 MHz, on the left
-   framer's own paths, four fifths routing (`runs/full_size_19.md`). Every seed routed, in 21 to
+   framer's own paths, four fifths routing (`runs/full_size_19.md`). Seed 3 met every clock on
+   commit 8f004a7 (rx_left 128.12 MHz), so its miss is a target met before the restart fixes and
+   missed after them; no worst path runs through the new logic, and the framer is unchanged. Every seed routed, in 21 to
    23 minutes. The seventeenth run (commit 8f004a7) met on seeds 1, 2 and 3, and seed 4's router2
    overuse fell to 156 wires and then grew again without end until it was stopped by hand, and on
    a framer trial of commit 5e3978f seed 4's overuse fell to 6 wires and then grew to 7,263
