@@ -318,12 +318,11 @@ Each item is open until a run shows otherwise.
     so no case depends on it. Still not read in full: the return link (read in part, and in the
     restart choice and side status for rows 36 and 37), the dispatcher's side of the broadcast
     interlock, and a core reset during a broadcast, which no lane or top-level case makes.
-22. **CI time.** `.ci/run` from a clean clone with an empty HOME took 24 min 42 s on commit
-    5e3978f with `make release` of the same commit beside it from its start (load 18 to 20 on 15
-    cores), against the 20-minute aim; that run has not been repeated with nothing beside it. It
-    took 18 min 16 s on commit 2cda598 with nothing beside it and 19 min 20 s on commit d712b2b with
-    a release beside it (`runs/ci_422.md`). Synthesis and the 20 top-level cases (about 1,150 s
-    each) set the time, so the aim holds with little to spare. The CI run at the
+22. **CI time.** `.ci/run` from a clean clone with an empty HOME took 14 min 5 s on commit e5f3c72
+    (the checks of 5e3978f) with nothing beside it, and 24 min 42 s on commit 5e3978f with
+    `make release` of the same commit beside it from its start (load 18 to 20 on 15 cores), against
+    the 20-minute aim (`runs/ci_422.md`). Synthesis and the 20 top-level cases set the time, and
+    the aim holds only on a machine that is not busy. The CI run at the
     landing of commit 127d02f failed without a fault: the clean planted-fault check of the return
     path, which also ran the top-level `glue` cases, took 901 s against its 900 s ceiling. Faults of
     the return path outside the return link now use the return path bench alone, and the ceiling

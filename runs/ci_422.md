@@ -20,6 +20,7 @@
 | d712b2b | 19 min 20 s | 14 passed, 0 failed | `make release` of 8f004a7 (its captured seconds), a full-size `make full` of f8f3bed in synthesis and placement and the top-level `full` set at three jobs (load 17 to 31 on 15 cores) |
 | 2cda598 | 18 min 16 s | 14 passed, 0 failed | nothing of note |
 | 5e3978f | 24 min 42 s | 14 passed, 0 failed | `make release` of 5e3978f from its start (synthesis, then four seeds and six frame runs), the `restart_window` set at two jobs; load 18 to 20 on 15 cores; synthesis 637 s, `ci` set 1,139 s, trace benches 1,172 s, commit bench 1,064 s |
+| e5f3c72 | 14 min 5 s | 14 passed, 0 failed | nothing of note (the RTL and checks of 5e3978f); synthesis 797 s, `ci` set 840 s, planted faults 683 s |
 
 Fault 21 turned out to be equivalent (a SAT miter of `lane_flags` against it is proved equal), so it
 is listed as such in `tests/mutants.tsv` and row 26 was drawn in its place.
